@@ -82,12 +82,12 @@ Requests
      - none
    * - 05
      - megaflow install
-     - tuple (1), zero (1), action (3), masked key (31)
-     - megaflow index (2), also with a refusal
+     - tuple (1), zero (1), handle (2), action (3), masked key (31)
+     - handle (2): the present handle with status exists, else the request's
    * - 06
      - megaflow removal
-     - megaflow index (2)
-     - megaflow index (2)
+     - tuple (1), zero (1), handle (2), masked key (31)
+     - handle (2)
    * - 07
      - counter dump
      - first slot (2), count (1)
@@ -141,7 +141,7 @@ The argument rules below are checked before execution. A request that breaks one
      - address bits 31:16 zero and bits 1:0 zero (see *Registers* for the map)
    * - 04
      - tuple 0 to 31, active 0 or 1
-   * - 05
+   * - 05, 06
      - tuple 0 to 31
    * - 07
      - first slot bits 15:12 zero, where bit 11 is the way and bits 10:0 the index; count 1 to 30; index plus count at most 2048
@@ -175,7 +175,7 @@ A counter dump reads count consecutive slots of one way, starting at the first s
      - bit 0 entry valid
    * - 32
      - 2
-     - parent megaflow index
+     - parent megaflow handle
    * - 34
      - 4
      - packets
@@ -219,11 +219,11 @@ Status codes
      - bad session
      - the session differs from the open session, or a session open names the session closed by the last core reset
    * - 3
-     - collision
-     - a megaflow install found its slot taken by another entry, or an install of it in progress
+     - exists
+     - a megaflow install found its tuple and masked key already installed; the payload names the handle found
    * - 4
      - busy
-     - a megaflow install found its slot quarantined by a removal, an install or tuple set came during the clear passes, or the flash is still busy
+     - a megaflow install named a handle quarantined by its removal, a tuple set found megaflows in its tuple, an install or tuple set came during the clear passes, or the flash is still busy
    * - 5
      - bad argument
      - the payload is too short or breaks a rule above, or a session open names session 0
@@ -231,14 +231,20 @@ Status codes
      - protected
      - a flash erase or program inside the golden image
    * - 7
-     - no entry
-     - a megaflow removal of an index that holds no megaflow
+     - not found
+     - a megaflow removal whose tuple and masked key are not installed under its handle, or whose megaflow is already being removed
    * - 8
      - bad opcode
      - the opcode is not one of the requests above
    * - 9
      - no session
      - no session is open
+   * - 10
+     - full
+     - a megaflow install found no free slot in either candidate bucket, and relocation did not complete within the move limit (see *Specification*, agent install)
+   * - 11
+     - handle in use
+     - a megaflow install named a handle that is valid
 
 Sessions and sequence numbers
 -----------------------------
@@ -312,7 +318,7 @@ Each record is 48 bytes.
      - reason
    * - 32
      - 2
-     - megaflow index
+     - megaflow handle
    * - 34
      - 4
      - packets

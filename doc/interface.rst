@@ -270,12 +270,21 @@ Megaflow engine
    * - ``tup_rd_valid``, ``tup_rd_tuple``
      - in
      - tuple read, answered by ``tup_rd_mask``, ``tup_rd_seed`` and ``tup_rd_active`` exactly two cycles later
-   * - ``mfv_we``, ``mfv_index``, ``mfv_value``
+   * - ``fp_rd_valid``, ``fp_rd_bucket[12:0]``, ``fp_rd_word[71:0]``
+     - in, in, out
+     - fingerprint word read for the install manager, answered exactly two cycles later
+   * - ``fp_we``, ``fp_wr_slot[15:0]``, ``fp_wr_field[8:0]``
      - in
-     - valid bitmap write to the engine's own copy
+     - fingerprint field write of one slot; the install manager never reads and writes in one cycle
+   * - ``ir_valid``, ``ir_ready``, ``ir_entry[15:0]``
+     - in, out
+     - entry read for the install manager, below every probe in priority
+   * - ``ip_valid``, ``ip_beat[1:0]``, ``ip_data[71:0]``
+     - out
+     - the four beats of the install manager's read, beat 0 first, no ready
    * - ``used_valid``, ``used_mf``
      - out
-     - a megaflow hit sets the used bit
+     - a megaflow hit sets the used bit of the entry's handle
    * - ``rec_avail``, ``rec_take``
      - in, out
      - a megaflow hit takes one credit before it is forwarded
@@ -285,6 +294,9 @@ Megaflow engine
    * - ``stat[3:0]``
      - out
      - pulses: 0 probe read, 1 megaflow hit, 2 full miss, 3 drop for no record credit
+   * - ``clear_busy``
+     - out
+     - high from reset until every fingerprint word has been written to zero
 
 SRAM controller
 ~~~~~~~~~~~~~~~
@@ -309,19 +321,25 @@ Install manager
      - tuple, and active bit and seed for a tuple set
    * - ``ag_key[241:0]``, ``ag_action[23:0]``, ``ag_mf[15:0]``
      - in
-     - masked key (install) or mask (tuple set), action, index (removal)
+     - masked key (install, removal) or mask (tuple set), action, handle (install, removal)
    * - ``agr_valid``, ``agr_seq``, ``agr_status[3:0]``, ``agr_mf``
      - out
-     - response with the request's sequence number, no ready
+     - response with the request's sequence number and a handle, no ready
+   * - ``fp_*``, ``ir_*``, ``ip_*``
+     - out, in
+     - the fingerprint and read ports of the megaflow engine above
+   * - ``mf_clear_busy``
+     - in
+     - the megaflow engine's clear pass, which holds off every install as its own does
    * - ``age_valid``, ``age_ready``, ``age_mf[15:0]``
      - out, in
-     - a megaflow removed by ageing
+     - the handle of a megaflow removed by ageing
    * - ``cfg_sweep_interval[15:0]``, ``cfg_mf_age_passes[7:0]``
      - in
      - ageing settings
    * - ``mfv_we``, ``mfv_index``, ``mfv_value``
      - out
-     - valid bitmap broadcast, at most one write per cycle
+     - valid bitmap broadcast to the front table's copies, by handle, at most one write per cycle
    * - ``ft_fence_req``, ``ft_fence_ack``, ``mf_fence_req``, ``mf_fence_ack``
      - out, in
      - fences of the removal protocol
@@ -445,8 +463,8 @@ Lookups, installs, sweeps and reads of one front slot all pass through the F0 to
 
 Two writes never reach one slot without the later one seeing the earlier one, because the write history covers the four-cycle admission spacing and the modify bubble keeps every read away from an install's write of the key fields.
 
-Megaflow slot
-~~~~~~~~~~~~~
+Megaflow slot and handle
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -454,20 +472,30 @@ Megaflow slot
 
    * - Case
      - Outcome
-   * - agent install, then a probe of the slot
+   * - agent install, then a probe of its key
      - the probe skips the slot until the SRAM controller has acknowledged the entry's last word, after which it reads the new entry
    * - probe in flight, then agent removal
-     - A probe that read the entry before its valid bit was cleared may still forward its frame with the old action. The install it makes is dropped at F4 or purged by the removal's sweep, and its counts leave in a record.
-   * - agent removal, then a probe of the slot
+     - A probe that read the entry before step 1 may still forward its frame with the old action. The install it makes is dropped at F4 or purged by the removal's sweep, and its counts leave in a record.
+   * - agent removal, then a probe of its key
      - the probe skips the slot
-   * - agent install to a valid slot
-     - refused with status collision
-   * - agent install to a quarantined slot
+   * - probe in flight, then a move of the entry it reads
+     - the probe reads the old copy, which is not overwritten until the probe has finished, or the new copy, and both carry the same handle and action
+   * - agent install of a key already installed, under any handle
+     - refused with status exists, naming the handle found
+   * - agent install naming a valid handle
+     - refused with status handle in use
+   * - agent install naming a quarantined handle
      - refused with status busy
-   * - agent removal of a slot being removed, or of a free slot
-     - answered with status no entry
+   * - agent install with both buckets full and no relocation path within the move limit
+     - refused with status full, and no entry has moved
+   * - agent removal of a handle being removed, of a free handle, or with a key that the handle does not hold
+     - answered with status not found, and nothing is reported
+   * - agent removal and removal by ageing of one megaflow
+     - exactly one passes step 1; the other is answered not found or dropped, and one report is made
    * - agent removal while an agent install is in progress
      - taken only after the install's response, so it never meets the install
+   * - agent request during a walk step or a move chain
+     - waits until the step or the chain has ended
    * - valid bit written and read in one cycle
      - the read returns the value before the write, and the front table's copy sees a cleared bit up to three cycles late
    * - used bit set and cleared in one cycle

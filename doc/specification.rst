@@ -41,15 +41,15 @@ Unit                           Count  LUT budget  Block RAM budget  Block RAMs u
 RGMII MAC                      5      10,000      10                10 (RX and TX FIFOs)
 Ingress, arbiter and fabric    5      7,000       10                10 (4 KB ingress buffer per port)
 Front table                    1      5,500       80                88 (64 key, 16 counter, two 4-RAM bitmap copies)
-Megaflow engine                1      6,500       8                 4 (valid bitmap copy)
-Install and ageing manager     1      3,000       4                 33 (bitmaps, tuple of each megaflow, removal queue)
+Megaflow engine                1      6,500       8                 32 (fingerprint table)
+Install and ageing manager     1      3,000       4                 13 (bitmaps, removal queue, relocation path)
 SRAM controller                1      1,500       2                 0 (FIFOs in distributed RAM)
 Egress                         5      9,000       30                30 (12 KB output queue per port)
 Host control and supervisor    1      4,000       10                11 (records, receive, transmit, statistics)
-Total                                 46,500      154               186 of the device's 208
+Total                                 46,500      154               194 of the device's 208 (planned)
 =============================  =====  ==========  ================  =====================================================
 
-The card uses 32 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps, and a table of 20 block RAMs that holds the tuple of each megaflow, so that the megaflows of each tuple are counted exactly when a megaflow is removed. The megaflow engine holds its tuple masks in distributed RAM and needs only its bitmap copy. The LUT budget stands as given until per-unit synthesis figures replace it.
+The plan uses 40 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The figures in this table are the plan until a build of the changed placement replaces them, and the LUT budget stands as given until per-unit synthesis figures replace it.
 
 Clocks
 ------
@@ -135,7 +135,7 @@ When a hit brings the packet counter to 2^31 or the byte counter to 2^38, and a 
 Install
 ~~~~~~~
 
-A megaflow hit sends an install to the front table carrying the key, the action, the parent megaflow index, the frame length and one reserved record credit. The install compares the key against both ways and acts on the first case that applies.
+A megaflow hit sends an install to the front table carrying the key, the action, the parent megaflow handle, the frame length and one reserved record credit. The install compares the key against both ways and acts on the first case that applies.
 
 1. The install's own parent is no longer valid. No entry is written, and the packet and byte counts of the frame leave in a record with reason dropped.
 2. An entry holds the key and its parent is valid. The install becomes a counter update of that entry, so the second packet of a new flow never makes a duplicate entry.
@@ -157,49 +157,79 @@ Block RAM keeps its content through a reset. After ``rst_core`` is released the 
 Megaflow table
 --------------
 
-The SRAM holds 512K words of 36 bits, which is exactly 64K entries of eight words. The megaflow index M is also the entry's slot, at SRAM words 8M to 8M+7. Each of 32 tuples has a 242-bit mask, a 16-bit seed and an active bit. A masked key of tuple t can live only in slot ``megaflow_slot(key & mask[t], seed[t])``, which is CRC bits 31:16 of the masked key XOR the seed. Placement by hash cannot hold 64K megaflows (see *Derivations*, hash placement).
+The SRAM holds 512K words of 36 bits, which is exactly 64K entries of eight words. Entries are grouped in 8K buckets of eight consecutive slots, so slot S is word 8S to 8S+7 and belongs to bucket S/8. Each of 32 tuples has a 242-bit mask, a 16-bit seed and an active bit. Every megaflow has a 16-bit handle chosen by the agent, and the megaflow valid, quarantine and used bitmaps, the parent field of front entries, expiry records and responses all name megaflows by handle. A megaflow can move between slots without any of these changing.
 
-The install manager keeps the authoritative megaflow valid bitmap on chip, and broadcasts every change to the copies held by the front table and the megaflow engine. A valid bit is set only after ``sram_ctrl`` acknowledges the last word of the entry's write. Probes skip slots whose bit is clear, so the SRAM content after power-up never needs clearing.
+Placement
+~~~~~~~~~
+
+A masked key K of tuple t has two candidate buckets and an 8-bit fingerprint, all taken from ``megaflow_hash(K, t, seed[t])`` (see *Data formats*, megaflow hash). Any of the 16 slots of its two buckets may hold it, and no two slots ever hold the same (t, K).
+
+The fingerprint table on chip holds a 9-bit field for every slot, eight to a 72-bit bucket word. It is authoritative for occupancy, so the SRAM content after power-up needs no clearing.
+
+======================  ===========================================================
+Field                   Meaning
+======================  ===========================================================
+1, fingerprint          occupied by the megaflow whose fingerprint is given
+0, 00                   free
+0, FF                   held: cleared by a removal or a move, and not yet free
+======================  ===========================================================
+
+A slot becomes occupied on the SRAM controller's acknowledgement of the last word of its entry. A held slot is skipped by probes and counts as taken for installs. It becomes free at step 5 of the removal protocol, or, after a move, once every probe that was in flight when it was cleared has finished.
 
 Probe
 ~~~~~
 
-A miss probes the active tuples in descending order of their hit counts and stops at the first match. The order is a list of 32 tuple numbers, kept sorted by one odd-even transposition step each cycle, and a miss uses the order and the active bits as they stood when the miss started, so a tuple activated later is not probed by it. Each tuple has a 10-bit hit count. When a count would wrap, every count is halved instead, and a tuple set clears the tuple's count. A probe of tuple t reads entry ``megaflow_slot(key & mask[t], seed[t])`` when its valid bit is set. The entry matches when all eight words have good parity, its tuple field equals t and its masked key equals ``key & mask[t]``. A parity error makes the probe a non-match and is counted. The megaflow engine keeps up to eight misses in flight, with their probes interleaved, and returns their results tagged in any order. Each miss probes at most one tuple every eight cycles. The engine's unit testbench, with an SRAM model that returns one entry every eight SRAM cycles, served 1.38 M misses a second of eight probes each against the bar of 1.25 M.
+A miss probes the active tuples in descending order of their hit counts and stops at the first match. The order is a list of 32 tuple numbers, kept sorted by one odd-even transposition step each cycle, and a miss uses the order and the active bits as they stood when the miss started, so a tuple activated later is not probed by it. Each tuple has a 10-bit hit count. When a count would wrap, every count is halved instead, and a tuple set clears the tuple's count. Two hits on one tuple in consecutive cycles each add one, including at the wrap.
 
-A match takes a record credit, sets the megaflow's used bit, returns ``RES_FORWARD`` with the entry's action and sends the install to the front table. Without a free credit the frame is dropped with reason no record, and nothing is installed. A miss that matches no tuple returns ``RES_PUNT`` with reason no match.
+A probe of tuple t reads the fingerprint words of both candidate buckets and reads an SRAM entry only for each occupied slot whose fingerprint matches, in slot order, B1 first. The entry matches when all eight words have good parity, its tuple field equals t and its masked key equals ``key & mask[t]``. A parity error makes that read a non-match and is counted. A probe of a tuple that does not hold the key reads a false candidate with a probability of about 16/256 at full occupancy (see *Derivations*). The megaflow engine keeps up to eight misses in flight, with their probes interleaved, and returns their results tagged in any order.
+
+A match takes a record credit, sets the used bit of the entry's handle, returns ``RES_FORWARD`` with the entry's action and sends the install to the front table with the handle as parent. Without a free credit the frame is dropped with reason no record, and nothing is installed. A miss that matches no tuple returns ``RES_PUNT`` with reason no match.
 
 Agent install
 ~~~~~~~~~~~~~
 
-An agent install names a tuple, an action and a masked key, and the install manager takes one at a time. It checks, in this order:
+An agent install names a tuple, a handle, an action and a masked key, and the install manager takes one agent request at a time. It checks, in this order:
 
-1. The tuple is inactive, or the key has a bit set outside the tuple's mask. The install is refused with status bad argument.
-2. The slot ``megaflow_slot(key, seed)`` is valid. The install is refused with status collision.
-3. The slot is quarantined. The install is refused with status busy.
+1. The tuple is inactive, or the key has a bit set outside the tuple's mask. Status bad argument.
+2. The handle is quarantined. Status busy.
+3. The handle is valid. Status handle in use.
+4. The look-up finds (t, K) in one of its candidate buckets. Status exists, and the response names the handle found.
+5. Neither bucket has a free slot and relocation fails. Status full.
 
-The card does not compare a new install with the entry already in its slot. Otherwise the entry is written to the SRAM, and when ``sram_ctrl`` acknowledges its last word the valid bit is set and the response returns status ok and the megaflow index. The next agent install, removal or tuple set is taken only after that response, so a removal never overtakes a queued write. The install manager takes no agent request until its clear pass has ended.
+The look-up reads the fingerprint words of both buckets and reads the SRAM entry of every occupied slot whose fingerprint matches, exactly as a probe does. If either bucket has a free slot, the entry goes to the first free slot of B1, else of B2. Otherwise the install manager relocates, as below. The entry is written to the SRAM, and on the acknowledgement of its last word the slot becomes occupied, the valid and used bits of the handle are set together and the response returns status ok. The next agent request is taken only after that response, so a removal never overtakes a queued write, and a new megaflow always has a whole ageing period before it can age out. No install from the agent is accepted until the clear pass has ended.
+
+Relocation searches first and moves afterwards. The search starts in B1 or B2, chosen by a free-running 16-bit LFSR, and at each step picks a victim slot in the current bucket by the LFSR, skipping slots that are held or already on the path. It reads the victim's entry, takes the victim's tuple from its handle word, reads that tuple's mask and seed, and computes the victim's other bucket. If that bucket has a free slot the path is complete. Otherwise the other bucket becomes the current bucket and the search goes on, up to 256 victims. A victim whose entry has a parity error, or whose tuple and key do not hash to the current bucket, ends the search. A search that does not complete refuses the install with status full, and no entry has moved.
+
+The moves run from the end of the path back to its start. Each move reads the victim's entry again, writes it to its target slot, and on the write acknowledgement marks the target occupied with the victim's fingerprint and marks the old slot held. The old slot is the target of the next move, and it is written only after a fence of the megaflow engine, so every probe that was in flight when it was cleared has finished. The last move is the new entry itself. Both copies of a moved entry carry the same handle and action, so a probe that reads either is correct. A move chain ends before the next request or walk step starts.
 
 A tuple set changes a tuple's mask, seed and active bit. The install manager counts the megaflows of each tuple, installs in progress included, and refuses every tuple set of a tuple whose count is not zero with status busy, even one that only clears the active bit. An accepted tuple set applies to misses that start after it.
 
 Removal protocol
 ~~~~~~~~~~~~~~~~
 
-Removal of megaflow M, by the agent or by ageing, follows a fixed sequence, so that no front entry derived from M survives it and M is never reused while a stale install is still in flight.
+Removal of megaflow H, by the agent or by ageing, follows a fixed sequence, so that no front entry derived from H survives it and H is never reused while a stale install is still in flight. An agent removal names the handle, the tuple and the masked key, and the install manager finds the slot with the look-up of an install. A removal by ageing finds the slot by the walk below.
 
-1. Clear valid[M]. From then on front hits on entries with parent M behave as misses, and probes skip M.
-2. Set quarantine[M]. An agent install into a quarantined slot is refused with status busy.
+1. In one step, check that valid[H] is set, that the slot is occupied, and that the slot's handle word, read since the slot last changed, names H. If so, clear valid[H] and mark the slot held. From then on front hits on entries with parent H behave as misses, and probes skip the slot.
+2. Set quarantine[H]. An agent install naming H is refused with status busy, and the slot takes no new write.
 3. Fence both the megaflow engine and the front table. The fence ends when every miss that was in flight at step 1 has finished and every install it made has left F6.
 4. Wait for a purge sweep pass that starts after step 3 to finish. It purges every front entry whose parent is not valid.
-5. Clear quarantine[M] and report the removal to the agent.
+5. Clear quarantine[H], free the slot, and report the removal to the agent.
 
-Step 3 completes at once if no miss was in flight at step 1, and otherwise when the last miss that was in flight at step 1 has finished and its install has left F6. Removals that arrive while a sweep pass is running share the next pass, so any number of removals costs one pass of 4096 sweeps. A removal of a slot whose valid bit is clear, which includes a slot already being removed, is answered with status no entry. An agent install in progress cannot meet a removal, because the removal is taken only after the install's response.
+A removal that finds the checks of step 1 false is answered with status not found (agent) or dropped (walk), and reports nothing, so an agent removal and a removal by ageing of one megaflow never both proceed. Step 3 completes at once if no miss was in flight at step 1. Removals that arrive while a sweep pass is running share the next pass, so any number of removals costs one pass of 4096 sweeps.
 
 Ageing
 ~~~~~~
 
-The install manager issues an ageing sweep every ``cfg_sweep_interval`` cycles, visiting way 0 then way 1 in slot order, so a front entry that stays unused for one whole pass expires. A value of zero turns ageing off, and purge sweeps for removals are then issued back to back. Megaflow ageing uses the used bitmap, which megaflow hits and front hits set through the parent index, and an install sets. At the end of every ``cfg_mf_age_passes`` passes the install manager scans all 64K indices, about five cycles each (3.6 ms). Each valid megaflow whose used bit is clear is removed by the protocol above and reported to host control, and every used bit is cleared as the scan passes it, so the megaflow ageing period is never shorter than the scan. A set and a clear of one used bit in the same cycle leave it set.
+The install manager issues an ageing sweep every ``cfg_sweep_interval`` cycles, visiting way 0 then way 1 in slot order, so a front entry that stays unused for one whole pass expires. A value of zero turns ageing off, and purge sweeps for removals are then issued back to back. Megaflow ageing uses the used bitmap, which megaflow hits and front hits set through the parent handle, and an install sets on its acknowledgement.
 
-After ``rst_core`` is released the install manager clears the valid, quarantine and used bitmaps, one index per cycle over all 64K, and holds ``clear_busy`` high meanwhile. No install from the agent or the front path is accepted until the pass ends.
+At the end of every ``cfg_mf_age_passes`` sweep passes the install manager walks all 8K buckets. It reads each fingerprint word, and reads the entry of every occupied slot at the lowest SRAM priority, one read at a time. A megaflow whose used bit is clear is removed by the protocol above and reported with an expiry record of reason aged. Every other megaflow has its used bit cleared as the walk passes it, so the megaflow ageing period is never shorter than one walk. A set and a clear of one used bit in the same cycle leave it set. An agent request waits for at most the walk step in progress, and relocation and the walk are never in progress at once, so the walk reads each entry once.
+
+SRAM reads and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again.
+
+After ``rst_core`` is released the megaflow engine writes every fingerprint word to zero, one word a cycle (8K cycles), and the install manager clears the valid, quarantine and used bitmaps. Both hold ``clear_busy`` high meanwhile, and no install from the agent or the front path is accepted until both have ended.
 
 SRAM controller
 ~~~~~~~~~~~~~~~
@@ -315,7 +345,7 @@ Bits     Field      Content
 =======  =========  ===============================
 241:0    key        flow key
 242      valid      the slot holds an entry
-258:243  parent     megaflow index of the parent
+258:243  parent     handle of the parent megaflow
 282:259  action     action word
 287:283  spare      zero
 =======  =========  ===============================
@@ -333,7 +363,40 @@ Bits   Field    Content
 SRAM entry
 ~~~~~~~~~~
 
-An entry has 280 data bits: the masked key in bits 241:0, the tuple number in bits 246:242, the action in bits 270:247, and zeros in bits 279:271. Word w of the entry (SRAM address 8M+w) holds data bits 35w+34:35w in its bits 34:0, and its bit 35 is even parity over them, so the XOR of all 36 bits is zero. The controller moves an entry as four 72-bit beats in order, beat b holding word 2b in bits 35:0 and word 2b+1 in bits 71:36.
+An entry has 280 data bits. Word w of the entry (SRAM address 8S+w) holds data bits 35w+34:35w in its bits 34:0, and its bit 35 is even parity over them, so the XOR of all 36 bits is zero. The controller moves an entry as four 72-bit beats in order, beat b holding word 2b in bits 35:0 and word 2b+1 in bits 71:36. Word 7, the handle word, names the occupant on its own.
+
+=======  ============  ==================================================
+Bits     Field         Content
+=======  ============  ==================================================
+241:0    key           masked key
+244:242  action[2:0]   output ports 2:0
+249:245  tuple         tuple number
+265:250  handle        megaflow handle
+277:266  action[14:3]  output ports 4:3, punt, rewrite enable and profile
+279:278  zero
+=======  ============  ==================================================
+
+The action bits 23:15, which are reserved, are not stored and read as zero.
+
+Megaflow hash
+~~~~~~~~~~~~~
+
+``megaflow_hash(K, t, s)`` takes two CRC-32 values of the 242-bit masked key K, both with zero preset and key bit 241 first: h with the polynomial 04C11DB7 (``key_crc``) and g with the polynomial 1EDC6F41. With the tuple number t and the tuple's seed s:
+
+=============  ==============================================
+Result         Value
+=============  ==============================================
+B1             h[12:0] XOR s[12:0] XOR t
+B2             B1 XOR {g[12:1], 1}
+fingerprint    g[20:13] XOR s[15:8]
+=============  ==============================================
+
+B2 always differs from B1 in bit 0, so every key has one even and one odd bucket.
+
+Fingerprint word
+~~~~~~~~~~~~~~~~
+
+The fingerprint word of a bucket is 72 bits. Slot j of the bucket is in bits 9j+8:9j, with the valid bit at 9j+8 and the fingerprint in 9j+7:9j.
 
 Fabric header word
 ~~~~~~~~~~~~~~~~~~

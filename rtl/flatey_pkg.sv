@@ -120,6 +120,66 @@ package flatey_pkg;
     return crc[31:16] ^ seed;
   endfunction
 
+  // megaflow placement
+  localparam int BUCKET_W     = 13;
+  localparam int BUCKET_SLOTS = 8;
+  localparam int FP_W         = 8;
+  localparam int FP_FIELD_W   = FP_W + 1;
+  localparam int MOVE_LIMIT   = 256;
+  localparam logic [FP_FIELD_W-1:0] FP_FREE = 9'h000;
+  localparam logic [FP_FIELD_W-1:0] FP_HELD = 9'h0ff;
+
+  // sram entry fields
+  localparam int E_ACTION_LO = 242;
+  localparam int E_TUPLE     = 245;
+  localparam int E_HANDLE    = 250;
+  localparam int E_ACTION_HI = 266;
+  localparam int ENTRY_BITS  = 280;
+
+  typedef struct packed {
+    logic [BUCKET_W-1:0] bucket1;
+    logic [BUCKET_W-1:0] bucket2;
+    logic [FP_W-1:0]     fingerprint;
+  } mf_hash_t;
+
+  // crc-32c, polynomial 1edc6f41, zero preset, key msb first
+  function automatic logic [31:0] key_crc32c(input logic [KEY_W-1:0] key);
+    logic [31:0] crc;
+    crc = '0;
+    for (int i = KEY_W - 1; i >= 0; i--) begin
+      if (crc[31] ^ key[i])
+        crc = {crc[30:0], 1'b0} ^ 32'h1edc_6f41;
+      else
+        crc = {crc[30:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  function automatic mf_hash_t megaflow_hash(input logic [KEY_W-1:0] masked_key,
+                                             input logic [TUPLE_W-1:0] tuple,
+                                             input logic [15:0] seed);
+    logic [31:0] h;
+    logic [31:0] g;
+    mf_hash_t    result;
+    h = key_crc(masked_key);
+    g = key_crc32c(masked_key);
+    result.bucket1     = h[12:0] ^ seed[12:0] ^ BUCKET_W'(tuple);
+    result.bucket2     = result.bucket1 ^ {g[12:1], 1'b1};
+    result.fingerprint = g[20:13] ^ seed[15:8];
+    return result;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] pack_entry(input logic [KEY_W-1:0] masked_key,
+                                                       input logic [TUPLE_W-1:0] tuple,
+                                                       input logic [MF_W-1:0] handle,
+                                                       input logic [ACTION_W-1:0] action);
+    return {2'b00, action[14:3], handle, tuple, action[2:0], masked_key};
+  endfunction
+
+  function automatic logic [ACTION_W-1:0] entry_action(input logic [ENTRY_BITS-1:0] entry);
+    return {9'd0, entry[E_ACTION_HI +: 12], entry[E_ACTION_LO +: 3]};
+  endfunction
+
   /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_on UNUSEDPARAM */
 
