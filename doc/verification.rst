@@ -335,7 +335,21 @@ The design review findings are numbered as in *Design review*.
      - 1, 8
      - release
 
-Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one (see `Limits`_). The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
+Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one. The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
+
+First-cycle probes observe this. ``tb/probes/first_cycle_probe.sv`` is bound into every ``cdc_fifo`` (each side against the reset of its own clock), the read and write ports of ``sram_ctrl`` (closed while ``sram_up`` is low), the key ports of the lookup arbiter (closed until ``core_ready``) and the agent port of the install manager (closed while ``clear_busy`` is high). After every release each probe reports the first cycle in which its port is ready, whether that is the first cycle after the release, and whether a transfer was taken in it. Every case log lists the probes. A case names the ports that must take a transfer in that cycle with ``first_cycle NAME``, and fails when the named probe saw no release or took nothing.
+
+=================  ====================================  ==================================================================
+Case               Named port                            Ports not named, and why
+=================  ====================================  ==================================================================
+reset_core         lookup arbiter keys                   the FIFOs are flushed at the release, so they have nothing to offer
+reset_core_pll     lookup arbiter keys                   as above
+reset_sram_tx      ``sram_ctrl`` read port               the write port has a write waiting only when an install is in flight
+reset_tx_port      none                                  the port's queue is discarded until its link is up again
+reset_rx_port      none                                  the RX MAC writes nothing before the preamble of the next frame
+=================  ====================================  ==================================================================
+
+The write sides of the ``cdc_fifo`` cells keep their ready low for the first cycles after a release, because the free count is registered, which *Clocks and resets* allows.
 
 Running
 -------
@@ -421,7 +435,6 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * The SRAM model follows the assumed figures of *Timing budget*: read data after the edge two cycles after the command, write data two cycles after the command, and the clock-to-output, hold and turn-off times. A part that differs needs the model changed with it.
 * Register names in the cases (``punt_rate``, ``sweep_interval``, ``record_timeout`` and others) map to addresses in ``tb/harness/casefile.cpp`` that follow the core register block. The card MAC address is taken as its reset value 02:00:00:00:00:01. The checker takes the addresses and reset values of the punt rate and burst from ``refmodel/checker.h``.
 * A real start-up takes the power-on count (2.6 ms), the PHY reset (10.5 ms) and 1 ms of receive clock stability, about 15 ms of simulated time and 40 s of run time. ``flatey_top`` has no parameters that shorten them, so the Verilator run pays this once for each group of cases, and the Icarus check presets the power-on counter by its hierarchical name.
-* Whether a transfer really met the first cycle after a reset is not observed at the pins. The cases keep traffic waiting across every release, which makes it likely, and coverage of that cycle needs the RTL's internal signals.
 * Megaflow ageing is slow at its reset settings and no case waits for it; a megaflow removed by ageing would show up as an unexpected punt.
 * The hit-count order of tuples is not compared, only its effect through the outcome of each frame. The eighth-tuple case relies on the card counting megaflow hits per tuple.
 * A flow counter reaching half its range is not reached in any case.

@@ -13,6 +13,7 @@ OBJ := $(BUILD)/obj$(if $(TRACE),_trace)
 REFMODEL := $(wildcard $(ROOT)/refmodel/*.cpp)
 HARNESS := $(filter-out %/main.cpp,$(wildcard $(ROOT)/tb/harness/*.cpp))
 PRIMS := $(wildcard $(ROOT)/tb/prims/*.v)
+PROBES := $(ROOT)/tb/probes/first_cycle_probe.sv
 RTL_LIST := $(ROOT)/flow/rtl.f
 CXXFLAGS := -std=c++17 -O2 -I$(ROOT)/refmodel -I$(ROOT)/tb/harness
 VFLAGS := --cc --exe --build -j $(JOBS) --vpi --no-timing --pins-inout-enables --prefix Vcard \
@@ -34,14 +35,14 @@ tb: $(OBJ)/tb
 
 RTL_FILES := $(wildcard $(addprefix $(ROOT)/,$(shell grep -hoE '[^ ]+\.s?v$$' $(RTL_LIST) 2>/dev/null)))
 
-$(OBJ)/tb: $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp $(wildcard $(ROOT)/tb/harness/*.h) $(PRIMS) \
+$(OBJ)/tb: $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp $(wildcard $(ROOT)/tb/harness/*.h) $(PRIMS) $(PROBES) \
     $(RTL_FILES) $(wildcard $(RTL_LIST))
 	@test -f $(RTL_LIST) || { echo "tb: $(RTL_LIST) is missing"; exit 1; }
 	@mkdir -p $(OBJ)
 	cd $(ROOT) && verilator $(VFLAGS) $(if $(TRACE),$(if $(filter vcd,$(TRACE)),--trace,--trace-fst) --trace-structs) \
 	  --Mdir $(OBJ) -o tb \
 	  --top-module flatey_top $(SIM_PARAMS) \
-	  $(PRIMS) -f $(RTL_LIST) $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp
+	  $(PRIMS) -f $(RTL_LIST) $(PROBES) $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp
 
 run: tb
 	$(OBJ)/tb --jobs $(RUN_JOBS) --suite $(SUITE) --logs $(BUILD)/logs $(RUN_FLAGS) $(CASES)

@@ -159,6 +159,8 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
       }
       if (cmd == "max_latency") spec.check.max_latency = to_ps(t);
       if (cmd == "install_settle") spec.check.install_settle = to_ps(t);
+    } else if (cmd == "first_cycle" && w.size() == 2) {
+      spec.first_cycle.push_back(w[1]);
     } else if (cmd == "seed" && w.size() == 2) {
       if (!parse_number(w[1], spec.seed)) return error("bad seed");
     } else if (cmd == "partner" && w.size() >= 3) {

@@ -65,6 +65,7 @@ struct CaseSpec {
   std::vector<TupleSpec> tuples;
   std::vector<Step> steps;
   std::vector<Latency> latencies;
+  std::vector<std::string> first_cycle;
 };
 
 // cases with the same signature can share one start-up

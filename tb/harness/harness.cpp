@@ -1,4 +1,5 @@
 #include "harness.h"
+#include "probes.h"
 
 #include <algorithm>
 #include <cmath>
@@ -702,6 +703,7 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
   if (!options_.trace.empty() && !sim_.trace(options_.trace, options_.trace_from, options_.trace_to))
     violation("tracing asked for, but the model was built without it (make tb TRACE=1)");
   checker_.configure(spec.check);
+  first_cycle_reset();
   for (auto& l : spec_->latencies) {
     const FlowSpec& f = spec_->flows.at(l.flow);
     checker_.latency_bound(parse_key(build_frame(f.frame), f.port), to_ps(l.bound));
@@ -748,6 +750,7 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
   if (pressure_since_ != FOREVER) checker_.record_pressure(to_ps(pressure_since_), ~0ULL / 4);
 
   sim_.close_trace();
+  check_first_cycle(errors);
   checker_.finish(errors);
   for (auto& f : sim_.failures()) errors.push_back(f);
   char buf[256];
@@ -757,6 +760,28 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
   summary = buf + checker_.summary();
   for (auto& n : checker_.notes()) summary += "\n  note: " + n;
   return errors.empty();
+}
+
+// every probe named by the case must take a transfer in the first cycle in
+// which it is ready after a release; all probes are listed for information
+void Harness::check_first_cycle(std::vector<std::string>& errors) {
+  std::vector<FirstCycle> events = first_cycle_events();
+  for (auto& e : events)
+    printf("  first cycle: %s releases %d ready at once %d taken %d\n", e.scope.c_str(), e.releases, e.first,
+           e.taken);
+  for (auto& name : spec_->first_cycle) {
+    int releases = 0, taken = 0;
+    for (auto& e : events)
+      if (e.scope.find(name) != std::string::npos) {
+        releases += e.releases;
+        taken += e.taken;
+      }
+    if (releases == 0)
+      errors.push_back("first cycle: no ready cycle after a release seen at " + name);
+    else if (taken == 0)
+      errors.push_back("first cycle: no transfer taken at " + name + " in its first ready cycle after " +
+                       std::to_string(releases) + " releases");
+  }
 }
 
 }  // namespace tb

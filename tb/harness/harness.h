@@ -63,6 +63,7 @@ class Harness {
   void on_transmitted(int port, const std::vector<uint8_t>& frame, Fs start, bool good);
   void on_link(int port, bool up, int speed, Fs now);
   void violation(const std::string& text);
+  void check_first_cycle(std::vector<std::string>& errors);
   flatey::FlowKey masked(const MegaflowSpec& m) const;
 
   const CaseSpec* spec_;

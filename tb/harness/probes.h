@@ -1,0 +1,21 @@
+#pragma once
+
+#include <string>
+#include <vector>
+
+namespace tb {
+
+// first-cycle events of the bound probes, per probe scope
+// (scope and lane): releases seen, the port ready in the first cycle after
+// one, and transfers taken in the first ready cycle
+struct FirstCycle {
+  std::string scope;
+  int releases = 0;
+  int first = 0;
+  int taken = 0;
+};
+
+void first_cycle_reset();
+std::vector<FirstCycle> first_cycle_events();
+
+}  // namespace tb

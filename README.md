@@ -43,6 +43,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | clk_core 90 MHz | 65.35 MHz in run 02: a path from the front table through the megaflow engine into the arbiter's punt bucket; the arbiter now registers its result ports (commit after run 02), which has not been placed and routed yet |
 | target | 64K megaflows | hash placement with one candidate slot holds about 41,400 of 65,536 offered megaflows (Derivations); several candidate slots with on-chip fingerprints would fix it and are not built |
 | test (release) | `bar_latency` | its probes queue behind 700 long frames of their own port, so they arrive back to back and port 3 is no longer idle; later probes reach 2.310 us because the fabric gives a sink one cell in five while four other sinks are hungry (about 820 ns per minimum frame against 672 ns). bar_latency_spaced, with each probe right behind a long frame, passes at 1.014 us |
+| test (ci) | `reset_sram_tx` | its first-cycle probe on the SRAM read port takes nothing: the megaflow engine loads a held read into its request register only once `sram_up` is high, so the read is offered one cycle after the port opens |
 | weakness | frames during the clear pass | the ingress holds rx_ready low while one key waits and another is pending, so during the clear pass after a core reset only about two frames per port wait in the ingress ring; the rest fill the MAC's RX FIFO and are then dropped in the MAC without being counted |
 | weakness | RX FIFO full | a frame that arrives while the MAC's RX FIFO is completely full and stores no word is lost without a status word, so no counter sees it |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns behind four other hungry sinks, and 600 ns if the control unit also has a first cell waiting (Derivations) |
