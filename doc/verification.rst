@@ -368,10 +368,14 @@ Running
      - builds the harness around ``flatey_top`` into ``build/tb/obj`` with the files of ``flow/rtl.f``
    * - ``make run CASES=... SUITE=ci|release|all``
      - runs the cases, two at a time (``RUN_JOBS``), logs in ``build/tb/logs``
+   * - ``make coverage``
+     - builds the harness with line coverage into ``build/tb/obj_cov``, runs every case of both suites, merges the counts with ``verilator_coverage`` and prints line coverage per unit with ``scripts/coverage_report.py``, which fails below 90 % in total
    * - ``make icarus``
      - the four-state reset check
    * - ``make -C icarus selftest``
      - the four-state check on the stand-in, clean and with a planted unknown
+
+Line coverage counts the statements of every file of ``flow/rtl.f`` that Verilator instruments, so it includes the logic of the clock-crossing cells and excludes the package and the PLL wrapper, which hold no statements. The report fails when an instrumented file has no record or a record cannot be read.
 
 ``SIM_PARAMS`` passes top-level parameter overrides to Verilator and ``RUN_FLAGS`` passes options to the harness (for example a shortened ``--rx-settle`` that matches them). Verilator builds use at most ``JOBS`` (4) compiler processes.
 

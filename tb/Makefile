@@ -8,7 +8,8 @@ RUN_JOBS ?= 2
 SIM_PARAMS ?=
 RUN_FLAGS ?=
 TRACE ?=
-OBJ := $(BUILD)/obj$(if $(TRACE),_trace)
+COVERAGE ?=
+OBJ := $(BUILD)/obj$(if $(TRACE),_trace)$(if $(COVERAGE),_cov)
 
 REFMODEL := $(wildcard $(ROOT)/refmodel/*.cpp)
 HARNESS := $(filter-out %/main.cpp,$(wildcard $(ROOT)/tb/harness/*.cpp))
@@ -20,7 +21,7 @@ VFLAGS := --cc --exe --build -j $(JOBS) --vpi --no-timing --pins-inout-enables -
   -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial unique \
   -CFLAGS "$(CXXFLAGS)" -LDFLAGS "-lpthread" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb run icarus refmodel-test selftest clean
+.PHONY: tb run coverage icarus refmodel-test selftest clean
 
 # reference model unit tests
 refmodel-test: $(BUILD)/refmodel/refmodel_test
@@ -40,12 +41,25 @@ $(OBJ)/tb: $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp $(wildcard $(ROOT)
 	@test -f $(RTL_LIST) || { echo "tb: $(RTL_LIST) is missing"; exit 1; }
 	@mkdir -p $(OBJ)
 	cd $(ROOT) && verilator $(VFLAGS) $(if $(TRACE),$(if $(filter vcd,$(TRACE)),--trace,--trace-fst) --trace-structs) \
+	  $(if $(COVERAGE),--coverage-line) \
 	  --Mdir $(OBJ) -o tb \
 	  --top-module flatey_top $(SIM_PARAMS) \
 	  $(PRIMS) -f $(RTL_LIST) $(PROBES) $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp
 
+LOGS_DIR ?= $(BUILD)/logs
+
 run: tb
-	$(OBJ)/tb --jobs $(RUN_JOBS) --suite $(SUITE) --logs $(BUILD)/logs $(RUN_FLAGS) $(CASES)
+	$(OBJ)/tb --jobs $(RUN_JOBS) --suite $(SUITE) --logs $(LOGS_DIR) $(RUN_FLAGS) $(CASES)
+
+# line coverage of the RTL over every case, CI and release
+COV_DIR := $(BUILD)/coverage
+
+coverage:
+	rm -rf $(COV_DIR) && mkdir -p $(COV_DIR)
+	-$(MAKE) run COVERAGE=1 SUITE=all BUILD=$(BUILD) RUN_FLAGS="$(RUN_FLAGS)" LOGS_DIR=$(COV_DIR)/logs >$(COV_DIR)/cases.log 2>&1
+	grep -E "^(PASS|FAIL) |passed, .* failed" $(COV_DIR)/cases.log || true
+	verilator_coverage --write-info $(COV_DIR)/lines.info $(COV_DIR)/logs/*.cov
+	python3 $(ROOT)/scripts/coverage_report.py $(COV_DIR)/lines.info $(ROOT)/flow/rtl.f
 
 # harness self-test on a loop-back stand-in for the card
 selftest: $(BUILD)/selftest/selftest

@@ -1,3 +1,6 @@
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 #include <sys/wait.h>
 #include <unistd.h>
 
@@ -101,6 +104,9 @@ int run_group(const std::vector<tb::CaseSpec>& specs, const std::vector<std::str
         }
         print_result(specs[index], passed, case_errors, summary, elapsed(case_begin) + startup_seconds);
         fflush(stdout);
+#if VM_COVERAGE
+        Verilated::threadContextp()->coveragep()->write((logs[index] + ".cov").c_str());
+#endif
         _exit(passed ? 0 : 1);
       }
       children[index] = pid;
