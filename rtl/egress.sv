@@ -252,7 +252,9 @@ module egress
 
       snk_room   <= (11'(MAIN_SIZE) - fill[0]) >= 11'(ROOM) &&
                     (!DUAL || (11'(CTRL_SIZE) - fill[1]) >= 11'(ROOM));
-      snk_hungry <= fetch == F_BODY && started && avail < 11'd16 && avail < 11'(left);
+      // hungry from the header fetch on, so the second cell is asked for
+      // while the first one is still arriving
+      snk_hungry <= fetch == F_BODY && avail < 11'd16 && avail < 11'(left);
     end
   end
 

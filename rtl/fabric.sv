@@ -29,30 +29,37 @@ module fabric
   logic         cur_valid;
   logic [2:0]   cur_src;
   logic [2:0]   cur_snk;
+  logic [N-1:0] cur_snk_hot;
   logic [3:0]   cur_left;
   logic         cur_sof;
   logic         cur_end;
   logic         last_read;
-
-  assign last_read = cur_valid && cur_left == 4'd1;
-
-  // sink locks, one owner bit per pair
-  logic [N-1:0] lock_valid;
-  logic [N-1:0] owned [N];
-  logic [N-1:0] blocked;
-  logic [N-1:0] older [N];
-  logic [N-1:0] turn_mask;
   logic         decide;
 
-  // The choice takes three registered stages. Stage one classes the pairs of
-  // every source from live head, room and lock state. Stage two picks one
-  // source for every sink, in turn among sources that want the same idle
-  // sink, and stage three grants the requested sink that was served least
-  // recently. Grants are at least two cycles apart, so stage two always sees
-  // the lock and busy state of the previous grant. Stage one may not, so a
-  // pair that is no longer free for its source, or whose source is now busy,
-  // sits the round out. A source waits four cycles after its own cell before
-  // its next one, while other sources fill the gap.
+  assign last_read = cur_valid && cur_left == 4'd1;
+  assign decide    = !cur_valid || cur_left == 4'd1;
+
+  // sink state
+  logic [N-1:0] lock_valid;
+  logic [N-1:0] owned [N];
+  logic [N-1:0] older [N];
+  logic [N-1:0] older_next [N];
+  logic [N-1:0] beats [N];
+  logic [N-1:0] turn_mask;
+  logic [N-1:0] settle [2];
+  logic [N-1:0] held;
+
+  // The choice takes three registered stages. Stage one registers the pairs
+  // that every sink could take, stage two picks one source for every sink,
+  // in turn among sources that want the same idle sink, and stage three
+  // grants the sink served least recently in the highest class present. The
+  // next grant is made in the last cycle of a cell, so cells follow each
+  // other on the bus without an idle cycle.
+  //
+  // The request of a sink describes the state of two cycles ago, so a sink
+  // is held out of stage three while its cell is read and for three cycles
+  // after the last word, until stage two has seen its source's fields valid
+  // again. Other sinks, on the same source or not, are not held.
   //
   // Sinks rather than sources take turns. With turns over sources a sink that
   // shares its source with another urgent sink gets only half a share, and a
@@ -82,42 +89,20 @@ module fabric
   logic [3:0]   want_words [N][N];
   logic [N-1:0] want_last [N];
   logic [N-1:0] want_urgent;
-  logic         want_any_urgent;
-  logic         next_any_urgent;
-
-  always_comb begin
-    next_any_urgent = 1'b0;
-    for (int s = 0; s < N; s++)
-      for (int k = 0; k < N; k++)
-        if (src_head[6*s + k] && snk_room[k] && !blocked[s] &&
-            (!lock_valid[k] || (owned[s][k] && snk_hungry[k])))
-          next_any_urgent = 1'b1;
-  end
+  logic [N-1:0] want_first;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      want_urgent     <= '0;
-      want_any_urgent <= 1'b0;
+      want_urgent <= '0;
+      want_first  <= '0;
       for (int s = 0; s < N; s++)
         want[s] <= '0;
     end else begin
-      want_any_urgent <= next_any_urgent;
-      for (int s = 0; s < N; s++) begin
-        logic [N-1:0] eligible;
-        logic [N-1:0] hungry_pair;
-        logic [N-1:0] idle_pair;
-        for (int k = 0; k < N; k++) begin
-          eligible[k]    = src_head[6*s + k] && snk_room[k] && !blocked[s] &&
-                           (!lock_valid[k] || owned[s][k]);
-          hungry_pair[k] = eligible[k] && owned[s][k] && snk_hungry[k];
-          idle_pair[k]   = eligible[k] && !lock_valid[k];
-        end
-        if ((hungry_pair | idle_pair) != '0)
-          want[s] <= hungry_pair | idle_pair;
-        else
-          want[s] <= eligible;
-        want_urgent[s] <= hungry_pair != '0 || idle_pair != '0;
-      end
+      for (int s = 0; s < N; s++)
+        for (int k = 0; k < N; k++)
+          want[s][k] <= src_head[6*s + k] && snk_room[k] && (!lock_valid[k] || owned[s][k]);
+      want_urgent <= ~lock_valid | snk_hungry;
+      want_first  <= ~lock_valid;
     end
   end
 
@@ -131,6 +116,7 @@ module fabric
   // stage two, one source for every sink
   logic [N-1:0] sink_request;
   logic [N-1:0] sink_src_hot [N];
+  logic [N-1:0] sink_turn [N];
   logic [2:0]   sink_src [N];
   logic [3:0]   sink_words [N];
   logic [N-1:0] sink_end;
@@ -142,7 +128,8 @@ module fabric
       sink_end     <= '0;
       sink_first   <= '0;
       for (int k = 0; k < N; k++) begin
-        sink_src_hot[k] <= '0;
+        sink_src_hot[k]   <= '0;
+        sink_turn[k] <= '0;
         sink_src[k]     <= '0;
         sink_words[k]   <= '0;
       end
@@ -154,8 +141,7 @@ module fabric
         logic [3:0]   words;
         logic         last;
         for (int s = 0; s < N; s++)
-          candidate[s] = want[s][k] && !blocked[s] && (!lock_valid[k] || owned[s][k]) &&
-                         (want_urgent[s] || !want_any_urgent);
+          candidate[s] = want[s][k];
         pick   = rotate_pick(candidate, turn_mask);
         source = '0;
         words  = '0;
@@ -168,32 +154,50 @@ module fabric
           end
         sink_request[k] <= candidate != '0;
         sink_src_hot[k] <= pick;
+        // sources above the pick, the turn mask after a grant
+        for (int s = 0; s < N; s++)
+          sink_turn[k][s] <= (pick & ((N'(1) << s) - N'(1))) != '0;
         sink_src[k]     <= source;
         sink_words[k]   <= words;
         sink_end[k]     <= last;
-        sink_first[k]   <= !lock_valid[k];
+        sink_first[k]   <= want_first[k];
       end
     end
   end
 
   // stage three, the requested sink served least recently
+  // beats[j][k] is set when j goes ahead of k: j is urgent and k is not, or
+  // both are in one class and j was served before k. It is registered from
+  // the next order and class, to keep the order out of the grant path.
+  logic [N-1:0] open;
   logic [N-1:0] g_snk_hot;
+  logic [N-1:0] g_snk_taken;
   logic         grant;
 
-  always_comb
+  always_comb begin
+    open = sink_request & ~held;
     for (int k = 0; k < N; k++) begin
-      g_snk_hot[k] = sink_request[k];
+      g_snk_hot[k] = open[k];
       for (int j = 0; j < N; j++)
-        if (j != k && sink_request[j] && !older[k][j])
+        if (j != k && open[j] && beats[j][k])
           g_snk_hot[k] = 1'b0;
     end
+  end
 
-  assign grant = decide && sink_request != '0;
+  assign grant       = decide && open != '0;
+  assign g_snk_taken = decide ? g_snk_hot : '0;
+
+  // the granted sink becomes the one served last
+  always_comb
+    for (int d = 0; d < N; d++)
+      for (int k = 0; k < N; k++)
+        older_next[d][k] = k != d && (g_snk_taken[k] || (!g_snk_taken[d] && older[d][k]));
 
   assign fab_rd_sink = cur_snk;
 
   // selected fields, and-or over the one-hot grant
   logic [N-1:0] g_hot;
+  logic [N-1:0] g_turn;
   logic [2:0]   g_src;
   logic [2:0]   g_snk;
   logic [3:0]   g_words;
@@ -202,6 +206,7 @@ module fabric
 
   always_comb begin
     g_hot   = '0;
+    g_turn  = '0;
     g_src   = '0;
     g_snk   = '0;
     g_words = '0;
@@ -209,6 +214,7 @@ module fabric
     g_end   = 1'b0;
     for (int k = 0; k < N; k++)
       if (g_snk_hot[k]) begin
+        g_turn  = g_turn | sink_turn[k];
         g_hot   = g_hot | sink_src_hot[k];
         g_src   = g_src | sink_src[k];
         g_snk   = g_snk | 3'(k);
@@ -220,61 +226,60 @@ module fabric
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      cur_valid    <= 1'b0;
-      fab_rd       <= '0;
-      cur_snk      <= '0;
-      cur_left     <= '0;
-      cur_sof      <= 1'b0;
-      cur_end      <= 1'b0;
-      cur_src      <= '0;
-      lock_valid   <= '0;
-      blocked      <= '0;
-      turn_mask    <= '1;
-      decide       <= 1'b0;
-      for (int d = 0; d < N; d++)
+      cur_valid   <= 1'b0;
+      fab_rd      <= '0;
+      cur_snk     <= '0;
+      cur_snk_hot <= '0;
+      cur_left    <= '0;
+      cur_sof     <= 1'b0;
+      cur_end     <= 1'b0;
+      cur_src     <= '0;
+      lock_valid  <= '0;
+      turn_mask   <= '1;
+      settle[0]   <= '0;
+      settle[1]   <= '0;
+      held        <= '0;
+      for (int d = 0; d < N; d++) begin
         older[d] <= N'((1 << N) - (2 << d));
+        beats[d] <= N'((1 << N) - (2 << d));
+      end
       for (int s = 0; s < N; s++)
         owned[s] <= '0;
     end else begin
-      // a source is blocked while it is read and in the cycle after its cell
-      blocked <= (grant ? g_hot : '0) | fab_rd;
+      // held while read and for three cycles after the last read
+      settle[0] <= last_read ? cur_snk_hot : '0;
+      settle[1] <= settle[0];
+      held      <= g_snk_taken | (cur_valid ? cur_snk_hot : '0) | settle[0] | settle[1];
 
-      if (cur_valid) begin
+      // the fields of an empty grant are zero
+      if (decide) begin
+        cur_valid   <= grant;
+        fab_rd      <= g_hot;
+        cur_src     <= g_src;
+        cur_snk     <= g_snk;
+        cur_snk_hot <= g_snk_hot;
+        cur_left    <= g_words;
+        cur_sof     <= g_first;
+        cur_end     <= g_end;
+      end else begin
         cur_left <= cur_left - 4'd1;
         cur_sof  <= 1'b0;
       end
-      if (last_read) begin
-        cur_valid <= 1'b0;
-        fab_rd    <= '0;
-      end
 
-      // decide is registered: no grant in the cycle after one, and a grant is
-      // due when the cell reading now or next cycle ends
-      decide  <= !grant && (!cur_valid || cur_left <= 4'd2);
-      if (grant) begin
-        cur_valid <= 1'b1;
-        fab_rd    <= g_hot;
-        cur_src   <= g_src;
-        cur_snk   <= g_snk;
-        cur_left  <= g_words;
-        cur_sof   <= g_first;
-        cur_end   <= g_end;
-        for (int s = 0; s < N; s++)
-          turn_mask[s] <= s > int'(g_src);
-        for (int d = 0; d < N; d++) begin
-          if (g_snk_hot[d]) begin
-            lock_valid[d] <= !g_end;
-            for (int s = 0; s < N; s++)
-              owned[s][d] <= !g_end && g_hot[s];
-          end
+      if (grant)
+        turn_mask <= g_turn;
 
-          // the granted sink becomes the one served last
-          for (int k = 0; k < N; k++)
-            if (k != d && g_snk_hot[k])
-              older[d][k] <= 1'b1;
-          if (g_snk_hot[d])
-            older[d] <= '0;
+      for (int d = 0; d < N; d++)
+        if (g_snk_taken[d]) begin
+          lock_valid[d] <= !g_end;
+          for (int s = 0; s < N; s++)
+            owned[s][d] <= !g_end && g_hot[s];
         end
+
+      for (int d = 0; d < N; d++) begin
+        older[d] <= older_next[d];
+        for (int k = 0; k < N; k++)
+          beats[d][k] <= want_urgent[d] != want_urgent[k] ? want_urgent[d] : older_next[d][k];
       end
     end
   end

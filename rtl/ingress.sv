@@ -420,8 +420,9 @@ module ingress
 
   // copies left per frame
   // The count has one write port, so a copy that ends in a release cycle is
-  // taken off one cycle later. Copies end at least three cycles apart and
-  // releases come every third cycle, so one cycle of delay always suffices.
+  // taken off one cycle later. A last cell has at least two words, so copies
+  // end at least two cycles apart, and releases come every third cycle, so
+  // one cycle of delay always suffices.
   // The count needs no reset because a frame is reclaimed only once released.
   logic [2:0] copies [RING];
   logic       copy_done;
@@ -571,8 +572,8 @@ module ingress
   always_comb
     for (int d = 0; d < 6; d++) begin
       src_head[d]             = head_valid[d];
-      src_cell_words[4*d +: 4] = head_left[d] >= 8'd8 ? 4'd8 : head_left[d][3:0];
-      src_cell_last[d]        = head_left[d] <= 8'd8;
+      src_cell_words[4*d +: 4] = head_left[d] >= 8'd10 ? 4'd8 : head_left[d][3:0];
+      src_cell_last[d]        = head_left[d] <= 8'd9;
     end
 
   // head loader, two stages

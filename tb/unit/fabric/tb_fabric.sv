@@ -51,7 +51,9 @@ module tb_fabric;
   // largest next cell per pair; below eight only in the short cell runs
   int cell_cap [N][N];
   bit short_cells = 0;
-  bit cool [N];
+  // the last nine words of a frame go as one cell, as the ingress sends them
+  bit merge_tail = 1;
+  bit cool [N][N];
   int pipe_src_valid [N][2];
   logic [63:0] pipe_word [N][2];
   logic pipe_lastw [N][2];
@@ -67,6 +69,11 @@ module tb_fabric;
     return 1 + (len + 7) / 8;
   endfunction
 
+  function automatic int next_cell(input int s, input int d, input int left);
+    if (merge_tail && cell_cap[s][d] == 8 && left == 9) return 9;
+    return left >= cell_cap[s][d] ? cell_cap[s][d] : left;
+  endfunction
+
   function automatic logic [63:0] word_of(input int s, input int d, input int seq, input int pos, input int len);
     if (pos == 0) return {36'd0, 1'b0, 8'd0, 1'b0, 3'd0, 1'b0, 3'(s), 11'(len)};
     return {8'ha5, 4'(s), 4'(d), 16'(seq), 16'(pos), 16'(len)};
@@ -77,16 +84,17 @@ module tb_fabric;
     for (int s = 0; s < N; s++) begin
       for (int d = 0; d < N; d++) begin
         int left;
-        if (cool[s]) begin
-          // stale fields in the cycle after a cell, as the contract allows
+        if (cool[s][d]) begin
+          // stale fields for the sink in the cycle after its cell, as the
+          // contract allows
           src_head[6*s + d] = $urandom_range(0, 1);
           src_cell_words[24*s + 4*d +: 4] = 4'($urandom_range(0, 15));
           src_cell_last[6*s + d] = $urandom_range(0, 1);
         end else if (q_size(s, d) > 0) begin
           left = frame_words(q_front(s, d)) - q_pos[s][d];
           src_head[6*s + d] = 1;
-          src_cell_words[24*s + 4*d +: 4] = left >= cell_cap[s][d] ? 4'(cell_cap[s][d]) : 4'(left);
-          src_cell_last[6*s + d] = left <= cell_cap[s][d];
+          src_cell_words[24*s + 4*d +: 4] = 4'(next_cell(s, d, left));
+          src_cell_last[6*s + d] = next_cell(s, d, left) == left;
         end else begin
           src_head[6*s + d] = 0;
           src_cell_words[24*s + 4*d +: 4] = 0;
@@ -110,13 +118,13 @@ module tb_fabric;
     end
     for (int s = 0; s < N; s++) begin
       bit was_cool;
-      was_cool = cool[s];
-      cool[s] = 0;
+      was_cool = cool[s][sink];
+      for (int d = 0; d < N; d++) cool[s][d] = 0;
       if (rd[s]) begin
         int d, len, w;
         d = sink;
         read_cycles++;
-        if (was_cool) fail($sformatf("read of source %0d in the cycle after its cell", s));
+        if (was_cool) fail($sformatf("read of source %0d sink %0d in the cycle after its cell", s, d));
         if (q_size(s, d) == 0) begin
           fail($sformatf("read of source %0d sink %0d with no frame", s, d));
           continue;
@@ -124,7 +132,7 @@ module tb_fabric;
         len = q_front(s, d);
         w = frame_words(len);
         if (cell_left[s] == 0) begin
-          cell_left[s] = w - q_pos[s][d] >= cell_cap[s][d] ? cell_cap[s][d] : w - q_pos[s][d];
+          cell_left[s] = next_cell(s, d, w - q_pos[s][d]);
           cell_snk[s] = d;
           cells++;
           if (measure_wait[s][d] && q_pos[s][d] == 0) begin
@@ -143,7 +151,7 @@ module tb_fabric;
         q_pos[s][d]++;
         cell_left[s]--;
         if (cell_left[s] == 0) begin
-          cool[s] = 1;
+          cool[s][d] = 1;
           cell_cap[s][d] = short_cells ? $urandom_range(1, 8) : 8;
         end
         if (q_pos[s][d] == w) begin
@@ -169,12 +177,27 @@ module tb_fabric;
   real drain_rate [N];
   real drain_acc [N];
   int sink_frames [N];
+  // cycles since the head frame of the queue reached the wire side
+  int head_age [N];
+  // the egress raises hungry five cycles after the header word reaches it
+  int hungry_delay = 5;
+  // longest wait between two words of one frame, and frame starts, per sink
+  int last_word_at [N];
+  int max_gap [N];
+  int frame_starts [N];
+  int first_start_at [N];
+  int last_start_at [N];
+  int max_start_gap [N];
 
   task automatic sink_word(input int d);
     int s;
     s = snk_src;
     words_moved++;
     if (rx_lock[d] < 0) begin
+      if (frame_starts[d] == 0) first_start_at[d] = cycle;
+      else if (cycle - last_start_at[d] > max_start_gap[d]) max_start_gap[d] = cycle - last_start_at[d];
+      frame_starts[d]++;
+      last_start_at[d] = cycle;
       if (!snk_sof) fail($sformatf("sink %0d frame without start", d));
       rx_lock[d] = s;
       rx_pos[d] = 0;
@@ -185,6 +208,7 @@ module tb_fabric;
       fq_wr[d]++;
     end else begin
       if (snk_sof) fail($sformatf("sink %0d start inside a frame", d));
+      if (cycle - last_word_at[d] > max_gap[d]) max_gap[d] = cycle - last_word_at[d];
       if (s != rx_lock[d]) fail($sformatf("sink %0d interleaved sources %0d and %0d", d, rx_lock[d], s));
       if (snk_data !== word_of(s, d, rx_expect_seq[s][d], rx_pos[d], rx_len[d]))
         fail($sformatf("sink %0d data from %0d seq %0d word %0d", d, s, rx_expect_seq[s][d], rx_pos[d]));
@@ -193,6 +217,7 @@ module tb_fabric;
       held_buf[d][(fq_wr[d] - 1) % 64]++;
     else
       arrive_frame[d][0] = fq_wr[d] - 1;
+    last_word_at[d] = cycle;
     fill[d]++;
     if (fill[d] > QCAP) fail($sformatf("sink %0d overflow", d));
     rx_pos[d]++;
@@ -246,11 +271,16 @@ module tb_fabric;
           fq_rd[d]++;
           sent_of_head[d] = 0;
           underrun_seen[d] = 0;
+          head_age[d] = 0;
         end
       end
       if (drain_acc[d] > 1.0) drain_acc[d] = 1.0;
-      sending = (fq_wr[d] - fq_rd[d]) > 0 && sent_of_head[d] > 0;
-      snk_hungry[d] = sending && held_buf[d][fq_rd[d] % 64] - sent_of_head[d] < 16 && held_buf[d][fq_rd[d] % 64] < total_buf[d][fq_rd[d] % 64];
+      // hungry from the fetch of the head frame's header, before its start
+      sending = (fq_wr[d] - fq_rd[d]) > 0 && held_buf[d][fq_rd[d] % 64] > 0;
+      if (sending) head_age[d]++;
+      snk_hungry[d] = sending && head_age[d] > hungry_delay &&
+                      held_buf[d][fq_rd[d] % 64] - sent_of_head[d] < 16 &&
+                      held_buf[d][fq_rd[d] % 64] < total_buf[d][fq_rd[d] % 64];
       snk_room[d] = QCAP - fill[d] >= 40;
     end
   endtask
@@ -279,29 +309,31 @@ module tb_fabric;
   end
   bit watch [N][N];
 
-  // stage two of the fabric sees a wanted pair whose sink another source
-  // has locked in the meantime
+  // stage two holds a pick for a sink that another source has locked in the
+  // meantime; the sink must be held out of the grant until it is fresh
   int stale_rounds = 0;
   always @(negedge clk)
     if (!rst)
-      for (int s = 0; s < N; s++)
-        if ((dut.want[s] & dut.lock_valid & ~dut.owned[s]) != '0) stale_rounds++;
+      for (int k = 0; k < N; k++)
+        for (int s = 0; s < N; s++)
+          if (dut.sink_request[k] && dut.lock_valid[k] && dut.sink_src_hot[k][s] && !dut.owned[s][k])
+            stale_rounds++;
 
   task automatic reset_state();
     for (int s = 0; s < N; s++) begin
-      cell_left[s] = 0; cool[s] = 0;
+      cell_left[s] = 0;
       pipe_src_valid[s][0] = 0; pipe_src_valid[s][1] = 0;
       pipe_lastw[s][0] = 0; pipe_lastw[s][1] = 0;
       for (int d = 0; d < N; d++) begin
         q_rd[s][d] = 0; q_wr[s][d] = 0; q_seq[s][d] = 0; q_pos[s][d] = 0;
         cell_cap[s][d] = short_cells ? $urandom_range(1, 8) : 8;
-        rx_expect_seq[s][d] = 0; measure_wait[s][d] = 0; watch[s][d] = 0;
+        rx_expect_seq[s][d] = 0; measure_wait[s][d] = 0; watch[s][d] = 0; cool[s][d] = 0;
       end
     end
     for (int d = 0; d < N; d++) begin
       rx_lock[d] = -1; fill[d] = 0; fq_rd[d] = 0; fq_wr[d] = 0;
       sent_of_head[d] = 0; drain_rate[d] = 1.0; drain_acc[d] = 0; sink_frames[d] = 0;
-      underrun_seen[d] = 0;
+      underrun_seen[d] = 0; head_age[d] = 0; max_gap[d] = 0; frame_starts[d] = 0; max_start_gap[d] = 0;
       for (int i = 0; i < 16; i++) arrive_frame[d][i] = -1;
     end
   endtask
@@ -344,14 +376,19 @@ module tb_fabric;
     if (max_wait > bound) fail($sformatf("first cell to an idle sink waited %0d cells", max_wait));
   endtask
 
-  // throughput: every source into its own sink, sinks never full
-  task automatic throughput(input int len, input real need, input real figure, input string name);
-    int w0, c0, r0, cells0, w1, c1, cells1;
-    real rate, idle_per_cell;
+  // bounds from Derivations, fabric and output queue: cells of up to nine
+  // words follow each other with no idle cycle, so every other sink takes at
+  // most nine words between two cells of one sink
+  localparam int MAX_CELL = 9;
+
+  // throughput: every source into one of several sinks, sinks never full
+  task automatic throughput(input int len, input int sinks, input real need, input string name);
+    int w0, c0, cells0, w1, c1, cells1;
+    real rate;
     reset_state();
     for (int s = 0; s < N; s++)
       for (int k = 0; k < 4000 / frame_words(len) + 4; k++)
-        q_push(s, (s + 1) % N, len);
+        q_push(s, (s + 1) % sinks, len);
     // sinks drain at gigabit rate, so hungry priority acts as on the card
     for (int d = 0; d < N; d++) drain_rate[d] = 1.0 / 5.76;
     repeat (200) @(posedge clk);
@@ -359,12 +396,65 @@ module tb_fabric;
     repeat (3000) @(posedge clk);
     w1 = words_moved; c1 = cycle; cells1 = cells;
     rate = real'(w1 - w0) / real'(c1 - c0);
-    idle_per_cell = real'((c1 - c0) - (w1 - w0)) / real'(cells1 - cells0);
-    $display("throughput %s: %0d words in %0d cycles, %0.3f words a cycle, %0.1f M words/s at 90 MHz, %0.3f idle cycles a cell",
-             name, w1 - w0, c1 - c0, rate, rate * 90.0, idle_per_cell);
+    $display("throughput %s: %0d words in %0d cycles, %0.3f words a cycle, %0.1f M words/s at 90 MHz, %0d cells",
+             name, w1 - w0, c1 - c0, rate, rate * 90.0, cells1 - cells0);
     if (rate * 90.0 < need) fail($sformatf("%s throughput %0.1f below %0.1f M words/s", name, rate * 90.0, need));
-    if (rate * 90.0 < figure) fail($sformatf("%s throughput %0.1f below the design figure %0.1f M words/s", name, rate * 90.0, figure));
-    if (idle_per_cell > 1.0) fail($sformatf("%s more than one idle cycle a cell", name));
+    if (w1 - w0 != c1 - c0) fail($sformatf("%s %0d idle bus cycles with cells waiting", name, (c1 - c0) - (w1 - w0)));
+    idle_wait();
+  endtask
+
+  // Minimum frames from source 0 to sink 3 while the other sinks take long
+  // frames and drain at once, so they stay hungry. Sink 3 must get a frame
+  // at least every nine words of its own and nine of each other sink.
+  task automatic min_frame_supply(input int others, input string name);
+    int sinks [5], sources [5];
+    int bound, c0, f0, per_frame, hungry_cycles;
+    sinks = '{0, 1, 2, 4, 5};
+    sources = '{1, 2, 4, 5, 1};
+    reset_state();
+    bound = MAX_CELL * (others + 1);
+    for (int i = 0; i < others; i++)
+      for (int k = 0; k < 10; k++) q_push(sources[i], sinks[i], 1514);
+    for (int k = 0; k < 200; k++) q_push(0, 3, 60);
+    repeat (300) @(posedge clk);
+    max_start_gap[3] = 0;
+    c0 = cycle; f0 = frame_starts[3];
+    hungry_cycles = 0;
+    repeat (4000) begin
+      @(posedge clk);
+      for (int i = 0; i < others; i++) hungry_cycles += snk_hungry[sinks[i]];
+    end
+    per_frame = (cycle - c0) / (frame_starts[3] - f0);
+    $display("supply, %s: a minimum frame every %0d cycles on average, %0d at most (%0.0f ns), bound %0d (%0.0f ns), wire 60.5, others hungry %0.2f of the time",
+             name, per_frame, max_start_gap[3], max_start_gap[3] * 100.0 / 9.0, bound, bound * 100.0 / 9.0,
+             real'(hungry_cycles) / (4000.0 * others));
+    if (max_start_gap[3] > bound) fail($sformatf("supply %s: %0d cycles between frames, bound %0d", name, max_start_gap[3], bound));
+    if (hungry_cycles < 4000 * others * 9 / 10) fail($sformatf("supply %s: other sinks not hungry", name));
+    idle_wait();
+  endtask
+
+  // A long frame to sink 3 while the four other egress sinks and the control
+  // sink each have a first cell of nine words waiting all the time. Between
+  // two cells of the frame each of them takes at most one cell.
+  task automatic refill_gap(input string name);
+    int sinks [5], sources [5];
+    int bound;
+    sinks = '{0, 1, 2, 4, 5};
+    sources = '{1, 2, 4, 5, 1};
+    reset_state();
+    bound = 5 * MAX_CELL + 1;
+    for (int i = 0; i < 5; i++)
+      for (int k = 0; k < 150; k++) q_push(sources[i], sinks[i], 60);
+    for (int k = 0; k < 8; k++) q_push(0, 3, 1514);
+    repeat (300) @(posedge clk);
+    max_gap[3] = 0;
+    repeat (6000) @(posedge clk);
+    // a frame still waiting for its next cell counts too
+    if (rx_lock[3] >= 0 && cycle - last_word_at[3] > max_gap[3]) max_gap[3] = cycle - last_word_at[3];
+    $display("refill, %s: %0d frames to sink 3, longest wait between two cells %0d cycles (%0.0f ns), bound %0d (%0.0f ns)",
+             name, sink_frames[3], max_gap[3], max_gap[3] * 100.0 / 9.0, bound, bound * 100.0 / 9.0);
+    if (max_gap[3] > bound) fail($sformatf("refill %s: %0d cycles between cells, bound %0d", name, max_gap[3], bound));
+    if (sink_frames[3] < 2) fail($sformatf("refill %s: too few frames", name));
     idle_wait();
   endtask
 
@@ -399,13 +489,26 @@ module tb_fabric;
   endtask
 
   initial begin
+    // plusargs for runs that must fail: sources that never merge a tail, a
+    // sink that raises hungry late
+    if ($test$plusargs("no_merge")) merge_tail = 0;
+    void'($value$plusargs("hungry_delay=%d", hungry_delay));
     reset_state();
     repeat (5) @(posedge clk);
     #1 rst = 0;
     repeat (5) @(posedge clk);
 
-    throughput(1514, 78.0, 89.9, "1518-byte frames");
-    throughput(60, 67.0, 80.9, "64-byte frames");
+    throughput(1514, 6, 78.0, "1518-byte frames, six sinks");
+    throughput(60, 6, 67.0, "64-byte frames, six sinks");
+    throughput(60, 2, 67.0, "64-byte frames, two sinks");
+    throughput(124, 3, 67.0, "128-byte frames, three sinks");
+    short_cells = 1;
+    throughput(200, 6, 67.0, "cells of one to eight words, six sinks");
+    short_cells = 0;
+
+    min_frame_supply(4, "four other sinks hungry");
+    min_frame_supply(5, "five other sinks hungry");
+    refill_gap("five other sinks urgent");
 
     // one source alone, to show the gap after its own cells
     begin

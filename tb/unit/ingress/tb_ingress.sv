@@ -386,7 +386,7 @@ module tb_ingress;
     if (cell_left > 0) begin
       fab_rd = 1;
       cell_left--;
-      if (cell_left == 0) gap = 1;
+      if (cell_left == 0) gap = $urandom_range(0, 1);
     end else if (gap) begin
       gap = 0;
     end else if (!fab_stop && src_head != 0) begin
@@ -394,10 +394,10 @@ module tb_ingress;
       do d = $urandom_range(0, 5); while (!src_head[d]);
       fab_rd_sink = 3'(d);
       cell_left = src_cell_words[4*d +: 4];
-      if (cell_left < 1 || cell_left > 8) fail("cell size");
+      if (cell_left < 1 || cell_left > 9 || (cell_left == 9 && !src_cell_last[d])) fail("cell size");
       fab_rd = 1;
       cell_left--;
-      if (cell_left == 0) gap = 1;
+      if (cell_left == 0) gap = $urandom_range(0, 1);
     end
     if (fab_rd) begin
       pipe_valid[0] = 1;
@@ -407,9 +407,13 @@ module tb_ingress;
 
   // A copy count decrement is held over a release cycle, so the next frame
   // must not end on the fabric while one is held.
+  int ends_at_release = 0;
   always @(negedge clk)
-    if (!rst && dut.copy_done && dut.do_release && fab_rd && dut.rd_last)
-      fail("frame ended while a copy count decrement was held");
+    if (!rst) begin
+      if (dut.copy_done && dut.do_release && fab_rd && dut.rd_last)
+        fail("frame ended while a copy count decrement was held");
+      if (dut.copy_done && dut.do_release) ends_at_release++;
+    end
 
   // statistics
   int st [8];
@@ -673,6 +677,9 @@ module tb_ingress;
       if (st[i] != exp_st[i]) fail($sformatf("stat bit %0d counted %0d expected %0d", i, st[i], exp_st[i]));
     $display("stats: good %0d fcs %0d length %0d truncated %0d full %0d dropped %0d control %0d punt %0d",
              st[0], st[1], st[2], st[3], st[4], st[5], st[6], st[7]);
+
+    $display("order: %0d copies ended in a release cycle", ends_at_release);
+    if (ends_at_release == 0) fail("no copy ended in a release cycle");
 
     if (errors == 0) $display("TEST PASSED ingress PORT=%0d frames=%0d", PORT, nframes);
     else $display("TEST FAILED ingress PORT=%0d errors=%0d", PORT, errors);
