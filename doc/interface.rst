@@ -346,7 +346,7 @@ Fabric
      - source s: bit d set when a frame for sink d is at the head of its queue for d
    * - ``src_cell_words``
      - 24
-     - four bits for each sink: words in the next cell, 1 to 8
+     - four bits for each sink: words in the next cell, 1 to 9, and 9 only for a cell that ends the frame
    * - ``src_cell_last``
      - 6
      - that cell ends the frame
@@ -369,7 +369,7 @@ Fabric
      - 1
      - the sink needs its next cell soon (see *Specification*, fabric)
 
-A source's head and cell fields are valid again from the second cycle after the last read of a cell from it. The arbitration rules are in *Specification*, fabric.
+A source's head and cell fields for a sink are valid again from the second cycle after the last read of a cell for that sink. Its fields for other sinks stay valid while it is read, and the fabric may read it in consecutive cycles for different sinks. The arbitration rules are in *Specification*, fabric.
 
 Egress
 ~~~~~~

@@ -82,13 +82,13 @@ The RTL deviates from this. The ingress holds ``rx_ready`` low while one key wai
 Fabric
 ~~~~~~
 
-A frame crosses the fabric as one header word followed by ceil(len/8) data words. It is cut into cells of at most eight words, the first cell starting with the header word, and the words of one cell are read on consecutive cycles. A sink is locked to one source from the header word to the last word, so the frames in one output queue never interleave. A source may interleave cells of frames bound to different sinks.
+A frame crosses the fabric as one header word followed by ceil(len/8) data words. It is cut into cells of eight words, the first cell starting with the header word, and an ingress unit sends the last nine words of a frame as one cell, so a 64-byte frame is a single cell. The control unit sends its last cell in at most eight words. The words of one cell are read on consecutive cycles. A sink is locked to one source from the header word to the last word, so the frames in one output queue never interleave. A source may interleave cells of frames bound to different sinks.
 
-Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry while it is sending a frame toward its MAC, has fewer than 16 words of the frame in its queue and has not yet received the frame's last word. The fabric reads a cell for a sink only while the sink has room for 40 more words.
+Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry from the fetch of a frame's header toward its MAC while it has fewer than 16 words of the frame in its queue and has not yet received the frame's last word, so a frame asks for its second cell while the first is still arriving. The fabric reads a cell for a sink only while the sink has room for 40 more words.
 
-Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a sink that receives short frames gets fewer words per turn than a sink that receives long ones (see *Derivations*, output queue).
+Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a frame whose last cell is short gets fewer words in that turn than a frame of long cells (see *Derivations*, output queue).
 
-The choice is made in three registered stages: the pairs of every source are classed, one source is picked for every sink, and one sink is granted. Grants are at least two cycles apart. A cell of two or more words is followed by the next cell without an idle cycle, and a one-word cell costs one idle cycle. After the last read of a cell from a source, that source is not read in the next cycle, and a source alone waits four cycles between its cells. The fabric unit testbench measured 90.0 M words a second with 1518-byte frames and 81.0 M with 64-byte frames from six sources. A first cell to an idle sink waited at most 2 cells, both with four other sinks draining long frames at gigabit rate and with five. The budget for that wait is six cells.
+The choice is made in three registered stages: the pairs of every sink are registered, one source is picked for every sink, and one sink is granted. The next grant is made in the last cycle of a cell, so cells follow each other on the bus without an idle cycle, whether they come from one source or from several. A sink is held out of the grant while its cell is read and for three cycles after its last word, until the fields of its source have been seen valid again, so a sink alone waits four cycles between its cells. The fabric unit testbench (commit 2e0f3cd) measured 90.0 M words a second with 1518-byte and 64-byte frames from six sources, and with cells of one to eight words. A first cell to an idle sink waited at most 1 cell, both with four other sinks draining long frames at gigabit rate and with five. The budget for that wait is one nine-word cell for each other sink (see *Derivations*, latency).
 
 Egress
 ~~~~~~

@@ -23,11 +23,13 @@ PPM = 100e-6
 
 # fabric
 CELL_WORDS = 8
+MAX_CELL_WORDS = 9
 FABRIC_RD_LATENCY = 2
 HUNGRY_WORDS = 16
 ROOM_WORDS = 40
-FIRST_CELL_WAIT_CELLS = 6
-HUNGRY_DELAY = 3
+GRANT_STAGES = 3
+HOLD_CYCLES = 3
+HUNGRY_AFTER_HEADER = 5
 FABRIC_SINKS = 6
 
 # buffers
@@ -78,7 +80,16 @@ def fabric_words(frame):
 
 
 def cells(words):
-    return math.ceil(words / CELL_WORDS)
+    return 1 if words <= MAX_CELL_WORDS else 1 + cells(words - CELL_WORDS)
+
+
+# every other sink takes at most one cell between two cells of one sink
+def others_turns(others):
+    return others * MAX_CELL_WORDS
+
+
+def first_cell_wait():
+    return others_turns(FABRIC_SINKS - 1) + GRANT_STAGES
 
 
 def ns(cycles, freq):
@@ -139,6 +150,7 @@ def fabric_tables():
                          f"{mega(peak_cells[1])} M/s at {peak_cells[0]} bytes")
     figures = [
         ["Peak fabric load", f"{mega(peak[1])} Mword/s at {peak[0]} bytes", f"{F_CORE / 1e6:.0f} Mword/s", status],
+        ["Idle bus cycles between cells of different sinks", "0", "", "info"],
         ["Peak with one idle cycle per cell", f"{mega(peak_cells[1])} M/s at {peak_cells[0]} bytes",
          f"{F_CORE / 1e6:.0f} M/s", status_cells],
     ]
@@ -215,7 +227,6 @@ def sram_tables():
 # latency from last byte in to first byte out
 def latency_tables():
     admission = MISSES_IN_FLIGHT * INSTALL_HOLD + (PORTS - 1) * FRONT_SPACING
-    first_cell_wait = FIRST_CELL_WAIT_CELLS * CELL_WORDS
     terms = [
         ["RX MAC, FCS check to FIFO write", "rx", 6],
         ["RX FIFO crossing", "core", 4],
@@ -223,9 +234,10 @@ def latency_tables():
         ["Lookup admission wait, worst", "core", admission],
         ["Front pipeline F0 to F6", "core", FRONT_STAGES],
         ["Result through the arbiter to ingress", "core", 2],
+        ["Arbiter result port register", "core", 1],
         ["Per-sink queue head to fabric request", "core", 2],
-        ["Fabric wait for the first cell to an idle sink", "core", first_cell_wait],
-        ["First cell and read latency", "core", CELL_WORDS + FABRIC_RD_LATENCY],
+        ["Fabric wait for the first cell to an idle sink", "core", first_cell_wait()],
+        ["First cell and read latency", "core", MAX_CELL_WORDS + FABRIC_RD_LATENCY],
         ["Egress start and TX FIFO write", "core", 4],
         ["TX FIFO crossing", "tx", 4],
         ["TX MAC to the first preamble nibble", "tx", 3],
@@ -257,34 +269,56 @@ def queue_tables(worst_miss):
     # cover from the start: the header slot becomes the preamble
     cover = (START_WORDS + 1) * ns(1, LINE_BPS / 64)
 
-    # hungry from the start, behind the cell in progress and one urgent cell per other sink
-    refill_egress = HUNGRY_DELAY + CELL_WORDS + (PORTS - 1) * CELL_WORDS + FABRIC_RD_LATENCY + 1
-    refill_cycles = HUNGRY_DELAY + CELL_WORDS + (FABRIC_SINKS - 1) * CELL_WORDS + FABRIC_RD_LATENCY + 1
-    refill_four = ns(refill_egress, F_CORE)
-    refill = ns(refill_cycles, F_CORE)
+    # The sink is hungry from its header fetch, so its request reaches the
+    # grant stage before any other sink can take a second cell. Counted from
+    # the first read of the first cell: the other sink granted after it reads
+    # one word, is held, and may be granted again.
+    request_at = FABRIC_RD_LATENCY + 1 + HUNGRY_AFTER_HEADER + GRANT_STAGES - 1
+    second_turn_at = CELL_WORDS + HOLD_CYCLES + 1
+    status_request = check("hungry flag ahead of a second turn of another sink", request_at <= second_turn_at,
+                           f"cycle {request_at} against cycle {second_turn_at}")
+
+    # The frame starts the cycle after its seventh data word is written, and
+    # the second cell's first word is written when the other sinks' cells
+    # have passed, with no idle cycle between cells.
+    refill_four = ns(others_turns(PORTS - 1) + 1, F_CORE)
+    refill = ns(others_turns(FABRIC_SINKS - 1) + 1, F_CORE)
     status_four = check("refill behind the four other egress sinks", refill_four <= cover,
                         f"{refill_four:.0f} ns against {cover:.0f} ns")
     status_refill = check("refill of a frame started on one cell", refill <= cover,
                           f"{refill:.0f} ns against {cover:.0f} ns")
-    hungry_supply = CELL_WORDS / (PORTS * CELL_WORDS / F_CORE)
+    hungry_supply = CELL_WORDS / ((CELL_WORDS + others_turns(PORTS - 1)) / F_CORE)
     drain = LINE_BPS / 64
     status_steady = check("five hungry sinks at once", hungry_supply >= drain,
                           f"{mega(hungry_supply)} against {mega(drain)} Mword/s")
 
-    # turns are per cell, so a sink of minimum frames gets a short cell in its turn
+    # a minimum frame is one cell, so a sink of minimum frames gets a frame a turn
     short_words = fabric_words(MIN_FRAME)
-    short_cells = cells(short_words)
-    short_idle = 1 if short_words % CELL_WORDS == 1 else 0
-    short_cycles = short_words + short_idle + short_cells * (PORTS - 1) * CELL_WORDS
-    short_supply = ns(short_cycles, F_CORE)
     short_wire = (MIN_FRAME + PREAMBLE + GAP) * 8 / LINE_BPS * 1e9
+    short_supply = ns(cells(short_words) * (short_words + others_turns(PORTS - 1)), F_CORE)
+    short_supply_all = ns(cells(short_words) * (short_words + others_turns(FABRIC_SINKS - 1)), F_CORE)
     status_short = check("minimum frames to one sink behind four hungry sinks", short_supply <= short_wire,
                          f"{short_supply:.0f} ns a frame against {short_wire:.0f} ns")
+    status_short_all = check("minimum frames to one sink behind every other sink", short_supply_all <= short_wire,
+                             f"{short_supply_all:.0f} ns a frame against {short_wire:.0f} ns")
+
+    # a short last cell still takes a turn, behind four hungry sinks of long frames
+    behind = []
+    for frame in range(MIN_FRAME, MAX_FRAME + 1):
+        words = fabric_words(frame)
+        supply = ns(words + cells(words) * (PORTS - 1) * CELL_WORDS, F_CORE)
+        if supply > (frame + PREAMBLE + GAP) * 8 / LINE_BPS * 1e9:
+            if behind and behind[-1][1] == frame - 1:
+                behind[-1][1] = frame
+            else:
+                behind.append([frame, frame])
+    behind_text = ", ".join(f"{a}-{b}" for a, b in behind) or "none"
+    status_behind = check("frame lengths behind four hungry sinks", not behind, f"{behind_text} bytes")
 
     # ingress buffer
     stored_max = data_words(MAX_FRAME)
     lookup_wait = ns(MISSES_IN_FLIGHT * INSTALL_HOLD + (PORTS - 1) * FRONT_SPACING + FRONT_STAGES + 4, F_CORE)
-    first_cell = ns(FIRST_CELL_WAIT_CELLS * CELL_WORDS + CELL_WORDS, F_CORE)
+    first_cell = ns(first_cell_wait() + CELL_WORDS, F_CORE)
     start_limit = INGRESS_WORDS - START_ROOM - 1
     allowed = (start_limit - stored_max) * ns(1, LINE_BPS / 64) - lookup_wait - first_cell
     status_ingress = check("ingress buffer against megaflow latency", allowed >= worst_miss,
@@ -320,12 +354,18 @@ def queue_tables(worst_miss):
 
     figures = [
         ["Start cover of one cell", f"{cover:.0f} ns", "", "info"],
+        ["Hungry request at the grant stage, against a second turn of another sink",
+         f"cycle {request_at}", f"cycle {second_turn_at}", status_request],
         ["Refill behind the four other egress sinks", f"{refill_four:.0f} ns", f"{cover:.0f} ns", status_four],
-        ["Refill behind every other sink", f"{refill:.0f} ns", f"{cover:.0f} ns", status_refill + ", open"],
+        ["Refill behind every other sink", f"{refill:.0f} ns", f"{cover:.0f} ns", status_refill],
         ["Hungry supply with five sinks hungry", f"{mega(hungry_supply)} Mword/s", f"{mega(drain)} Mword/s",
          status_steady],
         ["Minimum frames to one sink, four other sinks hungry", f"{short_supply:.0f} ns a frame",
-         f"{short_wire:.0f} ns", status_short + ", open"],
+         f"{short_wire:.0f} ns", status_short],
+        ["Minimum frames to one sink, every other sink hungry", f"{short_supply_all:.0f} ns a frame",
+         f"{short_wire:.0f} ns", status_short_all],
+        ["Frame lengths that fall behind four hungry sinks", f"{behind_text} bytes", "none",
+         status_behind + (", open" if behind else "")],
         ["Megaflow latency the ingress buffer covers", f"{allowed / 1e3:.1f} us",
          f"{worst_miss / 1e3:.1f} us", status_ingress],
         ["Minimum frames in the ingress buffer", f"{min_frames}", f"{INGRESS_RING} in the ring", "info"],
@@ -413,8 +453,7 @@ def main():
     sys.stdout.write(summary)
 
     # listed open issues are reported but not fatal
-    open_issues = ("64K megaflows", "refill of a frame started on one cell",
-                   "minimum frames to one sink behind four hungry sinks")
+    open_issues = ("64K megaflows", "frame lengths behind four hungry sinks")
     fatal = [f for f in failures if not f.startswith(open_issues)]
     for f in failures:
         print(("FAIL " if f in fatal else "OPEN ") + f, file=sys.stderr)

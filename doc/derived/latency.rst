@@ -7,11 +7,12 @@ Ingress, last word to key                       clk_core  2       22
 Lookup admission wait, worst                    clk_core  72      800 
 Front pipeline F0 to F6                         clk_core  7       78  
 Result through the arbiter to ingress           clk_core  2       22  
+Arbiter result port register                    clk_core  1       11  
 Per-sink queue head to fabric request           clk_core  2       22  
 Fabric wait for the first cell to an idle sink  clk_core  48      533 
-First cell and read latency                     clk_core  10      111 
+First cell and read latency                     clk_core  11      122 
 Egress start and TX FIFO write                  clk_core  4       44  
 TX FIFO crossing                                clk_tx    4       32  
 TX MAC to the first preamble nibble             clk_tx    3       24  
-Total                                                             1782
+Total                                                             1804
 ==============================================  ========  ======  ====

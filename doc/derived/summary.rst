@@ -1,25 +1,29 @@
-=======================================================================  ===========================  ==============  =============
-Figure                                                                   Value                        Limit           Result       
-=======================================================================  ===========================  ==============  =============
-Peak fabric load                                                         77.67 Mword/s at 1517 bytes  90 Mword/s      met          
-Peak with one idle cycle per cell                                        87.73 M/s at 1469 bytes      90 M/s          met          
-Front pipeline, lookups and installs                                     38.51 Mcycle/s               90 Mcycle/s     met          
-Sweep pass of 4K slots at full load                                      0.32 ms                                      info         
-SRAM cycles at the megaflow bar                                          97.44 Mcycle/s               125 Mcycle/s    met          
-SRAM probe reads against 70 % efficiency                                 64.0 %                       70 %            met          
-Probe round trip, unloaded                                               276 ns                                       info         
-Miss capacity with 8 misses in flight                                    1.68 M/s                     1.25 M/s        met          
-Misses in flight needed at the bar                                       2.8                          8               info         
-Worst miss latency at the bar                                            6.56 us                                      info         
-Latency, last byte in to first byte out                                  1782 ns                      2000 ns         met          
-Wait behind one 1522-byte frame to a busy sink, without per-sink queues  12.2 us                                      info         
-Start cover of one cell                                                  512 ns                                       info         
-Refill behind the four other egress sinks                                511 ns                       512 ns          met          
-Refill behind every other sink                                           600 ns                       512 ns          not met, open
-Hungry supply with five sinks hungry                                     18.00 Mword/s                15.62 Mword/s   met          
-Minimum frames to one sink, four other sinks hungry                      822 ns a frame               672 ns          not met, open
-Megaflow latency the ingress buffer covers                               6.8 us                       6.6 us          met          
-Minimum frames in the ingress buffer                                     32                           32 in the ring  info         
-Excess of a fast partner                                                 25 KB/s                                      info         
-Megaflows held when 64K are offered                                      41427                        65536           not met, open
-=======================================================================  ===========================  ==============  =============
+========================================================================  ===========================  ==============  =============
+Figure                                                                    Value                        Limit           Result       
+========================================================================  ===========================  ==============  =============
+Peak fabric load                                                          77.67 Mword/s at 1517 bytes  90 Mword/s      met          
+Idle bus cycles between cells of different sinks                          0                                            info         
+Peak with one idle cycle per cell                                         87.68 M/s at 1477 bytes      90 M/s          met          
+Front pipeline, lookups and installs                                      38.51 Mcycle/s               90 Mcycle/s     met          
+Sweep pass of 4K slots at full load                                       0.32 ms                                      info         
+SRAM cycles at the megaflow bar                                           97.44 Mcycle/s               125 Mcycle/s    met          
+SRAM probe reads against 70 % efficiency                                  64.0 %                       70 %            met          
+Probe round trip, unloaded                                                276 ns                                       info         
+Miss capacity with 8 misses in flight                                     1.68 M/s                     1.25 M/s        met          
+Misses in flight needed at the bar                                        2.8                          8               info         
+Worst miss latency at the bar                                             6.56 us                                      info         
+Latency, last byte in to first byte out                                   1804 ns                      2000 ns         met          
+Wait behind one 1522-byte frame to a busy sink, without per-sink queues   12.2 us                                      info         
+Start cover of one cell                                                   512 ns                                       info         
+Hungry request at the grant stage, against a second turn of another sink  cycle 10                     cycle 12        met          
+Refill behind the four other egress sinks                                 411 ns                       512 ns          met          
+Refill behind every other sink                                            511 ns                       512 ns          met          
+Hungry supply with five sinks hungry                                      16.36 Mword/s                15.62 Mword/s   met          
+Minimum frames to one sink, four other sinks hungry                       500 ns a frame               672 ns          met          
+Minimum frames to one sink, every other sink hungry                       600 ns a frame               672 ns          met          
+Frame lengths that fall behind four hungry sinks                          69-85, 133-138 bytes         none            not met, open
+Megaflow latency the ingress buffer covers                                6.8 us                       6.6 us          met          
+Minimum frames in the ingress buffer                                      32                           32 in the ring  info         
+Excess of a fast partner                                                  25 KB/s                                      info         
+Megaflows held when 64K are offered                                       41427                        65536           not met, open
+========================================================================  ===========================  ==============  =============
