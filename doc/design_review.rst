@@ -107,13 +107,13 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
    * - 19
      - A frame started on its first cell has 512 ns of data in hand. If its sink became hungry only when it started, the fabric could already have chosen the next cell, and the refill could take 522 ns with four other sinks hungry.
      - high
-     - The fabric serves urgent pairs, hungry ones and first cells to idle sinks, ahead of all others, and cells are read back to back. A sink is hungry from the start of its frame toward the MAC until it holds 16 words or the frame's last word, and the start threshold is one cell. The refill then takes 511 ns behind the four other egress sinks and 600 ns when the control unit also has a first cell waiting, which stays open.
-     - ``scripts/derive.py`` gives the refill margins, one of them open. ``tb/unit/fabric``: ``shared_source_refill`` fails if a started frame runs dry. Top level: ``front_hits``, ``short_frames_stalls``, ``bar_front_hits`` (release, not run).
+     - The fabric serves urgent pairs, hungry ones and first cells to idle sinks, ahead of all others, and cells are read back to back. A sink is hungry from the fetch of its frame's header toward the MAC until it holds 16 words or the frame's last word, so it asks for the second cell while the first arrives, and the start threshold is one cell. The refill then takes 411 ns behind the four other egress sinks and 511 ns when the control unit also has a first cell waiting.
+     - ``scripts/derive.py`` gives the refill margins. ``tb/unit/fabric``: ``refill_gap`` measures 46 cycles against its bound of 46, ``shared_source_refill`` fails if a started frame runs dry. Top level: ``front_hits``, ``short_frames_stalls``, ``bar_front_hits`` (release, not run).
    * - 20
      - Hungry pairs were served strictly ahead of first cells to idle sinks. With several sinks hungry, a first cell to an idle sink waited 31 cells in the fabric unit testbench.
      - high
      - Hungry pairs and first cells to idle sinks form one urgent class. Turns within it are taken per sink since row 23.
-     - ``tb/unit/fabric``: at most 2 cells with four busy gigabit sinks, 2 with five.
+     - ``tb/unit/fabric``: at most 1 cell with four busy gigabit sinks, 1 with five (commit 2e0f3cd).
    * - 21
      - The egress compares ``cfg_start_words`` with data words only, and its reset value is 8. A frame of 60 bytes or more then waits for its second cell, which is not urgent, before it starts.
      - high
@@ -132,8 +132,8 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
    * - 24
      - Turns count cells, not words. A sink that receives line-rate minimum frames while four other sinks are hungry gets one cell in five, 822 ns a frame against 672 ns. In ``bar_latency`` the probes leave port 0 back to back and reach 2.31 us against 2 us.
      - medium
-     - None yet. The arithmetic is in *Derivations*, output queue. The bar's own case, with each probe behind a 1518-byte frame of its port, is met.
-     - ``scripts/derive.py`` reports it as an open figure. Top level: ``bar_latency`` (release, listed miss), ``bar_latency_spaced`` (release, 1.014 us).
+     - An ingress unit sends the last nine words of a frame as one cell, so a minimum frame takes one turn, and the fabric grants cells back to back, holding only the sink just read. A minimum frame reaches the sink every 500 ns at worst. Frames whose last cell has two to seven words still take a turn for it, and 69-to-85 and 133-to-138-byte frames fall behind (see *Derivations*, output queue).
+     - ``tb/unit/fabric``: ``min_frame_supply``, 74 cycles a frame on the old fabric, 41 now. ``scripts/derive.py`` reports the remaining frame lengths as an open figure. Top level: ``bar_latency`` (release, 1.022 us), ``bar_latency_spaced`` (release).
    * - 25
      - During the clear passes after a core reset the ingress holds ``rx_ready`` low while one key waits and another is pending, so only about two frames per port enter the ring. Later frames fill the RX FIFO and are dropped in the MAC uncounted, one per port counted as truncated, where *Specification*, ingress, has them wait and be dropped as buffer full.
      - medium

@@ -26,10 +26,10 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Unit testbenches | pass | 13 of 13 units and fault scripts | `make unit` at commit 7532bf9 |
 | Planted faults | all caught | 5 of 5 rows | `make mutants` at commit 6a599ca |
 | Protocol models | pass | message model 7.1 M and 3.8 M states, pipeline model 3.5 M states, bypass-off variant fails as required | `make model` at commit 40901ba |
-| Top-level CI cases | pass | 19 of 19 | `make sim` at commit 15a3eea |
-| Latency bar | met in bar_latency_spaced, missed in bar_latency | 1.014 us and 2.310 us against 2 us | release cases at commit 9a49102 |
+| Top-level CI cases | pass | 19 of 19 | `make -C tb run SUITE=ci` at commit 2e0f3cd |
+| Latency bar | met in bar_latency and bar_latency_spaced | 1.022 us and 1.022 us against 2 us | release cases at commit 2e0f3cd |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
-| Budgets | met on paper except megaflow capacity, one refill case and the minimum-frame supply of a shared sink | 1782 ns latency sum against 2 us | `make derive` |
+| Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1804 ns latency sum against 2 us | `make derive` |
 | Packing | fits | 52,078 logic cells, 186 of 208 block RAMs, 141 I/O | `make pack` at commit 28a2c65 |
 | Timing | not met | every clock met except clk_core, 65.35 MHz against 90; all crossings within their bounds; no hold violation in the log | run 02, netlist of commit 661c2d1, seed 2 |
 | Four seeds on one netlist | not run | the release rule needs the committed seed (1) and one of three others to meet every clock | |
@@ -42,14 +42,13 @@ Every missed target, failing test and part not yet built, with its reason. The C
 |---|---|---|
 | target | clk_core 90 MHz | 65.35 MHz in run 02: a path from the front table through the megaflow engine into the arbiter's punt bucket; the arbiter now registers its result ports (commit after run 02), which has not been placed and routed yet |
 | target | 64K megaflows | hash placement with one candidate slot holds about 41,400 of 65,536 offered megaflows (Derivations); several candidate slots with on-chip fingerprints would fix it and are not built |
-| test (release) | `bar_latency` | its probes queue behind 700 long frames of their own port, so they arrive back to back and port 3 is no longer idle; later probes reach 2.310 us because the fabric gives a sink one cell in five while four other sinks are hungry (about 820 ns per minimum frame against 672 ns). bar_latency_spaced, with each probe right behind a long frame, passes at 1.014 us |
 | weakness | frames during the clear pass | the ingress holds rx_ready low while one key waits and another is pending, so during the clear pass after a core reset only about two frames per port wait in the ingress ring; the rest fill the MAC's RX FIFO and are then dropped in the MAC without being counted |
 | weakness | RX FIFO full | a frame that arrives while the MAC's RX FIFO is completely full and stores no word is lost without a status word, so no counter sees it |
-| weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns behind four other hungry sinks, and 600 ns if the control unit also has a first cell waiting (Derivations) |
+| weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
+| weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
 | target | block RAM estimate | 186 block RAMs against the estimate of 154: bitmap copies, the per-megaflow tuple table and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | test | punt of a 1518-byte frame | the 30-byte encapsulation makes it 1548 bytes on the agent link, above the standard maximum |
 | weakness | hit count at 1022 | found by reading the megaflow engine: two hits on one tuple finishing in consecutive cycles at a count of 1022 read the old count, so the count wraps to 0 instead of halving every count; not reproduced by a test |
 | target | routing time | router1 takes about 45 minutes on this design and router2 diverged on two seeds, a sign of congestion around the front table and the 242-bit key paths |
-| weakness | latency sum | the 1782 ns sum in Derivations predates the result register of the lookup arbiter, which adds one clk_core cycle (11 ns) to every result |
 | check | release runs | four seeds, bitstream, long simulations, coverage and the netlist smoke test have not been run to the end |
