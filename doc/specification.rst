@@ -88,7 +88,7 @@ Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that
 
 Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a frame whose last cell is short gets fewer words in that turn than a frame of long cells (see *Derivations*, output queue).
 
-The choice is made in three registered stages: the pairs of every sink are registered, one source is picked for every sink, and one sink is granted. The next grant is made in the last cycle of a cell, so cells follow each other on the bus without an idle cycle, whether they come from one source or from several. A sink is held out of the grant while its cell is read and for three cycles after its last word, until the fields of its source have been seen valid again, so a sink alone waits four cycles between its cells. The fabric unit testbench (commit 2e0f3cd) measured 90.0 M words a second with 1518-byte and 64-byte frames from six sources, and with cells of one to eight words. A first cell to an idle sink waited at most 1 cell, both with four other sinks draining long frames at gigabit rate and with five. The budget for that wait is one nine-word cell for each other sink (see *Derivations*, latency). The order of the sinks and their class are compared in a registered matrix, so the grant stage is three LUT levels deep. Out of context, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`` at commit 2e0f3cd, the fabric routed at 170.6 MHz in 835 LUTs and 596 flip-flops. The fabric before that commit routed at 151.4 MHz in the same run.
+The choice is made in three registered stages: the pairs of every sink are registered, one source is picked for every sink, and one sink is granted. The next grant is made in the last cycle of a cell, so cells follow each other on the bus without an idle cycle, whether they come from one source or from several. A sink is held out of the grant while its cell is read and for three cycles after its last word, until the fields of its source have been seen valid again, so a sink alone waits four cycles between its cells. The fabric unit testbench (commit 2e0f3cd) measured 90.0 M words a second with 1518-byte and 64-byte frames from six sources, and with cells of one to eight words. A first cell to an idle sink waited at most 1 cell, both with four other sinks draining long frames at gigabit rate and with five. The budget for that wait is one nine-word cell for each other sink (see *Derivations*, latency). The order of the sinks and their class are kept in a registered matrix, so neither is worked out in the grant cycle. Out of context, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`` at commit 2e0f3cd, the fabric routed at 170.6 MHz in 835 LUTs and 596 flip-flops. The fabric before that commit routed at 151.4 MHz in the same run.
 
 Egress
 ~~~~~~
