@@ -185,7 +185,6 @@ module tb_fabric;
   int last_word_at [N];
   int max_gap [N];
   int frame_starts [N];
-  int first_start_at [N];
   int last_start_at [N];
   int max_start_gap [N];
 
@@ -194,8 +193,8 @@ module tb_fabric;
     s = snk_src;
     words_moved++;
     if (rx_lock[d] < 0) begin
-      if (frame_starts[d] == 0) first_start_at[d] = cycle;
-      else if (cycle - last_start_at[d] > max_start_gap[d]) max_start_gap[d] = cycle - last_start_at[d];
+      if (frame_starts[d] > 0 && cycle - last_start_at[d] > max_start_gap[d])
+        max_start_gap[d] = cycle - last_start_at[d];
       frame_starts[d]++;
       last_start_at[d] = cycle;
       if (!snk_sof) fail($sformatf("sink %0d frame without start", d));
