@@ -57,6 +57,7 @@ module flatey_core
   logic [PORTS-1:0][63:0]  rx_data;
   logic [PORTS-1:0][3:0]   rx_nbytes;
   logic [PORTS-1:0][1:0]   rx_status;
+  logic [PORTS-1:0]        rx_lost;
   logic [PORTS-1:0]        tx_valid, tx_ready, tx_last, tx_port_up;
   logic [PORTS-1:0][63:0]  tx_data;
   logic [PORTS-1:0][3:0]   tx_nbytes;
@@ -231,7 +232,7 @@ module flatey_core
 
   // ports
   for (genvar p = 0; p < PORTS; p++) begin : g_port
-    rgmii_mac #(.PORT(p)) u_rgmii_mac (
+    rgmii_mac #(.PORT(p), .MAX_LEN(p == HOST_PORT ? AGENT_MAX_LEN : FRAME_MAX_LEN)) u_rgmii_mac (
       .rgmii_rxc    (rgmii_rxc[p]),
       .rgmii_rx_ctl (rgmii_rx_ctl[p]),
       .rgmii_rxd    (rgmii_rxd[4*p +: 4]),
@@ -249,6 +250,7 @@ module flatey_core
       .rx_last      (rx_last[p]),
       .rx_nbytes    (rx_nbytes[p]),
       .rx_status    (rx_status[p]),
+      .rx_lost      (rx_lost[p]),
       .tx_valid     (tx_valid[p]),
       .tx_ready     (tx_ready[p]),
       .tx_data      (tx_data[p]),
@@ -266,7 +268,9 @@ module flatey_core
       .rx_last        (rx_last[p]),
       .rx_nbytes      (rx_nbytes[p]),
       .rx_status      (rx_status[p]),
+      .rx_lost        (rx_lost[p]),
       .cfg_card_mac,
+      .lookup_open    (core_ready),
       .key_valid      (key_valid[p]),
       .key_ready      (key_ready[p]),
       .key            (key[p]),

@@ -18,6 +18,8 @@ package flatey_pkg;
   localparam int FRONT_IDX_W  = 11;
   localparam int FRONT_SLOTS  = 2048;
   localparam int LEN_W        = 11;
+  localparam int FRAME_MAX_LEN = 1518;
+  localparam int AGENT_MAX_LEN = 1548;
   localparam int TAG_W        = 6;
   localparam int PKT_CNT_W    = 32;
   localparam int BYTE_CNT_W   = 39;

@@ -12,8 +12,10 @@ module ingress
   input  logic                rx_last,
   input  logic [3:0]          rx_nbytes,
   input  logic [1:0]          rx_status,
+  input  logic                rx_lost,
 
   input  logic [47:0]         cfg_card_mac,
+  input  logic                lookup_open,
 
   output logic                key_valid,
   input  logic                key_ready,
@@ -50,15 +52,17 @@ module ingress
 );
 
   // The ring of frames in the buffer is 32 deep although tags have six bits.
-  // A frame starts only with 191 words free, so at most 36 minimum frames fit
-  // and the last few are refused as buffer full.
+  // A frame starts only with room for the longest frame and its header word
+  // (191 words, 195 on the agent link), so at most 36 minimum frames fit and
+  // the last few are refused as buffer full.
   localparam int RING_W    = 5;
   localparam int RING      = 1 << RING_W;
   localparam int QUEUE_W   = 4;
   localparam int QUEUE     = 1 << QUEUE_W;
   localparam int QUEUES    = 6;
   localparam int SIDE      = 4;
-  localparam int MAX_WORDS = 191;
+  localparam int MAX_LEN   = PORT == HOST_PORT ? AGENT_MAX_LEN : FRAME_MAX_LEN;
+  localparam int MAX_WORDS = 1 + (MAX_LEN + 7) / 8;
 
   typedef logic [RING_W-1:0] tag_t;
 
@@ -104,6 +108,10 @@ module ingress
   logic        write_en;
   logic [LEN_W-1:0] frame_len;
   logic        frame_good;
+  logic        frame_take;
+  logic        oversize;
+  logic        open_q;
+  logic        keys_full;
 
   logic        ready_q;
   logic        key_arm;
@@ -114,22 +122,32 @@ module ingress
   logic        parsed_control;
 
   // rx_ready drops for one cycle after every frame, so the registered room
-  // check has seen the new frame base before the next frame starts
-  assign rx_ready   = ready_q && !just_ended && !(key_pend && key_valid);
+  // check has seen the new frame base before the next frame starts. While a
+  // key waits and the next is pending, the port holds rx_ready low, except
+  // during the clear passes, when the arbiter takes no key for about 8K
+  // cycles. Frames are then taken and dropped as buffer full, because the RX
+  // FIFO would overflow behind a stalled port long before the passes end.
+  assign keys_full  = key_pend && key_valid;
+  assign rx_ready   = ready_q && !just_ended && !(keys_full && open_q);
   assign word_take  = rx_valid && rx_ready;
+  assign frame_take = word_take && !rx_lost;
   assign word_first = !in_frame;
   assign used       = frame_base - start_mem[head_tag];
   assign room_ok    = (ring_count == '0 || used <= 9'(512 - MAX_WORDS - 1)) && ring_count < (RING_W+1)'(RING);
-  assign drop_now   = word_first ? !room_q : frame_drop;
+  assign drop_now   = word_first ? !room_q || keys_full : frame_drop;
   assign word_addr  = word_first ? frame_base + 9'd1 : write_addr;
   assign too_long   = !word_first && (frame_long || frame_words >= 8'(MAX_WORDS - 1));
-  assign write_en   = word_take && !drop_now && !too_long;
+  assign write_en   = frame_take && !drop_now && !too_long;
   assign frame_len  = {frame_words, 3'b000} + LEN_W'(rx_nbytes);
-  assign frame_good = rx_status == 2'd0 && !too_long;
 
+  // the agent link takes longer frames for requests only
+  assign oversize   = PORT == HOST_PORT && !parsed_control && frame_len > LEN_W'(FRAME_MAX_LEN);
+  assign frame_good = rx_status == 2'd0 && !too_long && !oversize;
+
+  // a dropped frame never reaches the parser, which may hold a pending key
   ingress_parser #(.PORT(PORT)) parser (
     .clk         (clk),
-    .word_valid  (word_take),
+    .word_valid  (frame_take && !drop_now),
     .word_data   (rx_data),
     .word_first  (word_first),
     .word_last   (rx_last),
@@ -151,11 +169,12 @@ module ingress
   end
 
   logic alloc;
-  assign alloc = word_take && rx_last && !drop_now && frame_good;
+  assign alloc = frame_take && rx_last && !drop_now && frame_good;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ready_q     <= 1'b0;
+      open_q      <= 1'b0;
       room_q      <= 1'b0;
       just_ended  <= 1'b0;
       in_frame    <= 1'b0;
@@ -174,15 +193,16 @@ module ingress
       key_len     <= '0;
     end else begin
       ready_q    <= 1'b1;
+      open_q     <= lookup_open;
       room_q     <= room_ok;
-      just_ended <= word_take && rx_last;
+      just_ended <= frame_take && rx_last;
 
-      if (word_take) begin
+      if (frame_take) begin
         in_frame    <= !rx_last;
         write_addr  <= word_addr + 9'd1;
         frame_words <= word_first ? 8'd1 : frame_words + 8'd1;
         if (word_first)
-          frame_drop <= !room_q;
+          frame_drop <= !room_q || keys_full;
         frame_long <= too_long;
         if (alloc) begin
           frame_base <= word_addr + 9'd1;
@@ -443,11 +463,11 @@ module ingress
     stat_next     = '0;
     stat_len_next = '0;
     if (word_take && rx_last) begin
-      if (drop_now)
+      if (rx_lost || drop_now)
         stat_next[4] = 1'b1;
       else if (rx_status != 2'd0)
         stat_next[{1'b0, rx_status}] = 1'b1;
-      else if (too_long)
+      else if (too_long || oversize)
         stat_next[2] = 1'b1;
       else begin
         stat_next[0]  = 1'b1;

@@ -1,9 +1,10 @@
 // PORT names the instance in reports and is not used by the logic
 /* verilator lint_off UNUSEDPARAM */
 module rgmii_mac #(
-  parameter int PORT = 0
-) (
+  parameter int PORT    = 0,
 /* verilator lint_on UNUSEDPARAM */
+  parameter int MAX_LEN = 1518
+) (
   input  logic        rgmii_rxc,
   input  logic        rgmii_rx_ctl,
   input  logic [3:0]  rgmii_rxd,
@@ -28,6 +29,7 @@ module rgmii_mac #(
   output logic        rx_last,
   output logic [3:0]  rx_nbytes,
   output logic [1:0]  rx_status,
+  output logic        rx_lost,
 
   input  logic        tx_valid,
   output logic        tx_ready,
@@ -87,7 +89,7 @@ module rgmii_mac #(
   logic [35:0] rx_wr_data;
   logic [9:0]  rx_wr_free;
 
-  rgmii_mac_rx u_rx (
+  rgmii_mac_rx #(.MAX_LEN(MAX_LEN)) u_rx (
     .clk        (rx_clk),
     .rst        (rx_rst),
     .speed      (rx_speed),
@@ -135,7 +137,8 @@ module rgmii_mac #(
     .rx_data    (rx_data),
     .rx_last    (rx_last),
     .rx_nbytes  (rx_nbytes),
-    .rx_status  (rx_status)
+    .rx_status  (rx_status),
+    .rx_lost    (rx_lost)
   );
 
   // transmit side in the core

@@ -1,4 +1,6 @@
-module rgmii_mac_rx (
+module rgmii_mac_rx #(
+  parameter int MAX_LEN = 1518
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic [1:0]  speed,
@@ -16,8 +18,7 @@ module rgmii_mac_rx (
 
   localparam logic [31:0] CRC_RESIDUE = 32'hdebb_20e3;
   localparam int MIN_FRAME = 64;
-  localparam int MAX_FRAME = 1522;
-  localparam int MAX_DATA  = 1518;
+  localparam int MAX_FRAME = MAX_LEN + 4;
 
   logic gigabit;
   assign gigabit = (speed == 2'd2);
@@ -94,6 +95,8 @@ module rgmii_mac_rx (
   logic        room;
   logic [1:0]  status;
   logic [23:0] tail;
+  logic [15:0] lost;
+  logic        report;
 
   rgmii_mac_crc u_crc (.crc(crc), .data(byte_data), .next(crc_next));
 
@@ -114,14 +117,21 @@ module rgmii_mac_rx (
 
   assign tail = (pack_count == 2'd0) ? 24'd0 : 24'(pack >> (6'd32 - {1'b0, pack_count, 3'b000}));
 
-  // fifo words: data {0000, four bytes}, end {1, status, 0000000, count, three bytes}
+  // Frames lost to a full fifo are reported between frames, once a word fits
+  assign report = lost != '0 && (state == RX_WAIT_IDLE || state == RX_IDLE || state == RX_PREAMBLE);
+
+  // fifo words: data {0000, four bytes}, end {1, status, 0000000, count, three bytes},
+  // report {01, 00, 16 zeros, frames lost}
   always_comb begin
     if (state == RX_END) begin
       fifo_valid = 1'b1;
       fifo_data  = {1'b1, status, 7'd0, pack_count, tail};
-    end else begin
-      fifo_valid = data_write;
+    end else if (data_write) begin
+      fifo_valid = 1'b1;
       fifo_data  = {4'b0000, pack};
+    end else begin
+      fifo_valid = report;
+      fifo_data  = {4'b0100, 16'd0, lost};
     end
   end
 
@@ -140,8 +150,11 @@ module rgmii_mac_rx (
       pack_count  <= '0;
       data_write  <= 1'b0;
       wrote_data  <= 1'b0;
+      lost        <= '0;
     end else begin
       data_write <= 1'b0;
+      if (report && fifo_ready)
+        lost <= '0;
       if (data_write && !fifo_ready)
         truncated <= 1'b1;
       if (data_write && fifo_ready)
@@ -188,7 +201,7 @@ module rgmii_mac_rx (
             fcs_delay <= {byte_data, fcs_delay[31:8]};
             if (fcs_fill != 3'd4) begin
               fcs_fill <= fcs_fill + 1'b1;
-            end else if (data_bytes == 11'(MAX_DATA)) begin
+            end else if (data_bytes == 11'(MAX_LEN)) begin
               too_long <= 1'b1;
             end else begin
               data_bytes <= data_bytes + 1'b1;
@@ -206,10 +219,13 @@ module rgmii_mac_rx (
 
         // A frame with data in the fifo always has room reserved for its
         // end word. A frame that stored nothing is dropped when the fifo is
-        // full, because the core never saw its start.
+        // full, because the core never saw its start, and is counted in lost.
         RX_END:
-          if (fifo_ready || !wrote_data)
+          if (fifo_ready || !wrote_data) begin
             state <= RX_WAIT_IDLE;
+            if (!fifo_ready && lost != '1)
+              lost <= lost + 1'b1;
+          end
 
         default:
           state <= RX_WAIT_IDLE;

@@ -14,7 +14,8 @@ module rgmii_mac_rx_pack (
   output logic [63:0] rx_data,
   output logic        rx_last,
   output logic [3:0]  rx_nbytes,
-  output logic [1:0]  rx_status
+  output logic [1:0]  rx_status,
+  output logic        rx_lost
 );
 
   logic [63:0] acc;
@@ -28,16 +29,19 @@ module rgmii_mac_rx_pack (
   logic        split;
   logic [3:0]  end_bytes;
   logic [63:0] end_data;
+  logic        word_report;
+  logic [15:0] lost_left;
 
   assign out_free    = !rx_valid || rx_ready;
   assign word_end    = fifo_data[35];
   assign tail_status = fifo_data[34:33];
   assign tail_count  = fifo_data[25:24];
   assign tail_bytes  = fifo_data[23:0];
+  assign word_report = !fifo_data[35] && fifo_data[34];
 
   // a full accumulator ahead of an end word with bytes goes out first
   assign split      = word_end && acc_words == 2'd2 && tail_count != 2'd0;
-  assign fifo_ready = out_free && !rx_cut && !split;
+  assign fifo_ready = out_free && !rx_cut && !split && lost_left == '0;
 
   always_comb begin
     case (acc_words)
@@ -56,8 +60,10 @@ module rgmii_mac_rx_pack (
       rx_last   <= 1'b0;
       rx_nbytes <= 4'd8;
       rx_status <= 2'd0;
+      rx_lost   <= 1'b0;
       acc_words <= '0;
       in_frame  <= 1'b0;
+      lost_left <= '0;
     end else begin
       if (rx_valid && rx_ready)
         rx_valid <= 1'b0;
@@ -70,11 +76,25 @@ module rgmii_mac_rx_pack (
           rx_last   <= 1'b1;
           rx_nbytes <= (acc_words == 2'd0) ? 4'd1 : {acc_words, 2'b00};
           rx_status <= 2'd3;
+          rx_lost   <= 1'b0;
           acc_words <= '0;
           in_frame  <= 1'b0;
         end
+      end else if (lost_left != '0) begin
+        // reports come between frames, so nothing is held in acc here
+        if (out_free) begin
+          rx_valid  <= 1'b1;
+          rx_last   <= 1'b1;
+          rx_nbytes <= 4'd1;
+          rx_status <= 2'd0;
+          rx_lost   <= 1'b1;
+          lost_left <= lost_left - 1'b1;
+        end
       end else if (out_free && fifo_valid) begin
-        if (split) begin
+        rx_lost <= 1'b0;
+        if (word_report) begin
+          lost_left <= fifo_data[15:0];
+        end else if (split) begin
           rx_valid  <= 1'b1;
           rx_last   <= 1'b0;
           rx_nbytes <= 4'd8;
@@ -106,7 +126,7 @@ module rgmii_mac_rx_pack (
     if (rx_cut) begin
       if (out_free && (in_frame || acc_words != 2'd0))
         rx_data <= acc;
-    end else if (out_free && fifo_valid) begin
+    end else if (out_free && fifo_valid && lost_left == '0 && !word_report) begin
       if (split) begin
         rx_data <= acc;
       end else if (word_end) begin

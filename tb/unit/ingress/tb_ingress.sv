@@ -4,6 +4,7 @@ module tb_ingress;
 
   parameter int PORT = 4;
   localparam int MAXF = 512;
+  localparam int MAXB = 1552;
   localparam logic [47:0] CARD_MAC = 48'h02_46_4c_41_54_01;
 
   logic clk = 0;
@@ -15,6 +16,8 @@ module tb_ingress;
   logic [63:0] rx_data = 0;
   logic [3:0] rx_nbytes = 0;
   logic [1:0] rx_status = 0;
+  logic rx_lost = 0;
+  logic lookup_open = 1;
   logic key_valid, key_ready = 0;
   logic [KEY_W-1:0] key;
   logic [LEN_W-1:0] key_len;
@@ -38,7 +41,7 @@ module tb_ingress;
   ingress #(.PORT(PORT)) dut (.*, .cfg_card_mac(CARD_MAC));
 
   // frames
-  logic [7:0]  fb [MAXF][1518];
+  logic [7:0]  fb [MAXF][MAXB];
   int          flen [MAXF];
   logic [1:0]  fstatus [MAXF];
   int          fflow [MAXF];
@@ -57,6 +60,7 @@ module tb_ingress;
   logic [2:0]  e_reason [MAXF];
   logic [6:0]  got_sinks [MAXF];
   logic        room_drop [MAXF];
+  logic        e_length [MAXF];
   int          got_time [MAXF][6];
   int nframes = 0;
   int errors = 0;
@@ -70,7 +74,7 @@ module tb_ingress;
 
   // frame builders
   int build_len;
-  logic [7:0] build [1518];
+  logic [7:0] build [MAXB];
 
   function automatic void put16(input int off, input logic [15:0] v);
     build[off] = v[15:8]; build[off+1] = v[7:0];
@@ -85,7 +89,7 @@ module tb_ingress;
   // ethernet header, returns the l3 offset
   function automatic int eth(input logic [47:0] dst, input logic [47:0] src, input int vlan,
                              input logic [2:0] pcp, input logic [15:0] etype);
-    for (int i = 0; i < 1518; i++) build[i] = 8'(i * 7 + 3);
+    for (int i = 0; i < MAXB; i++) build[i] = 8'(i * 7 + 3);
     put48(0, dst);
     put48(6, src);
     if (vlan >= 0) begin
@@ -134,7 +138,16 @@ module tb_ingress;
     p_mdelay[id] = 40;
     got_sinks[id] = 0;
     room_drop[id] = 0;
+    e_length[id] = 0;
     return id;
+  endfunction
+
+  // untagged udp frame to one destination address
+  function automatic int udp_frame(input int len, input logic [31:0] dst, input int flow);
+    int l3;
+    l3 = eth(48'h0a0b0c0d0e0f, 48'h112233445566, -1, 0, 16'h0800);
+    void'(ipv4(l3, 5, 8'h00, 17, 32'h0a000001, dst, 0, 0));
+    return add_frame(len, 0, flow);
   endfunction
 
   // reference key, by byte offsets
@@ -222,9 +235,21 @@ module tb_ingress;
   int rx_id = -1, rx_word = 0, rx_gap = 0;
   bit rx_fire;
   int gap_max = 3;
+  int lost_queue = 0;
+  int lost_sent = 0;
 
   task automatic drive_rx();
     int base;
+    rx_lost = 0;
+    if (rx_id < 0 && lost_queue > 0) begin
+      rx_valid = 1;
+      rx_lost = 1;
+      rx_last = 1;
+      rx_nbytes = 1;
+      rx_status = 0;
+      rx_data = 'x;
+      return;
+    end
     if (rx_id < 0 && rx_queue.size() > 0 && rx_gap == 0) begin
       rx_id = rx_queue.pop_front();
       rx_word = 0;
@@ -248,9 +273,12 @@ module tb_ingress;
   int ended [$];
   always @(posedge clk) begin
     rx_fire = rx_valid && rx_ready;
-    if (rx_fire && rx_last) ended.push_back(rx_id);
+    if (rx_fire && rx_last) ended.push_back(rx_lost ? -1 : rx_id);
     #1;
-    if (rx_fire) begin
+    if (rx_fire && rx_lost) begin
+      lost_queue--;
+      lost_sent++;
+    end else if (rx_fire) begin
       if (rx_last) begin
         rx_id = -1;
         rx_gap = $urandom_range(0, gap_max);
@@ -421,6 +449,9 @@ module tb_ingress;
     if (stat[4:0] != 0) begin
       int id;
       id = ended.pop_front();
+      if (id < 0) begin
+        if (stat[4:0] != 5'b10000) fail("lost frame report not counted as buffer full");
+      end else begin
       // under random load the buffer-full drops are taken from the unit itself
       room_drop[id] = stat[4];
       if (stat[4] && dyn_drop && e_key[id]) begin
@@ -429,6 +460,7 @@ module tb_ingress;
         dyn_count++;
       end
       if (stat[0] && stat_len != LEN_W'(flen[id])) fail($sformatf("frame %0d stat_len %0d", id, stat_len));
+      end
     end
     for (int i = 0; i < 8; i++) if (stat[i]) st[i]++;
     if (stat[0]) st_len_sum += stat_len;
@@ -626,6 +658,80 @@ module tb_ingress;
     wait_idle(20000);
     check_all(first, nframes, "ring full");
 
+    // Lookup closed for a clear pass: one key waits, the next is pending, and
+    // every later frame must still be taken and counted as buffer full
+    // instead of backing up into the MAC's RX FIFO.
+    first = nframes;
+    lookup_open = 0;
+    key_stall = 1;
+    for (int n = 0; n < 40; n++) begin
+      a = udp_frame(60 + 4 * (n % 3), 32'h0f000000 + n, 42);
+      send(a);
+      if (n >= 2) begin e_sinks[a] = 0; e_key[a] = 0; end
+    end
+    repeat (3000) @(posedge clk);
+    c = 0;
+    for (int id = first; id < nframes; id++) if (room_drop[id]) c++;
+    if (rx_queue.size() != 0 || rx_id >= 0 || c != 38)
+      fail($sformatf("clear pass: %0d frames not taken, %0d of 38 counted as buffer full", rx_queue.size() + (rx_id >= 0), c));
+    $display("clear pass: 40 frames, %0d counted as buffer full while the lookup was closed", c);
+    lookup_open = 1;
+    key_stall = 0;
+    wait_idle(20000);
+    check_all(first, nframes, "clear pass");
+
+    // lookup open but stalled: the port holds rx_ready low and drops nothing
+    first = nframes;
+    key_stall = 1;
+    for (int n = 0; n < 6; n++)
+      send(udp_frame(64, 32'h10000000 + n, 43));
+    repeat (3000) @(posedge clk);
+    if (rx_queue.size() != 3 || rx_id < 0) fail($sformatf("stalled lookup: %0d frames still queued", rx_queue.size()));
+    key_stall = 0;
+    wait_idle(20000);
+    check_all(first, nframes, "stalled lookup");
+
+    // frames the MAC lost to a full RX FIFO come as lost beats between frames
+    first = nframes;
+    lost_queue = 5;
+    for (int n = 0; n < 3; n++)
+      send(udp_frame(100, 32'h11000000 + n, 44));
+    wait_idle(20000);
+    lost_queue = 2;
+    wait_idle(20000);
+    check_all(first, nframes, "lost beats");
+    if (lost_sent != 7) fail($sformatf("%0d of 7 lost beats taken", lost_sent));
+
+    // the agent link takes requests up to 1548 bytes, other frames up to 1518
+    first = nframes;
+    if (PORT == HOST_PORT) begin
+      off = eth(CARD_MAC, 48'h020000000099, -1, 0, 16'h88b5);
+      send(add_frame(1548, 0, 45));
+      wait_idle(20000);
+      off = eth(CARD_MAC, 48'h020000000099, -1, 0, 16'h88b5);
+      send(add_frame(1546, 0, 45));
+      wait_idle(20000);
+    end
+    off = eth(48'h0a0b0c0d0e0f, 48'h112233445566, 9, 0, 16'h0800);
+    l4 = ipv4(off, 5, 8'h00, 17, 32'h0a000001, 32'h12000000, 0, 0);
+    a = add_frame(1518, 0, 46);
+    send(a);
+    wait_idle(20000);
+    if (PORT == HOST_PORT) begin
+      off = eth(48'h0a0b0c0d0e0f, 48'h112233445566, 9, 0, 16'h0800);
+      l4 = ipv4(off, 5, 8'h00, 17, 32'h0a000001, 32'h12000001, 0, 0);
+      a = add_frame(1519, 0, 46);
+      send(a);
+      e_key[a] = 0; e_sinks[a] = 0; e_length[a] = 1;
+      wait_idle(20000);
+      off = eth(CARD_MAC ^ 48'h1, 48'h020000000099, -1, 0, 16'h88b5);
+      a = add_frame(1540, 0, 46);
+      send(a);
+      e_key[a] = 0; e_sinks[a] = 0; e_length[a] = 1;
+    end
+    wait_idle(40000);
+    check_all(first, nframes, "longest frames");
+
     // random traffic with back to back words
     first = nframes;
     gap_max = 120;
@@ -660,7 +766,8 @@ module tb_ingress;
 
     // statistics against the frames sent
     for (int id = 0; id < nframes; id++) begin
-      if (room_drop[id] || (fstatus[id] == 0 && !e_key[id] && !e_ctrl[id])) exp_st[4]++;
+      if (e_length[id]) exp_st[2]++;
+      else if (room_drop[id] || (fstatus[id] == 0 && !e_key[id] && !e_ctrl[id])) exp_st[4]++;
       else if (fstatus[id] != 0) exp_st[fstatus[id]]++;
       else begin
         exp_st[0]++;
@@ -669,6 +776,7 @@ module tb_ingress;
         if (e_sinks[id][6]) exp_st[7]++;
       end
     end
+    exp_st[4] += lost_sent;
     for (int i = 0; i < 8; i++)
       if (st[i] != exp_st[i]) fail($sformatf("stat bit %0d counted %0d expected %0d", i, st[i], exp_st[i]));
     $display("stats: good %0d fcs %0d length %0d truncated %0d full %0d dropped %0d control %0d punt %0d",

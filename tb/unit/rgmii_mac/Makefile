@@ -10,10 +10,14 @@ IVFLAGS  = -g2012 -Wno-sensitivity-entire-vector -Wno-sensitivity-entire-array
 
 .PHONY: test lint ooc
 
+# the second run takes the longest frame of the agent link (port 4)
 test: lint | $(BUILD)
 	iverilog $(IVFLAGS) -o $(BUILD)/tb.vvp -s tb_rgmii_mac ../io/io_prims.sv $(SOURCES) tb_rgmii_mac.sv
 	vvp -n $(BUILD)/tb.vvp | tee $(BUILD)/tb.log
 	grep -q '^PASS' $(BUILD)/tb.log
+	iverilog $(IVFLAGS) -Ptb_rgmii_mac.MAX_LEN=1548 -o $(BUILD)/tb_agent.vvp -s tb_rgmii_mac ../io/io_prims.sv $(SOURCES) tb_rgmii_mac.sv
+	vvp -n $(BUILD)/tb_agent.vvp | tee $(BUILD)/tb_agent.log
+	grep -q '^PASS' $(BUILD)/tb_agent.log
 
 lint:
 	verilator --lint-only -Wall --top-module rgmii_mac $(SOURCES) ../io/io_prims_lint.sv

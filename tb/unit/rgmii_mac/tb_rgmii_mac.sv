@@ -2,6 +2,7 @@
 
 module tb_rgmii_mac;
 
+  parameter int MAX_LEN = 1518;
   localparam int MAX_FRAMES = 256;
 
   // clocks
@@ -32,6 +33,7 @@ module tb_rgmii_mac;
   logic        rx_last;
   logic [3:0]  rx_nbytes;
   logic [1:0]  rx_status;
+  logic        rx_lost;
   logic        tx_valid = 1'b0;
   logic        tx_ready;
   logic [63:0] tx_data = '0;
@@ -39,7 +41,7 @@ module tb_rgmii_mac;
   logic [3:0]  tx_nbytes = '0;
   logic        tx_port_up;
 
-  rgmii_mac #(.PORT(0)) dut (
+  rgmii_mac #(.PORT(0), .MAX_LEN(MAX_LEN)) dut (
     .rgmii_rxc    (rgmii_txc),
     .rgmii_rx_ctl (rgmii_tx_ctl),
     .rgmii_rxd    (rgmii_txd ^ {3'b000, corrupt}),
@@ -61,6 +63,7 @@ module tb_rgmii_mac;
     .rx_last      (rx_last),
     .rx_nbytes    (rx_nbytes),
     .rx_status    (rx_status),
+    .rx_lost      (rx_lost),
     .tx_valid     (tx_valid),
     .tx_ready     (tx_ready),
     .tx_data      (tx_data),
@@ -79,6 +82,9 @@ module tb_rgmii_mac;
   int received = 0;
   int next_id  = 0;
   int stall_percent = 0;
+  bit count_only = 0;
+  int kept = 0;
+  int lost = 0;
 
   function automatic logic [7:0] frame_byte(input int id, input int index);
     return 8'((id * 37) ^ (index * 13) ^ (index >> 8));
@@ -117,7 +123,21 @@ module tb_rgmii_mac;
   end
 
   always @(posedge clk_core) begin
-    if (rx_valid && rx_ready) begin
+    if (rx_valid && rx_ready && rx_lost) begin
+      if (!count_only || !rx_last) begin
+        $display("%t error: lost frame report outside an overflow", $time);
+        errors++;
+      end
+      lost++;
+    end else if (rx_valid && rx_ready && count_only) begin
+      if (rx_last) begin
+        if (rx_status != 2'd0 && rx_status != 2'd3) begin
+          $display("%t error: status %0d in an overflow", $time, rx_status);
+          errors++;
+        end
+        kept++;
+      end
+    end else if (rx_valid && rx_ready) begin
       int slot;
       int expect_bytes;
       slot = exp_head % MAX_FRAMES;
@@ -229,6 +249,17 @@ module tb_rgmii_mac;
     end
   endtask
 
+  // every frame sent in an overflow comes back or is reported lost
+  task automatic check_overflow(input string name, input int sent);
+    if (kept + lost != sent || lost == 0) begin
+      $display("error: %s of %0d frames gave %0d frames and %0d lost reports", name, sent, kept, lost);
+      errors++;
+    end
+    $display("%s: %0d frames sent, %0d received, %0d reported lost", name, sent, kept, lost);
+    count_only = 0;
+    exp_head   = exp_tail;
+  endtask
+
   task automatic restart_ports(input logic [1:0] new_speed);
     rst_tx_port <= 1'b1;
     rst_rx_port <= 1'b1;
@@ -285,8 +316,8 @@ module tb_rgmii_mac;
     restart_ports(2'd2);
     for (int length = 1; length <= 70; length++)
       send_frame(length, 0);
-    send_frame(1518, 0);
-    send_frame(1517, 0);
+    send_frame(MAX_LEN, 0);
+    send_frame(MAX_LEN - 1, 0);
     wait_drained(100);
 
     // stalls on the ingress side
@@ -312,8 +343,8 @@ module tb_rgmii_mac;
     send_frame(100, 0);
     wait_drained(50);
 
-    // length error: 1519 bytes without fcs
-    send_frame(1519, 2);
+    // length error: one byte over the longest frame, fcs not counted
+    send_frame(MAX_LEN + 1, 2);
     send_frame(64, 0);
     wait_drained(50);
 
@@ -327,6 +358,33 @@ module tb_rgmii_mac;
     rx_ready <= 1'b1;
     send_frame(300, 0);
     wait_drained(100);
+
+    // Minimum frames while the ingress is stalled: the fifo takes about 30,
+    // and every frame that stores no word must come back as a lost report.
+    count_only = 1;
+    kept       = 0;
+    lost       = 0;
+    rx_ready <= 1'b0;
+    #1us;
+    for (int n = 0; n < 80; n++)
+      send_frame(60, 0);
+    #60us;
+    rx_ready <= 1'b1;
+    #20us;
+    check_overflow("overflow", 80);
+
+    // the count survives a stalled reader for longer than one report
+    count_only = 1;
+    kept       = 0;
+    lost       = 0;
+    stall_percent = 96;
+    for (int n = 0; n < 200; n++)
+      send_frame(60 + n % 9, 0);
+    #150us;
+    stall_percent = 0;
+    rx_ready <= 1'b1;
+    #40us;
+    check_overflow("stalled overflow", 200);
 
     // receive port reset in the middle of a frame
     fork
@@ -348,7 +406,7 @@ module tb_rgmii_mac;
     restart_ports(2'd1);
     for (int length = 55; length <= 66; length++)
       send_frame(length, 0);
-    send_frame(1518, 0);
+    send_frame(MAX_LEN, 0);
     wait_drained(400);
     check_line("100 Mb/s", 24, 40000, 20000, 10000);
 
@@ -373,7 +431,7 @@ module tb_rgmii_mac;
     check_line("10 Mb/s", 24, 400000, 200000, 94000);
 
     if (errors == 0)
-      $display("PASS rgmii_mac loopback, %0d frames", received);
+      $display("PASS rgmii_mac loopback, longest frame %0d bytes, %0d frames", MAX_LEN, received);
     else
       $display("FAIL rgmii_mac loopback, %0d errors", errors);
     $finish;
