@@ -53,16 +53,16 @@ module ingress
 
   // The ring of frames in the buffer is 32 deep although tags have six bits.
   // A frame starts only with room for the longest frame and its header word
-  // (191 words, 195 on the agent link), so at most 36 minimum frames fit and
-  // the last few are refused as buffer full.
+  // (191 words), so at most 36 minimum frames fit and the last few are refused
+  // as buffer full. A request on the agent link may be longer (195 words).
   localparam int RING_W    = 5;
   localparam int RING      = 1 << RING_W;
   localparam int QUEUE_W   = 4;
   localparam int QUEUE     = 1 << QUEUE_W;
   localparam int QUEUES    = 6;
   localparam int SIDE      = 4;
-  localparam int MAX_LEN   = PORT == HOST_PORT ? AGENT_MAX_LEN : FRAME_MAX_LEN;
-  localparam int MAX_WORDS = 1 + (MAX_LEN + 7) / 8;
+  localparam int MAX_WORDS   = 1 + (FRAME_MAX_LEN + 7) / 8;
+  localparam int AGENT_WORDS = 1 + (AGENT_MAX_LEN + 7) / 8;
 
   typedef logic [RING_W-1:0] tag_t;
 
@@ -112,6 +112,11 @@ module ingress
   logic        oversize;
   logic        open_q;
   logic        keys_full;
+  logic        room_agent_ok;
+  logic        room_agent_q;
+  logic        frame_room_agent;
+  logic        request;
+  logic        late_drop;
 
   logic        ready_q;
   logic        key_arm;
@@ -124,9 +129,9 @@ module ingress
   // rx_ready drops for one cycle after every frame, so the registered room
   // check has seen the new frame base before the next frame starts. While a
   // key waits and the next is pending, the port holds rx_ready low, except
-  // during the clear passes, when the arbiter takes no key for about 8K
-  // cycles. Frames are then taken and dropped as buffer full, because the RX
-  // FIFO would overflow behind a stalled port long before the passes end.
+  // during the clear passes, when the arbiter takes no key for 64K cycles.
+  // Frames are then taken and dropped as buffer full, because the RX FIFO
+  // would overflow behind a stalled port long before the passes end.
   assign keys_full  = key_pend && key_valid;
   assign rx_ready   = ready_q && !just_ended && !(keys_full && open_q);
   assign word_take  = rx_valid && rx_ready;
@@ -134,15 +139,21 @@ module ingress
   assign word_first = !in_frame;
   assign used       = frame_base - start_mem[head_tag];
   assign room_ok    = (ring_count == '0 || used <= 9'(512 - MAX_WORDS - 1)) && ring_count < (RING_W+1)'(RING);
-  assign drop_now   = word_first ? !room_q || keys_full : frame_drop;
+  assign drop_now   = word_first ? !room_q || keys_full : frame_drop || late_drop;
   assign word_addr  = word_first ? frame_base + 9'd1 : write_addr;
-  assign too_long   = !word_first && (frame_long || frame_words >= 8'(MAX_WORDS - 1));
+  assign too_long   = !word_first && (frame_long || frame_words >= (request ? 8'(AGENT_WORDS - 1) : 8'(MAX_WORDS - 1)));
   assign write_en   = frame_take && !drop_now && !too_long;
   assign frame_len  = {frame_words, 3'b000} + LEN_W'(rx_nbytes);
-
-  // the agent link takes longer frames for requests only
-  assign oversize   = PORT == HOST_PORT && !parsed_control && frame_len > LEN_W'(FRAME_MAX_LEN);
   assign frame_good = rx_status == 2'd0 && !too_long && !oversize;
+
+  // The parser flags a request from the third word on, so a request on the
+  // agent link that started with room for an ordinary frame only is dropped
+  // there, before it can outgrow that room. Other frames on the agent link
+  // keep the limit of every port.
+  assign room_agent_ok = ring_count == '0 || used <= 9'(512 - AGENT_WORDS - 1);
+  assign request       = PORT == HOST_PORT && !word_first && frame_words >= 8'd2 && parsed_control;
+  assign late_drop     = request && !frame_room_agent;
+  assign oversize      = PORT == HOST_PORT && !request && frame_len > LEN_W'(FRAME_MAX_LEN);
 
   // a dropped frame never reaches the parser, which may hold a pending key
   ingress_parser #(.PORT(PORT)) parser (
@@ -176,6 +187,8 @@ module ingress
       ready_q     <= 1'b0;
       open_q      <= 1'b0;
       room_q      <= 1'b0;
+      room_agent_q     <= 1'b0;
+      frame_room_agent <= 1'b0;
       just_ended  <= 1'b0;
       in_frame    <= 1'b0;
       frame_drop  <= 1'b0;
@@ -195,14 +208,19 @@ module ingress
       ready_q    <= 1'b1;
       open_q     <= lookup_open;
       room_q     <= room_ok;
+      room_agent_q <= room_agent_ok;
       just_ended <= frame_take && rx_last;
 
       if (frame_take) begin
         in_frame    <= !rx_last;
         write_addr  <= word_addr + 9'd1;
         frame_words <= word_first ? 8'd1 : frame_words + 8'd1;
-        if (word_first)
-          frame_drop <= !room_q || keys_full;
+        if (word_first) begin
+          frame_drop       <= !room_q || keys_full;
+          frame_room_agent <= room_agent_q;
+        end else if (late_drop) begin
+          frame_drop <= 1'b1;
+        end
         frame_long <= too_long;
         if (alloc) begin
           frame_base <= word_addr + 9'd1;

@@ -732,6 +732,27 @@ module tb_ingress;
     wait_idle(40000);
     check_all(first, nframes, "longest frames");
 
+    // a request on the agent link needs 195 free words at its start: with 317
+    // in use an ordinary frame still starts, a request is dropped at its third word
+    if (PORT == HOST_PORT) begin
+      first = nframes;
+      fab_stop = 1;
+      for (int n = 0; n < 13; n++)
+        send(udp_frame(n < 11 ? 208 : 72, 32'h13000000 + n, 47));
+      repeat (2000) @(posedge clk);
+      if (dut.used != 9'd317) fail($sformatf("agent room: %0d words in use, 317 planned", dut.used));
+      off = eth(CARD_MAC, 48'h020000000099, -1, 0, 16'h88b5);
+      a = add_frame(100, 0, 48);
+      send(a);
+      e_ctrl[a] = 0; e_sinks[a] = 0; e_key[a] = 0;
+      send(udp_frame(60, 32'h13000100, 48));
+      repeat (2000) @(posedge clk);
+      if (!room_drop[a]) fail("agent room: request not dropped as buffer full");
+      fab_stop = 0;
+      wait_idle(20000);
+      check_all(first, nframes, "agent room");
+    end
+
     // random traffic with back to back words
     first = nframes;
     gap_max = 120;
