@@ -17,10 +17,10 @@ const char* mac_verdict_name(MacVerdict v) {
   return "?";
 }
 
-MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated) {
+MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated, size_t max_len) {
   if (truncated) return MAC_TRUNCATED;
   if (!fcs_ok(wire)) return MAC_FCS;
-  if (wire.size() < 64 || wire.size() > 1522) return MAC_LENGTH;
+  if (wire.size() < 64 || wire.size() > max_len + 4) return MAC_LENGTH;
   return MAC_GOOD;
 }
 
@@ -136,12 +136,19 @@ void CardModel::install(const FlowKey& key, uint16_t mf, uint32_t action, uint32
 
 FrameResult CardModel::receive(int port, const std::vector<uint8_t>& wire, bool truncated) {
   FrameResult r;
-  r.mac = mac_verdict(wire, truncated);
+  r.mac = mac_verdict(wire, truncated, port == HOST_PORT ? AGENT_MAX_LEN : FRAME_MAX_LEN);
   if (r.mac != MAC_GOOD) return r;
   std::vector<uint8_t> frame(wire.begin(), wire.end() - 4);
   uint32_t length = static_cast<uint32_t>(frame.size());
+  bool request = port == HOST_PORT && get_be(frame, 12, 2) == ETH_CONTROL && get_be64(frame, 0, 6) == config_.card_mac;
 
-  if (port == HOST_PORT && get_be(frame, 12, 2) == ETH_CONTROL && get_be64(frame, 0, 6) == config_.card_mac) {
+  // the agent link takes its longer frames for requests only
+  if (!request && frame.size() > FRAME_MAX_LEN) {
+    r.mac = MAC_LENGTH;
+    return r;
+  }
+
+  if (request) {
     r.control = true;
     ControlFrame request;
     if (!decode_control(frame, request)) return r;

@@ -11,10 +11,14 @@
 
 namespace flatey {
 
+// longest frames without fcs: every port, and requests on the agent link
+constexpr size_t FRAME_MAX_LEN = 1518;
+constexpr size_t AGENT_MAX_LEN = 1548;
+
 enum MacVerdict { MAC_GOOD, MAC_FCS, MAC_LENGTH, MAC_TRUNCATED };
 const char* mac_verdict_name(MacVerdict v);
 // frame as on the wire after the sfd, fcs included
-MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated);
+MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated, size_t max_len = FRAME_MAX_LEN);
 
 enum ResultKind { RES_FORWARD = 0, RES_PUNT = 1, RES_DROP = 2, RES_PENDING = 3 };
 

@@ -43,9 +43,9 @@ int Checker::offer(int port, const std::vector<uint8_t>& wire, Time start, Time 
   f.frame.assign(wire.begin(), wire.size() >= 4 ? wire.end() - 4 : wire.end());
   f.start = start;
   f.end = end;
-  f.mac = mac_verdict(wire, truncated);
-  if (f.mac == MAC_GOOD) f.key = parse_key(f.frame, port);
   f.nominal = nominal_.receive(port, wire, truncated);
+  f.mac = f.nominal.mac;
+  if (f.mac == MAC_GOOD) f.key = parse_key(f.frame, port);
   if (f.nominal.megaflow_hit) positions_[f.nominal.position]++;
   by_bytes_[f.frame].push_back(f.id);
   offered_.push_back(f);

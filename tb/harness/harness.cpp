@@ -84,6 +84,7 @@ void Harness::close_tx(int port, Fs at) {
 void Harness::on_offered(int port, const RxJob& job, Fs start, Fs end, bool truncated) {
   if (job.tag == CONTROL_TAG) return;
   frames_offered_++;
+  offered_since_reset_[port]++;
   checker_.offer(port, job.wire, to_ps(start), to_ps(end), truncated);
 }
 
@@ -376,6 +377,9 @@ std::string Harness::send(const std::vector<std::string>& w) {
   return "";
 }
 
+// low word of ingress counter 8p + bit in the statistics block
+static uint32_t ingress_counter(int port, int bit) { return static_cast<uint32_t>(0x1000 + 8 * (8 * port + bit)); }
+
 std::string Harness::execute(const Step& s) {
   const auto& w = s.words;
   const std::string& cmd = w[0];
@@ -564,6 +568,21 @@ std::string Harness::execute(const Step& s) {
   }
   if (cmd == "core_reset" && w.size() == 1) {
     agent_->request(OP_CORE_RESET, {});
+    for (auto& n : offered_since_reset_) n = 0;
+    return "";
+  }
+  // Port 4 is left out, because the agent's own requests are counted there.
+  if (cmd == "counters" && w.size() == 1) {
+    CountCheck c;
+    c.first_expectation = checker_.expectations().size();
+    std::copy(std::begin(offered_since_reset_), std::end(offered_since_reset_), std::begin(c.offered));
+    count_checks_.push_back(c);
+    for (int p = 0; p < HOST_PORT; p++)
+      for (int bit = 0; bit < 5; bit++) {
+        std::vector<uint8_t> address;
+        put32(address, ingress_counter(p, bit));
+        agent_->request(OP_REG_READ, address);
+      }
     return "";
   }
   if (cmd == "unlock" && w.size() == 3) {
@@ -576,6 +595,7 @@ std::string Harness::execute(const Step& s) {
       pll->unlock(sim_.now(), duration);
       if (core) {
         checker_.core_reset(to_ps(sim_.now()));
+        for (auto& n : offered_since_reset_) n = 0;
       } else {
         uint64_t from = to_ps(sim_.now());
         uint64_t margin = spec_->check.max_latency;
@@ -681,6 +701,36 @@ void Harness::final_dump() {
   }
 }
 
+// the frame-end counters (good, FCS error, length error, truncated, buffer
+// full) of ports 0 to 3 against the frames offered since the last core reset
+void Harness::check_port_counts() {
+  const auto& expectations = checker_.expectations();
+  for (auto& c : count_checks_)
+    for (int p = 0; p < HOST_PORT; p++) {
+      uint64_t counted = 0;
+      for (int bit = 0; bit < 5; bit++) {
+        uint32_t address = ingress_counter(p, bit);
+        const Expectation* read = nullptr;
+        for (size_t i = c.first_expectation; i < expectations.size() && !read; i++) {
+          const Expectation& e = expectations[i];
+          if (e.request.opcode == OP_REG_READ && e.answered && e.answer.status == ST_OK &&
+              e.answer.payload.size() >= 4 && get_be(e.request.payload, 0, 4) == address)
+            read = &e;
+        }
+        if (!read) {
+          violation("counter " + std::to_string(8 * p + bit) + " was not read");
+          return;
+        }
+        counted += get_be(read->answer.payload, 0, 4);
+      }
+      if (counted != c.offered[p])
+        violation("port " + std::to_string(p) + " counted " + std::to_string(counted) +
+                  " frames as received or dropped, " + std::to_string(c.offered[p]) + " were offered");
+      else
+        sim_.note("port " + std::to_string(p) + ": " + std::to_string(counted) + " frames counted");
+    }
+}
+
 bool Harness::run(std::vector<std::string>& errors, std::string& summary) {
   if (!start(errors)) {
     summary = "start-up failed after " + fmt(sim_.now());
@@ -747,6 +797,7 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
   }
   if (pressure_since_ != FOREVER) checker_.record_pressure(to_ps(pressure_since_), ~0ULL / 4);
 
+  check_port_counts();
   sim_.close_trace();
   checker_.finish(errors);
   for (auto& f : sim_.failures()) errors.push_back(f);

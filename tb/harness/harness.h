@@ -64,6 +64,7 @@ class Harness {
   void on_link(int port, bool up, int speed, Fs now);
   void violation(const std::string& text);
   flatey::FlowKey masked(const MegaflowSpec& m) const;
+  void check_port_counts();
 
   const CaseSpec* spec_;
   bool started_ = false;
@@ -90,6 +91,14 @@ class Harness {
   std::set<std::string> installed_;
   uint32_t next_tag_ = 1;
   uint64_t frames_offered_ = 0, frames_received_ = 0, violations_ = 0;
+  // frames offered on each port since the last core reset, and the counter
+  // reads of a counters step with the counts they must add up to
+  uint64_t offered_since_reset_[5] = {};
+  struct CountCheck {
+    size_t first_expectation;
+    uint64_t offered[5];
+  };
+  std::vector<CountCheck> count_checks_;
   bool reboot_seen_ = false;
 };
 
