@@ -93,7 +93,7 @@ nextpnr reports only the longest routed path of each pair of clocks, so the rout
      - Bound
    * - ``rx_clk[p]``
      - ``clk_core``
-     - RX frame words, status on the last word
+     - RX frame words, status on the last word, counts of lost frames
      - ``cdc_fifo``
      - 8 ns
    * - ``clk_core``
@@ -163,7 +163,7 @@ A multi-bit quasi-static value is stable for at least three destination cycles b
 
 ``rx_clk_div16`` toggles every eight receive cycles, at most every 64 ns, and is sampled every 40 ns. The supervisor counts its edges after two flops, so the measured rate is exact to one edge in each window.
 
-Statistics are never counted in a receive clock domain, because that clock can stop. The frame status travels through the RX FIFO with the frame and is counted in ``clk_core``.
+Statistics are never counted in a receive clock domain, because that clock can stop. The frame status travels through the RX FIFO with the frame and is counted in ``clk_core``. A frame that finds the RX FIFO full before it stores a word is counted by the RX MAC, and the count follows through the FIFO in a report word between frames (see *Specification*, RX FIFO overflow).
 
 Register bridge
 ~~~~~~~~~~~~~~~
@@ -243,9 +243,9 @@ What a reset of one domain alone does
      - as for ``rst_tx``, port p only
      - port p's TX side only
    * - ``rst_rx_port[p]``
-     - the partial frame on port p ends with status truncated and is dropped
+     - The partial frame on port p ends with status truncated and is dropped. Frames already whole in the RX FIFO, and the count of frames lost to a full FIFO, are flushed with it.
      - unchanged
-     - counted as truncated
+     - The partial frame is counted as truncated. The flushed frames are not counted.
      - Port p's RX side only. ``link_up[p]`` is low while the clock is missing.
 
 When PLL A itself unlocks, the TX pins are undefined until it locks again.

@@ -3,7 +3,7 @@ Control frames
 
 The agent controls the card through Ethernet frames on port 4. Requests go from the agent to host control, which executes them in sequence order and answers each with a response. The card also sends expiry records, link events and reset notices on its own, and egress 4 sends punted frames in the same format. Every control frame uses EtherType 88B5.
 
-A frame on port 4 is a request when its destination is ``cfg_card_mac`` and its EtherType, directly after the source address, is 88B5. Every frame from the card carries ``cfg_agent_mac`` as destination and ``cfg_card_mac`` as source. Frames shorter than 60 bytes are padded with zero by the MAC, so a receiver must take the length of the payload from the header, never from the frame.
+A frame on port 4 is a request when its destination is ``cfg_card_mac`` and its EtherType, directly after the source address, is 88B5. Every frame from the card carries ``cfg_agent_mac`` as destination and ``cfg_card_mac`` as source. Frames shorter than 60 bytes are padded with zero by the MAC, so a receiver must take the length of the payload from the header, never from the frame. A control frame is at most 1548 bytes long without FCS in either direction, which the punt of the longest frame reaches (see *Interface*, agent link).
 
 Frame layout
 ------------
@@ -364,4 +364,4 @@ A link event reports ``link_up`` of the port (1 when its receive clock is stable
 Inject
 ------
 
-An inject request carries a complete Ethernet frame without FCS after two bytes: an output port bitmap (bit p for port p, bits 7:5 ignored) and a zero byte. The frame is 14 to 1518 bytes long (payload length 16 to 1520). Host control copies it unchanged into the fabric as source 5, once for each port in the bitmap in ascending port order. Egress queues it like any other frame, and the MAC pads it to 60 bytes and appends the FCS. An inject with an empty bitmap, a length out of range, or no matching session is dropped and counted in statistics counter 71. Injected frames are counted in counter 76.
+An inject request carries a complete Ethernet frame without FCS after two bytes: an output port bitmap (bit p for port p, bits 7:5 ignored) and a zero byte. The frame is 14 to 1518 bytes long (payload length 16 to 1520), so the longest inject request is 1546 bytes without FCS. Host control copies it unchanged into the fabric as source 5, once for each port in the bitmap in ascending port order. Egress queues it like any other frame, and the MAC pads it to 60 bytes and appends the FCS. An inject with an empty bitmap, a length out of range, or no matching session is dropped and counted in statistics counter 71. Injected frames are counted in counter 76.

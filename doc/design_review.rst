@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and row 25 by reading the ingress RTL.
+Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL.
 
 Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Of the release suite only ``bar_latency`` and ``bar_latency_spaced`` have been run. ``bar_front_hits``, ``bar_misses`` and ``churn_long`` have not.
 
@@ -120,10 +120,10 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - The threshold must be 7 (see *Derivations*, output queue). The reset value is not yet changed.
      - ``tb/unit/egress`` runs with a threshold of 4. No test runs the reset value.
    * - 22
-     - Egress 4 adds 30 bytes to a punted frame, so a punted 1518-byte frame is 1548 bytes on the agent's link, longer than the IEEE 802.3 maximum.
+     - Egress 4 adds 30 bytes to a punted frame, so a punted 1518-byte frame is 1548 bytes on the agent's link, longer than the IEEE 802.3 maximum. An inject request carrying a 1518-byte frame is 1546 bytes, which port 4's MAC refused as a length error.
      - medium
-     - None. The agent's interface must accept such frames.
-     - ``tb/unit/egress``: punts on port 4.
+     - The control-frame format is the card's own, so the agent link's longest frame is set at 1548 bytes without FCS in both directions (*Interface*, agent link). Port 4's MAC and ingress take requests that long, and other frames on port 4 stay limited to 1518 bytes.
+     - ``tb/unit/egress``: punts on port 4. ``tb/unit/rgmii_mac``: a second run with a longest frame of 1548 bytes. ``tb/unit/ingress``: requests of 1546 and 1548 bytes on port 4, ordinary frames of 1519 and 1540 bytes refused there. Top level: ``agent_link_longest``.
    * - 23
      - The fabric took turns over sources and, within a source, over its sinks, so a source that fed two urgent sinks gave each one cell in eight. In ``bar_latency`` the one-word second cell of a probe reached its sink only 30 ns before the MAC needed it, and the MAC ended such frames with a bad FCS.
      - high
@@ -137,5 +137,10 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
    * - 25
      - During the clear passes after a core reset the ingress holds ``rx_ready`` low while one key waits and another is pending, so only about two frames per port enter the ring. Later frames fill the RX FIFO and are dropped in the MAC uncounted, one per port counted as truncated, where *Specification*, ingress, has them wait and be dropped as buffer full.
      - medium
-     - None yet.
-     - No test. ``reset_core`` passes, because the checker allows frames lost uncounted during a core reset and does not compare statistics.
+     - While the lookup arbiter is closed, the ingress takes frames that find both keys taken and drops them as buffer full.
+     - ``tb/unit/ingress``: 40 frames with the lookup closed, 38 of them counted as buffer full (on the previous RTL 38 were never taken), and a stalled open lookup that still holds ``rx_ready`` low. Top level: ``reset_core_counts``, which compares the ingress counters of ports 0 to 3 with the frames offered since the reset.
+   * - 26
+     - A frame that arrives while the RX FIFO is full and stores no word is dropped by the RX MAC without a status word, so no counter sees it. In the MAC unit testbench 80 minimum frames against a stalled reader gave 33 frames and no trace of the other 47.
+     - medium
+     - The RX MAC counts such frames and writes the count into the FIFO as a report word between frames once a word fits. The core side turns it into lost beats, counted by the ingress as buffer full (*Specification*, RX FIFO overflow). Frames whole in the FIFO at a receive reset are still flushed uncounted.
+     - ``tb/unit/rgmii_mac``: 80 frames against a stalled reader and 200 against a reader stalled 96 percent of the time, each frame received or reported lost. ``tb/unit/ingress``: lost beats counted as buffer full.

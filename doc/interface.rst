@@ -11,7 +11,7 @@ Ports 0 to 3 face the network and port 4 faces the management processor. Each po
 Receive
 ~~~~~~~
 
-A received frame is good when its FCS is correct and it is 64 to 1522 bytes long with FCS. Any other frame, and a frame cut by a reset of its port, is dropped and counted by its cause, and it changes no table and no flow counter. A good frame on port 4 with the destination ``cfg_card_mac`` and EtherType 88B5 directly after the source address is a control frame and goes to host control. A frame that carries a VLAN tag is never a control frame. On ports 0 to 3 such a frame is ordinary traffic. Every other good frame gets exactly one result.
+A received frame is good when its FCS is correct and it is 64 to 1522 bytes long with FCS, or up to 1552 bytes for a control frame on port 4 (see `Agent link`_). Any other frame, and a frame cut by a reset of its port, is dropped and counted by its cause, and it changes no table and no flow counter. A good frame on port 4 with the destination ``cfg_card_mac`` and EtherType 88B5 directly after the source address is a control frame and goes to host control. A frame that carries a VLAN tag is never a control frame. On ports 0 to 3 such a frame is ordinary traffic. Every other good frame gets exactly one result.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +26,42 @@ A received frame is good when its FCS is correct and it is 64 to 1522 bytes long
    * - drop
      - nothing, counted with its reason (see *Specification*, punt and drop reasons)
 
-A frame is also dropped and counted when its ingress buffer is full, when its output port has no link, when its output port's TX side is in reset, and when its output queue overflows.
+A frame is also dropped and counted when its ingress buffer or its port's RX FIFO is full, when its output port has no link, when its output port's TX side is in reset, and when its output queue overflows.
 
 Transmit
 ~~~~~~~~
 
 Each frame leaves with preamble, SFD and a new FCS, and at least 12 bytes of idle after the previous frame. Frames shorter than 60 bytes are padded, which cannot happen for frames the card forwards unchanged. A frame starts once ``cfg_start_words`` of its data words (the header word not counted) or all of them are in its output queue, so a long frame leaves before its tail has crossed the fabric. A TX MAC whose FIFO is emptied by a reset in mid-frame ends the frame with an inverted FCS, so that the link partner discards it.
+
+Agent link
+~~~~~~~~~~
+
+The control-frame format is the card's own at both ends of port 4, so the agent link carries frames longer than the IEEE 802.3 maximum. Its longest frame is 1548 bytes without FCS (1552 bytes with FCS) in both directions, set by the punt of the longest frame that the card accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Frame on the agent link
+     - Bytes without FCS
+     - With FCS
+   * - punt of a tagged frame of 1518 bytes (1522 with FCS on its own port)
+     - 1548
+     - 1552
+   * - punt of an untagged frame of 1514 bytes (1518 with FCS)
+     - 1544
+     - 1548
+   * - inject request carrying a frame of 1518 bytes
+     - 1546
+     - 1550
+   * - expiry record frame of 30 records
+     - 1470
+     - 1474
+   * - counter dump response of 30 entries
+     - 1466
+     - 1470
+
+The length check of the MAC does not look at the tag, so an untagged frame of 1518 bytes without FCS is also accepted on every port and is punted as 1548 bytes. Port 4's RX MAC accepts frames up to 1552 bytes with FCS, and its ingress drops any frame longer than 1518 bytes without FCS that is not a control frame, counted as a length error. Frames that port 4 forwards to ports 0 to 3 are therefore never longer than the IEEE 802.3 maximum. The agent's own interface must send and accept frames of 1552 bytes with FCS.
 
 Order
 ~~~~~
@@ -83,6 +113,10 @@ MAC (``rgmii_mac``) toward ingress and egress
      - 2
      - out
      - on the last word: 0 good, 1 FCS error, 2 length error, 3 truncated
+   * - ``rx_lost``
+     - 1
+     - out
+     - a beat with ``rx_last`` and no data that stands for one frame lost to a full RX FIFO, only between frames
    * - ``tx_valid``
      - 1
      - in
@@ -116,7 +150,7 @@ MAC (``rgmii_mac``) toward ingress and egress
      - out
      - receive clock divided by 16, to the supervisor
 
-A length error is a frame of fewer than 60 or more than 1518 bytes without FCS. A frame cut by an RX FIFO overflow or an RX port reset still ends with a last word of status 3, so the ingress never waits for a frame that will not end.
+A length error is a frame of fewer than 60 or more than 1518 bytes without FCS, 1548 on port 4. A frame cut by an RX FIFO overflow or an RX port reset still ends with a last word of status 3, so the ingress never waits for a frame that will not end. A frame that stored nothing in a full RX FIFO comes as an ``rx_lost`` beat (see *Specification*, RX FIFO overflow).
 
 Ingress to front table
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +178,7 @@ Ingress to front table
      - 3, 6
      - ingress port and its tag
 
-The lookup arbiter takes keys round robin, and only while ``core_ready`` is high, which is after both clear passes.
+The lookup arbiter takes keys round robin, and only while ``core_ready`` is high, which is after both clear passes. Each ingress unit takes ``core_ready`` as ``lookup_open``, registered once, and while it is low drops frames that find both of its keys taken instead of holding ``rx_ready`` low (see *Specification*, ingress).
 
 Results
 ~~~~~~~

@@ -59,7 +59,7 @@ The clocks, their crossings and the resets are specified in *Clocks and resets*.
 Data path
 ---------
 
-1. The RX MAC of each port samples RGMII on the PHY's receive clock, strips preamble and FCS, checks the FCS and the length, and writes 64-bit words into the RX FIFO. The last word of a frame carries its status.
+1. The RX MAC of each port samples RGMII on the PHY's receive clock, strips preamble and FCS, checks the FCS and the length, and writes 64-bit words into the RX FIFO. The last word of a frame carries its status, and frames that the MAC could not store are reported between frames (see `RX FIFO overflow`_).
 2. The ingress unit parses the frame into the flow key while it stores the frame in its ingress buffer. Only after the last word has arrived with status good does it send the key, the length and a tag to the lookup arbiter. A frame with any other status is dropped and counted, so tables and counters only see good frames.
 3. The lookup arbiter passes keys round robin to the front table. A front hit returns the action at once. A front miss goes to the megaflow engine, which returns forward, punt or drop.
 4. Results return to the ingress unit of the frame. Order is kept within each flow (see *Interface*, order). A forwarded frame is queued once for every sink it goes to.
@@ -71,13 +71,18 @@ Ingress buffer space is reclaimed in arrival order. Each ingress unit keeps a qu
 Ingress
 ~~~~~~~
 
-The ingress buffer of 512 words holds a ring of up to 32 frames, and every tag is below 32. A frame is started only while 191 words, one maximum frame, are free, else it is dropped as buffer full. Frames leave the ring in arrival order, one every third cycle. A frame whose result is still pending, or whose hash equals that of an older pending frame, is set aside, up to four frames, and the ring moves on. A frame set aside is released once its result is final and no older frame set aside has its hash.
+The ingress buffer of 512 words holds a ring of up to 32 frames, and every tag is below 32. A frame is started only while 191 words, one longest frame and its header word, are free, else it is dropped as buffer full. A control frame on port 4 may take 195 words (see *Interface*, agent link). The parser recognizes it by its third word, and it is dropped there as buffer full unless 195 words were free at its start. Frames leave the ring in arrival order, one every third cycle. A frame whose result is still pending, or whose hash equals that of an older pending frame, is set aside, up to four frames, and the ring moves on. A frame set aside is released once its result is final and no older frame set aside has its hash.
 
 A forwarded frame is queued once for every port in its action's out_ports except its own ingress port, because OpenFlow 1.0 sends a frame back to its ingress port only with the IN_PORT action, which the action word cannot express. A punt copy and a plain copy to port 4 share one entry of the queue for sink 4, so punts and forwarded frames to port 4 keep their order. The punt copy of a forward with the action's punt flag carries reason action.
 
-While the clear passes run after a core reset the lookup arbiter takes no key. Good frames must then wait in the ingress buffer and be dropped only as buffer full, which is counted in bit 4 of the ingress statistics pulses (see *Registers*).
+The ingress holds two keys, one offered to the lookup arbiter and one held by the parser until the first is taken. While both are taken it holds ``rx_ready`` low, so a short stall of the lookup backs up into the RX FIFO. While the clear passes run after a core reset the lookup arbiter takes no key for 64K cycles (0.73 ms, the install manager's pass), far longer than the RX FIFO can absorb at line rate. During that time (``lookup_open`` low) the ingress keeps ``rx_ready`` high and drops every frame that starts while both keys are taken as buffer full, without passing it to the parser. The first two good frames of each port therefore wait for the passes to end, and every later one is counted in bit 4 of the ingress statistics pulses (see *Registers*).
 
-The RTL deviates from this. The ingress holds ``rx_ready`` low while one key waits for the arbiter and the next is pending, so only about two frames of each port enter the ring during the clear passes. Later frames fill the RX FIFO of the MAC, and once it is full they are dropped in the MAC without being counted, except one frame per port that is counted as truncated. No fix has been made (see *Design review*, row 25).
+RX FIFO overflow
+~~~~~~~~~~~~~~~~
+
+Every frame that reaches a port ends in exactly one of the ingress pulses for a good frame, an FCS error, a length error, a truncated frame or a drop for buffer full. A data word of a frame is written into the RX FIFO only while a second word is free, so a frame that has stored a word can always write its last word. A frame that finds the FIFO full before it stores a word leaves nothing in it, and the RX MAC counts it instead. Statistics are never kept in a receive clock domain, so the count travels through the FIFO as a report word, written between frames as soon as a word fits, and cleared when it is written. On the core side each report of n frames becomes n lost beats toward the ingress (``rx_lost``), and the ingress counts each one as a drop for buffer full. A frame that has stored words when the FIFO fills is cut short, ends with status truncated and is counted as truncated.
+
+The count has 16 bits and stops at 65,535. It grows only while the FIFO stays full from one frame to the next, that is while the ingress takes nothing, and reaching the limit would take 44 ms of minimum frames at 1000 Mb/s. A reset of the port's receive side or a core reset flushes the RX FIFO together with the count, and the frames held there are not counted (see *Clocks and resets*). After a core reset every counter restarts anyway.
 
 Fabric
 ~~~~~~
@@ -95,7 +100,7 @@ Egress
 
 Each egress unit holds an output queue of 1536 words in three banks. A frame is started toward the MAC once ``cfg_start_words`` of its data words, the header word not counted, or all of them are queued. The unit asserts ``snk_room`` while its queue can take 40 more words, and ``snk_hungry`` as defined for the fabric.
 
-Egress 4 splits its queue into a main queue of 1024 words and a control queue of 512 words, so control frames from host control can pass queued traffic. Between frames it takes the control queue when the control credit is not negative, or when the main queue is empty. Every word sent adds ``cfg_ctrl_share``/256 of a word to the credit and every control word sent costs one word, so control frames get at most that share of the port while ordinary traffic waits. A punted frame is sent with the Ethernet header from ``cfg_card_mac`` to ``cfg_agent_mac``, EtherType 88B5 and the punt header of *Control frames* with session and sequence zero, followed by the frame. A punted 1518-byte frame therefore becomes 1548 bytes on the agent's link, which is longer than the IEEE 802.3 maximum, and the agent's interface must accept it.
+Egress 4 splits its queue into a main queue of 1024 words and a control queue of 512 words, so control frames from host control can pass queued traffic. Between frames it takes the control queue when the control credit is not negative, or when the main queue is empty. Every word sent adds ``cfg_ctrl_share``/256 of a word to the credit and every control word sent costs one word, so control frames get at most that share of the port while ordinary traffic waits. A punted frame is sent with the Ethernet header from ``cfg_card_mac`` to ``cfg_agent_mac``, EtherType 88B5 and the punt header of *Control frames* with session and sequence zero, followed by the frame. A punted frame of the longest length, 1518 bytes, becomes 1548 bytes, which is the agent link's longest frame (see *Interface*, agent link).
 
 Front table
 -----------

@@ -216,6 +216,8 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - installs a megaflow of tuple U (by default the active tuple with the widest mask) in the slot that the megaflow's key probes in tuple T, so that a probe reads an entry there and does not match
    * - ``tuple``, ``reg_write``, ``reg_read``, ``mdio``, ``port P down|up|speed=S``, ``core_reset``, ``inject``, ``flash_erase``, ``flash_program``, ``flash_read``, ``dump``
      - agent requests
+   * - ``counters``
+     - reads counters 0 to 4 of ingress ports 0 to 3 and, at the end of the case, requires their sum on each port to equal the frames offered on it since the last core reset (port 4 is left out, because the agent's own requests are counted there too)
    * - ``agent restart|retry|remember|retry_remembered|skip_sequence|stale_session|bad_opcode|silent|resume``
      - agent behaviour: a new session, repeated requests, requests the card must refuse, acknowledgements withheld
    * - ``rxclk P stop|start|ppm=X``, ``link P down|up``, ``partner P speeds=``, ``unlock a|b TIME``
@@ -289,6 +291,14 @@ The design review findings are numbered as in *Design review*.
    * - ``reset_core_pll``
      - core reset by a PLL B unlock in mid-traffic
      - 7
+     - ci
+   * - ``reset_core_counts``
+     - bursts of minimum frames on ports 0 to 3 while the clear passes after a core reset run; every frame offered since the reset is counted on its port as received or dropped
+     - 25, 26
+     - ci
+   * - ``agent_link_longest``
+     - 1518-byte full misses, tagged and untagged, punted as 1548-byte frames, the IEEE 802.3 maximum untagged frame punted, the longest frame injected to several ports, and frames on port 4 at and over 1518 bytes that are not requests
+     - 22
      - ci
    * - ``reset_sram_tx``
      - SRAM and TX reset by a PLL A unlock under probe load
@@ -429,4 +439,4 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * The agent acknowledges records from the first sequence number it sees after each reset, so a lost first record frame after a reset would be acknowledged unseen. No case loses that frame.
 * Frames a partner faster than the card cannot deliver are not counted by the harness; the release runs do not yet report drops against the clock offsets (finding 11).
 * Hash placement (finding 15) has no test.
-* A frame lost uncounted during a core reset is allowed up to the reset notice, and the statistics counters are not compared, so the frames that the MAC drops during the clear passes (finding 25) pass unnoticed.
+* A frame lost uncounted during a core reset is allowed up to the reset notice. The statistics counters are compared only where a case reads them with ``counters``, for the frame-end counters of ports 0 to 3, and only ``reset_core_counts`` does.

@@ -43,12 +43,10 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | clk_core 90 MHz | 65.35 MHz in run 02: a path from the front table through the megaflow engine into the arbiter's punt bucket; the arbiter now registers its result ports (commit after run 02), which has not been placed and routed yet |
 | target | 64K megaflows | hash placement with one candidate slot holds about 41,400 of 65,536 offered megaflows (Derivations); several candidate slots with on-chip fingerprints would fix it and are not built |
 | test (release) | `bar_latency` | its probes queue behind 700 long frames of their own port, so they arrive back to back and port 3 is no longer idle; later probes reach 2.310 us because the fabric gives a sink one cell in five while four other sinks are hungry (about 820 ns per minimum frame against 672 ns). bar_latency_spaced, with each probe right behind a long frame, passes at 1.014 us |
-| weakness | frames during the clear pass | the ingress holds rx_ready low while one key waits and another is pending, so during the clear pass after a core reset only about two frames per port wait in the ingress ring; the rest fill the MAC's RX FIFO and are then dropped in the MAC without being counted |
-| weakness | RX FIFO full | a frame that arrives while the MAC's RX FIFO is completely full and stores no word is lost without a status word, so no counter sees it |
+| weakness | RX FIFO at a receive reset | found by reading the MAC: a reset of a port's receive side (clock lost, rate change, power-down) flushes its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, are dropped without being counted; only the partial frame is counted as truncated |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns behind four other hungry sinks, and 600 ns if the control unit also has a first cell waiting (Derivations) |
 | target | block RAM estimate | 186 block RAMs against the estimate of 154: bitmap copies, the per-megaflow tuple table and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| test | punt of a 1518-byte frame | the 30-byte encapsulation makes it 1548 bytes on the agent link, above the standard maximum |
 | weakness | hit count at 1022 | found by reading the megaflow engine: two hits on one tuple finishing in consecutive cycles at a count of 1022 read the old count, so the count wraps to 0 instead of halving every count; not reproduced by a test |
 | target | routing time | router1 takes about 45 minutes on this design and router2 diverged on two seeds, a sign of congestion around the front table and the 242-bit key paths |
 | weakness | latency sum | the 1782 ns sum in Derivations predates the result register of the lookup arbiter, which adds one clk_core cycle (11 ns) to every result |
