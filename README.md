@@ -26,7 +26,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Unit testbenches | pass | 13 of 13 units and fault scripts | `make unit` at commit 7532bf9 |
 | Planted faults | all caught | 5 of 5 rows | `make mutants` at commit 6a599ca |
 | Protocol models | pass | message model 7.1 M and 3.8 M states, pipeline model 3.5 M states, bypass-off variant fails as required | `make model` at commit 40901ba |
-| Top-level CI cases | pass | 19 of 19 | `make sim` at commit 15a3eea |
+| Top-level CI cases | pass | 21 of 21 | `make -C tb run SUITE=ci` at commit c77b602 |
 | Latency bar | met in bar_latency_spaced, missed in bar_latency | 1.014 us and 2.310 us against 2 us | release cases at commit 9a49102 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
 | Budgets | met on paper except megaflow capacity, one refill case and the minimum-frame supply of a shared sink | 1782 ns latency sum against 2 us | `make derive` |
