@@ -80,7 +80,7 @@ The ingress holds two keys, one offered to the lookup arbiter and one held by th
 RX FIFO overflow
 ~~~~~~~~~~~~~~~~
 
-Every frame that reaches a port ends in exactly one of the ingress pulses for a good frame, an FCS error, a length error, a truncated frame or a drop for buffer full. A data word of a frame is written into the RX FIFO only while a second word is free, so a frame that has stored a word can always write its last word. A frame that finds the FIFO full before it stores a word leaves nothing in it, and the RX MAC counts it instead. Statistics are never kept in a receive clock domain, so the count travels through the FIFO as a report word, written between frames as soon as a word fits, and cleared when it is written. On the core side each report of n frames becomes n lost beats toward the ingress (``rx_lost``), and the ingress counts each one as a drop for buffer full. A frame that has stored words when the FIFO fills is cut short, ends with status truncated and is counted as truncated.
+Every frame that reaches a port ends in exactly one of the ingress pulses for a good frame, an FCS error, a length error, a truncated frame or a drop for buffer full. A data word of a frame is written into the RX FIFO only while a second word is free, so a frame that has stored a word can always write its last word. A frame that finds no room for a data word is cut short. It ends with status truncated and is counted as truncated if it has stored a word or its last word still fits when it ends. Otherwise it leaves nothing in the FIFO, and the RX MAC counts it instead. Statistics are never kept in a receive clock domain, so the count travels through the FIFO as a report word, written between frames as soon as a word fits, and cleared when it is written. On the core side each report of n frames becomes n lost beats toward the ingress (``rx_lost``), and the ingress counts each one as a drop for buffer full.
 
 The count has 16 bits and stops at 65,535. It grows only while the FIFO stays full from one frame to the next, that is while the ingress takes nothing, and reaching the limit would take 44 ms of minimum frames at 1000 Mb/s. A reset of the port's receive side or a core reset flushes the RX FIFO together with the count, and the frames held there are not counted (see *Clocks and resets*). After a core reset every counter restarts anyway.
 
