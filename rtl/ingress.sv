@@ -12,8 +12,10 @@ module ingress
   input  logic                rx_last,
   input  logic [3:0]          rx_nbytes,
   input  logic [1:0]          rx_status,
+  input  logic                rx_lost,
 
   input  logic [47:0]         cfg_card_mac,
+  input  logic                lookup_open,
 
   output logic                key_valid,
   input  logic                key_ready,
@@ -50,15 +52,17 @@ module ingress
 );
 
   // The ring of frames in the buffer is 32 deep although tags have six bits.
-  // A frame starts only with 191 words free, so at most 36 minimum frames fit
-  // and the last few are refused as buffer full.
+  // A frame starts only with room for the longest frame and its header word
+  // (191 words), so at most 36 minimum frames fit and the last few are refused
+  // as buffer full. A request on the agent link may be longer (195 words).
   localparam int RING_W    = 5;
   localparam int RING      = 1 << RING_W;
   localparam int QUEUE_W   = 4;
   localparam int QUEUE     = 1 << QUEUE_W;
   localparam int QUEUES    = 6;
   localparam int SIDE      = 4;
-  localparam int MAX_WORDS = 191;
+  localparam int MAX_WORDS   = 1 + (FRAME_MAX_LEN + 7) / 8;
+  localparam int AGENT_WORDS = 1 + (AGENT_MAX_LEN + 7) / 8;
 
   typedef logic [RING_W-1:0] tag_t;
 
@@ -104,6 +108,15 @@ module ingress
   logic        write_en;
   logic [LEN_W-1:0] frame_len;
   logic        frame_good;
+  logic        frame_take;
+  logic        oversize;
+  logic        open_q;
+  logic        keys_full;
+  logic        room_agent_ok;
+  logic        room_agent_q;
+  logic        frame_room_agent;
+  logic        request;
+  logic        late_drop;
 
   logic        ready_q;
   logic        key_arm;
@@ -114,22 +127,38 @@ module ingress
   logic        parsed_control;
 
   // rx_ready drops for one cycle after every frame, so the registered room
-  // check has seen the new frame base before the next frame starts
-  assign rx_ready   = ready_q && !just_ended && !(key_pend && key_valid);
+  // check has seen the new frame base before the next frame starts. While a
+  // key waits and the next is pending, the port holds rx_ready low, except
+  // during the clear passes, when the arbiter takes no key for 64K cycles.
+  // Frames are then taken and dropped as buffer full, because the RX FIFO
+  // would overflow behind a stalled port long before the passes end.
+  assign keys_full  = key_pend && key_valid;
+  assign rx_ready   = ready_q && !just_ended && !(keys_full && open_q);
   assign word_take  = rx_valid && rx_ready;
+  assign frame_take = word_take && !rx_lost;
   assign word_first = !in_frame;
   assign used       = frame_base - start_mem[head_tag];
   assign room_ok    = (ring_count == '0 || used <= 9'(512 - MAX_WORDS - 1)) && ring_count < (RING_W+1)'(RING);
-  assign drop_now   = word_first ? !room_q : frame_drop;
+  assign drop_now   = word_first ? !room_q || keys_full : frame_drop || late_drop;
   assign word_addr  = word_first ? frame_base + 9'd1 : write_addr;
-  assign too_long   = !word_first && (frame_long || frame_words >= 8'(MAX_WORDS - 1));
-  assign write_en   = word_take && !drop_now && !too_long;
+  assign too_long   = !word_first && (frame_long || frame_words >= (request ? 8'(AGENT_WORDS - 1) : 8'(MAX_WORDS - 1)));
+  assign write_en   = frame_take && !drop_now && !too_long;
   assign frame_len  = {frame_words, 3'b000} + LEN_W'(rx_nbytes);
-  assign frame_good = rx_status == 2'd0 && !too_long;
+  assign frame_good = rx_status == 2'd0 && !too_long && !oversize;
 
+  // The parser flags a request from the third word on, so a request on the
+  // agent link that started with room for an ordinary frame only is dropped
+  // there, before it can outgrow that room. Other frames on the agent link
+  // keep the limit of every port.
+  assign room_agent_ok = ring_count == '0 || used <= 9'(512 - AGENT_WORDS - 1);
+  assign request       = PORT == HOST_PORT && !word_first && frame_words >= 8'd2 && parsed_control;
+  assign late_drop     = request && !frame_room_agent;
+  assign oversize      = PORT == HOST_PORT && !request && frame_len > LEN_W'(FRAME_MAX_LEN);
+
+  // a dropped frame never reaches the parser, which may hold a pending key
   ingress_parser #(.PORT(PORT)) parser (
     .clk         (clk),
-    .word_valid  (word_take),
+    .word_valid  (frame_take && !drop_now),
     .word_data   (rx_data),
     .word_first  (word_first),
     .word_last   (rx_last),
@@ -151,12 +180,15 @@ module ingress
   end
 
   logic alloc;
-  assign alloc = word_take && rx_last && !drop_now && frame_good;
+  assign alloc = frame_take && rx_last && !drop_now && frame_good;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ready_q     <= 1'b0;
+      open_q      <= 1'b0;
       room_q      <= 1'b0;
+      room_agent_q     <= 1'b0;
+      frame_room_agent <= 1'b0;
       just_ended  <= 1'b0;
       in_frame    <= 1'b0;
       frame_drop  <= 1'b0;
@@ -174,15 +206,21 @@ module ingress
       key_len     <= '0;
     end else begin
       ready_q    <= 1'b1;
+      open_q     <= lookup_open;
       room_q     <= room_ok;
-      just_ended <= word_take && rx_last;
+      room_agent_q <= room_agent_ok;
+      just_ended <= frame_take && rx_last;
 
-      if (word_take) begin
+      if (frame_take) begin
         in_frame    <= !rx_last;
         write_addr  <= word_addr + 9'd1;
         frame_words <= word_first ? 8'd1 : frame_words + 8'd1;
-        if (word_first)
-          frame_drop <= !room_q;
+        if (word_first) begin
+          frame_drop       <= !room_q || keys_full;
+          frame_room_agent <= room_agent_q;
+        end else if (late_drop) begin
+          frame_drop <= 1'b1;
+        end
         frame_long <= too_long;
         if (alloc) begin
           frame_base <= word_addr + 9'd1;
@@ -444,11 +482,11 @@ module ingress
     stat_next     = '0;
     stat_len_next = '0;
     if (word_take && rx_last) begin
-      if (drop_now)
+      if (rx_lost || drop_now)
         stat_next[4] = 1'b1;
       else if (rx_status != 2'd0)
         stat_next[{1'b0, rx_status}] = 1'b1;
-      else if (too_long)
+      else if (too_long || oversize)
         stat_next[2] = 1'b1;
       else begin
         stat_next[0]  = 1'b1;
