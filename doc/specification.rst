@@ -227,7 +227,7 @@ Ageing
 
 The install manager issues an ageing sweep every ``cfg_sweep_interval`` cycles, visiting way 0 then way 1 in slot order, so a front entry that stays unused for one whole pass expires. A value of zero turns ageing off, and purge sweeps for removals are then issued back to back. Megaflow ageing uses the used bitmap, which megaflow hits and front hits set through the parent handle, and an install sets on its acknowledgement.
 
-At the end of every ``cfg_mf_age_passes`` sweep passes the install manager walks all 8K buckets. It reads each fingerprint word, and reads the entry of every occupied slot at the lowest SRAM priority, one read at a time. A megaflow whose used bit is clear is removed by the protocol above and reported with an expiry record of reason aged. Every other megaflow has its used bit cleared as the walk passes it, so the megaflow ageing period is never shorter than one walk. A set and a clear of one used bit in the same cycle leave it set. An agent request waits for at most the walk step in progress, and relocation and the walk are never in progress at once, so the walk reads each entry once.
+At the end of every ``cfg_mf_age_passes`` sweep passes the install manager walks all 8K buckets. It reads each fingerprint word, and reads the entry of every occupied slot at the lowest SRAM priority, one read at a time. A megaflow whose used bit is clear is removed by the protocol above and reported with an expiry record of reason aged. Every other megaflow has its used bit cleared as the walk passes it, so the megaflow ageing period is never shorter than one walk. The walk clears a used bit only under the checks of step 1 of the removal protocol: the slot is still occupied, its handle word was read since the slot last changed, and the handle is valid. Otherwise a stale read could clear the used bit of a handle that was removed and installed again meanwhile. A set and a clear of one used bit in the same cycle leave it set. An agent request waits for at most the walk step in progress, and relocation and the walk are never in progress at once. Relocation may still move a megaflow from a bucket that the walk has passed into one that it has not reached, so every move sets the used bit of the megaflow it moves. That megaflow then lives at most one walk longer, and is never removed within one walk of its install or last use.
 
 SRAM reads and resets
 ~~~~~~~~~~~~~~~~~~~~~
