@@ -347,7 +347,8 @@ std::vector<uint8_t> CardModel::run(const ControlFrame& q) {
       Tuple& t = tuples_[p[0]];
       FlowKey mask = FlowKey::from_wire(&p[4]);
       uint16_t seed = static_cast<uint16_t>(get_be(p, 2, 2));
-      if (tuple_megaflows_[p[0]] > 0 && (mask != t.mask || seed != t.seed)) return respond(q, ST_BAD_ARGUMENT, {});
+      // a tuple that holds megaflows takes no tuple set, not even one that only clears its active bit
+      if (tuple_megaflows_[p[0]] > 0) return respond(q, ST_BUSY, {});
       t.active = p[1] & 1;
       t.seed = seed;
       t.mask = mask;
@@ -415,7 +416,9 @@ std::vector<uint8_t> CardModel::run(const ControlFrame& q) {
     }
     case OP_FLASH_ERASE: {
       if (p.size() < 4 || get_be(p, 0, 4) >= (1u << 24)) return respond(q, ST_BAD_ARGUMENT, {});
+      uint32_t block = get_be(p, 0, 4) & ~0xffffu;
       if (get_be(p, 0, 4) < config_.golden_bytes) return respond(q, ST_PROTECTED, {});
+      flash_.erase(flash_.lower_bound(block), flash_.lower_bound(block + 0x10000));
       return respond(q, ST_OK, {});
     }
     case OP_FLASH_PROGRAM: {
@@ -424,7 +427,11 @@ std::vector<uint8_t> CardModel::run(const ControlFrame& q) {
       uint32_t length = static_cast<uint32_t>(p.size() - 4);
       if (address >= (1u << 24) || (address & 0xff) + length > 256) return respond(q, ST_BAD_ARGUMENT, {});
       if (address < config_.golden_bytes) return respond(q, ST_PROTECTED, {});
-      for (uint32_t i = 0; i < length; i++) flash_[address + i] = p[4 + i];
+      // programming clears bits only
+      for (uint32_t i = 0; i < length; i++) {
+        auto it = flash_.find(address + i);
+        flash_[address + i] = static_cast<uint8_t>((it == flash_.end() ? 0xff : it->second) & p[4 + i]);
+      }
       return respond(q, ST_OK, {});
     }
     case OP_FLASH_READ: {

@@ -103,6 +103,8 @@ class CardModel {
   const Megaflow& megaflow(int index) const { return megaflows_[static_cast<size_t>(index)]; }
   const Tuple& tuple(int index) const { return tuples_[static_cast<size_t>(index)]; }
   const FrontEntry& front(int way, int index) const { return front_[way][index]; }
+  // flash bytes written by the agent's program requests, erased bytes absent
+  const std::map<uint32_t, uint8_t>& flash() const { return flash_; }
   uint16_t session() const { return session_; }
   uint16_t next_sequence() const { return next_sequence_; }
   const CardConfig& config() const { return config_; }

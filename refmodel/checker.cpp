@@ -99,7 +99,9 @@ int Checker::request(const ControlFrame& q, Time sent) {
   }
   e.statuses.insert(r.status);
   e.payload = r.payload;
-  e.payload_exact = r.status == ST_BAD_SEQUENCE || (q.opcode == OP_INSTALL && r.status != ST_BAD_ARGUMENT);
+  e.payload_exact = r.status == ST_BAD_SEQUENCE || (q.opcode == OP_INSTALL && r.status != ST_BAD_ARGUMENT) ||
+                    (q.opcode == OP_FLASH_READ && r.status == ST_OK);
+  e.snapshot = q.opcode == OP_DUMP && dump_start_ == NEVER;
   if ((q.opcode == OP_FLASH_ERASE || q.opcode == OP_FLASH_PROGRAM || q.opcode == OP_FLASH_READ) && r.status == ST_OK)
     e.statuses.insert(ST_BUSY);
 
@@ -178,6 +180,8 @@ void Checker::core_reset(Time at) {
     }
   nominal_.core_reset();
 }
+
+void Checker::statistic(int counter, uint64_t value, Time sent) { statistics_.push_back({counter, value, sent}); }
 
 void Checker::dump_started(Time at) {
   if (dump_start_ == NEVER) dump_start_ = at;
@@ -263,7 +267,8 @@ void Checker::response(const ControlFrame& c, Time at) {
     std::string allowed;
     for (auto s : e->statuses) allowed += (allowed.empty() ? "" : ",") + std::to_string(s);
     errors_.push_back(std::string(head) + ": status " + std::to_string(c.status) + ", expected " + allowed);
-  } else if (e->payload_exact && c.status != ST_BAD_SEQUENCE && c.payload != e->payload) {
+  } else if (e->payload_exact && c.status != ST_BAD_SEQUENCE && c.payload != e->payload &&
+             !(c.status == ST_BUSY && e->request.opcode == OP_FLASH_READ)) {
     errors_.push_back(std::string(head) + ": response payload differs from the reference model");
   } else if (e->payload_exact && c.status == ST_BAD_SEQUENCE && c.payload != e->payload) {
     errors_.push_back(std::string(head) + ": refused with the wrong expected sequence");
@@ -284,6 +289,7 @@ void Checker::response(const ControlFrame& c, Time at) {
       errors_.push_back(std::string(head) + ": " + std::to_string(c.payload.size()) + " bytes for " +
                         std::to_string(count) + " entries");
     bool named = true;
+    if (e->snapshot) snapshots_.push_back({{}, e->sent, at});
     for (size_t at_entry = 0; at_entry + DUMP_ENTRY_BYTES <= c.payload.size(); at_entry += DUMP_ENTRY_BYTES) {
       DumpEntry d = decode_dump_entry(c.payload, at_entry);
       if (static_cast<uint32_t>((d.way << 11) | d.index) != slot && named) {
@@ -293,7 +299,10 @@ void Checker::response(const ControlFrame& c, Time at) {
         errors_.push_back(std::string(head) + buf);
         named = false;
       }
-      dump_.push_back({d, at});
+      if (e->snapshot)
+        snapshots_.back().entries.push_back(d);
+      else
+        dump_.push_back({d, at});
       slot = (slot + 1) & 0xfff;
     }
   }
@@ -369,6 +378,10 @@ void Checker::card_frame(const ControlFrame& c, Time at) {
         if (r.reason == EXP_AGED) {
           // ageing removed the megaflow some time before the notice; its removal takes a sweep pass
           auto it = live_.find(r.mf);
+          if (it == live_.end())
+            errors_.push_back("at " + fmt_time(at) + " record " + std::to_string(sequence) +
+                              " reports megaflow " + std::to_string(r.mf) + " aged, which is not installed");
+          aged_.push_back({r.mf, at});
           if (it != live_.end()) {
             Lifetime& l = lifetimes_[static_cast<size_t>(it->second)];
             Time since = at > 2000 * US ? at - 2000 * US : 0;
@@ -641,10 +654,150 @@ void Checker::check_dump(Time at) {
   }
 }
 
+// A dump in mid-traffic reads each slot at some instant between its request
+// and its response. An entry there must sit at its hash index under a megaflow
+// that matched its key, and hold no more than the frames of its flow offered
+// before the response. Together with every record of the flow it must hold
+// each counted frame whose copies had left well before the request.
+void Checker::check_snapshots(const std::vector<int>& counted) {
+  std::map<FlowKey, std::vector<const Offered*>> frames;
+  for (auto& f : offered_)
+    if (!f.injected && f.mac == MAC_GOOD) frames[f.key].push_back(&f);
+  size_t entries = 0;
+  for (auto& s : snapshots_) {
+    int epoch = epoch_at(s.sent);
+    if (epoch != epoch_at(s.at) || in_reset(s.sent, s.at)) continue;
+    std::set<FlowKey> keys;
+    for (auto& d : s.entries) {
+      if (!d.valid) continue;
+      entries++;
+      std::string where = "dump at " + fmt_time(s.at) + " way " + std::to_string(d.way) + " slot " +
+                          std::to_string(d.index);
+      if (front_index(d.key, d.way) != d.index) errors_.push_back(where + ": entry is not at its hash index");
+      if (!keys.insert(d.key).second) errors_.push_back(where + ": flow held twice in one response");
+      bool parent = false, action = false;
+      for (auto& l : lifetimes_)
+        if (l.mf == d.mf && l.matches(d.key) && l.maybe_from <= s.at) {
+          parent = true;
+          action = action || l.action == d.action;
+        }
+      if (!parent) {
+        errors_.push_back(where + ": parent megaflow " + std::to_string(d.mf) + " never matched flow " + d.key.str());
+        continue;
+      }
+      if (!action) errors_.push_back(where + ": action differs from its parent megaflow");
+
+      uint64_t most = 0, most_bytes = 0, least = 0, shortest = ~0ULL;
+      for (auto* f : frames[d.key]) {
+        if (epoch_of_frame(*f) != epoch) continue;
+        int c = counted[static_cast<size_t>(f->id)];
+        if (c != 0 && f->end < s.at) {
+          most++;
+          most_bytes += f->frame.size();
+          shortest = std::min<uint64_t>(shortest, f->frame.size());
+        }
+        Time left = f->end + check_.max_latency;
+        for (auto& seen : f->seen) left = std::min(left, seen.time);
+        if (c == 1 && left + check_.snapshot_margin < s.sent) least++;
+      }
+      uint64_t recorded = 0;
+      for (auto& r : records_)
+        if (r.second.epoch == epoch && r.second.record.reason != EXP_AGED && r.second.record.key == d.key)
+          recorded += r.second.record.packets;
+      char buf[200];
+      if (d.packets > most || d.bytes > most_bytes || (d.packets && d.bytes < d.packets * shortest)) {
+        snprintf(buf, sizeof buf, ": %u packets %llu bytes, but only %llu packets %llu bytes of the flow came before",
+                 d.packets, (unsigned long long)d.bytes, (unsigned long long)most, (unsigned long long)most_bytes);
+        errors_.push_back(where + buf + "; flow " + d.key.str());
+      } else if (d.packets + recorded < least) {
+        snprintf(buf, sizeof buf, ": %u packets with %llu in all records, but %llu frames were counted before",
+                 d.packets, (unsigned long long)recorded, (unsigned long long)least);
+        errors_.push_back(where + buf + "; flow " + d.key.str());
+      }
+    }
+  }
+  if (!snapshots_.empty())
+    notes_.push_back(std::to_string(snapshots_.size()) + " dump responses in mid-traffic, " +
+                     std::to_string(entries) + " valid entries compared");
+}
+
+// No more punts can be granted in an interval than the largest burst in force
+// plus the tokens that the fastest rate adds, with one for the phase. A punt
+// that left the card was granted between its frame's last byte and its copy.
+void Checker::check_punt_bucket() {
+  std::vector<Window> grants;
+  for (auto& f : offered_)
+    for (auto& s : f.seen)
+      if (!f.injected && s.copy.punt) grants.push_back({f.end, s.time});
+  std::sort(grants.begin(), grants.end(), [](const Window& x, const Window& y) { return x.from < y.from; });
+  for (size_t i = 0; i < grants.size(); i++) {
+    Time a = grants[i].from;
+    std::vector<Time> ends;
+    for (size_t j = i; j < grants.size(); j++) ends.push_back(grants[j].to);
+    std::sort(ends.begin(), ends.end());
+    // the settings in force up to the last grant, which can only widen the bound
+    std::set<uint32_t> periods, bursts;
+    punt_setting(false, a, std::max(a, ends.back()), periods);
+    punt_setting(true, a, std::max(a, ends.back()), bursts);
+    if (periods.count(0)) continue;
+    double period = *periods.begin() / check_.core_hz * 0.999 * 1e12;
+    for (size_t k = 0; k < ends.size(); k++) {
+      Time b = std::max(a, ends[k]);
+      if (in_reset(a, b)) break;
+      uint64_t most = *bursts.rbegin() + static_cast<uint64_t>(static_cast<double>(b - a) / period) + 1;
+      if (k + 1 > most) {
+        char buf[200];
+        snprintf(buf, sizeof buf, "%zu punts granted between %s and %s, the token bucket allows at most %llu",
+                 k + 1, fmt_time(a).c_str(), fmt_time(b).c_str(), (unsigned long long)most);
+        errors_.push_back(buf);
+        return;
+      }
+    }
+  }
+}
+
+// Counters whose value follows from what left the card, compared only where
+// no punt copy can have been lost between the card and the agent.
+void Checker::check_statistics(const std::vector<int>& counted, const std::vector<bool>& rate_only) {
+  (void)counted;
+  Time first = NEVER;
+  for (auto& f : offered_) first = std::min(first, f.end);
+  for (auto& read : statistics_) {
+    uint64_t want = 0;
+    bool known = read.counter == 68 || read.counter == 69 || read.counter == 76;
+    for (auto& f : offered_) {
+      if (f.end >= read.sent) continue;
+      bool punted = false;
+      for (auto& s : f.seen) punted = punted || s.copy.punt;
+      if (read.counter == 68) want += !f.injected && punted;
+      else if (read.counter == 69) want += rate_only[static_cast<size_t>(f.id)];
+      else if (read.counter == 76) want += f.injected && f.inject_ports && f.frame.size() >= 14 && f.frame.size() <= 1518;
+    }
+    std::string name = "statistics counter " + std::to_string(read.counter);
+    if (!known) {
+      errors_.push_back(name + " has no expected value in the checker");
+      continue;
+    }
+    Time from = std::min(first, read.sent);
+    bool lossy = !resets_.empty() || overlaps(punt_windows_, from, read.sent) ||
+                 overlaps(tx_windows_[HOST_PORT], from, read.sent) || check_.punt_may_drop;
+    if ((read.counter == 68 || read.counter == 69) && lossy) {
+      notes_.push_back(name + " not compared: punt copies may have been lost");
+      continue;
+    }
+    if (read.value != want)
+      errors_.push_back(name + " read " + std::to_string(read.value) + " at " + fmt_time(read.sent) + ", expected " +
+                        std::to_string(want));
+  }
+}
+
 bool Checker::finish(std::vector<std::string>& errors) {
   std::map<int, std::map<FlowKey, FlowTotals>> totals;
   int last_epoch = epoch_;
   collect_grants();
+  // per frame: 0 not counted, 1 counted, 2 either
+  std::vector<int> counted_as(offered_.size(), 0);
+  std::vector<bool> rate_dropped(offered_.size(), false);
 
   for (auto& f : offered_) {
     std::set<Copy> seen;
@@ -728,7 +881,10 @@ bool Checker::finish(std::vector<std::string>& errors) {
       if (ok) counted.insert(o.counted);
       if (ok && !by_rate) rate_only = false;
     }
-    if (!counted.empty() && rate_only) rate_drops_++;
+    if (!counted.empty() && rate_only) {
+      rate_drops_++;
+      rate_dropped[static_cast<size_t>(f.id)] = true;
+    }
     if (counted.empty()) {
       std::string expected;
       for (auto& o : outcomes) expected += (expected.empty() ? "" : " or ") + copies_name(o.copies);
@@ -740,6 +896,7 @@ bool Checker::finish(std::vector<std::string>& errors) {
 
     int epoch = epoch_of_frame(f);
     bool boundary = in_reset(f.end, f.end + check_.max_latency);
+    counted_as[static_cast<size_t>(f.id)] = counted.size() > 1 || boundary ? 2 : *counted.begin() ? 1 : 0;
     FlowTotals& t = totals[epoch][f.key];
     if (counted.size() > 1 || boundary) {
       t.packets_hi += 1;
@@ -811,6 +968,9 @@ bool Checker::finish(std::vector<std::string>& errors) {
     t.bytes_seen += d.bytes;
   }
   if (dump_start_ != NEVER) check_dump(dump_start_);
+  check_snapshots(counted_as);
+  check_punt_bucket();
+  check_statistics(counted_as, rate_dropped);
 
   for (auto& epoch : totals)
     for (auto& item : epoch.second) {

@@ -21,6 +21,8 @@ struct CheckConfig {
   Time max_latency = 200 * US;
   Time install_settle = 5 * US;
   Time reset_clear = 2000 * US;
+  // a counter dump in mid-traffic must hold the count of a frame whose first copy left this long before it
+  Time snapshot_margin = 20 * US;
   bool punt_may_drop = false;
   bool no_record_may_drop = false;
   bool ingress_may_drop = false;
@@ -87,6 +89,7 @@ struct Expectation {
   int replay_of = -1;
   int lifetime = -1;      // install: the lifetime it opens
   int removes = -1;       // removal: the lifetime it closes
+  bool snapshot = false;  // counter dump sent before the final one
   bool answered = false;
   bool may_go_unanswered = false;
   ControlFrame answer;
@@ -117,6 +120,8 @@ class Checker {
   void egress(int port, const std::vector<uint8_t>& frame, Time at);
   void card_frame(const ControlFrame& c, Time at);
   void dump_started(Time at);
+  // a statistics counter as read by the agent, compared at the end where the checker knows its value
+  void statistic(int counter, uint64_t value, Time sent);
   void truncated_egress(int port, Time at);
   void latency_bound(const FlowKey& key, Time bound) { latency_[key] = bound; }
   void optional(int expectation);
@@ -133,6 +138,16 @@ class Checker {
   const ControlFrame& answer(int expectation) const { return expectations_[static_cast<size_t>(expectation)].answer; }
   size_t dumped_entries() const { return dump_.size(); }
   uint16_t last_record_sequence() const { return last_record_; }
+  // megaflow indexes reported aged, with the time of each notice
+  const std::vector<std::pair<uint16_t, Time>>& aged() const { return aged_; }
+  size_t snapshots() const { return snapshots_.size(); }
+  // the flows that left a record with this reason
+  std::set<FlowKey> recorded(uint8_t reason) const {
+    std::set<FlowKey> keys;
+    for (auto& r : records_)
+      if (r.second.record.reason == reason) keys.insert(r.second.record.key);
+    return keys;
+  }
   bool records_seen() const { return record_epoch_seen_; }
   int epoch() const { return epoch_; }
   void error(const std::string& text) { errors_.push_back(text); }
@@ -149,6 +164,15 @@ class Checker {
   };
   struct Window {
     Time from, to;
+  };
+  struct Snapshot {
+    std::vector<DumpEntry> entries;
+    Time sent, at;
+  };
+  struct StatisticRead {
+    int counter;
+    uint64_t value;
+    Time sent;
   };
   struct PuntWrite {
     int expectation;
@@ -169,6 +193,9 @@ class Checker {
   int epoch_at(Time t) const;
   void check_flow_order();
   void check_dump(Time at);
+  void check_snapshots(const std::vector<int>& counted);
+  void check_punt_bucket();
+  void check_statistics(const std::vector<int>& counted, const std::vector<bool>& rate_only);
 
   CheckConfig check_;
   CardModel nominal_;
@@ -189,6 +216,9 @@ class Checker {
   uint64_t rate_drops_ = 0;
   std::map<std::pair<int, uint16_t>, RecordSeen> records_;
   std::vector<std::pair<DumpEntry, Time>> dump_;
+  std::vector<Snapshot> snapshots_;
+  std::vector<StatisticRead> statistics_;
+  std::vector<std::pair<uint16_t, Time>> aged_;
   Time dump_start_ = NEVER;
   std::vector<std::string> errors_;
   std::vector<std::string> notes_;

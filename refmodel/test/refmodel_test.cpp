@@ -435,9 +435,9 @@ TEST(install_status_collision_and_arguments) {
   CHECK(agent.install(0, 2, key) >= 0);
   CHECK(agent.install(0, 4, key) == -ST_COLLISION);
   CHECK(agent.install(40, 4, key) == -ST_BAD_ARGUMENT);
-  // a tuple that holds megaflows keeps its mask and seed
-  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x2223, mask)).status == ST_BAD_ARGUMENT);
-  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, false, 0x2222, mask)).status == ST_OK);
+  // a tuple that holds megaflows takes no tuple set
+  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x2223, mask)).status == ST_BUSY);
+  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, false, 0x2222, mask)).status == ST_BUSY);
   CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(32, true, 0x2222, mask)).status == ST_BAD_ARGUMENT);
   CHECK(agent.call(OP_REG_READ, {0, 1, 0, 0}).status == ST_BAD_ARGUMENT);
   CHECK(agent.call(OP_REG_READ, {0, 0, 0, 2}).status == ST_BAD_ARGUMENT);

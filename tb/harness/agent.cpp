@@ -194,6 +194,7 @@ void Agent::receive(const std::vector<uint8_t>& frame, Fs now) {
   if (c.opcode == OP_RECORDS && c.payload.size() >= 4) {
     last_record_frame_ = now;
     uint16_t first = static_cast<uint16_t>(get_be(c.payload, 0, 2));
+    if (ack_dropped_ && static_cast<uint16_t>(dropped_ack_ - first) < 0x8000) records_repeated_ = true;
     for (unsigned i = 0; i < c.payload[2]; i++) records_.insert(static_cast<uint16_t>(first + i));
     if (!have_base_) {
       have_base_ = true;
@@ -204,8 +205,18 @@ void Agent::receive(const std::vector<uint8_t>& frame, Fs now) {
       contiguous_++;
       records_.erase(contiguous_);
     }
-    if (!silent_ && contiguous_ != static_cast<uint16_t>(base_ - 1))
-      unsequenced(OP_RECORD_ACK, payload_ack(static_cast<uint16_t>(contiguous_ + (ack_inclusive_ ? 0 : 1))));
+    if (!silent_ && contiguous_ != static_cast<uint16_t>(base_ - 1)) {
+      uint16_t ack = static_cast<uint16_t>(contiguous_ + (ack_inclusive_ ? 0 : 1));
+      if (drop_next_ack_) {
+        // the card never sees it, so these records must come again
+        drop_next_ack_ = false;
+        ack_dropped_ = true;
+        records_repeated_ = false;
+        dropped_ack_ = contiguous_;
+      } else {
+        unsequenced(OP_RECORD_ACK, payload_ack(ack));
+      }
+    }
   }
   if (c.opcode == OP_LINK && c.payload.size() >= 3 && on_link_event)
     on_link_event(c.payload[0], c.payload[1] != 0, c.payload[2], now);

@@ -36,6 +36,11 @@ class Agent {
     if (session_ == 0) session_ = 1;
   }
   void set_silent(bool silent) { silent_ = silent; }
+  // the next acknowledgement is lost on the link
+  void drop_next_ack() { drop_next_ack_ = true; }
+  bool ack_dropped() const { return ack_dropped_; }
+  bool records_repeated() const { return records_repeated_; }
+  uint16_t dropped_ack() const { return dropped_ack_; }
   void set_log(bool log) { log_ = log; }
   void set_ack_inclusive(bool inclusive) { ack_inclusive_ = inclusive; }
   void receive(const std::vector<uint8_t>& frame, Fs now);
@@ -47,6 +52,8 @@ class Agent {
   size_t queued() const { return queue_.size(); }
   Fs last_record_frame() const { return last_record_frame_; }
   uint16_t session() const { return session_; }
+  // session and sequence of the request made last
+  uint16_t last_sequence() const { return last_.sequence; }
 
   std::function<void(int port, bool up, int speed, Fs now)> on_link_event;
   std::function<void(Fs now)> on_reset_notice;
@@ -76,6 +83,10 @@ class Agent {
   bool silent_ = false;
   bool log_ = false;
   bool ack_inclusive_ = true;
+  bool drop_next_ack_ = false;
+  bool ack_dropped_ = false;
+  bool records_repeated_ = false;
+  uint16_t dropped_ack_ = 0;
   bool have_last_ = false;
   flatey::ControlFrame last_;
   flatey::ControlFrame saved_;

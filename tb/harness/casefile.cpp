@@ -308,6 +308,12 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
         }
       }
       spec.megaflows[w[1]] = m;
+    } else if (cmd == "aged" && w.size() == 3 && (w[2] == "yes" || w[2] == "no")) {
+      if (!spec.megaflows.count(w[1])) return error("unknown megaflow " + w[1]);
+      spec.aged[w[1]] = w[2] == "yes";
+    } else if (cmd == "idle" && w.size() == 3 && (w[2] == "yes" || w[2] == "no")) {
+      if (!spec.flows.count(w[1])) return error("unknown flow " + w[1]);
+      spec.idle[w[1]] = w[2] == "yes";
     } else if (cmd == "latency" && w.size() == 3) {
       Latency l;
       l.flow = w[1];
@@ -321,10 +327,10 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
       static const std::set<std::string> verbs = {
           "send", "rxclk", "link", "partner", "tuple", "install", "remove", "reinstall", "decoy", "port", "mdio",
           "core_reset", "unlock", "reg_write", "reg_read", "agent", "inject", "flash_erase", "flash_program",
-          "flash_read", "dump"};
+          "flash_read", "dump", "stats", "reboot"};
       static const std::set<std::string> agent_verbs = {"restart", "silent", "resume", "retry", "remember",
                                                         "retry_remembered", "skip_sequence", "stale_session",
-                                                        "bad_opcode"};
+                                                        "bad_opcode", "drop_ack"};
       if (!verbs.count(s.words[0])) return error("unknown step " + s.words[0]);
       if (s.words[0] == "agent" && (s.words.size() != 2 || !agent_verbs.count(s.words[1])))
         return error("unknown agent step");

@@ -65,6 +65,10 @@ struct CaseSpec {
   std::vector<TupleSpec> tuples;
   std::vector<Step> steps;
   std::vector<Latency> latencies;
+  // megaflows that ageing must remove exactly once (true) or never (false)
+  std::map<std::string, bool> aged;
+  // flows whose front entry must (true) or must not (false) expire idle
+  std::map<std::string, bool> idle;
 };
 
 // cases with the same signature can share one start-up

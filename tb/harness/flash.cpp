@@ -35,6 +35,7 @@ void Flash::sample(Fs now) {
     out_.clear();
     out_bit_ = 0;
     streaming_ = false;
+    status_stream_ = false;
     if (!(t.flash_hold_n & 1)) violation("HOLD# low while selected");
   }
   if (selected_ && sck && !last_sck_) {
@@ -48,6 +49,9 @@ void Flash::sample(Fs now) {
   if (selected_ && !sck && last_sck_) {
     // output shifts on the falling edge, msb first
     if (streaming_ && out_bit_ / 8 >= out_.size()) out_.push_back(read(read_address_++));
+    // a status read repeats the live status for as long as the chip stays selected
+    if (status_stream_ && out_bit_ / 8 >= out_.size())
+      out_.push_back(static_cast<uint8_t>((busy(now) ? 1 : 0) | (wel_ ? 2 : 0)));
     if (out_bit_ / 8 < out_.size()) {
       int b = (out_[out_bit_ / 8] >> (7 - out_bit_ % 8)) & 1;
       t.flash_miso = static_cast<uint8_t>(b);
@@ -71,8 +75,8 @@ void Flash::byte_in(uint8_t b, Fs now) {
     commands_++;
     if (busy(now) && command != 0x05) violation("command " + std::to_string(command) + " while busy");
     if (command == 0x05) {
-      uint8_t status = static_cast<uint8_t>((busy(now) ? 1 : 0) | (wel_ ? 2 : 0));
-      out_.assign(64, status);
+      status_stream_ = true;
+      out_.clear();
       out_bit_ = 0;
     } else if (command == 0x9f) {
       out_ = {0xef, 0x40, 0x18};

@@ -24,6 +24,7 @@ class Flash : public Monitor {
   Flash(Sim& sim, std::unique_ptr<UsrMclk> clock, uint32_t golden_bytes, const FlashTiming& timing);
   void sample(Fs now) override;
   bool busy(Fs now) const { return now < busy_until_; }
+  Fs busy_until() const { return busy_until_; }
   uint8_t read(uint32_t address) const;
   void fill(uint32_t address, const std::vector<uint8_t>& bytes);
   uint64_t commands() const { return commands_; }
@@ -51,6 +52,7 @@ class Flash : public Monitor {
   size_t out_bit_ = 0;
   uint32_t read_address_ = 0;
   bool streaming_ = false;
+  bool status_stream_ = false;
   bool wel_ = false;
   Fs busy_until_ = 0;
   uint64_t commands_ = 0;

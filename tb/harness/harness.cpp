@@ -165,9 +165,12 @@ void Harness::build() {
   for (int p = 2; p < 5; p++) top[options_.phy_address[p]] = phy_[p].get();
   mdio_[0].reset(new MdioBus(sim_, 0, left, options_.mdio_delay));
   mdio_[1].reset(new MdioBus(sim_, 1, top, options_.mdio_delay));
-  for (auto& m : mdio_) {
-    m->on_violation = [this](const std::string& text) { violation(text); };
-    sim_.watch(m.get());
+  for (int bus = 0; bus < 2; bus++) {
+    mdio_[bus]->on_violation = [this](const std::string& text) { violation(text); };
+    mdio_[bus]->on_transaction = [this, bus](int phy, int reg, bool write, uint16_t value, Fs now) {
+      mdio_log_.push_back({bus, phy, reg, write, value, now});
+    };
+    sim_.watch(mdio_[bus].get());
   }
 
   SramTiming sram_timing;
@@ -187,6 +190,16 @@ void Harness::build() {
     reboot_seen_ = true;
     sim_.note("reboot_n asserted");
     if (flash_->busy(now)) violation("reboot while the flash is busy");
+    if (reboot_answered_ == FOREVER) {
+      violation("reboot_n fell at " + fmt(now) + " with no reboot request answered");
+      return;
+    }
+    // about 400 us after the response left host control, later only while the flash works
+    Fs early = reboot_answered_ + 360 * US;
+    Fs late = std::max(reboot_answered_ + 440 * US, flash_->busy_until() + 20 * US);
+    if (now < early || now > late)
+      violation("reboot_n fell " + fmt(now - std::min(now, reboot_answered_)) +
+                " after the reboot response reached the agent, expected about 400 us");
   }));
   sim_.watch(pin_monitors_.back().get());
 
@@ -203,9 +216,7 @@ void Harness::build() {
       violation("link event for port " + std::to_string(port) + " gives speed code " + std::to_string(speed) +
                 ", the link runs at " + speed_name(phy_[port]->speed()) + " Mb/s");
   };
-  agent_->on_response = [this](const ControlFrame& c, Fs) {
-    if (c.opcode == (OP_INSTALL | OP_RESPONSE) && c.status == ST_OK) check_entry(c);
-  };
+  agent_->on_response = [this](const ControlFrame& c, Fs now) { on_response(c, now); };
   agent_->on_reset_notice = [this](Fs) {
     if (ready_ == 0 || agent_->open_pending()) return;
     sim_.after(2 * US, [this] {
@@ -214,10 +225,7 @@ void Harness::build() {
       for (auto& item : tuples_)
         agent_->request(OP_TUPLE_SET, payload_tuple_set(item.first, item.second.active, item.second.seed,
                                                          item.second.mask));
-      for (auto& name : installed_) {
-        const MegaflowSpec& m = megaflows_.at(name);
-        agent_->request(OP_INSTALL, payload_install(m.tuple, m.action, masked(m)));
-      }
+      for (auto& name : installed_) request_install(megaflows_.at(name));
     });
   };
 }
@@ -257,6 +265,158 @@ void Harness::check_entry(const ControlFrame& c) {
       return;
     }
   }
+}
+
+// The card names a megaflow by the slot that its masked key hashes to in its
+// tuple. Installs and removals are encoded here and nowhere else, so that a
+// change of the request format touches these three functions.
+uint16_t Harness::megaflow_index(const MegaflowSpec& m) {
+  uint16_t seed = tuples_.count(m.tuple) ? tuples_[m.tuple].seed : 0;
+  return megaflow_slot(masked(m), seed);
+}
+
+void Harness::request_install(const MegaflowSpec& m) {
+  agent_->request(OP_INSTALL, payload_install(m.tuple, m.action, masked(m)));
+}
+
+void Harness::request_removal(const MegaflowSpec& m) { agent_->request(OP_REMOVE, payload_remove(megaflow_index(m))); }
+
+void Harness::when_answered(const std::function<void(const ControlFrame&, Fs)>& check) {
+  answer_checks_[{agent_->session(), agent_->last_sequence()}] = check;
+}
+
+void Harness::on_response(const ControlFrame& c, Fs now) {
+  uint8_t opcode = c.opcode & 0x7f;
+  if (opcode == OP_INSTALL && c.status == ST_OK) check_entry(c);
+  if (opcode == OP_MDIO && c.status == ST_OK) check_mdio(c, now);
+  if (opcode == OP_PORT && c.status == ST_OK) check_port(c, now);
+  auto it = answer_checks_.find({c.session, c.sequence});
+  if (it != answer_checks_.end() && c.status != ST_BAD_SEQUENCE && c.status != ST_BAD_SESSION &&
+      c.status != ST_NO_SESSION)
+    it->second(c, now);
+}
+
+// The bus work of a request lies after its first copy was sent and after the
+// answer to every earlier request that host control executes itself, since
+// those run one at a time in sequence order.
+Fs Harness::first_sent(const ControlFrame& c) const {
+  Fs sent = FOREVER, before = 0;
+  for (auto& e : checker_.expectations()) {
+    if (e.request.session != c.session) continue;
+    if (e.request.sequence == c.sequence && e.request.opcode == (c.opcode & 0x7f))
+      sent = std::min(sent, static_cast<Fs>(e.sent) * PS);
+    uint8_t op = e.request.opcode;
+    bool own = op != OP_INSTALL && op != OP_REMOVE && op != OP_TUPLE_SET;
+    if (own && e.answered && static_cast<uint16_t>(c.sequence - e.request.sequence - 1) < 0x8000 &&
+        static_cast<Fs>(e.answered_at) * PS <= sim_.now())
+      before = std::max(before, static_cast<Fs>(e.answered_at) * PS);
+  }
+  return sent == FOREVER ? sent : std::max(sent, before);
+}
+
+static const ControlFrame* request_of(const Checker& checker, const ControlFrame& c) {
+  for (auto& e : checker.expectations())
+    if (e.request.session == c.session && e.request.sequence == c.sequence && e.request.opcode == (c.opcode & 0x7f))
+      return &e.request;
+  return nullptr;
+}
+
+// the answer of a raw MDIO request is the value of its own transaction on the bus
+void Harness::check_mdio(const ControlFrame& c, Fs now) {
+  const ControlFrame* q = request_of(checker_, c);
+  if (!q || q->payload.size() < 6) return;
+  const auto& p = q->payload;
+  int bus = p[0], phy = p[1], reg = p[2];
+  bool write = p[3] != 0;
+  uint16_t written = static_cast<uint16_t>(get_be(p, 4, 2));
+  uint32_t answer = c.payload.size() >= 2 ? get_be(c.payload, 0, 2) : ~0u;
+  Fs sent = first_sent(c);
+  bool found = false;
+  for (auto& m : mdio_log_)
+    if (m.bus == bus && m.phy == phy && m.reg == reg && m.write == write && m.at >= sent && m.at <= now &&
+        m.value == answer && (!write || m.value == written))
+      found = true;
+  if (!found) {
+    char text[200];
+    snprintf(text, sizeof text,
+             "MDIO %s of bus %d PHY %d register %d answered %04x, but no such transaction with that value was on "
+             "the bus since the request",
+             write ? "write" : "read", bus, phy, reg, answer);
+    violation(text);
+  }
+}
+
+// port control makes exactly the clause-22 writes of the register table, in
+// order, before its response
+void Harness::check_port(const ControlFrame& c, Fs now) {
+  const ControlFrame* q = request_of(checker_, c);
+  if (!q || q->payload.size() < 3) return;
+  int port = q->payload[0], operation = q->payload[1], speed = q->payload[2];
+  if (port > 4) return;
+  std::vector<std::pair<int, uint16_t>> want;
+  if (operation == 0) {
+    want = {{0, 0x1800}};
+  } else {
+    static const uint16_t advertise[3] = {0x0041, 0x0101, 0x0001};
+    static const uint16_t gigabit[3] = {0x0000, 0x0000, 0x0200};
+    if (operation == 1)
+      want = {{4, 0x01e1}, {9, 0x0300}, {0, 0x1200}};
+    else
+      want = {{4, advertise[speed % 3]}, {9, gigabit[speed % 3]}, {0, 0x1200}};
+  }
+  int bus = port < 2 ? 0 : 1;
+  Fs sent = first_sent(c);
+  std::vector<std::pair<int, uint16_t>> made;
+  for (auto& m : mdio_log_)
+    if (m.bus == bus && m.phy == options_.phy_address[port] && m.write && m.at >= sent && m.at <= now)
+      made.push_back({m.reg, m.value});
+  if (made != want) {
+    std::string text = "port control of port " + std::to_string(port) + " (operation " + std::to_string(operation) +
+                       ", speed " + std::to_string(speed) + ") wrote";
+    char item[24];
+    for (auto& m : made) {
+      snprintf(item, sizeof item, " r%d=%04x", m.first, m.second);
+      text += item;
+    }
+    text += made.empty() ? " nothing" : "";
+    text += " before its response, expected";
+    for (auto& m : want) {
+      snprintf(item, sizeof item, " r%d=%04x", m.first, m.second);
+      text += item;
+    }
+    violation(text);
+  }
+}
+
+// checks that need the whole run
+void Harness::check_end() {
+  if (reboot_answered_ != FOREVER && !reboot_seen_) violation("a reboot was answered, but reboot_n never fell");
+  if (agent_->ack_dropped() && !agent_->records_repeated())
+    violation("the acknowledgement of record " + std::to_string(agent_->dropped_ack()) +
+              " was lost, and the records it covered were never sent again");
+  for (auto& a : spec_->aged) {
+    uint16_t index = megaflow_index(megaflows_.at(a.first));
+    int notices = 0;
+    for (auto& n : checker_.aged()) notices += n.first == index;
+    if (notices != (a.second ? 1 : 0))
+      violation("megaflow " + a.first + " (index " + std::to_string(index) + ") was reported aged " +
+                std::to_string(notices) + " times, expected " + (a.second ? "once" : "never"));
+  }
+  std::set<FlowKey> idle = checker_.recorded(EXP_IDLE);
+  for (auto& i : spec_->idle) {
+    const FlowSpec& f = spec_->flows.at(i.first);
+    if (idle.count(parse_key(build_frame(f.frame), f.port)) != (i.second ? 1u : 0u))
+      violation("flow " + i.first + (i.second ? " left no record of an idle expiry" : " expired idle"));
+  }
+  // the flash holds what the agent programmed
+  for (auto& b : checker_.nominal().flash())
+    if (flash_->read(b.first) != b.second) {
+      char text[120];
+      snprintf(text, sizeof text, "flash byte %06x holds %02x, the agent programmed %02x", b.first,
+               flash_->read(b.first), b.second);
+      violation(text);
+      break;
+    }
 }
 
 void Harness::poll_agent() {
@@ -475,11 +635,10 @@ std::string Harness::execute(const Step& s) {
         m.action = make_action(bitmap, punt);
       }
     if (cmd == "remove") {
-      uint16_t seed = tuples_.count(m.tuple) ? tuples_[m.tuple].seed : 0;
-      agent_->request(OP_REMOVE, payload_remove(megaflow_slot(masked(m), seed)));
+      request_removal(m);
       installed_.erase(w[1]);
     } else {
-      agent_->request(OP_INSTALL, payload_install(m.tuple, m.action, masked(m)));
+      request_install(m);
       installed_.insert(w[1]);
     }
     return "";
@@ -536,7 +695,7 @@ std::string Harness::execute(const Step& s) {
     std::string name = w[1] + "_decoy" + std::to_string(u);
     megaflows_[name] = decoy;
     installed_.insert(name);
-    agent_->request(OP_INSTALL, payload_install(decoy.tuple, decoy.action, found));
+    request_install(decoy);
     return "";
   }
   if (cmd == "port" && port_arg(1, port) && w.size() == 3) {
@@ -554,12 +713,26 @@ std::string Harness::execute(const Step& s) {
     return "";
   }
   if (cmd == "mdio" && w.size() >= 4) {
-    uint64_t bus, phy, reg, value = 0;
-    bool write = false;
+    uint64_t bus, phy, reg, value = 0, expect = 0;
+    bool write = false, check = false;
     if (!parse_number(w[1], bus) || !parse_number(w[2], phy) || !parse_number(w[3], reg)) return "bad mdio step";
-    if (w.size() == 5 && key_value(w[4], k, v) && k == "value" && parse_number(v, value)) write = true;
+    for (size_t i = 4; i < w.size(); i++) {
+      if (key_value(w[i], k, v) && k == "value" && parse_number(v, value)) write = true;
+      else if (key_value(w[i], k, v) && k == "expect" && parse_number(v, expect)) check = true;
+      else return "bad mdio setting " + w[i];
+    }
     agent_->request(OP_MDIO, payload_mdio(static_cast<int>(bus), static_cast<int>(phy), static_cast<int>(reg), write,
                                           static_cast<uint16_t>(value)));
+    if (check)
+      when_answered([this, bus, phy, reg, expect](const ControlFrame& c, Fs) {
+        uint32_t got = c.payload.size() >= 2 ? get_be(c.payload, 0, 2) : ~0u;
+        if (c.status != ST_OK || got != expect) {
+          char text[160];
+          snprintf(text, sizeof text, "MDIO bus %d PHY %d register %d answered %04x with status %u, expected %04x",
+                   (int)bus, (int)phy, (int)reg, got, c.status, (unsigned)expect);
+          violation(text);
+        }
+      });
     return "";
   }
   if (cmd == "core_reset" && w.size() == 1) {
@@ -587,13 +760,52 @@ std::string Harness::execute(const Step& s) {
     }
     return "no PLL for " + w[1];
   }
-  if ((cmd == "reg_write" && w.size() == 3) || (cmd == "reg_read" && w.size() == 2)) {
-    uint64_t address, value = 0;
-    if (!register_address(w[1], address) || (w.size() == 3 && !parse_number(w[2], value))) return "bad register step";
+  if ((cmd == "reg_write" && w.size() == 3) || (cmd == "reg_read" && w.size() >= 2)) {
+    uint64_t address, value = 0, expect = 0, mask = 0xffffffff;
+    bool check = false;
+    if (!register_address(w[1], address) || (cmd == "reg_write" && !parse_number(w[2], value)))
+      return "bad register step";
+    for (size_t i = 2; cmd == "reg_read" && i < w.size(); i++) {
+      if (key_value(w[i], k, v) && k == "expect" && parse_number(v, expect)) check = true;
+      else if (key_value(w[i], k, v) && k == "mask" && parse_number(v, mask)) continue;
+      else return "bad register setting " + w[i];
+    }
     std::vector<uint8_t> p;
     put32(p, static_cast<uint32_t>(address));
     if (cmd == "reg_write") put32(p, static_cast<uint32_t>(value));
     agent_->request(cmd == "reg_write" ? OP_REG_WRITE : OP_REG_READ, p);
+    if (check)
+      when_answered([this, address, expect, mask](const ControlFrame& c, Fs) {
+        uint32_t got = c.payload.size() >= 4 ? get_be(c.payload, 0, 4) : 0;
+        if (c.status != ST_OK || (got & mask) != expect) {
+          char text[160];
+          snprintf(text, sizeof text, "register %04x read %08x with status %u, expected %08x under mask %08x",
+                   (unsigned)address, got, c.status, (unsigned)expect, (unsigned)mask);
+          violation(text);
+        }
+      });
+    return "";
+  }
+  if (cmd == "stats" && w.size() == 1) {
+    Fs at = sim_.now();
+    for (int counter : {68, 69, 76}) {
+      std::vector<uint8_t> p;
+      put32(p, static_cast<uint32_t>(0x1000 + 8 * counter));
+      agent_->request(OP_REG_READ, p);
+      when_answered([this, counter, at](const ControlFrame& c, Fs) {
+        if (c.status != ST_OK || c.payload.size() < 4)
+          violation("statistics counter " + std::to_string(counter) + " read failed");
+        else
+          checker_.statistic(counter, get_be(c.payload, 0, 4), to_ps(at));
+      });
+    }
+    return "";
+  }
+  if (cmd == "reboot" && w.size() == 1) {
+    agent_->request(OP_REBOOT, {});
+    when_answered([this](const ControlFrame& c, Fs now) {
+      if (c.status == ST_OK && reboot_answered_ == FOREVER) reboot_answered_ = now;
+    });
     return "";
   }
   if (cmd == "agent" && w.size() == 2) {
@@ -611,6 +823,7 @@ std::string Harness::execute(const Step& s) {
     else if (w[1] == "skip_sequence") agent_->send_with(OP_REG_READ, {0, 0, 0, 0}, 5, 0);
     else if (w[1] == "stale_session") agent_->send_with(OP_REG_READ, {0, 0, 0, 0}, 0, 1);
     else if (w[1] == "bad_opcode") agent_->request(0x3e, {});
+    else if (w[1] == "drop_ack") agent_->drop_next_ack();
     else return "bad agent step";
     return "";
   }
@@ -650,8 +863,25 @@ std::string Harness::execute(const Step& s) {
     agent_->request(OP_FLASH_READ, p);
     return "";
   }
-  if (cmd == "dump" && w.size() == 1) {
-    final_dump();
+  if (cmd == "dump") {
+    // a dump in mid-traffic, of the named flows' slots or of every flow's
+    std::set<FlowKey> keys;
+    uint64_t count = 1;
+    Fs interval = 0;
+    for (size_t i = 1; i < w.size(); i++) {
+      if (key_value(w[i], k, v)) {
+        if ((k == "count" && parse_number(v, count)) || (k == "interval" && parse_time(v, interval))) continue;
+        return "bad dump setting " + w[i];
+      }
+      auto flow = spec_->flows.find(w[i]);
+      if (flow == spec_->flows.end()) return "unknown flow " + w[i];
+      keys.insert(parse_key(build_frame(flow->second.frame), flow->second.port));
+    }
+    if (keys.empty()) keys = keys_;
+    std::set<std::pair<int, int>> slots;
+    for (auto& key : keys)
+      for (int way = 0; way < 2; way++) slots.insert({way, front_index(key, way)});
+    for (uint64_t i = 0; i < count; i++) sim_.after(i * interval, [this, slots] { request_dumps(slots); });
     return "";
   }
   return "cannot execute: " + cmd;
@@ -667,6 +897,10 @@ void Harness::final_dump() {
       for (int way = 0; way < 2; way++) slots.insert({way, front_index(key, way)});
   }
   checker_.dump_started(to_ps(sim_.now()));
+  request_dumps(slots);
+}
+
+void Harness::request_dumps(const std::set<std::pair<int, int>>& slots) {
   auto it = slots.begin();
   while (it != slots.end()) {
     int way = it->first, first = it->second, last = first;
@@ -747,6 +981,7 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
   }
   if (pressure_since_ != FOREVER) checker_.record_pressure(to_ps(pressure_since_), ~0ULL / 4);
 
+  check_end();
   sim_.close_trace();
   checker_.finish(errors);
   for (auto& f : sim_.failures()) errors.push_back(f);

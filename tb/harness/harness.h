@@ -52,6 +52,17 @@ class Harness {
   std::string execute(const Step& step);
   std::string send(const std::vector<std::string>& w);
   void final_dump();
+  void request_dumps(const std::set<std::pair<int, int>>& slots);
+  // the agent's install and removal requests, encoded here alone
+  uint16_t megaflow_index(const MegaflowSpec& m);
+  void request_install(const MegaflowSpec& m);
+  void request_removal(const MegaflowSpec& m);
+  void on_response(const flatey::ControlFrame& c, Fs now);
+  void when_answered(const std::function<void(const flatey::ControlFrame&, Fs)>& check);
+  Fs first_sent(const flatey::ControlFrame& c) const;
+  void check_mdio(const flatey::ControlFrame& c, Fs now);
+  void check_port(const flatey::ControlFrame& c, Fs now);
+  void check_end();
   void poll_agent();
   void check_entry(const flatey::ControlFrame& response);
   void wait_for(const std::function<bool()>& done, Fs limit);
@@ -91,6 +102,17 @@ class Harness {
   uint32_t next_tag_ = 1;
   uint64_t frames_offered_ = 0, frames_received_ = 0, violations_ = 0;
   bool reboot_seen_ = false;
+  Fs reboot_answered_ = FOREVER;
+
+  struct MdioEvent {
+    int bus, phy, reg;
+    bool write;
+    uint16_t value;
+    Fs at;
+  };
+  std::vector<MdioEvent> mdio_log_;
+  // checks run on the answer to one request, by session and sequence
+  std::map<std::pair<uint16_t, uint16_t>, std::function<void(const flatey::ControlFrame&, Fs)>> answer_checks_;
 };
 
 }  // namespace tb
