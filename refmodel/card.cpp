@@ -385,8 +385,8 @@ std::vector<uint8_t> CardModel::run(const ControlFrame& q) {
       if (p.size() < 3) return respond(q, ST_BAD_ARGUMENT, {});
       uint32_t first = get_be(p, 0, 2);
       int n = p[2];
-      if ((first & 0xf000) || n < 1 || n > RECORDS_PER_FRAME) return respond(q, ST_BAD_ARGUMENT, {});
-      // slots run through way 0 into way 1 and wrap back
+      if ((first & 0xf000) || n < 1 || n > RECORDS_PER_FRAME || (first & 0x7ff) + n > FRONT_SLOTS)
+        return respond(q, ST_BAD_ARGUMENT, {});
       uint32_t slot = first;
       for (int i = 0; i < n; i++, slot = (slot + 1) & 0xfff) {
         int way = (slot >> 11) & 1;

@@ -58,8 +58,11 @@ int Checker::request(const ControlFrame& q, Time sent) {
     f.id = static_cast<int>(offered_.size());
     f.port = HOST_PORT;
     f.injected = true;
-    f.inject_ports = q.payload.empty() ? 0 : q.payload[0] & 0x1f;
     if (q.payload.size() > 2) f.frame.assign(q.payload.begin() + 2, q.payload.end());
+    // an inject that breaks its rules or names no open session is dropped
+    bool valid = f.frame.size() >= 14 && f.frame.size() <= 1518 && nominal_.session() != 0 &&
+                 q.session == nominal_.session();
+    f.inject_ports = valid && !q.payload.empty() ? q.payload[0] & 0x1f : 0;
     f.start = f.end = sent;
     by_bytes_[f.frame].push_back(f.id);
     offered_.push_back(f);
@@ -204,6 +207,12 @@ void Checker::egress(int port, const std::vector<uint8_t>& frame, Time at) {
 
 void Checker::identify(const std::vector<uint8_t>& frame, const Copy& copy, int punt_in_port, Time at) {
   auto it = by_bytes_.find(frame);
+  // an injected frame shorter than 60 bytes leaves padded with zeros
+  for (size_t length = frame.size(); it == by_bytes_.end() && frame.size() == 60 && length-- > 14;) {
+    if (frame[length] != 0) break;
+    it = by_bytes_.find(std::vector<uint8_t>(frame.begin(), frame.begin() + static_cast<long>(length)));
+    if (it != by_bytes_.end() && !offered_[static_cast<size_t>(it->second.front())].injected) it = by_bytes_.end();
+  }
   if (it == by_bytes_.end()) {
     char head[64];
     snprintf(head, sizeof head, " (%zu bytes, starting %02x%02x%02x%02x%02x%02x)", frame.size(),
@@ -764,14 +773,15 @@ void Checker::check_statistics(const std::vector<int>& counted, const std::vecto
   for (auto& f : offered_) first = std::min(first, f.end);
   for (auto& read : statistics_) {
     uint64_t want = 0;
-    bool known = read.counter == 68 || read.counter == 69 || read.counter == 76;
+    bool known = read.counter == 68 || read.counter == 69 || read.counter == 71 || read.counter == 76;
     for (auto& f : offered_) {
       if (f.end >= read.sent) continue;
       bool punted = false;
       for (auto& s : f.seen) punted = punted || s.copy.punt;
       if (read.counter == 68) want += !f.injected && punted;
       else if (read.counter == 69) want += rate_only[static_cast<size_t>(f.id)];
-      else if (read.counter == 76) want += f.injected && f.inject_ports && f.frame.size() >= 14 && f.frame.size() <= 1518;
+      else if (read.counter == 76) want += f.injected && f.inject_ports;
+      else if (read.counter == 71) want += f.injected && !f.inject_ports;
     }
     std::string name = "statistics counter " + std::to_string(read.counter);
     if (!known) {

@@ -589,10 +589,13 @@ TEST(dump_entries) {
   DumpEntry d = decode_dump_entry(r.payload, 0);
   CHECK(d.valid && d.key == key && d.packets == 1 && d.bytes == 60 && d.way == way && d.index == index);
   CHECK(agent.call(OP_DUMP, payload_dump(0, 2040, 31)).status == ST_BAD_ARGUMENT);
-  ControlFrame wrap = agent.call(OP_DUMP, payload_dump(1, 2040, 10));
-  CHECK(wrap.status == ST_OK && wrap.payload.size() == 10 * DUMP_ENTRY_BYTES);
-  CHECK(decode_dump_entry(wrap.payload, 8 * DUMP_ENTRY_BYTES).way == 0 &&
-        decode_dump_entry(wrap.payload, 8 * DUMP_ENTRY_BYTES).index == 0);
+  // a dump stays within one way
+  CHECK(agent.call(OP_DUMP, payload_dump(1, 2040, 10)).status == ST_BAD_ARGUMENT);
+  ControlFrame last = agent.call(OP_DUMP, payload_dump(1, 2040, 8));
+  CHECK(last.status == ST_OK && last.payload.size() == 8 * DUMP_ENTRY_BYTES);
+  if (last.payload.size() == 8 * DUMP_ENTRY_BYTES)
+    CHECK(decode_dump_entry(last.payload, 7 * DUMP_ENTRY_BYTES).way == 1 &&
+          decode_dump_entry(last.payload, 7 * DUMP_ENTRY_BYTES).index == 2047);
 }
 
 // checker: a short log that passes, then the same log with one fault each

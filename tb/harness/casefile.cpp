@@ -327,7 +327,7 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
       static const std::set<std::string> verbs = {
           "send", "rxclk", "link", "partner", "tuple", "install", "remove", "reinstall", "decoy", "port", "mdio",
           "core_reset", "unlock", "reg_write", "reg_read", "agent", "inject", "flash_erase", "flash_program",
-          "flash_read", "dump", "stats", "reboot"};
+          "flash_read", "dump", "dump_slots", "stats", "reboot"};
       static const std::set<std::string> agent_verbs = {"restart", "silent", "resume", "retry", "remember",
                                                         "retry_remembered", "skip_sequence", "stale_session",
                                                         "bad_opcode", "drop_ack"};

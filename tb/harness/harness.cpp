@@ -15,16 +15,16 @@ namespace {
 
 class RebootPin : public Monitor {
  public:
-  RebootPin(Sim& sim, std::function<void(Fs)> fell) : sim_(sim), fell_(std::move(fell)) {}
+  RebootPin(Sim& sim, std::function<void(Fs, bool)> changed) : sim_(sim), changed_(std::move(changed)) {}
   void sample(Fs now) override {
     int pin = sim_.top().reboot_n & 1;
-    if (!pin && last_) fell_(now);
+    if (pin != last_) changed_(now, pin != 0);
     last_ = pin;
   }
 
  private:
   Sim& sim_;
-  std::function<void(Fs)> fell_;
+  std::function<void(Fs, bool)> changed_;
   int last_ = 1;
 };
 
@@ -186,7 +186,12 @@ void Harness::build() {
   flash_->on_violation = [this](const std::string& text) { violation(text); };
   sim_.watch(flash_.get());
 
-  pin_monitors_.emplace_back(new RebootPin(sim_, [this](Fs now) {
+  pin_monitors_.emplace_back(new RebootPin(sim_, [this](Fs now, bool high) {
+    // once low, reboot_n stays low until the device reconfigures
+    if (high) {
+      violation("reboot_n rose again at " + fmt(now));
+      return;
+    }
     reboot_seen_ = true;
     sim_.note("reboot_n asserted");
     if (flash_->busy(now)) violation("reboot while the flash is busy");
@@ -212,6 +217,7 @@ void Harness::build() {
       violation("link event for port " + std::to_string(port));
       return;
     }
+    last_link_event_[port] = {up, speed};
     if (up && phy_[port]->link() && speed != phy_[port]->speed())
       violation("link event for port " + std::to_string(port) + " gives speed code " + std::to_string(speed) +
                 ", the link runs at " + speed_name(phy_[port]->speed()) + " Mb/s");
@@ -391,6 +397,18 @@ void Harness::check_port(const ControlFrame& c, Fs now) {
 // checks that need the whole run
 void Harness::check_end() {
   if (reboot_answered_ != FOREVER && !reboot_seen_) violation("a reboot was answered, but reboot_n never fell");
+  // the last link event of every port reports the link as it stands
+  for (int p = 0; p < 5; p++) {
+    auto it = last_link_event_.find(p);
+    bool stable = phy_[p]->link() && link_up_at_[p] + spec_->rx_settle <= sim_.now();
+    if (!stable) continue;
+    if (it == last_link_event_.end() || !it->second.first || it->second.second != phy_[p]->speed())
+      violation("port " + std::to_string(p) + " is up at " + speed_name(phy_[p]->speed()) +
+                " Mb/s, but its last link event " +
+                (it == last_link_event_.end() ? std::string("never came")
+                                              : "reports link " + std::to_string(it->second.first) + " speed code " +
+                                                    std::to_string(it->second.second)));
+  }
   if (agent_->ack_dropped() && !agent_->records_repeated())
     violation("the acknowledgement of record " + std::to_string(agent_->dropped_ack()) +
               " was lost, and the records it covered were never sent again");
@@ -537,7 +555,25 @@ std::string Harness::send(const std::vector<std::string>& w) {
 }
 
 std::string Harness::execute(const Step& s) {
-  const auto& w = s.words;
+  std::vector<std::string> w = s.words;
+  const std::string& cmd = s.words[0];
+  // a status that the answer must carry, for the flash and slot dump requests
+  std::string k, v;
+  uint64_t status = 0;
+  bool check_status = w.size() > 1 && key_value(w.back(), k, v) && k == "status" && parse_number(v, status) &&
+                      (cmd.compare(0, 6, "flash_") == 0 || cmd == "dump_slots");
+  if (check_status) w.pop_back();
+  std::string e = execute_words(w);
+  if (check_status && e.empty())
+    when_answered([this, cmd, status](const ControlFrame& c, Fs) {
+      if (c.status != status)
+        violation(cmd + " answered with status " + std::to_string(c.status) + ", the case expects " +
+                  std::to_string(status));
+    });
+  return e;
+}
+
+std::string Harness::execute_words(const std::vector<std::string>& w) {
   const std::string& cmd = w[0];
   uint64_t n = 0;
   std::string k, v;
@@ -788,7 +824,7 @@ std::string Harness::execute(const Step& s) {
   }
   if (cmd == "stats" && w.size() == 1) {
     Fs at = sim_.now();
-    for (int counter : {68, 69, 76}) {
+    for (int counter : {68, 69, 71, 76}) {
       std::vector<uint8_t> p;
       put32(p, static_cast<uint32_t>(0x1000 + 8 * counter));
       agent_->request(OP_REG_READ, p);
@@ -861,6 +897,14 @@ std::string Harness::execute(const Step& s) {
     put32(p, static_cast<uint32_t>(n));
     put16(p, static_cast<uint32_t>(length));
     agent_->request(OP_FLASH_READ, p);
+    return "";
+  }
+  if (cmd == "dump_slots" && w.size() == 4) {
+    uint64_t way, first, count;
+    if (!parse_number(w[1], way) || !parse_number(w[2], first) || !parse_number(w[3], count) || way > 1 ||
+        count > 255)
+      return "bad dump_slots step";
+    agent_->request(OP_DUMP, payload_dump(static_cast<int>(way), static_cast<int>(first), static_cast<int>(count)));
     return "";
   }
   if (cmd == "dump") {

@@ -50,6 +50,7 @@ class Harness {
   void build();
   bool startup();
   std::string execute(const Step& step);
+  std::string execute_words(const std::vector<std::string>& words);
   std::string send(const std::vector<std::string>& w);
   void final_dump();
   void request_dumps(const std::set<std::pair<int, int>>& slots);
@@ -103,6 +104,7 @@ class Harness {
   uint64_t frames_offered_ = 0, frames_received_ = 0, violations_ = 0;
   bool reboot_seen_ = false;
   Fs reboot_answered_ = FOREVER;
+  std::map<int, std::pair<bool, int>> last_link_event_;
 
   struct MdioEvent {
     int bus, phy, reg;
