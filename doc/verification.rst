@@ -25,17 +25,17 @@ Testbench
    * - ``tb/harness/phy.*``
      - RGMII PHY model of each port: link partner, autonegotiation, receive side toward the card, transmit monitor, clause-22 registers
    * - ``tb/harness/mdio.*``
-     - one clause-22 management bus with its PHYs
+     - one clause-22 management bus with its PHYs, reporting every transaction to the harness
    * - ``tb/harness/sram.*``
      - pipelined synchronous SRAM with common I/O and its protocol checks
    * - ``tb/harness/flash.*``
      - 128-Mbit SPI NOR flash in mode 0 behind ``USRMCLK``
    * - ``tb/harness/agent.*``
-     - the switch agent: sessions, sequenced requests with retransmission, record acknowledgement, counter dump
+     - the switch agent: sessions, sequenced requests with retransmission, record acknowledgement (one of which it can lose), counter dump
    * - ``tb/harness/casefile.*``, ``search.*``
      - case-file parser, and the search for flows and megaflows that share a hash slot
    * - ``tb/harness/harness.*``, ``main.cpp``
-     - the run of one case, and the driver that runs the cases in separate processes
+     - the run of one case, and the driver that runs the cases in separate processes; the agent's megaflow install and removal requests are encoded only in ``request_install``, ``request_removal`` and ``megaflow_index``
    * - ``tb/prims/``
      - behavioural models of the ECP5 cells the RTL instantiates: ``IDDRX1F``, ``ODDRX1F``, ``BB``, ``OB``, ``IB``, ``OBZ``, ``DCCA``, ``DELAYG``, ``USRMCLK``, ``EHXPLLL``
    * - ``tb/selftest/``
@@ -69,7 +69,7 @@ The SRAM answers a read at edge k with its word from edge k+2 plus the clock-to-
 
 A zero-delay run leaves out the delays that the SRAM controller's capture timing counts on, so the model places the card's output cells (4 ns), the board traces (0.5 ns each way) and the driver enable (1 ns) of *Timing budget* between the card's pins and the part. The SRAM therefore sees each edge 4.5 ns after the card launches it, and its read data reaches the card's pins 0.5 ns after it leaves the part. Between the hold time of one word and the clock-to-output time of the next the model drives the inverse of the old word, so that a capture in that window cannot pass. After each acknowledged install the harness also compares the eight SRAM words of the entry with the entry format of *Specification*.
 
-The flash model takes its clock from the ``USRMCLK`` instance, samples MOSI on the rising edge and shifts MISO out on the falling edge. It supports read, fast read, identification, status, write enable and disable, page program, 4-KB, 32-KB and 64-KB erase. A command while busy, a program or erase without write enable, and any program or erase inside the golden image are violations. ``reboot_n`` falling while the flash is busy is a violation.
+The flash model takes its clock from the ``USRMCLK`` instance, samples MOSI on the rising edge and shifts MISO out on the falling edge. It supports read, fast read, identification, status, write enable and disable, page program, 4-KB, 32-KB and 64-KB erase. A status read returns the status as it stands for every byte while chip select stays low, so a controller that polls under one chip select sees write-in-progress clear. A command while busy, a program or erase without write enable, and any program or erase inside the golden image are violations. ``reboot_n`` falling while the flash is busy, falling with no reboot answered, and rising again are violations.
 
 .. list-table:: Assumed figures of the models
    :header-rows: 1
@@ -148,6 +148,33 @@ A megaflow's validity is known to the checker only as a window: it may be valid 
    * - latency
      - only where a case bounds it, from the last byte in to the first preamble byte out
      - a copy of a bounded flow leaves later than its bound
+   * - dump in mid-traffic
+     - a read shows its slot at one instant between its request and its response, and a count is never lost nor made twice
+     - an entry is not at its hash index, names a parent that never matched its key or has another action, holds more packets or bytes than its flow offered before the response, or holds with every record of its flow fewer packets than were counted from frames whose first copy left 20 us before the request
+   * - punt rate
+     - a punt is granted between its frame's last byte and its copy, and the bucket never holds more than the burst
+     - more punts are granted within an interval than the largest burst in force, plus the tokens that the fastest rate in force adds, plus one
+   * - statistics
+     - punt copies, punts dropped for rate and injects are all seen at the pins
+     - counter 68, 69, 71 or 76 read by a ``stats`` step differs from the punt copies, the frames accepted only as rate drops, the injects dropped for their rules and the injects accepted before the read (68 and 69 are not compared where a punt copy can have been lost on the agent's link)
+   * - MDIO and port control
+     - host control executes these requests one at a time in sequence order
+     - an MDIO answer matches no transaction of that bus, PHY, register and direction made after the request and after the answer to the request before it, a write is answered with another value, or a port control makes other clause-22 writes than its row of the register table, in that order, before its response
+   * - link events
+     - every change of a port's link is reported while a session is open
+     - the last link event of a port that is up and settled does not report it up at its speed
+   * - reboot
+     - host control waits about 400 us after the response, and the supervisor waits for the flash
+     - ``reboot_n`` falls earlier than 360 us or later than 440 us after the response reached the agent (later only while the flash works), falls with no reboot answered, rises again, or never falls after an answered reboot
+   * - flash
+     - the reference model keeps what the agent erased and programmed
+     - a flash read returns other bytes than the reference model, or the flash model's content differs from it at the end
+   * - lost acknowledgement
+     - held records are sent again after the record time-out
+     - after the agent lost an acknowledgement, no record frame starting at or before the acknowledged record arrives
+   * - case expectations
+     - the case names what must happen
+     - a megaflow marked ``aged yes`` is not reported aged exactly once or one marked ``no`` is, a flow marked ``idle yes`` leaves no record with reason idle or one marked ``no`` does, or a register, MDIO, flash or dump answer differs from the value or status that its step names
 
 The range of a flow's counters is exact when every frame's outcome is resolved by what left the card. It widens by one frame for each frame whose outcome is ambiguous (a frame that may have been dropped for want of a record credit and may instead have had all its copies dropped at egress, or a frame in flight at a core reset). Counts made before a core reset are only checked from above, because the reset loses the table and the unacknowledged records. Records that arrive after the final dump began and repeat a dumped entry's counts exactly are counted once, since traffic has stopped and an ageing sweep may expire an entry that the dump has already read.
 
@@ -201,6 +228,10 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - a megaflow whose masked key comes from a flow
    * - ``latency FLOW TIME``
      - a latency bound on every copy of the flow
+   * - ``aged MEGAFLOW yes|no``
+     - megaflow ageing must report the megaflow exactly once, or never
+   * - ``idle FLOW yes|no``
+     - the flow must, or must not, leave a record with reason idle
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +245,20 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - agent megaflow requests
    * - ``decoy MEGAFLOW tuple=T [in=U]``
      - installs a megaflow of tuple U (by default the active tuple with the widest mask) in the slot that the megaflow's key probes in tuple T, so that a probe reads an entry there and does not match
-   * - ``tuple``, ``reg_write``, ``reg_read``, ``mdio``, ``port P down|up|speed=S``, ``core_reset``, ``inject``, ``flash_erase``, ``flash_program``, ``flash_read``, ``dump``
+   * - ``tuple``, ``reg_write``, ``reg_read``, ``mdio``, ``port P down|up|speed=S``, ``core_reset``, ``inject ports=P,P FLOW``, ``flash_erase``, ``flash_program``, ``flash_read``, ``reboot``
      - agent requests
-   * - ``agent restart|retry|remember|retry_remembered|skip_sequence|stale_session|bad_opcode|silent|resume``
-     - agent behaviour: a new session, repeated requests, requests the card must refuse, acknowledgements withheld
+   * - ``reg_read NAME expect=V mask=M``, ``mdio BUS PHY REG [value=V] expect=V``
+     - the answer must carry that value (under the mask)
+   * - ``flash_erase``, ``flash_program``, ``flash_read``, ``dump_slots`` with a last word ``status=N``
+     - the answer must carry that status
+   * - ``dump [FLOW ...] [count=N interval=T]``
+     - counter dumps in mid-traffic of both slots of the named flows, or of every flow sent so far, checked as described above
+   * - ``dump_slots WAY FIRST COUNT``
+     - one counter dump request as given
+   * - ``stats``
+     - reads statistics counters 68, 69, 71 and 76 for the comparison above
+   * - ``agent restart|retry|remember|retry_remembered|skip_sequence|stale_session|bad_opcode|silent|resume|drop_ack``
+     - agent behaviour: a new session, repeated requests, requests the card must refuse, acknowledgements withheld, the next acknowledgement lost on the link
    * - ``rxclk P stop|start|ppm=X``, ``link P down|up``, ``partner P speeds=``, ``unlock a|b TIME``
      - clock, link and PLL events
 
@@ -334,6 +375,58 @@ The design review findings are numbered as in *Design review*.
      - churn over more flows than the front table holds, ageing sweeps, full dump
      - 1, 8
      - release
+   * - ``dump_mid_traffic``
+     - counter dumps of every flow's slot pair while all ports forward front hits, and dumps refused for their slot range
+     - 1, 12
+     - ci
+   * - ``dump_races_install_sweep``
+     - a dump of one slot pair every microsecond while a family of twelve flows churns through it and ageing sweeps run back to back
+     - 1
+     - ci
+   * - ``inject``
+     - injects to one port, to several and to all five, a padded 20-byte frame, the longest frame that fits a control frame, and one with an empty bitmap; counters 71 and 76
+     - none
+     - ci
+   * - ``inject_max_length``
+     - an inject of a 1518-byte frame, the longest that *Control frames* allows
+     - 22
+     - ci
+   * - ``punt_rate``
+     - full misses on four ports against a bucket of 8 tokens and one token per 10 us; no punt beyond the bucket, counters 68 and 69 exact
+     - none
+     - ci
+   * - ``tuple_set_misses``
+     - a tuple activated and filled, a set of a tuple that holds a megaflow refused as busy, and an empty tuple switched on and off, each while misses are in flight
+     - none
+     - ci
+   * - ``port_speed``
+     - port 1 forced to 100 Mb/s, port 0 to 10 Mb/s, port 2 powered down and up, with the clause-22 writes, the PHYs' registers, the link and speed registers and traffic after the ports settle
+     - 9
+     - ci
+   * - ``mdio_raw``
+     - raw MDIO reads and writes on both buses, a read right behind a write of the same register, addresses with no PHY, and a bus out of range
+     - none
+     - ci
+   * - ``link_loss_renegotiation``
+     - port 1 loses its link and renegotiates at 100 Mb/s while the other four forward 64-byte frames at line rate around each event, with no drop
+     - 9
+     - ci
+   * - ``ageing_front``
+     - front entries that stop being hit expire idle and those hit once a pass stay, with ageing sweeps back to back; every count leaves once
+     - 1, 8
+     - ci
+   * - ``ageing_megaflow``
+     - megaflow ageing over two scans of 3.6 ms: a megaflow no longer hit and one never hit are reported aged once, the others stay
+     - 8
+     - release
+   * - ``flash_reboot``
+     - flash erase, program and read in the field region, a request refused while an erase runs, erase and program refused in the golden image, and a reboot that waits for an erase
+     - none
+     - ci
+   * - ``record_retransmit``
+     - the acknowledgement of the last record frame of a burst is lost, and the held records come again after the record time-out
+     - 8
+     - ci
 
 Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one (see `Limits`_). The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
 
@@ -410,6 +503,8 @@ Each check was seen to fail on a bad input.
      - a write one cycle after a read, a write without its data on the bus, and the master driving while the SRAM drives, with either write latency (``selftest``)
    * - flash
      - an erase inside the golden image and a program without write enable (``selftest``)
+   * - checks of the control functions
+     - Six faults planted together in a copy of the RTL of commit 0d3f3ca, not committed: no pulse for counter 76, four punt tokens per refill, a reboot delay of 200 us, a record time-out that is never reached, one packet added to every read result, and 0181 written as the 100 Mb/s advertisement. ``inject``, ``punt_rate``, ``flash_reboot``, ``record_retransmit``, ``dump_mid_traffic`` and ``port_speed`` each failed with the check meant for its fault (counter 76, the punt rate, the reboot timing, the lost acknowledgement, the dump in mid-traffic, the port control writes and the MDIO value). Copies of ``ageing_front`` with ``idle hot yes`` and ``idle gone no``, and of ``mdio_raw`` with a wrong expected register value, failed on those expectations.
    * - four-state check
      - an output forced to X for 10 ns (``icarus selftest``), and a check start before the end of reset on ``flatey_top`` (``make icarus PRESETS= CHECK_START=20000``)
 
@@ -422,7 +517,12 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * Register names in the cases (``punt_rate``, ``sweep_interval``, ``record_timeout`` and others) map to addresses in ``tb/harness/casefile.cpp`` that follow the core register block. The card MAC address is taken as its reset value 02:00:00:00:00:01. The checker takes the addresses and reset values of the punt rate and burst from ``refmodel/checker.h``.
 * A real start-up takes the power-on count (2.6 ms), the PHY reset (10.5 ms) and 1 ms of receive clock stability, about 15 ms of simulated time and 40 s of run time. ``flatey_top`` has no parameters that shorten them, so the Verilator run pays this once for each group of cases, and the Icarus check presets the power-on counter by its hierarchical name.
 * Whether a transfer really met the first cycle after a reset is not observed at the pins. The cases keep traffic waiting across every release, which makes it likely, and coverage of that cycle needs the RTL's internal signals.
-* Megaflow ageing is slow at its reset settings and no case waits for it; a megaflow removed by ageing would show up as an unexpected punt.
+* Each megaflow ageing scan takes 3.6 ms whatever the settings, so only the release case ``ageing_megaflow`` waits for megaflows to age, and it places them at low indices to be reached early in the second scan. In the CI cases a megaflow removed by ageing would show up as an unexpected punt.
+* A dump in mid-traffic must hold the count of a frame whose first copy left 20 us before the request (``snapshot_margin``), which assumes that a megaflow hit's install reaches the front table within that time; the specification gives no bound.
+* A flash erase or program answered busy has already been executed by the reference model, so a later read or the final flash comparison fails. The cases space their flash requests, and the one refused while an erase runs is an erase of a block that is never written.
+* The reference model refuses a tuple set of a tuple that holds megaflows with status busy at the request's place in sequence order. A tuple set racing a removal of the tuple's last megaflow may be refused by the card while the model accepts it. No case does this.
+* The MDIO check matches an answer with any transaction of the same bus, PHY, register, direction and value in its window, so the supervisor's own polling read of register 1 could stand in for a raw read of register 1. No case reads register 1.
+* An injected frame of more than 1490 bytes makes a control frame longer than 1518 bytes, which the MAC drops as a length error; ``inject_max_length`` shows it.
 * The hit-count order of tuples is not compared, only its effect through the outcome of each frame. The eighth-tuple case relies on the card counting megaflow hits per tuple.
 * A flow counter reaching half its range is not reached in any case.
 * The transport ports are taken only when the whole TCP header (20 bytes), UDP header (8 bytes) or ICMP header (8 bytes) lies in the frame, which is one reading of *Specification*, flow key. No case sends a frame that the other reading would parse differently.

@@ -26,7 +26,8 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Unit testbenches | pass | 13 of 13 units and fault scripts | `make unit` at commit 7532bf9 |
 | Planted faults | all caught | 5 of 5 rows | `make mutants` at commit 6a599ca |
 | Protocol models | pass | message model 7.1 M and 3.8 M states, pipeline model 3.5 M states, bypass-off variant fails as required | `make model` at commit 40901ba |
-| Top-level CI cases | pass | 19 of 19 | `make sim` at commit 15a3eea |
+| Top-level CI cases | pass, one listed miss | 30 of 31 pass, `inject_max_length` fails as listed below; 35.1 ms simulated after the shared start-ups, 260 s wall with two cases at a time | `make -C tb run SUITE=ci` at commit dea2946 |
+| Megaflow ageing (release case) | pass | `ageing_megaflow`, both megaflows reported aged once, 4.39 and 4.58 ms after the card was ready | `tb --suite all` at commit dea2946 |
 | Latency bar | met in bar_latency_spaced, missed in bar_latency | 1.014 us and 2.310 us against 2 us | release cases at commit 9a49102 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
 | Budgets | met on paper except megaflow capacity, one refill case and the minimum-frame supply of a shared sink | 1782 ns latency sum against 2 us | `make derive` |
@@ -49,6 +50,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | block RAM estimate | 186 block RAMs against the estimate of 154: bitmap copies, the per-megaflow tuple table and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | test | punt of a 1518-byte frame | the 30-byte encapsulation makes it 1548 bytes on the agent link, above the standard maximum |
+| test (ci) | `inject_max_length` | Control frames allows injected frames of up to 1518 bytes, but with the 26-byte header and the 2-byte bitmap the control frame that carries one is 1546 bytes, and the MAC drops every frame above 1518 bytes as a length error (Interface, receive), so an inject of more than 1490 bytes never reaches host control. The case sees counter 34 (port 4 length errors) count both injects. The limits of the two documents disagree and neither has been changed |
 | weakness | hit count at 1022 | found by reading the megaflow engine: two hits on one tuple finishing in consecutive cycles at a count of 1022 read the old count, so the count wraps to 0 instead of halving every count; not reproduced by a test |
 | target | routing time | router1 takes about 45 minutes on this design and router2 diverged on two seeds, a sign of congestion around the front table and the 242-bit key paths |
 | weakness | latency sum | the 1782 ns sum in Derivations predates the result register of the lookup arbiter, which adds one clk_core cycle (11 ns) to every result |
