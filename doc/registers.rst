@@ -307,7 +307,7 @@ Resets
      - the power-on reset, PLL A unlocked
      - three ``clk_tx`` cycles after
    * - ``rst_tx_port[p]``
-     - ``rst_tx``'s causes, port p not yet locked since power-on, a rate change (16 ``clk_ref`` cycles), power-down
+     - ``rst_tx``'s causes, port p not yet locked since power-on or since a PORT_CMD write, a rate change (16 ``clk_ref`` cycles), power-down
      - three ``clk_tx`` cycles after
    * - ``rst_rx_port[p]``
      - the power-on reset, port p not locked, power-down, a rate change

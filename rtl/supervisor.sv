@@ -169,7 +169,13 @@ module supervisor #(
         locked_last[p] <= 1'b0;
       end else begin
         locked_last[p] <= locked[p];
-        if (locked[p] && !locked_last[p] && (!tx_valid[p] || measured[p] != tx_speed[p])) begin
+        // A port command holds the transmitter in reset until the port locks
+        // again, so that frames left in its FIFO never reach a PHY that has
+        // renegotiated at another rate.
+        if (relock[p]) begin
+          tx_valid[p] <= 1'b0;
+          tx_hold[p]  <= '0;
+        end else if (locked[p] && !locked_last[p] && (!tx_valid[p] || measured[p] != tx_speed[p])) begin
           tx_speed[p] <= measured[p];
           tx_valid[p] <= 1'b1;
           tx_hold[p]  <= 4'(HOLD_CYCLES - 1);
@@ -202,7 +208,7 @@ module supervisor #(
       if (rst_ref)
         rx_port_reset <= 1'b1;
       else
-        rx_port_reset <= !locked[p] || powered_down[p] || tx_hold_active[p];
+        rx_port_reset <= !locked[p] || !locked_last[p] || powered_down[p] || tx_hold_active[p];
     end
 
     assign rst_rx_port[p]      = rx_port_reset;
@@ -211,11 +217,14 @@ module supervisor #(
 
   logic [4:0] link_ref;
 
+  // The transmit hold starts in the cycle after the lock, so the lock edge
+  // itself counts as not locked; otherwise the link and the receive side
+  // would come up for one cycle and drop again for the hold.
   always_ff @(posedge clk_ref or posedge rst_ref) begin
     if (rst_ref)
       link_ref <= '0;
     else
-      link_ref <= locked & ~powered_down & ~tx_hold_active & (phy_link | {5{!poll_enable}});
+      link_ref <= locked & locked_last & ~powered_down & ~tx_hold_active & (phy_link | {5{!poll_enable}});
   end
 
   cdc_sync #(.WIDTH(5)) u_link_sync (.clk(clk_core), .rst(rst_core), .d(link_ref), .q(link_up));

@@ -222,6 +222,12 @@ module supervisor_tb;
     check(phy_left.regs[1*32 + 0] == 16'h1800, "power-down bit written");
     check(!rst_rx_port[0], "port 0 unaffected by power-down of port 1");
 
+    // a port command holds a locked port's RX and TX sides until it locks again
+    bridge(1, 16'h8014, {14'd0, 2'd2, 6'd0, 2'd2, 5'd0, 3'd2}, value);
+    status = 32'h8000_0000;
+    while (status[31]) bridge(0, 16'h8014, 0, status);
+    check(rst_tx_port[2] && rst_rx_port[2] && !link_up[2], "port command holds port 2 until it locks again");
+
     // link polling
     #2_000_000;
     check(link_up[0] && !link_up[3], "link_up follows clock lock and PHY link");
