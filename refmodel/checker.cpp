@@ -190,11 +190,17 @@ void Checker::dump_started(Time at) {
   if (dump_start_ == NEVER) dump_start_ = at;
 }
 
-void Checker::truncated_egress(int port, Time at) {
-  Time from = at > check_.max_latency ? at - check_.max_latency : 0;
-  if (!overlaps(tx_windows_[port], from, at) && !in_reset(from, at))
-    errors_.push_back("at " + fmt_time(at) + " port " + std::to_string(port) +
-                      " sent a frame with a bad FCS outside any reset or link change");
+// judged at the end, since the window of a link change still in progress is
+// only known once it closes
+void Checker::truncated_egress(int port, Time at) { truncated_.push_back({port, at}); }
+
+void Checker::check_truncated() {
+  for (auto& t : truncated_) {
+    Time from = t.second > check_.max_latency ? t.second - check_.max_latency : 0;
+    if (!overlaps(tx_windows_[t.first], from, t.second) && !in_reset(from, t.second))
+      errors_.push_back("at " + fmt_time(t.second) + " port " + std::to_string(t.first) +
+                        " sent a frame with a bad FCS outside any reset or link change");
+  }
 }
 
 void Checker::optional(int expectation) {
@@ -978,6 +984,7 @@ bool Checker::finish(std::vector<std::string>& errors) {
     t.bytes_seen += d.bytes;
   }
   if (dump_start_ != NEVER) check_dump(dump_start_);
+  check_truncated();
   check_snapshots(counted_as);
   check_punt_bucket();
   check_statistics(counted_as, rate_dropped);

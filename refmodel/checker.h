@@ -195,6 +195,7 @@ class Checker {
   void check_dump(Time at);
   void check_snapshots(const std::vector<int>& counted);
   void check_punt_bucket();
+  void check_truncated();
   void check_statistics(const std::vector<int>& counted, const std::vector<bool>& rate_only);
 
   CheckConfig check_;
@@ -217,6 +218,7 @@ class Checker {
   std::map<std::pair<int, uint16_t>, RecordSeen> records_;
   std::vector<std::pair<DumpEntry, Time>> dump_;
   std::vector<Snapshot> snapshots_;
+  std::vector<std::pair<int, Time>> truncated_;
   std::vector<StatisticRead> statistics_;
   std::vector<std::pair<uint16_t, Time>> aged_;
   Time dump_start_ = NEVER;

@@ -212,11 +212,18 @@ void Harness::build() {
   agent_->on_violation = [this](const std::string& text) { violation(text); };
   agent_->set_log(options_.log_control);
   agent_->set_ack_inclusive(options_.ack_inclusive);
-  agent_->on_link_event = [this](int port, bool up, int speed, Fs) {
+  agent_->on_link_event = [this](int port, bool up, int speed, Fs now) {
     if (port < 0 || port > 4) {
       violation("link event for port " + std::to_string(port));
       return;
     }
+    // a link that the PHY kept reported down right after it was reported up
+    auto last = last_link_event_.find(port);
+    if (!up && last != last_link_event_.end() && last->second.first && now < last_up_event_[port] + 20 * US &&
+        phy_[port]->link() && link_up_at_[port] < last_up_event_[port])
+      violation("port " + std::to_string(port) + " reported down " + fmt(now - last_up_event_[port]) +
+                " after up, while its PHY kept the link");
+    if (up) last_up_event_[port] = now;
     last_link_event_[port] = {up, speed};
     if (up && phy_[port]->link() && speed != phy_[port]->speed())
       violation("link event for port " + std::to_string(port) + " gives speed code " + std::to_string(speed) +

@@ -105,6 +105,7 @@ class Harness {
   bool reboot_seen_ = false;
   Fs reboot_answered_ = FOREVER;
   std::map<int, std::pair<bool, int>> last_link_event_;
+  Fs last_up_event_[5] = {};
 
   struct MdioEvent {
     int bus, phy, reg;
