@@ -132,7 +132,7 @@ A megaflow's validity is known to the checker only as a window: it may be valid 
      - two copies of one flow leave one port, or reach the agent, out of arrival order
    * - bad frames
      - the MAC verdict depends only on the frame
-     - a frame with a bad FCS, a bad length or cut short leaves the card
+     - a frame with a bad FCS, a bad length or cut short leaves the card, or a frame leaves with a bad FCS outside every reset and link change of its port (judged once every window has closed)
    * - flow counters
      - *Interface*, counts: a count is never lost nor made twice, so the total over records and the final dump does not depend on which entry or record holds it
      - the packets or bytes of a flow in all acknowledged records plus the final dump fall outside the range allowed by its frames
@@ -162,7 +162,7 @@ A megaflow's validity is known to the checker only as a window: it may be valid 
      - an MDIO answer matches no transaction of that bus, PHY, register and direction made after the request and after the answer to the request before it, a write is answered with another value, or a port control makes other clause-22 writes than its row of the register table, in that order, before its response
    * - link events
      - every change of a port's link is reported while a session is open
-     - the last link event of a port that is up and settled does not report it up at its speed
+     - the last link event of a port that is up and settled does not report it up at its speed, or a port is reported down within 20 us of being reported up while its PHY kept the link
    * - reboot
      - host control waits about 400 us after the response, and the supervisor waits for the flash
      - ``reboot_n`` falls earlier than 360 us or later than 440 us after the response reached the agent (later only while the flash works), falls with no reboot answered, rises again, or never falls after an answered reboot
@@ -399,6 +399,14 @@ The design review findings are numbered as in *Design review*.
      - a tuple activated and filled, a set of a tuple that holds a megaflow refused as busy, and an empty tuple switched on and off, each while misses are in flight
      - none
      - ci
+   * - ``port_speed_back``
+     - ports 1 and 0 forced to 100 and 10 Mb/s and, once settled, back to 1000 Mb/s, with traffic at each rate
+     - 9
+     - release
+   * - ``link_loss_renegotiation_line``
+     - as ``link_loss_renegotiation`` with the other four ports at line rate throughout
+     - 9
+     - release
    * - ``port_speed``
      - port 1 forced to 100 Mb/s, port 0 to 10 Mb/s, port 2 powered down and up, with the clause-22 writes, the PHYs' registers, the link and speed registers and traffic after the ports settle
      - 9
@@ -504,7 +512,7 @@ Each check was seen to fail on a bad input.
    * - flash
      - an erase inside the golden image and a program without write enable (``selftest``)
    * - checks of the control functions
-     - Six faults planted together in a copy of the RTL of commit 0d3f3ca, not committed: no pulse for counter 76, four punt tokens per refill, a reboot delay of 200 us, a record time-out that is never reached, one packet added to every read result, and 0181 written as the 100 Mb/s advertisement. ``inject``, ``punt_rate``, ``flash_reboot``, ``record_retransmit``, ``dump_mid_traffic`` and ``port_speed`` each failed with the check meant for its fault (counter 76, the punt rate, the reboot timing, the lost acknowledgement, the dump in mid-traffic, the port control writes and the MDIO value). Copies of ``ageing_front`` with ``idle hot yes`` and ``idle gone no``, and of ``mdio_raw`` with a wrong expected register value, failed on those expectations.
+     - Six faults planted together in a copy of the RTL of commit 0d3f3ca, not committed: no pulse for counter 76, four punt tokens per refill, a reboot delay of 200 us, a record time-out that is never reached, one packet added to every read result, and 0181 written as the 100 Mb/s advertisement. ``inject``, ``punt_rate``, ``flash_reboot``, ``record_retransmit``, ``dump_mid_traffic`` and ``port_speed`` each failed with the check meant for its fault (counter 76, the punt rate, the reboot timing, the lost acknowledgement, the dump in mid-traffic, the port control writes and the MDIO value). Copies of ``ageing_front`` with ``idle hot yes`` and ``idle gone no``, and of ``mdio_raw`` with a wrong expected register value, failed on those expectations. On the supervisor of commit fef08fa, before the port command held the transmitter, ``port_speed`` and ``port_speed_back`` failed with link events that flapped within 0.672 us and with 10 Mb/s frames sent to a PHY that had renegotiated at 1000 Mb/s.
    * - four-state check
      - an output forced to X for 10 ns (``icarus selftest``), and a check start before the end of reset on ``flatey_top`` (``make icarus PRESETS= CHECK_START=20000``)
 
