@@ -392,7 +392,7 @@ The design review findings are numbered as in *Design review*.
      - 22
      - ci
    * - ``punt_rate``
-     - full misses on four ports against a bucket of 8 tokens and one token per 10 us; no punt beyond the bucket, counters 68 and 69 exact
+     - full misses on four ports and a flow forwarded with the punt flag, against a bucket of 8 tokens and one token per 10 us; no punt beyond the bucket, forward copies kept, counters 68 and 69 exact
      - none
      - ci
    * - ``tuple_set_misses``
@@ -412,7 +412,7 @@ The design review findings are numbered as in *Design review*.
      - 9
      - ci
    * - ``mdio_raw``
-     - raw MDIO reads and writes on both buses, a read right behind a write of the same register, addresses with no PHY, and a bus out of range
+     - raw MDIO reads and writes on both buses, a read right behind a write of the same register, addresses with no PHY, and a bus, PHY and register out of range
      - none
      - ci
    * - ``link_loss_renegotiation``
@@ -428,7 +428,7 @@ The design review findings are numbered as in *Design review*.
      - 8
      - release
    * - ``flash_reboot``
-     - flash erase, program and read in the field region, a request refused while an erase runs, erase and program refused in the golden image, and a reboot that waits for an erase
+     - flash erase, program and read in the field region, a request refused while an erase runs, erase and program refused in the golden image, requests that break the argument rules, and a reboot that waits for an erase
      - none
      - ci
    * - ``record_retransmit``
