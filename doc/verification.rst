@@ -531,6 +531,8 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * The reference model refuses a tuple set of a tuple that holds megaflows with status busy at the request's place in sequence order. A tuple set racing a removal of the tuple's last megaflow may be refused by the card while the model accepts it. No case does this.
 * The MDIO check matches an answer with any transaction of the same bus, PHY, register, direction and value in its window, so the supervisor's own polling read of register 1 could stand in for a raw read of register 1. No case reads register 1.
 * An injected frame of more than 1490 bytes makes a control frame longer than 1518 bytes, which the MAC drops as a length error; ``inject_max_length`` shows it.
+* Whether a dump read met an install and a sweep of the same slot within a few cycles is not observed at the pins; ``dump_races_install_sweep`` makes it likely by repeating the dump every microsecond under churn with sweeps back to back.
+* ``link_loss_renegotiation`` keeps the other four ports at line rate only around the link loss, the renegotiation, the lock and the end of the settling time, and at a tenth of it in between, to stay short; ``link_loss_renegotiation_line`` (release) keeps line rate throughout.
 * The hit-count order of tuples is not compared, only its effect through the outcome of each frame. The eighth-tuple case relies on the card counting megaflow hits per tuple.
 * A flow counter reaching half its range is not reached in any case.
 * The transport ports are taken only when the whole TCP header (20 bytes), UDP header (8 bytes) or ICMP header (8 bytes) lies in the frame, which is one reading of *Specification*, flow key. No case sends a frame that the other reading would parse differently.

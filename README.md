@@ -26,7 +26,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Unit testbenches | pass | 13 of 13 units and fault scripts | `make unit` at commit 7532bf9 |
 | Planted faults | all caught | 5 of 5 rows | `make mutants` at commit 6a599ca |
 | Protocol models | pass | message model 7.1 M and 3.8 M states, pipeline model 3.5 M states, bypass-off variant fails as required | `make model` at commit 40901ba |
-| Top-level CI cases | pass, one listed miss | 30 of 31 pass, `inject_max_length` fails as listed below; 35.1 ms simulated after three start-ups, 248 s wall with two cases at a time | `make -C tb run SUITE=ci` at commit b38990e |
+| Top-level CI cases | pass, one listed miss | 30 of 31 pass, `inject_max_length` fails as listed below; 35.1 ms simulated after three start-ups of about 14.6 ms, 233 s wall with two cases at a time | `make -C tb run SUITE=ci` at commit 4250e35 |
 | New release cases | pass | `ageing_megaflow` (both megaflows reported aged once, 4.39 and 4.58 ms after the card was ready), `port_speed_back`, `link_loss_renegotiation_line` | `tb --suite all` at commit b38990e |
 | Latency bar | met in bar_latency_spaced, missed in bar_latency | 1.014 us and 2.310 us against 2 us | release cases at commit 9a49102 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
