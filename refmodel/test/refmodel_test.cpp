@@ -435,9 +435,9 @@ TEST(install_status_collision_and_arguments) {
   CHECK(agent.install(0, 2, key) >= 0);
   CHECK(agent.install(0, 4, key) == -ST_COLLISION);
   CHECK(agent.install(40, 4, key) == -ST_BAD_ARGUMENT);
-  // a tuple that holds megaflows keeps its mask and seed
-  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x2223, mask)).status == ST_BAD_ARGUMENT);
-  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, false, 0x2222, mask)).status == ST_OK);
+  // a tuple that holds megaflows takes no tuple set
+  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x2223, mask)).status == ST_BUSY);
+  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, false, 0x2222, mask)).status == ST_BUSY);
   CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(32, true, 0x2222, mask)).status == ST_BAD_ARGUMENT);
   CHECK(agent.call(OP_REG_READ, {0, 1, 0, 0}).status == ST_BAD_ARGUMENT);
   CHECK(agent.call(OP_REG_READ, {0, 0, 0, 2}).status == ST_BAD_ARGUMENT);
@@ -589,10 +589,13 @@ TEST(dump_entries) {
   DumpEntry d = decode_dump_entry(r.payload, 0);
   CHECK(d.valid && d.key == key && d.packets == 1 && d.bytes == 60 && d.way == way && d.index == index);
   CHECK(agent.call(OP_DUMP, payload_dump(0, 2040, 31)).status == ST_BAD_ARGUMENT);
-  ControlFrame wrap = agent.call(OP_DUMP, payload_dump(1, 2040, 10));
-  CHECK(wrap.status == ST_OK && wrap.payload.size() == 10 * DUMP_ENTRY_BYTES);
-  CHECK(decode_dump_entry(wrap.payload, 8 * DUMP_ENTRY_BYTES).way == 0 &&
-        decode_dump_entry(wrap.payload, 8 * DUMP_ENTRY_BYTES).index == 0);
+  // a dump stays within one way
+  CHECK(agent.call(OP_DUMP, payload_dump(1, 2040, 10)).status == ST_BAD_ARGUMENT);
+  ControlFrame last = agent.call(OP_DUMP, payload_dump(1, 2040, 8));
+  CHECK(last.status == ST_OK && last.payload.size() == 8 * DUMP_ENTRY_BYTES);
+  if (last.payload.size() == 8 * DUMP_ENTRY_BYTES)
+    CHECK(decode_dump_entry(last.payload, 7 * DUMP_ENTRY_BYTES).way == 1 &&
+          decode_dump_entry(last.payload, 7 * DUMP_ENTRY_BYTES).index == 2047);
 }
 
 // checker: a short log that passes, then the same log with one fault each

@@ -50,8 +50,20 @@ class Harness {
   void build();
   bool startup();
   std::string execute(const Step& step);
+  std::string execute_words(const std::vector<std::string>& words);
   std::string send(const std::vector<std::string>& w);
   void final_dump();
+  void request_dumps(const std::set<std::pair<int, int>>& slots);
+  // the agent's install and removal requests, encoded here alone
+  uint16_t megaflow_index(const MegaflowSpec& m);
+  void request_install(const MegaflowSpec& m);
+  void request_removal(const MegaflowSpec& m);
+  void on_response(const flatey::ControlFrame& c, Fs now);
+  void when_answered(const std::function<void(const flatey::ControlFrame&, Fs)>& check);
+  Fs first_sent(const flatey::ControlFrame& c) const;
+  void check_mdio(const flatey::ControlFrame& c, Fs now);
+  void check_port(const flatey::ControlFrame& c, Fs now);
+  void check_end();
   void poll_agent();
   void check_entry(const flatey::ControlFrame& response);
   void wait_for(const std::function<bool()>& done, Fs limit);
@@ -101,6 +113,19 @@ class Harness {
   };
   std::vector<CountCheck> count_checks_;
   bool reboot_seen_ = false;
+  Fs reboot_answered_ = FOREVER;
+  std::map<int, std::pair<bool, int>> last_link_event_;
+  Fs last_up_event_[5] = {};
+
+  struct MdioEvent {
+    int bus, phy, reg;
+    bool write;
+    uint16_t value;
+    Fs at;
+  };
+  std::vector<MdioEvent> mdio_log_;
+  // checks run on the answer to one request, by session and sequence
+  std::map<std::pair<uint16_t, uint16_t>, std::function<void(const flatey::ControlFrame&, Fs)>> answer_checks_;
 };
 
 }  // namespace tb

@@ -26,7 +26,8 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Unit testbenches | pass | 13 of 13 units and fault scripts | `make unit` at commit 7532bf9 |
 | Planted faults | all caught | 5 of 5 rows | `make mutants` at commit 6a599ca |
 | Protocol models | pass | message model 7.1 M and 3.8 M states, pipeline model 3.5 M states, bypass-off variant fails as required | `make model` at commit 40901ba |
-| Top-level CI cases | pass | 21 of 21 | `make -C tb run SUITE=ci` at commit c77b602 (before the fabric merge) |
+| Top-level CI cases | to be run after the merges | 30 of 31 on the control-function branch at commit 4250e35, 21 of 21 on the MAC branch at commit c77b602 | `make -C tb run SUITE=ci` |
+| New release cases | pass | `ageing_megaflow` (both megaflows reported aged once, 4.39 and 4.58 ms after the card was ready), `port_speed_back`, `link_loss_renegotiation_line` | `tb --suite all` at commit b38990e |
 | Latency bar | met in bar_latency and bar_latency_spaced | 1.022 us and 1.022 us against 2 us | release cases at commit 2e0f3cd |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
 | Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1804 ns latency sum against 2 us | `make derive` |
