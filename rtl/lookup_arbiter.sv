@@ -51,55 +51,79 @@ module lookup_arbiter
 );
 
   // key admission, round robin
-  logic [2:0] turn;
-  logic       take;
-  logic [2:0] grant;
-  logic       grant_valid;
+  // The choice of port is registered, so key_ready and the load of the wide
+  // key register come from flops. The ingress units sit beside their MACs
+  // across the device, and a choice made from their valid bits in the same
+  // cycle closed a round trip of 14 ns. The output takes a key only while it
+  // is empty, which still admits one every second cycle against the front
+  // table's one every fourth.
+  logic [2:0]       turn;
+  logic             take;
+  logic [2:0]       sel;
+  logic             sel_valid;
+  logic [PORTS-1:0] offered;
+  logic [2:0]       pick;
+  logic             pick_valid;
+  logic [2:0]       turn_next;
+
+  assign take      = core_ready && sel_valid && !lk_valid;
+  assign turn_next = !take ? turn : sel == 3'(PORTS - 1) ? 3'd0 : sel + 3'd1;
+
+  // the port taken now still shows its valid bit for this cycle
+  always_comb begin
+    offered = key_valid;
+    if (take)
+      offered[sel] = 1'b0;
+  end
 
   always_comb begin
-    grant_valid = 1'b0;
-    grant       = '0;
+    pick_valid = 1'b0;
+    pick       = '0;
     for (int i = PORTS - 1; i >= 0; i--) begin
       int p;
-      p = int'(turn) + i;
+      p = int'(turn_next) + i;
       if (p >= PORTS)
         p = p - PORTS;
-      if (key_valid[p]) begin
-        grant_valid = 1'b1;
-        grant       = 3'(p);
+      if (offered[p]) begin
+        pick_valid = 1'b1;
+        pick       = 3'(p);
       end
     end
   end
 
-  assign take = core_ready && grant_valid && (!lk_valid || lk_ready);
-
   always_comb begin
     key_ready = '0;
     if (take)
-      key_ready[grant] = 1'b1;
+      key_ready[sel] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      lk_valid <= 1'b0;
-      lk_port  <= '0;
-      turn     <= '0;
+      lk_valid  <= 1'b0;
+      lk_port   <= '0;
+      turn      <= '0;
+      sel       <= '0;
+      sel_valid <= 1'b0;
     end else begin
       if (lk_valid && lk_ready)
         lk_valid <= 1'b0;
       if (take) begin
         lk_valid <= 1'b1;
-        lk_port  <= grant;
-        turn     <= grant == 3'(PORTS - 1) ? 3'd0 : grant + 3'd1;
+        lk_port  <= sel;
+      end
+      turn <= turn_next;
+      if (!sel_valid || take) begin
+        sel       <= pick;
+        sel_valid <= pick_valid;
       end
     end
   end
 
   always_ff @(posedge clk)
     if (take) begin
-      lk_key <= key[grant];
-      lk_len <= key_len[grant];
-      lk_tag <= key_tag[grant];
+      lk_key <= key[sel];
+      lk_len <= key_len[sel];
+      lk_tag <= key_tag[sel];
     end
 
   // results registered on arrival
