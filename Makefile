@@ -9,7 +9,7 @@ ROUTER ?= router1
 DEVICE := --85k --package CABGA554 --speed 8
 PNR_DIR := build/pnr/$(ROUTER)-seed$(SEED)
 
-.PHONY: checks ci lint unit sim icarus synth pack pnr bit release seeds model pins derive mutants clean
+.PHONY: checks ci lint unit sim icarus synth pack pnr bit release seeds model pins derive mutants ooc clean
 
 # synthesis starts first, in the background, and the other stages run in turn beside it.
 # A failed stage does not stop the rest, and the last line counts the stages.
@@ -102,6 +102,22 @@ pnr: synth
 	  --log $(PNR_DIR)/nextpnr.log || true
 	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	python3 scripts/check_timing.py $(PNR_DIR)
+
+# one unit alone, at the out-of-context clock of constraints/ooc_units.csv.
+# nextpnr is told to write its report even on a missed clock, and the judge gives the verdict.
+UNIT ?=
+OOC_DIR := build/ooc/$(UNIT)
+OOC_CLOCK = $(shell awk -F, '$$1 == "$(UNIT)" {print $$2}' constraints/ooc_units.csv)
+OOC_MHZ = $(shell awk -F, '$$1 == "$(UNIT)" {print $$3}' constraints/ooc_units.csv)
+
+ooc:
+	@test -n "$(OOC_CLOCK)" || { echo "ooc: unit '$(UNIT)' is not in constraints/ooc_units.csv"; exit 1; }
+	@rm -rf $(OOC_DIR) && mkdir -p $(OOC_DIR)
+	UNIT=$(UNIT) yosys -l $(OOC_DIR)/yosys.log -q -c flow/ooc.tcl
+	OOC_CLOCK=$(OOC_CLOCK) OOC_MHZ=$(OOC_MHZ) nextpnr-ecp5 $(DEVICE) --out-of-context --json $(OOC_DIR)/$(UNIT).json \
+	  --placer static --seed $(SEED) --threads 1 --freq $(OOC_MHZ) --pre-pack flow/ooc_clock.py --timing-allow-fail \
+	  --report $(OOC_DIR)/report.json --detailed-timing-report --log $(OOC_DIR)/nextpnr.log --quiet || true
+	python3 scripts/ooc_judge.py $(OOC_DIR) $(OOC_CLOCK) $(OOC_MHZ)
 
 bit: pnr
 	ecppack --compress $(PNR_DIR)/flatey_top.config $(PNR_DIR)/flatey_top.bit

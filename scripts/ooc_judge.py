@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Judges an out-of-context run of one unit.
+
+ooc_judge.py RUN_DIR CLOCK MHZ
+RUN_DIR holds the unit's netlist (UNIT.json), nextpnr.log and report.json.
+Prints the unit's figures and its critical path, writes RUN_DIR/summary.json,
+and exits 1 when the clock misses MHZ or anything it needs is missing.
+"""
+import json
+import os
+import re
+import sys
+
+GENERATED = re.compile(r"_(TRELLIS_FF|LUT4|CCU2C|DP16KD|TRELLIS_DPR16X4|PFUMX|L6MUX21)_")
+
+
+def fail(message):
+    print(f"ooc: FAIL {message}")
+    sys.exit(1)
+
+
+def load_netlist(run_dir, unit):
+    path = os.path.join(run_dir, unit + ".json")
+    if not os.path.exists(path):
+        fail(f"missing netlist {path}")
+    with open(path) as f:
+        modules = json.load(f)["modules"]
+    if unit not in modules:
+        fail(f"netlist {path} has no module {unit}")
+    return modules[unit]
+
+
+def bit_names(module):
+    names = {}
+    for name, net in module["netnames"].items():
+        if net.get("hide_name") or GENERATED.search(name):
+            continue
+        for index, bit in enumerate(net["bits"]):
+            label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+            if bit not in names or len(label) < len(names[bit]):
+                names[bit] = label
+    return names
+
+
+def rtl_source(cell):
+    for part in cell["attributes"].get("src", "").split("|"):
+        if part.startswith("rtl/"):
+            return part
+    return "?"
+
+
+def endpoint(module, names, cell_name):
+    """The register or memory a path starts or ends at, by its RTL name."""
+    cell = module["cells"].get(cell_name)
+    if cell is None:
+        # packing renames split carry cells; those are never path ends
+        return cell_name
+    # abc renames most flop outputs, so the RTL line is often the only name left
+    if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] in names:
+        return f"{rtl_source(cell)} {names[cell['connections']['Q'][0]]}"
+    return f"{rtl_source(cell)} {cell['type']} {cell_name}"
+
+
+def logic_levels(path):
+    # a carry chain counts once, at the cell where the path enters it
+    return sum(1 for step in path if step["type"] == "logic" and step["from"]["port"] != "FCI")
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    run_dir, clock, target = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    unit = os.path.basename(os.path.normpath(run_dir))
+
+    log_path = os.path.join(run_dir, "nextpnr.log")
+    report_path = os.path.join(run_dir, "report.json")
+    for path in (log_path, report_path):
+        if not os.path.exists(path):
+            fail(f"missing {path}")
+    with open(log_path) as f:
+        log = f.read()
+    if "Program finished normally" not in log:
+        fail(f"nextpnr did not finish normally, see {log_path}")
+    with open(report_path) as f:
+        report = json.load(f)
+    for section in ("fmax", "critical_paths", "utilization"):
+        if section not in report:
+            fail(f"report has no '{section}' section")
+
+    # the clock must be the one constrained, at the target asked for
+    if set(report["fmax"]) != {clock}:
+        fail(f"report clocks {sorted(report['fmax'])}, expected only '{clock}'")
+    figures = report["fmax"][clock]
+    if abs(figures["constraint"] - target) > 0.1:
+        fail(f"clock '{clock}' was constrained to {figures['constraint']:.2f} MHz, not {target:.2f} MHz")
+    logged = re.findall(rf"Max frequency for clock '{re.escape(clock)}': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log)
+    if not logged:
+        fail(f"no final Max frequency line for '{clock}' in {log_path}")
+    achieved = figures["achieved"]
+    if abs(float(logged[-1][0]) - achieved) > 0.01:
+        fail(f"log says {logged[-1][0]} MHz, report says {achieved:.2f} MHz")
+
+    paths = [p for p in report["critical_paths"]
+             if p["from"] == f"posedge {clock}" and p["to"] == f"posedge {clock}"]
+    if len(paths) != 1 or not paths[0]["path"]:
+        fail(f"report has no critical path for '{clock}'")
+    path = paths[0]["path"]
+    if path[0]["type"] != "clk-to-q" or path[-1]["type"] != "setup":
+        fail("critical path does not run from a clock-to-out to a setup step")
+
+    module = load_netlist(run_dir, unit)
+    names = bit_names(module)
+    used = {cell: entry["used"] for cell, entry in report["utilization"].items()}
+    logic_ns = sum(s["delay"] for s in path if s["type"] in ("clk-to-q", "logic", "setup"))
+    routing_ns = sum(s["delay"] for s in path if s["type"] == "routing")
+    longest = max((s for s in path if s["type"] == "routing"), key=lambda s: s["delay"])
+    through = []
+    for step in path:
+        for source in step.get("sources", []):
+            line = re.match(r"rtl/[^:]+:\d+", source)
+            if line and line.group(0) not in through:
+                through.append(line.group(0))
+
+    summary = {
+        "unit": unit,
+        "clock": clock,
+        "target_mhz": round(target, 2),
+        "fmax_mhz": round(achieved, 2),
+        "luts": used.get("TRELLIS_COMB", 0),
+        "ffs": used.get("TRELLIS_FF", 0),
+        "brams": used.get("DP16KD", 0),
+        "ramw": used.get("TRELLIS_RAMW", 0),
+        "multipliers": used.get("MULT18X18D", 0),
+        "path_ns": round(logic_ns + routing_ns, 2),
+        "logic_ns": round(logic_ns, 2),
+        "routing_ns": round(routing_ns, 2),
+        "levels": logic_levels(path),
+        "start": endpoint(module, names, path[0]["from"]["cell"]),
+        "end": endpoint(module, names, path[-1]["to"]["cell"]),
+        "longest_net": f"{longest['delay']:.2f} ns {tuple(longest['from']['loc'])} -> {tuple(longest['to']['loc'])}",
+        "through": through,
+    }
+    with open(os.path.join(run_dir, "summary.json"), "w") as f:
+        json.dump(summary, f, indent=1)
+
+    print(f"unit      {unit}")
+    print(f"fmax      {achieved:.2f} MHz on '{clock}' against {target:.2f} MHz")
+    print(f"cells     {summary['luts']} LUT  {summary['ffs']} FF  {summary['brams']} DP16KD  "
+          f"{summary['ramw']} RAMW  {summary['multipliers']} MULT18")
+    print(f"path      {summary['path_ns']:.2f} ns ({summary['logic_ns']:.2f} logic, "
+          f"{summary['routing_ns']:.2f} routing), {summary['levels']} levels")
+    print(f"from      {summary['start']}")
+    print(f"to        {summary['end']}")
+    print(f"longest   {summary['longest_net']}")
+    print(f"through   {' '.join(through) or '-'}")
+    if achieved < target:
+        fail(f"{unit} reaches {achieved:.2f} MHz, under its {target:.2f} MHz")
+    print("ooc: PASS")
+
+
+if __name__ == "__main__":
+    main()
