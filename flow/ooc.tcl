@@ -6,5 +6,9 @@ set out build/ooc/$unit
 read_slang -f flow/rtl.f scripts/ooc/io_cells_fabric.sv --top $unit
 hierarchy -check -top $unit
 
-synth_ecp5 -nowidelut -top $unit -json $out/$unit.json
+# each flop is named after its register before abc renames the wires, so the
+# timing report can name the ends of a path. Only cell names change.
+synth_ecp5 -nowidelut -top $unit -run begin:map_luts
+rename -wire t:TRELLIS_FF
+synth_ecp5 -nowidelut -top $unit -run map_luts: -json $out/$unit.json
 tee -q -o $out/stat.txt stat

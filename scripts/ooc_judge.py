@@ -55,10 +55,12 @@ def endpoint(module, names, cell_name):
     if cell is None:
         # packing renames split carry cells; those are never path ends
         return cell_name
-    # abc renames most flop outputs, so the RTL line is often the only name left
+    # the flow names each flop after its register
+    if cell["type"] == "TRELLIS_FF" and cell_name.endswith("\\TRELLIS_FF"):
+        return f"{cell_name[:-len('TRELLIS_FF') - 1]} ({rtl_source(cell)})"
     if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] in names:
-        return f"{rtl_source(cell)} {names[cell['connections']['Q'][0]]}"
-    return f"{rtl_source(cell)} {cell['type']} {cell_name}"
+        return f"{names[cell['connections']['Q'][0]]} ({rtl_source(cell)})"
+    return f"{cell['type']} {cell_name} ({rtl_source(cell)})"
 
 
 def logic_levels(path):
