@@ -9,6 +9,6 @@ hierarchy -check -top $unit
 # each flop is named after its register before abc renames the wires, so the
 # timing report can name the ends of a path. Only cell names change.
 synth_ecp5 -nowidelut -top $unit -run begin:map_luts
-rename -wire t:TRELLIS_FF
+yosys rename -wire t:TRELLIS_FF
 synth_ecp5 -nowidelut -top $unit -run map_luts: -json $out/$unit.json
 tee -q -o $out/stat.txt stat
