@@ -46,21 +46,22 @@ def rtl_source(cell):
     for part in cell["attributes"].get("src", "").split("|"):
         if part.startswith("rtl/"):
             return part
-    return "?"
+    return "no RTL line"
 
 
-def endpoint(module, names, cell_name):
+def endpoint(module, names, step_end):
     """The register or memory a path starts or ends at, by its RTL name."""
+    cell_name = step_end["cell"]
     cell = module["cells"].get(cell_name)
     if cell is None:
-        # packing renames split carry cells; those are never path ends
-        return cell_name
+        # cells made by packing have no netlist entry
+        return f"{cell_name} port {step_end['port']}"
     # the flow names each flop after its register
     if cell["type"] == "TRELLIS_FF" and cell_name.endswith("\\TRELLIS_FF"):
         return f"{cell_name[:-len('TRELLIS_FF') - 1]} ({rtl_source(cell)})"
     if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"][0] in names:
         return f"{names[cell['connections']['Q'][0]]} ({rtl_source(cell)})"
-    return f"{cell['type']} {cell_name} ({rtl_source(cell)})"
+    return f"{cell['type']} {cell_name} port {step_end['port']} ({rtl_source(cell)})"
 
 
 def logic_levels(path):
@@ -137,8 +138,8 @@ def main():
         "logic_ns": round(logic_ns, 2),
         "routing_ns": round(routing_ns, 2),
         "levels": logic_levels(path),
-        "start": endpoint(module, names, path[0]["from"]["cell"]),
-        "end": endpoint(module, names, path[-1]["to"]["cell"]),
+        "start": endpoint(module, names, path[0]["from"]),
+        "end": endpoint(module, names, path[-1]["to"]),
         "longest_net": f"{longest['delay']:.2f} ns {tuple(longest['from']['loc'])} -> {tuple(longest['to']['loc'])}",
         "through": through,
     }
