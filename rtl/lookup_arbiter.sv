@@ -107,6 +107,7 @@ module lookup_arbiter
   // ports, it closed a path from the front table through the megaflow engine
   // into the token count of 15.3 ns against 11.1 ns.
   logic                f_valid, m_valid;
+  logic                f_wants, m_wants;
   logic [2:0]          f_port, m_port;
   logic [TAG_W-1:0]    f_tag, m_tag;
   logic [1:0]          f_kind, m_kind;
@@ -118,9 +119,14 @@ module lookup_arbiter
     if (rst) begin
       f_valid <= 1'b0;
       m_valid <= 1'b0;
+      f_wants <= 1'b0;
+      m_wants <= 1'b0;
     end else begin
       f_valid <= fres_valid;
       m_valid <= mres_valid;
+      f_wants <= fres_valid && fres_kind == RES_FORWARD && fres_action[A_PUNT];
+      m_wants <= mres_valid && (mres_kind == RES_PUNT ||
+                                (mres_kind == RES_FORWARD && mres_action[A_PUNT]));
     end
   end
 
@@ -137,25 +143,45 @@ module lookup_arbiter
     m_action <= mres_action;
   end
 
-  // punt token bucket
-  logic [15:0] tokens;
-  logic [15:0] tick;
+  // bucket settings, a cycle behind the registers that drive them
+  logic [15:0] punt_rate;
+  logic [15:0] punt_burst;
   logic        limited;
-  logic        front_wants;
-  logic        mega_wants;
-  logic        front_gets;
-  logic        mega_gets;
-  logic [1:0]  spent;
-  logic        refill;
 
-  assign limited     = cfg_punt_rate != 16'd0;
-  assign front_wants = f_valid && f_kind == RES_FORWARD && f_action[A_PUNT];
-  assign mega_wants  = m_valid && (m_kind == RES_PUNT ||
-                                      (m_kind == RES_FORWARD && m_action[A_PUNT]));
-  assign front_gets  = front_wants && (!limited || tokens != 16'd0);
-  assign mega_gets   = mega_wants && (!limited || tokens > 16'(front_wants));
-  assign spent       = 2'(front_gets) + 2'(mega_gets);
-  assign refill      = limited && tick <= 16'd1;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      punt_rate  <= '0;
+      punt_burst <= '0;
+      limited    <= 1'b0;
+    end else begin
+      punt_rate  <= cfg_punt_rate;
+      punt_burst <= cfg_punt_burst;
+      limited    <= cfg_punt_rate != 16'd0;
+    end
+  end
+
+  // punt token bucket
+  // The next count is worked out for zero, one and two tokens spent while
+  // the grants settle, and the grants only pick one of the three.
+  logic [15:0]      tokens;
+  logic [15:0]      tick;
+  logic             front_gets;
+  logic             mega_gets;
+  logic [1:0]       spent;
+  logic             refill;
+  logic [2:0][15:0] tokens_after;
+
+  assign front_gets = f_wants && (!limited || tokens != 16'd0);
+  assign mega_gets  = m_wants && (!limited || tokens > 16'(f_wants));
+  assign spent      = 2'(front_gets) + 2'(mega_gets);
+  assign refill     = limited && tick <= 16'd1;
+
+  for (genvar s = 0; s < 3; s++) begin : after_spend
+    logic [15:0] left;
+    assign left = tokens - 16'(s);
+    assign tokens_after[s] = refill && left < punt_burst ? left + 16'd1 :
+                             left > punt_burst          ? punt_burst  : left;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -163,18 +189,14 @@ module lookup_arbiter
       tick   <= 16'd1;
     end else begin
       if (!limited || tick <= 16'd1)
-        tick <= cfg_punt_rate;
+        tick <= punt_rate;
       else
         tick <= tick - 16'd1;
 
       if (!limited)
-        tokens <= cfg_punt_burst;
-      else if (refill && tokens - 16'(spent) < cfg_punt_burst)
-        tokens <= tokens - 16'(spent) + 16'd1;
-      else if (tokens - 16'(spent) > cfg_punt_burst)
-        tokens <= cfg_punt_burst;
+        tokens <= punt_burst;
       else
-        tokens <= tokens - 16'(spent);
+        tokens <= tokens_after[spent];
     end
   end
 
@@ -198,14 +220,14 @@ module lookup_arbiter
     port_fres_kind   <= f_kind;
     port_fres_hash   <= f_hash;
     port_fres_action <= f_action;
-    if (front_wants && !front_gets)
+    if (f_wants && !front_gets)
       port_fres_action[A_PUNT] <= 1'b0;
 
     port_mres_tag    <= m_tag;
     port_mres_kind   <= m_kind;
     port_mres_reason <= m_reason;
     port_mres_action <= m_action;
-    if (mega_wants && !mega_gets) begin
+    if (m_wants && !mega_gets) begin
       if (m_kind == RES_PUNT) begin
         port_mres_kind   <= RES_DROP;
         port_mres_reason <= REASON_PUNT_RATE;
@@ -221,8 +243,8 @@ module lookup_arbiter
   logic [4:0] dropped_next;
 
   assign granted_next = 5'(granted_backlog) + 5'(spent) - 5'(granted_backlog != 4'd0);
-  assign dropped_next = 5'(dropped_backlog) + 5'(front_wants && !front_gets) +
-                        5'(mega_wants && !mega_gets) - 5'(dropped_backlog != 4'd0);
+  assign dropped_next = 5'(dropped_backlog) + 5'(f_wants && !front_gets) +
+                        5'(m_wants && !mega_gets) - 5'(dropped_backlog != 4'd0);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
