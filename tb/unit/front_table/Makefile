@@ -5,7 +5,7 @@ SEED   ?= 1
 SOURCES = $(RTL)/flatey_pkg.sv $(RTL)/front_table/front_table_ram.sv \
           $(RTL)/front_table/front_table_bitmap.sv $(RTL)/front_table.sv
 
-.PHONY: test lint ooc
+.PHONY: test lint
 
 test:
 	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-lint -Wno-style \
@@ -16,13 +16,3 @@ test:
 lint:
 	verilator --lint-only -Wall $(SOURCES) --top-module front_table
 	iverilog -g2012 -o $(BUILD)/front_table.vvp $(SOURCES)
-
-ooc:
-	mkdir -p $(BUILD)
-	cd $(BUILD) && TMPDIR=/tmp yosys -q -l yosys.log \
-	  -p "read_slang $(SOURCES) --top front_table" \
-	  -p "synth_ecp5 -nowidelut -top front_table -json front_table.json" \
-	  -p "tee -o stat.txt stat"
-	cd $(BUILD) && nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 \
-	  --placer static --freq 120 --json front_table.json --report report.json \
-	  -l nextpnr.log

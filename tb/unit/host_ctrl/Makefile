@@ -10,7 +10,7 @@ SUPERVISOR = $(RTL)/supervisor/supervisor_clock_monitor.sv $(RTL)/supervisor/sup
 PRIMS   = $(ROOT)/tb/unit/supervisor/prims.sv
 MODELS  = $(ROOT)/tb/unit/supervisor/phy_model.sv $(ROOT)/tb/unit/supervisor/flash_model.sv
 
-.PHONY: test lint ooc
+.PHONY: test lint
 
 # the statistics test runs in Icarus, the whole-unit test in Verilator for speed
 test: $(BUILD)
@@ -28,12 +28,3 @@ $(BUILD):
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(SOURCES) --top-module host_ctrl
-
-ooc: $(BUILD)
-	cd $(BUILD) && TMPDIR=/tmp yosys -q -l yosys.log \
-	  -p "read_slang $(SOURCES) --top host_ctrl" \
-	  -p "synth_ecp5 -nowidelut -top host_ctrl -json host_ctrl.json" \
-	  -p "tee -o stat.txt stat"
-	cd $(BUILD) && nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 \
-	  --placer static --freq 120 --json host_ctrl.json --report report.json \
-	  -l nextpnr.log
