@@ -64,6 +64,90 @@ def endpoint(module, names, step_end):
     return f"{cell['type']} {cell_name} port {step_end['port']} ({rtl_source(cell)})"
 
 
+SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B"}
+
+
+def port_levels(module, clock):
+    """Deepest logic between the unit's ports and its flops. The run times
+    neither side, so the full device must absorb these levels."""
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, direction in cell["port_directions"].items():
+            if direction == "output":
+                for bit in cell["connections"][port]:
+                    drivers[bit] = (name, port)
+    inputs = {}
+    for name, port in module["ports"].items():
+        if port["direction"] == "input" and name != clock:
+            for bit in port["bits"]:
+                inputs[bit] = name
+    memo = {}
+    visiting = set()
+
+    def depth(bit):
+        # (levels from a flop, levels from an input port and which port)
+        if bit in memo:
+            return memo[bit]
+        if bit in visiting:
+            fail(f"combinational loop through net bit {bit}")
+        visiting.add(bit)
+        if bit in inputs:
+            result = (None, (0, inputs[bit]))
+        elif bit not in drivers:
+            result = (None, None)
+        else:
+            name, out_port = drivers[bit]
+            cell = module["cells"][name]
+            if cell["type"] in SEQUENTIAL or (cell["type"] == "TRELLIS_DPR16X4" and out_port != "DO"):
+                result = (0, None)
+            else:
+                from_flop, from_input = None, None
+                for port, direction in cell["port_directions"].items():
+                    # distributed RAM data comes from its read address alone
+                    if direction != "input" or (cell["type"] == "TRELLIS_DPR16X4" and not port.startswith("RAD")):
+                        continue
+                    # a carry chain counts once, where the path enters it
+                    step = 0 if port == "CIN" else 1
+                    for source in cell["connections"][port]:
+                        if not isinstance(source, int):
+                            continue
+                        flop, entry = depth(source)
+                        if flop is not None and (from_flop is None or flop + step > from_flop):
+                            from_flop = flop + step
+                        if entry is not None and (from_input is None or entry[0] + step > from_input[0]):
+                            from_input = (entry[0] + step, entry[1])
+                result = (from_flop, from_input)
+        visiting.discard(bit)
+        memo[bit] = result
+        return result
+
+    into_flops = (0, "-")
+    for name, cell in module["cells"].items():
+        if cell["type"] not in SEQUENTIAL and cell["type"] != "TRELLIS_DPR16X4":
+            continue
+        for port, direction in cell["port_directions"].items():
+            if direction != "input" or port.startswith("CLK") or port == "WCK":
+                continue
+            for bit in cell["connections"][port]:
+                entry = depth(bit)[1] if isinstance(bit, int) else None
+                if entry is not None and entry[0] > into_flops[0]:
+                    into_flops = entry
+    from_flops = (0, "-")
+    through = (0, "-")
+    for name, port in module["ports"].items():
+        if port["direction"] != "output":
+            continue
+        for bit in port["bits"]:
+            if not isinstance(bit, int):
+                continue
+            flop, entry = depth(bit)
+            if flop is not None and flop > from_flops[0]:
+                from_flops = (flop, name)
+            if entry is not None and entry[0] > through[0]:
+                through = (entry[0], f"{entry[1]} to {name}")
+    return into_flops, from_flops, through
+
+
 def logic_levels(path):
     # a carry chain counts once, at the cell where the path enters it
     return sum(1 for step in path if step["type"] == "logic" and step["from"]["port"] != "FCI")
@@ -112,6 +196,7 @@ def main():
         fail("critical path does not run from a clock-to-out to a setup step")
 
     module = load_netlist(run_dir, unit)
+    sys.setrecursionlimit(200000)
     names = bit_names(module)
     used = {cell: entry["used"] for cell, entry in report["utilization"].items()}
     logic_ns = sum(s["delay"] for s in path if s["type"] in ("clk-to-q", "logic", "setup"))
@@ -143,6 +228,10 @@ def main():
         "longest_net": f"{longest['delay']:.2f} ns {tuple(longest['from']['loc'])} -> {tuple(longest['to']['loc'])}",
         "through": through,
     }
+    into_flops, from_flops, port_to_port = port_levels(module, clock)
+    summary["input_levels"] = list(into_flops)
+    summary["output_levels"] = list(from_flops)
+    summary["input_output_levels"] = list(port_to_port)
     with open(os.path.join(run_dir, "summary.json"), "w") as f:
         json.dump(summary, f, indent=1)
 
@@ -156,6 +245,9 @@ def main():
     print(f"to        {summary['end']}")
     print(f"longest   {summary['longest_net']}")
     print(f"through   {' '.join(through) or '-'}")
+    print(f"ports     input to flop {into_flops[0]} levels ({into_flops[1]}), "
+          f"flop to output {from_flops[0]} ({from_flops[1]}), "
+          f"input to output {port_to_port[0]} ({port_to_port[1]}), none of them timed here")
     if achieved < target:
         fail(f"{unit} reaches {achieved:.2f} MHz, under its {target:.2f} MHz")
     print("ooc: PASS")
