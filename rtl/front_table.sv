@@ -135,7 +135,6 @@ module front_table
 
   // F6 state used ahead of its own section
   logic f6_half;
-  logic f6_lookup_half;
   logic f6_hit;
   logic lookup6, install6, sweep6, read6;
 
@@ -149,7 +148,7 @@ module front_table
 
   // A lookup that exports at half range takes its credit in F6, so a sweep
   // is held back in that cycle to keep rec_take to one per cycle.
-  assign sweep_blocked = f6_lookup_half;
+  assign sweep_blocked = lookup6 & f6_half;
 
   assign inst_ready = grant_install;
   assign lk_ready   = grant_lookup;
@@ -217,22 +216,11 @@ module front_table
   localparam logic [HASH_W*KEY_W-1:0] HASH_MASKS = hash_masks();
   localparam logic [HASH_W-1:0] HASH_BASE = {front_index('0, 1'b1), front_index('0, 1'b0)};
 
-  // Each index bit is registered as eight partial parities and finished in
-  // F1, where the index has only the RAM address registers ahead of it.
-  localparam int HASH_PARTS = 8;
-  localparam int PART_W     = (KEY_W + HASH_PARTS - 1) / HASH_PARTS;
-
-  logic [KEY_W-1:0]                  admit_key;
-  logic [HASH_W-1:0][HASH_PARTS-1:0] admit_parts, hash_parts1;
-  logic [HASH_W-1:0]                 hash1;
+  logic [KEY_W-1:0]  admit_key;
+  logic [HASH_W-1:0] admit_hash;
 
   for (genvar b = 0; b < HASH_W; b++) begin : hash_bit
-    for (genvar k = 0; k < HASH_PARTS; k++) begin : part
-      localparam int LOW   = k * PART_W;
-      localparam int WIDTH = LOW + PART_W > KEY_W ? KEY_W - LOW : PART_W;
-      assign admit_parts[b][k] = ^(admit_key[LOW +: WIDTH] & HASH_MASKS[b*KEY_W + LOW +: WIDTH]);
-    end
-    assign hash1[b] = HASH_BASE[b] ^ (^hash_parts1[b]);
+    assign admit_hash[b] = HASH_BASE[b] ^ (^(admit_key & HASH_MASKS[b*KEY_W +: KEY_W]));
   end
 
   assign admit_key = grant_install ? inst_key : lk_key;
@@ -249,26 +237,19 @@ module front_table
     op0.tag    = lk_tag;
     op0.mf     = inst_mf;
     op0.action = inst_action;
-    op0.index0 = grant_sweep ? sw_index : rd_index;
-    op0.index1 = op0.index0;
-  end
-
-  // F1 index, hashed for lookups and installs
-  op_t op1_indexed;
-
-  always_comb begin
-    op1_indexed = op1;
-    if (op1.kind == OP_LOOKUP || op1.kind == OP_INSTALL) begin
-      op1_indexed.index0 = hash1[FRONT_IDX_W-1:0];
-      op1_indexed.index1 = hash1[HASH_W-1:FRONT_IDX_W];
+    if (grant_sweep | grant_read) begin
+      op0.index0 = grant_sweep ? sw_index : rd_index;
+      op0.index1 = op0.index0;
+    end else begin
+      op0.index0 = admit_hash[FRONT_IDX_W-1:0];
+      op0.index1 = admit_hash[HASH_W-1:FRONT_IDX_W];
     end
   end
 
   // pipeline registers
   always_ff @(posedge clk) begin
-    op1         <= op0;
-    hash_parts1 <= admit_parts;
-    op2         <= op1_indexed;
+    op1 <= op0;
+    op2 <= op1;
     op3 <= op2;
     op4 <= op3;
     op5 <= op4;
@@ -306,8 +287,8 @@ module front_table
   logic [WORD_W-1:0]           word_write;
   logic [COUNT_W-1:0]          count_write;
 
-  assign read_index[0] = op1_indexed.index0;
-  assign read_index[1] = op1_indexed.index1;
+  assign read_index[0] = op1.index0;
+  assign read_index[1] = op1.index1;
 
   for (genvar w = 0; w < 2; w++) begin : way
     for (genvar g = 0; g < GROUPS; g++) begin : word_group
@@ -428,23 +409,8 @@ module front_table
   always_ff @(posedge clk)
     bypass <= bypass_next;
 
-  // F3 key compare in two-bit pieces, taken straight from the block RAM
-  // output so that F4 only has to AND the registered pieces
-  localparam int PIECES = KEY_W / 2;
-
-  logic [1:0][PIECES-1:0] key_pieces, key_pieces_next;
-
-  for (genvar w = 0; w < 2; w++) begin : key_compare
-    for (genvar i = 0; i < PIECES; i++) begin : piece
-      assign key_pieces_next[w][i] = word_early[w][2*i +: 2] == op3.key[2*i +: 2];
-    end
-  end
-
-  always_ff @(posedge clk)
-    key_pieces <= key_pieces_next;
-
   // F4 compare, bypass and counts
-  logic [1:0]                 entry_valid, entry_equal;
+  logic [1:0]                 entry_valid, entry_equal, entry_half;
   logic [1:0][COUNT_W-1:0]    entry_count;
   logic [1:0][PKT_CNT_W-1:0]  entry_packets;
   logic [1:0][BYTE_CNT_W-1:0] entry_bytes;
@@ -457,9 +423,10 @@ module front_table
         bypass[w][2] ? {hist_valid[2], hist_count[2]} :
                        {word_read[w][VALID_BIT], count_read[w]};
 
-    assign entry_equal[w]   = &key_pieces[w];
+    assign entry_equal[w]   = word_read[w][KEY_W-1:0] == op4.key;
     assign entry_packets[w] = entry_count[w][PKT_CNT_W-1:0] + 1'b1;
     assign entry_bytes[w]   = entry_count[w][PKT_CNT_W +: BYTE_CNT_W] + BYTE_CNT_W'(op4.len);
+    assign entry_half[w]    = entry_packets[w][PKT_CNT_W-1] | entry_bytes[w][BYTE_CNT_W-1];
   end
 
   assign match0 = entry_equal[0] & entry_valid[0];
@@ -477,7 +444,7 @@ module front_table
   logic [1:0][MF_W-1:0]       f5_mf;
   logic [1:0][ACTION_W-1:0]   f5_action;
   logic [1:0][COUNT_W-1:0]    f5_count;
-  logic [1:0]                 f5_valid;
+  logic [1:0]                 f5_valid, f5_half;
   logic [1:0][PKT_CNT_W-1:0]  f5_packets;
   logic [1:0][BYTE_CNT_W-1:0] f5_bytes;
 
@@ -491,6 +458,7 @@ module front_table
     f5_action    <= {word_read[1][ACTION_LSB +: ACTION_W], word_read[0][ACTION_LSB +: ACTION_W]};
     f5_count     <= entry_count;
     f5_valid     <= entry_valid;
+    f5_half      <= entry_half;
     f5_packets   <= entry_packets;
     f5_bytes     <= entry_bytes;
   end
@@ -518,7 +486,7 @@ module front_table
   assign t_action  = f5_action[f5_way];
   assign t_count   = f5_count[f5_way];
   assign t_valid   = f5_valid[f5_way];
-  assign t_half    = t_packets[PKT_CNT_W-1] | t_bytes[BYTE_CNT_W-1];
+  assign t_half    = f5_half[f5_way];
   assign t_packets = f5_packets[f5_way];
   assign t_bytes   = f5_bytes[f5_way];
   assign t_used    = t_count[USED_BIT];
@@ -552,14 +520,6 @@ module front_table
   logic [COUNT_W-2:0]    f6_count;
   logic [PKT_CNT_W-1:0]  f6_packets;
   logic [BYTE_CNT_W-1:0] f6_bytes;
-
-  // lookup6 & f6_half, registered
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      f6_lookup_half <= 1'b0;
-    else
-      f6_lookup_half <= lookup5 & hit & t_half;
-  end
 
   always_ff @(posedge clk) begin
     f6_write       <= write_word | write_count;
@@ -606,7 +566,7 @@ module front_table
   assign read6    = v6 & (op6.kind == OP_READ);
 
   // an install pays for its own export from the credit it carries
-  assign take_half = f6_lookup_half & rec_avail;
+  assign take_half = lookup6 & f6_half & rec_avail;
   assign restart   = f6_half & (install6 | rec_avail);
 
   always_comb begin
