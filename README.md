@@ -10,6 +10,7 @@ The specification is in `doc/` (start at `doc/index.rst`). The RTL is SystemVeri
 |---|---|
 | `make ci` | the test command: lint, pin plan check, budget derivations, unit testbenches, self-tests of the reference model and the checks, short top-level testbench against the reference model, four-state reset check, synthesis of the whole design, packing for the device, planted-fault check |
 | `make pnr SEED=n` | place and route with nextpnr-ecp5 and judge every clock and crossing |
+| `make ooc UNIT=<unit>` | synthesize and place and route one clk_core unit alone at the clock of `constraints/ooc_units.csv` (120 MHz) and judge its report in `build/ooc/<unit>/` |
 | `make release` | the full-size runs from a clean checkout: four seeds, bitstream, long simulations, coverage, netlist smoke test |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 
@@ -32,6 +33,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Budgets | met on paper except megaflow capacity, one refill case and the minimum-frame supply of a shared sink | 1782 ns latency sum against 2 us | `make derive` |
 | Packing | fits | 52,078 logic cells, 186 of 208 block RAMs, 141 I/O | `make pack` at commit 28a2c65 |
 | Timing | not met | every clock met except clk_core, 65.35 MHz against 90; all crossings within their bounds; no hold violation in the log | run 02, netlist of commit 661c2d1, seed 2 |
+| Core units alone | 7 of 8 meet 120 MHz | lookup arbiter 106.04 MHz before its fix, 130.28 MHz after; install manager not placed by the static placer | run 03, `make ooc` at commits 17cc4a6 and 1d6a9cd |
 | Four seeds on one netlist | not run | the release rule needs the committed seed (1) and one of three others to meet every clock | |
 
 ## Known issues
