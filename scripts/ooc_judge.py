@@ -199,6 +199,9 @@ def main():
     sys.setrecursionlimit(200000)
     names = bit_names(module)
     used = {cell: entry["used"] for cell, entry in report["utilization"].items()}
+    for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"):
+        if cell not in used:
+            fail(f"report utilization has no {cell} count")
     logic_ns = sum(s["delay"] for s in path if s["type"] in ("clk-to-q", "logic", "setup"))
     routing_ns = sum(s["delay"] for s in path if s["type"] == "routing")
     longest = max((s for s in path if s["type"] == "routing"), key=lambda s: s["delay"])
@@ -214,11 +217,11 @@ def main():
         "clock": clock,
         "target_mhz": round(target, 2),
         "fmax_mhz": round(achieved, 2),
-        "luts": used.get("TRELLIS_COMB", 0),
-        "ffs": used.get("TRELLIS_FF", 0),
-        "brams": used.get("DP16KD", 0),
-        "ramw": used.get("TRELLIS_RAMW", 0),
-        "multipliers": used.get("MULT18X18D", 0),
+        "luts": used["TRELLIS_COMB"],
+        "ffs": used["TRELLIS_FF"],
+        "brams": used["DP16KD"],
+        "ramw": used["TRELLIS_RAMW"],
+        "multipliers": used["MULT18X18D"],
         "path_ns": round(logic_ns + routing_ns, 2),
         "logic_ns": round(logic_ns, 2),
         "routing_ns": round(routing_ns, 2),
