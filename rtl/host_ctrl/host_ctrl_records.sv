@@ -159,14 +159,19 @@ module host_ctrl_records
   logic        ack_accept;
 
   logic [15:0] sent_seq;
-  logic [15:0] sent_max;
+
+  // Distances from base_seq are held in registers, sent_span for sent_seq and
+  // max_span for the furthest record sent, so that the batch and acknowledgement
+  // checks start from flops instead of first subtracting base_seq.
+  logic [15:0] sent_span;
+  logic [15:0] max_span;
 
   // an acknowledgement names the last record taken and frees every record up to it
   // checked in one cycle and applied in the next, off the credit path
   logic [15:0] ack_check;
 
   assign ack_check     = ack_seq - base_seq + 16'd1;
-  assign sent_distance = sent_max - base_seq;
+  assign sent_distance = max_span;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -230,16 +235,27 @@ module host_ctrl_records
 
   logic [15:0] base_next;
   logic [15:0] sent_after_batch;
+  logic [15:0] ack_step;
+  logic [15:0] batch_span;
+  logic [15:0] batch_span_next;
+  logic [15:0] max_span_next;
 
   assign base_next        = base_seq + ack_distance;
   assign sent_after_batch = sent_seq + 16'(batch_count);
+
+  // both spans move back by an acknowledgement applied in the same cycle
+  assign ack_step        = ack_accept ? ack_distance : 16'd0;
+  assign batch_span      = sent_span + 16'(batch_count);
+  assign batch_span_next = sent_span + 16'(batch_count) - ack_step;
+  assign max_span_next   = max_span - ack_step;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       base_seq    <= '0;
       tail_seq    <= '0;
       sent_seq    <= '0;
-      sent_max    <= '0;
+      sent_span   <= '0;
+      max_span    <= '0;
       hold_timer  <= '0;
       retry_timer <= '0;
       rewound     <= 1'b0;
@@ -259,22 +275,29 @@ module host_ctrl_records
 
       if (session_start) begin
         sent_seq    <= base_seq;
-        sent_max    <= base_seq;
+        sent_span   <= 16'd0 - ack_step;
+        max_span    <= 16'd0 - ack_step;
         retry_timer <= '0;
       end else if (batch_taken) begin
-        sent_seq <= sent_after_batch;
-        if ((sent_after_batch - base_seq) > (sent_max - base_seq))
-          sent_max <= sent_after_batch;
+        sent_seq  <= sent_after_batch;
+        sent_span <= batch_span_next;
+        max_span  <= batch_span > max_span ? batch_span_next : max_span_next;
       end else if (ack_accept) begin
         retry_timer <= '0;
-        if (ack_distance > (sent_seq - base_seq))
-          sent_seq <= base_next;
-      end else if (sent_max == base_seq || !session_open) begin
+        max_span    <= max_span_next;
+        if (ack_distance > sent_span) begin
+          sent_seq  <= base_next;
+          sent_span <= '0;
+        end else begin
+          sent_span <= sent_span - ack_distance;
+        end
+      end else if (max_span == 16'd0 || !session_open) begin
         retry_timer <= '0;
       end else if (tick_us) begin
         if (retry_timer >= timeout_us) begin
           // go back to the oldest unacknowledged record
           sent_seq    <= base_seq;
+          sent_span   <= '0;
           retry_timer <= '0;
           rewound     <= 1'b1;
         end else begin
