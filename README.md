@@ -33,7 +33,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Budgets | met on paper except megaflow capacity, one refill case and the minimum-frame supply of a shared sink | 1782 ns latency sum against 2 us | `make derive` |
 | Packing | fits | 52,078 logic cells, 186 of 208 block RAMs, 141 I/O | `make pack` at commit 28a2c65 |
 | Timing | not met | every clock met except clk_core, 65.35 MHz against 90; all crossings within their bounds; no hold violation in the log | run 02, netlist of commit 661c2d1, seed 2 |
-| Core units alone | 7 of 8 meet 120 MHz | lookup arbiter 106.04 MHz before its fix, 130.28 MHz after; install manager not placed by the static placer | run 03, `make ooc` at commits 17cc4a6 and 1d6a9cd |
+| Core units alone | 7 of 8 meet 120 MHz | lookup arbiter 106.04 MHz before its fix, 130.28 MHz after; host control 118.95 MHz on seed 2 before its fix, 121.27 and 125.05 MHz on seeds 2 and 1 after; install manager not placed by the static placer | run 03, `make ooc` at commits 17cc4a6, 1d6a9cd and de62140 |
 | Four seeds on one netlist | not run | the release rule needs the committed seed (1) and one of three others to meet every clock | |
 
 ## Known issues

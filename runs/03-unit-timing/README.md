@@ -2,7 +2,7 @@
 
 Each clk_core unit was synthesized alone and placed and routed alone with `make ooc UNIT=<unit>`, at 120 MHz, a third above its 90 MHz clock so that the full device can take that margin back. The flow is `flow/ooc.tcl` (the options of `flow/synth.tcl`, with each flop named after its register), nextpnr-ecp5 with `--out-of-context --placer static --threads 1 --seed 1`, and the judge `scripts/ooc_judge.py`. The runs before the fix were made at commit 17cc4a6, whose RTL is that of commit e648125, three units at a time on one core each.
 
-Every unit but the lookup arbiter met 120 MHz. The arbiter reached 106.04 MHz on a 10-level path from its token count back into itself: the grants were worked out from the registered results and the count, and only then was the new count subtracted, compared with the burst and selected. Commit 1d6a9cd computes the next count for zero, one and two tokens spent while the grants settle, so the grants only pick one of the three, and registers whether each result wants a punt on arrival. The bucket settings are registered in the arbiter, so a new rate or burst applies one cycle later, which stays within the window of a register write that the specification allows. No port of the arbiter changes its cycle. A random comparison of the old and new arbiter over 400,000 cycles, with the settings of the old one delayed by a cycle, found no difference on any output, and it found differences when the delay was left out. The arbiter then reached 130.28 MHz on its key round robin.
+Every unit that the static placer could place met 120 MHz on seed 1 except the lookup arbiter, and host control missed it on seed 2 (below). The arbiter reached 106.04 MHz on a 10-level path from its token count back into itself: the grants were worked out from the registered results and the count, and only then was the new count subtracted, compared with the burst and selected. Commit 1d6a9cd computes the next count for zero, one and two tokens spent while the grants settle, so the grants only pick one of the three, and registers whether each result wants a punt on arrival. The bucket settings are registered in the arbiter, so a new rate or burst applies one cycle later, which stays within the window of a register write that the specification allows. No port of the arbiter changes its cycle. A random comparison of the old and new arbiter over 400,000 cycles, with the settings of the old one delayed by a cycle, found no difference on any output, and it found differences when the delay was left out. The arbiter then reached 130.28 MHz on its key round robin.
 
 ```
 unit      lookup_arbiter
@@ -29,7 +29,8 @@ ooc: PASS
 | fabric | 159.34 | 1,025 | 520 | 0 | `blocked` to `sink_words`, the sink request | 7 | 17cc4a6 |
 | ingress (PORT 0) | 145.01 | 2,497 | 1,441 | 2 | `cand_tag` to `blocked_snap`, the side-entry compare | 7 | 17cc4a6 |
 | egress (PORT 0) | 138.35 | 815 | 684 | 6 | `fill` to `fill`, the queue fill arithmetic | 6 | 17cc4a6 |
-| host_ctrl | 127.42 | 8,111 | 5,297 | 11 | `u_stats.mem_qq` to the write-data register of the statistics block RAM | 4 | 17cc4a6 |
+| host_ctrl, before | 127.42 | 8,111 | 5,297 | 11 | `u_stats.mem_qq` to the write-data register of the statistics block RAM | 4 | 17cc4a6 |
+| host_ctrl, after | 125.05 | 8,104 | 5,313 | 11 | `core_addr` to `value_q`, the core register read in the sequencer | 7 | de62140 |
 
 LUT is nextpnr's TRELLIS_COMB count. The megaflow engine also uses 411 distributed RAM cells and the ingress 72.
 
@@ -45,14 +46,15 @@ Info:    routing  1.47  8.46 Net parent_index0[10] (33,35) -> (28,46)
 Info:      setup  0.17  8.64 Source bitmap0.mem.0.3.ADB10
 ```
 
-The figures move with placement. Earlier runs of the same netlists at commit d0fa7e5, which differed only in the names of the flops, gave 116.82 MHz for host control and 90.48 MHz for the old arbiter. A margin of ten per cent in one run is therefore no guarantee. Seed 2 was run for the arbiter and host control at commit 8fbd3b0 to see how far they move.
+The figures move with placement. Earlier runs of the same netlists at commit d0fa7e5, which differed only in the names of the flops, gave 116.82 MHz for host control and 90.48 MHz for the old arbiter. A margin of ten per cent in one run is therefore no guarantee. Seed 2 was run for the arbiter and host control, at commit 8fbd3b0 before the host-control fix and at commit de62140 after it, to see how far they move.
 
 | Unit | Seed 1 MHz | Seed 2 MHz | Seed 2 critical path | Levels |
 |---|---|---|---|---|
 | lookup_arbiter | 130.28 | 132.73 | `turn` to `lk_key` | 9 |
-| host_ctrl | 127.42 | 118.95 | `u_records.sent_seq` to `u_records.sent_max` (host_ctrl_records.sv, line 237) | 6 |
+| host_ctrl, before | 127.42 | 118.95 | `u_records.sent_seq` to `u_records.sent_max` (host_ctrl_records.sv, line 237) | 6 |
+| host_ctrl, after | 125.05 | 121.27 | `group` to `u_rx.mem.0.0_DOA0`, a flop that Yosys added at the receive ring's block RAM | 7 |
 
-Host control misses on seed 2 by 0.07 ns. When a batch of records is taken, `sent_seq` plus the batch count, less `base_seq`, is compared with `sent_max` less `base_seq`, three carry chains in a row ahead of the enable of `sent_max` (2.69 ns logic, 5.72 ns routing). No fix was made. Holding `sent_seq - base_seq` and `sent_max - base_seq` in registers that follow their sources would leave one add and one compare on that path, but every update of `base_seq`, `sent_seq` and `sent_max` must then keep them exact, and that was not attempted in this run.
+Host control missed on seed 2 by 0.07 ns. When a batch of records was taken, `sent_seq` plus the batch count, less `base_seq`, was compared with `sent_max` less `base_seq`, three carry chains in a row ahead of the enable of `sent_max` (2.69 ns logic, 5.72 ns routing). Commit de62140 holds the distances of `sent_seq` and of the furthest record sent from `base_seq` in registers, which every update of the three keeps exact, including an acknowledgement in the same cycle as a batch or a new session. The batch check becomes one add and one compare, and the acknowledgement check loses a subtraction. A random comparison of the old and new record block over 400,000 cycles (19,899 batches, 74 rewinds) found no difference on any output, and it found differences at once when the acknowledgement was left out of one distance. After the fix host control met 120 MHz on both seeds, with the sequencer paths of `host_ctrl.sv` on top, which are mostly routing (6.34 ns of 8.00 ns on seed 1). The margin is small.
 
 An out-of-context run times only paths from flop to flop, since nextpnr has no input or output delays. The path that failed the full device in run 02 ran through three units, so the judge also counts the logic levels between the ports and the flops.
 
@@ -65,7 +67,8 @@ An out-of-context run times only paths from flop to flop, since nextpnr has no i
 | fabric | 7 (`snk_room`) | 0 | 0 |
 | ingress | 7 (`fab_rd_sink`) | 3 (`src_cell_words`) | 0 |
 | egress | 7 (`cfg_start_words`) | 0 | 0 |
-| host_ctrl | 7 (`ft_clear_busy`) | 5 (`src_cell_words`) | 0 |
+| host_ctrl, before | 7 (`ft_clear_busy`) | 5 (`src_cell_words`) | 0 |
+| host_ctrl, after | 8 (`link_up`) | 5 (`src_cell_words`) | 0 |
 
 The judge fails when a report, a section, a log line or the netlist is missing, when the clock was constrained to another frequency, and when the unit misses its clock. It was run on a copy of the arbiter's run without `report.json` (`ooc: FAIL missing .../report.json`), on the arbiter's run against 140 MHz (`ooc: FAIL clock 'clk' was constrained to 120.00 MHz, not 140.00 MHz`), and with `make ooc UNIT=lookup_arbiter OOC_MHZ=200` (`ooc: FAIL lookup_arbiter reaches 130.28 MHz, under its 200.00 MHz`).
 
