@@ -32,9 +32,9 @@ ooc: PASS
 | host_ctrl, before | 127.42 | 8,111 | 5,297 | 11 | `u_stats.mem_qq` to the write-data register of the statistics block RAM | 4 | 17cc4a6 |
 | host_ctrl, after | 125.05 | 8,104 | 5,313 | 11 | `core_addr` to `value_q`, the core register read in the sequencer | 7 | de62140 |
 
-LUT is nextpnr's TRELLIS_COMB count. The megaflow engine also uses 411 distributed RAM cells and the ingress 72.
+LUT is nextpnr's TRELLIS_COMB count, which includes carry and distributed RAM cells. The megaflow engine also uses 411 distributed RAM cells and the ingress 72. Against the LUT budget in *Specification*, the megaflow engine (7,360 against 6,500), host control without the supervisor (8,104 against 4,000 with it) and five ingress units with the arbiter and the fabric (about 14,800 against 7,000) are over, and the front table, the install manager and five egress units are under.
 
-The static placer did not finish the install manager. After 14 minutes and 8,382 iterations its block RAM overlap stood at 15.2 % and had stopped falling, and the run was stopped by hand. The flow now stops a run after 40 minutes, and the judge then fails it for the missing report. The heap placer, run once for a figure only, gave 129.67 MHz on a path from the sequencer state `seq` to the address of the `used_mem` block RAMs, whose longest net ran 2.20 ns from (28, 15) to (24, 46). The unit holds 33 block RAMs against the 4 of the requirement's estimate.
+The static placer did not finish the install manager. After 14 minutes and 8,382 iterations its block RAM overlap stood at 15.2 % and had stopped falling, and the run was stopped by hand. The flow now stops a run after 40 minutes, and the judge then fails it for the missing report. The heap placer, run once for a figure only, gave 129.67 MHz on a path from the sequencer state `seq` to the address of the `used_mem` block RAMs, whose longest net ran 2.20 ns from (28, 15) to (24, 46). The unit holds 33 block RAMs, as listed in *Specification*.
 
 The front table met its clock, but router1 took 2,826 s on it, where no other unit needed more than 60 s. A variant at commit 4f45ce7 finished the F0 hash in F1 from registered partial parities, compared the keys in registered two-bit pieces straight from the F3 block RAM output, and registered the half-range flag of F6. The variant routed in 61 s and 78 s on two placements of the same logic, with 3,643 and 3,627 LUTs and 5,240 flops, and reached 130.60 MHz on the first but 115.81 MHz on the second. The limit in both was a path that the table already had: the parent index leaves a table block RAM (4.26 ns clock to output) and passes the own-parent mux of bitmap copy 0 on its way to the bitmap address. In the second run its two nets took 2.55 ns and 1.47 ns. A random comparison with the old table over 300,000 cycles found no difference on any output whose valid was set, the 19 top-level CI cases passed with the variant, and the front-table testbench passed on the same logic written with loops, a form that Icarus rejects. The variant was taken back at commit 8fbd3b0, because the unchanged table meets its clock and the variant did not on every placement.
 
