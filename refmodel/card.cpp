@@ -1,6 +1,7 @@
 #include "card.h"
 
 #include <algorithm>
+#include <set>
 
 #include "hash.h"
 #include "parse.h"
@@ -36,6 +37,49 @@ std::vector<int> CardModel::tuple_order() const {
   return order;
 }
 
+int CardModel::installed(int tuple, const FlowKey& masked_key) const {
+  auto it = placed_.find({tuple, masked_key});
+  return it == placed_.end() ? -1 : it->second;
+}
+
+// other megaflows whose fingerprint equals and which may sit in one of the
+// two buckets; placement is not modelled, so this bounds the false reads
+int CardModel::twins(const MegaflowHash& hash, int tuple, const FlowKey& masked_key) const {
+  std::set<uint16_t> found;
+  for (uint16_t bucket : {hash.bucket1, hash.bucket2}) {
+    auto range = by_bucket_.equal_range(bucket);
+    for (auto it = range.first; it != range.second; ++it) {
+      const Megaflow& m = megaflows_[it->second];
+      if (m.hash.fingerprint == hash.fingerprint && !(m.tuple == tuple && m.key == masked_key)) found.insert(it->second);
+    }
+  }
+  return static_cast<int>(found.size());
+}
+
+void CardModel::place(uint16_t handle, int tuple, const FlowKey& masked_key, uint32_t action) {
+  Megaflow& m = megaflows_[handle];
+  m.valid = true;
+  m.used = true;
+  m.tuple = tuple;
+  m.key = masked_key;
+  m.action = action;
+  m.hash = megaflow_hash(masked_key, tuple, tuples_[static_cast<size_t>(tuple)].seed);
+  placed_[{tuple, masked_key}] = handle;
+  by_bucket_.insert({m.hash.bucket1, handle});
+  by_bucket_.insert({m.hash.bucket2, handle});
+  tuple_megaflows_[tuple]++;
+}
+
+void CardModel::unplace(uint16_t handle) {
+  Megaflow& m = megaflows_[handle];
+  if (!m.valid) return;
+  m.valid = false;
+  placed_.erase({m.tuple, m.key});
+  for (auto it = by_bucket_.begin(); it != by_bucket_.end();)
+    it = it->second == handle ? by_bucket_.erase(it) : std::next(it);
+  tuple_megaflows_[m.tuple]--;
+}
+
 int CardModel::find_megaflow(const FlowKey& key, int* probes, int* position) const {
   int reads = 0;
   int place = 0;
@@ -43,14 +87,12 @@ int CardModel::find_megaflow(const FlowKey& key, int* probes, int* position) con
     const Tuple& tu = tuples_[static_cast<size_t>(t)];
     place++;
     FlowKey masked = key & tu.mask;
-    uint16_t slot = megaflow_slot(masked, tu.seed);
-    const Megaflow& m = megaflows_[slot];
-    if (!m.valid) continue;
-    reads++;
-    if (m.tuple == t && m.key == masked) {
-      if (probes) *probes = reads;
+    reads += twins(megaflow_hash(masked, t, tu.seed), t, masked);
+    int handle = installed(t, masked);
+    if (handle >= 0) {
+      if (probes) *probes = reads + 1;
       if (position) *position = place;
-      return slot;
+      return handle;
     }
   }
   if (probes) *probes = reads;
@@ -344,41 +386,42 @@ std::vector<uint8_t> CardModel::run(const ControlFrame& q) {
     }
     case OP_TUPLE_SET: {
       if (p.size() < 4 + KEY_WIRE_BYTES || p[0] >= TUPLES || p[1] > 1) return respond(q, ST_BAD_ARGUMENT, {});
+      if (tuple_megaflows_[p[0]] > 0) return respond(q, ST_BUSY, {});
       Tuple& t = tuples_[p[0]];
-      FlowKey mask = FlowKey::from_wire(&p[4]);
-      uint16_t seed = static_cast<uint16_t>(get_be(p, 2, 2));
-      if (tuple_megaflows_[p[0]] > 0 && (mask != t.mask || seed != t.seed)) return respond(q, ST_BAD_ARGUMENT, {});
       t.active = p[1] & 1;
-      t.seed = seed;
-      t.mask = mask;
+      t.seed = static_cast<uint16_t>(get_be(p, 2, 2));
+      t.mask = FlowKey::from_wire(&p[4]);
+      t.hits = 0;
       return respond(q, ST_OK, {});
     }
     case OP_INSTALL: {
-      if (p.size() < 5 + KEY_WIRE_BYTES || p[0] >= TUPLES) return respond(q, ST_BAD_ARGUMENT, {});
-      const Tuple& t = tuples_[p[0]];
-      FlowKey key = FlowKey::from_wire(&p[5]);
-      uint16_t slot = megaflow_slot(key, t.seed);
-      put16(payload, slot);
-      Megaflow& m = megaflows_[slot];
-      if (m.quarantined) return respond(q, ST_BUSY, payload);
-      if (m.valid) return respond(q, ST_COLLISION, payload);
-      m.valid = true;
-      m.used = false;
-      m.tuple = p[0];
-      m.key = key;
-      m.action = get_be(p, 2, 3);
-      tuple_megaflows_[m.tuple]++;
+      MegaflowRequest m;
+      if (!decode_install(p, m)) return respond(q, ST_BAD_ARGUMENT, {});
+      put16(payload, m.handle);
+      if (m.tuple >= TUPLES) return respond(q, ST_BAD_ARGUMENT, payload);
+      const Tuple& t = tuples_[static_cast<size_t>(m.tuple)];
+      if (!t.active || !(m.key & ~t.mask).zero()) return respond(q, ST_BAD_ARGUMENT, payload);
+      if (megaflows_[m.handle].quarantined) return respond(q, ST_BUSY, payload);
+      if (megaflows_[m.handle].valid) return respond(q, ST_HANDLE_IN_USE, payload);
+      int present = installed(m.tuple, m.key);
+      if (present >= 0) {
+        payload.clear();
+        put16(payload, static_cast<uint32_t>(present));
+        return respond(q, ST_EXISTS, payload);
+      }
+      place(m.handle, m.tuple, m.key, m.action & 0x7fff);
       return respond(q, ST_OK, payload);
     }
     case OP_REMOVE: {
-      if (p.size() < 2) return respond(q, ST_BAD_ARGUMENT, {});
-      uint16_t slot = static_cast<uint16_t>(get_be(p, 0, 2));
-      Megaflow& m = megaflows_[slot];
-      if (!m.valid) return respond(q, ST_NO_ENTRY, {});
-      m.valid = false;
-      tuple_megaflows_[m.tuple]--;
+      MegaflowRequest m;
+      if (!decode_remove(p, m)) return respond(q, ST_BAD_ARGUMENT, {});
+      put16(payload, m.handle);
+      if (m.tuple >= TUPLES) return respond(q, ST_BAD_ARGUMENT, payload);
+      if (!megaflows_[m.handle].valid || installed(m.tuple, m.key) != m.handle)
+        return respond(q, ST_NOT_FOUND, payload);
+      unplace(m.handle);
       sweep(false);
-      return respond(q, ST_OK, {});
+      return respond(q, ST_OK, payload);
     }
     case OP_DUMP: {
       if (p.size() < 3) return respond(q, ST_BAD_ARGUMENT, {});
@@ -447,9 +490,12 @@ std::vector<uint8_t> CardModel::run(const ControlFrame& q) {
   }
 }
 
-void CardModel::refuse_install(uint16_t mf) {
-  if (megaflows_[mf].valid) tuple_megaflows_[megaflows_[mf].tuple]--;
-  megaflows_[mf].valid = false;
+void CardModel::refuse_install(uint16_t handle) { unplace(handle); }
+
+void CardModel::age_out(uint16_t handle) {
+  if (!megaflows_[handle].valid) return;
+  unplace(handle);
+  sweep(false);
 }
 
 bool CardModel::lose_count(const FlowKey& key, uint32_t length) {
@@ -491,6 +537,8 @@ void CardModel::core_reset() {
   if (session_ != 0) closed_session_ = session_;
   for (auto& count : tuple_megaflows_) count = 0;
   for (auto& m : megaflows_) m = Megaflow();
+  placed_.clear();
+  by_bucket_.clear();
   for (auto& t : tuples_) t = Tuple();
   for (auto& way : front_)
     for (auto& e : way) e = FrontEntry();

@@ -7,6 +7,7 @@
 #include <vector>
 
 #include "control.h"
+#include "hash.h"
 #include "key.h"
 
 namespace flatey {
@@ -18,6 +19,7 @@ MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated);
 
 enum ResultKind { RES_FORWARD = 0, RES_PUNT = 1, RES_DROP = 2, RES_PENDING = 3 };
 
+// a megaflow by its handle; the model keeps no slots, only (tuple, masked key) to handle
 struct Megaflow {
   bool valid = false;
   bool quarantined = false;
@@ -25,6 +27,7 @@ struct Megaflow {
   int tuple = 0;
   FlowKey key;
   uint32_t action = 0;
+  MegaflowHash hash;
 };
 
 struct Tuple {
@@ -58,7 +61,7 @@ struct FrameResult {
   bool front_hit = false;
   bool stale_front = false;
   bool megaflow_hit = false;
-  int probes = 0;     // sram entry reads
+  int probes = 0;     // sram entry reads at most: the match and every fingerprint twin in its buckets
   int position = 0;   // place of the matching tuple in the probe order, from 1
   int tuple = -1;
   int mf = -1;
@@ -100,7 +103,9 @@ class CardModel {
   const std::vector<ExpiryRecord>& all_records() const { return history_; }
 
   std::vector<int> tuple_order() const;
-  const Megaflow& megaflow(int index) const { return megaflows_[static_cast<size_t>(index)]; }
+  const Megaflow& megaflow(int handle) const { return megaflows_[static_cast<size_t>(handle)]; }
+  // the handle that holds (tuple, masked key), or -1
+  int installed(int tuple, const FlowKey& masked_key) const;
   const Tuple& tuple(int index) const { return tuples_[static_cast<size_t>(index)]; }
   const FrontEntry& front(int way, int index) const { return front_[way][index]; }
   uint16_t session() const { return session_; }
@@ -109,7 +114,9 @@ class CardModel {
 
   // the lookup alone, with no change of state
   int find_megaflow(const FlowKey& key, int* probes = nullptr, int* position = nullptr) const;
-  void refuse_install(uint16_t mf);
+  // the card refused an install the model accepted, or ageing removed a megaflow
+  void refuse_install(uint16_t handle);
+  void age_out(uint16_t handle);
   void patch_replay(uint16_t sequence, const std::vector<uint8_t>& response);
   // planted fault for the checker's own tests: one packet vanishes from an entry
   bool lose_count(const FlowKey& key, uint32_t length);
@@ -128,6 +135,9 @@ class CardModel {
 
  private:
   void install(const FlowKey& key, uint16_t mf, uint32_t action, uint32_t length);
+  void place(uint16_t handle, int tuple, const FlowKey& masked_key, uint32_t action);
+  void unplace(uint16_t handle);
+  int twins(const MegaflowHash& hash, int tuple, const FlowKey& masked_key) const;
   void add_record(const FlowKey& key, uint8_t reason, uint16_t mf, uint32_t packets, uint64_t bytes);
   void count(FrontEntry& e, uint32_t length);
   bool credit_free() const;
@@ -148,6 +158,8 @@ class CardModel {
   std::map<uint32_t, uint32_t> registers_;
   std::map<uint32_t, uint8_t> flash_;
   int tuple_megaflows_[TUPLES] = {};
+  std::map<std::pair<int, FlowKey>, uint16_t> placed_;
+  std::multimap<uint16_t, uint16_t> by_bucket_;
 };
 
 }  // namespace flatey

@@ -99,7 +99,8 @@ int Checker::request(const ControlFrame& q, Time sent) {
   }
   e.statuses.insert(r.status);
   e.payload = r.payload;
-  e.payload_exact = r.status == ST_BAD_SEQUENCE || (q.opcode == OP_INSTALL && r.status != ST_BAD_ARGUMENT);
+  e.payload_exact = r.status == ST_BAD_SEQUENCE ||
+                    ((q.opcode == OP_INSTALL || q.opcode == OP_REMOVE) && r.status != ST_BAD_ARGUMENT);
   if ((q.opcode == OP_FLASH_ERASE || q.opcode == OP_FLASH_PROGRAM || q.opcode == OP_FLASH_READ) && r.status == ST_OK)
     e.statuses.insert(ST_BUSY);
 
@@ -107,41 +108,49 @@ int Checker::request(const ControlFrame& q, Time sent) {
   bool clearing = !notices_.empty() && sent < notices_.back() + check_.reset_clear;
   if (resetting) {
     e.may_go_unanswered = true;
-    for (uint16_t s = 0; s <= ST_NO_SESSION; s++) e.statuses.insert(s);
+    for (uint16_t s = 0; s <= ST_LAST; s++) e.statuses.insert(s);
     e.payload_exact = false;
   }
 
-  if (!replay && q.opcode == OP_INSTALL && r.status == ST_OK && r.payload.size() >= 2) {
-    uint16_t slot = static_cast<uint16_t>(get_be(r.payload, 0, 2));
-    auto it = live_.find(slot);
-    if (it != live_.end()) {
-      const Lifetime& old = lifetimes_[static_cast<size_t>(it->second)];
-      if (old.maybe_until != NEVER && old.sure_until == NEVER) e.statuses.insert(ST_BUSY);
-    }
-    if (clearing) e.statuses.insert(ST_BUSY);
+  MegaflowRequest m;
+  bool install = q.opcode == OP_INSTALL && decode_install(q.payload, m) && m.tuple < TUPLES;
+  bool removal = q.opcode == OP_REMOVE && decode_remove(q.payload, m) && m.tuple < TUPLES;
+  if (replay) {
+    const Expectation& o = expectations_[static_cast<size_t>(e.replay_of)];
+    e.statuses.insert(o.statuses.begin(), o.statuses.end());
+  }
+  if (!replay && (q.opcode == OP_INSTALL || q.opcode == OP_TUPLE_SET) && clearing) e.statuses.insert(ST_BUSY);
+  if (!replay && install) {
+    // a handle is quarantined from its removal until the removal is answered
+    auto it = live_.find(m.handle);
+    if (it != live_.end() && removing(lifetimes_[static_cast<size_t>(it->second)])) e.statuses.insert(ST_BUSY);
+  }
+  if (!replay && q.opcode == OP_TUPLE_SET && !q.payload.empty())
+    for (auto& l : lifetimes_)
+      if (l.tuple == q.payload[0] && removing(l)) e.statuses.insert(ST_BUSY);
+  if (!replay && install && r.status == ST_OK) {
     Lifetime l;
-    l.mf = slot;
-    l.tuple = q.payload[0];
+    l.mf = m.handle;
+    l.tuple = m.tuple;
     l.mask = nominal_.tuple(l.tuple).mask;
-    l.key = FlowKey::from_wire(&q.payload[5]);
-    l.action = get_be(q.payload, 2, 3);
+    l.key = m.key;
+    l.action = m.action;
+    l.hash = megaflow_hash(m.key, m.tuple, nominal_.tuple(l.tuple).seed);
     l.maybe_from = sent;
+    if (may_be_full(l.hash, sent)) e.statuses.insert(ST_FULL);
     e.lifetime = static_cast<int>(lifetimes_.size());
-    live_[slot] = e.lifetime;
+    live_[m.handle] = e.lifetime;
     lifetimes_.push_back(l);
   }
-  if (!replay && q.opcode == OP_INSTALL && r.status == ST_COLLISION) {
-    uint16_t slot = megaflow_slot(FlowKey::from_wire(&q.payload[5]), nominal_.tuple(q.payload[0]).seed);
-    auto it = live_.find(slot);
-    if (it != live_.end() && lifetimes_[static_cast<size_t>(it->second)].sure_from == NEVER)
-      e.statuses.insert(ST_BUSY);
-  }
-  if (!replay && q.opcode == OP_REMOVE && r.status == ST_OK) {
-    uint16_t slot = static_cast<uint16_t>(get_be(q.payload, 0, 2));
-    auto it = live_.find(slot);
+  if (!replay && removal && r.status == ST_OK) {
+    auto it = live_.find(m.handle);
     if (it != live_.end()) {
-      lifetimes_[static_cast<size_t>(it->second)].maybe_until = sent;
+      Lifetime& l = lifetimes_[static_cast<size_t>(it->second)];
+      l.maybe_until = std::min(l.maybe_until, sent);
+      l.order_end = std::min(l.order_end, sent);
       e.removes = it->second;
+      // ageing may have removed it first, which an aged record must then show
+      e.statuses.insert(ST_NOT_FOUND);
     }
   }
   if (q.opcode == OP_REG_WRITE && q.payload.size() >= 8) {
@@ -167,13 +176,16 @@ void Checker::record_pressure(Time from, Time to) { pressure_windows_.push_back(
 
 void Checker::core_reset(Time at) {
   resets_.push_back({at, NEVER});
-  for (auto& l : lifetimes_) l.maybe_until = std::min(l.maybe_until, at);
+  for (auto& l : lifetimes_) {
+    l.maybe_until = std::min(l.maybe_until, at);
+    l.order_end = std::min(l.order_end, at);
+  }
   live_.clear();
   // a request in flight may be lost, answered, or refused when it is repeated
   for (auto& e : expectations_)
     if (!e.answered) {
       e.may_go_unanswered = true;
-      for (uint16_t status = 0; status <= ST_NO_SESSION; status++) e.statuses.insert(status);
+      for (uint16_t status = 0; status <= ST_LAST; status++) e.statuses.insert(status);
       e.payload_exact = false;
     }
   nominal_.core_reset();
@@ -313,11 +325,59 @@ void Checker::response(const ControlFrame& c, Time at) {
       if (it != live_.end() && it->second == e->lifetime) live_.erase(it);
     }
   }
-  if (e->removes >= 0 && c.status == ST_OK) {
+  if (e->removes >= 0 && e->replay_of < 0) {
     Lifetime& l = lifetimes_[static_cast<size_t>(e->removes)];
-    l.sure_until = std::min(l.sure_until, at);
+    if (c.status == ST_OK) {
+      l.sure_until = std::min(l.sure_until, at);
+      l.removed_at = at;
+      if (l.aged_at != NEVER)
+        errors_.push_back(std::string(head) + ": megaflow " + std::to_string(l.mf) +
+                          " was removed by the agent and also reported aged at " + fmt_time(l.aged_at));
+    } else if (c.status == ST_NOT_FOUND) {
+      l.not_found_at = at;
+      nominal_.patch_replay(c.sequence, encode_control(c));
+    }
   }
   (void)index;
+}
+
+bool Checker::removing(const Lifetime& l) const { return l.maybe_until != NEVER && l.sure_until == NEVER; }
+
+// Status full is the one outcome the model cannot decide, since it does not
+// place entries. Both buckets can be full only if 16 megaflows that may be
+// valid have one of them as a candidate.
+bool Checker::may_be_full(const MegaflowHash& hash, Time at) const {
+  int sharing = 0;
+  for (auto& l : lifetimes_)
+    if (l.maybe_from != NEVER && l.maybe_from <= at && l.sure_until > at && l.hash.shares_bucket(hash)) sharing++;
+  return sharing >= 2 * BUCKET_SLOTS;
+}
+
+// An aged megaflow was removed by the walk somewhere before its record, and
+// never within one ageing period of its install.
+void Checker::aged(uint16_t handle, Time at) {
+  auto it = live_.find(handle);
+  if (it == live_.end()) {
+    errors_.push_back("at " + fmt_time(at) + " an aged record names handle " + std::to_string(handle) +
+                      ", which holds no megaflow");
+    return;
+  }
+  Lifetime& l = lifetimes_[static_cast<size_t>(it->second)];
+  if (l.removed_at != NEVER)
+    errors_.push_back("at " + fmt_time(at) + " an aged record names handle " + std::to_string(handle) +
+                      ", whose removal by the agent was answered ok at " + fmt_time(l.removed_at));
+  if (check_.age_min != 0 && l.maybe_from != NEVER && at < l.maybe_from + check_.age_min)
+    errors_.push_back("at " + fmt_time(at) + " megaflow " + std::to_string(handle) + " installed at " +
+                      fmt_time(l.maybe_from) + " was aged within one ageing period (" + fmt_time(check_.age_min) +
+                      ")");
+  Time since = at > check_.age_report ? at - check_.age_report : 0;
+  if (l.maybe_from != NEVER && check_.age_min != 0) since = std::max(since, l.maybe_from + check_.age_min);
+  l.maybe_until = std::min(l.maybe_until, std::min(since, at));
+  l.sure_until = std::min(l.sure_until, at);
+  l.order_end = std::min(l.order_end, at);
+  l.aged_at = at;
+  live_.erase(it);
+  nominal_.age_out(handle);
 }
 
 void Checker::card_frame(const ControlFrame& c, Time at) {
@@ -367,15 +427,7 @@ void Checker::card_frame(const ControlFrame& c, Time at) {
         }
         records_[key] = {r, at, epoch_};
         if (r.reason == EXP_AGED) {
-          // ageing removed the megaflow some time before the notice; its removal takes a sweep pass
-          auto it = live_.find(r.mf);
-          if (it != live_.end()) {
-            Lifetime& l = lifetimes_[static_cast<size_t>(it->second)];
-            Time since = at > 2000 * US ? at - 2000 * US : 0;
-            l.maybe_until = std::min(l.maybe_until, since);
-            l.sure_until = std::min(l.sure_until, at);
-            live_.erase(it);
-          }
+          aged(r.mf, at);
           notes_.push_back("megaflow " + std::to_string(r.mf) + " aged out at " + fmt_time(at));
         }
         if (!record_epoch_seen_ || static_cast<uint16_t>(sequence - last_record_) < 0x8000) last_record_ = sequence;
@@ -643,6 +695,8 @@ void Checker::check_dump(Time at) {
 
 bool Checker::finish(std::vector<std::string>& errors) {
   std::map<int, std::map<FlowKey, FlowTotals>> totals;
+  std::map<std::tuple<int, FlowKey, int>, FlowTotals> by_handle;
+  std::set<FlowKey> handle_unknown;
   int last_epoch = epoch_;
   collect_grants();
 
@@ -692,31 +746,34 @@ bool Checker::finish(std::vector<std::string>& errors) {
     Time b = a + check_.max_latency;
     for (auto& s : f.seen) b = std::min(b, s.time);
 
+    // each outcome names the handle whose entry counts the frame, or -1
     struct Outcome {
       bool counted;
       std::set<Copy> copies;
+      int handle;
     };
     std::vector<Outcome> outcomes;
     bool certain = false;
     for (auto& l : lifetimes_) {
       if (!l.matches(f.key) || !l.possibly_valid(a, b)) continue;
       if (l.surely_valid(a, b)) certain = true;
-      Outcome o{true, {}};
+      Outcome o{true, {}, l.mf};
       for (int p = 0; p < PORTS; p++)
         if (p != f.port && (action_ports(l.action) & (1u << p))) o.copies.insert(Copy{p, false, 0});
       if (action_punt(l.action)) o.copies.insert(Copy{HOST_PORT, true, REASON_ACTION});
       outcomes.push_back(o);
-      if (check_.no_record_may_drop || overlaps(pressure_windows_, a, b)) outcomes.push_back({false, {}});
+      if (check_.no_record_may_drop || overlaps(pressure_windows_, a, b)) outcomes.push_back({false, {}, -1});
     }
-    if (!certain) outcomes.push_back({false, {Copy{HOST_PORT, true, REASON_NO_MATCH}}});
+    if (!certain) outcomes.push_back({false, {Copy{HOST_PORT, true, REASON_NO_MATCH}}, -1});
     bool lossy = check_.ingress_may_drop || overlaps(rx_windows_[f.port], f.start, f.end) ||
                  in_reset(f.end, f.end + check_.max_latency);
     if (lossy) {
-      outcomes.push_back({false, {}});
-      if (in_reset(f.end, f.end + check_.max_latency)) outcomes.push_back({true, {}});
+      outcomes.push_back({false, {}, -1});
+      if (in_reset(f.end, f.end + check_.max_latency)) outcomes.push_back({true, {}, -2});
     }
 
     std::set<bool> counted;
+    std::set<int> handles;
     bool rate_only = true;
     for (auto& o : outcomes) {
       bool ok = true;
@@ -726,6 +783,7 @@ bool Checker::finish(std::vector<std::string>& errors) {
       for (auto& c : o.copies)
         if (ok && !seen.count(c) && !droppable(c, f, &by_rate)) ok = false;
       if (ok) counted.insert(o.counted);
+      if (ok && o.counted) handles.insert(o.handle);
       if (ok && !by_rate) rate_only = false;
     }
     if (!counted.empty() && rate_only) rate_drops_++;
@@ -741,22 +799,13 @@ bool Checker::finish(std::vector<std::string>& errors) {
     int epoch = epoch_of_frame(f);
     bool boundary = in_reset(f.end, f.end + check_.max_latency);
     FlowTotals& t = totals[epoch][f.key];
-    if (counted.size() > 1 || boundary) {
-      t.packets_hi += 1;
-      t.bytes_hi += f.frame.size();
-      t.ambiguous++;
-      if (boundary && epoch + 1 <= last_epoch) {
-        FlowTotals& n = totals[epoch + 1][f.key];
-        n.packets_hi += 1;
-        n.bytes_hi += f.frame.size();
-        n.ambiguous++;
-      }
-    } else if (*counted.begin()) {
-      t.packets_lo += 1;
-      t.packets_hi += 1;
-      t.bytes_lo += f.frame.size();
-      t.bytes_hi += f.frame.size();
-    }
+    bool exact = counted.size() == 1 && !boundary;
+    if (exact && *counted.begin()) t.add(f.frame.size(), true);
+    if (!exact) t.add(f.frame.size(), false);
+    if (boundary && epoch + 1 <= last_epoch) totals[epoch + 1][f.key].add(f.frame.size(), false);
+    for (int h : handles)
+      if (h >= 0) by_handle[{epoch, f.key, h}].add(f.frame.size(), exact && handles.size() == 1);
+    if (handles.count(-2)) handle_unknown.insert(f.key);
   }
 
   check_flow_order();
@@ -795,9 +844,10 @@ bool Checker::finish(std::vector<std::string>& errors) {
         }
       }
     }
-    FlowTotals& t = totals[r.epoch][r.record.key];
-    t.packets_seen += r.record.packets;
-    t.bytes_seen += r.record.bytes;
+    for (FlowTotals* t : {&totals[r.epoch][r.record.key], &by_handle[{r.epoch, r.record.key, r.record.mf}]}) {
+      t->packets_seen += r.record.packets;
+      t->bytes_seen += r.record.bytes;
+    }
   }
   for (size_t i = 0; i < dump_.size(); i++) {
     const DumpEntry& d = dump_[i].first;
@@ -806,29 +856,56 @@ bool Checker::finish(std::vector<std::string>& errors) {
       errors_.push_back("dump holds a flow that was never offered: " + d.key.str());
       continue;
     }
-    FlowTotals& t = totals[last_epoch][d.key];
-    t.packets_seen += d.packets;
-    t.bytes_seen += d.bytes;
+    for (FlowTotals* t : {&totals[last_epoch][d.key], &by_handle[{last_epoch, d.key, d.mf}]}) {
+      t->packets_seen += d.packets;
+      t->bytes_seen += d.bytes;
+    }
   }
   if (dump_start_ != NEVER) check_dump(dump_start_);
 
+  auto check_totals = [&](int epoch, const FlowTotals& t, const std::string& what, const FlowKey& key) {
+    bool bad = t.packets_seen > t.packets_hi || t.bytes_seen > t.bytes_hi;
+    if (epoch == last_epoch && dump_start_ != NEVER)
+      bad = bad || t.packets_seen < t.packets_lo || t.bytes_seen < t.bytes_lo;
+    if (!bad) return;
+    char buf[200];
+    snprintf(buf, sizeof buf,
+             "epoch %d %s counters: %llu packets %llu bytes in records and dump, expected %llu..%llu packets "
+             "%llu..%llu bytes; flow ",
+             epoch, what.c_str(), (unsigned long long)t.packets_seen, (unsigned long long)t.bytes_seen,
+             (unsigned long long)t.packets_lo, (unsigned long long)t.packets_hi, (unsigned long long)t.bytes_lo,
+             (unsigned long long)t.bytes_hi);
+    errors_.push_back(buf + key.str());
+  };
   for (auto& epoch : totals)
-    for (auto& item : epoch.second) {
-      const FlowTotals& t = item.second;
-      bool final_epoch = epoch.first == last_epoch;
-      bool bad = t.packets_seen > t.packets_hi || t.bytes_seen > t.bytes_hi;
-      if (final_epoch && dump_start_ != NEVER) bad = bad || t.packets_seen < t.packets_lo || t.bytes_seen < t.bytes_lo;
-      if (bad) {
-        char buf[200];
-        snprintf(buf, sizeof buf,
-                 "epoch %d flow counters: %llu packets %llu bytes in records and dump, expected %llu..%llu packets "
-                 "%llu..%llu bytes; flow ",
-                 epoch.first, (unsigned long long)t.packets_seen, (unsigned long long)t.bytes_seen,
-                 (unsigned long long)t.packets_lo, (unsigned long long)t.packets_hi, (unsigned long long)t.bytes_lo,
-                 (unsigned long long)t.bytes_hi);
-        errors_.push_back(buf + item.first.str());
+    for (auto& item : epoch.second) check_totals(epoch.first, item.second, "flow", item.first);
+
+  // Counts per handle are exact only where no two megaflows of the flow can
+  // be valid at once, because an install that meets an entry with another
+  // valid parent counts into that entry.
+  std::map<FlowKey, bool> per_handle;
+  for (auto& item : by_handle) {
+    const FlowKey& key = std::get<1>(item.first);
+    if (per_handle.count(key)) continue;
+    bool exclusive_all = !handle_unknown.count(key);
+    for (size_t i = 0; i < lifetimes_.size() && exclusive_all; i++)
+      for (size_t j = i + 1; j < lifetimes_.size() && exclusive_all; j++) {
+        const Lifetime& x = lifetimes_[i];
+        const Lifetime& y = lifetimes_[j];
+        if (x.maybe_from == NEVER || y.maybe_from == NEVER || x.mf == y.mf) continue;
+        if (x.matches(key) && y.matches(key) && !exclusive(x, y)) exclusive_all = false;
       }
-    }
+    per_handle[key] = exclusive_all;
+  }
+  for (auto& item : by_handle)
+    if (per_handle[std::get<1>(item.first)])
+      check_totals(std::get<0>(item.first), item.second, "handle " + std::to_string(std::get<2>(item.first)),
+                   std::get<1>(item.first));
+
+  for (auto& l : lifetimes_)
+    if (l.not_found_at != NEVER && l.aged_at == NEVER)
+      errors_.push_back("removal of megaflow " + std::to_string(l.mf) + " was answered not found at " +
+                        fmt_time(l.not_found_at) + ", and no aged record names it");
   if (dump_start_ == NEVER) notes_.push_back("no final counter dump: lower bounds of the flow counters not checked");
   if (rate_drops_ != 0)
     notes_.push_back(std::to_string(rate_drops_) + " frames accepted without their punt copy, which the punt rate " +

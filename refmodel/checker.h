@@ -9,6 +9,7 @@
 
 #include "card.h"
 #include "control.h"
+#include "hash.h"
 #include "key.h"
 
 namespace flatey {
@@ -21,6 +22,10 @@ struct CheckConfig {
   Time max_latency = 200 * US;
   Time install_settle = 5 * US;
   Time reset_clear = 2000 * US;
+  // megaflow ageing: the shortest ageing period (0 when not known), and the
+  // longest time from a removal by the walk to its aged record
+  Time age_min = 0;
+  Time age_report = 2000 * US;
   bool punt_may_drop = false;
   bool no_record_may_drop = false;
   bool ingress_may_drop = false;
@@ -63,16 +68,23 @@ struct Offered {
   std::vector<Seen> seen;
 };
 
+// one megaflow under one handle, from its install to its removal
 struct Lifetime {
   uint16_t mf = 0;
   int tuple = 0;
   FlowKey mask;
   FlowKey key;
   uint32_t action = 0;
+  MegaflowHash hash;
   Time maybe_from = 0;
   Time sure_from = NEVER;
   Time maybe_until = NEVER;
   Time sure_until = NEVER;
+  // the request or record after which every later install executes
+  Time order_end = NEVER;
+  Time removed_at = NEVER;    // agent removal answered ok
+  Time not_found_at = NEVER;  // agent removal answered not found
+  Time aged_at = NEVER;
   bool matches(const FlowKey& k) const { return (k & mask) == key; }
   bool possibly_valid(Time a, Time b) const { return maybe_from <= b && a < sure_until; }
   bool surely_valid(Time a, Time b) const { return sure_from <= a && b < maybe_until; }
@@ -97,6 +109,16 @@ struct FlowTotals {
   uint64_t packets_lo = 0, packets_hi = 0, bytes_lo = 0, bytes_hi = 0;
   uint64_t packets_seen = 0, bytes_seen = 0;
   int ambiguous = 0;
+  void add(size_t length, bool sure) {
+    packets_hi += 1;
+    bytes_hi += length;
+    if (sure) {
+      packets_lo += 1;
+      bytes_lo += length;
+    } else {
+      ambiguous++;
+    }
+  }
 };
 
 class Checker {
@@ -157,6 +179,12 @@ class Checker {
   };
 
   void response(const ControlFrame& c, Time at);
+  bool removing(const Lifetime& l) const;
+  bool may_be_full(const MegaflowHash& hash, Time at) const;
+  void aged(uint16_t handle, Time at);
+  bool exclusive(const Lifetime& a, const Lifetime& b) const {
+    return a.order_end <= b.maybe_from || b.order_end <= a.maybe_from;
+  }
   void identify(const std::vector<uint8_t>& frame, const Copy& copy, int punt_in_port, Time at);
   bool overlaps(const std::vector<Window>& windows, Time a, Time b) const;
   bool droppable(const Copy& c, const Offered& f, bool* by_rate = nullptr) const;
@@ -175,7 +203,7 @@ class Checker {
   std::vector<Offered> offered_;
   std::map<std::vector<uint8_t>, std::vector<int>> by_bytes_;
   std::vector<Lifetime> lifetimes_;
-  std::map<uint16_t, int> live_;  // megaflow index to its latest lifetime
+  std::map<uint16_t, int> live_;  // handle to its latest lifetime
   std::vector<Expectation> expectations_;
   std::vector<Window> rx_windows_[PORTS];
   std::vector<Window> tx_windows_[PORTS];

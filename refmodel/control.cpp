@@ -184,20 +184,34 @@ std::vector<uint8_t> payload_tuple_set(int tuple, bool active, uint16_t seed, co
   return p;
 }
 
-std::vector<uint8_t> payload_install(int tuple, uint32_t action, const FlowKey& masked_key) {
-  std::vector<uint8_t> p;
-  p.push_back(static_cast<uint8_t>(tuple));
-  p.push_back(0);
+// tuple (1), zero (1), handle (2), then the action (3) of an install, then the masked key (31)
+std::vector<uint8_t> payload_install(int tuple, uint16_t handle, uint32_t action, const FlowKey& masked_key) {
+  std::vector<uint8_t> p = {static_cast<uint8_t>(tuple), 0};
+  put16(p, handle);
   put_n(p, action, 3);
   put_key(p, masked_key);
   return p;
 }
 
-std::vector<uint8_t> payload_remove(uint16_t mf) {
-  std::vector<uint8_t> p;
-  put16(p, mf);
+std::vector<uint8_t> payload_remove(int tuple, uint16_t handle, const FlowKey& masked_key) {
+  std::vector<uint8_t> p = {static_cast<uint8_t>(tuple), 0};
+  put16(p, handle);
+  put_key(p, masked_key);
   return p;
 }
+
+static bool decode_megaflow(const std::vector<uint8_t>& p, bool install, MegaflowRequest& m) {
+  size_t key_at = install ? 7 : 4;
+  if (p.size() < key_at + KEY_WIRE_BYTES) return false;
+  m.tuple = p[0];
+  m.handle = static_cast<uint16_t>(get_be(p, 2, 2));
+  m.action = install ? get_be(p, 4, 3) : 0;
+  m.key = FlowKey::from_wire(&p[key_at]);
+  return true;
+}
+
+bool decode_install(const std::vector<uint8_t>& p, MegaflowRequest& m) { return decode_megaflow(p, true, m); }
+bool decode_remove(const std::vector<uint8_t>& p, MegaflowRequest& m) { return decode_megaflow(p, false, m); }
 
 std::vector<uint8_t> payload_dump(int way, int first, int count) {
   std::vector<uint8_t> p;

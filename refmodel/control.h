@@ -36,13 +36,16 @@ enum Status : uint16_t {
   ST_OK = 0,
   ST_BAD_SEQUENCE = 1,
   ST_BAD_SESSION = 2,
-  ST_COLLISION = 3,
+  ST_EXISTS = 3,
   ST_BUSY = 4,
   ST_BAD_ARGUMENT = 5,
   ST_PROTECTED = 6,
-  ST_NO_ENTRY = 7,
+  ST_NOT_FOUND = 7,
   ST_BAD_OPCODE = 8,
   ST_NO_SESSION = 9,
+  ST_FULL = 10,
+  ST_HANDLE_IN_USE = 11,
+  ST_LAST = ST_HANDLE_IN_USE,
 };
 
 enum Reason : uint8_t {
@@ -123,12 +126,22 @@ DumpEntry decode_dump_entry(const std::vector<uint8_t>& b, size_t at);
 
 // request payloads
 std::vector<uint8_t> payload_tuple_set(int tuple, bool active, uint16_t seed, const FlowKey& mask);
-std::vector<uint8_t> payload_install(int tuple, uint32_t action, const FlowKey& masked_key);
-std::vector<uint8_t> payload_remove(uint16_t mf);
+std::vector<uint8_t> payload_install(int tuple, uint16_t handle, uint32_t action, const FlowKey& masked_key);
+std::vector<uint8_t> payload_remove(int tuple, uint16_t handle, const FlowKey& masked_key);
 std::vector<uint8_t> payload_dump(int way, int first, int count);
 std::vector<uint8_t> payload_port(int port, int operation, int speed);
 std::vector<uint8_t> payload_mdio(int bus, int phy, int reg, bool write, uint16_t value);
 std::vector<uint8_t> payload_inject(unsigned ports, const std::vector<uint8_t>& frame);
 std::vector<uint8_t> payload_ack(uint16_t record_sequence);
+
+// megaflow install and removal payloads read back; false when too short
+struct MegaflowRequest {
+  int tuple = 0;
+  uint16_t handle = 0;
+  uint32_t action = 0;
+  FlowKey key;
+};
+bool decode_install(const std::vector<uint8_t>& payload, MegaflowRequest& m);
+bool decode_remove(const std::vector<uint8_t>& payload, MegaflowRequest& m);
 
 }  // namespace flatey

@@ -84,10 +84,15 @@ struct Agent {
     sequence++;
     CHECK(r.status == ST_OK);
   }
-  int install(int tuple, uint32_t action, const FlowKey& key) {
-    ControlFrame r = call(OP_INSTALL, payload_install(tuple, action, key));
+  uint16_t next_handle = 0x0100;
+  int install(int tuple, uint32_t action, const FlowKey& key, int handle = -1) {
+    uint16_t h = handle < 0 ? next_handle++ : static_cast<uint16_t>(handle);
+    ControlFrame r = call(OP_INSTALL, payload_install(tuple, h, action, key));
     if (r.status != ST_OK) return -static_cast<int>(r.status);
     return static_cast<int>(get_be(r.payload, 0, 2));
+  }
+  uint16_t remove(int tuple, uint16_t handle, const FlowKey& key) {
+    return call(OP_REMOVE, payload_remove(tuple, handle, key)).status;
   }
 };
 
@@ -150,7 +155,23 @@ TEST(key_crc_hand_values) {
   CHECK(key_crc(b1) == 0x09823b6eu);
   CHECK(front_index(b0, 0) == (0x04c11db7u & 0x7ff));
   CHECK(front_index(b0, 1) == ((0x04c11db7u >> 16) & 0x7ff));
-  CHECK(megaflow_slot(b0, 0x1234) == static_cast<uint16_t>(0x04c1 ^ 0x1234));
+  // megaflow hash against flatey_pkg::megaflow_hash under Icarus
+  CHECK(key_crc32c(b0) == 0x1edc6f41u);
+  MegaflowHash h0 = megaflow_hash(b0, 0, 0);
+  CHECK(h0.bucket1 == 0x1db7 && h0.bucket2 == 0x12f6 && h0.fingerprint == 0xe3);
+  FlowKey top;
+  top.set_bit(241, true);
+  MegaflowHash h1 = megaflow_hash(top, 7, 0x1234);
+  CHECK(key_crc32c(top) == 0x7fb3a822u);
+  CHECK(h1.bucket1 == 0x0ac3 && h1.bucket2 == 0x02e0 && h1.fingerprint == 0x8f);
+  FlowKey mix;
+  mix.put(F_IN_PORT, 3);
+  mix.put(F_DL_SRC, 0x0123456789abULL);
+  mix.put(F_TP_DST, 0xbeef);
+  MegaflowHash h2 = megaflow_hash(mix, 31, 0xd208);
+  CHECK(key_crc32c(mix) == 0xed20fd13u);
+  CHECK(h2.bucket1 == 0x014b && h2.bucket2 == 0x1c58 && h2.fingerprint == 0xd5);
+  CHECK(((h2.bucket1 ^ h2.bucket2) & 1) == 1);
   // zero preset, so the crc is linear in the key
   FlowKey a, b;
   a.put(F_DL_DST, 0x112233445566ULL);
@@ -289,7 +310,7 @@ TEST(session_and_sequence_rules) {
   FlowKey mask = mask_of({F_IN_PORT, F_TP_SRC});
   CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x1111, mask)).status == ST_OK);
   FlowKey key = parse_key(build_frame(udp(5, 0)), 0) & mask;
-  ControlFrame install = agent.make(OP_INSTALL, payload_install(0, make_action(0x2, false), key));
+  ControlFrame install = agent.make(OP_INSTALL, payload_install(0, 0x4242, make_action(0x2, false), key));
   ControlFrame first = agent.send(install);
   agent.sequence++;
   ControlFrame again = agent.send(install);
@@ -326,8 +347,8 @@ TEST(megaflow_hit_installs_exact_entry) {
   agent.call(OP_TUPLE_SET, payload_tuple_set(3, true, 0xabcd, mask));
   FrameSpec s = udp(10, 1);
   FlowKey key = parse_key(build_frame(s), 0);
-  int mf = agent.install(3, make_action(0x4, false), key & mask);
-  CHECK(mf == megaflow_slot(key & mask, 0xabcd));
+  int mf = agent.install(3, make_action(0x4, false), key & mask, 0xfedc);
+  CHECK(mf == 0xfedc);
 
   FrameResult r1 = card.receive(0, wire(s));
   CHECK(!r1.front_hit && r1.megaflow_hit && r1.tuple == 3 && r1.mf == mf);
@@ -407,16 +428,15 @@ TEST(removal_purges_children_and_keeps_counts) {
     s.tag = static_cast<uint32_t>(i);
     card.receive(0, wire(s));
   }
-  ControlFrame r = agent.call(OP_REMOVE, payload_remove(static_cast<uint16_t>(mf)));
-  CHECK(r.status == ST_OK);
-  CHECK(agent.call(OP_REMOVE, payload_remove(static_cast<uint16_t>(mf))).status == ST_NO_ENTRY);
+  CHECK(agent.remove(0, static_cast<uint16_t>(mf), key & mask) == ST_OK);
+  CHECK(agent.remove(0, static_cast<uint16_t>(mf), key & mask) == ST_NOT_FOUND);
   uint64_t p, b;
   totals(card, key, p, b);
   CHECK(p == 5);
   CHECK(card.all_records().size() == 1 && card.all_records()[0].reason == EXP_STALE);
-  // reinstalled with a new action, the next frame uses it
+  // reinstalled under another handle with a new action, the next frame uses it
   int again = agent.install(0, make_action(0x8, true), key & mask);
-  CHECK(again == mf);
+  CHECK(again >= 0 && again != mf);
   s.tag = 99;
   FrameResult f = card.receive(0, wire(s));
   CHECK(f.megaflow_hit && action_ports(f.action) == 0x8 && action_punt(f.action));
@@ -425,18 +445,39 @@ TEST(removal_purges_children_and_keeps_counts) {
   CHECK(p == 6);
 }
 
-TEST(install_status_collision_and_arguments) {
+TEST(install_and_removal_statuses) {
   CardModel card;
   Agent agent(card);
   agent.open();
   FlowKey mask = mask_of({F_IN_PORT, F_NW_DST});
   agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x2222, mask));
   FlowKey key = parse_key(build_frame(udp(1, 0)), 0) & mask;
-  CHECK(agent.install(0, 2, key) >= 0);
-  CHECK(agent.install(0, 4, key) == -ST_COLLISION);
+  FlowKey other = parse_key(build_frame(udp(1, 0)), 1) & mask;
+  CHECK(agent.install(0, 2, key, 0x0010) == 0x0010);
+  // exists names the handle found, whatever handle the install names
+  CHECK(agent.install(0, 4, key, 0x0011) == -ST_EXISTS);
+  ControlFrame exists = agent.call(OP_INSTALL, payload_install(0, 0x0012, 4, key));
+  CHECK(exists.status == ST_EXISTS && get_be(exists.payload, 0, 2) == 0x0010);
+  // a valid handle is checked before the key
+  CHECK(agent.install(0, 4, other, 0x0010) == -ST_HANDLE_IN_USE);
+  CHECK(agent.install(0, 4, key, 0x0010) == -ST_HANDLE_IN_USE);
   CHECK(agent.install(40, 4, key) == -ST_BAD_ARGUMENT);
-  // a tuple that holds megaflows keeps its mask and seed
-  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x2223, mask)).status == ST_BAD_ARGUMENT);
+  CHECK(agent.install(1, 4, key) == -ST_BAD_ARGUMENT);
+  FlowKey outside = key;
+  outside.put(F_TP_SRC, 9);
+  CHECK(agent.install(0, 4, outside) == -ST_BAD_ARGUMENT);
+  // removal needs the handle, the tuple and the masked key together
+  CHECK(agent.remove(0, 0x0011, key) == ST_NOT_FOUND);
+  CHECK(agent.remove(0, 0x0010, other) == ST_NOT_FOUND);
+  CHECK(agent.remove(2, 0x0010, key) == ST_NOT_FOUND);
+  CHECK(agent.remove(33, 0x0010, key) == ST_BAD_ARGUMENT);
+  CHECK(agent.call(OP_REMOVE, {0, 0, 0, 0x10}).status == ST_BAD_ARGUMENT);
+  // a tuple that holds megaflows takes no tuple set, not even one that clears its active bit
+  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x2223, mask)).status == ST_BUSY);
+  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, false, 0x2222, mask)).status == ST_BUSY);
+  CHECK(agent.remove(0, 0x0010, key) == ST_OK);
+  CHECK(agent.install(0, 4, other, 0x0010) == 0x0010);
+  CHECK(agent.remove(0, 0x0010, other) == ST_OK);
   CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, false, 0x2222, mask)).status == ST_OK);
   CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(32, true, 0x2222, mask)).status == ST_BAD_ARGUMENT);
   CHECK(agent.call(OP_REG_READ, {0, 1, 0, 0}).status == ST_BAD_ARGUMENT);
@@ -496,7 +537,7 @@ TEST(stale_entry_replaced_by_install) {
   int a = agent.install(0, 0x2, key & mask_a);
   card.receive(0, wire(s));
   // remove the megaflow behind the model's back so the entry stays stale
-  ControlFrame q = agent.make(OP_REMOVE, payload_remove(static_cast<uint16_t>(a)));
+  ControlFrame q = agent.make(OP_REMOVE, payload_remove(0, static_cast<uint16_t>(a), key & mask_a));
   (void)q;
   int b = agent.install(1, 0x4, key & mask_b);
   CHECK(b >= 0);
@@ -543,7 +584,7 @@ TEST(record_frames_and_acknowledgement) {
     FlowKey key = parse_key(build_frame(udp(static_cast<uint16_t>(i), 0)), 0) & mask;
     int mf = agent.install(0, 0x2, key);
     card.receive(0, wire(udp(static_cast<uint16_t>(i), static_cast<uint32_t>(i))));
-    agent.call(OP_REMOVE, payload_remove(static_cast<uint16_t>(mf)));
+    agent.remove(0, static_cast<uint16_t>(mf), key);
   }
   CHECK(card.pending_records().size() == 40);
   auto frames = card.record_frames();
@@ -630,10 +671,10 @@ struct Scenario {
     call(OP_SESSION_OPEN, {});
     call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x55, mask));
     FlowKey key = parse_key(build_frame(udp(1, 0)), 0) & mask;
-    mf = megaflow_slot(key, 0x55);
+    mf = 0x0a55;
     std::vector<uint8_t> reply;
     put16(reply, static_cast<uint32_t>(mf));
-    call(OP_INSTALL, payload_install(0, action, key), ST_OK, reply);
+    call(OP_INSTALL, payload_install(0, static_cast<uint16_t>(mf), action, key), ST_OK, reply);
     now += 10 * US;
   }
   int send(uint32_t tag, int port = 0) {
@@ -643,6 +684,16 @@ struct Scenario {
     return id;
   }
   std::vector<uint8_t> frame(uint32_t tag) { return build_frame(udp(1, tag)); }
+  FlowKey key() const { return parse_key(build_frame(udp(1, 0)), 0) & mask; }
+  void punt(uint32_t tag, Time at) {
+    ControlFrame c;
+    c.opcode = OP_PUNT;
+    c.payload = {0, REASON_NO_MATCH};
+    auto f = frame(tag);
+    put16(c.payload, static_cast<uint32_t>(f.size()));
+    c.payload.insert(c.payload.end(), f.begin(), f.end());
+    checker.card_frame(c, at);
+  }
   void records(uint16_t first, std::vector<ExpiryRecord> list, Time at) {
     ControlFrame c;
     c.opcode = OP_RECORDS;
@@ -743,24 +794,18 @@ TEST(checker_removal_race_allows_either) {
   for (int variant = 0; variant < 3; variant++) {
     Scenario s;
     s.setup(0x2);
-    ControlFrame q = s.make(OP_REMOVE, payload_remove(static_cast<uint16_t>(s.mf)));
+    ControlFrame q = s.make(OP_REMOVE, payload_remove(0, static_cast<uint16_t>(s.mf), s.key()));
     s.checker.request(q, s.now);
     Time removal_sent = s.now;
     s.now += US;
     s.send(1);
     Time t = s.now + 3 * US;
     if (variant == 0) s.checker.egress(1, s.frame(1), t);
-    if (variant == 1) {
-      ControlFrame punt;
-      punt.opcode = OP_PUNT;
-      punt.payload = {0, REASON_NO_MATCH};
-      auto f = s.frame(1);
-      put16(punt.payload, static_cast<uint32_t>(f.size()));
-      punt.payload.insert(punt.payload.end(), f.begin(), f.end());
-      s.checker.card_frame(punt, t);
-    }
+    if (variant == 1) s.punt(1, t);
     if (variant == 2) s.checker.egress(3, s.frame(1), t);
-    s.answer(q, ST_OK, payload_remove(static_cast<uint16_t>(s.mf)), removal_sent + 20 * US);
+    std::vector<uint8_t> reply;
+    put16(reply, static_cast<uint32_t>(s.mf));
+    s.answer(q, ST_OK, reply, removal_sent + 20 * US);
     if (variant == 0) {
       ExpiryRecord r;
       r.key = s.entry(0).key;
@@ -786,12 +831,173 @@ TEST(checker_install_response_checks) {
   s.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x55, s.mask));
   FlowKey key = parse_key(build_frame(udp(1, 0)), 0) & s.mask;
   std::vector<uint8_t> wrong;
-  put16(wrong, static_cast<uint32_t>(megaflow_slot(key, 0x55) ^ 1));
-  s.call(OP_INSTALL, payload_install(0, 2, key), ST_OK, wrong);
-  s.call(OP_INSTALL, payload_install(0, 2, key), ST_OK, wrong);
+  put16(wrong, 0x0a54);
+  s.call(OP_INSTALL, payload_install(0, 0x0a55, 2, key), ST_OK, wrong);
+  s.call(OP_INSTALL, payload_install(0, 0x0a56, 2, key), ST_EXISTS, wrong);
   std::vector<std::string> errors;
   CHECK(!s.finish(errors));
   CHECK(errors.size() == 2);
+}
+
+// status full is allowed only when 16 megaflows that may be valid share a
+// candidate bucket with the install
+bool run_full(int sharing, std::vector<std::string>& errors) {
+  Scenario s;
+  s.setup(0x2);
+  FlowKey target = s.key();
+  target.put(F_NW_DST, 0x0a0a0000);
+  MegaflowHash want = megaflow_hash(target, 0, 0x55);
+  int found = 0;
+  for (uint32_t v = 1; found < sharing; v++) {
+    FlowKey k = target;
+    k.put(F_NW_DST, 0x0b000000u + v);
+    MegaflowHash h = megaflow_hash(k, 0, 0x55);
+    if (h.bucket1 != (found % 2 ? want.bucket2 : want.bucket1)) continue;
+    std::vector<uint8_t> reply;
+    put16(reply, static_cast<uint32_t>(0x2000 + found));
+    s.call(OP_INSTALL, payload_install(0, static_cast<uint16_t>(0x2000 + found), 0x2, k), ST_OK, reply);
+    found++;
+  }
+  std::vector<uint8_t> reply;
+  put16(reply, 0x3000);
+  s.call(OP_INSTALL, payload_install(0, 0x3000, 0x2, target), ST_FULL, reply);
+  return s.finish(errors);
+}
+
+TEST(checker_full_needs_two_full_buckets) {
+  std::vector<std::string> errors;
+  CHECK(!run_full(15, errors));
+  CHECK(errors.size() == 1 && errors[0].find("status 10") != std::string::npos);
+  errors.clear();
+  CHECK(run_full(16, errors));
+  for (auto& e : errors) printf("    unexpected: %s\n", e.c_str());
+}
+
+// runs every variant of a log and expects only the good one to pass
+void expect_only(int good, std::vector<const char*> names, const std::function<bool(int, std::vector<std::string>&)>& run) {
+  for (int variant = 0; variant < static_cast<int>(names.size()); variant++) {
+    std::vector<std::string> errors;
+    bool passed = run(variant, errors);
+    if (passed != (variant == good)) {
+      printf("    %s: %s\n", names[static_cast<size_t>(variant)], passed ? "accepted" : "rejected");
+      for (auto& e : errors) printf("      %s\n", e.c_str());
+    }
+    CHECK(passed == (variant == good));
+  }
+}
+
+// an agent removal and a removal by ageing of one megaflow: exactly one may be reported
+bool run_removal_race(int variant, std::vector<std::string>& errors) {
+  Scenario s;
+  s.setup(0x2);
+  ControlFrame q = s.make(OP_REMOVE, payload_remove(0, static_cast<uint16_t>(s.mf), s.key()));
+  s.checker.request(q, s.now);
+  std::vector<uint8_t> reply;
+  put16(reply, static_cast<uint32_t>(s.mf));
+  s.answer(q, variant == 0 ? ST_OK : ST_NOT_FOUND, reply, s.now + 20 * US);
+  if (variant != 2) {
+    ExpiryRecord r;
+    r.reason = EXP_AGED;
+    r.mf = static_cast<uint16_t>(s.mf);
+    s.records(0, {r}, s.now + 25 * US);
+  }
+  s.now += 40 * US;
+  return s.finish(errors);
+}
+
+TEST(checker_removal_and_ageing_of_one_megaflow) {
+  expect_only(1, {"removed and aged", "not found and aged", "not found, never aged"}, run_removal_race);
+}
+
+// a megaflow never ages within one ageing period of its install: a frame in
+// that period must be forwarded, and an earlier aged record is wrong
+bool run_young_ageing(int variant, std::vector<std::string>& errors) {
+  Scenario s;
+  CheckConfig config;
+  config.age_min = 300 * US;
+  s.checker.configure(config);
+  s.setup(0x2);
+  Time installed = s.now;
+  s.now = installed + 100 * US;
+  s.send(1);
+  if (variant == 0) {
+    s.checker.egress(1, s.frame(1), s.now + 3 * US);
+  } else {
+    s.punt(1, s.now + 3 * US);
+  }
+  ExpiryRecord stale;
+  stale.key = s.entry(0).key;
+  stale.reason = EXP_STALE;
+  stale.mf = static_cast<uint16_t>(s.mf);
+  stale.packets = variant == 0 ? 1 : 0;
+  stale.bytes = 60ULL * stale.packets;
+  ExpiryRecord r;
+  r.reason = EXP_AGED;
+  r.mf = static_cast<uint16_t>(s.mf);
+  s.records(0, {stale, r}, installed + (variant == 2 ? 200 : 900) * US);
+  s.now = installed + 1000 * US;
+  DumpEntry empty;
+  s.dump({empty});
+  return s.finish(errors);
+}
+
+TEST(checker_ageing_of_a_new_megaflow) {
+  expect_only(0, {"forwarded, aged late", "punted in its first period", "aged in its first period"},
+              run_young_ageing);
+}
+
+// counts per handle after a removal and a reinstall under another handle
+// over a live flow; the fault counts the new handle's frames into the stale entry
+bool run_counts_per_handle(bool stale_absorbs, std::vector<std::string>& errors) {
+  Scenario s;
+  s.setup(0x2);
+  s.send(1);
+  s.send(2);
+  s.checker.egress(1, s.frame(1), s.now + 2 * US);
+  s.checker.egress(1, s.frame(2), s.now + 3 * US);
+  s.now += 10 * US;
+  ControlFrame q = s.make(OP_REMOVE, payload_remove(0, static_cast<uint16_t>(s.mf), s.key()));
+  s.checker.request(q, s.now);
+  std::vector<uint8_t> reply;
+  put16(reply, static_cast<uint32_t>(s.mf));
+  s.answer(q, ST_OK, reply, s.now + 20 * US);
+  s.now += 25 * US;
+  reply.clear();
+  put16(reply, 0x0b01);
+  s.call(OP_INSTALL, payload_install(0, 0x0b01, 0x4, s.key()), ST_OK, reply);
+  s.now += 10 * US;
+  s.send(3);
+  s.send(4);
+  s.checker.egress(2, s.frame(3), s.now + 2 * US);
+  s.checker.egress(2, s.frame(4), s.now + 3 * US);
+  s.now += 10 * US;
+  ExpiryRecord r;
+  r.key = s.entry(0).key;
+  r.reason = EXP_STALE;
+  r.mf = static_cast<uint16_t>(s.mf);
+  r.packets = stale_absorbs ? 4 : 2;
+  r.bytes = 60ULL * r.packets;
+  s.records(0, {r}, s.now);
+  s.now += 5 * US;
+  DumpEntry d = s.entry(2);
+  d.mf = 0x0b01;
+  d.action = 0x4;
+  if (stale_absorbs) d = DumpEntry();
+  s.dump({d});
+  return s.finish(errors);
+}
+
+TEST(checker_counts_per_handle) {
+  std::vector<std::string> errors;
+  CHECK(run_counts_per_handle(false, errors));
+  for (auto& e : errors) printf("    unexpected: %s\n", e.c_str());
+  errors.clear();
+  CHECK(!run_counts_per_handle(true, errors));
+  bool handle = false;
+  for (auto& e : errors) handle |= e.find("handle 2645 counters") != std::string::npos;
+  CHECK(handle);
+  for (auto& e : errors)
+    if (e.find("handle") == std::string::npos) printf("    unexpected: %s\n", e.c_str());
 }
 
 // full misses against the punt token bucket: a burst beyond the bucket may
@@ -956,7 +1162,7 @@ bool run_emulated(bool lose_count, std::vector<std::string>& errors) {
     s.nw_dst = 0x0a200000u + static_cast<uint32_t>(i % 6);
     flows.push_back(s);
     if (i < 6)
-      e.request(OP_INSTALL, payload_install(0, make_action(1u << (i % 4), i == 2),
+      e.request(OP_INSTALL, payload_install(0, static_cast<uint16_t>(0x0300 + i), make_action(1u << (i % 4), i == 2),
                                             parse_key(build_frame(s), i % 4) & mask));
   }
   e.run_until(20 * US);
@@ -969,11 +1175,11 @@ bool run_emulated(bool lose_count, std::vector<std::string>& errors) {
     e.frame(f % 4, s);
     if (step == 150 || step == 300) {
       FlowKey k = parse_key(build_frame(flows[1]), 1) & mask;
-      e.request(OP_REMOVE, payload_remove(megaflow_slot(k, 0x3456)));
+      e.request(OP_REMOVE, payload_remove(0, step == 150 ? 0x0301 : 0x0311, k));
     }
     if (step == 220) {
       FlowKey k = parse_key(build_frame(flows[1]), 1) & mask;
-      e.request(OP_INSTALL, payload_install(0, make_action(0x8, false), k));
+      e.request(OP_INSTALL, payload_install(0, 0x0311, make_action(0x8, false), k));
     }
     if (step % 40 == 0) e.records();
     e.run_until(e.now + 700000 + e.random(1500000));
@@ -998,9 +1204,14 @@ TEST(checker_accepts_emulated_card) {
 TEST(checker_rejects_emulated_card_losing_a_count) {
   std::vector<std::string> errors;
   CHECK(!run_emulated(true, errors));
-  bool counters = false;
-  for (auto& e : errors) counters |= e.find("flow counters") != std::string::npos;
-  CHECK(counters && errors.size() == 1);
+  // the flow's total and, where its handle is known, that handle's total
+  size_t counters = 0, handles = 0;
+  for (auto& e : errors) {
+    counters += e.find("flow counters") != std::string::npos;
+    handles += e.find(" handle ") != std::string::npos;
+    if (e.find("counters") == std::string::npos) printf("    unexpected: %s\n", e.c_str());
+  }
+  CHECK(counters == 1 && handles <= 1 && errors.size() == counters + handles);
 }
 
 }  // namespace

@@ -8,6 +8,26 @@ namespace tb {
 
 using namespace flatey;
 
+uint16_t HandlePool::take() {
+  while (!released_.empty()) {
+    uint16_t h = released_.front();
+    released_.pop_front();
+    if (!held_.count(h)) {
+      held_.insert(h);
+      return h;
+    }
+  }
+  uint16_t h;
+  do h = static_cast<uint16_t>(fresh_++ * 0x9e35u + 0x0101u);
+  while (held_.count(h) && fresh_ < 0x10000);
+  held_.insert(h);
+  return h;
+}
+
+void HandlePool::release(uint16_t handle) {
+  if (held_.erase(handle)) released_.push_back(handle);
+}
+
 Agent::Agent(Sim& sim, Phy& host, Checker& checker, uint64_t card_mac, uint64_t agent_mac, uint16_t session)
     : sim_(sim), host_(host), checker_(checker), card_mac_(card_mac), agent_mac_(agent_mac), session_(session) {
   host_.keep_when_down(CONTROL_TAG);
@@ -194,11 +214,16 @@ void Agent::receive(const std::vector<uint8_t>& frame, Fs now) {
   if (c.opcode == OP_RECORDS && c.payload.size() >= 4) {
     last_record_frame_ = now;
     uint16_t first = static_cast<uint16_t>(get_be(c.payload, 0, 2));
-    for (unsigned i = 0; i < c.payload[2]; i++) records_.insert(static_cast<uint16_t>(first + i));
     if (!have_base_) {
       have_base_ = true;
       base_ = first;
       contiguous_ = static_cast<uint16_t>(first - 1);
+    }
+    for (unsigned i = 0; i < c.payload[2] && c.payload.size() >= 4 + (i + 1) * RECORD_BYTES; i++) {
+      uint16_t sequence = static_cast<uint16_t>(first + i);
+      bool taken = static_cast<uint16_t>(contiguous_ - sequence) < 0x8000 || records_.count(sequence);
+      records_.insert(sequence);
+      if (!taken && on_record) on_record(decode_record(c.payload, 4 + i * RECORD_BYTES), now);
     }
     while (records_.count(static_cast<uint16_t>(contiguous_ + 1))) {
       contiguous_++;

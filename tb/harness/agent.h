@@ -17,6 +17,22 @@ namespace tb {
 
 constexpr int CONTROL_TAG = -2;
 
+// Megaflow handles as the agent hands them out. A released handle is reused
+// before a fresh one, so that reuse is exercised, but only once its removal
+// has been reported. Fresh handles are spread over all 16 bits.
+class HandlePool {
+ public:
+  uint16_t take();
+  void hold(uint16_t handle) { held_.insert(handle); }
+  void release(uint16_t handle);
+  bool held(uint16_t handle) const { return held_.count(handle) != 0; }
+
+ private:
+  std::deque<uint16_t> released_;
+  std::set<uint16_t> held_;
+  uint32_t fresh_ = 0;
+};
+
 // the switch agent on the management processor, as far as the card can see it
 class Agent {
  public:
@@ -51,6 +67,8 @@ class Agent {
   std::function<void(int port, bool up, int speed, Fs now)> on_link_event;
   std::function<void(Fs now)> on_reset_notice;
   std::function<void(const flatey::ControlFrame& response, Fs now)> on_response;
+  // each expiry record once, the first time it arrives
+  std::function<void(const flatey::ExpiryRecord& record, Fs now)> on_record;
   std::function<void(const std::string&)> on_violation;
 
  private:

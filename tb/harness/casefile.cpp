@@ -117,6 +117,98 @@ static std::string parse_ports(const std::string& text, unsigned& bitmap, bool& 
   return "";
 }
 
+static void set_frame_field(FrameSpec& f, Field field, uint64_t v) {
+  switch (field) {
+    case F_DL_SRC: f.dl_src = v; break;
+    case F_DL_DST: f.dl_dst = v; break;
+    case F_NW_SRC: f.nw_src = static_cast<uint32_t>(v); break;
+    case F_NW_DST: f.nw_dst = static_cast<uint32_t>(v); break;
+    case F_TP_SRC: f.tp_src = static_cast<uint16_t>(v); break;
+    case F_TP_DST: f.tp_dst = static_cast<uint16_t>(v); break;
+    default: break;
+  }
+}
+
+// fill NAME count= tuple= action= from=FLOW near=MEGAFLOW [field=F]: flows and
+// megaflows NAME0 onward, taken from FLOW by changing one field of the
+// tuple's mask, whose first bucket is the first (first half) or the second
+// (second half) bucket of MEGAFLOW, so that installs fill those buckets
+static std::string parse_fill(CaseSpec& spec, const std::vector<std::string>& w) {
+  uint64_t count = 8, tuple = 32;
+  uint32_t action = 0;
+  std::string from, near, field_name;
+  for (size_t i = 2; i < w.size(); i++) {
+    std::string k, v;
+    if (!key_value(w[i], k, v)) return "expected key=value: " + w[i];
+    if (k == "count" && parse_number(v, count)) continue;
+    if (k == "tuple" && parse_number(v, tuple)) continue;
+    if (k == "from") from = v;
+    else if (k == "near") near = v;
+    else if (k == "field") field_name = v;
+    else if (k == "action") {
+      unsigned bitmap;
+      bool punt;
+      std::string e = parse_ports(v, bitmap, punt);
+      if (!e.empty()) return e;
+      action = make_action(bitmap, punt);
+    } else return "bad fill setting " + w[i];
+  }
+  auto find_tuple = [&](uint64_t n) -> const TupleSpec* {
+    for (auto& t : spec.tuples)
+      if (static_cast<uint64_t>(t.tuple) == n) return &t;
+    return nullptr;
+  };
+  const TupleSpec* home = find_tuple(tuple);
+  auto flow = spec.flows.find(from);
+  auto other = spec.megaflows.find(near);
+  if (!home || flow == spec.flows.end() || other == spec.megaflows.end())
+    return "fill needs a tuple set at the start, a flow and a megaflow defined before";
+  const TupleSpec* other_tuple = find_tuple(static_cast<uint64_t>(other->second.tuple));
+  if (!other_tuple) return "the megaflow's tuple is not set at the start";
+  MegaflowHash target = megaflow_hash(other->second.key & other_tuple->mask, other_tuple->tuple, other_tuple->seed);
+
+  int field = -1;
+  for (const char* name : {"nw_dst", "nw_src", "tp_dst", "tp_src", "dl_dst", "dl_src"}) {
+    int f = field_by_name(field_name.empty() ? name : field_name);
+    if ((field_mask(static_cast<Field>(f)) & ~home->mask).zero()) {
+      field = f;
+      break;
+    }
+  }
+  if (field < 0) return "no field of the tuple's mask to vary";
+  std::vector<int> bits;
+  for (int i = 0; i < std::min(32, field_info[field].width); i++) bits.push_back(field_info[field].lsb + i);
+
+  std::set<FlowKey> taken;
+  for (auto& m : spec.megaflows)
+    if (m.second.tuple == home->tuple) taken.insert(m.second.key & home->mask);
+  FlowKey base = parse_key(build_frame(flow->second.frame), flow->second.port);
+  std::vector<std::string> members;
+  for (uint64_t i = 0; i < count; i++) {
+    uint16_t bucket = i < (count + 1) / 2 ? target.bucket1 : target.bucket2;
+    auto want = [&](uint32_t h, uint32_t g) {
+      return megaflow_hash_of(h, g, home->tuple, home->seed).bucket1 == bucket;
+    };
+    auto keys = search_keys(base & home->mask, bits, want, taken.size() + 1);
+    auto fresh = std::find_if(keys.begin(), keys.end(), [&](const FlowKey& k) { return !taken.count(k); });
+    if (fresh == keys.end()) return "no key found for the fill";
+    taken.insert(*fresh);
+    FlowSpec f = flow->second;
+    set_frame_field(f.frame, static_cast<Field>(field), fresh->get(static_cast<Field>(field)));
+    MegaflowSpec m;
+    m.tuple = home->tuple;
+    m.action = action;
+    m.key = parse_key(build_frame(f.frame), f.port);
+    if ((m.key & home->mask) != *fresh) return "the fill field does not reach the key";
+    std::string name = w[1] + std::to_string(i);
+    spec.flows[name] = f;
+    spec.megaflows[name] = m;
+    members.push_back(name);
+  }
+  spec.groups[w[1]] = members;
+  return "";
+}
+
 std::string parse_case(const std::string& path, CaseSpec& spec) {
   std::ifstream in(path);
   if (!in) return path + ": cannot open";
@@ -138,7 +230,8 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
     if (cmd == "suite" && w.size() == 2) {
       spec.suite = w[1];
     } else if ((cmd == "duration" || cmd == "drain" || cmd == "startup_timeout" || cmd == "rx_settle" ||
-                cmd == "max_latency" || cmd == "install_settle" || cmd == "record_quiet") && w.size() == 2) {
+                cmd == "max_latency" || cmd == "install_settle" || cmd == "record_quiet" ||
+                cmd == "megaflow_age_min") && w.size() == 2) {
       Fs t;
       bool settle = false;
       if (!(cmd == "duration" ? parse_time_settle(w[1], t, settle) : parse_time(w[1], t)))
@@ -159,6 +252,7 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
       }
       if (cmd == "max_latency") spec.check.max_latency = to_ps(t);
       if (cmd == "install_settle") spec.check.install_settle = to_ps(t);
+      if (cmd == "megaflow_age_min") spec.check.age_min = to_ps(t);
     } else if (cmd == "seed" && w.size() == 2) {
       if (!parse_number(w[1], spec.seed)) return error("bad seed");
     } else if (cmd == "partner" && w.size() >= 3) {
@@ -242,7 +336,7 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
         if (!w0 && !w1) return error("collide way must be 0, 1 or both");
         FlowKey base = parse_key(build_frame(f.frame), f.port);
         FlowKey found;
-        auto want = [&](uint32_t crc) {
+        auto want = [&](uint32_t crc, uint32_t) {
           return (!w0 || (crc & 0x7ff) == want0) && (!w1 || ((crc >> 16) & 0x7ff) == want1);
         };
         if (!search_key(base, frame_search_bits(), want, pick, found)) return error("no colliding flow found");
@@ -299,6 +393,10 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
           auto it = spec.flows.find(v);
           if (it == spec.flows.end()) return error("unknown flow " + v);
           m.key = parse_key(build_frame(it->second.frame), it->second.port);
+        } else if (k == "handle") {
+          uint64_t n;
+          if (!parse_number(v, n) || n > 0xffff) return error("bad handle");
+          m.handle = static_cast<int>(n);
         } else {
           int field = field_by_name(k);
           uint64_t value;
@@ -308,6 +406,9 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
         }
       }
       spec.megaflows[w[1]] = m;
+    } else if (cmd == "fill" && w.size() >= 3) {
+      std::string e = parse_fill(spec, w);
+      if (!e.empty()) return error(e);
     } else if (cmd == "latency" && w.size() == 3) {
       Latency l;
       l.flow = w[1];
@@ -321,7 +422,7 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
       static const std::set<std::string> verbs = {
           "send", "rxclk", "link", "partner", "tuple", "install", "remove", "reinstall", "decoy", "port", "mdio",
           "core_reset", "unlock", "reg_write", "reg_read", "agent", "inject", "flash_erase", "flash_program",
-          "flash_read", "dump"};
+          "flash_read", "dump", "expect_aged"};
       static const std::set<std::string> agent_verbs = {"restart", "silent", "resume", "retry", "remember",
                                                         "retry_remembered", "skip_sequence", "stale_session",
                                                         "bad_opcode"};
@@ -329,10 +430,11 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
       if (s.words[0] == "agent" && (s.words.size() != 2 || !agent_verbs.count(s.words[1])))
         return error("unknown agent step");
       if ((s.words[0] == "send" || s.words[0] == "inject") && s.words.size() >= 2 &&
-          !spec.flows.count(s.words[s.words[0] == "send" ? 1 : 2]))
+          !spec.flows.count(s.words[s.words[0] == "send" ? 1 : 2]) && !spec.groups.count(s.words[1]))
         return error("unknown flow in step");
       if ((s.words[0] == "install" || s.words[0] == "remove" || s.words[0] == "reinstall" ||
-           s.words[0] == "decoy") && (s.words.size() < 2 || !spec.megaflows.count(s.words[1])))
+           s.words[0] == "decoy" || s.words[0] == "expect_aged") &&
+          (s.words.size() < 2 || (!spec.megaflows.count(s.words[1]) && !spec.groups.count(s.words[1]))))
         return error("unknown megaflow in step");
       s.line = number;
       spec.steps.push_back(s);

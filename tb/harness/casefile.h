@@ -20,6 +20,7 @@ struct MegaflowSpec {
   int tuple = 0;
   uint32_t action = 0;
   flatey::FlowKey key;  // before the tuple mask is applied
+  int handle = -1;      // chosen by the agent unless the case names one
 };
 
 struct TupleSpec {
@@ -62,6 +63,7 @@ struct CaseSpec {
   flatey::CheckConfig check;
   std::map<std::string, FlowSpec> flows;
   std::map<std::string, MegaflowSpec> megaflows;
+  std::map<std::string, std::vector<std::string>> groups;  // flows and megaflows made by fill
   std::vector<TupleSpec> tuples;
   std::vector<Step> steps;
   std::vector<Latency> latencies;

@@ -203,64 +203,132 @@ void Harness::build() {
       violation("link event for port " + std::to_string(port) + " gives speed code " + std::to_string(speed) +
                 ", the link runs at " + speed_name(phy_[port]->speed()) + " Mb/s");
   };
-  agent_->on_response = [this](const ControlFrame& c, Fs) {
-    if (c.opcode == (OP_INSTALL | OP_RESPONSE) && c.status == ST_OK) check_entry(c);
+  agent_->on_response = [this](const ControlFrame& c, Fs) { megaflow_response(c); };
+  agent_->on_record = [this](const ExpiryRecord& r, Fs now) {
+    if (r.reason != EXP_AGED) return;
+    auto use = uses_.find(r.mf);
+    if (use == uses_.end()) return;
+    aged_at_[use->second.name] = now;
+    installed_.erase(use->second.name);
+    release_handle(r.mf);
   };
   agent_->on_reset_notice = [this](Fs) {
     if (ready_ == 0 || agent_->open_pending()) return;
+    // the reset emptied the table, so every handle is free and the installed
+    // megaflows go back under their own
+    std::vector<uint16_t> released;
+    for (auto& use : uses_)
+      if (!installed_.count(use.second.name)) released.push_back(use.first);
+    for (uint16_t h : released) release_handle(h);
     sim_.after(2 * US, [this] {
       agent_->renew_session();
       agent_->open_session(false);
       for (auto& item : tuples_)
         agent_->request(OP_TUPLE_SET, payload_tuple_set(item.first, item.second.active, item.second.seed,
                                                          item.second.mask));
-      for (auto& name : installed_) {
-        const MegaflowSpec& m = megaflows_.at(name);
-        agent_->request(OP_INSTALL, payload_install(m.tuple, m.action, masked(m)));
-      }
+      for (auto& name : std::set<std::string>(installed_)) install_megaflow(name);
     });
   };
 }
 
-// the SRAM words of an acknowledged install against the entry format of the
-// specification: 280 data bits, 35 to a word, with even parity in bit 35
-void Harness::check_entry(const ControlFrame& c) {
+const Expectation* Harness::request_of(const ControlFrame& response) const {
   const Expectation* request = nullptr;
   for (auto& e : checker_.expectations())
-    if (e.answered && e.answer.sequence == c.sequence && e.answer.session == c.session &&
-        e.request.opcode == OP_INSTALL)
+    if (e.answered && e.answer.sequence == response.sequence && e.answer.session == response.session &&
+        e.request.opcode == (response.opcode & 0x7f))
       request = &e;
-  if (!request || request->request.payload.size() < 5 + KEY_WIRE_BYTES || c.payload.size() < 2) return;
-  const auto& p = request->request.payload;
-  uint32_t mf = get_be(c.payload, 0, 2);
-  FlowKey key = FlowKey::from_wire(&p[5]);
-  std::vector<bool> bits(280, false);
-  for (int i = 0; i < KEY_W; i++) bits[static_cast<size_t>(i)] = key.bit(i);
-  for (int i = 0; i < 5; i++) bits[static_cast<size_t>(242 + i)] = (p[0] >> i) & 1;
-  uint32_t action = get_be(p, 2, 3);
-  for (int i = 0; i < 24; i++) bits[static_cast<size_t>(247 + i)] = (action >> i) & 1;
-  for (int w = 0; w < 8; w++) {
-    uint64_t want = 0;
-    int parity = 0;
-    for (int b = 0; b < 35; b++)
-      if (bits[static_cast<size_t>(35 * w + b)]) {
-        want |= 1ULL << b;
-        parity ^= 1;
-      }
-    want |= static_cast<uint64_t>(parity) << 35;
-    uint64_t got = sram_->word(8 * mf + static_cast<uint32_t>(w));
-    if (got != want) {
-      char text[160];
-      snprintf(text, sizeof text, "SRAM word %u of megaflow %u is %09llx after its install was answered, expected %09llx",
-               w, mf, (unsigned long long)got, (unsigned long long)want);
-      violation(text);
+  return request;
+}
+
+void Harness::release_handle(uint16_t handle) {
+  uses_.erase(handle);
+  if (!pinned_.count(handle)) handles_.release(handle);
+}
+
+// A megaflow line owns one handle from its install until its removal is
+// reported. An install naming a handle still held by another line waits.
+void Harness::install_megaflow(const std::string& name) {
+  const MegaflowSpec& m = megaflows_.at(name);
+  int handle = -1;
+  if (m.handle >= 0) {
+    auto use = uses_.find(static_cast<uint16_t>(m.handle));
+    if (use != uses_.end() && (use->second.name != name || use->second.state == HANDLE_REMOVING)) {
+      deferred_.push_back(name);
       return;
     }
+    handle = m.handle;
+  } else if (handle_of_.count(name)) {
+    auto use = uses_.find(handle_of_[name]);
+    if (use != uses_.end() && use->second.name == name && use->second.state != HANDLE_REMOVING) handle = use->first;
   }
+  if (handle < 0) handle = handles_.take();
+  uint16_t h = static_cast<uint16_t>(handle);
+  bool live = uses_.count(h) && uses_[h].state == HANDLE_LIVE;
+  uses_[h] = {name, live ? HANDLE_LIVE : HANDLE_INSTALLING};
+  handle_of_[name] = h;
+  installed_.insert(name);
+  aged_at_.erase(name);
+  agent_->request(OP_INSTALL, payload_install(m.tuple, h, m.action, masked(m)));
+}
+
+void Harness::remove_megaflow(const std::string& name) {
+  const MegaflowSpec& m = megaflows_.at(name);
+  auto it = handle_of_.find(name);
+  uint16_t h = it == handle_of_.end() ? 0xffff : it->second;
+  auto use = uses_.find(h);
+  if (use != uses_.end() && use->second.name == name) use->second.state = HANDLE_REMOVING;
+  installed_.erase(name);
+  agent_->request(OP_REMOVE, payload_remove(m.tuple, h, masked(m)));
+}
+
+// a handle comes free when its install is refused or its removal is answered
+// ok; a removal answered not found waits for the aged record
+void Harness::megaflow_response(const ControlFrame& c) {
+  uint8_t opcode = c.opcode & 0x7f;
+  if (opcode != OP_INSTALL && opcode != OP_REMOVE) return;
+  const Expectation* request = request_of(c);
+  MegaflowRequest m;
+  if (!request || !(opcode == OP_INSTALL ? decode_install(request->request.payload, m)
+                                         : decode_remove(request->request.payload, m)))
+    return;
+  auto use = uses_.find(m.handle);
+  if (use == uses_.end()) return;
+  if (opcode == OP_INSTALL && c.status == ST_OK) {
+    use->second.state = HANDLE_LIVE;
+    check_entry(m);
+  } else if (opcode == OP_INSTALL && use->second.state == HANDLE_INSTALLING) {
+    installed_.erase(use->second.name);
+    release_handle(m.handle);
+  } else if (opcode == OP_REMOVE && c.status == ST_OK && use->second.state == HANDLE_REMOVING) {
+    release_handle(m.handle);
+  }
+}
+
+// The SRAM words of an acknowledged install against the entry format of the
+// specification. The entry sits in one of the 16 slots of its two buckets,
+// since relocation moves an entry only to its other bucket.
+void Harness::check_entry(const MegaflowRequest& m) {
+  auto tuple = tuples_.find(m.tuple);
+  if (tuple == tuples_.end()) return;
+  MegaflowHash hash = megaflow_hash(m.key, m.tuple, tuple->second.seed);
+  auto want = entry_words(m.key, m.tuple, m.handle, m.action);
+  for (uint16_t bucket : {hash.bucket1, hash.bucket2})
+    for (uint32_t slot = 8u * bucket; slot < 8u * bucket + BUCKET_SLOTS; slot++) {
+      bool match = true;
+      for (uint32_t w = 0; w < 8 && match; w++) match = sram_->word(8 * slot + w) == want[w];
+      if (match) return;
+    }
+  char text[160];
+  snprintf(text, sizeof text, "no slot of buckets %u and %u holds the entry of megaflow %u after its install was answered",
+           hash.bucket1, hash.bucket2, m.handle);
+  violation(text);
 }
 
 void Harness::poll_agent() {
   agent_->poll(sim_.now());
+  std::vector<std::string> waiting;
+  waiting.swap(deferred_);
+  for (auto& name : waiting) install_megaflow(name);
   sim_.after(20 * US, [this] { poll_agent(); });
 }
 
@@ -340,7 +408,7 @@ std::string Harness::send(const std::vector<std::string>& w) {
   if (family > 1) {
     FlowKey key = parse_key(build_frame(base), flow.port);
     uint32_t want0 = front_index(key, 0), want1 = front_index(key, 1);
-    auto want = [&](uint32_t crc) { return (crc & 0x7ff) == want0 && ((crc >> 16) & 0x7ff) == want1; };
+    auto want = [&](uint32_t crc, uint32_t) { return (crc & 0x7ff) == want0 && ((crc >> 16) & 0x7ff) == want1; };
     auto keys = search_keys(key, frame_search_bits(), want, family - 1);
     if (keys.size() != family - 1) return "family too large";
     for (auto& found : keys) {
@@ -388,6 +456,17 @@ std::string Harness::execute(const Step& s) {
     return true;
   };
   int port = 0;
+
+  // a fill group stands for each of its members
+  if (w.size() >= 2 && spec_->groups.count(w[1])) {
+    for (auto& member : spec_->groups.at(w[1])) {
+      Step one = s;
+      one.words[1] = member;
+      std::string e = execute(one);
+      if (!e.empty()) return e;
+    }
+    return "";
+  }
 
   if (cmd == "send" && w.size() >= 2) return send(w);
   if (cmd == "rxclk" && port_arg(1, port) && w.size() == 3) {
@@ -474,19 +553,19 @@ std::string Harness::execute(const Step& s) {
         if (v.find("punt") != std::string::npos) punt = true;
         m.action = make_action(bitmap, punt);
       }
-    if (cmd == "remove") {
-      uint16_t seed = tuples_.count(m.tuple) ? tuples_[m.tuple].seed : 0;
-      agent_->request(OP_REMOVE, payload_remove(megaflow_slot(masked(m), seed)));
-      installed_.erase(w[1]);
-    } else {
-      agent_->request(OP_INSTALL, payload_install(m.tuple, m.action, masked(m)));
-      installed_.insert(w[1]);
-    }
+    if (cmd == "remove")
+      remove_megaflow(w[1]);
+    else
+      install_megaflow(w[1]);
+    return "";
+  }
+  if (cmd == "expect_aged" && w.size() == 2) {
+    if (!aged_at_.count(w[1])) return "megaflow " + w[1] + " has not been reported aged";
     return "";
   }
   if (cmd == "decoy" && w.size() >= 3) {
-    // a megaflow in the slot that the target's key probes in tuple u; it
-    // lives in the tuple with the widest mask, so that a key for any slot exists
+    // a megaflow that a probe of the target's key in tuple u reads; it lives
+    // in the tuple with the widest mask, so that a key for any bucket exists
     auto it = megaflows_.find(w[1]);
     if (it == megaflows_.end()) return "unknown megaflow " + w[1];
     uint64_t u = 0;
@@ -509,9 +588,10 @@ std::string Harness::execute(const Step& s) {
       }
       return "bad decoy setting " + w[i];
     }
+    // the decoy shares the target's first bucket and fingerprint in tuple u
     auto probed = tuples_.find(static_cast<int>(u));
     if (probed == tuples_.end()) return "decoy tuple not set";
-    uint16_t slot = megaflow_slot(it->second.key & probed->second.mask, probed->second.seed);
+    MegaflowHash target = megaflow_hash(it->second.key & probed->second.mask, probed->first, probed->second.seed);
     if (in < 0) {
       size_t widest = 0;
       for (auto& t : tuples_) {
@@ -525,9 +605,11 @@ std::string Harness::execute(const Step& s) {
     auto home = tuples_.find(in);
     if (home == tuples_.end()) return "no tuple for the decoy";
     FlowKey base = it->second.key & home->second.mask;
-    uint16_t seed = home->second.seed;
     FlowKey found;
-    auto want = [&](uint32_t crc) { return static_cast<uint16_t>((crc >> 16) ^ seed) == slot; };
+    auto want = [&](uint32_t h, uint32_t g) {
+      MegaflowHash d = megaflow_hash_of(h, g, home->first, home->second.seed);
+      return d.bucket1 == target.bucket1 && d.fingerprint == target.fingerprint;
+    };
     if (!search_key(base, mask_search_bits(home->second.mask), want, 0, found)) return "no decoy found";
     MegaflowSpec decoy;
     decoy.tuple = in;
@@ -535,8 +617,7 @@ std::string Harness::execute(const Step& s) {
     decoy.key = found;
     std::string name = w[1] + "_decoy" + std::to_string(u);
     megaflows_[name] = decoy;
-    installed_.insert(name);
-    agent_->request(OP_INSTALL, payload_install(decoy.tuple, decoy.action, found));
+    install_megaflow(name);
     return "";
   }
   if (cmd == "port" && port_arg(1, port) && w.size() == 3) {
@@ -711,6 +792,11 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
     agent_->request(OP_TUPLE_SET, payload_tuple_set(t.tuple, t.active, t.seed, t.mask));
   }
   megaflows_ = spec.megaflows;
+  for (auto& m : megaflows_)
+    if (m.second.handle >= 0) {
+      pinned_.insert(static_cast<uint16_t>(m.second.handle));
+      handles_.hold(static_cast<uint16_t>(m.second.handle));
+    }
 
   for (auto& step : spec_->steps) {
     const Step* s = &step;

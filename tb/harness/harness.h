@@ -53,7 +53,12 @@ class Harness {
   std::string send(const std::vector<std::string>& w);
   void final_dump();
   void poll_agent();
-  void check_entry(const flatey::ControlFrame& response);
+  const flatey::Expectation* request_of(const flatey::ControlFrame& response) const;
+  void install_megaflow(const std::string& name);
+  void remove_megaflow(const std::string& name);
+  void megaflow_response(const flatey::ControlFrame& response);
+  void release_handle(uint16_t handle);
+  void check_entry(const flatey::MegaflowRequest& install);
   void wait_for(const std::function<bool()>& done, Fs limit);
   void open_rx(int port);
   void close_rx(int port, Fs at);
@@ -88,6 +93,17 @@ class Harness {
   std::map<std::string, MegaflowSpec> megaflows_;
   std::set<flatey::FlowKey> keys_;
   std::set<std::string> installed_;
+  enum HandleState { HANDLE_INSTALLING, HANDLE_LIVE, HANDLE_REMOVING };
+  struct HandleUse {
+    std::string name;
+    HandleState state;
+  };
+  HandlePool handles_;
+  std::set<uint16_t> pinned_;
+  std::map<uint16_t, HandleUse> uses_;
+  std::map<std::string, uint16_t> handle_of_;
+  std::map<std::string, Fs> aged_at_;
+  std::vector<std::string> deferred_;
   uint32_t next_tag_ = 1;
   uint64_t frames_offered_ = 0, frames_received_ = 0, violations_ = 0;
   bool reboot_seen_ = false;
