@@ -15,7 +15,7 @@ Testbench
    * - Part
      - Content
    * - ``refmodel/``
-     - reference model: flow key parser, hashes, front table, megaflow table, tuples and their probe order, installs, sweeps, expiry records, sessions and the replay cache, control-frame format, and the checker that compares outcomes
+     - reference model: flow key parser, hashes (with the megaflow hash and the SRAM entry layout), front table, megaflows by handle, tuples and their probe order, installs, sweeps, expiry records, sessions and the replay cache, control-frame format, and the checker that compares outcomes
    * - ``refmodel/test/``
      - unit tests of the reference model on hand-made cases, including logs with planted faults that the checker must reject
    * - ``tb/harness/sim.*``
@@ -31,9 +31,9 @@ Testbench
    * - ``tb/harness/flash.*``
      - 128-Mbit SPI NOR flash in mode 0 behind ``USRMCLK``
    * - ``tb/harness/agent.*``
-     - the switch agent: sessions, sequenced requests with retransmission, record acknowledgement, counter dump
+     - the switch agent: sessions, sequenced requests with retransmission, record acknowledgement, counter dump, and the pool of megaflow handles
    * - ``tb/harness/casefile.*``, ``search.*``
-     - case-file parser, and the search for flows and megaflows that share a hash slot
+     - case-file parser, and the search for flows that share a front slot and for megaflows that share a bucket or a fingerprint
    * - ``tb/harness/harness.*``, ``main.cpp``
      - the run of one case, and the driver that runs the cases in separate processes
    * - ``tb/prims/``
@@ -67,7 +67,7 @@ Each PHY answers on its management bus at its own address, port p at address p u
 
 The SRAM answers a read at edge k with its word from edge k+2 plus the clock-to-output time until edge k+3 plus the output hold time. A write command at edge k takes its data at edge k+2, on the bytes whose ``BW#`` was low with the command, as the pipelined parts with ``ADV/LD#`` do (``--sram-write-latency 0`` takes it at the command's own edge instead). ``ADV/LD#`` high continues a burst of four with a linear address, and ``CEN#`` high ignores the edge. A write command within two cycles of a read, write data not driven on every written bit, and the card driving ``DQ`` while the SRAM drives it are violations. Words never written read as noise, since the card must never use them.
 
-A zero-delay run leaves out the delays that the SRAM controller's capture timing counts on, so the model places the card's output cells (4 ns), the board traces (0.5 ns each way) and the driver enable (1 ns) of *Timing budget* between the card's pins and the part. The SRAM therefore sees each edge 4.5 ns after the card launches it, and its read data reaches the card's pins 0.5 ns after it leaves the part. Between the hold time of one word and the clock-to-output time of the next the model drives the inverse of the old word, so that a capture in that window cannot pass. After each acknowledged install the harness also compares the eight SRAM words of the entry with the entry format of *Specification*.
+A zero-delay run leaves out the delays that the SRAM controller's capture timing counts on, so the model places the card's output cells (4 ns), the board traces (0.5 ns each way) and the driver enable (1 ns) of *Timing budget* between the card's pins and the part. The SRAM therefore sees each edge 4.5 ns after the card launches it, and its read data reaches the card's pins 0.5 ns after it leaves the part. Between the hold time of one word and the clock-to-output time of the next the model drives the inverse of the old word, so that a capture in that window cannot pass. After each acknowledged install the harness also looks for the eight SRAM words of the entry, in the entry format of *Specification*, in the 16 slots of its two buckets, and fails if no slot holds them. Relocation moves an entry only to its other bucket, so the entry is there whatever moved after it, unless a later request removed it, in which case the search is skipped.
 
 The flash model takes its clock from the ``USRMCLK`` instance, samples MOSI on the rising edge and shifts MISO out on the falling edge. It supports read, fast read, identification, status, write enable and disable, page program, 4-KB, 32-KB and 64-KB erase. A command while busy, a program or erase without write enable, and any program or erase inside the golden image are violations. ``reboot_n`` falling while the flash is busy is a violation.
 
@@ -106,7 +106,7 @@ The flash model takes its clock from the ``USRMCLK`` instance, samples MOSI on t
 Reference model
 ---------------
 
-For every good frame the model computes the flow key by the rules of *Specification*, flow key (OpenFlow Switch Specification 1.0.0, section 3.4), the front lookup in both ways, the megaflow lookup over the active tuples in descending order of their hit counts, and the result. A megaflow hit installs an exact entry by the four cases of *Specification*, install, and every eviction, stale purge, replacement, dropped install and half-range export makes an expiry record. The model also executes the agent's requests with the session, sequence and replay rules of *Control frames*, and encodes punts, responses, record frames and dump entries.
+For every good frame the model computes the flow key by the rules of *Specification*, flow key (OpenFlow Switch Specification 1.0.0, section 3.4), the front lookup in both ways, the megaflow lookup over the active tuples in descending order of their hit counts, and the result. The model keeps megaflows by handle and by (tuple, masked key), and does not place them in buckets, so it knows which handle a probe finds but not which slot holds it. A megaflow hit installs an exact entry by the four cases of *Specification*, install, and every eviction, stale purge, replacement, dropped install and half-range export makes an expiry record. The model also executes the agent's requests with the session, sequence and replay rules of *Control frames*, and encodes punts, responses, record frames and dump entries.
 
 This nominal model processes events one at a time at the instant they happen, which is one possible timing of the card. The card's own timing decides which packet a race lands on (whether the second frame of a new flow meets the entry of the first, or whether a frame is looked up before or after a removal), and that is not predictable from the pins. The harness therefore compares only outcomes that every legal timing shares. The nominal figures (front hits, megaflow hits, the probe position of each hit) are printed with each case and are not compared.
 
@@ -140,8 +140,17 @@ A megaflow's validity is known to the checker only as a window: it may be valid 
      - after every removal has been answered, no entry may name a removed parent, whatever the timing
      - two entries hold one key, an entry is not at its hash index, its parent is not installed, or its key or action differs from its parent
    * - responses
-     - requests execute in sequence order, so every status except busy is fixed by the requests before it
-     - a status outside the allowed set, a wrong megaflow index, a wrong expected sequence, or a replayed response that differs from the first
+     - requests execute in sequence order, so every status is fixed by the requests before it, except the few of `Megaflow statuses`_
+     - a status outside the allowed set, a wrong handle, a wrong expected sequence, or a replayed response that differs from the first
+   * - counts per handle
+     - a front entry counts only frames decided by its parent, unless two megaflows that match the flow are valid at once (*Specification*, install, case 2)
+     - for a flow whose megaflows never overlap in request order, the packets or bytes under one handle fall outside the range allowed by the frames that only that handle can have forwarded
+   * - removal reports
+     - step 1 of the removal protocol lets exactly one removal of a megaflow proceed
+     - an aged record names a handle whose agent removal was answered ok, or an agent removal answered not found is never followed by an aged record of its handle
+   * - ageing of a new megaflow
+     - the valid and used bits of a handle are set together, so the walk needs two visits to remove a megaflow
+     - where a case gives ``megaflow_age_min``, an aged record comes earlier than that after the install, or a frame offered within that time of the install is not forwarded
    * - records
      - a record sequence number names one record for good
      - a record is sent again with other contents, or names a flow never offered or a megaflow that never matched it
@@ -150,6 +159,17 @@ A megaflow's validity is known to the checker only as a window: it may be valid 
      - a copy of a bounded flow leaves later than its bound
 
 The range of a flow's counters is exact when every frame's outcome is resolved by what left the card. It widens by one frame for each frame whose outcome is ambiguous (a frame that may have been dropped for want of a record credit and may instead have had all its copies dropped at egress, or a frame in flight at a core reset). Counts made before a core reset are only checked from above, because the reset loses the table and the unacknowledged records. Records that arrive after the final dump began and repeat a dumped entry's counts exactly are counted once, since traffic has stopped and an ageing sweep may expire an entry that the dump has already read.
+
+Megaflow statuses
+~~~~~~~~~~~~~~~~~
+
+The agent of the harness chooses the handle of every install. Each ``megaflow`` line of a case owns one handle from its install until its removal is reported, by a response with status ok or by an aged record, and only then does the handle go back to the pool. A released handle is used again before a fresh one, so that reuse is exercised, and fresh handles are spread over all 16 bits. A line that names its handle (``handle=``) waits, if another line still holds that handle, until it is released. After a core reset every installed line is installed again under its own handle.
+
+The model decides bad argument, busy, handle in use, exists (with the handle found) and not found in the order of *Specification*, agent install. Three outcomes depend on timing that the pins do not show, and the checker widens the allowed set for them alone.
+
+* Busy is allowed for an install naming a handle, or a tuple set of a tuple, whose megaflow's removal was sent and not yet answered, because the handle stays quarantined until step 5. It is also allowed for installs and tuple sets within 2 ms of a reset notice.
+* Not found is allowed for a removal that the model accepts, because the walk may have removed the megaflow first. The check then requires an aged record of that handle before the case ends.
+* Full is the one status that the model cannot decide, since it does not place entries. The checker accepts it only when at least 16 megaflows that may be valid at the install have one of the install's two buckets among their own, because both buckets can be full only then. The install is then treated as refused. Any other status full fails the case.
 
 A copy may be missing without a failure only where the case or the harness allows it.
 
@@ -191,14 +211,16 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - offset of the card's oscillator
    * - ``option ...``
      - ``punt_may_drop``, ``ingress_may_drop``, ``no_record_may_drop``, ``egress_may_drop=PORTS``, ``full_dump``, ``no_dump``
-   * - ``max_latency``, ``install_settle``, ``record_quiet``
-     - checker windows
+   * - ``max_latency``, ``install_settle``, ``record_quiet``, ``megaflow_age_min``
+     - checker windows; ``megaflow_age_min`` is the shortest megaflow ageing period that the case's register settings allow
    * - ``tuple T seed=S fields=F,F/n,...``
      - a tuple set at the start, with whole fields or address prefixes in its mask
    * - ``flow NAME port=P field=value ...``
      - a frame template; ``collide=0:F``, ``1:F`` or ``both:F`` makes it share a front slot with flow F
-   * - ``megaflow NAME tuple=T action=PORTS[,punt] from=FLOW``
-     - a megaflow whose masked key comes from a flow
+   * - ``megaflow NAME tuple=T action=PORTS[,punt] from=FLOW [handle=H]``
+     - a megaflow whose masked key comes from a flow, under a handle of the agent's choice or the one given
+   * - ``fill NAME count=N tuple=T action=PORTS from=FLOW near=MEGAFLOW [field=F]``
+     - flows and megaflows ``NAME0`` onward, made from FLOW by changing field F (by default the first of ``nw_dst``, ``nw_src``, ``tp_dst``, ``tp_src``, ``dl_dst``, ``dl_src`` in the tuple's mask) so that the first bucket of the first half is the first bucket of MEGAFLOW and that of the second half its second bucket. Installed in order, 16 of them fill both buckets, and later installs there relocate. A step naming NAME applies to every member
    * - ``latency FLOW TIME``
      - a latency bound on every copy of the flow
 
@@ -213,7 +235,9 @@ A case file is a list of lines. Definitions come first and the timed steps after
    * - ``install``, ``remove``, ``reinstall NAME action=``
      - agent megaflow requests
    * - ``decoy MEGAFLOW tuple=T [in=U]``
-     - installs a megaflow of tuple U (by default the active tuple with the widest mask) in the slot that the megaflow's key probes in tuple T, so that a probe reads an entry there and does not match
+     - installs a megaflow of tuple U (by default the active tuple with the widest mask) whose first bucket and fingerprint are those of the megaflow's key in tuple T, so that a probe of tuple T reads its entry and does not match
+   * - ``expect_aged MEGAFLOW``
+     - fails unless an aged record has named the megaflow's handle since its last install
    * - ``tuple``, ``reg_write``, ``reg_read``, ``mdio``, ``port P down|up|speed=S``, ``core_reset``, ``inject``, ``flash_erase``, ``flash_program``, ``flash_read``, ``dump``
      - agent requests
    * - ``agent restart|retry|remember|retry_remembered|skip_sequence|stale_session|bad_opcode|silent|resume``
@@ -228,7 +252,7 @@ Cases whose partners, clock offsets, seed and settling time are the same share o
 Cases
 -----
 
-The design review findings are numbered as in *Design review*.
+The design review findings are numbered as in *Design review*, those of the review of the megaflow placement change as M1 to M4.
 
 .. list-table::
    :header-rows: 1
@@ -251,11 +275,11 @@ The design review findings are numbered as in *Design review*.
      - 1, 19
      - ci
    * - ``eighth_tuple``
-     - megaflow hits at the eighth tuple in probe order, with an occupied slot read in each of the seven before it
+     - megaflow hits at the eighth tuple in probe order, with the entry of a fingerprint twin read in each of the seven before it
      - 4
      - ci
    * - ``full_misses``
-     - full misses punted with the ingress port and reason no match, some after reading occupied slots
+     - full misses punted with the ingress port and reason no match, some after reading the entries of fingerprint twins
      - none
      - ci
    * - ``churn_second_behind``
@@ -302,6 +326,26 @@ The design review findings are numbered as in *Design review*.
      - a receive clock stopping in mid-frame and returning; only that port is affected
      - 2
      - ci
+   * - ``mf_relocation_probe_load``
+     - sixteen megaflows fill both buckets of another, whose install and eight more relocate while misses near the miss bar probe eight tuples and hit the relocated megaflows in the eighth; every frame and count checked
+     - none
+     - ci
+   * - ``mf_reset_sram``
+     - SRAM resets during relocating installs, during an install look-up that reads a fingerprint twin, and during ageing walks over 48 idle megaflows; every request answered, relocation after the walks, megaflows installed after the resets age out
+     - M1
+     - ci
+   * - ``mf_removal_races_walk``
+     - agent removals of 40 idle megaflows racing the walk's removals of the same megaflows; exactly one removal of each reported
+     - M2
+     - ci
+   * - ``mf_reinstall_counts``
+     - a megaflow removed and reinstalled under another handle with another action, three times, over a live flow and a churning one; counts checked per handle
+     - M3
+     - ci
+   * - ``mf_reused_handle_ageing``
+     - eight megaflows installed under handles just freed by ageing, right after a walk has started, with a frame every 150 us; none ages within one period
+     - M4
+     - ci
    * - ``agent_restart``
      - a restarted agent opens a session with any sequence number; old session refused, replay, sequence gap, bad opcode
      - 14
@@ -319,7 +363,7 @@ The design review findings are numbered as in *Design review*.
      - 12, 19
      - release
    * - ``bar_misses``
-     - second bar: 1.25 million full misses a second, each reading eight entries
+     - second bar: 1.25 million full misses a second, each probing eight tuples, half of them reading the entries of eight fingerprint twins and half of two
      - none
      - release
    * - ``bar_latency``
@@ -335,7 +379,7 @@ The design review findings are numbered as in *Design review*.
      - 1, 8
      - release
 
-Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one (see `Limits`_). The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
+Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx`` and ``mf_reset_sram``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one (see `Limits`_). The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
 
 Running
 -------
@@ -399,7 +443,7 @@ Each check was seen to fail on a bad input.
    * - Check
      - Bad input that fails it
    * - reference model checker
-     - logs with a copy at the wrong port, two frames of a flow reordered, a missing copy, a duplicate copy, a packet missing from the counters, a duplicate entry, a count made twice, and a wrong megaflow index in an install response (``refmodel-test``). ``checker_punt_rate`` rejects a missing punt copy with no rate limit, and with sparse punts before and after a core reset, and accepts one in a burst beyond the bucket and in the backlog after a core reset
+     - logs with a copy at the wrong port, two frames of a flow reordered, a missing copy, a duplicate copy, a packet missing from the counters, a duplicate entry, a count made twice, a wrong handle in an install response and in a response with status exists, status full with only 15 megaflows sharing the install's buckets, an aged record after an agent removal answered ok, a removal answered not found with no aged record, a new megaflow aged and a frame punted within its first ageing period, and the counts of a reinstalled handle exported under the removed one (``refmodel-test``). ``checker_punt_rate`` rejects a missing punt copy with no rate limit, and with sparse punts before and after a core reset, and accepts one in a burst beyond the bucket and in the backlog after a core reset
    * - checker against an emulated card
      - a second reference model stands in for the card, with delayed requests, lookups, copies and removal answers, over 400 frames with removals and reinstalls and a full dump. It passes, and with one packet taken out of one entry it fails with exactly that flow's counters (``refmodel-test``)
    * - PHY transmit monitor
@@ -422,11 +466,13 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * Register names in the cases (``punt_rate``, ``sweep_interval``, ``record_timeout`` and others) map to addresses in ``tb/harness/casefile.cpp`` that follow the core register block. The card MAC address is taken as its reset value 02:00:00:00:00:01. The checker takes the addresses and reset values of the punt rate and burst from ``refmodel/checker.h``.
 * A real start-up takes the power-on count (2.6 ms), the PHY reset (10.5 ms) and 1 ms of receive clock stability, about 15 ms of simulated time and 40 s of run time. ``flatey_top`` has no parameters that shorten them, so the Verilator run pays this once for each group of cases, and the Icarus check presets the power-on counter by its hierarchical name.
 * Whether a transfer really met the first cycle after a reset is not observed at the pins. The cases keep traffic waiting across every release, which makes it likely, and coverage of that cycle needs the RTL's internal signals.
-* Megaflow ageing is slow at its reset settings and no case waits for it; a megaflow removed by ageing would show up as an unexpected punt.
+* Megaflow ageing is slow at its reset settings. The ``mf_`` cases that test the walk shorten the sweep interval, and the checker learns of a removal by ageing only from its aged record, which may come up to 2 ms after the walk's step 1, so a frame in that window may be punted.
+* Whether an SRAM reset really met a relocation, a look-up or a walk read is not observed at the pins. ``mf_reset_sram`` repeats the reset at several offsets after each request, and would fail by an unanswered request or a megaflow that never ages if a read were lost.
+* ``megaflow_age_min`` is set by hand from the sweep interval and the time a walk takes, and the checker does not derive it from the register writes.
 * The hit-count order of tuples is not compared, only its effect through the outcome of each frame. The eighth-tuple case relies on the card counting megaflow hits per tuple.
 * A flow counter reaching half its range is not reached in any case.
 * The transport ports are taken only when the whole TCP header (20 bytes), UDP header (8 bytes) or ICMP header (8 bytes) lies in the frame, which is one reading of *Specification*, flow key. No case sends a frame that the other reading would parse differently.
 * The agent acknowledges records from the first sequence number it sees after each reset, so a lost first record frame after a reset would be acknowledged unseen. No case loses that frame.
 * Frames a partner faster than the card cannot deliver are not counted by the harness; the release runs do not yet report drops against the clock offsets (finding 11).
-* Hash placement (finding 15) has no test.
+* Placement capacity is measured by the unit testbench ``tb/unit/megaflow_table``, which fills the engine and the install manager from empty with random keys of eight tuples against a zero-latency SRAM model and prints how many megaflows were placed at the first refusal and when refusals reach 1% of installs. The top level fills only a few buckets.
 * A frame lost uncounted during a core reset is allowed up to the reset notice, and the statistics counters are not compared, so the frames that the MAC drops during the clear passes (finding 25) pass unnoticed.
