@@ -238,6 +238,8 @@ module tb_megaflow_engine;
   logic fence_done = 1'b0;
   logic random_inst = 1'b0;
   logic random_credit = 1'b0;
+  int race_first = -10;
+  logic race_seen = 1'b0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -303,6 +305,12 @@ module tb_megaflow_engine;
         end else begin
           fail("pending kind from the megaflow engine");
         end
+        if (strict && hit && mres_kind != RES_PUNT && tuple == 3) begin
+          if (model_hits[3] == 1022)
+            race_first = cycle;
+          else if (model_hits[3] == 1023 && race_first == cycle - 1)
+            race_seen = 1'b1;
+        end
         if (strict && hit && mres_kind != RES_PUNT)
           count_hit(int'(tuple));
         out_busy[mres_tag] = 1'b0;
@@ -331,7 +339,8 @@ module tb_megaflow_engine;
   // drivers
   int next_tag = 0;
 
-  task automatic send_miss(input logic [KEY_W-1:0] key);
+  // miss_valid stays high from one streamed miss to the next; the caller drops it
+  task automatic stream_miss(input logic [KEY_W-1:0] key);
     int tag;
     while (out_busy[next_tag % 64]) next_tag++;
     tag = next_tag % 64;
@@ -351,6 +360,10 @@ module tb_megaflow_engine;
     miss_tag   = TAG_W'(tag);
     @(posedge clk);
     while (!miss_ready) @(posedge clk);
+  endtask
+
+  task automatic send_miss(input logic [KEY_W-1:0] key);
+    stream_miss(key);
     @(negedge clk);
     miss_valid = 1'b0;
   endtask
@@ -888,6 +901,80 @@ module tb_megaflow_engine;
       check_order("after 10 more hits on tuple 6", 3, 0);
       hit_run(5, 250);
       check_order("after 250 more hits on tuple 5", 5, 0);
+    end
+
+    // two hits on one tuple finishing in consecutive cycles at a count of 1022:
+    // the first brings it to 1023 and the second must halve every count
+    $display("phase: hit-count wrap race");
+    begin
+      logic [KEY_W-1:0] judge_key;
+      logic [MF_W-1:0]  judge_slot [2];
+      int               attempts;
+      int               found;
+      int               expect_first;
+      for (int t = 0; t < 8; t++)
+        if (t != 3 && t != 5)
+          set_tuple(t, 1'b0, model_seed[t], model_mask[t]);
+      found = 0;
+      while (!found) begin
+        judge_key = random_key();
+        judge_slot[0] = megaflow_slot(judge_key & model_mask[3], model_seed[3]);
+        judge_slot[1] = megaflow_slot(judge_key & model_mask[5], model_seed[5]);
+        found = judge_slot[0] != judge_slot[1] && !model_valid[judge_slot[0]] && !model_valid[judge_slot[1]];
+      end
+      sram_mem[judge_slot[0]] = entry_data(random_key() & model_mask[3], TUPLE_W'(3), 24'($urandom));
+      sram_mem[judge_slot[1]] = entry_data(random_key() & model_mask[5], TUPLE_W'(5), 24'($urandom));
+      set_valid(judge_slot[0], 1'b1);
+      set_valid(judge_slot[1], 1'b1);
+      // one active tuple, so a full miss finishes without an sram read; each
+      // round puts two hits behind a few full misses and keeps full misses
+      // streaming while the hits return, to crowd the finish stage
+      set_tuple(5, 1'b0, model_seed[5], model_mask[5]);
+      set_tuple(3, 1'b1, model_seed[3], model_mask[3]);
+      ready_percent = 100;
+      gap_percent = 0;
+      latency_max = 1;
+      attempts = 0;
+      while (!race_seen && attempts < 20000) begin
+        int lead;
+        attempts++;
+        lead = 4 + ($urandom % 4);
+        latency_min = 3 + ($urandom % 6);
+        for (int n = 0; n < lead + 2 + 24; n++) begin
+          logic [KEY_W-1:0] key;
+          key = random_key();
+          if (n == lead || n == lead + 1) begin
+            int m;
+            m = $urandom % mf_count;
+            while (mf_tuple[m] != 3) m = $urandom % mf_count;
+            key = (key & ~model_mask[3]) | (mf_key[m] & model_mask[3]);
+          end
+          stream_miss(key);
+        end
+        @(negedge clk);
+        miss_valid = 1'b0;
+        wait_idle(2000);
+      end
+      ready_percent = 70;
+      gap_percent = 25;
+      latency_min = 3;
+      latency_max = 16;
+      set_tuple(5, 1'b1, model_seed[5], model_mask[5]);
+      hit_run(5, 300);
+      $display("  race %s after %0d attempts, counts: tuple 3 %0d, tuple 5 %0d",
+               race_seen ? "exercised" : "not exercised", attempts, model_hits[3], model_hits[5]);
+      if (!race_seen)
+        fail("two hits on one tuple never finished in consecutive cycles at a count of 1022");
+      expect_first = model_hits[3] > model_hits[5] ? 0 : 1;
+      read_log_count = 0;
+      reads_before = sram_reads;
+      send_miss(judge_key);
+      wait_idle(2000);
+      if (sram_reads - reads_before != 2)
+        fail($sformatf("judge probe took %0d sram reads, expected 2", sram_reads - reads_before));
+      else if (read_log[0] != judge_slot[expect_first])
+        fail($sformatf("after the wrap race tuple %0d was probed first, counts 3: %0d 5: %0d",
+                       expect_first ? 3 : 5, model_hits[3], model_hits[5]));
     end
 
     repeat (4) @(posedge clk);
