@@ -768,8 +768,8 @@ module host_ctrl
       OP_REG_READ:  need_plen = 16'd4;
       OP_REG_WRITE: need_plen = 16'd8;
       OP_TUPLE:     need_plen = 16'd35;
-      OP_INSTALL:   need_plen = 16'd36;
-      OP_REMOVE:    need_plen = 16'd2;
+      OP_INSTALL:   need_plen = 16'd38;
+      OP_REMOVE:    need_plen = 16'd35;
       OP_DUMP:      need_plen = 16'd3;
       OP_PORT:      need_plen = 16'd3;
       OP_MDIO:      need_plen = 16'd6;
@@ -784,7 +784,7 @@ module host_ctrl
         args_check = args_check && arg_addr[31:16] == 16'd0 && arg_addr[1:0] == 2'd0;
       OP_TUPLE:
         args_check = args_check && pb[0] < 8'd32 && pb[1] < 8'd2;
-      OP_INSTALL:
+      OP_INSTALL, OP_REMOVE:
         args_check = args_check && pb[0] < 8'd32;
       OP_DUMP:
         args_check = args_check && pb[0][7:4] == 4'd0 && pb[2] != 8'd0
@@ -1268,16 +1268,16 @@ module host_ctrl
                   ag_tuple  <= pb[0][4:0];
                   ag_active <= pb[1][0];
                   ag_seed   <= {pb[2], pb[3]};
-                  ag_action <= {pb[2], pb[3], pb[4]};
-                  ag_mf     <= {pb[0], pb[1]};
+                  ag_action <= {pb[4], pb[5], pb[6]};
+                  ag_mf     <= {pb[2], pb[3]};
                   case (opcode)
                     OP_INSTALL: begin
                       ag_op  <= 2'd0;
-                      ag_key <= payload_key(fb, 5);
+                      ag_key <= payload_key(fb, 7);
                     end
                     OP_REMOVE: begin
                       ag_op  <= 2'd1;
-                      ag_key <= '0;
+                      ag_key <= payload_key(fb, 4);
                     end
                     default: begin
                       ag_op  <= 2'd2;

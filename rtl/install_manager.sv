@@ -30,6 +30,21 @@ module install_manager
   input  logic [MF_W-1:0]        wack_entry,
   input  logic                   sram_up,
 
+  // fingerprint table and entry reads through the engine
+  output logic                   fp_rd_valid,
+  output logic [BUCKET_W-1:0]    fp_rd_bucket,
+  input  logic [71:0]            fp_rd_word,
+  output logic                   fp_we,
+  output logic [MF_W-1:0]        fp_wr_slot,
+  output logic [FP_FIELD_W-1:0]  fp_wr_field,
+  output logic                   ir_valid,
+  input  logic                   ir_ready,
+  output logic [MF_W-1:0]        ir_entry,
+  input  logic                   ip_valid,
+  input  logic [1:0]             ip_beat,
+  input  logic [71:0]            ip_data,
+  input  logic                   mf_clear_busy,
+
   // tuple set and read
   output logic                   tset_valid,
   output logic [TUPLE_W-1:0]     tset_tuple,
@@ -78,42 +93,51 @@ module install_manager
 );
 
   localparam logic [3:0] ST_OK        = 4'd0;
-  localparam logic [3:0] ST_COLLISION = 4'd3;
+  localparam logic [3:0] ST_EXISTS    = 4'd3;
   localparam logic [3:0] ST_BUSY      = 4'd4;
   localparam logic [3:0] ST_BAD_ARG   = 4'd5;
-  localparam logic [3:0] ST_NO_ENTRY  = 4'd7;
+  localparam logic [3:0] ST_NOT_FOUND = 4'd7;
+  localparam logic [3:0] ST_FULL      = 4'd10;
+  localparam logic [3:0] ST_IN_USE    = 4'd11;
 
-  localparam int ENTRY_W    = 280;
+  localparam int WORDS_W    = 8 * 36;
   localparam int FIFO_AW    = 9;
   localparam int FIFO_DEPTH = 1 << FIFO_AW;
+  localparam int QUEUE_W    = 1 + 2 * MF_W;
+  localparam int SEQS       = 16;
   localparam int SWEEP_W    = FRONT_IDX_W + 1;
+  localparam int PATH_AW    = 8;
+  localparam int GEN_W      = 10;
+  localparam int MARK_AW    = 10;
+  localparam int COUNT_W    = MF_W + 1;
 
   typedef enum logic [4:0] {
     S_CLEAR,
     S_IDLE,
-    S_TUP_WAIT0,
-    S_TUP_WAIT1,
-    S_INST_CHECK,
-    S_INST_HASH,
-    S_INST_READ,
-    S_INST_WAIT,
-    S_INST_DECIDE,
-    S_ACK,
-    S_TSET_WAIT,
+    S_PREP,
+    S_DECIDE,
     S_TSET,
-    S_REMOVE_READ,
-    S_REMOVE_WAIT,
-    S_REMOVE_DECIDE,
-    S_SCAN_READ,
-    S_SCAN_WAIT,
-    S_SCAN_DECIDE,
-    S_SCAN_APPLY,
-    S_DRAIN_READ,
-    S_DRAIN_WAIT,
-    S_DRAIN_TUPLE,
-    S_DRAIN_TUPLE_WAIT,
-    S_DRAIN_COUNT,
-    S_DRAIN_RESPOND
+    S_LOOKUP,
+    S_CAND,
+    S_LREAD,
+    S_LCHECK,
+    S_PLACE,
+    S_SPICK,
+    S_SREAD,
+    S_SHASH,
+    S_SOTHER,
+    S_MPATH,
+    S_MREAD,
+    S_MWRITE,
+    S_MWACK,
+    S_MMARK,
+    S_WNEW,
+    S_WACK,
+    S_REPLY,
+    S_WFP,
+    S_WREAD,
+    S_WCHECK,
+    S_DRAIN
   } seq_state_t;
 
   typedef enum logic [2:0] {
@@ -124,163 +148,391 @@ module install_manager
     B_DRAIN
   } batch_state_t;
 
-  typedef enum logic [1:0] {
-    W_IDLE,
-    W_BEATS,
-    W_ACK,
-    W_DOWN
-  } write_state_t;
-
-  seq_state_t   seq;
+  seq_state_t   state;
   batch_state_t batch;
-  write_state_t wstate;
+  logic [3:0]   step;
+  logic [3:0]   reply;
 
   // captured request
+  logic [1:0]          op_r;
   logic [15:0]         seq_r;
   logic [TUPLE_W-1:0]  tuple_r;
   logic                active_r;
   logic [15:0]         seed_r;
   logic [KEY_W-1:0]    key_r;
   logic [ACTION_W-1:0] action_r;
-  logic [MF_W-1:0]     mf_r;
+  logic [MF_W-1:0]     handle_r;
 
-  // bitmaps and the tuple of each megaflow; every block ram output is
-  // registered once more because its clock-to-output leaves no room for logic
-  logic                v_we, v_wd, v_q, v_qq;
-  logic [MF_W-1:0]     v_addr;
-  logic                q_we, q_wd, q_q, q_qq;
-  logic [MF_W-1:0]     q_addr;
-  logic                ua_we, ua_wd, ua_q, ua_qq;
-  logic [MF_W-1:0]     ua_addr;
-  logic                ub_we;
-  logic [MF_W-1:0]     ub_addr;
-  logic                t_we;
-  logic [TUPLE_W-1:0]  t_wd, t_q, t_qq;
-  logic [MF_W-1:0]     t_addr;
+  // valid and quarantine bitmaps; every block ram output is registered once
+  // more because its clock-to-output leaves no room for logic
+  logic            bm_we_valid, bm_wd_valid;
+  logic            bm_we_quar, bm_wd_quar;
+  logic            bm_we_used, bm_wd_used;
+  logic            clearing;
+  logic            act_install;
+  logic            act_remove;
+  logic            act_keep;
+  logic            act_drain;
+  logic [MF_W-1:0] bm_addr;
+  logic            valid_q, valid_qq;
+  logic            quar_q, quar_qq;
+  logic            used_seen;
 
-  always_ff @(posedge clk) begin
-    v_qq  <= v_q;
-    q_qq  <= q_q;
-    ua_qq <= ua_q;
-    t_qq  <= t_q;
-  end
-
-  (* no_rw_check *) logic                valid_mem      [MF_ENTRIES];
-  (* no_rw_check *) logic                quarantine_mem [MF_ENTRIES];
-  (* no_rw_check *) logic                used_mem       [MF_ENTRIES];
-  (* no_rw_check *) logic [TUPLE_W-1:0]  tuple_mem      [MF_ENTRIES];
+  (* no_rw_check *) logic valid_mem      [MF_ENTRIES];
+  (* no_rw_check *) logic quarantine_mem [MF_ENTRIES];
 
   always_ff @(posedge clk) begin
-    if (v_we)
-      valid_mem[v_addr] <= v_wd;
-    v_q <= valid_mem[v_addr];
+    if (bm_we_valid)
+      valid_mem[bm_addr] <= bm_wd_valid;
+    valid_q  <= valid_mem[bm_addr];
+    valid_qq <= valid_q;
   end
 
   always_ff @(posedge clk) begin
-    if (q_we)
-      quarantine_mem[q_addr] <= q_wd;
-    q_q <= quarantine_mem[q_addr];
+    if (bm_we_quar)
+      quarantine_mem[bm_addr] <= bm_wd_quar;
+    quar_q  <= quarantine_mem[bm_addr];
+    quar_qq <= quar_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (ua_we)
-      used_mem[ua_addr] <= ua_wd;
-    ua_q <= used_mem[ua_addr];
-  end
+  install_manager_used u_used (
+    .clk, .rst,
+    .ft_used_valid, .ft_used_mf, .mf_used_valid, .mf_used_mf,
+    .addr      (bm_addr),
+    .we        (bm_we_used),
+    .wd        (bm_wd_used),
+    .used_seen
+  );
 
-  always_ff @(posedge clk) begin
-    if (ub_we)
-      used_mem[ub_addr] <= 1'b1;
-  end
+  // entry reads and writes
+  logic              rd_start;
+  logic [MF_W-1:0]   rd_slot;
+  logic              rd_done;
+  logic [WORDS_W-1:0] rd_words;
+  logic              wr_start;
+  logic [MF_W-1:0]   wr_slot;
+  logic [WORDS_W-1:0] wr_words;
+  logic              wr_done;
 
-  always_ff @(posedge clk) begin
-    if (t_we)
-      tuple_mem[t_addr] <= t_wd;
-    t_q <= tuple_mem[t_addr];
-  end
+  install_manager_read u_read (
+    .clk, .rst,
+    .start (rd_start),
+    .slot  (rd_slot),
+    .done  (rd_done),
+    .words (rd_words),
+    .ir_valid, .ir_ready, .ir_entry, .ip_valid, .ip_beat, .ip_data, .sram_up
+  );
 
-  // pending used-bit sets, written one per cycle on the second port from a
-  // register; the engine sends at most eight sets in a row and the front
-  // table one every four cycles, so four slots are the most ever busy
-  localparam int USED_SLOTS = 8;
+  install_manager_write u_write (
+    .clk, .rst,
+    .start (wr_start),
+    .slot  (wr_slot),
+    .words (wr_words),
+    .done  (wr_done),
+    .wr_valid, .wr_ready, .wr_entry, .wr_beat, .wr_data, .wack_valid, .wack_entry, .sram_up
+  );
 
-  logic [USED_SLOTS-1:0] used_pending;
-  logic [MF_W-1:0]       used_queue [USED_SLOTS];
-  logic                  used_take;
-  logic [2:0]            used_head;
-  int                    used_free0;
-  int                    used_free1;
-  logic                  ub_we_q;
-  logic [MF_W-1:0]       ub_addr_q;
+  // fields of the entry read last; word 7 holds the tuple and the handle
+  logic [KEY_W-1:0]   entry_key;
+  logic [MF_W-1:0]    entry_handle;
+  logic [TUPLE_W-1:0] entry_tuple;
 
   always_comb begin
-    used_head  = '0;
-    for (int s = USED_SLOTS - 1; s >= 0; s--)
-      if (used_pending[s])
-        used_head = 3'(s);
-    used_free0 = USED_SLOTS;
-    used_free1 = USED_SLOTS;
-    for (int s = USED_SLOTS - 1; s >= 0; s--)
-      if (!used_pending[s]) begin
-        used_free1 = used_free0;
-        used_free0 = s;
-      end
+    for (int w = 0; w < 6; w++)
+      entry_key[35*w +: 35] = rd_words[36*w +: 35];
+    entry_key[KEY_W-1:210] = rd_words[36*6 +: KEY_W - 210];
   end
 
-  assign used_take = |used_pending;
+  assign entry_tuple  = rd_words[36*7 + E_TUPLE - 245 +: TUPLE_W];
+  assign entry_handle = rd_words[36*7 + E_HANDLE - 245 +: MF_W];
+
+  // entry check in two registered stages: parity of every word, and the
+  // tuple and masked key against the request
+  localparam int DIFF_GROUPS = 16;
+  localparam int DIFF_W      = 16;
+
+  logic [7:0]             parity_bad;
+  logic [DIFF_GROUPS-1:0] diff_group;
+  logic                   entry_parity_ok;
+  logic                   entry_match;
+
+  always_ff @(posedge clk) begin
+    logic [DIFF_GROUPS*DIFF_W-1:0] diff;
+    diff = '0;
+    diff[KEY_W-1:0] = entry_key ^ key_r;
+    diff[KEY_W +: TUPLE_W] = entry_tuple ^ tuple_r;
+    for (int w = 0; w < 8; w++)
+      parity_bad[w] <= ^rd_words[36*w +: 36];
+    for (int g = 0; g < DIFF_GROUPS; g++)
+      diff_group[g] <= |diff[DIFF_W*g +: DIFF_W];
+    entry_parity_ok <= parity_bad == '0;
+    entry_match     <= parity_bad == '0 && diff_group == '0;
+  end
+
+  // tuple reads, answered two cycles after the request
+  logic               tup_answer_q;
+  logic               tup_answer;
+  logic [KEY_W-1:0]   mask_r;
+  logic [15:0]        tup_seed_r;
+  logic               tup_active_r;
+  logic [TUPLE_W-1:0] tup_tuple;
+
+  assign tup_rd_tuple = tup_tuple;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      used_pending <= '0;
-      ub_we        <= 1'b0;
-      ub_we_q      <= 1'b0;
+      tup_answer_q <= 1'b0;
+      tup_answer   <= 1'b0;
     end else begin
-      ub_we   <= used_take;
-      ub_we_q <= ub_we;
-      if (used_take)
-        used_pending[used_head] <= 1'b0;
-      if (ft_used_valid && used_free0 < USED_SLOTS)
-        used_pending[used_free0] <= 1'b1;
-      if (mf_used_valid) begin
-        if (ft_used_valid && used_free1 < USED_SLOTS)
-          used_pending[used_free1] <= 1'b1;
-        else if (!ft_used_valid && used_free0 < USED_SLOTS)
-          used_pending[used_free0] <= 1'b1;
-      end
+      tup_answer_q <= tup_rd_valid;
+      tup_answer   <= tup_answer_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    ub_addr   <= used_queue[used_head];
-    ub_addr_q <= ub_addr;
-    if (ft_used_valid && used_free0 < USED_SLOTS)
-      used_queue[used_free0] <= ft_used_mf;
-    if (mf_used_valid) begin
-      if (ft_used_valid && used_free1 < USED_SLOTS)
-        used_queue[used_free1] <= mf_used_mf;
-      else if (!ft_used_valid && used_free0 < USED_SLOTS)
-        used_queue[used_free0] <= mf_used_mf;
+    if (tup_answer) begin
+      mask_r       <= tup_rd_mask;
+      tup_seed_r   <= tup_rd_seed;
+      tup_active_r <= tup_rd_active;
     end
   end
 
-  // removal queue: {ageing, sequence, megaflow}
-  logic [32:0]        fifo_mem [FIFO_DEPTH];
+  // key bits outside the tuple's mask, reduced in two stages
+  logic [15:0] outside_group;
+  logic        outside;
+
+  always_ff @(posedge clk) begin
+    logic [255:0] stray;
+    stray = '0;
+    stray[KEY_W-1:0] = key_r & ~mask_r;
+    for (int g = 0; g < 16; g++)
+      outside_group[g] <= |stray[16*g +: 16];
+    outside <= outside_group != '0;
+  end
+
+  // hash of the request (key_r) or of a victim (the entry read last)
+  logic               hash_start;
+  logic               hash_victim;
+  logic               hash_done;
+  logic               hash_ready;
+  logic [TUPLE_W-1:0] hash_tuple;
+  mf_hash_t           hash;
+
+  install_manager_hash u_hash (
+    .clk, .rst,
+    .start  (hash_start),
+    .select (hash_victim),
+    .key_a  (key_r),
+    .key_b  (entry_key),
+    .tuple  (hash_tuple),
+    .seed   (tup_seed_r),
+    .done   (hash_done),
+    .hash
+  );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      hash_ready <= 1'b0;
+    else if (hash_start)
+      hash_ready <= 1'b0;
+    else if (hash_done)
+      hash_ready <= 1'b1;
+  end
+
+  // fingerprint words
+  function automatic logic [7:0] field_match(input logic [71:0] word, input logic [FP_W-1:0] fp);
+    logic [7:0] match;
+    for (int j = 0; j < 8; j++)
+      match[j] = word[9*j +: FP_FIELD_W] == {1'b1, fp};
+    return match;
+  endfunction
+
+  function automatic logic [7:0] field_free(input logic [71:0] word);
+    logic [7:0] free;
+    for (int j = 0; j < 8; j++)
+      free[j] = word[9*j +: FP_FIELD_W] == FP_FREE;
+    return free;
+  endfunction
+
+  function automatic logic [7:0] field_occupied(input logic [71:0] word);
+    logic [7:0] occupied;
+    for (int j = 0; j < 8; j++)
+      occupied[j] = word[9*j + FP_W];
+    return occupied;
+  endfunction
+
+  function automatic logic [2:0] first_set(input logic [7:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int j = 7; j >= 0; j--)
+      if (bits[j])
+        index = 3'(j);
+    return index;
+  endfunction
+
+  logic [71:0]   word1;
+  logic [71:0]   word2;
+  logic [15:0]   candidates;
+  logic [7:0]    free1;
+  logic [7:0]    free2;
+  logic [3:0]    cand_index;
+  logic [MF_W-1:0] found_slot;
+
+  always_comb begin
+    cand_index = '0;
+    for (int j = 15; j >= 0; j--)
+      if (candidates[j])
+        cand_index = 4'(j);
+  end
+
+  // free-running lfsr for the relocation choices
+  logic [15:0] lfsr;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      lfsr <= 16'hace1;
+    else
+      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+  end
+
+  // relocation path, one victim slot and fingerprint a step
+  logic                  path_we;
+  logic [PATH_AW-1:0]    path_addr;
+  logic [MF_W+FP_W-1:0]  path_wd;
+  logic [MF_W+FP_W-1:0]  path_q;
+  logic [MF_W+FP_W-1:0]  path_qq;
+  logic [MF_W+FP_W-1:0]  path_mem [1 << PATH_AW];
+
+  always_ff @(posedge clk) begin
+    if (path_we)
+      path_mem[path_addr] <= path_wd;
+    path_q  <= path_mem[path_addr];
+    path_qq <= path_q;
+  end
+
+  // slots already on the path, by bucket; the low bucket bits fold several
+  // buckets onto one word, which only makes the search skip more slots, and
+  // the generation number retires a whole search at once
+  logic                    mark_we;
+  logic [GEN_W+7:0]        mark_wd;
+  logic [GEN_W+7:0]        mark_q;
+  logic [GEN_W+7:0]        mark_qq;
+  logic [MARK_AW-1:0]      mark_addr;
+  logic [GEN_W+7:0]        mark_mem [1 << MARK_AW];
+  logic [GEN_W-1:0]        generation;
+  logic [7:0]              on_path;
+
+  always_ff @(posedge clk) begin
+    if (mark_we)
+      mark_mem[mark_addr] <= mark_wd;
+    mark_q  <= mark_mem[mark_addr];
+    mark_qq <= mark_q;
+  end
+
+  logic [BUCKET_W-1:0]   current;
+  logic [71:0]           current_word;
+  logic [BUCKET_W-1:0]   other;
+  logic [8:0]            path_len;
+  logic [PATH_AW-1:0]    move_index;
+  logic [MF_W-1:0]       victim;
+  logic [7:0]            victims;
+  logic [2:0]            victim_j;
+  logic [MF_W-1:0]       target;
+  logic [FP_W-1:0]       move_fp;
+  logic [MF_W-1:0]       move_slot;
+
+  assign mark_addr = current[MARK_AW-1:0];
+  assign path_wd   = {hash.fingerprint, victim};
+
+  // victim: the first candidate at or after a random slot
+  function automatic logic [2:0] pick(input logic [7:0] bits, input logic [2:0] start);
+    logic [7:0] rotated;
+    logic [2:0] index;
+    rotated = 8'({bits, bits} >> start);
+    index   = first_set(rotated);
+    return index + start;
+  endfunction
+
+  // fence of the engine, shared by the removal batches and the moves; a
+  // request made while one is out waits for the next, because the one out
+  // covers only the misses in flight when it was made
+  logic batch_fence, batch_fence_done;
+  logic move_fence, move_fence_busy;
+  logic fence_out;
+  logic want_batch, want_move;
+  logic out_batch, out_move;
+
+  assign move_fence_busy = want_move || out_move;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fence_out        <= 1'b0;
+      want_batch       <= 1'b0;
+      want_move        <= 1'b0;
+      out_batch        <= 1'b0;
+      out_move         <= 1'b0;
+      mf_fence_req     <= 1'b0;
+      batch_fence_done <= 1'b0;
+    end else begin
+      mf_fence_req     <= 1'b0;
+      batch_fence_done <= 1'b0;
+      if (batch_fence)
+        want_batch <= 1'b1;
+      if (move_fence)
+        want_move <= 1'b1;
+      if (fence_out) begin
+        if (mf_fence_ack) begin
+          fence_out        <= 1'b0;
+          out_batch        <= 1'b0;
+          out_move         <= 1'b0;
+          batch_fence_done <= out_batch;
+        end
+      end else if (want_batch || want_move) begin
+        mf_fence_req <= 1'b1;
+        fence_out    <= 1'b1;
+        out_batch    <= want_batch;
+        out_move     <= want_move;
+        want_batch   <= batch_fence;
+        want_move    <= move_fence;
+      end
+    end
+  end
+
+  // megaflows per tuple; the select is set at least two cycles before an update
+  logic [COUNT_W-1:0] counts [TUPLES];
+  logic [TUPLE_W-1:0] count_sel;
+  logic [COUNT_W-1:0] count_q;
+  logic               count_we;
+  logic [COUNT_W-1:0] count_wd;
+
+  assign count_we = clearing || act_install || act_remove;
+  assign count_wd = clearing ? '0 : act_install ? count_q + 1'b1 : count_q - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (count_we)
+      counts[count_sel] <= count_wd;
+    count_q <= counts[count_sel];
+  end
+
+  // removal queue: {aged, handle, slot}, with the sequence numbers of agent
+  // removals in a queue of their own
+  logic [QUEUE_W-1:0] fifo_mem [FIFO_DEPTH];
   logic [FIFO_AW-1:0] fifo_wr_ptr;
   logic [FIFO_AW-1:0] fifo_rd_ptr;
   logic [FIFO_AW:0]   fifo_count;
   logic               fifo_push;
   logic               fifo_pop;
-  logic [32:0]        fifo_wd;
-  logic [32:0]        fifo_q;
-  logic [32:0]        fifo_qq;
+  logic [QUEUE_W-1:0] fifo_wd;
+  logic [QUEUE_W-1:0] fifo_q;
+  logic [QUEUE_W-1:0] fifo_qq;
   logic               fifo_room;
-  logic               head_age;
-  logic [15:0]        head_seq;
-  logic [MF_W-1:0]    head_mf;
+  logic               head_aged;
+  logic [MF_W-1:0]    head_handle;
+  logic [MF_W-1:0]    head_slot;
 
-  assign head_age = fifo_qq[32];
-  assign head_seq = fifo_qq[31:16];
-  assign head_mf  = fifo_qq[MF_W-1:0];
+  assign head_aged   = fifo_qq[2*MF_W];
+  assign head_handle = fifo_qq[MF_W +: MF_W];
+  assign head_slot   = fifo_qq[MF_W-1:0];
 
   always_ff @(posedge clk) begin
     if (fifo_push)
@@ -289,124 +541,46 @@ module install_manager
     fifo_qq <= fifo_q;
   end
 
+  logic [15:0]        seqs [SEQS];
+  logic [3:0]         seqs_wr_ptr;
+  logic [3:0]         seqs_rd_ptr;
+  logic [4:0]         seqs_count;
+  logic               seqs_room;
+  logic               seqs_push;
+
+  assign fifo_push = act_remove;
+  assign fifo_pop  = act_drain;
+  assign seqs_push = act_remove && !fifo_wd[2*MF_W];
+
+  always_ff @(posedge clk) begin
+    if (seqs_push)
+      seqs[seqs_wr_ptr] <= seq_r;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fifo_wr_ptr <= '0;
       fifo_rd_ptr <= '0;
       fifo_count  <= '0;
       fifo_room   <= 1'b1;
+      seqs_wr_ptr <= '0;
+      seqs_rd_ptr <= '0;
+      seqs_count  <= '0;
+      seqs_room   <= 1'b1;
     end else begin
-      // two entries of margin because this flag lags the count by a cycle
+      // two entries of margin because these flags lag the counts by a cycle
       fifo_room <= fifo_count < (FIFO_AW+1)'(FIFO_DEPTH - 2);
+      seqs_room <= seqs_count < 5'(SEQS - 2);
       if (fifo_push)
         fifo_wr_ptr <= fifo_wr_ptr + 1'b1;
       if (fifo_pop)
         fifo_rd_ptr <= fifo_rd_ptr + 1'b1;
       fifo_count <= fifo_count + (FIFO_AW+1)'(fifo_push) - (FIFO_AW+1)'(fifo_pop);
-    end
-  end
-
-  // megaflow slot of an agent install
-  logic [MF_W-1:0] hash_slot;
-  logic [MF_W-1:0] inst_slot;
-  logic            inst_bad;
-
-  megaflow_hash u_hash (
-    .clk  (clk),
-    .key  (key_r),
-    .seed (tup_rd_seed),
-    .slot (hash_slot)
-  );
-
-  assign inst_bad = !tup_rd_active || (|(key_r & ~tup_rd_mask));
-
-  // megaflows per tuple, pending installs included; one read-modify-write at a time
-  logic [MF_W:0]        count_mem [TUPLES];
-  logic [MF_W:0]        count_q;
-  logic [TUPLE_W-1:0]   count_addr;
-  logic                 count_up;
-  logic                 count_down;
-  logic                 count_clear;
-
-  always_ff @(posedge clk) begin
-    count_q <= count_mem[count_addr];
-    if (count_clear)
-      count_mem[count_addr] <= '0;
-    else if (count_up)
-      count_mem[count_addr] <= count_q + 1'b1;
-    else if (count_down)
-      count_mem[count_addr] <= count_q - 1'b1;
-  end
-
-  // sram write of one entry, reissued whole after an sram reset
-  logic [8*36-1:0]    entry_words;
-  logic [MF_W-1:0]    write_slot;
-  logic [15:0]        write_seq;
-  logic [TUPLE_W-1:0] write_tuple;
-  logic               write_start;
-  logic               install_busy;
-  logic               ack_pending;
-  logic               ack_done;
-
-  function automatic logic [8*36-1:0] entry_format(input logic [ENTRY_W-1:0] data);
-    logic [8*36-1:0] words;
-    for (int w = 0; w < 8; w++)
-      words[36*w +: 36] = {^data[35*w +: 35], data[35*w +: 35]};
-    return words;
-  endfunction
-
-  assign wr_valid = wstate == W_BEATS && sram_up;
-  assign wr_entry = write_slot;
-  assign wr_data  = entry_words[72*wr_beat +: 72];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      wstate      <= W_IDLE;
-      wr_beat     <= '0;
-      ack_pending <= 1'b0;
-    end else begin
-      if (ack_done)
-        ack_pending <= 1'b0;
-      case (wstate)
-        W_IDLE: begin
-          if (write_start) begin
-            wstate  <= W_DOWN;
-            wr_beat <= '0;
-          end
-        end
-        W_BEATS: begin
-          if (!sram_up) begin
-            wstate <= W_DOWN;
-          end else if (wr_ready) begin
-            wr_beat <= wr_beat + 2'd1;
-            if (wr_beat == 2'd3)
-              wstate <= W_ACK;
-          end
-        end
-        W_ACK: begin
-          if (!sram_up) begin
-            wstate <= W_DOWN;
-          end else if (wack_valid && wack_entry == write_slot) begin
-            wstate      <= W_IDLE;
-            ack_pending <= 1'b1;
-          end
-        end
-        default: begin
-          if (sram_up) begin
-            wstate  <= W_BEATS;
-            wr_beat <= '0;
-          end
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_start) begin
-      entry_words <= entry_format({{(ENTRY_W - ACTION_W - TUPLE_W - KEY_W){1'b0}}, action_r, tuple_r, key_r});
-      write_slot  <= inst_slot;
-      write_seq   <= seq_r;
-      write_tuple <= tuple_r;
+      if (seqs_push)
+        seqs_wr_ptr <= seqs_wr_ptr + 1'b1;
+      if (fifo_pop && !head_aged)
+        seqs_rd_ptr <= seqs_rd_ptr + 1'b1;
+      seqs_count <= seqs_count + 5'(seqs_push) - 5'(fifo_pop && !head_aged);
     end
   end
 
@@ -423,11 +597,11 @@ module install_manager
       batch_size   <= '0;
       drain_left   <= '0;
       drain_zero   <= 1'b1;
-      mf_fence_req <= 1'b0;
+      batch_fence  <= 1'b0;
       ft_fence_req <= 1'b0;
       pass_request <= 1'b0;
     end else begin
-      mf_fence_req <= 1'b0;
+      batch_fence  <= 1'b0;
       ft_fence_req <= 1'b0;
       if (fifo_pop) begin
         drain_left <= drain_left - 1'b1;
@@ -435,14 +609,14 @@ module install_manager
       end
       case (batch)
         B_IDLE: begin
-          if (fifo_count != '0 && seq != S_CLEAR) begin
-            batch_size   <= fifo_count;
-            mf_fence_req <= 1'b1;
-            batch        <= B_MF_FENCE;
+          if (fifo_count != '0 && !clearing) begin
+            batch_size  <= fifo_count;
+            batch_fence <= 1'b1;
+            batch       <= B_MF_FENCE;
           end
         end
         B_MF_FENCE: begin
-          if (mf_fence_ack) begin
+          if (batch_fence_done) begin
             ft_fence_req <= 1'b1;
             batch        <= B_FT_FENCE;
           end
@@ -476,10 +650,7 @@ module install_manager
   logic [15:0]        pace;
   logic [7:0]         ageing_passes;
   logic               sweep_kind;
-  logic               scan_request;
-  logic               sweep_idle;
-
-  assign sweep_idle = seq == S_CLEAR;
+  logic               walk_request;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -494,10 +665,10 @@ module install_manager
       pace          <= '0;
       ageing_passes <= '0;
       pass_done     <= 1'b0;
-      scan_request  <= 1'b0;
+      walk_request  <= 1'b0;
     end else begin
       pass_done    <= 1'b0;
-      scan_request <= 1'b0;
+      walk_request <= 1'b0;
 
       if (pass_request && !removal_pass && !pass_done)
         removal_pass <= 1'b1;
@@ -520,14 +691,14 @@ module install_manager
             if (ageing_pos == '1) begin
               if (cfg_mf_age_passes != '0 && ageing_passes + 8'd1 >= cfg_mf_age_passes) begin
                 ageing_passes <= '0;
-                scan_request  <= 1'b1;
+                walk_request  <= 1'b1;
               end else begin
                 ageing_passes <= ageing_passes + 8'd1;
               end
             end
           end
         end
-      end else if (!sweep_idle) begin
+      end else if (!clearing) begin
         if (removal_pass) begin
           sw_valid   <= 1'b1;
           sweep_kind <= 1'b1;
@@ -545,373 +716,583 @@ module install_manager
     end
   end
 
-  // megaflow ageing scan over every index; a set seen anywhere between the
-  // read and the decision counts as a use, and one arriving later is written
-  // after the clear
-  logic            scan_run;
-  logic [MF_W-1:0] scan_addr;
-  logic            scan_used;
-  logic            scan_aged;
-  logic            ub_we_qq;
-  logic [MF_W-1:0] ub_addr_qq;
+  logic [FP_W-1:0] hash_fingerprint_new;
+  logic            write_moved;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      ub_we_qq <= 1'b0;
-    else
-      ub_we_qq <= ub_we_q;
-  end
+  // walk position
+  logic                walk_run;
+  logic [BUCKET_W-1:0] walk_bucket;
+  logic [3:0]          walk_slot;
+  logic [7:0]          walk_occupied;
+  logic [2:0]          walk_j;
 
-  always_ff @(posedge clk) begin
-    ub_addr_qq <= ub_addr_q;
-  end
+  // new entry with its parity bits
+  logic [WORDS_W-1:0] new_words;
 
   always_comb begin
-    scan_used = ua_qq;
-    if (ub_we && ub_addr == scan_addr)
-      scan_used = 1'b1;
-    if (ub_we_q && ub_addr_q == scan_addr)
-      scan_used = 1'b1;
-    if (ub_we_qq && ub_addr_qq == scan_addr)
-      scan_used = 1'b1;
-    for (int s = 0; s < USED_SLOTS; s++)
-      if (used_pending[s] && used_queue[s] == scan_addr)
-        scan_used = 1'b1;
-    if (ft_used_valid && ft_used_mf == scan_addr)
-      scan_used = 1'b1;
-    if (mf_used_valid && mf_used_mf == scan_addr)
-      scan_used = 1'b1;
+    logic [ENTRY_BITS-1:0] data;
+    data = pack_entry(key_r, tuple_r, handle_r, action_r);
+    for (int w = 0; w < 8; w++)
+      new_words[36*w +: 36] = {^data[35*w +: 35], data[35*w +: 35]};
   end
 
-  // sequencer: the one owner of port A of every bitmap
-  logic            mfv_we_d;
-  logic            mfv_value_d;
-  logic [MF_W-1:0] mfv_index_d;
-  logic [MF_W-1:0] clear_addr;
-  logic [TUPLE_W-1:0] clear_tuple;
+  assign tset_tuple  = tuple_r;
+  assign tset_active = active_r;
+  assign tset_seed   = seed_r;
+  assign tset_mask   = key_r;
 
-  assign clear_tuple = clear_addr[TUPLE_W-1:0];
+  assign ag_ready = state == S_IDLE && !clear_busy && fifo_room && seqs_room && drain_zero;
 
-  // the compare uses the address registers directly, not the port mux
-  logic used_collision;
-
-  always_comb begin
-    case (seq)
-      S_CLEAR:       used_collision = ub_we && clear_addr == ub_addr;
-      S_ACK:         used_collision = ub_we && write_slot == ub_addr;
-      S_SCAN_APPLY:  used_collision = ub_we && scan_addr == ub_addr;
-      default:       used_collision = 1'b0;
-    endcase
-  end
-
-  assign ag_ready = seq == S_IDLE && !clear_busy && !ack_pending && drain_zero && !install_busy && fifo_room;
-
-  always_comb begin
-    v_we        = 1'b0;
-    v_wd        = 1'b0;
-    v_addr      = mf_r;
-    q_we        = 1'b0;
-    q_wd        = 1'b0;
-    q_addr      = mf_r;
-    ua_we       = 1'b0;
-    ua_wd       = 1'b0;
-    ua_addr     = mf_r;
-    t_we        = 1'b0;
-    t_wd        = write_tuple;
-    t_addr      = head_mf;
-    fifo_push   = 1'b0;
-    fifo_pop    = 1'b0;
-    fifo_wd     = {1'b0, seq_r, mf_r};
-    mfv_we_d    = 1'b0;
-    mfv_value_d = 1'b0;
-    mfv_index_d = mf_r;
-    count_addr  = tuple_r;
-    count_up    = 1'b0;
-    count_down  = 1'b0;
-    count_clear = 1'b0;
-    write_start = 1'b0;
-    ack_done    = 1'b0;
-
-    case (seq)
-      S_CLEAR: begin
-        v_addr      = clear_addr;
-        q_addr      = clear_addr;
-        ua_addr     = clear_addr;
-        v_we        = 1'b1;
-        q_we        = 1'b1;
-        ua_we       = 1'b1;
-        mfv_we_d    = 1'b1;
-        mfv_index_d = clear_addr;
-        count_addr  = clear_tuple;
-        count_clear = 1'b1;
-      end
-      S_INST_READ: begin
-        v_addr = inst_slot;
-        q_addr = inst_slot;
-      end
-      S_INST_DECIDE: begin
-        if (!v_qq && !q_qq) begin
-          write_start = 1'b1;
-          count_up    = 1'b1;
-        end
-      end
-      S_ACK: begin
-        v_addr      = write_slot;
-        ua_addr     = write_slot;
-        t_addr      = write_slot;
-        v_we        = 1'b1;
-        v_wd        = 1'b1;
-        ua_we       = 1'b1;
-        ua_wd       = 1'b1;
-        t_we        = 1'b1;
-        mfv_we_d    = 1'b1;
-        mfv_value_d = 1'b1;
-        mfv_index_d = write_slot;
-        ack_done    = 1'b1;
-      end
-      S_REMOVE_DECIDE: begin
-        if (v_qq) begin
-          v_we      = 1'b1;
-          q_we      = 1'b1;
-          q_wd      = 1'b1;
-          mfv_we_d  = 1'b1;
-          fifo_push = 1'b1;
-        end
-      end
-      S_SCAN_READ: begin
-        v_addr  = scan_addr;
-        ua_addr = scan_addr;
-      end
-      S_SCAN_APPLY: begin
-        v_addr      = scan_addr;
-        q_addr      = scan_addr;
-        ua_addr     = scan_addr;
-        ua_we       = 1'b1;
-        mfv_index_d = scan_addr;
-        fifo_wd     = {1'b1, 16'd0, scan_addr};
-        if (scan_aged) begin
-          v_we      = 1'b1;
-          q_we      = 1'b1;
-          q_wd      = 1'b1;
-          mfv_we_d  = 1'b1;
-          fifo_push = 1'b1;
-        end
-      end
-      S_DRAIN_TUPLE: begin
-        q_addr = head_mf;
-        q_we   = 1'b1;
-      end
-      S_DRAIN_COUNT: begin
-        count_addr = t_qq;
-      end
-      S_DRAIN_RESPOND: begin
-        count_addr = t_qq;
-        if (!head_age || !age_valid || age_ready) begin
-          fifo_pop   = 1'b1;
-          count_down = 1'b1;
-        end
-      end
-      default: ;
-    endcase
-
-    // a set and a clear of one used bit in the same cycle leave it set
-    if (used_collision)
-      ua_we = 1'b0;
-  end
-
+  // sequencer: the one owner of the bitmaps' first ports, the fingerprint
+  // port, the tuple read port and both sram ports. Bitmap, count and queue
+  // writes are registered as act flags and land in the cycle after the
+  // decision, while bm_addr still names the same handle.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      seq          <= S_CLEAR;
-      clear_addr   <= '0;
-      install_busy <= 1'b0;
-      scan_run     <= 1'b0;
-      scan_addr    <= '0;
-      agr_valid    <= 1'b0;
-      agr_seq      <= '0;
-      agr_status   <= '0;
-      agr_mf       <= '0;
-      age_valid    <= 1'b0;
-      age_mf       <= '0;
-      tset_valid   <= 1'b0;
-      tup_rd_valid <= 1'b0;
-      mfv_we       <= 1'b0;
+      state         <= S_CLEAR;
+      step          <= '0;
+      bm_addr       <= '0;
+      clearing      <= 1'b1;
+      act_install   <= 1'b0;
+      act_remove    <= 1'b0;
+      act_keep      <= 1'b0;
+      act_drain     <= 1'b0;
+      fifo_wd       <= '0;
+      agr_valid     <= 1'b0;
+      agr_seq       <= '0;
+      agr_status    <= '0;
+      agr_mf        <= '0;
+      reply         <= '0;
+      age_valid     <= 1'b0;
+      age_mf        <= '0;
+      tset_valid    <= 1'b0;
+      tup_rd_valid  <= 1'b0;
+      fp_rd_valid   <= 1'b0;
+      fp_rd_bucket  <= '0;
+      fp_we         <= 1'b0;
+      fp_wr_slot    <= '0;
+      fp_wr_field   <= '0;
+      mfv_we        <= 1'b0;
+      generation    <= '0;
+      walk_run      <= 1'b0;
+      walk_bucket   <= '0;
+      walk_slot     <= '0;
+      walk_occupied <= '0;
+      walk_j        <= '0;
+      clear_busy    <= 1'b1;
+      word1         <= '0;
+      word2         <= '0;
+      candidates    <= '0;
+      free1         <= '0;
+      free2         <= '0;
+      found_slot    <= '0;
+      target        <= '0;
+      current       <= '0;
+      current_word  <= '0;
+      other         <= '0;
+      path_len      <= '0;
+      move_index    <= '0;
+      victim        <= '0;
+      victim_j      <= '0;
+      victims       <= '0;
+      on_path       <= '0;
+      move_slot     <= '0;
+      move_fp       <= '0;
+      write_moved   <= 1'b0;
     end else begin
       agr_valid    <= 1'b0;
       tset_valid   <= 1'b0;
       tup_rd_valid <= 1'b0;
-      mfv_we       <= mfv_we_d;
+      fp_rd_valid  <= 1'b0;
+      fp_we        <= 1'b0;
+      act_install  <= 1'b0;
+      act_remove   <= 1'b0;
+      act_keep     <= 1'b0;
+      act_drain    <= 1'b0;
+      mfv_we       <= bm_we_valid;
+      step         <= step + 4'd1;
+      clear_busy   <= clearing || mf_clear_busy;
       if (age_valid && age_ready)
         age_valid <= 1'b0;
-      if (scan_request)
-        scan_run <= 1'b1;
-      if (ack_done)
-        install_busy <= 1'b0;
+      if (walk_request)
+        walk_run <= 1'b1;
 
-      case (seq)
+      case (state)
         S_CLEAR: begin
-          clear_addr <= clear_addr + 1'b1;
-          if (clear_addr == '1)
-            seq <= S_IDLE;
+          bm_addr <= bm_addr + 1'b1;
+          if (bm_addr == '1) begin
+            clearing <= 1'b0;
+            state    <= S_IDLE;
+          end
         end
 
         S_IDLE: begin
-          if (ack_pending) begin
-            seq <= S_ACK;
-          end else if (!drain_zero) begin
-            seq <= S_DRAIN_READ;
+          step <= '0;
+          if (!drain_zero && !act_drain) begin
+            state <= S_DRAIN;
           end else if (ag_valid && ag_ready) begin
+            bm_addr <= ag_mf;
             case (ag_op)
-              2'd0: begin
+              2'd0, 2'd1: begin
                 tup_rd_valid <= 1'b1;
-                seq          <= S_TUP_WAIT0;
+                state        <= S_PREP;
               end
-              2'd1: seq <= S_REMOVE_READ;
-              2'd2: seq <= S_TSET_WAIT;
+              2'd2: state <= S_TSET;
               default: begin
                 agr_valid  <= 1'b1;
                 agr_seq    <= ag_seq;
                 agr_status <= ST_BAD_ARG;
-                agr_mf     <= '0;
+                agr_mf     <= ag_mf;
               end
             endcase
-          end else if (scan_run && fifo_room) begin
-            seq <= S_SCAN_READ;
+          end else if (walk_run && fifo_room && !clear_busy && !ag_valid) begin
+            fp_rd_valid  <= 1'b1;
+            fp_rd_bucket <= walk_bucket;
+            state        <= S_WFP;
           end
         end
 
-        S_TUP_WAIT0: seq <= S_TUP_WAIT1;
-        S_TUP_WAIT1: seq <= S_INST_CHECK;
+        // tuple read, bitmaps of the handle, key check and hash
+        S_PREP: begin
+          if (step >= 4'd5) begin
+            step <= 4'd5;
+            if (hash_ready) begin
+              step <= '0;
+              if (op_r == 2'd0) begin
+                state <= S_DECIDE;
+              end else begin
+                fp_rd_valid  <= 1'b1;
+                fp_rd_bucket <= hash.bucket1;
+                state        <= S_LOOKUP;
+              end
+            end
+          end
+        end
 
-        S_INST_CHECK: begin
-          if (inst_bad) begin
-            agr_valid  <= 1'b1;
-            agr_seq    <= seq_r;
-            agr_status <= ST_BAD_ARG;
-            agr_mf     <= '0;
-            seq        <= S_IDLE;
+        S_DECIDE: begin
+          step  <= '0;
+          state <= S_REPLY;
+          if (!tup_active_r || outside) begin
+            reply <= ST_BAD_ARG;
+          end else if (quar_qq) begin
+            reply <= ST_BUSY;
+          end else if (valid_qq) begin
+            reply <= ST_IN_USE;
           end else begin
-            seq <= S_INST_HASH;
+            fp_rd_valid  <= 1'b1;
+            fp_rd_bucket <= hash.bucket1;
+            state        <= S_LOOKUP;
           end
         end
-
-        S_INST_HASH: seq <= S_INST_READ;
-        S_INST_READ: seq <= S_INST_WAIT;
-        S_INST_WAIT: seq <= S_INST_DECIDE;
-
-        S_INST_DECIDE: begin
-          if (v_qq || q_qq) begin
-            agr_valid  <= 1'b1;
-            agr_seq    <= seq_r;
-            agr_status <= v_qq ? ST_COLLISION : ST_BUSY;
-            agr_mf     <= inst_slot;
-          end else begin
-            install_busy <= 1'b1;
-          end
-          seq <= S_IDLE;
-        end
-
-        S_ACK: begin
-          agr_valid  <= 1'b1;
-          agr_seq    <= write_seq;
-          agr_status <= ST_OK;
-          agr_mf     <= write_slot;
-          seq        <= S_IDLE;
-        end
-
-        S_TSET_WAIT: seq <= S_TSET;
 
         S_TSET: begin
-          agr_valid <= 1'b1;
-          agr_seq   <= seq_r;
-          agr_mf    <= '0;
-          if (count_q != '0) begin
-            agr_status <= ST_BUSY;
+          if (step == 4'd2) begin
+            agr_valid <= 1'b1;
+            agr_seq   <= seq_r;
+            agr_mf    <= '0;
+            if (count_q != '0) begin
+              agr_status <= ST_BUSY;
+            end else begin
+              agr_status <= ST_OK;
+              tset_valid <= 1'b1;
+            end
+            state <= S_IDLE;
+          end
+        end
+
+        // both fingerprint words; B1 was asked for on entry
+        S_LOOKUP: begin
+          if (step == 4'd0) begin
+            fp_rd_valid  <= 1'b1;
+            fp_rd_bucket <= hash.bucket2;
+          end
+          if (step == 4'd2)
+            word1 <= fp_rd_word;
+          if (step == 4'd3)
+            word2 <= fp_rd_word;
+          if (step == 4'd4) begin
+            candidates <= {field_match(word2, hash.fingerprint), field_match(word1, hash.fingerprint)};
+            free1      <= field_free(word1);
+            free2      <= field_free(word2);
+            state      <= S_CAND;
+          end
+        end
+
+        // read the candidates one at a time, B1 first in slot order
+        S_CAND: begin
+          step <= '0;
+          if (candidates == '0) begin
+            if (op_r == 2'd0) begin
+              state <= S_PLACE;
+            end else begin
+              reply <= ST_NOT_FOUND;
+              state <= S_REPLY;
+            end
           end else begin
-            agr_status <= ST_OK;
-            tset_valid <= 1'b1;
-          end
-          seq <= S_IDLE;
-        end
-
-        S_REMOVE_READ: seq <= S_REMOVE_WAIT;
-        S_REMOVE_WAIT: seq <= S_REMOVE_DECIDE;
-
-        S_REMOVE_DECIDE: begin
-          if (!v_qq) begin
-            agr_valid  <= 1'b1;
-            agr_seq    <= seq_r;
-            agr_status <= ST_NO_ENTRY;
-            agr_mf     <= mf_r;
-          end
-          seq <= S_IDLE;
-        end
-
-        S_SCAN_READ: seq <= S_SCAN_WAIT;
-        S_SCAN_WAIT: seq <= S_SCAN_DECIDE;
-
-        S_SCAN_DECIDE: seq <= S_SCAN_APPLY;
-
-        S_SCAN_APPLY: begin
-          scan_addr <= scan_addr + 1'b1;
-          if (scan_addr == '1)
-            scan_run <= 1'b0;
-          seq <= S_IDLE;
-        end
-
-        S_DRAIN_READ:       seq <= S_DRAIN_WAIT;
-        S_DRAIN_WAIT:       seq <= S_DRAIN_TUPLE;
-        S_DRAIN_TUPLE:      seq <= S_DRAIN_TUPLE_WAIT;
-        S_DRAIN_TUPLE_WAIT: seq <= S_DRAIN_COUNT;
-        S_DRAIN_COUNT:      seq <= S_DRAIN_RESPOND;
-
-        S_DRAIN_RESPOND: begin
-          if (!head_age) begin
-            agr_valid  <= 1'b1;
-            agr_seq    <= head_seq;
-            agr_status <= ST_OK;
-            agr_mf     <= head_mf;
-            seq        <= S_IDLE;
-          end else if (!age_valid || age_ready) begin
-            age_valid <= 1'b1;
-            age_mf    <= head_mf;
-            seq       <= S_IDLE;
+            candidates[cand_index] <= 1'b0;
+            found_slot <= {cand_index[3] ? hash.bucket2 : hash.bucket1, cand_index[2:0]};
+            state      <= S_LREAD;
           end
         end
 
-        default: seq <= S_IDLE;
+        S_LREAD: begin
+          step <= '0;
+          if (rd_done)
+            state <= S_LCHECK;
+        end
+
+        S_LCHECK: begin
+          if (step == 4'd2) begin
+            step <= '0;
+            if (!entry_match) begin
+              state <= S_CAND;
+            end else if (op_r == 2'd0) begin
+              reply <= ST_EXISTS;
+              state <= S_REPLY;
+            end else if (!valid_qq || entry_handle != handle_r) begin
+              reply <= ST_NOT_FOUND;
+              state <= S_REPLY;
+            end else begin
+              // removal steps 1 and 2; the response comes at step 5
+              act_remove  <= 1'b1;
+              fifo_wd     <= {1'b0, handle_r, found_slot};
+              fp_we       <= 1'b1;
+              fp_wr_slot  <= found_slot;
+              fp_wr_field <= FP_HELD;
+              state       <= S_IDLE;
+            end
+          end
+        end
+
+        // first free slot of B1, else of B2, else relocate
+        S_PLACE: begin
+          step <= '0;
+          if (free1 != '0) begin
+            target <= {hash.bucket1, first_set(free1)};
+            state  <= S_WNEW;
+          end else if (free2 != '0) begin
+            target <= {hash.bucket2, first_set(free2)};
+            state  <= S_WNEW;
+          end else begin
+            generation   <= generation + 1'b1;
+            current      <= lfsr[0] ? hash.bucket2 : hash.bucket1;
+            current_word <= lfsr[0] ? word2 : word1;
+            path_len     <= '0;
+            state        <= S_SPICK;
+          end
+        end
+
+        // search: pick a victim in the current bucket
+        S_SPICK: begin
+          if (step == 4'd2)
+            on_path <= mark_qq[8 +: GEN_W] == generation ? mark_qq[7:0] : 8'd0;
+          if (step == 4'd3)
+            victims <= field_occupied(current_word) & ~on_path;
+          if (step == 4'd4) begin
+            if (victims == '0) begin
+              reply <= ST_FULL;
+              state <= S_REPLY;
+            end else begin
+              victim_j <= pick(victims, lfsr[3:1]);
+              victim   <= {current, pick(victims, lfsr[3:1])};
+            end
+          end
+          if (step == 4'd5) begin
+            step  <= '0;
+            state <= S_SREAD;
+          end
+        end
+
+        S_SREAD: begin
+          step <= '0;
+          if (rd_done) begin
+            tup_rd_valid <= 1'b1;
+            state        <= S_SHASH;
+          end
+        end
+
+        // victim's tuple seed and hash, then its other bucket
+        S_SHASH: begin
+          step <= '0;
+          if (hash_ready) begin
+            if (!entry_parity_ok || (hash.bucket1 != current && hash.bucket2 != current)) begin
+              reply <= ST_FULL;
+              state <= S_REPLY;
+            end else begin
+              other        <= hash.bucket1 == current ? hash.bucket2 : hash.bucket1;
+              fp_rd_valid  <= 1'b1;
+              fp_rd_bucket <= hash.bucket1 == current ? hash.bucket2 : hash.bucket1;
+              state        <= S_SOTHER;
+            end
+          end
+        end
+
+        S_SOTHER: begin
+          if (step == 4'd2)
+            current_word <= fp_rd_word;
+          if (step == 4'd3)
+            free1 <= field_free(current_word);
+          if (step == 4'd4) begin
+            step <= '0;
+            if (free1 != '0) begin
+              target     <= {other, first_set(free1)};
+              move_index <= path_len[PATH_AW-1:0];
+              state      <= S_MPATH;
+            end else if (path_len == 9'(MOVE_LIMIT - 1)) begin
+              reply <= ST_FULL;
+              state <= S_REPLY;
+            end else begin
+              path_len <= path_len + 1'b1;
+              current  <= other;
+              state    <= S_SPICK;
+            end
+          end
+        end
+
+        // moves from the end of the path back
+        S_MPATH: begin
+          if (step == 4'd2) begin
+            move_slot <= path_qq[MF_W-1:0];
+            move_fp   <= path_qq[MF_W +: FP_W];
+          end
+          if (step == 4'd3) begin
+            step  <= '0;
+            state <= S_MREAD;
+          end
+        end
+
+        S_MREAD: begin
+          step <= '0;
+          if (rd_done) begin
+            write_moved <= 1'b1;
+            state       <= S_MWRITE;
+          end
+        end
+
+        // the target was cleared by the move before, so it waits for the fence
+        S_MWRITE: begin
+          step <= '0;
+          if (!move_fence_busy)
+            state <= S_MWACK;
+        end
+
+        S_MWACK: begin
+          step <= '0;
+          if (wr_done) begin
+            fp_we       <= 1'b1;
+            fp_wr_slot  <= target;
+            fp_wr_field <= {1'b1, move_fp};
+            state       <= S_MMARK;
+          end
+        end
+
+        S_MMARK: begin
+          step        <= '0;
+          fp_we       <= 1'b1;
+          fp_wr_slot  <= move_slot;
+          fp_wr_field <= FP_HELD;
+          target      <= move_slot;
+          write_moved <= 1'b0;
+          if (move_index == '0) begin
+            state <= S_WNEW;
+          end else begin
+            move_index <= move_index - 1'b1;
+            state      <= S_MPATH;
+          end
+        end
+
+        // the new entry, last
+        S_WNEW: begin
+          step <= '0;
+          if (!move_fence_busy)
+            state <= S_WACK;
+        end
+
+        S_WACK: begin
+          step <= '0;
+          if (wr_done) begin
+            act_install <= 1'b1;
+            fp_we       <= 1'b1;
+            fp_wr_slot  <= target;
+            fp_wr_field <= {1'b1, hash_fingerprint_new};
+            reply       <= ST_OK;
+            state       <= S_REPLY;
+          end
+        end
+
+        // one response for every install and removal that ends here
+        S_REPLY: begin
+          agr_valid  <= 1'b1;
+          agr_seq    <= seq_r;
+          agr_status <= reply;
+          agr_mf     <= reply == ST_EXISTS ? entry_handle : handle_r;
+          state      <= S_IDLE;
+        end
+
+        // walk: one occupied slot a step
+        S_WFP: begin
+          if (step == 4'd2)
+            walk_occupied <= field_occupied(fp_rd_word) & (8'hff << walk_slot[2:0]);
+          if (step == 4'd3) begin
+            step   <= '0;
+            walk_j <= first_set(walk_occupied);
+            if (walk_occupied == '0 || walk_slot[3]) begin
+              walk_slot   <= '0;
+              walk_bucket <= walk_bucket + 1'b1;
+              if (walk_bucket == '1)
+                walk_run <= 1'b0;
+              state <= S_IDLE;
+            end else begin
+              state <= S_WREAD;
+            end
+          end
+        end
+
+        S_WREAD: begin
+          step <= '0;
+          if (rd_done)
+            state <= S_WCHECK;
+        end
+
+        // used bit of the occupant: clear it, or remove the megaflow
+        S_WCHECK: begin
+          if (step == 4'd1)
+            bm_addr <= entry_handle;
+          if (step == 4'd5) begin
+            step      <= '0;
+            walk_slot <= {1'b0, walk_j} + 4'd1;
+            if (entry_parity_ok && valid_qq) begin
+              if (used_seen) begin
+                act_keep <= 1'b1;
+              end else begin
+                act_remove  <= 1'b1;
+                fifo_wd     <= {1'b1, entry_handle, walk_bucket, walk_j};
+                fp_we       <= 1'b1;
+                fp_wr_slot  <= {walk_bucket, walk_j};
+                fp_wr_field <= FP_HELD;
+              end
+            end
+            state <= S_IDLE;
+          end
+        end
+
+        // removal step 5 of the head of the queue
+        S_DRAIN: begin
+          if (step == 4'd2)
+            bm_addr <= head_handle;
+          if (step >= 4'd3) begin
+            step <= 4'd3;
+            if (!head_aged || !age_valid || age_ready) begin
+              act_drain   <= 1'b1;
+              fp_we       <= 1'b1;
+              fp_wr_slot  <= head_slot;
+              fp_wr_field <= FP_FREE;
+              if (head_aged) begin
+                age_valid <= 1'b1;
+                age_mf    <= head_handle;
+              end else begin
+                agr_valid  <= 1'b1;
+                agr_seq    <= seqs[seqs_rd_ptr];
+                agr_status <= ST_OK;
+                agr_mf     <= head_handle;
+              end
+              step  <= '0;
+              state <= S_IDLE;
+            end
+          end
+        end
+
+        default: state <= S_IDLE;
       endcase
     end
   end
 
+  // request capture and the datapath registers loaded by the sequencer
   always_ff @(posedge clk) begin
-    mfv_index <= mfv_index_d;
-    mfv_value <= mfv_value_d;
+    mfv_index <= bm_addr;
+    mfv_value <= bm_wd_valid;
     if (ag_ready) begin
+      op_r     <= ag_op;
       seq_r    <= ag_seq;
       tuple_r  <= ag_tuple;
       active_r <= ag_active;
       seed_r   <= ag_seed;
       key_r    <= ag_key;
       action_r <= ag_action;
-      mf_r     <= ag_mf;
+      handle_r <= ag_mf;
     end
-    if (seq == S_INST_HASH)
-      inst_slot <= hash_slot;
-    scan_aged <= v_qq && !scan_used;
+    if (clearing)
+      count_sel <= bm_addr[TUPLE_W-1:0];
+    else if (state == S_IDLE)
+      count_sel <= ag_tuple;
+    else if (state == S_WCHECK && step == 4'd1)
+      count_sel <= entry_tuple;
+    if (state == S_IDLE) begin
+      tup_tuple   <= ag_tuple;
+      hash_tuple  <= ag_tuple;
+      hash_victim <= 1'b0;
+    end
+    if (state == S_SREAD && rd_done) begin
+      tup_tuple   <= entry_tuple;
+      hash_tuple  <= entry_tuple;
+      hash_victim <= 1'b1;
+    end
+    if (state == S_PLACE)
+      hash_fingerprint_new <= hash.fingerprint;
   end
 
-  assign tset_tuple   = tuple_r;
-  assign tset_active  = active_r;
-  assign tset_seed    = seed_r;
-  assign tset_mask    = key_r;
-  assign tup_rd_tuple = tuple_r;
+  assign hash_start = (state == S_IDLE && ag_valid && ag_ready && !ag_op[1] && drain_zero)
+                   || (state == S_SREAD && rd_done);
 
-  // held until the last clear broadcast has left the output register
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      clear_busy <= 1'b1;
-    else
-      clear_busy <= seq == S_CLEAR;
+  // bitmap, queue, path and sram port controls
+  assign bm_we_valid = clearing || act_install || act_remove;
+  assign bm_wd_valid = act_install;
+  assign bm_we_quar  = clearing || act_remove || act_drain;
+  assign bm_wd_quar  = act_remove;
+  assign bm_we_used  = clearing || act_install || act_keep;
+  assign bm_wd_used  = act_install;
+
+  always_comb begin
+    move_fence = state == S_MMARK;
+    mark_we    = 1'b0;
+    mark_wd    = {generation, on_path | (8'd1 << victim_j)};
+    path_we    = 1'b0;
+    path_addr  = move_index;
+    rd_start   = 1'b0;
+    rd_slot    = found_slot;
+    wr_start   = 1'b0;
+    wr_slot    = target;
+    wr_words   = write_moved ? rd_words : new_words;
+
+    case (state)
+      S_CAND: begin
+        rd_start = candidates != '0;
+        rd_slot  = {cand_index[3] ? hash.bucket2 : hash.bucket1, cand_index[2:0]};
+      end
+      S_SPICK: begin
+        if (step == 4'd5) begin
+          mark_we  = 1'b1;
+          rd_start = 1'b1;
+          rd_slot  = victim;
+        end
+      end
+      S_SHASH: begin
+        path_addr = path_len[PATH_AW-1:0];
+        path_we   = hash_ready;
+      end
+      S_MPATH: begin
+        rd_start = step == 4'd3;
+        rd_slot  = move_slot;
+      end
+      S_MWRITE, S_WNEW: begin
+        wr_start = !move_fence_busy;
+      end
+      S_WFP: begin
+        rd_start = step == 4'd3 && walk_occupied != '0 && !walk_slot[3];
+        rd_slot  = {walk_bucket, first_set(walk_occupied)};
+      end
+      default: ;
+    endcase
   end
 
 endmodule

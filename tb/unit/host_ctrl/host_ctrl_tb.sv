@@ -540,9 +540,9 @@ module host_ctrl_tb;
     // agent requests complete out of order, each with its own sequence number
     seq = 16'd111;
     for (i = 0; i < 4; i = i + 1) begin
-      for (int b = 0; b < 36; b++) payload[b] = 8'(b + i);
+      for (int b = 0; b < 38; b++) payload[b] = 8'(b + i);
       payload[0] = 8'd3;
-      request(8'h05, 16'h1234, seq + i, 36);
+      request(8'h05, 16'h1234, seq + i, 38);
     end
     seqs_seen = 0;
     for (i = 0; i < 4; i = i + 1) begin
@@ -554,16 +554,18 @@ module host_ctrl_tb;
           seqs_seen[n] = 1'b1;
       end
     end
-    check(seqs_seen[3:0] == 4'b1111, "four installs answered with their own sequence and index");
-    check(ag_key[241:240] == 2'(8'd4) && ag_key[7:0] == 8'd38 && ag_tuple == 5'd3, "install key and tuple parsed");
+    check(seqs_seen[3:0] == 4'b1111, "four installs answered with their own sequence and handle");
+    check(ag_key[241:240] == 2'(8'd10) && ag_key[7:0] == 8'd40 && ag_tuple == 5'd3, "install key and tuple parsed");
+    check(ag_mf == 16'h0506 && ag_action == 24'h07_0809, "install handle and action parsed");
     // a repeat of an install is answered from the cache
-    request(8'h05, 16'h1234, seq + 1, 36);
+    request(8'h05, 16'h1234, seq + 1, 38);
     expect_response(8'h05, 16'h1234, seq + 1, 4'd0, "repeat of an install", f);
-    check(f >= 0 && field16(f, 26) == ((seq + 1) ^ 16'h5A5A), "cached install index");
-    payload[0] = 8'hFF; payload[1] = 8'hFF;
-    request(8'h06, 16'h1234, seq + 4, 2);
+    check(f >= 0 && field16(f, 26) == ((seq + 1) ^ 16'h5A5A), "cached install handle");
+    payload[0] = 8'd3; payload[1] = 8'd0; payload[2] = 8'hFF; payload[3] = 8'hFF;
+    request(8'h06, 16'h1234, seq + 4, 35);
     expect_response(8'h06, 16'h1234, seq + 4, 4'd7, "removal of no entry", f);
-    check(f >= 0 && field16(f, 22) == 16'd2, "removal response carries the index");
+    check(f >= 0 && field16(f, 22) == 16'd2, "removal response carries the handle");
+    check(ag_key[241:240] == 2'(8'd7) && ag_key[7:0] == 8'd37, "removal key parsed");
     seq = seq + 5;
 
     // counter dump of three slots
