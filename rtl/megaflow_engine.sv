@@ -51,10 +51,21 @@ module megaflow_engine
   output logic [15:0]           tup_rd_seed,
   output logic                  tup_rd_active,
 
-  // megaflow valid bitmap
-  input  logic                  mfv_we,
-  input  logic [MF_W-1:0]       mfv_index,
-  input  logic                  mfv_value,
+  // fingerprint table, install manager port
+  input  logic                  fp_rd_valid,
+  input  logic [BUCKET_W-1:0]   fp_rd_bucket,
+  output logic [71:0]           fp_rd_word,
+  input  logic                  fp_we,
+  input  logic [MF_W-1:0]       fp_wr_slot,
+  input  logic [FP_FIELD_W-1:0] fp_wr_field,
+
+  // entry reads for the install manager
+  input  logic                  ir_valid,
+  output logic                  ir_ready,
+  input  logic [MF_W-1:0]       ir_entry,
+  output logic                  ip_valid,
+  output logic [1:0]            ip_beat,
+  output logic [71:0]           ip_data,
 
   output logic                  used_valid,
   output logic [MF_W-1:0]       used_mf,
@@ -65,16 +76,17 @@ module megaflow_engine
   input  logic                  fence_req,
   output logic                  fence_ack,
 
-  output logic [3:0]            stat
+  output logic [3:0]            stat,
+  output logic                  clear_busy
 );
 
   localparam int MISSES  = 1 << MISS_TAG_W;
   localparam int COUNT_W = 10;
-  localparam int ENTRY_W = 280;
   localparam int BEAT_W  = 70;
+  localparam int CANDS   = 2 * BUCKET_SLOTS;
 
   // compared part of an entry: masked key and tuple number
-  localparam logic [ENTRY_W-1:0] CARE = {{(ENTRY_W - KEY_W - TUPLE_W){1'b0}}, {(KEY_W + TUPLE_W){1'b1}}};
+  localparam logic [ENTRY_BITS-1:0] CARE = {30'd0, {TUPLE_W{1'b1}}, 3'd0, {KEY_W{1'b1}}};
 
   typedef logic [MISS_TAG_W-1:0] miss_t;
 
@@ -106,6 +118,22 @@ module megaflow_engine
     return index;
   endfunction
 
+  // first candidate slot, B1 before B2, and the candidates left after it
+  function automatic logic [MF_W-1:0] first_slot(input logic [CANDS-1:0] cand,
+                                                 input logic [BUCKET_W-1:0] bucket1,
+                                                 input logic [BUCKET_W-1:0] bucket2);
+    logic [3:0] index;
+    index = '0;
+    for (int j = CANDS - 1; j >= 0; j--)
+      if (cand[j])
+        index = 4'(j);
+    return {index[3] ? bucket2 : bucket1, index[2:0]};
+  endfunction
+
+  function automatic logic [CANDS-1:0] drop_first(input logic [CANDS-1:0] cand);
+    return cand & (cand - CANDS'(1));
+  endfunction
+
   logic running;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -115,16 +143,45 @@ module megaflow_engine
       running <= 1'b1;
   end
 
+  // fingerprint table
+  logic [BUCKET_W-1:0]   p5_bucket1;
+  logic [BUCKET_W-1:0]   p5_bucket2;
+  logic [71:0]           p7_word1;
+  logic [71:0]           p7_word2;
+
+  megaflow_fingerprint u_fingerprint (
+    .clk           (clk),
+    .rst           (rst),
+    .probe_bucket1 (p5_bucket1),
+    .probe_bucket2 (p5_bucket2),
+    .probe_word1   (p7_word1),
+    .probe_word2   (p7_word2),
+    .rd_valid      (fp_rd_valid),
+    .rd_bucket     (fp_rd_bucket),
+    .rd_word       (fp_rd_word),
+    .we            (fp_we),
+    .wr_slot       (fp_wr_slot),
+    .wr_field      (fp_wr_field),
+    .clear_busy    (clear_busy)
+  );
+
   // per-miss context
-  logic [4:0]           position   [MISSES];
-  logic [5:0]           remaining  [MISSES];
-  logic [2:0]           port_r     [MISSES];
-  logic [TAG_W-1:0]     tag_r      [MISSES];
-  logic [LEN_W-1:0]     len_r      [MISSES];
-  logic [MF_W-1:0]      slot_r     [MISSES];
-  logic [TUPLE_W-1:0]   tuple_r    [MISSES];
-  logic [ACTION_W-1:0]  action_r   [MISSES];
-  logic                 mismatch_r [MISSES];
+  logic [4:0]           position     [MISSES];
+  logic [5:0]           remaining    [MISSES];
+  logic [2:0]           port_r       [MISSES];
+  logic [TAG_W-1:0]     tag_r        [MISSES];
+  logic [LEN_W-1:0]     len_r        [MISSES];
+  logic [TUPLE_W-1:0]   tuple_r      [MISSES];
+  logic [MF_W-1:0]      handle_r     [MISSES];
+  logic [ACTION_W-1:0]  action_r     [MISSES];
+  logic                 mismatch_r   [MISSES];
+  logic [BUCKET_W-1:0]  bucket1_r    [MISSES];
+  logic [BUCKET_W-1:0]  bucket2_r    [MISSES];
+  logic [MF_W-1:0]      read_slot    [MISSES];
+  logic [CANDS-1:0]     rest_r       [MISSES];
+  logic [MF_W-1:0]      next_slot    [MISSES];
+  logic [CANDS-1:0]     next_rest    [MISSES];
+  logic [MISSES-1:0]    next_any;
 
   // miss states, one hot per miss
   logic [MISSES-1:0] is_idle;
@@ -180,19 +237,28 @@ module megaflow_engine
   logic               phase;
   logic               bump_valid;
   logic [TUPLE_W-1:0] bump_tuple;
-  logic               bump_full;
 
   // a hit count update takes two cycles (match, then add) and the order
   // holds still for both, so the matched position stays right
   logic [TUPLES-1:0] bump_match;
   logic              bump_apply;
   logic              bump_halve;
+  logic              bump_full;
+  logic [TUPLES-1:0] set_match;
 
+  // The wrap test of a hit looks at the count as the hit or tuple set applied
+  // in this cycle leaves it, so two hits in consecutive cycles each add one.
   always_comb begin
     bump_full = 1'b0;
-    for (int j = 0; j < TUPLES; j++)
-      if (order[j] == bump_tuple && hits[j] == {COUNT_W{1'b1}})
-        bump_full = 1'b1;
+    for (int j = 0; j < TUPLES; j++) begin
+      set_match[j] = tset_valid && order[j] == tset_tuple;
+      if (order[j] == bump_tuple && !set_match[j]) begin
+        if (!bump_apply)
+          bump_full = bump_full || hits[j] == {COUNT_W{1'b1}};
+        else if (!bump_halve)
+          bump_full = bump_full || hits[j] == (bump_match[j] ? {{(COUNT_W-1){1'b1}}, 1'b0} : {COUNT_W{1'b1}});
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -212,20 +278,20 @@ module megaflow_engine
       end
     end else begin
       phase      <= ~phase;
-      bump_apply <= bump_valid && !tset_valid;
-      if (tset_valid) begin
-        for (int j = 0; j < TUPLES; j++)
-          if (order[j] == tset_tuple) begin
+      bump_apply <= bump_valid;
+      if (tset_valid || bump_apply) begin
+        for (int j = 0; j < TUPLES; j++) begin
+          if (set_match[j]) begin
             order_act[j] <= tset_active;
             hits[j]      <= '0;
+          end else if (bump_apply) begin
+            // halve every count instead of letting one wrap
+            if (bump_halve)
+              hits[j] <= hits[j] >> 1;
+            else if (bump_match[j])
+              hits[j] <= hits[j] + COUNT_W'(1);
           end
-      end else if (bump_apply) begin
-        // halve every count instead of letting one wrap
-        for (int j = 0; j < TUPLES; j++)
-          if (bump_halve)
-            hits[j] <= hits[j] >> 1;
-          else if (bump_match[j])
-            hits[j] <= hits[j] + COUNT_W'(1);
+        end
       end else if (!bump_valid) begin
         for (int j = 0; j < TUPLES - 1; j++)
           if ((j % 2) == int'(phase) && {order_act[j], hits[j]} < {order_act[j+1], hits[j+1]}) begin
@@ -245,7 +311,7 @@ module megaflow_engine
   logic [MISSES-1:0] accept_grant;
   miss_t             accept_index;
 
-  assign miss_ready   = running && (|is_idle);
+  assign miss_ready   = running && !clear_busy && (|is_idle);
   assign accept       = miss_valid && miss_ready;
   assign accept_grant = lowest(is_idle) & {MISSES{accept}};
   assign accept_index = encode(lowest(is_idle));
@@ -254,10 +320,10 @@ module megaflow_engine
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      key_mem[accept_index]   <= miss_key;
-      port_r[accept_index]    <= miss_port;
-      tag_r[accept_index]     <= miss_tag;
-      len_r[accept_index]     <= miss_len;
+      key_mem[accept_index] <= miss_key;
+      port_r[accept_index]  <= miss_port;
+      tag_r[accept_index]   <= miss_tag;
+      len_r[accept_index]   <= miss_len;
     end
   end
 
@@ -403,157 +469,200 @@ module megaflow_engine
   logic [KEY_W-1:0] masked_mem [MISSES];
 
   always_ff @(posedge clk) begin
-    if (p3_valid)
+    if (p3_valid) begin
       masked_mem[p3_miss] <= p3_key;
-  end
-
-  logic [MF_W-1:0]    p4_slot;
-  logic               p4_valid;
-  miss_t              p4_miss;
-  logic [TUPLE_W-1:0] p4_tuple;
-
-  megaflow_hash u_hash (
-    .clk  (clk),
-    .key  (p3_key),
-    .seed (p3_seed),
-    .slot (p4_slot)
-  );
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      p4_valid <= 1'b0;
-    else
-      p4_valid <= p3_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    p4_miss  <= p3_miss;
-    p4_tuple <= p3_tuple;
-  end
-
-  // p4: valid bitmap copy, read and registered again
-  (* no_rw_check *) logic valid_mem [MF_ENTRIES];
-  logic               p5_slot_valid;
-  logic               p5_valid;
-  miss_t              p5_miss;
-  logic [TUPLE_W-1:0] p5_tuple;
-  logic [MF_W-1:0]    p5_slot;
-  logic               p6_slot_valid;
-  logic               p6_valid;
-  miss_t              p6_miss;
-  logic [TUPLE_W-1:0] p6_tuple;
-  logic [MF_W-1:0]    p6_slot;
-
-  always_ff @(posedge clk) begin
-    if (mfv_we)
-      valid_mem[mfv_index] <= mfv_value;
-  end
-
-  always_ff @(posedge clk) begin
-    p5_slot_valid <= valid_mem[p4_slot];
-    p5_miss       <= p4_miss;
-    p5_tuple      <= p4_tuple;
-    p5_slot       <= p4_slot;
-    p6_slot_valid <= p5_slot_valid;
-    p6_miss       <= p5_miss;
-    p6_tuple      <= p5_tuple;
-    p6_slot       <= p5_slot;
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      p5_valid <= 1'b0;
-      p6_valid <= 1'b0;
-    end else begin
-      p5_valid <= p4_valid;
-      p6_valid <= p5_valid;
+      tuple_r[p3_miss]    <= p3_tuple;
     end
   end
 
-  // p6: an empty slot costs no sram read
+  mf_hash_t p4_hash;
+  logic     p4_valid;
+  miss_t    p4_miss;
+
+  megaflow_hash u_hash (
+    .clk   (clk),
+    .key   (p3_key),
+    .tuple (p3_tuple),
+    .seed  (p3_seed),
+    .hash  (p4_hash)
+  );
+
+  // p4 to p7: buckets registered, fingerprint words two cycles later
+  logic            p5_valid;
+  logic            p6_valid;
+  logic            p7_valid;
+  miss_t           p5_miss;
+  miss_t           p6_miss;
+  miss_t           p7_miss;
+  logic [FP_W-1:0] p5_fp;
+  logic [FP_W-1:0] p6_fp;
+  logic [FP_W-1:0] p7_fp;
+  logic [BUCKET_W-1:0] p6_bucket1;
+  logic [BUCKET_W-1:0] p6_bucket2;
+  logic [BUCKET_W-1:0] p7_bucket1;
+  logic [BUCKET_W-1:0] p7_bucket2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      p4_valid <= 1'b0;
+      p5_valid <= 1'b0;
+      p6_valid <= 1'b0;
+      p7_valid <= 1'b0;
+    end else begin
+      p4_valid <= p3_valid;
+      p5_valid <= p4_valid;
+      p6_valid <= p5_valid;
+      p7_valid <= p6_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (p6_valid && p6_slot_valid) begin
-      slot_r[p6_miss]  <= p6_slot;
-      tuple_r[p6_miss] <= p6_tuple;
+    p4_miss    <= p3_miss;
+    p5_miss    <= p4_miss;
+    p5_bucket1 <= p4_hash.bucket1;
+    p5_bucket2 <= p4_hash.bucket2;
+    p5_fp      <= p4_hash.fingerprint;
+    p6_miss    <= p5_miss;
+    p6_fp      <= p5_fp;
+    p6_bucket1 <= p5_bucket1;
+    p6_bucket2 <= p5_bucket2;
+    p7_miss    <= p6_miss;
+    p7_fp      <= p6_fp;
+    p7_bucket1 <= p6_bucket1;
+    p7_bucket2 <= p6_bucket2;
+  end
+
+  // p7: occupied slots whose fingerprint matches, B1 in the low half
+  logic                p8_valid;
+  miss_t               p8_miss;
+  logic [CANDS-1:0]    p8_cand;
+  logic [BUCKET_W-1:0] p8_bucket1;
+  logic [BUCKET_W-1:0] p8_bucket2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      p8_valid <= 1'b0;
+    else
+      p8_valid <= p7_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    p8_miss    <= p7_miss;
+    p8_bucket1 <= p7_bucket1;
+    p8_bucket2 <= p7_bucket2;
+    for (int j = 0; j < BUCKET_SLOTS; j++) begin
+      p8_cand[j]                <= p7_word1[j*FP_FIELD_W +: FP_FIELD_W] == {1'b1, p7_fp};
+      p8_cand[BUCKET_SLOTS + j] <= p7_word2[j*FP_FIELD_W +: FP_FIELD_W] == {1'b1, p7_fp};
+    end
+  end
+
+  // p8: the first candidate is read next, the rest wait for its answer
+  logic p8_any;
+
+  assign p8_any = |p8_cand;
+
+  // The slot that follows a failed read is prepared a cycle after the
+  // candidates change, well before that read can be answered.
+  for (genvar i = 0; i < MISSES; i++) begin : g_next
+    always_ff @(posedge clk) begin
+      next_slot[i] <= first_slot(rest_r[i], bucket1_r[i], bucket2_r[i]);
+      next_rest[i] <= drop_first(rest_r[i]);
+      next_any[i]  <= |rest_r[i];
     end
   end
 
   // sram read requests; every read in flight is lost when sram_up falls
-  logic              sram_up_q;
-  logic              epoch;
   logic              sr_load;
+  logic              sr_probe;
   logic [MISSES-1:0] sr_mask;
   logic [MISSES-1:0] sr_pick;
   logic [MISSES-1:0] sr_grant;
   miss_t             sr_index;
-
-  logic sr_pending;
+  logic              sr_pending;
 
   assign sr_valid = sr_pending && sram_up;
-  assign sr_load  = sram_up && (!sr_pending || sr_ready) && (|is_read);
+  assign sr_load  = sram_up && (!sr_pending || sr_ready);
+  assign sr_probe = sr_load && (|is_read);
   assign sr_pick  = (|(is_read & sr_mask)) ? lowest(is_read & sr_mask) : lowest(is_read);
-  assign sr_grant = sr_pick & {MISSES{sr_load}};
+  assign sr_grant = sr_pick & {MISSES{sr_probe}};
   assign sr_index = encode(sr_pick);
+  assign ir_ready = sr_load && !(|is_read);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      sram_up_q <= 1'b0;
-      epoch     <= 1'b0;
       sr_pending <= 1'b0;
       sr_mask    <= '0;
     end else begin
-      sram_up_q <= sram_up;
-      if (sram_up_q && !sram_up)
-        epoch <= ~epoch;
       if (!sram_up)
         sr_pending <= 1'b0;
-      else if (!sr_pending || sr_ready)
-        sr_pending <= |is_read;
-      if (sr_load)
+      else if (sr_load)
+        sr_pending <= (|is_read) || ir_valid;
+      if (sr_probe)
         sr_mask <= above(sr_pick);
     end
   end
 
+  // tag bit 3 marks a read of the install manager
   always_ff @(posedge clk) begin
-    if (sr_load) begin
-      sr_entry <= slot_r[sr_index];
-      sr_tag   <= {epoch, sr_index};
+    if (sr_probe) begin
+      sr_entry <= read_slot[sr_index];
+      sr_tag   <= {1'b0, sr_index};
+    end else if (sr_load) begin
+      sr_entry <= ir_entry;
+      sr_tag   <= 4'b1000;
     end
   end
 
-  // r1: response beats
-  logic        r1_valid;
-  logic [3:0]  r1_tag;
-  logic [1:0]  r1_beat;
-  logic [71:0] r1_data;
+  // install manager responses
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      ip_valid <= 1'b0;
+    else
+      ip_valid <= sp_valid && sp_tag[3];
+  end
+
+  always_ff @(posedge clk) begin
+    ip_beat <= sp_beat;
+    ip_data <= sp_data;
+  end
+
+  // r1: response beats, with the expected slice of the miss
+  logic                r1_valid;
+  miss_t               r1_miss;
+  logic [1:0]          r1_beat;
+  logic [71:0]         r1_data;
+  logic [BEAT_W-1:0]   r1_expect;
+  logic [ENTRY_BITS-1:0] sp_expect;
+
+  assign sp_expect = {30'd0, tuple_r[sp_tag[2:0]], 3'd0, masked_mem[sp_tag[2:0]]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       r1_valid <= 1'b0;
     else
-      r1_valid <= sp_valid;
+      r1_valid <= sp_valid && !sp_tag[3];
   end
 
   always_ff @(posedge clk) begin
-    r1_tag  <= sp_tag;
-    r1_beat <= sp_beat;
-    r1_data <= sp_data;
+    r1_miss   <= sp_tag[2:0];
+    r1_beat   <= sp_beat;
+    r1_data   <= sp_data;
+    r1_expect <= sp_expect[BEAT_W*sp_beat +: BEAT_W];
   end
 
-  // r2: compare one beat against the masked key and tuple number
-  logic [ENTRY_W-1:0]  r1_expect;
+  // r2: compare one beat, and take the handle and action from the last
   logic [BEAT_W-1:0]   r1_slice;
   logic [BEAT_W-1:0]   r1_diff;
   logic                r2_valid;
-  logic [3:0]          r2_tag;
+  miss_t               r2_miss;
   logic [1:0]          r2_beat;
   logic [9:0]          r2_partial;
   logic                r2_parity;
+  logic [MF_W-1:0]     r2_handle;
   logic [ACTION_W-1:0] r2_action;
 
-  assign r1_expect = {{(ENTRY_W - KEY_W - TUPLE_W){1'b0}}, tuple_r[r1_tag[2:0]], masked_mem[r1_tag[2:0]]};
-  assign r1_slice  = {r1_data[70:36], r1_data[34:0]};
-  assign r1_diff   = (r1_slice ^ r1_expect[BEAT_W*r1_beat +: BEAT_W]) & CARE[BEAT_W*r1_beat +: BEAT_W];
+  assign r1_slice = {r1_data[70:36], r1_data[34:0]};
+  assign r1_diff  = (r1_slice ^ r1_expect) & CARE[BEAT_W*r1_beat +: BEAT_W];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -563,23 +672,22 @@ module megaflow_engine
   end
 
   always_ff @(posedge clk) begin
-    r2_tag    <= r1_tag;
+    r2_miss   <= r1_miss;
     r2_beat   <= r1_beat;
     r2_parity <= (^r1_data[35:0]) | (^r1_data[71:36]);
-    r2_action <= r1_slice[60:37];
+    r2_handle <= r1_slice[E_HANDLE - 3*BEAT_W +: MF_W];
+    r2_action <= {9'd0, r1_slice[E_ACTION_HI - 3*BEAT_W +: 12], r1_slice[E_ACTION_LO - 3*BEAT_W +: 3]};
     for (int k = 0; k < 10; k++)
       r2_partial[k] <= |r1_diff[7*k +: 7];
   end
 
   // r3: accumulate over the four beats and decide
-  miss_t r2_miss;
   logic  r2_live;
   logic  r2_bad;
   logic  r3_done;
   logic  r3_hit;
 
-  assign r2_miss = r2_tag[2:0];
-  assign r2_live = r2_valid && r2_tag[3] == epoch && is_sent[r2_miss];
+  assign r2_live = r2_valid && is_sent[r2_miss];
   assign r2_bad  = (|r2_partial) || r2_parity;
   assign r3_done = r2_live && r2_beat == 2'd3;
   assign r3_hit  = !(mismatch_r[r2_miss] || r2_bad);
@@ -591,8 +699,24 @@ module megaflow_engine
       else
         mismatch_r[r2_miss] <= mismatch_r[r2_miss] || r2_bad;
     end
-    if (r3_done)
+    if (r3_done) begin
       action_r[r2_miss] <= r2_action;
+      handle_r[r2_miss] <= r2_handle;
+    end
+  end
+
+  // candidates of each miss
+  always_ff @(posedge clk) begin
+    if (p8_valid) begin
+      bucket1_r[p8_miss] <= p8_bucket1;
+      bucket2_r[p8_miss] <= p8_bucket2;
+      read_slot[p8_miss] <= first_slot(p8_cand, p8_bucket1, p8_bucket2);
+      rest_r[p8_miss]    <= drop_first(p8_cand);
+    end
+    if (r3_done && !r3_hit) begin
+      read_slot[r2_miss] <= next_slot[r2_miss];
+      rest_r[r2_miss]    <= next_rest[r2_miss];
+    end
   end
 
   // finish: results, record credit, used bit, hit count
@@ -628,7 +752,7 @@ module megaflow_engine
     fin_hit     <= |(end_grant & is_hit);
     mres_port   <= port_r[fin_miss];
     mres_tag    <= tag_r[fin_miss];
-    used_mf     <= slot_r[fin_miss];
+    used_mf     <= handle_r[fin_miss];
     bump_tuple  <= tuple_r[fin_miss];
     mres_action <= '0;
     if (!fin_hit) begin
@@ -664,27 +788,29 @@ module megaflow_engine
     if (inst_load) begin
       inst_key    <= key_mem[inst_index];
       inst_action <= action_r[inst_index];
-      inst_mf     <= slot_r[inst_index];
+      inst_mf     <= handle_r[inst_index];
       inst_len    <= len_r[inst_index];
     end
   end
 
   // miss state; each state has its own events, so the terms never overlap
-  logic              r3_last;
   logic [MISSES-1:0] q_back;
-  logic [MISSES-1:0] p6_here;
+  logic [MISSES-1:0] p8_here;
   logic [MISSES-1:0] r3_here;
+  logic [MISSES-1:0] r3_again;
+  logic [MISSES-1:0] r3_over;
   logic              fin_install;
 
-  assign r3_last     = r2_valid && r2_tag[3] == epoch && r2_beat == 2'd3;
   assign fin_install = fin_hit && rec_avail;
 
   always_comb begin
     for (int i = 0; i < MISSES; i++) begin
       q_back[i]  = (q_replay || q_skip) && q_miss == miss_t'(i);
-      p6_here[i] = p6_valid && p6_miss == miss_t'(i);
-      r3_here[i] = r3_last && r2_miss == miss_t'(i);
+      p8_here[i] = p8_valid && p8_miss == miss_t'(i);
+      r3_here[i] = r2_valid && r2_beat == 2'd3 && r2_miss == miss_t'(i);
     end
+    r3_again = r3_here & {MISSES{!r3_hit}} & next_any;
+    r3_over  = r3_here & {MISSES{!r3_hit}} & ~next_any;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -706,19 +832,20 @@ module megaflow_engine
       is_probe    <= (accept_grant & {MISSES{!none_active}})
                    | (is_probe & ~p0_grant)
                    | (is_issued & q_back)
-                   | (is_issued & p6_here & {MISSES{!p6_slot_valid}} & ~last_tuple)
-                   | (is_sent & r3_here & {MISSES{!r3_hit}} & ~last_tuple);
+                   | (is_issued & p8_here & {MISSES{!p8_any}} & ~last_tuple)
+                   | (is_sent & r3_over & ~last_tuple);
       is_issued   <= (is_probe & p0_grant)
-                   | (is_issued & ~q_back & ~p6_here);
+                   | (is_issued & ~q_back & ~p8_here);
       // a response completing as sram_up falls is still good
-      is_read     <= (is_issued & p6_here & {MISSES{p6_slot_valid}})
+      is_read     <= (is_issued & p8_here & {MISSES{p8_any}})
                    | (is_read & ~sr_grant)
+                   | (is_sent & r3_again)
                    | (is_sent & ~r3_here & {MISSES{!sram_up}});
       is_sent     <= (is_read & sr_grant)
                    | (is_sent & ~r3_here & {MISSES{sram_up}});
       is_done     <= (accept_grant & {MISSES{none_active}})
-                   | (is_issued & p6_here & {MISSES{!p6_slot_valid}} & last_tuple)
-                   | (is_sent & r3_here & {MISSES{!r3_hit}} & last_tuple)
+                   | (is_issued & p8_here & {MISSES{!p8_any}} & last_tuple)
+                   | (is_sent & r3_over & last_tuple)
                    | (is_done & ~end_grant);
       is_hit      <= (is_sent & r3_here & {MISSES{r3_hit}})
                    | (is_hit & ~end_grant);
@@ -761,7 +888,7 @@ module megaflow_engine
     if (rst) begin
       stat <= '0;
     end else begin
-      stat[0] <= sr_valid && sr_ready;
+      stat[0] <= sr_valid && sr_ready && !sr_tag[3];
       stat[1] <= fin_valid && fin_hit;
       stat[2] <= fin_valid && !fin_hit;
       stat[3] <= fin_valid && fin_hit && !rec_avail;

@@ -1,0 +1,138 @@
+module megaflow_fingerprint
+  import flatey_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // probe reads of both candidate buckets, one word each two cycles later;
+  // bit 0 of bucket 2 is always the inverse of that of bucket 1
+  input  logic [BUCKET_W-1:0]   probe_bucket1,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [BUCKET_W-1:0]   probe_bucket2,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [71:0]           probe_word1,
+  output logic [71:0]           probe_word2,
+
+  // install manager port
+  input  logic                  rd_valid,
+  input  logic [BUCKET_W-1:0]   rd_bucket,
+  output logic [71:0]           rd_word,
+  input  logic                  we,
+  input  logic [MF_W-1:0]       wr_slot,
+  input  logic [FP_FIELD_W-1:0] wr_field,
+
+  output logic                  clear_busy
+);
+
+  // The table is split into even and odd buckets, and the two buckets of a
+  // key always differ in bit 0, so a probe reads both in one cycle. Each bank
+  // keeps one 4K x 9 memory per slot column, two DP16KD each.
+  localparam int BANKS   = 2;
+  localparam int ROW_W   = BUCKET_W - 1;
+  localparam int ROWS    = 1 << ROW_W;
+
+  // clear pass, one bucket word a cycle
+  logic [BUCKET_W-1:0] clear_bucket;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      clear_busy   <= 1'b1;
+      clear_bucket <= '0;
+    end else if (clear_busy) begin
+      clear_bucket <= clear_bucket + BUCKET_W'(1);
+      if (clear_bucket == {BUCKET_W{1'b1}})
+        clear_busy <= 1'b0;
+    end
+  end
+
+  // port b: clear, field write or word read
+  logic [ROW_W-1:0]      b_row;
+  logic                  b_bank;
+  logic [7:0]            b_column;
+  logic                  b_write;
+  logic [FP_FIELD_W-1:0] b_data;
+
+  always_comb begin
+    if (clear_busy) begin
+      b_row    = clear_bucket[BUCKET_W-1:1];
+      b_bank   = clear_bucket[0];
+      b_column = '1;
+      b_write  = 1'b1;
+      b_data   = FP_FREE;
+    end else if (we) begin
+      b_row    = wr_slot[MF_W-1:4];
+      b_bank   = wr_slot[3];
+      b_column = 8'b1 << wr_slot[2:0];
+      b_write  = 1'b1;
+      b_data   = wr_field;
+    end else begin
+      b_row    = rd_bucket[BUCKET_W-1:1];
+      b_bank   = rd_bucket[0];
+      b_column = '0;
+      b_write  = 1'b0;
+      b_data   = wr_field;
+    end
+  end
+
+  // port a: even and odd bucket of the probe
+  logic             probe_swap;
+  logic [ROW_W-1:0] a_row [BANKS];
+
+  assign probe_swap = probe_bucket1[0];
+  assign a_row[0]   = probe_swap ? probe_bucket2[BUCKET_W-1:1] : probe_bucket1[BUCKET_W-1:1];
+  assign a_row[1]   = probe_swap ? probe_bucket1[BUCKET_W-1:1] : probe_bucket2[BUCKET_W-1:1];
+
+  logic [71:0] a_data [BANKS];
+  logic [71:0] b_out  [BANKS];
+
+  // A port b write and a port a read of one word in one cycle leave the read
+  // data undefined in the block RAM, so the write is forwarded into the probe
+  // word instead.
+  logic [7:0]            bypass_d [BANKS];
+  logic [7:0]            bypass_q [BANKS];
+  logic [FP_FIELD_W-1:0] bypass_data_q;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign bypass_d[bank] = (b_write && b_bank == 1'(bank) && b_row == a_row[bank]) ? b_column : '0;
+
+    for (genvar column = 0; column < 8; column++) begin : g_column
+      (* no_rw_check *) logic [FP_FIELD_W-1:0] mem [ROWS];
+      logic [FP_FIELD_W-1:0] a_q;
+      logic [FP_FIELD_W-1:0] b_q;
+
+      always_ff @(posedge clk) begin
+        if (b_write && b_bank == 1'(bank) && b_column[column])
+          mem[b_row] <= b_data;
+        b_q <= mem[b_row];
+      end
+
+      always_ff @(posedge clk)
+        a_q <= mem[a_row[bank]];
+
+      assign a_data[bank][column*FP_FIELD_W +: FP_FIELD_W] =
+        bypass_q[bank][column] ? bypass_data_q : a_q;
+      assign b_out[bank][column*FP_FIELD_W +: FP_FIELD_W] = b_q;
+    end
+  end
+
+  logic probe_swap_q;
+  logic rd_bank_q;
+  logic rd_valid_q;
+
+  always_ff @(posedge clk) begin
+    probe_swap_q  <= probe_swap;
+    bypass_q      <= bypass_d;
+    bypass_data_q <= b_data;
+    rd_bank_q     <= b_bank;
+    rd_valid_q    <= rd_valid && !we && !clear_busy;
+  end
+
+  // second cycle: output registers
+  always_ff @(posedge clk) begin
+    probe_word1 <= probe_swap_q ? a_data[1] : a_data[0];
+    probe_word2 <= probe_swap_q ? a_data[0] : a_data[1];
+    if (rd_valid_q)
+      rd_word <= b_out[rd_bank_q];
+  end
+
+endmodule
