@@ -306,15 +306,19 @@ module megaflow_engine
     end
   end
 
-  // miss admission
+  // miss admission; the free miss is picked a cycle ahead from the next
+  // states, so miss_ready leaves a flop
   logic              accept;
   logic [MISSES-1:0] accept_grant;
   miss_t             accept_index;
+  logic [MISSES-1:0] idle_next;
+  logic [MISSES-1:0] free_pick;
+  logic              free_any;
 
-  assign miss_ready   = running && !clear_busy && (|is_idle);
+  assign miss_ready   = running && !clear_busy && free_any;
   assign accept       = miss_valid && miss_ready;
-  assign accept_grant = lowest(is_idle) & {MISSES{accept}};
-  assign accept_index = encode(lowest(is_idle));
+  assign accept_grant = free_pick & {MISSES{accept}};
+  assign accept_index = encode(free_pick);
 
   logic [KEY_W-1:0] key_mem [MISSES];
 
@@ -813,6 +817,20 @@ module megaflow_engine
     r3_over  = r3_here & {MISSES{!r3_hit}} & ~next_any;
   end
 
+  assign idle_next = (is_idle & ~accept_grant)
+                   | (is_finish & {MISSES{!fin_install}})
+                   | (is_inst_out & {MISSES{inst_ready}});
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      free_pick <= MISSES'(1);
+      free_any  <= 1'b1;
+    end else begin
+      free_pick <= lowest(idle_next);
+      free_any  <= |idle_next;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       is_idle     <= '1;
@@ -826,9 +844,7 @@ module megaflow_engine
       is_install  <= '0;
       is_inst_out <= '0;
     end else begin
-      is_idle     <= (is_idle & ~accept_grant)
-                   | (is_finish & {MISSES{!fin_install}})
-                   | (is_inst_out & {MISSES{inst_ready}});
+      is_idle     <= idle_next;
       is_probe    <= (accept_grant & {MISSES{!none_active}})
                    | (is_probe & ~p0_grant)
                    | (is_issued & q_back)
