@@ -3,14 +3,21 @@
 module tb_install_manager;
   import flatey_pkg::*;
 
-  localparam int ENTRY_W = 280;
-  localparam int SLOTS   = 2 * FRONT_SLOTS;
-
   localparam logic [3:0] ST_OK        = 4'd0;
-  localparam logic [3:0] ST_COLLISION = 4'd3;
+  localparam logic [3:0] ST_EXISTS    = 4'd3;
   localparam logic [3:0] ST_BUSY      = 4'd4;
   localparam logic [3:0] ST_BAD_ARG   = 4'd5;
-  localparam logic [3:0] ST_NO_ENTRY  = 4'd7;
+  localparam logic [3:0] ST_NOT_FOUND = 4'd7;
+  localparam logic [3:0] ST_FULL      = 4'd10;
+  localparam logic [3:0] ST_IN_USE    = 4'd11;
+
+  localparam logic [1:0] OP_INSTALL = 2'd0;
+  localparam logic [1:0] OP_REMOVE  = 2'd1;
+  localparam logic [1:0] OP_TSET    = 2'd2;
+
+  localparam int SLOTS     = 1 << MF_W;
+  localparam int SWEEPS    = 2 * FRONT_SLOTS;
+  localparam int TIME_OUT  = 400000;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -52,7 +59,7 @@ module tb_install_manager;
   logic [71:0]            wr_data;
   logic                   wack_valid;
   logic [MF_W-1:0]        wack_entry;
-  logic                   sram_up = 1'b1;
+  logic                   sram_up;
   logic                   tset_valid;
   logic [TUPLE_W-1:0]     tset_tuple;
   logic                   tset_active;
@@ -63,6 +70,19 @@ module tb_install_manager;
   logic [KEY_W-1:0]       tup_rd_mask;
   logic [15:0]            tup_rd_seed;
   logic                   tup_rd_active;
+  logic                   fp_rd_valid;
+  logic [BUCKET_W-1:0]    fp_rd_bucket;
+  logic [71:0]            fp_rd_word;
+  logic                   fp_we;
+  logic [MF_W-1:0]        fp_wr_slot;
+  logic [FP_FIELD_W-1:0]  fp_wr_field;
+  logic                   ir_valid;
+  logic                   ir_ready;
+  logic [MF_W-1:0]        ir_entry;
+  logic                   ip_valid;
+  logic [1:0]             ip_beat;
+  logic [71:0]            ip_data;
+  logic                   mf_clear_busy;
   logic                   sw_valid;
   logic                   sw_ready;
   logic                   sw_way;
@@ -83,7 +103,7 @@ module tb_install_manager;
   logic                   age_ready;
   logic [MF_W-1:0]        age_mf;
   logic [15:0]            cfg_sweep_interval = '0;
-  logic [7:0]             cfg_mf_age_passes = '0;
+  logic [7:0]             cfg_mf_age_passes = 8'd1;
   logic                   clear_busy;
 
   install_manager dut (.*);
@@ -95,52 +115,106 @@ module tb_install_manager;
     return key;
   endfunction
 
-  // engine side: tuple table with the two-cycle read port, fence
-  logic [KEY_W-1:0] eng_mask   [TUPLES];
-  logic [15:0]      eng_seed   [TUPLES];
-  logic             eng_active [TUPLES];
-  logic             rd_pipe_valid [2];
-  logic [4:0]       rd_pipe_tuple [2];
-  logic [KEY_W-1:0] tup_mask_r;
-  logic [15:0]      tup_seed_r;
-  logic             tup_active_r;
-  int               tset_count = 0;
+  function automatic logic [71:0] random_word();
+    return {8'($urandom), $urandom, $urandom};
+  endfunction
 
-  assign tup_rd_mask   = tup_mask_r;
-  assign tup_rd_seed   = tup_seed_r;
-  assign tup_rd_active = tup_active_r;
+  function automatic logic [71:0] entry_beat(input logic [ENTRY_BITS-1:0] entry, input int beat);
+    logic [34:0] low;
+    logic [34:0] high;
+    low  = entry[70*beat +: 35];
+    high = entry[70*beat + 35 +: 35];
+    return {^high, high, ^low, low};
+  endfunction
+
+  function automatic logic [TUPLE_W-1:0] entry_tuple(input logic [ENTRY_BITS-1:0] entry);
+    return entry[E_TUPLE +: TUPLE_W];
+  endfunction
+
+  function automatic logic [MF_W-1:0] entry_handle(input logic [ENTRY_BITS-1:0] entry);
+    return entry[E_HANDLE +: MF_W];
+  endfunction
+
+  // engine side: tuple table, two-cycle read
+  logic [KEY_W-1:0] tuple_mask   [TUPLES];
+  logic [15:0]      tuple_seed   [TUPLES];
+  logic             tuple_active [TUPLES];
+  logic [1:0]       tup_pipe_valid;
+  logic [4:0]       tup_pipe_tuple [2];
 
   always @(posedge clk) begin
-    rd_pipe_valid[0] <= tup_rd_valid;
-    rd_pipe_tuple[0] <= tup_rd_tuple;
-    rd_pipe_valid[1] <= rd_pipe_valid[0];
-    rd_pipe_tuple[1] <= rd_pipe_tuple[0];
-    if (rd_pipe_valid[0]) begin
-      tup_mask_r   <= eng_mask[rd_pipe_tuple[0]];
-      tup_seed_r   <= eng_seed[rd_pipe_tuple[0]];
-      tup_active_r <= eng_active[rd_pipe_tuple[0]];
+    tup_pipe_valid    <= {tup_pipe_valid[0], tup_rd_valid};
+    tup_pipe_tuple[0] <= tup_rd_tuple;
+    tup_pipe_tuple[1] <= tup_pipe_tuple[0];
+    if (tup_pipe_valid[0]) begin
+      tup_rd_mask   <= tuple_mask[tup_pipe_tuple[0]];
+      tup_rd_seed   <= tuple_seed[tup_pipe_tuple[0]];
+      tup_rd_active <= tuple_active[tup_pipe_tuple[0]];
     end else begin
-      tup_mask_r   <= random_key();
-      tup_seed_r   <= 16'($urandom);
-      tup_active_r <= 1'($urandom);
+      tup_rd_mask   <= random_key();
+      tup_rd_seed   <= 16'($urandom);
+      tup_rd_active <= 1'($urandom);
     end
-    if (tset_valid) begin
-      eng_mask[tset_tuple]   <= tset_mask;
-      eng_seed[tset_tuple]   <= tset_seed;
-      eng_active[tset_tuple] <= tset_active;
-      tset_count <= tset_count + 1;
+    if (rst) begin
+      for (int t = 0; t < TUPLES; t++)
+        tuple_active[t] <= 1'b0;
+    end else if (tset_valid) begin
+      tuple_mask[tset_tuple]   <= tset_mask;
+      tuple_seed[tset_tuple]   <= tset_seed;
+      tuple_active[tset_tuple] <= tset_active;
     end
   end
 
-  // fences: one outstanding each, acknowledged after a delay
-  int mf_fence_delay = 8;
-  int ft_fence_delay = 8;
-  int mf_fence_due = -1;
-  int ft_fence_due = -1;
-  int mf_req_cycle [$];
-  int mf_ack_cycle [$];
-  int ft_req_cycle [$];
-  int ft_ack_cycle [$];
+  // engine side: fingerprint table, cleared after every reset
+  logic [FP_FIELD_W-1:0] fp_table [SLOTS];
+  int               engine_clear_cycles = 9000;
+  int               engine_clear_left = 0;
+  logic [1:0]       fp_pipe_valid;
+  logic [12:0]      fp_pipe_bucket [2];
+  logic             held_fenced [SLOTS];
+  int               held_cycle  [SLOTS];
+  logic             acked       [SLOTS];
+  int               fp_writes = 0;
+
+  assign mf_clear_busy = engine_clear_left > 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      engine_clear_left <= engine_clear_cycles;
+      for (int s = 0; s < SLOTS; s++)
+        fp_table[s] <= FP_FREE;
+    end else if (engine_clear_left > 0) begin
+      engine_clear_left <= engine_clear_left - 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    fp_pipe_valid     <= {fp_pipe_valid[0], fp_rd_valid};
+    fp_pipe_bucket[0] <= fp_rd_bucket;
+    fp_pipe_bucket[1] <= fp_pipe_bucket[0];
+    if (fp_pipe_valid[0]) begin
+      for (int j = 0; j < BUCKET_SLOTS; j++)
+        fp_rd_word[j*FP_FIELD_W +: FP_FIELD_W] <= fp_table[{fp_pipe_bucket[0], 3'(j)}];
+    end else begin
+      fp_rd_word <= random_word();
+    end
+    if (!rst && fp_rd_valid && fp_we)
+      fail("fingerprint read and write in one cycle");
+  end
+
+  // engine side: fences, one ack covers every request made while one is open
+  int   mf_fence_delay = 12;
+  int   ft_fence_delay = 12;
+  logic ft_fence_hold = 1'b0;
+  int   mf_fence_due = -1;
+  int   ft_fence_due = -1;
+  int   mf_fence_last_req = -1;
+  int   ft_fence_last_req = -1;
+  int   mf_fence_covered = -1;
+  int   mf_ack_cycle [$];
+  int   mf_req_cycle [$];
+  int   ft_ack_cycle [$];
+  int   ft_req_cycle [$];
   logic mf_ack_r = 1'b0;
   logic ft_ack_r = 1'b0;
 
@@ -150,807 +224,1107 @@ module tb_install_manager;
   always @(posedge clk) begin
     mf_ack_r <= 1'b0;
     ft_ack_r <= 1'b0;
-    if (mf_fence_req) begin
-      if (mf_fence_due >= 0) fail("second engine fence while one is open");
-      if (ft_fence_due >= 0) fail("engine fence while the front fence is open");
-      mf_fence_due <= cycle + 1 + ($urandom % mf_fence_delay);
-      mf_req_cycle.push_back(cycle);
-    end
-    if (ft_fence_req) begin
-      if (ft_fence_due >= 0) fail("second front fence while one is open");
-      if (mf_fence_due >= 0) fail("front fence before the engine fence was acknowledged");
-      ft_fence_due <= cycle + 1 + ($urandom % ft_fence_delay);
-      ft_req_cycle.push_back(cycle);
-    end
-    if (mf_fence_due >= 0 && cycle >= mf_fence_due) begin
-      mf_ack_r <= 1'b1;
-      mf_fence_due <= -1;
-      mf_ack_cycle.push_back(cycle + 1);
-    end
-    if (ft_fence_due >= 0 && cycle >= ft_fence_due) begin
-      ft_ack_r <= 1'b1;
-      ft_fence_due <= -1;
-      ft_ack_cycle.push_back(cycle + 1);
-    end
-  end
-
-  // front side: sweep acceptor and removal pass tracking
-  int  sweep_ready_percent = 50;
-  logic sw_ready_r = 1'b0;
-  int  pass_ops = 0;
-  int  pass_start = -1;
-  int  pass_start_cycle [$];
-  int  pass_end_cycle   [$];
-  logic [SLOTS-1:0] pass_seen;
-  int  ageing_ops = 0;
-  int  last_ageing_op = -1;
-  int  ageing_gap_min = 1 << 30;
-
-  assign sw_ready = sw_ready_r;
-
-  always @(negedge clk)
-    sw_ready_r <= !rst && (($urandom % 100) < sweep_ready_percent);
-
-  always @(posedge clk) begin
-    if (sw_valid && sw_ready) begin
-      int slot;
-      slot = {sw_way, sw_index};
-      if (!sw_age) begin
-        if (slot == 0) begin
-          if (pass_ops != 0) fail("removal pass restarted before its end");
-          pass_start = cycle;
-          pass_seen  = '0;
-        end
-        if (pass_start < 0) begin
-          fail("removal sweep op outside a pass");
-        end else begin
-          if (pass_seen[slot]) fail("removal pass visited a slot twice");
-          pass_seen[slot] = 1'b1;
-          pass_ops++;
-          if (pass_ops == SLOTS) begin
-            pass_start_cycle.push_back(pass_start);
-            pass_end_cycle.push_back(cycle);
-            pass_ops = 0;
-            pass_start = -1;
-          end
-        end
-      end else begin
-        ageing_ops++;
-        if (last_ageing_op >= 0 && cycle - last_ageing_op < ageing_gap_min)
-          ageing_gap_min = cycle - last_ageing_op;
-        last_ageing_op = cycle;
+    if (rst) begin
+      mf_fence_due = -1;
+      ft_fence_due = -1;
+    end else begin
+      if (mf_fence_req) begin
+        int due;
+        due = cycle + 1 + int'($urandom % mf_fence_delay);
+        if (due > mf_fence_due)
+          mf_fence_due = due;
+        mf_fence_last_req = cycle;
+        mf_req_cycle.push_back(cycle);
+      end
+      if (ft_fence_req) begin
+        int due;
+        due = cycle + 1 + int'($urandom % ft_fence_delay);
+        if (due > ft_fence_due)
+          ft_fence_due = due;
+        ft_fence_last_req = cycle;
+        ft_req_cycle.push_back(cycle);
+      end
+      if (mf_fence_due >= 0 && cycle >= mf_fence_due) begin
+        mf_ack_r <= 1'b1;
+        mf_fence_due = -1;
+        mf_fence_covered = mf_fence_last_req;
+        mf_ack_cycle.push_back(cycle + 1);
+      end
+      if (ft_fence_due >= 0 && cycle >= ft_fence_due && !ft_fence_hold) begin
+        ft_ack_r <= 1'b1;
+        ft_fence_due = -1;
+        ft_ack_cycle.push_back(cycle + 1);
       end
     end
   end
 
-  // sram writes: random ready, acknowledgement after a delay, lost on sram reset
-  logic [ENTRY_W-1:0] sram_mem   [MF_ENTRIES];
-  logic               acked      [MF_ENTRIES];
-  logic               model_valid [MF_ENTRIES];
-  logic [287:0]       gather;
-  logic [3:0]         beats_seen = '0;
-  logic [MF_W-1:0]    gather_entry;
-  int                 ack_due = -1;
-  logic [MF_W-1:0]    ack_entry_r;
-  logic [287:0]       ack_data_r;
-  logic               wr_ready_r = 1'b0;
-  logic               wack_r = 1'b0;
-  int                 write_ready_percent = 60;
-  int                 ack_delay = 30;
-  int                 entries_written = 0;
+  // sram model: entries by slot, write port with acknowledgements, reads for
+  // the install manager; a fall of sram_up loses every read and ack in flight
+  logic [ENTRY_BITS-1:0] sram [int];
+  logic  sram_up_r = 1'b1;
+  int    sram_down_until = -1;
+  int    sram_resets = 0;
+  int    ready_percent = 70;
+  logic  wr_ready_r = 1'b0;
+  logic  ir_ready_r = 1'b0;
+  logic  age_ready_r = 1'b0;
+  logic  sw_ready_r = 1'b0;
+  int    sweep_ready_percent = 60;
 
-  assign wr_ready   = wr_ready_r;
-  assign wack_valid = wack_r;
-  assign wack_entry = ack_entry_r;
+  assign sram_up   = sram_up_r;
+  assign wr_ready  = wr_ready_r && sram_up_r;
+  assign ir_ready  = ir_ready_r && sram_up_r;
+  assign age_ready = age_ready_r;
+  assign sw_ready  = sw_ready_r;
 
-  always @(negedge clk)
-    wr_ready_r <= sram_up && (($urandom % 100) < write_ready_percent);
+  always @(negedge clk) begin
+    wr_ready_r  <= !rst && sram_up_r && (($urandom % 100) < ready_percent);
+    ir_ready_r  <= !rst && sram_up_r && (($urandom % 100) < ready_percent);
+    age_ready_r <= !rst && (($urandom % 100) < 80);
+    sw_ready_r  <= !rst && (($urandom % 100) < sweep_ready_percent);
+  end
 
-  function automatic logic [ENTRY_W-1:0] decode_entry(input logic [287:0] words, output logic parity_ok);
-    logic [ENTRY_W-1:0] data;
-    parity_ok = 1'b1;
-    for (int w = 0; w < 8; w++) begin
-      data[35*w +: 35] = words[36*w +: 35];
-      if (^words[36*w +: 36]) parity_ok = 1'b0;
+  int sram_reset_length = 0;
+
+  task automatic sram_reset(input int length);
+    sram_reset_length = length;
+  endtask
+
+  always @(negedge clk) begin
+    if (sram_reset_length > 0) begin
+      sram_up_r = 1'b0;
+      sram_down_until = cycle + sram_reset_length;
+      sram_reset_length = 0;
+      sram_resets++;
+    end else if (!sram_up_r && cycle >= sram_down_until) begin
+      sram_up_r = 1'b1;
     end
-    return data;
-  endfunction
+  end
+
+  // write port
+  logic [ENTRY_BITS-1:0] write_buffer;
+  int                    write_beats = 0;
+  logic [MF_W-1:0]       write_slot;
+  int                    wack_due   [$];
+  logic [MF_W-1:0]       wack_slot  [$];
+  logic [ENTRY_BITS-1:0] wack_data  [$];
+  int                    write_start [SLOTS];
+  int                    writes = 0;
+  int                    last_wack_for [int];
+  logic                  wack_r = 1'b0;
+  logic [MF_W-1:0]       wack_entry_r;
+
+  assign wack_valid = wack_r;
+  assign wack_entry = wack_entry_r;
+
+  task automatic check_write_start(input logic [MF_W-1:0] slot);
+    if (fp_table[slot][FP_FIELD_W-1])
+      fail($sformatf("SRAM write to occupied slot %0d", slot));
+    else if (fp_table[slot] == FP_HELD && !held_fenced[slot])
+      fail($sformatf("SRAM write to held slot %0d before an engine fence after it was held", slot));
+  endtask
 
   always @(posedge clk) begin
     wack_r <= 1'b0;
-    if (!sram_up) begin
-      beats_seen = '0;
-      ack_due    = -1;
-      if (wr_valid) fail("write presented while sram_up is low");
+    if (rst || !sram_up_r) begin
+      if (!rst && (wack_due.size() != 0 || write_beats != 0)) begin
+        // an entry whose ack is lost may or may not have reached the SRAM
+        foreach (wack_slot[i])
+          if ($urandom % 2)
+            sram[wack_slot[i]] = wack_data[i];
+      end
+      wack_due.delete();
+      wack_slot.delete();
+      wack_data.delete();
+      write_beats = 0;
     end else begin
       if (wr_valid && wr_ready) begin
-        if (wr_beat != 2'(beats_seen)) fail($sformatf("write beat %0d out of order", wr_beat));
-        if (beats_seen != 0 && wr_entry != gather_entry) fail("write entry changed between beats");
-        gather_entry = wr_entry;
-        gather[72*wr_beat +: 72] = wr_data;
-        if (wr_beat == 2'd0)
+        if (int'(wr_beat) != write_beats)
+          fail($sformatf("write beat %0d where %0d was due", wr_beat, write_beats));
+        if (write_beats == 0) begin
+          write_slot = wr_entry;
+          check_write_start(wr_entry);
+          write_start[wr_entry] = cycle;
           acked[wr_entry] = 1'b0;
-        beats_seen = beats_seen + 1;
-        if (beats_seen == 4) begin
-          if (ack_due >= 0) fail("second entry written before the first was acknowledged");
-          beats_seen  = '0;
-          ack_due     = cycle + 2 + ($urandom % ack_delay);
-          ack_entry_r <= wr_entry;
-          ack_data_r  <= gather;
+        end else if (wr_entry != write_slot) begin
+          fail("write beats of one entry name different slots");
+        end
+        if (^wr_data[35:0] || ^wr_data[71:36])
+          fail("write beat with bad parity");
+        write_buffer[70*wr_beat +: 70] = {wr_data[70:36], wr_data[34:0]};
+        write_beats++;
+        if (write_beats == 4) begin
+          write_beats = 0;
+          wack_due.push_back(cycle + 3 + int'($urandom % 12));
+          wack_slot.push_back(write_slot);
+          wack_data.push_back(write_buffer);
+          writes++;
         end
       end
-      if (ack_due >= 0 && cycle >= ack_due) begin
-        logic ok;
-        sram_mem[ack_entry_r] = decode_entry(ack_data_r, ok);
-        if (!ok) fail("parity of a written entry");
-        if (sram_mem[ack_entry_r][279:271] != 0) fail("zero field of a written entry");
-        acked[ack_entry_r] = 1'b1;
-        wack_r <= 1'b1;
-        ack_due = -1;
-        entries_written++;
+      if (wack_due.size() != 0 && cycle >= wack_due[0]) begin
+        sram[wack_slot[0]] = wack_data[0];
+        wack_r       <= 1'b1;
+        wack_entry_r <= wack_slot[0];
+        acked[wack_slot[0]] = 1'b1;
+        last_wack_for[entry_handle(wack_data[0])] = cycle + 1;
+        void'(wack_due.pop_front());
+        void'(wack_slot.pop_front());
+        void'(wack_data.pop_front());
       end
     end
   end
 
-  // valid broadcasts: set only after an acknowledgement of that entry
-  int mfv_count = 0;
-  int clear_writes = 0;
-  logic [MF_ENTRIES-1:0] cleared;
-  int removal_start [MF_ENTRIES];
+  // reads for the install manager, one at a time
+  int              read_due = -1;
+  int              read_beat = 0;
+  logic [MF_W-1:0] read_slot;
+  int              ir_reads [int];
+  int              ir_total = 0;
+  logic            ip_valid_r = 1'b0;
+  logic [1:0]      ip_beat_r;
+  logic [71:0]     ip_data_r;
+
+  assign ip_valid = ip_valid_r;
+  assign ip_beat  = ip_beat_r;
+  assign ip_data  = ip_data_r;
 
   always @(posedge clk) begin
-    if (mfv_we) begin
-      mfv_count++;
-      if (clear_busy) begin
-        if (mfv_value) fail("valid set during the clear pass");
-        if (cleared[mfv_index]) fail("index cleared twice in the clear pass");
-        cleared[mfv_index] = 1'b1;
-        clear_writes++;
+    ip_valid_r <= 1'b0;
+    ip_data_r  <= random_word();
+    if (rst || !sram_up_r) begin
+      read_due = -1;
+    end else begin
+      if (ir_valid && ir_ready) begin
+        if (read_due >= 0)
+          fail("second entry read while one is outstanding");
+        read_due  = cycle + 3 + int'($urandom % 10);
+        read_beat = 0;
+        read_slot = ir_entry;
+        ir_reads[ir_entry] = ir_reads.exists(ir_entry) ? ir_reads[ir_entry] + 1 : 1;
+        ir_total++;
+      end else if (read_due >= 0 && cycle >= read_due) begin
+        logic [ENTRY_BITS-1:0] entry;
+        entry = sram.exists(read_slot) ? sram[read_slot] : ENTRY_BITS'({random_key(), random_key()});
+        ip_valid_r <= 1'b1;
+        ip_beat_r  <= 2'(read_beat);
+        ip_data_r  <= entry_beat(entry, read_beat);
+        read_beat++;
+        if (read_beat == 4)
+          read_due = -1;
       end
-      if (mfv_value && !acked[mfv_index])
-        fail($sformatf("valid set for %h before its write was acknowledged", mfv_index));
-      if (!mfv_value && model_valid[mfv_index])
-        removal_start[mfv_index] = cycle;
-      model_valid[mfv_index] = mfv_value;
     end
   end
 
-  // ageing notices
-  int age_ready_percent = 50;
-  logic age_ready_r = 1'b0;
-  logic aged [MF_ENTRIES];
-  int   aged_count = 0;
+  // front side: sweeps, purge passes, valid bitmap copy, used sets
+  logic mf_valid [SLOTS];
+  int   valid_clear_cycle [SLOTS];
+  int   valid_set_cycle [SLOTS];
+  int   purge_next = 0;
+  int   purge_start = -1;
+  int   pass_start [$];
+  int   pass_end [$];
+  int   age_next = 0;
+  int   ageing_passes = 0;
 
-  assign age_ready = age_ready_r;
-
-  always @(negedge clk)
-    age_ready_r <= ($urandom % 100) < age_ready_percent;
-
-  // checks common to every removal, by the agent or by ageing
-  task automatic check_removal(input logic [MF_W-1:0] mf, input int done);
-    int start, a1, a2, p;
-    start = removal_start[mf];
-    a1 = -1;
-    for (int i = 0; i < mf_req_cycle.size(); i++)
-      if (mf_req_cycle[i] > start && i < mf_ack_cycle.size()) begin
-        a1 = mf_ack_cycle[i];
-        break;
+  always @(posedge clk) begin
+    if (rst) begin
+      purge_next  = 0;
+      purge_start = -1;
+    end else begin
+      if (sw_valid && sw_ready) begin
+        int slot;
+        slot = {sw_way, sw_index};
+        if (!sw_age) begin
+          if (slot == 0) begin
+            purge_start = cycle;
+          end else if (slot != purge_next) begin
+            fail($sformatf("purge sweep of slot %0d where %0d was due", slot, purge_next));
+            purge_start = -1;
+          end
+          purge_next = (slot + 1) % SWEEPS;
+          if (slot == SWEEPS - 1 && purge_start >= 0) begin
+            pass_start.push_back(purge_start);
+            pass_end.push_back(cycle);
+            purge_start = -1;
+          end
+        end else begin
+          if (slot != age_next && slot != 0)
+            fail($sformatf("ageing sweep of slot %0d where %0d was due", slot, age_next));
+          age_next = (slot + 1) % SWEEPS;
+          if (slot == SWEEPS - 1)
+            ageing_passes++;
+        end
       end
-    a2 = -1;
-    if (a1 >= 0)
-      for (int i = 0; i < ft_req_cycle.size(); i++)
-        if (ft_req_cycle[i] >= a1 && i < ft_ack_cycle.size()) begin
-          a2 = ft_ack_cycle[i];
-          break;
-        end
-    p = -1;
-    if (a2 >= 0)
-      for (int i = 0; i < pass_start_cycle.size(); i++)
-        if (pass_start_cycle[i] >= a2) begin
-          p = i;
-          break;
-        end
-    if (model_valid[mf])
-      fail($sformatf("removal of %h reported while valid", mf));
-    if (a1 < 0 || a1 > done)
-      fail($sformatf("removal of %h reported without an engine fence after its start", mf));
-    else if (a2 < 0 || a2 > done)
-      fail($sformatf("removal of %h reported without a front fence after the engine fence", mf));
-    else if (p < 0 || pass_end_cycle[p] >= done)
-      fail($sformatf("removal of %h reported before a whole sweep pass after the fences", mf));
+      if (mfv_we) begin
+        mf_valid[mfv_index] = mfv_value;
+        if (mfv_value)
+          valid_set_cycle[mfv_index] = cycle;
+        else
+          valid_clear_cycle[mfv_index] = cycle;
+      end
+    end
+  end
+
+  // reference table
+  typedef struct {
+    logic [TUPLE_W-1:0]  tuple;
+    logic [KEY_W-1:0]    key;
+    logic [ACTION_W-1:0] action;
+    logic [12:0]         bucket1;
+    logic [12:0]         bucket2;
+    int                  installed;
+    int                  bucket_reads;
+  } megaflow_t;
+
+  megaflow_t table_ref [int];
+  logic      keep_used [int];
+  int        aged [$];
+  int        removals_done = 0;
+
+  function automatic int find_slot(input logic [MF_W-1:0] handle);
+    for (int s = 0; s < SLOTS; s++)
+      if (fp_table[s][FP_FIELD_W-1] && sram.exists(s) && entry_handle(sram[s]) == handle)
+        return s;
+    return -1;
+  endfunction
+
+  function automatic int find_key(input logic [TUPLE_W-1:0] tuple, input logic [KEY_W-1:0] key);
+    foreach (table_ref[h])
+      if (table_ref[h].tuple == tuple && table_ref[h].key == key)
+        return h;
+    return -1;
+  endfunction
+
+  function automatic megaflow_t make_megaflow(input int tuple, input logic [KEY_W-1:0] key,
+                                              input logic [ACTION_W-1:0] action, input int installed);
+    megaflow_t mf;
+    mf_hash_t  hash;
+    hash = megaflow_hash(key, TUPLE_W'(tuple), tuple_seed[tuple]);
+    mf.tuple        = TUPLE_W'(tuple);
+    mf.key          = key;
+    mf.action       = action;
+    mf.bucket1      = hash.bucket1;
+    mf.bucket2      = hash.bucket2;
+    mf.installed    = installed;
+    mf.bucket_reads = 0;
+    return mf;
+  endfunction
+
+  // a removal has passed step 1 when the valid bit of its handle is cleared,
+  // and ends with its response or age report after fences and a purge pass
+  task automatic check_removal_end(input logic [MF_W-1:0] handle, input string who);
+    int cleared;
+    int mf_ack;
+    int ft_ack;
+    int ok;
+    cleared = valid_clear_cycle[handle];
+    mf_ack = -1;
+    ft_ack = -1;
+    ok = 0;
+    foreach (mf_req_cycle[i])
+      if (mf_ack < 0 && mf_req_cycle[i] >= cleared)
+        foreach (mf_ack_cycle[j])
+          if (mf_ack < 0 && mf_ack_cycle[j] > mf_req_cycle[i])
+            mf_ack = mf_ack_cycle[j];
+    if (mf_ack >= 0)
+      foreach (ft_req_cycle[i])
+        if (ft_ack < 0 && ft_req_cycle[i] >= mf_ack)
+          foreach (ft_ack_cycle[j])
+            if (ft_ack < 0 && ft_ack_cycle[j] > ft_req_cycle[i])
+              ft_ack = ft_ack_cycle[j];
+    if (ft_ack >= 0)
+      foreach (pass_start[i])
+        if (pass_start[i] >= ft_ack && pass_end[i] <= cycle)
+          ok = 1;
+    if (mf_ack < 0)
+      fail($sformatf("%s of handle %0d ended without an engine fence after step 1", who, handle));
+    else if (ft_ack < 0)
+      fail($sformatf("%s of handle %0d ended without a front fence after the engine fence", who, handle));
+    else if (!ok)
+      fail($sformatf("%s of handle %0d ended before a purge pass after the fences", who, handle));
   endtask
 
-  always @(posedge clk) begin
-    if (age_valid && age_ready) begin
-      if (aged[age_mf]) fail("megaflow aged twice");
-      aged[age_mf] = 1'b1;
-      aged_count++;
-      check_removal(age_mf, cycle);
-    end
-  end
+  // agent port: requests in order, responses by sequence number
+  int          next_seq = 1;
+  logic [3:0]  resp_status [int];
+  logic [15:0] resp_mf     [int];
+  int          resp_cycle  [int];
+  int          req_op      [int];
+  int          req_mf      [int];
 
-  // agent responses by sequence number
-  logic        resp_wait   [65536];
-  logic [3:0]  resp_status [65536];
-  logic [15:0] resp_mf     [65536];
-  logic        resp_check  [65536];
-  logic        resp_remove [65536];
-  int          resp_cycle  [65536];
-  int          responses = 0;
-  logic [15:0] next_seq = 16'd1;
-
-  always @(posedge clk) begin
-    if (agr_valid) begin
-      responses++;
-      if (!resp_wait[agr_seq]) begin
-        fail($sformatf("response for sequence %0d that is not outstanding", agr_seq));
-      end else begin
-        resp_wait[agr_seq]  = 1'b0;
-        resp_cycle[agr_seq] = cycle;
-        if (resp_check[agr_seq] && (agr_status != resp_status[agr_seq] || agr_mf != resp_mf[agr_seq]))
-          fail($sformatf("sequence %0d: status %0d mf %h, expected %0d mf %h", agr_seq, agr_status, agr_mf,
-                         resp_status[agr_seq], resp_mf[agr_seq]));
-        if (agr_status == ST_OK && resp_remove[agr_seq])
-          check_removal(agr_mf, cycle);
-      end
-    end
-  end
-
-  logic [15:0] last_seq;
-
-  task automatic request(input logic [1:0] op, input int tuple, input logic active, input logic [15:0] seed,
-                         input logic [KEY_W-1:0] key, input logic [ACTION_W-1:0] action, input logic [MF_W-1:0] mf,
-                         input logic [3:0] status, input logic [MF_W-1:0] expect_mf, input logic check);
-    logic [15:0] seq;
+  task automatic send(input logic [1:0] op, input int tuple, input logic [KEY_W-1:0] key,
+                      input logic [ACTION_W-1:0] action, input int handle,
+                      input logic active, input logic [15:0] seed, output int seq);
     seq = next_seq;
-    next_seq = next_seq + 16'd1;
-    resp_wait[seq]   = 1'b1;
-    resp_status[seq] = status;
-    resp_mf[seq]     = expect_mf;
-    resp_check[seq]  = check;
-    resp_remove[seq] = op == 2'd1;
-    last_seq = seq;
+    next_seq++;
+    req_op[seq] = op;
+    req_mf[seq] = handle;
     @(negedge clk);
     ag_valid  = 1'b1;
     ag_op     = op;
-    ag_seq    = seq;
+    ag_seq    = 16'(seq);
     ag_tuple  = TUPLE_W'(tuple);
-    ag_active = active;
-    ag_seed   = seed;
     ag_key    = key;
     ag_action = action;
-    ag_mf     = mf;
+    ag_mf     = MF_W'(handle);
+    ag_active = active;
+    ag_seed   = seed;
     @(posedge clk);
-    while (!ag_ready) @(posedge clk);
+    while (!ag_ready)
+      @(posedge clk);
     @(negedge clk);
     ag_valid = 1'b0;
-    ag_key   = random_key();
   endtask
 
-  task automatic wait_response(input logic [15:0] seq, input int limit);
+  task automatic wait_response(input int seq, output logic [3:0] status);
     int start;
     start = cycle;
-    while (resp_wait[seq] && cycle - start < limit) @(posedge clk);
-    if (resp_wait[seq]) fail($sformatf("no response for sequence %0d in %0d cycles", seq, limit));
-  endtask
-
-  // tuples and megaflows the test keeps
-  logic [KEY_W-1:0]    t_mask [TUPLES];
-  logic [15:0]         t_seed [TUPLES];
-  logic                t_active [TUPLES];
-  localparam int MEGAFLOWS = 128;
-  logic [KEY_W-1:0]    mf_key    [MEGAFLOWS];
-  int                  mf_tuple  [MEGAFLOWS];
-  logic [MF_W-1:0]     mf_slot   [MEGAFLOWS];
-  logic [ACTION_W-1:0] mf_action [MEGAFLOWS];
-  int                  mf_count = 0;
-  logic                reserved  [MF_ENTRIES];
-
-  task automatic tuple_set(input int t, input logic active, input logic [15:0] seed, input logic [KEY_W-1:0] mask,
-                           input logic [3:0] status);
-    int count_before;
-    count_before = tset_count;
-    request(2'd2, t, active, seed, mask, '0, '0, status, '0, 1'b1);
-    wait_response(last_seq, 100);
-    repeat (2) @(posedge clk);
-    if (status == ST_OK) begin
-      if (tset_count != count_before + 1) fail("tuple set not forwarded");
-      t_mask[t] = mask;
-      t_seed[t] = seed;
-      t_active[t] = active;
-    end else if (tset_count != count_before) begin
-      fail("refused tuple set was forwarded");
+    while (!resp_status.exists(seq) && cycle - start < TIME_OUT)
+      @(posedge clk);
+    if (!resp_status.exists(seq)) begin
+      fail($sformatf("no response to request %0d", seq));
+      status = 4'hf;
+    end else begin
+      status = resp_status[seq];
     end
+    @(negedge clk);
   endtask
-
-  task automatic install(input int t, input logic [KEY_W-1:0] key, input logic [ACTION_W-1:0] action,
-                         input logic [3:0] status, output logic [MF_W-1:0] slot);
-    slot = megaflow_slot(key, t_seed[t]);
-    request(2'd0, t, 1'b0, '0, key, action, '0, status, (status == ST_BAD_ARG) ? 16'd0 : slot, 1'b1);
-  endtask
-
-  task automatic install_ok(input int t, input logic [ACTION_W-1:0] action, output int index);
-    logic [KEY_W-1:0] key;
-    logic [MF_W-1:0] slot;
-    key = random_key() & t_mask[t];
-    slot = megaflow_slot(key, t_seed[t]);
-    while (model_valid[slot] || reserved[slot]) begin
-      key = random_key() & t_mask[t];
-      slot = megaflow_slot(key, t_seed[t]);
-    end
-    install(t, key, action, ST_OK, slot);
-    wait_response(last_seq, 2000);
-    @(posedge clk);
-    if (!model_valid[slot]) fail("install acknowledged without a valid broadcast");
-    if (sram_mem[slot] != {9'd0, action, TUPLE_W'(t), key}) fail("entry content in sram");
-    index = mf_count;
-    mf_key[mf_count] = key;
-    mf_tuple[mf_count] = t;
-    mf_slot[mf_count] = slot;
-    mf_action[mf_count] = action;
-    mf_count++;
-  endtask
-
-  task automatic remove(input logic [MF_W-1:0] mf, input logic [3:0] status);
-    request(2'd1, 0, 1'b0, '0, '0, '0, mf, status, mf, 1'b1);
-  endtask
-
-  // one set per entry, timed from the scan read of timed_scan (offset 0 is the read
-  // cycle), two indices ahead so that sets before the read can be placed; timed_set
-  // names the index set, which differs from timed_scan for the aliasing traps
-  localparam int TIMED = 64;
-  logic            timed_run = 1'b0;
-  int              timed_count = 0;
-  logic [MF_W-1:0] timed_scan   [TIMED];
-  logic [MF_W-1:0] timed_set    [TIMED];
-  int              timed_offset [TIMED];
-  int              timed_due    [TIMED];
-  int              timed_fired  [TIMED];
-  int              timed_read   [TIMED];
-  logic            timed_trap   [TIMED];
-
-  // used-bit pulses for megaflows kept alive
-  logic keep_alive [MEGAFLOWS];
-  logic alive_run = 1'b0;
-
-  always @(negedge clk) begin
-    ft_used_valid = 1'b0;
-    mf_used_valid = 1'b0;
-    if (alive_run && ($urandom % 40) == 0) begin
-      int m;
-      m = $urandom % 64;
-      if (m < mf_count && keep_alive[m]) begin
-        if ($urandom % 2) begin
-          ft_used_valid = 1'b1;
-          ft_used_mf    = mf_slot[m];
-        end else begin
-          mf_used_valid = 1'b1;
-          mf_used_mf    = mf_slot[m];
-        end
-      end
-    end
-    if (dut.seq == dut.S_SCAN_READ)
-      scan_stage = 0;
-    else if (scan_stage >= 0 && scan_stage < 2)
-      scan_stage = scan_stage + 1;
-    else
-      scan_stage = -1;
-    if (probes_armed && scan_stage >= 0)
-      for (int p = 0; p < 3; p++)
-        if (dut.scan_addr == mf_slot[probe_index[p]] && scan_stage == p) begin
-          ft_used_valid = 1'b1;
-          ft_used_mf    = mf_slot[probe_index[p]];
-          probes_fired++;
-        end
-    if (timed_run) begin
-      if (dut.seq == dut.S_SCAN_READ)
-        for (int n = 0; n < timed_count; n++) begin
-          if (dut.scan_addr == timed_scan[n] - MF_W'(2) && timed_fired[n] < 0)
-            timed_due[n] = cycle + 10 + timed_offset[n];
-          if (dut.scan_addr == timed_scan[n])
-            timed_read[n] = cycle;
-        end
-      for (int n = 0; n < timed_count; n++)
-        if (timed_due[n] == cycle) begin
-          if (n % 2 == 0) begin
-            ft_used_valid = 1'b1;
-            ft_used_mf    = timed_set[n];
-          end else begin
-            mf_used_valid = 1'b1;
-            mf_used_mf    = timed_set[n];
-          end
-          timed_fired[n] = cycle;
-          timed_due[n]   = -1;
-        end
-    end
-  end
-
-  // one use of a megaflow timed against its own scan step (read, wait, decide)
-  int   scan_stage = -1;
-  logic probes_armed = 1'b0;
-  int   probes_fired = 0;
-  int   probe_index [3];
-
-  // cycles of every megaflow scan, the end a few cycles late to cover the last valid clear
-  int   scan_start [$];
-  int   scan_end [$];
-  logic scan_run_q = 1'b0;
 
   always @(posedge clk) begin
-    scan_run_q <= dut.scan_run;
-    if (dut.scan_run && !scan_run_q)
-      scan_start.push_back(cycle);
-    if (!dut.scan_run && scan_run_q)
-      scan_end.push_back(cycle + 8);
+    if (!rst && agr_valid) begin
+      int seq;
+      seq = int'(agr_seq);
+      if (resp_status.exists(seq))
+        fail($sformatf("second response to request %0d", seq));
+      else if (!req_op.exists(seq))
+        fail($sformatf("response to request %0d that was never sent", seq));
+      resp_status[seq] = agr_status;
+      resp_mf[seq]     = agr_mf;
+      resp_cycle[seq]  = cycle;
+      if (agr_status != ST_EXISTS && req_op.exists(seq) && req_op[seq] != OP_TSET && agr_mf != MF_W'(req_mf[seq]))
+        fail($sformatf("response %0d names handle %0d, request named %0d", seq, agr_mf, req_mf[seq]));
+    end
   end
 
-  function automatic logic removed_in(input logic [MF_W-1:0] mf, input int scan);
-    return removal_start[mf] >= scan_start[scan] && removal_start[mf] <= scan_end[scan];
+  task automatic install(input int tuple, input logic [KEY_W-1:0] key, input logic [ACTION_W-1:0] action,
+                         input int handle, input logic [3:0] expect_status, input int expect_mf = -1);
+    int seq;
+    logic [3:0] status;
+    send(OP_INSTALL, tuple, key, action, handle, 1'b0, '0, seq);
+    wait_response(seq, status);
+    if (status != expect_status) begin
+      fail($sformatf("install of handle %0d: status %0d, expected %0d", handle, status, expect_status));
+    end else if (status == ST_EXISTS && int'(resp_mf[seq]) != expect_mf) begin
+      fail($sformatf("install exists names handle %0d, expected %0d", resp_mf[seq], expect_mf));
+    end
+    if (status == ST_OK) begin
+      if (!mf_valid[handle])
+        fail($sformatf("install of handle %0d answered ok before its valid bit was set", handle));
+      else if (!last_wack_for.exists(handle) || valid_set_cycle[handle] < last_wack_for[handle])
+        fail($sformatf("valid bit of handle %0d set before the write acknowledgement", handle));
+      table_ref[handle] = make_megaflow(tuple, key, action, resp_cycle[seq]);
+    end
+  endtask
+
+  task automatic remove(input int tuple, input logic [KEY_W-1:0] key, input int handle,
+                        input logic [3:0] expect_status, input logic wait_end = 1'b1, output int seq);
+    logic [3:0] status;
+    send(OP_REMOVE, tuple, key, '0, handle, 1'b0, '0, seq);
+    if (wait_end) begin
+      wait_response(seq, status);
+      if (status != expect_status)
+        fail($sformatf("removal of handle %0d: status %0d, expected %0d", handle, status, expect_status));
+    end
+  endtask
+
+  task automatic tuple_set(input int tuple, input logic active, input logic [KEY_W-1:0] mask,
+                           input logic [15:0] seed, input logic [3:0] expect_status);
+    int seq;
+    logic [3:0] status;
+    send(OP_TSET, tuple, mask, '0, 0, active, seed, seq);
+    wait_response(seq, status);
+    if (status != expect_status)
+      fail($sformatf("tuple set of %0d: status %0d, expected %0d", tuple, status, expect_status));
+  endtask
+
+  // removals end with an ok response or an age report
+  always @(posedge clk) begin
+    if (!rst && agr_valid && req_op.exists(int'(agr_seq)) && req_op[int'(agr_seq)] == OP_REMOVE
+        && agr_status == ST_OK) begin
+      if (!table_ref.exists(agr_mf))
+        fail($sformatf("removal of handle %0d answered ok, but it was not installed", agr_mf));
+      check_removal_end(agr_mf, "agent removal");
+      table_ref.delete(agr_mf);
+      removals_done++;
+    end
+    if (!rst && age_valid && age_ready) begin
+      if (!table_ref.exists(age_mf))
+        fail($sformatf("handle %0d aged, but it was not installed or was removed already", age_mf));
+      else if (keep_used.exists(age_mf))
+        fail($sformatf("handle %0d aged although it was used in every period", age_mf));
+      else if (table_ref[age_mf].bucket_reads < 2)
+        fail($sformatf("handle %0d aged within one walk of its install", age_mf));
+      check_removal_end(age_mf, "ageing removal");
+      table_ref.delete(age_mf);
+      aged.push_back(age_mf);
+      removals_done++;
+    end
+  end
+
+  // fingerprint writes
+  always @(posedge clk) begin
+    if (!rst && fp_we) begin
+      logic [MF_W-1:0] slot;
+      slot = fp_wr_slot;
+      fp_writes++;
+      if (clear_busy || mf_clear_busy)
+        fail("fingerprint write during a clear pass");
+      if (fp_wr_field[FP_FIELD_W-1]) begin
+        if (!acked[slot] || !sram.exists(slot)) begin
+          fail($sformatf("slot %0d marked occupied before its entry write was acknowledged", slot));
+        end else begin
+          logic [ENTRY_BITS-1:0] entry;
+          mf_hash_t hash;
+          entry = sram[slot];
+          hash  = megaflow_hash(entry[KEY_W-1:0], entry_tuple(entry), tuple_seed[entry_tuple(entry)]);
+          if (fp_wr_field[FP_W-1:0] != hash.fingerprint)
+            fail($sformatf("slot %0d marked with fingerprint %h, its entry has %h", slot, fp_wr_field[FP_W-1:0], hash.fingerprint));
+          if (slot[MF_W-1:3] != hash.bucket1 && slot[MF_W-1:3] != hash.bucket2)
+            fail($sformatf("entry written to slot %0d outside both of its buckets", slot));
+        end
+      end else if (fp_wr_field == FP_HELD) begin
+        if (!fp_table[slot][FP_FIELD_W-1])
+          fail($sformatf("slot %0d held, but it was not occupied", slot));
+        held_cycle[slot]  = cycle;
+        held_fenced[slot] = 1'b0;
+      end else if (fp_wr_field == FP_FREE) begin
+        if (fp_table[slot] != FP_HELD)
+          fail($sformatf("slot %0d freed, but it was not held", slot));
+      end else begin
+        fail($sformatf("fingerprint field %h is neither occupied, held nor free", fp_wr_field));
+      end
+      fp_table[slot] = fp_wr_field;
+    end
+    if (mf_ack_r)
+      for (int s = 0; s < SLOTS; s++)
+        if (fp_table[s] == FP_HELD && !held_fenced[s] && held_cycle[s] <= mf_fence_covered)
+          held_fenced[s] = 1'b1;
+  end
+
+  // walk reads of a megaflow's bucket since its install
+  always @(posedge clk) begin
+    if (!rst && fp_rd_valid)
+      foreach (table_ref[h])
+        if (table_ref[h].installed < cycle
+            && (fp_rd_bucket == table_ref[h].bucket1 || fp_rd_bucket == table_ref[h].bucket2))
+          table_ref[h].bucket_reads++;
+  end
+
+  // used-bit sets for the megaflows kept alive
+  int keep_phase = 0;
+  always @(posedge clk) begin
+    ft_used_valid <= 1'b0;
+    mf_used_valid <= 1'b0;
+    keep_phase <= keep_phase + 1;
+    if (keep_phase % 97 == 0 && keep_used.size() != 0) begin
+      int pick;
+      int n;
+      pick = int'($urandom % keep_used.size());
+      n = 0;
+      foreach (keep_used[h]) begin
+        if (n == pick) begin
+          if ($urandom % 2) begin
+            ft_used_valid <= 1'b1;
+            ft_used_mf    <= MF_W'(h);
+          end else begin
+            mf_used_valid <= 1'b1;
+            mf_used_mf    <= MF_W'(h);
+          end
+        end
+        n++;
+      end
+    end
+  end
+
+  // no writes and no tuple sets while either clear pass runs
+  always @(posedge clk) begin
+    if (!rst && (clear_busy || mf_clear_busy)) begin
+      if (wr_valid)
+        fail("SRAM write during a clear pass");
+      if (tset_valid)
+        fail("tuple set during a clear pass");
+    end
+  end
+
+  // table check: the fingerprint table, the SRAM and the reference agree
+  task automatic check_table(input string where);
+    logic seen [int];
+    int   occupied;
+    occupied = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (fp_table[s] == FP_HELD) begin
+        fail($sformatf("%s: slot %0d still held", where, s));
+      end else if (fp_table[s][FP_FIELD_W-1]) begin
+        logic [ENTRY_BITS-1:0] entry;
+        int handle;
+        occupied++;
+        entry  = sram[s];
+        handle = int'(entry_handle(entry));
+        if (seen.exists(handle))
+          fail($sformatf("%s: handle %0d in two slots", where, handle));
+        seen[handle] = 1'b1;
+        if (!table_ref.exists(handle)) begin
+          fail($sformatf("%s: slot %0d holds handle %0d, which is not installed", where, s, handle));
+        end else begin
+          mf_hash_t hash;
+          if (entry[KEY_W-1:0] != table_ref[handle].key || entry_tuple(entry) != table_ref[handle].tuple
+              || entry_action(entry) != table_ref[handle].action)
+            fail($sformatf("%s: slot %0d does not hold the entry of handle %0d", where, s, handle));
+          hash = megaflow_hash(entry[KEY_W-1:0], entry_tuple(entry), tuple_seed[entry_tuple(entry)]);
+          if (s[MF_W-1:3] != hash.bucket1 && s[MF_W-1:3] != hash.bucket2)
+            fail($sformatf("%s: slot %0d is in neither bucket of its entry", where, s));
+          if (fp_table[s][FP_W-1:0] != hash.fingerprint)
+            fail($sformatf("%s: slot %0d has a wrong fingerprint", where, s));
+        end
+      end
+    end
+    foreach (table_ref[h]) begin
+      if (!seen.exists(h))
+        fail($sformatf("%s: handle %0d is installed but in no slot", where, h));
+      if (!mf_valid[h])
+        fail($sformatf("%s: handle %0d is installed but its valid bit is clear", where, h));
+    end
+    for (int h = 0; h < SLOTS; h++)
+      if (mf_valid[h] && !table_ref.exists(h))
+        fail($sformatf("%s: valid bit of handle %0d set, but it is not installed", where, h));
+    $display("check %s: %0d megaflows, %0d occupied slots, %0d SRAM writes, %0d entry reads",
+             where, table_ref.size(), occupied, writes, ir_total);
+  endtask
+
+  // keys with chosen buckets and fingerprint: both CRCs are linear, so a key
+  // is a random key plus a sum of basis keys that sets the 33 hash bits
+  localparam int HB = 33;
+  logic [HB-1:0]    basis_vec  [HB];
+  logic [KEY_W-1:0] basis_key  [HB];
+  logic             basis_have [HB];
+
+  function automatic logic [HB-1:0] hash_bits(input logic [KEY_W-1:0] key);
+    logic [31:0] h;
+    logic [31:0] g;
+    h = key_crc(key);
+    g = key_crc32c(key);
+    return {g[20:1], h[12:0]};
   endfunction
 
-  int index;
-  logic [MF_W-1:0] slot;
-  int start_cycle;
+  task automatic build_basis();
+    for (int b = 0; b < HB; b++)
+      basis_have[b] = 1'b0;
+    for (int i = 0; i < KEY_W; i++) begin
+      logic [HB-1:0]    v;
+      logic [KEY_W-1:0] k;
+      k = '0;
+      k[i] = 1'b1;
+      v = hash_bits(k);
+      for (int b = HB - 1; b >= 0; b--) begin
+        if (v[b]) begin
+          if (basis_have[b]) begin
+            v = v ^ basis_vec[b];
+            k = k ^ basis_key[b];
+          end else begin
+            basis_vec[b]  = v;
+            basis_key[b]  = k;
+            basis_have[b] = 1'b1;
+            break;
+          end
+        end
+      end
+    end
+    for (int b = 0; b < HB; b++)
+      if (!basis_have[b])
+        fail("hash basis incomplete");
+  endtask
+
+  // key of a full-mask tuple with buckets b1, b2 (b1 ^ b2 odd) and fingerprint
+  function automatic logic [KEY_W-1:0] key_for(input int tuple, input logic [12:0] b1, input logic [12:0] b2,
+                                               input logic [7:0] fingerprint);
+    logic [HB-1:0]    want;
+    logic [HB-1:0]    have;
+    logic [KEY_W-1:0] key;
+    logic [12:0]      h;
+    logic [19:0]      g;
+    h = b1 ^ tuple_seed[tuple][12:0] ^ 13'(tuple);
+    g = {fingerprint ^ tuple_seed[tuple][15:8], (b1 ^ b2) >> 1};
+    want = {g, h};
+    key = random_key();
+    have = hash_bits(key) ^ want;
+    for (int b = HB - 1; b >= 0; b--)
+      if (have[b]) begin
+        have = have ^ basis_vec[b];
+        key  = key ^ basis_key[b];
+      end
+    return key;
+  endfunction
+
+  task automatic check_key_for(input int tuple, input logic [KEY_W-1:0] key, input logic [12:0] b1,
+                               input logic [12:0] b2);
+    mf_hash_t hash;
+    hash = megaflow_hash(key, TUPLE_W'(tuple), tuple_seed[tuple]);
+    if (hash.bucket1 != b1 || hash.bucket2 != b2)
+      fail("key construction gave other buckets");
+  endtask
+
+  function automatic logic bucket_empty(input logic [12:0] bucket);
+    for (int j = 0; j < BUCKET_SLOTS; j++)
+      if (fp_table[{bucket, 3'(j)}] != FP_FREE)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // a free bucket of the given parity, other than those in used
+  function automatic logic [12:0] free_bucket(input logic parity, input logic [12:0] used [$]);
+    logic [12:0] bucket;
+    logic        taken;
+    do begin
+      bucket = {12'($urandom), parity};
+      taken  = !bucket_empty(bucket);
+      foreach (used[i])
+        if (used[i] == bucket)
+          taken = 1'b1;
+    end while (taken);
+    return bucket;
+  endfunction
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  logic [KEY_W-1:0] mask1;
+  logic [KEY_W-1:0] mask3;
+  int               handle_next = 100;
+
+  function automatic int new_handle();
+    handle_next += 1 + int'($urandom % 7);
+    return handle_next;
+  endfunction
+
+  // reset and clear pass, with an install waiting through it
+  task automatic test_clear_pass();
+    int seq;
+    logic [3:0] status;
+    rst = 1'b1;
+    idle(10);
+    rst = 1'b0;
+    idle(2);
+    if (!clear_busy)
+      fail("clear_busy low right after reset");
+    send(OP_TSET, 1, mask1, '0, 0, 1'b1, 16'h1234, seq);
+    wait_response(seq, status);
+    if (status == ST_BUSY) begin
+      $display("tuple set during the clear passes answered busy");
+      while (clear_busy || mf_clear_busy)
+        @(negedge clk);
+      tuple_set(1, 1'b1, mask1, 16'h1234, ST_OK);
+    end else if (status != ST_OK) begin
+      fail($sformatf("tuple set during the clear passes: status %0d", status));
+    end
+    while (clear_busy)
+      @(negedge clk);
+    $display("clear passes ended at cycle %0d", cycle);
+  endtask
+
+  // installs and every refusal, in the order of the checks
+  task automatic test_statuses();
+    logic [KEY_W-1:0] keys [$];
+    int               handles [$];
+    logic [KEY_W-1:0] key;
+    int               handle;
+    int               seq;
+    for (int i = 0; i < 40; i++) begin
+      int tuple;
+      tuple  = (i % 2) ? 3 : 1;
+      key    = random_key() & (tuple == 1 ? mask1 : mask3);
+      handle = new_handle();
+      install(tuple, key, 24'($urandom) & 24'h7fff, handle, ST_OK);
+      keys.push_back(key);
+      handles.push_back(handle);
+    end
+    check_table("after 40 installs");
+
+    // bad argument: inactive tuple, key outside the mask, before every other check
+    install(9, random_key() & mask1, '0, new_handle(), ST_BAD_ARG);
+    install(1, keys[0] | ~mask1, '0, handles[0], ST_BAD_ARG);
+    // handle in use comes before exists
+    install(1, random_key() & mask1, '0, handles[2], ST_IN_USE);
+    install(1, keys[0], '0, handles[2], ST_IN_USE);
+    // exists names the present handle
+    install(1, keys[0], 24'h5, new_handle(), ST_EXISTS, handles[0]);
+    install(3, keys[1], 24'h5, new_handle(), ST_EXISTS, handles[1]);
+
+    // removal: not found for a free handle, a wrong key and a wrong tuple
+    remove(1, keys[0], new_handle(), ST_NOT_FOUND, 1'b1, seq);
+    remove(1, keys[2], handles[0], ST_NOT_FOUND, 1'b1, seq);
+    remove(3, keys[0], handles[0], ST_NOT_FOUND, 1'b1, seq);
+    check_table("after refusals");
+
+    // busy: a quarantined handle, while the front fence is held back
+    ft_fence_hold = 1'b1;
+    remove(1, keys[4], handles[4], ST_OK, 1'b0, seq);
+    begin
+      int start;
+      start = cycle;
+      while (mf_valid[handles[4]] && cycle - start < TIME_OUT)
+        @(negedge clk);
+    end
+    idle(20);
+    if (resp_status.exists(seq))
+      fail("removal answered while its front fence was held");
+    install(1, random_key() & mask1, '0, handles[4], ST_BUSY);
+    install(1, keys[4], '0, handles[4], ST_BUSY);
+    begin
+      int seq2;
+      remove(1, keys[4], handles[4], ST_NOT_FOUND, 1'b1, seq2);
+    end
+    tuple_set(1, 1'b1, mask1, 16'h4321, ST_BUSY);
+    ft_fence_hold = 1'b0;
+    begin
+      logic [3:0] status;
+      wait_response(seq, status);
+      if (status != ST_OK)
+        fail($sformatf("held removal: status %0d", status));
+    end
+    install(1, keys[4], 24'h11, handles[4], ST_OK);
+    check_table("after busy");
+
+    // removals of the rest, agent side
+    for (int i = 0; i < 40; i += 5) begin
+      remove((i % 2) ? 3 : 1, keys[i], handles[i], ST_OK, 1'b1, seq);
+      install((i % 2) ? 3 : 1, keys[i], '0, handles[i], ST_OK);
+    end
+    check_table("after removal and reinstall");
+  endtask
+
+  // both buckets full: 16 keys share the buckets X and Y, the 17th is refused
+  task automatic test_full();
+    logic [12:0]      x;
+    logic [12:0]      y;
+    int               slot_before [int];
+    int               handle;
+    int               writes_before;
+    logic [12:0]      used [$];
+    x = free_bucket(1'b0, used);
+    used.push_back(x);
+    y = free_bucket(1'b1, used);
+    for (int i = 0; i < 16; i++) begin
+      logic [KEY_W-1:0] key;
+      key = key_for(2, x, y, 8'($urandom));
+      check_key_for(2, key, x, y);
+      install(2, key, 24'(i), new_handle(), ST_OK);
+    end
+    foreach (table_ref[h])
+      slot_before[h] = find_slot(MF_W'(h));
+    writes_before = writes;
+    handle = new_handle();
+    install(2, key_for(2, x, y, 8'($urandom)), '0, handle, ST_FULL);
+    install(2, key_for(2, y, x, 8'($urandom)), '0, handle, ST_FULL);
+    if (writes != writes_before)
+      fail("a refused install wrote the SRAM");
+    foreach (table_ref[h])
+      if (find_slot(MF_W'(h)) != slot_before[h])
+        fail($sformatf("handle %0d moved by an install that was refused", h));
+    if (mf_valid[handle])
+      fail("refused handle is valid");
+    check_table("after full");
+  endtask
+
+  // relocation chain X -> W -> U: W holds keys of (W, U), X keys of (X, W),
+  // Y keys of (Y, X), and the new key has (X, Y)
+  task automatic test_relocation(input int sram_fault);
+    logic [12:0] u;
+    logic [12:0] w;
+    logic [12:0] x;
+    logic [12:0] y;
+    int          slot_before [int];
+    int          moved;
+    int          writes_before;
+    int          handle;
+    logic [KEY_W-1:0] key;
+    logic [12:0]      used [$];
+    w = free_bucket(1'b0, used);
+    used.push_back(w);
+    u = free_bucket(1'b1, used);
+    used.push_back(u);
+    x = free_bucket(1'b1, used);
+    used.push_back(x);
+    y = free_bucket(1'b0, used);
+    for (int i = 0; i < 8; i++) begin
+      key = key_for(2, w, u, 8'($urandom));
+      check_key_for(2, key, w, u);
+      install(2, key, 24'(i), new_handle(), ST_OK);
+    end
+    for (int i = 0; i < 8; i++) begin
+      key = key_for(2, x, w, 8'($urandom));
+      check_key_for(2, key, x, w);
+      install(2, key, 24'(i), new_handle(), ST_OK);
+    end
+    for (int i = 0; i < 8; i++) begin
+      key = key_for(2, y, x, 8'($urandom));
+      check_key_for(2, key, y, x);
+      install(2, key, 24'(i), new_handle(), ST_OK);
+    end
+    check_table("before the relocation");
+    foreach (table_ref[h])
+      slot_before[h] = find_slot(MF_W'(h));
+    writes_before = writes;
+    handle = new_handle();
+    key = key_for(2, x, y, 8'($urandom));
+    if (sram_fault != 0) begin
+      // an SRAM reset at the n-th entry read or write beat of the chain
+      int seq;
+      int reads_at;
+      int count;
+      logic [3:0] status;
+      send(OP_INSTALL, 2, key, 24'h77, handle, 1'b0, '0, seq);
+      reads_at = ir_total;
+      count = 0;
+      while (count < sram_fault && !resp_status.exists(seq)) begin
+        @(posedge clk);
+        if ((ir_valid && ir_ready) || (wr_valid && wr_ready))
+          count++;
+      end
+      sram_reset(15 + int'($urandom % 20));
+      wait_response(seq, status);
+      if (status != ST_OK)
+        fail($sformatf("relocating install across an SRAM reset: status %0d", status));
+      else
+        table_ref[handle] = make_megaflow(2, key, 24'h77, resp_cycle[seq]);
+    end else begin
+      install(2, key, 24'h77, handle, ST_OK);
+    end
+    moved = 0;
+    foreach (slot_before[h])
+      if (find_slot(MF_W'(h)) != slot_before[h])
+        moved++;
+    if (moved == 0)
+      fail("the install into two full buckets moved no entry");
+    if (writes - writes_before < moved + 1)
+      fail("fewer SRAM writes than moves");
+    $display("relocation moved %0d entries with %0d writes", moved, writes - writes_before);
+    check_table("after the relocation");
+  endtask
+
+  // tuple set refused while the tuple holds megaflows, accepted once empty
+  task automatic test_tuple_refusal();
+    int seq;
+    int members [$];
+    tuple_set(2, 1'b1, '1, 16'h9999, ST_BUSY);
+    tuple_set(2, 1'b0, '1, tuple_seed[2], ST_BUSY);
+    foreach (table_ref[h])
+      if (table_ref[h].tuple == 2)
+        members.push_back(h);
+    foreach (members[i])
+      remove(2, table_ref[members[i]].key, members[i], ST_OK, 1'b1, seq);
+    tuple_set(2, 1'b0, '1, tuple_seed[2], ST_OK);
+    tuple_set(2, 1'b1, '1, 16'h2468, ST_OK);
+    check_table("after the tuple sets");
+  endtask
+
+  // the walk: kept megaflows stay, idle ones age, never within one walk of
+  // their install; agent removals race the walk's removals (one must win)
+  int race_handles [$];
+  int race_count = 0;
+
+  task automatic test_walk();
+    int idle_handles [$];
+    int seq;
+    int start;
+    int sram_faults;
+    foreach (table_ref[h])
+      if ($urandom % 3 == 0)
+        keep_used[h] = 1'b1;
+      else
+        idle_handles.push_back(h);
+    cfg_sweep_interval = 16'd1;
+    cfg_mf_age_passes  = 8'd1;
+    // wait for the idle ones to age, with SRAM resets during walk reads
+    start = cycle;
+    sram_faults = 0;
+    while (aged.size() < idle_handles.size() && cycle - start < 8 * TIME_OUT) begin
+      @(posedge clk);
+      if (ir_valid && ir_ready && sram_faults < 4 && ($urandom % 3000) == 0) begin
+        sram_reset(10 + int'($urandom % 30));
+        sram_faults++;
+      end
+    end
+    if (aged.size() < idle_handles.size())
+      fail($sformatf("only %0d of %0d idle megaflows aged", aged.size(), idle_handles.size()));
+    $display("walk aged %0d megaflows, %0d SRAM resets during walk reads", aged.size(), sram_faults);
+    @(negedge clk);
+
+    // a reused handle installed just ahead of the walk keeps one whole period
+    begin
+      int reuse;
+      int aged_before;
+      reuse = aged[0];
+      aged_before = aged.size();
+      install(1, random_key() & mask1, 24'h3, reuse, ST_OK);
+      start = cycle;
+      while (aged.size() == aged_before && cycle - start < 8 * TIME_OUT)
+        @(posedge clk);
+      if (aged.size() == aged_before)
+        fail("reinstalled idle megaflow never aged");
+      @(negedge clk);
+    end
+
+    // agent removals in the window of the walk's removal
+    for (int i = 0; i < 24; i++) begin
+      int handle;
+      logic [KEY_W-1:0] key;
+      handle = new_handle();
+      key = random_key() & mask3;
+      install(3, key, 24'(i), handle, ST_OK);
+      race_handles.push_back(handle);
+    end
+    for (int i = 0; i < 24; i++) begin
+      int handle;
+      int delay;
+      logic [3:0] status;
+      handle = race_handles[i];
+      if (!table_ref.exists(handle))
+        continue;
+      start = cycle;
+      // the second walk over the bucket finds the used bit clear
+      while (table_ref.exists(handle) && table_ref[handle].bucket_reads < 2 && cycle - start < 8 * TIME_OUT)
+        @(posedge clk);
+      delay = i;
+      idle(delay);
+      if (!table_ref.exists(handle))
+        continue;
+      send(OP_REMOVE, 3, table_ref[handle].key, '0, handle, 1'b0, '0, seq);
+      wait_response(seq, status);
+      if (status == ST_OK)
+        race_count++;
+      else if (status != ST_NOT_FOUND)
+        fail($sformatf("racing removal of handle %0d: status %0d", handle, status));
+    end
+    $display("racing removals: %0d won by the agent, %0d by the walk", race_count, 24 - race_count);
+    cfg_sweep_interval = 16'd0;
+    idle(30000);
+  endtask
+
+  // an SRAM reset while an install or removal look-up read is outstanding
+  task automatic test_lookup_reset();
+    logic [12:0]      b1;
+    logic [12:0]      b2;
+    logic [7:0]       fingerprint;
+    logic [KEY_W-1:0] first;
+    int               handle;
+    int               seq;
+    logic [3:0]       status;
+    logic [12:0]      used [$];
+    b1 = free_bucket(1'b1, used);
+    used.push_back(b1);
+    b2 = free_bucket(1'b0, used);
+    fingerprint = 8'($urandom);
+    first = key_for(2, b1, b2, fingerprint);
+    handle = new_handle();
+    install(2, first, 24'h21, handle, ST_OK);
+    for (int i = 0; i < 6; i++) begin
+      logic [KEY_W-1:0] key;
+      int               reads;
+      int               h;
+      key = (i % 2) ? first : key_for(2, b1, b2, fingerprint);
+      h = new_handle();
+      reads = ir_total;
+      send(OP_INSTALL, 2, key, 24'h22, h, 1'b0, '0, seq);
+      while (ir_total == reads && !resp_status.exists(seq))
+        @(posedge clk);
+      repeat (i) @(posedge clk);
+      sram_reset(12 + int'($urandom % 20));
+      wait_response(seq, status);
+      if (status != ((i % 2) ? ST_EXISTS : ST_OK))
+        fail($sformatf("install look-up across an SRAM reset: status %0d", status));
+      else if (status == ST_OK)
+        table_ref[h] = make_megaflow(2, key, 24'h22, resp_cycle[seq]);
+      else if (resp_mf[seq] != MF_W'(handle))
+        fail("exists across an SRAM reset names another handle");
+    end
+    // removal look-up
+    begin
+      int reads;
+      reads = ir_total;
+      send(OP_REMOVE, 2, first, '0, handle, 1'b0, '0, seq);
+      while (ir_total == reads && !resp_status.exists(seq))
+        @(posedge clk);
+      sram_reset(20);
+      wait_response(seq, status);
+      if (status != ST_OK)
+        fail($sformatf("removal look-up across an SRAM reset: status %0d", status));
+    end
+    check_table("after SRAM resets during look-ups");
+  endtask
+
+  // core reset: the bitmaps are cleared, so a handle valid before is free
+  task automatic test_core_reset();
+    int handle;
+    handle = -1;
+    foreach (table_ref[h])
+      if (handle < 0)
+        handle = h;
+    rst = 1'b1;
+    idle(5);
+    table_ref.delete();
+    keep_used.delete();
+    for (int h = 0; h < SLOTS; h++)
+      mf_valid[h] = 1'b0;
+    rst = 1'b0;
+    idle(2);
+    while (clear_busy || mf_clear_busy)
+      @(negedge clk);
+    tuple_set(1, 1'b1, mask1, 16'h1234, ST_OK);
+    if (handle >= 0)
+      install(1, random_key() & mask1, '0, handle, ST_OK);
+    check_table("after a core reset");
+  endtask
 
   initial begin
-    for (int i = 0; i < MF_ENTRIES; i++) begin
-      acked[i] = 1'b0;
-      model_valid[i] = 1'b1;
-      aged[i] = 1'b0;
-      removal_start[i] = -1;
-      reserved[i] = 1'b0;
+    for (int h = 0; h < SLOTS; h++) begin
+      mf_valid[h] = 1'b0;
+      valid_clear_cycle[h] = 0;
+      valid_set_cycle[h] = 0;
+      held_fenced[h] = 1'b0;
+      held_cycle[h] = 0;
+      acked[h] = 1'b0;
     end
-    for (int i = 0; i < 65536; i++) resp_wait[i] = 1'b0;
-    for (int t = 0; t < TUPLES; t++) begin
-      t_active[t] = 1'b0;
-      eng_active[t] = 1'b0;
-    end
-    for (int m = 0; m < MEGAFLOWS; m++) keep_alive[m] = 1'b0;
-    cleared = '0;
+    build_basis();
+    mask1 = random_key() & random_key();
+    mask3 = random_key();
 
-    repeat (3) @(posedge clk);
-    if (ag_ready || agr_valid || wr_valid || sw_valid || tset_valid || tup_rd_valid || mfv_we || age_valid ||
-        mf_fence_req || ft_fence_req)
-      fail("ready or valid high in reset");
-    if (!clear_busy) fail("clear_busy low in reset");
-    @(negedge clk);
-    rst = 1'b0;
+    test_clear_pass();
+    tuple_set(3, 1'b1, mask3, 16'h0f0f, ST_OK);
+    tuple_set(2, 1'b1, '1, 16'hb00c, ST_OK);
+    tuple_set(9, 1'b0, mask1, 16'h0, ST_OK);
+    $display("--- statuses");
+    test_statuses();
+    $display("--- full");
+    test_full();
+    $display("--- relocation");
+    test_relocation(0);
+    test_relocation(0);
+    $display("--- relocation across SRAM resets");
+    test_relocation(3);
+    test_relocation(9);
+    $display("--- SRAM resets during look-ups");
+    test_lookup_reset();
+    $display("--- tuple set refusal");
+    test_tuple_refusal();
+    $display("--- walk");
+    test_walk();
+    check_table("after the walk");
+    $display("--- core reset");
+    test_core_reset();
 
-    $display("phase: clear pass");
-    start_cycle = cycle;
-    resp_wait[16'hffff]   = 1'b1;
-    resp_status[16'hffff] = ST_BAD_ARG;
-    resp_mf[16'hffff]     = '0;
-    resp_check[16'hffff]  = 1'b1;
-    resp_remove[16'hffff] = 1'b0;
-    ag_valid = 1'b1;
-    ag_op = 2'd0;
-    ag_seq = 16'hffff;
-    ag_tuple = 5'd0;
-    @(posedge clk);
-    while (!ag_ready) begin
-      if (!clear_busy && cycle - start_cycle < MF_ENTRIES) fail("clear_busy fell early");
-      @(posedge clk);
-    end
-    if (clear_busy) fail("request accepted during the clear pass");
-    @(negedge clk);
-    ag_valid = 1'b0;
-    wait_response(16'hffff, 100);
-    if (clear_writes != MF_ENTRIES || cleared != '1)
-      fail($sformatf("clear pass wrote %0d indices", clear_writes));
-    $display("  clear pass took %0d cycles", cycle - start_cycle);
-
-    $display("phase: tuple set and installs");
-    for (int t = 0; t < 4; t++)
-      tuple_set(t, 1'b1, 16'($urandom), random_key() | random_key(), ST_OK);
-    for (int n = 0; n < 24; n++)
-      install_ok(n % 3, 24'($urandom), index);
-    install(0, mf_key[0], 24'h00_0001, ST_COLLISION, slot);
-    wait_response(last_seq, 100);
-    install(9, random_key(), 24'h00_0002, ST_BAD_ARG, slot);
-    wait_response(last_seq, 100);
-    install(1, random_key() | ~t_mask[1], 24'h00_0003, ST_BAD_ARG, slot);
-    wait_response(last_seq, 100);
-    tuple_set(0, 1'b0, 16'h1111, random_key(), ST_BUSY);
-    tuple_set(3, 1'b1, 16'h2222, random_key() | random_key(), ST_OK);
-    request(2'd3, 0, 1'b0, '0, '0, '0, '0, ST_BAD_ARG, '0, 1'b1);
-    wait_response(last_seq, 100);
-
-    $display("phase: install across an sram reset");
-    fork
-      install_ok(3, 24'h33_0303, index);
-      begin
-        while (!(wr_valid && wr_ready && wr_beat == 2'd1)) @(posedge clk);
-        @(negedge clk) sram_up = 1'b0;
-        repeat (30) @(posedge clk);
-        @(negedge clk) sram_up = 1'b1;
-      end
-    join
-    fork
-      install_ok(3, 24'h33_0404, index);
-      begin
-        while (!(wr_valid && wr_ready && wr_beat == 2'd3)) @(posedge clk);
-        @(negedge clk) sram_up = 1'b0;
-        repeat (10) @(posedge clk);
-        @(negedge clk) sram_up = 1'b1;
-      end
-    join
-
-    $display("phase: removal, busy while quarantined, reinstall with a new action");
-    slot = 16'hdead;
-    while (model_valid[slot]) slot = slot + 16'd1;
-    remove(slot, ST_NO_ENTRY);
-    wait_response(last_seq, 100);
-    begin
-      logic [15:0] removal_seq;
-      logic [ACTION_W-1:0] fresh;
-      remove(mf_slot[1], ST_OK);
-      removal_seq = last_seq;
-      repeat (5) @(posedge clk);
-      if (model_valid[mf_slot[1]]) fail("valid not cleared when the removal started");
-      install(mf_tuple[1], mf_key[1], 24'h11_1111, ST_BUSY, slot);
-      wait_response(last_seq, 200);
-      remove(mf_slot[1], ST_NO_ENTRY);
-      wait_response(last_seq, 200);
-      wait_response(removal_seq, 40000);
-      fresh = mf_action[1] ^ 24'h80_0001;
-      install(mf_tuple[1], mf_key[1], fresh, ST_OK, slot);
-      wait_response(last_seq, 2000);
-      if (sram_mem[slot][KEY_W + TUPLE_W +: ACTION_W] != fresh) fail("reinstalled entry keeps the old action");
-      if (!model_valid[slot]) fail("reinstalled entry not valid");
-    end
-
-    $display("phase: removals sharing a pass");
-    begin
-      int passes_before;
-      logic [15:0] seqs [6];
-      passes_before = pass_start_cycle.size();
-      for (int m = 2; m < 8; m++) begin
-        remove(mf_slot[m], ST_OK);
-        seqs[m-2] = last_seq;
-      end
-      for (int m = 0; m < 6; m++) wait_response(seqs[m], 60000);
-      if (pass_start_cycle.size() - passes_before > 2)
-        fail($sformatf("six removals took %0d passes", pass_start_cycle.size() - passes_before));
-      $display("  six removals used %0d passes", pass_start_cycle.size() - passes_before);
-    end
-
-    $display("phase: removal racing a churn install (slow fences)");
-    mf_fence_delay = 400;
-    ft_fence_delay = 300;
-    remove(mf_slot[8], ST_OK);
-    wait_response(last_seq, 60000);
-    mf_fence_delay = 8;
-    ft_fence_delay = 8;
-
-    $display("phase: tuple freed after its last megaflow is removed");
-    begin
-      install_ok(3, 24'h44_0001, index);
-      tuple_set(3, 1'b0, 16'h3333, random_key(), ST_BUSY);
-      for (int m = 0; m < mf_count; m++)
-        if (mf_tuple[m] == 3 && model_valid[mf_slot[m]]) begin
-          remove(mf_slot[m], ST_OK);
-          wait_response(last_seq, 60000);
-        end
-      tuple_set(3, 1'b0, 16'h3333, random_key(), ST_OK);
-    end
-
-    $display("phase: ageing");
-    for (int m = 0; m < mf_count; m++)
-      keep_alive[m] = model_valid[mf_slot[m]] && (m % 2 == 0) && m < 16;
-    probe_index[0] = 17;
-    probe_index[1] = 19;
-    probe_index[2] = 21;
-    for (int p = 0; p < 3; p++)
-      if (!model_valid[mf_slot[probe_index[p]]]) fail("probe megaflow not valid");
-    alive_run = 1'b1;
-    cfg_sweep_interval = 16'd3;
-    cfg_mf_age_passes = 8'd1;
-    start_cycle = cycle;
-
-    // first scan: every megaflow was used at its install
-    while (!dut.scan_run) @(posedge clk);
-    while (dut.scan_run) @(posedge clk);
-    repeat (200) @(posedge clk);
-    if (aged_count != 0) fail("megaflow aged at the first scan after its install");
-    $display("  first scan done at %0d cycles", cycle - start_cycle);
-
-    // second scan: idle megaflows go, the three probed ones stay
-    begin
-      int expect_aged;
-      expect_aged = 0;
-      for (int m = 0; m < mf_count; m++)
-        if (model_valid[mf_slot[m]] && !keep_alive[m] && m != 17 && m != 19 && m != 21) expect_aged++;
-      probes_armed = 1'b1;
-      while (!dut.scan_run) @(posedge clk);
-      while (dut.scan_run) @(posedge clk);
-      probes_armed = 1'b0;
-      if (probes_fired != 3) fail($sformatf("%0d of 3 timed uses fired", probes_fired));
-      while (aged_count < expect_aged && cycle - start_cycle < 3_000_000) @(posedge clk);
-      if (aged_count != expect_aged) fail($sformatf("%0d aged after the second scan, expected %0d", aged_count, expect_aged));
-      for (int p = 0; p < 3; p++)
-        if (aged[mf_slot[probe_index[p]]]) fail($sformatf("megaflow used at scan step %0d was aged", p));
-      $display("  second scan done at %0d cycles, %0d aged", cycle - start_cycle, aged_count);
-
-      // third scan: the probed ones go too
-      while (!dut.scan_run) @(posedge clk);
-      while (dut.scan_run) @(posedge clk);
-      while (aged_count < expect_aged + 3 && cycle - start_cycle < 3_000_000) @(posedge clk);
-      for (int p = 0; p < 3; p++)
-        if (!aged[mf_slot[probe_index[p]]]) fail($sformatf("megaflow used once at scan step %0d never aged", p));
-    end
-    for (int m = 0; m < mf_count; m++)
-      if (keep_alive[m] && aged[mf_slot[m]]) fail($sformatf("megaflow %0d aged while in use", m));
-    if (ageing_ops == 0) fail("no ageing sweep");
-    if (ageing_gap_min < 3) fail($sformatf("ageing sweeps %0d cycles apart at interval 3", ageing_gap_min));
-    $display("  aged %0d megaflows, %0d ageing sweep ops, %0d removal passes, %0d cycles", aged_count, ageing_ops,
-             pass_start_cycle.size(), cycle - start_cycle);
-    cfg_sweep_interval = '0;
-    alive_run = 1'b0;
-
-    // every phase of a set against the scan steps of its index, at indices below
-    // and at or above 0x8000
-    $display("phase: ageing with sets timed against the scan, both halves of the index range");
-    begin
-      localparam int FIRST = -6;
-      localparam int PHASES = 9;
-      int targets [2];
-      int idle [2];
-      int traps;
-      int trap_offset [4];
-      int spaced;
-      int idle_list [$];
-      int covered [2][PHASES];
-      int trap_covered;
-      logic [MF_W-1:0] special [$];
-      int scan_b;
-
-      trap_offset = '{-2, -2, -3, -1};
-      targets = '{0, 0};
-      idle = '{0, 0};
-      traps = 0;
-      for (int m = 0; m < MEGAFLOWS; m++) keep_alive[m] = 1'b0;
-      while (dut.scan_run || dut.fifo_count != 0 || !dut.drain_zero) @(posedge clk);
-
-      // megaflows sorted into targets, idle ones and traps as they land
-      while (targets[0] < 2 * PHASES || targets[1] < 2 * PHASES || idle[0] < 3 || idle[1] < 3 || traps < 4) begin
-        logic [MF_W-1:0] s;
-        int h;
-        if (mf_count == MEGAFLOWS) begin
-          fail("megaflow table of the testbench full before the timed ageing case was set up");
-          break;
-        end
-        install_ok(mf_count % 3, 24'($urandom), index);
-        s = mf_slot[index];
-        h = s[MF_W-1];
-        spaced = s >= 16;
-        foreach (special[i])
-          if ((s > special[i] ? s - special[i] : special[i] - s) < 8) spaced = 0;
-        if (spaced && h == 0 && traps < 4 && !model_valid[s | 16'h8000]) begin
-          // an idle megaflow whose index differs from the set only in the top bit
-          reserved[s | 16'h8000] = 1'b1;
-          timed_scan[timed_count]   = s;
-          timed_set[timed_count]    = s | 16'h8000;
-          timed_offset[timed_count] = trap_offset[traps];
-          timed_trap[timed_count]   = 1'b1;
-          timed_count++;
-          traps++;
-          special.push_back(s);
-          idle_list.push_back(index);
-        end else if (spaced && targets[h] < 2 * PHASES) begin
-          timed_scan[timed_count]   = s;
-          timed_set[timed_count]    = s;
-          timed_offset[timed_count] = FIRST + targets[h] % PHASES;
-          timed_trap[timed_count]   = 1'b0;
-          timed_count++;
-          targets[h]++;
-          special.push_back(s);
-        end else begin
-          idle[h]++;
-          idle_list.push_back(index);
-        end
-      end
-      for (int n = 0; n < timed_count; n++) begin
-        timed_due[n]   = -1;
-        timed_fired[n] = -1;
-        timed_read[n]  = -1;
-      end
-      $display("  %0d timed targets (%0d below 0x8000, %0d above), %0d idle, %0d traps", targets[0] + targets[1],
-               targets[0], targets[1], idle[0] + idle[1], traps);
-
-      cfg_sweep_interval = 16'd3;
-      cfg_mf_age_passes = 8'd1;
-      start_cycle = cycle;
-
-      // scan a: clears the used bits the installs set
-      while (!dut.scan_run) @(posedge clk);
-      while (dut.scan_run) @(posedge clk);
-      $display("  scan a done at %0d cycles, %0d aged in all", cycle - start_cycle, aged_count);
-
-      // scan b: one timed set per target and trap; a removal is dated by its valid clear,
-      // so one made by a later scan is told apart
-      scan_b = scan_start.size();
-      timed_run = 1'b1;
-      while (scan_end.size() <= scan_b) @(posedge clk);
-      timed_run = 1'b0;
-      begin
-        int limit;
-        int waiting;
-        limit = cycle + 200_000;
-        waiting = 1;
-        while (waiting && cycle < limit) begin
-          waiting = 0;
-          foreach (idle_list[i])
-            if (!aged[mf_slot[idle_list[i]]]) waiting = 1;
-          @(posedge clk);
-        end
-      end
-      $display("  scan b done at %0d cycles, %0d aged in all", cycle - start_cycle, aged_count);
-      foreach (idle_list[i]) begin
-        logic [MF_W-1:0] s;
-        s = mf_slot[idle_list[i]];
-        if (!removed_in(s, scan_b))
-          fail($sformatf("idle megaflow at %h not removed by the scan after its last use", s));
-        else if (!aged[s])
-          fail($sformatf("idle megaflow at %h removed but not reported", s));
-      end
-
-      for (int h = 0; h < 2; h++)
-        for (int o = 0; o < PHASES; o++)
-          covered[h][o] = 0;
-      trap_covered = 0;
-      for (int n = 0; n < timed_count; n++) begin
-        int offset;
-        offset = timed_fired[n] - timed_read[n];
-        if (timed_fired[n] < 0 || timed_read[n] < 0) begin
-          fail($sformatf("timed set for %h did not fire", timed_scan[n]));
-        end else if (timed_trap[n]) begin
-          if (offset == -2) trap_covered++;
-        end else begin
-          if (removed_in(timed_scan[n], scan_b))
-            fail($sformatf("megaflow at %h aged although set at offset %0d from its scan read", timed_scan[n],
-                           offset));
-          if (offset > 2)
-            fail($sformatf("set for %h landed at offset %0d, after the scan decided", timed_scan[n], offset));
-          else if (offset >= FIRST)
-            covered[timed_scan[n][MF_W-1]][offset - FIRST]++;
-        end
-      end
-      for (int o = 0; o < PHASES; o++) begin
-        if (covered[0][o] == 0)
-          fail($sformatf("no kept-alive megaflow below 0x8000 was set at offset %0d", o + FIRST));
-        if (covered[1][o] == 0)
-          fail($sformatf("no kept-alive megaflow at or above 0x8000 was set at offset %0d", o + FIRST));
-      end
-      if (trap_covered == 0) fail("no trap set landed two cycles before its scan read");
-
-      // scan c: a set that came before the scan reached its index was cleared by it, so
-      // those targets go now; a later one may meet or follow the clear and count again
-      while (scan_end.size() <= scan_b + 1) @(posedge clk);
-      begin
-        int limit;
-        int waiting;
-        limit = cycle + 200_000;
-        waiting = 1;
-        while (waiting && cycle < limit) begin
-          waiting = 0;
-          for (int n = 0; n < timed_count; n++)
-            if (!timed_trap[n] && timed_fired[n] - timed_read[n] < 0 && !aged[timed_scan[n]]) waiting = 1;
-          @(posedge clk);
-        end
-      end
-      for (int n = 0; n < timed_count; n++)
-        if (!timed_trap[n] && timed_fired[n] - timed_read[n] < 0 && !removed_in(timed_scan[n], scan_b) &&
-            (!removed_in(timed_scan[n], scan_b + 1) || !aged[timed_scan[n]]))
-          fail($sformatf("megaflow at %h, used once at offset %0d, not aged by the next scan", timed_scan[n],
-                         timed_fired[n] - timed_read[n]));
-      $display("  scan c done at %0d cycles, %0d aged in all", cycle - start_cycle, aged_count);
-      for (int n = 0; n < timed_count; n++)
-        reserved[timed_set[n]] = 1'b0;
-    end
-    cfg_sweep_interval = '0;
-
-    repeat (100) @(posedge clk);
+    $display("%0d SRAM resets, %0d purge passes, %0d ageing passes, %0d fingerprint writes",
+             sram_resets, pass_end.size(), ageing_passes, fp_writes);
     if (errors == 0)
       $display("PASS");
     else
@@ -959,7 +1333,7 @@ module tb_install_manager;
   end
 
   initial begin
-    #60_000_000;
+    #400ms;
     $display("FAIL: time-out");
     $finish;
   end
