@@ -218,9 +218,9 @@ module tb_megaflow_table;
   logic [4:0]       key_tuple [HANDLES];
 
   function automatic logic [KEY_W-1:0] random_bits();
-    logic [KEY_W-1:0] value;
-    for (int i = 0; i < KEY_W; i += 32) value[i +: 32] = $urandom;
-    return value;
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) value[32*i +: 32] = $urandom;
+    return value[KEY_W-1:0];
   endfunction
 
   int     placed = 0;
@@ -228,6 +228,20 @@ module tb_megaflow_table;
   longint attempts = 0;
   int     first_refusal = -1;
   int     one_percent = -1;
+
+  // placed megaflows with one of their buckets among those of a key;
+  // both buckets are full only when there are at least 16
+  function automatic int sharing(input int tuple, input logic [KEY_W-1:0] key);
+    mf_hash_t want = megaflow_hash(key, TUPLE_W'(tuple), seeds[tuple]);
+    int count = 0;
+    for (int n = 0; n < placed; n++) begin
+      mf_hash_t h = megaflow_hash(keys[n], key_tuple[n], seeds[key_tuple[n]]);
+      if (h.bucket1 == want.bucket1 || h.bucket1 == want.bucket2 || h.bucket2 == want.bucket1 ||
+          h.bucket2 == want.bucket2)
+        count++;
+    end
+    return count;
+  endfunction
 
   initial begin
     repeat (10) @(posedge clk);
@@ -247,8 +261,8 @@ module tb_megaflow_table;
 
     // fill from empty; a refused handle stays free and is used again
     while (one_percent < 0 && placed < HANDLES && attempts < ATTEMPTS) begin
-      int t = $urandom_range(TUPLES_USED - 1);
-      logic [KEY_W-1:0] key = random_bits() & masks[t];
+      automatic int t = $urandom_range(TUPLES_USED - 1);
+      automatic logic [KEY_W-1:0] key = random_bits() & masks[t];
       request(2'd0, TUPLE_W'(t), '0, key, MF_W'(placed));
       attempts++;
       if (status == ST_OK) begin
@@ -257,7 +271,10 @@ module tb_megaflow_table;
         placed++;
       end else if (status == ST_FULL) begin
         refused++;
-        if (first_refusal < 0) first_refusal = placed;
+        if (first_refusal < 0) begin
+          first_refusal = placed;
+          $display("first refusal: %0d placed megaflows have a bucket of the refused install", sharing(t, key));
+        end
         if (refused * 100 >= attempts) one_percent = placed;
       end else begin
         fail($sformatf("install %0d answered with status %0d", attempts, status));
@@ -269,7 +286,7 @@ module tb_megaflow_table;
     // every placed key is still found under its own handle; the look-up
     // names a free handle, so it ends in status exists
     for (int i = 0; i < CHECKS && placed < HANDLES; i++) begin
-      int n = $urandom_range(placed - 1);
+      automatic int n = $urandom_range(placed - 1);
       request(2'd0, key_tuple[n], '0, keys[n], MF_W'(placed));
       if (status != ST_EXISTS || answered_mf != MF_W'(n))
         fail($sformatf("megaflow %0d: look-up gave status %0d naming %0d", n, status, answered_mf));
