@@ -217,8 +217,10 @@ void Harness::build() {
     // the reset emptied the table, so every handle is free and the installed
     // megaflows go back under their own
     std::vector<uint16_t> released;
-    for (auto& use : uses_)
+    for (auto& use : uses_) {
       if (!installed_.count(use.second.name)) released.push_back(use.first);
+      use.second.state = HANDLE_INSTALLING;
+    }
     for (uint16_t h : released) release_handle(h);
     sim_.after(2 * US, [this] {
       agent_->renew_session();
