@@ -901,6 +901,10 @@ bool Checker::finish(std::vector<std::string>& errors) {
     if (per_handle[std::get<1>(item.first)])
       check_totals(std::get<0>(item.first), item.second, "handle " + std::to_string(std::get<2>(item.first)),
                    std::get<1>(item.first));
+  size_t handle_checked = 0;
+  for (auto& item : per_handle) handle_checked += item.second;
+  notes_.push_back("counts checked per handle for " + std::to_string(handle_checked) + " of " +
+                   std::to_string(per_handle.size()) + " flows");
 
   for (auto& l : lifetimes_)
     if (l.not_found_at != NEVER && l.aged_at == NEVER)
