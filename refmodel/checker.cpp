@@ -237,15 +237,17 @@ void Checker::response(const ControlFrame& c, Time at) {
   uint8_t opcode = c.opcode & 0x7f;
   Expectation* e = nullptr;
   int index = -1;
-  for (size_t i = 0; i < expectations_.size(); i++) {
-    Expectation& x = expectations_[i];
-    if (!x.answered && x.request.opcode == opcode && x.request.sequence == c.sequence &&
-        x.request.session == c.session) {
-      e = &x;
-      index = static_cast<int>(i);
-      break;
+  // a refusal of a late repeat belongs to the repeat, whose original answer may have been lost
+  for (int pass = 0; pass < 2 && !e; pass++)
+    for (size_t i = 0; i < expectations_.size(); i++) {
+      Expectation& x = expectations_[i];
+      if (!x.answered && x.request.opcode == opcode && x.request.sequence == c.sequence &&
+          x.request.session == c.session && (pass == 1 || x.statuses.count(c.status))) {
+        e = &x;
+        index = static_cast<int>(i);
+        break;
+      }
     }
-  }
   if (!e) {
     char buf[200];
     snprintf(buf, sizeof buf, "at %s a response (%s, session %04x, sequence %u, status %u) answers no request",
@@ -681,9 +683,10 @@ void Checker::check_dump(Time at) {
     }
     keys[d.key] = 1;
     if (front_index(d.key, d.way) != d.index) errors_.push_back(where + ": entry is not at its hash index");
+    // a parent whose install answer was lost may be valid without being sure
     const Lifetime* parent = nullptr;
     for (auto& l : lifetimes_)
-      if (l.mf == d.mf && l.surely_valid(at, at)) parent = &l;
+      if (l.mf == d.mf && l.possibly_valid(at, at) && (!parent || l.surely_valid(at, at))) parent = &l;
     if (!parent) {
       errors_.push_back(where + ": parent megaflow " + std::to_string(d.mf) + " is not installed");
       continue;
