@@ -67,7 +67,7 @@ Each PHY answers on its management bus at its own address, port p at address p u
 
 The SRAM answers a read at edge k with its word from edge k+2 plus the clock-to-output time until edge k+3 plus the output hold time. A write command at edge k takes its data at edge k+2, on the bytes whose ``BW#`` was low with the command, as the pipelined parts with ``ADV/LD#`` do (``--sram-write-latency 0`` takes it at the command's own edge instead). ``ADV/LD#`` high continues a burst of four with a linear address, and ``CEN#`` high ignores the edge. A write command within two cycles of a read, write data not driven on every written bit, and the card driving ``DQ`` while the SRAM drives it are violations. Words never written read as noise, since the card must never use them.
 
-A zero-delay run leaves out the delays that the SRAM controller's capture timing counts on, so the model places the card's output cells (4 ns), the board traces (0.5 ns each way) and the driver enable (1 ns) of *Timing budget* between the card's pins and the part. The SRAM therefore sees each edge 4.5 ns after the card launches it, and its read data reaches the card's pins 0.5 ns after it leaves the part. Between the hold time of one word and the clock-to-output time of the next the model drives the inverse of the old word, so that a capture in that window cannot pass. After each acknowledged install the harness also looks for the eight SRAM words of the entry, in the entry format of *Specification*, in the 16 slots of its two buckets, and fails if no slot holds them. Relocation moves an entry only to its other bucket, so the entry is there whatever moved after it, unless a later request removed it, in which case the search is skipped.
+A zero-delay run leaves out the delays that the SRAM controller's capture timing counts on, so the model places the card's output cells (4 ns), the board traces (0.5 ns each way) and the driver enable (1 ns) of *Timing budget* between the card's pins and the part. The SRAM therefore sees each edge 4.5 ns after the card launches it, and its read data reaches the card's pins 0.5 ns after it leaves the part. Between the hold time of one word and the clock-to-output time of the next the model drives the inverse of the old word, so that a capture in that window cannot pass. After each acknowledged install the harness also looks for the eight SRAM words of the entry, in the entry format of *Specification*, in the 16 slots of its two buckets, and fails if no slot holds them. Relocation moves an entry only to its other bucket, so the entry is there whatever moved after it, unless a later request removed it, in which case the search is skipped. The same search is made for every megaflow still installed when the case ends, and a failure names any other slot that holds the entry.
 
 The flash model takes its clock from the ``USRMCLK`` instance, samples MOSI on the rising edge and shifts MISO out on the falling edge. It supports read, fast read, identification, status, write enable and disable, page program, 4-KB, 32-KB and 64-KB erase. A command while busy, a program or erase without write enable, and any program or erase inside the golden image are violations. ``reboot_n`` falling while the flash is busy is a violation.
 

@@ -320,9 +320,16 @@ void Harness::check_entry(const MegaflowRequest& m) {
       for (uint32_t w = 0; w < 8 && match; w++) match = sram_->word(8 * slot + w) == want[w];
       if (match) return;
     }
-  char text[160];
-  snprintf(text, sizeof text, "no slot of buckets %u and %u holds the entry of megaflow %u after its install was answered",
-           hash.bucket1, hash.bucket2, m.handle);
+  // name any other slot that holds it, to help the diagnosis
+  std::string elsewhere;
+  for (uint32_t slot = 0; slot < MF_ENTRIES; slot++) {
+    bool match = true;
+    for (uint32_t w = 0; w < 8 && match; w++) match = sram_->word(8 * slot + w) == want[w];
+    if (match) elsewhere += " " + std::to_string(slot);
+  }
+  char text[200];
+  snprintf(text, sizeof text, "no slot of buckets %u and %u holds the entry of megaflow %u; slots holding it:%s",
+           hash.bucket1, hash.bucket2, m.handle, elsewhere.empty() ? " none" : elsewhere.c_str());
   violation(text);
 }
 
@@ -834,6 +841,18 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
     close_tx(p, FOREVER / 2);
   }
   if (pressure_since_ != FOREVER) checker_.record_pressure(to_ps(pressure_since_), ~0ULL / 4);
+
+  // every megaflow still installed keeps its entry in one of its two buckets
+  for (auto& use : uses_)
+    if (use.second.state == HANDLE_LIVE) {
+      const MegaflowSpec& m = megaflows_.at(use.second.name);
+      MegaflowRequest entry;
+      entry.tuple = m.tuple;
+      entry.handle = use.first;
+      entry.action = m.action;
+      entry.key = masked(m);
+      check_entry(entry);
+    }
 
   sim_.close_trace();
   checker_.finish(errors);
