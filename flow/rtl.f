@@ -12,6 +12,11 @@ rtl/host_ctrl/host_ctrl_rx.sv
 rtl/host_ctrl/host_ctrl_stats.sv
 rtl/host_ctrl/host_ctrl_tx.sv
 rtl/ingress/ingress_parser.sv
+rtl/install_manager/install_manager_hash.sv
+rtl/install_manager/install_manager_read.sv
+rtl/install_manager/install_manager_used.sv
+rtl/install_manager/install_manager_write.sv
+rtl/megaflow_engine/megaflow_fingerprint.sv
 rtl/megaflow_engine/megaflow_hash.sv
 rtl/rgmii_mac/rgmii_mac_crc.sv
 rtl/rgmii_mac/rgmii_mac_rx.sv

@@ -137,7 +137,16 @@ module flatey_core
   logic                  ft_used_valid, mf_used_valid;
   logic [MF_W-1:0]       ft_used_mf, mf_used_mf;
   logic                  ft_fence_req, ft_fence_ack, mf_fence_req, mf_fence_ack;
-  logic                  ft_clear_busy, im_clear_busy;
+  logic                  ft_clear_busy, im_clear_busy, mf_clear_busy;
+  logic                  fp_rd_valid, fp_we;
+  logic [BUCKET_W-1:0]   fp_rd_bucket;
+  logic [71:0]           fp_rd_word;
+  logic [MF_W-1:0]       fp_wr_slot;
+  logic [FP_FIELD_W-1:0] fp_wr_field;
+  logic                  ir_valid, ir_ready, ip_valid;
+  logic [MF_W-1:0]       ir_entry;
+  logic [1:0]            ip_beat;
+  logic [71:0]           ip_data;
   logic [3:0]            ft_stat, mf_stat;
   logic [1:0]            arb_stat;
 
@@ -375,14 +384,16 @@ module flatey_core
     .sp_valid, .sp_tag, .sp_beat, .sp_data, .sram_up,
     .tset_valid, .tset_tuple, .tset_active, .tset_seed, .tset_mask,
     .tup_rd_valid, .tup_rd_tuple, .tup_rd_mask, .tup_rd_seed, .tup_rd_active,
-    .mfv_we, .mfv_index, .mfv_value,
+    .fp_rd_valid, .fp_rd_bucket, .fp_rd_word, .fp_we, .fp_wr_slot, .fp_wr_field,
+    .ir_valid, .ir_ready, .ir_entry, .ip_valid, .ip_beat, .ip_data,
     .used_valid       (mf_used_valid),
     .used_mf          (mf_used_mf),
     .rec_avail,
     .rec_take         (mf_rec_take),
     .fence_req        (mf_fence_req),
     .fence_ack        (mf_fence_ack),
-    .stat             (mf_stat)
+    .stat             (mf_stat),
+    .clear_busy       (mf_clear_busy)
   );
 
   install_manager u_install_manager (
@@ -392,6 +403,8 @@ module flatey_core
     .ag_action, .ag_mf,
     .agr_valid, .agr_seq, .agr_status, .agr_mf,
     .wr_valid, .wr_ready, .wr_entry, .wr_beat, .wr_data, .wack_valid, .wack_entry, .sram_up,
+    .fp_rd_valid, .fp_rd_bucket, .fp_rd_word, .fp_we, .fp_wr_slot, .fp_wr_field,
+    .ir_valid, .ir_ready, .ir_entry, .ip_valid, .ip_beat, .ip_data, .mf_clear_busy,
     .tset_valid, .tset_tuple, .tset_active, .tset_seed, .tset_mask,
     .tup_rd_valid, .tup_rd_tuple, .tup_rd_mask, .tup_rd_seed, .tup_rd_active,
     .sw_valid, .sw_ready, .sw_way, .sw_index, .sw_age,

@@ -312,7 +312,6 @@ module install_manager
 
   // hash of the request (key_r) or of a victim (the entry read last)
   logic               hash_start;
-  logic               hash_victim;
   logic               hash_done;
   logic               hash_ready;
   logic [TUPLE_W-1:0] hash_tuple;
@@ -321,7 +320,7 @@ module install_manager
   install_manager_hash u_hash (
     .clk, .rst,
     .start  (hash_start),
-    .select (hash_victim),
+    .select (state == S_SREAD),
     .key_a  (key_r),
     .key_b  (entry_key),
     .tuple  (hash_tuple),
@@ -1228,14 +1227,12 @@ module install_manager
     else if (state == S_WCHECK && step == 4'd1)
       count_sel <= entry_tuple;
     if (state == S_IDLE) begin
-      tup_tuple   <= ag_tuple;
-      hash_tuple  <= ag_tuple;
-      hash_victim <= 1'b0;
+      tup_tuple  <= ag_tuple;
+      hash_tuple <= ag_tuple;
     end
     if (state == S_SREAD && rd_done) begin
-      tup_tuple   <= entry_tuple;
-      hash_tuple  <= entry_tuple;
-      hash_victim <= 1'b1;
+      tup_tuple  <= entry_tuple;
+      hash_tuple <= entry_tuple;
     end
     if (state == S_PLACE)
       hash_fingerprint_new <= hash.fingerprint;

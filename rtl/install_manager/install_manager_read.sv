@@ -66,8 +66,9 @@ module install_manager_read
   always_ff @(posedge clk) begin
     if (start)
       ir_entry <= slot;
-    if (state == R_BEATS && ip_valid && ip_beat == expect_beat)
-      words[72*ip_beat +: 72] <= ip_data;
+    for (int b = 0; b < 4; b++)
+      if (state == R_BEATS && ip_valid && ip_beat == expect_beat && ip_beat == 2'(b))
+        words[72*b +: 72] <= ip_data;
   end
 
 endmodule

@@ -31,7 +31,14 @@ module install_manager_write
   write_state_t state;
 
   assign wr_valid = state == W_BEATS && sram_up;
-  assign wr_data  = words[72*wr_beat +: 72];
+  always_comb begin
+    case (wr_beat)
+      2'd0:    wr_data = words[71:0];
+      2'd1:    wr_data = words[143:72];
+      2'd2:    wr_data = words[215:144];
+      default: wr_data = words[287:216];
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
