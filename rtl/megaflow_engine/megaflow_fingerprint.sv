@@ -7,9 +7,7 @@ module megaflow_fingerprint
   // probe reads of both candidate buckets, one word each two cycles later;
   // bit 0 of bucket 2 is always the inverse of that of bucket 1
   input  logic [BUCKET_W-1:0]   probe_bucket1,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [BUCKET_W-1:0]   probe_bucket2,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [71:0]           probe_word1,
   output logic [71:0]           probe_word2,
 
@@ -24,11 +22,14 @@ module megaflow_fingerprint
   output logic                  clear_busy
 );
 
-  // The table is split into even and odd buckets, and the two buckets of a
-  // key always differ in bit 0, so a probe reads both in one cycle. Each bank
-  // keeps one 4K x 9 memory per slot column, two DP16KD each.
-  localparam int BANKS   = 2;
-  localparam int ROW_W   = BUCKET_W - 1;
+  // The table is split into four banks by the low two bucket bits, and the
+  // two buckets of a key always differ in bit 0, so a probe reads both in one
+  // cycle. Each bank keeps one 2K x 9 memory, one DP16KD, per slot column.
+  // Banks are not built from deeper memories, because two block RAMs that
+  // share every net are left on top of each other by the static placer.
+  localparam int BANK_W  = 2;
+  localparam int BANKS   = 1 << BANK_W;
+  localparam int ROW_W   = BUCKET_W - BANK_W;
   localparam int ROWS    = 1 << ROW_W;
 
   // clear pass, one bucket word a cycle
@@ -47,40 +48,40 @@ module megaflow_fingerprint
 
   // port b: clear, field write or word read
   logic [ROW_W-1:0]      b_row;
-  logic                  b_bank;
+  logic [BANK_W-1:0]     b_bank;
   logic [7:0]            b_column;
   logic                  b_write;
   logic [FP_FIELD_W-1:0] b_data;
 
   always_comb begin
     if (clear_busy) begin
-      b_row    = clear_bucket[BUCKET_W-1:1];
-      b_bank   = clear_bucket[0];
+      b_row    = clear_bucket[BUCKET_W-1:BANK_W];
+      b_bank   = clear_bucket[BANK_W-1:0];
       b_column = '1;
       b_write  = 1'b1;
       b_data   = FP_FREE;
     end else if (we) begin
-      b_row    = wr_slot[MF_W-1:4];
-      b_bank   = wr_slot[3];
+      b_row    = wr_slot[MF_W-1:3+BANK_W];
+      b_bank   = wr_slot[3 +: BANK_W];
       b_column = 8'b1 << wr_slot[2:0];
       b_write  = 1'b1;
       b_data   = wr_field;
     end else begin
-      b_row    = rd_bucket[BUCKET_W-1:1];
-      b_bank   = rd_bucket[0];
+      b_row    = rd_bucket[BUCKET_W-1:BANK_W];
+      b_bank   = rd_bucket[BANK_W-1:0];
       b_column = '0;
       b_write  = 1'b0;
       b_data   = wr_field;
     end
   end
 
-  // port a: even and odd bucket of the probe
-  logic             probe_swap;
+  // port a: each bank reads whichever probe bucket falls in it
   logic [ROW_W-1:0] a_row [BANKS];
 
-  assign probe_swap = probe_bucket1[0];
-  assign a_row[0]   = probe_swap ? probe_bucket2[BUCKET_W-1:1] : probe_bucket1[BUCKET_W-1:1];
-  assign a_row[1]   = probe_swap ? probe_bucket1[BUCKET_W-1:1] : probe_bucket2[BUCKET_W-1:1];
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_row
+    assign a_row[bank] = (probe_bucket1[0] == 1'(bank % 2)) ? probe_bucket1[BUCKET_W-1:BANK_W]
+                                                        : probe_bucket2[BUCKET_W-1:BANK_W];
+  end
 
   logic [71:0] a_data [BANKS];
   logic [71:0] b_out  [BANKS];
@@ -93,7 +94,7 @@ module megaflow_fingerprint
   logic [FP_FIELD_W-1:0] bypass_data_q;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    assign bypass_d[bank] = (b_write && b_bank == 1'(bank) && b_row == a_row[bank]) ? b_column : '0;
+    assign bypass_d[bank] = (b_write && b_bank == BANK_W'(bank) && b_row == a_row[bank]) ? b_column : '0;
 
     for (genvar column = 0; column < 8; column++) begin : g_column
       (* no_rw_check *) logic [FP_FIELD_W-1:0] mem [ROWS];
@@ -101,7 +102,7 @@ module megaflow_fingerprint
       logic [FP_FIELD_W-1:0] b_q;
 
       always_ff @(posedge clk) begin
-        if (b_write && b_bank == 1'(bank) && b_column[column])
+        if (b_write && b_bank == BANK_W'(bank) && b_column[column])
           mem[b_row] <= b_data;
         b_q <= mem[b_row];
       end
@@ -115,12 +116,14 @@ module megaflow_fingerprint
     end
   end
 
-  logic probe_swap_q;
-  logic rd_bank_q;
-  logic rd_valid_q;
+  logic [BANK_W-1:0] probe_bank1_q;
+  logic [BANK_W-1:0] probe_bank2_q;
+  logic [BANK_W-1:0] rd_bank_q;
+  logic              rd_valid_q;
 
   always_ff @(posedge clk) begin
-    probe_swap_q  <= probe_swap;
+    probe_bank1_q <= probe_bucket1[BANK_W-1:0];
+    probe_bank2_q <= probe_bucket2[BANK_W-1:0];
     bypass_q      <= bypass_d;
     bypass_data_q <= b_data;
     rd_bank_q     <= b_bank;
@@ -129,8 +132,8 @@ module megaflow_fingerprint
 
   // second cycle: output registers
   always_ff @(posedge clk) begin
-    probe_word1 <= probe_swap_q ? a_data[1] : a_data[0];
-    probe_word2 <= probe_swap_q ? a_data[0] : a_data[1];
+    probe_word1 <= a_data[probe_bank1_q];
+    probe_word2 <= a_data[probe_bank2_q];
     if (rd_valid_q)
       rd_word <= b_out[rd_bank_q];
   end

@@ -470,14 +470,13 @@ module tb_install_manager;
     logic [TUPLE_W-1:0]  tuple;
     logic [KEY_W-1:0]    key;
     logic [ACTION_W-1:0] action;
-    logic [12:0]         bucket1;
-    logic [12:0]         bucket2;
     int                  installed;
     int                  bucket_reads;
   } megaflow_t;
 
   megaflow_t table_ref [int];
   logic      keep_used [int];
+  int        slot_of [int];
   int        aged [$];
   int        removals_done = 0;
 
@@ -498,13 +497,9 @@ module tb_install_manager;
   function automatic megaflow_t make_megaflow(input int tuple, input logic [KEY_W-1:0] key,
                                               input logic [ACTION_W-1:0] action, input int installed);
     megaflow_t mf;
-    mf_hash_t  hash;
-    hash = megaflow_hash(key, TUPLE_W'(tuple), tuple_seed[tuple]);
     mf.tuple        = TUPLE_W'(tuple);
     mf.key          = key;
     mf.action       = action;
-    mf.bucket1      = hash.bucket1;
-    mf.bucket2      = hash.bucket2;
     mf.installed    = installed;
     mf.bucket_reads = 0;
     return mf;
@@ -691,6 +686,7 @@ module tb_install_manager;
             fail($sformatf("slot %0d marked with fingerprint %h, its entry has %h", slot, fp_wr_field[FP_W-1:0], hash.fingerprint));
           if (slot[MF_W-1:3] != hash.bucket1 && slot[MF_W-1:3] != hash.bucket2)
             fail($sformatf("entry written to slot %0d outside both of its buckets", slot));
+          slot_of[int'(entry_handle(entry))] = int'(slot);
         end
       end else if (fp_wr_field == FP_HELD) begin
         if (!fp_table[slot][FP_FIELD_W-1])
@@ -711,12 +707,11 @@ module tb_install_manager;
           held_fenced[s] = 1'b1;
   end
 
-  // walk reads of a megaflow's bucket since its install
+  // reads of the bucket that holds a megaflow, since its install
   always @(posedge clk) begin
     if (!rst && fp_rd_valid)
       foreach (table_ref[h])
-        if (table_ref[h].installed < cycle
-            && (fp_rd_bucket == table_ref[h].bucket1 || fp_rd_bucket == table_ref[h].bucket2))
+        if (table_ref[h].installed < cycle && slot_of.exists(h) && int'(fp_rd_bucket) == slot_of[h] / 8)
           table_ref[h].bucket_reads++;
   end
 
