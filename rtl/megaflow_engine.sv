@@ -367,9 +367,19 @@ module megaflow_engine
     end
   end
 
+  // one-hot selects keep the pick off the mux select lines
+  logic [4:0] p0_position;
+
+  always_comb begin
+    p0_position = '0;
+    for (int i = 0; i < MISSES; i++)
+      if (p0_grant[i])
+        p0_position = p0_position | position[i];
+  end
+
   always_ff @(posedge clk) begin
     p1_miss     <= p0_index;
-    p1_position <= position[p0_index];
+    p1_position <= p0_position;
   end
 
   // p1: read the snapshot
@@ -606,10 +616,19 @@ module megaflow_engine
     end
   end
 
+  logic [MF_W-1:0] sr_slot;
+
+  always_comb begin
+    sr_slot = '0;
+    for (int i = 0; i < MISSES; i++)
+      if (sr_pick[i])
+        sr_slot = sr_slot | read_slot[i];
+  end
+
   // tag bit 3 marks a read of the install manager
   always_ff @(posedge clk) begin
     if (sr_probe) begin
-      sr_entry <= read_slot[sr_index];
+      sr_entry <= sr_slot;
       sr_tag   <= {1'b0, sr_index};
     end else if (sr_load) begin
       sr_entry <= ir_entry;

@@ -89,8 +89,8 @@ module megaflow_fingerprint
   // A port b write and a port a read of one word in one cycle leave the read
   // data undefined in the block RAM, so the write is forwarded into the probe
   // word instead.
-  logic [7:0]            bypass_d [BANKS];
-  logic [7:0]            bypass_q [BANKS];
+  logic [BANKS-1:0][7:0]  bypass_d;
+  logic [BANKS-1:0][7:0]  bypass_q;
   logic [FP_FIELD_W-1:0] bypass_data_q;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
