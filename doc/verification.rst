@@ -474,5 +474,5 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * The transport ports are taken only when the whole TCP header (20 bytes), UDP header (8 bytes) or ICMP header (8 bytes) lies in the frame, which is one reading of *Specification*, flow key. No case sends a frame that the other reading would parse differently.
 * The agent acknowledges records from the first sequence number it sees after each reset, so a lost first record frame after a reset would be acknowledged unseen. No case loses that frame.
 * Frames a partner faster than the card cannot deliver are not counted by the harness; the release runs do not yet report drops against the clock offsets (finding 11).
-* Placement capacity is measured by the unit testbench ``tb/unit/megaflow_table``, which fills the engine and the install manager from empty with random keys of eight tuples against a zero-latency SRAM model and prints how many megaflows were placed at the first refusal and when refusals reach 1% of installs. The top level fills only a few buckets.
+* Placement capacity is measured by the unit testbench ``tb/unit/megaflow_table``, which fills the engine and the install manager from empty with random keys of eight tuples against a zero-latency SRAM model and prints how many megaflows were placed at the first refusal and when refusals reach 1% of installs. With the RTL of commit 584eca6 and seed 1 it placed 64,596 at the first refusal and 65,320 when refusals reached 1% (65,980 installs, 21.6 M cycles), against the requirement of 65,536. The top level fills only a few buckets.
 * A frame lost uncounted during a core reset is allowed up to the reset notice, and the statistics counters are not compared, so the frames that the MAC drops during the clear passes (finding 25) pass unnoticed.
