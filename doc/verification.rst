@@ -343,7 +343,7 @@ The design review findings are numbered as in *Design review*, those of the revi
      - M3
      - ci
    * - ``mf_reused_handle_ageing``
-     - eight megaflows installed under handles just freed by ageing, right after a walk has started, with a frame every 150 us; none ages within one period
+     - eight megaflows installed under handles freed by ageing, each with its first frame 250 us after the install and a walk every 364 us; none ages within one period
      - M4
      - ci
    * - ``agent_restart``
@@ -444,6 +444,8 @@ Each check was seen to fail on a bad input.
      - Bad input that fails it
    * - reference model checker
      - logs with a copy at the wrong port, two frames of a flow reordered, a missing copy, a duplicate copy, a packet missing from the counters, a duplicate entry, a count made twice, a wrong handle in an install response and in a response with status exists, status full with only 15 megaflows sharing the install's buckets, an aged record after an agent removal answered ok, a removal answered not found with no aged record, a new megaflow aged and a frame punted within its first ageing period, and the counts of a reinstalled handle exported under the removed one (``refmodel-test``). ``checker_punt_rate`` rejects a missing punt copy with no rate limit, and with sparse punts before and after a core reset, and accepts one in a burst beyond the bucket and in the backlog after a core reset
+   * - ``mf_reused_handle_ageing``
+     - the install manager of commit 584eca6 with the used-bit write on install removed, built apart: four b frames punted within the first ageing period fail the case, which passes on the unchanged RTL
    * - checker against an emulated card
      - a second reference model stands in for the card, with delayed requests, lookups, copies and removal answers, over 400 frames with removals and reinstalls and a full dump. It passes, and with one packet taken out of one entry it fails with exactly that flow's counters (``refmodel-test``)
    * - PHY transmit monitor
