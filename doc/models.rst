@@ -8,8 +8,9 @@ outside CI. Each model is built by rumur into C, compiled with
 ``cc -O2 -mcx16`` and run with two threads, a limit of 300 s, rumur's deadlock
 check in ``stuck`` mode and uncompressed states. The verifiers and their logs
 are placed in ``build/model/``. The script exits non-zero if rumur is missing,
-a verifier does not build, a run times out, a model reports an error, or the
-no-bypass variant of the pipeline model passes.
+a verifier does not build, a run times out, a model reports an error, or a
+variant that must fail (the no-bypass pipeline and the five broken megaflow
+table variants) passes.
 
 Message model
 -------------
@@ -192,6 +193,250 @@ Left out are byte counts, half-range export, reinstalling a megaflow (the
 removal fence makes a cleared valid bit stay clear while children exist),
 and the hash and compare logic beyond a fixed slot per key and way.
 
+Megaflow table model
+--------------------
+
+``model/megaflow.m`` models the bucketed megaflow table: the fingerprint
+table, the SRAM entries and their writes, the handle bitmaps (valid,
+quarantine, used), the megaflow engine's probes and fence, and the install
+manager with its agent requests, relocation, removal queue and ageing walk.
+The agent issues one request at a time and checks every response. One rule
+is one atomic step of one unit, so any other unit can act between two steps.
+
+Contents
+~~~~~~~~
+
+* Fingerprint table. Each slot is free, held or occupied with a fingerprint.
+  A probe and a look-up read both candidate buckets' words in one step,
+  because the table is banked by bucket bit 0 and port A reads both in one
+  cycle.
+* SRAM. Each slot holds an entry (key, handle, generation) or words that fail
+  their parity (never written, or torn). One write is outstanding at a time.
+  It lands and is acknowledged in one step, and an SRAM reset before that may
+  tear it and leaves it to be written again. A read takes the entry as it
+  stands when the read is answered, which also covers a read issued again
+  after a reset.
+* Megaflow engine. Each miss reads the fingerprint words, then reads its
+  candidates one per step in probe order (B1 slots first) and stops at the
+  first entry whose parity is good and whose key matches. A match sets the
+  handle's used bit and forwards, and a miss with no match left is punted.
+* Agent install. Busy and handle in use at once, then the look-up (fingerprint
+  words, then one candidate read per step), exists with the handle found,
+  first free slot of B1 then B2, else relocation, and the response with the
+  valid and used bits on the write acknowledgement.
+* Relocation. The search starts in B1 or B2 and picks any occupied slot of the
+  current bucket that is not on the path, reads its entry, and ends on a
+  free slot in the victim's other bucket, on a bad entry or at the move
+  limit. Each move reads the victim again and writes it, on the
+  acknowledgement marks the target occupied and the source held in one step
+  and snapshots the misses in flight, and writes the source (the next move's
+  target or the new entry) only after those misses have finished.
+* Removal. Step 1 (valid bit, slot occupied, handle word read since the slot
+  last changed) by the agent after its look-up, or by the walk. Steps 2 and 3
+  as in the specification, step 4 (the front sweep pass) as any later step,
+  and step 5 (free the slot, clear quarantine, report) only between agent
+  requests.
+* Walk. A pass reads each bucket's fingerprint word in one step and each of
+  the slots found occupied in one step each, and acts on the entry read.
+  Agent requests can run between walk steps, and walk steps between the
+  steps of an agent request except during relocation.
+
+Sizes
+~~~~~
+
+A move needs a key whose two buckets are full and a victim whose other
+bucket has a free slot, so two buckets of any size cannot show one. The
+smallest table that can is three buckets of one slot, with keys 0 and 2 on
+buckets 0 and 1 with one fingerprint (so one is the other's false candidate)
+and key 1 on buckets 1 and 2. An install of key 2 with keys 0 and 1 in place
+then moves key 1 (one move) or keys 0 and 1 (two moves). Three megaflows are
+then needed at once, and so three handles. One configuration with both the
+relocation and the reinstall of a handle ran past five minutes (more than 14
+million states), so the constant ``MOVES`` selects one of two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Moves configuration
+     - Removal configuration
+   * - Buckets, slots per bucket, keys
+     - 3, 1, 3
+     - 3, 1, 3
+   * - Handles
+     - 3
+     - 2
+   * - Keys an install of handle h may name
+     - h
+     - h or h+1
+   * - Agent requests, reinstalls of handle 0
+     - 4, 0
+     - 5, 1
+   * - Move limit
+     - 2
+     - 2
+   * - Misses in flight, packets offered
+     - 2, 2
+     - 2, 2
+   * - Walk passes, SRAM resets
+     - 1, 1
+     - 2, 1
+
+A removal by the walk needs two passes (the first clears the used bit that
+the install set), so the moves configuration has only agent removals, and
+the removal configuration holds at most two megaflows and cannot relocate.
+
+Checks
+~~~~~~
+
+* No two occupied slots hold one key, and an occupied slot holds a good entry
+  of a valid megaflow of the agent's current generation in one of the key's
+  buckets, with its fingerprint.
+* A valid megaflow occupies exactly one slot at every step, so a probe that
+  starts at any time can find it.
+* No packet is forwarded with an entry whose megaflow the agent has been told
+  is removed, or which is of an older generation or another key.
+* A packet is punted only if at some time during its miss no valid megaflow
+  held its key.
+* A removal is reported at most once, and only for the megaflow the agent
+  holds, and a second removal of a megaflow never starts while one is in
+  progress.
+* Every response is one the agent can expect: a free handle is never refused
+  busy or handle in use, exists names a megaflow of the same key that the
+  agent holds, and an agent removal of an installed megaflow is answered not
+  found only if a removal of it is already in progress.
+* A megaflow hit or installed since a walk pass began is not aged out by that
+  pass.
+* Every packet offered ends in exactly one result, forwarded or punted, or is
+  still in flight, and quarantine is set exactly while a removal is in
+  progress.
+* Deadlock (a state with work pending and no rule enabled) and liveness (the
+  table can always drain: no request, walk step, write, miss or removal
+  pending).
+* Cover properties show a probe holding a moving entry as its candidate, a
+  chain of two moves, an SRAM reset while a move's write is outstanding, and
+  the walk removing a megaflow whose agent removal has done its look-up.
+
+Left out
+~~~~~~~~
+
+* Tuples, masks, seeds and tuple sets. A key stands for a tuple and masked
+  key, so the probe order over tuples, the per-tuple megaflow counts and a
+  tuple whose mask changes are not modelled.
+* The front table and the record buffer. Forwarding is checked at the miss,
+  and step 4 is any step after the fence (the message model checks the front
+  table, counts and records).
+* Slot order within a bucket, and a victim choice that skips other slots of
+  its bucket, because buckets have one slot. Paths longer than two victims.
+* A torn SRAM write is a bad entry. A write torn into a good entry of another
+  key is not modelled, since parity covers every word.
+* Timing. The model does not bound how long a fence, a sweep pass or a walk
+  takes, so it also reaches orders that the real timing makes unlikely, such
+  as a whole removal between two walk steps.
+* Bad argument, full through a bad victim entry, core reset and the clear
+  pass.
+
+Variants that must fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``run_models.sh`` builds five variants from ``megaflow.m``, each breaking one
+rule, and fails if any of them passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Variant
+     - Rule broken
+     - Counterexample
+   * - ``megaflow_early_clear``
+     - a move marks the old slot held when its write is issued, not on the
+       acknowledgement
+     - a valid megaflow occupies no slot while the write is outstanding; with
+       that invariant removed, a packet of the moving key reads neither copy
+       and is punted
+   * - ``megaflow_no_fence``
+     - the old slot of a move is written without the engine fence
+     - a probe holding the old slot as its candidate reads the new entry
+       written there, does not match, and punts a valid megaflow's packet
+   * - ``megaflow_no_step1``
+     - removal step 1 does not check the valid bit, the slot and the handle
+       word
+     - an agent removal has read the slot, the walk reads the bucket word,
+       the agent removal takes step 1, and the walk then removes the same
+       megaflow a second time (finding M2 of *Design review*)
+   * - ``megaflow_move_keeps_used``
+     - a move leaves the used bit as it is
+     - counterexample 1 below
+   * - ``megaflow_walk_unchecked``
+     - the walk clears the used bit named by any entry it reads
+     - counterexample 2 below
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The model as first written, to the specification, failed twice. Both
+failures are faults of the specification and were reported for it, and the
+model carries the fix of each behind a constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Failing case
+     - Fix
+     - Case
+   * - A megaflow is installed in bucket 1 during a walk pass. The walk reads
+       bucket 1 and clears its used bit. The next install relocates it to
+       bucket 2, which the walk has not reached, and the walk then finds its
+       used bit clear and removes it. A megaflow can be aged out within a
+       pass of its install or its last hit, because relocation runs between
+       walk steps and so the walk can read an entry twice.
+     - A move sets the used bit of the megaflow it moves. The walk can still
+       read a moved entry twice or not at all, which only lengthens that
+       megaflow's ageing period by one walk.
+     - ``mf_model_walk_after_move``
+   * - The walk reads bucket 0's word, which shows the slot of handle H
+       occupied. Before the walk reads that entry, the agent removes H
+       (through step 5) and installs H again for a key in bucket 1. The walk
+       reads the stale entry in the freed slot, which still names H, and
+       clears H's used bit, so when it reaches bucket 1 it removes the new
+       megaflow at once.
+     - The walk acts on an entry only if the slot is still occupied and its
+       handle word was read since the slot last changed, with the valid bit
+       set, for the used-bit clear as for step 1.
+     - ``mf_model_walk_stale_slot``
+
+The required failures give two more cases, ``mf_model_probe_during_move``
+(early clear and no fence) and ``mf_model_agent_removal_meets_walk`` (no
+step 1 check). All four are top-level cases of the testbench's case-file
+language (see *Verification*). Only ``mf_model_probe_during_move`` is short
+enough for CI. The other three run in the release suite, because each needs
+several walks. None of them can force the order that the model found,
+since the walk and the requests are placed by the card's own timing, so each
+repeats the race at several offsets.
+
+Decisions of the model
+~~~~~~~~~~~~~~~~~~~~~~
+
+Writing the model needed these decisions. The first two change the
+specification, and the others are readings of it that the RTL must keep.
+
+#. A move sets the used bit of the megaflow it moves (counterexample 1).
+#. The walk's used-bit clear has the same condition as step 1: the slot is
+   occupied, its handle word was read since it last changed and the handle
+   is valid (counterexample 2).
+#. A probe reads the fingerprint words of both buckets in one cycle. If they
+   were read in two cycles, a move from the second bucket to the first
+   between the reads would hide the key from the probe.
+#. A move marks the target occupied and the source held in one step. The
+   fence snapshot is taken in that step, and covers every miss in flight,
+   including those that have not yet read their fingerprint words.
+#. Step 5 of a removal, which writes the fingerprint table, runs only between
+   agent requests, so a look-up never meets a slot freed under it.
+#. A walk step is atomic with its own step 1, so a walk removal never acts on
+   a read made before another request's step 1.
+
 Rules for the specification
 ---------------------------
 
@@ -219,9 +464,9 @@ Writing the models needed these rules. The specification must state each.
 #. The response to an agent install is sent on the SRAM write acknowledgement,
    and the next request waits for it, so a removal never overtakes a queued
    write.
-#. An install into a valid slot is refused with collision and into a
-   quarantined slot with busy. A removal of a slot already being removed
-   answers ok, and of a free slot not found.
+#. An install naming a quarantined handle is refused with busy and one
+   naming a valid handle with handle in use. A removal of a handle that is
+   not valid, including one already being removed, answers not found.
 #. Expiry records and removal reports share one sequence-numbered stream. A
    removal is reported to the agent by a removal record, sent after the
    records of every entry purged by the removal's sweep. Records carry the
@@ -252,9 +497,10 @@ Writing the models needed these rules. The specification must state each.
 Results
 -------
 
-The last run of ``model/run_models.sh`` gave the following (two threads,
-times include the liveness pass but not the build, which takes about 15 s per
-model).
+The last run of ``model/run_models.sh`` (``make model`` on the commit that
+added the megaflow table model, on a shared machine) gave the following (two
+threads, times include the liveness pass but not the build, which takes about
+15 s per model).
 
 .. list-table::
    :header-rows: 1
@@ -265,26 +511,42 @@ model).
      - Time
    * - ``message``, link configuration
      - no error
-     - 7,124,450
-     - 192 s
+     - 8,503,255
+     - 236 s
    * - ``message``, datapath configuration
      - no error
-     - 3,779,632
-     - 89 s
+     - 5,010,154
+     - 114 s
    * - ``front_pipeline``
      - no error
      - 3,505,584
-     - 43 s
+     - 44 s
    * - ``front_pipeline`` without bypass
      - counterexample, as expected
-     - 30,000 to 100,000 (stops at the first error)
-     - under 1 s
+     - 95,239 (stops at the first error)
+     - 1 s
+   * - ``megaflow``, moves configuration
+     - no error
+     - 1,600,358
+     - 51 s
+   * - ``megaflow``, removal configuration
+     - no error
+     - 3,348,999
+     - 93 s
+   * - ``megaflow`` variants that must fail (five)
+     - counterexample each, as expected
+     - 8,523 to 151,362 (stop at the first error)
+     - 0 to 2 s each
 
-The whole script took 6 min 21 s. The liveness pass of rumur runs on one
-thread and takes most of the link configuration's time. A copy of the message model with the
-closed-session check of rule 4 removed makes the script exit with status 1,
-the link configuration reporting "packet forwarded with the action of a
-megaflow reported removed" after 39,451 states.
+The whole script took 11 min 14 s. The liveness pass of rumur runs on one
+thread and takes most of the link configuration's time. The message model's
+states grew from 7.1 to 8.5 million when a removal of a megaflow already
+being removed came to be answered not found, as the specification now says,
+because the replay cache then holds more distinct results. A copy of the
+message model with the closed-session check of rule 4 removed made the
+script exit with status 1 in an earlier run, the link configuration
+reporting "packet forwarded with the action of a megaflow reported removed"
+after 39,451 states.
 
 Counterexamples
 ---------------

@@ -35,7 +35,7 @@ type
   link_t: 0..LINK-1;
   nlink_t: 0..LINK;
 
-  status_t: enum { ST_OK, ST_COLLISION, ST_BUSY, ST_NOTFOUND, ST_BADSEQ, ST_BADSESSION };
+  status_t: enum { ST_OK, ST_IN_USE, ST_BUSY, ST_NOTFOUND, ST_BADSEQ, ST_BADSESSION };
   req_t: enum { REQ_OPEN, REQ_INSTALL, REQ_REMOVE };
   removal_t: enum { RM_NONE, RM_FENCE, RM_WAIT_START, RM_WAIT_END, RM_REPORT };
   miss_state_t: enum { MISS_IDLE, MISS_PROBE, MISS_SRAM, MISS_INSTALL };
@@ -718,12 +718,12 @@ begin
     respond(f.sid, f.seq, ST_OK);
 
   case REQ_INSTALL:
-    if valid[f.mf] then
-      remember(f.seq, ST_COLLISION);
-      respond(f.sid, f.seq, ST_COLLISION);
-    elsif quarantine[f.mf] then
+    if quarantine[f.mf] then
       remember(f.seq, ST_BUSY);
       respond(f.sid, f.seq, ST_BUSY);
+    elsif valid[f.mf] then
+      remember(f.seq, ST_IN_USE);
+      respond(f.sid, f.seq, ST_IN_USE);
     else
       -- the sram write is queued and the response waits for its acknowledgement
       engine_busy := true;
@@ -735,9 +735,6 @@ begin
   case REQ_REMOVE:
     if valid[f.mf] then
       start_removal(f.mf);
-      remember(f.seq, ST_OK);
-      respond(f.sid, f.seq, ST_OK);
-    elsif removal[f.mf] != RM_NONE then
       remember(f.seq, ST_OK);
       respond(f.sid, f.seq, ST_OK);
     else

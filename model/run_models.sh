@@ -13,17 +13,33 @@ if ! command -v rumur >/dev/null 2>&1; then
 fi
 mkdir -p "$out" || exit 2
 
-# model variants
-sed 's/^  FULL_LINK: true;/  FULL_LINK: false;/' "$here/message.m" > "$out/message_datapath.m"
+# model variants, each substitution must change its source
+variant() {
+    name=$1
+    cp "$here/$2.m" "$out/$name.m"
+    shift 2
+    for expression in "$@"; do
+        sed "$expression" "$out/$name.m" > "$out/$name.tmp"
+        if cmp -s "$out/$name.tmp" "$out/$name.m"; then
+            echo "run_models: $name, no line matched $expression" >&2
+            exit 2
+        fi
+        mv "$out/$name.tmp" "$out/$name.m"
+    done
+}
+variant message_datapath message 's/^  FULL_LINK: true;/  FULL_LINK: false;/'
 cp "$here/message.m" "$out/message_link.m"
 cp "$here/front_pipeline.m" "$out/front_pipeline.m"
-sed 's/^  BYPASS: true;/  BYPASS: false;/' "$here/front_pipeline.m" > "$out/front_pipeline_nobypass.m"
-for variant in message_datapath front_pipeline_nobypass; do
-    if cmp -s "$out/$variant.m" "$here/${variant%_*}.m"; then
-        echo "run_models: $variant is identical to its source, the constant was not found" >&2
-        exit 2
-    fi
-done
+variant front_pipeline_nobypass front_pipeline 's/^  BYPASS: true;/  BYPASS: false;/'
+cp "$here/megaflow.m" "$out/megaflow_moves.m"
+variant megaflow_removal megaflow 's/^  MOVES: true;/  MOVES: false;/'
+variant megaflow_early_clear megaflow 's/^  MOVE_ACK_FIRST: true;/  MOVE_ACK_FIRST: false;/'
+variant megaflow_no_fence megaflow 's/^  MOVE_FENCE: true;/  MOVE_FENCE: false;/'
+variant megaflow_move_keeps_used megaflow 's/^  MOVE_SETS_USED: true;/  MOVE_SETS_USED: false;/'
+variant megaflow_no_step1 megaflow 's/^  MOVES: true;/  MOVES: false;/' \
+    's/^  STEP1_CHECK: true;/  STEP1_CHECK: false;/'
+variant megaflow_walk_unchecked megaflow 's/^  MOVES: true;/  MOVES: false;/' \
+    's/^  WALK_CHECK: true;/  WALK_CHECK: false;/'
 
 # run one model, expect pass or fail
 run() {
@@ -81,5 +97,12 @@ run message_link pass
 run message_datapath pass
 run front_pipeline pass
 run front_pipeline_nobypass fail
+run megaflow_moves pass
+run megaflow_removal pass
+run megaflow_early_clear fail
+run megaflow_no_fence fail
+run megaflow_move_keeps_used fail
+run megaflow_no_step1 fail
+run megaflow_walk_unchecked fail
 
 exit $status
