@@ -3,6 +3,7 @@
 import argparse
 import math
 import os
+import random
 import sys
 
 # clocks
@@ -46,6 +47,11 @@ FRONT_SLOTS = 4096
 
 # megaflow table
 MF_SLOTS = 65536
+MF_BUCKET_SLOTS = 8
+MF_BUCKETS = MF_SLOTS // MF_BUCKET_SLOTS
+FINGERPRINT_BITS = 8
+MOVE_LIMIT = 256
+PLACEMENT_SEED = 0x5eed
 SRAM_ENTRY_WORDS = 8
 SRAM_TURNAROUND = 2
 MISSES_IN_FLIGHT = 8
@@ -59,7 +65,7 @@ BAR_LATENCY_NS = 2000.0
 # control frames
 ETH_HEADER = 14
 CTRL_HEADER = 12
-INSTALL_PAYLOAD = 1 + 1 + 3 + 31
+INSTALL_PAYLOAD = 1 + 1 + 2 + 3 + 31
 RECORD_BYTES = 48
 RECORD_PREFIX = 4
 MAX_LEN = MAX_FRAME - FCS
@@ -170,16 +176,26 @@ def front_tables():
     return table, figures
 
 
-# sram at the megaflow bar
+# sram at the megaflow bar, reads only for fingerprint matches
 def sram_tables():
-    probes = BAR_MISSES * PROBES_PER_MISS
+    false_read = 2 * MF_BUCKET_SLOTS / 2 ** FINGERPRINT_BITS
+    miss_reads = PROBES_PER_MISS * false_read
+    hit_reads = (PROBES_PER_MISS - 1) * false_read + 1 + (2 * MF_BUCKET_SLOTS - 1) / 2 ** FINGERPRINT_BITS
+    probes = BAR_MISSES * hit_reads
     read_cycles = probes * SRAM_ENTRY_WORDS
     install_frame = ETH_HEADER + CTRL_HEADER + INSTALL_PAYLOAD + FCS
     agent_installs = frame_rate(install_frame)
     write_cycles = agent_installs * (SRAM_ENTRY_WORDS + 2 * SRAM_TURNAROUND)
     total = read_cycles + write_cycles
+    read_rows = [
+        ["False candidate, one probe", f"{false_read:.4f}"],
+        [f"Full miss over {PROBES_PER_MISS} tuples", f"{miss_reads:.3f}"],
+        [f"Hit in tuple {PROBES_PER_MISS}", f"{hit_reads:.3f}"],
+    ]
+    reads_table = rst_table(["Case at full occupancy", "SRAM entry reads"], read_rows)
     rows = [
-        ["Probe reads", mega(probes), SRAM_ENTRY_WORDS, mega(read_cycles), f"{100 * read_cycles / F_SRAM:.1f}"],
+        [f"Probe reads, every miss a hit in tuple {PROBES_PER_MISS}", mega(probes), SRAM_ENTRY_WORDS,
+         mega(read_cycles), f"{100 * read_cycles / F_SRAM:.1f}"],
         ["Agent writes, one per batch", mega(agent_installs), SRAM_ENTRY_WORDS + 2 * SRAM_TURNAROUND,
          mega(write_cycles), f"{100 * write_cycles / F_SRAM:.1f}"],
         ["Total", "", "", mega(total), f"{100 * total / F_SRAM:.1f}"],
@@ -187,29 +203,41 @@ def sram_tables():
     table = rst_table(["Traffic", "M entries/s", "Cycles each", "Mcycle/s", "Share (%)"], rows)
     status = check("sram at the megaflow bar", total <= F_SRAM, f"{mega(total)} Mcycle/s")
 
-    # probe round trip, unloaded: issue, request fifo, sram pipe, response fifo, compare
-    core_cycles = 3 + 2 + 3 + 4 + 2
+    # probe round trip, unloaded: hash, fingerprint words, fingerprint compare, request fifo,
+    # sram pipe, response fifo, compare
+    fingerprint_cycles = 2 + 2 + 1
+    core_cycles = fingerprint_cycles + 2 + 3 + 4 + 2
     sram_cycles = 3 + 1 + 2 + SRAM_ENTRY_WORDS + 1
+    no_read = ns(fingerprint_cycles, F_CORE)
     round_trip = ns(core_cycles, F_CORE) + ns(sram_cycles, F_SRAM)
+    miss_time = PROBES_PER_MISS * no_read + hit_reads * (round_trip - no_read)
     probe_capacity = (F_SRAM - write_cycles) / SRAM_ENTRY_WORDS
-    miss_capacity = min(probe_capacity, MISSES_IN_FLIGHT / (round_trip * 1e-9)) / PROBES_PER_MISS
-    needed_in_flight = BAR_MISSES * PROBES_PER_MISS * round_trip * 1e-9
+    miss_capacity = min(probe_capacity / hit_reads, MISSES_IN_FLIGHT / (miss_time * 1e-9))
+    needed_in_flight = BAR_MISSES * miss_time * 1e-9
+    # worst case: every probe reads a candidate and waits behind the seven other misses and a write batch
     worst_probe = round_trip + (MISSES_IN_FLIGHT - 1) * ns(SRAM_ENTRY_WORDS, F_SRAM) \
         + ns(SRAM_ENTRY_WORDS + 2 * SRAM_TURNAROUND, F_SRAM)
     worst_miss = PROBES_PER_MISS * worst_probe
+    fingerprint_reads = BAR_MISSES * PROBES_PER_MISS
     status_cap = check("megaflow miss capacity", miss_capacity >= BAR_MISSES,
                        f"{mega(miss_capacity)} M misses/s")
     status_eff = check("sram read share within the stated efficiency",
                        read_cycles / F_SRAM <= SRAM_EFFICIENCY, f"{100 * read_cycles / F_SRAM:.1f} %")
+    status_fp = check("fingerprint reads at the megaflow bar", fingerprint_reads <= F_CORE,
+                      f"{mega(fingerprint_reads)} M/s")
     figures = [
         ["SRAM cycles at the megaflow bar", f"{mega(total)} Mcycle/s", f"{F_SRAM / 1e6:.0f} Mcycle/s", status],
         ["SRAM probe reads against 70 % efficiency", f"{100 * read_cycles / F_SRAM:.1f} %", "70 %", status_eff],
-        ["Probe round trip, unloaded", f"{round_trip:.0f} ns", "", "info"],
+        ["SRAM entry reads per miss, hit in tuple 8", f"{hit_reads:.2f}", "", "info"],
+        ["Fingerprint word pairs read at the megaflow bar", f"{mega(fingerprint_reads)} M/s",
+         f"{F_CORE / 1e6:.0f} M/s", status_fp],
+        ["Probe without a candidate, unloaded", f"{no_read:.0f} ns", "", "info"],
+        ["Probe round trip with one read, unloaded", f"{round_trip:.0f} ns", "", "info"],
         ["Miss capacity with 8 misses in flight", f"{mega(miss_capacity)} M/s", "1.25 M/s", status_cap],
         ["Misses in flight needed at the bar", f"{needed_in_flight:.1f}", f"{MISSES_IN_FLIGHT}", "info"],
         ["Worst miss latency at the bar", f"{worst_miss / 1e3:.2f} us", "", "info"],
     ]
-    return table, figures, worst_miss, agent_installs
+    return reads_table, table, figures, worst_miss, agent_installs
 
 
 # latency from last byte in to first byte out
@@ -334,28 +362,119 @@ def queue_tables(worst_miss):
     return ppm_table, port4_table, figures
 
 
-# hash placement refusals against fill level
-def placement_tables():
-    rows = []
-    for fill in (0.10, 0.25, 0.50, 1 - math.exp(-1), 0.75, 0.90):
-        offered = -MF_SLOTS * math.log(1 - fill)
-        stored = fill * MF_SLOTS
-        rows.append([f"{100 * fill:.1f}", f"{offered:.0f}", f"{stored:.0f}", f"{offered - stored:.0f}"])
-    table = rst_table(["Fill and refusal (%)", "Installs offered", "Held", "Refused"], rows)
+# load threshold of two-choice placement in buckets of k: the (k+1)-core of the random
+# bucket graph must hold at most k entries per bucket
+def cuckoo_threshold(k):
+    def tail(x, j):
+        return 1 - sum(math.exp(-x) * x ** i / math.factorial(i) for i in range(j))
 
-    # fill after offering 64K with d candidate slots and no relocation
-    choice_rows = []
-    for choices in (1, 2, 4):
-        fill = 0.0
-        steps = 65536
-        for _ in range(steps):
-            fill += (1 - fill ** choices) / steps
-        choice_rows.append([choices, f"{100 * fill:.1f}", f"{fill * MF_SLOTS:.0f}"])
-    choice_table = rst_table(["Candidate slots", "Fill after 64K offered (%)", "Held"], choice_rows)
-    held = MF_SLOTS * (1 - math.exp(-1))
-    status = check("64K megaflows by hash placement", held >= MF_SLOTS, f"{held:.0f} held of 65536 offered")
-    figures = [["Megaflows held when 64K are offered", f"{held:.0f}", "65536", status + ", open"]]
-    return table, choice_table, figures
+    def excess(x):
+        return x * tail(x, k) - 2 * k * tail(x, k + 1)
+
+    low, high = k + 0.5, 4.0 * k + 8
+    for _ in range(100):
+        mid = (low + high) / 2
+        if (excess(mid) > 0) == (excess(low) > 0):
+            low = mid
+        else:
+            high = mid
+    return low / (2 * tail(low, k)) / k
+
+
+# random walk insertion into two candidate buckets, as the install manager places
+def placement_walk():
+    rng = random.Random(PLACEMENT_SEED)
+    slots = [-1] * MF_SLOTS
+    free = [MF_BUCKET_SLOTS] * MF_BUCKETS
+    buckets = []
+    offered = held = refused = moves = longest = 0
+    first_refusal = at_full_offer = one_percent = None
+
+    def first_free(b):
+        base = b * MF_BUCKET_SLOTS
+        for s in range(base, base + MF_BUCKET_SLOTS):
+            if slots[s] < 0:
+                return s
+
+    def place(item, b):
+        slots[first_free(b)] = item
+        free[b] -= 1
+
+    def install(item):
+        b1, b2 = buckets[item]
+        for b in (b1, b2):
+            if free[b]:
+                place(item, b)
+                return 0
+        current = b2 if rng.getrandbits(1) else b1
+        path = []
+        while len(path) < MOVE_LIMIT:
+            base = current * MF_BUCKET_SLOTS
+            choices = [s for s in range(base, base + MF_BUCKET_SLOTS) if s not in path]
+            if not choices:
+                return None
+            victim = rng.choice(choices)
+            path.append(victim)
+            v1, v2 = buckets[slots[victim]]
+            other = v1 ^ v2 ^ current
+            if free[other]:
+                target = first_free(other)
+                free[other] -= 1
+                for source in reversed(path):
+                    slots[target] = slots[source]
+                    target = source
+                slots[target] = item
+                return len(path)
+            current = other
+        return None
+
+    while one_percent is None or at_full_offer is None:
+        b1 = rng.getrandbits(13)
+        b2 = b1 ^ (rng.getrandbits(12) << 1 | 1)
+        buckets.append((b1, b2))
+        moved = install(offered)
+        offered += 1
+        if moved is None:
+            refused += 1
+            if first_refusal is None:
+                first_refusal = (offered, held)
+            if one_percent is None and 100 * refused >= offered:
+                one_percent = (offered, held)
+        else:
+            held += 1
+            moves += moved
+            longest = max(longest, moved)
+        if offered == MF_SLOTS:
+            at_full_offer = (offered, held, moves, longest)
+    return first_refusal, one_percent, at_full_offer
+
+
+def placement_tables():
+    first_refusal, one_percent, at_full_offer = placement_walk()
+    rows = [
+        ["First refusal", first_refusal[0], first_refusal[1], f"{100 * first_refusal[1] / MF_SLOTS:.2f}"],
+        ["Refusals reach 1 % of the installs offered", one_percent[0], one_percent[1],
+         f"{100 * one_percent[1] / MF_SLOTS:.2f}"],
+        [f"{MF_SLOTS} offered", at_full_offer[0], at_full_offer[1], f"{100 * at_full_offer[1] / MF_SLOTS:.2f}"],
+    ]
+    table = rst_table(["Point of the fill", "Installs offered", "Held", "Fill (%)"], rows)
+
+    threshold_rows = []
+    for k in (2, 4, MF_BUCKET_SLOTS):
+        c = cuckoo_threshold(k)
+        threshold_rows.append([k, f"{100 * c:.3f}", f"{c * MF_SLOTS:.0f}"])
+    threshold_table = rst_table(["Slots per bucket", "Load threshold (%)", "Held of 65536 slots"],
+                                threshold_rows)
+
+    held = at_full_offer[1]
+    status = check("64K megaflows by bucketed placement", held >= MF_SLOTS, f"{held} held of 65536 offered")
+    figures = [
+        ["Megaflows held at the first refusal", f"{first_refusal[1]}", "65536", "info"],
+        ["Megaflows held when 64K are offered", f"{held}", "65536", status + ", open"],
+        ["Moves per install up to 64K offered, mean and longest",
+         f"{at_full_offer[2] / held:.2f}, {at_full_offer[3]}", f"{MOVE_LIMIT}", "info"],
+    ]
+    return table, threshold_table, figures
 
 
 def main():
@@ -374,10 +493,10 @@ def main():
 
     csv, fabric_table, fabric_fig = fabric_tables()
     front_table, front_fig = front_tables()
-    sram_table, sram_fig, worst_miss, _ = sram_tables()
+    reads_table, sram_table, sram_fig, worst_miss, _ = sram_tables()
     latency_table, latency_fig, _ = latency_tables()
     ppm_table, port4_table, queue_fig = queue_tables(worst_miss)
-    placement_table, choice_table, placement_fig = placement_tables()
+    placement_table, threshold_table, placement_fig = placement_tables()
 
     figures = fabric_fig + front_fig + sram_fig + latency_fig + queue_fig + placement_fig
     summary = rst_table(["Figure", "Value", "Limit", "Result"], figures)
@@ -387,11 +506,12 @@ def main():
         "fabric.rst": fabric_table,
         "front.rst": front_table,
         "sram.rst": sram_table,
+        "sram_reads.rst": reads_table,
         "latency.rst": latency_table,
         "ppm.rst": ppm_table,
         "port4.rst": port4_table,
         "placement.rst": placement_table,
-        "choices.rst": choice_table,
+        "thresholds.rst": threshold_table,
         "summary.rst": summary,
     }
 

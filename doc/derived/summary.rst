@@ -5,12 +5,15 @@ Peak fabric load                                                         77.67 M
 Peak with one idle cycle per cell                                        87.73 M/s at 1469 bytes      90 M/s          met          
 Front pipeline, lookups and installs                                     38.51 Mcycle/s               90 Mcycle/s     met          
 Sweep pass of 4K slots at full load                                      0.32 ms                                      info         
-SRAM cycles at the megaflow bar                                          97.44 Mcycle/s               125 Mcycle/s    met          
-SRAM probe reads against 70 % efficiency                                 64.0 %                       70 %            met          
-Probe round trip, unloaded                                               276 ns                                       info         
-Miss capacity with 8 misses in flight                                    1.68 M/s                     1.25 M/s        met          
-Misses in flight needed at the bar                                       2.8                          8               info         
-Worst miss latency at the bar                                            6.56 us                                      info         
+SRAM cycles at the megaflow bar                                          32.01 Mcycle/s               125 Mcycle/s    met          
+SRAM probe reads against 70 % efficiency                                 12.0 %                       70 %            met          
+SRAM entry reads per miss, hit in tuple 8                                1.50                                         info         
+Fingerprint word pairs read at the megaflow bar                          10.00 M/s                    90 M/s          met          
+Probe without a candidate, unloaded                                      56 ns                                        info         
+Probe round trip with one read, unloaded                                 298 ns                                       info         
+Miss capacity with 8 misses in flight                                    9.02 M/s                     1.25 M/s        met          
+Misses in flight needed at the bar                                       1.0                          8               info         
+Worst miss latency at the bar                                            6.73 us                                      info         
 Latency, last byte in to first byte out                                  1782 ns                      2000 ns         met          
 Wait behind one 1522-byte frame to a busy sink, without per-sink queues  12.2 us                                      info         
 Start cover of one cell                                                  512 ns                                       info         
@@ -18,8 +21,10 @@ Refill behind the four other egress sinks                                511 ns 
 Refill behind every other sink                                           600 ns                       512 ns          not met, open
 Hungry supply with five sinks hungry                                     18.00 Mword/s                15.62 Mword/s   met          
 Minimum frames to one sink, four other sinks hungry                      822 ns a frame               672 ns          not met, open
-Megaflow latency the ingress buffer covers                               6.8 us                       6.6 us          met          
+Megaflow latency the ingress buffer covers                               6.8 us                       6.7 us          met          
 Minimum frames in the ingress buffer                                     32                           32 in the ring  info         
 Excess of a fast partner                                                 25 KB/s                                      info         
-Megaflows held when 64K are offered                                      41427                        65536           not met, open
+Megaflows held at the first refusal                                      64231                        65536           info         
+Megaflows held when 64K are offered                                      65291                        65536           not met, open
+Moves per install up to 64K offered, mean and longest                    1.56, 255                    256             info         
 =======================================================================  ===========================  ==============  =============
