@@ -304,7 +304,7 @@ Checks
 * Every response is one the agent can expect: a free handle is never refused
   busy or handle in use, exists names a megaflow of the same key that the
   agent holds, and an agent removal of an installed megaflow is answered not
-  found only if a removal of it is already in progress.
+  found only if a removal of it is already in progress or reported.
 * A megaflow hit or installed since a walk pass began is not aged out by that
   pass.
 * Every packet offered ends in exactly one result, forwarded or punted, or is
@@ -314,8 +314,10 @@ Checks
   table can always drain: no request, walk step, write, miss or removal
   pending).
 * Cover properties show a probe holding a moving entry as its candidate, a
-  chain of two moves, an SRAM reset while a move's write is outstanding, and
-  the walk removing a megaflow whose agent removal has done its look-up.
+  chain of two moves, an SRAM reset while a move's write is outstanding, a
+  relocation search that finds no victim, an install look-up about to find
+  its key under another handle, and the walk removing a megaflow whose agent
+  removal has done its look-up.
 
 Left out
 ~~~~~~~~
@@ -428,12 +430,16 @@ specification, and the others are readings of it that the RTL must keep.
    is valid (counterexample 2).
 #. A probe reads the fingerprint words of both buckets in one cycle. If they
    were read in two cycles, a move from the second bucket to the first
-   between the reads would hide the key from the probe.
+   between the reads would hide the key from the probe (found by reasoning,
+   not run).
 #. A move marks the target occupied and the source held in one step. The
    fence snapshot is taken in that step, and covers every miss in flight,
    including those that have not yet read their fingerprint words.
-#. Step 5 of a removal, which writes the fingerprint table, runs only between
-   agent requests, so a look-up never meets a slot freed under it.
+#. Step 5 of a removal, which frees the slot and reports the removal, runs
+   only between agent requests. A copy of the model without this rule fails:
+   an install's look-up reads the fingerprint words, the walk removes the
+   megaflow of the candidate slot and step 5 reports it, and the look-up then
+   reads the stale entry and answers exists naming the reported megaflow.
 #. A walk step is atomic with its own step 1, so a walk removal never acts on
    a read made before another request's step 1.
 
@@ -535,10 +541,14 @@ threads, times include the liveness pass but not the build, which takes about
      - 93 s
    * - ``megaflow`` variants that must fail (five)
      - counterexample each, as expected
-     - 8,523 to 151,362 (stop at the first error)
-     - 0 to 2 s each
+     - 8,523 to 342,963 over two runs (stop at the first error, which
+       varies with the timing of the threads)
+     - 0 to 6 s each
 
-The whole script took 11 min 14 s. The liveness pass of rumur runs on one
+The whole script took 11 min 14 s, and 10 min 57 s in a second run with the
+same counts. A copy of the script that also required the moves configuration
+to fail exited with status 1, reporting "megaflow_moves: FAIL (expected a
+counterexample, none found)". The liveness pass of rumur runs on one
 thread and takes most of the link configuration's time. The message model's
 states grew from 7.1 to 8.5 million when a removal of a megaflow already
 being removed came to be answered not found, as the specification now says,

@@ -288,7 +288,7 @@ begin
       error "install of a free handle refused busy or in use";
     end;
   else
-    if status = ST_NOT_FOUND & removal[h] = RM_NONE then
+    if status = ST_NOT_FOUND & removal[h] = RM_NONE & view[h] != V_FREE then
       error "removal of an installed megaflow answered not found";
     end;
   end;
@@ -840,3 +840,11 @@ cover "the walk removes a megaflow that an agent removal has looked up"
 
 cover "an sram reset with a move write outstanding"
   !MOVES | reset_in_move;
+
+cover "an install look-up is about to find its key under another handle"
+  MOVES | (request = RQ_INSTALL & phase = PH_READ
+    & exists s: slot_t do lookup[s] & sram[s].good & sram[s].key = req_key endexists);
+
+cover "a relocation search finds no victim"
+  !MOVES | (request = RQ_INSTALL & phase = PH_SEARCH
+    & !exists v: slot_t do bucket_of(v) = current & occupied(v) & !on_path(v) endexists);
