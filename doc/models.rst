@@ -220,8 +220,9 @@ Contents
   candidates one per step in probe order (B1 slots first) and stops at the
   first entry whose parity is good and whose key matches. A match sets the
   handle's used bit and forwards, and a miss with no match left is punted.
-* Agent install. Busy and handle in use at once, then the look-up (fingerprint
-  words, then one candidate read per step), exists with the handle found,
+* Agent install. The busy and handle in use checks in the step that takes the
+  request, then the look-up (fingerprint words, then one candidate read per
+  step), exists with the handle found,
   first free slot of B1 then B2, else relocation, and the response with the
   valid and used bits on the write acknowledgement.
 * Relocation. The search starts in B1 or B2 and picks any occupied slot of the
