@@ -325,8 +325,11 @@ void Harness::megaflow_response(const ControlFrame& c) {
   auto use = uses_.find(m.handle);
   if (use == uses_.end()) return;
   if (opcode == OP_INSTALL && c.status == ST_OK) {
-    use->second.state = HANDLE_LIVE;
-    check_entry(m);
+    // a removal requested before this answer keeps the handle removing
+    if (use->second.state == HANDLE_INSTALLING) {
+      use->second.state = HANDLE_LIVE;
+      check_entry(m);
+    }
   } else if (opcode == OP_INSTALL && use->second.state == HANDLE_INSTALLING) {
     installed_.erase(use->second.name);
     release_handle(m.handle);
