@@ -478,7 +478,7 @@ The design review findings are numbered as in *Design review*, those of the revi
      - 1, 8
      - ci
    * - ``ageing_megaflow``
-     - megaflow ageing over two scans of 3.6 ms: a megaflow no longer hit and one never hit are reported aged once, the others stay
+     - megaflow ageing with a walk every two sweep passes: a megaflow no longer hit and one never hit are reported aged once, the others stay
      - 8
      - release
    * - ``flash_reboot``
@@ -586,7 +586,7 @@ Each check was seen to fail on a bad input.
    * - flash
      - an erase inside the golden image and a program without write enable (``selftest``)
    * - checks of the control functions
-     - Six faults planted together in a copy of the RTL of commit 0d3f3ca, not committed: no pulse for counter 76, four punt tokens per refill, a reboot delay of 200 us, a record time-out that is never reached, one packet added to every read result, and 0181 written as the 100 Mb/s advertisement. ``inject``, ``punt_rate``, ``flash_reboot``, ``record_retransmit``, ``dump_mid_traffic`` and ``port_speed`` each failed with the check meant for its fault (counter 76, the punt rate, the reboot timing, the lost acknowledgement, the dump in mid-traffic, the port control writes and the MDIO value). Copies of ``ageing_front`` with ``idle hot yes`` and ``idle gone no``, and of ``mdio_raw`` with a wrong expected register value, failed on those expectations. On the supervisor of commit fef08fa, before the port command held the transmitter, ``port_speed`` and ``port_speed_back`` failed with link events that flapped within 0.672 us and with 10 Mb/s frames sent to a PHY that had renegotiated at 1000 Mb/s.
+     - Six faults planted together in a copy of the RTL of commit 0d3f3ca, not committed: no pulse for counter 76, four punt tokens per refill, a reboot delay of 200 us, a record time-out that is never reached, one packet added to every read result, and 0181 written as the 100 Mb/s advertisement. ``inject``, ``punt_rate``, ``flash_reboot``, ``record_retransmit``, ``dump_mid_traffic`` and ``port_speed`` each failed with the check meant for its fault (counter 76, the punt rate, the reboot timing, the lost acknowledgement, the dump in mid-traffic, the port control writes and the MDIO value). Copies of ``ageing_front`` with ``idle hot yes`` and ``idle gone no``, and of ``mdio_raw`` with a wrong expected register value, failed on those expectations, and so did a copy of ``ageing_megaflow`` with ``aged mhot yes`` and ``aged mgone no`` at commit f079824, where an aged line counts the aged records of its megaflow's own handles. On the supervisor of commit fef08fa, before the port command held the transmitter, ``port_speed`` and ``port_speed_back`` failed with link events that flapped within 0.672 us and with 10 Mb/s frames sent to a PHY that had renegotiated at 1000 Mb/s.
    * - four-state check
      - an output forced to X for 10 ns (``icarus selftest``), and a check start before the end of reset on ``flatey_top`` (``make icarus PRESETS= CHECK_START=20000``)
 

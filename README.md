@@ -23,14 +23,15 @@ Figures below name the commit and run they come from. Place-and-route records ar
 
 | Item | State | Figure | From |
 |---|---|---|---|
-| Unit testbenches | pass | 13 of 13 units and fault scripts | `make unit` at commit 7532bf9 |
+| Unit testbenches | 12 of 14 entries pass | `megaflow_engine` does not build against the fingerprint engine and `install_manager.faults` finds two of its fault lines missing (Known issues); `megaflow_table` placed 64,596 megaflows at the first refusal and 65,320 when refusals reached 1 % (seed 1) | `tests/run_unit.sh` at commit f079824 |
 | Planted faults | all caught | 5 of 5 rows | `make mutants` at commit 6a599ca |
 | Protocol models | pass | message model 7.1 M and 3.8 M states, pipeline model 3.5 M states, bypass-off variant fails as required | `make model` at commit 40901ba |
-| Top-level CI cases | to be run after the merges | 30 of 31 on the control-function branch at commit 4250e35, 21 of 21 on the MAC branch at commit c77b602 | `make -C tb run SUITE=ci` |
-| New release cases | pass | `ageing_megaflow` (both megaflows reported aged once, 4.39 and 4.58 ms after the card was ready), `port_speed_back`, `link_loss_renegotiation_line` | `tb --suite all` at commit b38990e |
-| Latency bar | met in bar_latency and bar_latency_spaced | 1.022 us and 1.022 us against 2 us | release cases at commit 2e0f3cd |
+| Top-level CI cases | pass but for one listed case | 38 of 39, `reset_sram_tx` listed; the `mf_` cases, `remove_reinstall`, `removal_races_churn` and `ageing_front` passed again at commit f079824 | `make -C tb run SUITE=ci` at commit 5dbcad6 |
+| Release cases | pass but for one listed case | 10 of 11, `mf_model_walk_after_move` listed; `ageing_megaflow` reported both megaflows aged once, 1.66 and 1.85 ms after the card was ready | `make -C tb run SUITE=release` at commit 5dbcad6 |
+| Latency bar | met in bar_latency and bar_latency_spaced | 1.054 us and 1.054 us against 2 us | release cases at commit 5dbcad6 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
 | Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1804 ns latency sum against 2 us | `make derive` |
+| Synthesis | runs | 38,033 LUT4, 32,712 flip-flops, 3,323 CCU2C, 196 DP16KD | `make synth` at commit f079824 |
 | Packing | fits | 52,078 logic cells, 186 of 208 block RAMs, 141 I/O | `make pack` at commit 28a2c65 |
 | Timing | not met | every clock met except clk_core, 65.35 MHz against 90; all crossings within their bounds; no hold violation in the log | run 02, netlist of commit 661c2d1, seed 2 |
 | Four seeds on one netlist | not run | the release rule needs the committed seed (1) and one of three others to meet every clock | |
@@ -42,13 +43,17 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | Kind | Name | Reason |
 |---|---|---|
 | target | clk_core 90 MHz | 65.35 MHz in run 02: a path from the front table through the megaflow engine into the arbiter's punt bucket; the arbiter now registers its result ports (commit after run 02), which has not been placed and routed yet |
-| target | 64K megaflows | hash placement with one candidate slot holds about 41,400 of 65,536 offered megaflows (Derivations); several candidate slots with on-chip fingerprints would fix it and are not built |
+| target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536: the fill testbench `tb/unit/megaflow_table` (seed 1, commit f079824) placed 64,596 at the first refusal and 65,320 when refusals reached 1 % of installs, and the seeded random walk of Derivations refuses first at 64,231 and holds 65,291 of 65,536 offered |
+| test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8 (the first round's 25 took 2.2 ms), four removals of the third round are still unanswered when the case ends and the fourth round is never sent; the later rounds run at other times than the case intends, so whether it reaches the move-sets-used rule is not known |
 | test (ci) | `reset_sram_tx` | its first-cycle probe on the SRAM read port takes nothing: the megaflow engine loads a held read into its request register only once `sram_up` is high, so the read is offered one cycle after the port opens |
 | weakness | RX FIFO at a receive reset | found by reading the MAC: a reset of a port's receive side (clock lost, rate change, power-down) flushes its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, are dropped without being counted; only the partial frame is counted as truncated |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
-| target | block RAM estimate | 186 block RAMs against the estimate of 154: bitmap copies, the per-megaflow tuple table and the record buffer; the device has 208 |
+| target | block RAM estimate | 196 DP16KD in `make synth` at commit f079824 against the estimate of 154: the fingerprint table (32), the handle bitmaps and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| weakness | hit count at 1022 | found by reading the megaflow engine: two hits on one tuple finishing in consecutive cycles at a count of 1022 read the old count, so the count wraps to 0 instead of halving every count; not reproduced by a test |
+| weakness | hit count at 1022 | found by reading the megaflow engine: two hits on one tuple finishing in consecutive cycles at a count of 1022 read the old count, so the count wraps to 0 instead of halving every count; the wrap-race test of the megaflow engine testbench failed on the engine before the fingerprint table, and the fingerprint engine, which counts each of the two hits, has not been run against it because that testbench does not build yet |
+| test (unit) | `megaflow_engine` | the testbench still drives the engine ports from before the fingerprint table (`ir_*`, `ip_*`, `fp_*` and `clear_busy` are missing) and does not build; its rewrite is not merged |
+| test (unit) | `install_manager.faults` | two of its planted faults (valid set without waiting for the acknowledgement, queued used set ignored by the ageing scan) no longer find their lines in the reworked install manager |
+| check | `megaflow_engine.faults` | counts a fault as caught whenever the testbench run fails, so with a testbench that does not build it reports all four faults caught without running them |
 | target | routing time | router1 takes about 45 minutes on this design and router2 diverged on two seeds, a sign of congestion around the front table and the 242-bit key paths |
 | check | release runs | four seeds, bitstream, long simulations, coverage and the netlist smoke test have not been run to the end |
