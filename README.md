@@ -51,7 +51,8 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
 | target | block RAM estimate | 196 DP16KD in `make synth` at commit f079824 against the estimate of 154: the fingerprint table (32), the handle bitmaps and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| weakness | hit count at 1022 | found by reading the megaflow engine: two hits on one tuple finishing in consecutive cycles at a count of 1022 read the old count, so the count wraps to 0 instead of halving every count; the wrap-race test of the megaflow engine testbench failed on the engine before the fingerprint table, and the fingerprint engine, which counts each of the two hits, has not been run against it because that testbench does not build yet |
+| weakness | hit count at 1022 | found by reading the megaflow engine: two hits on one tuple finishing in consecutive cycles at a count of 1022 read the old count, so the count wraps to 0 instead of halving every count; the wrap-race test of the megaflow engine testbench failed on the engine before the fingerprint table; the testbench in the tree does not build against the fingerprint engine, and its unmerged rewrite, run apart on the RTL of commit b905d45, passed the wrap-race phase but failed the run on `ir_ready` (next row) |
+| weakness | `ir_ready` in reset | the unmerged rewrite of the megaflow engine testbench, run apart on the RTL of commit b905d45, found the engine's `ir_ready` high throughout `rst`, because it depends only on `sram_up` and the pending read; the install manager is reset with it, so no transfer is taken at the top level |
 | test (unit) | `megaflow_engine` | the testbench still drives the engine ports from before the fingerprint table (`ir_*`, `ip_*`, `fp_*` and `clear_busy` are missing) and does not build; its rewrite is not merged |
 | test (unit) | `install_manager.faults` | two of its planted faults (valid set without waiting for the acknowledgement, queued used set ignored by the ageing scan) no longer find their lines in the reworked install manager |
 | check | `megaflow_engine.faults` | counts a fault as caught whenever the testbench run fails, so with a testbench that does not build it reports all four faults caught without running them |
