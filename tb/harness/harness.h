@@ -54,10 +54,6 @@ class Harness {
   std::string send(const std::vector<std::string>& w);
   void final_dump();
   void request_dumps(const std::set<std::pair<int, int>>& slots);
-  // the agent's install and removal requests, encoded here alone
-  uint16_t megaflow_index(const MegaflowSpec& m);
-  void request_install(const MegaflowSpec& m);
-  void request_removal(const MegaflowSpec& m);
   void on_response(const flatey::ControlFrame& c, Fs now);
   void when_answered(const std::function<void(const flatey::ControlFrame&, Fs)>& check);
   Fs first_sent(const flatey::ControlFrame& c) const;
@@ -65,7 +61,12 @@ class Harness {
   void check_port(const flatey::ControlFrame& c, Fs now);
   void check_end();
   void poll_agent();
-  void check_entry(const flatey::ControlFrame& response);
+  const flatey::Expectation* request_of(const flatey::ControlFrame& response) const;
+  void install_megaflow(const std::string& name);
+  void remove_megaflow(const std::string& name);
+  void megaflow_response(const flatey::ControlFrame& response);
+  void release_handle(uint16_t handle);
+  void check_entry(const flatey::MegaflowRequest& install);
   void wait_for(const std::function<bool()>& done, Fs limit);
   void open_rx(int port);
   void close_rx(int port, Fs at);
@@ -102,6 +103,18 @@ class Harness {
   std::map<std::string, MegaflowSpec> megaflows_;
   std::set<flatey::FlowKey> keys_;
   std::set<std::string> installed_;
+  enum HandleState { HANDLE_INSTALLING, HANDLE_LIVE, HANDLE_REMOVING };
+  struct HandleUse {
+    std::string name;
+    HandleState state;
+  };
+  HandlePool handles_;
+  std::set<uint16_t> pinned_;
+  std::map<uint16_t, HandleUse> uses_;
+  std::map<std::string, uint16_t> handle_of_;
+  std::map<std::string, Fs> aged_at_;
+  std::map<std::string, int> aged_count_;
+  std::vector<std::string> deferred_;
   uint32_t next_tag_ = 1;
   uint64_t frames_offered_ = 0, frames_received_ = 0, violations_ = 0;
   // frames offered on each port since the last core reset, and the counter
