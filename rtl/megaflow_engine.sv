@@ -311,7 +311,8 @@ module megaflow_engine
   logic              accept;
   logic [MISSES-1:0] accept_grant;
   miss_t             accept_index;
-  logic [MISSES-1:0] idle_next;
+  logic [MISSES-1:0] idle_kept;
+  logic [MISSES-1:0] idle_after;
   logic [MISSES-1:0] free_pick;
   logic              free_any;
 
@@ -550,6 +551,8 @@ module megaflow_engine
   logic                p8_valid;
   miss_t               p8_miss;
   logic [CANDS-1:0]    p8_cand;
+  logic                p8_any;
+  logic [CANDS-1:0]    p7_cand;
   logic [BUCKET_W-1:0] p8_bucket1;
   logic [BUCKET_W-1:0] p8_bucket2;
 
@@ -564,16 +567,18 @@ module megaflow_engine
     p8_miss    <= p7_miss;
     p8_bucket1 <= p7_bucket1;
     p8_bucket2 <= p7_bucket2;
+    p8_cand    <= p7_cand;
+    p8_any     <= |p7_cand;
+  end
+
+  always_comb begin
     for (int j = 0; j < BUCKET_SLOTS; j++) begin
-      p8_cand[j]                <= p7_word1[j*FP_FIELD_W +: FP_FIELD_W] == {1'b1, p7_fp};
-      p8_cand[BUCKET_SLOTS + j] <= p7_word2[j*FP_FIELD_W +: FP_FIELD_W] == {1'b1, p7_fp};
+      p7_cand[j]                = p7_word1[j*FP_FIELD_W +: FP_FIELD_W] == {1'b1, p7_fp};
+      p7_cand[BUCKET_SLOTS + j] = p7_word2[j*FP_FIELD_W +: FP_FIELD_W] == {1'b1, p7_fp};
     end
   end
 
   // p8: the first candidate is read next, the rest wait for its answer
-  logic p8_any;
-
-  assign p8_any = |p8_cand;
 
   // The slot that follows a failed read is prepared a cycle after the
   // candidates change, well before that read can be answered.
@@ -836,17 +841,22 @@ module megaflow_engine
     r3_over  = r3_here & {MISSES{!r3_hit}} & ~next_any;
   end
 
-  assign idle_next = (is_idle & ~accept_grant)
-                   | (is_finish & {MISSES{!fin_install}})
-                   | (is_inst_out & {MISSES{inst_ready}});
+  // both next picks are formed before accept is known
+  assign idle_kept  = is_idle
+                    | (is_finish & {MISSES{!fin_install}})
+                    | (is_inst_out & {MISSES{inst_ready}});
+  assign idle_after = idle_kept & ~free_pick;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       free_pick <= MISSES'(1);
       free_any  <= 1'b1;
+    end else if (accept) begin
+      free_pick <= lowest(idle_after);
+      free_any  <= |idle_after;
     end else begin
-      free_pick <= lowest(idle_next);
-      free_any  <= |idle_next;
+      free_pick <= lowest(idle_kept);
+      free_any  <= |idle_kept;
     end
   end
 
@@ -863,7 +873,7 @@ module megaflow_engine
       is_install  <= '0;
       is_inst_out <= '0;
     end else begin
-      is_idle     <= idle_next;
+      is_idle     <= idle_kept & ~accept_grant;
       is_probe    <= (accept_grant & {MISSES{!none_active}})
                    | (is_probe & ~p0_grant)
                    | (is_issued & q_back)
