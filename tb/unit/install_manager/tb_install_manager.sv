@@ -409,8 +409,15 @@ module tb_install_manager;
         ip_beat_r  <= 2'(read_beat);
         ip_data_r  <= entry_beat(entry, read_beat);
         read_beat++;
-        if (read_beat == 4)
+        if (read_beat == 4) begin
           read_due = -1;
+          foreach (table_ref[h])
+            if (table_ref[h].installed < cycle && slot_of.exists(h) && slot_of[h] == int'(read_slot)) begin
+              if (table_ref[h].slot_reads == 0)
+                table_ref[h].first_read = cycle;
+              table_ref[h].slot_reads++;
+            end
+        end
       end
     end
   end
@@ -471,6 +478,8 @@ module tb_install_manager;
     logic [KEY_W-1:0]    key;
     logic [ACTION_W-1:0] action;
     int                  installed;
+    int                  slot_reads;
+    int                  first_read;
     int                  bucket_reads;
   } megaflow_t;
 
@@ -501,6 +510,8 @@ module tb_install_manager;
     mf.key          = key;
     mf.action       = action;
     mf.installed    = installed;
+    mf.slot_reads   = 0;
+    mf.first_read   = 0;
     mf.bucket_reads = 0;
     return mf;
   endfunction
@@ -577,7 +588,10 @@ module tb_install_manager;
     while (!resp_status.exists(seq) && cycle - start < TIME_OUT)
       @(posedge clk);
     if (!resp_status.exists(seq)) begin
+      // nothing after a lost request can be judged
       fail($sformatf("no response to request %0d", seq));
+      $display("FAIL: unit stopped answering");
+      $finish;
       status = 4'hf;
     end else begin
       status = resp_status[seq];
@@ -657,8 +671,8 @@ module tb_install_manager;
         fail($sformatf("handle %0d aged, but it was not installed or was removed already", age_mf));
       else if (keep_used.exists(age_mf))
         fail($sformatf("handle %0d aged although it was used in every period", age_mf));
-      else if (table_ref[age_mf].bucket_reads < 2)
-        fail($sformatf("handle %0d aged within one walk of its install", age_mf));
+      else if (table_ref[age_mf].slot_reads < 2)
+        fail($sformatf("handle %0d aged at the first walk read since its install", age_mf));
       check_removal_end(age_mf, "ageing removal");
       table_ref.delete(age_mf);
       aged.push_back(age_mf);
@@ -707,11 +721,14 @@ module tb_install_manager;
           held_fenced[s] = 1'b1;
   end
 
-  // reads of the bucket that holds a megaflow, since its install
+  // reads of the bucket that holds a megaflow, or of one of the four below
+  // it, in a later walk than the first read of its entry; a walk takes far
+  // more than 1000 cycles
   always @(posedge clk) begin
     if (!rst && fp_rd_valid)
       foreach (table_ref[h])
-        if (table_ref[h].installed < cycle && slot_of.exists(h) && int'(fp_rd_bucket) == slot_of[h] / 8)
+        if (table_ref[h].slot_reads != 0 && cycle > table_ref[h].first_read + 1000 && slot_of.exists(h)
+            && int'(fp_rd_bucket) <= slot_of[h] / 8 && int'(fp_rd_bucket) + 4 >= slot_of[h] / 8)
           table_ref[h].bucket_reads++;
   end
 
@@ -1133,6 +1150,7 @@ module tb_install_manager;
     int seq;
     int start;
     int sram_faults;
+    int walk_reads;
     foreach (table_ref[h])
       if ($urandom % 3 == 0)
         keep_used[h] = 1'b1;
@@ -1143,11 +1161,15 @@ module tb_install_manager;
     // wait for the idle ones to age, with SRAM resets during walk reads
     start = cycle;
     sram_faults = 0;
+    walk_reads = 0;
     while (aged.size() < idle_handles.size() && cycle - start < 8 * TIME_OUT) begin
       @(posedge clk);
-      if (ir_valid && ir_ready && sram_faults < 4 && ($urandom % 3000) == 0) begin
-        sram_reset(10 + int'($urandom % 30));
-        sram_faults++;
+      if (ir_valid && ir_ready) begin
+        walk_reads++;
+        if (walk_reads % 40 == 25 && sram_faults < 4) begin
+          sram_reset(10 + int'($urandom % 30));
+          sram_faults++;
+        end
       end
     end
     if (aged.size() < idle_handles.size())
@@ -1179,29 +1201,39 @@ module tb_install_manager;
       install(3, key, 24'(i), handle, ST_OK);
       race_handles.push_back(handle);
     end
-    for (int i = 0; i < 24; i++) begin
-      int handle;
-      int delay;
-      logic [3:0] status;
-      handle = race_handles[i];
-      if (!table_ref.exists(handle))
-        continue;
-      start = cycle;
-      // the second walk over the bucket finds the used bit clear
-      while (table_ref.exists(handle) && table_ref[handle].bucket_reads < 2 && cycle - start < 8 * TIME_OUT)
-        @(posedge clk);
-      delay = i;
-      idle(delay);
-      if (!table_ref.exists(handle))
-        continue;
-      send(OP_REMOVE, 3, table_ref[handle].key, '0, handle, 1'b0, '0, seq);
-      wait_response(seq, status);
-      if (status == ST_OK)
-        race_count++;
-      else if (status != ST_NOT_FOUND)
-        fail($sformatf("racing removal of handle %0d: status %0d", handle, status));
+    // in bucket order, each sent as the walk comes near, without waiting
+    // for the answer, which comes only after a purge pass
+    begin
+      int order [$];
+      int seqs [$];
+      int racing;
+      foreach (race_handles[i])
+        order.push_back(race_handles[i]);
+      order.sort() with (slot_of.exists(item) ? slot_of[item] : 0);
+      racing = 0;
+      foreach (order[i]) begin
+        int handle;
+        handle = order[i];
+        start = cycle;
+        while (table_ref.exists(handle) && table_ref[handle].bucket_reads == 0 && cycle - start < 8 * TIME_OUT)
+          @(posedge clk);
+        idle((i % 4) * 20);
+        if (!table_ref.exists(handle))
+          continue;
+        send(OP_REMOVE, 3, table_ref[handle].key, '0, handle, 1'b0, '0, seq);
+        seqs.push_back(seq);
+        racing++;
+      end
+      foreach (seqs[i]) begin
+        logic [3:0] status;
+        wait_response(seqs[i], status);
+        if (status == ST_OK)
+          race_count++;
+        else if (status != ST_NOT_FOUND)
+          fail($sformatf("racing removal %0d: status %0d", seqs[i], status));
+      end
+      $display("racing removals: %0d sent, %0d won by the agent", racing, race_count);
     end
-    $display("racing removals: %0d won by the agent, %0d by the walk", race_count, 24 - race_count);
     cfg_sweep_interval = 16'd0;
     idle(30000);
   endtask
