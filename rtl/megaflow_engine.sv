@@ -600,7 +600,7 @@ module megaflow_engine
   logic              sr_pending;
 
   assign sr_valid = sr_pending && sram_up;
-  assign sr_load  = sram_up && (!sr_pending || sr_ready);
+  assign sr_load  = running && sram_up && (!sr_pending || sr_ready);
   assign sr_probe = sr_load && (|is_read);
   assign sr_pick  = (|(is_read & sr_mask)) ? lowest(is_read & sr_mask) : lowest(is_read);
   assign sr_grant = sr_pick & {MISSES{sr_probe}};
