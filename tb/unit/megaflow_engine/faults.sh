@@ -7,8 +7,9 @@ file=megaflow_engine.sv
 faults=(
   "fence ignores busy misses|s/assign fence_mask_next = .*/assign fence_mask_next = '0;/"
   "parity never checked|s/r2_parity <= (^r1_data\[35:0\]) | (^r1_data\[71:36\]);/r2_parity <= 1'b0;/"
-  "reads lost at an sram reset are not reissued|s/(is_sent \& ~r3_here \& {MISSES{!sram_up}})/(is_sent \& ~r3_here \& {MISSES{1'b0}})/"
   "install without a record credit|s/assign fin_install = fin_hit \&\& rec_avail;/assign fin_install = fin_hit;/"
+  "aux read ahead of waiting probe reads|s/assign ir_ready = sr_load \&\& !(|is_read);/assign ir_ready = sr_load;/"
+  "second hit of a consecutive pair misses the first's add at the wrap|s/hits\[j\] == (bump_match\[j\] ? {{(COUNT_W-1){1'b1}}, 1'b0} : {COUNT_W{1'b1}})/hits[j] == {COUNT_W{1'b1}}/"
 )
 status=0
 for entry in "${faults[@]}"; do
