@@ -204,9 +204,20 @@ module install_manager
     .used_seen
   );
 
+  // new entry with its parity bits
+  logic [WORDS_W-1:0] new_words;
+
+  always_comb begin
+    logic [ENTRY_BITS-1:0] data;
+    data = pack_entry(key_r, tuple_r, handle_r, action_r);
+    for (int w = 0; w < 8; w++)
+      new_words[36*w +: 36] = {^data[35*w +: 35], data[35*w +: 35]};
+  end
+
   // entry reads and writes
   logic              rd_start;
   logic [MF_W-1:0]   rd_slot;
+  logic              rd_load;
   logic              rd_done;
   logic [WORDS_W-1:0] rd_words;
   logic              wr_start;
@@ -216,10 +227,12 @@ module install_manager
 
   install_manager_read u_read (
     .clk, .rst,
-    .start (rd_start),
-    .slot  (rd_slot),
-    .done  (rd_done),
-    .words (rd_words),
+    .start      (rd_start),
+    .slot       (rd_slot),
+    .load       (rd_load),
+    .load_words (new_words),
+    .done       (rd_done),
+    .words      (rd_words),
     .ir_valid, .ir_ready, .ir_entry, .ip_valid, .ip_beat, .ip_data, .sram_up
   );
 
@@ -310,7 +323,7 @@ module install_manager
     outside <= outside_group != '0;
   end
 
-  // hash of the request (key_r) or of a victim (the entry read last)
+  // hash of the key in the entry buffer: the request's, loaded into it, or a victim's
   logic               hash_start;
   logic               hash_done;
   logic               hash_ready;
@@ -320,9 +333,7 @@ module install_manager
   install_manager_hash u_hash (
     .clk, .rst,
     .start  (hash_start),
-    .select (state == S_SREAD),
-    .key_a  (key_r),
-    .key_b  (entry_key),
+    .key    (entry_key),
     .tuple  (hash_tuple),
     .seed   (tup_seed_r),
     .done   (hash_done),
@@ -716,7 +727,6 @@ module install_manager
   end
 
   logic [FP_W-1:0] hash_fingerprint_new;
-  logic            write_moved;
 
   // walk position
   logic                walk_run;
@@ -724,16 +734,6 @@ module install_manager
   logic [3:0]          walk_slot;
   logic [7:0]          walk_occupied;
   logic [2:0]          walk_j;
-
-  // new entry with its parity bits
-  logic [WORDS_W-1:0] new_words;
-
-  always_comb begin
-    logic [ENTRY_BITS-1:0] data;
-    data = pack_entry(key_r, tuple_r, handle_r, action_r);
-    for (int w = 0; w < 8; w++)
-      new_words[36*w +: 36] = {^data[35*w +: 35], data[35*w +: 35]};
-  end
 
   assign tset_tuple  = tuple_r;
   assign tset_active = active_r;
@@ -797,7 +797,6 @@ module install_manager
       on_path       <= '0;
       move_slot     <= '0;
       move_fp       <= '0;
-      write_moved   <= 1'b0;
     end else begin
       agr_valid    <= 1'b0;
       tset_valid   <= 1'b0;
@@ -1062,10 +1061,8 @@ module install_manager
 
         S_MREAD: begin
           step <= '0;
-          if (rd_done) begin
-            write_moved <= 1'b1;
-            state       <= S_MWRITE;
-          end
+          if (rd_done)
+            state <= S_MWRITE;
         end
 
         // the target was cleared by the move before, so it waits for the fence
@@ -1091,7 +1088,6 @@ module install_manager
           fp_wr_slot  <= move_slot;
           fp_wr_field <= FP_HELD;
           target      <= move_slot;
-          write_moved <= 1'b0;
           if (move_index == '0) begin
             state <= S_WNEW;
           end else begin
@@ -1100,11 +1096,13 @@ module install_manager
           end
         end
 
-        // the new entry, last
+        // the new entry, last, loaded into the entry buffer first
         S_WNEW: begin
-          step <= '0;
-          if (!move_fence_busy)
-            state <= S_WACK;
+          if (step != '0) begin
+            step <= 4'd1;
+            if (!move_fence_busy)
+              state <= S_WACK;
+          end
         end
 
         S_WACK: begin
@@ -1238,8 +1236,8 @@ module install_manager
       hash_fingerprint_new <= hash.fingerprint;
   end
 
-  assign hash_start = (state == S_IDLE && ag_valid && ag_ready && !ag_op[1] && drain_zero)
-                   || (state == S_SREAD && rd_done);
+  assign hash_start = (state == S_PREP && step == 4'd1) || (state == S_SREAD && rd_done);
+  assign rd_load    = (state == S_PREP && step == 4'd0) || (state == S_WNEW && step == 4'd0);
 
   // bitmap, queue, path and sram port controls
   assign bm_we_valid = clearing || act_install || act_remove;
@@ -1259,7 +1257,7 @@ module install_manager
     rd_slot    = found_slot;
     wr_start   = 1'b0;
     wr_slot    = target;
-    wr_words   = write_moved ? rd_words : new_words;
+    wr_words   = rd_words;
 
     case (state)
       S_CAND: begin
@@ -1281,8 +1279,11 @@ module install_manager
         rd_start = step == 4'd3;
         rd_slot  = move_slot;
       end
-      S_MWRITE, S_WNEW: begin
+      S_MWRITE: begin
         wr_start = !move_fence_busy;
+      end
+      S_WNEW: begin
+        wr_start = step != '0 && !move_fence_busy;
       end
       S_WFP: begin
         rd_start = step == 4'd3 && walk_occupied != '0 && !walk_slot[3];

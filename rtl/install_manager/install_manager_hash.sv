@@ -5,9 +5,7 @@ module install_manager_hash
   input  logic               rst,
 
   input  logic               start,
-  input  logic               select,
-  input  logic [KEY_W-1:0]   key_a,
-  input  logic [KEY_W-1:0]   key_b,
+  input  logic [KEY_W-1:0]   key,
   input  logic [TUPLE_W-1:0] tuple,
   input  logic [15:0]        seed,
   output logic               done,
@@ -28,10 +26,8 @@ module install_manager_hash
     return next;
   endfunction
 
-  logic [8*BYTES-1:0] padded_a;
-  logic [8*BYTES-1:0] padded_b;
+  logic [8*BYTES-1:0] padded;
   logic               running;
-  logic               select_r;
   logic [4:0]         index;
   logic               byte_valid;
   logic               byte_last;
@@ -40,8 +36,7 @@ module install_manager_hash
   logic [31:0]        h;
   logic [31:0]        g;
 
-  assign padded_a = {{(8*BYTES - KEY_W){1'b0}}, key_a};
-  assign padded_b = {{(8*BYTES - KEY_W){1'b0}}, key_b};
+  assign padded = {{(8*BYTES - KEY_W){1'b0}}, key};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -62,12 +57,11 @@ module install_manager_hash
 
   always_ff @(posedge clk) begin
     if (start) begin
-      select_r <= select;
-      index    <= 5'(BYTES - 1);
+      index <= 5'(BYTES - 1);
     end else if (running) begin
       index <= index - 5'd1;
     end
-    byte_r    <= select_r ? padded_b[8*index +: 8] : padded_a[8*index +: 8];
+    byte_r    <= padded[8*index +: 8];
     byte_last <= index == '0;
     if (start) begin
       h <= '0;

@@ -6,6 +6,8 @@ module install_manager_read
 
   input  logic              start,
   input  logic [MF_W-1:0]   slot,
+  input  logic              load,
+  input  logic [8*36-1:0]   load_words,
   output logic              done,
   output logic [8*36-1:0]   words,
 
@@ -19,7 +21,9 @@ module install_manager_read
 );
 
   // one read at a time; a read that has not seen its last beat when sram_up
-  // falls is issued again once it rises, and beats out of order are ignored
+  // falls is issued again once it rises, and beats out of order are ignored.
+  // The words also take a new entry on load, so one buffer feeds the hash
+  // and the sram write.
   typedef enum logic [1:0] {
     R_IDLE,
     R_ISSUE,
@@ -67,7 +71,9 @@ module install_manager_read
     if (start)
       ir_entry <= slot;
     for (int b = 0; b < 4; b++)
-      if (state == R_BEATS && ip_valid && ip_beat == expect_beat && ip_beat == 2'(b))
+      if (load)
+        words[72*b +: 72] <= load_words[72*b +: 72];
+      else if (state == R_BEATS && ip_valid && ip_beat == expect_beat && ip_beat == 2'(b))
         words[72*b +: 72] <= ip_data;
   end
 

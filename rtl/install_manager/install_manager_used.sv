@@ -22,10 +22,16 @@ module install_manager_used
   logic            q;
   logic            used_q;
   logic            set_we;
+  logic            set_we_q;
+  logic            set_we_qq;
   logic [MF_W-1:0] set_addr;
+  logic [MF_W-1:0] set_addr_q;
+  logic [MF_W-1:0] set_addr_qq;
   logic            clear_lost;
 
-  assign clear_lost = set_we && set_addr == addr && !wd;
+  // the sequencer's clear lands a cycle after its decision, so a set written
+  // in that cycle or the one before wins over it
+  assign clear_lost = !wd && ((set_we && set_addr == addr) || (set_we_q && set_addr_q == addr));
 
   always_ff @(posedge clk) begin
     if (we && !clear_lost)
@@ -39,95 +45,65 @@ module install_manager_used
       used_mem[set_addr] <= 1'b1;
   end
 
-  // pending sets, written one per cycle from a register; the engine sends at
-  // most eight sets in a row and the front table one every four cycles, so
-  // four slots are the most ever busy
-  localparam int SLOTS = 8;
+  // one queue per table, written one set per cycle in turns; the engine
+  // sends at most eight sets in a row and the front table one every four
+  // cycles, so sixteen places never fill
+  localparam int QUEUE_AW = 4;
 
-  logic [SLOTS-1:0] pending;
-  logic [MF_W-1:0]  queue [SLOTS];
-  logic [2:0]       head;
-  int               free0;
-  int               free1;
-  logic             set_we_q;
-  logic             set_we_qq;
-  logic [MF_W-1:0]  set_addr_q;
-  logic [MF_W-1:0]  set_addr_qq;
+  logic [MF_W-1:0]     ft_queue [1 << QUEUE_AW];
+  logic [MF_W-1:0]     mf_queue [1 << QUEUE_AW];
+  logic [QUEUE_AW-1:0] ft_wr, ft_rd, mf_wr, mf_rd;
+  logic                ft_any, mf_any;
+  logic                take_ft, take_mf;
+  logic                turn;
 
-  always_comb begin
-    head = '0;
-    for (int s = SLOTS - 1; s >= 0; s--)
-      if (pending[s])
-        head = 3'(s);
-    free0 = SLOTS;
-    free1 = SLOTS;
-    for (int s = SLOTS - 1; s >= 0; s--)
-      if (!pending[s]) begin
-        free1 = free0;
-        free0 = s;
-      end
+  assign ft_any  = ft_wr != ft_rd;
+  assign mf_any  = mf_wr != mf_rd;
+  assign take_mf = mf_any && (turn || !ft_any);
+  assign take_ft = ft_any && !take_mf;
+
+  always_ff @(posedge clk) begin
+    if (ft_used_valid)
+      ft_queue[ft_wr] <= ft_used_mf;
+    if (mf_used_valid)
+      mf_queue[mf_wr] <= mf_used_mf;
+    set_addr    <= take_mf ? mf_queue[mf_rd] : ft_queue[ft_rd];
+    set_addr_q  <= set_addr;
+    set_addr_qq <= set_addr_q;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pending   <= '0;
+      ft_wr     <= '0;
+      ft_rd     <= '0;
+      mf_wr     <= '0;
+      mf_rd     <= '0;
+      turn      <= 1'b0;
       set_we    <= 1'b0;
       set_we_q  <= 1'b0;
       set_we_qq <= 1'b0;
     end else begin
-      set_we    <= |pending;
+      if (ft_used_valid)
+        ft_wr <= ft_wr + 1'b1;
+      if (mf_used_valid)
+        mf_wr <= mf_wr + 1'b1;
+      if (take_ft)
+        ft_rd <= ft_rd + 1'b1;
+      if (take_mf)
+        mf_rd <= mf_rd + 1'b1;
+      if (take_ft || take_mf)
+        turn <= take_ft;
+      set_we    <= take_ft || take_mf;
       set_we_q  <= set_we;
       set_we_qq <= set_we_q;
-      if (|pending)
-        pending[head] <= 1'b0;
-      if (ft_used_valid && free0 < SLOTS)
-        pending[free0] <= 1'b1;
-      if (mf_used_valid) begin
-        if (ft_used_valid && free1 < SLOTS)
-          pending[free1] <= 1'b1;
-        else if (!ft_used_valid && free0 < SLOTS)
-          pending[free0] <= 1'b1;
-      end
     end
   end
 
+  // a set written since the read of addr counts as a use; addr must stay put
+  // from the read until used_seen is taken
   always_ff @(posedge clk) begin
-    set_addr    <= queue[head];
-    set_addr_q  <= set_addr;
-    set_addr_qq <= set_addr_q;
-    if (ft_used_valid && free0 < SLOTS)
-      queue[free0] <= ft_used_mf;
-    if (mf_used_valid) begin
-      if (ft_used_valid && free1 < SLOTS)
-        queue[free1] <= mf_used_mf;
-      else if (!ft_used_valid && free0 < SLOTS)
-        queue[free0] <= mf_used_mf;
-    end
-  end
-
-  // a set written since the read of addr, or still on its way, counts as a
-  // use; addr must stay put from the read until used_seen is taken
-  logic seen;
-
-  always_comb begin
-    seen = used_q;
-    if (set_we && set_addr == addr)
-      seen = 1'b1;
-    if (set_we_q && set_addr_q == addr)
-      seen = 1'b1;
-    if (set_we_qq && set_addr_qq == addr)
-      seen = 1'b1;
-    for (int s = 0; s < SLOTS; s++)
-      if (pending[s] && queue[s] == addr)
-        seen = 1'b1;
-    if (ft_used_valid && ft_used_mf == addr)
-      seen = 1'b1;
-    if (mf_used_valid && mf_used_mf == addr)
-      seen = 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    used_seen <= seen;
+    used_seen <= used_q || (set_we && set_addr == addr) || (set_we_q && set_addr_q == addr)
+              || (set_we_qq && set_addr_qq == addr);
   end
 
 endmodule
