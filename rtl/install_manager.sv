@@ -173,6 +173,7 @@ module install_manager
   logic            act_remove;
   logic            act_keep;
   logic            act_drain;
+  logic            act_touch;
   logic [MF_W-1:0] bm_addr;
   logic            valid_q, valid_qq;
   logic            quar_q, quar_qq;
@@ -199,8 +200,8 @@ module install_manager
     .clk, .rst,
     .ft_used_valid, .ft_used_mf, .mf_used_valid, .mf_used_mf,
     .addr      (bm_addr),
-    .we        (bm_we_used),
-    .wd        (bm_wd_used),
+    .we        (bm_we_used || act_touch),
+    .wd        (bm_wd_used || act_touch),
     .used_seen
   );
 
@@ -756,6 +757,7 @@ module install_manager
       act_remove    <= 1'b0;
       act_keep      <= 1'b0;
       act_drain     <= 1'b0;
+      act_touch     <= 1'b0;
       fifo_wd       <= '0;
       agr_valid     <= 1'b0;
       agr_seq       <= '0;
@@ -807,6 +809,7 @@ module install_manager
       act_remove   <= 1'b0;
       act_keep     <= 1'b0;
       act_drain    <= 1'b0;
+      act_touch    <= 1'b0;
       mfv_we       <= bm_we_valid;
       step         <= step + 4'd1;
       clear_busy   <= clearing || mf_clear_busy;
@@ -1067,14 +1070,19 @@ module install_manager
 
         // the target was cleared by the move before, so it waits for the fence
         S_MWRITE: begin
-          step <= '0;
+          step    <= '0;
+          bm_addr <= entry_handle;
           if (!move_fence_busy)
             state <= S_MWACK;
         end
 
+        // A moved entry counts as used while a walk runs, because a move can
+        // carry it past the walk, which would otherwise meet it twice and
+        // remove it within one period.
         S_MWACK: begin
           step <= '0;
           if (wr_done) begin
+            act_touch   <= walk_run;
             fp_we       <= 1'b1;
             fp_wr_slot  <= target;
             fp_wr_field <= {1'b1, move_fp};
@@ -1084,6 +1092,7 @@ module install_manager
 
         S_MMARK: begin
           step        <= '0;
+          bm_addr     <= handle_r;
           fp_we       <= 1'b1;
           fp_wr_slot  <= move_slot;
           fp_wr_field <= FP_HELD;
