@@ -1,9 +1,9 @@
 Design review
 =============
 
-Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL.
+Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Of the release suite only ``bar_latency`` and ``bar_latency_spaced`` have been run. ``bar_front_hits``, ``bar_misses`` and ``churn_long`` have not.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Unless a row says otherwise, every unit testbench, model, derivation and top-level case of the CI suite named below was run at commit a412ad2. ``tests/run_unit.sh`` passed all 14 entries, the planted faults of the install manager and the megaflow engine among them, and ``make model`` passed every model with a counterexample from each of the six variants that must fail. ``make derive`` passed with two open figures (rows 15 and 24). The CI suite passed 37 of its 39 cases, ``reset_sram_tx`` failing as a listed miss (row 5) and ``mf_reinstall_counts`` failing (row M3). The release suite was last run at commit 5dbcad6, before the install manager and megaflow engine changes that followed, and passed 10 of its 11 cases, ``mf_model_walk_after_move`` failing on its own timing. Release cases are marked below with the commit of that run, and none has been run on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - Operations are admitted four cycles apart, so the F6 write of one operation meets the F2 read of the next. The bypass compared neighbouring stages only and never fired. A hit followed by the install of the same flow lost a packet, a sweep after a hit lost the hit's count, and a stale entry was exported twice.
      - high
      - A write history holds every F6 write of a counter word and valid bit for three cycles, with way and slot, and forwards it into F4. Invalidations use it. Only installs keep the modify bubble.
-     - ``model/front_pipeline.m``, which fails with the bypass off. ``tb/unit/front_table``: counter update followed four cycles later by an install of the same key, and by an ageing sweep, and random traffic on colliding slots, checked cycle by cycle against a model. Top level: ``churn_second_behind``, ``counter_then_install``, ``churn_long`` (release, not run).
+     - ``model/front_pipeline.m``, which fails with the bypass off. ``tb/unit/front_table``: counter update followed four cycles later by an install of the same key, and by an ageing sweep, and random traffic on colliding slots, checked cycle by cycle against a model. Top level: ``churn_second_behind``, ``counter_then_install``, ``churn_long`` (release, last run at 5dbcad6).
    * - 2
      - The key of a 1518-byte frame is complete about 12 us before its last byte. The lookup counted and installed for frames that then failed their FCS or were cut by a port reset.
      - high
@@ -28,7 +28,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - A sink that had started a frame was always served first, and a source of whole frames is always ready. A 64-byte hit to an idle port waited behind a 1518-byte frame for about 2.5 us, and behind four such streams for 8.4 us.
      - high
      - A started sink has priority only while it holds less than 16 words, and then in one urgent class with first cells to idle sinks. Otherwise pairs are served cell by cell in turn, and the first cell to an idle sink waits at most six cells.
-     - ``tb/unit/fabric``: first cell to an idle sink with four busy gigabit sinks, at most 2 cells measured against 6. Top level: ``bar_latency_spaced`` (release, 1.014 us).
+     - ``tb/unit/fabric``: first cell to an idle sink with four busy gigabit sinks, at most 1 cell measured against 6. Top level: ``bar_latency_spaced`` (release, last run at 5dbcad6, 1.054 us).
    * - 4
      - Frames left each port in arrival order, so a hit behind a new flow's frame waited for eight probes, about 3.5 us with all ports missing.
      - high
@@ -38,7 +38,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - Valid was set when an agent install was queued. A probe could read the slot's previous entry before the queued write reached the SRAM, and install an exact entry with the old action. An SRAM reset that dropped the write made this permanent.
      - high
      - Valid is set only on the SRAM controller's write acknowledgement, and writes not yet acknowledged are issued again after an SRAM reset.
-     - ``tb/unit/install_manager``: valid broadcast only after the acknowledgement of that entry, writes lost on an SRAM reset. ``tb/unit/sram_ctrl``: SRAM reset in mid-traffic, writes issued again. Top level: ``remove_reinstall``, ``reset_sram_tx``.
+     - ``tb/unit/install_manager``: the valid bit of a handle and the occupied mark of its slot only after the acknowledgement of its entry, acknowledgements lost on an SRAM reset with the entry written or not, and the planted fault of a slot marked occupied without its acknowledgement (``install_manager.faults``). ``tb/unit/sram_ctrl``: SRAM reset in mid-traffic, writes issued again. Top level: ``remove_reinstall``, and ``reset_sram_tx``, which fails only on its first-cycle probe of the SRAM read port (a listed miss).
    * - 6
      - A new flow's first packet was forwarded by megaflow M, M was removed before the install reached F4, and the install was dropped with the packet's count.
      - medium
@@ -48,32 +48,32 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - Block RAM survives a reset, so after a core reset a lookup read stale entries and forwarded with an action the agent had removed. The replay cache was lost, so a retried request ran twice or was refused.
      - high
      - Clear passes at reset release with the lookup arbiter closed, and a new session after the reset notice.
-     - ``tb/unit/front_table``: clear pass, reads after it, a second reset. Top level: ``reset_core``, ``reset_core_pll``.
+     - ``tb/unit/front_table``: clear pass, reads after it, a second reset. ``tb/unit/install_manager``: an install waiting through the clear passes, and a handle valid before a core reset installed again after it. Top level: ``reset_core``, ``reset_core_pll``.
    * - 8
      - Expiry records were sent once. A renegotiation of port 4 or one FCS error on the host link lost the counts of every entry evicted or aged meanwhile.
      - high
      - Records are numbered and held until acknowledged, and sent again after a time-out.
-     - ``model/message.m``. ``tb/unit/host_ctrl``. Top level: ``agent_link_loss``.
+     - ``model/message.m``. ``tb/unit/host_ctrl``. Top level: ``agent_link_loss``, ``record_retransmit``.
    * - 9
      - All TX MACs share ``clk_tx``, and a speed change of one port reset the whole TX domain, cutting frames on the other four ports.
      - high
      - Each TX MAC has its own port reset. The domain reset is kept for PLL A unlock.
-     - ``tb/unit/rgmii_mac``: port restarts at 1000, 100 and 10 Mb/s. Top level: ``reset_tx_port``.
+     - ``tb/unit/rgmii_mac``: port restarts at 1000, 100 and 10 Mb/s. Top level: ``reset_tx_port``, ``port_speed``, ``link_loss_renegotiation``.
    * - 10
      - PLL A unlock was listed both as a global reset and as an SRAM reset that keeps content.
      - medium
      - PLL A unlock resets the TX and SRAM domains only.
-     - ``tb/unit/sram_ctrl``: SRAM reset in mid-traffic. Top level: ``reset_sram_tx``.
+     - ``tb/unit/sram_ctrl``: SRAM reset in mid-traffic. Top level: ``reset_sram_tx`` (see row 5), ``mf_reset_sram``.
    * - 11
      - A partner 100 ppm fast sending to a card transmitter 100 ppm slow offers 25 KB/s more than the port can send. The output queue fills in about half a second.
      - medium
      - None is possible with the standard gap. The IEEE 802.3 tolerance is kept and the arithmetic is recorded in *Derivations*.
-     - ``scripts/derive.py`` (clock tolerance table). Top level: ``drifting_clocks``.
+     - ``scripts/derive.py`` (clock tolerance table, 25 KB/s from a fast partner). Top level: ``drifting_clocks``, partners within 100 ppm either way over a short run. No run reports drops for partners slower and faster than the card yet, because the release runs do not count them.
    * - 12
      - Port 4 carries line-rate traffic in the first bar. A counter dump of 4K entries, about 45 KB, needed before a packet counter wraps at 48 minutes, had no capacity.
      - high
      - Counters are exported at half range, so no polling is needed. Control frames take a paced share of port 4, and *Derivations* gives what its queue absorbs.
-     - ``scripts/derive.py`` (port 4 table). Top level: ``bar_front_hits`` (release, not run).
+     - ``scripts/derive.py`` (port 4 table). Top level: ``bar_front_hits`` (release, last run at 5dbcad6).
    * - 13
      - If the agent's link is lost, the record buffer fills, installs that need a record wait, the miss path backs up into every port, and the acknowledgement that would free the buffer cannot get in.
      - high
@@ -85,55 +85,55 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - A session-open request is accepted with any sequence number, sets a new session identifier and the next expected number, and empties the replay cache. After a core reset no session is open.
      - ``model/message.m``. ``tb/unit/host_ctrl``. Top level: ``agent_restart``.
    * - 15
-     - Placing each masked key in one hash slot fills only 63 % of the 64K slots when 64K megaflows are offered.
+     - Placing each masked key in its one hash slot holds about 41,400 of 65,536 offered megaflows (63 %).
      - high
-     - None yet. Several candidate slots with on-chip fingerprints are proposed and not built. The arithmetic is in *Derivations*.
-     - ``scripts/derive.py`` reports it as an open figure. No test.
+     - A masked key may occupy any slot of two buckets of eight, found through a fingerprint table on chip, and an install into two full buckets relocates entries along a path of up to 256 victims (*Specification*, megaflow table). Megaflows are named by handles that the agent chooses, so a move changes nothing outside the table. The fill still falls short of 65,536, and the requirement stays open (*Derivations*, megaflow placement).
+     - ``tb/unit/megaflow_table``: engine and install manager filled from empty with random keys of eight tuples (seed 1), 64,711 placed at the first refusal and 65,330 when refusals reached 1 % of installs (64,596 and 65,320 at commit f079824). ``scripts/derive.py``: 65,291 held of 65,536 offered, reported as an open figure. ``tb/unit/install_manager``: relocation chains, also across SRAM resets, and the 17th key of two full buckets refused. ``model/megaflow.m``, moves configuration, whose variants that mark a moved entry's old slot held before the acknowledgement or write it without a fence must fail. Top level: ``mf_relocation_probe_load``, ``mf_model_probe_during_move``.
    * - 16
      - A hit to an idle port waited behind a long frame of its own ingress port bound to another port.
      - high
      - Each ingress unit keeps a queue of ready frames for each sink, and the fabric arbitrates (source, sink) pairs.
-     - ``tb/unit/ingress``: one flow never reorders at one sink. ``tb/unit/fabric``. Top level: ``bar_latency_spaced`` (release, 1.014 us).
+     - ``tb/unit/ingress``: one flow never reorders at one sink. ``tb/unit/fabric``. Top level: ``bar_latency_spaced`` (release, last run at 5dbcad6, 1.054 us).
    * - 17
      - An install that found a stale entry of its own key added its count to the entry of the removed megaflow.
      - high
      - The install checks both parents. A stale match is exported and replaced in place, a valid match is updated, and an install whose own parent is gone writes nothing and exports its counts.
      - ``model/front_pipeline.m``. ``tb/unit/front_table``: stale parent, the lookup misses and the install replaces in place. Top level: ``remove_reinstall``, ``removal_races_churn``.
    * - 18
-     - A core reset during a removal left the slot quarantined for good.
+     - A core reset during a removal left its megaflow quarantined for good.
      - medium
-     - The clear pass clears the valid, quarantine and used bitmaps, and no install is accepted until it ends.
-     - ``model/message.m``. Top level: ``reset_core`` (a removal cut by the reset).
+     - The clear pass clears the valid, quarantine and used bitmaps and the fingerprint table, and no install is accepted until it ends.
+     - ``model/message.m``. ``tb/unit/install_manager``: a handle valid before a core reset is free after it. Top level: ``reset_core`` (a removal cut by the reset).
    * - 19
      - A frame started on its first cell has 512 ns of data in hand. If its sink became hungry only when it started, the fabric could already have chosen the next cell, and the refill could take 522 ns with four other sinks hungry.
      - high
      - The fabric serves urgent pairs, hungry ones and first cells to idle sinks, ahead of all others, and cells are read back to back. A sink is hungry from the fetch of its frame's header toward the MAC until it holds 16 words or the frame's last word, so it asks for the second cell while the first arrives, and the start threshold is one cell. The refill then takes 411 ns behind the four other egress sinks and 511 ns when the control unit also has a first cell waiting.
-     - ``scripts/derive.py`` gives the refill margins. ``tb/unit/fabric``: ``refill_gap`` measures 46 cycles against its bound of 46, ``shared_source_refill`` fails if a started frame runs dry. Top level: ``front_hits``, ``short_frames_stalls``, ``bar_front_hits`` (release, not run).
+     - ``scripts/derive.py`` gives the refill margins, 411 and 511 ns against 512 ns. ``tb/unit/fabric``: ``refill_gap`` measures 46 cycles against its bound of 46, ``shared_source_refill`` fails if a started frame runs dry. Top level: ``front_hits``, ``short_frames_stalls``, ``bar_front_hits`` (release, last run at 5dbcad6).
    * - 20
      - Hungry pairs were served strictly ahead of first cells to idle sinks. With several sinks hungry, a first cell to an idle sink waited 31 cells in the fabric unit testbench.
      - high
      - Hungry pairs and first cells to idle sinks form one urgent class. Turns within it are taken per sink since row 23.
-     - ``tb/unit/fabric``: at most 1 cell with four busy gigabit sinks, 1 with five (commit 2e0f3cd).
+     - ``tb/unit/fabric``: at most 1 cell with four busy gigabit sinks, 1 with five.
    * - 21
      - The egress compares ``cfg_start_words`` with data words only, and its reset value is 8. A frame of 60 bytes or more then waits for its second cell, which is not urgent, before it starts.
      - high
-     - The threshold must be 7 (see *Derivations*, output queue). The reset value is not yet changed.
-     - ``tb/unit/egress`` runs with a threshold of 4. No test runs the reset value.
+     - The threshold must be 7 (see *Derivations*, output queue), and host control resets ``cfg_start_words`` to 7 (*Registers*).
+     - ``tb/unit/egress`` runs with a threshold of 4. No case writes the register, so every top-level case runs with the reset value, among them ``front_hits``, ``short_frames_stalls`` and ``bar_latency`` (release, last run at 5dbcad6, 1.054 us).
    * - 22
      - Egress 4 adds 30 bytes to a punted frame, so a punted 1518-byte frame is 1548 bytes on the agent's link, longer than the IEEE 802.3 maximum. An inject request carrying a 1518-byte frame is 1546 bytes, which port 4's MAC refused as a length error.
      - medium
      - The control-frame format is the card's own, so the agent link's longest frame is set at 1548 bytes without FCS in both directions (*Interface*, agent link). Port 4's MAC and ingress take requests that long, and other frames on port 4 stay limited to 1518 bytes.
-     - ``tb/unit/egress``: punts on port 4. ``tb/unit/rgmii_mac``: a second run with a longest frame of 1548 bytes. ``tb/unit/ingress``: requests of 1546 and 1548 bytes on port 4, ordinary frames of 1519 and 1540 bytes refused there. Top level: ``agent_link_longest``.
+     - ``tb/unit/egress``: punts on port 4. ``tb/unit/rgmii_mac``: a second run with a longest frame of 1548 bytes. ``tb/unit/ingress``: requests of 1546 and 1548 bytes on port 4, ordinary frames of 1519 and 1540 bytes refused there. Top level: ``agent_link_longest``, ``inject_max_length``.
    * - 23
      - The fabric took turns over sources and, within a source, over its sinks, so a source that fed two urgent sinks gave each one cell in eight. In ``bar_latency`` the one-word second cell of a probe reached its sink only 30 ns before the MAC needed it, and the MAC ended such frames with a bad FCS.
      - high
      - Cells are granted per sink, to the requesting sink served least recently, and sources that want the same idle sink take turns. Throughput is unchanged at 90.0 and 81.0 M words a second.
-     - ``tb/unit/fabric``: ``shared_source_refill``, which ran five frames dry on the old fabric. Top level: ``bar_latency`` (release), no frame with a bad FCS.
+     - ``tb/unit/fabric``: ``shared_source_refill``, which ran five frames dry on the old fabric and runs none dry now. Top level: ``bar_latency`` (release, last run at 5dbcad6), no frame with a bad FCS.
    * - 24
      - Turns count cells, not words. A sink that receives line-rate minimum frames while four other sinks are hungry gets one cell in five, 822 ns a frame against 672 ns. In ``bar_latency`` the probes leave port 0 back to back and reach 2.31 us against 2 us.
      - medium
      - An ingress unit sends the last nine words of a frame as one cell, so a minimum frame takes one turn, and the fabric grants cells back to back, holding only the sink just read. A minimum frame reaches the sink every 500 ns at worst. Frames whose last cell has two to seven words still take a turn for it, and 69-to-85 and 133-to-138-byte frames fall behind (see *Derivations*, output queue).
-     - ``tb/unit/fabric``: ``min_frame_supply``, 74 cycles a frame on the old fabric, 41 now. ``scripts/derive.py`` reports the remaining frame lengths as an open figure. Top level: ``bar_latency`` (release, 1.022 us), ``bar_latency_spaced`` (release).
+     - ``tb/unit/fabric``: ``min_frame_supply``, 74 cycles a frame on the old fabric, 41 now. ``scripts/derive.py`` reports the remaining frame lengths as an open figure. Top level: ``bar_latency`` and ``bar_latency_spaced`` (release, last run at 5dbcad6, 1.054 us each).
    * - 25
      - During the clear passes after a core reset the ingress holds ``rx_ready`` low while one key waits and another is pending, so only about two frames per port enter the ring. Later frames fill the RX FIFO and are dropped in the MAC uncounted, one per port counted as truncated, where *Specification*, ingress, has them wait and be dropped as buffer full.
      - medium
@@ -143,4 +143,39 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - A frame that arrives while the RX FIFO is full and stores no word is dropped by the RX MAC without a status word, so no counter sees it. In the MAC unit testbench 80 minimum frames against a stalled reader gave 33 frames and no trace of the other 47.
      - medium
      - The RX MAC counts such frames and writes the count into the FIFO as a report word between frames once a word fits. The core side turns it into lost beats, counted by the ingress as buffer full (*Specification*, RX FIFO overflow). Frames whole in the FIFO at a receive reset are still flushed uncounted.
-     - ``tb/unit/rgmii_mac``: 80 frames against a stalled reader and 200 against a reader stalled 96 percent of the time, each frame received or reported lost. ``tb/unit/ingress``: lost beats counted as buffer full.
+     - ``tb/unit/rgmii_mac``: 80 frames against a stalled reader (33 received, 47 reported lost) and 200 against a reader stalled 96 percent of the time (196 and 4), each frame received or reported lost. ``tb/unit/ingress``: lost beats counted as buffer full.
+   * - M1
+     - A walk read was queued when the SRAM domain was reset, and the flushed FIFOs never answered it. The walk never ended and relocation waited on it for good, and an install look-up read lost the same way stopped the agent's requests until a global reset.
+     - high
+     - Every SRAM read is held by its requester until its last beat returns, and is issued again once ``sram_up`` rises, as probes already were (*Specification*, SRAM reads and resets).
+     - ``tb/unit/install_manager``: SRAM resets at each entry read and write beat of a relocation chain, during install and removal look-ups and during walk reads, and the planted fault of an entry read not issued again (``install_manager.faults``). Top level: ``mf_reset_sram``. ``model/megaflow.m`` takes every read as answered after a reset, so it does not cover this fault.
+   * - M2
+     - The walk and an agent removal read the slot of megaflow H a few cycles apart and both found H. Both ran the fence and both reported. Once the first report had freed H and the agent had installed H for a new megaflow, the second report told the agent that H was free while the new megaflow forwarded.
+     - high
+     - Removal step 1 checks that the valid bit of H is set, that the slot is occupied and that its handle word, read since the slot last changed, names H, and in the same step clears the valid bit and holds the slot. A removal that finds these false is answered not found or dropped, and reports nothing.
+     - ``tb/unit/install_manager``: an agent removal of each of 24 idle megaflows sent as the walk nears it, 9 of them before the walk had removed it and 3 of those won by the agent, with every removal ending once. ``model/megaflow.m``, removal configuration, whose variant without the step 1 check must fail. Top level: ``mf_removal_races_walk``, ``mf_model_agent_removal_meets_walk`` (release, last run at 5dbcad6).
+   * - M3
+     - The changed plan again said that an install finding its key present becomes a counter update. After H was removed and H2 installed over the same flow, every packet forwarded by H2 was counted into the stale entry and exported under H. Row 17 had already fixed this.
+     - medium
+     - An install that finds its key under an invalid parent replaces the entry in place and exports the old counts, as in row 17.
+     - ``tb/unit/front_table``: stale parent, the lookup misses and the install replaces in place. Top level: ``mf_reinstall_counts``, counts checked per handle, which failed at a412ad2 and is an open fault. One packet of a new flow, forwarded under the first reinstalled handle, was in no record and not in the final dump.
+   * - M4
+     - A handle whose last megaflow aged out has its used bit clear. A new megaflow installed under it could be reached by the walk before its second packet and was removed at once, so an active slow flow was punted again and again.
+     - medium
+     - The valid and used bits of a handle are set together on the write acknowledgement, so a new megaflow has a whole ageing period.
+     - ``tb/unit/install_manager``: a reused handle installed just ahead of the walk, no megaflow aged at the first walk read since its install, and the planted fault of an install that leaves the used bit clear (``install_manager.faults``). Top level: ``mf_reused_handle_ageing``, which failed on a copy of the install manager without the used-bit write (*Verification*, self-tests and planted faults).
+   * - M5
+     - The unit table of the plan kept the estimates and showed neither the bitmap copies, the fingerprint table nor the overrun against 154 block RAMs.
+     - low
+     - *Specification* gives block RAM figures per unit for the changed placement, 194 of the device's 208, 40 over the estimate.
+     - ``make synth`` at commit f079824: 196 DP16KD. The packing of a full build with the megaflow table has not been run. The last packing report (186 of 208, commit 28a2c65) and run 04 (netlist of commit e648125) predate the fingerprint table, and neither synthesis nor packing has been run at a412ad2.
+   * - 27
+     - A megaflow installed in bucket 1 during a walk had its used bit cleared as the walk passed. The next install moved it to bucket 2, which the walk had not reached, and the walk found its used bit clear and removed it within one pass of its install.
+     - medium
+     - Every move sets the used bit of the megaflow it moves (*Specification*, ageing). The walk can still read a moved entry twice or not at all, which only lengthens that megaflow's ageing period by one walk.
+     - ``model/megaflow.m``, moves configuration, whose variant in which a move leaves the used bit as it is must fail (*Protocol models*, counterexample 1). Top level: ``mf_model_walk_after_move`` (release, last run at 5dbcad6), which failed there on its own timing and on RTL that did not yet set the used bit on a move. No unit testbench moves an entry while a walk runs, and no run since the RTL fix (commit 43c7b66) is known to have reached this order.
+   * - 28
+     - The walk read bucket 0's fingerprint word, which showed the slot of H occupied. Before the walk read that entry, the agent removed H and installed H again for a key in a bucket the walk had not reached. The walk read the stale entry in the freed slot, which still named H, and cleared the used bit of H, so it removed the new megaflow at once when it reached it.
+     - medium
+     - The walk clears a used bit only under the checks of removal step 1 (row M2): the slot is still occupied, its handle word was read since the slot last changed, and the handle is valid.
+     - ``model/megaflow.m``, removal configuration, whose variant in which the walk clears the used bit named by any entry it reads must fail (*Protocol models*, counterexample 2). ``tb/unit/install_manager`` fails any megaflow aged at the first walk read since its install, but does not force this order. Top level: ``mf_model_walk_stale_slot`` (release, last run at 5dbcad6), which repeats the race at several offsets and cannot force it.
