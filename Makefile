@@ -16,6 +16,7 @@ PNR_DIR := build/pnr/$(ROUTER)-seed$(SEED)
 CI_STAGES := lint pins derive unit checks mutants sim icarus
 CI_LOG := build/ci
 CI_TIMEOUT ?= 1800
+SIM_JOBS ?= 4
 
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
@@ -66,7 +67,7 @@ unit:
 
 sim:
 	@mkdir -p build/sim
-	-$(MAKE) -C tb run SUITE=ci >build/sim/cases.log 2>&1
+	-$(MAKE) -C tb run SUITE=ci RUN_JOBS=$(SIM_JOBS) >build/sim/cases.log 2>&1
 	@grep -E "^(PASS|FAIL) |passed, .* failed" build/sim/cases.log || true
 	python3 scripts/judge_cases.py ci build/sim/cases.log
 
