@@ -397,6 +397,22 @@ The design review findings are numbered as in *Design review*, those of the revi
      - eight megaflows installed under handles freed by ageing, each with its first frame 250 us after the install and a walk every 364 us; none ages within one period
      - M4
      - ci
+   * - ``mf_model_probe_during_move``
+     - counterexample case of the megaflow message model: frames of sixteen megaflows that fill both buckets of another keep missing while installs relocate them; no frame of a moving megaflow may be punted
+     - none
+     - ci
+   * - ``mf_model_walk_after_move``
+     - counterexample case: a megaflow installed during a walk, passed by it and moved into a bucket it has yet to reach, must not be removed by that walk
+     - 27
+     - release
+   * - ``mf_model_walk_stale_slot``
+     - counterexample case: a stale walk read must not clear the used bit of a handle removed and installed again for a key the walk has yet to reach
+     - 28
+     - release
+   * - ``mf_model_agent_removal_meets_walk``
+     - counterexample case: agent removals at sixteen offsets across one walk; exactly one removal of each megaflow proceeds
+     - M2
+     - release
    * - ``agent_restart``
      - a restarted agent opens a session with any sequence number; old session refused, replay, sequence gap, bad opcode
      - 14
