@@ -82,7 +82,22 @@ The judge fails when a report, a section, a log line or the netlist is missing, 
 | ingress | Compare the side entries' hashes against the ring read one phase earlier and register the match bits, taking the compare out of the path into `blocked_snap`, and decode `fab_rd_sink` in the fabric so that each source receives one registered read bit. |
 | egress | Register `cfg_start_words` in the unit and keep the fill comparisons as flags updated with `fill`. |
 
-The arbiter's `key_ready` depends on `key_valid` in the same cycle through eight levels, so every ingress unit's key handshake makes a loop through the arbiter that this run does not time. Registering the grant would add a cycle at the key port and is not done.
+The arbiter's `key_ready` depended on `key_valid` in the same cycle through eight levels, so every ingress unit's key handshake made a loop through the arbiter that this run does not time. It failed the full device in run 04, and commit db1a0b7 registers the choice of port.
+
+## The reworked megaflow units
+
+After the bucketed megaflow table was merged (commit a412ad2), the two reworked units were run again with `make ooc`, seed 1. The static placer now places the install manager, whose block RAMs fell from 33 to 15.
+
+```
+unit      install_manager
+fmax      152.70 MHz on 'clk' against 120.00 MHz
+cells     3553 LUT  2167 FF  15 DP16KD  22 RAMW  0 MULT18
+ports     input to flop 7 levels (wack_entry), flop to output 2 (ag_ready), input to output 1 (sram_up to wr_valid), none of them timed here
+unit      megaflow_engine
+fmax      131.46 MHz on 'clk' against 120.00 MHz
+cells     10516 LUT  3239 FF  32 DP16KD  403 RAMW  0 MULT18
+ports     input to flop 7 levels (tset_tuple), flop to output 4 (ir_ready), input to output 2 (sram_up to ir_ready), none of them timed here
+```
 
 ## Not run or not checked
 
