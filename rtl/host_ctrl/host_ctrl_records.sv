@@ -239,14 +239,20 @@ module host_ctrl_records
   logic [15:0] batch_span;
   logic [15:0] batch_span_next;
   logic [15:0] max_span_next;
+  logic [4:0]  taken_count;
+
+  // Host control takes batch_count a cycle before batch_taken, and a record
+  // committed in that cycle raises it, so a batch advances by the count taken.
+  always_ff @(posedge clk)
+    taken_count <= batch_count;
 
   assign base_next        = base_seq + ack_distance;
-  assign sent_after_batch = sent_seq + 16'(batch_count);
+  assign sent_after_batch = sent_seq + 16'(taken_count);
 
   // both spans move back by an acknowledgement applied in the same cycle
   assign ack_step        = ack_accept ? ack_distance : 16'd0;
-  assign batch_span      = sent_span + 16'(batch_count);
-  assign batch_span_next = sent_span + 16'(batch_count) - ack_step;
+  assign batch_span      = sent_span + 16'(taken_count);
+  assign batch_span_next = sent_span + 16'(taken_count) - ack_step;
   assign max_span_next   = max_span - ack_step;
 
   always_ff @(posedge clk or posedge rst) begin

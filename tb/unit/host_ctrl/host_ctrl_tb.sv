@@ -463,6 +463,16 @@ module host_ctrl_tb;
   integer    taken;
   reg [15:0] seqs_seen;
 
+  // acknowledge every record up to the last, then expect none held
+  task automatic acknowledge_all(input [15:0] last, input string what);
+    payload[0] = last[15:8]; payload[1] = last[7:0];
+    request(8'h0E, 16'h1234, 16'd0, 2);
+    repeat (50) @(posedge clk_core);
+    reg_read(16'h1234, seq, 32'h0000_0040, value, status);
+    check(value[24:16] == 9'd0, what);
+    seq = seq + 1;
+  endtask
+
   initial begin
     for (i = 0; i < 88; i = i + 1) stat_ref[i] = 0;
     #300;
@@ -671,13 +681,44 @@ module host_ctrl_tb;
     request(8'h0E, 16'h1234, 16'd0, 2);
     repeat (200) @(posedge clk_core);
     check(rec_avail, "rec_avail back after acknowledgement");
-    payload[0] = 8'd1; payload[1] = 8'd3;
-    request(8'h0E, 16'h1234, 16'd0, 2);
-    repeat (50) @(posedge clk_core);
-    reg_read(16'h1234, seq, 32'h0000_0040, value, status);
-    check(value[24:16] == 9'd0, "every record freed");
-    seq = seq + 1;
+    acknowledge_all(16'd259, "every record freed");
     check(dut.u_records.overrun == 1'b0, "no record overrun");
+
+    // a record committed just before a batch is taken by the hold time goes
+    // in a later batch, with no gap in the sequence. The second record of
+    // each pair is moved one cycle further from the microsecond tick each time.
+    reg_write(16'h1234, seq, 32'h0000_0034, 32'd1, status);
+    seq = seq + 1;
+    for (i = 0; i < 24; i = i + 1) begin
+      if (i % 2 == 0) begin
+        do @(posedge clk_core); while (!dut.tick_us);
+      end else begin
+        repeat (80 + i / 2) @(posedge clk_core);
+      end
+      exp_valid   <= 1'b1;
+      exp_mf      <= 16'h2000 + i;
+      exp_packets <= 32'd1;
+      exp_bytes   <= 39'd60;
+      exp_reason  <= 3'd2;
+      @(posedge clk_core);
+      exp_valid <= 1'b0;
+      if (i % 2 == 1)
+        repeat (400) @(posedge clk_core);
+    end
+    n = 0;
+    seen = 0;
+    while (n < 24) begin
+      expect_frame(8'h41, 100_000, f);
+      if (f < 0) break;
+      if (field16(f, 26) != 16'd260 + 16'(n))
+        seen = seen + 1;
+      n = field16(f, 26) - 16'd260 + frame_bytes[f % FRAMES][28];
+    end
+    check(n == 24 && seen == 0, $sformatf("24 records sent in order: %0d, %0d gaps", n, seen));
+    acknowledge_all(16'd283, "records near the tick freed");
+    reg_write(16'h1234, seq, 32'h0000_0034, 32'd50, status);
+    seq = seq + 1;
+
     reg_write(16'h1234, seq, 32'h0000_0030, 32'd2000, status);
     seq = seq + 1;
 
