@@ -16,7 +16,8 @@ Host control reads `batch_count` in the cycle before `batch_taken`, and the reco
 | `mf_reinstall_counts` | fail, one packet of handle 40758 missing | pass |
 | host control unit test, records placed at 12 offsets around the microsecond tick with a hold time of 1 us | fail, 1 gap in 24 records | pass, 137 of 137 checks |
 | CI cases `mf_*`, `remove_reinstall`, `removal_races_churn` | | 8 of 8 pass |
+| every CI case (`make -C tb run SUITE=ci`) | | 38 of 39 pass, `reset_sram_tx` fails on its listed first-cycle probe |
 | release cases `mf_model_agent_removal_meets_walk`, `mf_model_walk_stale_slot` | | 2 of 2 pass |
 | front table unit test | | pass |
 
-The batch sequence itself (`batch_seq`) is still taken a cycle ahead of `batch_taken`. A time-out rewind or an acknowledgement beyond the records sent in that cycle would start the next batch at another sequence, which costs one more time-out but loses no record. No test reaches that window. The release case `mf_model_walk_after_move` and the rest of the CI cases were not run on the fix.
+The batch sequence itself (`batch_seq`) is still taken a cycle ahead of `batch_taken`. A time-out rewind or an acknowledgement beyond the records sent in that cycle would start the next batch at another sequence, which costs one more time-out but loses no record. No test reaches that window. The other release cases were not run on the fix.
