@@ -1,32 +1,14 @@
 #!/bin/bash
-# plants each fault below in a copy of rtl/ and requires the testbench to fail on it
+# plants each fault below in its own copy of rtl/ and requires the testbench to fail on it
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-file=megaflow_engine.sv
+# name|file under rtl/|perl substitution over the whole file
 faults=(
-  "fence ignores busy misses|s/assign fence_mask_next = .*/assign fence_mask_next = '0;/"
-  "parity never checked|s/r2_parity <= (^r1_data\[35:0\]) | (^r1_data\[71:36\]);/r2_parity <= 1'b0;/"
-  "install without a record credit|s/assign fin_install = fin_hit \&\& rec_avail;/assign fin_install = fin_hit;/"
-  "aux read ahead of waiting probe reads|s/assign ir_ready = sr_load \&\& !(|is_read);/assign ir_ready = sr_load;/"
-  "second hit of a consecutive pair misses the first's add at the wrap|s/hits\[j\] == (bump_match\[j\] ? {{(COUNT_W-1){1'b1}}, 1'b0} : {COUNT_W{1'b1}})/hits[j] == {COUNT_W{1'b1}}/"
+  "fence ignores busy misses|megaflow_engine.sv|s/assign fence_mask_next = .*/assign fence_mask_next = '0;/"
+  "parity never checked|megaflow_engine.sv|s/\Qr2_parity <= (^r1_data[35:0]) | (^r1_data[71:36]);\E/r2_parity <= 1'b0;/"
+  "install without a record credit|megaflow_engine.sv|s/\Qassign fin_install = fin_hit && rec_avail;\E/assign fin_install = fin_hit;/"
+  "aux read ahead of waiting probe reads|megaflow_engine.sv|s/\Qassign ir_ready = sr_load && !(|is_read);\E/assign ir_ready = sr_load;/"
+  "second hit of a consecutive pair misses the first's add at the wrap|megaflow_engine.sv|s/\Qhits[j] == (bump_match[j] ? {{(COUNT_W-1){1'b1}}, 1'b0} : {COUNT_W{1'b1}})\E/hits[j] == {COUNT_W{1'b1}}/"
 )
-status=0
-for entry in "${faults[@]}"; do
-  name=${entry%%|*}
-  expr=${entry#*|}
-  copy=$(mktemp -d)
-  cp -r "$root/rtl/." "$copy/"
-  sed -i -e "$expr" "$copy/$file"
-  if cmp -s "$root/rtl/$file" "$copy/$file"; then
-    echo "fault not planted (pattern missing): $name"
-    status=1
-  elif RTL_DIR=$copy WORK_DIR=$root/build/unit/megaflow_engine_fault "$here/run.sh" > "$copy/run.log" 2>&1; then
-    echo "fault not caught: $name"
-    status=1
-  else
-    echo "fault caught: $name ($(grep -m1 -E '^ERROR|^FAIL' "$copy/run.log"))"
-  fi
-  rm -rf "$copy"
-done
-exit $status
+source "$root/tests/unit_faults.sh"
