@@ -416,6 +416,8 @@ module tb_install_manager;
               if (table_ref[h].slot_reads == 0)
                 table_ref[h].first_read = cycle;
               table_ref[h].slot_reads++;
+              if (table_ref[h].slot_reads == 2 && use_delay.exists(h))
+                use_due[h] = cycle + 1 + use_delay[h];
             end
         end
       end
@@ -485,6 +487,9 @@ module tb_install_manager;
 
   megaflow_t table_ref [int];
   logic      keep_used [int];
+  int        use_delay [int];
+  int        aged_reads [int];
+  int        use_due [int];
   int        slot_of [int];
   int        aged [$];
   int        removals_done = 0;
@@ -673,6 +678,8 @@ module tb_install_manager;
         fail($sformatf("handle %0d aged although it was used in every period", age_mf));
       else if (table_ref[age_mf].slot_reads < 2)
         fail($sformatf("handle %0d aged at the first walk read since its install", age_mf));
+      if (table_ref.exists(age_mf))
+        aged_reads[age_mf] = table_ref[age_mf].slot_reads;
       check_removal_end(age_mf, "ageing removal");
       table_ref.delete(age_mf);
       aged.push_back(age_mf);
@@ -732,13 +739,29 @@ module tb_install_manager;
           table_ref[h].bucket_reads++;
   end
 
-  // used-bit sets for the megaflows kept alive
+  // used-bit sets for the megaflows kept alive, and single uses at a chosen
+  // delay after a walk read; the kept ones wait while a single use is near,
+  // so that the single uses all pass the set queues in the same time
   int keep_phase = 0;
   always @(posedge clk) begin
+    int due [$];
+    int near [$];
     ft_used_valid <= 1'b0;
     mf_used_valid <= 1'b0;
     keep_phase <= keep_phase + 1;
-    if (keep_phase % 97 == 0 && keep_used.size() != 0) begin
+    due = use_due.find_index() with (item <= cycle);
+    near = use_due.find_index() with (item <= cycle + 8);
+    if (due.size() != 0) begin
+      ft_used_valid <= 1'b1;
+      ft_used_mf    <= MF_W'(due[0]);
+      use_due.delete(due[0]);
+      // a use that meets another is sent later and left out of the check
+      foreach (due[i])
+        if (i > 0) begin
+          use_due[due[i]]   = cycle + 1;
+          use_delay[due[i]] = -1;
+        end
+    end else if (keep_phase % 97 == 0 && keep_used.size() != 0 && near.size() == 0) begin
       int pick;
       int n;
       pick = int'($urandom % keep_used.size());
@@ -1233,6 +1256,53 @@ module tb_install_manager;
           fail($sformatf("racing removal %0d: status %0d", seqs[i], status));
       end
       $display("racing removals: %0d sent, %0d won by the agent", racing, race_count);
+    end
+
+    // one use each, sent 0 to 23 cycles after the second walk read of the
+    // entry ends, with handles that have the top bit set; the walk must see
+    // every use sent before the latest one it sees, and the delays must
+    // straddle the read of the used bit
+    begin
+      int late [$];
+      int left;
+      int seen_last;
+      int missed_first;
+      for (int i = 0; i < 24; i++) begin
+        int handle;
+        handle = new_handle() | (1 << (MF_W - 1));
+        use_delay[handle] = i;
+        install(3, random_key() & mask3, 24'h100 + 24'(i), handle, ST_OK);
+        late.push_back(handle);
+      end
+      start = cycle;
+      left = late.size();
+      while (left != 0 && cycle - start < 8 * TIME_OUT) begin
+        @(posedge clk);
+        left = 0;
+        foreach (late[i])
+          if (table_ref.exists(late[i]))
+            left++;
+      end
+      if (left != 0)
+        fail($sformatf("%0d of %0d megaflows used once never aged", left, late.size()));
+      seen_last = -1;
+      missed_first = late.size();
+      foreach (late[i])
+        if (use_delay[late[i]] < 0)
+          continue;
+        else if (aged_reads.exists(late[i]) && aged_reads[late[i]] > 2)
+          seen_last = i;
+        else if (missed_first == late.size())
+          missed_first = i;
+      if (seen_last < 0 || missed_first == late.size())
+        fail($sformatf("single uses did not straddle the used-bit read: last seen at delay %0d, first missed at %0d",
+                       seen_last, missed_first));
+      else if (missed_first < seen_last)
+        fail($sformatf("a use %0d cycles after the walk read was missed, one %0d cycles after was seen",
+                       missed_first, seen_last));
+      $display("megaflows used once after a walk read: seen up to a delay of %0d, missed from %0d",
+               seen_last, missed_first);
+      use_delay.delete();
     end
     cfg_sweep_interval = 16'd0;
     idle(30000);
