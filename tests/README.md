@@ -6,6 +6,8 @@
 
 Names given on the command line (`tests/run_unit.sh front_table megaflow_engine.faults`) run only those entries.
 
+A `faults.sh` lists faults as a name, a file under `rtl/` and a Perl substitution, and runs them with `tests/unit_faults.sh`. Each fault is planted in its own copy of `rtl/` under `build/unit/<name>_faults`, and `FAULT_JOBS` copies (3) run at a time, the first being a clean copy. The script fails when the clean copy does not pass, when a substitution changes nothing in the current RTL, when a copy does not build (its run stops before the simulation log exists) and when a planted fault passes. `RTL_SRC` names another tree to copy.
+
 ## Planted faults
 
 `make mutants` plants each active row of `tests/mutants.csv` in its own copy of the tree under `build/mutants/<id>` and runs the catcher that `tests/catchers.csv` gives for the row's file. The stage passes when every active row is caught, at least three rows are caught and one of them is in `constraints/` or `flow/`. A row marked `listed` is still run, and a survivor there is reported as a listed miss with its reason instead of failing the stage.
@@ -55,4 +57,7 @@ The table was drawn with:
 ```
 python3 scripts/mutate.py draw --seed 1 --count 4 rtl/front_table.sv rtl/megaflow_engine.sv rtl/install_manager.sv rtl/egress.sv
 python3 scripts/mutate.py draw --seed 1 --count 1 constraints/pinplan.csv
+python3 scripts/mutate.py draw --seed 2 --count 3 rtl/megaflow_engine/megaflow_fingerprint.sv rtl/install_manager/install_manager_read.sv rtl/install_manager/install_manager_write.sv
+python3 scripts/mutate.py draw --seed 3 --count 2 rtl/megaflow_engine/megaflow_fingerprint.sv rtl/install_manager/install_manager_read.sv rtl/install_manager/install_manager_write.sv
+python3 scripts/mutate.py draw --seed 4 --count 1 rtl/megaflow_engine/megaflow_fingerprint.sv rtl/install_manager/install_manager_read.sv rtl/install_manager/install_manager_write.sv
 ```
