@@ -12,4 +12,7 @@ faults=(
   "entry read not issued again after an SRAM reset|install_manager/install_manager_read.sv|s/if \(!sram_up\) begin\n(\s+)state <= R_ISSUE;/if (1'b0) begin\n\${1}state <= R_ISSUE;/"
 )
 
+# every copy at once: a build takes most of the run, and two rounds came
+# within two minutes of the unit limit on a loaded machine
+FAULT_JOBS=${FAULT_JOBS:-6}
 source "$root/tests/unit_faults.sh"

@@ -12,7 +12,7 @@ if [ -d "$rtl/install_manager" ]; then
 fi
 sources="$sources $rtl/install_manager.sv $here/tb_install_manager.sv"
 mkdir -p "$work"
-verilator --binary --timing -j 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style --top-module tb_install_manager \
+verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module tb_install_manager \
   --Mdir "$work/obj" -o tb "$here/lint.vlt" $sources > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 "$work/obj/tb" +verilator+seed+${SEED:-1} | tee "$work/sim.log"
 grep -q "^PASS" "$work/sim.log"
