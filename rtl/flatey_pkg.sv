@@ -115,13 +115,6 @@ package flatey_pkg;
     return way ? crc[26:16] : crc[10:0];
   endfunction
 
-  function automatic logic [MF_W-1:0] megaflow_slot(input logic [KEY_W-1:0] masked_key,
-                                                   input logic [MF_W-1:0] seed);
-    logic [31:0] crc;
-    crc = key_crc(masked_key);
-    return crc[31:16] ^ seed;
-  endfunction
-
   // megaflow placement
   localparam int BUCKET_W     = 13;
   localparam int BUCKET_SLOTS = 8;
