@@ -598,24 +598,28 @@ module megaflow_engine
   logic [MISSES-1:0] sr_grant;
   miss_t             sr_index;
   logic              sr_pending;
+  logic [MISSES-1:0] sr_held;
 
+  // A probe read in the request register is kept while sram_up is low, and
+  // an empty register is filled from the reads waiting, so the port takes a
+  // read in its first open cycle. A read of the install manager is dropped
+  // instead, because the install manager issues it again.
+  assign sr_held  = (sr_pending && !sr_tag[3]) ? MISSES'(1) << sr_tag[2:0] : '0;
   assign sr_valid = sr_pending && sram_up;
-  assign sr_load  = running && sram_up && (!sr_pending || sr_ready);
+  assign sr_load  = running && (sram_up ? !sr_pending || sr_ready : !sr_pending || sr_tag[3]);
   assign sr_probe = sr_load && (|is_read);
   assign sr_pick  = (|(is_read & sr_mask)) ? lowest(is_read & sr_mask) : lowest(is_read);
   assign sr_grant = sr_pick & {MISSES{sr_probe}};
   assign sr_index = encode(sr_pick);
-  assign ir_ready = sr_load && !(|is_read);
+  assign ir_ready = sr_load && sram_up && !(|is_read);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sr_pending <= 1'b0;
       sr_mask    <= '0;
     end else begin
-      if (!sram_up)
-        sr_pending <= 1'b0;
-      else if (sr_load)
-        sr_pending <= (|is_read) || ir_valid;
+      if (sr_load)
+        sr_pending <= (|is_read) || (ir_valid && sram_up);
       if (sr_probe)
         sr_mask <= above(sr_pick);
     end
@@ -715,7 +719,7 @@ module megaflow_engine
   logic  r3_done;
   logic  r3_hit;
 
-  assign r2_live = r2_valid && is_sent[r2_miss];
+  assign r2_live = r2_valid && is_sent[r2_miss] && !sr_held[r2_miss];
   assign r2_bad  = (|r2_partial) || r2_parity;
   assign r3_done = r2_live && r2_beat == 2'd3;
   assign r3_hit  = !(mismatch_r[r2_miss] || r2_bad);
@@ -835,7 +839,7 @@ module megaflow_engine
     for (int i = 0; i < MISSES; i++) begin
       q_back[i]  = (q_replay || q_skip) && q_miss == miss_t'(i);
       p8_here[i] = p8_valid && p8_miss == miss_t'(i);
-      r3_here[i] = r2_valid && r2_beat == 2'd3 && r2_miss == miss_t'(i);
+      r3_here[i] = r2_valid && r2_beat == 2'd3 && r2_miss == miss_t'(i) && !sr_held[i];
     end
     r3_again = r3_here & {MISSES{!r3_hit}} & next_any;
     r3_over  = r3_here & {MISSES{!r3_hit}} & ~next_any;
@@ -881,13 +885,14 @@ module megaflow_engine
                    | (is_sent & r3_over & ~last_tuple);
       is_issued   <= (is_probe & p0_grant)
                    | (is_issued & ~q_back & ~p8_here);
-      // a response completing as sram_up falls is still good
+      // a response completing as sram_up falls is still good, and a read
+      // still in the request register is not lost
       is_read     <= (is_issued & p8_here & {MISSES{p8_any}})
                    | (is_read & ~sr_grant)
                    | (is_sent & r3_again)
-                   | (is_sent & ~r3_here & {MISSES{!sram_up}});
+                   | (is_sent & ~r3_here & ~sr_held & {MISSES{!sram_up}});
       is_sent     <= (is_read & sr_grant)
-                   | (is_sent & ~r3_here & {MISSES{sram_up}});
+                   | (is_sent & ~r3_here & (sr_held | {MISSES{sram_up}}));
       is_done     <= (accept_grant & {MISSES{none_active}})
                    | (is_issued & p8_here & {MISSES{!p8_any}} & last_tuple)
                    | (is_sent & r3_over & last_tuple)
