@@ -1076,13 +1076,13 @@ module install_manager
             state <= S_MWACK;
         end
 
-        // A moved entry counts as used while a walk runs, because a move can
-        // carry it past the walk, which would otherwise meet it twice and
-        // remove it within one period.
+        // Every move sets the used bit. A move can carry the entry past the
+        // walk's position, and a walk that met it twice would remove it
+        // within one period.
         S_MWACK: begin
           step <= '0;
           if (wr_done) begin
-            act_touch   <= walk_run;
+            act_touch   <= 1'b1;
             fp_we       <= 1'b1;
             fp_wr_slot  <= target;
             fp_wr_field <= {1'b1, move_fp};
@@ -1160,7 +1160,11 @@ module install_manager
             state <= S_WCHECK;
         end
 
-        // used bit of the occupant: clear it, or remove the megaflow
+        // Used bit of the occupant: clear it, or remove the megaflow. The
+        // checks of removal step 1 hold without a look-up, because the entry
+        // read follows the fingerprint read of this step with nothing between,
+        // and only this sequencer writes fingerprints and entries once the
+        // clear pass is over. valid[H] is read after the entry.
         S_WCHECK: begin
           if (step == 4'd1)
             bm_addr <= entry_handle;
