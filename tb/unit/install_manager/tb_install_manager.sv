@@ -672,7 +672,7 @@ module tb_install_manager;
       else if (keep_used.exists(age_mf))
         fail($sformatf("handle %0d aged although it was used in every period", age_mf));
       else if (table_ref[age_mf].slot_reads < 2)
-        fail($sformatf("handle %0d aged at the first walk read since its install", age_mf));
+        fail($sformatf("handle %0d aged at the first walk read since its install or its last move", age_mf));
       check_removal_end(age_mf, "ageing removal");
       table_ref.delete(age_mf);
       aged.push_back(age_mf);
@@ -1048,9 +1048,35 @@ module tb_install_manager;
     check_table("after full");
   endtask
 
+  // one whole walk with no request in progress, after which the walk is off
+  task automatic wait_quiet();
+    int last;
+    last = cycle;
+    while (cycle - last < 2000) begin
+      @(posedge clk);
+      if (fp_rd_valid)
+        last = cycle;
+    end
+  endtask
+
+  task automatic walk_once();
+    int start;
+    wait_quiet();
+    cfg_sweep_interval = 16'd1;
+    cfg_mf_age_passes  = 8'd1;
+    start = cycle;
+    while (!fp_rd_valid && cycle - start < TIME_OUT)
+      @(posedge clk);
+    if (!fp_rd_valid)
+      fail("no walk started");
+    cfg_sweep_interval = 16'd0;
+    wait_quiet();
+  endtask
+
   // relocation chain X -> W -> U: W holds keys of (W, U), X keys of (X, W),
-  // Y keys of (Y, X), and the new key has (X, Y)
-  task automatic test_relocation(input int sram_fault);
+  // Y keys of (Y, X), and the new key has (X, Y); with walk_first a whole
+  // walk clears the used bits of the chain before the relocating install
+  task automatic test_relocation(input int sram_fault, input logic walk_first = 1'b0);
     logic [12:0] u;
     logic [12:0] w;
     logic [12:0] x;
@@ -1084,6 +1110,8 @@ module tb_install_manager;
       install(2, key, 24'(i), new_handle(), ST_OK);
     end
     check_table("before the relocation");
+    if (walk_first)
+      walk_once();
     foreach (table_ref[h])
       slot_before[h] = find_slot(MF_W'(h));
     writes_before = writes;
@@ -1112,10 +1140,13 @@ module tb_install_manager;
     end else begin
       install(2, key, 24'h77, handle, ST_OK);
     end
+    // a move counts as a use, so the walk read after it must not age the entry
     moved = 0;
     foreach (slot_before[h])
-      if (find_slot(MF_W'(h)) != slot_before[h])
+      if (find_slot(MF_W'(h)) != slot_before[h]) begin
         moved++;
+        table_ref[h].slot_reads = 0;
+      end
     if (moved == 0)
       fail("the install into two full buckets moved no entry");
     if (writes - writes_before < moved + 1)
@@ -1238,6 +1269,33 @@ module tb_install_manager;
     idle(30000);
   endtask
 
+  // every move sets the used bit, also with no walk running: entries moved
+  // after a walk cleared their used bits survive the next walk read
+  task automatic test_move_used();
+    int chain [$];
+    int start;
+    int left;
+    test_relocation(0, 1'b1);
+    foreach (table_ref[h])
+      if (table_ref[h].tuple == 2)
+        chain.push_back(h);
+    cfg_sweep_interval = 16'd1;
+    cfg_mf_age_passes  = 8'd1;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      left = 0;
+      foreach (chain[i])
+        if (table_ref.exists(chain[i]))
+          left++;
+    end while (left != 0 && cycle - start < 8 * TIME_OUT);
+    if (left != 0)
+      fail($sformatf("%0d of %0d megaflows of the relocation never aged", left, chain.size()));
+    $display("walk aged the %0d megaflows of the relocation", chain.size());
+    cfg_sweep_interval = 16'd0;
+    wait_quiet();
+  endtask
+
   // an SRAM reset while an install or removal look-up read is outstanding
   task automatic test_lookup_reset();
     logic [12:0]      b1;
@@ -1347,6 +1405,9 @@ module tb_install_manager;
     $display("--- walk");
     test_walk();
     check_table("after the walk");
+    $display("--- moves set the used bit");
+    test_move_used();
+    check_table("after the moves and the walk");
     $display("--- core reset");
     test_core_reset();
 
