@@ -223,7 +223,7 @@ Status codes
      - a megaflow install found its tuple and masked key already installed; the payload names the handle found
    * - 4
      - busy
-     - a megaflow install named a handle quarantined by its removal, a tuple set found megaflows in its tuple, an install or tuple set came during the clear passes, or the flash is still busy
+     - a megaflow install named a handle quarantined by its removal, a tuple set found megaflows in its tuple, or the flash is still busy
    * - 5
      - bad argument
      - the payload is too short or breaks a rule above, or a session open names session 0

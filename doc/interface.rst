@@ -583,7 +583,7 @@ Register write against a reset
    * - request arriving on port 4 while ``rst_core`` is asserted
      - refused by the RX FIFO and lost without a response
    * - request arriving during the clear passes
-     - Executed. An install, removal or tuple set waits until the install manager's clear pass has ended.
+     - Executed. An install, removal or tuple set waits until the clear passes of the install manager and the megaflow engine have ended, and is never refused because of them.
    * - register write that asserts a reset
      - the response is sent before the reset is asserted, except for the core reset, whose answer is the reset notice
    * - port speed or power register written while the port is in reset
