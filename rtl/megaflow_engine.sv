@@ -719,6 +719,8 @@ module megaflow_engine
   logic  r3_done;
   logic  r3_hit;
 
+  // beats for a miss whose read waits in the request register belong to a
+  // read lost when sram_up fell
   assign r2_live = r2_valid && is_sent[r2_miss] && !sr_held[r2_miss];
   assign r2_bad  = (|r2_partial) || r2_parity;
   assign r3_done = r2_live && r2_beat == 2'd3;
