@@ -592,6 +592,7 @@ module megaflow_engine
 
   // sram read requests; every read in flight is lost when sram_up falls
   logic              sr_load;
+  logic              sr_fill;
   logic              sr_probe;
   logic [MISSES-1:0] sr_mask;
   logic [MISSES-1:0] sr_pick;
@@ -606,12 +607,13 @@ module megaflow_engine
   // instead, because the install manager issues it again.
   assign sr_held  = (sr_pending && !sr_tag[3]) ? MISSES'(1) << sr_tag[2:0] : '0;
   assign sr_valid = sr_pending && sram_up;
-  assign sr_load  = running && (sram_up ? !sr_pending || sr_ready : !sr_pending || sr_tag[3]);
-  assign sr_probe = sr_load && (|is_read);
+  assign sr_load  = running && sram_up && (!sr_pending || sr_ready);
+  assign sr_fill  = running && !sram_up && (!sr_pending || sr_tag[3]);
+  assign sr_probe = (sr_load || sr_fill) && (|is_read);
   assign sr_pick  = (|(is_read & sr_mask)) ? lowest(is_read & sr_mask) : lowest(is_read);
   assign sr_grant = sr_pick & {MISSES{sr_probe}};
   assign sr_index = encode(sr_pick);
-  assign ir_ready = sr_load && sram_up && !(|is_read);
+  assign ir_ready = sr_load && !(|is_read);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -619,7 +621,9 @@ module megaflow_engine
       sr_mask    <= '0;
     end else begin
       if (sr_load)
-        sr_pending <= (|is_read) || (ir_valid && sram_up);
+        sr_pending <= (|is_read) || ir_valid;
+      else if (sr_fill)
+        sr_pending <= |is_read;
       if (sr_probe)
         sr_mask <= above(sr_pick);
     end
