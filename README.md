@@ -27,7 +27,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Unit testbenches | 12 of 14 entries pass | `megaflow_engine` does not build against the fingerprint engine and `install_manager.faults` finds two of its fault lines missing (Known issues); `megaflow_table` placed 64,596 megaflows at the first refusal and 65,320 when refusals reached 1 % (seed 1) | `tests/run_unit.sh` at commit f079824 |
 | Planted faults | all caught | 5 of 5 rows | `make mutants` at commit 6a599ca |
 | Protocol models | pass | message model 7.1 M and 3.8 M states, pipeline model 3.5 M states, bypass-off variant fails as required | `make model` at commit 40901ba |
-| Top-level CI cases | pass but for one listed case | 38 of 39, `mf_reinstall_counts` listed; `reset_sram_tx` passes with its first-cycle probe on the SRAM read port | `make -C tb run SUITE=ci` at commit db5fa8a |
+| Top-level CI cases | pass but for one listed case | 38 of 39, `mf_reinstall_counts` listed; `reset_sram_tx` passes with its first-cycle probe on the SRAM read port | `make -C tb run SUITE=ci` at commit 879a871 |
 | Release cases | pass but for one listed case | 10 of 11, `mf_model_walk_after_move` listed; `ageing_megaflow` reported both megaflows aged once, 1.66 and 1.85 ms after the card was ready | `make -C tb run SUITE=release` at commit 5dbcad6 |
 | Latency bar | met in bar_latency and bar_latency_spaced | 1.054 us and 1.054 us against 2 us | release cases at commit 5dbcad6 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
@@ -47,7 +47,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | clk_core 90 MHz | 65.35 MHz in run 02: a path from the front table through the megaflow engine into the arbiter's punt bucket; the arbiter now registers its result ports (commit after run 02), which has not been placed and routed yet |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536: the fill testbench `tb/unit/megaflow_table` (seed 1, commit f079824) placed 64,596 at the first refusal and 65,320 when refusals reached 1 % of installs, and the seeded random walk of Derivations refuses first at 64,231 and holds 65,291 of 65,536 offered |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8 (the first round's 25 took 2.2 ms), four removals of the third round are still unanswered when the case ends and the fourth round is never sent; the later rounds run at other times than the case intends, so whether it reaches the move-sets-used rule is not known |
-| test (ci) | `mf_reinstall_counts` | the counts of one frame of the flow `new` (tp_src 20039, handle 0x9f36) are in neither the records nor the final dump; the case passes on the RTL of commit e557884 and fails from commit a412ad2, whose only RTL change is the reworked install manager (one entry buffer, queued used-bit sets); that change also moves the timing of installs and removals, so the fault may lie in another unit, and the cause is not found yet |
+| test (ci) | `mf_reinstall_counts` | the counts of one frame of the flow `new` (tp_src 20039, handle 0x9f36) are in neither the records nor the final dump; the case passes on the RTL of commit e557884 and fails from commit a412ad2, whose only RTL change is the reworked install manager (one entry buffer, queued used-bit sets), and the used-bit module of commit e557884 put back alone does not make it pass; the rework also moves the timing of installs and removals, so the fault may lie in another unit, and the cause is not found yet |
 | weakness | RX FIFO at a receive reset | found by reading the MAC: a reset of a port's receive side (clock lost, rate change, power-down) flushes its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, are dropped without being counted; only the partial frame is counted as truncated |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
