@@ -1,14 +1,12 @@
 # floorplan for nextpnr-ecp5, run with --pre-place; tile coordinates x 0-126 (left to right), y 0-95 (top to bottom)
 # block RAM rows are at y 22, 46, 70 and 82
+# The MACs had regions beside their banks as well. With them the static
+# placer's final strict legalisation did not end within 40 minutes on the
+# netlists from commit e11bde5 on, and with the SRAM region alone it does,
+# so the MACs are placed freely.
 import re
 
 REGIONS = {
-    # each MAC with its two FIFO block RAMs beside its own bank
-    "mac0": (1, 14, 20, 48, r"u_core\.g_port\[0\]\.u_rgmii_mac\."),
-    "mac1": (1, 48, 20, 76, r"u_core\.g_port\[1\]\.u_rgmii_mac\."),
-    "mac4": (40, 1, 66, 24, r"u_core\.g_port\[4\]\.u_rgmii_mac\."),
-    "mac2": (66, 1, 88, 24, r"u_core\.g_port\[2\]\.u_rgmii_mac\."),
-    "mac3": (88, 1, 110, 24, r"u_core\.g_port\[3\]\.u_rgmii_mac\."),
     # the SRAM controller along the right edge, by banks 2 and 3
     "sram": (106, 12, 125, 86, r"u_core\.u_sram_ctrl\."),
 }
