@@ -158,7 +158,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - The changed plan again said that an install finding its key present becomes a counter update. After H was removed and H2 installed over the same flow, every packet forwarded by H2 was counted into the stale entry and exported under H. Row 17 had already fixed this.
      - medium
      - An install that finds its key under an invalid parent replaces the entry in place and exports the old counts, as in row 17.
-     - ``tb/unit/front_table``: stale parent, the lookup misses and the install replaces in place. Top level: ``mf_reinstall_counts``, counts checked per handle, which failed at a412ad2 and is an open fault. One packet of a new flow, forwarded under the first reinstalled handle, was in no record and not in the final dump.
+     - ``tb/unit/front_table``: stale parent, the lookup misses and the install replaces in place. Top level: ``mf_reinstall_counts``, counts checked per handle. It failed at a412ad2 with one packet of a new flow in no record and not in the final dump. The cause was in host control, not in the tables: the records unit advanced past a batch by one record too many when a record was committed in the cycle before the batch was taken, so that record reached the agent only after the time-out (run 05). With that fixed the case passes at e1742df, and the host control unit testbench places records around the batch boundary.
    * - M4
      - A handle whose last megaflow aged out has its used bit clear. A new megaflow installed under it could be reached by the walk before its second packet and was removed at once, so an active slow flow was punted again and again.
      - medium
@@ -168,7 +168,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - The unit table of the plan kept the estimates and showed neither the bitmap copies, the fingerprint table nor the overrun against 154 block RAMs.
      - low
      - *Specification* gives block RAM figures per unit for the changed placement, 194 of the device's 208, 40 over the estimate.
-     - ``make synth`` at commit f079824: 196 DP16KD. The packing of a full build with the megaflow table has not been run. The last packing report (186 of 208, commit 28a2c65) and run 04 (netlist of commit e648125) predate the fingerprint table, and neither synthesis nor packing has been run at a412ad2.
+     - ``make synth`` and packing at commit a412ad2: 196 of 208 DP16KD, 53,303 logic cells. *Specification* now gives the built figures per unit.
    * - 27
      - A megaflow installed in bucket 1 during a walk had its used bit cleared as the walk passed. The next install moved it to bucket 2, which the walk had not reached, and the walk found its used bit clear and removed it within one pass of its install.
      - medium

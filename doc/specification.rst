@@ -42,14 +42,14 @@ RGMII MAC                      5      10,000      10                10 (RX and T
 Ingress, arbiter and fabric    5      7,000       10                10 (4 KB ingress buffer per port)
 Front table                    1      5,500       80                88 (64 key, 16 counter, two 4-RAM bitmap copies)
 Megaflow engine                1      6,500       8                 32 (fingerprint table)
-Install and ageing manager     1      3,000       4                 13 (bitmaps, removal queue, relocation path)
+Install and ageing manager     1      3,000       4                 15 (bitmaps, removal queue, relocation path and marks)
 SRAM controller                1      1,500       2                 0 (FIFOs in distributed RAM)
 Egress                         5      9,000       30                30 (12 KB output queue per port)
 Host control and supervisor    1      4,000       10                11 (records, receive, transmit, statistics)
-Total                                 46,500      154               194 of the device's 208 (planned)
+Total                                 46,500      154               196 of the device's 208
 =============================  =====  ==========  ================  =====================================================
 
-The plan uses 40 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The figures in this table are the plan until a build of the changed placement replaces them, and the LUT budget stands as given until per-unit synthesis figures replace it.
+The card uses 42 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2. Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
 
 Clocks
 ------
