@@ -36,9 +36,9 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
 | Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1804 ns latency sum against 2 us | `make derive` |
 | Synthesis and packing | fits | 37,729 LUT4, 32,645 flip-flops, 196 of 208 DP16KD; 53,303 logic cells and 141 I/O after packing | `make synth` and `make pack` at commit a412ad2 |
-| Timing | not met | TIMING_FIGURE | TIMING_FROM |
+| Timing | not met | clk_core 77.39 MHz on seed 4 and 74.47 MHz on seed 2 against 90; every other clock met; no hold violation; every crossing within its bound on seed 2, two over on seed 4 (clk_core to clk_ref 8.30 ns against 8, clk_tx to clk_tx90 5.84 ns against 5.5) | run 07, netlist of commit a412ad2 |
 | Core units alone | 8 of 8 meet 120 MHz | lookup arbiter 130.28 MHz after its fix, host control 121.27 and 125.05 MHz on seeds 2 and 1, megaflow engine 131.46 MHz and install manager 152.70 MHz after the bucketed table | run 03, `make ooc` at commits 1d6a9cd, de62140 and a412ad2 |
-| Four seeds on one netlist | SEEDS_STATE | SEEDS_FIGURE | SEEDS_FROM |
+| Four seeds on one netlist | not met | seeds 2 and 4 routed and miss clk_core; seeds 1 and 3 had not finished routing after 83 and 71 minutes when the session ended; no bitstream of seed 1 | run 07 |
 
 ## Known issues
 
@@ -46,7 +46,8 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| target | clk_core 90 MHz | CLK_CORE_REASON |
+| target | clk_core 90 MHz | best 77.39 MHz (run 07, seed 4) after three attempts, each removing the path that failed before it (runs 02, 04 and 07); both routed seeds now fail in port 4's ingress, where the request decision from the parser's address compare selects the length limit that gates the buffer write (13.4 ns, 10.7 of it routing); registering that flag, and the port-level paths that run 03 lists (`fab_rd_sink`, `snk_room`), are the next steps; every clk_core unit meets 120 MHz alone (run 03) |
+| target | crossing bounds | on seed 4 of run 07, clk_core to clk_ref (register bridge) is 8.30 ns against 8 ns and clk_tx to clk_tx90 (TXC output register) 5.84 ns against 5.5 ns, after the MAC floorplan regions were dropped because the static placer's strict legalisation stalled with them |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536: the fill testbench `tb/unit/megaflow_table` (seed 1, commit e1742df) placed 64,711 at the first refusal and 65,330 when refusals reached 1 % of installs, and the seeded random walk of Derivations refuses first at 64,231 and holds 65,291 of 65,536 offered; two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and the move limit of 256 stops the fill earlier |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
 | weakness | RX FIFO at a receive reset | found by reading the MAC: a reset of a port's receive side (clock lost, rate change, power-down) flushes its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, are dropped without being counted; only the partial frame is counted as truncated |
@@ -59,6 +60,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | LUT estimate | the megaflow engine (10,516 logic cells alone against 6,500), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
 | target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| target | routing time | router1 takes about an hour a seed on this design and router2 diverged on two seeds, a sign of congestion around the front table and the 242-bit key paths |
+| target | routing time | router1 takes 53 to 66 minutes a seed on this design where it finishes, and seeds 1 and 3 of run 07 had not finished after 83 and 71 minutes; router2 diverged on two seeds earlier; a sign of congestion around the front table and the 242-bit key paths |
 | check | partner clock offsets | the release runs do not report drops against partners faster and slower than the card, because the harness does not count frames that a faster partner cannot deliver (Derivations, link partner clock tolerance) |
 | check | netlist smoke test | the smoke test on the synthesized netlist is not built; `make release` runs `make -C tb netlist`, which does not exist, so that step fails |
