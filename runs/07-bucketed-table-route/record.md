@@ -2,7 +2,7 @@
 
 The netlist of commit a412ad2 (the bucketed megaflow table merged, the lookup arbiter's registered choice of port, the arbiter's precomputed token counts and the host-control record distances of run 03) was placed and routed on seeds 1 to 4 side by side, with the static placer, router1 and no allow-fail option. With the floorplan of run 02 the static placer's final strict legalisation had not ended after 40 minutes on any seed, here and already on the netlist of commit e11bde5. A diagnostic run with the MAC regions alone stalled the same way, and runs with the SRAM controller's region alone or with no region passed it in minutes, so the MACs are now placed freely (commit ce8c729). The four seeds below use that floorplan.
 
-Seeds 2 and 4 finished. clk_core reached 74.47 and 77.39 MHz against 90, the best figures so far (run 04: 71.36). Every other clock meets its target on both seeds, the RX clocks between 132.52 and 155.57 MHz without their regions. No hold violation is reported. On seed 2 every crossing is within its bound. On seed 4 two are not: clk_core to clk_ref at 8.30 ns against 8 ns (the register bridge handshake) and clk_tx to clk_tx90 at 5.84 ns against 5.5 ns (the TXC output register), both longer now that the MACs are not kept beside their banks. Seeds 1 and 3 were still routing at the end of the session, with about 23,000 and 37,000 arcs left after 83 and 71 minutes, and have no result.
+Seeds 2 and 4 finished. clk_core reached 74.47 and 77.39 MHz against 90, the best figures so far (run 04: 71.36). Every other clock meets its target on both seeds, the RX clocks between 132.52 and 155.57 MHz without their regions. No hold violation is reported. On seed 2 every crossing is within its bound. On seed 4 two are not: clk_core to clk_ref at 8.30 ns against 8 ns (the register bridge handshake) and clk_tx to clk_tx90 at 5.84 ns against 5.5 ns (the TXC output register), both longer now that the MACs are not kept beside their banks. Seeds 1 and 3 were stopped while still routing, with about 23,000 and 37,000 arcs left after 83 and 71 minutes, and have no result.
 
 | Clock | Target MHz | Run 04 seed 1 | Seed 2 | Seed 4 |
 |---|---|---|---|---|
