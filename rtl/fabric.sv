@@ -46,7 +46,7 @@ module fabric
   logic [N-1:0] older_next [N];
   logic [N-1:0] beats [N];
   logic [N-1:0] turn_mask;
-  logic [N-1:0] settle [2];
+  logic [N-1:0] settle [3];
   logic [N-1:0] held;
 
   // The choice takes three registered stages. Stage one registers the pairs
@@ -56,10 +56,11 @@ module fabric
   // next grant is made in the last cycle of a cell, so cells follow each
   // other on the bus without an idle cycle.
   //
-  // The request of a sink describes the state of two cycles ago, so a sink
-  // is held out of stage three while its cell is read and for three cycles
-  // after the last word, until stage two has seen its source's fields valid
-  // again. Other sinks, on the same source or not, are not held.
+  // The request of a sink describes the state of two cycles ago, and a
+  // source registers the read and its fields, so a sink is held out of stage
+  // three while its cell is read and for four cycles after the last word,
+  // until stage two has seen its source's fields valid again. Other sinks,
+  // on the same source or not, are not held.
   //
   // Sinks rather than sources take turns. With turns over sources a sink that
   // shares its source with another urgent sink gets only half a share, and a
@@ -238,6 +239,7 @@ module fabric
       turn_mask   <= '1;
       settle[0]   <= '0;
       settle[1]   <= '0;
+      settle[2]   <= '0;
       held        <= '0;
       for (int d = 0; d < N; d++) begin
         older[d] <= N'((1 << N) - (2 << d));
@@ -246,10 +248,11 @@ module fabric
       for (int s = 0; s < N; s++)
         owned[s] <= '0;
     end else begin
-      // held while read and for three cycles after the last read
+      // held while read and for four cycles after the last read
       settle[0] <= last_read ? cur_snk_hot : '0;
       settle[1] <= settle[0];
-      held      <= g_snk_taken | (cur_valid ? cur_snk_hot : '0) | settle[0] | settle[1];
+      settle[2] <= settle[1];
+      held      <= g_snk_taken | (cur_valid ? cur_snk_hot : '0) | settle[0] | settle[1] | settle[2];
 
       // the fields of an empty grant are zero
       if (decide) begin
@@ -284,35 +287,42 @@ module fabric
     end
   end
 
-  // data returns two cycles after the read
-  logic [1:0]       pipe_valid;
-  logic [1:0][2:0]  pipe_src;
-  logic [1:0][2:0]  pipe_snk;
-  logic [1:0]       pipe_sof;
-  logic [1:0]       pipe_last;
+  // Data returns three cycles after the read and is registered on arrival,
+  // so the selected word leaves four cycles after the read.
+  localparam int PIPE = 4;
+
+  logic [PIPE-1:0]           pipe_valid;
+  logic [PIPE-1:0][2:0]      pipe_src;
+  logic [PIPE-1:0][2:0]      pipe_snk;
+  logic [PIPE-1:0]           pipe_sof;
+  logic [PIPE-1:0]           pipe_last;
+  logic [N-1:0][63:0]        data_in;
+  logic [N-1:0][3:0]         nbytes_in;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pipe_valid <= '0;
       snk_valid  <= '0;
     end else begin
-      pipe_valid <= {pipe_valid[0], cur_valid};
+      pipe_valid <= {pipe_valid[PIPE-2:0], cur_valid};
       snk_valid  <= '0;
-      if (pipe_valid[1])
-        snk_valid[pipe_snk[1]] <= 1'b1;
+      if (pipe_valid[PIPE-1])
+        snk_valid[pipe_snk[PIPE-1]] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_src  <= {pipe_src[0], cur_src};
-    pipe_snk  <= {pipe_snk[0], cur_snk};
-    pipe_sof  <= {pipe_sof[0], cur_sof};
-    pipe_last <= {pipe_last[0], cur_end && cur_left == 4'd1};
-    snk_data   <= src_data[64*pipe_src[1] +: 64];
-    snk_nbytes <= src_nbytes[4*pipe_src[1] +: 4];
-    snk_sof    <= pipe_sof[1];
-    snk_last   <= pipe_last[1];
-    snk_src    <= pipe_src[1];
+    data_in    <= src_data;
+    nbytes_in  <= src_nbytes;
+    pipe_src   <= {pipe_src[PIPE-2:0], cur_src};
+    pipe_snk   <= {pipe_snk[PIPE-2:0], cur_snk};
+    pipe_sof   <= {pipe_sof[PIPE-2:0], cur_sof};
+    pipe_last  <= {pipe_last[PIPE-2:0], cur_end && cur_left == 4'd1};
+    snk_data   <= data_in[pipe_src[PIPE-1]];
+    snk_nbytes <= nbytes_in[pipe_src[PIPE-1]];
+    snk_sof    <= pipe_sof[PIPE-1];
+    snk_last   <= pipe_last[PIPE-1];
+    snk_src    <= pipe_src[PIPE-1];
   end
 
   // src_last is carried by the sources for their own use, the fabric ends a

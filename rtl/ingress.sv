@@ -89,6 +89,15 @@ module ingress
   logic [19:0]     mega_mem [RING];
   logic [11:0]     header_mem [RING];
 
+  // receive queue head
+  logic        in_valid;
+  logic [63:0] in_data;
+  logic        in_last;
+  logic [3:0]  in_nbytes;
+  logic [1:0]  in_status;
+  logic        in_lost;
+  logic [47:0] card_mac;
+
   // receive side
   logic        in_frame;
   logic        frame_drop;
@@ -96,15 +105,20 @@ module ingress
   logic [8:0]  frame_base;
   logic [8:0]  write_addr;
   logic [7:0]  frame_words;
-  logic        word_take;
   logic        word_first;
   logic        too_long;
+  logic        words_two;
+  logic        words_max;
+  logic        words_agent;
+  logic [7:0]  words_next;
   logic [8:0]  word_addr;
   logic [8:0]  used;
   logic        room_ok;
   logic        room_q;
-  logic        just_ended;
   logic        drop_now;
+  logic        ready_q;
+  logic        just_ended;
+  logic        word_take;
   logic        write_en;
   logic [LEN_W-1:0] frame_len;
   logic        frame_good;
@@ -118,40 +132,106 @@ module ingress
   logic        request;
   logic        late_drop;
 
-  logic        ready_q;
   logic        key_arm;
   logic        key_pend;
   tag_t        pend_tag;
   logic [LEN_W-1:0] pend_len;
   logic [KEY_W-1:0] parsed_key;
   logic        parsed_control;
+  logic        alloc;
 
-  // rx_ready drops for one cycle after every frame, so the registered room
-  // check has seen the new frame base before the next frame starts. While a
-  // key waits and the next is pending, the port holds rx_ready low, except
-  // during the clear passes, when the arbiter takes no key for 64K cycles.
-  // Frames are then taken and dropped as buffer full, because the RX FIFO
-  // would overflow behind a stalled port long before the passes end.
+  // Words from the RX FIFO land in a register and then a queue of four, so
+  // the handshake inputs meet one LUT before any flop. rx_ready is a flop
+  // that asks for a word only while the queue keeps two entries free after
+  // the landed word.
+  localparam int INQ = 4;
+
+  logic                 land_valid;
+  logic [71:0]          land_word;
+  logic [INQ-1:0]       inq_wr_hot;
+  logic [INQ-1:0]       inq_rd_hot;
+  logic                 inq_wr_lap;
+  logic                 inq_rd_lap;
+  logic [INQ-1:0][71:0] inq_word;
+  logic [1:0]           inq_wr_index;
+  logic [1:0]           inq_rd_index;
+  logic [2:0]           inq_count;
+  logic                 inq_push;
+
+  assign inq_push = land_valid;
+
+  always_comb begin
+    inq_wr_index = '0;
+    inq_rd_index = '0;
+    for (int i = 0; i < INQ; i++) begin
+      if (inq_wr_hot[i])
+        inq_wr_index = inq_wr_index | 2'(i);
+      if (inq_rd_hot[i])
+        inq_rd_index = inq_rd_index | 2'(i);
+    end
+    inq_count = {inq_wr_lap, inq_wr_index} - {inq_rd_lap, inq_rd_index};
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      inq_wr_hot <= INQ'(1);
+      inq_wr_lap <= 1'b0;
+      inq_rd_hot <= INQ'(1);
+      inq_rd_lap <= 1'b0;
+      land_valid <= 1'b0;
+      rx_ready   <= 1'b0;
+    end else begin
+      land_valid <= rx_valid && rx_ready;
+      if (inq_push)
+        inq_wr_hot <= {inq_wr_hot[INQ-2:0], inq_wr_hot[INQ-1]};
+      if (inq_push && inq_wr_hot[INQ-1])
+        inq_wr_lap <= !inq_wr_lap;
+      if (word_take)
+        inq_rd_hot <= {inq_rd_hot[INQ-2:0], inq_rd_hot[INQ-1]};
+      if (word_take && inq_rd_hot[INQ-1])
+        inq_rd_lap <= !inq_rd_lap;
+      rx_ready <= inq_count + 3'(land_valid) - 3'(word_take) <= 3'(INQ - 2);
+    end
+
+  always_ff @(posedge clk) begin
+    land_word <= {rx_last, rx_nbytes, rx_status, rx_lost, rx_data};
+    for (int i = 0; i < INQ; i++)
+      if (inq_push && inq_wr_hot[i])
+        inq_word[i] <= land_word;
+    card_mac <= cfg_card_mac;
+  end
+
+  assign in_valid = inq_count != 3'd0;
+  assign {in_last, in_nbytes, in_status, in_lost, in_data} = inq_word[inq_rd_index];
+
+  // A word is taken no sooner than the second cycle after a last word, so
+  // the registered room check has seen the new frame base before the next
+  // frame starts. While a key waits and the next is pending, the port holds
+  // its queue, except during the clear passes, when the arbiter takes no
+  // key for 64K cycles. Frames are then taken and dropped as buffer full,
+  // because the RX FIFO would overflow behind a stalled port long before the
+  // passes end.
   assign keys_full  = key_pend && key_valid;
-  assign rx_ready   = ready_q && !just_ended && !(keys_full && open_q);
-  assign word_take  = rx_valid && rx_ready;
-  assign frame_take = word_take && !rx_lost;
+  assign word_take  = in_valid && ready_q && !just_ended && !(keys_full && open_q);
+  assign frame_take = word_take && !in_lost;
   assign word_first = !in_frame;
   assign used       = frame_base - start_mem[head_tag];
   assign room_ok    = (ring_count == '0 || used <= 9'(512 - MAX_WORDS - 1)) && ring_count < (RING_W+1)'(RING);
   assign drop_now   = word_first ? !room_q || keys_full : frame_drop || late_drop;
   assign word_addr  = word_first ? frame_base + 9'd1 : write_addr;
-  assign too_long   = !word_first && (frame_long || frame_words >= (request ? 8'(AGENT_WORDS - 1) : 8'(MAX_WORDS - 1)));
   assign write_en   = frame_take && !drop_now && !too_long;
-  assign frame_len  = {frame_words, 3'b000} + LEN_W'(rx_nbytes);
-  assign frame_good = rx_status == 2'd0 && !too_long && !oversize;
+  assign frame_len  = {frame_words, 3'b000} + LEN_W'(in_nbytes);
+  assign frame_good = in_status == 2'd0 && !too_long && !oversize;
+  assign words_next = word_first ? 8'd1 : frame_words + 8'd1;
 
-  // The parser flags a request from the third word on, so a request on the
-  // agent link that started with room for an ordinary frame only is dropped
-  // there, before it can outgrow that room. Other frames on the agent link
-  // keep the limit of every port.
+  // The parser flags a request from the third word on, from registered
+  // compares, so a request on the agent link that started with room for an
+  // ordinary frame only is dropped there, before it can outgrow that room.
+  // Other frames on the agent link keep the limit of every port. The limits
+  // are flags kept with the word count, so the write enable sees no compare.
+  assign too_long      = !word_first && (frame_long || (parsed_control ? words_agent : words_max));
   assign room_agent_ok = ring_count == '0 || used <= 9'(512 - AGENT_WORDS - 1);
-  assign request       = PORT == HOST_PORT && !word_first && frame_words >= 8'd2 && parsed_control;
+  assign request       = PORT == HOST_PORT && !word_first && words_two && parsed_control;
   assign late_drop     = request && !frame_room_agent;
   assign oversize      = PORT == HOST_PORT && !request && frame_len > LEN_W'(FRAME_MAX_LEN);
 
@@ -159,11 +239,11 @@ module ingress
   ingress_parser #(.PORT(PORT)) parser (
     .clk         (clk),
     .word_valid  (frame_take && !drop_now),
-    .word_data   (rx_data),
+    .word_data   (in_data),
     .word_first  (word_first),
-    .word_last   (rx_last),
-    .word_nbytes (rx_nbytes),
-    .card_mac    (cfg_card_mac),
+    .word_last   (in_last),
+    .word_nbytes (in_nbytes),
+    .card_mac    (card_mac),
     .key         (parsed_key),
     .control     (parsed_control)
   );
@@ -175,20 +255,19 @@ module ingress
 
   always_ff @(posedge clk) begin
     if (write_en)
-      buffer[word_addr] <= rx_data;
+      buffer[word_addr] <= in_data;
     read_word <= buffer[read_addr];
   end
 
-  logic alloc;
-  assign alloc = frame_take && rx_last && !drop_now && frame_good;
+  assign alloc = frame_take && in_last && !drop_now && frame_good;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ready_q     <= 1'b0;
       open_q      <= 1'b0;
       room_q      <= 1'b0;
       room_agent_q     <= 1'b0;
       frame_room_agent <= 1'b0;
+      ready_q     <= 1'b0;
       just_ended  <= 1'b0;
       in_frame    <= 1'b0;
       frame_drop  <= 1'b0;
@@ -196,6 +275,9 @@ module ingress
       frame_base  <= '0;
       write_addr  <= '0;
       frame_words <= '0;
+      words_two   <= 1'b0;
+      words_max   <= 1'b0;
+      words_agent <= 1'b0;
       alloc_ptr   <= '0;
       key_arm     <= 1'b0;
       key_pend    <= 1'b0;
@@ -207,14 +289,17 @@ module ingress
     end else begin
       ready_q    <= 1'b1;
       open_q     <= lookup_open;
+      just_ended <= frame_take && in_last;
       room_q     <= room_ok;
       room_agent_q <= room_agent_ok;
-      just_ended <= frame_take && rx_last;
 
       if (frame_take) begin
-        in_frame    <= !rx_last;
+        in_frame    <= !in_last;
         write_addr  <= word_addr + 9'd1;
-        frame_words <= word_first ? 8'd1 : frame_words + 8'd1;
+        frame_words <= words_next;
+        words_two   <= words_next >= 8'd2;
+        words_max   <= words_next >= 8'(MAX_WORDS - 1);
+        words_agent <= words_next >= 8'(AGENT_WORDS - 1);
         if (word_first) begin
           frame_drop       <= !room_q || keys_full;
           frame_room_agent <= room_agent_q;
@@ -261,16 +346,39 @@ module ingress
       info_mem[alloc_ptr[RING_W-1:0]]  <= {frame_base, frame_len};
     end
 
-  // results
+  // results, registered on arrival
+  logic        front_valid;
+  tag_t        front_tag;
+  logic [26:0] front_word;
+  logic        mega_valid;
+  tag_t        mega_tag;
+  logic [19:0] mega_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      front_valid <= 1'b0;
+      mega_valid  <= 1'b0;
+    end else begin
+      front_valid <= fres_valid;
+      mega_valid  <= mres_valid;
+    end
+
   always_ff @(posedge clk) begin
-    if (fres_valid)
-      front_mem[fres_tag[RING_W-1:0]] <= {fres_hash, fres_kind == RES_FORWARD,
-                                          fres_action[A_RW_PROF +: 8], fres_action[A_RW_EN],
-                                          fres_action[A_PUNT], fres_action[A_PORTS +: 5]};
-    if (mres_valid)
-      mega_mem[mres_tag[RING_W-1:0]] <= {mres_kind, mres_reason,
-                                         mres_action[A_RW_PROF +: 8], mres_action[A_RW_EN],
-                                         mres_action[A_PUNT], mres_action[A_PORTS +: 5]};
+    front_tag  <= fres_tag[RING_W-1:0];
+    front_word <= {fres_hash, fres_kind == RES_FORWARD,
+                   fres_action[A_RW_PROF +: 8], fres_action[A_RW_EN],
+                   fres_action[A_PUNT], fres_action[A_PORTS +: 5]};
+    mega_tag   <= mres_tag[RING_W-1:0];
+    mega_word  <= {mres_kind, mres_reason,
+                   mres_action[A_RW_PROF +: 8], mres_action[A_RW_EN],
+                   mres_action[A_PUNT], mres_action[A_PORTS +: 5]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_valid)
+      front_mem[front_tag] <= front_word;
+    if (mega_valid)
+      mega_mem[mega_tag] <= mega_word;
   end
 
   // frames whose result waits, or that wait behind one of the same hash
@@ -394,7 +502,7 @@ module ingress
     end
 
   assign cand_control   = control_snap;
-  assign cand_mega      = mega_snap || mega_late || (mres_valid && mres_tag[RING_W-1:0] == cand_tag);
+  assign cand_mega      = mega_snap || mega_late || (mega_valid && mega_tag == cand_tag);
 
   always_comb begin
     cand_final   = cand_control || cand_front_fwd || mega_snap;
@@ -481,11 +589,11 @@ module ingress
   always_comb begin
     stat_next     = '0;
     stat_len_next = '0;
-    if (word_take && rx_last) begin
-      if (rx_lost || drop_now)
+    if (word_take && in_last) begin
+      if (in_lost || drop_now)
         stat_next[4] = 1'b1;
-      else if (rx_status != 2'd0)
-        stat_next[{1'b0, rx_status}] = 1'b1;
+      else if (in_status != 2'd0)
+        stat_next[{1'b0, in_status}] = 1'b1;
       else if (too_long || oversize)
         stat_next[2] = 1'b1;
       else begin
@@ -537,12 +645,12 @@ module ingress
         mega_done[alloc_ptr[RING_W-1:0]]     <= 1'b0;
         released[alloc_ptr[RING_W-1:0]]      <= 1'b0;
       end
-      if (fres_valid)
-        front_done[fres_tag[RING_W-1:0]] <= 1'b1;
-      if (mres_valid)
-        mega_done[mres_tag[RING_W-1:0]] <= 1'b1;
+      if (front_valid)
+        front_done[front_tag] <= 1'b1;
+      if (mega_valid)
+        mega_done[mega_tag] <= 1'b1;
       for (int i = 0; i < SIDE; i++)
-        if (mres_valid && side_valid[i] && side_tag[i] == mres_tag[RING_W-1:0])
+        if (mega_valid && side_valid[i] && side_tag[i] == mega_tag)
           side_final[i] <= 1'b1;
 
       if (reclaim)
@@ -550,7 +658,7 @@ module ingress
       ring_count <= ring_count + (RING_W+1)'(alloc) - (RING_W+1)'(reclaim);
 
       phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
-      if (phase != 2'd0 && mres_valid && mres_tag[RING_W-1:0] == cand_tag)
+      if (phase != 2'd0 && mega_valid && mega_tag == cand_tag)
         mega_late <= 1'b1;
       if (phase == 2'd0) begin
         mega_late  <= 1'b0;
@@ -607,12 +715,17 @@ module ingress
   logic [13:0]      head_word [8];
   logic [LEN_W-1:0] head_len [8];
 
-  always_comb
-    for (int d = 0; d < 6; d++) begin
-      src_head[d]             = head_valid[d];
-      src_cell_words[4*d +: 4] = head_left[d] >= 8'd10 ? 4'd8 : head_left[d][3:0];
-      src_cell_last[d]        = head_left[d] <= 8'd9;
-    end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      src_head       <= '0;
+      src_cell_words <= '0;
+      src_cell_last  <= '0;
+    end else
+      for (int d = 0; d < 6; d++) begin
+        src_head[d]              <= head_valid[d];
+        src_cell_words[4*d +: 4] <= head_left[d] >= 8'd10 ? 4'd8 : head_left[d][3:0];
+        src_cell_last[d]         <= head_left[d] <= 8'd9;
+      end
 
   // head loader, two stages
   logic [5:0]  load_busy;
@@ -658,11 +771,20 @@ module ingress
   assign load_header = header_mem[load_tag];
   assign load_words  = 8'd1 + 8'(load_info[LEN_W-1:3]) + 8'(load_info[2:0] != 3'd0);
 
-  // fabric reads
+  // fabric reads, registered on arrival
+  logic       rd_valid;
   logic [2:0] rd_sink;
   logic       rd_last;
 
-  assign rd_sink   = fab_rd_sink;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      rd_valid <= 1'b0;
+    else
+      rd_valid <= fab_rd;
+
+  always_ff @(posedge clk)
+    rd_sink <= fab_rd_sink;
+
   assign read_addr = head_addr[rd_sink];
   assign rd_last   = head_left[rd_sink] == 8'd1;
 
@@ -706,7 +828,7 @@ module ingress
 
       if (!do_release)
         copy_done <= 1'b0;
-      if (fab_rd) begin
+      if (rd_valid) begin
         head_first[rd_sink] <= 1'b0;
         if (rd_last) begin
           head_valid[rd_sink] <= 1'b0;
@@ -729,13 +851,13 @@ module ingress
       head_word[load_sink]  <= {load_sink == 3'(CTRL_NODE), load_header[8:1], load_header[0],
                                 load_punt ? load_header[11:9] : 3'd0, load_punt};
     end
-    if (fab_rd) begin
+    if (rd_valid) begin
       head_addr[rd_sink] <= head_addr[rd_sink] + 9'd1;
       head_left[rd_sink] <= head_left[rd_sink] - 8'd1;
     end
   end
 
-  // read data, two cycles after the request
+  // read data, three cycles after the fabric's read
   logic        rd_header;
   logic [63:0] header_q;
   logic        last_q;

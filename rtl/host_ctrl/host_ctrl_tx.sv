@@ -173,6 +173,18 @@ module host_ctrl_tx
   logic       last_read;
   logic [3:0] last_bytes;
   logic       read_fire;
+  logic       rd_valid;
+  logic [2:0] rd_sink;
+
+  // fabric reads, registered on arrival
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      rd_valid <= 1'b0;
+    else
+      rd_valid <= fab_rd;
+
+  always_ff @(posedge clk)
+    rd_sink <= fab_rd_sink;
 
   always_comb begin
     sink = 3'd0;
@@ -181,19 +193,24 @@ module host_ctrl_tx
     sink_bit   = 6'(1) << sink;
     last_read  = remaining == 8'd1;
     last_bytes = slot_len[send_slot][2:0] == 3'd0 ? 4'd8 : {1'b0, slot_len[send_slot][2:0]};
-    read_fire  = fab_rd && loaded && fab_rd_sink == sink;
+    read_fire  = rd_valid && loaded && rd_sink == sink;
   end
 
-  always_comb begin
-    src_head       = '0;
-    src_cell_words = '0;
-    src_cell_last  = '0;
-    if (loaded) begin
-      src_head                = sink_bit;
-      src_cell_words[4*sink +: 4] = remaining > 8'd8 ? 4'd8 : remaining[3:0];
-      src_cell_last[sink]     = remaining <= 8'd8;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      src_head       <= '0;
+      src_cell_words <= '0;
+      src_cell_last  <= '0;
+    end else begin
+      src_head       <= '0;
+      src_cell_words <= '0;
+      src_cell_last  <= '0;
+      if (loaded) begin
+        src_head                    <= sink_bit;
+        src_cell_words[4*sink +: 4] <= remaining > 8'd8 ? 4'd8 : remaining[3:0];
+        src_cell_last[sink]         <= remaining <= 8'd8;
+      end
     end
-  end
 
   // a slot committed with no sink is dropped
   logic empty_slot;
@@ -233,7 +250,7 @@ module host_ctrl_tx
     end
   end
 
-  // read data two cycles after fab_rd
+  // read data three cycles after fab_rd
   logic       last_1;
   logic [3:0] bytes_1;
 

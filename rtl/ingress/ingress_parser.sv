@@ -224,6 +224,22 @@ module ingress_parser
     key[K_TP_DST +: 16]      = tp_dst;
   end
 
-  assign control = PORT == HOST_PORT && outer_type == 16'h88b5 && dl_dst == card_mac;
+  // control frame flags
+  // Both compares are registered, so the request flag that selects the
+  // length limit comes straight from flops. The address compare settles a
+  // cycle after the first word and the type flag with the second, both ahead
+  // of the third word, and the type flag stays clear for shorter frames.
+  logic dst_match;
+  logic type_match;
+
+  always_ff @(posedge clk) begin
+    dst_match <= dl_dst == card_mac;
+    if (word_valid && index == 4'd0)
+      type_match <= 1'b0;
+    else if (word_valid && index == 4'd1)
+      type_match <= {word_data[39:32], word_data[47:40]} == 16'h88b5;
+  end
+
+  assign control = PORT == HOST_PORT && dst_match && type_match;
 
 endmodule

@@ -53,11 +53,12 @@ module tb_fabric;
   bit short_cells = 0;
   // the last nine words of a frame go as one cell, as the ingress sends them
   bit merge_tail = 1;
-  bit cool [N][N];
-  int pipe_src_valid [N][2];
-  logic [63:0] pipe_word [N][2];
-  logic pipe_lastw [N][2];
-  logic [3:0] pipe_nb [N][2];
+  // cycles for which a sink's fields stay stale after its cell
+  int cool [N][N];
+  int pipe_src_valid [N][3];
+  logic [63:0] pipe_word [N][3];
+  logic pipe_lastw [N][3];
+  logic [3:0] pipe_nb [N][3];
   // statistics
   int words_moved = 0, cells = 0, read_cycles = 0;
   int head_since [N][N];  // cell count when a frame for an idle sink appeared at the head
@@ -84,9 +85,9 @@ module tb_fabric;
     for (int s = 0; s < N; s++) begin
       for (int d = 0; d < N; d++) begin
         int left;
-        if (cool[s][d]) begin
-          // stale fields for the sink in the cycle after its cell, as the
-          // contract allows
+        if (cool[s][d] > 0) begin
+          // stale fields for the sink in the two cycles after its cell, as
+          // the contract allows
           src_head[6*s + d] = $urandom_range(0, 1);
           src_cell_words[24*s + 4*d +: 4] = 4'($urandom_range(0, 15));
           src_cell_last[6*s + d] = $urandom_range(0, 1);
@@ -101,15 +102,19 @@ module tb_fabric;
           src_cell_last[6*s + d] = 0;
         end
       end
-      src_data[64*s +: 64] = pipe_src_valid[s][1] ? pipe_word[s][1] : 64'hx;
-      src_last[s] = pipe_lastw[s][1];
-      src_nbytes[4*s +: 4] = pipe_nb[s][1];
+      src_data[64*s +: 64] = pipe_src_valid[s][2] ? pipe_word[s][2] : 64'hx;
+      src_last[s] = pipe_lastw[s][2];
+      src_nbytes[4*s +: 4] = pipe_nb[s][2];
     end
   endtask
 
   // react to reads seen at the clock edge
   task automatic take_reads(input logic [N-1:0] rd, input logic [2:0] sink);
     for (int s = 0; s < N; s++) begin
+      pipe_src_valid[s][2] = pipe_src_valid[s][1];
+      pipe_word[s][2] = pipe_word[s][1];
+      pipe_lastw[s][2] = pipe_lastw[s][1];
+      pipe_nb[s][2] = pipe_nb[s][1];
       pipe_src_valid[s][1] = pipe_src_valid[s][0];
       pipe_word[s][1] = pipe_word[s][0];
       pipe_lastw[s][1] = pipe_lastw[s][0];
@@ -118,13 +123,13 @@ module tb_fabric;
     end
     for (int s = 0; s < N; s++) begin
       bit was_cool;
-      was_cool = cool[s][sink];
-      for (int d = 0; d < N; d++) cool[s][d] = 0;
+      was_cool = cool[s][sink] > 0;
+      for (int d = 0; d < N; d++) if (cool[s][d] > 0) cool[s][d]--;
       if (rd[s]) begin
         int d, len, w;
         d = sink;
         read_cycles++;
-        if (was_cool) fail($sformatf("read of source %0d sink %0d in the cycle after its cell", s, d));
+        if (was_cool) fail($sformatf("read of source %0d sink %0d within two cycles after its cell", s, d));
         if (q_size(s, d) == 0) begin
           fail($sformatf("read of source %0d sink %0d with no frame", s, d));
           continue;
@@ -151,7 +156,7 @@ module tb_fabric;
         q_pos[s][d]++;
         cell_left[s]--;
         if (cell_left[s] == 0) begin
-          cool[s][d] = 1;
+          cool[s][d] = 2;
           cell_cap[s][d] = short_cells ? $urandom_range(1, 8) : 8;
         end
         if (q_pos[s][d] == w) begin
@@ -179,8 +184,8 @@ module tb_fabric;
   int sink_frames [N];
   // cycles since the head frame of the queue reached the wire side
   int head_age [N];
-  // the egress raises hungry five cycles after the header word reaches it
-  int hungry_delay = 5;
+  // the egress raises hungry six cycles after the header word reaches it
+  int hungry_delay = 6;
   // longest wait between two words of one frame, and frame starts, per sink
   int last_word_at [N];
   int max_gap [N];
@@ -321,8 +326,10 @@ module tb_fabric;
   task automatic reset_state();
     for (int s = 0; s < N; s++) begin
       cell_left[s] = 0;
-      pipe_src_valid[s][0] = 0; pipe_src_valid[s][1] = 0;
-      pipe_lastw[s][0] = 0; pipe_lastw[s][1] = 0;
+      for (int i = 0; i < 3; i++) begin
+        pipe_src_valid[s][i] = 0;
+        pipe_lastw[s][i] = 0;
+      end
       for (int d = 0; d < N; d++) begin
         q_rd[s][d] = 0; q_wr[s][d] = 0; q_seq[s][d] = 0; q_pos[s][d] = 0;
         cell_cap[s][d] = short_cells ? $urandom_range(1, 8) : 8;
@@ -520,7 +527,7 @@ module tb_fabric;
       repeat (2000) @(posedge clk);
       gap = real'((cycle - c0) - (words_moved - w0)) / real'(cells - cells0);
       $display("single source: %0.3f idle cycles a cell", gap);
-      if (gap > 4.0) fail($sformatf("single source gap %0.3f above four cycles a cell", gap));
+      if (gap > 5.0) fail($sformatf("single source gap %0.3f above five cycles a cell", gap));
       idle_wait();
     end
 

@@ -158,9 +158,9 @@ module host_ctrl_tb;
   reg [63:0] header_word [0:5];
   integer    cell_left = 0;
   reg [2:0]  cell_sink = 0;
-  reg        cell_gap = 1'b0;
-  reg [2:0]  pipe_sink [0:1];
-  reg [1:0]  pipe_valid = 2'b00;
+  reg [1:0]  cell_gap = 2'd0;
+  reg [2:0]  pipe_sink [0:2];
+  reg [2:0]  pipe_valid = 3'b000;
   reg [7:0]  build [0:5][0:2047];
 
   integer d;
@@ -169,9 +169,10 @@ module host_ctrl_tb;
   initial trace = $test$plusargs("trace");
   initial for (d = 0; d < 6; d = d + 1) collect_pos[d] = -1;
 
+  // the source's fields are valid again from the third cycle after a cell
   always @(posedge clk_core) begin
     fab_rd <= 1'b0;
-    if (cell_left == 0 && !cell_gap && !fab_rd) begin
+    if (cell_left == 0 && cell_gap == 0 && !fab_rd) begin
       for (int k = 5; k >= 0; k--)
         if (src_head[k]) begin
           cell_sink = k;
@@ -182,19 +183,20 @@ module host_ctrl_tb;
       fab_rd      <= 1'b1;
       fab_rd_sink <= cell_sink;
       cell_left    = cell_left - 1;
-      cell_gap    <= cell_left == 0;
-    end else begin
-      cell_gap <= 1'b0;
+      cell_gap    <= cell_left == 0 ? 2'd3 : 2'd0;
+    end else if (cell_gap != 0) begin
+      cell_gap <= cell_gap - 2'd1;
     end
   end
 
-  // read data two cycles after fab_rd
+  // read data three cycles after fab_rd
   always @(posedge clk_core) begin
-    pipe_valid   <= {pipe_valid[0], fab_rd};
+    pipe_valid   <= {pipe_valid[1:0], fab_rd};
+    pipe_sink[2] <= pipe_sink[1];
     pipe_sink[1] <= pipe_sink[0];
     pipe_sink[0] <= fab_rd_sink;
-    if (pipe_valid[1]) begin
-      rx_d = pipe_sink[1];
+    if (pipe_valid[2]) begin
+      rx_d = pipe_sink[2];
       if (collect_pos[rx_d] < 0) begin
         header_word[rx_d] = src_data;
         collect_pos[rx_d] = 0;

@@ -357,9 +357,17 @@ module tb_ingress;
   end
 
   // fabric model: random sink per cell, a gap after every cell
+  // A sink's fields are valid again from the third cycle after its last read,
+  // so it is not picked before then.
   bit fab_stop = 0;
   int cell_left = 0;
   bit gap = 0;
+  int cool [6];
+  function automatic logic [5:0] cooling_mask();
+    logic [5:0] m;
+    for (int k = 0; k < 6; k++) m[k] = cool[k] > 0;
+    return m;
+  endfunction
   int pipe_sink [3];
   bit pipe_valid [3];
   int asm_words [6];
@@ -407,25 +415,33 @@ module tb_ingress;
 
   always @(posedge clk) begin
     #1;
-    if (pipe_valid[1]) sink_word(pipe_sink[1], src_data, src_last, src_nbytes);
+    if (pipe_valid[2]) sink_word(pipe_sink[2], src_data, src_last, src_nbytes);
+    pipe_valid[2] = pipe_valid[1]; pipe_sink[2] = pipe_sink[1];
     pipe_valid[1] = pipe_valid[0]; pipe_sink[1] = pipe_sink[0];
     pipe_valid[0] = 0;
+    for (int k = 0; k < 6; k++) if (cool[k] > 0) cool[k]--;
     fab_rd = 0;
     if (cell_left > 0) begin
       fab_rd = 1;
       cell_left--;
-      if (cell_left == 0) gap = $urandom_range(0, 1);
+      if (cell_left == 0) begin
+        gap = $urandom_range(0, 1);
+        cool[fab_rd_sink] = 3;
+      end
     end else if (gap) begin
       gap = 0;
-    end else if (!fab_stop && src_head != 0) begin
+    end else if (!fab_stop && (src_head & ~cooling_mask()) != 0) begin
       int d;
-      do d = $urandom_range(0, 5); while (!src_head[d]);
+      do d = $urandom_range(0, 5); while (!src_head[d] || cool[d] > 0);
       fab_rd_sink = 3'(d);
       cell_left = src_cell_words[4*d +: 4];
       if (cell_left < 1 || cell_left > 9 || (cell_left == 9 && !src_cell_last[d])) fail("cell size");
       fab_rd = 1;
       cell_left--;
-      if (cell_left == 0) gap = $urandom_range(0, 1);
+      if (cell_left == 0) begin
+        gap = $urandom_range(0, 1);
+        cool[d] = 3;
+      end
     end
     if (fab_rd) begin
       pipe_valid[0] = 1;
@@ -438,7 +454,7 @@ module tb_ingress;
   int ends_at_release = 0;
   always @(negedge clk)
     if (!rst) begin
-      if (dut.copy_done && dut.do_release && fab_rd && dut.rd_last)
+      if (dut.copy_done && dut.do_release && dut.rd_valid && dut.rd_last)
         fail("frame ended while a copy count decrement was held");
       if (dut.copy_done && dut.do_release) ends_at_release++;
     end
