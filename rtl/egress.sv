@@ -60,6 +60,22 @@ module egress
   logic [10:0] rd_addr [2];
   logic [10:0] fill [2];
 
+  // sink words, registered on arrival
+  logic        sink_valid;
+  logic [63:0] sink_data;
+  logic        sink_sof;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      sink_valid <= 1'b0;
+    else
+      sink_valid <= snk_valid;
+
+  always_ff @(posedge clk) begin
+    sink_data <= snk_data;
+    sink_sof  <= snk_sof;
+  end
+
   // write side
   logic        wr_queue;
   logic        frame_drop;
@@ -68,21 +84,21 @@ module egress
   logic        in_write;
   logic        in_lost;
 
-  assign in_queue = snk_sof ? (DUAL && snk_data[H_CTRL]) : wr_queue;
+  assign in_queue = sink_sof ? (DUAL && sink_data[H_CTRL]) : wr_queue;
   assign in_full  = fill[in_queue] == queue_size(in_queue);
-  assign in_write = snk_valid && !in_full && !(frame_drop && !snk_sof);
-  assign in_lost  = snk_valid && in_full && !(frame_drop && !snk_sof);
+  assign in_write = sink_valid && !in_full && !(frame_drop && !sink_sof);
+  assign in_lost  = sink_valid && in_full && !(frame_drop && !sink_sof);
 
   logic [10:0] write_at;
   assign write_at = wr_addr[in_queue];
 
   always_ff @(posedge clk) begin
     if (in_write && write_at[10:9] == 2'd0)
-      bank0[write_at[8:0]] <= snk_data;
+      bank0[write_at[8:0]] <= sink_data;
     if (in_write && write_at[10:9] == 2'd1)
-      bank1[write_at[8:0]] <= snk_data;
+      bank1[write_at[8:0]] <= sink_data;
     if (in_write && write_at[10:9] == 2'd2)
-      bank2[write_at[8:0]] <= snk_data;
+      bank2[write_at[8:0]] <= sink_data;
   end
 
   // fetch
@@ -119,7 +135,10 @@ module egress
   logic        has_ctrl;
   logic        pick_ctrl;
   logic [10:0] avail;
+  logic [7:0]  start_words;
   logic [7:0]  threshold;
+  logic [1:0]  reached;
+  logic [10:0] fill_next [2];
   logic        go;
   logic signed [17:0] credit;
 
@@ -128,8 +147,14 @@ module egress
   assign pick_ctrl  = has_ctrl && (credit >= 0 || !has_main);
   assign fifo_space = 4'(fifo_count) + 4'(issue_q) + 4'(read_valid) < 4'(FIFO);
   assign avail      = fill[fetch_queue];
-  assign threshold  = cfg_start_words == 8'd0 ? 8'd1 : cfg_start_words;
-  assign go         = started || avail >= 11'(threshold) || avail >= 11'(left);
+  assign go         = started || reached[fetch_queue] || avail >= 11'(left);
+
+  // The threshold is registered twice and kept as a flag per queue, updated
+  // with the fill, so a new value applies two cycles after it is written.
+  always_ff @(posedge clk) begin
+    start_words <= cfg_start_words;
+    threshold   <= start_words == 8'd0 ? 8'd1 : start_words;
+  end
 
   always_comb begin
     issue        = 1'b0;
@@ -171,6 +196,10 @@ module egress
   always_ff @(posedge clk)
     read_data <= read_bank == 2'd0 ? read0 : read_bank == 2'd1 ? read1 : read2;
 
+  always_comb
+    for (int q = 0; q < 2; q++)
+      fill_next[q] = fill[q] + 11'(in_write && in_queue == q[0]) - 11'(issue && issue_queue == q[0]);
+
   logic [7:0] header_words;
   assign header_words = 8'(read_data[H_LEN + 3 +: 8]) + 8'(read_data[H_LEN +: 3] != 3'd0);
 
@@ -184,6 +213,7 @@ module egress
       rd_addr[1]  <= 11'(CTRL_BASE);
       fill[0]     <= '0;
       fill[1]     <= '0;
+      reached     <= '0;
       fetch       <= F_IDLE;
       fetch_queue <= 1'b0;
       left        <= '0;
@@ -200,16 +230,18 @@ module egress
       snk_room    <= 1'b0;
       snk_hungry  <= 1'b0;
     end else begin
-      if (snk_valid) begin
+      if (sink_valid) begin
         wr_queue   <= in_queue;
-        frame_drop <= snk_sof ? in_full : (frame_drop || in_full);
+        frame_drop <= sink_sof ? in_full : (frame_drop || in_full);
       end
       if (in_write)
         wr_addr[in_queue] <= advance(in_queue, wr_addr[in_queue]);
       if (issue)
         rd_addr[issue_queue] <= advance(issue_queue, rd_addr[issue_queue]);
-      for (int q = 0; q < 2; q++)
-        fill[q] <= fill[q] + 11'(in_write && in_queue == q[0]) - 11'(issue && issue_queue == q[0]);
+      for (int q = 0; q < 2; q++) begin
+        fill[q]    <= fill_next[q];
+        reached[q] <= fill_next[q] >= 11'(threshold);
+      end
 
       issue_q        <= issue;
       issue_header_q <= issue_header;
@@ -298,13 +330,29 @@ module egress
 
   // control share: every word sent earns the share in 1/256 of a word,
   // every control word sent costs a whole word
+  // The share counts words a cycle after they are sent, from registered
+  // copies of the handshake.
   localparam logic signed [17:0] CREDIT_CAP = 18'sd49152;
   logic signed [17:0] credit_next;
+  logic               sent;
+  logic               sent_control;
+  logic [7:0]         share;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      sent <= 1'b0;
+    else
+      sent <= tx_valid && tx_ready;
+
+  always_ff @(posedge clk) begin
+    sent_control <= tx_control;
+    share        <= cfg_ctrl_share;
+  end
 
   always_comb begin
     credit_next = credit;
-    if (tx_valid && tx_ready)
-      credit_next = credit + $signed({10'd0, cfg_ctrl_share}) - (tx_control ? 18'sd256 : 18'sd0);
+    if (sent)
+      credit_next = credit + $signed({10'd0, share}) - (sent_control ? 18'sd256 : 18'sd0);
     if (credit_next > CREDIT_CAP)
       credit_next = CREDIT_CAP;
     if (credit_next < -CREDIT_CAP)

@@ -46,12 +46,49 @@ module egress_format
   logic [2:0]       in_port;
   logic [2:0]       reason;
   logic [47:0]      carry;
-  logic [LEN_W-1:0] tx_len;
   logic             out_free;
   logic             active;
+  logic             port_up;
+  logic             link_ok;
 
-  assign out_free = !tx_valid || tx_ready;
-  assign active   = state == S_PREFIX || state == S_BODY || state == S_TAIL || tx_valid;
+  // words toward the MAC pass a skid register, so tx_ready only reaches
+  // the output and skid registers and the framing sees a registered ready
+  logic             word_valid;
+  logic [63:0]      word_data;
+  logic             word_last;
+  logic [3:0]       word_nbytes;
+  logic [LEN_W-1:0] word_len;
+  logic             word_control;
+  logic             skid_valid;
+  logic [63:0]      skid_data;
+  logic             skid_last;
+  logic [3:0]       skid_nbytes;
+  logic [LEN_W-1:0] skid_len;
+  logic             skid_control;
+  logic [LEN_W-1:0] tx_len;
+  logic             word_move;
+  logic             tx_load;
+  logic             skid_load;
+  logic             flush;
+  logic             sent_last;
+  logic [LEN_W-1:0] sent_len;
+
+  logic             load_ready;
+  logic             load_wait;
+  logic             skid_wait;
+  logic             skid_hold;
+  logic             flush_q;
+
+  assign out_free    = !word_valid || !skid_valid;
+  assign active      = state == S_PREFIX || state == S_BODY || state == S_TAIL || word_valid || skid_valid || tx_valid;
+  assign flush       = !port_up && active;
+  assign word_move   = word_valid && !skid_valid;
+  assign load_ready  = skid_valid || word_move;
+  assign load_wait   = !tx_valid && word_move;
+  assign skid_wait   = word_move && tx_valid;
+  assign skid_hold   = !flush && (skid_valid || skid_wait);
+  assign tx_load     = tx_ready ? load_ready : load_wait;
+  assign skid_load   = !tx_ready && skid_wait;
 
   // punt encapsulation: ethernet header, control header, punt header
   // (byte 0 in the low bits)
@@ -80,29 +117,48 @@ module egress_format
     if (rst) begin
       state        <= S_HEAD;
       prefix_index <= '0;
+      word_valid   <= 1'b0;
+      skid_valid   <= 1'b0;
       tx_valid     <= 1'b0;
+      sent_last    <= 1'b0;
+      flush_q      <= 1'b0;
+      port_up      <= 1'b0;
+      link_ok      <= 1'b0;
       stat         <= '0;
       stat_len     <= '0;
     end else begin
+      port_up  <= tx_port_up;
+      link_ok  <= link_up;
       stat     <= '0;
       stat_len <= '0;
 
-      if (tx_valid && tx_ready) begin
-        tx_valid <= 1'b0;
-        if (tx_last) begin
-          stat[0]  <= 1'b1;
-          stat_len <= tx_len;
-        end
+      // a frame is counted in the cycle after its last word is taken
+      sent_last <= tx_valid && tx_ready && tx_last;
+      if (sent_last) begin
+        stat[0]  <= 1'b1;
+        stat_len <= sent_len;
       end
+
+      // output and skid registers
+      if (word_move)
+        word_valid <= 1'b0;
+      skid_valid <= !tx_ready && skid_hold;
+
+      // The output valid changes only when taken, empty or flushed, so its
+      // enable is the one place where tx_ready meets it. The flush is a
+      // cycle late there, while the MAC side refuses words in its reset.
+      flush_q <= flush;
+      if (tx_ready || !tx_valid || flush_q)
+        tx_valid <= !flush_q && (word_valid || skid_valid);
 
       case (state)
         S_HEAD:
           if (in_valid && in_header && in_data[H_LEN +: LEN_W] != '0) begin
             prefix_index <= '0;
-            if (!tx_port_up) begin
+            if (!port_up) begin
               stat[2] <= 1'b1;
               state   <= S_DROP;
-            end else if (!link_up) begin
+            end else if (!link_ok) begin
               stat[1] <= 1'b1;
               state   <= S_DROP;
             end else if (PUNT_ENCAP && in_data[H_PUNT])
@@ -113,7 +169,7 @@ module egress_format
 
         S_PREFIX:
           if (out_free) begin
-            tx_valid     <= 1'b1;
+            word_valid   <= 1'b1;
             prefix_index <= prefix_index + 2'd1;
             if (prefix_index == 2'd2)
               state <= S_BODY;
@@ -121,7 +177,7 @@ module egress_format
 
         S_BODY:
           if (out_free && in_valid) begin
-            tx_valid <= 1'b1;
+            word_valid <= 1'b1;
             if (in_last && punt && last_bytes > 4'd2)
               state <= S_TAIL;
             else if (in_last)
@@ -130,8 +186,8 @@ module egress_format
 
         S_TAIL:
           if (out_free) begin
-            tx_valid <= 1'b1;
-            state    <= S_HEAD;
+            word_valid <= 1'b1;
+            state      <= S_HEAD;
           end
 
         S_DROP:
@@ -143,9 +199,9 @@ module egress_format
       endcase
 
       // a TX port reset truncates the frame on the wire, so the rest is dropped
-      if (!tx_port_up && active) begin
-        tx_valid <= 1'b0;
-        stat[2]  <= 1'b1;
+      if (flush) begin
+        word_valid <= 1'b0;
+        stat[2]    <= !flush_q;
         if (state == S_BODY && in_valid && in_last)
           state <= S_HEAD;
         else if (state == S_PREFIX || state == S_BODY)
@@ -171,39 +227,57 @@ module egress_format
     case (state)
       S_PREFIX:
         if (out_free) begin
-          tx_data    <= prefix[64*prefix_index +: 64];
-          tx_last    <= 1'b0;
-          tx_nbytes  <= 4'd8;
-          tx_len     <= out_len;
-          tx_control <= control;
-          carry      <= prefix[239:192];
+          word_data    <= prefix[64*prefix_index +: 64];
+          word_last    <= 1'b0;
+          word_nbytes  <= 4'd8;
+          word_len     <= out_len;
+          word_control <= control;
+          carry        <= prefix[239:192];
         end
 
       S_BODY:
         if (out_free && in_valid) begin
-          tx_len     <= out_len;
-          tx_control <= control;
+          word_len     <= out_len;
+          word_control <= control;
           if (punt) begin
-            tx_data   <= {in_data[15:0], carry};
-            carry     <= in_data[63:16];
-            tx_last   <= in_last && last_bytes <= 4'd2;
-            tx_nbytes <= (in_last && last_bytes <= 4'd2) ? last_bytes + 4'd6 : 4'd8;
+            word_data   <= {in_data[15:0], carry};
+            carry       <= in_data[63:16];
+            word_last   <= in_last && last_bytes <= 4'd2;
+            word_nbytes <= (in_last && last_bytes <= 4'd2) ? last_bytes + 4'd6 : 4'd8;
           end else begin
-            tx_data   <= in_data;
-            tx_last   <= in_last;
-            tx_nbytes <= in_last ? last_bytes : 4'd8;
+            word_data   <= in_data;
+            word_last   <= in_last;
+            word_nbytes <= in_last ? last_bytes : 4'd8;
           end
         end
 
       S_TAIL:
         if (out_free) begin
-          tx_data   <= {16'd0, carry};
-          tx_last   <= 1'b1;
-          tx_nbytes <= last_bytes - 4'd2;
+          word_data   <= {16'd0, carry};
+          word_last   <= 1'b1;
+          word_nbytes <= last_bytes - 4'd2;
         end
 
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    sent_len <= tx_len;
+    if (skid_load) begin
+      skid_data    <= word_data;
+      skid_last    <= word_last;
+      skid_nbytes  <= word_nbytes;
+      skid_len     <= word_len;
+      skid_control <= word_control;
+    end
+    if (tx_load) begin
+      tx_data    <= skid_valid ? skid_data : word_data;
+      tx_last    <= skid_valid ? skid_last : word_last;
+      tx_nbytes  <= skid_valid ? skid_nbytes : word_nbytes;
+      tx_len     <= skid_valid ? skid_len : word_len;
+      tx_control <= skid_valid ? skid_control : word_control;
+    end
   end
 
 endmodule
