@@ -407,7 +407,7 @@ Fabric
      - the fabric reads one word from the source's queue for that sink
    * - ``src_data``, ``src_last``, ``src_nbytes``
      - 64, 1, 4
-     - the word, exactly two cycles after its read
+     - the word, exactly three cycles after its read
    * - ``snk_valid``, ``snk_data``, ``snk_sof``
      - 1, 64, 1
      - word to the sink, start of frame on the header word, no ready
@@ -421,7 +421,7 @@ Fabric
      - 1
      - the sink needs its next cell soon (see *Specification*, fabric)
 
-A source's head and cell fields for a sink are valid again from the second cycle after the last read of a cell for that sink. Its fields for other sinks stay valid while it is read, and the fabric may read it in consecutive cycles for different sinks. The arbitration rules are in *Specification*, fabric.
+A source registers ``fab_rd`` and ``fab_rd_sink`` on arrival and drives its head and cell fields from flops, so its fields for a sink are valid again from the third cycle after the last read of a cell for that sink. Its fields for other sinks stay valid while it is read, and the fabric may read it in consecutive cycles for different sinks. The arbitration rules are in *Specification*, fabric.
 
 Egress
 ~~~~~~

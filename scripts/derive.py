@@ -25,12 +25,13 @@ PPM = 100e-6
 # fabric
 CELL_WORDS = 8
 MAX_CELL_WORDS = 9
-FABRIC_RD_LATENCY = 2
+# from a read to the word in the fabric's input register
+FABRIC_RD_LATENCY = 4
 HUNGRY_WORDS = 16
 ROOM_WORDS = 40
 GRANT_STAGES = 3
-HOLD_CYCLES = 3
-HUNGRY_AFTER_HEADER = 5
+HOLD_CYCLES = 4
+HUNGRY_AFTER_HEADER = 6
 FABRIC_SINKS = 6
 
 # buffers
@@ -258,15 +259,15 @@ def latency_tables():
     terms = [
         ["RX MAC, FCS check to FIFO write", "rx", 6],
         ["RX FIFO crossing", "core", 4],
-        ["Ingress, last word to key", "core", 2],
+        ["Ingress, last word to key", "core", 4],
         ["Lookup admission wait, worst", "core", admission],
         ["Front pipeline F0 to F6", "core", FRONT_STAGES],
-        ["Result through the arbiter to ingress", "core", 2],
+        ["Result through the arbiter to ingress", "core", 3],
         ["Arbiter result port register", "core", 1],
-        ["Per-sink queue head to fabric request", "core", 2],
+        ["Per-sink queue head to fabric request", "core", 3],
         ["Fabric wait for the first cell to an idle sink", "core", first_cell_wait()],
         ["First cell and read latency", "core", MAX_CELL_WORDS + FABRIC_RD_LATENCY],
-        ["Egress start and TX FIFO write", "core", 4],
+        ["Egress start and TX FIFO write", "core", 6],
         ["TX FIFO crossing", "tx", 4],
         ["TX MAC to the first preamble nibble", "tx", 3],
     ]
@@ -345,8 +346,10 @@ def queue_tables(worst_miss):
 
     # ingress buffer
     stored_max = data_words(MAX_FRAME)
-    lookup_wait = ns(MISSES_IN_FLIGHT * INSTALL_HOLD + (PORTS - 1) * FRONT_SPACING + FRONT_STAGES + 4, F_CORE)
-    first_cell = ns(first_cell_wait() + CELL_WORDS, F_CORE)
+    # counted from the last word stored, so the ingress input queue is left out;
+    # the first cell adds the registered queue head and read of the source
+    lookup_wait = ns(MISSES_IN_FLIGHT * INSTALL_HOLD + (PORTS - 1) * FRONT_SPACING + FRONT_STAGES + 5, F_CORE)
+    first_cell = ns(first_cell_wait() + CELL_WORDS + 2, F_CORE)
     start_limit = INGRESS_WORDS - START_ROOM - 1
     allowed = (start_limit - stored_max) * ns(1, LINE_BPS / 64) - lookup_wait - first_cell
     status_ingress = check("ingress buffer against megaflow latency", allowed >= worst_miss,
