@@ -149,8 +149,11 @@ module egress
   assign avail      = fill[fetch_queue];
   assign go         = started || reached[fetch_queue] || avail >= 11'(left);
 
-  // The threshold is registered twice and kept as a flag per queue, updated
-  // with the fill, so a new value applies two cycles after it is written.
+  // The threshold is registered twice and compared with the fill into a flag
+  // per queue, so a new value applies three cycles after it is written and a
+  // frame starts a cycle after its fill reaches the threshold. Before the
+  // start only writes change the fill of the fetched queue, so the late flag
+  // never starts a frame early.
   always_ff @(posedge clk) begin
     start_words <= cfg_start_words;
     threshold   <= start_words == 8'd0 ? 8'd1 : start_words;
@@ -240,7 +243,7 @@ module egress
         rd_addr[issue_queue] <= advance(issue_queue, rd_addr[issue_queue]);
       for (int q = 0; q < 2; q++) begin
         fill[q]    <= fill_next[q];
-        reached[q] <= fill_next[q] >= 11'(threshold);
+        reached[q] <= fill[q] >= 11'(threshold);
       end
 
       issue_q        <= issue;

@@ -101,6 +101,8 @@ module ingress
   // receive side
   logic        in_frame;
   logic        frame_drop;
+  logic        frame_skip;
+  logic        parse_take;
   logic        frame_long;
   logic [8:0]  frame_base;
   logic [8:0]  write_addr;
@@ -110,6 +112,7 @@ module ingress
   logic        words_two;
   logic        words_max;
   logic        words_agent;
+  logic        words_last_short;
   logic [7:0]  words_next;
   logic [8:0]  word_addr;
   logic [8:0]  used;
@@ -140,14 +143,17 @@ module ingress
   logic        parsed_control;
   logic        alloc;
 
-  // Words from the RX FIFO land in a register and then a queue of four, so
-  // the handshake inputs meet one LUT before any flop. rx_ready is a flop
-  // that asks for a word only while the queue keeps two entries free after
-  // the landed word.
+  // Words from the RX FIFO land in a register, wait in a queue of four and
+  // are handled from a head register, so the handshake inputs meet one LUT
+  // before any flop and the frame logic starts from flops. A landed word
+  // goes straight to the head when the queue is empty. rx_ready is a flop
+  // that asks for a word only while the queue keeps two entries free.
   localparam int INQ = 4;
 
   logic                 land_valid;
   logic [71:0]          land_word;
+  logic [71:0]          in_word;
+  logic                 head_load;
   logic [INQ-1:0]       inq_wr_hot;
   logic [INQ-1:0]       inq_rd_hot;
   logic                 inq_wr_lap;
@@ -156,9 +162,9 @@ module ingress
   logic [1:0]           inq_wr_index;
   logic [1:0]           inq_rd_index;
   logic [2:0]           inq_count;
+  logic                 inq_empty;
   logic                 inq_push;
-
-  assign inq_push = land_valid;
+  logic                 inq_pop;
 
   always_comb begin
     inq_wr_index = '0;
@@ -170,6 +176,10 @@ module ingress
         inq_rd_index = inq_rd_index | 2'(i);
     end
     inq_count = {inq_wr_lap, inq_wr_index} - {inq_rd_lap, inq_rd_index};
+    inq_empty = inq_count == 3'd0;
+    head_load = !in_valid || word_take;
+    inq_pop   = head_load && !inq_empty;
+    inq_push  = land_valid && !(head_load && inq_empty);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -179,6 +189,7 @@ module ingress
       inq_rd_hot <= INQ'(1);
       inq_rd_lap <= 1'b0;
       land_valid <= 1'b0;
+      in_valid   <= 1'b0;
       rx_ready   <= 1'b0;
     end else begin
       land_valid <= rx_valid && rx_ready;
@@ -186,11 +197,13 @@ module ingress
         inq_wr_hot <= {inq_wr_hot[INQ-2:0], inq_wr_hot[INQ-1]};
       if (inq_push && inq_wr_hot[INQ-1])
         inq_wr_lap <= !inq_wr_lap;
-      if (word_take)
+      if (inq_pop)
         inq_rd_hot <= {inq_rd_hot[INQ-2:0], inq_rd_hot[INQ-1]};
-      if (word_take && inq_rd_hot[INQ-1])
+      if (inq_pop && inq_rd_hot[INQ-1])
         inq_rd_lap <= !inq_rd_lap;
-      rx_ready <= inq_count + 3'(land_valid) - 3'(word_take) <= 3'(INQ - 2);
+      if (head_load)
+        in_valid <= !inq_empty || land_valid;
+      rx_ready <= inq_count + 3'(inq_push) - 3'(inq_pop) <= 3'(INQ - 2);
     end
 
   always_ff @(posedge clk) begin
@@ -198,11 +211,12 @@ module ingress
     for (int i = 0; i < INQ; i++)
       if (inq_push && inq_wr_hot[i])
         inq_word[i] <= land_word;
+    if (head_load)
+      in_word <= inq_empty ? land_word : inq_word[inq_rd_index];
     card_mac <= cfg_card_mac;
   end
 
-  assign in_valid = inq_count != 3'd0;
-  assign {in_last, in_nbytes, in_status, in_lost, in_data} = inq_word[inq_rd_index];
+  assign {in_last, in_nbytes, in_status, in_lost, in_data} = in_word;
 
   // A word is taken no sooner than the second cycle after a last word, so
   // the registered room check has seen the new frame base before the next
@@ -218,6 +232,7 @@ module ingress
   assign used       = frame_base - start_mem[head_tag];
   assign room_ok    = (ring_count == '0 || used <= 9'(512 - MAX_WORDS - 1)) && ring_count < (RING_W+1)'(RING);
   assign drop_now   = word_first ? !room_q || keys_full : frame_drop || late_drop;
+  assign parse_take = frame_take && !(word_first ? !room_q || keys_full : frame_skip);
   assign word_addr  = word_first ? frame_base + 9'd1 : write_addr;
   assign write_en   = frame_take && !drop_now && !too_long;
   assign frame_len  = {frame_words, 3'b000} + LEN_W'(in_nbytes);
@@ -233,12 +248,15 @@ module ingress
   assign room_agent_ok = ring_count == '0 || used <= 9'(512 - AGENT_WORDS - 1);
   assign request       = PORT == HOST_PORT && !word_first && words_two && parsed_control;
   assign late_drop     = request && !frame_room_agent;
-  assign oversize      = PORT == HOST_PORT && !request && frame_len > LEN_W'(FRAME_MAX_LEN);
+  assign oversize      = PORT == HOST_PORT && !request && (words_max || (words_last_short && in_nbytes > 4'(FRAME_MAX_LEN % 8)));
 
-  // a dropped frame never reaches the parser, which may hold a pending key
+  // A frame dropped at its first word never reaches the parser, which may
+  // hold a pending key. A request dropped at its third word is still parsed,
+  // which is harmless, so the parser's enable does not wait for the request
+  // flag.
   ingress_parser #(.PORT(PORT)) parser (
     .clk         (clk),
-    .word_valid  (frame_take && !drop_now),
+    .word_valid  (parse_take),
     .word_data   (in_data),
     .word_first  (word_first),
     .word_last   (in_last),
@@ -271,6 +289,7 @@ module ingress
       just_ended  <= 1'b0;
       in_frame    <= 1'b0;
       frame_drop  <= 1'b0;
+      frame_skip  <= 1'b0;
       frame_long  <= 1'b0;
       frame_base  <= '0;
       write_addr  <= '0;
@@ -278,6 +297,7 @@ module ingress
       words_two   <= 1'b0;
       words_max   <= 1'b0;
       words_agent <= 1'b0;
+      words_last_short <= 1'b0;
       alloc_ptr   <= '0;
       key_arm     <= 1'b0;
       key_pend    <= 1'b0;
@@ -300,8 +320,10 @@ module ingress
         words_two   <= words_next >= 8'd2;
         words_max   <= words_next >= 8'(MAX_WORDS - 1);
         words_agent <= words_next >= 8'(AGENT_WORDS - 1);
+        words_last_short <= words_next == 8'(FRAME_MAX_LEN / 8);
         if (word_first) begin
           frame_drop       <= !room_q || keys_full;
+          frame_skip       <= !room_q || keys_full;
           frame_room_agent <= room_agent_q;
         end else if (late_drop) begin
           frame_drop <= 1'b1;

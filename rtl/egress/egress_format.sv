@@ -51,8 +51,8 @@ module egress_format
   logic             port_up;
   logic             link_ok;
 
-  // words toward the MAC pass a skid register, so tx_ready only reaches
-  // the output and skid registers and the framing sees a registered ready
+  // words toward the MAC pass a skid register, so the framing sees a
+  // registered ready
   logic             word_valid;
   logic [63:0]      word_data;
   logic             word_last;
@@ -66,29 +66,16 @@ module egress_format
   logic [LEN_W-1:0] skid_len;
   logic             skid_control;
   logic [LEN_W-1:0] tx_len;
-  logic             word_move;
-  logic             tx_load;
-  logic             skid_load;
+  logic             tx_free;
   logic             flush;
+  logic             flush_q;
   logic             sent_last;
   logic [LEN_W-1:0] sent_len;
 
-  logic             load_ready;
-  logic             load_wait;
-  logic             skid_wait;
-  logic             skid_hold;
-  logic             flush_q;
-
-  assign out_free    = !word_valid || !skid_valid;
-  assign active      = state == S_PREFIX || state == S_BODY || state == S_TAIL || word_valid || skid_valid || tx_valid;
-  assign flush       = !port_up && active;
-  assign word_move   = word_valid && !skid_valid;
-  assign load_ready  = skid_valid || word_move;
-  assign load_wait   = !tx_valid && word_move;
-  assign skid_wait   = word_move && tx_valid;
-  assign skid_hold   = !flush && (skid_valid || skid_wait);
-  assign tx_load     = tx_ready ? load_ready : load_wait;
-  assign skid_load   = !tx_ready && skid_wait;
+  assign out_free = !word_valid || !skid_valid;
+  assign active   = state == S_PREFIX || state == S_BODY || state == S_TAIL || word_valid || skid_valid || tx_valid;
+  assign flush    = !port_up && active;
+  assign tx_free  = tx_ready || !tx_valid;
 
   // punt encapsulation: ethernet header, control header, punt header
   // (byte 0 in the low bits)
@@ -118,8 +105,6 @@ module egress_format
       state        <= S_HEAD;
       prefix_index <= '0;
       word_valid   <= 1'b0;
-      skid_valid   <= 1'b0;
-      tx_valid     <= 1'b0;
       sent_last    <= 1'b0;
       flush_q      <= 1'b0;
       port_up      <= 1'b0;
@@ -139,17 +124,10 @@ module egress_format
         stat_len <= sent_len;
       end
 
-      // output and skid registers
-      if (word_move)
+      // the word moves on whenever the skid register is empty
+      if (!skid_valid)
         word_valid <= 1'b0;
-      skid_valid <= !tx_ready && skid_hold;
-
-      // The output valid changes only when taken, empty or flushed, so its
-      // enable is the one place where tx_ready meets it. The flush is a
-      // cycle late there, while the MAC side refuses words in its reset.
       flush_q <= flush;
-      if (tx_ready || !tx_valid || flush_q)
-        tx_valid <= !flush_q && (word_valid || skid_valid);
 
       case (state)
         S_HEAD:
@@ -262,16 +240,33 @@ module egress_format
     endcase
   end
 
+  // The output and skid valid bits are reset synchronously, so that tx_ready
+  // reaches them only through the reset and enable pins, one LUT deep. Both
+  // are clear from the first edge of a reset. A flush clears the output a
+  // cycle late, and the skid register after it, while the MAC side refuses
+  // words in its own reset.
+  always_ff @(posedge clk) begin
+    if (rst || flush_q)
+      tx_valid <= 1'b0;
+    else if (tx_free)
+      tx_valid <= word_valid || skid_valid;
+
+    if (tx_free)
+      skid_valid <= 1'b0;
+    else
+      skid_valid <= skid_valid || word_valid;
+  end
+
   always_ff @(posedge clk) begin
     sent_len <= tx_len;
-    if (skid_load) begin
+    if (!skid_valid) begin
       skid_data    <= word_data;
       skid_last    <= word_last;
       skid_nbytes  <= word_nbytes;
       skid_len     <= word_len;
       skid_control <= word_control;
     end
-    if (tx_load) begin
+    if (tx_free) begin
       tx_data    <= skid_valid ? skid_data : word_data;
       tx_last    <= skid_valid ? skid_last : word_last;
       tx_nbytes  <= skid_valid ? skid_nbytes : word_nbytes;

@@ -18,6 +18,24 @@ module host_ctrl_rx (
   logic [63:0] mem [512];
   logic [63:0] mem_q;
 
+  // sink words, registered on arrival
+  logic        sink_valid;
+  logic [63:0] sink_data;
+  logic        sink_sof;
+  logic        sink_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      sink_valid <= 1'b0;
+    else
+      sink_valid <= snk_valid;
+
+  always_ff @(posedge clk) begin
+    sink_data <= snk_data;
+    sink_sof  <= snk_sof;
+    sink_last <= snk_last;
+  end
+
   logic [8:0] write_ptr;
   logic [8:0] start_ptr;
   logic [8:0] used;
@@ -29,12 +47,12 @@ module host_ctrl_rx (
 
   assign used       = write_ptr - frame_base;
   assign full       = used == 9'd511;
-  assign write_fire = snk_valid && !full && !(frame_overflow && !snk_sof);
-  assign frame_end  = snk_valid && snk_last;
+  assign write_fire = sink_valid && !full && !(frame_overflow && !sink_sof);
+  assign frame_end  = sink_valid && sink_last;
 
   always_ff @(posedge clk) begin
     if (write_fire)
-      mem[write_ptr] <= snk_data;
+      mem[write_ptr] <= sink_data;
     mem_q     <= mem[read_addr];
     read_data <= mem_q;
   end
@@ -43,8 +61,8 @@ module host_ctrl_rx (
   logic overflow_now;
   logic frame_good;
 
-  assign overflow_now = snk_valid && full;
-  assign frame_good   = frame_end && !overflow_now && !(frame_overflow && !snk_sof);
+  assign overflow_now = sink_valid && full;
+  assign frame_good   = frame_end && !overflow_now && !(frame_overflow && !sink_sof);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -58,7 +76,7 @@ module host_ctrl_rx (
     end else begin
       overflow <= 1'b0;
 
-      if (snk_valid && snk_sof) begin
+      if (sink_valid && sink_sof) begin
         start_ptr      <= write_ptr;
         frame_overflow <= overflow_now;
       end else if (overflow_now) begin
@@ -66,7 +84,7 @@ module host_ctrl_rx (
       end
 
       if (frame_end && !frame_good) begin
-        write_ptr      <= snk_sof ? write_ptr : start_ptr;
+        write_ptr      <= sink_sof ? write_ptr : start_ptr;
         frame_overflow <= 1'b0;
         overflow       <= 1'b1;
       end else if (write_fire) begin
