@@ -93,12 +93,12 @@ Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that
 
 Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a frame whose last cell is short gets fewer words in that turn than a frame of long cells (see *Derivations*, output queue).
 
-The choice is made in three registered stages: the pairs of every sink are registered, one source is picked for every sink, and one sink is granted. The next grant is made in the last cycle of a cell, so cells follow each other on the bus without an idle cycle, whether they come from one source or from several. A source registers each read and its own fields, and its word returns three cycles after the read, where the fabric registers it again before the sink. A sink is therefore held out of the grant while its cell is read and for four cycles after its last word, until the fields of its source have been seen valid again, so a sink alone waits five cycles between its cells. The fabric unit testbench (commit 2e0f3cd) measured 90.0 M words a second with 1518-byte and 64-byte frames from six sources, and with cells of one to eight words. A first cell to an idle sink waited at most 1 cell, both with four other sinks draining long frames at gigabit rate and with five. The budget for that wait is one nine-word cell for each other sink (see *Derivations*, latency). The order of the sinks and their class are kept in a registered matrix, so neither is worked out in the grant cycle. Out of context, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`` at commit 2e0f3cd, the fabric routed at 170.6 MHz in 835 LUTs and 596 flip-flops. The fabric before that commit routed at 151.4 MHz in the same run.
+The choice is made in three registered stages: the pairs of every sink are registered, one source is picked for every sink, and one sink is granted. The next grant is made in the last cycle of a cell, so cells follow each other on the bus without an idle cycle, whether they come from one source or from several. A source registers each read and its own fields, and its word returns three cycles after the read, where the fabric registers it again before the sink, and every sink registers it once more on arrival. A sink is therefore held out of the grant while its cell is read and for four cycles after its last word, until the fields of its source have been seen valid again, so a sink alone waits five cycles between its cells. The fabric unit testbench (commit 2e0f3cd) measured 90.0 M words a second with 1518-byte and 64-byte frames from six sources, and with cells of one to eight words. A first cell to an idle sink waited at most 1 cell, both with four other sinks draining long frames at gigabit rate and with five. The budget for that wait is one nine-word cell for each other sink (see *Derivations*, latency). The order of the sinks and their class are kept in a registered matrix, so neither is worked out in the grant cycle. Out of context, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`` at commit 2e0f3cd, the fabric routed at 170.6 MHz in 835 LUTs and 596 flip-flops. The fabric before that commit routed at 151.4 MHz in the same run.
 
 Egress
 ~~~~~~
 
-Each egress unit holds an output queue of 1536 words in three banks. It registers the sink words on arrival and writes them a cycle later. A frame is started toward the MAC once ``cfg_start_words`` of its data words, the header word not counted, or all of them are queued, and a new value of ``cfg_start_words`` applies two cycles after it is written. The unit asserts ``snk_room`` while its queue can take 40 more words, and ``snk_hungry`` as defined for the fabric. Between a room sample and the last write of the cell that it admits, at most two cells of one sink are in flight, 18 words. Words toward the MAC pass a skid register, so ``tx_ready`` reaches only the output register, and the frame pulse of ``stat`` follows a cycle after the last word is taken.
+Each egress unit holds an output queue of 1536 words in three banks. A frame is started toward the MAC once ``cfg_start_words`` of its data words, the header word not counted, or all of them are queued. The threshold is compared with the registered fill, so a frame started by it starts a cycle after the word that reaches it is written, and a new value of ``cfg_start_words`` applies three cycles after it is written. The unit asserts ``snk_room`` while its queue can take 40 more words, and ``snk_hungry`` as defined for the fabric. Between a room sample and the last write of the cell that it admits, at most two cells of one sink are in flight, 18 words. Words toward the MAC pass a skid register, so ``tx_ready`` reaches only the output register, and the frame pulse of ``stat`` follows a cycle after the last word is taken.
 
 Egress 4 splits its queue into a main queue of 1024 words and a control queue of 512 words, so control frames from host control can pass queued traffic. Between frames it takes the control queue when the control credit is not negative, or when the main queue is empty. Every word sent adds ``cfg_ctrl_share``/256 of a word to the credit and every control word sent costs one word, counted a cycle after the word is taken, so control frames get at most that share of the port while ordinary traffic waits. A punted frame is sent with the Ethernet header from ``cfg_card_mac`` to ``cfg_agent_mac``, EtherType 88B5 and the punt header of *Control frames* with session and sequence zero, followed by the frame. A punted frame of the longest length, 1518 bytes, becomes 1548 bytes, which is the agent link's longest frame (see *Interface*, agent link).
 

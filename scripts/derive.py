@@ -267,7 +267,7 @@ def latency_tables():
         ["Per-sink queue head to fabric request", "core", 3],
         ["Fabric wait for the first cell to an idle sink", "core", first_cell_wait()],
         ["First cell and read latency", "core", MAX_CELL_WORDS + FABRIC_RD_LATENCY],
-        ["Egress start and TX FIFO write", "core", 6],
+        ["Egress start and TX FIFO write", "core", 7],
         ["TX FIFO crossing", "tx", 4],
         ["TX MAC to the first preamble nibble", "tx", 3],
     ]

@@ -11,8 +11,8 @@ Arbiter result port register                    clk_core  1       11
 Per-sink queue head to fabric request           clk_core  3       33  
 Fabric wait for the first cell to an idle sink  clk_core  48      533 
 First cell and read latency                     clk_core  13      144 
-Egress start and TX FIFO write                  clk_core  6       67  
+Egress start and TX FIFO write                  clk_core  7       78  
 TX FIFO crossing                                clk_tx    4       32  
 TX MAC to the first preamble nibble             clk_tx    3       24  
-Total                                                             1893
+Total                                                             1904
 ==============================================  ========  ======  ====
