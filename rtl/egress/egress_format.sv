@@ -69,6 +69,7 @@ module egress_format
   logic             tx_free;
   logic             flush;
   logic             flush_q;
+  logic             sent;
   logic             sent_last;
   logic [LEN_W-1:0] sent_len;
 
@@ -81,14 +82,21 @@ module egress_format
   // (byte 0 in the low bits)
   logic [239:0] prefix;
   logic [15:0]  payload_len;
+  logic [47:0]  card_q;
+  logic [47:0]  agent_q;
+
+  always_ff @(posedge clk) begin
+    card_q  <= card_mac;
+    agent_q <= agent_mac;
+  end
 
   assign payload_len = 16'(len) + 16'd4;
   assign prefix = {len[7:0], 5'd0, len[10:8], 5'd0, reason, 5'd0, in_port, 16'd0,
                    payload_len[7:0], payload_len[15:8], 48'd0, 8'h40, 8'h01, 8'hb5, 8'h88,
-                   card_mac[7:0], card_mac[15:8], card_mac[23:16],
-                   card_mac[31:24], card_mac[39:32], card_mac[47:40],
-                   agent_mac[7:0], agent_mac[15:8], agent_mac[23:16],
-                   agent_mac[31:24], agent_mac[39:32], agent_mac[47:40]};
+                   card_q[7:0], card_q[15:8], card_q[23:16],
+                   card_q[31:24], card_q[39:32], card_q[47:40],
+                   agent_q[7:0], agent_q[15:8], agent_q[23:16],
+                   agent_q[31:24], agent_q[39:32], agent_q[47:40]};
 
   always_comb begin
     in_ready = 1'b0;
@@ -105,7 +113,7 @@ module egress_format
       state        <= S_HEAD;
       prefix_index <= '0;
       word_valid   <= 1'b0;
-      sent_last    <= 1'b0;
+      sent         <= 1'b0;
       flush_q      <= 1'b0;
       port_up      <= 1'b0;
       link_ok      <= 1'b0;
@@ -118,8 +126,8 @@ module egress_format
       stat_len <= '0;
 
       // a frame is counted in the cycle after its last word is taken
-      sent_last <= tx_valid && tx_ready && tx_last;
-      if (sent_last) begin
+      sent <= tx_valid && tx_ready;
+      if (sent && sent_last) begin
         stat[0]  <= 1'b1;
         stat_len <= sent_len;
       end
@@ -258,7 +266,8 @@ module egress_format
   end
 
   always_ff @(posedge clk) begin
-    sent_len <= tx_len;
+    sent_last <= tx_last;
+    sent_len  <= tx_len;
     if (!skid_valid) begin
       skid_data    <= word_data;
       skid_last    <= word_last;
