@@ -356,6 +356,20 @@ module host_ctrl
 
   cdc_sync #(.WIDTH(10)) u_speed_sync (.clk(clk_core), .rst(rst_core), .d(port_speed), .q(speed_core));
 
+  // link levels and clear passes, taken into flops before any logic
+  logic [4:0] link_core;
+  logic       tables_clearing;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      link_core       <= '0;
+      tables_clearing <= 1'b1;
+    end else begin
+      link_core       <= link_up;
+      tables_clearing <= ft_clear_busy || im_clear_busy;
+    end
+  end
+
   // session identity kept through a core reset
   // These registers have no reset, so the session closed by a core reset is
   // still known afterwards and a late copy of its open request is refused.
@@ -491,7 +505,7 @@ module host_ctrl
       16'h002C: core_rdata = {27'd0, cfg_port_enable};
       16'h0030: core_rdata = {16'd0, cfg_record_timeout_q};
       16'h0034: core_rdata = {16'd0, cfg_record_hold};
-      16'h0038: core_rdata = {13'd0, ft_clear_busy | im_clear_busy, 1'b0, session_open, session_id};
+      16'h0038: core_rdata = {13'd0, tables_clearing, 1'b0, session_open, session_id};
       16'h003C: core_rdata = {rec_tail, rec_base};
       16'h0040: core_rdata = {7'd0, rec_held, expected};
       default:  core_rdata = 32'd0;
@@ -734,8 +748,8 @@ module host_ctrl
 
   always_comb begin
     for (int p = 0; p < PORTS; p++)
-      link_pending[p] = report_force[p] || link_up[p] != reported_link[p]
-                     || (link_up[p] && speed_core[2*p +: 2] != reported_speed[2*p +: 2]);
+      link_pending[p] = report_force[p] || link_core[p] != reported_link[p]
+                     || (link_core[p] && speed_core[2*p +: 2] != reported_speed[2*p +: 2]);
     link_port = 3'd0;
     for (int p = PORTS - 1; p >= 0; p--)
       if (link_pending[p]) link_port = 3'(p);
@@ -748,7 +762,7 @@ module host_ctrl
   logic [15:0] defer_timer;
   logic        clear_done;
 
-  assign clear_done = !ft_clear_busy && !im_clear_busy && !stats_clearing;
+  assign clear_done = !tables_clearing && !stats_clearing;
 
   // replay distance
   logic [15:0] seq_distance;
@@ -1105,13 +1119,13 @@ module host_ctrl
             seq_q         <= 16'd0;
             status_q      <= ST_OK;
             resp_plen_q   <= 16'd3;
-            value_q       <= {8'd0, 5'd0, link_port, 7'd0, link_up[link_port], 6'd0, speed_core[2*link_port +: 2]};
+            value_q       <= {8'd0, 5'd0, link_port, 7'd0, link_core[link_port], 6'd0, speed_core[2*link_port +: 2]};
             value_bytes_q <= 3'd3;
             emit_kind     <= EMIT_HEADER;
             emit_chunk    <= '0;
             emit_left     <= 6'd29;
             emit_return <= S_COMMIT;
-            reported_link[link_port]        <= link_up[link_port];
+            reported_link[link_port]        <= link_core[link_port];
             reported_speed[2*link_port +: 2] <= speed_core[2*link_port +: 2];
             report_force[link_port]         <= 1'b0;
             state       <= S_START;

@@ -53,12 +53,24 @@ module supervisor #(
   logic        reg_access;
   logic        reg_write;
   logic [31:0] reg_rdata;
+  logic        bus_we;
+  logic [15:0] bus_addr;
+  logic [31:0] bus_wdata;
 
   cdc_sync #(.WIDTH(1)) u_req_sync (.clk(clk_ref), .rst(rst_ref), .d(br_req), .q(req_sync));
 
-  // br_addr, br_we and br_wdata have been stable for two flops when req_sync rises
+  // Sample the request fields every cycle with no logic ahead of the flops, so
+  // the crossing is one route. The bridge launches them with br_req and holds
+  // them until br_ack falls, so the copy in use while req_sync is high was
+  // taken a whole clk_ref period after they settled.
+  always_ff @(posedge clk_ref) begin
+    bus_we    <= br_we;
+    bus_addr  <= br_addr;
+    bus_wdata <= br_wdata;
+  end
+
   assign reg_access = req_sync && !br_ack;
-  assign reg_write  = reg_access && br_we;
+  assign reg_write  = reg_access && bus_we;
 
   always_ff @(posedge clk_ref or posedge rst_ref) begin
     if (rst_ref) begin
@@ -74,7 +86,7 @@ module supervisor #(
 
   logic [5:0] reg_index;
 
-  assign reg_index = br_addr[7:2];
+  assign reg_index = bus_addr[7:2];
 
   function automatic logic reg_hit(input logic [15:0] address, input logic [7:0] offset);
     return address[15] && address[14:8] == 7'd0 && address[7:0] == offset;
@@ -92,11 +104,11 @@ module supervisor #(
       core_hold <= '0;
       sram_hold <= '0;
     end else begin
-      if (reg_write && reg_hit(br_addr, 8'h04) && br_wdata[0])
+      if (reg_write && reg_hit(bus_addr, 8'h04) && bus_wdata[0])
         core_hold <= 5'(HOLD_CYCLES);
       else if (core_hold != 5'd0)
         core_hold <= core_hold - 1'b1;
-      if (reg_write && reg_hit(br_addr, 8'h04) && br_wdata[1])
+      if (reg_write && reg_hit(bus_addr, 8'h04) && bus_wdata[1])
         sram_hold <= 5'(HOLD_CYCLES);
       else if (sram_hold != 5'd0)
         sram_hold <= sram_hold - 1'b1;
@@ -411,13 +423,13 @@ module supervisor #(
       relock <= '0;
 
       // agent command
-      if (reg_write && reg_hit(br_addr, 8'h18) && !agent_pending && !agent_active) begin
+      if (reg_write && reg_hit(bus_addr, 8'h18) && !agent_pending && !agent_active) begin
         agent_pending <= 1'b1;
-        agent_bus     <= br_wdata[27];
-        agent_write   <= br_wdata[26];
-        agent_phy     <= br_wdata[25:21];
-        agent_reg     <= br_wdata[20:16];
-        agent_wdata   <= br_wdata[15:0];
+        agent_bus     <= bus_wdata[27];
+        agent_write   <= bus_wdata[26];
+        agent_phy     <= bus_wdata[25:21];
+        agent_reg     <= bus_wdata[20:16];
+        agent_wdata   <= bus_wdata[15:0];
       end
       for (int b = 0; b < 2; b++)
         if (mdio_start[b] && agent_pending && agent_bus == 1'(b)) begin
@@ -430,15 +442,15 @@ module supervisor #(
       end
 
       // port command, one MDIO write per step
-      if (reg_write && reg_hit(br_addr, 8'h14) && !port_pending && !port_active
-          && br_wdata[2:0] < 3'd5 && br_wdata[9:8] != 2'd3 && br_wdata[17:16] != 2'd3) begin
+      if (reg_write && reg_hit(bus_addr, 8'h14) && !port_pending && !port_active
+          && bus_wdata[2:0] < 3'd5 && bus_wdata[9:8] != 2'd3 && bus_wdata[17:16] != 2'd3) begin
         port_pending <= 1'b1;
-        port_number  <= br_wdata[2:0];
-        port_op      <= br_wdata[9:8];
-        port_rate    <= br_wdata[17:16];
+        port_number  <= bus_wdata[2:0];
+        port_op      <= bus_wdata[9:8];
+        port_rate    <= bus_wdata[17:16];
         port_step    <= '0;
-        relock[br_wdata[2:0]]       <= 1'b1;
-        powered_down[br_wdata[2:0]] <= br_wdata[9:8] == 2'd0;
+        relock[bus_wdata[2:0]]       <= 1'b1;
+        powered_down[bus_wdata[2:0]] <= bus_wdata[9:8] == 2'd0;
       end
       for (int b = 0; b < 2; b++)
         if (mdio_start[b] && !(agent_pending && agent_bus == 1'(b)) && port_pending
@@ -476,15 +488,15 @@ module supervisor #(
         end
       end
 
-      if (reg_write && reg_hit(br_addr, 8'h2C)) begin
-        poll_interval <= br_wdata[15:0];
-        poll_enable   <= br_wdata[31];
+      if (reg_write && reg_hit(bus_addr, 8'h2C)) begin
+        poll_interval <= bus_wdata[15:0];
+        poll_enable   <= bus_wdata[31];
       end
-      if (reg_write && reg_hit(br_addr, 8'h30))
-        phy_address <= br_wdata[24:0];
+      if (reg_write && reg_hit(bus_addr, 8'h30))
+        phy_address <= bus_wdata[24:0];
 
       // reboot waits for the flash to finish
-      if (reg_write && reg_hit(br_addr, 8'h08) && br_wdata[0])
+      if (reg_write && reg_hit(bus_addr, 8'h08) && bus_wdata[0])
         reboot_pending <= 1'b1;
       if (reboot_pending && !flash_busy)
         reboot_n <= 1'b0;
@@ -495,16 +507,16 @@ module supervisor #(
   supervisor_flash u_flash (
     .clk            (clk_ref),
     .rst            (rst_ref),
-    .addr_we        (reg_write && reg_hit(br_addr, 8'h1C)),
-    .addr_wdata     (br_wdata[23:0]),
-    .cmd_we         (reg_write && reg_hit(br_addr, 8'h20)),
-    .cmd_op         (br_wdata[1:0]),
-    .cmd_len_m1     (br_wdata[16:8]),
-    .ptr_we         (reg_write && reg_hit(br_addr, 8'h24)),
-    .ptr_wdata      (br_wdata[5:0]),
-    .data_we        (reg_write && reg_hit(br_addr, 8'h28)),
-    .data_wdata     (br_wdata),
-    .data_re        (reg_access && !br_we && reg_hit(br_addr, 8'h28)),
+    .addr_we        (reg_write && reg_hit(bus_addr, 8'h1C)),
+    .addr_wdata     (bus_wdata[23:0]),
+    .cmd_we         (reg_write && reg_hit(bus_addr, 8'h20)),
+    .cmd_op         (bus_wdata[1:0]),
+    .cmd_len_m1     (bus_wdata[16:8]),
+    .ptr_we         (reg_write && reg_hit(bus_addr, 8'h24)),
+    .ptr_wdata      (bus_wdata[5:0]),
+    .data_we        (reg_write && reg_hit(bus_addr, 8'h28)),
+    .data_wdata     (bus_wdata),
+    .data_re        (reg_access && !bus_we && reg_hit(bus_addr, 8'h28)),
     .data_rdata     (flash_rdata),
     .addr           (flash_addr),
     .ptr            (flash_ptr),
@@ -528,7 +540,7 @@ module supervisor #(
 
   always_comb begin
     reg_rdata = 32'd0;
-    if (br_addr[15] && br_addr[14:8] == 7'd0 && br_addr[1:0] == 2'd0) begin
+    if (bus_addr[15] && bus_addr[14:8] == 7'd0 && bus_addr[1:0] == 2'd0) begin
       case (reg_index)
         6'h00: reg_rdata = 32'h0001_0000;
         6'h01: reg_rdata = {22'd0, pll_b_lock, pll_a_lock, 5'd0, (~tx_valid | powered_down) != 5'd0,

@@ -14,7 +14,7 @@ OBJ := $(BUILD)/obj$(if $(TRACE),_trace)$(if $(COVERAGE),_cov)
 REFMODEL := $(wildcard $(ROOT)/refmodel/*.cpp)
 HARNESS := $(filter-out %/main.cpp,$(wildcard $(ROOT)/tb/harness/*.cpp))
 PRIMS := $(wildcard $(ROOT)/tb/prims/*.v)
-PROBES := $(ROOT)/tb/probes/first_cycle_probe.sv
+PROBES := $(wildcard $(ROOT)/tb/probes/*.sv)
 RTL_LIST := $(ROOT)/flow/rtl.f
 CXXFLAGS := -std=c++17 -O2 -I$(ROOT)/refmodel -I$(ROOT)/tb/harness
 VFLAGS := --cc --exe --build -j $(JOBS) --vpi --no-timing --pins-inout-enables --prefix Vcard \

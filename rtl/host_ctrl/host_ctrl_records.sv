@@ -215,9 +215,13 @@ module host_ctrl_records
 
   // registered, and a batch takes longer than two cycles to start the next
   logic [4:0] count_now;
+  logic       timed_out;
 
   assign count_now = unsent >= 16'(BATCH_MAX) ? 5'(BATCH_MAX) : unsent[4:0];
+  assign timed_out = tick_us && retry_timer >= timeout_us;
 
+  // No batch is offered in the cycle after sent_seq moves, so batch_seq always
+  // equals sent_seq while batch_due is high.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       batch_due   <= 1'b0;
@@ -226,7 +230,7 @@ module host_ctrl_records
       batch_plen  <= '0;
     end else begin
       batch_due   <= session_open && unsent != 16'd0 && (unsent >= 16'(BATCH_MAX) || due_by_time)
-                     && !batch_taken && !session_start;
+                     && !batch_taken && !session_start && !ack_accept && !timed_out;
       batch_seq   <= sent_seq;
       batch_count <= count_now;
       batch_plen  <= 16'd4 + {6'd0, count_now, 5'd0} + {7'd0, count_now, 4'd0};
@@ -234,26 +238,43 @@ module host_ctrl_records
   end
 
   logic [15:0] base_next;
-  logic [15:0] sent_after_batch;
   logic [15:0] ack_step;
+  logic [15:0] max_span_next;
+  logic [15:0] taken_seq;
+  logic [15:0] taken_span;
+  logic [4:0]  taken_count;
+  logic        session_restart;
+  logic [15:0] batch_end;
   logic [15:0] batch_span;
   logic [15:0] batch_span_next;
-  logic [15:0] max_span_next;
-  logic [4:0]  taken_count;
+  logic [15:0] max_span_after;
 
-  // Host control takes batch_count a cycle before batch_taken, and a record
-  // committed in that cycle raises it, so a batch advances by the count taken.
-  always_ff @(posedge clk)
+  // Host control takes a batch in the cycle before batch_taken. The batch
+  // fields are held here for that cycle, its span moved by any acknowledgement
+  // applied meanwhile, and a record committed then does not change the count.
+  always_ff @(posedge clk) begin
+    taken_seq   <= batch_seq;
+    taken_span  <= sent_span - ack_step;
     taken_count <= batch_count;
+  end
 
-  assign base_next        = base_seq + ack_distance;
-  assign sent_after_batch = sent_seq + 16'(taken_count);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      session_restart <= 1'b0;
+    else
+      session_restart <= session_start;
+  end
+
+  assign base_next = base_seq + ack_distance;
 
   // both spans move back by an acknowledgement applied in the same cycle
   assign ack_step        = ack_accept ? ack_distance : 16'd0;
-  assign batch_span      = sent_span + 16'(taken_count);
-  assign batch_span_next = sent_span + 16'(taken_count) - ack_step;
   assign max_span_next   = max_span - ack_step;
+  assign batch_end       = taken_seq + 16'(taken_count);
+  assign batch_span      = taken_span + 16'(taken_count);
+  assign batch_span_next = taken_span + 16'(taken_count) - ack_step;
+  assign max_span_after  = batch_taken && batch_span > max_span && !batch_span[15] ? batch_span_next
+                                                                                   : max_span_next;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -279,23 +300,34 @@ module host_ctrl_records
       else if (tick_us && !due_by_time)
         hold_timer <= hold_timer + 1'b1;
 
+      // A rewind or session start in the taking cycle wins over the batch, whose
+      // records are then sent again. A batch that ends behind base_seq, passed
+      // by an acknowledgement, resumes at base_seq.
       if (session_start) begin
         sent_seq    <= base_seq;
         sent_span   <= 16'd0 - ack_step;
         max_span    <= 16'd0 - ack_step;
         retry_timer <= '0;
-      end else if (batch_taken) begin
-        sent_seq  <= sent_after_batch;
-        sent_span <= batch_span_next;
-        max_span  <= batch_span > max_span ? batch_span_next : max_span_next;
-      end else if (ack_accept) begin
-        retry_timer <= '0;
-        max_span    <= max_span_next;
-        if (ack_distance > sent_span) begin
+      end else if (batch_taken && !rewound && !session_restart) begin
+        max_span <= max_span_after;
+        if (ack_accept)
+          retry_timer <= '0;
+        if (batch_span_next[15]) begin
           sent_seq  <= base_next;
           sent_span <= '0;
         end else begin
-          sent_span <= sent_span - ack_distance;
+          sent_seq  <= batch_end;
+          sent_span <= batch_span_next;
+        end
+      end else if (ack_accept || batch_taken) begin
+        max_span <= max_span_after;
+        if (ack_accept)
+          retry_timer <= '0;
+        if (ack_accept && ack_distance > sent_span) begin
+          sent_seq  <= base_next;
+          sent_span <= '0;
+        end else begin
+          sent_span <= sent_span - ack_step;
         end
       end else if (max_span == 16'd0 || !session_open) begin
         retry_timer <= '0;

@@ -10,7 +10,8 @@ IVFLAGS  = -g2012 -Wno-sensitivity-entire-vector -Wno-sensitivity-entire-array
 .PHONY: test lint ooc
 
 test: | $(BUILD)
-	iverilog $(IVFLAGS) -o $(BUILD)/supervisor_tb.vvp $(SOURCES) $(PRIMS) phy_model.sv flash_model.sv supervisor_tb.sv
+	iverilog $(IVFLAGS) -o $(BUILD)/supervisor_tb.vvp $(SOURCES) $(PRIMS) phy_model.sv flash_model.sv \
+	  $(ROOT)/tb/probes/bridge_hold_probe.sv supervisor_tb.sv
 	vvp -n $(BUILD)/supervisor_tb.vvp | tee $(BUILD)/supervisor_tb.log
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/supervisor_tb.log
 

@@ -41,6 +41,10 @@ module supervisor_tb;
     .flash_hold_n, .reboot_n
   );
 
+  bridge_hold_probe u_bridge_probe (
+    .clk(clk_ref), .rst(dut.rst_ref), .access(dut.reg_access),
+    .live({br_we, br_addr, br_wdata}), .held({dut.bus_we, dut.bus_addr, dut.bus_wdata}));
+
   phy_model #(.FIRST(0), .COUNT(2)) phy_left (.mdc(mdc[0]), .mdio(mdio[0]), .link(phy_link[1:0]));
   phy_model #(.FIRST(2), .COUNT(3)) phy_top  (.mdc(mdc[1]), .mdio(mdio[1]), .link(phy_link[4:2]));
   flash_model flash (.sck(dut.u_flash.u_usrmclk.pin), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
