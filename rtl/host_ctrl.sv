@@ -197,6 +197,17 @@ module host_ctrl
     .overflow      (rx_overflow)
   );
 
+  // The count of whole frames is registered before the sequencer sees it, so a
+  // release shows two cycles late. rx_release covers the second cycle.
+  logic rx_waiting;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core)
+      rx_waiting <= 1'b0;
+    else
+      rx_waiting <= rx_ready && !rx_release;
+  end
+
   // transmit slots
   logic        tx_free;
   logic        tx_start;
@@ -424,25 +435,30 @@ module host_ctrl
   logic [3:0]  agr_count;
   logic        agr_pop;
   logic [35:0] agr_head;
+  logic        agr_in_valid;
+  logic [35:0] agr_in;
 
   always_ff @(posedge clk_core) begin
-    if (agr_valid)
-      agr_mem[agr_wptr] <= {agr_seq, agr_status, agr_mf};
+    agr_in <= {agr_seq, agr_status, agr_mf};
+    if (agr_in_valid)
+      agr_mem[agr_wptr] <= agr_in;
   end
 
   assign agr_head = agr_mem[agr_rptr];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      agr_wptr  <= '0;
-      agr_rptr  <= '0;
-      agr_count <= '0;
+      agr_in_valid <= 1'b0;
+      agr_wptr     <= '0;
+      agr_rptr     <= '0;
+      agr_count    <= '0;
     end else begin
-      if (agr_valid)
+      agr_in_valid <= agr_valid;
+      if (agr_in_valid)
         agr_wptr <= agr_wptr + 1'b1;
       if (agr_pop)
         agr_rptr <= agr_rptr + 1'b1;
-      agr_count <= agr_count + 4'(agr_valid) - 4'(agr_pop);
+      agr_count <= agr_count + 4'(agr_in_valid) - 4'(agr_pop);
     end
   end
 
@@ -915,10 +931,8 @@ module host_ctrl
     rec_read_seq = record_seq[7:0];
     rec_read_row = record_step == 2'd1;
     agr_pop      = state == S_AGENT_RESPONSE;
-    rd_valid     = state == S_DUMP_READ;
     rd_way       = dump_slot[11];
     rd_index     = dump_slot[10:0];
-    ag_valid     = state == S_AGENT;
   end
 
   always_comb begin
@@ -928,6 +942,55 @@ module host_ctrl
       S_INJECT_STREAM: rx_read_addr = rx_base + stream_word;
       default:         rx_read_addr = rx_base;
     endcase
+  end
+
+  // Requests to the install manager and the front table leave flops, and
+  // their readies reach one LUT. Valid rises two cycles into its state, and
+  // the state moves on a cycle after the transfer. A table read result is
+  // registered before the state sees it.
+  logic ag_arm;
+  logic ag_taken;
+  logic rd_arm;
+  logic rd_taken;
+  logic rdres_seen;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      ag_arm     <= 1'b0;
+      ag_valid   <= 1'b0;
+      ag_taken   <= 1'b0;
+      rd_arm     <= 1'b0;
+      rd_valid   <= 1'b0;
+      rd_taken   <= 1'b0;
+      rdres_seen <= 1'b0;
+    end else begin
+      ag_arm     <= state == S_AGENT && !ag_arm && !ag_valid && !ag_taken;
+      ag_valid   <= ag_valid ? !ag_ready : ag_arm;
+      ag_taken   <= ag_valid && ag_ready;
+      rd_arm     <= state == S_DUMP_READ && !rd_arm && !rd_valid && !rd_taken;
+      rd_valid   <= rd_valid ? !rd_ready : rd_arm;
+      rd_taken   <= rd_valid && rd_ready;
+      rdres_seen <= rdres_valid || (rdres_seen && state != S_DUMP_WAIT);
+    end
+  end
+
+  // only the read in flight is answered
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      dump_valid   <= 1'b0;
+      dump_key     <= '0;
+      dump_mf      <= '0;
+      dump_action  <= '0;
+      dump_packets <= '0;
+      dump_bytes   <= '0;
+    end else if (rdres_valid) begin
+      dump_valid   <= rdres_entry_valid;
+      dump_key     <= rdres_key;
+      dump_mf      <= rdres_mf;
+      dump_action  <= rdres_action;
+      dump_packets <= rdres_packets;
+      dump_bytes   <= rdres_bytes;
+    end
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -977,12 +1040,6 @@ module host_ctrl
       record_step    <= '0;
       record_row0    <= '0;
       record_row1    <= '0;
-      dump_valid     <= 1'b0;
-      dump_key       <= '0;
-      dump_mf        <= '0;
-      dump_action    <= '0;
-      dump_packets   <= '0;
-      dump_bytes     <= '0;
       stats_high     <= '0;
       reported_link  <= '0;
       reported_speed <= '0;
@@ -1089,8 +1146,7 @@ module host_ctrl
           end else if (agr_count != 4'd0 && tx_free) begin
             cache_raddr <= agr_head[23:20];
             state       <= S_AGENT_RESPONSE;
-          end else if (rx_ready && !rx_release) begin
-            // a release issued last cycle is applied in this one
+          end else if (rx_waiting && !rx_release) begin
             load_count <= '0;
             state      <= S_LOAD;
           end else if (batch_due && tx_free) begin
@@ -1367,7 +1423,7 @@ module host_ctrl
 
         // agent request to the install manager, answered later
         S_AGENT: begin
-          if (ag_ready) begin
+          if (ag_taken) begin
             outstanding            <= outstanding + 1'b1;
             pending[seq_q[3:0]]    <= 1'b1;
             cache_we               <= 1'b1;
@@ -1559,18 +1615,12 @@ module host_ctrl
         end
 
         S_DUMP_READ: begin
-          if (rd_ready)
+          if (rd_taken)
             state <= S_DUMP_WAIT;
         end
 
         S_DUMP_WAIT: begin
-          if (rdres_valid) begin
-            dump_valid   <= rdres_entry_valid;
-            dump_key     <= rdres_key;
-            dump_mf      <= rdres_mf;
-            dump_action  <= rdres_action;
-            dump_packets <= rdres_packets;
-            dump_bytes   <= rdres_bytes;
+          if (rdres_seen) begin
             emit_kind    <= EMIT_DUMP;
             emit_chunk   <= '0;
             emit_left    <= 6'd48;

@@ -79,6 +79,7 @@ module host_ctrl_records
   logic                  write_age;
   logic                  commit;
   logic                  age_accept;
+  logic                  age_taken;
 
   assign age_accept = age_valid && age_ready;
   assign commit     = writing && write_row;
@@ -115,7 +116,10 @@ module host_ctrl_records
       write_row   <= 1'b0;
       write_age   <= 1'b0;
       overrun     <= 1'b0;
+      age_taken   <= 1'b0;
     end else begin
+      age_taken <= age_accept;
+
       overrun <= exp_valid && hold_valid && !(commit && !write_age);
 
       if (!writing) begin
@@ -140,7 +144,7 @@ module host_ctrl_records
       else if (commit && !write_age)
         hold_valid <= 1'b0;
 
-      if (age_accept)
+      if (age_taken)
         age_pending <= 1'b1;
       else if (commit && write_age)
         age_pending <= 1'b0;
@@ -153,7 +157,7 @@ module host_ctrl_records
   // acknowledgements show in rec_avail one cycle late, which only delays it.
   logic [9:0]  free;
   logic [1:0]  takes;
-  logic [5:0]  free_at_least;
+  logic [6:0]  free_at_least;
   logic [15:0] ack_distance;
   logic [15:0] sent_distance;
   logic        ack_accept;
@@ -183,10 +187,14 @@ module host_ctrl_records
     end
   end
 
-  assign takes = 2'(ft_rec_take) + 2'(mf_rec_take) + 2'(age_accept);
+  // A notice is counted a cycle after it is accepted, so rec_avail may not see
+  // it yet. age_ready therefore asks for eight free credits a cycle ahead, which
+  // leaves two after up to three takes, the notice and two more takes, and it
+  // is never high two cycles running.
+  assign takes = 2'(ft_rec_take) + 2'(mf_rec_take) + 2'(age_taken);
 
   always_comb begin
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 7; k++)
       free_at_least[k] = free >= 10'(k + 2);
   end
 
@@ -200,7 +208,7 @@ module host_ctrl_records
       free      <= free - 10'(takes) + 10'(ft_rec_return) + (ack_accept ? 10'(ack_distance[8:0]) : 10'd0);
       held      <= held + 9'(commit) - (ack_accept ? ack_distance[8:0] : 9'd0);
       rec_avail <= free_at_least[3'(takes)];
-      age_ready <= free_at_least[3'(takes) + 3'd1] && !age_pending && !age_accept;
+      age_ready <= free_at_least[6] && !age_pending && !age_taken && !age_ready;
     end
   end
 
