@@ -78,7 +78,7 @@ The RX MAC at 10 and 100 Mb/s runs on the PHY's own 2.5 or 25 MHz receive clock,
 Crossings
 ---------
 
-The bound column gives the largest routed delay from the launching register to the first synchronizer flop. The bound for Gray pointers is one period of the faster clock of the pair, so that at most one pointer bit is in flight. Held data in the register bridge is stable for at least two destination cycles before its request or acknowledgement is seen, and is bounded by that time.
+The bound column gives the largest routed delay from the launching register to the first synchronizer flop. The bound for Gray pointers is one period of the faster clock of the pair, so that at most one pointer bit is in flight. Held data in the register bridge is bounded by the time it stays stable before it is used. The supervisor samples ``br_we``, ``br_addr`` and ``br_wdata`` every ``clk_ref`` cycle in flops with no logic ahead of them, and uses the copy taken one cycle after the request reached its first synchronizer flop, so the fields have one ``clk_ref`` period. Host control takes ``br_rdata`` two ``clk_core`` cycles after the acknowledgement reached its first synchronizer flop.
 
 nextpnr reports only the longest routed path of each pair of clocks, so the routed check in ``scripts/check_timing.py`` holds that path to the smallest bound of its pair, listed in ``constraints/crossings.csv``: 8 ns for every pair, and 5.5 ns for ``clk_tx`` to ``clk_tx90`` and ``clk_sram`` to ``clk_sram_rd``, which come from one PLL.
 
@@ -114,8 +114,8 @@ nextpnr reports only the longest routed path of each pair of clocks, so the rout
    * - ``clk_core``
      - ``clk_ref``
      - ``br_req``, with ``br_we``, ``br_addr`` and ``br_wdata`` held
-     - four-phase handshake, ``cdc_sync`` on the request
-     - 80 ns
+     - four-phase handshake, ``cdc_sync`` on the request, fields sampled in ``clk_ref``
+     - 40 ns
    * - ``clk_ref``
      - ``clk_core``
      - ``br_ack``, with ``br_rdata`` held
@@ -168,7 +168,7 @@ Statistics are never counted in a receive clock domain, because that clock can s
 Register bridge
 ~~~~~~~~~~~~~~~
 
-Host control reaches the supervisor's registers through a four-phase handshake. Host control sets ``br_we``, ``br_addr`` and ``br_wdata`` and then raises ``br_req``. The supervisor sees the request through two flops, performs the access once, drives ``br_rdata`` and raises ``br_ack``. Host control sees the acknowledgement through two flops, takes ``br_rdata`` and lowers ``br_req``, after which the supervisor lowers ``br_ack``. The address, data and write flag are datapath registers without reset, so a core reset lowers ``br_req`` but never changes what the supervisor may be sampling. After a core reset host control raises ``br_req`` again only once it sees ``br_ack`` low.
+Host control reaches the supervisor's registers through a four-phase handshake. Host control sets ``br_we``, ``br_addr`` and ``br_wdata`` in the cycle in which it raises ``br_req``, and holds them until it sees ``br_ack`` fall. The supervisor samples the three fields every cycle. Once it sees the request through two flops, it performs the access once from the sampled copy, drives ``br_rdata`` and raises ``br_ack``. Host control sees the acknowledgement through two flops, takes ``br_rdata`` and lowers ``br_req``, after which the supervisor lowers ``br_ack``. The address, data and write flag are datapath registers without reset, so a core reset lowers ``br_req`` but never changes what the supervisor may be sampling. After a core reset host control raises ``br_req`` again only once it sees ``br_ack`` low. A probe bound to the supervisor in the top-level testbench, and placed in the supervisor's unit testbench, fails the run when the fields at an access differ from the sampled copy or from the value one ``clk_ref`` cycle before it (``tb/probes/bridge_hold_probe.sv``).
 
 Resets
 ------

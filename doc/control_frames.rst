@@ -274,7 +274,7 @@ Expiry records
 
 The front table sends an expiry record when an entry's counts leave it (idle expiry, eviction, stale purge, half-range export, a dropped or replacing install), and the install manager sends a notice when ageing removes a megaflow. Host control numbers each record with a 16-bit record sequence, starting from 0 at every core reset, and holds it in a buffer of 256 records in block RAM until the agent acknowledges it.
 
-Space in the buffer is reserved before it is needed. The front table and the megaflow engine take a record credit for each operation that may make a record, and give it back when none was made (see *Interface*). ``rec_avail`` is high when at least two credits are free, because both units may take one in the same cycle. A credit is free again once it is returned or its record has been acknowledged, and ``rec_avail`` shows it one cycle later. An aged megaflow notice takes its place directly and waits while fewer than three are free. Records never wait for space, so no count is lost while the agent is slow or the link is down.
+Space in the buffer is reserved before it is needed. The front table and the megaflow engine take a record credit for each operation that may make a record, and give it back when none was made (see *Interface*). ``rec_avail`` is high when at least two credits are free, because both units may take one in the same cycle. A credit is free again once it is returned or its record has been acknowledged, and ``rec_avail`` shows it one cycle later. An aged megaflow notice takes its place directly. It is counted a cycle after it is accepted, so ``age_ready`` rises only while at least eight credits are free, and never in two cycles running. Records never wait for space, so no count is lost while the agent is slow or the link is down.
 
 Records are sent only while a session is open. A frame carries up to 30 records, and is sent when 30 are waiting or when the oldest waiting record has waited ``RECORD_HOLD`` microseconds (register 0034, 50 by default).
 
@@ -333,7 +333,7 @@ The reasons 0 to 5 are those of *Specification* (idle, evict, stale, half range,
 
 The agent acknowledges with opcode 0E and a payload of one record sequence N, the last record it has taken with no gap before it. Every held record up to and including N is freed. An acknowledgement is ignored when N is before the oldest held record or beyond the last record sent, so one that repeats an earlier acknowledgement frees nothing.
 
-When no acknowledgement frees a record for ``RECORD_TIMEOUT`` microseconds (register 0030, 2000 by default) while records are sent and unacknowledged, host control goes back to the oldest held record and sends every held record again in order. The agent drops records whose sequence is before the one it expects, acknowledges again, and waits at a gap for the retransmission. A session open also restarts transmission from the oldest held record. A core reset loses every held record, and the agent learns of it from the reset notice.
+When no acknowledgement frees a record for ``RECORD_TIMEOUT`` microseconds (register 0030, 2000 by default) while records are sent and unacknowledged, host control goes back to the oldest held record and sends every held record again in order. The agent drops records whose sequence is before the one it expects, acknowledges again, and waits at a gap for the retransmission. A session open also restarts transmission from the oldest held record. Otherwise each frame starts at the record after the last one of the frame before it, or at the oldest held record when an acknowledgement has passed that point. A time-out or session open that falls in the cycle in which a frame is taken wins over that frame, whose records are then sent again. A core reset loses every held record, and the agent learns of it from the reset notice.
 
 Responses have no time-out in the card. The agent repeats a request whose response it has not received within its own time-out, with the same sequence number, and the replay cache answers it.
 
