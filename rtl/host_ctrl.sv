@@ -762,10 +762,18 @@ module host_ctrl
   logic [4:0]  link_pending;
   logic [2:0]  link_port;
 
+  // registered, since a report leaves the sequencer for many cycles
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      link_pending <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        link_pending[p] <= report_force[p] || link_core[p] != reported_link[p]
+                        || (link_core[p] && speed_core[2*p +: 2] != reported_speed[2*p +: 2]);
+    end
+  end
+
   always_comb begin
-    for (int p = 0; p < PORTS; p++)
-      link_pending[p] = report_force[p] || link_core[p] != reported_link[p]
-                     || (link_core[p] && speed_core[2*p +: 2] != reported_speed[2*p +: 2]);
     link_port = 3'd0;
     for (int p = PORTS - 1; p >= 0; p--)
       if (link_pending[p]) link_port = 3'(p);
@@ -776,6 +784,7 @@ module host_ctrl
   logic [15:0] notice_timer;
   logic [1:0]  defer_kind;
   logic [15:0] defer_timer;
+  logic        defer_expired;
   logic        clear_done;
 
   assign clear_done = !tables_clearing && !stats_clearing;
@@ -1048,6 +1057,7 @@ module host_ctrl
       notice_timer   <= '0;
       defer_kind     <= '0;
       defer_timer    <= '0;
+      defer_expired  <= 1'b0;
       ag_op          <= '0;
       ag_seq         <= '0;
       ag_tuple       <= '0;
@@ -1110,8 +1120,10 @@ module host_ctrl
         end
       end
 
-      if (defer_kind != 2'd0 && tx_idle && tick_us && defer_timer != 16'd0)
-        defer_timer <= defer_timer - 1'b1;
+      if (defer_kind != 2'd0 && tx_idle && tick_us && !defer_expired) begin
+        defer_timer   <= defer_timer - 1'b1;
+        defer_expired <= defer_timer == 16'd1;
+      end
 
       case (state)
         S_IDLE: begin
@@ -1135,7 +1147,7 @@ module host_ctrl
             notice_pending <= 1'b0;
             notice_timer   <= '0;
             state <= S_START;
-          end else if (defer_kind != 2'd0 && tx_idle && defer_timer == 16'd0 && bridge_ready) begin
+          end else if (defer_kind != 2'd0 && tx_idle && defer_expired && bridge_ready) begin
             bridge_write  <= 1'b1;
             bridge_addr   <= SUP_REBOOT;
             bridge_wdata  <= 32'd1;
@@ -1372,8 +1384,9 @@ module host_ctrl
                 state  <= S_SCRIPT;
               end
               OP_REBOOT: begin
-                defer_kind  <= 2'd1;
-                defer_timer <= 16'd400;
+                defer_kind    <= 2'd1;
+                defer_timer   <= 16'd400;
+                defer_expired <= 1'b0;
                 state       <= S_RESPOND;
               end
               OP_RESET: begin
