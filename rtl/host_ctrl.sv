@@ -244,6 +244,21 @@ module host_ctrl
     .src_nbytes     (src_nbytes)
   );
 
+  // The transmit slot flags fall only a cycle after tx_start, so the idle
+  // decision takes them registered and held low in that cycle.
+  logic build_open;
+  logic tx_drained;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      build_open <= 1'b0;
+      tx_drained <= 1'b0;
+    end else begin
+      build_open <= tx_free && !tx_start;
+      tx_drained <= tx_idle && !tx_start;
+    end
+  end
+
   // expiry record buffer
   logic         session_open;
   logic         session_start;
@@ -1132,7 +1147,7 @@ module host_ctrl
           cache_update  <= 1'b0;
           release_frame <= 1'b0;
           commit_inject <= 1'b0;
-          if (notice_pending && !session_open && clear_done && tx_free) begin
+          if (notice_pending && !session_open && clear_done && build_open) begin
             tx_start      <= 1'b1;
             header_op     <= OP_NOTICE;
             session_q     <= 16'd0;
@@ -1147,7 +1162,7 @@ module host_ctrl
             notice_pending <= 1'b0;
             notice_timer   <= '0;
             state <= S_START;
-          end else if (defer_kind != 2'd0 && tx_idle && defer_expired && bridge_ready) begin
+          end else if (defer_kind != 2'd0 && tx_drained && defer_expired && bridge_ready) begin
             bridge_write  <= 1'b1;
             bridge_addr   <= SUP_REBOOT;
             bridge_wdata  <= 32'd1;
@@ -1155,13 +1170,13 @@ module host_ctrl
             bridge_return <= S_IDLE;
             defer_kind    <= '0;
             state         <= S_BRIDGE;
-          end else if (agr_count != 4'd0 && tx_free) begin
+          end else if (agr_count != 4'd0 && build_open) begin
             cache_raddr <= agr_head[23:20];
             state       <= S_AGENT_RESPONSE;
           end else if (rx_waiting && !rx_release) begin
             load_count <= '0;
             state      <= S_LOAD;
-          end else if (batch_due && tx_free) begin
+          end else if (batch_due && build_open) begin
             tx_start    <= 1'b1;
             batch_taken <= 1'b1;
             record_seq  <= batch_seq;
@@ -1180,7 +1195,7 @@ module host_ctrl
             emit_return <= S_RECORD_READ;
             host_events[4] <= 1'b1;
             state       <= S_START;
-          end else if (session_open && link_pending != 5'd0 && tx_free) begin
+          end else if (session_open && link_pending != 5'd0 && build_open) begin
             tx_start    <= 1'b1;
             header_op     <= OP_LINK;
             session_q     <= session_id;
