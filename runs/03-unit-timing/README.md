@@ -99,6 +99,28 @@ cells     10516 LUT  3239 FF  32 DP16KD  403 RAMW  0 MULT18
 ports     input to flop 7 levels (tset_tuple), flop to output 4 (ir_ready), input to output 2 (sram_up to ir_ready), none of them timed here
 ```
 
+## Host control under the boundary rule
+
+Host control's own ports were brought within one LUT level of their flops: `link_up` and the two clear flags are registered on arrival, the requests to the install manager and the front table leave flops, and the read results, agent responses, aged notices and the receive frame count are taken into flops before the sequencer uses them. The first two runs on seed 1 missed 120 MHz on the sequencer's idle decision, first from the receive ring's frame count and then from the zero test of the reboot delay, both mostly routing. The zero test and the link report check were moved into flops, and the idle decision now takes the transmit slot flags registered. They fall only in the cycle after `tx_start`, and the registered copies are held low in that cycle. The commit before the work was run from an export of its tree.
+
+| Commit | Seed 1 MHz | Seed 2 MHz | Critical path | Levels |
+|---|---|---|---|---|
+| 549e2c1, before | 125.74 | not run | `u_tx.slot_full` to `bridge_wdata` | 6 |
+| 66ffbe3 | 114.12 | not run | `u_rx.frames` to `resp_plen_q` | 8 |
+| abe1f2e | 109.71 | not run | `defer_timer` to `record_step` | 7 |
+| 9e7296b | 127.34 | 119.73 | `agr_count` to `seq_q`, and `u_tx.astate` to `seq_q` on seed 2 | 7 |
+| 4c53643 | 129.48 | 125.03 | `group` to the receive ring's block RAM address, on both seeds | 7 |
+
+```
+unit      host_ctrl
+fmax      125.03 MHz on 'clk_core' against 120.00 MHz
+cells     8118 LUT  5417 FF  11 DP16KD  21 RAMW  0 MULT18
+path      8.00 ns (2.59 logic, 5.41 routing), 7 levels
+ports     input to flop 6 levels (fab_rd_sink), flop to output 5 (src_cell_words), input to output 0 (-), none of them timed here
+```
+
+The judge names only the deepest port. Its count, applied to every port of the netlist of commit 4c53643 by a script kept outside the repository, finds the ports above one level are `fab_rd` and `fab_rd_sink` (6), `snk_valid`, `snk_sof` (3) and `snk_last` (2) into the receive and transmit rings, `src_cell_words`, `src_cell_last` (5) and `src_head` (4) out of the transmit ring, and `ft_rec_take` and `mf_rec_take` (3). Before the work `link_up` had 8 and `ft_clear_busy` 7. The credit takes reach `rec_avail` in the cycle after the take, which the interface gives as at least two credits free in that cycle, so they were left as they are.
+
 ## Not run or not checked
 
 The install manager has no figure from the static placer. Only seed 1 was run for every unit, and seed 2 for the arbiter and host control. The front table after the revert is the table of the runs before, so its figure was not made again. The port levels count LUTs and carry-chain entries in the netlist and are not timed. The random comparisons were made outside the repository against the previous RTL and are not part of CI.
