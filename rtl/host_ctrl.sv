@@ -198,7 +198,7 @@ module host_ctrl
   );
 
   // The count of whole frames is registered before the sequencer sees it, so a
-  // release shows two cycles late. rx_release covers the second cycle.
+  // release shows in it two cycles late, and rx_release masks both cycles.
   logic rx_waiting;
 
   always_ff @(posedge clk_core or posedge rst_core) begin
