@@ -84,6 +84,11 @@ module supervisor #(
     end
   end
 
+  // lock levels for the status register, asynchronous to clk_ref
+  logic [1:0] lock_ref;
+
+  cdc_sync #(.WIDTH(2)) u_lock_sync (.clk(clk_ref), .rst(rst_ref), .d({pll_b_lock, pll_a_lock}), .q(lock_ref));
+
   logic [5:0] reg_index;
 
   assign reg_index = bus_addr[7:2];
@@ -543,7 +548,7 @@ module supervisor #(
     if (bus_addr[15] && bus_addr[14:8] == 7'd0 && bus_addr[1:0] == 2'd0) begin
       case (reg_index)
         6'h00: reg_rdata = 32'h0001_0000;
-        6'h01: reg_rdata = {22'd0, pll_b_lock, pll_a_lock, 5'd0, (~tx_valid | powered_down) != 5'd0,
+        6'h01: reg_rdata = {22'd0, lock_ref, 5'd0, (~tx_valid | powered_down) != 5'd0,
                             sram_hold != 5'd0, core_hold != 5'd0};
         6'h03: reg_rdata = {12'd0, clock_status};
         6'h04: reg_rdata = {11'd0, powered_down, 3'd0, phy_link, 3'd0, link_ref};
