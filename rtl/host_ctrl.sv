@@ -197,6 +197,17 @@ module host_ctrl
     .overflow      (rx_overflow)
   );
 
+  // The count of whole frames is registered before the sequencer sees it, so a
+  // release shows in it two cycles late, and rx_release masks both cycles.
+  logic rx_waiting;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core)
+      rx_waiting <= 1'b0;
+    else
+      rx_waiting <= rx_ready && !rx_release;
+  end
+
   // transmit slots
   logic        tx_free;
   logic        tx_start;
@@ -232,6 +243,21 @@ module host_ctrl
     .src_last       (src_last),
     .src_nbytes     (src_nbytes)
   );
+
+  // The transmit slot flags fall only a cycle after tx_start, so the idle
+  // decision takes them registered and held low in that cycle.
+  logic build_open;
+  logic tx_drained;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      build_open <= 1'b0;
+      tx_drained <= 1'b0;
+    end else begin
+      build_open <= tx_free && !tx_start;
+      tx_drained <= tx_idle && !tx_start;
+    end
+  end
 
   // expiry record buffer
   logic         session_open;
@@ -356,6 +382,20 @@ module host_ctrl
 
   cdc_sync #(.WIDTH(10)) u_speed_sync (.clk(clk_core), .rst(rst_core), .d(port_speed), .q(speed_core));
 
+  // link levels and clear passes, taken into flops before any logic
+  logic [4:0] link_core;
+  logic       tables_clearing;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      link_core       <= '0;
+      tables_clearing <= 1'b1;
+    end else begin
+      link_core       <= link_up;
+      tables_clearing <= ft_clear_busy || im_clear_busy;
+    end
+  end
+
   // session identity kept through a core reset
   // These registers have no reset, so the session closed by a core reset is
   // still known afterwards and a late copy of its open request is refused.
@@ -410,25 +450,30 @@ module host_ctrl
   logic [3:0]  agr_count;
   logic        agr_pop;
   logic [35:0] agr_head;
+  logic        agr_in_valid;
+  logic [35:0] agr_in;
 
   always_ff @(posedge clk_core) begin
-    if (agr_valid)
-      agr_mem[agr_wptr] <= {agr_seq, agr_status, agr_mf};
+    agr_in <= {agr_seq, agr_status, agr_mf};
+    if (agr_in_valid)
+      agr_mem[agr_wptr] <= agr_in;
   end
 
   assign agr_head = agr_mem[agr_rptr];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      agr_wptr  <= '0;
-      agr_rptr  <= '0;
-      agr_count <= '0;
+      agr_in_valid <= 1'b0;
+      agr_wptr     <= '0;
+      agr_rptr     <= '0;
+      agr_count    <= '0;
     end else begin
-      if (agr_valid)
+      agr_in_valid <= agr_valid;
+      if (agr_in_valid)
         agr_wptr <= agr_wptr + 1'b1;
       if (agr_pop)
         agr_rptr <= agr_rptr + 1'b1;
-      agr_count <= agr_count + 4'(agr_valid) - 4'(agr_pop);
+      agr_count <= agr_count + 4'(agr_in_valid) - 4'(agr_pop);
     end
   end
 
@@ -491,7 +536,7 @@ module host_ctrl
       16'h002C: core_rdata = {27'd0, cfg_port_enable};
       16'h0030: core_rdata = {16'd0, cfg_record_timeout_q};
       16'h0034: core_rdata = {16'd0, cfg_record_hold};
-      16'h0038: core_rdata = {13'd0, ft_clear_busy | im_clear_busy, 1'b0, session_open, session_id};
+      16'h0038: core_rdata = {13'd0, tables_clearing, 1'b0, session_open, session_id};
       16'h003C: core_rdata = {rec_tail, rec_base};
       16'h0040: core_rdata = {7'd0, rec_held, expected};
       default:  core_rdata = 32'd0;
@@ -732,10 +777,18 @@ module host_ctrl
   logic [4:0]  link_pending;
   logic [2:0]  link_port;
 
+  // registered, since a report leaves the sequencer for many cycles
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      link_pending <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++)
+        link_pending[p] <= report_force[p] || link_core[p] != reported_link[p]
+                        || (link_core[p] && speed_core[2*p +: 2] != reported_speed[2*p +: 2]);
+    end
+  end
+
   always_comb begin
-    for (int p = 0; p < PORTS; p++)
-      link_pending[p] = report_force[p] || link_up[p] != reported_link[p]
-                     || (link_up[p] && speed_core[2*p +: 2] != reported_speed[2*p +: 2]);
     link_port = 3'd0;
     for (int p = PORTS - 1; p >= 0; p--)
       if (link_pending[p]) link_port = 3'(p);
@@ -746,9 +799,10 @@ module host_ctrl
   logic [15:0] notice_timer;
   logic [1:0]  defer_kind;
   logic [15:0] defer_timer;
+  logic        defer_expired;
   logic        clear_done;
 
-  assign clear_done = !ft_clear_busy && !im_clear_busy && !stats_clearing;
+  assign clear_done = !tables_clearing && !stats_clearing;
 
   // replay distance
   logic [15:0] seq_distance;
@@ -901,10 +955,8 @@ module host_ctrl
     rec_read_seq = record_seq[7:0];
     rec_read_row = record_step == 2'd1;
     agr_pop      = state == S_AGENT_RESPONSE;
-    rd_valid     = state == S_DUMP_READ;
     rd_way       = dump_slot[11];
     rd_index     = dump_slot[10:0];
-    ag_valid     = state == S_AGENT;
   end
 
   always_comb begin
@@ -914,6 +966,55 @@ module host_ctrl
       S_INJECT_STREAM: rx_read_addr = rx_base + stream_word;
       default:         rx_read_addr = rx_base;
     endcase
+  end
+
+  // Requests to the install manager and the front table leave flops, and
+  // their readies reach one LUT. Valid rises two cycles into its state, and
+  // the state moves on a cycle after the transfer. A table read result is
+  // registered before the state sees it.
+  logic ag_arm;
+  logic ag_taken;
+  logic rd_arm;
+  logic rd_taken;
+  logic rdres_seen;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      ag_arm     <= 1'b0;
+      ag_valid   <= 1'b0;
+      ag_taken   <= 1'b0;
+      rd_arm     <= 1'b0;
+      rd_valid   <= 1'b0;
+      rd_taken   <= 1'b0;
+      rdres_seen <= 1'b0;
+    end else begin
+      ag_arm     <= state == S_AGENT && !ag_arm && !ag_valid && !ag_taken;
+      ag_valid   <= ag_valid ? !ag_ready : ag_arm;
+      ag_taken   <= ag_valid && ag_ready;
+      rd_arm     <= state == S_DUMP_READ && !rd_arm && !rd_valid && !rd_taken;
+      rd_valid   <= rd_valid ? !rd_ready : rd_arm;
+      rd_taken   <= rd_valid && rd_ready;
+      rdres_seen <= rdres_valid || (rdres_seen && state != S_DUMP_WAIT);
+    end
+  end
+
+  // only the read in flight is answered
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      dump_valid   <= 1'b0;
+      dump_key     <= '0;
+      dump_mf      <= '0;
+      dump_action  <= '0;
+      dump_packets <= '0;
+      dump_bytes   <= '0;
+    end else if (rdres_valid) begin
+      dump_valid   <= rdres_entry_valid;
+      dump_key     <= rdres_key;
+      dump_mf      <= rdres_mf;
+      dump_action  <= rdres_action;
+      dump_packets <= rdres_packets;
+      dump_bytes   <= rdres_bytes;
+    end
   end
 
   always_ff @(posedge clk_core or posedge rst_core) begin
@@ -963,12 +1064,6 @@ module host_ctrl
       record_step    <= '0;
       record_row0    <= '0;
       record_row1    <= '0;
-      dump_valid     <= 1'b0;
-      dump_key       <= '0;
-      dump_mf        <= '0;
-      dump_action    <= '0;
-      dump_packets   <= '0;
-      dump_bytes     <= '0;
       stats_high     <= '0;
       reported_link  <= '0;
       reported_speed <= '0;
@@ -977,6 +1072,7 @@ module host_ctrl
       notice_timer   <= '0;
       defer_kind     <= '0;
       defer_timer    <= '0;
+      defer_expired  <= 1'b0;
       ag_op          <= '0;
       ag_seq         <= '0;
       ag_tuple       <= '0;
@@ -1039,8 +1135,10 @@ module host_ctrl
         end
       end
 
-      if (defer_kind != 2'd0 && tx_idle && tick_us && defer_timer != 16'd0)
-        defer_timer <= defer_timer - 1'b1;
+      if (defer_kind != 2'd0 && tx_idle && tick_us && !defer_expired) begin
+        defer_timer   <= defer_timer - 1'b1;
+        defer_expired <= defer_timer == 16'd1;
+      end
 
       case (state)
         S_IDLE: begin
@@ -1049,7 +1147,7 @@ module host_ctrl
           cache_update  <= 1'b0;
           release_frame <= 1'b0;
           commit_inject <= 1'b0;
-          if (notice_pending && !session_open && clear_done && tx_free) begin
+          if (notice_pending && !session_open && clear_done && build_open) begin
             tx_start      <= 1'b1;
             header_op     <= OP_NOTICE;
             session_q     <= 16'd0;
@@ -1064,7 +1162,7 @@ module host_ctrl
             notice_pending <= 1'b0;
             notice_timer   <= '0;
             state <= S_START;
-          end else if (defer_kind != 2'd0 && tx_idle && defer_timer == 16'd0 && bridge_ready) begin
+          end else if (defer_kind != 2'd0 && tx_drained && defer_expired && bridge_ready) begin
             bridge_write  <= 1'b1;
             bridge_addr   <= SUP_REBOOT;
             bridge_wdata  <= 32'd1;
@@ -1072,14 +1170,13 @@ module host_ctrl
             bridge_return <= S_IDLE;
             defer_kind    <= '0;
             state         <= S_BRIDGE;
-          end else if (agr_count != 4'd0 && tx_free) begin
+          end else if (agr_count != 4'd0 && build_open) begin
             cache_raddr <= agr_head[23:20];
             state       <= S_AGENT_RESPONSE;
-          end else if (rx_ready && !rx_release) begin
-            // a release issued last cycle is applied in this one
+          end else if (rx_waiting && !rx_release) begin
             load_count <= '0;
             state      <= S_LOAD;
-          end else if (batch_due && tx_free) begin
+          end else if (batch_due && build_open) begin
             tx_start    <= 1'b1;
             batch_taken <= 1'b1;
             record_seq  <= batch_seq;
@@ -1098,20 +1195,20 @@ module host_ctrl
             emit_return <= S_RECORD_READ;
             host_events[4] <= 1'b1;
             state       <= S_START;
-          end else if (session_open && link_pending != 5'd0 && tx_free) begin
+          end else if (session_open && link_pending != 5'd0 && build_open) begin
             tx_start    <= 1'b1;
             header_op     <= OP_LINK;
             session_q     <= session_id;
             seq_q         <= 16'd0;
             status_q      <= ST_OK;
             resp_plen_q   <= 16'd3;
-            value_q       <= {8'd0, 5'd0, link_port, 7'd0, link_up[link_port], 6'd0, speed_core[2*link_port +: 2]};
+            value_q       <= {8'd0, 5'd0, link_port, 7'd0, link_core[link_port], 6'd0, speed_core[2*link_port +: 2]};
             value_bytes_q <= 3'd3;
             emit_kind     <= EMIT_HEADER;
             emit_chunk    <= '0;
             emit_left     <= 6'd29;
             emit_return <= S_COMMIT;
-            reported_link[link_port]        <= link_up[link_port];
+            reported_link[link_port]        <= link_core[link_port];
             reported_speed[2*link_port +: 2] <= speed_core[2*link_port +: 2];
             report_force[link_port]         <= 1'b0;
             state       <= S_START;
@@ -1302,8 +1399,9 @@ module host_ctrl
                 state  <= S_SCRIPT;
               end
               OP_REBOOT: begin
-                defer_kind  <= 2'd1;
-                defer_timer <= 16'd400;
+                defer_kind    <= 2'd1;
+                defer_timer   <= 16'd400;
+                defer_expired <= 1'b0;
                 state       <= S_RESPOND;
               end
               OP_RESET: begin
@@ -1353,7 +1451,7 @@ module host_ctrl
 
         // agent request to the install manager, answered later
         S_AGENT: begin
-          if (ag_ready) begin
+          if (ag_taken) begin
             outstanding            <= outstanding + 1'b1;
             pending[seq_q[3:0]]    <= 1'b1;
             cache_we               <= 1'b1;
@@ -1545,18 +1643,12 @@ module host_ctrl
         end
 
         S_DUMP_READ: begin
-          if (rd_ready)
+          if (rd_taken)
             state <= S_DUMP_WAIT;
         end
 
         S_DUMP_WAIT: begin
-          if (rdres_valid) begin
-            dump_valid   <= rdres_entry_valid;
-            dump_key     <= rdres_key;
-            dump_mf      <= rdres_mf;
-            dump_action  <= rdres_action;
-            dump_packets <= rdres_packets;
-            dump_bytes   <= rdres_bytes;
+          if (rdres_seen) begin
             emit_kind    <= EMIT_DUMP;
             emit_chunk   <= '0;
             emit_left    <= 6'd48;

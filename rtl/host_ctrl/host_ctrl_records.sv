@@ -79,6 +79,7 @@ module host_ctrl_records
   logic                  write_age;
   logic                  commit;
   logic                  age_accept;
+  logic                  age_taken;
 
   assign age_accept = age_valid && age_ready;
   assign commit     = writing && write_row;
@@ -115,7 +116,10 @@ module host_ctrl_records
       write_row   <= 1'b0;
       write_age   <= 1'b0;
       overrun     <= 1'b0;
+      age_taken   <= 1'b0;
     end else begin
+      age_taken <= age_accept;
+
       overrun <= exp_valid && hold_valid && !(commit && !write_age);
 
       if (!writing) begin
@@ -140,7 +144,7 @@ module host_ctrl_records
       else if (commit && !write_age)
         hold_valid <= 1'b0;
 
-      if (age_accept)
+      if (age_taken)
         age_pending <= 1'b1;
       else if (commit && write_age)
         age_pending <= 1'b0;
@@ -153,7 +157,7 @@ module host_ctrl_records
   // acknowledgements show in rec_avail one cycle late, which only delays it.
   logic [9:0]  free;
   logic [1:0]  takes;
-  logic [5:0]  free_at_least;
+  logic [6:0]  free_at_least;
   logic [15:0] ack_distance;
   logic [15:0] sent_distance;
   logic        ack_accept;
@@ -183,10 +187,14 @@ module host_ctrl_records
     end
   end
 
-  assign takes = 2'(ft_rec_take) + 2'(mf_rec_take) + 2'(age_accept);
+  // A notice is counted a cycle after it is accepted, so rec_avail may not see
+  // it yet. age_ready therefore asks for eight free credits a cycle ahead, which
+  // leaves two after up to three takes, the notice and two more takes, and it
+  // is never high two cycles running.
+  assign takes = 2'(ft_rec_take) + 2'(mf_rec_take) + 2'(age_taken);
 
   always_comb begin
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 7; k++)
       free_at_least[k] = free >= 10'(k + 2);
   end
 
@@ -200,7 +208,7 @@ module host_ctrl_records
       free      <= free - 10'(takes) + 10'(ft_rec_return) + (ack_accept ? 10'(ack_distance[8:0]) : 10'd0);
       held      <= held + 9'(commit) - (ack_accept ? ack_distance[8:0] : 9'd0);
       rec_avail <= free_at_least[3'(takes)];
-      age_ready <= free_at_least[3'(takes) + 3'd1] && !age_pending && !age_accept;
+      age_ready <= free_at_least[6] && !age_pending && !age_taken && !age_ready;
     end
   end
 
@@ -215,9 +223,13 @@ module host_ctrl_records
 
   // registered, and a batch takes longer than two cycles to start the next
   logic [4:0] count_now;
+  logic       timed_out;
 
   assign count_now = unsent >= 16'(BATCH_MAX) ? 5'(BATCH_MAX) : unsent[4:0];
+  assign timed_out = tick_us && retry_timer >= timeout_us;
 
+  // No batch is offered in the cycle after sent_seq moves, so batch_seq always
+  // equals sent_seq while batch_due is high.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       batch_due   <= 1'b0;
@@ -226,7 +238,7 @@ module host_ctrl_records
       batch_plen  <= '0;
     end else begin
       batch_due   <= session_open && unsent != 16'd0 && (unsent >= 16'(BATCH_MAX) || due_by_time)
-                     && !batch_taken && !session_start;
+                     && !batch_taken && !session_start && !ack_accept && !timed_out;
       batch_seq   <= sent_seq;
       batch_count <= count_now;
       batch_plen  <= 16'd4 + {6'd0, count_now, 5'd0} + {7'd0, count_now, 4'd0};
@@ -234,26 +246,43 @@ module host_ctrl_records
   end
 
   logic [15:0] base_next;
-  logic [15:0] sent_after_batch;
   logic [15:0] ack_step;
+  logic [15:0] max_span_next;
+  logic [15:0] taken_seq;
+  logic [15:0] taken_span;
+  logic [4:0]  taken_count;
+  logic        session_restart;
+  logic [15:0] batch_end;
   logic [15:0] batch_span;
   logic [15:0] batch_span_next;
-  logic [15:0] max_span_next;
-  logic [4:0]  taken_count;
+  logic [15:0] max_span_after;
 
-  // Host control takes batch_count a cycle before batch_taken, and a record
-  // committed in that cycle raises it, so a batch advances by the count taken.
-  always_ff @(posedge clk)
+  // Host control takes a batch in the cycle before batch_taken. The batch
+  // fields are held here for that cycle, its span moved by any acknowledgement
+  // applied meanwhile, and a record committed then does not change the count.
+  always_ff @(posedge clk) begin
+    taken_seq   <= batch_seq;
+    taken_span  <= sent_span - ack_step;
     taken_count <= batch_count;
+  end
 
-  assign base_next        = base_seq + ack_distance;
-  assign sent_after_batch = sent_seq + 16'(taken_count);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      session_restart <= 1'b0;
+    else
+      session_restart <= session_start;
+  end
+
+  assign base_next = base_seq + ack_distance;
 
   // both spans move back by an acknowledgement applied in the same cycle
   assign ack_step        = ack_accept ? ack_distance : 16'd0;
-  assign batch_span      = sent_span + 16'(taken_count);
-  assign batch_span_next = sent_span + 16'(taken_count) - ack_step;
   assign max_span_next   = max_span - ack_step;
+  assign batch_end       = taken_seq + 16'(taken_count);
+  assign batch_span      = taken_span + 16'(taken_count);
+  assign batch_span_next = taken_span + 16'(taken_count) - ack_step;
+  assign max_span_after  = batch_taken && batch_span > max_span && !batch_span[15] ? batch_span_next
+                                                                                   : max_span_next;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -279,23 +308,34 @@ module host_ctrl_records
       else if (tick_us && !due_by_time)
         hold_timer <= hold_timer + 1'b1;
 
+      // A rewind or session start in the taking cycle wins over the batch, whose
+      // records are then sent again. A batch that ends behind base_seq, passed
+      // by an acknowledgement, resumes at base_seq.
       if (session_start) begin
         sent_seq    <= base_seq;
         sent_span   <= 16'd0 - ack_step;
         max_span    <= 16'd0 - ack_step;
         retry_timer <= '0;
-      end else if (batch_taken) begin
-        sent_seq  <= sent_after_batch;
-        sent_span <= batch_span_next;
-        max_span  <= batch_span > max_span ? batch_span_next : max_span_next;
-      end else if (ack_accept) begin
-        retry_timer <= '0;
-        max_span    <= max_span_next;
-        if (ack_distance > sent_span) begin
+      end else if (batch_taken && !rewound && !session_restart) begin
+        max_span <= max_span_after;
+        if (ack_accept)
+          retry_timer <= '0;
+        if (batch_span_next[15]) begin
           sent_seq  <= base_next;
           sent_span <= '0;
         end else begin
-          sent_span <= sent_span - ack_distance;
+          sent_seq  <= batch_end;
+          sent_span <= batch_span_next;
+        end
+      end else if (ack_accept || batch_taken) begin
+        max_span <= max_span_after;
+        if (ack_accept)
+          retry_timer <= '0;
+        if (ack_accept && ack_distance > sent_span) begin
+          sent_seq  <= base_next;
+          sent_span <= '0;
+        end else begin
+          sent_span <= sent_span - ack_step;
         end
       end else if (max_span == 16'd0 || !session_open) begin
         retry_timer <= '0;
