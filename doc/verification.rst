@@ -181,6 +181,9 @@ A megaflow's validity is known to the checker only as a window: it may be valid 
    * - lost acknowledgement
      - held records are sent again after the record time-out
      - after the agent lost an acknowledgement, no record frame starting at or before the acknowledged record arrives
+   * - record gap
+     - a record missing behind later ones is sent again after the record time-out
+     - a gap in the record sequence is still open 3 ms after the traffic and the requests have ended
    * - case expectations
      - the case names what must happen
      - a megaflow marked ``aged yes`` is not reported aged exactly once or one marked ``no`` is, a flow marked ``idle yes`` leaves no record with reason idle or one marked ``no`` does, or a register, MDIO, flash or dump answer differs from the value or status that its step names
@@ -237,7 +240,7 @@ A case file is a list of lines. Definitions come first and the timed steps after
    * - ``reference_ppm``
      - offset of the card's oscillator
    * - ``option ...``
-     - ``punt_may_drop``, ``ingress_may_drop``, ``no_record_may_drop``, ``egress_may_drop=PORTS``, ``full_dump``, ``no_dump``
+     - ``punt_may_drop``, ``ingress_may_drop``, ``no_record_may_drop``, ``egress_may_drop=PORTS``, ``full_dump``, ``no_dump``, and ``lose_record=N``, which makes the agent lose the Nth record to arrive every time it comes (a planted gap for the record gap check)
    * - ``max_latency``, ``install_settle``, ``record_quiet``, ``megaflow_age_min``
      - checker windows; ``megaflow_age_min`` is the shortest megaflow ageing period that the case's register settings allow
    * - ``tuple T seed=S fields=F,F/n,...``
@@ -287,6 +290,8 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - agent behaviour: a new session, repeated requests, requests the card must refuse, acknowledgements withheld, the next acknowledgement lost on the link
    * - ``rxclk P stop|start|ppm=X``, ``link P down|up``, ``partner P speeds=``, ``unlock a|b TIME``
      - clock, link and PLL events
+
+Every frame a case gives a partner counts as offered. The case summary gives the frames offered, those the partners put on the wire, and those they never sent (dropped while the link was down, or still queued at the end), by port, together with the SRAM read and write commands of the case.
 
 When the traffic ends the harness waits until the partners are idle and the drain time has passed, until no port has transmitted for longer than a frame takes at its speed, until every request is answered, and until no record frame has come for the record quiet time. It then reads the counters of every slot that an offered flow can occupy (every slot with ``full_dump``) and checks.
 
@@ -508,7 +513,7 @@ The design review findings are numbered as in *Design review*, those of the revi
 
 Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx`` and ``mf_reset_sram``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one. The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
 
-First-cycle probes observe this. ``tb/probes/first_cycle_probe.sv`` is bound into every ``cdc_fifo`` (each side against the reset of its own clock), the read and write ports of ``sram_ctrl`` (closed while ``sram_up`` is low), the key ports of the lookup arbiter (closed until ``core_ready``) and the agent port of the install manager (closed while ``clear_busy`` is high). After every release each probe reports the first cycle in which its port is ready, whether that is the first cycle after the release, and whether a transfer was taken in it. Every case log lists the probes. A case names the ports that must take a transfer in that cycle with ``first_cycle NAME``, and fails when the named probe saw no release or took nothing.
+First-cycle probes observe this. ``tb/probes/first_cycle_probe.sv`` is bound into every ``cdc_fifo`` (each side against the reset of its own clock), the read and write ports of ``sram_ctrl`` (closed while ``sram_up`` is low), the key ports of the lookup arbiter (closed until ``core_ready``) and the agent port of the install manager (closed while ``clear_busy`` is high). After every release each probe reports the first cycle in which its port is ready, whether that is the first cycle after the release, and whether a transfer was taken in it. Every case log lists the probes. A case names the ports that must take a transfer in that cycle with ``first_cycle NAME``, and fails when the named probe saw no release or took nothing. With ``first_cycle NAME every`` the probe must take a transfer after every release at which it was ready in the first cycle, and must see at least one such release. ``u_held_read_probe``, bound into ``flatey_core``, counts the SRAM read port as ready only while the install manager holds a read, so with ``every`` it requires that read, or a probe read ahead of it, to be taken in the first cycle that ``sram_up`` is high.
 
 =================  ====================================  ==================================================================
 Case               Named port                            Ports not named, and why

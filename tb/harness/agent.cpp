@@ -222,6 +222,12 @@ void Agent::receive(const std::vector<uint8_t>& frame, Fs now) {
     }
     for (unsigned i = 0; i < c.payload[2] && c.payload.size() >= 4 + (i + 1) * RECORD_BYTES; i++) {
       uint16_t sequence = static_cast<uint16_t>(first + i);
+      if (have_lost_ && sequence == lost_) continue;
+      if (lose_nth_ && !have_lost_ && ++arrived_ == lose_nth_) {
+        have_lost_ = true;
+        lost_ = sequence;
+        continue;
+      }
       bool taken = static_cast<uint16_t>(contiguous_ - sequence) < 0x8000 || records_.count(sequence);
       records_.insert(sequence);
       if (!taken && on_record) on_record(decode_record(c.payload, 4 + i * RECORD_BYTES), now);

@@ -59,6 +59,13 @@ class Agent {
   uint16_t dropped_ack() const { return dropped_ack_; }
   void set_log(bool log) { log_ = log; }
   void set_ack_inclusive(bool inclusive) { ack_inclusive_ = inclusive; }
+  // the nth record to arrive (from 1) is lost on the link every time it is sent
+  void lose_record(unsigned nth) { lose_nth_ = nth; }
+  // records held beyond one that never came, as the first missing sequence
+  bool gap_open(uint16_t& missing) const {
+    missing = static_cast<uint16_t>(contiguous_ + 1);
+    return !records_.empty();
+  }
   void receive(const std::vector<uint8_t>& frame, Fs now);
   void poll(Fs now);
 
@@ -119,6 +126,10 @@ class Agent {
   bool have_base_ = false;
   uint16_t contiguous_ = 0;
   uint16_t base_ = 0;
+  unsigned lose_nth_ = 0;
+  unsigned arrived_ = 0;
+  bool have_lost_ = false;
+  uint16_t lost_ = 0;
 };
 
 }  // namespace tb

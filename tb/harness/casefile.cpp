@@ -255,6 +255,8 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
       if (cmd == "megaflow_age_min") spec.check.age_min = to_ps(t);
     } else if (cmd == "first_cycle" && w.size() == 2) {
       spec.first_cycle.push_back(w[1]);
+    } else if (cmd == "first_cycle" && w.size() == 3 && w[2] == "every") {
+      spec.first_cycle_every.push_back(w[1]);
     } else if (cmd == "seed" && w.size() == 2) {
       if (!parse_number(w[1], spec.seed)) return error("bad seed");
     } else if (cmd == "partner" && w.size() >= 3) {
@@ -288,6 +290,11 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
         else if (w[i] == "no_record_may_drop") spec.check.no_record_may_drop = true;
         else if (w[i] == "full_dump") spec.full_dump = true;
         else if (w[i] == "no_dump") spec.final_dump = false;
+        else if (key_value(w[i], k, v) && k == "lose_record") {
+          uint64_t nth;
+          if (!parse_number(v, nth) || nth == 0) return error("bad lose_record " + v);
+          spec.lose_record = static_cast<unsigned>(nth);
+        }
         else if (key_value(w[i], k, v) && k == "egress_may_drop") {
           unsigned bitmap;
           bool punt;

@@ -59,6 +59,7 @@ struct CaseSpec {
   double reference_ppm = 0;
   bool full_dump = false;
   bool final_dump = true;
+  unsigned lose_record = 0;
   uint64_t seed = 1;
   flatey::CheckConfig check;
   std::map<std::string, FlowSpec> flows;
@@ -68,6 +69,9 @@ struct CaseSpec {
   std::vector<Step> steps;
   std::vector<Latency> latencies;
   std::vector<std::string> first_cycle;
+  // probes that must take a transfer after every release at which they are
+  // ready in the first cycle
+  std::vector<std::string> first_cycle_every;
   // megaflows that ageing must remove exactly once (true) or never (false)
   std::map<std::string, bool> aged;
   // flows whose front entry must (true) or must not (false) expire idle

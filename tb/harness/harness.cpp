@@ -85,6 +85,7 @@ void Harness::close_tx(int port, Fs at) {
 void Harness::on_offered(int port, const RxJob& job, Fs start, Fs end, bool truncated) {
   if (job.tag == CONTROL_TAG) return;
   frames_offered_++;
+  delivered_[port]++;
   offered_since_reset_[port]++;
   checker_.offer(port, job.wire, to_ps(start), to_ps(end), truncated);
 }
@@ -629,6 +630,7 @@ std::string Harness::send(const std::vector<std::string>& w) {
     job.cut_after = i == 0 ? cut : -1;
     job.tag = static_cast<int>(f.tag);
     phy_[flow.port]->send(job);
+    given_[flow.port]++;
   }
   return "";
 }
@@ -1122,6 +1124,9 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
   if (!options_.trace.empty() && !sim_.trace(options_.trace, options_.trace_from, options_.trace_to))
     violation("tracing asked for, but the model was built without it (make tb TRACE=1)");
   checker_.configure(spec.check);
+  agent_->lose_record(spec.lose_record);
+  sram_reads_at_start_ = sram_->reads();
+  sram_writes_at_start_ = sram_->writes();
   first_cycle_reset();
   for (auto& l : spec_->latencies) {
     const FlowSpec& f = spec_->flows.at(l.flow);
@@ -1167,6 +1172,11 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
     wait_for([this] { return sim_.now() >= agent_->last_record_frame() + spec_->record_quiet; },
              sim_.now() + 3 * MS);
   }
+  // a record gap closes when the card sends the missing record again after its time-out
+  uint16_t missing;
+  wait_for([this, &missing] { return !agent_->gap_open(missing); }, sim_.now() + 3 * MS);
+  if (agent_->gap_open(missing))
+    violation("record " + std::to_string(missing) + " never arrived, though records after it did");
   for (int p = 0; p < 5; p++) {
     close_rx(p, FOREVER / 2);
     close_tx(p, FOREVER / 2);
@@ -1196,6 +1206,26 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
            fmt(sim_.now()).c_str(), (unsigned long long)sim_.evaluations(), (unsigned long long)frames_offered_,
            (unsigned long long)frames_received_);
   summary = buf + checker_.summary();
+
+  // A frame that its partner never put on the wire, because the link was down
+  // or the partner's clock could not keep up with the case, still counts as
+  // offered, and is reported here as not delivered.
+  uint64_t given = 0, delivered = 0;
+  std::string short_ports;
+  for (int p = 0; p < 5; p++) {
+    given += given_[p];
+    delivered += std::min(delivered_[p], given_[p]);
+    if (delivered_[p] < given_[p])
+      short_ports += " " + std::to_string(p) + ":" + std::to_string(given_[p] - delivered_[p]);
+  }
+  snprintf(buf, sizeof buf, "\n  partners: %llu frames offered, %llu put on the wire, %llu not delivered",
+           (unsigned long long)given, (unsigned long long)delivered, (unsigned long long)(given - delivered));
+  summary += buf;
+  if (!short_ports.empty()) summary += " (port:frames" + short_ports + ")";
+  snprintf(buf, sizeof buf, "\n  sram: %llu read commands, %llu write commands",
+           (unsigned long long)(sram_->reads() - sram_reads_at_start_),
+           (unsigned long long)(sram_->writes() - sram_writes_at_start_));
+  summary += buf;
   for (auto& n : checker_.notes()) summary += "\n  note: " + n;
   return errors.empty();
 }
@@ -1205,20 +1235,30 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
 void Harness::check_first_cycle(std::vector<std::string>& errors) {
   std::vector<FirstCycle> events = first_cycle_events();
   for (auto& e : events)
-    printf("  first cycle: %s releases %d ready at once %d taken %d\n", e.scope.c_str(), e.releases, e.first,
-           e.taken);
-  for (auto& name : spec_->first_cycle) {
-    int releases = 0, taken = 0;
+    printf("  first cycle: %s releases %d ready at once %d taken %d taken at once %d\n", e.scope.c_str(), e.releases,
+           e.first, e.taken, e.first_taken);
+  auto total = [&events](const std::string& name, int FirstCycle::*count) {
+    int sum = 0;
     for (auto& e : events)
-      if (e.scope.find(name) != std::string::npos) {
-        releases += e.releases;
-        taken += e.taken;
-      }
+      if (e.scope.find(name) != std::string::npos) sum += e.*count;
+    return sum;
+  };
+  for (auto& name : spec_->first_cycle) {
+    int releases = total(name, &FirstCycle::releases), taken = total(name, &FirstCycle::taken);
     if (releases == 0)
       errors.push_back("first cycle: no ready cycle after a release seen at " + name);
     else if (taken == 0)
       errors.push_back("first cycle: no transfer taken at " + name + " in its first ready cycle after " +
                        std::to_string(releases) + " releases");
+  }
+  for (auto& name : spec_->first_cycle_every) {
+    int first = total(name, &FirstCycle::first), first_taken = total(name, &FirstCycle::first_taken);
+    if (first == 0)
+      errors.push_back("first cycle: " + name + " was never ready in the first cycle after a release");
+    else if (first_taken != first)
+      errors.push_back("first cycle: " + name + " took nothing in the first cycle after " +
+                       std::to_string(first - first_taken) + " of " + std::to_string(first) +
+                       " releases at which it was ready");
   }
 }
 

@@ -117,6 +117,9 @@ class Harness {
   std::vector<std::string> deferred_;
   uint32_t next_tag_ = 1;
   uint64_t frames_offered_ = 0, frames_received_ = 0, violations_ = 0;
+  // frames given to each partner, and those it put on the wire, whole or cut
+  uint64_t given_[5] = {}, delivered_[5] = {};
+  uint64_t sram_reads_at_start_ = 0, sram_writes_at_start_ = 0;
   // frames offered on each port since the last core reset, and the counter
   // reads of a counters step with the counts they must add up to
   uint64_t offered_since_reset_[5] = {};

@@ -16,6 +16,7 @@ extern "C" void tb_first_cycle(const char* scope, int lane, unsigned char first,
   e.releases++;
   e.first += first ? 1 : 0;
   e.taken += taken ? 1 : 0;
+  e.first_taken += first && taken ? 1 : 0;
 }
 
 namespace tb {

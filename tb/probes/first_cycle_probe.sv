@@ -43,3 +43,9 @@ bind lookup_arbiter first_cycle_probe u_key_probe (.clk(clk), .rst(rst || !core_
 
 // agent requests after the clear pass
 bind install_manager first_cycle_probe u_agent_probe (.clk(clk), .rst(rst || clear_busy), .valid(ag_valid), .ready(ag_ready));
+
+// The install manager's read held over an SRAM reset must be taken in the
+// first open cycle unless a probe read goes first, so the port counts as
+// ready there only while such a read waits, in the install manager or in
+// the engine's request register.
+bind flatey_core first_cycle_probe u_held_read_probe (.clk(clk_core), .rst(rst_core || !sram_up), .valid(sr_valid), .ready(sr_ready && (ir_valid || (sr_valid && sr_tag[3]))));
