@@ -937,9 +937,11 @@ module tb_install_manager;
   logic [KEY_W-1:0] mask3;
   int               handle_next = 100;
 
+  // an odd multiplier spreads the handles over all 16 bits without repeats,
+  // so a fault in the top bit of a handle shows anywhere
   function automatic int new_handle();
     handle_next += 1 + int'($urandom % 7);
-    return handle_next;
+    return (handle_next * 40503) & ((1 << MF_W) - 1);
   endfunction
 
   // reset and clear pass, with an install waiting through it
@@ -1300,7 +1302,8 @@ module tb_install_manager;
       int missed_first;
       for (int i = 0; i < 24; i++) begin
         int handle;
-        handle = new_handle() | (1 << (MF_W - 1));
+        do handle = new_handle();
+        while (handle < (1 << (MF_W - 1)));
         use_delay[handle] = i;
         install(3, random_key() & mask3, 24'h100 + 24'(i), handle, ST_OK);
         late.push_back(handle);
