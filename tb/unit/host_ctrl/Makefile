@@ -22,6 +22,11 @@ test: $(BUILD)
 	  -Mdir $(BUILD)/vsim $(SOURCES) $(SUPERVISOR) $(PRIMS) $(MODELS) host_ctrl_tb.sv > $(BUILD)/vsim.log
 	$(BUILD)/vsim/Vhost_ctrl_tb | tee $(BUILD)/host_ctrl_tb.log
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/host_ctrl_tb.log
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module records_batch_tb \
+	  -Mdir $(BUILD)/records $(RTL)/flatey_pkg.sv $(RTL)/host_ctrl/host_ctrl_records.sv records_batch_tb.sv \
+	  > $(BUILD)/records.log
+	$(BUILD)/records/Vrecords_batch_tb | tee $(BUILD)/records_batch_tb.log
+	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/records_batch_tb.log
 
 $(BUILD):
 	mkdir -p $(BUILD)
