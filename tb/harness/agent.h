@@ -61,10 +61,13 @@ class Agent {
   void set_ack_inclusive(bool inclusive) { ack_inclusive_ = inclusive; }
   // the nth record to arrive (from 1) is lost on the link every time it is sent
   void lose_record(unsigned nth) { lose_nth_ = nth; }
-  // records held beyond one that never came, as the first missing sequence
+  // records held beyond one that never came, as the first missing sequence;
+  // repeats of records already taken stay in the set and do not count
   bool gap_open(uint16_t& missing) const {
     missing = static_cast<uint16_t>(contiguous_ + 1);
-    return !records_.empty();
+    for (uint16_t sequence : records_)
+      if (static_cast<uint16_t>(sequence - contiguous_ - 1) < 0x8000) return true;
+    return false;
   }
   void receive(const std::vector<uint8_t>& frame, Fs now);
   void poll(Fs now);
