@@ -382,6 +382,14 @@ The design review findings are numbered as in *Design review*, those of the revi
      - a receive clock stopping in mid-frame and returning; only that port is affected
      - 2
      - ci
+   * - ``reset_rx_fifo_counts``
+     - port 0's RX FIFO backed up behind misses that read all eight tuples when its receive clock stops; every frame offered on ports 0 to 3 is counted
+     - none
+     - ci
+   * - ``reset_sram_held_read``
+     - SRAM resets while the install manager holds a read for a relocation or an install look-up; the read port takes a read in its first open cycle
+     - none
+     - ci
    * - ``mf_relocation_probe_load``
      - sixteen megaflows fill both buckets of another, whose install and eight more relocate while misses near the miss bar probe eight tuples and hit the relocated megaflows in the eighth; every frame and count checked
      - none
@@ -410,6 +418,10 @@ The design review findings are numbered as in *Design review*, those of the revi
      - counterexample case: a megaflow installed during a walk, passed by it and moved into a bucket it has yet to reach, must not be removed by that walk
      - 27
      - release
+   * - ``mf_walk_after_move_paced``
+     - the rounds of ``mf_model_walk_after_move`` 3.3 ms apart, so that the removals of each round are answered before the next
+     - none
+     - release
    * - ``mf_model_walk_stale_slot``
      - counterexample case: a stale walk read must not clear the used bit of a handle removed and installed again for a key the walk has yet to reach
      - 28
@@ -434,8 +446,16 @@ The design review findings are numbered as in *Design review*, those of the revi
      - first bar: line-rate 64-byte front hits on all five ports, no drop
      - 12, 19
      - release
+   * - ``bar_front_hits_partner_fast``, ``bar_front_hits_partner_slow``
+     - the first bar with every partner 100 ppm faster, or slower, than the card; frames not put on the wire and drops are reported
+     - none
+     - release
    * - ``bar_misses``
      - second bar: 1.25 million full misses a second, each probing eight tuples, half of them reading the entries of eight fingerprint twins and half of two
+     - none
+     - release
+   * - ``bar_misses_every_tuple``
+     - second bar at the SRAM's limit: every miss reads an entry in all eight tuples, 10 M entry reads a second
      - none
      - release
    * - ``bar_latency``
@@ -515,15 +535,16 @@ Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``re
 
 First-cycle probes observe this. ``tb/probes/first_cycle_probe.sv`` is bound into every ``cdc_fifo`` (each side against the reset of its own clock), the read and write ports of ``sram_ctrl`` (closed while ``sram_up`` is low), the key ports of the lookup arbiter (closed until ``core_ready``) and the agent port of the install manager (closed while ``clear_busy`` is high). After every release each probe reports the first cycle in which its port is ready, whether that is the first cycle after the release, and whether a transfer was taken in it. Every case log lists the probes. A case names the ports that must take a transfer in that cycle with ``first_cycle NAME``, and fails when the named probe saw no release or took nothing. With ``first_cycle NAME every`` the probe must take a transfer after every release at which it was ready in the first cycle, and must see at least one such release. ``u_held_read_probe``, bound into ``flatey_core``, counts the SRAM read port as ready only while the install manager holds a read, so with ``every`` it requires that read, or a probe read ahead of it, to be taken in the first cycle that ``sram_up`` is high.
 
-=================  ====================================  ==================================================================
-Case               Named port                            Ports not named, and why
-=================  ====================================  ==================================================================
-reset_core         lookup arbiter keys                   the FIFOs are flushed at the release, so they have nothing to offer
-reset_core_pll     lookup arbiter keys                   as above
-reset_sram_tx      ``sram_ctrl`` read port               the write port has a write waiting only when an install is in flight
-reset_tx_port      none                                  the port's queue is discarded until its link is up again
-reset_rx_port      none                                  the RX MAC writes nothing before the preamble of the next frame
-=================  ====================================  ==================================================================
+====================  ====================================  ==================================================================
+Case                  Named port                            Ports not named, and why
+====================  ====================================  ==================================================================
+reset_core            lookup arbiter keys                   the FIFOs are flushed at the release, so they have nothing to offer
+reset_core_pll        lookup arbiter keys                   as above
+reset_sram_tx         ``sram_ctrl`` read port               the write port has a write waiting only when an install is in flight
+reset_sram_held_read  held read (``every``)                 the probe counts only releases at which the install manager holds a read
+reset_tx_port         none                                  the port's queue is discarded until its link is up again
+reset_rx_port         none                                  the RX MAC writes nothing before the preamble of the next frame
+====================  ====================================  ==================================================================
 
 The write sides of the ``cdc_fifo`` cells keep their ready low for the first cycles after a release, because the free count is registered, which *Clocks and resets* allows.
 

@@ -50,16 +50,14 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | crossing bounds | on seed 4 of run 07, clk_core to clk_ref (register bridge) is 8.30 ns against 8 ns and clk_tx to clk_tx90 (TXC output register) 5.84 ns against 5.5 ns, after the MAC floorplan regions were dropped because the static placer's strict legalisation stalled with them |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536: the fill testbench `tb/unit/megaflow_table` (seed 1, commit e1742df) placed 64,711 at the first refusal and 65,330 when refusals reached 1 % of installs, and the seeded random walk of Derivations refuses first at 64,231 and holds 65,291 of 65,536 offered; two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and the move limit of 256 stops the fill earlier |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
-| weakness | RX FIFO at a receive reset | found by reading the MAC: a reset of a port's receive side (clock lost, rate change, power-down) flushes its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, are dropped without being counted; only the partial frame is counted as truncated |
+| test (ci) | `reset_rx_fifo_counts` | a reset of a port's receive side (clock lost, rate change, power-down) flushes its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, are dropped without being counted; only the partial frame is counted as truncated; the case backs up port 0's RX FIFO behind misses that read all eight tuples, stops its clock, and port 0 counts 131 of the 140 frames offered |
+| weakness | move sets used at the top level | `mf_walk_after_move_paced` (release) keeps its removals within the rate the card answers, about four every 366 us at `sweep_interval` 8, and passes, but it also passed on a copy of the RTL in which a move does not set the used bit, and so did two probe cases, not kept, of 24 and 60 rounds of fresh megaflows relocated 100 to 250 us after they were installed; no top-level case is known to reach the rule |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
-| weakness | held install-manager read | found by reading: after an SRAM reset the install manager offers its held read one cycle after `sram_up` rises, because its read buffer gates `ir_valid` with `sram_up`; when only such a read waits, the SRAM read port takes nothing in its first open cycle (the probe reads are offered at once) |
-| weakness | record batch sequence | found by reading the records unit: `batch_seq` is read one cycle before `batch_taken`, so a time-out rewind or an acknowledgement landing in that cycle starts the next batch at another sequence; no record is lost, but one more time-out passes; no test reaches it |
-| weakness | open record gap | the harness agent accepts records after a gap and does not report a gap that stays open at the end of a case; a lost aged notice, whose counts are zero, would pass unseen |
-| weakness | handles above 32767 | the install manager testbench uses handles below 32768 except in one walk step, so a fault in the top bit of a handle elsewhere would go unseen |
+| test (ci) | `reset_sram_held_read` | after an SRAM reset the install manager's held read reaches the engine's request register only in the first open cycle, because its read buffer gates `ir_valid` with `sram_up`, so the SRAM read port takes nothing in that cycle; the probe `u_held_read_probe` saw a held read at two of the case's four SRAM resets, and neither was taken in the first open cycle |
+| test (unit) | `host_ctrl` | `batch_seq` of the records unit is read one cycle before `batch_taken`, so a time-out rewind or an acknowledgement landing in that cycle starts the next batch at another sequence; `records_batch_tb` lands each at every cycle around a take and fails at four of the 28 landings (a rewind at the take or one cycle before it resumes at 2 after a batch ending at 5 with 0 the oldest held, an acknowledgement two cycles before it starts the next batch at 0 with 5 the oldest held, and one cycle before it sends 13 to 42 with 8 records held), so the `host_ctrl` entry of the unit runner fails |
 | target | LUT estimate | the megaflow engine (10,516 logic cells alone against 6,500), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
 | target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | router1 takes 53 to 66 minutes a seed on this design where it finishes, and seeds 1 and 3 of run 07 had not finished after 83 and 71 minutes; router2 diverged on two seeds earlier; a sign of congestion around the front table and the 242-bit key paths |
-| check | partner clock offsets | the release runs do not report drops against partners faster and slower than the card, because the harness does not count frames that a faster partner cannot deliver (Derivations, link partner clock tolerance) |
 | check | netlist smoke test | the smoke test on the synthesized netlist is not built; `make release` runs `make -C tb netlist`, which does not exist, so that step fails |
