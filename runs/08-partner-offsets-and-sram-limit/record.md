@@ -23,6 +23,6 @@ PASS bar_misses_every_tuple (127.0 s)
 
 A removal is answered at step 5, after a purge pass that starts once its fences have ended, and removals that arrive while a pass runs share the next one. A pass is 4096 sweeps, so at `sweep_interval` 8 it takes 4096 x 8 cycles at 90 MHz, 364.1 us. The card has no limit of its own on removals per pass, so the rate is set by the requests in flight. With the harness agent's four, a removal takes between one and two passes, 4 per 728 us (5.5 k a second) when each new request just misses the start of a pass and 4 per 364 us (11.0 k a second) when the next pass starts only after it, which is the 4 per 366 us seen in `mf_model_walk_after_move`. An agent that keeps the 16 requests in flight that the control-frame sequence window allows would have 16 answered a pass, 44 k a second.
 
-`mf_walk_after_move_paced` repeats the four rounds of `mf_model_walk_after_move` 3.3 ms apart, enough for the 25 removals of a round at 4 per 366 us (2.3 ms). It passed on the current RTL in 116.6 s, with 192 frames forwarded and one megaflow aged. It also passed on a copy of the RTL in which a move does not set the used bit (`act_touch <= 1'b0` at the move's write acknowledgement), so it does not show that the rule holds. Two probe cases of 24 and 60 rounds of fresh megaflows, relocated 100 to 250 us after their install with `megaflow_age_min` 360 us, passed on that copy as well and were not kept. In those runs the walk took about 1.2 ms, so a relocation lands between a moved entry's two buckets in the walk's path only rarely.
+`mf_walk_after_move_paced` repeats the four rounds of `mf_model_walk_after_move` 3.3 ms apart, enough for the 25 removals of a round at 4 per 366 us (2.3 ms). It passed on the current RTL in 116.6 s, with 192 frames forwarded and one megaflow aged. It also passed on a copy of the RTL in which a move does not set the used bit (`act_touch <= 1'b0` at the move's write acknowledgement), so it does not show that the rule holds. Two probe cases of 24 and 60 rounds of fresh megaflows, relocated 100 to 250 us after their install with `megaflow_age_min` 360 us, passed on that copy as well and were not kept. The install manager testbench fails on the same copy with `handle 62514 aged at the first walk read since its install or its last move`, so the rule is checked at the unit level only. In those runs the walk took about 1.2 ms, so a relocation lands between a moved entry's two buckets in the walk's path only rarely.
 
 Not run here: the other release cases, and line rate with partner offsets for longer than 2 ms.
