@@ -232,7 +232,7 @@ At the end of every ``cfg_mf_age_passes`` sweep passes the install manager walks
 SRAM reads and resets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high. A read of the install manager is issued again from the cycle after.
+Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high. The install manager keeps ``ir_valid`` high while its read waits, whatever ``sram_up`` says, so its read is also taken in the first cycle that the port is open.
 
 After ``rst_core`` is released the megaflow engine writes every fingerprint word to zero, one word a cycle (8K cycles), and the install manager clears the valid, quarantine and used bitmaps. Both hold ``clear_busy`` high meanwhile, and no install from the agent or the front path is accepted until both have ended.
 

@@ -12,6 +12,8 @@ rtl/host_ctrl/host_ctrl_rx.sv
 rtl/host_ctrl/host_ctrl_stats.sv
 rtl/host_ctrl/host_ctrl_tx.sv
 rtl/ingress/ingress_parser.sv
+rtl/install_manager/install_manager_address.sv
+rtl/install_manager/install_manager_bitmap.sv
 rtl/install_manager/install_manager_hash.sv
 rtl/install_manager/install_manager_read.sv
 rtl/install_manager/install_manager_used.sv

@@ -175,31 +175,32 @@ module install_manager
   logic            act_drain;
   logic            act_touch;
   logic [MF_W-1:0] bm_addr;
-  logic            valid_q, valid_qq;
-  logic            quar_q, quar_qq;
+  logic            valid_qq;
+  logic            quar_qq;
   logic            used_seen;
 
-  (* no_rw_check *) logic valid_mem      [MF_ENTRIES];
-  (* no_rw_check *) logic quarantine_mem [MF_ENTRIES];
+  logic [MF_W-1:0] bm_addr_next;
 
-  always_ff @(posedge clk) begin
-    if (bm_we_valid)
-      valid_mem[bm_addr] <= bm_wd_valid;
-    valid_q  <= valid_mem[bm_addr];
-    valid_qq <= valid_q;
-  end
+  install_manager_bitmap u_valid (
+    .clk, .rst,
+    .addr_next (bm_addr_next),
+    .we        (bm_we_valid),
+    .wd        (bm_wd_valid),
+    .q         (valid_qq)
+  );
 
-  always_ff @(posedge clk) begin
-    if (bm_we_quar)
-      quarantine_mem[bm_addr] <= bm_wd_quar;
-    quar_q  <= quarantine_mem[bm_addr];
-    quar_qq <= quar_q;
-  end
+  install_manager_bitmap u_quarantine (
+    .clk, .rst,
+    .addr_next (bm_addr_next),
+    .we        (bm_we_quar),
+    .wd        (bm_wd_quar),
+    .q         (quar_qq)
+  );
 
   install_manager_used u_used (
     .clk, .rst,
     .ft_used_valid, .ft_used_mf, .mf_used_valid, .mf_used_mf,
-    .addr      (bm_addr),
+    .addr_next (bm_addr_next),
     .we        (bm_we_used || act_touch),
     .wd        (bm_wd_used || act_touch),
     .used_seen
@@ -579,7 +580,8 @@ module install_manager
       seqs_count  <= '0;
       seqs_room   <= 1'b1;
     end else begin
-      // two entries of margin because these flags lag the counts by a cycle
+      // two entries of margin, for a walk removal and an agent removal that
+      // the lagging flags have not counted yet
       fifo_room <= fifo_count < (FIFO_AW+1)'(FIFO_DEPTH - 2);
       seqs_room <= seqs_count < 5'(SEQS - 2);
       if (fifo_push)
@@ -661,8 +663,21 @@ module install_manager
   logic [15:0]        pace;
   logic [7:0]         ageing_passes;
   logic               sweep_kind;
+  logic               sweep_last;
   logic               walk_request;
+  logic               sweep_taken;
+  logic [15:0]        sweep_interval;
+  logic [7:0]         age_passes;
 
+  always_ff @(posedge clk) begin
+    sweep_interval <= cfg_sweep_interval;
+    age_passes     <= cfg_mf_age_passes;
+  end
+
+  // A position moves on when its sweep is offered, and the take is handled
+  // from a register in the next cycle, so sw_ready reaches only sw_valid and
+  // sweep_taken. The next removal sweep may be offered in that cycle, and the
+  // pace starts one lower, which keeps the cadence of a take handled at once.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sw_valid      <= 1'b0;
@@ -670,6 +685,7 @@ module install_manager
       sw_index      <= '0;
       sw_age        <= 1'b0;
       sweep_kind    <= 1'b0;
+      sweep_last    <= 1'b0;
       removal_pass  <= 1'b0;
       removal_pos   <= '0;
       ageing_pos    <= '0;
@@ -677,9 +693,13 @@ module install_manager
       ageing_passes <= '0;
       pass_done     <= 1'b0;
       walk_request  <= 1'b0;
+      sweep_taken   <= 1'b0;
     end else begin
       pass_done    <= 1'b0;
       walk_request <= 1'b0;
+      sweep_taken  <= sw_valid && sw_ready;
+      if (sw_ready)
+        sw_valid <= 1'b0;
 
       if (pass_request && !removal_pass && !pass_done)
         removal_pass <= 1'b1;
@@ -687,41 +707,40 @@ module install_manager
       if (pace != '0)
         pace <= pace - 16'd1;
 
-      if (sw_valid) begin
-        if (sw_ready) begin
-          sw_valid <= 1'b0;
-          if (sweep_kind) begin
-            removal_pos <= removal_pos + 1'b1;
-            if (removal_pos == '1) begin
-              removal_pass <= 1'b0;
-              pass_done    <= 1'b1;
-            end
+      if (sweep_taken && sweep_kind && sweep_last) begin
+        removal_pass <= 1'b0;
+        pass_done    <= 1'b1;
+      end
+
+      if (sweep_taken && !sweep_kind) begin
+        pace <= sweep_interval == '0 ? '0 : sweep_interval - 16'd1;
+        if (sweep_last) begin
+          if (age_passes != '0 && ageing_passes + 8'd1 >= age_passes) begin
+            ageing_passes <= '0;
+            walk_request  <= 1'b1;
           end else begin
-            ageing_pos <= ageing_pos + 1'b1;
-            pace       <= cfg_sweep_interval;
-            if (ageing_pos == '1) begin
-              if (cfg_mf_age_passes != '0 && ageing_passes + 8'd1 >= cfg_mf_age_passes) begin
-                ageing_passes <= '0;
-                walk_request  <= 1'b1;
-              end else begin
-                ageing_passes <= ageing_passes + 8'd1;
-              end
-            end
+            ageing_passes <= ageing_passes + 8'd1;
           end
         end
-      end else if (!clearing) begin
-        if (removal_pass) begin
-          sw_valid   <= 1'b1;
-          sweep_kind <= 1'b1;
-          sw_way     <= removal_pos[SWEEP_W-1];
-          sw_index   <= removal_pos[FRONT_IDX_W-1:0];
-          sw_age     <= 1'b0;
-        end else if (cfg_sweep_interval != '0 && pace == '0) begin
+      end
+
+      if (!sw_valid && !clearing) begin
+        if (removal_pass && !(sweep_taken && sweep_kind && sweep_last)) begin
+          sw_valid    <= 1'b1;
+          sweep_kind  <= 1'b1;
+          sweep_last  <= removal_pos == '1;
+          sw_way      <= removal_pos[SWEEP_W-1];
+          sw_index    <= removal_pos[FRONT_IDX_W-1:0];
+          sw_age      <= 1'b0;
+          removal_pos <= removal_pos + 1'b1;
+        end else if (sweep_interval != '0 && pace == '0 && !(sweep_taken && !sweep_kind)) begin
           sw_valid   <= 1'b1;
           sweep_kind <= 1'b0;
+          sweep_last <= ageing_pos == '1;
           sw_way     <= ageing_pos[SWEEP_W-1];
           sw_index   <= ageing_pos[FRONT_IDX_W-1:0];
           sw_age     <= 1'b1;
+          ageing_pos <= ageing_pos + 1'b1;
         end
       end
     end
@@ -741,7 +760,43 @@ module install_manager
   assign tset_seed   = seed_r;
   assign tset_mask   = key_r;
 
-  assign ag_ready = state == S_IDLE && !clear_busy && fifo_room && seqs_room && drain_zero;
+  // A request is taken into the request registers and started from there in
+  // a later cycle, so ag_valid reaches only ag_ready and request_held. The
+  // walk uses none of those registers, so a request is also taken during a
+  // walk step, and it starts ahead of the next one.
+  logic request_held;
+  logic request_start;
+  logic walk_start;
+  logic open_to_agent;
+
+  assign request_start = state == S_IDLE && drain_zero && !act_drain && request_held && !clear_busy;
+  assign walk_start    = state == S_IDLE && drain_zero && !act_drain && !request_held
+                      && walk_run && fifo_room && !clear_busy;
+  assign open_to_agent = (state == S_IDLE || state == S_WFP || state == S_WREAD || state == S_WCHECK)
+                      && drain_zero && !act_drain && !request_held;
+
+  // Both values of ag_valid are worked out ahead, as in the write port.
+  // ag_ready follows the next value of clear_busy, so the port is open in
+  // the first cycle after the clear passes.
+  (* keep *) logic ready_if_valid;
+  (* keep *) logic ready_if_not;
+  (* keep *) logic held_if_valid;
+  (* keep *) logic held_if_not;
+
+  assign ready_if_not   = open_to_agent && !clearing && fifo_room && seqs_room;
+  assign ready_if_valid = ready_if_not && !ag_ready;
+  assign held_if_not    = request_held && !request_start;
+  assign held_if_valid  = held_if_not || ag_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ag_ready     <= 1'b0;
+      request_held <= 1'b0;
+    end else begin
+      ag_ready     <= ((ready_if_valid && ag_valid) || (ready_if_not && !ag_valid)) && !mf_clear_busy;
+      request_held <= (held_if_valid && ag_valid) || (held_if_not && !ag_valid);
+    end
+  end
 
   // sequencer: the one owner of the bitmaps' first ports, the fingerprint
   // port, the tuple read port and both sram ports. Bitmap, count and queue
@@ -751,7 +806,6 @@ module install_manager
     if (rst) begin
       state         <= S_CLEAR;
       step          <= '0;
-      bm_addr       <= '0;
       clearing      <= 1'b1;
       act_install   <= 1'b0;
       act_remove    <= 1'b0;
@@ -813,14 +867,13 @@ module install_manager
       mfv_we       <= bm_we_valid;
       step         <= step + 4'd1;
       clear_busy   <= clearing || mf_clear_busy;
-      if (age_valid && age_ready)
+      if (age_ready)
         age_valid <= 1'b0;
       if (walk_request)
         walk_run <= 1'b1;
 
       case (state)
         S_CLEAR: begin
-          bm_addr <= bm_addr + 1'b1;
           if (bm_addr == '1) begin
             clearing <= 1'b0;
             state    <= S_IDLE;
@@ -831,9 +884,8 @@ module install_manager
           step <= '0;
           if (!drain_zero && !act_drain) begin
             state <= S_DRAIN;
-          end else if (ag_valid && ag_ready) begin
-            bm_addr <= ag_mf;
-            case (ag_op)
+          end else if (request_start) begin
+            case (op_r)
               2'd0, 2'd1: begin
                 tup_rd_valid <= 1'b1;
                 state        <= S_PREP;
@@ -841,12 +893,12 @@ module install_manager
               2'd2: state <= S_TSET;
               default: begin
                 agr_valid  <= 1'b1;
-                agr_seq    <= ag_seq;
+                agr_seq    <= seq_r;
                 agr_status <= ST_BAD_ARG;
-                agr_mf     <= ag_mf;
+                agr_mf     <= handle_r;
               end
             endcase
-          end else if (walk_run && fifo_room && !clear_busy && !ag_valid) begin
+          end else if (walk_start) begin
             fp_rd_valid  <= 1'b1;
             fp_rd_bucket <= walk_bucket;
             state        <= S_WFP;
@@ -1071,7 +1123,6 @@ module install_manager
         // the target was cleared by the move before, so it waits for the fence
         S_MWRITE: begin
           step    <= '0;
-          bm_addr <= entry_handle;
           if (!move_fence_busy)
             state <= S_MWACK;
         end
@@ -1092,7 +1143,6 @@ module install_manager
 
         S_MMARK: begin
           step        <= '0;
-          bm_addr     <= handle_r;
           fp_we       <= 1'b1;
           fp_wr_slot  <= move_slot;
           fp_wr_field <= FP_HELD;
@@ -1166,8 +1216,6 @@ module install_manager
         // and only this sequencer writes fingerprints and entries once the
         // clear pass is over. valid[H] is read after the entry.
         S_WCHECK: begin
-          if (step == 4'd1)
-            bm_addr <= entry_handle;
           if (step == 4'd5) begin
             step      <= '0;
             walk_slot <= {1'b0, walk_j} + 4'd1;
@@ -1188,11 +1236,9 @@ module install_manager
 
         // removal step 5 of the head of the queue
         S_DRAIN: begin
-          if (step == 4'd2)
-            bm_addr <= head_handle;
           if (step >= 4'd3) begin
             step <= 4'd3;
-            if (!head_aged || !age_valid || age_ready) begin
+            if (!head_aged || !age_valid) begin
               act_drain   <= 1'b1;
               fp_we       <= 1'b1;
               fp_wr_slot  <= head_slot;
@@ -1234,12 +1280,12 @@ module install_manager
     if (clearing)
       count_sel <= bm_addr[TUPLE_W-1:0];
     else if (state == S_IDLE)
-      count_sel <= ag_tuple;
+      count_sel <= tuple_r;
     else if (state == S_WCHECK && step == 4'd1)
       count_sel <= entry_tuple;
     if (state == S_IDLE) begin
-      tup_tuple  <= ag_tuple;
-      hash_tuple <= ag_tuple;
+      tup_tuple  <= tuple_r;
+      hash_tuple <= tuple_r;
     end
     if (state == S_SREAD && rd_done) begin
       tup_tuple  <= entry_tuple;
@@ -1251,6 +1297,22 @@ module install_manager
 
   assign hash_start = (state == S_PREP && step == 4'd1) || (state == S_SREAD && rd_done);
   assign rd_load    = (state == S_PREP && step == 4'd0) || (state == S_WNEW && step == 4'd0);
+
+  // handle of the bitmaps, set a cycle ahead of the bitmap writes
+  always_comb begin
+    bm_addr_next = bm_addr;
+    case (state)
+      S_CLEAR:  bm_addr_next = bm_addr + 1'b1;
+      S_IDLE:   if (request_start) bm_addr_next = handle_r;
+      S_MWRITE: bm_addr_next = entry_handle;
+      S_MMARK:  bm_addr_next = handle_r;
+      S_WCHECK: if (step == 4'd1) bm_addr_next = entry_handle;
+      S_DRAIN:  if (step == 4'd2) bm_addr_next = head_handle;
+      default: ;
+    endcase
+  end
+
+  install_manager_address u_address (.clk, .rst, .next(bm_addr_next), .addr(bm_addr));
 
   // bitmap, queue, path and sram port controls
   assign bm_we_valid = clearing || act_install || act_remove;

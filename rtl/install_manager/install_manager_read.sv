@@ -20,50 +20,69 @@ module install_manager_read
   input  logic              sram_up
 );
 
-  // one read at a time; a read that has not seen its last beat when sram_up
-  // falls is issued again once it rises, and beats out of order are ignored.
-  // The words also take a new entry on load, so one buffer feeds the hash
-  // and the sram write.
-  typedef enum logic [1:0] {
-    R_IDLE,
-    R_ISSUE,
-    R_BEATS
-  } read_state_t;
-
-  read_state_t state;
+  // One read at a time. ir_valid is held while the read waits, also while
+  // sram_up is low, because the engine takes nothing then and takes the read
+  // in the first cycle that the port opens. A read that has not seen its last
+  // beat when sram_up falls is offered again, and beats out of order are
+  // ignored. The words also take a new entry on load, so one buffer feeds the
+  // hash and the sram write.
+  logic        busy;
   logic [1:0]  expect_beat;
+  logic        up_q;
+  logic        up_qq;
+  logic        beat_valid;
+  logic [1:0]  beat;
+  logic [71:0] beat_data;
+  logic        beat_ok;
 
-  assign ir_valid = state == R_ISSUE && sram_up;
+  // responses and sram_up are registered at the port
+  always_ff @(posedge clk) begin
+    beat      <= ip_beat;
+    beat_data <= ip_data;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state       <= R_IDLE;
+      beat_valid <= 1'b0;
+      up_q       <= 1'b0;
+      up_qq      <= 1'b0;
+    end else begin
+      beat_valid <= ip_valid;
+      up_q       <= sram_up;
+      up_qq      <= up_q;
+    end
+  end
+
+  assign beat_ok = busy && !ir_valid && up_q && beat_valid && beat == expect_beat;
+
+  // The read is offered again on the fall of the registered sram_up, and a
+  // beat that came with sram_up low is ignored. The engine drops every read
+  // that it holds when sram_up falls and takes one only while sram_up is
+  // high, so a read taken in the cycle that sees the fall stands.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      busy        <= 1'b0;
+      ir_valid    <= 1'b0;
       expect_beat <= '0;
       done        <= 1'b0;
     end else begin
       done <= 1'b0;
-      case (state)
-        R_IDLE: begin
-          if (start)
-            state <= R_ISSUE;
-        end
-        R_ISSUE: begin
-          expect_beat <= '0;
-          if (sram_up && ir_ready)
-            state <= R_BEATS;
-        end
-        default: begin
-          if (!sram_up) begin
-            state <= R_ISSUE;
-          end else if (ip_valid && ip_beat == expect_beat) begin
-            expect_beat <= expect_beat + 2'd1;
-            if (ip_beat == 2'd3) begin
-              state <= R_IDLE;
-              done  <= 1'b1;
-            end
-          end
-        end
-      endcase
+      if (start) begin
+        busy     <= 1'b1;
+        ir_valid <= 1'b1;
+      end else if (ir_valid && ir_ready) begin
+        ir_valid <= 1'b0;
+      end else if (busy && up_qq && !up_q) begin
+        ir_valid <= 1'b1;
+      end
+      if (start || ir_valid)
+        expect_beat <= '0;
+      else if (beat_ok)
+        expect_beat <= expect_beat + 2'd1;
+      if (beat_ok && beat == 2'd3) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
     end
   end
 
@@ -73,8 +92,8 @@ module install_manager_read
     for (int b = 0; b < 4; b++)
       if (load)
         words[72*b +: 72] <= load_words[72*b +: 72];
-      else if (state == R_BEATS && ip_valid && ip_beat == expect_beat && ip_beat == 2'(b))
-        words[72*b +: 72] <= ip_data;
+      else if (beat_ok && beat == 2'(b))
+        words[72*b +: 72] <= beat_data;
   end
 
 endmodule

@@ -11,13 +11,17 @@ module install_manager_used
   input  logic [MF_W-1:0] mf_used_mf,
 
   // sequencer port; a clear that meets a set of the same bit is dropped
-  input  logic [MF_W-1:0] addr,
+  input  logic [MF_W-1:0] addr_next,
   input  logic            we,
   input  logic            wd,
   output logic            used_seen
 );
 
   (* no_rw_check *) logic used_mem [MF_ENTRIES];
+
+  logic [MF_W-1:0] addr;
+
+  install_manager_address u_address (.clk, .rst, .next(addr_next), .addr);
 
   logic            q;
   logic            used_q;

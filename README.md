@@ -53,7 +53,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | RX FIFO at a receive reset | found by reading the MAC: a reset of a port's receive side (clock lost, rate change, power-down) flushes its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, are dropped without being counted; only the partial frame is counted as truncated |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
-| weakness | held install-manager read | found by reading: after an SRAM reset the install manager offers its held read one cycle after `sram_up` rises, because its read buffer gates `ir_valid` with `sram_up`; when only such a read waits, the SRAM read port takes nothing in its first open cycle (the probe reads are offered at once) |
 | weakness | record batch sequence | found by reading the records unit: `batch_seq` is read one cycle before `batch_taken`, so a time-out rewind or an acknowledgement landing in that cycle starts the next batch at another sequence; no record is lost, but one more time-out passes; no test reaches it |
 | weakness | open record gap | the harness agent accepts records after a gap and does not report a gap that stays open at the end of a case; a lost aged notice, whose counts are zero, would pass unseen |
 | weakness | handles above 32767 | the install manager testbench uses handles below 32768 except in one walk step, so a fault in the top bit of a handle elsewhere would go unseen |
