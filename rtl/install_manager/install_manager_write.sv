@@ -75,15 +75,13 @@ module install_manager_write
           next.state = W_DOWN;
       end
       W_BEATS: begin
+        next.valid = up && !(taken && now.beat == 2'd3);
         if (!up) begin
-          next.valid = 1'b0;
           next.state = W_DOWN;
         end else if (taken) begin
           next.beat = now.beat + 2'd1;
-          if (now.beat == 2'd3) begin
-            next.valid = 1'b0;
+          if (now.beat == 2'd3)
             next.state = W_ACK;
-          end
         end
       end
       W_ACK: begin
