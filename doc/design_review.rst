@@ -87,7 +87,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
    * - 15
      - Placing each masked key in its one hash slot holds about 41,400 of 65,536 offered megaflows (63 %).
      - high
-     - A masked key may occupy any slot of two buckets of eight, found through a fingerprint table on chip, and an install into two full buckets relocates entries along a path of up to 256 victims (*Specification*, megaflow table). Megaflows are named by handles that the agent chooses, so a move changes nothing outside the table. The fill still falls short of 65,536, and the requirement stays open (*Derivations*, megaflow placement).
+     - A masked key may occupy any slot of two buckets of eight, found through a fingerprint table on chip, and an install into two full buckets relocates entries along a path of up to 1024 victims (*Specification*, megaflow table). Megaflows are named by handles that the agent chooses, so a move changes nothing outside the table. The fill still falls short of 65,536, and the requirement stays open (*Derivations*, megaflow placement).
      - ``tb/unit/megaflow_table``: engine and install manager filled from empty with random keys of eight tuples (seed 1), 64,711 placed at the first refusal and 65,330 when refusals reached 1 % of installs (64,596 and 65,320 at commit f079824). ``scripts/derive.py``: 65,291 held of 65,536 offered, reported as an open figure. ``tb/unit/install_manager``: relocation chains, also across SRAM resets, and the 17th key of two full buckets refused. ``model/megaflow.m``, moves configuration, whose variants that mark a moved entry's old slot held before the acknowledgement or write it without a fence must fail. Top level: ``mf_relocation_probe_load``, ``mf_model_probe_during_move``.
    * - 16
      - A hit to an idle port waited behind a long frame of its own ingress port bound to another port.

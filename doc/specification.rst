@@ -42,14 +42,14 @@ RGMII MAC                      5      10,000      10                10 (RX and T
 Ingress, arbiter and fabric    5      7,000       10                10 (4 KB ingress buffer per port)
 Front table                    1      5,500       80                88 (64 key, 16 counter, two 4-RAM bitmap copies)
 Megaflow engine                1      6,500       8                 32 (fingerprint table)
-Install and ageing manager     1      3,000       4                 15 (bitmaps, removal queue, relocation path and marks)
+Install and ageing manager     1      3,000       4                 16 (bitmaps, removal queue, relocation path and marks)
 SRAM controller                1      1,500       2                 0 (FIFOs in distributed RAM)
 Egress                         5      9,000       30                30 (12 KB output queue per port)
 Host control and supervisor    1      4,000       10                11 (records, receive, transmit, statistics)
-Total                                 46,500      154               196 of the device's 208
+Total                                 46,500      154               197 of the device's 208
 =============================  =====  ==========  ================  =====================================================
 
-The card uses 42 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2. Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
+The card uses 43 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2, with one more for the install manager's relocation path of 1024 victims (install manager alone, ``make ooc``). Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
 
 Clocks
 ------
@@ -203,11 +203,35 @@ An agent install names a tuple, a handle, an action and a masked key, and the in
 
 The look-up reads the fingerprint words of both buckets and reads the SRAM entry of every occupied slot whose fingerprint matches, exactly as a probe does. If either bucket has a free slot, the entry goes to the first free slot of B1, else of B2. Otherwise the install manager relocates, as below. The entry is written to the SRAM, and on the acknowledgement of its last word the slot becomes occupied, the valid and used bits of the handle are set together and the response returns status ok. The next agent request is taken only after that response, so a removal never overtakes a queued write, and a new megaflow always has a whole ageing period before it can age out. No install from the agent is accepted until the clear pass has ended.
 
-Relocation searches first and moves afterwards. The search starts in B1 or B2, chosen by a free-running 16-bit LFSR, and at each step picks a victim slot in the current bucket by the LFSR, skipping slots that are held or already on the path. It reads the victim's entry, takes the victim's tuple from its handle word, reads that tuple's mask and seed, and computes the victim's other bucket. If that bucket has a free slot the path is complete. Otherwise the other bucket becomes the current bucket and the search goes on, up to 256 victims. A victim whose entry has a parity error, or whose tuple and key do not hash to the current bucket, ends the search. A search that does not complete refuses the install with status full, and no entry has moved.
+Relocation searches first and moves afterwards. The search starts in B1 or B2, chosen by a free-running 16-bit LFSR, and at each step picks a victim slot in the current bucket by the LFSR, skipping slots that are held or already on the path. It reads the victim's entry, takes the victim's tuple from its handle word, reads that tuple's mask and seed, and computes the victim's other bucket. If that bucket has a free slot the path is complete. Otherwise the other bucket becomes the current bucket and the search goes on, up to 1024 victims. A victim whose entry has a parity error, or whose tuple and key do not hash to the current bucket, ends the search. A search that does not complete refuses the install with status full, and no entry has moved.
 
 The moves run from the end of the path back to its start. Each move reads the victim's entry again, writes it to its target slot, and on the write acknowledgement marks the target occupied with the victim's fingerprint and marks the old slot held. The old slot is the target of the next move, and it is written only after a fence of the megaflow engine, so every probe that was in flight when it was cleared has finished. The last move is the new entry itself. Both copies of a moved entry carry the same handle and action, so a probe that reads either is correct. A move chain ends before the next request or walk step starts.
 
+The move limit bounds the install time. A search step takes about 50 cycles besides its entry read (victim pick, tuple read, key hash and fingerprint read), and a move about 10 cycles besides its entry read, its write with the acknowledgement and one engine fence, which overlaps the next move's read. With reads and acknowledgements of 30 cycles, an install that reaches the limit takes about 1024 x (80 + 70) cycles, 1.7 ms, when no miss is in flight, and at most about 8.1 ms at the miss bar, where a fence can wait 6.7 us for the oldest miss. The agent's later requests wait meanwhile, which the control protocol allows, because responses have no time-out in the card and a repeated request that is still in progress is dropped. An install that stops at the limit is rare (see *Derivations*, megaflow placement), and the random walk of *Derivations* makes 2.71 moves an install on average up to 65,536 offered.
+
+The limit costs no probe time, because moves and search reads take the SRAM time that probes leave, and an install waits for its fences instead of holding back misses. It takes two block RAMs for the relocation path (1024 victims of 24 bits) where 256 victims took one.
+
 A tuple set changes a tuple's mask, seed and active bit. The install manager counts the megaflows of each tuple, installs in progress included, and refuses every tuple set of a tuple whose count is not zero with status busy, even one that only clears the active bit. An accepted tuple set applies to misses that start after it.
+
+Capacity
+~~~~~~~~
+
+The table has exactly as many slots as the specification's 65,536 megaflows, so a fill to the last megaflow needs a perfect assignment of keys to slots. With two random candidate buckets of eight, a set of keys can be placed only up to a load of 99.785 %, 65,395 megaflows (see *Derivations*, megaflow placement), and a walk with a finite move limit stops short of that. With the move limit of 1024 the random walk of *Derivations* refuses its first install at 65,100 to 65,214 megaflows and holds 65,364 to 65,415 when 65,536 have been offered, on four seeds, and the fill testbench of the RTL on five seeds refuses first between 64,971 and 65,239 megaflows and holds between 65,366 and 65,433 when refusals reach 1 % of the installs. The specification's 65,536 is not met.
+
+Two placements would place more, and neither is taken.
+
+==============================  ===========================================================  ===========================================================
+Item                            Third candidate bucket                                       On-chip stash of 16 entries
+==============================  ===========================================================  ===========================================================
+Expected fill                   load threshold 99.9992 %, 65,535 of 65,536                   16 more held after the first refusal, far below 65,536
+Probe time                      a third fingerprint word per probed tuple, false SRAM        none, compared in the cycle of the fingerprint read
+                                reads about 24/256 instead of 16/256 per tuple
+LUTs (estimate)                 a few hundred, for a third bucket per miss in flight, its   about 2,600 for sixteen 242-bit compares, and 4,500 flops
+                                fingerprint compare and the wider candidate pick
+Block RAMs                      none                                                         none
+==============================  ===========================================================  ===========================================================
+
+The third bucket would come close to 65,536, but it changes the probe path, the fingerprint reads of the miss bar (30 M words a second instead of 20 M) and the move protocol checked by the megaflow model, because a victim then has two other buckets. A stash holds megaflows that the table refused, but reaching 65,536 would take about 170 entries beyond what the table holds at 65,536 offered, about 27,000 LUTs, more than the megaflow engine itself.
 
 Removal protocol
 ~~~~~~~~~~~~~~~~

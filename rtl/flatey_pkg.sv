@@ -120,7 +120,7 @@ package flatey_pkg;
   localparam int BUCKET_SLOTS = 8;
   localparam int FP_W         = 8;
   localparam int FP_FIELD_W   = FP_W + 1;
-  localparam int MOVE_LIMIT   = 256;
+  localparam int MOVE_LIMIT   = 1024;
   localparam logic [FP_FIELD_W-1:0] FP_FREE = 9'h000;
   localparam logic [FP_FIELD_W-1:0] FP_HELD = 9'h0ff;
 

@@ -106,7 +106,7 @@ module install_manager
   localparam int QUEUE_W    = 1 + 2 * MF_W;
   localparam int SEQS       = 16;
   localparam int SWEEP_W    = FRONT_IDX_W + 1;
-  localparam int PATH_AW    = 8;
+  localparam int PATH_AW    = 10;
   localparam int GEN_W      = 10;
   localparam int MARK_AW    = 10;
   localparam int COUNT_W    = MF_W + 1;
@@ -444,7 +444,7 @@ module install_manager
   logic [BUCKET_W-1:0]   current;
   logic [71:0]           current_word;
   logic [BUCKET_W-1:0]   other;
-  logic [8:0]            path_len;
+  logic [PATH_AW:0]      path_len;
   logic [PATH_AW-1:0]    move_index;
   logic [MF_W-1:0]       victim;
   logic [7:0]            victims;
@@ -1091,7 +1091,7 @@ module install_manager
               target     <= {other, first_set(free1)};
               move_index <= path_len[PATH_AW-1:0];
               state      <= S_MPATH;
-            end else if (path_len == 9'(MOVE_LIMIT - 1)) begin
+            end else if (path_len == (PATH_AW+1)'(MOVE_LIMIT - 1)) begin
               reply <= ST_FULL;
               state <= S_REPLY;
             end else begin

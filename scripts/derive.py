@@ -52,7 +52,7 @@ MF_SLOTS = 65536
 MF_BUCKET_SLOTS = 8
 MF_BUCKETS = MF_SLOTS // MF_BUCKET_SLOTS
 FINGERPRINT_BITS = 8
-MOVE_LIMIT = 256
+MOVE_LIMIT = 1024
 PLACEMENT_SEED = 0x5eed
 SRAM_ENTRY_WORDS = 8
 SRAM_TURNAROUND = 2
@@ -404,12 +404,12 @@ def queue_tables(worst_miss):
 
 # load threshold of two-choice placement in buckets of k: the (k+1)-core of the random
 # bucket graph must hold at most k entries per bucket
-def cuckoo_threshold(k):
+def cuckoo_threshold(k, d=2):
     def tail(x, j):
         return 1 - sum(math.exp(-x) * x ** i / math.factorial(i) for i in range(j))
 
     def excess(x):
-        return x * tail(x, k) - 2 * k * tail(x, k + 1)
+        return x * tail(x, k) - d * k * tail(x, k + 1)
 
     low, high = k + 0.5, 4.0 * k + 8
     for _ in range(100):
@@ -418,7 +418,7 @@ def cuckoo_threshold(k):
             low = mid
         else:
             high = mid
-    return low / (2 * tail(low, k)) / k
+    return low / (d * tail(low, k) ** (d - 1)) / k
 
 
 # random walk insertion into two candidate buckets, as the install manager places
@@ -500,11 +500,11 @@ def placement_tables():
     table = rst_table(["Point of the fill", "Installs offered", "Held", "Fill (%)"], rows)
 
     threshold_rows = []
-    for k in (2, 4, MF_BUCKET_SLOTS):
-        c = cuckoo_threshold(k)
-        threshold_rows.append([k, f"{100 * c:.3f}", f"{c * MF_SLOTS:.0f}"])
-    threshold_table = rst_table(["Slots per bucket", "Load threshold (%)", "Held of 65536 slots"],
-                                threshold_rows)
+    for d, k in ((2, 2), (2, 4), (2, MF_BUCKET_SLOTS), (3, 4), (3, MF_BUCKET_SLOTS)):
+        c = cuckoo_threshold(k, d)
+        threshold_rows.append([d, k, f"{100 * c:.4f}", f"{c * MF_SLOTS:.0f}"])
+    threshold_table = rst_table(["Candidate buckets", "Slots per bucket", "Load threshold (%)",
+                                 "Held of 65536 slots"], threshold_rows)
 
     held = at_full_offer[1]
     status = check("64K megaflows by bucketed placement", held >= MF_SLOTS, f"{held} held of 65536 offered")

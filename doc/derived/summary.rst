@@ -28,7 +28,7 @@ Frame lengths that fall behind four hungry sinks                          69-85,
 Megaflow latency the ingress buffer covers                                6.8 us                       6.7 us          met          
 Minimum frames in the ingress buffer                                      32                           32 in the ring  info         
 Excess of a fast partner                                                  25 KB/s                                      info         
-Megaflows held at the first refusal                                       64231                        65536           info         
-Megaflows held when 64K are offered                                       65291                        65536           not met, open
-Moves per install up to 64K offered, mean and longest                     1.56, 255                    256             info         
+Megaflows held at the first refusal                                       65100                        65536           info         
+Megaflows held when 64K are offered                                       65384                        65536           not met, open
+Moves per install up to 64K offered, mean and longest                     2.71, 1002                   1024            info         
 ========================================================================  ===========================  ==============  =============
