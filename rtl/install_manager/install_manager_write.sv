@@ -52,11 +52,11 @@ module install_manager_write
   end
 
   // The beats leave flops, the next one loaded as one is taken, and the
-  // words hold from start until done. wr_valid can
-  // stay high for two cycles after sram_up falls. The write port takes
-  // nothing then, because the SRAM side resets its FIFO at once, before
-  // sram_up falls through its synchronizer, and the FIFO leaves reset only
-  // three cycles after the SRAM side does.
+  // words hold from start until done. wr_valid can stay high for two cycles
+  // after sram_up falls. The write port takes nothing then, because the SRAM
+  // side resets its FIFO at once, before sram_up falls through its
+  // synchronizer, and the FIFO leaves reset only three cycles after the SRAM
+  // side does.
   typedef struct packed {
     write_state_t state;
     logic         valid;

@@ -99,6 +99,34 @@ cells     10516 LUT  3239 FF  32 DP16KD  403 RAMW  0 MULT18
 ports     input to flop 7 levels (tset_tuple), flop to output 4 (ir_ready), input to output 2 (sram_up to ir_ready), none of them timed here
 ```
 
+## The install manager at its boundary
+
+The install manager was brought to at most one LUT level from an input port to a flop, none from a flop to an output port and no path from an input to an output. Its agent requests are taken into the request registers and started a cycle later, its write beats, acknowledgements, read beats, `sram_up`, sweep take and settings are registered at the port, and the next state of the write port and of `ag_ready` is worked out for both values of `wr_ready` and `ag_valid`, with the two kept apart in synthesis so that only the last multiplexer sees the port. The valid, quarantine and used bitmaps each take a kept copy of the sequencer's address register. Commit b531c53 has the boundary alone, commit f64ae7c the relocation path of 1024 victims as well (run 08).
+
+```
+commit b531c53
+fmax      147.12 MHz on 'clk' against 120.00 MHz
+cells     3874 LUT  2413 FF  15 DP16KD  22 RAMW  0 MULT18
+ports     input to flop 1 levels (mf_clear_busy), flop to output 0 (-), input to output 0 (-), none of them timed here
+commit f64ae7c
+fmax      150.31 MHz on 'clk' against 120.00 MHz
+cells     3851 LUT  2359 FF  16 DP16KD  22 RAMW  0 MULT18
+path      6.65 ns (4.46 logic, 2.19 routing), 2 levels
+from      DP16KD u_valid.mem.0.2 port DOA0 (no RTL line)
+to        u_valid.q (rtl/install_manager/install_manager_bitmap.sv:22.3)
+ports     input to flop 1 levels (mf_clear_busy), flop to output 0 (-), input to output 0 (-), none of them timed here
+```
+
+| Install manager | Before (a412ad2) | After (f64ae7c) |
+|---|---|---|
+| Fmax alone | 152.70 MHz | 150.31 MHz |
+| Input to flop | 7 (`wack_entry`) | 1 (`mf_clear_busy`) |
+| Flop to output | 2 (`ag_ready`) | 0 |
+| Input to output | 1 (`sram_up` to `wr_valid`) | 0 |
+| LUT, FF, DP16KD | 3,553, 2,167, 15 | 3,851, 2,359, 16 |
+
+The level counts depend on how abc maps the logic. Before the two values of `ag_valid` were worked out ahead, the same logic came out at one level in one synthesis and two in the next.
+
 ## Not run or not checked
 
 The install manager has no figure from the static placer. Only seed 1 was run for every unit, and seed 2 for the arbiter and host control. The front table after the revert is the table of the runs before, so its figure was not made again. The port levels count LUTs and carry-chain entries in the netlist and are not timed. The random comparisons were made outside the repository against the previous RTL and are not part of CI.
