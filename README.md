@@ -48,14 +48,13 @@ Every missed target, failing test and part not yet built, with its reason. The C
 |---|---|---|
 | target | clk_core 90 MHz | best 77.39 MHz (run 07, seed 4) after three attempts, each removing the path that failed before it (runs 02, 04 and 07); both routed seeds now fail in port 4's ingress, where the request decision from the parser's address compare selects the length limit that gates the buffer write (13.4 ns, 10.7 of it routing); registering that flag, and the port-level paths that run 03 lists (`fab_rd_sink`, `snk_room`), are the next steps; every clk_core unit meets 120 MHz alone (run 03) |
 | target | crossing bounds | on seed 4 of run 07, clk_core to clk_ref (register bridge) is 8.30 ns against 8 ns and clk_tx to clk_tx90 (TXC output register) 5.84 ns against 5.5 ns, after the MAC floorplan regions were dropped because the static placer's strict legalisation stalled with them; the supervisor now samples the bridge's fields in flops with no logic ahead of them, so clk_core to clk_ref is one route from flop to flop, but no full-device route has been run since |
-| target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536: the fill testbench `tb/unit/megaflow_table` (seed 1, commit e1742df) placed 64,711 at the first refusal and 65,330 when refusals reached 1 % of installs, and the seeded random walk of Derivations refuses first at 64,231 and holds 65,291 of 65,536 offered; two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and the move limit of 256 stops the fill earlier |
+| target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 08); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
 | test (ci) | `reset_rx_fifo_counts` | a reset of a port's receive side (clock lost, rate change, power-down) flushes its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, are dropped without being counted; only the partial frame is counted as truncated; the case backs up port 0's RX FIFO behind misses that read all eight tuples, stops its clock, and port 0 counts 131 of the 140 frames offered |
 | weakness | move sets used at the top level | `mf_walk_after_move_paced` (release) keeps its removals within the rate the card answers, about four every 366 us at `sweep_interval` 8, and passes, but it also passed on a copy of the RTL in which a move does not set the used bit, and so did two probe cases, not kept, of 24 and 60 rounds of fresh megaflows relocated 100 to 250 us after they were installed; no top-level case is known to reach the rule, while the install manager testbench fails on that copy (handle 62514 aged at the first walk read since its install or its last move) |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
 | target | host control port levels | `ft_rec_take` and `mf_rec_take` reach the credit count and `rec_avail` through 3 LUT levels against the boundary rule's 1; registering them would make `rec_avail` hold back up to three more credits or show a take a cycle late, which changes its contract with the front table and the megaflow engine (at least two credits free in the cycle), so they are left as they are |
-| test (ci) | `reset_sram_held_read` | after an SRAM reset the install manager's held read reaches the engine's request register only in the first open cycle, because its read buffer gates `ir_valid` with `sram_up`, so the SRAM read port takes nothing in that cycle; the probe `u_held_read_probe` saw a held read at two of the case's four SRAM resets, and neither was taken in the first open cycle |
 | target | LUT estimate | the megaflow engine (10,516 logic cells alone against 6,500), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
 | target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
