@@ -18,6 +18,7 @@ rtl/install_manager/install_manager_used.sv
 rtl/install_manager/install_manager_write.sv
 rtl/megaflow_engine/megaflow_fingerprint.sv
 rtl/megaflow_engine/megaflow_hash.sv
+rtl/megaflow_engine/megaflow_skid.sv
 rtl/rgmii_mac/rgmii_mac_crc.sv
 rtl/rgmii_mac/rgmii_mac_rx.sv
 rtl/rgmii_mac/rgmii_mac_rx_pack.sv

@@ -213,20 +213,58 @@ module megaflow_engine
     end
   end
 
+  // The active bit and the probe order take a tuple set a cycle after the
+  // masks, so that the compares behind them start from flops.
+  logic               set_valid;
+  logic [TUPLE_W-1:0] set_tuple;
+  logic               set_active;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      set_valid <= 1'b0;
+    else
+      set_valid <= tset_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    set_tuple  <= tset_tuple;
+    set_active <= tset_active;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       active_vec   <= '0;
       active_count <= '0;
       none_active  <= 1'b1;
-    end else if (tset_valid) begin
-      active_vec[tset_tuple] <= tset_active;
-      if (tset_active && !active_vec[tset_tuple]) begin
+    end else if (set_valid) begin
+      active_vec[set_tuple] <= set_active;
+      if (set_active && !active_vec[set_tuple]) begin
         active_count <= active_count + 6'd1;
         none_active  <= 1'b0;
-      end else if (!tset_active && active_vec[tset_tuple]) begin
+      end else if (!set_active && active_vec[set_tuple]) begin
         active_count <= active_count - 6'd1;
         none_active  <= active_count == 6'd1;
       end
+    end
+  end
+
+  // tuple reads, on a read port of their own
+  logic               tup_read;
+  logic [TUPLE_W-1:0] tup_tuple;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      tup_read <= 1'b0;
+    else
+      tup_read <= tup_rd_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    tup_tuple <= tup_rd_tuple;
+    if (tup_read) begin
+      tup_rd_mask   <= mask_mem[tup_tuple];
+      tup_rd_seed   <= seed_mem[tup_tuple];
+      tup_rd_active <= (set_valid && set_tuple == tup_tuple) ? set_active : active_vec[tup_tuple];
     end
   end
 
@@ -251,7 +289,7 @@ module megaflow_engine
   always_comb begin
     bump_full = 1'b0;
     for (int j = 0; j < TUPLES; j++) begin
-      set_match[j] = tset_valid && order[j] == tset_tuple;
+      set_match[j] = set_valid && order[j] == set_tuple;
       if (order[j] == bump_tuple && !set_match[j]) begin
         if (!bump_apply)
           bump_full = bump_full || hits[j] == {COUNT_W{1'b1}};
@@ -279,10 +317,10 @@ module megaflow_engine
     end else begin
       phase      <= ~phase;
       bump_apply <= bump_valid;
-      if (tset_valid || bump_apply) begin
+      if (set_valid || bump_apply) begin
         for (int j = 0; j < TUPLES; j++) begin
           if (set_match[j]) begin
-            order_act[j] <= tset_active;
+            order_act[j] <= set_active;
             hits[j]      <= '0;
           end else if (bump_apply) begin
             // halve every count instead of letting one wrap
@@ -306,8 +344,32 @@ module megaflow_engine
     end
   end
 
-  // miss admission; the free miss is picked a cycle ahead from the next
-  // states, so miss_ready leaves a flop
+  // miss admission through a skid buffer; the free miss is picked a cycle
+  // ahead from the next states
+  localparam int MISS_BITS = KEY_W + LEN_W + 3 + TAG_W;
+
+  logic                 new_valid;
+  logic                 new_ready;
+  logic [MISS_BITS-1:0] new_miss;
+  logic [KEY_W-1:0]     new_key;
+  logic [LEN_W-1:0]     new_len;
+  logic [2:0]           new_port;
+  logic [TAG_W-1:0]     new_tag;
+
+  megaflow_skid #(.WIDTH(MISS_BITS), .IN_PORT(1'b1)) u_miss_skid (
+    .clk       (clk),
+    .rst       (rst),
+    .open      (running && !clear_busy),
+    .in_valid  (miss_valid),
+    .in_ready  (miss_ready),
+    .in_data   ({miss_key, miss_len, miss_port, miss_tag}),
+    .out_valid (new_valid),
+    .out_ready (new_ready),
+    .out_data  (new_miss)
+  );
+
+  assign {new_key, new_len, new_port, new_tag} = new_miss;
+
   logic              accept;
   logic [MISSES-1:0] accept_grant;
   miss_t             accept_index;
@@ -316,8 +378,8 @@ module megaflow_engine
   logic [MISSES-1:0] free_pick;
   logic              free_any;
 
-  assign miss_ready   = running && !clear_busy && free_any;
-  assign accept       = miss_valid && miss_ready;
+  assign new_ready    = running && !clear_busy && free_any;
+  assign accept       = new_valid && new_ready;
   assign accept_grant = free_pick & {MISSES{accept}};
   assign accept_index = encode(free_pick);
 
@@ -325,10 +387,10 @@ module megaflow_engine
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      key_mem[accept_index] <= miss_key;
-      port_r[accept_index]  <= miss_port;
-      tag_r[accept_index]   <= miss_tag;
-      len_r[accept_index]   <= miss_len;
+      key_mem[accept_index] <= new_key;
+      port_r[accept_index]  <= new_port;
+      tag_r[accept_index]   <= new_tag;
+      len_r[accept_index]   <= new_len;
     end
   end
 
@@ -402,15 +464,12 @@ module megaflow_engine
     q_active <= snapshot[p1_position][5];
   end
 
-  // q: issue, or skip a tuple inactive at the snapshot; a tuple read borrows
-  // the mask port and the probe is replayed
+  // q: issue, or skip a tuple inactive at the snapshot
   logic q_issue;
   logic q_skip;
-  logic q_replay;
 
-  assign q_replay = q_valid && tup_rd_valid;
-  assign q_skip   = q_valid && !tup_rd_valid && !q_active;
-  assign q_issue  = q_valid && !tup_rd_valid && q_active;
+  assign q_skip  = q_valid && !q_active;
+  assign q_issue = q_valid && q_active;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -427,23 +486,19 @@ module megaflow_engine
   end
 
   logic               p2_valid;
-  logic               p2_tuple_read;
   miss_t              p2_miss;
   logic [TUPLE_W-1:0] p2_tuple;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      p2_valid      <= 1'b0;
-      p2_tuple_read <= 1'b0;
-    end else begin
-      p2_valid      <= q_issue;
-      p2_tuple_read <= tup_rd_valid;
-    end
+    if (rst)
+      p2_valid <= 1'b0;
+    else
+      p2_valid <= q_issue;
   end
 
   always_ff @(posedge clk) begin
     p2_miss  <= q_miss;
-    p2_tuple <= tup_rd_valid ? tup_rd_tuple : q_tuple;
+    p2_tuple <= q_tuple;
   end
 
   // p2: mask the key
@@ -473,11 +528,6 @@ module megaflow_engine
     p3_tuple <= p2_tuple;
     p3_key   <= p2_key & p2_mask;
     p3_seed  <= p2_seed;
-    if (p2_tuple_read) begin
-      tup_rd_mask   <= p2_mask;
-      tup_rd_seed   <= p2_seed;
-      tup_rd_active <= active_vec[p2_tuple];
-    end
   end
 
   // p3: keep the masked key for the compare, hash
@@ -590,43 +640,92 @@ module megaflow_engine
     end
   end
 
-  // sram read requests; every read in flight is lost when sram_up falls
-  logic              sr_load;
+  // sram read requests; the engine follows sram_up a cycle late, and every
+  // read in flight is lost when it falls
+  logic up;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      up <= 1'b0;
+    else
+      up <= sram_up;
+  end
+
+  // install manager reads wait in a register of their own
+  logic            ir_held;
+  logic [MF_W-1:0] ir_slot;
+  logic            ir_move;
+  logic            ir_free;
+
   logic              sr_fill;
-  logic              sr_probe;
   logic [MISSES-1:0] sr_mask;
   logic [MISSES-1:0] sr_pick;
-  logic [MISSES-1:0] sr_grant;
   miss_t             sr_index;
   logic              sr_pending;
   logic [MISSES-1:0] sr_held;
+  logic              any_read;
 
   // A probe read in the request register is kept while sram_up is low, and
   // an empty register is filled from the reads waiting, so the port takes a
   // read in its first open cycle. A read of the install manager is dropped
   // instead, because the install manager issues it again.
+  assign any_read = |is_read;
   assign sr_held  = (sr_pending && !sr_tag[3]) ? MISSES'(1) << sr_tag[2:0] : '0;
-  assign sr_valid = sr_pending && sram_up;
-  assign sr_load  = running && sram_up && (!sr_pending || sr_ready);
-  assign sr_fill  = running && !sram_up && (!sr_pending || sr_tag[3]);
-  assign sr_probe = (sr_load || sr_fill) && (|is_read);
+  assign sr_fill  = running && !up && (!sr_pending || sr_tag[3]);
   assign sr_pick  = (|(is_read & sr_mask)) ? lowest(is_read & sr_mask) : lowest(is_read);
-  assign sr_grant = sr_pick & {MISSES{sr_probe}};
   assign sr_index = encode(sr_pick);
-  assign ir_ready = sr_load && !(|is_read);
+  assign ir_move  = running && up && !sr_pending && ir_held && !any_read;
+  assign ir_free  = ir_move || !up;
+
+  // Every flop that sr_ready reaches gets its next value for both values of
+  // sr_ready, and sr_ready picks one, so it passes a single LUT.
+  logic [1:0]                   sr_load;
+  logic [1:0]                   sr_probe;
+  (* keep *) logic [1:0]        pending_next;
+  (* keep *) logic [MISSES-1:0] mask_next [2];
+  logic [MISSES-1:0]            sr_grant [2];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      sr_load[r]      = running && up && (!sr_pending || r == 1);
+      sr_probe[r]     = (sr_load[r] || sr_fill) && any_read;
+      sr_grant[r]     = sr_pick & {MISSES{sr_probe[r]}};
+      mask_next[r]    = sr_probe[r] ? above(sr_pick) : sr_mask;
+      if (sr_load[r])
+        pending_next[r] = any_read || ir_move;
+      else if (sr_fill)
+        pending_next[r] = any_read;
+      else
+        pending_next[r] = sr_pending;
+    end
+  end
+
+  // The request register loads whenever it may, and a load with no read
+  // leaves it empty, so its enable needs no pick.
+  logic request_load;
+
+  assign request_load = up ? (!sr_pending || sr_ready) : (!sr_pending || sr_tag[3]);
+
+  // an install manager read is held while ir_ready is low
+  assign ir_held = !ir_ready;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sr_pending <= 1'b0;
+      sr_valid   <= 1'b0;
       sr_mask    <= '0;
+      ir_ready   <= 1'b0;
     end else begin
-      if (sr_load)
-        sr_pending <= (|is_read) || ir_valid;
-      else if (sr_fill)
-        sr_pending <= |is_read;
-      if (sr_probe)
-        sr_mask <= above(sr_pick);
+      sr_pending <= sr_ready ? pending_next[1] : pending_next[0];
+      sr_valid   <= sram_up && (sr_ready ? pending_next[1] : pending_next[0]);
+      sr_mask    <= sr_ready ? mask_next[1] : mask_next[0];
+      ir_ready   <= ir_ready ? !ir_valid : ir_free;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ir_valid && ir_ready)
+      ir_slot <= ir_entry;
   end
 
   logic [MF_W-1:0] sr_slot;
@@ -640,12 +739,9 @@ module megaflow_engine
 
   // tag bit 3 marks a read of the install manager
   always_ff @(posedge clk) begin
-    if (sr_probe) begin
-      sr_entry <= sr_slot;
-      sr_tag   <= {1'b0, sr_index};
-    end else if (sr_load) begin
-      sr_entry <= ir_entry;
-      sr_tag   <= 4'b1000;
+    if (request_load) begin
+      sr_entry <= any_read ? sr_slot : ir_slot;
+      sr_tag   <= any_read ? {1'b0, sr_index} : 4'b1000;
     end
   end
 
@@ -662,28 +758,47 @@ module megaflow_engine
     ip_data <= sp_data;
   end
 
-  // r1: response beats, with the expected slice of the miss
+  // r0: probe response beats, registered on arrival
+  logic        r0_valid;
+  miss_t       r0_miss;
+  logic [1:0]  r0_beat;
+  logic [71:0] r0_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      r0_valid <= 1'b0;
+    else
+      r0_valid <= sp_valid && !sp_tag[3];
+  end
+
+  always_ff @(posedge clk) begin
+    r0_miss <= sp_tag[2:0];
+    r0_beat <= sp_beat;
+    r0_data <= sp_data;
+  end
+
+  // r1: with the expected slice of the miss
   logic                r1_valid;
   miss_t               r1_miss;
   logic [1:0]          r1_beat;
   logic [71:0]         r1_data;
   logic [BEAT_W-1:0]   r1_expect;
-  logic [ENTRY_BITS-1:0] sp_expect;
+  logic [ENTRY_BITS-1:0] r0_expect;
 
-  assign sp_expect = {30'd0, tuple_r[sp_tag[2:0]], 3'd0, masked_mem[sp_tag[2:0]]};
+  assign r0_expect = {30'd0, tuple_r[r0_miss], 3'd0, masked_mem[r0_miss]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       r1_valid <= 1'b0;
     else
-      r1_valid <= sp_valid && !sp_tag[3];
+      r1_valid <= r0_valid;
   end
 
   always_ff @(posedge clk) begin
-    r1_miss   <= sp_tag[2:0];
-    r1_beat   <= sp_beat;
-    r1_data   <= sp_data;
-    r1_expect <= sp_expect[BEAT_W*sp_beat +: BEAT_W];
+    r1_miss   <= r0_miss;
+    r1_beat   <= r0_beat;
+    r1_data   <= r0_data;
+    r1_expect <= r0_expect[BEAT_W*r0_beat +: BEAT_W];
   end
 
   // r2: compare one beat, and take the handle and action from the last
@@ -757,41 +872,65 @@ module megaflow_engine
     end
   end
 
-  // finish: results, record credit, used bit, hit count
+  // finish: the one-hot pick is registered, and the fields of the picked
+  // miss are gathered from it in the next cycle
   logic              end_pick;
   logic [MISSES-1:0] end_grant;
-  miss_t             end_index;
   logic              fin_valid;
-  miss_t             fin_miss;
   logic              fin_hit;
+  logic              fin_take;
+  logic              fin_install;
+  logic [MISSES-1:0] is_settle;
 
   assign end_pick  = |is_end;
   assign end_grant = lowest(is_end);
+  assign rec_take  = fin_take && rec_avail;
 
-  assign end_index = encode(end_grant);
-  assign rec_take  = fin_valid && fin_hit && rec_avail;
+  (* keep *) logic [2:0]          fin_port;
+  (* keep *) logic [TAG_W-1:0]    fin_tag;
+  (* keep *) logic [MF_W-1:0]     fin_handle;
+  (* keep *) logic [TUPLE_W-1:0]  fin_tuple;
+  (* keep *) logic [ACTION_W-1:0] fin_action;
+
+  always_comb begin
+    fin_port   = '0;
+    fin_tag    = '0;
+    fin_handle = '0;
+    fin_tuple  = '0;
+    fin_action = '0;
+    for (int i = 0; i < MISSES; i++) begin
+      fin_port   = fin_port   | (port_r[i]   & {3{is_finish[i]}});
+      fin_tag    = fin_tag    | (tag_r[i]    & {TAG_W{is_finish[i]}});
+      fin_handle = fin_handle | (handle_r[i] & {MF_W{is_finish[i]}});
+      fin_tuple  = fin_tuple  | (tuple_r[i]  & {TUPLE_W{is_finish[i]}});
+      fin_action = fin_action | (action_r[i] & {ACTION_W{is_finish[i]}});
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      fin_valid  <= 1'b0;
-      mres_valid <= 1'b0;
-      used_valid <= 1'b0;
-      bump_valid <= 1'b0;
+      fin_valid   <= 1'b0;
+      fin_take    <= 1'b0;
+      fin_install <= 1'b0;
+      mres_valid  <= 1'b0;
+      used_valid  <= 1'b0;
+      bump_valid  <= 1'b0;
     end else begin
-      fin_valid  <= end_pick;
-      mres_valid <= fin_valid;
-      used_valid <= fin_valid && fin_hit;
-      bump_valid <= fin_valid && fin_hit;
+      fin_valid   <= end_pick;
+      fin_take    <= |(end_grant & is_hit);
+      fin_install <= fin_take && rec_avail;
+      mres_valid  <= fin_valid;
+      used_valid  <= fin_take;
+      bump_valid  <= fin_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    fin_miss    <= end_index;
     fin_hit     <= |(end_grant & is_hit);
-    mres_port   <= port_r[fin_miss];
-    mres_tag    <= tag_r[fin_miss];
-    used_mf     <= handle_r[fin_miss];
-    bump_tuple  <= tuple_r[fin_miss];
+    mres_port   <= fin_port;
+    mres_tag    <= fin_tag;
+    used_mf     <= fin_handle;
+    bump_tuple  <= fin_tuple;
     mres_action <= '0;
     if (!fin_hit) begin
       mres_kind   <= RES_PUNT;
@@ -799,36 +938,49 @@ module megaflow_engine
     end else if (rec_avail) begin
       mres_kind   <= RES_FORWARD;
       mres_reason <= REASON_NONE;
-      mres_action <= action_r[fin_miss];
+      mres_action <= fin_action;
     end else begin
       mres_kind   <= RES_DROP;
       mres_reason <= REASON_NO_RECORD;
     end
   end
 
-  // installs
-  logic              inst_load;
-  logic [MISSES-1:0] inst_grant;
-  miss_t             inst_index;
+  // installs, through a skid buffer that carries the owning miss along
+  localparam int INST_BITS = MISSES + KEY_W + ACTION_W + MF_W + LEN_W;
 
-  assign inst_load  = (!inst_valid || inst_ready) && (|is_install);
-  assign inst_grant = lowest(is_install) & {MISSES{inst_load}};
-  assign inst_index = encode(lowest(is_install));
+  logic                 inst_space;
+  logic                 inst_push;
+  logic [MISSES-1:0]    inst_pick;
+  logic [MISSES-1:0]    inst_grant;
+  miss_t                inst_index;
+  logic [MISSES-1:0]    inst_owner;
+  logic [MISSES-1:0]    released;
+  (* keep *) logic [MISSES-1:0] inst_busy;
 
+  assign inst_pick  = lowest(is_install);
+  assign inst_push  = inst_space && (|is_install);
+  assign inst_grant = inst_pick & {MISSES{inst_push}};
+  assign inst_index = encode(inst_pick);
+  assign inst_busy  = is_inst_out | inst_grant;
+
+  megaflow_skid #(.WIDTH(INST_BITS), .IN_PORT(1'b0)) u_inst_skid (
+    .clk       (clk),
+    .rst       (rst),
+    .open      (1'b1),
+    .in_valid  (|is_install),
+    .in_ready  (inst_space),
+    .in_data   ({inst_pick, key_mem[inst_index], action_r[inst_index], handle_r[inst_index], len_r[inst_index]}),
+    .out_valid (inst_valid),
+    .out_ready (inst_ready),
+    .out_data  ({inst_owner, inst_key, inst_action, inst_mf, inst_len})
+  );
+
+  // a miss whose install was taken goes idle a cycle later
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
-      inst_valid <= 1'b0;
-    else if (!inst_valid || inst_ready)
-      inst_valid <= |is_install;
-  end
-
-  always_ff @(posedge clk) begin
-    if (inst_load) begin
-      inst_key    <= key_mem[inst_index];
-      inst_action <= action_r[inst_index];
-      inst_mf     <= handle_r[inst_index];
-      inst_len    <= len_r[inst_index];
-    end
+      released <= '0;
+    else
+      released <= inst_owner & {MISSES{inst_valid && inst_ready}};
   end
 
   // miss state; each state has its own events, so the terms never overlap
@@ -837,13 +989,10 @@ module megaflow_engine
   logic [MISSES-1:0] r3_here;
   logic [MISSES-1:0] r3_again;
   logic [MISSES-1:0] r3_over;
-  logic              fin_install;
-
-  assign fin_install = fin_hit && rec_avail;
 
   always_comb begin
     for (int i = 0; i < MISSES; i++) begin
-      q_back[i]  = (q_replay || q_skip) && q_miss == miss_t'(i);
+      q_back[i]  = q_skip && q_miss == miss_t'(i);
       p8_here[i] = p8_valid && p8_miss == miss_t'(i);
       r3_here[i] = r2_valid && r2_beat == 2'd3 && r2_miss == miss_t'(i) && !sr_held[i];
     end
@@ -853,8 +1002,8 @@ module megaflow_engine
 
   // both next picks are formed before accept is known
   assign idle_kept  = is_idle
-                    | (is_finish & {MISSES{!fin_install}})
-                    | (is_inst_out & {MISSES{inst_ready}});
+                    | (is_settle & {MISSES{!fin_install}})
+                    | released;
   assign idle_after = idle_kept & ~free_pick;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -870,6 +1019,31 @@ module megaflow_engine
     end
   end
 
+  // read and sent states for both values of sr_ready
+  (* keep *) logic [MISSES-1:0] read_next [2];
+  (* keep *) logic [MISSES-1:0] sent_next [2];
+
+  // a response completing as sram_up falls is still good, and a read still
+  // in the request register is not lost
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      read_next[r] = (is_issued & p8_here & {MISSES{p8_any}})
+                   | (is_read & ~sr_grant[r])
+                   | (is_sent & r3_again)
+                   | (is_sent & ~r3_here & ~sr_held & {MISSES{!up}});
+      sent_next[r] = (is_read & sr_grant[r])
+                   | (is_sent & ~r3_here & (sr_held | {MISSES{up}}));
+    end
+  end
+
+  (* keep *) logic [MISSES-1:0] read_pick;
+  (* keep *) logic [MISSES-1:0] sent_pick;
+  (* keep *) logic [MISSES-1:0] inst_out_pick;
+
+  assign read_pick     = sr_ready ? read_next[1] : read_next[0];
+  assign sent_pick     = sr_ready ? sent_next[1] : sent_next[0];
+  assign inst_out_pick = inst_busy & ~(inst_owner & {MISSES{inst_valid && inst_ready}});
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       is_idle     <= '1;
@@ -880,6 +1054,7 @@ module megaflow_engine
       is_done     <= '0;
       is_hit      <= '0;
       is_finish   <= '0;
+      is_settle   <= '0;
       is_install  <= '0;
       is_inst_out <= '0;
     end else begin
@@ -891,14 +1066,8 @@ module megaflow_engine
                    | (is_sent & r3_over & ~last_tuple);
       is_issued   <= (is_probe & p0_grant)
                    | (is_issued & ~q_back & ~p8_here);
-      // a response completing as sram_up falls is still good, and a read
-      // still in the request register is not lost
-      is_read     <= (is_issued & p8_here & {MISSES{p8_any}})
-                   | (is_read & ~sr_grant)
-                   | (is_sent & r3_again)
-                   | (is_sent & ~r3_here & ~sr_held & {MISSES{!sram_up}});
-      is_sent     <= (is_read & sr_grant)
-                   | (is_sent & ~r3_here & (sr_held | {MISSES{sram_up}}));
+      is_read     <= read_pick;
+      is_sent     <= sent_pick;
       is_done     <= (accept_grant & {MISSES{none_active}})
                    | (is_issued & p8_here & {MISSES{!p8_any}} & last_tuple)
                    | (is_sent & r3_over & last_tuple)
@@ -906,19 +1075,31 @@ module megaflow_engine
       is_hit      <= (is_sent & r3_here & {MISSES{r3_hit}})
                    | (is_hit & ~end_grant);
       is_finish   <= end_grant;
-      is_install  <= (is_finish & {MISSES{fin_install}})
+      is_settle   <= is_finish;
+      is_install  <= (is_settle & {MISSES{fin_install}})
                    | (is_install & ~inst_grant);
-      is_inst_out <= inst_grant
-                   | (is_inst_out & {MISSES{!inst_ready}});
+      is_inst_out <= inst_out_pick;
     end
   end
 
-  // fence: wait for every miss busy at the request to go idle
+  // fence: wait for every miss busy at the request to go idle; fence_req
+  // picks between the two precomputed outcomes
   logic              fence_wait;
   logic [MISSES-1:0] fence_mask;
-  logic [MISSES-1:0] fence_mask_next;
 
-  assign fence_mask_next = ((fence_req ? ~is_idle : '0) | fence_mask) & ~is_idle;
+  function automatic logic [MISSES+1:0] fence_step(input logic request);
+    logic [MISSES-1:0] mask;
+    logic              open;
+    mask = ((request ? ~is_idle : '0) | fence_mask) & ~is_idle;
+    open = request || fence_wait;
+    return {open && mask == '0, open && mask != '0, mask};
+  endfunction
+
+  (* keep *) logic [MISSES+1:0] fence_high;
+  (* keep *) logic [MISSES+1:0] fence_low;
+
+  assign fence_high = fence_step(1'b1);
+  assign fence_low  = fence_step(1'b0);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -926,16 +1107,7 @@ module megaflow_engine
       fence_mask <= '0;
       fence_ack  <= 1'b0;
     end else begin
-      fence_ack  <= 1'b0;
-      fence_mask <= fence_mask_next;
-      if (fence_req || fence_wait) begin
-        if (fence_mask_next == '0) begin
-          fence_ack  <= 1'b1;
-          fence_wait <= 1'b0;
-        end else begin
-          fence_wait <= 1'b1;
-        end
-      end
+      {fence_ack, fence_wait, fence_mask} <= fence_req ? fence_high : fence_low;
     end
   end
 

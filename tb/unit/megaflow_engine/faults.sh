@@ -5,10 +5,10 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 # name|file under rtl/|perl substitution over the whole file
 faults=(
-  "fence ignores busy misses|megaflow_engine.sv|s/assign fence_mask_next = .*/assign fence_mask_next = '0;/"
+  "fence ignores busy misses|megaflow_engine.sv|s/\Qmask = ((request ? ~is_idle : '0) | fence_mask) & ~is_idle;\E/mask = '0;/"
   "parity never checked|megaflow_engine.sv|s/\Qr2_parity <= (^r1_data[35:0]) | (^r1_data[71:36]);\E/r2_parity <= 1'b0;/"
-  "install without a record credit|megaflow_engine.sv|s/\Qassign fin_install = fin_hit && rec_avail;\E/assign fin_install = fin_hit;/"
-  "aux read ahead of waiting probe reads|megaflow_engine.sv|s/\Qassign ir_ready = sr_load && !(|is_read);\E/assign ir_ready = sr_load;/"
+  "install without a record credit|megaflow_engine.sv|s/\Qfin_install <= fin_take && rec_avail;\E/fin_install <= fin_take;/"
+  "aux read ahead of waiting probe reads|megaflow_engine.sv|s/\Q && ir_held && !any_read;\E/ \&\& ir_held;/"
   "second hit of a consecutive pair misses the first's add at the wrap|megaflow_engine.sv|s/\Qhits[j] == (bump_match[j] ? {{(COUNT_W-1){1'b1}}, 1'b0} : {COUNT_W{1'b1}})\E/hits[j] == {COUNT_W{1'b1}}/"
 )
 source "$root/tests/unit_faults.sh"

@@ -932,7 +932,8 @@ module tb_megaflow_engine;
         accepted++;
       end
       $display("  %0d misses accepted with the sram read port stalled", accepted);
-      if (accepted != 8) fail($sformatf("%0d misses in flight, expected 8", accepted));
+      // eight in flight and two in the input skid buffer
+      if (accepted != 10) fail($sformatf("%0d misses accepted, expected 8 in flight and 2 waiting", accepted));
       sr_hold = 1'b0;
       if (miss_valid) begin
         @(posedge clk);
