@@ -186,7 +186,7 @@ Probe
 
 A miss probes the active tuples in descending order of their hit counts and stops at the first match. The order is a list of 32 tuple numbers, kept sorted by one odd-even transposition step each cycle, and a miss uses the order and the active bits as they stood when the miss started, so a tuple activated later is not probed by it. Each tuple has a 10-bit hit count. When a count would wrap, every count is halved instead, and a tuple set clears the tuple's count. Two hits on one tuple in consecutive cycles each add one, including at the wrap.
 
-A probe of tuple t reads the fingerprint words of both candidate buckets and reads an SRAM entry only for each occupied slot whose fingerprint matches, in slot order, B1 first. The entry matches when all eight words have good parity, its tuple field equals t and its masked key equals ``key & mask[t]``. A parity error makes that read a non-match and is counted. A probe of a tuple that does not hold the key reads a false candidate with a probability of about 16/256 at full occupancy (see *Derivations*). The megaflow engine keeps up to eight misses in flight, with their probes interleaved, and returns their results tagged in any order.
+A probe of tuple t reads the fingerprint words of both candidate buckets and reads an SRAM entry only for each occupied slot whose fingerprint matches, in slot order, B1 first. The entry matches when all eight words have good parity, its tuple field equals t and its masked key equals ``key & mask[t]``. A parity error makes that read a non-match and is counted. A probe of a tuple that does not hold the key reads a false candidate with a probability of about 16/256 at full occupancy (see *Derivations*). The megaflow engine keeps up to eight misses in flight, with their probes interleaved, and returns their results tagged in any order. Two more misses can wait in its input skid buffer.
 
 A match takes a record credit, sets the used bit of the entry's handle, returns ``RES_FORWARD`` with the entry's action and sends the install to the front table with the handle as parent. Without a free credit the frame is dropped with reason no record and nothing is installed, but the used bit is still set, because the megaflow matched. A miss that matches no tuple returns ``RES_PUNT`` with reason no match.
 
@@ -232,7 +232,7 @@ At the end of every ``cfg_mf_age_passes`` sweep passes the install manager walks
 SRAM reads and resets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high. A read of the install manager is issued again from the cycle after.
+Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine registers ``sram_up`` before using it. It keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the second cycle that ``sram_up`` is high. A read of the install manager is issued again from the cycle after.
 
 After ``rst_core`` is released the megaflow engine writes every fingerprint word to zero, one word a cycle (8K cycles), and the install manager clears the valid, quarantine and used bitmaps. Both hold ``clear_busy`` high meanwhile, and no install from the agent or the front path is accepted until both have ended.
 

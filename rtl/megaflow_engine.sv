@@ -144,6 +144,7 @@ module megaflow_engine
   end
 
   // fingerprint table
+  mf_hash_t              p4_hash;
   logic [BUCKET_W-1:0]   p5_bucket1;
   logic [BUCKET_W-1:0]   p5_bucket2;
   logic [71:0]           p7_word1;
@@ -152,8 +153,8 @@ module megaflow_engine
   megaflow_fingerprint u_fingerprint (
     .clk           (clk),
     .rst           (rst),
-    .probe_bucket1 (p5_bucket1),
-    .probe_bucket2 (p5_bucket2),
+    .probe_bucket1 (p4_hash.bucket1),
+    .probe_bucket2 (p4_hash.bucket2),
     .probe_word1   (p7_word1),
     .probe_word2   (p7_word2),
     .rd_valid      (fp_rd_valid),
@@ -193,7 +194,6 @@ module megaflow_engine
   logic [MISSES-1:0] is_hit;
   logic [MISSES-1:0] is_finish;
   logic [MISSES-1:0] is_install;
-  logic [MISSES-1:0] is_inst_out;
   logic [MISSES-1:0] is_end;
   logic [MISSES-1:0] last_tuple;
 
@@ -344,19 +344,18 @@ module megaflow_engine
     end
   end
 
-  // miss admission through a skid buffer; the free miss is picked a cycle
+  // misses enter through a skid buffer; the free miss is picked a cycle
   // ahead from the next states
   localparam int MISS_BITS = KEY_W + LEN_W + 3 + TAG_W;
 
-  logic                 new_valid;
-  logic                 new_ready;
-  logic [MISS_BITS-1:0] new_miss;
-  logic [KEY_W-1:0]     new_key;
-  logic [LEN_W-1:0]     new_len;
-  logic [2:0]           new_port;
-  logic [TAG_W-1:0]     new_tag;
+  logic             new_valid;
+  logic             new_ready;
+  logic [KEY_W-1:0] new_key;
+  logic [LEN_W-1:0] new_len;
+  logic [2:0]       new_port;
+  logic [TAG_W-1:0] new_tag;
 
-  megaflow_skid #(.WIDTH(MISS_BITS), .IN_PORT(1'b1)) u_miss_skid (
+  megaflow_skid #(.WIDTH(MISS_BITS)) u_miss_skid (
     .clk       (clk),
     .rst       (rst),
     .open      (running && !clear_busy),
@@ -365,10 +364,8 @@ module megaflow_engine
     .in_data   ({miss_key, miss_len, miss_port, miss_tag}),
     .out_valid (new_valid),
     .out_ready (new_ready),
-    .out_data  (new_miss)
+    .out_data  ({new_key, new_len, new_port, new_tag})
   );
-
-  assign {new_key, new_len, new_port, new_tag} = new_miss;
 
   logic              accept;
   logic [MISSES-1:0] accept_grant;
@@ -540,7 +537,6 @@ module megaflow_engine
     end
   end
 
-  mf_hash_t p4_hash;
   logic     p4_valid;
   miss_t    p4_miss;
 
@@ -709,17 +705,26 @@ module megaflow_engine
   // an install manager read is held while ir_ready is low
   assign ir_held = !ir_ready;
 
+  // Both outcomes of the pending flag are registered with sr_ready and
+  // picked after the flops, so that the pick for sr_valid is not shared.
+  logic       ready_seen;
+  logic [1:0] pending_both;
+
+  assign sr_pending = ready_seen ? pending_both[1] : pending_both[0];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      sr_pending <= 1'b0;
-      sr_valid   <= 1'b0;
-      sr_mask    <= '0;
-      ir_ready   <= 1'b0;
+      ready_seen   <= 1'b0;
+      pending_both <= '0;
+      sr_valid     <= 1'b0;
+      sr_mask      <= '0;
+      ir_ready     <= 1'b0;
     end else begin
-      sr_pending <= sr_ready ? pending_next[1] : pending_next[0];
-      sr_valid   <= sram_up && (sr_ready ? pending_next[1] : pending_next[0]);
-      sr_mask    <= sr_ready ? mask_next[1] : mask_next[0];
-      ir_ready   <= ir_ready ? !ir_valid : ir_free;
+      ready_seen   <= sr_ready;
+      pending_both <= pending_next;
+      sr_valid     <= sram_up && (sr_ready ? pending_next[1] : pending_next[0]);
+      sr_mask      <= sr_ready ? mask_next[1] : mask_next[0];
+      ir_ready     <= ir_ready ? !ir_valid : ir_free;
     end
   end
 
@@ -737,11 +742,11 @@ module megaflow_engine
         sr_slot = sr_slot | read_slot[i];
   end
 
-  // tag bit 3 marks a read of the install manager
+  // tag bit 3 marks a read of the install manager, whose low bits are unused
   always_ff @(posedge clk) begin
     if (request_load) begin
       sr_entry <= any_read ? sr_slot : ir_slot;
-      sr_tag   <= any_read ? {1'b0, sr_index} : 4'b1000;
+      sr_tag   <= {!any_read, any_read ? sr_index : ir_slot[2:0]};
     end
   end
 
@@ -945,42 +950,38 @@ module megaflow_engine
     end
   end
 
-  // installs, through a skid buffer that carries the owning miss along
-  localparam int INST_BITS = MISSES + KEY_W + ACTION_W + MF_W + LEN_W;
+  // Installs leave from a register of one install, loaded while it is
+  // empty, so that inst_ready reaches only its valid flop and the release.
+  logic              any_install;
+  logic [MISSES-1:0] inst_pick;
+  logic [MISSES-1:0] inst_grant;
+  miss_t             inst_index;
+  logic [MISSES-1:0] inst_owner;
+  logic [MISSES-1:0] released;
 
-  logic                 inst_space;
-  logic                 inst_push;
-  logic [MISSES-1:0]    inst_pick;
-  logic [MISSES-1:0]    inst_grant;
-  miss_t                inst_index;
-  logic [MISSES-1:0]    inst_owner;
-  logic [MISSES-1:0]    released;
-  (* keep *) logic [MISSES-1:0] inst_busy;
+  assign any_install = |is_install;
+  assign inst_pick   = lowest(is_install);
+  assign inst_grant  = inst_pick & {MISSES{!inst_valid}};
+  assign inst_index  = encode(inst_pick);
 
-  assign inst_pick  = lowest(is_install);
-  assign inst_push  = inst_space && (|is_install);
-  assign inst_grant = inst_pick & {MISSES{inst_push}};
-  assign inst_index = encode(inst_pick);
-  assign inst_busy  = is_inst_out | inst_grant;
-
-  megaflow_skid #(.WIDTH(INST_BITS), .IN_PORT(1'b0)) u_inst_skid (
-    .clk       (clk),
-    .rst       (rst),
-    .open      (1'b1),
-    .in_valid  (|is_install),
-    .in_ready  (inst_space),
-    .in_data   ({inst_pick, key_mem[inst_index], action_r[inst_index], handle_r[inst_index], len_r[inst_index]}),
-    .out_valid (inst_valid),
-    .out_ready (inst_ready),
-    .out_data  ({inst_owner, inst_key, inst_action, inst_mf, inst_len})
-  );
-
-  // a miss whose install was taken goes idle a cycle later
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      released <= '0;
-    else
-      released <= inst_owner & {MISSES{inst_valid && inst_ready}};
+    if (rst) begin
+      inst_valid <= 1'b0;
+      released   <= '0;
+    end else begin
+      inst_valid <= inst_valid ? !inst_ready : any_install;
+      released   <= inst_owner & {MISSES{inst_valid && inst_ready}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!inst_valid) begin
+      inst_owner  <= inst_pick;
+      inst_key    <= key_mem[inst_index];
+      inst_action <= action_r[inst_index];
+      inst_mf     <= handle_r[inst_index];
+      inst_len    <= len_r[inst_index];
+    end
   end
 
   // miss state; each state has its own events, so the terms never overlap
@@ -1038,11 +1039,9 @@ module megaflow_engine
 
   (* keep *) logic [MISSES-1:0] read_pick;
   (* keep *) logic [MISSES-1:0] sent_pick;
-  (* keep *) logic [MISSES-1:0] inst_out_pick;
 
-  assign read_pick     = sr_ready ? read_next[1] : read_next[0];
-  assign sent_pick     = sr_ready ? sent_next[1] : sent_next[0];
-  assign inst_out_pick = inst_busy & ~(inst_owner & {MISSES{inst_valid && inst_ready}});
+  assign read_pick = sr_ready ? read_next[1] : read_next[0];
+  assign sent_pick = sr_ready ? sent_next[1] : sent_next[0];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1056,7 +1055,6 @@ module megaflow_engine
       is_finish   <= '0;
       is_settle   <= '0;
       is_install  <= '0;
-      is_inst_out <= '0;
     end else begin
       is_idle     <= idle_kept & ~accept_grant;
       is_probe    <= (accept_grant & {MISSES{!none_active}})
@@ -1078,7 +1076,6 @@ module megaflow_engine
       is_settle   <= is_finish;
       is_install  <= (is_settle & {MISSES{fin_install}})
                    | (is_install & ~inst_grant);
-      is_inst_out <= inst_out_pick;
     end
   end
 

@@ -48,20 +48,22 @@ module sram_ctrl #(
 
   cdc_reset u_seq_reset (.clk(clk_sram), .rst_async(rst_sram | rst_core), .rst(seq_rst));
 
-  // sram_up follows the FIFOs, which leave reset three clocks after the SRAM side
-  logic       up_sync;
-  logic [1:0] up_delay;
+  // sram_up follows the FIFOs, which leave reset three clocks after the SRAM
+  // side, and leaves a flop, so it falls a cycle after the synchronizer
+  logic up_sync;
+  logic up_delay;
 
   cdc_sync u_up (.clk(clk_core), .rst(rst_core), .d(!seq_rst), .q(up_sync));
 
   always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core)
-      up_delay <= '0;
-    else
-      up_delay <= {up_delay[0], up_sync};
+    if (rst_core) begin
+      up_delay <= 1'b0;
+      sram_up  <= 1'b0;
+    end else begin
+      up_delay <= up_sync;
+      sram_up  <= up_delay && up_sync;
+    end
   end
-
-  assign sram_up = up_delay[1] && up_sync;
 
   // clock crossings, with the status outputs they do not need left open
   /* verilator lint_off PINCONNECTEMPTY */

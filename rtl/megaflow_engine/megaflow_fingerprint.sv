@@ -4,8 +4,9 @@ module megaflow_fingerprint
   input  logic                  clk,
   input  logic                  rst,
 
-  // probe reads of both candidate buckets, one word each two cycles later;
-  // bit 0 of bucket 2 is always the inverse of that of bucket 1
+  // probe reads of both candidate buckets, given a cycle ahead of the read,
+  // one word each three cycles later; bit 0 of bucket 2 is always the
+  // inverse of that of bucket 1
   input  logic [BUCKET_W-1:0]   probe_bucket1,
   input  logic [BUCKET_W-1:0]   probe_bucket2,
   output logic [71:0]           probe_word1,
@@ -75,12 +76,27 @@ module megaflow_fingerprint
     end
   end
 
-  // port a: each bank reads whichever probe bucket falls in it
-  logic [ROW_W-1:0] a_row [BANKS];
+  // port a: each bank reads whichever probe bucket falls in it, from a row
+  // register of its own placed by its block RAMs
+  logic [ROW_W-1:0]  a_row [BANKS];
+  logic [BANK_W-1:0] probe_bank1_early;
+  logic [BANK_W-1:0] probe_bank2_early;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_row
-    assign a_row[bank] = (probe_bucket1[0] == 1'(bank % 2)) ? probe_bucket1[BUCKET_W-1:BANK_W]
-                                                        : probe_bucket2[BUCKET_W-1:BANK_W];
+    logic [ROW_W-1:0] row;
+
+    // The keep stops synthesis from merging the copies back into one.
+    (* keep *)
+    always_ff @(posedge clk)
+      row <= (probe_bucket1[0] == 1'(bank % 2)) ? probe_bucket1[BUCKET_W-1:BANK_W]
+                                                : probe_bucket2[BUCKET_W-1:BANK_W];
+
+    assign a_row[bank] = row;
+  end
+
+  always_ff @(posedge clk) begin
+    probe_bank1_early <= probe_bucket1[BANK_W-1:0];
+    probe_bank2_early <= probe_bucket2[BANK_W-1:0];
   end
 
   logic [71:0] a_data [BANKS];
@@ -122,8 +138,8 @@ module megaflow_fingerprint
   logic              rd_valid_q;
 
   always_ff @(posedge clk) begin
-    probe_bank1_q <= probe_bucket1[BANK_W-1:0];
-    probe_bank2_q <= probe_bucket2[BANK_W-1:0];
+    probe_bank1_q <= probe_bank1_early;
+    probe_bank2_q <= probe_bank2_early;
     bypass_q      <= bypass_d;
     bypass_data_q <= b_data;
     rd_bank_q     <= b_bank;
