@@ -175,7 +175,7 @@ module megaflow_engine
   logic [TUPLE_W-1:0]   tuple_r      [MISSES];
   logic [MF_W-1:0]      handle_r     [MISSES];
   logic [ACTION_W-1:0]  action_r     [MISSES];
-  logic                 mismatch_r   [MISSES];
+  logic [MISSES-1:0]    mismatch_r;
   logic [BUCKET_W-1:0]  bucket1_r    [MISSES];
   logic [BUCKET_W-1:0]  bucket2_r    [MISSES];
   logic [MF_W-1:0]      read_slot    [MISSES];
@@ -359,6 +359,7 @@ module megaflow_engine
     .clk       (clk),
     .rst       (rst),
     .open      (running && !clear_busy),
+    .flush     (1'b0),
     .in_valid  (miss_valid),
     .in_ready  (miss_ready),
     .in_data   ({miss_key, miss_len, miss_port, miss_tag}),
@@ -659,6 +660,7 @@ module megaflow_engine
   miss_t             sr_index;
   logic              sr_pending;
   logic [MISSES-1:0] sr_held;
+  logic [MISSES-1:0] sr_owner;
   logic              any_read;
 
   // A probe read in the request register is kept while sram_up is low, and
@@ -666,7 +668,7 @@ module megaflow_engine
   // read in its first open cycle. A read of the install manager is dropped
   // instead, because the install manager issues it again.
   assign any_read = |is_read;
-  assign sr_held  = (sr_pending && !sr_tag[3]) ? MISSES'(1) << sr_tag[2:0] : '0;
+  assign sr_held  = sr_owner & {MISSES{sr_pending}};
   assign sr_fill  = running && !up && (!sr_pending || sr_tag[3]);
   assign sr_pick  = (|(is_read & sr_mask)) ? lowest(is_read & sr_mask) : lowest(is_read);
   assign sr_index = encode(sr_pick);
@@ -747,6 +749,7 @@ module megaflow_engine
     if (request_load) begin
       sr_entry <= any_read ? sr_slot : ir_slot;
       sr_tag   <= {!any_read, any_read ? sr_index : ir_slot[2:0]};
+      sr_owner <= sr_pick;
     end
   end
 
@@ -810,7 +813,7 @@ module megaflow_engine
   logic [BEAT_W-1:0]   r1_slice;
   logic [BEAT_W-1:0]   r1_diff;
   logic                r2_valid;
-  miss_t               r2_miss;
+  logic [MISSES-1:0]   r2_owner;
   logic [1:0]          r2_beat;
   logic [9:0]          r2_partial;
   logic                r2_parity;
@@ -828,7 +831,7 @@ module megaflow_engine
   end
 
   always_ff @(posedge clk) begin
-    r2_miss   <= r1_miss;
+    r2_owner  <= MISSES'(1) << r1_miss;
     r2_beat   <= r1_beat;
     r2_parity <= (^r1_data[35:0]) | (^r1_data[71:36]);
     r2_handle <= r1_slice[E_HANDLE - 3*BEAT_W +: MF_W];
@@ -837,29 +840,29 @@ module megaflow_engine
       r2_partial[k] <= |r1_diff[7*k +: 7];
   end
 
-  // r3: accumulate over the four beats and decide
-  logic  r2_live;
-  logic  r2_bad;
-  logic  r3_done;
-  logic  r3_hit;
+  // r3: accumulate over the four beats and decide, per miss
+  logic              r2_bad;
+  logic [MISSES-1:0] r2_live;
+  logic [MISSES-1:0] r3_here;
+  logic [MISSES-1:0] r3_fail;
+  logic [MISSES-1:0] r3_pass;
 
   // beats for a miss whose read waits in the request register belong to a
   // read lost when sram_up fell
-  assign r2_live = r2_valid && is_sent[r2_miss] && !sr_held[r2_miss];
   assign r2_bad  = (|r2_partial) || r2_parity;
-  assign r3_done = r2_live && r2_beat == 2'd3;
-  assign r3_hit  = !(mismatch_r[r2_miss] || r2_bad);
+  assign r2_live = r2_owner & is_sent & ~sr_held & {MISSES{r2_valid}};
+  assign r3_here = r2_live & {MISSES{r2_beat == 2'd3}};
+  assign r3_fail = r3_here & (mismatch_r | {MISSES{r2_bad}});
+  assign r3_pass = r3_here & ~mismatch_r & {MISSES{!r2_bad}};
 
   always_ff @(posedge clk) begin
-    if (r2_live) begin
-      if (r2_beat == 2'd0)
-        mismatch_r[r2_miss] <= r2_bad;
-      else
-        mismatch_r[r2_miss] <= mismatch_r[r2_miss] || r2_bad;
-    end
-    if (r3_done) begin
-      action_r[r2_miss] <= r2_action;
-      handle_r[r2_miss] <= r2_handle;
+    for (int i = 0; i < MISSES; i++) begin
+      if (r2_live[i])
+        mismatch_r[i] <= (r2_beat != 2'd0 && mismatch_r[i]) || r2_bad;
+      if (r3_here[i]) begin
+        action_r[i] <= r2_action;
+        handle_r[i] <= r2_handle;
+      end
     end
   end
 
@@ -871,10 +874,11 @@ module megaflow_engine
       read_slot[p8_miss] <= first_slot(p8_cand, p8_bucket1, p8_bucket2);
       rest_r[p8_miss]    <= drop_first(p8_cand);
     end
-    if (r3_done && !r3_hit) begin
-      read_slot[r2_miss] <= next_slot[r2_miss];
-      rest_r[r2_miss]    <= next_rest[r2_miss];
-    end
+    for (int i = 0; i < MISSES; i++)
+      if (r3_fail[i]) begin
+        read_slot[i] <= next_slot[i];
+        rest_r[i]    <= next_rest[i];
+      end
   end
 
   // finish: the one-hot pick is registered, and the fields of the picked
@@ -987,7 +991,6 @@ module megaflow_engine
   // miss state; each state has its own events, so the terms never overlap
   logic [MISSES-1:0] q_back;
   logic [MISSES-1:0] p8_here;
-  logic [MISSES-1:0] r3_here;
   logic [MISSES-1:0] r3_again;
   logic [MISSES-1:0] r3_over;
 
@@ -995,10 +998,9 @@ module megaflow_engine
     for (int i = 0; i < MISSES; i++) begin
       q_back[i]  = q_skip && q_miss == miss_t'(i);
       p8_here[i] = p8_valid && p8_miss == miss_t'(i);
-      r3_here[i] = r2_valid && r2_beat == 2'd3 && r2_miss == miss_t'(i) && !sr_held[i];
     end
-    r3_again = r3_here & {MISSES{!r3_hit}} & next_any;
-    r3_over  = r3_here & {MISSES{!r3_hit}} & ~next_any;
+    r3_again = r3_fail & next_any;
+    r3_over  = r3_fail & ~next_any;
   end
 
   // both next picks are formed before accept is known
@@ -1070,7 +1072,7 @@ module megaflow_engine
                    | (is_issued & p8_here & {MISSES{!p8_any}} & last_tuple)
                    | (is_sent & r3_over & last_tuple)
                    | (is_done & ~end_grant);
-      is_hit      <= (is_sent & r3_here & {MISSES{r3_hit}})
+      is_hit      <= (is_sent & r3_pass)
                    | (is_hit & ~end_grant);
       is_finish   <= end_grant;
       is_settle   <= is_finish;
@@ -1081,22 +1083,17 @@ module megaflow_engine
 
   // fence: wait for every miss busy at the request to go idle; fence_req
   // picks between the two precomputed outcomes
-  logic              fence_wait;
-  logic [MISSES-1:0] fence_mask;
-
-  function automatic logic [MISSES+1:0] fence_step(input logic request);
-    logic [MISSES-1:0] mask;
-    logic              open;
-    mask = ((request ? ~is_idle : '0) | fence_mask) & ~is_idle;
-    open = request || fence_wait;
-    return {open && mask == '0, open && mask != '0, mask};
-  endfunction
-
+  logic                         fence_wait;
+  logic [MISSES-1:0]            fence_mask;
+  logic [MISSES-1:0]            fence_busy;
+  logic [MISSES-1:0]            fence_left;
   (* keep *) logic [MISSES+1:0] fence_high;
   (* keep *) logic [MISSES+1:0] fence_low;
 
-  assign fence_high = fence_step(1'b1);
-  assign fence_low  = fence_step(1'b0);
+  assign fence_busy = ~is_idle;
+  assign fence_left = fence_mask & fence_busy;
+  assign fence_high = {fence_busy == '0, fence_busy != '0, fence_busy};
+  assign fence_low  = {fence_wait && fence_left == '0, fence_wait && fence_left != '0, fence_left};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

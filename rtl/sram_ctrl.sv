@@ -65,6 +65,42 @@ module sram_ctrl #(
     end
   end
 
+  // Requests and write beats pass a skid buffer ahead of their crossing, so
+  // that neither valid reaches the FIFO pointers. The buffers take nothing
+  // and drop what they hold while sram_up is low, as the FIFOs do in reset.
+  logic        req_in_valid;
+  logic        req_in_ready;
+  logic [19:0] req_in_data;
+  logic        beat_in_valid;
+  logic        beat_in_ready;
+  logic [89:0] beat_in_data;
+
+  megaflow_skid #(.WIDTH(20)) u_req_skid (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .open      (sram_up),
+    .flush     (!sram_up),
+    .in_valid  (sr_valid),
+    .in_ready  (sr_ready),
+    .in_data   ({sr_entry, sr_tag}),
+    .out_valid (req_in_valid),
+    .out_ready (req_in_ready),
+    .out_data  (req_in_data)
+  );
+
+  megaflow_skid #(.WIDTH(90)) u_write_skid (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .open      (sram_up),
+    .flush     (!sram_up),
+    .in_valid  (wr_valid),
+    .in_ready  (wr_ready),
+    .in_data   ({wr_entry, wr_beat, wr_data}),
+    .out_valid (beat_in_valid),
+    .out_ready (beat_in_ready),
+    .out_data  (beat_in_data)
+  );
+
   // clock crossings, with the status outputs they do not need left open
   /* verilator lint_off PINCONNECTEMPTY */
   logic        req_valid;
@@ -83,9 +119,9 @@ module sram_ctrl #(
   cdc_fifo #(.WIDTH(20), .ADDR_W(4)) u_req_fifo (
     .wr_clk   (clk_core),
     .wr_rst   (rst_core),
-    .wr_valid (sr_valid),
-    .wr_ready (sr_ready),
-    .wr_data  ({sr_entry, sr_tag}),
+    .wr_valid (req_in_valid),
+    .wr_ready (req_in_ready),
+    .wr_data  (req_in_data),
     .wr_free  (),
     .rd_clk   (clk_sram),
     .rd_rst   (seq_rst),
@@ -97,9 +133,9 @@ module sram_ctrl #(
   cdc_fifo #(.WIDTH(90), .ADDR_W(5)) u_write_fifo (
     .wr_clk   (clk_core),
     .wr_rst   (rst_core),
-    .wr_valid (wr_valid),
-    .wr_ready (wr_ready),
-    .wr_data  ({wr_entry, wr_beat, wr_data}),
+    .wr_valid (beat_in_valid),
+    .wr_ready (beat_in_ready),
+    .wr_data  (beat_in_data),
     .wr_free  (),
     .rd_clk   (clk_sram),
     .rd_rst   (seq_rst),

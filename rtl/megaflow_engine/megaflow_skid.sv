@@ -5,6 +5,7 @@ module megaflow_skid #(
   input  logic             rst,
 
   input  logic             open,
+  input  logic             flush,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -20,22 +21,19 @@ module megaflow_skid #(
 
   assign drain = out_ready || !out_valid;
 
-  // next {out_valid, spare_valid, in_ready} for a given in_valid
-  function automatic logic [2:0] step(input logic valid);
-    logic take;
-    take = valid && in_ready;
-    return drain ? {spare_valid || take, 1'b0, open}
-                 : {1'b1, spare_valid || take, open && !(spare_valid || take)};
-  endfunction
-
-  // in_valid picks one of the two precomputed next states, so that it
-  // reaches the control flops through one LUT
+  // in_valid picks one of the two precomputed next {out_valid, spare_valid,
+  // in_ready}, so that it reaches the control flops through one LUT; a flush
+  // drops what is held and what is taken in its cycle
   (* keep *) logic [2:0] next_high;
   (* keep *) logic [2:0] next_low;
   (* keep *) logic [2:0] next_state;
 
-  assign next_high  = step(1'b1);
-  assign next_low   = step(1'b0);
+  assign next_high  = flush ? {2'b00, open}
+                    : drain ? {spare_valid || in_ready, 1'b0, open}
+                    : {1'b1, spare_valid || in_ready, open && !(spare_valid || in_ready)};
+  assign next_low   = flush ? {2'b00, open}
+                    : drain ? {spare_valid, 1'b0, open}
+                    : {1'b1, spare_valid, open && !spare_valid};
   assign next_state = in_valid ? next_high : next_low;
 
   always_ff @(posedge clk or posedge rst) begin

@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 # name|file under rtl/|perl substitution over the whole file
 faults=(
-  "fence ignores busy misses|megaflow_engine.sv|s/\Qmask = ((request ? ~is_idle : '0) | fence_mask) & ~is_idle;\E/mask = '0;/"
+  "fence ignores busy misses|megaflow_engine.sv|s/\Qassign fence_busy = ~is_idle;\E/assign fence_busy = '0;/"
   "parity never checked|megaflow_engine.sv|s/\Qr2_parity <= (^r1_data[35:0]) | (^r1_data[71:36]);\E/r2_parity <= 1'b0;/"
   "install without a record credit|megaflow_engine.sv|s/\Qfin_install <= fin_take && rec_avail;\E/fin_install <= fin_take;/"
   "aux read ahead of waiting probe reads|megaflow_engine.sv|s/\Q && ir_held && !any_read;\E/ \&\& ir_held;/"

@@ -2,7 +2,7 @@ ROOT    := $(abspath ../../..)
 RTL     ?= $(ROOT)/rtl
 BUILD   ?= $(ROOT)/build/io/sram_ctrl
 SEED    ?= 1
-SOURCES  = $(RTL)/cdc/cdc_sync.sv $(RTL)/cdc/cdc_reset.sv $(RTL)/cdc/cdc_fifo.sv \
+SOURCES  = $(RTL)/cdc/cdc_sync.sv $(RTL)/cdc/cdc_reset.sv $(RTL)/cdc/cdc_fifo.sv $(RTL)/megaflow_engine/megaflow_skid.sv \
            $(RTL)/sram_ctrl/sram_ctrl_seq.sv $(RTL)/sram_ctrl/sram_ctrl_io.sv $(RTL)/sram_ctrl.sv
 IVFLAGS  = -g2012 -Wno-sensitivity-entire-vector -Wno-sensitivity-entire-array
 

@@ -185,7 +185,8 @@ module tb_sram_ctrl;
     sr_valid <= 1'b1;
     sr_entry <= 16'(entry);
     sr_tag   <= 4'(tag);
-    do @(posedge clk_core); while (!sr_ready);
+    // a requester reset with the core drops its request, as the engine does
+    do @(posedge clk_core); while (!sr_ready && !rst_core);
     sr_valid <= 1'b0;
   endtask
 
@@ -215,6 +216,13 @@ module tb_sram_ctrl;
   task automatic forget_in_flight();
     for (int t = 0; t < 16; t++)
       tag_busy[t] = 1'b0;
+  endtask
+
+  // a second write of an open entry would make two acknowledgements for one flag
+  task automatic write_closed_entry();
+    int entry;
+    do entry = $urandom % ENTRIES; while (writing[entry]);
+    write_entry(entry);
   endtask
 
   task automatic rewrite_open();
@@ -276,7 +284,7 @@ module tb_sram_ctrl;
     time_mark  = $realtime;
     ack_latency_max = 0;
     for (int n = 0; n < 40; n++) begin
-      write_entry($urandom % ENTRIES);
+      write_closed_entry();
       #($urandom % 2000 * 1ns);
     end
     $display("probes with writes: %0.2f million entries a second, longest acknowledgement %0.0f ns",
@@ -308,7 +316,7 @@ module tb_sram_ctrl;
     probing = 1'b1;
     rewrite_open();
     for (int n = 0; n < 10; n++)
-      write_entry($urandom % ENTRIES);
+      write_closed_entry();
     #10us;
     probing = 1'b0;
     #2us;
