@@ -766,52 +766,30 @@ module megaflow_engine
     ip_data <= sp_data;
   end
 
-  // r0: probe response beats, registered on arrival
-  logic        r0_valid;
-  miss_t       r0_miss;
-  logic [1:0]  r0_beat;
-  logic [71:0] r0_data;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      r0_valid <= 1'b0;
-    else
-      r0_valid <= sp_valid && !sp_tag[3];
-  end
-
-  always_ff @(posedge clk) begin
-    r0_miss <= sp_tag[2:0];
-    r0_beat <= sp_beat;
-    r0_data <= sp_data;
-  end
-
-  // r1: with the expected slice of the miss
-  logic                r1_valid;
-  miss_t               r1_miss;
-  logic [1:0]          r1_beat;
-  logic [71:0]         r1_data;
-  logic [BEAT_W-1:0]   r1_expect;
-  logic [ENTRY_BITS-1:0] r0_expect;
-
-  assign r0_expect = {30'd0, tuple_r[r0_miss], 3'd0, masked_mem[r0_miss]};
+  // r1: probe response beats, registered on arrival
+  logic        r1_valid;
+  miss_t       r1_miss;
+  logic [1:0]  r1_beat;
+  logic [71:0] r1_data;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       r1_valid <= 1'b0;
     else
-      r1_valid <= r0_valid;
+      r1_valid <= sp_valid && !sp_tag[3];
   end
 
   always_ff @(posedge clk) begin
-    r1_miss   <= r0_miss;
-    r1_beat   <= r0_beat;
-    r1_data   <= r0_data;
-    r1_expect <= r0_expect[BEAT_W*r0_beat +: BEAT_W];
+    r1_miss <= sp_tag[2:0];
+    r1_beat <= sp_beat;
+    r1_data <= sp_data;
   end
 
-  // r2: compare one beat, and take the handle and action from the last
-  logic [BEAT_W-1:0]   r1_slice;
-  logic [BEAT_W-1:0]   r1_diff;
+  // r2: compare one beat with the expected slice of the miss, and take the
+  // handle and action from the last
+  logic [ENTRY_BITS-1:0] r1_expect;
+  logic [BEAT_W-1:0]     r1_slice;
+  logic [BEAT_W-1:0]     r1_diff;
   logic                r2_valid;
   logic [MISSES-1:0]   r2_owner;
   logic [1:0]          r2_beat;
@@ -820,8 +798,9 @@ module megaflow_engine
   logic [MF_W-1:0]     r2_handle;
   logic [ACTION_W-1:0] r2_action;
 
-  assign r1_slice = {r1_data[70:36], r1_data[34:0]};
-  assign r1_diff  = (r1_slice ^ r1_expect) & CARE[BEAT_W*r1_beat +: BEAT_W];
+  assign r1_expect = {30'd0, tuple_r[r1_miss], 3'd0, masked_mem[r1_miss]};
+  assign r1_slice  = {r1_data[70:36], r1_data[34:0]};
+  assign r1_diff   = (r1_slice ^ r1_expect[BEAT_W*r1_beat +: BEAT_W]) & CARE[BEAT_W*r1_beat +: BEAT_W];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)

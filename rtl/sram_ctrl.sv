@@ -65,28 +65,14 @@ module sram_ctrl #(
     end
   end
 
-  // Requests and write beats pass a skid buffer ahead of their crossing, so
-  // that neither valid reaches the FIFO pointers. The buffers take nothing
-  // and drop what they hold while sram_up is low, as the FIFOs do in reset.
-  logic        req_in_valid;
-  logic        req_in_ready;
-  logic [19:0] req_in_data;
+  // Write beats pass a skid buffer ahead of their crossing, so that wr_valid
+  // does not reach the FIFO pointers. The buffer takes nothing and drops what
+  // it holds while sram_up is low, as the FIFO does in reset. Probe requests
+  // go straight to their FIFO, because a cycle more on every probe read would
+  // take the worst miss latency past what the ingress buffer covers.
   logic        beat_in_valid;
   logic        beat_in_ready;
   logic [89:0] beat_in_data;
-
-  megaflow_skid #(.WIDTH(20)) u_req_skid (
-    .clk       (clk_core),
-    .rst       (rst_core),
-    .open      (sram_up),
-    .flush     (!sram_up),
-    .in_valid  (sr_valid),
-    .in_ready  (sr_ready),
-    .in_data   ({sr_entry, sr_tag}),
-    .out_valid (req_in_valid),
-    .out_ready (req_in_ready),
-    .out_data  (req_in_data)
-  );
 
   megaflow_skid #(.WIDTH(90)) u_write_skid (
     .clk       (clk_core),
@@ -119,9 +105,9 @@ module sram_ctrl #(
   cdc_fifo #(.WIDTH(20), .ADDR_W(4)) u_req_fifo (
     .wr_clk   (clk_core),
     .wr_rst   (rst_core),
-    .wr_valid (req_in_valid),
-    .wr_ready (req_in_ready),
-    .wr_data  (req_in_data),
+    .wr_valid (sr_valid),
+    .wr_ready (sr_ready),
+    .wr_data  ({sr_entry, sr_tag}),
     .wr_free  (),
     .rd_clk   (clk_sram),
     .rd_rst   (seq_rst),

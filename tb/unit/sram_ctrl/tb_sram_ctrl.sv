@@ -185,8 +185,10 @@ module tb_sram_ctrl;
     sr_valid <= 1'b1;
     sr_entry <= 16'(entry);
     sr_tag   <= 4'(tag);
-    // a requester reset with the core drops its request, as the engine does
-    do @(posedge clk_core); while (!sr_ready && !rst_core);
+    // A request still offered when sram_up falls or the core is reset is
+    // dropped, and its tag is freed with the others, because sram_up now
+    // falls a cycle after the request FIFO enters reset.
+    do @(posedge clk_core); while (!sr_ready && !rst_core && sram_up);
     sr_valid <= 1'b0;
   endtask
 
