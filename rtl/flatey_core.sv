@@ -166,6 +166,7 @@ module flatey_core
   logic                  wack_valid;
   logic [MF_W-1:0]       wack_entry;
   logic                  sram_up;
+  logic                  sram_up_next;
 
   // install manager and host control
   logic                  ag_valid, ag_ready, ag_active;
@@ -385,7 +386,7 @@ module flatey_core
     .inst_valid, .inst_ready, .inst_key, .inst_action, .inst_mf, .inst_len,
     .mres_valid, .mres_port, .mres_tag, .mres_kind, .mres_reason, .mres_action,
     .sr_valid, .sr_ready, .sr_entry, .sr_tag,
-    .sp_valid, .sp_tag, .sp_beat, .sp_data, .sram_up,
+    .sp_valid, .sp_tag, .sp_beat, .sp_data, .sram_up_next,
     .tset_valid, .tset_tuple, .tset_active, .tset_seed, .tset_mask,
     .tup_rd_valid, .tup_rd_tuple, .tup_rd_mask, .tup_rd_seed, .tup_rd_active,
     .fp_rd_valid, .fp_rd_bucket, .fp_rd_word, .fp_we, .fp_wr_slot, .fp_wr_field,
@@ -425,7 +426,7 @@ module flatey_core
     .sr_valid, .sr_ready, .sr_entry, .sr_tag,
     .sp_valid, .sp_tag, .sp_beat, .sp_data,
     .wr_valid, .wr_ready, .wr_entry, .wr_beat, .wr_data,
-    .wack_valid, .wack_entry, .sram_up,
+    .wack_valid, .wack_entry, .sram_up, .sram_up_next,
     .sram_clk, .sram_a, .sram_dq, .sram_bw_n, .sram_we_n, .sram_ce_n, .sram_oe_n,
     .sram_adv_ld_n, .sram_cen_n
   );

@@ -37,7 +37,7 @@ module megaflow_engine
   input  logic [3:0]            sp_tag,
   input  logic [1:0]            sp_beat,
   input  logic [71:0]           sp_data,
-  input  logic                  sram_up,
+  input  logic                  sram_up_next,
 
   // tuple set and read
   input  logic                  tset_valid,
@@ -637,15 +637,15 @@ module megaflow_engine
     end
   end
 
-  // sram read requests; the engine follows sram_up a cycle late, and every
-  // read in flight is lost when it falls
+  // sram read requests; up is sram_up, registered here from its value a
+  // cycle ahead, and every read in flight is lost when it falls
   logic up;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       up <= 1'b0;
     else
-      up <= sram_up;
+      up <= sram_up_next;
   end
 
   // install manager reads wait in a register of their own
@@ -724,7 +724,7 @@ module megaflow_engine
     end else begin
       ready_seen   <= sr_ready;
       pending_both <= pending_next;
-      sr_valid     <= sram_up && (sr_ready ? pending_next[1] : pending_next[0]);
+      sr_valid     <= sram_up_next && (sr_ready ? pending_next[1] : pending_next[0]);
       sr_mask      <= sr_ready ? mask_next[1] : mask_next[0];
       ir_ready     <= ir_ready ? !ir_valid : ir_free;
     end

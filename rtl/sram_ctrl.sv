@@ -26,6 +26,7 @@ module sram_ctrl #(
   output logic [15:0] wack_entry,
 
   output logic        sram_up,
+  output logic        sram_up_next,
 
   input  logic        clk_sram,
   input  logic        clk_sram_rd,
@@ -49,7 +50,9 @@ module sram_ctrl #(
   cdc_reset u_seq_reset (.clk(clk_sram), .rst_async(rst_sram | rst_core), .rst(seq_rst));
 
   // sram_up follows the FIFOs, which leave reset three clocks after the SRAM
-  // side, and leaves a flop, so it falls a cycle after the synchronizer
+  // side. It leaves a flop, and sram_up_next gives the engine its value a
+  // cycle ahead, so that the engine can offer a read in the first cycle that
+  // sram_up is high from a flop of its own.
   logic up_sync;
   logic up_delay;
 
@@ -57,11 +60,13 @@ module sram_ctrl #(
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      up_delay <= 1'b0;
-      sram_up  <= 1'b0;
+      up_delay     <= 1'b0;
+      sram_up_next <= 1'b0;
+      sram_up      <= 1'b0;
     end else begin
-      up_delay <= up_sync;
-      sram_up  <= up_delay && up_sync;
+      up_delay     <= up_sync;
+      sram_up_next <= up_delay && up_sync;
+      sram_up      <= sram_up_next;
     end
   end
 
@@ -77,7 +82,7 @@ module sram_ctrl #(
   megaflow_skid #(.WIDTH(90)) u_write_skid (
     .clk       (clk_core),
     .rst       (rst_core),
-    .open      (sram_up),
+    .open      (sram_up_next),
     .flush     (!sram_up),
     .in_valid  (wr_valid),
     .in_ready  (wr_ready),

@@ -48,7 +48,11 @@ module tb_megaflow_engine;
   logic [3:0]            sp_tag;
   logic [1:0]            sp_beat;
   logic [71:0]           sp_data;
+  logic                  sram_up_next = 1'b1;
   logic                  sram_up = 1'b1;
+
+  // the engine takes sram_up a cycle ahead, as the SRAM controller gives it
+  always @(posedge clk) sram_up <= sram_up_next;
   logic                  tset_valid = 1'b0;
   logic [TUPLE_W-1:0]    tset_tuple = '0;
   logic                  tset_active = 1'b0;
@@ -981,10 +985,10 @@ module tb_megaflow_engine;
         begin
           @(posedge clk);
           while (!(sr_valid && sr_ready && sr_tag[3])) @(posedge clk);
-          @(negedge clk) sram_up = 1'b0;
+          @(negedge clk) sram_up_next = 1'b0;
           // the install manager reissues its read; here the task simply waits it out
           repeat (20) @(posedge clk);
-          @(negedge clk) sram_up = 1'b1;
+          @(negedge clk) sram_up_next = 1'b1;
           repeat (5) @(posedge clk);
           @(negedge clk);
           ir_valid = 1'b1;
@@ -1001,13 +1005,13 @@ module tb_megaflow_engine;
       random_traffic(300, 70, 6);
       begin
         repeat (300) @(posedge clk);
-        @(negedge clk) sram_up = 1'b0;
+        @(negedge clk) sram_up_next = 1'b0;
         repeat (40) @(posedge clk);
-        @(negedge clk) sram_up = 1'b1;
+        @(negedge clk) sram_up_next = 1'b1;
         repeat (500) @(posedge clk);
-        @(negedge clk) sram_up = 1'b0;
+        @(negedge clk) sram_up_next = 1'b0;
         repeat (3) @(posedge clk);
-        @(negedge clk) sram_up = 1'b1;
+        @(negedge clk) sram_up_next = 1'b1;
       end
     join
     wait_idle(40000);

@@ -117,7 +117,7 @@ module tb_megaflow_table;
     .miss_valid(1'b0), .miss_ready, .miss_key('0), .miss_len('0), .miss_port('0), .miss_tag('0),
     .inst_valid, .inst_ready(1'b1), .inst_key, .inst_action, .inst_mf, .inst_len,
     .mres_valid, .mres_port, .mres_tag, .mres_kind, .mres_reason, .mres_action,
-    .sr_valid, .sr_ready, .sr_entry, .sr_tag, .sp_valid, .sp_tag, .sp_beat, .sp_data, .sram_up(1'b1),
+    .sr_valid, .sr_ready, .sr_entry, .sr_tag, .sp_valid, .sp_tag, .sp_beat, .sp_data, .sram_up_next(1'b1),
     .tset_valid, .tset_tuple, .tset_active, .tset_seed, .tset_mask,
     .tup_rd_valid, .tup_rd_tuple, .tup_rd_mask, .tup_rd_seed, .tup_rd_active,
     .fp_rd_valid, .fp_rd_bucket, .fp_rd_word, .fp_we, .fp_wr_slot, .fp_wr_field,
