@@ -295,9 +295,9 @@ Megaflow engine
    * - ``sp_valid``, ``sp_tag``, ``sp_beat[1:0]``, ``sp_data[71:0]``
      - in
      - four beats per entry, beat 0 first, no ready
-   * - ``sram_up``
+   * - ``sram_up_next``
      - in
-     - the SRAM domain is out of reset (when it falls, every read in flight is lost and is issued again after it rises)
+     - the value that ``sram_up`` takes in the next cycle. ``sram_up`` means that the SRAM domain is out of reset, and when it falls, every read in flight is lost and is issued again after it rises
    * - ``tset_valid``, ``tset_tuple[4:0]``, ``tset_active``, ``tset_seed[15:0]``, ``tset_mask[241:0]``
      - in
      - tuple set from the install manager
@@ -335,7 +335,7 @@ Megaflow engine
 SRAM controller
 ~~~~~~~~~~~~~~~
 
-Besides the read port above, ``sram_ctrl`` has a write port ``wr_valid``, ``wr_ready``, ``wr_entry[15:0]``, ``wr_beat[1:0]``, ``wr_data[71:0]`` that takes the four beats of an entry in order, and ``wack_valid``, ``wack_entry[15:0]``, which pulses once the last word of the entry has been written to the SRAM. Beat b holds SRAM words 2b and 2b+1 of the entry (see *Specification*, SRAM entry). Its pins are listed in *Pins*.
+Besides the read port above and ``sram_up`` with ``sram_up_next``, ``sram_ctrl`` has a write port ``wr_valid``, ``wr_ready``, ``wr_entry[15:0]``, ``wr_beat[1:0]``, ``wr_data[71:0]`` that takes the four beats of an entry in order, and ``wack_valid``, ``wack_entry[15:0]``, which pulses once the last word of the entry has been written to the SRAM. Beat b holds SRAM words 2b and 2b+1 of the entry (see *Specification*, SRAM entry). Its pins are listed in *Pins*.
 
 Install manager
 ~~~~~~~~~~~~~~~

@@ -207,7 +207,7 @@ Relocation searches first and moves afterwards. The search starts in B1 or B2, c
 
 The moves run from the end of the path back to its start. Each move reads the victim's entry again, writes it to its target slot, and on the write acknowledgement marks the target occupied with the victim's fingerprint and marks the old slot held. The old slot is the target of the next move, and it is written only after a fence of the megaflow engine, so every probe that was in flight when it was cleared has finished. The last move is the new entry itself. Both copies of a moved entry carry the same handle and action, so a probe that reads either is correct. A move chain ends before the next request or walk step starts.
 
-A tuple set changes a tuple's mask, seed and active bit. The install manager counts the megaflows of each tuple, installs in progress included, and refuses every tuple set of a tuple whose count is not zero with status busy, even one that only clears the active bit. An accepted tuple set applies to misses that start after it.
+A tuple set changes a tuple's mask, seed and active bit. The install manager counts the megaflows of each tuple, installs in progress included, and refuses every tuple set of a tuple whose count is not zero with status busy, even one that only clears the active bit. An accepted tuple set applies to misses that the megaflow engine admits from the second cycle after its ``tset_valid``, because the engine registers the set before the active bits and the probe order take it. The masks and seeds take the set at once, and a tuple read returns them two cycles after ``tup_rd_valid`` from a read port of its own.
 
 Removal protocol
 ~~~~~~~~~~~~~~~~
@@ -232,7 +232,7 @@ At the end of every ``cfg_mf_age_passes`` sweep passes the install manager walks
 SRAM reads and resets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine registers ``sram_up`` before using it. It keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the second cycle that ``sram_up`` is high. A read of the install manager is issued again from the cycle after.
+Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high. It does so from a flop, because the SRAM controller also gives it ``sram_up_next``, the value of ``sram_up`` a cycle ahead. ``sram_up`` falls two core cycles after the synchronizer sees the SRAM side in reset, when the request and write FIFOs are already in reset, and rises three cycles after the synchronizer sees it leave reset. A read of the install manager is issued again from the cycle after.
 
 After ``rst_core`` is released the megaflow engine writes every fingerprint word to zero, one word a cycle (8K cycles), and the install manager clears the valid, quarantine and used bitmaps. Both hold ``clear_busy`` high meanwhile, and no install from the agent or the front path is accepted until both have ended.
 
@@ -240,6 +240,8 @@ SRAM controller
 ~~~~~~~~~~~~~~~
 
 The SRAM is a pipelined synchronous part with common I/O and 1.8 V HSTL inputs and outputs. The controller runs on ``clk_sram``. Its pins use the SSTL18_I standard, because neither nextpnr nor the Trellis database has an HSTL18_I type, with the reference voltage on the VREF1 pin of each bank (the levels are compared in *Timing budget*). An ECP5 I/O logic block takes one clock, so the output and input registers of every data pin are both clocked by ``clk_sram``, and each data input passes a DELAYG set to SCLK_CENTERED. The SRAM clock is forwarded through an output DDR cell clocked by ``clk_sram_rd``, 5.25 ns after ``clk_sram``, which places its edge inside every address and write-data window and centres the read data on a ``clk_sram`` edge. Probes have priority over writes. Writes are gathered into batches, so the bus turnaround is paid once per batch, and the oldest waiting write bounds the batch. The assumed SRAM figures (read latency of two cycles, two idle cycles at a turnaround) are listed in *Timing budget*.
+
+Write beats pass a two-entry skid buffer in the core domain ahead of their FIFO, so that ``wr_ready`` leaves a flop and ``wr_valid`` reaches no FIFO pointer. The buffer is ready exactly while ``sram_up`` is high and drops the beats it holds when ``sram_up`` falls, which the install manager then writes again with every other unacknowledged write. Probe requests go to their FIFO directly, because a cycle more on each probe read would take the worst miss latency past what the ingress buffer covers (see *Derivations*).
 
 Host control
 ------------

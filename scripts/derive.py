@@ -57,6 +57,7 @@ PLACEMENT_SEED = 0x5eed
 SRAM_ENTRY_WORDS = 8
 SRAM_TURNAROUND = 2
 MISSES_IN_FLIGHT = 8
+MISS_SKID_CYCLES = 1
 PROBES_PER_MISS = 8
 SRAM_EFFICIENCY = 0.70
 
@@ -226,10 +227,11 @@ def sram_tables():
     probe_capacity = (F_SRAM - write_cycles) / SRAM_ENTRY_WORDS
     miss_capacity = min(probe_capacity / hit_reads, MISSES_IN_FLIGHT / (miss_time * 1e-9))
     needed_in_flight = BAR_MISSES * miss_time * 1e-9
-    # worst case: every probe reads a candidate and waits behind the seven other misses and a write batch
+    # worst case: every probe reads a candidate and waits behind the seven other misses and a write batch,
+    # after the cycle in the engine's input skid buffer
     worst_probe = round_trip + (MISSES_IN_FLIGHT - 1) * ns(SRAM_ENTRY_WORDS, F_SRAM) \
         + ns(SRAM_ENTRY_WORDS + 2 * SRAM_TURNAROUND, F_SRAM)
-    worst_miss = PROBES_PER_MISS * worst_probe
+    worst_miss = PROBES_PER_MISS * worst_probe + ns(MISS_SKID_CYCLES, F_CORE)
     fingerprint_reads = BAR_MISSES * PROBES_PER_MISS
     status_cap = check("megaflow miss capacity", miss_capacity >= BAR_MISSES,
                        f"{mega(miss_capacity)} M misses/s")

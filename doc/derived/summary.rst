@@ -14,7 +14,7 @@ Probe without a candidate, unloaded                                       56 ns 
 Probe round trip with one read, unloaded                                  298 ns                                       info         
 Miss capacity with 8 misses in flight                                     9.02 M/s                     1.25 M/s        met          
 Misses in flight needed at the bar                                        1.0                          8               info         
-Worst miss latency at the bar                                             6.73 us                                      info         
+Worst miss latency at the bar                                             6.75 us                                      info         
 Latency, last byte in to first byte out                                   1804 ns                      2000 ns         met          
 Wait behind one 1522-byte frame to a busy sink, without per-sink queues   12.2 us                                      info         
 Start cover of one cell                                                   512 ns                                       info         

@@ -57,7 +57,12 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | record batch sequence | found by reading the records unit: `batch_seq` is read one cycle before `batch_taken`, so a time-out rewind or an acknowledgement landing in that cycle starts the next batch at another sequence; no record is lost, but one more time-out passes; no test reaches it |
 | weakness | open record gap | the harness agent accepts records after a gap and does not report a gap that stays open at the end of a case; a lost aged notice, whose counts are zero, would pass unseen |
 | weakness | handles above 32767 | the install manager testbench uses handles below 32768 except in one walk step, so a fault in the top bit of a handle elsewhere would go unseen |
-| target | LUT estimate | the megaflow engine (10,516 logic cells alone against 6,500), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
+| target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 08; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
+| target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 08) |
+| target | engine record credit | `rec_take` of the megaflow engine is `rec_avail` and a flop through one LUT, an input to output path, because `rec_avail` is a level that host control sets for the cycle of the take and that the front table also uses; a registered take needs host control to raise `rec_avail` only while two more credits are free than now (run 08) |
+| target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 08) |
+| weakness | write skid flush | the SRAM controller testbench also passes with the flush of its write skid buffer tied low, so no test shows that a write beat held when `sram_up` falls is dropped |
+| weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | router1 takes 53 to 66 minutes a seed on this design where it finishes, and seeds 1 and 3 of run 07 had not finished after 83 and 71 minutes; router2 diverged on two seeds earlier; a sign of congestion around the front table and the 242-bit key paths |
