@@ -241,7 +241,7 @@ SRAM controller
 
 The SRAM is a pipelined synchronous part with common I/O and 1.8 V HSTL inputs and outputs. The controller runs on ``clk_sram``. Its pins use the SSTL18_I standard, because neither nextpnr nor the Trellis database has an HSTL18_I type, with the reference voltage on the VREF1 pin of each bank (the levels are compared in *Timing budget*). An ECP5 I/O logic block takes one clock, so the output and input registers of every data pin are both clocked by ``clk_sram``, and each data input passes a DELAYG set to SCLK_CENTERED. The SRAM clock is forwarded through an output DDR cell clocked by ``clk_sram_rd``, 5.25 ns after ``clk_sram``, which places its edge inside every address and write-data window and centres the read data on a ``clk_sram`` edge. Probes have priority over writes. Writes are gathered into batches, so the bus turnaround is paid once per batch, and the oldest waiting write bounds the batch. The assumed SRAM figures (read latency of two cycles, two idle cycles at a turnaround) are listed in *Timing budget*.
 
-Write beats pass a two-entry skid buffer in the core domain ahead of their FIFO, so that ``wr_ready`` leaves a flop and ``wr_valid`` reaches no FIFO pointer. The buffer is ready exactly while ``sram_up`` is high and drops the beats it holds when ``sram_up`` falls, which the install manager then writes again with every other unacknowledged write. Probe requests go to their FIFO directly, because a cycle more on each probe read would take the worst miss latency past what the ingress buffer covers (see *Derivations*).
+Write beats pass a two-entry skid buffer in the core domain ahead of their FIFO, so that ``wr_ready`` leaves a flop and ``wr_valid`` reaches no FIFO pointer. The buffer is ready exactly while ``sram_up`` is high, and while ``sram_up`` is low it passes nothing to the FIFO and drops the beats it holds, which the install manager then writes again with every other unacknowledged write. Probe requests go to their FIFO directly, because a cycle more on each probe read would take the worst miss latency past what the ingress buffer covers (see *Derivations*).
 
 Host control
 ------------

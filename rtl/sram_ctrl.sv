@@ -71,13 +71,20 @@ module sram_ctrl #(
   end
 
   // Write beats pass a skid buffer ahead of their crossing, so that wr_valid
-  // does not reach the FIFO pointers. The buffer takes nothing and drops what
-  // it holds while sram_up is low, as the FIFO does in reset. Probe requests
-  // go straight to their FIFO, because a cycle more on every probe read would
-  // take the worst miss latency past what the ingress buffer covers.
+  // does not reach the FIFO pointers. While sram_up is low the buffer takes
+  // nothing, drops what it holds and passes nothing on, as the FIFO does in
+  // reset; the gate covers the cycle in which sram_up has fallen and the drop
+  // has not yet taken effect. Probe requests go straight to their FIFO,
+  // because a cycle more on every probe read would take the worst miss
+  // latency past what the ingress buffer covers.
+  logic        beat_valid;
+  logic        beat_ready;
   logic        beat_in_valid;
   logic        beat_in_ready;
   logic [89:0] beat_in_data;
+
+  assign beat_in_valid = beat_valid && sram_up;
+  assign beat_ready    = beat_in_ready || !sram_up;
 
   megaflow_skid #(.WIDTH(90)) u_write_skid (
     .clk       (clk_core),
@@ -87,8 +94,8 @@ module sram_ctrl #(
     .in_valid  (wr_valid),
     .in_ready  (wr_ready),
     .in_data   ({wr_entry, wr_beat, wr_data}),
-    .out_valid (beat_in_valid),
-    .out_ready (beat_in_ready),
+    .out_valid (beat_valid),
+    .out_ready (beat_ready),
     .out_data  (beat_in_data)
   );
 

@@ -61,7 +61,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 08) |
 | target | engine record credit | `rec_take` of the megaflow engine is `rec_avail` and a flop through one LUT, an input to output path, because `rec_avail` is a level that host control sets for the cycle of the take and that the front table also uses; a registered take needs host control to raise `rec_avail` only while two more credits are free than now (run 08) |
 | target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 08) |
-| weakness | write skid flush | the SRAM controller testbench also passes with the flush of its write skid buffer tied low, so no test shows that a write beat held when `sram_up` falls is dropped |
+| weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
 | weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
