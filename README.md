@@ -37,7 +37,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1804 ns latency sum against 2 us | `make derive` |
 | Synthesis and packing | fits | 37,729 LUT4, 32,645 flip-flops, 196 of 208 DP16KD; 53,303 logic cells and 141 I/O after packing | `make synth` and `make pack` at commit a412ad2 |
 | Timing | not met | clk_core 77.39 MHz on seed 4 and 74.47 MHz on seed 2 against 90; every other clock met; no hold violation; every crossing within its bound on seed 2, two over on seed 4 (clk_core to clk_ref 8.30 ns against 8, clk_tx to clk_tx90 5.84 ns against 5.5) | run 07, netlist of commit a412ad2 |
-| Core units alone | 8 of 8 meet 120 MHz | lookup arbiter 130.28 MHz after its fix, host control 121.27 and 125.05 MHz on seeds 2 and 1, megaflow engine 131.46 MHz and install manager 152.70 MHz after the bucketed table | run 03, `make ooc` at commits 1d6a9cd, de62140 and a412ad2 |
+| Core units alone | 8 of 8 meet 120 MHz | lookup arbiter 130.28 MHz after its fix, host control 121.27 and 125.05 MHz on seeds 2 and 1, install manager 152.70 MHz after the bucketed table, megaflow engine 125.31 MHz with its ports registered | run 03, `make ooc` at commits 1d6a9cd, de62140 and a412ad2; run 08 at commit 0f400fa |
 | Four seeds on one netlist | not met | seeds 2 and 4 routed and miss clk_core; seeds 1 and 3 were stopped unfinished after 83 and 71 minutes of routing; no bitstream of seed 1 | run 07 |
 
 ## Known issues
