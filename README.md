@@ -63,6 +63,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 08) |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
+| test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 08 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
 | weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
