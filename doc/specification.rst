@@ -186,7 +186,7 @@ Probe
 
 A miss probes the active tuples in descending order of their hit counts and stops at the first match. The order is a list of 32 tuple numbers, kept sorted by one odd-even transposition step each cycle, and a miss uses the order and the active bits as they stood when the miss started, so a tuple activated later is not probed by it. Each tuple has a 10-bit hit count. When a count would wrap, every count is halved instead, and a tuple set clears the tuple's count. Two hits on one tuple in consecutive cycles each add one, including at the wrap.
 
-A probe of tuple t reads the fingerprint words of both candidate buckets and reads an SRAM entry only for each occupied slot whose fingerprint matches, in slot order, B1 first. The entry matches when all eight words have good parity, its tuple field equals t and its masked key equals ``key & mask[t]``. A parity error makes that read a non-match and is counted. A probe of a tuple that does not hold the key reads a false candidate with a probability of about 16/256 at full occupancy (see *Derivations*). The megaflow engine keeps up to eight misses in flight, with their probes interleaved, and returns their results tagged in any order.
+A probe of tuple t reads the fingerprint words of both candidate buckets and reads an SRAM entry only for each occupied slot whose fingerprint matches, in slot order, B1 first. The entry matches when all eight words have good parity, its tuple field equals t and its masked key equals ``key & mask[t]``. A parity error makes that read a non-match and is counted. A probe of a tuple that does not hold the key reads a false candidate with a probability of about 16/256 at full occupancy (see *Derivations*). The megaflow engine keeps up to eight misses in flight, with their probes interleaved, and returns their results tagged in any order. Two more misses can wait in its input skid buffer.
 
 A match takes a record credit, sets the used bit of the entry's handle, returns ``RES_FORWARD`` with the entry's action and sends the install to the front table with the handle as parent. Without a free credit the frame is dropped with reason no record and nothing is installed, but the used bit is still set, because the megaflow matched. A miss that matches no tuple returns ``RES_PUNT`` with reason no match.
 
@@ -211,7 +211,7 @@ The move limit bounds the install time. A search step takes about 50 cycles besi
 
 The limit costs no probe time, because moves and search reads take the SRAM time that probes leave, and an install waits for its fences instead of holding back misses. It takes two block RAMs for the relocation path (1024 victims of 24 bits) where 256 victims took one.
 
-A tuple set changes a tuple's mask, seed and active bit. The install manager counts the megaflows of each tuple, installs in progress included, and refuses every tuple set of a tuple whose count is not zero with status busy, even one that only clears the active bit. An accepted tuple set applies to misses that start after it.
+A tuple set changes a tuple's mask, seed and active bit. The install manager counts the megaflows of each tuple, installs in progress included, and refuses every tuple set of a tuple whose count is not zero with status busy, even one that only clears the active bit. An accepted tuple set applies to misses that the megaflow engine admits from the second cycle after its ``tset_valid``, because the engine registers the set before the active bits and the probe order take it. The masks and seeds take the set at once, and a tuple read returns them two cycles after ``tup_rd_valid`` from a read port of its own.
 
 Capacity
 ~~~~~~~~
@@ -256,7 +256,7 @@ At the end of every ``cfg_mf_age_passes`` sweep passes the install manager walks
 SRAM reads and resets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high. The install manager keeps ``ir_valid`` high while its read waits, whatever ``sram_up`` says, so its read is also taken in the first cycle that the port is open.
+Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high. It does so from a flop, because the SRAM controller also gives it ``sram_up_next``, the value of ``sram_up`` a cycle ahead. ``sram_up`` falls two core cycles after the synchronizer sees the SRAM side in reset, when the request and write FIFOs are already in reset, and rises three cycles after the synchronizer sees it leave reset. The install manager keeps ``ir_valid`` high while its read waits, whatever ``sram_up`` says, so its read is also taken in the first cycle that the port is open.
 
 After ``rst_core`` is released the megaflow engine writes every fingerprint word to zero, one word a cycle (8K cycles), and the install manager clears the valid, quarantine and used bitmaps. Both hold ``clear_busy`` high meanwhile, and no install from the agent or the front path is accepted until both have ended.
 
@@ -264,6 +264,8 @@ SRAM controller
 ~~~~~~~~~~~~~~~
 
 The SRAM is a pipelined synchronous part with common I/O and 1.8 V HSTL inputs and outputs. The controller runs on ``clk_sram``. Its pins use the SSTL18_I standard, because neither nextpnr nor the Trellis database has an HSTL18_I type, with the reference voltage on the VREF1 pin of each bank (the levels are compared in *Timing budget*). An ECP5 I/O logic block takes one clock, so the output and input registers of every data pin are both clocked by ``clk_sram``, and each data input passes a DELAYG set to SCLK_CENTERED. The SRAM clock is forwarded through an output DDR cell clocked by ``clk_sram_rd``, 5.25 ns after ``clk_sram``, which places its edge inside every address and write-data window and centres the read data on a ``clk_sram`` edge. Probes have priority over writes. Writes are gathered into batches, so the bus turnaround is paid once per batch, and the oldest waiting write bounds the batch. The assumed SRAM figures (read latency of two cycles, two idle cycles at a turnaround) are listed in *Timing budget*.
+
+Write beats pass a two-entry skid buffer in the core domain ahead of their FIFO, so that ``wr_ready`` leaves a flop and ``wr_valid`` reaches no FIFO pointer. The buffer is ready exactly while ``sram_up`` is high, and while ``sram_up`` is low it passes nothing to the FIFO and drops the beats it holds, which the install manager then writes again with every other unacknowledged write. Probe requests go to their FIFO directly, because a cycle more on each probe read would take the worst miss latency past what the ingress buffer covers (see *Derivations*).
 
 Host control
 ------------

@@ -26,6 +26,7 @@ module sram_ctrl #(
   output logic [15:0] wack_entry,
 
   output logic        sram_up,
+  output logic        sram_up_next,
 
   input  logic        clk_sram,
   input  logic        clk_sram_rd,
@@ -48,20 +49,55 @@ module sram_ctrl #(
 
   cdc_reset u_seq_reset (.clk(clk_sram), .rst_async(rst_sram | rst_core), .rst(seq_rst));
 
-  // sram_up follows the FIFOs, which leave reset three clocks after the SRAM side
-  logic       up_sync;
-  logic [1:0] up_delay;
+  // sram_up follows the FIFOs, which leave reset three clocks after the SRAM
+  // side. It leaves a flop, and sram_up_next gives the engine its value a
+  // cycle ahead, so that the engine can offer a read in the first cycle that
+  // sram_up is high from a flop of its own.
+  logic up_sync;
+  logic up_delay;
 
   cdc_sync u_up (.clk(clk_core), .rst(rst_core), .d(!seq_rst), .q(up_sync));
 
   always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core)
-      up_delay <= '0;
-    else
-      up_delay <= {up_delay[0], up_sync};
+    if (rst_core) begin
+      up_delay     <= 1'b0;
+      sram_up_next <= 1'b0;
+      sram_up      <= 1'b0;
+    end else begin
+      up_delay     <= up_sync;
+      sram_up_next <= up_delay && up_sync;
+      sram_up      <= sram_up_next;
+    end
   end
 
-  assign sram_up = up_delay[1] && up_sync;
+  // Write beats pass a skid buffer ahead of their crossing, so that wr_valid
+  // does not reach the FIFO pointers. While sram_up is low the buffer takes
+  // nothing, drops what it holds and passes nothing on, as the FIFO does in
+  // reset; the gate covers the cycle in which sram_up has fallen and the drop
+  // has not yet taken effect. Probe requests go straight to their FIFO,
+  // because a cycle more on every probe read would take the worst miss
+  // latency past what the ingress buffer covers.
+  logic        beat_valid;
+  logic        beat_ready;
+  logic        beat_in_valid;
+  logic        beat_in_ready;
+  logic [89:0] beat_in_data;
+
+  assign beat_in_valid = beat_valid && sram_up;
+  assign beat_ready    = beat_in_ready || !sram_up;
+
+  megaflow_skid #(.WIDTH(90)) u_write_skid (
+    .clk       (clk_core),
+    .rst       (rst_core),
+    .open      (sram_up_next),
+    .flush     (!sram_up),
+    .in_valid  (wr_valid),
+    .in_ready  (wr_ready),
+    .in_data   ({wr_entry, wr_beat, wr_data}),
+    .out_valid (beat_valid),
+    .out_ready (beat_ready),
+    .out_data  (beat_in_data)
+  );
 
   // clock crossings, with the status outputs they do not need left open
   /* verilator lint_off PINCONNECTEMPTY */
@@ -95,9 +131,9 @@ module sram_ctrl #(
   cdc_fifo #(.WIDTH(90), .ADDR_W(5)) u_write_fifo (
     .wr_clk   (clk_core),
     .wr_rst   (rst_core),
-    .wr_valid (wr_valid),
-    .wr_ready (wr_ready),
-    .wr_data  ({wr_entry, wr_beat, wr_data}),
+    .wr_valid (beat_in_valid),
+    .wr_ready (beat_in_ready),
+    .wr_data  (beat_in_data),
     .wr_free  (),
     .rd_clk   (clk_sram),
     .rd_rst   (seq_rst),

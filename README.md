@@ -37,7 +37,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1904 ns latency sum against 2 us | `make derive` |
 | Synthesis and packing | fits | 37,729 LUT4, 32,645 flip-flops, 196 of 208 DP16KD; 53,303 logic cells and 141 I/O after packing | `make synth` and `make pack` at commit a412ad2 |
 | Timing | not met | clk_core 77.39 MHz on seed 4 and 74.47 MHz on seed 2 against 90; every other clock met; no hold violation; every crossing within its bound on seed 2, two over on seed 4 (clk_core to clk_ref 8.30 ns against 8, clk_tx to clk_tx90 5.84 ns against 5.5) | run 07, netlist of commit a412ad2 |
-| Core units alone | 8 of 8 meet 120 MHz | lookup arbiter 130.28 MHz after its fix, host control 129.48 and 125.03 MHz on seeds 1 and 2 after its ports were registered, megaflow engine 131.46 MHz and install manager 152.70 MHz after the bucketed table | run 03, `make ooc` at commits 1d6a9cd, 4c53643 and a412ad2 |
+| Core units alone | 8 of 8 meet 120 MHz | lookup arbiter 130.28 MHz after its fix, host control 121.27 and 125.05 MHz on seeds 2 and 1, install manager 152.70 MHz after the bucketed table, megaflow engine 125.31 MHz with its ports registered | run 03, `make ooc` at commits 1d6a9cd, de62140 and a412ad2; run 08 at commit 0f400fa |
 | Four seeds on one netlist | not met | seeds 2 and 4 routed and miss clk_core; seeds 1 and 3 were stopped unfinished after 83 and 71 minutes of routing; no bitstream of seed 1 | run 07 |
 
 ## Known issues
@@ -54,8 +54,13 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | move sets used at the top level | `mf_walk_after_move_paced` (release) keeps its removals within the rate the card answers, about four every 366 us at `sweep_interval` 8, and passes, but it also passed on a copy of the RTL in which a move does not set the used bit, and so did two probe cases, not kept, of 24 and 60 rounds of fresh megaflows relocated 100 to 250 us after they were installed; no top-level case is known to reach the rule, while the install manager testbench fails on that copy (handle 62514 aged at the first walk read since its install or its last move) |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
-| target | host control port levels | `ft_rec_take` and `mf_rec_take` reach the credit count and `rec_avail` through 3 LUT levels against the boundary rule's 1; registering them would make `rec_avail` hold back up to three more credits or show a take a cycle late, which changes its contract with the front table and the megaflow engine (at least two credits free in the cycle), so they are left as they are |
-| target | LUT estimate | the megaflow engine (10,516 logic cells alone against 6,500), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
+| target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 08; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
+| target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 08) |
+| target | engine record credit | `rec_take` of the megaflow engine is `rec_avail` and a flop through one LUT, an input to output path, because `rec_avail` is a level that host control sets for the cycle of the take and that the front table also uses; a registered take needs host control to raise `rec_avail` only while two more credits are free than now (run 08) |
+| target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 08) |
+| weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
+| test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 08 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
+| weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | router1 takes 53 to 66 minutes a seed on this design where it finishes, and seeds 1 and 3 of run 07 had not finished after 83 and 71 minutes; router2 diverged on two seeds earlier; a sign of congestion around the front table and the 242-bit key paths |
