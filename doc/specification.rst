@@ -282,6 +282,16 @@ Code  Reason      Meaning
 6     aged        megaflow ageing removed the megaflow named in the record, whose key and counts are zero
 ====  ==========  ==========================================================================================
 
+Physical design
+---------------
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Every unit in ``clk_core`` takes its inputs from the flops of another unit and drives its outputs from its own flops. At most one LUT level lies between an input port and the flop it reaches, no logic lies between a flop and an output port, and no path runs from an input port to an output port. A path between two units is then a single route, wherever the placer puts them. A ready that would have to answer in its own cycle is replaced by a skid buffer.
+
+``make ooc UNIT=<unit>`` places and routes a unit alone at 120 MHz and counts the levels of every port path in its netlist. A carry chain counts once, where the path enters it, and a distributed RAM read counts as one level from its address. A block RAM output counts as a flop, and the judge lists every output driven straight from one, because its clock-to-output delay is long. The unit fails when it misses its clock or when any port breaks the rule, and every such port is printed. The reset input counts like any other input, because it is the unit's own registered copy of ``rst_core`` (see *Clocks and resets*) and its route is as long as any other between units. The clock is not counted, since it reaches the flops on the global clock network, but a unit fails if its clock reaches any pin other than a clock pin.
+
 Data formats
 ------------
 

@@ -3,8 +3,9 @@
 
 ooc_judge.py RUN_DIR CLOCK MHZ
 RUN_DIR holds the unit's netlist (UNIT.json), nextpnr.log and report.json.
-Prints the unit's figures and its critical path, writes RUN_DIR/summary.json,
-and exits 1 when the clock misses MHZ or anything it needs is missing.
+Prints the unit's figures, its critical path and every port over the
+boundary rule, writes RUN_DIR/summary.json, and exits 1 when the clock misses
+MHZ, a port breaks the rule, or anything it needs is missing.
 """
 import json
 import os
@@ -66,10 +67,14 @@ def endpoint(module, names, step_end):
 
 SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B"}
 
+# the boundary rule for every clk_core unit
+INPUT_LEVELS = 1
+OUTPUT_LEVELS = 0
+
 
 def port_levels(module, clock):
-    """Deepest logic between the unit's ports and its flops. The run times
-    neither side, so the full device must absorb these levels."""
+    """Logic between the unit's ports and its flops, for every port. The run
+    times neither side, so the full device must absorb these levels."""
     drivers = {}
     for name, cell in module["cells"].items():
         for port, direction in cell["port_directions"].items():
@@ -84,24 +89,29 @@ def port_levels(module, clock):
     memo = {}
     visiting = set()
 
+    def merge(into, source, step):
+        for port, levels in source.items():
+            if into.get(port, -1) < levels + step:
+                into[port] = levels + step
+
     def depth(bit):
-        # (levels from a flop, levels from an input port and which port)
+        # (levels from a flop, {input port: levels})
         if bit in memo:
             return memo[bit]
         if bit in visiting:
             fail(f"combinational loop through net bit {bit}")
         visiting.add(bit)
         if bit in inputs:
-            result = (None, (0, inputs[bit]))
+            result = (None, {inputs[bit]: 0})
         elif bit not in drivers:
-            result = (None, None)
+            result = (None, {})
         else:
             name, out_port = drivers[bit]
             cell = module["cells"][name]
             if cell["type"] in SEQUENTIAL or (cell["type"] == "TRELLIS_DPR16X4" and out_port != "DO"):
-                result = (0, None)
+                result = (0, {})
             else:
-                from_flop, from_input = None, None
+                from_flop, from_inputs = None, {}
                 for port, direction in cell["port_directions"].items():
                     # distributed RAM data comes from its read address alone
                     if direction != "input" or (cell["type"] == "TRELLIS_DPR16X4" and not port.startswith("RAD")):
@@ -111,41 +121,77 @@ def port_levels(module, clock):
                     for source in cell["connections"][port]:
                         if not isinstance(source, int):
                             continue
-                        flop, entry = depth(source)
+                        flop, entries = depth(source)
                         if flop is not None and (from_flop is None or flop + step > from_flop):
                             from_flop = flop + step
-                        if entry is not None and (from_input is None or entry[0] + step > from_input[0]):
-                            from_input = (entry[0] + step, entry[1])
-                result = (from_flop, from_input)
+                        merge(from_inputs, entries, step)
+                result = (from_flop, from_inputs)
         visiting.discard(bit)
         memo[bit] = result
         return result
 
-    into_flops = (0, "-")
+    # the clock may reach clock pins only; any other load would be an untimed data path
+    clock_bits = set(module["ports"][clock]["bits"]) if clock in module["ports"] else set()
+    if not clock_bits:
+        fail(f"netlist has no clock port '{clock}'")
+    clock_loads = []
+    into_flops = {}
     for name, cell in module["cells"].items():
-        if cell["type"] not in SEQUENTIAL and cell["type"] != "TRELLIS_DPR16X4":
-            continue
         for port, direction in cell["port_directions"].items():
-            if direction != "input" or port.startswith("CLK") or port == "WCK":
+            if direction != "input":
                 continue
+            clock_pin = port.startswith("CLK") or port == "WCK"
             for bit in cell["connections"][port]:
-                entry = depth(bit)[1] if isinstance(bit, int) else None
-                if entry is not None and entry[0] > into_flops[0]:
-                    into_flops = entry
-    from_flops = (0, "-")
-    through = (0, "-")
+                if not isinstance(bit, int):
+                    continue
+                if bit in clock_bits and not clock_pin:
+                    clock_loads.append(f"{name} port {port}")
+                if clock_pin or (cell["type"] not in SEQUENTIAL and cell["type"] != "TRELLIS_DPR16X4"):
+                    continue
+                merge(into_flops, depth(bit)[1], 0)
+    from_flops = {}
+    through = {}
+    ram_outputs = set()
     for name, port in module["ports"].items():
         if port["direction"] != "output":
             continue
         for bit in port["bits"]:
             if not isinstance(bit, int):
                 continue
-            flop, entry = depth(bit)
-            if flop is not None and flop > from_flops[0]:
-                from_flops = (flop, name)
-            if entry is not None and entry[0] > through[0]:
-                through = (entry[0], f"{entry[1]} to {name}")
-    return into_flops, from_flops, through
+            if bit in clock_bits:
+                clock_loads.append(f"output port {name}")
+            flop, entries = depth(bit)
+            if flop is not None and from_flops.get(name, -1) < flop:
+                from_flops[name] = flop
+            for source, levels in entries.items():
+                key = f"{source} to {name}"
+                if through.get(key, -1) < levels:
+                    through[key] = levels
+            if bit in drivers and module["cells"][drivers[bit][0]]["type"] == "DP16KD":
+                ram_outputs.add(name)
+    return into_flops, from_flops, through, clock_loads, sorted(ram_outputs)
+
+
+def deepest(levels):
+    if not levels:
+        return (0, "-")
+    port = max(sorted(levels), key=lambda name: levels[name])
+    return (levels[port], port)
+
+
+def boundary_breaks(into_flops, from_flops, through):
+    """Every port over the rule: one LUT level from an input to a flop, none
+    from a flop to an output, and no path from an input to an output."""
+    breaks = []
+    for port, levels in sorted(into_flops.items(), key=lambda item: (-item[1], item[0])):
+        if levels > INPUT_LEVELS:
+            breaks.append(f"input to flop {levels} levels from {port}")
+    for port, levels in sorted(from_flops.items(), key=lambda item: (-item[1], item[0])):
+        if levels > OUTPUT_LEVELS:
+            breaks.append(f"flop to output {levels} levels to {port}")
+    for pair, levels in sorted(through.items(), key=lambda item: (-item[1], item[0])):
+        breaks.append(f"input to output {levels} levels from {pair}")
+    return breaks
 
 
 def logic_levels(path):
@@ -205,12 +251,12 @@ def main():
     logic_ns = sum(s["delay"] for s in path if s["type"] in ("clk-to-q", "logic", "setup"))
     routing_ns = sum(s["delay"] for s in path if s["type"] == "routing")
     longest = max((s for s in path if s["type"] == "routing"), key=lambda s: s["delay"])
-    through = []
+    through_lines = []
     for step in path:
         for source in step.get("sources", []):
             line = re.match(r"rtl/[^:]+:\d+", source)
-            if line and line.group(0) not in through:
-                through.append(line.group(0))
+            if line and line.group(0) not in through_lines:
+                through_lines.append(line.group(0))
 
     summary = {
         "unit": unit,
@@ -229,12 +275,17 @@ def main():
         "start": endpoint(module, names, path[0]["from"]),
         "end": endpoint(module, names, path[-1]["to"]),
         "longest_net": f"{longest['delay']:.2f} ns {tuple(longest['from']['loc'])} -> {tuple(longest['to']['loc'])}",
-        "through": through,
+        "through": through_lines,
     }
-    into_flops, from_flops, port_to_port = port_levels(module, clock)
-    summary["input_levels"] = list(into_flops)
-    summary["output_levels"] = list(from_flops)
-    summary["input_output_levels"] = list(port_to_port)
+    into_flops, from_flops, through, clock_loads, ram_outputs = port_levels(module, clock)
+    breaks = boundary_breaks(into_flops, from_flops, through)
+    deepest_in, deepest_out, deepest_through = deepest(into_flops), deepest(from_flops), deepest(through)
+    summary["input_levels"] = list(deepest_in)
+    summary["output_levels"] = list(deepest_out)
+    summary["input_output_levels"] = list(deepest_through)
+    summary["boundary_breaks"] = breaks
+    summary["clock_loads"] = clock_loads
+    summary["block_ram_outputs"] = ram_outputs
     with open(os.path.join(run_dir, "summary.json"), "w") as f:
         json.dump(summary, f, indent=1)
 
@@ -247,12 +298,29 @@ def main():
     print(f"from      {summary['start']}")
     print(f"to        {summary['end']}")
     print(f"longest   {summary['longest_net']}")
-    print(f"through   {' '.join(through) or '-'}")
-    print(f"ports     input to flop {into_flops[0]} levels ({into_flops[1]}), "
-          f"flop to output {from_flops[0]} ({from_flops[1]}), "
-          f"input to output {port_to_port[0]} ({port_to_port[1]}), none of them timed here")
+    print(f"through   {' '.join(through_lines) or '-'}")
+    print(f"ports     input to flop {deepest_in[0]} levels ({deepest_in[1]}), "
+          f"flop to output {deepest_out[0]} ({deepest_out[1]}), "
+          f"input to output {deepest_through[0]} ({deepest_through[1]}), none of them timed here")
+    for line in breaks:
+        print(f"boundary  {line}")
+    for load in clock_loads:
+        print(f"clock     '{clock}' reaches {load}")
+    if ram_outputs:
+        print(f"note      outputs straight from a block RAM, allowed but slow: {' '.join(ram_outputs)}")
+
+    problems = []
     if achieved < target:
-        fail(f"{unit} reaches {achieved:.2f} MHz, under its {target:.2f} MHz")
+        problems.append(f"{unit} reaches {achieved:.2f} MHz, under its {target:.2f} MHz")
+    if breaks:
+        problems.append(f"{unit} has {len(breaks)} port paths over the boundary rule "
+                        f"({INPUT_LEVELS} level in, {OUTPUT_LEVELS} out, no input to output)")
+    if clock_loads:
+        problems.append(f"{unit} uses its clock '{clock}' as data at {len(clock_loads)} pins")
+    for problem in problems:
+        print(f"ooc: FAIL {problem}")
+    if problems:
+        sys.exit(1)
     print("ooc: PASS")
 
 
