@@ -94,14 +94,18 @@ pack: synth
 	  --log build/pack/nextpnr.log
 	python3 scripts/check_pack.py build/pack/nextpnr.log
 
+# a seed must route within 100 minutes; the time limit only stops a run that
+# would fail anyway, and check_timing reads how far the router got
+PNR_TIMEOUT ?= 8400
+
 pnr: synth
 	@mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 $(DEVICE) --json build/synth/flatey_top.json --lpf $(LPF) \
+	timeout -k 20 $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json build/synth/flatey_top.json --lpf $(LPF) \
 	  --placer static --router $(ROUTER) --seed $(SEED) --threads 1 --pre-place constraints/floorplan.py \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report \
 	  --textcfg $(PNR_DIR)/flatey_top.config --write $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log || true
-	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	-python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	python3 scripts/check_timing.py $(PNR_DIR)
 
 # one unit alone, at the out-of-context clock of constraints/ooc_units.csv.
