@@ -1,34 +1,83 @@
 # floorplan for nextpnr-ecp5, run with --pre-place; tile coordinates x 0-126 (left to right), y 0-95 (top to bottom)
 # block RAM rows are at y 22, 46, 70 and 82
-# The MACs had regions beside their banks as well. With them the static
-# placer's final strict legalisation did not end within 40 minutes on the
-# netlists from commit e11bde5 on, and with the SRAM region alone it does,
-# so the MACs are placed freely.
+import collections
 import re
 
+# The static placer solves without regions and only applies them when it
+# legalises, by sampling tiles around each cell's solved position. A region
+# must therefore lie where its cells land anyway, as the SRAM controller's
+# does beside its pins. The MAC regions of earlier runs did not, and the
+# legalisation stalled on them.
 REGIONS = {
     # the SRAM controller along the right edge, by banks 2 and 3
     "sram": (106, 12, 125, 86, r"u_core\.u_sram_ctrl\."),
 }
 
 PLACEABLE = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+PORTS = 5
 
+bels = collections.defaultdict(list)
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in PLACEABLE:
+        loc = ctx.getBelLocation(bel)
+        bels[kind].append((loc.x, loc.y, loc.z, str(bel)))
+
+# regions, with their cells checked against the bels they hold
 patterns = {}
 for region, (x0, y0, x1, y1, pattern) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     patterns[region] = re.compile(pattern)
 
-counts = {region: 0 for region in REGIONS}
+cells = {}
 for name, cell in ctx.cells:
+    cells[name] = cell
+
+counts = {region: collections.Counter() for region in REGIONS}
+for name, cell in cells.items():
     if cell.type not in PLACEABLE:
         continue
     for region, pattern in patterns.items():
         if pattern.match(name):
             ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
+            counts[region][cell.type] += 1
             break
 
-for region, count in counts.items():
-    print(f"floorplan: {count} cells in region {region}")
-    if count == 0:
+for region, (x0, y0, x1, y1, _) in REGIONS.items():
+    if not counts[region]:
         raise RuntimeError(f"floorplan region {region} matched no cell")
+    for kind, used in sorted(counts[region].items()):
+        room = sum(1 for x, y, _, _ in bels[kind] if x0 <= x <= x1 and y0 <= y <= y1)
+        print(f"floorplan: region {region} {kind} {used} of {room}")
+        # leave the legaliser room for control sets and carry chains
+        if used > 0.7 * room:
+            raise RuntimeError(f"floorplan region {region} needs {used} {kind} of its {room}")
+
+# The reset of each TXC generator crosses from clk_tx to the falling edge of
+# clk_tx90 within 5.5 ns. Both flops of that crossing are fixed in the logic
+# tile nearest the TXC pad, in two slices since their clocks differ.
+free_flops = collections.defaultdict(list)
+for x, y, z, name in bels["TRELLIS_FF"]:
+    free_flops[(x, y)].append((z, name))
+
+for port in range(PORTS):
+    # the packer keeps the LPF site of each pad as its BEL attribute
+    pad_bel = None
+    pad = cells.get(f"rgmii_txc[{port}]$tr_io")
+    if pad is not None:
+        for attr in pad.attrs:
+            if attr.first == "BEL":
+                pad_bel = str(attr.second)
+    if pad_bel is None:
+        raise RuntimeError(f"floorplan: TXC pad of port {port} is not placed")
+    pad_x, pad_y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)/", pad_bel).groups())
+    tile = min(free_flops, key=lambda t: (abs(t[0] - pad_x) + abs(t[1] - pad_y), t))
+    slots = sorted(free_flops.pop(tile))
+    prefix = f"u_core.g_port[{port}].u_rgmii_mac.u_txc."
+    for flop, slot in (("rst_near", 0), ("rst_fall", 2)):
+        found = [name for name, cell in cells.items()
+                 if cell.type == "TRELLIS_FF" and name.startswith(prefix + flop)]
+        if len(found) != 1:
+            raise RuntimeError(f"floorplan: expected one flop {prefix}{flop}, found {found}")
+        cells[found[0]].setAttr("BEL", slots[slot][1])
+        print(f"floorplan: {found[0]} at {slots[slot][1]}, pad at X{pad_x}/Y{pad_y}")

@@ -292,6 +292,23 @@ Every unit in ``clk_core`` takes its inputs from the flops of another unit and d
 
 ``make ooc UNIT=<unit>`` places and routes a unit alone at 120 MHz and counts the levels of every port path in its netlist. A carry chain counts once, where the path enters it, and a distributed RAM read counts as one level from its address. A block RAM output counts as a flop, and the judge lists every output driven straight from one, because its clock-to-output delay is long. The unit fails when it misses its clock or when any port breaks the rule, and every such port is printed. The reset input counts like any other input, because it is the unit's own registered copy of ``rst_core`` (see *Clocks and resets*) and its route is as long as any other between units. The clock is not counted, since it reaches the flops on the global clock network, but a unit fails if its clock reaches any pin other than a clock pin.
 
+Floorplan
+~~~~~~~~~
+
+The floorplan is ``constraints/floorplan.py``, which nextpnr runs before placement. It holds one region and ten fixed flops.
+
+===============================  ===============================  ==============================================================
+Cells                            Place                            Reason
+===============================  ===============================  ==============================================================
+SRAM controller                  x 106 to 125, y 12 to 86         beside banks 2 and 3, so the clk_sram paths to its pins stay short
+``rst_near`` and ``rst_fall``    logic tile nearest the TXC pad   the reset of each TXC generator crosses from ``clk_tx`` to the
+of each TXC generator            of the port, two slices          falling edge of ``clk_tx90`` within 5.5 ns (*Timing budget*)
+===============================  ===============================  ==============================================================
+
+The script checks that a region holds at most 70 % of the cells of each kind that fit in it, and fails when a pad, a flop or a region's cells cannot be found.
+
+The MACs and the units with most block RAMs are placed freely. The static placer solves the placement without regions and applies a region only when it legalises, by trying tiles at random around the cell's solved position and widening the search by one tile after every ten tries per tile of radius. A region is therefore reached only if its cells land near it anyway, as the SRAM controller's cells do beside their pins. The MAC regions of earlier runs held 3,864 to 4,864 logic cells and 8 to 16 block RAMs each, against about 920 logic cells, 830 flops and 2 block RAMs of one MAC, so their area was ample. Each MAC's FIFO side, however, is drawn toward the core units in the middle of the device, and legalising its cells into a region at the edge did not end within 40 minutes. Without those regions the receive clocks met 125 MHz by 5 % or more in run 07, and the one crossing that needs a MAC beside its pad is handled by the two fixed flops.
+
 Data formats
 ------------
 

@@ -107,7 +107,7 @@ At 100 and 10 Mb/s the transmit logic still runs on ``clk_tx``, with a clock ena
      - 106
      - 200 and 200
 
-The skew terms of the 1000 Mb/s table take 0.6 ns from each of these. The ``TXC`` divider in ``clk_tx90`` and the enable counter in ``clk_tx`` leave reset in a fixed order: the transmit reset is taken on the falling edge of ``clk_tx90``, 6 ns after ``clk_tx`` launched it, so the two counters always stand one clock apart and the divider starts one count ahead. This holds while the path from ``clk_tx`` to that falling-edge flop stays below 5.5 ns. The unit testbench measures the figures of the table at the pins with ideal cells.
+The skew terms of the 1000 Mb/s table take 0.6 ns from each of these. The ``TXC`` divider in ``clk_tx90`` and the enable counter in ``clk_tx`` leave reset in a fixed order. The transmit reset is copied once more in ``clk_tx``, and the copy is taken on the falling edge of ``clk_tx90``, 6 ns after ``clk_tx`` launched it, so the two counters always stand two clocks apart and the divider starts two counts ahead. This holds while the path from the copy to that falling-edge flop stays below 5.5 ns, and the floorplan fixes both flops in the logic tile nearest the ``TXC`` pad, so that path is a short route on every placement. The unit testbench measures the figures of the table at the pins with ideal cells.
 
 SRAM
 ----
@@ -206,4 +206,4 @@ The flash controller runs from ``clk_ref``. SCK is a register output sent to the
 Checks
 ------
 
-nextpnr times every internal path of these interfaces from the ``FREQUENCY`` constraints of ``clk_25m`` and each ``rgmii_rxc``, and from the PLL outputs it derives. It does not time pads, so the figures above are checked only by the arithmetic here and by the unit testbenches, which place the assumed delays in their pin models. One path between related clocks sits inside the I/O units and is read from the routed report rather than constrained: ``clk_tx`` to the falling edge of ``clk_tx90``, which must stay below 5.5 ns. The ``clk_sram_rd`` output cell has constant inputs, so no path leads into that clock.
+nextpnr times every internal path of these interfaces from the ``FREQUENCY`` constraints of ``clk_25m`` and each ``rgmii_rxc``, and from the PLL outputs it derives. It does not time pads, so the figures above are checked only by the arithmetic here and by the unit testbenches, which place the assumed delays in their pin models. One path between related clocks sits inside the I/O units and is read from the routed report rather than constrained: ``clk_tx`` to the falling edge of ``clk_tx90``, which must stay below 5.5 ns and runs between two flops fixed beside each ``TXC`` pad. The ``clk_sram_rd`` output cell has constant inputs, so no path leads into that clock.

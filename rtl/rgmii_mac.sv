@@ -238,6 +238,7 @@ module rgmii_mac #(
   cdc_sync #(.WIDTH(2)) u_txc_speed (.clk(clk_tx90), .rst(1'b0), .d(speed), .q(txc_speed));
 
   rgmii_mac_txc u_txc (
+    .clk_tx   (clk_tx),
     .clk      (clk_tx90),
     .tx_rst   (tx_rst),
     .speed    (txc_speed),

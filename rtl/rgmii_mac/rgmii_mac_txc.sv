@@ -1,4 +1,5 @@
 module rgmii_mac_txc (
+  input  logic       clk_tx,
   input  logic       clk,
   input  logic       tx_rst,
   input  logic [1:0] speed,
@@ -6,13 +7,14 @@ module rgmii_mac_txc (
   output logic       txc_fall
 );
 
-  // The transmit reset comes from clk_tx, which leads this clock by 2 ns.
-  // It is taken on the falling edge (6 ns after its launch) so that the
-  // divider always leaves reset one clock after the transmit counter, and
-  // START makes the two count in step. The path from clk_tx to the falling
-  // edge flop must stay below 5.5 ns and is listed with the crossings.
-  localparam logic [5:0] START = 6'd1;
+  // The transmit reset is copied once more in clk_tx (rst_near), which leads
+  // this clock by 2 ns, and the copy is taken on the falling edge, 6 ns after
+  // its launch. The floorplan pins both flops beside the TXC pad, because the
+  // crossing must stay below 5.5 ns. The divider leaves reset two clocks
+  // after the transmit counter, and START makes the two count in step.
+  localparam logic [5:0] START = 6'd2;
 
+  logic       rst_near;
   logic       rst_fall;
   logic       rst_sync;
   logic       gigabit;
@@ -21,8 +23,13 @@ module rgmii_mac_txc (
   logic [5:0] count;
   logic       wrap;
 
+  // kept apart so that synthesis does not share it with another copy of tx_rst
+  (* keep *)
+  always_ff @(posedge clk_tx)
+    rst_near <= tx_rst;
+
   always_ff @(negedge clk)
-    rst_fall <= tx_rst;
+    rst_fall <= rst_near;
 
   // speed decoded once, it only changes while the port is in reset
   always_ff @(posedge clk) begin
