@@ -129,8 +129,11 @@ ooc:
 bit: pnr
 	ecppack --compress $(PNR_DIR)/flatey_top.config $(PNR_DIR)/flatey_top.bit
 
+# two seeds at a time, since each nextpnr takes a core for over an hour
 seeds: synth
-	@for seed in 1 2 3 4; do $(MAKE) --no-print-directory pnr SEED=$$seed >build/pnr-seed$$seed.out 2>&1 & done; wait
+	@for pair in "1 2" "3 4"; do \
+	  for seed in $$pair; do $(MAKE) --no-print-directory pnr SEED=$$seed >build/pnr-seed$$seed.out 2>&1 & done; wait; \
+	done
 	python3 scripts/check_timing.py --seeds build/pnr/$(ROUTER)-seed1 build/pnr/$(ROUTER)-seed2 build/pnr/$(ROUTER)-seed3 build/pnr/$(ROUTER)-seed4
 
 release:
