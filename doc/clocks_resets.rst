@@ -157,7 +157,7 @@ nextpnr reports only the longest routed path of each pair of clocks, so the rout
      - ``cdc_reset``
      - 8 ns
 
-Each ``cdc_fifo`` passes its pointers as Gray code through two flops. The reset of each side is ``cdc_reset`` of the OR of both resets, so a reset of either side asserts both sides asynchronously, even while the other clock is stopped, and both are held and flushed together. Each side is released in its own clock, and both leave reset empty.
+Each ``cdc_fifo`` passes its pointers as Gray code through two flops. The reset of each side is ``cdc_reset`` of the OR of both resets, so a reset of either side asserts both sides asynchronously, even while the other clock is stopped, and both are held and flushed together. Each side is released in its own clock, and both leave reset empty. The RX FIFO of each MAC is the exception. Its write side is reset only in the first receive reset after a core reset, and any later receive reset is handled by the reader draining the FIFO (see *Specification*, RX FIFO overflow).
 
 A multi-bit quasi-static value is stable for at least three destination cycles before the level that qualifies it changes, and is used only while that level is high. ``port_speed`` changes only while the port is held in reset and ``link_up`` is low. ``speed`` in the MAC changes only while the port's TX and RX resets are asserted.
 
@@ -243,9 +243,9 @@ What a reset of one domain alone does
      - as for ``rst_tx``, port p only
      - port p's TX side only
    * - ``rst_rx_port[p]``
-     - The partial frame on port p ends with status truncated and is dropped. Frames already whole in the RX FIFO, and the count of frames lost to a full FIFO, are flushed with it.
+     - Frames already whole in the RX FIFO go on to the ingress. The partial frame on port p ends with status truncated and is dropped. The count of frames lost to a full FIFO is reported after the reset (see *Specification*, RX FIFO overflow).
      - unchanged
-     - The partial frame is counted as truncated. The flushed frames are not counted.
+     - Every frame is counted as usual, and the partial frame as truncated.
      - Port p's RX side only. ``link_up[p]`` is low while the clock is missing.
 
 When PLL A itself unlocks, the TX pins are undefined until it locks again.

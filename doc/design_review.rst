@@ -142,7 +142,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
    * - 26
      - A frame that arrives while the RX FIFO is full and stores no word is dropped by the RX MAC without a status word, so no counter sees it. In the MAC unit testbench 80 minimum frames against a stalled reader gave 33 frames and no trace of the other 47.
      - medium
-     - The RX MAC counts such frames and writes the count into the FIFO as a report word between frames once a word fits. The core side turns it into lost beats, counted by the ingress as buffer full (*Specification*, RX FIFO overflow). Frames whole in the FIFO at a receive reset are still flushed uncounted.
+     - The RX MAC counts such frames and writes the count into the FIFO as a report word between frames once a word fits. The core side turns it into lost beats, counted by the ingress as buffer full (*Specification*, RX FIFO overflow). A receive reset no longer flushes the FIFO. The reader drains it while the RX MAC is held in reset, and the count is kept until the MAC runs again.
      - ``tb/unit/rgmii_mac``: 80 frames against a stalled reader (33 received, 47 reported lost) and 200 against a reader stalled 96 percent of the time (196 and 4), each frame received or reported lost. ``tb/unit/ingress``: lost beats counted as buffer full.
    * - M1
      - A walk read was queued when the SRAM domain was reset, and the flushed FIFOs never answered it. The walk never ended and relocation waited on it for good, and an install look-up read lost the same way stopped the agent's requests until a global reset.

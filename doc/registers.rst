@@ -126,7 +126,7 @@ A counter is read when the round robin next visits it, up to 88 cycles after the
    * - Counter
      - Counts
    * - 8p + 0 .. 8p + 7
-     - ingress port p (0 to 4): 0 good frame, 1 FCS error, 2 length error, 3 truncated, 4 drop for buffer full, 5 drop by result, 6 control frame, 7 punt copy. Bits 0 to 4 count every frame that reaches the port once, except frames flushed from the RX FIFO by a reset of the port's receive side (see *Clocks and resets*). Bit 4 counts frames refused by the ingress buffer, frames that start while both keys wait during the clear passes, and frames lost to a full RX FIFO. Bit 2 includes frames on port 4 longer than 1518 bytes that are not control frames.
+     - ingress port p (0 to 4): 0 good frame, 1 FCS error, 2 length error, 3 truncated, 4 drop for buffer full, 5 drop by result, 6 control frame, 7 punt copy. Bits 0 to 4 count every frame that reaches the port once. Bit 4 counts frames refused by the ingress buffer, frames that start while both keys wait during the clear passes, and frames lost to a full RX FIFO. Bit 2 includes frames on port 4 longer than 1518 bytes that are not control frames.
    * - 40 + 4p .. 43 + 4p
      - egress port p: 0 frame sent, 1 drop for no link, 2 drop for TX port reset, 3 drop for queue overflow
    * - 60 .. 63

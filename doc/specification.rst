@@ -82,7 +82,9 @@ RX FIFO overflow
 
 Every frame that reaches a port ends in exactly one of the ingress pulses for a good frame, an FCS error, a length error, a truncated frame or a drop for buffer full. A data word of a frame is written into the RX FIFO only while a second word is free, so a frame that has stored a word can always write its last word. A frame that finds no room for a data word is cut short. It ends with status truncated and is counted as truncated if it has stored a word or its last word still fits when it ends. Otherwise it leaves nothing in the FIFO, and the RX MAC counts it instead. Statistics are never kept in a receive clock domain, so the count travels through the FIFO as a report word, written between frames as soon as a word fits, and cleared when it is written. On the core side each report of n frames becomes n lost beats toward the ingress (``rx_lost``), and the ingress counts each one as a drop for buffer full.
 
-The count has 16 bits and stops at 65,535. It grows only while the FIFO stays full from one frame to the next, that is while the ingress takes nothing, and reaching the limit would take 44 ms of minimum frames at 1000 Mb/s. A reset of the port's receive side or a core reset flushes the RX FIFO together with the count, and the frames held there are not counted (see *Clocks and resets*). After a core reset every counter restarts anyway.
+The count has 16 bits and stops at 65,535. It grows only while the FIFO stays full from one frame to the next, that is while the ingress takes nothing, and reaching the limit would take 44 ms of minimum frames at 1000 Mb/s. A core reset flushes the RX FIFO together with the count, and every counter restarts anyway. The core reset also starts a receive reset of its own, and the write side of the FIFO and the count are held cleared until that receive reset ends, so they are cleared even when the receive clock only starts after the core reset.
+
+A reset of the port's receive side does not flush the RX FIFO. The core side sees the reset through two flops, holds the RX MAC in reset from then on, and goes on reading, so every frame already whole in the FIFO reaches the ingress with its own status. Once the FIFO has offered no word for 15 cycles it is empty, and a frame whose last word never came is closed with status truncated. Only then is the RX MAC released, at the earliest when ``rst_rx_port`` ends. The count of frames lost to a full FIFO is kept through the receive reset and reported when the RX MAC runs again, so a port whose receive clock never returns keeps that count pending.
 
 Fabric
 ~~~~~~

@@ -56,8 +56,17 @@ module rgmii_mac #(
 
   assign rx_clk = rgmii_rxc;
 
-  // the core reset also clears the writer, because it flushes the fifo
-  cdc_reset u_rx_reset (.clk(rx_clk), .rst_async(rst_rx_port | rst_core), .rst(rx_rst));
+  // A receive reset leaves the fifo alone, and the reader holds the writer in
+  // reset until it has drained it (rx_hold). The fifo's write side and the
+  // loss count are cleared only in the first receive reset after a core reset.
+  logic rx_hold;
+  logic rx_first;
+  logic rx_first_rst;
+
+  cdc_reset u_rx_reset (.clk(rx_clk), .rst_async(rst_rx_port | rst_core | rx_hold), .rst(rx_rst));
+
+  // rx_first only changes while rx_rst is low or asserted by rst_core
+  assign rx_first_rst = rx_rst && rx_first;
   cdc_sync #(.WIDTH(2)) u_rx_speed (.clk(rx_clk), .rst(1'b0), .d(speed), .q(rx_speed));
 
   // runs through the port reset, since the supervisor measures it to end that reset
@@ -92,6 +101,7 @@ module rgmii_mac #(
   rgmii_mac_rx #(.MAX_LEN(MAX_LEN)) u_rx (
     .clk        (rx_clk),
     .rst        (rx_rst),
+    .count_rst  (rx_first_rst),
     .speed      (rx_speed),
     .rxd_rise   (rxd_rise),
     .rxd_fall   (rxd_fall),
@@ -111,7 +121,7 @@ module rgmii_mac #(
 
   cdc_fifo #(.WIDTH(36), .ADDR_W(9)) u_rx_fifo (
     .wr_clk   (rx_clk),
-    .wr_rst   (rx_rst),
+    .wr_rst   (rx_first_rst),
     .wr_valid (rx_wr_valid),
     .wr_ready (rx_wr_ready),
     .wr_data  (rx_wr_data),
@@ -129,6 +139,8 @@ module rgmii_mac #(
     .clk        (clk_core),
     .rst        (rst_core),
     .rx_cut     (rx_cut),
+    .rx_hold    (rx_hold),
+    .rx_first   (rx_first),
     .fifo_valid (rx_rd_valid),
     .fifo_ready (rx_rd_ready),
     .fifo_data  (rx_rd_data),

@@ -3,6 +3,7 @@ module rgmii_mac_rx #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        count_rst,
   input  logic [1:0]  speed,
 
   input  logic [3:0]  rxd_rise,
@@ -117,8 +118,9 @@ module rgmii_mac_rx #(
 
   assign tail = (pack_count == 2'd0) ? 24'd0 : 24'(pack >> (6'd32 - {1'b0, pack_count, 3'b000}));
 
-  // Frames lost to a full fifo are reported between frames, once a word fits
-  assign report = lost != '0 && (state == RX_WAIT_IDLE || state == RX_IDLE || state == RX_PREAMBLE);
+  // Frames lost to a full fifo are reported between frames, once a word fits.
+  // The count is kept through a receive reset and reported after it.
+  assign report = !rst && lost != '0 && (state == RX_WAIT_IDLE || state == RX_IDLE || state == RX_PREAMBLE);
 
   // fifo words: data {0000, four bytes}, end {1, status, 0000000, count, three bytes},
   // report {01, 00, 16 zeros, frames lost}
@@ -150,11 +152,8 @@ module rgmii_mac_rx #(
       pack_count  <= '0;
       data_write  <= 1'b0;
       wrote_data  <= 1'b0;
-      lost        <= '0;
     end else begin
       data_write <= 1'b0;
-      if (report && fifo_ready)
-        lost <= '0;
       if (data_write && !fifo_ready)
         truncated <= 1'b1;
       if (data_write && fifo_ready)
@@ -221,16 +220,22 @@ module rgmii_mac_rx #(
         // end word. A frame that stored nothing is dropped when the fifo is
         // full, because the core never saw its start, and is counted in lost.
         RX_END:
-          if (fifo_ready || !wrote_data) begin
+          if (fifo_ready || !wrote_data)
             state <= RX_WAIT_IDLE;
-            if (!fifo_ready && lost != '1)
-              lost <= lost + 1'b1;
-          end
 
         default:
           state <= RX_WAIT_IDLE;
       endcase
     end
+  end
+
+  always_ff @(posedge clk or posedge count_rst) begin
+    if (count_rst)
+      lost <= '0;
+    else if (report && fifo_ready)
+      lost <= '0;
+    else if (!rst && state == RX_END && !fifo_ready && !wrote_data && lost != '1)
+      lost <= lost + 1'b1;
   end
 
 endmodule

@@ -2,6 +2,8 @@ module rgmii_mac_rx_pack (
   input  logic        clk,
   input  logic        rst,
   input  logic        rx_cut,
+  output logic        rx_hold,
+  output logic        rx_first,
 
   input  logic        fifo_valid,
   output logic        fifo_ready,
@@ -31,6 +33,9 @@ module rgmii_mac_rx_pack (
   logic [63:0] end_data;
   logic        word_report;
   logic [15:0] lost_left;
+  logic        cut_done;
+  logic [3:0]  cut_wait;
+  logic        cut_end;
 
   assign out_free    = !rx_valid || rx_ready;
   assign word_end    = fifo_data[35];
@@ -41,7 +46,15 @@ module rgmii_mac_rx_pack (
 
   // a full accumulator ahead of an end word with bytes goes out first
   assign split      = word_end && acc_words == 2'd2 && tail_count != 2'd0;
-  assign fifo_ready = out_free && !rx_cut && !split && lost_left == '0;
+  assign fifo_ready = out_free && !cut_end && !split && lost_left == '0;
+
+  // A receive reset holds the writer, and the fifo is read to its end, so
+  // whole frames and loss reports still go out. The wait covers the pointer
+  // synchronizer and the read pipeline behind the last word written. The
+  // core reset starts a receive reset of its own (rx_hold), and until that
+  // one ends (rx_first) it also clears the writer's side of the fifo and its
+  // loss count, because those flops see no reset while their clock is stopped.
+  assign cut_end = rx_cut && !cut_done && cut_wait == '1;
 
   always_comb begin
     case (acc_words)
@@ -64,21 +77,40 @@ module rgmii_mac_rx_pack (
       acc_words <= '0;
       in_frame  <= 1'b0;
       lost_left <= '0;
+      cut_done  <= 1'b0;
+      cut_wait  <= '0;
+      rx_hold   <= 1'b1;
+      rx_first  <= 1'b1;
     end else begin
       if (rx_valid && rx_ready)
         rx_valid <= 1'b0;
 
-      if (rx_cut) begin
-        // The fifo was flushed by a receive reset. A frame that has begun
-        // toward the ingress is closed with status 3 so it never hangs.
-        if (out_free && (in_frame || acc_words != 2'd0)) begin
-          rx_valid  <= 1'b1;
-          rx_last   <= 1'b1;
-          rx_nbytes <= (acc_words == 2'd0) ? 4'd1 : {acc_words, 2'b00};
-          rx_status <= 2'd3;
-          rx_lost   <= 1'b0;
-          acc_words <= '0;
-          in_frame  <= 1'b0;
+      // drain after a receive reset
+      if (!rx_cut) begin
+        if (cut_done)
+          rx_first <= 1'b0;
+        cut_done <= 1'b0;
+        cut_wait <= '0;
+      end else if (fifo_valid || lost_left != '0) begin
+        cut_wait <= '0;
+      end else if (cut_wait != '1) begin
+        cut_wait <= cut_wait + 1'b1;
+      end
+      rx_hold <= (rx_cut || rx_first) && !cut_done && !(cut_end && out_free);
+
+      if (cut_end) begin
+        // the words of the cut frame are all read, so it is closed with status 3
+        if (out_free) begin
+          if (in_frame || acc_words != 2'd0) begin
+            rx_valid  <= 1'b1;
+            rx_last   <= 1'b1;
+            rx_nbytes <= (acc_words == 2'd0) ? 4'd1 : {acc_words, 2'b00};
+            rx_status <= 2'd3;
+            rx_lost   <= 1'b0;
+            acc_words <= '0;
+            in_frame  <= 1'b0;
+          end
+          cut_done <= 1'b1;
         end
       end else if (lost_left != '0) begin
         // reports come between frames, so nothing is held in acc here
@@ -123,7 +155,7 @@ module rgmii_mac_rx_pack (
   end
 
   always_ff @(posedge clk) begin
-    if (rx_cut) begin
+    if (cut_end) begin
       if (out_free && (in_frame || acc_words != 2'd0))
         rx_data <= acc;
     end else if (out_free && fifo_valid && lost_left == '0 && !word_report) begin

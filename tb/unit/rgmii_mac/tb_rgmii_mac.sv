@@ -260,6 +260,20 @@ module tb_rgmii_mac;
     exp_head   = exp_tail;
   endtask
 
+  // a receive port reset 6 us into a frame
+  task automatic cut_by_rx_reset(input int length);
+    fork
+      send_frame(length, 3);
+      begin
+        wait (rgmii_tx_ctl);
+        #6us;
+        rst_rx_port <= 1'b1;
+        #300ns;
+        rst_rx_port <= 1'b0;
+      end
+    join
+  endtask
+
   task automatic restart_ports(input logic [1:0] new_speed);
     rst_tx_port <= 1'b1;
     rst_rx_port <= 1'b1;
@@ -387,16 +401,21 @@ module tb_rgmii_mac;
     check_overflow("stalled overflow", 200);
 
     // receive port reset in the middle of a frame
-    fork
-      send_frame(1500, 3);
-      begin
-        wait (rgmii_tx_ctl);
-        #6us;
-        rst_rx_port <= 1'b1;
-        #300ns;
-        rst_rx_port <= 1'b0;
-      end
-    join
+    cut_by_rx_reset(1500);
+    #20us;
+    send_frame(80, 0);
+    wait_drained(50);
+
+    // receive reset with two whole frames waiting behind a stalled reader:
+    // they still arrive, and the cut frame ends truncated
+    rx_ready <= 1'b0;
+    #1us;
+    send_frame(200, 0);
+    send_frame(300, 0);
+    #6us;
+    cut_by_rx_reset(1500);
+    #2us;
+    rx_ready <= 1'b1;
     #20us;
     send_frame(80, 0);
     wait_drained(50);
