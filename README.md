@@ -47,7 +47,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | Kind | Name | Reason |
 |---|---|---|
 | target | clk_core 90 MHz | best 77.39 MHz (run 07, seed 4) after three attempts, each removing the path that failed before it (runs 02, 04 and 07); both routed seeds now fail in port 4's ingress, where the request decision from the parser's address compare selects the length limit that gates the buffer write (13.4 ns, 10.7 of it routing); registering that flag, and the port-level paths that run 03 lists (`fab_rd_sink`, `snk_room`), are the next steps; every clk_core unit meets 120 MHz alone (run 03) |
-| target | crossing bounds | on seed 4 of run 07, clk_core to clk_ref (register bridge) is 8.30 ns against 8 ns and clk_tx to clk_tx90 (TXC output register) 5.84 ns against 5.5 ns, after the MAC floorplan regions were dropped because the static placer's strict legalisation stalled with them |
+| target | crossing bounds | on seed 4 of run 07, clk_core to clk_ref (register bridge) is 8.30 ns against 8 ns and clk_tx to clk_tx90 (TXC output register) 5.84 ns against 5.5 ns, after the MAC floorplan regions were dropped because the static placer's strict legalisation stalled with them; the TXC crossing now runs between two flops fixed beside each TXC pad, which no routed run has confirmed yet (run 08) |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536: the fill testbench `tb/unit/megaflow_table` (seed 1, commit e1742df) placed 64,711 at the first refusal and 65,330 when refusals reached 1 % of installs, and the seeded random walk of Derivations refuses first at 64,231 and holds 65,291 of 65,536 offered; two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and the move limit of 256 stops the fill earlier |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
@@ -59,6 +59,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | LUT estimate | the megaflow engine (10,516 logic cells alone against 6,500), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
 | target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| target | routing time | router1 takes 53 to 66 minutes a seed on this design where it finishes, and seeds 1 and 3 of run 07 had not finished after 83 and 71 minutes; router2 diverged on two seeds earlier; a sign of congestion around the front table and the 242-bit key paths |
+| target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; router1 took 53 to 66 minutes on seeds 2 and 4 of run 07, and seeds 1 and 3 fail with 23,298 and 36,755 arcs left after 71 and 72 minutes of routing; router2 diverged on two seeds earlier; the densest routing after seeds 2 and 4 lies over the front table and host control and around the ingress units of ports 2 to 4 (run 08) |
 | check | partner clock offsets | the release runs do not report drops against partners faster and slower than the card, because the harness does not count frames that a faster partner cannot deliver (Derivations, link partner clock tolerance) |
 | check | netlist smoke test | the smoke test on the synthesized netlist is not built; `make release` runs `make -C tb netlist`, which does not exist, so that step fails |
