@@ -82,7 +82,9 @@ RX FIFO overflow
 
 Every frame that reaches a port ends in exactly one of the ingress pulses for a good frame, an FCS error, a length error, a truncated frame or a drop for buffer full. A data word of a frame is written into the RX FIFO only while a second word is free, so a frame that has stored a word can always write its last word. A frame that finds no room for a data word is cut short. It ends with status truncated and is counted as truncated if it has stored a word or its last word still fits when it ends. Otherwise it leaves nothing in the FIFO, and the RX MAC counts it instead. Statistics are never kept in a receive clock domain, so the count travels through the FIFO as a report word, written between frames as soon as a word fits, and cleared when it is written. On the core side each report of n frames becomes n lost beats toward the ingress (``rx_lost``), and the ingress counts each one as a drop for buffer full.
 
-The count has 16 bits and stops at 65,535. It grows only while the FIFO stays full from one frame to the next, that is while the ingress takes nothing, and reaching the limit would take 44 ms of minimum frames at 1000 Mb/s. A reset of the port's receive side or a core reset flushes the RX FIFO together with the count, and the frames held there are not counted (see *Clocks and resets*). After a core reset every counter restarts anyway.
+The count has 16 bits and stops at 65,535. It grows only while the FIFO stays full from one frame to the next, that is while the ingress takes nothing, and reaching the limit would take 44 ms of minimum frames at 1000 Mb/s. A core reset flushes the RX FIFO together with the count, and every counter restarts anyway. The core reset also starts a receive reset of its own, and the write side of the FIFO and the count are held cleared until that receive reset ends, so they are cleared even when the receive clock only starts after the core reset.
+
+A reset of the port's receive side does not flush the RX FIFO. The core side sees the reset through two flops, holds the RX MAC in reset from then on, and goes on reading, so every frame already whole in the FIFO reaches the ingress with its own status. Once the FIFO has offered no word for 15 cycles it is empty, and a frame whose last word never came is closed with status truncated. Only then is the RX MAC released, at the earliest when ``rst_rx_port`` ends. The count of frames lost to a full FIFO is kept through the receive reset and reported when the RX MAC runs again, so a port whose receive clock never returns keeps that count pending.
 
 Fabric
 ~~~~~~
@@ -307,6 +309,33 @@ Code  Reason      Meaning
 5     replaced    an install replaced the entry in place because its parent is gone
 6     aged        megaflow ageing removed the megaflow named in the record, whose key and counts are zero
 ====  ==========  ==========================================================================================
+
+Physical design
+---------------
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Every unit in ``clk_core`` takes its inputs from the flops of another unit and drives its outputs from its own flops. At most one LUT level lies between an input port and the flop it reaches, no logic lies between a flop and an output port, and no path runs from an input port to an output port. A path between two units is then a single route, wherever the placer puts them. A ready that would have to answer in its own cycle is replaced by a skid buffer.
+
+``make ooc UNIT=<unit>`` places and routes a unit alone at 120 MHz and counts the levels of every port path in its netlist. A carry chain counts once, where the path enters it, and a distributed RAM read counts as one level from its address. A block RAM output counts as a flop, and the judge lists every output driven straight from one, because its clock-to-output delay is long. The unit fails when it misses its clock or when any port breaks the rule, and every such port is printed. The reset input counts like any other input, because it is the unit's own registered copy of ``rst_core`` (see *Clocks and resets*) and its route is as long as any other between units. The clock is not counted, since it reaches the flops on the global clock network, but a unit fails if its clock reaches any pin other than a clock pin.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is ``constraints/floorplan.py``, which nextpnr runs before placement. It holds one region and ten fixed flops.
+
+===============================  ===============================  ==============================================================
+Cells                            Place                            Reason
+===============================  ===============================  ==============================================================
+SRAM controller                  x 106 to 125, y 12 to 86         beside banks 2 and 3, so the clk_sram paths to its pins stay short
+``rst_near`` and ``rst_fall``    logic tile nearest the TXC pad   the reset of each TXC generator crosses from ``clk_tx`` to the
+of each TXC generator            of the port, two slices          falling edge of ``clk_tx90`` within 5.5 ns (*Timing budget*)
+===============================  ===============================  ==============================================================
+
+The script checks that a region holds at most 70 % of the cells of each kind that fit in it, and fails when a pad, a flop or a region's cells cannot be found.
+
+The MACs and the units with most block RAMs are placed freely. The static placer solves the placement without regions and applies a region only when it legalises, by trying tiles at random around the cell's solved position and widening the search by one tile after every ten tries per tile of radius. A region is therefore reached only if its cells land near it anyway, as the SRAM controller's cells do beside their pins. The MAC regions of earlier runs held 3,864 to 4,864 logic cells and 8 to 16 block RAMs each, against about 920 logic cells, 830 flops and 2 block RAMs of one MAC, so their area was ample. Each MAC's FIFO side, however, is drawn toward the core units in the middle of the device, and legalising its cells into a region at the edge did not end within 40 minutes. Without those regions the receive clocks met 125 MHz by 5 % or more in run 07, and the one crossing that needs a MAC beside its pad is handled by the two fixed flops.
 
 Data formats
 ------------
