@@ -178,7 +178,7 @@ Ingress to front table
      - 3, 6
      - ingress port and its tag
 
-The lookup arbiter takes keys round robin, and only while ``core_ready`` is high, which is after both clear passes. Each ingress unit takes ``core_ready`` as ``lookup_open``, registered once, and while it is low drops frames that find both of its keys taken instead of holding ``rx_ready`` low (see *Specification*, ingress).
+The lookup arbiter takes keys round robin, and only while ``core_ready`` is high, which is after both clear passes. Each port's key is taken into a register of the arbiter. ``key_ready`` is a flop, low for the cycle after each key taken and while the port's key waits, and it rises two cycles after ``core_ready``. Each ingress unit takes ``core_ready`` as ``lookup_open``, registered once, and while it is low drops frames that find both of its keys taken instead of holding ``rx_ready`` low (see *Specification*, ingress).
 
 Results
 ~~~~~~~

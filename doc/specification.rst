@@ -105,7 +105,7 @@ Egress 4 splits its queue into a main queue of 1024 words and a control queue of
 Front table
 -----------
 
-The front table holds 4096 exact entries in two ways of 2048 slots. Way 0 is indexed by ``front_index(key, 0)`` and way 1 by ``front_index(key, 1)``, both taken from one CRC-32 of the key (polynomial 04C11DB7, zero preset, key bit 241 shifted in first, no reflection and no final inversion): way 0 uses CRC bits 10:0 and way 1 bits 26:16. Each slot has a 288-bit key word, written only by operations that change the table, and a 72-bit counter word, read and written on every hit. Their formats are in `Data formats`_. The key word of each way is held as four 72-bit groups of two block RAMs, and each group has its own copy of the index register, to keep the fan-out of the index short.
+The front table holds 4096 exact entries in two ways of 2048 slots. Way 0 is indexed by ``front_index(key, 0)`` and way 1 by ``front_index(key, 1)``, both taken from one CRC-32 of the key (polynomial 04C11DB7, zero preset, key bit 241 shifted in first, no reflection and no final inversion): way 0 uses CRC bits 10:0 and way 1 bits 26:16. Each slot has a 288-bit key word, written only by operations that change the table, and a 72-bit counter word, read and written on every hit. Their formats are in `Data formats`_. The key word of each way is held in five groups of block RAMs: three 72-bit groups of key bits, one 51-bit group of the top key bits, the valid bit and the action, and a 16-bit group of the parent index. Each group has its own copy of the index register, to keep the fan-out of the index short. The parent group takes the index straight from F1 and reads a cycle ahead of the others, so that its output can be registered beside each bitmap copy before the bitmap read in F3.
 
 Every read and write of the table passes through one pipeline in ``clk_core``.
 
@@ -121,19 +121,19 @@ F5     resolve hit, way and victim, add packet and byte counts
 F6     write counter word, key word or both, and emit the result
 =====  ==================================================================
 
-Admissions are at least four cycles apart, and the ready outputs are registered. The operations are lookup, install, sweep and read. A waiting install is admitted first, then a waiting lookup, and sweeps and reads take the slots that neither wants, alternately when both wait. A sweep also needs a record credit, and is held back in the cycle in which a lookup in F6 takes a credit for a half-range export, so that at most one credit is taken per cycle.
+Each kind of request is first registered in an input slot of its own, whose ready is a flop. A slot takes one request and is ready again in the cycle after the request is admitted, so a request is admitted one cycle after its handshake at the earliest. Admissions are at least four cycles apart. The operations are lookup, install, sweep and read. A waiting install is admitted first, then a waiting lookup, and sweeps and reads take the slots that neither wants, alternately when both wait. A sweep in its slot takes a record credit before it is admitted and holds it until then. The credit is asked for at most every second cycle, and never in the cycle in which a lookup in F6 may take a credit for a half-range export, so that at most one credit is taken per cycle.
 
 A block RAM read in the cycle of a write to the same address returns undefined data. An operation admitted four cycles after another reads its slot in the cycle of the earlier F6 write, so the pipeline has one stall and one bypass.
 
 * Modify bubble. After an install is admitted, the next admission waits until the install has left F6, seven cycles after its own admission. Reads therefore never meet an install's write of the key fields.
 * Write history. Each F6 write of a counter word and of the key word's valid bit is held with its way and slot for three cycles. An operation in F4 whose way and slot match a held write uses the held counter word and valid bit in place of the block RAM data, the newest first. The other key fields can then only collide with an invalidation, and the fields of an invalid entry are never used.
 
-Every operation therefore sees the result of every operation admitted before it. The parent's valid bit is read from the bitmap copy with the parent index taken from the block RAM output in F3. A valid bit cleared by the install manager may be seen up to three cycles late, which the fence and purge sweep of the removal protocol cover. Expiry records leave one cycle after F6. The install pulse of ``stat`` counts the installs that write an entry (cases 3 and 4 below).
+Every operation therefore sees the result of every operation admitted before it. The parent's valid bit is read from the bitmap copy in F3 with the parent index registered beside the copy at the end of F2. A valid bit cleared by the install manager may be seen up to three cycles late, which the fence and purge sweep of the removal protocol cover. Expiry records leave one cycle after F6. The install pulse of ``stat`` counts the installs that write an entry (cases 3 and 4 below).
 
 Lookup
 ~~~~~~
 
-A lookup hits when a valid entry in either way holds exactly the key and its parent megaflow is valid. A hit adds one packet and the frame length to the counters, sets the entry's used bit, sends a used-bit set for the parent to the install manager, and returns ``RES_FORWARD`` with the entry's action. Any other outcome returns ``RES_PENDING`` and passes the key to the megaflow engine. A lookup is admitted only when the miss it might make has room in the front table's miss queue, so the pipeline never stalls on a miss. A lookup that finds an entry with an invalid parent treats it as a miss and leaves the entry for a sweep or for the install that follows.
+A lookup hits when a valid entry in either way holds exactly the key and its parent megaflow is valid. A hit adds one packet and the frame length to the counters, sets the entry's used bit, sends a used-bit set for the parent to the install manager, and returns ``RES_FORWARD`` with the entry's action. Any other outcome returns ``RES_PENDING`` and passes the key to the megaflow engine. A lookup is admitted only when the miss it might make has room in the front table's miss queue, so the pipeline never stalls on a miss. The queue holds 16 misses and offers them from a register, two cycles after F6 at the earliest. A lookup that finds an entry with an invalid parent treats it as a miss and leaves the entry for a sweep or for the install that follows.
 
 When a hit brings the packet counter to 2^31 or the byte counter to 2^38, and a record credit is free, the counts are exported in an expiry record with reason half range and the counters restart from zero. Without a credit the export is tried again on a later hit.
 
@@ -343,7 +343,7 @@ Until the rewrite upgrade the tables and the fabric header carry bits 14:6 uncha
 Front key word and counter word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The key word of a slot is 288 bits wide, held in eight block RAM columns of 36 bits for each way.
+The key word of a slot is 288 bits wide. Its spare bits are not stored and read as zero, and the other fields are held in the groups given under *Front table*.
 
 =======  =========  ===============================
 Bits     Field      Content

@@ -6,6 +6,7 @@ rtl/cdc/cdc_sync.sv
 rtl/egress/egress_format.sv
 rtl/front_table/front_table_bitmap.sv
 rtl/front_table/front_table_ram.sv
+rtl/front_table/front_table_slot.sv
 rtl/host_ctrl/host_ctrl_bridge.sv
 rtl/host_ctrl/host_ctrl_records.sv
 rtl/host_ctrl/host_ctrl_rx.sv

@@ -89,11 +89,9 @@ module front_table
   localparam int WORD_W     = 288;
   localparam int COUNT_W    = PKT_CNT_W + BYTE_CNT_W + 1;
   localparam int GROUP_W    = 72;
-  localparam int GROUPS     = WORD_W / GROUP_W;
   localparam int VALID_BIT  = KEY_W;
   localparam int MF_LSB     = KEY_W + 1;
   localparam int ACTION_LSB = MF_LSB + MF_W;
-  localparam int SPARE_W    = WORD_W - ACTION_LSB - ACTION_W;
   localparam int USED_BIT   = PKT_CNT_W + BYTE_CNT_W;
   localparam int MISS_DEPTH = 16;
   localparam int MISS_W     = KEY_W + LEN_W + 3 + TAG_W;
@@ -131,38 +129,105 @@ module front_table
   logic                   clearing;
   logic [FRONT_IDX_W-1:0] clear_index;
 
-  logic [$clog2(MISS_DEPTH):0] miss_reserved;
+  logic miss_room;
 
-  // F6 state used ahead of its own section
-  logic f6_half;
-  logic f6_hit;
-  logic lookup6, install6, sweep6, read6;
+  // F5 state used ahead of its own section
+  logic lookup_half5;
+
+  // input slots
+  // Every request is registered in a slot of its own before admission, so
+  // the readies are flops and the hash starts from flops.
+  logic                   lk_full, inst_full, sw_full, rd_full;
+  logic                   take_install, take_lookup, take_sweep, take_read, admit;
+  logic [KEY_W-1:0]       lk_key_q, inst_key_q;
+  logic [LEN_W-1:0]       lk_len_q, inst_len_q;
+  logic [2:0]             lk_port_q;
+  logic [TAG_W-1:0]       lk_tag_q;
+  logic [ACTION_W-1:0]    inst_action_q;
+  logic [MF_W-1:0]        inst_mf_q;
+  logic                   sw_way_q, sw_age_q, rd_way_q;
+  logic [FRONT_IDX_W-1:0] sw_index_q, rd_index_q;
+
+  front_table_slot #(.WIDTH(KEY_W + LEN_W + 3 + TAG_W)) lookup_slot (
+    .clk, .rst,
+    .open     (~clearing),
+    .in_valid (lk_valid),
+    .in_ready (lk_ready),
+    .in_data  ({lk_key, lk_len, lk_port, lk_tag}),
+    .full     (lk_full),
+    .take     (take_lookup),
+    .data     ({lk_key_q, lk_len_q, lk_port_q, lk_tag_q})
+  );
+
+  front_table_slot #(.WIDTH(KEY_W + ACTION_W + MF_W + LEN_W)) install_slot (
+    .clk, .rst,
+    .open     (~clearing),
+    .in_valid (inst_valid),
+    .in_ready (inst_ready),
+    .in_data  ({inst_key, inst_action, inst_mf, inst_len}),
+    .full     (inst_full),
+    .take     (take_install),
+    .data     ({inst_key_q, inst_action_q, inst_mf_q, inst_len_q})
+  );
+
+  front_table_slot #(.WIDTH(FRONT_IDX_W + 2)) sweep_slot (
+    .clk, .rst,
+    .open     (~clearing),
+    .in_valid (sw_valid),
+    .in_ready (sw_ready),
+    .in_data  ({sw_way, sw_index, sw_age}),
+    .full     (sw_full),
+    .take     (take_sweep),
+    .data     ({sw_way_q, sw_index_q, sw_age_q})
+  );
+
+  front_table_slot #(.WIDTH(FRONT_IDX_W + 1)) read_slot (
+    .clk, .rst,
+    .open     (~clearing),
+    .in_valid (rd_valid),
+    .in_ready (rd_ready),
+    .in_data  ({rd_way, rd_index}),
+    .full     (rd_full),
+    .take     (take_read),
+    .data     ({rd_way_q, rd_index_q})
+  );
+
+  // sweep credit
+  // A waiting sweep takes its record credit ahead of admission and holds it,
+  // so rec_take is rec_avail and a flop. A request is never made in two
+  // cycles running, so a credit taken in one cycle is counted before the
+  // next request, and never in a cycle in which a lookup in F6 may take one
+  // for a half-range export.
+  logic credit_want, credit_got, credit_used, credit;
+
+  assign credit = credit_got ^ credit_used;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      credit_want <= 1'b0;
+      credit_got  <= 1'b0;
+      credit_used <= 1'b0;
+    end else begin
+      credit_want <= ~credit_want & ~credit & sw_full & ~lookup_half5 & ~clearing;
+      credit_got  <= credit_got ^ (credit_want & rec_avail);
+      credit_used <= credit_used ^ take_sweep;
+    end
+  end
 
   // admission
   logic       grant_install, grant_lookup, grant_sweep, grant_read;
   logic [2:0] spacing;
   logic       read_turn;
-  logic       sweep_blocked;
-  logic       take_install, take_lookup, take_sweep, take_read, admit;
   logic       open_next, sweep_wanted;
 
-  // A lookup that exports at half range takes its credit in F6, so a sweep
-  // is held back in that cycle to keep rec_take to one per cycle.
-  assign sweep_blocked = lookup6 & f6_half;
-
-  assign inst_ready = grant_install;
-  assign lk_ready   = grant_lookup;
-  assign sw_ready   = grant_sweep & rec_avail & ~sweep_blocked;
-  assign rd_ready   = grant_read;
-
-  assign take_install = inst_valid & grant_install;
-  assign take_lookup  = lk_valid & grant_lookup;
-  assign take_sweep   = sw_valid & sw_ready;
-  assign take_read    = rd_valid & grant_read;
+  assign take_install = inst_full & grant_install;
+  assign take_lookup  = lk_full & grant_lookup;
+  assign take_sweep   = sw_full & grant_sweep;
+  assign take_read    = rd_full & grant_read;
   assign admit        = take_install | take_lookup | take_sweep | take_read;
 
   assign open_next    = ~admit & (spacing <= 3'd1) & ~clearing;
-  assign sweep_wanted = sw_valid & rec_avail;
+  assign sweep_wanted = sw_full & credit;
 
   // The modify bubble is a longer spacing: after an install the next
   // admission comes in the cycle after the install leaves F6.
@@ -180,10 +245,10 @@ module front_table
       else if (spacing != 3'd0)
         spacing <= spacing - 3'd1;
 
-      grant_install <= open_next & inst_valid;
-      grant_lookup  <= open_next & ~inst_valid & lk_valid & (miss_reserved < ($clog2(MISS_DEPTH)+1)'(MISS_DEPTH));
-      grant_sweep   <= open_next & ~inst_valid & ~lk_valid & sweep_wanted & (~rd_valid | ~read_turn);
-      grant_read    <= open_next & ~inst_valid & ~lk_valid & rd_valid & (~sweep_wanted | read_turn);
+      grant_install <= open_next & inst_full;
+      grant_lookup  <= open_next & ~inst_full & lk_full & miss_room;
+      grant_sweep   <= open_next & ~inst_full & ~lk_full & sweep_wanted & (~rd_full | ~read_turn);
+      grant_read    <= open_next & ~inst_full & ~lk_full & rd_full & (~sweep_wanted | read_turn);
 
       if (take_sweep)
         read_turn <= 1'b1;
@@ -223,22 +288,22 @@ module front_table
     assign admit_hash[b] = HASH_BASE[b] ^ (^(admit_key & HASH_MASKS[b*KEY_W +: KEY_W]));
   end
 
-  assign admit_key = grant_install ? inst_key : lk_key;
+  assign admit_key = grant_install ? inst_key_q : lk_key_q;
 
   always_comb begin
     op0.kind   = grant_install ? OP_INSTALL :
                  grant_lookup  ? OP_LOOKUP  :
                  grant_sweep   ? OP_SWEEP   : OP_READ;
-    op0.way    = grant_sweep ? sw_way : rd_way;
-    op0.age    = sw_age;
+    op0.way    = grant_sweep ? sw_way_q : rd_way_q;
+    op0.age    = sw_age_q;
     op0.key    = admit_key;
-    op0.len    = grant_install ? inst_len : lk_len;
-    op0.port   = lk_port;
-    op0.tag    = lk_tag;
-    op0.mf     = inst_mf;
-    op0.action = inst_action;
+    op0.len    = grant_install ? inst_len_q : lk_len_q;
+    op0.port   = lk_port_q;
+    op0.tag    = lk_tag_q;
+    op0.mf     = inst_mf_q;
+    op0.action = inst_action_q;
     if (grant_sweep | grant_read) begin
-      op0.index0 = grant_sweep ? sw_index : rd_index;
+      op0.index0 = grant_sweep ? sw_index_q : rd_index_q;
       op0.index1 = op0.index0;
     end else begin
       op0.index0 = admit_hash[FRONT_IDX_W-1:0];
@@ -275,23 +340,31 @@ module front_table
   end
 
   // table block RAMs, F1 index in, F4 data out
-  logic [1:0][WORD_W-1:0]      word_read;
-  // only the parent index is taken from the early outputs
+  // The key word is held as three 72-bit groups of the key, one group of the
+  // key's top bits, the valid bit and the action, and the parent index alone
+  // in an early group. The spare bits are not stored.
+  localparam int KEY_GROUPS = 3;
+  localparam int TOP_LSB    = KEY_GROUPS * GROUP_W;
+  localparam int TOP_W      = VALID_BIT + 1 - TOP_LSB + ACTION_W;
+
+  logic [1:0][WORD_W-1:0]         word_read;
+  logic [1:0][MF_W-1:0]           parent_early;
+  // the early outputs of the other groups are not used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0][WORD_W-1:0]      word_early;
-  logic [1:0][COUNT_W-1:0]     count_early;
+  logic [1:0][WORD_W-1:0]         word_early;
+  logic [1:0][COUNT_W-1:0]        count_early;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0][COUNT_W-1:0]     count_read;
-  logic [1:0]                  word_we_next, count_we_next;
-  logic [1:0][FRONT_IDX_W-1:0] read_index, write_index_next;
-  logic [WORD_W-1:0]           word_write;
-  logic [COUNT_W-1:0]          count_write;
+  logic [1:0][COUNT_W-1:0]        count_read;
+  logic [1:0]                     word_we_next, count_we_next;
+  logic [1:0][FRONT_IDX_W-1:0]    read_index, write_index_next;
+  logic [ACTION_LSB+ACTION_W-1:0] word_write;
+  logic [COUNT_W-1:0]             count_write;
 
   assign read_index[0] = op1.index0;
   assign read_index[1] = op1.index1;
 
   for (genvar w = 0; w < 2; w++) begin : way
-    for (genvar g = 0; g < GROUPS; g++) begin : word_group
+    for (genvar g = 0; g < KEY_GROUPS; g++) begin : word_group
       front_table_ram #(.WIDTH(GROUP_W)) ram (
         .clk          (clk),
         .read_index   (read_index[w]),
@@ -302,6 +375,30 @@ module front_table
         .write_data   (word_write[g*GROUP_W +: GROUP_W])
       );
     end
+
+    front_table_ram #(.WIDTH(TOP_W)) top_ram (
+      .clk          (clk),
+      .read_index   (read_index[w]),
+      .read_early   ({word_early[w][ACTION_LSB +: ACTION_W], word_early[w][VALID_BIT:TOP_LSB]}),
+      .read_data    ({word_read[w][ACTION_LSB +: ACTION_W], word_read[w][VALID_BIT:TOP_LSB]}),
+      .write_enable (word_we_next[w]),
+      .write_index  (write_index_next[w]),
+      .write_data   ({word_write[ACTION_LSB +: ACTION_W], word_write[VALID_BIT:TOP_LSB]})
+    );
+
+    front_table_ram #(.WIDTH(MF_W), .EARLY(1'b1)) parent_ram (
+      .clk          (clk),
+      .read_index   (read_index[w]),
+      .read_early   (parent_early[w]),
+      .read_data    (word_read[w][MF_LSB +: MF_W]),
+      .write_enable (word_we_next[w]),
+      .write_index  (write_index_next[w]),
+      .write_data   (word_write[MF_LSB +: MF_W])
+    );
+
+    assign word_early[w][MF_LSB +: MF_W]                  = '0;
+    assign word_early[w][WORD_W-1:ACTION_LSB+ACTION_W]    = '0;
+    assign word_read[w][WORD_W-1:ACTION_LSB+ACTION_W]     = '0;
 
     front_table_ram #(.WIDTH(COUNT_W)) count_ram (
       .clk          (clk),
@@ -315,48 +412,29 @@ module front_table
   end
 
   // megaflow valid bitmap copies
-  logic            mfv_we_q, mfv_value_q;
-  logic [MF_W-1:0] mfv_index_q;
-  logic [MF_W-1:0] parent_index0;
-  logic [1:0]      parent_valid;
+  // The parent index leaves its early group in F2 and is registered beside
+  // the bitmap for the read in F3, so the route across the device has a
+  // cycle of its own. Copy 0 reads the install's own parent one cycle
+  // earlier, in F2, when no other operation can be in F3. A bit cleared by
+  // the install manager is seen up to three cycles late; the removal fence
+  // and the purge sweep that follows it cover that window.
+  logic [1:0][MF_W-1:0] parent_index;
+  logic [1:0]           parent_valid;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      mfv_we_q <= 1'b0;
-    else
-      mfv_we_q <= mfv_we;
+  assign parent_index[0] = v2 ? parent_early[0] : op1.mf;
+  assign parent_index[1] = parent_early[1];
+
+  for (genvar w = 0; w < 2; w++) begin : bitmap
+    front_table_bitmap copy (
+      .clk          (clk),
+      .rst          (rst),
+      .write_enable (mfv_we),
+      .write_index  (mfv_index),
+      .write_value  (mfv_value),
+      .read_index   (parent_index[w]),
+      .read_value   (parent_valid[w])
+    );
   end
-
-  always_ff @(posedge clk) begin
-    mfv_index_q <= mfv_index;
-    mfv_value_q <= mfv_value;
-  end
-
-  // The parent index goes from the table block RAM output straight to the
-  // bitmap address in F3, so the valid bits are registered at the end of F4.
-  // Copy 0 reads the install's own parent one cycle earlier, in F2, when no
-  // other operation can be in F3. A bit cleared by the install manager is
-  // seen up to three cycles late; the removal fence and the purge sweep that
-  // follows it cover that window.
-  assign parent_index0 = v3 ? word_early[0][MF_LSB +: MF_W] : op2.mf;
-
-  front_table_bitmap bitmap0 (
-    .clk          (clk),
-    .write_enable (mfv_we_q),
-    .write_index  (mfv_index_q),
-    .write_value  (mfv_value_q),
-    .read_index   (parent_index0),
-    .read_value   (parent_valid[0])
-  );
-
-  front_table_bitmap bitmap1 (
-    .clk          (clk),
-    .write_enable (mfv_we_q),
-    .write_index  (mfv_index_q),
-    .write_value  (mfv_value_q),
-    .read_index   (word_early[1][MF_LSB +: MF_W]),
-    .read_value   (parent_valid[1])
-  );
 
   logic own_valid4;
 
@@ -511,7 +589,10 @@ module front_table
     assign write_index_next[w] = clearing ? clear_index : (w ? op5.index1 : op5.index0);
   end
 
-  logic                  f6_record, f6_drop, f6_placed, f6_evict, f6_entry_valid;
+  assign lookup_half5 = lookup5 & hit & t_half;
+
+  logic                  lookup6, install6, sweep6, read6;
+  logic                  f6_record, f6_drop, f6_entry_valid, lookup_half6;
   logic [1:0]            f6_count_sel;
   logic [2:0]            f6_reason;
   logic [KEY_W-1:0]      f6_key;
@@ -520,17 +601,59 @@ module front_table
   logic [COUNT_W-2:0]    f6_count;
   logic [PKT_CNT_W-1:0]  f6_packets;
   logic [BYTE_CNT_W-1:0] f6_bytes;
+  logic [COUNT_W-1:0]    f6_count_write;
+  logic                  record5;
+
+  assign record5 = install5 ? (drop | replace | evict | (update & t_half)) : (stale | idle);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lookup6    <= 1'b0;
+      install6   <= 1'b0;
+      sweep6     <= 1'b0;
+      read6      <= 1'b0;
+      fres_valid <= 1'b0;
+      used_valid <= 1'b0;
+      rec_return <= 1'b0;
+      stat       <= '0;
+    end else begin
+      lookup6    <= lookup5;
+      install6   <= install5;
+      sweep6     <= sweep5;
+      read6      <= v5 & (op5.kind == OP_READ);
+      fres_valid <= lookup5;
+      used_valid <= lookup5 & hit;
+      rec_return <= (install5 | sweep5) & ~record5;
+      stat       <= {install5 & evict, install5 & (place | replace), lookup5 & ~hit, lookup5 & hit};
+    end
+  end
+
+  // counter word as written, but for the restart of a lookup's half-range
+  // export, which depends on the credit in F6
+  logic [COUNT_W-1:0] count_write5;
+
+  always_comb begin
+    if (clearing)
+      count_write5 = '0;
+    else if (install5 & (place | replace))
+      count_write5 = {1'b1, BYTE_CNT_W'(op5.len), PKT_CNT_W'(1)};
+    else if (sweep5)
+      count_write5 = {1'b0, t_count[COUNT_W-2:0]};
+    else if (install5 & update & t_half)
+      count_write5 = {1'b1, {(COUNT_W-1){1'b0}}};
+    else
+      count_write5 = {1'b1, t_bytes, t_packets};
+  end
 
   always_ff @(posedge clk) begin
     f6_write       <= write_word | write_count;
     f6_way         <= f5_way;
     f6_final_valid <= ~clearing & (~write_word | install5);
-    f6_hit         <= hit;
-    f6_half        <= ((lookup5 & hit) | (install5 & update)) & t_half;
     f6_drop        <= drop;
-    f6_placed      <= place | replace;
-    f6_evict       <= evict;
-    f6_record      <= install5 ? (drop | replace | evict | (update & t_half)) : (stale | idle);
+    f6_record      <= record5;
+    lookup_half6   <= lookup_half5;
+    f6_count_write <= count_write5;
+    fres_kind      <= result_kind_t'(hit ? RES_FORWARD : RES_PENDING);
 
     if (install5)
       f6_reason <= drop ? EXP_DROPPED : replace ? EXP_REPLACED : evict ? EXP_EVICT : EXP_HALF_RANGE;
@@ -558,39 +681,22 @@ module front_table
   end
 
   // F6 write and emit
-  logic take_half, restart;
+  logic take_half;
 
-  assign lookup6  = v6 & (op6.kind == OP_LOOKUP);
-  assign install6 = v6 & (op6.kind == OP_INSTALL);
-  assign sweep6   = v6 & (op6.kind == OP_SWEEP);
-  assign read6    = v6 & (op6.kind == OP_READ);
+  assign take_half = lookup_half6 & rec_avail;
 
-  // an install pays for its own export from the credit it carries
-  assign take_half = lookup6 & f6_half & rec_avail;
-  assign restart   = f6_half & (install6 | rec_avail);
-
-  always_comb begin
-    case (f6_count_sel)
-      COUNT_SUMS: count_write = restart ? {1'b1, {(COUNT_W-1){1'b0}}} : {1'b1, f6_bytes, f6_packets};
-      COUNT_NEW:  count_write = {1'b1, BYTE_CNT_W'(op6.len), PKT_CNT_W'(1)};
-      COUNT_AGED: count_write = {1'b0, f6_count};
-      default:    count_write = '0;
-    endcase
-  end
+  assign count_write = {f6_count_write[COUNT_W-1], f6_count_write[COUNT_W-2:0] & {(COUNT_W-1){~take_half}}};
 
   // An invalidated slot is written with the operation's own fields, which
   // are meaningless for a sweep. Only the valid bit of such a slot is read.
-  assign word_write = {{SPARE_W{1'b0}}, op6.action, op6.mf, f6_final_valid, op6.key};
+  assign word_write = {op6.action, op6.mf, f6_final_valid, op6.key};
 
-  assign fres_valid  = lookup6;
   assign fres_port   = op6.port;
   assign fres_tag    = op6.tag;
-  assign fres_kind   = result_kind_t'(f6_hit ? RES_FORWARD : RES_PENDING);
   assign fres_action = f6_action;
   assign fres_hash   = op6.index0;
 
-  assign used_valid = lookup6 & f6_hit;
-  assign used_mf    = f6_mf;
+  assign used_mf = f6_mf;
 
   assign rdres_valid       = read6;
   assign rdres_way         = op6.way;
@@ -602,10 +708,7 @@ module front_table
   assign rdres_packets     = f6_count[PKT_CNT_W-1:0];
   assign rdres_bytes       = f6_count[PKT_CNT_W +: BYTE_CNT_W];
 
-  assign rec_take   = take_sweep | take_half;
-  assign rec_return = (install6 | sweep6) & ~f6_record;
-
-  assign stat = {install6 & f6_evict, install6 & f6_placed, lookup6 & ~f6_hit, lookup6 & f6_hit};
+  assign rec_take = rec_avail & (credit_want | lookup_half6);
 
   // expiry records, one cycle after F6
   always_ff @(posedge clk or posedge rst) begin
@@ -628,34 +731,48 @@ module front_table
   end
 
   // miss queue, space reserved at admission
-  logic [MISS_W-1:0]             miss_mem [0:MISS_DEPTH-1];
-  logic [$clog2(MISS_DEPTH)-1:0] miss_wr_ptr, miss_rd_ptr;
-  logic [$clog2(MISS_DEPTH):0]   miss_count;
-  logic                          miss_push, miss_pop;
+  // The head is a register of its own, so the queue's outputs are flops.
+  // Reservations and pops are counted apart, and the pops through an enable
+  // alone, to keep miss_ready one LUT from its flops.
+  localparam int MISS_PTR_W = $clog2(MISS_DEPTH) + 1;
 
-  assign miss_push  = lookup6 & ~f6_hit;
-  assign miss_pop   = miss_valid & miss_ready;
-  assign miss_valid = miss_count != '0;
-  assign {miss_key, miss_len, miss_port, miss_tag} = miss_mem[miss_rd_ptr];
+  logic [MISS_W-1:0]     miss_mem [0:MISS_DEPTH-1];
+  logic [MISS_PTR_W-1:0] miss_wr_ptr, miss_rd_ptr;
+  logic [MISS_PTR_W-1:0] miss_reserved, miss_popped;
+  logic                  miss_push, miss_pop, miss_load;
+  (* keep *) logic       miss_stored;
+  logic [MISS_PTR_W-1:0] miss_waiting;
+
+  assign miss_push    = lookup6 & (fres_kind == RES_PENDING);
+  assign miss_pop     = miss_valid & miss_ready;
+  assign miss_stored  = miss_wr_ptr != miss_rd_ptr;
+  assign miss_load    = miss_stored & (~miss_valid | miss_ready);
+  assign miss_waiting = miss_reserved - miss_popped;
+  assign miss_room    = miss_waiting < MISS_PTR_W'(MISS_DEPTH);
 
   always_ff @(posedge clk) begin
     if (miss_push)
-      miss_mem[miss_wr_ptr] <= {op6.key, op6.len, op6.port, op6.tag};
+      miss_mem[miss_wr_ptr[MISS_PTR_W-2:0]] <= {op6.key, op6.len, op6.port, op6.tag};
+    if (miss_load)
+      {miss_key, miss_len, miss_port, miss_tag} <= miss_mem[miss_rd_ptr[MISS_PTR_W-2:0]];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      miss_valid    <= 1'b0;
       miss_wr_ptr   <= '0;
       miss_rd_ptr   <= '0;
-      miss_count    <= '0;
       miss_reserved <= '0;
+      miss_popped   <= '0;
     end else begin
+      miss_valid <= miss_load | (miss_valid & ~miss_ready);
       if (miss_push)
         miss_wr_ptr <= miss_wr_ptr + 1'b1;
-      if (miss_pop)
+      if (miss_load)
         miss_rd_ptr <= miss_rd_ptr + 1'b1;
-      miss_count    <= miss_count + {4'd0, miss_push} - {4'd0, miss_pop};
-      miss_reserved <= miss_reserved + {4'd0, take_lookup} - {4'd0, lookup6 & f6_hit} - {4'd0, miss_pop};
+      if (miss_pop)
+        miss_popped <= miss_popped + 1'b1;
+      miss_reserved <= miss_reserved + MISS_PTR_W'(take_lookup) - MISS_PTR_W'(lookup6 & (fres_kind == RES_FORWARD));
     end
   end
 
@@ -674,25 +791,32 @@ module front_table
   assign clear_busy = clearing;
 
   // fence
-  logic install_ahead, fence_wait;
+  // A request waits for the installs ahead of it when it is seen: one in the
+  // input slot and those in F1 to F5. They are marked and followed down the
+  // pipeline, so installs that arrive later never hold the fence. The request
+  // is registered first, so an install handed over in its cycle is already in
+  // the slot. An install in F6 leaves at this edge, so it needs no further
+  // wait. A request that arrives while one is waiting shares its
+  // acknowledgement.
+  logic       fence_seen, fence_wait;
+  logic [5:0] install_at, marked, marked_now;
 
-  assign install_ahead = take_install
-                       | (v1 & (op1.kind == OP_INSTALL)) | (v2 & (op2.kind == OP_INSTALL))
-                       | (v3 & (op3.kind == OP_INSTALL)) | (v4 & (op4.kind == OP_INSTALL))
-                       | install5;
+  assign install_at = {v5 & (op5.kind == OP_INSTALL), v4 & (op4.kind == OP_INSTALL),
+                       v3 & (op3.kind == OP_INSTALL), v2 & (op2.kind == OP_INSTALL),
+                       v1 & (op1.kind == OP_INSTALL), inst_full};
+  assign marked_now = marked | (fence_seen ? install_at : 6'd0);
 
-  // An install in F6 leaves at this edge, so it needs no further wait. A
-  // request that arrives while one is waiting shares its acknowledgement.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      fence_seen <= 1'b0;
       fence_wait <= 1'b0;
       fence_ack  <= 1'b0;
+      marked     <= '0;
     end else begin
-      fence_ack <= 1'b0;
-      if (fence_req | fence_wait) begin
-        fence_wait <= install_ahead;
-        fence_ack  <= ~install_ahead;
-      end
+      fence_seen <= fence_req;
+      fence_wait <= (fence_seen | fence_wait) & (marked_now != 6'd0);
+      fence_ack  <= (fence_seen | fence_wait) & (marked_now == 6'd0);
+      marked     <= {marked_now[4:1], marked_now[0] & take_install, marked_now[0] & ~take_install};
     end
   end
 

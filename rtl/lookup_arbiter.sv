@@ -50,13 +50,62 @@ module lookup_arbiter
   output logic [1:0]                    stat
 );
 
+  // key input registers
+  // Each port loads its key into a register of its own and drops key_ready
+  // for the next cycle, so key_ready is a flop and the key enters through its
+  // enable alone. A port offers at most one key every twelve cycles, so the
+  // lost cycle costs nothing.
+  logic                        open;
+  logic [PORTS-1:0]            held;
+  logic [PORTS-1:0][KEY_W-1:0] held_key;
+  logic [PORTS-1:0][LEN_W-1:0] held_len;
+  logic [PORTS-1:0][TAG_W-1:0] held_tag;
+  // kept as nets so that the key handshake meets the registers in the last
+  // LUT and not ahead of the turn logic
+  (* keep *) logic [PORTS-1:0] leaving;
+  (* keep *) logic [PORTS-1:0] room;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      open <= 1'b0;
+    else
+      open <= core_ready;
+  end
+
+  // A key register is full while its load and unload toggles differ. Written
+  // as toggles, neither flop gets an enable that would put the handshake
+  // behind a second LUT.
+  logic [PORTS-1:0] loaded, unloaded;
+
+  assign held = loaded ^ unloaded;
+
+  for (genvar p = 0; p < PORTS; p++) begin : port
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        loaded[p]    <= 1'b0;
+        unloaded[p]  <= 1'b0;
+        key_ready[p] <= 1'b0;
+      end else begin
+        loaded[p]    <= loaded[p] ^ (key_valid[p] & key_ready[p]);
+        unloaded[p]  <= unloaded[p] ^ leaving[p];
+        key_ready[p] <= room[p] & ~(key_valid[p] & key_ready[p]);
+      end
+    end
+
+    // an empty register follows its port, so the load needs no valid bit
+    always_ff @(posedge clk)
+      if (key_ready[p]) begin
+        held_key[p] <= key[p];
+        held_len[p] <= key_len[p];
+        held_tag[p] <= key_tag[p];
+      end
+  end
+
   // key admission, round robin
-  // The choice of port is registered, so key_ready and the load of the wide
-  // key register come from flops. The ingress units sit beside their MACs
-  // across the device, and a choice made from their valid bits in the same
-  // cycle closed a round trip of 14 ns. The output takes a key only while it
-  // is empty, which still admits one every second cycle against the front
-  // table's one every fourth.
+  // The choice of port is registered, so the load of the wide key register
+  // comes from flops. The output takes a key only while it is empty, which
+  // still admits one every second cycle against the front table's one every
+  // fourth.
   logic [2:0]       turn;
   logic             take;
   logic [2:0]       sel;
@@ -66,15 +115,18 @@ module lookup_arbiter
   logic             pick_valid;
   logic [2:0]       turn_next;
 
-  assign take      = core_ready && sel_valid && !lk_valid;
+  assign take      = open && sel_valid && !lk_valid;
   assign turn_next = !take ? turn : sel == 3'(PORTS - 1) ? 3'd0 : sel + 3'd1;
 
-  // the port taken now still shows its valid bit for this cycle
   always_comb begin
-    offered = key_valid;
+    leaving = '0;
     if (take)
-      offered[sel] = 1'b0;
+      leaving[sel] = 1'b1;
   end
+
+  // the port taken now still shows its held bit for this cycle
+  assign offered = held & ~leaving;
+  assign room    = {PORTS{open}} & (~held | leaving);
 
   always_comb begin
     pick_valid = 1'b0;
@@ -89,12 +141,6 @@ module lookup_arbiter
         pick       = 3'(p);
       end
     end
-  end
-
-  always_comb begin
-    key_ready = '0;
-    if (take)
-      key_ready[sel] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -121,9 +167,9 @@ module lookup_arbiter
 
   always_ff @(posedge clk)
     if (take) begin
-      lk_key <= key[sel];
-      lk_len <= key_len[sel];
-      lk_tag <= key_tag[sel];
+      lk_key <= held_key[sel];
+      lk_len <= held_len[sel];
+      lk_tag <= held_tag[sel];
     end
 
   // results registered on arrival
@@ -168,19 +214,24 @@ module lookup_arbiter
   end
 
   // bucket settings, a cycle behind the registers that drive them
+  // the rate is checked for zero in nibbles, one LUT each
   logic [15:0] punt_rate;
   logic [15:0] punt_burst;
+  logic [3:0]  rate_nibble;
   logic        limited;
+
+  assign limited = |rate_nibble;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      punt_rate  <= '0;
-      punt_burst <= '0;
-      limited    <= 1'b0;
+      punt_rate   <= '0;
+      punt_burst  <= '0;
+      rate_nibble <= '0;
     end else begin
       punt_rate  <= cfg_punt_rate;
       punt_burst <= cfg_punt_burst;
-      limited    <= cfg_punt_rate != 16'd0;
+      for (int n = 0; n < 4; n++)
+        rate_nibble[n] <= cfg_punt_rate[4*n +: 4] != 4'd0;
     end
   end
 

@@ -44,6 +44,8 @@ START_WORDS = 7
 # front table
 FRONT_SPACING = 4
 FRONT_STAGES = 7
+LOOKUP_INPUT_REGS = 2
+MISS_HEAD_REGS = 1
 INSTALL_HOLD = 7
 FRONT_SLOTS = 4096
 
@@ -259,6 +261,7 @@ def latency_tables():
         ["RX MAC, FCS check to FIFO write", "rx", 6],
         ["RX FIFO crossing", "core", 4],
         ["Ingress, last word to key", "core", 2],
+        ["Key registers of the arbiter and the front table", "core", LOOKUP_INPUT_REGS],
         ["Lookup admission wait, worst", "core", admission],
         ["Front pipeline F0 to F6", "core", FRONT_STAGES],
         ["Result through the arbiter to ingress", "core", 2],
@@ -345,7 +348,8 @@ def queue_tables(worst_miss):
 
     # ingress buffer
     stored_max = data_words(MAX_FRAME)
-    lookup_wait = ns(MISSES_IN_FLIGHT * INSTALL_HOLD + (PORTS - 1) * FRONT_SPACING + FRONT_STAGES + 4, F_CORE)
+    lookup_wait = ns(MISSES_IN_FLIGHT * INSTALL_HOLD + (PORTS - 1) * FRONT_SPACING + FRONT_STAGES + 4
+                     + LOOKUP_INPUT_REGS + MISS_HEAD_REGS, F_CORE)
     first_cell = ns(first_cell_wait() + CELL_WORDS, F_CORE)
     start_limit = INGRESS_WORDS - START_ROOM - 1
     allowed = (start_limit - stored_max) * ns(1, LINE_BPS / 64) - lookup_wait - first_cell

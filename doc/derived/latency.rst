@@ -1,18 +1,19 @@
-==============================================  ========  ======  ====
-Step                                            Clock     Cycles  ns  
-==============================================  ========  ======  ====
-RX MAC, FCS check to FIFO write                 RX clock  6       48  
-RX FIFO crossing                                clk_core  4       44  
-Ingress, last word to key                       clk_core  2       22  
-Lookup admission wait, worst                    clk_core  72      800 
-Front pipeline F0 to F6                         clk_core  7       78  
-Result through the arbiter to ingress           clk_core  2       22  
-Arbiter result port register                    clk_core  1       11  
-Per-sink queue head to fabric request           clk_core  2       22  
-Fabric wait for the first cell to an idle sink  clk_core  48      533 
-First cell and read latency                     clk_core  11      122 
-Egress start and TX FIFO write                  clk_core  4       44  
-TX FIFO crossing                                clk_tx    4       32  
-TX MAC to the first preamble nibble             clk_tx    3       24  
-Total                                                             1804
-==============================================  ========  ======  ====
+================================================  ========  ======  ====
+Step                                              Clock     Cycles  ns  
+================================================  ========  ======  ====
+RX MAC, FCS check to FIFO write                   RX clock  6       48  
+RX FIFO crossing                                  clk_core  4       44  
+Ingress, last word to key                         clk_core  2       22  
+Key registers of the arbiter and the front table  clk_core  2       22  
+Lookup admission wait, worst                      clk_core  72      800 
+Front pipeline F0 to F6                           clk_core  7       78  
+Result through the arbiter to ingress             clk_core  2       22  
+Arbiter result port register                      clk_core  1       11  
+Per-sink queue head to fabric request             clk_core  2       22  
+Fabric wait for the first cell to an idle sink    clk_core  48      533 
+First cell and read latency                       clk_core  11      122 
+Egress start and TX FIFO write                    clk_core  4       44  
+TX FIFO crossing                                  clk_tx    4       32  
+TX MAC to the first preamble nibble               clk_tx    3       24  
+Total                                                               1826
+================================================  ========  ======  ====

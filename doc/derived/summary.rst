@@ -15,7 +15,7 @@ Probe round trip with one read, unloaded                                  298 ns
 Miss capacity with 8 misses in flight                                     9.02 M/s                     1.25 M/s        met          
 Misses in flight needed at the bar                                        1.0                          8               info         
 Worst miss latency at the bar                                             6.73 us                                      info         
-Latency, last byte in to first byte out                                   1804 ns                      2000 ns         met          
+Latency, last byte in to first byte out                                   1826 ns                      2000 ns         met          
 Wait behind one 1522-byte frame to a busy sink, without per-sink queues   12.2 us                                      info         
 Start cover of one cell                                                   512 ns                                       info         
 Hungry request at the grant stage, against a second turn of another sink  cycle 10                     cycle 12        met          
@@ -25,7 +25,7 @@ Hungry supply with five sinks hungry                                      16.36 
 Minimum frames to one sink, four other sinks hungry                       500 ns a frame               672 ns          met          
 Minimum frames to one sink, every other sink hungry                       600 ns a frame               672 ns          met          
 Frame lengths that fall behind four hungry sinks                          69-85, 133-138 bytes         none            not met, open
-Megaflow latency the ingress buffer covers                                6.8 us                       6.7 us          met          
+Megaflow latency the ingress buffer covers                                6.7 us                       6.7 us          met          
 Minimum frames in the ingress buffer                                      32                           32 in the ring  info         
 Excess of a fast partner                                                  25 KB/s                                      info         
 Megaflows held at the first refusal                                       64231                        65536           info         

@@ -1,7 +1,8 @@
 module front_table_ram
   import flatey_pkg::*;
 #(
-  parameter int WIDTH = 72
+  parameter int WIDTH = 72,
+  parameter bit EARLY = 1'b0
 ) (
   input  logic                   clk,
 
@@ -14,7 +15,6 @@ module front_table_ram
   input  logic [WIDTH-1:0]       write_data
 );
 
-  logic [FRONT_IDX_W-1:0] read_address;
   logic [FRONT_IDX_W-1:0] write_address;
   logic                   write_strobe;
 
@@ -22,11 +22,10 @@ module front_table_ram
   // block RAM. The table covers that case with its write history.
   (* no_rw_check *) logic [WIDTH-1:0] mem [0:FRONT_SLOTS-1];
 
-  // Each group of eight block RAMs has its own address and enable registers.
+  // Each group of block RAMs has its own address and enable registers.
   // The keep stops synthesis from merging the copies back into one.
   (* keep *)
   always_ff @(posedge clk) begin
-    read_address  <= read_index;
     write_address <= write_index;
     write_strobe  <= write_enable;
   end
@@ -36,9 +35,27 @@ module front_table_ram
       mem[write_address] <= write_data;
   end
 
-  always_ff @(posedge clk) begin
-    read_early <= mem[read_address];
-    read_data  <= read_early;
+  // An early group reads straight from the index, a cycle ahead of the
+  // others, and holds its data a cycle longer to stay in step at read_data.
+  if (EARLY) begin : early
+    logic [WIDTH-1:0] held;
+
+    always_ff @(posedge clk) begin
+      read_early <= mem[read_index];
+      held       <= read_early;
+      read_data  <= held;
+    end
+  end else begin : late
+    logic [FRONT_IDX_W-1:0] read_address;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      read_address <= read_index;
+
+    always_ff @(posedge clk) begin
+      read_early <= mem[read_address];
+      read_data  <= read_early;
+    end
   end
 
 endmodule

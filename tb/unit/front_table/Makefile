@@ -3,7 +3,8 @@ RTL    ?= $(ROOT)/rtl
 BUILD  ?= $(ROOT)/build/front_table
 SEED   ?= 1
 SOURCES = $(RTL)/flatey_pkg.sv $(RTL)/front_table/front_table_ram.sv \
-          $(RTL)/front_table/front_table_bitmap.sv $(RTL)/front_table.sv
+          $(RTL)/front_table/front_table_bitmap.sv $(RTL)/front_table/front_table_slot.sv \
+          $(RTL)/front_table.sv
 
 .PHONY: test lint
 

@@ -113,6 +113,8 @@ module front_table_tb;
   bit churn        = 1'b0;
 
   bit lk_fired, inst_fired, sw_fired, rd_fired;
+  // admissions, one cycle or more after the handshake into the input slot
+  bit lk_admit, inst_admit, sw_admit, rd_admit;
 
   // model state
   bit                   m_valid   [2][SLOTS];
@@ -159,6 +161,7 @@ module front_table_tb;
   } record_t;
 
   record_t record_queue[$];
+  op_t     slot_queue[4][$];
   lookup_t miss_queue[$];
   record_t seen_records[$];
 
@@ -172,6 +175,8 @@ module front_table_tb;
   int reason_count [0:7];
   int fence_due = -1;
   int fence_acks = 0;
+  bit fence_behind_slot = 0;
+  int sweep_credits = 0;
   int last_install = -100;
   int tag_next = 0;
 
@@ -462,6 +467,10 @@ module front_table_tb;
     inst_fired = inst_valid && inst_ready;
     sw_fired   = sw_valid && sw_ready;
     rd_fired   = rd_valid && rd_ready;
+    lk_admit   = dut.take_lookup;
+    inst_admit = dut.take_install;
+    sw_admit   = dut.take_sweep;
+    rd_admit   = dut.take_read;
 
     if (rst) begin
       if (lk_ready || inst_ready || sw_ready || rd_ready || fres_valid || exp_valid || miss_valid)
@@ -470,13 +479,44 @@ module front_table_tb;
       op_t op;
       int  n;
 
+      // handshakes into the input slots
+      if (lk_fired) begin
+        op.kind = OP_LOOKUP; op.cycle = cycle;
+        op.key = lk_key; op.len = lk_len; op.port = lk_port; op.tag = lk_tag;
+        op.mf = 0; op.action = 0; op.way = 0; op.index = 0; op.age = 0;
+        slot_queue[OP_LOOKUP].push_back(op);
+      end
+      if (inst_fired) begin
+        op.kind = OP_INSTALL; op.cycle = cycle;
+        op.key = inst_key; op.len = inst_len; op.port = 0; op.tag = 0;
+        op.mf = inst_mf; op.action = inst_action; op.way = 0; op.index = 0; op.age = 0;
+        slot_queue[OP_INSTALL].push_back(op);
+      end
+      if (sw_fired) begin
+        op.kind = OP_SWEEP; op.cycle = cycle;
+        op.key = 0; op.len = 0; op.port = 0; op.tag = 0; op.mf = 0; op.action = 0;
+        op.way = sw_way; op.index = sw_index; op.age = sw_age;
+        slot_queue[OP_SWEEP].push_back(op);
+      end
+      if (rd_fired) begin
+        op.kind = OP_READ; op.cycle = cycle;
+        op.key = 0; op.len = 0; op.port = 0; op.tag = 0; op.mf = 0; op.action = 0;
+        op.way = rd_way; op.index = rd_index; op.age = 0;
+        slot_queue[OP_READ].push_back(op);
+      end
+      for (int k = 0; k < 4; k++)
+        if (slot_queue[k].size() > 1)
+          fail("input slot took a second request");
+
       // admissions
-      n = int'(lk_fired) + int'(inst_fired) + int'(sw_fired) + int'(rd_fired);
+      n = int'(lk_admit) + int'(inst_admit) + int'(sw_admit) + int'(rd_admit);
       if (n > 1)
         fail("two operations admitted in one cycle");
       if ((lk_ready || inst_ready || sw_ready || rd_ready) && clear_busy)
         fail("ready during the clear pass");
       if (n == 1) begin
+        int k;
+        k = lk_admit ? OP_LOOKUP : inst_admit ? OP_INSTALL : sw_admit ? OP_SWEEP : OP_READ;
         if (cycle - last_admit < 4)
           fail("admission spacing below four cycles");
         if (cycle - last_install < 7)
@@ -484,21 +524,20 @@ module front_table_tb;
         if (cycle - last_admit < 8)
           spacing_hist[cycle - last_admit]++;
         last_admit = cycle;
+        if (slot_queue[k].size() == 0) begin
+          fail("admission from an empty slot");
+          op.kind = 2'(k);
+        end else
+          op = slot_queue[k].pop_front();
+        if (op.cycle >= cycle)
+          fail("admission in the cycle of its handshake");
         op.cycle = cycle;
-        op.key = lk_key; op.len = lk_len; op.port = lk_port; op.tag = lk_tag;
-        op.mf = inst_mf; op.action = inst_action; op.way = 0; op.index = 0; op.age = 0;
-        if (lk_fired) begin
-          op.kind = OP_LOOKUP;
-        end else if (inst_fired) begin
-          op.kind = OP_INSTALL;
-          op.key = inst_key; op.len = inst_len;
+        if (inst_admit) begin
           last_install = cycle;
-        end else if (sw_fired) begin
-          op.kind = OP_SWEEP;
-          op.way = sw_way; op.index = sw_index; op.age = sw_age;
-        end else begin
-          op.kind = OP_READ;
-          op.way = rd_way; op.index = rd_index;
+          if (fence_behind_slot) begin
+            fence_behind_slot = 0;
+            fence_due = cycle + 7;
+          end
         end
         if (pending.size() > 0) begin
           op_t prev;
@@ -526,10 +565,12 @@ module front_table_tb;
 
       if (rec_take && !rec_avail)
         fail("credit taken without rec_avail");
-      if (sw_fired && !rec_take)
-        fail("sweep admitted without taking a credit");
-      if (sw_fired)
-        takes++;
+      if (sw_admit) begin
+        if (sweep_credits == 0)
+          fail("sweep admitted without a credit");
+        else
+          sweep_credits--;
+      end
 
       if (mfv_we) begin
         mfv_write_t mw;
@@ -574,11 +615,18 @@ module front_table_tb;
       end
       if (rec_return != e_return)
         fail($sformatf("rec_return %0d expected %0d", rec_return, e_return));
-      if ((rec_take && !sw_fired) != e_take)
+      if (e_take && !rec_take)
         fail("half range credit take");
+      if (rec_take && !e_take) begin
+        sweep_credits++;
+        if (sweep_credits > 1)
+          fail("second sweep credit held");
+        if (slot_queue[OP_SWEEP].size() == 0)
+          fail("sweep credit taken with no sweep waiting");
+      end
+      takes += int'(rec_take);
       if (stat != e_stat)
         fail($sformatf("stat %b expected %b", stat, e_stat));
-      takes += int'(e_take);
       returns += int'(rec_return);
       count_evicts += int'(stat[3]);
       count_placed += int'(stat[2]);
@@ -621,17 +669,23 @@ module front_table_tb;
       end
 
       // fence
+      // The table registers the request first, so the ack comes two cycles
+      // after it at the earliest, and an install still in its slot holds it
+      // until seven cycles after its admission.
       if (fence_req) begin
-        if (fence_due >= 0)
+        if (fence_due >= 0 || fence_behind_slot)
           fail("fence request while one is open");
-        fence_due = (last_install + 7 > cycle + 1) ? last_install + 7 : cycle + 1;
+        fence_due = (last_install + 7 > cycle + 2) ? last_install + 7 : cycle + 2;
+        if (slot_queue[OP_INSTALL].size() > 0)
+          fence_behind_slot = 1;
       end
       if (fence_ack) begin
         fence_acks++;
-        if (cycle != fence_due)
+        if (fence_behind_slot || cycle != fence_due)
           fail($sformatf("fence ack at %0d expected %0d", cycle, fence_due));
         fence_due = -1;
-      end else if (fence_due >= 0 && cycle > fence_due) begin
+        fence_behind_slot = 0;
+      end else if (!fence_behind_slot && fence_due >= 0 && cycle > fence_due) begin
         fail("fence ack missing");
         fence_due = -1;
       end
@@ -654,7 +708,9 @@ module front_table_tb;
         $fatal(1, "FAIL: pipeline does not drain, %0d errors", errors + 1);
       if (lookup_queue.size() == 0 && install_queue.size() == 0 && sweep_queue.size() == 0 &&
           read_queue.size() == 0 && !lk_valid && !inst_valid && !sw_valid && !rd_valid &&
-          pending.size() == 0 && record_queue.size() == 0 && miss_queue.size() == 0 && fence_due < 0)
+          pending.size() == 0 && record_queue.size() == 0 && miss_queue.size() == 0 && fence_due < 0 &&
+          !fence_behind_slot && slot_queue[0].size() == 0 && slot_queue[1].size() == 0 &&
+          slot_queue[2].size() == 0 && slot_queue[3].size() == 0)
         quiet++;
       else
         quiet = 0;
@@ -739,6 +795,10 @@ module front_table_tb;
     lookup_queue.delete(); install_queue.delete(); sweep_queue.delete(); read_queue.delete();
     lk_valid = 0; inst_valid = 0; sw_valid = 0; rd_valid = 0;
     pending.delete(); record_queue.delete(); miss_queue.delete();
+    for (int k = 0; k < 4; k++)
+      slot_queue[k].delete();
+    fence_behind_slot = 0;
+    sweep_credits = 0;
     for (int w = 0; w < 2; w++)
       for (int i = 0; i < SLOTS; i++)
         m_valid[w][i] = 1'b0;
@@ -822,9 +882,11 @@ module front_table_tb;
     // counter update followed four cycles later by an ageing sweep
     sweep(0, 40, 1'b1);
     drain();
+    // the sweep is offered with the lookup, so that its credit is held by
+    // the time the lookup's spacing ends
     lookup(key_a, 64);
-    wait_admit(at0);
     sweep(0, 40, 1'b1);
+    wait_admit(at0);
     wait_admit(at1);
     if (at1 - at0 != 4)
       fail("sweep not four cycles behind the lookup");

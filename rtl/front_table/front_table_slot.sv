@@ -1,0 +1,42 @@
+module front_table_slot #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             open,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             full,
+  input  logic             take,
+  output logic [WIDTH-1:0] data
+);
+
+  // The slot is full while its load and unload toggles differ. Toggles give
+  // the flops no enable, so the handshake reaches them through one LUT.
+  logic loaded, unloaded;
+  (* keep *) logic room;
+
+  assign full = loaded ^ unloaded;
+  assign room = open & (~full | take);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      loaded   <= 1'b0;
+      unloaded <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      loaded   <= loaded ^ (in_valid & in_ready);
+      unloaded <= unloaded ^ take;
+      in_ready <= room & ~(in_valid & in_ready);
+    end
+  end
+
+  // an empty slot follows its port, so the load needs no valid bit
+  always_ff @(posedge clk)
+    if (in_ready)
+      data <= in_data;
+
+endmodule
