@@ -531,7 +531,7 @@ Megaflow slot and handle
    * - agent request during a walk step or a move chain
      - waits until the step or the chain has ended
    * - valid bit written and read in one cycle
-     - the read returns the value before the write, and the front table's copy sees a cleared bit up to three cycles late
+     - the read returns the value before the write, and the front table's bitmap sees a cleared bit up to four cycles late
    * - used bit set and cleared in one cycle
      - the bit stays set
 

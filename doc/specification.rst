@@ -40,16 +40,16 @@ Unit                           Count  LUT budget  Block RAM budget  Block RAMs u
 =============================  =====  ==========  ================  =====================================================
 RGMII MAC                      5      10,000      10                10 (RX and TX FIFOs)
 Ingress, arbiter and fabric    5      7,000       10                10 (4 KB ingress buffer per port)
-Front table                    1      5,500       80                88 (64 key, 16 counter, two 4-RAM bitmap copies)
+Front table                    1      5,500       80                84 (64 key, 16 counter, 4 bitmap)
 Megaflow engine                1      6,500       8                 32 (fingerprint table)
 Install and ageing manager     1      3,000       4                 15 (bitmaps, removal queue, relocation path and marks)
 SRAM controller                1      1,500       2                 0 (FIFOs in distributed RAM)
 Egress                         5      9,000       30                30 (12 KB output queue per port)
 Host control and supervisor    1      4,000       10                11 (records, receive, transmit, statistics)
-Total                                 46,500      154               196 of the device's 208
+Total                                 46,500      154               192 of the device's 208
 =============================  =====  ==========  ================  =====================================================
 
-The card uses 42 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2. Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
+The card uses 38 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps one copy of the megaflow valid bitmap and reads the parents of both ways through its two ports. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2, with the front table's own figure taken from its out-of-context synthesis after the bitmap copies were merged. Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
 
 Clocks
 ------
@@ -105,7 +105,7 @@ Egress 4 splits its queue into a main queue of 1024 words and a control queue of
 Front table
 -----------
 
-The front table holds 4096 exact entries in two ways of 2048 slots. Way 0 is indexed by ``front_index(key, 0)`` and way 1 by ``front_index(key, 1)``, both taken from one CRC-32 of the key (polynomial 04C11DB7, zero preset, key bit 241 shifted in first, no reflection and no final inversion): way 0 uses CRC bits 10:0 and way 1 bits 26:16. Each slot has a 288-bit key word, written only by operations that change the table, and a 72-bit counter word, read and written on every hit. Their formats are in `Data formats`_. The key word of each way is held in five groups of block RAMs: three 72-bit groups of key bits, one 51-bit group of the top key bits, the valid bit and the action, and a 16-bit group of the parent index. Each group has its own copy of the index register, to keep the fan-out of the index short. The parent group takes the index straight from F1 and reads a cycle ahead of the others, so that its output can be registered beside each bitmap copy before the bitmap read in F3.
+The front table holds 4096 exact entries in two ways of 2048 slots. Way 0 is indexed by ``front_index(key, 0)`` and way 1 by ``front_index(key, 1)``, both taken from one CRC-32 of the key (polynomial 04C11DB7, zero preset, key bit 241 shifted in first, no reflection and no final inversion): way 0 uses CRC bits 10:0 and way 1 bits 26:16. Each slot has a 288-bit key word, written only by operations that change the table, and a 72-bit counter word, read and written on every hit. Their formats are in `Data formats`_. The key word of each way is held in five groups of block RAMs: three 72-bit groups of key bits, one 51-bit group of the top key bits, the valid bit and the action, and a 16-bit group of the parent index. Each group has its own copy of the index register, to keep the fan-out of the index short. The parent group takes the index straight from F1 and reads a cycle ahead of the others, so that its output can be registered beside the bitmap before the bitmap read in F3.
 
 Every read and write of the table passes through one pipeline in ``clk_core``.
 
@@ -128,7 +128,7 @@ A block RAM read in the cycle of a write to the same address returns undefined d
 * Modify bubble. After an install is admitted, the next admission waits until the install has left F6, seven cycles after its own admission. Reads therefore never meet an install's write of the key fields.
 * Write history. Each F6 write of a counter word and of the key word's valid bit is held with its way and slot for three cycles. An operation in F4 whose way and slot match a held write uses the held counter word and valid bit in place of the block RAM data, the newest first. The other key fields can then only collide with an invalidation, and the fields of an invalid entry are never used.
 
-Every operation therefore sees the result of every operation admitted before it. The parent's valid bit is read from the bitmap copy in F3 with the parent index registered beside the copy at the end of F2. A valid bit cleared by the install manager may be seen up to three cycles late, which the fence and purge sweep of the removal protocol cover. Expiry records leave one cycle after F6. The install pulse of ``stat`` counts the installs that write an entry (cases 3 and 4 below).
+Every operation therefore sees the result of every operation admitted before it. The parent's valid bit is read from the bitmap in F3 with the parent index registered beside it at the end of F2, port 0 for way 0 and port 1 for way 1. Port 0 also reads an install's own parent in F2. A bitmap write from the install manager takes a port in a cycle without such reads. Reads hold both ports in at most one cycle of four, so a write waits at most one cycle in a pending register, and a cleared valid bit may be seen up to four cycles late, which the fence and purge sweep of the removal protocol cover. Expiry records leave one cycle after F6. The install pulse of ``stat`` counts the installs that write an entry (cases 3 and 4 below).
 
 Lookup
 ~~~~~~

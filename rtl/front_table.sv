@@ -411,30 +411,30 @@ module front_table
     );
   end
 
-  // megaflow valid bitmap copies
+  // megaflow valid bitmap
   // The parent index leaves its early group in F2 and is registered beside
   // the bitmap for the read in F3, so the route across the device has a
-  // cycle of its own. Copy 0 reads the install's own parent one cycle
-  // earlier, in F2, when no other operation can be in F3. A bit cleared by
-  // the install manager is seen up to three cycles late; the removal fence
-  // and the purge sweep that follows it cover that window.
+  // cycle of its own. Port 0 reads way 0's parent and, one cycle earlier in
+  // F2, an install's own parent, when no other operation can be in F3. Port
+  // 1 reads way 1's parent. A bit cleared by the install manager is seen up
+  // to four cycles late; the removal fence and the purge sweep that follows
+  // it cover that window.
   logic [1:0][MF_W-1:0] parent_index;
   logic [1:0]           parent_valid;
 
   assign parent_index[0] = v2 ? parent_early[0] : op1.mf;
   assign parent_index[1] = parent_early[1];
 
-  for (genvar w = 0; w < 2; w++) begin : bitmap
-    front_table_bitmap copy (
-      .clk          (clk),
-      .rst          (rst),
-      .write_enable (mfv_we),
-      .write_index  (mfv_index),
-      .write_value  (mfv_value),
-      .read_index   (parent_index[w]),
-      .read_value   (parent_valid[w])
-    );
-  end
+  front_table_bitmap bitmap (
+    .clk          (clk),
+    .rst          (rst),
+    .write_enable (mfv_we),
+    .write_index  (mfv_index),
+    .write_value  (mfv_value),
+    .read_index   (parent_index),
+    .read_next    ({v2, v2 | (v1 & (op1.kind == OP_INSTALL))}),
+    .read_value   (parent_valid)
+  );
 
   logic own_valid4;
 

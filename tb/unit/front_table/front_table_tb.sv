@@ -507,6 +507,8 @@ module front_table_tb;
       for (int k = 0; k < 4; k++)
         if (slot_queue[k].size() > 1)
           fail("input slot took a second request");
+      if (dut.bitmap.reading[1] && dut.bitmap.held_valid && dut.bitmap.new_valid)
+        fail("bitmap write lost behind a pending one");
 
       // admissions
       n = int'(lk_admit) + int'(inst_admit) + int'(sw_admit) + int'(rd_admit);
