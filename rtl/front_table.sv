@@ -131,8 +131,9 @@ module front_table
 
   logic miss_room;
 
-  // F5 state used ahead of its own section
+  // state used ahead of its own section
   logic lookup_half5;
+  logic sweep_credit_free;
 
   // input slots
   // Every request is registered in a slot of its own before admission, so
@@ -172,7 +173,7 @@ module front_table
 
   front_table_slot #(.WIDTH(FRONT_IDX_W + 2)) sweep_slot (
     .clk, .rst,
-    .open     (~clearing),
+    .open     (~clearing & sweep_credit_free),
     .in_valid (sw_valid),
     .in_ready (sw_ready),
     .in_data  ({sw_way, sw_index, sw_age}),
@@ -192,25 +193,33 @@ module front_table
     .data     ({rd_way_q, rd_index_q})
   );
 
-  // sweep credit
-  // A waiting sweep takes its record credit ahead of admission and holds it,
-  // so rec_take is rec_avail and a flop. A request is never made in two
-  // cycles running, so a credit taken in one cycle is counted before the
-  // next request, and never in a cycle in which a lookup in F6 may take one
-  // for a half-range export.
-  logic credit_want, credit_got, credit_used, credit;
+  // sweep credits
+  // A sweep is accepted only with a record credit in hand, as before the
+  // input slots, so the install manager never hands over a sweep that may
+  // wait without bound. A credit is taken ahead for a sweep offered while no
+  // credit is free, up to one beside the sweep in the slot, so rec_take is
+  // rec_avail and a flop. A request is never made in two cycles running, so
+  // a credit taken in one cycle is counted before the next request, and never
+  // in a cycle in which a lookup in F6 may take one for a half-range export.
+  logic            credit_want;
+  logic [1:0]      credit_got, credit_used, credits;
+  (* keep *) logic credit_may;
 
-  assign credit = credit_got ^ credit_used;
+  assign credits           = credit_got - credit_used;
+  assign sweep_credit_free = credits > 2'(sw_full);
+  assign credit_may        = ~credit_want & ~lookup_half5 & ~clearing & ~sweep_credit_free;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       credit_want <= 1'b0;
-      credit_got  <= 1'b0;
-      credit_used <= 1'b0;
+      credit_got  <= '0;
+      credit_used <= '0;
     end else begin
-      credit_want <= ~credit_want & ~credit & sw_full & ~lookup_half5 & ~clearing;
-      credit_got  <= credit_got ^ (credit_want & rec_avail);
-      credit_used <= credit_used ^ take_sweep;
+      credit_want <= credit_may & sw_valid;
+      if (credit_want & rec_avail)
+        credit_got <= credit_got + 2'd1;
+      if (take_sweep)
+        credit_used <= credit_used + 2'd1;
     end
   end
 
@@ -227,7 +236,7 @@ module front_table
   assign admit        = take_install | take_lookup | take_sweep | take_read;
 
   assign open_next    = ~admit & (spacing <= 3'd1) & ~clearing;
-  assign sweep_wanted = sw_full & credit;
+  assign sweep_wanted = sw_full;
 
   // The modify bubble is a longer spacing: after an install the next
   // admission comes in the cycle after the install leaves F6.

@@ -619,12 +619,14 @@ module front_table_tb;
         fail($sformatf("rec_return %0d expected %0d", rec_return, e_return));
       if (e_take && !rec_take)
         fail("half range credit take");
+      if (sw_fired && sweep_credits <= slot_queue[OP_SWEEP].size() - 1)
+        fail("sweep accepted without a free credit");
       if (rec_take && !e_take) begin
         sweep_credits++;
-        if (sweep_credits > 1)
-          fail("second sweep credit held");
-        if (slot_queue[OP_SWEEP].size() == 0)
-          fail("sweep credit taken with no sweep waiting");
+        if (sweep_credits > 2)
+          fail("third sweep credit held");
+        if (!sw_valid)
+          fail("sweep credit taken with no sweep offered");
       end
       takes += int'(rec_take);
       if (stat != e_stat)
