@@ -508,7 +508,7 @@ The design review findings are numbered as in *Design review*, those of the revi
 
 Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx`` and ``mf_reset_sram``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one. The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
 
-First-cycle probes observe this. ``tb/probes/first_cycle_probe.sv`` is bound into every ``cdc_fifo`` (each side against the reset of its own clock), the read and write ports of ``sram_ctrl`` (closed while ``sram_up`` is low), the key ports of the lookup arbiter (closed until ``core_ready``) and the agent port of the install manager (closed while ``clear_busy`` is high). After every release each probe reports the first cycle in which its port is ready, whether that is the first cycle after the release, and whether a transfer was taken in it. Every case log lists the probes. A case names the ports that must take a transfer in that cycle with ``first_cycle NAME``, and fails when the named probe saw no release or took nothing.
+First-cycle probes observe this. ``tb/probes/first_cycle_probe.sv`` is bound into every ``cdc_fifo`` (each side against the reset of its own clock), the read and write ports of ``sram_ctrl`` (closed while ``sram_up`` is low), the key ports of the lookup arbiter (closed until ``core_ready``, and ready from the first cycle of ``key_ready``) and the agent port of the install manager (closed while ``clear_busy`` is high). After every release each probe reports the first cycle in which its port is ready, whether that is the first cycle after the release, and whether a transfer was taken in it. Every case log lists the probes. A case names the ports that must take a transfer in that cycle with ``first_cycle NAME``, and fails when the named probe saw no release or took nothing.
 
 =================  ====================================  ==================================================================
 Case               Named port                            Ports not named, and why

@@ -196,9 +196,10 @@ module front_table
   // sweep credits
   // A sweep is accepted only with a record credit in hand, as before the
   // input slots, so the install manager never hands over a sweep that may
-  // wait without bound. A credit is taken ahead for a sweep offered while no
-  // credit is free, up to one beside the sweep in the slot, so rec_take is
-  // rec_avail and a flop. A request is never made in two cycles running, so
+  // wait without bound. While a sweep is offered or waits in its slot, the
+  // table keeps one credit beside it for the next, so that sweeps still
+  // follow each other every fourth cycle. That credit stays held after the
+  // last sweep of a pass. A request is never made in two cycles running, so
   // a credit taken in one cycle is counted before the next request, and never
   // in a cycle in which a lookup in F6 may take one for a half-range export.
   logic            credit_want;
@@ -215,7 +216,7 @@ module front_table
       credit_got  <= '0;
       credit_used <= '0;
     end else begin
-      credit_want <= credit_may & sw_valid;
+      credit_want <= credit_may & (sw_valid | sw_full);
       if (credit_want & rec_avail)
         credit_got <= credit_got + 2'd1;
       if (take_sweep)

@@ -38,8 +38,8 @@ bind cdc_fifo first_cycle_probe u_rd_probe (.clk(rd_clk), .rst(rd_side_rst), .va
 bind sram_ctrl first_cycle_probe u_read_probe (.clk(clk_core), .rst(rst_core || !sram_up), .valid(sr_valid), .ready(sr_ready));
 bind sram_ctrl first_cycle_probe u_write_probe (.clk(clk_core), .rst(rst_core || !sram_up), .valid(wr_valid), .ready(wr_ready));
 
-// keys after the clear pass, open from the first cycle of core_ready
-bind lookup_arbiter first_cycle_probe u_key_probe (.clk(clk), .rst(rst || !core_ready), .valid(|(key_valid & key_ready)), .ready(1'b1));
+// keys after the clear pass; key_ready rises two cycles after core_ready
+bind lookup_arbiter first_cycle_probe u_key_probe (.clk(clk), .rst(rst || !core_ready), .valid(|(key_valid & key_ready)), .ready(|key_ready));
 
 // agent requests after the clear pass
 bind install_manager first_cycle_probe u_agent_probe (.clk(clk), .rst(rst || clear_busy), .valid(ag_valid), .ready(ag_ready));

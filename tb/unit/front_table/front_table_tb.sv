@@ -177,6 +177,7 @@ module front_table_tb;
   int fence_acks = 0;
   bit fence_behind_slot = 0;
   int sweep_credits = 0;
+  bit sweep_present = 0, sweep_seen = 0;
   int last_install = -100;
   int tag_next = 0;
 
@@ -510,6 +511,8 @@ module front_table_tb;
       if (dut.bitmap.reading[1] && dut.bitmap.held_valid && dut.bitmap.new_valid)
         fail("bitmap write lost behind a pending one");
 
+      sweep_seen = sw_valid || slot_queue[OP_SWEEP].size() > 0;
+
       // admissions
       n = int'(lk_admit) + int'(inst_admit) + int'(sw_admit) + int'(rd_admit);
       if (n > 1)
@@ -625,10 +628,11 @@ module front_table_tb;
         sweep_credits++;
         if (sweep_credits > 2)
           fail("third sweep credit held");
-        if (!sw_valid)
-          fail("sweep credit taken with no sweep offered");
+        if (!sweep_present)
+          fail("sweep credit taken with no sweep offered or waiting");
       end
       takes += int'(rec_take);
+      sweep_present = sweep_seen;
       if (stat != e_stat)
         fail($sformatf("stat %b expected %b", stat, e_stat));
       returns += int'(rec_return);
@@ -1108,9 +1112,10 @@ module front_table_tb;
     end
     drain();
 
-    if (takes + installs != returns + records)
-      fail($sformatf("credits: %0d taken, %0d carried by installs, %0d returned, %0d records",
-                     takes, installs, returns, records));
+    // a credit taken ahead for the next sweep stays held
+    if (takes + installs != returns + records + sweep_credits)
+      fail($sformatf("credits: %0d taken, %0d carried by installs, %0d returned, %0d records, %0d held",
+                     takes, installs, returns, records, sweep_credits));
 
     // a second reset clears the table
     reset_dut();
