@@ -271,7 +271,7 @@ Front table
      - a hit sets its parent's used bit
    * - ``fence_req``, ``fence_ack``
      - in, out
-     - pulses, the acknowledgement once every install accepted before the request has left F6
+     - pulses, the acknowledgement two cycles after the request at the earliest, once every install accepted up to the request has left F6
    * - ``clear_busy``
      - out
      - high from reset until the clear pass of both ways has ended

@@ -171,7 +171,7 @@ module front_table
     .data     ({inst_key_q, inst_action_q, inst_mf_q, inst_len_q})
   );
 
-  front_table_slot #(.WIDTH(FRONT_IDX_W + 2)) sweep_slot (
+  front_table_slot #(.WIDTH(FRONT_IDX_W + 2), .AFTER_VALID(1'b1)) sweep_slot (
     .clk, .rst,
     .open     (~clearing & sweep_credit_free),
     .in_valid (sw_valid),

@@ -1,5 +1,6 @@
 module front_table_slot #(
-  parameter int WIDTH = 1
+  parameter int WIDTH       = 1,
+  parameter bit AFTER_VALID = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -22,6 +23,17 @@ module front_table_slot #(
   assign full = loaded ^ unloaded;
   assign room = open & (~full | take);
 
+  // A slot that waits for valid raises its ready only in the cycle after a
+  // request is offered, as the table did before it had slots, so that the
+  // requester's pacing keeps its period.
+  logic ready_next;
+
+  if (AFTER_VALID) begin : after_valid
+    assign ready_next = room & in_valid & ~in_ready;
+  end else begin : at_once
+    assign ready_next = room & ~(in_valid & in_ready);
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       loaded   <= 1'b0;
@@ -30,7 +42,7 @@ module front_table_slot #(
     end else begin
       loaded   <= loaded ^ (in_valid & in_ready);
       unloaded <= unloaded ^ take;
-      in_ready <= room & ~(in_valid & in_ready);
+      in_ready <= ready_next;
     end
   end
 

@@ -56,6 +56,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | held install-manager read | found by reading: after an SRAM reset the install manager offers its held read one cycle after `sram_up` rises, because its read buffer gates `ir_valid` with `sram_up`; when only such a read waits, the SRAM read port takes nothing in its first open cycle (the probe reads are offered at once) |
 | weakness | record batch sequence | found by reading the records unit: `batch_seq` is read one cycle before `batch_taken`, so a time-out rewind or an acknowledgement landing in that cycle starts the next batch at another sequence; no record is lost, but one more time-out passes; no test reaches it |
 | weakness | open record gap | the harness agent accepts records after a gap and does not report a gap that stays open at the end of a case; a lost aged notice, whose counts are zero, would pass unseen |
+| weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | weakness | handles above 32767 | the install manager testbench uses handles below 32768 except in one walk step, so a fault in the top bit of a handle elsewhere would go unseen |
 | target | LUT estimate | the megaflow engine (10,516 logic cells alone against 6,500), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
 | target | block RAM estimate | 192 DP16KD against the estimate of 154: 196 at commit a412ad2, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
