@@ -60,7 +60,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | handles above 32767 | the install manager testbench uses handles below 32768 except in one walk step, so a fault in the top bit of a handle elsewhere would go unseen |
 | target | LUT estimate | the megaflow engine (10,516 logic cells alone against 6,500), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
 | target | block RAM estimate | 192 DP16KD against the estimate of 154: 196 at commit a412ad2, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
-| target | front table alone | with its input slots and boundary registers (commit 303774a) the front table did not finish routing out of context: router1 still had about 4,600 overused arcs after 3,200 s, and the run was stopped; the estimate after placement was 113.03 MHz against 120 (run 08) |
+| target | front table alone | with its input slots and boundary registers (commit 303774a) the front table did not finish routing out of context: router1 still had about 4,600 overused arcs after 3,740 s, and the run was stopped; the estimate after placement was 113.03 MHz against 120 (run 08) |
 | target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | router1 takes 53 to 66 minutes a seed on this design where it finishes, and seeds 1 and 3 of run 07 had not finished after 83 and 71 minutes; router2 diverged on two seeds earlier; a sign of congestion around the front table and the 242-bit key paths |
