@@ -178,7 +178,7 @@ Ingress to front table
      - 3, 6
      - ingress port and its tag
 
-The lookup arbiter takes keys round robin, and only while ``core_ready`` is high, which is after both clear passes. Each ingress unit takes ``core_ready`` as ``lookup_open``, registered once, and while it is low drops frames that find both of its keys taken instead of holding ``rx_ready`` low (see *Specification*, ingress).
+The lookup arbiter takes keys round robin, and only while ``core_ready`` is high, which is after both clear passes. Each port's key is taken into a register of the arbiter. ``key_ready`` is a flop, low for the cycle after each key taken and while the port's key waits, and it rises two cycles after ``core_ready``. Each ingress unit takes ``core_ready`` as ``lookup_open``, registered once, and while it is low drops frames that find both of its keys taken instead of holding ``rx_ready`` low (see *Specification*, ingress).
 
 Results
 ~~~~~~~
@@ -271,7 +271,7 @@ Front table
      - a hit sets its parent's used bit
    * - ``fence_req``, ``fence_ack``
      - in, out
-     - pulses, the acknowledgement once every install accepted before the request has left F6
+     - pulses, the acknowledgement two cycles after the request at the earliest, once every install accepted up to the request has left F6
    * - ``clear_busy``
      - out
      - high from reset until the clear pass of both ways has ended
@@ -531,7 +531,7 @@ Megaflow slot and handle
    * - agent request during a walk step or a move chain
      - waits until the step or the chain has ended
    * - valid bit written and read in one cycle
-     - the read returns the value before the write, and the front table's copy sees a cleared bit up to three cycles late
+     - the read returns the value before the write, and the front table's bitmap sees a cleared bit up to four cycles late
    * - used bit set and cleared in one cycle
      - the bit stays set
 

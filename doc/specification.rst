@@ -40,16 +40,19 @@ Unit                           Count  LUT budget  Block RAM budget  Block RAMs u
 =============================  =====  ==========  ================  =====================================================
 RGMII MAC                      5      10,000      10                10 (RX and TX FIFOs)
 Ingress, arbiter and fabric    5      7,000       10                10 (4 KB ingress buffer per port)
-Front table                    1      5,500       80                88 (64 key, 16 counter, two 4-RAM bitmap copies)
+Front table                    1      5,500       80                84 (64 key, 16 counter, 4 bitmap)
 Megaflow engine                1      6,500       8                 32 (fingerprint table)
 Install and ageing manager     1      3,000       4                 16 (bitmaps, removal queue, relocation path and marks)
 SRAM controller                1      1,500       2                 0 (FIFOs in distributed RAM)
 Egress                         5      9,000       30                30 (12 KB output queue per port)
 Host control and supervisor    1      4,000       10                11 (records, receive, transmit, statistics)
-Total                                 46,500      154               197 of the device's 208
-=============================  =====  ==========  ================  =====================================================
 
 The card uses 43 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2, with one more for the install manager's relocation path of 1024 victims (install manager alone, ``make ooc``). Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
+=======
+Total                                 46,500      154               193 of the device's 208
+=============================  =====  ==========  ================  =====================================================
+
+The card uses 39 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps one copy of the megaflow valid bitmap and reads the parents of both ways through its two ports. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2, with the front table's own figure taken from its out-of-context synthesis after the bitmap copies were merged and one more for the install manager's relocation path of 1024 victims (install manager alone, ``make ooc``). Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
 
 Clocks
 ------
@@ -107,7 +110,7 @@ Egress 4 splits its queue into a main queue of 1024 words and a control queue of
 Front table
 -----------
 
-The front table holds 4096 exact entries in two ways of 2048 slots. Way 0 is indexed by ``front_index(key, 0)`` and way 1 by ``front_index(key, 1)``, both taken from one CRC-32 of the key (polynomial 04C11DB7, zero preset, key bit 241 shifted in first, no reflection and no final inversion): way 0 uses CRC bits 10:0 and way 1 bits 26:16. Each slot has a 288-bit key word, written only by operations that change the table, and a 72-bit counter word, read and written on every hit. Their formats are in `Data formats`_. The key word of each way is held as four 72-bit groups of two block RAMs, and each group has its own copy of the index register, to keep the fan-out of the index short.
+The front table holds 4096 exact entries in two ways of 2048 slots. Way 0 is indexed by ``front_index(key, 0)`` and way 1 by ``front_index(key, 1)``, both taken from one CRC-32 of the key (polynomial 04C11DB7, zero preset, key bit 241 shifted in first, no reflection and no final inversion): way 0 uses CRC bits 10:0 and way 1 bits 26:16. Each slot has a 288-bit key word, written only by operations that change the table, and a 72-bit counter word, read and written on every hit. Their formats are in `Data formats`_. The key word of each way is held in five groups of block RAMs: three 72-bit groups of key bits, one 51-bit group of the top key bits, the valid bit and the action, and a 16-bit group of the parent index. Each group has its own copy of the index register, to keep the fan-out of the index short. The parent group takes the index straight from F1 and reads a cycle ahead of the others, so that its output can be registered beside the bitmap before the bitmap read in F3.
 
 Every read and write of the table passes through one pipeline in ``clk_core``.
 
@@ -123,19 +126,19 @@ F5     resolve hit, way and victim, add packet and byte counts
 F6     write counter word, key word or both, and emit the result
 =====  ==================================================================
 
-Admissions are at least four cycles apart, and the ready outputs are registered. The operations are lookup, install, sweep and read. A waiting install is admitted first, then a waiting lookup, and sweeps and reads take the slots that neither wants, alternately when both wait. A sweep also needs a record credit, and is held back in the cycle in which a lookup in F6 takes a credit for a half-range export, so that at most one credit is taken per cycle.
+Each kind of request is first registered in an input slot of its own, whose ready is a flop. A slot takes one request and is ready again in the cycle after the request is admitted, so a request is admitted one cycle after its handshake at the earliest. The sweep slot raises its ready only in the cycle after a sweep is offered, as the table did before it had slots, so a paced ageing pass keeps its length. Admissions are at least four cycles apart. The operations are lookup, install, sweep and read. A waiting install is admitted first, then a waiting lookup, and sweeps and reads take the slots that neither wants, alternately when both wait. A sweep is accepted into its slot only while the table holds a free record credit, so a sweep handed over is never held back for a credit. While a sweep is offered or waits in its slot, the table takes one credit beside it for the next sweep, so sweeps can still be admitted every fourth cycle. That credit stays held after the last sweep of a pass, and the table never holds more than two. A credit is asked for at most every second cycle, and never in the cycle in which a lookup in F6 may take a credit for a half-range export, so that at most one credit is taken per cycle. ``rec_take`` is the one output that leaves through logic, the AND of ``rec_avail`` and a registered request, because host control counts a take in the cycle of the ``rec_avail`` it was decided on. A registered take would need host control to raise ``rec_avail`` only while three credits are free, one more than now, for a take still on its way.
 
 A block RAM read in the cycle of a write to the same address returns undefined data. An operation admitted four cycles after another reads its slot in the cycle of the earlier F6 write, so the pipeline has one stall and one bypass.
 
 * Modify bubble. After an install is admitted, the next admission waits until the install has left F6, seven cycles after its own admission. Reads therefore never meet an install's write of the key fields.
 * Write history. Each F6 write of a counter word and of the key word's valid bit is held with its way and slot for three cycles. An operation in F4 whose way and slot match a held write uses the held counter word and valid bit in place of the block RAM data, the newest first. The other key fields can then only collide with an invalidation, and the fields of an invalid entry are never used.
 
-Every operation therefore sees the result of every operation admitted before it. The parent's valid bit is read from the bitmap copy with the parent index taken from the block RAM output in F3. A valid bit cleared by the install manager may be seen up to three cycles late, which the fence and purge sweep of the removal protocol cover. Expiry records leave one cycle after F6. The install pulse of ``stat`` counts the installs that write an entry (cases 3 and 4 below).
+Every operation therefore sees the result of every operation admitted before it. The parent's valid bit is read from the bitmap in F3 with the parent index registered beside it at the end of F2, port 0 for way 0 and port 1 for way 1. Port 0 also reads an install's own parent in F2. A bitmap write from the install manager takes a port in a cycle without such reads. Reads hold both ports in at most one cycle of four, so a write waits at most one cycle in a pending register, and a cleared valid bit may be seen up to four cycles late, which the fence and purge sweep of the removal protocol cover. Expiry records leave one cycle after F6. The install pulse of ``stat`` counts the installs that write an entry (cases 3 and 4 below).
 
 Lookup
 ~~~~~~
 
-A lookup hits when a valid entry in either way holds exactly the key and its parent megaflow is valid. A hit adds one packet and the frame length to the counters, sets the entry's used bit, sends a used-bit set for the parent to the install manager, and returns ``RES_FORWARD`` with the entry's action. Any other outcome returns ``RES_PENDING`` and passes the key to the megaflow engine. A lookup is admitted only when the miss it might make has room in the front table's miss queue, so the pipeline never stalls on a miss. A lookup that finds an entry with an invalid parent treats it as a miss and leaves the entry for a sweep or for the install that follows.
+A lookup hits when a valid entry in either way holds exactly the key and its parent megaflow is valid. A hit adds one packet and the frame length to the counters, sets the entry's used bit, sends a used-bit set for the parent to the install manager, and returns ``RES_FORWARD`` with the entry's action. Any other outcome returns ``RES_PENDING`` and passes the key to the megaflow engine. A lookup is admitted only when the miss it might make has room in the front table's miss queue, so the pipeline never stalls on a miss. The queue holds 16 misses and offers them from a register, two cycles after F6 at the earliest. A lookup that finds an entry with an invalid parent treats it as a miss and leaves the entry for a sweep or for the install that follows.
 
 When a hit brings the packet counter to 2^31 or the byte counter to 2^38, and a record credit is free, the counts are exported in an expiry record with reason half range and the counters restart from zero. Without a credit the export is tried again on a later hit.
 
@@ -398,7 +401,7 @@ Until the rewrite upgrade the tables and the fabric header carry bits 14:6 uncha
 Front key word and counter word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The key word of a slot is 288 bits wide, held in eight block RAM columns of 36 bits for each way.
+The key word of a slot is 288 bits wide. Its spare bits are not stored and read as zero, and the other fields are held in the groups given under *Front table*.
 
 =======  =========  ===============================
 Bits     Field      Content

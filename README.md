@@ -34,10 +34,10 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Third bar | met | 1.054 us worst in bar_latency and bar_latency_spaced against 2 us | run 06 |
 | Line coverage | met | 96.4 % of 4,825 RTL lines over all 50 cases; every unit at 94.4 % or more (front table lowest) | `make -C tb coverage` at commit e1742df, run 06 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
-| Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1904 ns latency sum against 2 us | `make derive` |
+| Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1926 ns latency sum against 2 us; ingress buffer cover 6,709 ns against a worst megaflow latency of 6,745 ns | `make derive` |
 | Synthesis and packing | fits | 37,729 LUT4, 32,645 flip-flops, 196 of 208 DP16KD; 53,303 logic cells and 141 I/O after packing | `make synth` and `make pack` at commit a412ad2 |
 | Timing | not met | clk_core 77.39 MHz on seed 4 and 74.47 MHz on seed 2 against 90; every other clock met; no hold violation; every crossing within its bound on seed 2, two over on seed 4 (clk_core to clk_ref 8.30 ns against 8, clk_tx to clk_tx90 5.84 ns against 5.5) | run 07, netlist of commit a412ad2 |
-| Core units alone | 8 of 8 meet 120 MHz | lookup arbiter 130.28 MHz after its fix, host control 121.27 and 125.05 MHz on seeds 2 and 1, install manager 152.70 MHz after the bucketed table, megaflow engine 125.31 MHz with its ports registered | run 03, `make ooc` at commits 1d6a9cd, de62140 and a412ad2; run 08 at commit 0f400fa |
+| Core units alone | 7 of 8 shown to meet 120 MHz | lookup arbiter 140.81 MHz with its key registers, host control 121.27 and 125.05 MHz on seeds 2 and 1, megaflow engine 131.46 MHz and install manager 152.70 MHz after the bucketed table; the front table with its input slots did not finish routing | runs 03 and 08, `make ooc` at commits 7eb93db, de62140, a412ad2 and 303774a |
 | Four seeds on one netlist | not met | seeds 2 and 4 routed and miss clk_core; seeds 1 and 3 were stopped unfinished after 83 and 71 minutes of routing; no bitstream of seed 1 | run 07 |
 
 ## Known issues
@@ -60,7 +60,10 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 08 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
 | weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
-| target | block RAM estimate | 196 DP16KD at commit a412ad2 against the estimate of 154: the fingerprint table (32), two copies of the handle valid bitmap in the front table, the handle bitmaps, the relocation path and the record buffer; the device has 208 |
+| weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
+| target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
+| target | front table alone | with its input slots and boundary registers (commit 303774a) the front table did not finish routing out of context: router1 still had about 4,600 overused arcs after 3,740 s, and the run was stopped; the estimate after placement was 113.03 MHz against 120 (run 08) |
+| target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; router1 took 53 to 66 minutes on seeds 2 and 4 of run 07, and seeds 1 and 3 fail with 23,298 and 36,755 arcs left after 71 and 72 minutes of routing; router2 diverged on two seeds earlier; the densest routing after seeds 2 and 4 lies over the front table and host control and around the ingress units of ports 2 to 4 (run 08) |
 | check | netlist smoke test | the smoke test on the synthesized netlist is not built; `make release` runs `make -C tb netlist`, which does not exist, so that step fails |
