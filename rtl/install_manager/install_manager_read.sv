@@ -20,13 +20,15 @@ module install_manager_read
   input  logic              sram_up
 );
 
-  // One read at a time. ir_valid is held while the read waits, also while
-  // sram_up is low, because the engine takes nothing then and takes the read
-  // in the first cycle that the port opens. A read that has not seen its last
-  // beat when sram_up falls is offered again, and beats out of order are
-  // ignored. The words also take a new entry on load, so one buffer feeds the
-  // hash and the sram write.
+  // One read at a time. The engine drops an install manager read that it
+  // holds or takes while sram_up is low, so the read is offered only while
+  // sram_up is high, from the cycle after it rises. A read that has not seen
+  // its last beat when sram_up falls is offered again, and beats out of order
+  // are ignored. The words also take a new entry on load, so one buffer feeds
+  // the hash and the sram write.
   logic        busy;
+  logic        want;
+  logic        want_next;
   logic [1:0]  expect_beat;
   logic        up_q;
   logic        up_qq;
@@ -53,29 +55,36 @@ module install_manager_read
     end
   end
 
-  assign beat_ok = busy && !ir_valid && up_q && beat_valid && beat == expect_beat;
+  assign beat_ok = busy && !want && up_q && beat_valid && beat == expect_beat;
 
-  // The read is offered again on the fall of the registered sram_up, and a
-  // beat that came with sram_up low is ignored. The engine drops every read
-  // that it holds when sram_up falls and takes one only while sram_up is
-  // high, so a read taken in the cycle that sees the fall stands.
+  // The read is wanted again on the fall of the registered sram_up, and a
+  // beat that came with sram_up low is ignored. The offer follows sram_up a
+  // cycle late, so a read taken in the cycle of the fall is wanted again too.
+  always_comb begin
+    if (start)
+      want_next = 1'b1;
+    else if (ir_valid && ir_ready)
+      want_next = 1'b0;
+    else if (busy && up_qq && !up_q)
+      want_next = 1'b1;
+    else
+      want_next = want;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy        <= 1'b0;
+      want        <= 1'b0;
       ir_valid    <= 1'b0;
       expect_beat <= '0;
       done        <= 1'b0;
     end else begin
-      done <= 1'b0;
-      if (start) begin
-        busy     <= 1'b1;
-        ir_valid <= 1'b1;
-      end else if (ir_valid && ir_ready) begin
-        ir_valid <= 1'b0;
-      end else if (busy && up_qq && !up_q) begin
-        ir_valid <= 1'b1;
-      end
-      if (start || ir_valid)
+      done     <= 1'b0;
+      want     <= want_next;
+      ir_valid <= want_next && sram_up;
+      if (start)
+        busy <= 1'b1;
+      if (start || want)
         expect_beat <= '0;
       else if (beat_ok)
         expect_beat <= expect_beat + 2'd1;
