@@ -4,12 +4,14 @@ export TMPDIR := /tmp
 
 RTL := $(shell sed -e 's/\#.*//' flow/rtl.f)
 LPF := constraints/flatey.lpf
-SEED ?= 1
+# the committed seed: the bitstream and the flash images are made from its route
+RELEASE_SEED := 1
+SEED ?= $(RELEASE_SEED)
 ROUTER ?= router1
 DEVICE := --85k --package CABGA554 --speed 8
 PNR_DIR := build/pnr/$(ROUTER)-seed$(SEED)
 
-.PHONY: checks ci lint unit sim icarus synth pack pnr bit release seeds model pins derive mutants ooc clean
+.PHONY: checks ci lint unit sim icarus synth pack pnr bit bitstream images release seeds model pins derive mutants ooc clean
 
 # synthesis starts first, in the background, and the other stages run in turn beside it.
 # A failed stage does not stop the rest, and the last line counts the stages.
@@ -123,14 +125,32 @@ ooc:
 	python3 scripts/ooc_judge.py $(OOC_DIR) $(OOC_CLOCK) $(OOC_MHZ)
 
 bit: pnr
+	$(MAKE) --no-print-directory bitstream SEED=$(SEED)
+
+bitstream:
 	ecppack --compress $(PNR_DIR)/flatey_top.config $(PNR_DIR)/flatey_top.bit
+
+# golden and field images of the committed seed, joined at their flash addresses.
+# Both are packed uncompressed, because the check reads the boot address from the frames.
+IMAGE_CONFIG ?= build/pnr/$(ROUTER)-seed$(RELEASE_SEED)/flatey_top.config
+GOLDEN_CONFIG ?= $(IMAGE_CONFIG)
+FIELD_CONFIG ?= $(IMAGE_CONFIG)
+IMAGE_DIR ?= build/images
+
+images:
+	@mkdir -p $(IMAGE_DIR)
+	start=$$(python3 scripts/flash_image.py field-start) && \
+	  ecppack --bootaddr $$start $(GOLDEN_CONFIG) $(IMAGE_DIR)/golden.bit
+	ecppack $(FIELD_CONFIG) $(IMAGE_DIR)/field.bit
+	python3 scripts/flash_image.py join $(IMAGE_DIR)/golden.bit $(IMAGE_DIR)/field.bit $(IMAGE_DIR)/flash.bin
+	python3 scripts/flash_image.py check $(IMAGE_DIR)/golden.bit $(IMAGE_DIR)/field.bit $(IMAGE_DIR)/flash.bin
 
 seeds: synth
 	@for seed in 1 2 3 4; do $(MAKE) --no-print-directory pnr SEED=$$seed >build/pnr-seed$$seed.out 2>&1 & done; wait
 	python3 scripts/check_timing.py --seeds build/pnr/$(ROUTER)-seed1 build/pnr/$(ROUTER)-seed2 build/pnr/$(ROUTER)-seed3 build/pnr/$(ROUTER)-seed4
 
 release:
-	bash flow/release.sh
+	RELEASE_SEED=$(RELEASE_SEED) ROUTER=$(ROUTER) bash flow/release.sh
 
 model:
 	bash model/run_models.sh

@@ -32,6 +32,24 @@ Booting and multi-boot
 
 At power-on the configuration engine loads the golden image from address 0. The golden image is packed with the field image's address as its next boot address (``ecppack --bootaddr 0x400000``), and this address is where the configuration engine reads when it is started again by PROGRAMN. The supervisor's ``reboot_n`` output is wired to PROGRAMN, so a reboot request makes the device load the field image. A field image that fails to load, because an upgrade was cut short or its data is corrupt and fails the bitstream CRC, makes the configuration engine fall back to the golden image at address 0. The golden image contains the complete card design, so the agent can always reach the card again and repeat the upgrade. This fallback is the multi-boot behaviour of the device's configuration engine described in the ECP5 and ECP5-5G sysCONFIG Usage Guide, multi-boot section. It has not been tried on hardware.
 
+Images
+------
+
+``make images`` packs the flash contents from the routed configuration of the committed seed (``RELEASE_SEED`` in the Makefile). The golden image is packed with ``ecppack --bootaddr`` and the field region's start address, and the field image is packed without a boot address. Both are packed uncompressed, which the regions are sized for. ``scripts/flash_image.py`` joins them into ``build/images/flash.bin``, each at the start of its region with the gap filled with FF, and then checks the result.
+
+The layout has one definition, the ``GOLDEN_END`` parameter of ``supervisor_flash``, which also sets the write protection. The script reads it from the RTL and places the field region right above the golden region, with the same size.
+
+The check reads each image back from the joined file and fails when any of the following holds.
+
+* The image is longer than its region.
+* The image in the joined file differs from the packed one.
+* The device ID of the image is not that of the LFE5U-85F (41113043).
+* The golden image does not boot to the field region's start, or the field image has a boot address.
+
+The boot address of an ECP5 bitstream is held in two places. ``ecppack --bootaddr`` sets bit 20 of control register 0 (the multi-boot enable) and writes address bits 23 to 16 into the ``BOOTADDR`` word of the ``EFB1_PICB1`` tile, whose frame and bit positions the script takes from the Trellis database. The script reads both from the frame data, so it cannot read a compressed image and fails on one.
+
+``tests/flash_image_test.sh`` runs the rule on a small design routed for the same device (``tests/cases/flash_image``) and shows the check failing on a golden image padded to 5 MB and on a golden image packed with boot address 800000. It has not been run on a routed configuration of the card, because no seed was routed at the commit of the rule. The uncompressed image of the small design is 1,927,725 bytes, and the card's image adds the initial contents of its 196 block RAMs, about 0.45 MB, so both fit their 4 MB regions.
+
 Upgrade
 -------
 

@@ -61,3 +61,8 @@ python3 scripts/mutate.py draw --seed 2 --count 3 rtl/megaflow_engine/megaflow_f
 python3 scripts/mutate.py draw --seed 3 --count 2 rtl/megaflow_engine/megaflow_fingerprint.sv rtl/install_manager/install_manager_read.sv rtl/install_manager/install_manager_write.sv
 python3 scripts/mutate.py draw --seed 4 --count 1 rtl/megaflow_engine/megaflow_fingerprint.sv rtl/install_manager/install_manager_read.sv rtl/install_manager/install_manager_write.sv
 ```
+
+## Flash image check
+
+`tests/flash_image_test.sh` places and routes a small design for the card's device (`tests/cases/flash_image`) and runs `make images` on it, which must pass. It then checks a golden image padded past its 4 MB region and a golden image packed with boot address 800000, and each of these must fail. It takes about 20 s and is not part of CI.
+
