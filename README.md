@@ -11,11 +11,15 @@ The specification is in `doc/` (start at `doc/index.rst`). The RTL is SystemVeri
 | `make ci` | the test command: lint, pin plan check, budget derivations, unit testbenches, self-tests of the reference model and the checks, short top-level testbench against the reference model, four-state reset check, synthesis of the whole design, packing for the device, planted-fault check |
 | `make pnr SEED=n` | place and route with nextpnr-ecp5 and judge every clock and crossing |
 | `make ooc UNIT=<unit>` | synthesize and place and route one clk_core unit alone at the clock of `constraints/ooc_units.csv` (120 MHz) and judge its report in `build/ooc/<unit>/` |
-| `make release` | the full-size runs from a clean checkout: four seeds, bitstream, long simulations, coverage, netlist smoke test |
+| `make release` | the full-size runs from a clean checkout (`flow/release.sh`): lint, pin plan, derivations, unit testbenches, synthesis and packing, then four seeds in the background beside the release cases, line coverage, the netlist smoke test and the four-state run, then the bitstream and flash images of the committed seed (`RELEASE_SEED` in the Makefile); every figure goes to `build/release/summary.txt` |
+| `make images` | golden and field images of the committed seed's route, joined into one flash image and checked against the flash layout |
+| `make -C tb netlist` | the smoke test on the synthesized netlist (release only) |
 | `make -C tb coverage` | line coverage of the RTL over every top-level case, per unit, failing below 90 % |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+
+`flow/release.sh --dry-run --fail STEP` (with `RELEASE_SEED` set) walks the release without running anything and reports the named steps as failed. `python3 scripts/status_rows.py build/release/summary.txt` prints the rows of the status table below from a release summary.
 
 `make ci` starts synthesis in the background and runs the other stages in turn beside it, each logged in `build/ci/<stage>.log`. A failed stage does not stop the others, and the last line, `ci: N passed, N failed`, counts the ten stages. The unit runner and the planted-fault table are described in `tests/README.md`.
 
