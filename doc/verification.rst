@@ -228,7 +228,7 @@ A case file is a list of lines. Definitions come first and the timed steps after
 
    * - Definition
      - Meaning
-   * - ``suite ci`` or ``suite release``
+   * - ``suite ci``, ``suite release`` or ``suite netlist``
      - which run takes the case (``ci`` by default)
    * - ``duration``, ``drain``
      - traffic time, and extra time after the partners fall idle
@@ -543,6 +543,10 @@ Running
      - builds the harness with line coverage into ``build/tb/obj_cov``, runs every case of both suites, merges the counts with ``verilator_coverage`` and prints line coverage per unit with ``scripts/coverage_report.py``, which fails below 90 % in total
    * - ``make icarus``
      - the four-state reset check
+   * - ``make netlist``
+     - the smoke test of the synthesized netlist (see `Netlist smoke test`_)
+   * - ``make netlist-fault``
+     - the same smoke test on a copy of the netlist with a planted fault, which must fail
    * - ``make -C icarus selftest``
      - the four-state check on the stand-in, clean and with a planted unknown
 
@@ -576,6 +580,45 @@ Four-state reset check
 
 The check must start after reset, so the run fails at once if ``RESET_PROBE`` (by default the supervisor's ``rst_core``, ``rst_sram`` and ``rst_tx``) is still asserted at ``CHECK_START``. The power-on counter of ``flatey_top`` holds every reset for 65,536 cycles of ``clk_25m`` (2.6 ms), which Icarus simulates at about 2.6 us a second. The run therefore presets the counter 64 cycles short of its end at 1 ns (``PRESETS``, assignments ``path=value`` made by the testbench) and checks from 100 us to 105 us, which takes about 40 s. The rest of the reset sequence runs as it is. ``DEFPARAMS`` passes ``defparam`` assignments in the same form, for counters that become parameters.
 
+Netlist smoke test
+------------------
+
+At release the harness also runs on the synthesized netlist, so that a synthesis fault (a wrong memory mapping, a misread construct of the RTL) is caught by the same checks as the RTL. ``tb/netlist/write_netlist.tcl`` reads ``build/synth/flatey_top.json``, the netlist that nextpnr places and routes, and writes it as Verilog. The logic cells are simulated with the models of the installed Yosys (``LUT4``, ``TRELLIS_FF``, ``CCU2C``, ``TRELLIS_DPR16X4``), included through ``tb/netlist/cells.v``. Yosys has no behavioural model of ``DP16KD``, so ``tb/netlist/DP16KD.v`` provides one for the modes that its memory mapping uses, and the unit testbench ``tb/unit/netlist_bram`` checks it for mixed port widths, byte enables, 36-bit words, the three write modes and the output reset. The PLL, DDR, delay, ``USRMCLK`` and I/O buffer cells take the same models in ``tb/prims`` as the RTL runs, and the harness drives the PLLs and reads ``USRMCLK`` as it does there.
+
+The netlist needs three changes before Verilator takes it, all made by the script. The bidirectional pads that synthesis turned into ``TRELLIS_IO`` become ``BB`` again, because Verilator handles a top-level tristate only in that form. The PLL and ``USRMCLK`` cells get plain instance names, because the harness finds them through the hierarchical name that they register, and Verilator's VPI cannot look up the escaped names of a flattened netlist. The ``GSR`` parameter of the DDR cells is dropped, because the models in ``tb/prims`` have none and the design never pulses GSR.
+
+``netlist_smoke`` (suite ``netlist``) sends frames on all five ports. The first frame of each flow is a megaflow hit that installs its exact entry, the later ones are front hits, a flow that matches no megaflow is punted, and an IDENT register read is checked. Everything is compared against the reference model as in every other case, and the final dump checks the front table. The first-cycle probes are not bound into the netlist, so the case names none.
+
+The smoke test was run on the netlist synthesized from the RTL of commit 549e2c1 (37,729 ``LUT4``, 32,650 ``TRELLIS_FF``, 196 ``DP16KD``) and passed with the same figures as the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - RTL
+     - Netlist
+   * - frames offered, forwarded, punted
+     - 63, 60, 3
+     - 63, 60, 3
+   * - front hits, megaflow hits, full misses
+     - 55, 5, 3
+     - 55, 5, 3
+   * - control requests, front table entries dumped
+     - 20, 12
+     - 20, 12
+   * - start-up of 14.6 ms simulated
+     - 40 s
+     - 1,044 s
+   * - whole case
+     - 41 s
+     - 1,051 s
+   * - build
+     - 4.6 min with one compiler job
+     - 30 min with two (5 in Verilator, 24 compiling)
+
+The netlist runs about 26 times slower than the RTL. Writing the netlist takes 10 s. A release build with four compiler jobs should take about half the compile time, but has not been timed.
+
 Self-tests and planted faults
 -----------------------------
 
@@ -605,6 +648,10 @@ Each check was seen to fail on a bad input.
      - Six faults planted together in a copy of the RTL of commit 0d3f3ca, not committed: no pulse for counter 76, four punt tokens per refill, a reboot delay of 200 us, a record time-out that is never reached, one packet added to every read result, and 0181 written as the 100 Mb/s advertisement. ``inject``, ``punt_rate``, ``flash_reboot``, ``record_retransmit``, ``dump_mid_traffic`` and ``port_speed`` each failed with the check meant for its fault (counter 76, the punt rate, the reboot timing, the lost acknowledgement, the dump in mid-traffic, the port control writes and the MDIO value). Copies of ``ageing_front`` with ``idle hot yes`` and ``idle gone no``, and of ``mdio_raw`` with a wrong expected register value, failed on those expectations, and so did a copy of ``ageing_megaflow`` with ``aged mhot yes`` and ``aged mgone no`` at commit f079824, where an aged line counts the aged records of its megaflow's own handles. On the supervisor of commit fef08fa, before the port command held the transmitter, ``port_speed`` and ``port_speed_back`` failed with link events that flapped within 0.672 us and with 10 Mb/s frames sent to a PHY that had renegotiated at 1000 Mb/s.
    * - four-state check
      - an output forced to X for 10 ns (``icarus selftest``), and a check start before the end of reset on ``flatey_top`` (``make icarus PRESETS= CHECK_START=20000``)
+   * - ``tb/unit/netlist_bram``
+     - a copy of the block RAM model with its two byte enables swapped fails four checks (not committed)
+   * - netlist smoke test
+     - ``make netlist-fault``: ``tb/netlist/plant_fault.py`` inverts, in a copy of the netlist, the LUT that drives the data input of the flip-flop for bit 2 of port 3's rising-edge transmit data, and the target fails unless ``netlist_smoke`` fails on the copy with an error from its checks. ``--stuck NET`` holds the data input of the flip-flop that drives a net at 0 instead
 
 Limits
 ------

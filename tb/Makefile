@@ -21,7 +21,7 @@ VFLAGS := --cc --exe --build -j $(JOBS) --vpi --no-timing --pins-inout-enables -
   -Wno-fatal -Wno-lint -Wno-style -O3 --x-assign fast --x-initial unique \
   -CFLAGS "$(CXXFLAGS)" -LDFLAGS "-lpthread" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb run coverage icarus refmodel-test selftest clean
+.PHONY: tb run coverage netlist netlist-fault icarus refmodel-test selftest clean
 
 # reference model unit tests
 refmodel-test: $(BUILD)/refmodel/refmodel_test
@@ -72,9 +72,55 @@ $(BUILD)/selftest/selftest: $(REFMODEL) $(HARNESS) $(ROOT)/tb/selftest/selftest_
 	cd $(ROOT) && verilator $(VFLAGS) --Mdir $(BUILD)/selftest -o selftest --top-module selftest_top \
 	  $(PRIMS) tb/selftest/selftest_top.sv $(REFMODEL) $(HARNESS) $(ROOT)/tb/selftest/selftest_main.cpp
 
+# smoke test of the synthesized netlist, run at release; it reads the JSON that
+# place and route reads, and the ECP5 cell models of Yosys stand in for the
+# logic, with tb/netlist and tb/prims for the block RAM, PLL, DDR and I/O cells
+NETLIST_JSON ?= $(ROOT)/build/synth/flatey_top.json
+NETLIST_DIR ?= $(BUILD)/netlist
+NETLIST_VERILOG ?= $(NETLIST_DIR)/flatey_top.v
+NETLIST_CASES ?= $(ROOT)/tests/cases/netlist_smoke.case
+CELLS := $(shell yosys-config --datdir)/ecp5
+
+netlist: $(NETLIST_DIR)/obj/tb
+	$(NETLIST_DIR)/obj/tb --jobs 1 --suite netlist --logs $(NETLIST_DIR)/logs $(NETLIST_CASES)
+
+$(NETLIST_DIR)/flatey_top.v: $(NETLIST_JSON) $(ROOT)/tb/netlist/write_netlist.tcl
+	@mkdir -p $(NETLIST_DIR)
+	NETLIST_JSON=$< NETLIST_VERILOG=$@ yosys -q -l $(NETLIST_DIR)/yosys.log -c $(ROOT)/tb/netlist/write_netlist.tcl
+
+$(NETLIST_DIR)/obj/tb: $(NETLIST_VERILOG) $(ROOT)/tb/netlist/DP16KD.v $(ROOT)/tb/netlist/cells.v $(PRIMS) \
+    $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp $(wildcard $(ROOT)/tb/harness/*.h)
+	@mkdir -p $(NETLIST_DIR)/obj $(NETLIST_DIR)/logs
+	cd $(ROOT) && verilator $(VFLAGS) --Mdir $(NETLIST_DIR)/obj -o tb --top-module flatey_top +incdir+$(CELLS) \
+	  $(PRIMS) tb/netlist/DP16KD.v tb/netlist/cells.v $(NETLIST_VERILOG) \
+	  $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp
+
+# the smoke test must fail on a copy of the netlist whose LUT before bit 2 of
+# port 3's rising-edge transmit data is inverted. The copy starts from the clean
+# build, and files that Verilator writes unchanged get their old times back, so
+# only the compile units that hold the fault are built again.
+NETLIST_FAULT ?= --flip '\u_core.g_port[3].u_rgmii_mac.u_tx.txd_rise_TRELLIS_FF_Q_DI [2]'
+FAULT_DIR := $(BUILD)/netlist_fault
+
+netlist-fault: $(NETLIST_DIR)/obj/tb
+	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/logs && cp -a $(NETLIST_DIR)/obj $(FAULT_DIR)/obj
+	python3 $(ROOT)/tb/netlist/plant_fault.py $(NETLIST_VERILOG) $(FAULT_DIR)/faulty.v $(NETLIST_FAULT)
+	cd $(ROOT) && verilator $(filter-out --build,$(VFLAGS)) --Mdir $(FAULT_DIR)/obj -o tb --top-module flatey_top \
+	  +incdir+$(CELLS) $(PRIMS) tb/netlist/DP16KD.v tb/netlist/cells.v $(FAULT_DIR)/faulty.v \
+	  $(REFMODEL) $(HARNESS) $(ROOT)/tb/harness/main.cpp
+	cd $(FAULT_DIR)/obj && for file in *; do \
+	  if cmp -s $$file $(NETLIST_DIR)/obj/$$file; then touch -r $(NETLIST_DIR)/obj/$$file $$file; fi; done
+	$(MAKE) -C $(FAULT_DIR)/obj -f Vcard.mk -j $(JOBS) OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2 tb
+	-$(FAULT_DIR)/obj/tb --jobs 1 --suite netlist --logs $(FAULT_DIR)/logs $(NETLIST_CASES) >$(FAULT_DIR)/run.log 2>&1
+	@grep -E "^(PASS|FAIL) |^  error:" $(FAULT_DIR)/run.log | head -5
+	@grep -q "^FAIL netlist_smoke ([0-9.]* s)" $(FAULT_DIR)/run.log && grep -q "^  error:" $(FAULT_DIR)/run.log || \
+	  { echo "netlist-fault: the faulty netlist was not caught by a failing check"; exit 1; }
+	@echo "netlist-fault: the smoke test failed on the faulty netlist, as it must"
+
 # four-state run of flatey_top after reset
 icarus:
 	$(MAKE) -C $(ROOT)/tb/icarus run
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/obj_trace $(BUILD)/selftest $(BUILD)/refmodel $(BUILD)/logs $(BUILD)/icarus
+	rm -rf $(BUILD)/obj $(BUILD)/obj_trace $(BUILD)/selftest $(BUILD)/refmodel $(BUILD)/logs $(BUILD)/icarus \
+	  $(BUILD)/netlist $(BUILD)/netlist_fault

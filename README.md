@@ -36,6 +36,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | First bar | met | 64-byte frames at line rate on all five ports for 2 ms, 14,500 forwarded, no drop | `bar_front_hits`, run 06 |
 | Second bar | met | 1.25 M front misses a second for 7.7 ms, each probing eight tuples | `bar_misses`, run 06 |
 | Third bar | met | 1.054 us worst in bar_latency and bar_latency_spaced against 2 us | run 06 |
+| Netlist smoke test | pass | `netlist_smoke` on the synthesized netlist: 63 frames offered, 60 forwarded, 3 punted, 55 front hits, 5 megaflow hits with their installs, as on the RTL; 30 min to build with two compiler jobs, 17.5 min to run | `make -C tb netlist` on the netlist of commit 549e2c1 |
 | Line coverage | met | 96.4 % of 4,825 RTL lines over all 50 cases; every unit at 94.4 % or more (front table lowest) | `make -C tb coverage` at commit e1742df, run 06 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
 | Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1804 ns latency sum against 2 us | `make derive` |
@@ -66,4 +67,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | router1 takes 53 to 66 minutes a seed on this design where it finishes, and seeds 1 and 3 of run 07 had not finished after 83 and 71 minutes; router2 diverged on two seeds earlier; a sign of congestion around the front table and the 242-bit key paths |
 | check | partner clock offsets | the release runs do not report drops against partners faster and slower than the card, because the harness does not count frames that a faster partner cannot deliver (Derivations, link partner clock tolerance) |
-| check | netlist smoke test | the smoke test on the synthesized netlist is not built; `make release` runs `make -C tb netlist`, which does not exist, so that step fails |
+| weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
+| weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
+| check | flash images of the card | `make images` and its check have been run on a small design routed for the same device, not on a routed configuration of the card, because no seed was routed at the commit of the rule |
+| check | release run | `make release` has not been run end to end; its step logic was tried with `--dry-run` and with a stand-in `make` whose lint step hangs and unit step fails |
