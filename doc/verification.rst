@@ -651,7 +651,7 @@ Each check was seen to fail on a bad input.
    * - ``tb/unit/netlist_bram``
      - a copy of the block RAM model with its two byte enables swapped fails four checks (not committed)
    * - netlist smoke test
-     - ``make netlist-fault``: ``tb/netlist/plant_fault.py`` inverts, in a copy of the netlist, the LUT that drives the data input of the flip-flop for bit 2 of port 3's rising-edge transmit data, and the target fails unless ``netlist_smoke`` fails on the copy with an error from its checks. ``--stuck NET`` holds the data input of the flip-flop that drives a net at 0 instead
+     - ``make netlist-fault``: ``tb/netlist/plant_fault.py`` inverts, in a copy of the netlist, the LUT that drives the data input of the flip-flop for bit 2 of port 3's rising-edge transmit data, and the target fails unless ``netlist_smoke`` fails on the copy with an error from its checks. On the netlist of commit 549e2c1 the case failed with the 12 frames for port 3 reported as lost (48 forwarded instead of 60). Only two of the four compile units were built again, and the target took 63 min with one compiler job. ``--stuck NET`` holds the data input of the flip-flop that drives a net at 0 instead
 
 Limits
 ------
