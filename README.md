@@ -11,11 +11,15 @@ The specification is in `doc/` (start at `doc/index.rst`). The RTL is SystemVeri
 | `make ci` | the test command: lint, pin plan check, budget derivations, unit testbenches, self-tests of the reference model and the checks, short top-level testbench against the reference model, four-state reset check, synthesis of the whole design, packing for the device, planted-fault check |
 | `make pnr SEED=n` | place and route with nextpnr-ecp5 and judge every clock and crossing |
 | `make ooc UNIT=<unit>` | synthesize and place and route one clk_core unit alone at the clock of `constraints/ooc_units.csv` (120 MHz) and judge its report in `build/ooc/<unit>/` |
-| `make release` | the full-size runs from a clean checkout: four seeds, bitstream, long simulations, coverage, netlist smoke test |
+| `make release` | the full-size runs from a clean checkout (`flow/release.sh`): lint, pin plan, derivations, unit testbenches, synthesis and packing, then four seeds in the background beside the release cases, line coverage, the netlist smoke test and the four-state run, then the bitstream and flash images of the committed seed (`RELEASE_SEED` in the Makefile); every figure goes to `build/release/summary.txt` |
+| `make images` | golden and field images of the committed seed's route, joined into one flash image and checked against the flash layout |
+| `make -C tb netlist` | the smoke test on the synthesized netlist (release only) |
 | `make -C tb coverage` | line coverage of the RTL over every top-level case, per unit, failing below 90 % |
 | `make model` | the Murphi protocol models (needs the Debian package rumur) |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+
+`flow/release.sh --dry-run --fail STEP` (with `RELEASE_SEED` set) walks the release without running anything and reports the named steps as failed. `python3 scripts/status_rows.py build/release/summary.txt` prints the rows of the status table below from a release summary.
 
 `make ci` starts synthesis in the background and runs the other stages in turn beside it, each logged in `build/ci/<stage>.log`. A failed stage does not stop the others, and the last line, `ci: N passed, N failed`, counts the ten stages. The unit runner and the planted-fault table are described in `tests/README.md`.
 
@@ -32,6 +36,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | First bar | met | 64-byte frames at line rate on all five ports for 2 ms, 14,500 forwarded, no drop | `bar_front_hits`, run 06 |
 | Second bar | met | 1.25 M front misses a second for 7.7 ms, each probing eight tuples | `bar_misses`, run 06 |
 | Third bar | met | 1.054 us worst in bar_latency and bar_latency_spaced against 2 us | run 06 |
+| Netlist smoke test | pass | `netlist_smoke` on the synthesized netlist: 63 frames offered, 60 forwarded, 3 punted, 55 front hits, 5 megaflow hits with their installs, as on the RTL; 30 min to build with two compiler jobs, 17.5 min to run | `make -C tb netlist` on the netlist of commit 549e2c1 |
 | Line coverage | met | 96.4 % of 4,825 RTL lines over all 50 cases; every unit at 94.4 % or more (front table lowest) | `make -C tb coverage` at commit e1742df, run 06 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
 | Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1926 ns latency sum against 2 us; ingress buffer cover 6,709 ns against a worst megaflow latency of 6,745 ns | `make derive` |
@@ -69,4 +74,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; router1 took 53 to 66 minutes on seeds 2 and 4 of run 07, and seeds 1 and 3 fail with 23,298 and 36,755 arcs left after 71 and 72 minutes of routing; router2 diverged on two seeds earlier; the densest routing after seeds 2 and 4 lies over the front table and host control and around the ingress units of ports 2 to 4 (run 08) |
-| check | netlist smoke test | the smoke test on the synthesized netlist is not built; `make release` runs `make -C tb netlist`, which does not exist, so that step fails |
+| weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
+| weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
+| check | flash images of the card | `make images` and its check have been run on a small design routed for the same device, not on a routed configuration of the card, because no seed was routed at the commit of the rule |
+| check | release run | `make release` has not been run end to end; its step logic was tried with `--dry-run` and with a stand-in `make` whose lint step hangs and unit step fails |
