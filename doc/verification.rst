@@ -701,5 +701,5 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * The transport ports are taken only when the whole TCP header (20 bytes), UDP header (8 bytes) or ICMP header (8 bytes) lies in the frame, which is one reading of *Specification*, flow key. No case sends a frame that the other reading would parse differently.
 * The agent acknowledges records from the first sequence number it sees after each reset, so a lost first record frame after a reset would be acknowledged unseen. No case loses that frame.
 * Frames a partner faster than the card cannot deliver are not counted by the harness; the release runs do not yet report drops against the clock offsets (finding 11).
-* Placement capacity is measured by the unit testbench ``tb/unit/megaflow_table``, which fills the engine and the install manager from empty with random keys of eight tuples against a zero-latency SRAM model and prints how many megaflows were placed at the first refusal and when refusals reach 1% of installs. With the RTL of commit 584eca6 and seed 1 it placed 64,596 at the first refusal and 65,320 when refusals reached 1% (65,980 installs, 21.6 M cycles), against the requirement of 65,536. With the move limit of 1024 and seeds 1 to 5 it placed between 64,971 and 65,239 at the first refusal and between 65,366 and 65,433 when refusals reached 1% (run 08). The top level fills only a few buckets.
+* Placement capacity is measured by the unit testbench ``tb/unit/megaflow_table``, which fills the engine and the install manager from empty with random keys of eight tuples against a zero-latency SRAM model and prints how many megaflows were placed at the first refusal and when refusals reach 1% of installs. With the RTL of commit 584eca6 and seed 1 it placed 64,596 at the first refusal and 65,320 when refusals reached 1% (65,980 installs, 21.6 M cycles), against the requirement of 65,536. With the move limit of 1024 and seeds 1 to 5 it placed between 64,971 and 65,239 at the first refusal and between 65,366 and 65,433 when refusals reached 1% (run 11). The top level fills only a few buckets.
 * A frame lost uncounted during a core reset is allowed up to the reset notice. The statistics counters are compared only where a case reads them with ``counters``, for the frame-end counters of ports 0 to 3, and only ``reset_core_counts`` does.

@@ -52,8 +52,8 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | Kind | Name | Reason |
 |---|---|---|
 | target | clk_core 90 MHz | best 77.39 MHz (run 07, seed 4) after three attempts, each removing the path that failed before it (runs 02, 04 and 07); both routed seeds now fail in port 4's ingress, where the request decision from the parser's address compare selects the length limit that gates the buffer write (13.4 ns, 10.7 of it routing); registering that flag, and the port-level paths that run 03 lists (`fab_rd_sink`, `snk_room`), are the next steps; every clk_core unit meets 120 MHz alone (run 03) |
-| target | crossing bounds | on seed 4 of run 07, clk_core to clk_ref (register bridge) is 8.30 ns against 8 ns and clk_tx to clk_tx90 (TXC output register) 5.84 ns against 5.5 ns, after the MAC floorplan regions were dropped because the static placer's strict legalisation stalled with them; the TXC crossing now runs between two flops fixed beside each TXC pad, which no routed run has confirmed yet (run 08) |
-| target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 08); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
+| target | crossing bounds | on seed 4 of run 07, clk_core to clk_ref (register bridge) is 8.30 ns against 8 ns and clk_tx to clk_tx90 (TXC output register) 5.84 ns against 5.5 ns, after the MAC floorplan regions were dropped because the static placer's strict legalisation stalled with them; the TXC crossing now runs between two flops fixed beside each TXC pad, which no routed run has confirmed yet (run 12) |
+| target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
 | test (ci) | `reset_rx_fifo_counts` | port 0 counts 139 of the 140 frames offered after its receive clock stops with its RX FIFO backed up; the RX MAC now keeps the FIFO through a receive reset and hands whole frames on, which raised the count from 131, and the frame that goes uncounted has not been traced (the frame cut by the clock stop or the count of frames lost to a full FIFO are the candidates) |
 | test (ci) | `reset_sram_held_read` | after an SRAM reset the install manager's held read is offered from the cycle after `sram_up` rises, so when no probe read waits the SRAM read port takes nothing in its first open cycle; the engine drops an install manager read that it takes while `sram_up` is low, and offering the read during the reset, which the case asks for, lost it at every SRAM reset of `mf_reset_sram`, because the install manager offers it again only on the fall; taking it then needs both units to agree on the cycle from which a read taken while the port is closed is kept |
@@ -61,19 +61,19 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | ingress buffer cover | the ingress buffer of 512 words covers 6,709 ns of megaflow latency behind a 1518-byte miss at line rate, against a worst case of 6,745 ns at the miss bar (Derivations, ingress buffer); the registered ingress ports, the key and miss registers of the arbiter and the front table and the engine's input skid buffer added the cycles; in that worst case a frame would be refused as buffer full and counted; a deeper buffer costs ten block RAMs and seven misses in flight would take 0.5 us off the worst case |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
-| target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 08; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
-| target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 08) |
-| target | engine record credit | `rec_take` of the megaflow engine is `rec_avail` and a flop through one LUT, an input to output path, because `rec_avail` is a level that host control sets for the cycle of the take and that the front table also uses; a registered take needs host control to raise `rec_avail` only while two more credits are free than now (run 08) |
-| target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 08) |
+| target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 10; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
+| target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 10) |
+| target | engine record credit | `rec_take` of the megaflow engine is `rec_avail` and a flop through one LUT, an input to output path, because `rec_avail` is a level that host control sets for the cycle of the take and that the front table also uses; a registered take needs host control to raise `rec_avail` only while two more credits are free than now (run 10) |
+| target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 10) |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
-| test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 08 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
+| test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 10 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
 | weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
-| target | front table alone | with its input slots and boundary registers (commit 303774a) the front table did not finish routing out of context: router1 still had about 4,600 overused arcs after 3,740 s, and the run was stopped; the estimate after placement was 113.03 MHz against 120 (run 08) |
+| target | front table alone | with its input slots and boundary registers (commit 303774a) the front table did not finish routing out of context: router1 still had about 4,600 overused arcs after 3,740 s, and the run was stopped; the estimate after placement was 113.03 MHz against 120 (run 09) |
 | target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; router1 took 53 to 66 minutes on seeds 2 and 4 of run 07, and seeds 1 and 3 fail with 23,298 and 36,755 arcs left after 71 and 72 minutes of routing; router2 diverged on two seeds earlier; the densest routing after seeds 2 and 4 lies over the front table and host control and around the ingress units of ports 2 to 4 (run 08) |
+| target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; router1 took 53 to 66 minutes on seeds 2 and 4 of run 07, and seeds 1 and 3 fail with 23,298 and 36,755 arcs left after 71 and 72 minutes of routing; router2 diverged on two seeds earlier; the densest routing after seeds 2 and 4 lies over the front table and host control and around the ingress units of ports 2 to 4 (run 12) |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
 | weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
 | check | flash images of the card | `make images` and its check have been run on a small design routed for the same device, not on a routed configuration of the card, because no seed was routed at the commit of the rule |

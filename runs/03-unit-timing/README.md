@@ -123,7 +123,7 @@ The judge names only the deepest port. Its count, applied to every port of the n
 
 ## The install manager at its boundary
 
-The install manager was brought to at most one LUT level from an input port to a flop, none from a flop to an output port and no path from an input to an output. Its agent requests are taken into the request registers and started a cycle later, its write beats, acknowledgements, read beats, `sram_up`, sweep take and settings are registered at the port, and the next state of the write port and of `ag_ready` is worked out for both values of `wr_ready` and `ag_valid`, with the two kept apart in synthesis so that only the last multiplexer sees the port. The valid, quarantine and used bitmaps each take a kept copy of the sequencer's address register. Commit b531c53 has the boundary alone, commit f64ae7c the relocation path of 1024 victims as well (run 08).
+The install manager was brought to at most one LUT level from an input port to a flop, none from a flop to an output port and no path from an input to an output. Its agent requests are taken into the request registers and started a cycle later, its write beats, acknowledgements, read beats, `sram_up`, sweep take and settings are registered at the port, and the next state of the write port and of `ag_ready` is worked out for both values of `wr_ready` and `ag_valid`, with the two kept apart in synthesis so that only the last multiplexer sees the port. The valid, quarantine and used bitmaps each take a kept copy of the sequencer's address register. Commit b531c53 has the boundary alone, commit f64ae7c the relocation path of 1024 victims as well (run 11).
 
 ```
 commit b531c53
