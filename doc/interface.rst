@@ -462,6 +462,27 @@ Host control and supervisor
 
 Host control counts the statistics from the pulse vectors of the units. The ingress unit's ``stat[7:0]`` bits are 0 good frame, 1 FCS error, 2 length error, 3 truncated, 4 drop for buffer full, 5 drop by result, 6 control frame and 7 punt copy, with ``stat_len`` for bit 0. The lookup arbiter's ``stat[1:0]`` bits are 0 punt granted and 1 punt dropped for rate.
 
+In ``flatey_core`` several of these ports are renamed where two units drive a port of the same name. The table gives the names as they are connected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Connected as
+     - Port
+   * - ``port_fres_*``, ``port_mres_*``
+     - the lookup arbiter's results toward the ingress units (``fres_*`` and ``mres_*`` of each ingress unit), one valid bit a port and shared fields
+   * - ``ft_used_valid``, ``ft_used_mf``, ``mf_used_valid``, ``mf_used_mf``
+     - ``used_valid`` and ``used_mf`` of the front table and of the megaflow engine, into the install manager
+   * - ``ft_clear_busy``, ``im_clear_busy``, ``mf_clear_busy``
+     - ``clear_busy`` of the front table, the install manager and the megaflow engine
+   * - ``ing_stat``, ``ing_stat_len``, ``eg_stat``, ``eg_stat_len``, ``ft_stat``, ``mf_stat``, ``arb_stat``
+     - ``stat`` and ``stat_len`` of each unit, into host control
+   * - ``cfg_*``
+     - registers of host control (see *Registers*), quasi-static, each taken into a flop by the unit that uses it
+
+The ports of the MACs toward the PHYs, of the SRAM controller toward the SRAM and of the supervisor toward the PHY management buses and the flash are pins of the card (see *Pins*), and the clocks and resets that the MACs, the SRAM controller and the supervisor take are given in *Clocks and resets*.
+
 Meeting requests
 ----------------
 
