@@ -251,6 +251,8 @@ Removal of megaflow H, by the agent or by ageing, follows a fixed sequence, so t
 
 A removal that finds the checks of step 1 false is answered with status not found (agent) or dropped (walk), and reports nothing, so an agent removal and a removal by ageing of one megaflow never both proceed. Step 3 completes at once if no miss was in flight at step 1. Removals that arrive while a sweep pass is running share the next pass, so any number of removals costs one pass of 4096 sweeps.
 
+The removal rate that the card sustains is set by the purge pass and by the agent's requests in flight. A pass takes 4096 sweeps of ``cfg_sweep_interval`` cycles each, 364.1 us at the default interval of 8, and a removal is answered at the end of the first pass that starts after its fence, so it waits between one and two passes. An agent that keeps N removals in flight therefore gets between N every two passes and N every pass answered, 5,500 to 11,000 a second with the four requests in flight of the harness agent and 11,000 to 22,000 a second with the eight that the install manager keeps in progress at once (see *Control frames*, requests). Installs and other requests in flight take places in the same window. The release case ``mf_walk_after_move_paced`` offers removals at this rate and is answered at four every 366 us with four in flight.
+
 Ageing
 ~~~~~~
 
