@@ -179,3 +179,23 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - medium
      - The walk clears a used bit only under the checks of removal step 1 (row M2): the slot is still occupied, its handle word was read since the slot last changed, and the handle is valid.
      - ``model/megaflow.m``, removal configuration, whose variant in which the walk clears the used bit named by any entry it reads must fail (*Protocol models*, counterexample 2). ``tb/unit/install_manager`` fails any megaflow aged at the first walk read since its install, but does not force this order. Top level: ``mf_model_walk_stale_slot`` (release, last run at 5dbcad6), which repeats the race at several offsets and cannot force it.
+   * - 29
+     - With every core unit registered at its ports, the ingress units, the key and miss registers of the arbiter and the front table and the engine's input skid buffer each added cycles to the wait of a frame behind a 1518-byte miss. The ingress buffer of 512 words then covers 6,709 ns of megaflow latency against the worst case of 6,745 ns at the miss bar, so in that case a frame arriving at line rate is refused as buffer full.
+     - low
+     - None yet. The figure is listed as open in *Derivations* and the README. A deeper buffer costs ten block RAMs, and seven misses in flight instead of eight would take 0.5 us off the worst case.
+     - ``make derive``, which reports the figure as open.
+   * - 30
+     - The install manager was changed to offer its held read while ``sram_up`` was low, so that the read port would take it in its first open cycle. The megaflow engine drops an install manager read that it takes while ``sram_up`` is low, and the install manager offers a read again only on the fall of ``sram_up``, so the read taken during the reset was lost and every install waiting on it went unanswered.
+     - high
+     - The install manager offers the read only while ``sram_up`` is high, from the cycle after it rises, as before. Taking the read in the first open cycle needs the two units to agree on the cycle from which a read taken while the port is closed is kept, and is left open.
+     - Top level: ``mf_reset_sram``, which failed with installs unanswered after each SRAM reset and passes with the fix, and ``reset_sram_held_read``, listed as failing.
+   * - 31
+     - The records unit read ``batch_seq`` one cycle before ``batch_taken``, so a time-out rewind or an acknowledgement in that cycle started the next batch at another sequence and cost one more time-out.
+     - low
+     - No batch is offered in the cycle after the sent sequence moves, and the next batch starts where the batch taken ended, or at the oldest held record when an acknowledgement has passed that point. A rewind or session start in the taking cycle wins.
+     - ``tb/unit/host_ctrl``: ``records_batch_tb`` lands a time-out or an acknowledgement at every cycle around a batch take, and failed at 4 of 28 landings before the fix.
+   * - 32
+     - A reset of a port's receive side (clock lost, rate change, power-down) flushed its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, were dropped without being counted. With port 0's RX FIFO backed up behind misses, 131 of 140 frames offered were counted.
+     - medium
+     - The FIFO is no longer flushed. The core side holds the RX MAC in reset and reads the FIFO until it has been empty for 15 cycles, so whole frames reach the ingress with their own status, and only then closes the cut frame as truncated. The count of frames lost to a full FIFO survives the reset and is reported after it.
+     - ``tb/unit/rgmii_mac``: a receive reset with the FIFO backed up, every frame received or counted, which failed on the previous RTL with three frames missing. Top level: ``reset_rx_fifo_counts``, which still counts 139 of 140 and is listed as failing.
