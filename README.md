@@ -42,7 +42,7 @@ Figures below name the commit and run they come from. Place-and-route records ar
 | Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1926 ns latency sum against 2 us; ingress buffer cover 6,709 ns against a worst megaflow latency of 6,745 ns | `make derive` |
 | Synthesis and packing | fits | 37,729 LUT4, 32,645 flip-flops, 196 of 208 DP16KD; 53,303 logic cells and 141 I/O after packing | `make synth` and `make pack` at commit a412ad2 |
 | Timing | not met | clk_core 77.39 MHz on seed 4 and 74.47 MHz on seed 2 against 90; every other clock met; no hold violation; every crossing within its bound on seed 2, two over on seed 4 (clk_core to clk_ref 8.30 ns against 8, clk_tx to clk_tx90 5.84 ns against 5.5) | run 07, netlist of commit a412ad2 |
-| Core units alone | 7 of 8 shown to meet 120 MHz | lookup arbiter 140.81 MHz with its key registers, host control 121.27 and 125.05 MHz on seeds 2 and 1, megaflow engine 131.46 MHz and install manager 152.70 MHz after the bucketed table; the front table with its input slots did not finish routing | runs 03 and 08, `make ooc` at commits 7eb93db, de62140, a412ad2 and 303774a |
+| Core units alone | 4 of 8 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 140.27, fabric 169.26, ingress (port 0) 139.16 and lookup arbiter 140.81 MHz; above 120 MHz but over the boundary rule: install manager 162.18, host control 127.03 and megaflow engine 125.31 MHz; front table stopped unrouted by the 40-minute limit | `make ooc` at commit f247a74, whose RTL is that of fc2bd5f |
 | Four seeds on one netlist | not met | seeds 2 and 4 routed and miss clk_core; seeds 1 and 3 were stopped unfinished after 83 and 71 minutes of routing; no bitstream of seed 1 | run 07 |
 
 ## Known issues
@@ -70,7 +70,9 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
-| target | front table alone | with its input slots and boundary registers (commit 303774a) the front table did not finish routing out of context: router1 still had about 4,600 overused arcs after 3,740 s, and the run was stopped; the estimate after placement was 113.03 MHz against 120 (run 09) |
+| target | front table alone | with its input slots and boundary registers the front table does not finish routing out of context within the 40-minute limit: at commit f247a74 router1 had 300 arcs left after 2,056 s, with 115.38 MHz estimated after placement, and at commit 303774a about 4,600 overused arcs after 3,740 s (run 09); run 03 already needed 2,826 s of routing for the table before its boundary registers |
+| target | install manager port levels | `ir_ready` reaches a flop through 3 LUT levels and `wr_ready` through 2 (`make ooc` at commit f247a74); the held read is now offered only while `sram_up` is high, and its offer flop takes `ir_ready`, `sram_up` and the wanted state together; the install manager met the rule at commit f64ae7c (run 03), and the level counts move with how ABC maps the logic |
+| target | host control port levels | `ft_rec_take` and `mf_rec_take` reach the credit count and `rec_avail` through 3 LUT levels against the boundary rule's 1 (`make ooc` at commit f247a74: 127.03 MHz, two port paths over); registering them would make `rec_avail` hold back more credits or show a take a cycle late, which changes its contract with the front table and the megaflow engine (at least two credits free in the cycle) |
 | target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; router1 took 53 to 66 minutes on seeds 2 and 4 of run 07, and seeds 1 and 3 fail with 23,298 and 36,755 arcs left after 71 and 72 minutes of routing; router2 diverged on two seeds earlier; the densest routing after seeds 2 and 4 lies over the front table and host control and around the ingress units of ports 2 to 4 (run 12) |
