@@ -114,7 +114,14 @@ module install_manager_write
   logic        ack_match;
 
   assign ack_match  = ack_valid && ack_entry == wr_entry;
-  assign now        = '{state: state, valid: wr_valid, beat: wr_beat, done: done};
+
+  always_comb begin
+    now.state = state;
+    now.valid = wr_valid;
+    now.beat  = wr_beat;
+    now.done  = done;
+  end
+
   assign if_taken   = advance(now, start, wr_valid, up_q, ack_match);
   assign if_waiting = advance(now, start, 1'b0, up_q, ack_match);
   assign next       = (if_taken & {$bits(write_step_t){wr_ready}}) | (if_waiting & {$bits(write_step_t){!wr_ready}});
