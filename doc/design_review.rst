@@ -3,7 +3,7 @@ Design review
 
 Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Unless a row says otherwise, every unit testbench, model, derivation and top-level case of the CI suite named below was run at commit a412ad2. ``tests/run_unit.sh`` passed all 14 entries, the planted faults of the install manager and the megaflow engine among them, and ``make model`` passed every model with a counterexample from each of the six variants that must fail. ``make derive`` passed with two open figures (rows 15 and 24). The CI suite passed 37 of its 39 cases, ``reset_sram_tx`` failing as a listed miss (row 5) and ``mf_reinstall_counts`` failing (row M3). The release suite was last run at commit 5dbcad6, before the install manager and megaflow engine changes that followed, and passed 10 of its 11 cases, ``mf_model_walk_after_move`` failing on its own timing. Release cases are marked below with the commit of that run, and none has been run on the design as it stands.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 14) was made at commit fc2bd5f, and every test named below was run on its RTL. The run passed every unit testbench entry but ``install_manager.faults``, whose planted fault named a line that the last change before the release had rewritten; with the pattern moved to the new line (commit f247a74, same RTL) the entry catches all five faults. It ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but the three listed in the README (``mf_model_walk_after_move``, ``reset_rx_fifo_counts`` and ``reset_sram_held_read``). ``make derive`` passed with three open figures (rows 15, 24 and 29). ``make model`` was run at commit 615fa27, whose models are those of fc2bd5f, and passed every model with a counterexample from each of the six variants that must fail. ``make mutants`` caught every active planted fault at commit 3fac66d, whose RTL differs from fc2bd5f in the form of one assignment.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - Operations are admitted four cycles apart, so the F6 write of one operation meets the F2 read of the next. The bypass compared neighbouring stages only and never fired. A hit followed by the install of the same flow lost a packet, a sweep after a hit lost the hit's count, and a stale entry was exported twice.
      - high
      - A write history holds every F6 write of a counter word and valid bit for three cycles, with way and slot, and forwards it into F4. Invalidations use it. Only installs keep the modify bubble.
-     - ``model/front_pipeline.m``, which fails with the bypass off. ``tb/unit/front_table``: counter update followed four cycles later by an install of the same key, and by an ageing sweep, and random traffic on colliding slots, checked cycle by cycle against a model. Top level: ``churn_second_behind``, ``counter_then_install``, ``churn_long`` (release, last run at 5dbcad6).
+     - ``model/front_pipeline.m``, which fails with the bypass off. ``tb/unit/front_table``: counter update followed four cycles later by an install of the same key, and by an ageing sweep, and random traffic on colliding slots, checked cycle by cycle against a model. Top level: ``churn_second_behind``, ``counter_then_install``, ``churn_long`` (release, run 14).
    * - 2
      - The key of a 1518-byte frame is complete about 12 us before its last byte. The lookup counted and installed for frames that then failed their FCS or were cut by a port reset.
      - high
@@ -28,7 +28,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - A sink that had started a frame was always served first, and a source of whole frames is always ready. A 64-byte hit to an idle port waited behind a 1518-byte frame for about 2.5 us, and behind four such streams for 8.4 us.
      - high
      - A started sink has priority only while it holds less than 16 words, and then in one urgent class with first cells to idle sinks. Otherwise pairs are served cell by cell in turn, and the first cell to an idle sink waits at most six cells.
-     - ``tb/unit/fabric``: first cell to an idle sink with four busy gigabit sinks, at most 1 cell measured against 6. Top level: ``bar_latency_spaced`` (release, last run at 5dbcad6, 1.054 us).
+     - ``tb/unit/fabric``: first cell to an idle sink with four busy gigabit sinks, at most 1 cell measured against 6. Top level: ``bar_latency_spaced`` (release, run 14, 1.190 us).
    * - 4
      - Frames left each port in arrival order, so a hit behind a new flow's frame waited for eight probes, about 3.5 us with all ports missing.
      - high
@@ -73,7 +73,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - Port 4 carries line-rate traffic in the first bar. A counter dump of 4K entries, about 45 KB, needed before a packet counter wraps at 48 minutes, had no capacity.
      - high
      - Counters are exported at half range, so no polling is needed. Control frames take a paced share of port 4, and *Derivations* gives what its queue absorbs.
-     - ``scripts/derive.py`` (port 4 table). Top level: ``bar_front_hits`` (release, last run at 5dbcad6).
+     - ``scripts/derive.py`` (port 4 table). Top level: ``bar_front_hits`` (release, run 14).
    * - 13
      - If the agent's link is lost, the record buffer fills, installs that need a record wait, the miss path backs up into every port, and the acknowledgement that would free the buffer cannot get in.
      - high
@@ -93,7 +93,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - A hit to an idle port waited behind a long frame of its own ingress port bound to another port.
      - high
      - Each ingress unit keeps a queue of ready frames for each sink, and the fabric arbitrates (source, sink) pairs.
-     - ``tb/unit/ingress``: one flow never reorders at one sink. ``tb/unit/fabric``. Top level: ``bar_latency_spaced`` (release, last run at 5dbcad6, 1.054 us).
+     - ``tb/unit/ingress``: one flow never reorders at one sink. ``tb/unit/fabric``. Top level: ``bar_latency_spaced`` (release, run 14, 1.190 us).
    * - 17
      - An install that found a stale entry of its own key added its count to the entry of the removed megaflow.
      - high
@@ -108,7 +108,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - A frame started on its first cell has 512 ns of data in hand. If its sink became hungry only when it started, the fabric could already have chosen the next cell, and the refill could take 522 ns with four other sinks hungry.
      - high
      - The fabric serves urgent pairs, hungry ones and first cells to idle sinks, ahead of all others, and cells are read back to back. A sink is hungry from the fetch of its frame's header toward the MAC until it holds 16 words or the frame's last word, so it asks for the second cell while the first arrives, and the start threshold is one cell. The refill then takes 411 ns behind the four other egress sinks and 511 ns when the control unit also has a first cell waiting.
-     - ``scripts/derive.py`` gives the refill margins, 411 and 511 ns against 512 ns. ``tb/unit/fabric``: ``refill_gap`` measures 46 cycles against its bound of 46, ``shared_source_refill`` fails if a started frame runs dry. Top level: ``front_hits``, ``short_frames_stalls``, ``bar_front_hits`` (release, last run at 5dbcad6).
+     - ``scripts/derive.py`` gives the refill margins, 411 and 511 ns against 512 ns. ``tb/unit/fabric``: ``refill_gap`` measures 46 cycles against its bound of 46, ``shared_source_refill`` fails if a started frame runs dry. Top level: ``front_hits``, ``short_frames_stalls``, ``bar_front_hits`` (release, run 14).
    * - 20
      - Hungry pairs were served strictly ahead of first cells to idle sinks. With several sinks hungry, a first cell to an idle sink waited 31 cells in the fabric unit testbench.
      - high
@@ -118,7 +118,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - The egress compares ``cfg_start_words`` with data words only, and its reset value is 8. A frame of 60 bytes or more then waits for its second cell, which is not urgent, before it starts.
      - high
      - The threshold must be 7 (see *Derivations*, output queue), and host control resets ``cfg_start_words`` to 7 (*Registers*).
-     - ``tb/unit/egress`` runs with a threshold of 4. No case writes the register, so every top-level case runs with the reset value, among them ``front_hits``, ``short_frames_stalls`` and ``bar_latency`` (release, last run at 5dbcad6, 1.054 us).
+     - ``tb/unit/egress`` runs with a threshold of 4. No case writes the register, so every top-level case runs with the reset value, among them ``front_hits``, ``short_frames_stalls`` and ``bar_latency`` (release, run 14, 1.190 us).
    * - 22
      - Egress 4 adds 30 bytes to a punted frame, so a punted 1518-byte frame is 1548 bytes on the agent's link, longer than the IEEE 802.3 maximum. An inject request carrying a 1518-byte frame is 1546 bytes, which port 4's MAC refused as a length error.
      - medium
@@ -128,12 +128,12 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - The fabric took turns over sources and, within a source, over its sinks, so a source that fed two urgent sinks gave each one cell in eight. In ``bar_latency`` the one-word second cell of a probe reached its sink only 30 ns before the MAC needed it, and the MAC ended such frames with a bad FCS.
      - high
      - Cells are granted per sink, to the requesting sink served least recently, and sources that want the same idle sink take turns. Throughput is unchanged at 90.0 and 81.0 M words a second.
-     - ``tb/unit/fabric``: ``shared_source_refill``, which ran five frames dry on the old fabric and runs none dry now. Top level: ``bar_latency`` (release, last run at 5dbcad6), no frame with a bad FCS.
+     - ``tb/unit/fabric``: ``shared_source_refill``, which ran five frames dry on the old fabric and runs none dry now. Top level: ``bar_latency`` (release, run 14), no frame with a bad FCS.
    * - 24
      - Turns count cells, not words. A sink that receives line-rate minimum frames while four other sinks are hungry gets one cell in five, 822 ns a frame against 672 ns. In ``bar_latency`` the probes leave port 0 back to back and reach 2.31 us against 2 us.
      - medium
      - An ingress unit sends the last nine words of a frame as one cell, so a minimum frame takes one turn, and the fabric grants cells back to back, holding only the sink just read. A minimum frame reaches the sink every 500 ns at worst. Frames whose last cell has two to seven words still take a turn for it, and 69-to-85 and 133-to-138-byte frames fall behind (see *Derivations*, output queue).
-     - ``tb/unit/fabric``: ``min_frame_supply``, 74 cycles a frame on the old fabric, 41 now. ``scripts/derive.py`` reports the remaining frame lengths as an open figure. Top level: ``bar_latency`` and ``bar_latency_spaced`` (release, last run at 5dbcad6, 1.054 us each).
+     - ``tb/unit/fabric``: ``min_frame_supply``, 74 cycles a frame on the old fabric, 41 now. ``scripts/derive.py`` reports the remaining frame lengths as an open figure. Top level: ``bar_latency`` and ``bar_latency_spaced`` (release, run 14, 1.190 us each).
    * - 25
      - During the clear passes after a core reset the ingress holds ``rx_ready`` low while one key waits and another is pending, so only about two frames per port enter the ring. Later frames fill the RX FIFO and are dropped in the MAC uncounted, one per port counted as truncated, where *Specification*, ingress, has them wait and be dropped as buffer full.
      - medium
@@ -153,7 +153,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - The walk and an agent removal read the slot of megaflow H a few cycles apart and both found H. Both ran the fence and both reported. Once the first report had freed H and the agent had installed H for a new megaflow, the second report told the agent that H was free while the new megaflow forwarded.
      - high
      - Removal step 1 checks that the valid bit of H is set, that the slot is occupied and that its handle word, read since the slot last changed, names H, and in the same step clears the valid bit and holds the slot. A removal that finds these false is answered not found or dropped, and reports nothing.
-     - ``tb/unit/install_manager``: an agent removal of each of 24 idle megaflows sent as the walk nears it, 9 of them before the walk had removed it and 3 of those won by the agent, with every removal ending once. ``model/megaflow.m``, removal configuration, whose variant without the step 1 check must fail. Top level: ``mf_removal_races_walk``, ``mf_model_agent_removal_meets_walk`` (release, last run at 5dbcad6).
+     - ``tb/unit/install_manager``: an agent removal of each of 24 idle megaflows sent as the walk nears it, 9 of them before the walk had removed it and 3 of those won by the agent, with every removal ending once. ``model/megaflow.m``, removal configuration, whose variant without the step 1 check must fail. Top level: ``mf_removal_races_walk``, ``mf_model_agent_removal_meets_walk`` (release, run 14).
    * - M3
      - The changed plan again said that an install finding its key present becomes a counter update. After H was removed and H2 installed over the same flow, every packet forwarded by H2 was counted into the stale entry and exported under H. Row 17 had already fixed this.
      - medium
@@ -168,17 +168,17 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - The unit table of the plan kept the estimates and showed neither the bitmap copies, the fingerprint table nor the overrun against 154 block RAMs.
      - low
      - *Specification* gives block RAM figures per unit for the changed placement, 194 of the device's 208, 40 over the estimate.
-     - ``make synth`` and packing at commit a412ad2: 196 of 208 DP16KD, 53,303 logic cells. *Specification* now gives the built figures per unit.
+     - ``make synth`` and packing at commit fc2bd5f (run 14): 193 of 208 DP16KD, 56,989 logic cells. *Specification* now gives the built figures per unit.
    * - 27
      - A megaflow installed in bucket 1 during a walk had its used bit cleared as the walk passed. The next install moved it to bucket 2, which the walk had not reached, and the walk found its used bit clear and removed it within one pass of its install.
      - medium
      - Every move sets the used bit of the megaflow it moves (*Specification*, ageing). The walk can still read a moved entry twice or not at all, which only lengthens that megaflow's ageing period by one walk.
-     - ``model/megaflow.m``, moves configuration, whose variant in which a move leaves the used bit as it is must fail (*Protocol models*, counterexample 1). Top level: ``mf_model_walk_after_move`` (release, last run at 5dbcad6), which failed there on its own timing and on RTL that did not yet set the used bit on a move. No unit testbench moves an entry while a walk runs, and no run since the RTL fix (commit 43c7b66) is known to have reached this order.
+     - ``model/megaflow.m``, moves configuration, whose variant in which a move leaves the used bit as it is must fail (*Protocol models*, counterexample 1). Top level: ``mf_model_walk_after_move`` (release, run 14), which failed there on its own timing and on RTL that did not yet set the used bit on a move. No unit testbench moves an entry while a walk runs, and no run since the RTL fix (commit 43c7b66) is known to have reached this order.
    * - 28
      - The walk read bucket 0's fingerprint word, which showed the slot of H occupied. Before the walk read that entry, the agent removed H and installed H again for a key in a bucket the walk had not reached. The walk read the stale entry in the freed slot, which still named H, and cleared the used bit of H, so it removed the new megaflow at once when it reached it.
      - medium
      - The walk clears a used bit only under the checks of removal step 1 (row M2): the slot is still occupied, its handle word was read since the slot last changed, and the handle is valid.
-     - ``model/megaflow.m``, removal configuration, whose variant in which the walk clears the used bit named by any entry it reads must fail (*Protocol models*, counterexample 2). ``tb/unit/install_manager`` fails any megaflow aged at the first walk read since its install, but does not force this order. Top level: ``mf_model_walk_stale_slot`` (release, last run at 5dbcad6), which repeats the race at several offsets and cannot force it.
+     - ``model/megaflow.m``, removal configuration, whose variant in which the walk clears the used bit named by any entry it reads must fail (*Protocol models*, counterexample 2). ``tb/unit/install_manager`` fails any megaflow aged at the first walk read since its install, but does not force this order. Top level: ``mf_model_walk_stale_slot`` (release, run 14), which repeats the race at several offsets and cannot force it.
    * - 29
      - With every core unit registered at its ports, the ingress units, the key and miss registers of the arbiter and the front table and the engine's input skid buffer each added cycles to the wait of a frame behind a 1518-byte miss. The ingress buffer of 512 words then covers 6,709 ns of megaflow latency against the worst case of 6,745 ns at the miss bar, so in that case a frame arriving at line rate is refused as buffer full.
      - low

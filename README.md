@@ -51,8 +51,9 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| target | clk_core 90 MHz | best 77.39 MHz (run 07, seed 4) after three attempts, each removing the path that failed before it (runs 02, 04 and 07); both routed seeds now fail in port 4's ingress, where the request decision from the parser's address compare selects the length limit that gates the buffer write (13.4 ns, 10.7 of it routing); registering that flag, and the port-level paths that run 03 lists (`fab_rd_sink`, `snk_room`), are the next steps; every clk_core unit meets 120 MHz alone (run 03) |
-| target | crossing bounds | on seed 4 of run 07, clk_core to clk_ref (register bridge) is 8.30 ns against 8 ns and clk_tx to clk_tx90 (TXC output register) 5.84 ns against 5.5 ns, after the MAC floorplan regions were dropped because the static placer's strict legalisation stalled with them; the TXC crossing now runs between two flops fixed beside each TXC pad, which no routed run has confirmed yet (run 12) |
+| target | clk_core 90 MHz | not met after four attempts; the best release figure is 78.99 MHz (run 14, seed 2, commit fc2bd5f), and the netlist of commit d3b018b, which differs only in the install manager's held read, reached 88.22 MHz on seed 1 (run 14); the attempts were the floorplan and local resets (run 02), the registered arbiter results (run 04), the registered choice of port and the precomputed token counts (run 07) and the boundary rule in every core unit (runs 08 to 12); the limits are now the frame bookkeeping of port 4's ingress, one cycle from the word count through the length limit to a read of the copies RAM, which the placer put 60 rows away (12.66 ns, 11.00 of it routing), the sink registers of the five egress units, which Yosys merged into one flop that feeds all five (11.33 ns on d3b018b), and congestion that left three of four seeds unrouted after 100 minutes; keeping the per-unit copies apart in synthesis and splitting the ingress bookkeeping are the next steps |
+| target | clk_tx 125 MHz | 104.22 MHz on seed 2 of run 14 and 121.21 MHz on seed 1 of commit d3b018b, where every earlier run met it with 142 MHz or more; with the MACs placed freely, the TX FIFO's clk_tx read side follows its block RAM toward the core, and the path from the TX MAC's load logic near the pad to the FIFO and back is 9.60 ns with 7.10 ns of routing; the MACs need regions that the static placer can legalise (run 12) |
+| target | crossing bounds | every crossing is within its bound on the two seeds that routed, seed 2 of the release netlist and seed 1 of commit d3b018b (run 14), with clk_core to clk_ref at 1.15 and 4.18 ns and clk_tx to clk_tx90 at 0.71 ns against 8 and 5.5 ns, since the bridge fields are sampled in flops and the TXC reset flop sits beside its pad (runs 12 and 14); the three seeds that did not route give no figure, so all four seeds are not shown |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
 | test (ci) | `reset_rx_fifo_counts` | port 0 counts 139 of the 140 frames offered after its receive clock stops with its RX FIFO backed up; the RX MAC now keeps the FIFO through a receive reset and hands whole frames on, which raised the count from 131, and the frame that goes uncounted has not been traced (the frame cut by the clock stop or the count of frames lost to a full FIFO are the candidates) |
@@ -75,8 +76,8 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | host control port levels | `ft_rec_take` and `mf_rec_take` reach the credit count and `rec_avail` through 3 LUT levels against the boundary rule's 1 (`make ooc` at commit f247a74: 127.03 MHz, two port paths over); registering them would make `rec_avail` hold back more credits or show a take a cycle late, which changes its contract with the front table and the megaflow engine (at least two credits free in the cycle) |
 | target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; router1 took 53 to 66 minutes on seeds 2 and 4 of run 07, and seeds 1 and 3 fail with 23,298 and 36,755 arcs left after 71 and 72 minutes of routing; router2 diverged on two seeds earlier; the densest routing after seeds 2 and 4 lies over the front table and host control and around the ingress units of ports 2 to 4 (run 12) |
+| target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; in run 14 seed 2 routed in 3,217 s and seeds 1, 3 and 4 were stopped at 100 minutes with SEEDS_LEFT arcs left, and seed 1 of commit d3b018b took 4,625 s; the densest routing lies over the front table and host control and over the ingress units of ports 2 to 4, at 1.6 to 1.7 times the mean (run 14), and the front table alone does not route within 40 minutes |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
 | weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
-| check | flash images of the card | `make images` and its check have been run on a small design routed for the same device, not on a routed configuration of the card, because no seed was routed at the commit of the rule |
-| check | release run | `make release` has not been run end to end; its step logic was tried with `--dry-run` and with a stand-in `make` whose lint step hangs and unit step fails |
+| check | flash images of the card | the release run made no bitstream and no flash image, because the committed seed 1 did not route; `make images` with `IMAGE_CONFIG` set to seed 2's route (run by hand at commit 3fac66d on the route of fc2bd5f) packed the golden image with boot address 0x400000 and the field image, 2,375,099 bytes each, and its check passed (device ID 0x41113043, each image inside its 4 MB region); that route misses clk_core and clk_tx, so these images are no release |
+| target | release rule and bitstream | run 14 (`make release` at commit fc2bd5f) meets no clock set on any seed: seed 2 misses clk_core and clk_tx, and seeds 1, 3 and 4 did not route within 100 minutes, so the committed seed (1, `RELEASE_SEED` in the Makefile) has no bitstream; the run's unit step failed on a planted-fault pattern and its four-state run did not build, both fixed in later commits (f247a74 and 3fac66d) whose RTL differs only in the form of one assignment |
