@@ -77,7 +77,11 @@ def main():
                 if float(f[2]) > float(f[3])]
         router = next((line for line in lines if line.startswith(("router1:", "router2:"))), None)
         result = next((line for line in lines if line.startswith("result:")), "result: none")
-        figure = "; ".join(missed) if missed else f"every clock met ({len(clocks)} timed)"
+        # a run that did not route has no clock table, which is no figure at all
+        if not clocks:
+            figure = "no clock figures"
+        else:
+            figure = "; ".join(missed) if missed else f"every clock met ({len(clocks)} timed)"
         figure += f"; hold violations {hold}"
         figure += "; crossings over their bounds: " + (", ".join(over) if over else "none")
         if router:

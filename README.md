@@ -25,25 +25,39 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ## Status
 
-Figures below name the commit and run they come from. Place-and-route records are in `runs/`.
+The release run (run 14) was made with `make release` from a clean clone of commit fc2bd5f. Its rows below are printed from its summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 1 (`RELEASE_SEED` in the Makefile). It did not route within the 100 minutes that a seed is allowed, so the release rule, the bitstream and the flash images of this release are not met, and clk_core misses 90 MHz on every seed that routed (Known issues).
 
 | Item | State | Figure | From |
 |---|---|---|---|
-| Unit testbenches | pass | 14 of 14 entries, fault scripts included; `megaflow_table` placed 64,711 megaflows at the first refusal and 65,330 when refusals reached 1 % (seed 1) | `tests/run_unit.sh` at commit e1742df |
-| Planted faults | all caught | 7 of 7 active rows, 3 shown equivalent, 1 removed with its logic | `make mutants` at commit e1742df |
-| Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit a412ad2 |
-| Top-level cases | 49 of 50 pass | 39 of 39 CI cases; 10 of 11 release cases, `mf_model_walk_after_move` listed | `make -C tb run SUITE=all` at commit e1742df, run 06 |
-| First bar | met | 64-byte frames at line rate on all five ports for 2 ms, 14,500 forwarded, no drop | `bar_front_hits`, run 06 |
-| Second bar | met | 1.25 M front misses a second for 7.7 ms, each probing eight tuples | `bar_misses`, run 06 |
-| Third bar | met | 1.054 us worst in bar_latency and bar_latency_spaced against 2 us | run 06 |
-| Netlist smoke test | pass | `netlist_smoke` on the synthesized netlist: 63 frames offered, 60 forwarded, 3 punted, 55 front hits, 5 megaflow hits with their installs, as on the RTL; 30 min to build with two compiler jobs, 17.5 min to run | `make -C tb netlist` on the netlist of commit 549e2c1 |
-| Line coverage | met | 96.4 % of 4,825 RTL lines over all 50 cases; every unit at 94.4 % or more (front table lowest) | `make -C tb coverage` at commit e1742df, run 06 |
-| Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` |
-| Budgets | met on paper except megaflow capacity and the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks | 1926 ns latency sum against 2 us; ingress buffer cover 6,709 ns against a worst megaflow latency of 6,745 ns | `make derive` |
-| Synthesis and packing | fits | 37,729 LUT4, 32,645 flip-flops, 196 of 208 DP16KD; 53,303 logic cells and 141 I/O after packing | `make synth` and `make pack` at commit a412ad2 |
-| Timing | not met | clk_core 77.39 MHz on seed 4 and 74.47 MHz on seed 2 against 90; every other clock met; no hold violation; every crossing within its bound on seed 2, two over on seed 4 (clk_core to clk_ref 8.30 ns against 8, clk_tx to clk_tx90 5.84 ns against 5.5) | run 07, netlist of commit a412ad2 |
-| Core units alone | 4 of 8 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 140.27, fabric 169.26, ingress (port 0) 139.16 and lookup arbiter 140.81 MHz; above 120 MHz but over the boundary rule: install manager 162.18, host control 127.03 and megaflow engine 125.31 MHz; front table stopped unrouted by the 40-minute limit | `make ooc` at commit f247a74, whose RTL is that of fc2bd5f |
-| Four seeds on one netlist | not met | seeds 2 and 4 routed and miss clk_core; seeds 1 and 3 were stopped unfinished after 83 and 71 minutes of routing; no bitstream of seed 1 | run 07 |
+| Synthesis and packing | fits | 40,667 LUT4, 40,448 flip-flops, 193 of 208 DP16KD | `make release` at commit fc2bd5f, run 14 |
+| Timing, seed 1 | not met | no clock figures; hold violations ?; crossings over their bounds: none; router1: 267335 arcs, NOT FINISHED after 6062 s, 110523 arcs routed with rip-up, 54881 arcs left | `make release` at commit fc2bd5f, run 14 |
+| Timing, seed 2 | not met | clk_core 78.99 MHz against 90; clk_tx 104.22 MHz against 125; hold violations 0; crossings over their bounds: none; router1: 267126 arcs, finished after 3217 s, 160346 arcs routed with rip-up, 0 arcs left | `make release` at commit fc2bd5f, run 14 |
+| Timing, seed 3 | not met | no clock figures; hold violations ?; crossings over their bounds: none; router1: 267036 arcs, NOT FINISHED after 5890 s, 130853 arcs routed with rip-up, 35076 arcs left | `make release` at commit fc2bd5f, run 14 |
+| Timing, seed 4 | not met | no clock figures; hold violations ?; crossings over their bounds: none; router1: 267068 arcs, NOT FINISHED after 5966 s, 149940 arcs routed with rip-up, 30930 arcs left | `make release` at commit fc2bd5f, run 14 |
+| Four seeds | not met, step FAIL (exit 1) | release rule not met | `make release` at commit fc2bd5f, run 14 |
+| Release cases | 14 of 15 pass | failed: `mf_model_walk_after_move` | `make release` at commit fc2bd5f, run 14 |
+| Bar `bar_front_hits_partner_slow` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit fc2bd5f, run 14 |
+| Bar `bar_front_hits` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit fc2bd5f, run 14 |
+| Bar `bar_latency` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.190 us | `make release` at commit fc2bd5f, run 14 |
+| Bar `bar_latency_spaced` | met | 2181 frames offered, 2181 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.190 us | `make release` at commit fc2bd5f, run 14 |
+| Bar `bar_misses` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit fc2bd5f, run 14 |
+| Bar `bar_misses_every_tuple` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit fc2bd5f, run 14 |
+| Bar `bar_front_hits_partner_fast` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit fc2bd5f, run 14 |
+| Line coverage | met | 96.6% of 5,283 RTL lines; lowest unit front_table at 94.5% | `make release` at commit fc2bd5f, run 14 |
+| Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 88 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 20, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, hit tuple positions 1:5 | `make release` at commit fc2bd5f, run 14 |
+| Flash images | fail, step FAIL (exit 2) | no images | `make release` at commit fc2bd5f, run 14 |
+| Four-state run | fail, step FAIL (exit 2) | missing: no figures in build/release/icarus.log | `make release` at commit fc2bd5f, run 14 |
+| Unit testbenches | pass | 15 of 15 entries, fault scripts included; the release run failed `install_manager.faults` on a planted-fault pattern that named a rewritten line, fixed here | `tests/run_unit.sh` at commit f247a74 (the entry) and in run 14 (the other 14) |
+| Four-state run | pass | no unknown control output after reset; the release run did not build it, because Icarus rejected one assignment pattern, rewritten here | `make icarus` at commit 3fac66d |
+| Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` at commit 3fac66d |
+| Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
+| CI cases | 39 of 41 pass | `reset_rx_fifo_counts` and `reset_sram_held_read` fail as listed | `make sim` at commit fc2bd5f |
+| Megaflow capacity | not met | move limit 1024, seeds 1 to 5: 64,971 to 65,239 placed at the first refusal and 65,366 to 65,433 at 1 % refusals, against 65,536 | `tb/unit/megaflow_table`, run 11 |
+| Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 14 |
+| Budgets | met on paper except three listed figures | 1,926 ns latency sum against 2 us; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 14 |
+| Second netlist, seeds 1 and 2 | not met | netlist of commit d3b018b, whose RTL differs only in the install manager's held read: seed 1 routed in 4,625 s, clk_core 88.22 MHz and clk_tx 121.21 MHz, every other clock and crossing met, no hold violation; seed 2 routed in 6,361 s, over the 100-minute limit, at clk_core 79.08 MHz and clk_tx 153.73 MHz | run 14 |
+| Core units alone | 4 of 8 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 140.27, fabric 169.26, ingress (port 0) 139.16 and lookup arbiter 140.81 MHz; above 120 MHz but over the boundary rule: install manager 162.18, host control 127.03 and megaflow engine 125.31 MHz; the front table was stopped unrouted by the 40-minute limit | `make ooc` at commit f247a74, whose RTL is that of fc2bd5f |
+| Flash images of seed 2 | pass, no release | golden image with boot address 0x400000 and field image, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; seed 2 misses clk_core and clk_tx | `make images` at commit 3fac66d on seed 2's route of run 14 |
 
 ## Known issues
 
@@ -76,7 +90,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | host control port levels | `ft_rec_take` and `mf_rec_take` reach the credit count and `rec_avail` through 3 LUT levels against the boundary rule's 1 (`make ooc` at commit f247a74: 127.03 MHz, two port paths over); registering them would make `rec_avail` hold back more credits or show a take a cycle late, which changes its contract with the front table and the megaflow engine (at least two credits free in the cycle) |
 | target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; in run 14 seed 2 routed in 3,217 s and seeds 1, 3 and 4 were stopped at 100 minutes with SEEDS_LEFT arcs left, and seed 1 of commit d3b018b took 4,625 s; the densest routing lies over the front table and host control and over the ingress units of ports 2 to 4, at 1.6 to 1.7 times the mean (run 14), and the front table alone does not route within 40 minutes |
+| target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; in run 14 seed 2 routed in 3,217 s and seeds 1, 3 and 4 were stopped at 100 minutes with 54,881, 35,076 and 30,930 arcs left, and on the netlist of commit d3b018b seed 1 took 4,625 s and seed 2 6,361 s; the densest routing lies over the front table and host control and over the ingress units of ports 2 to 4, at 1.6 to 1.7 times the mean (run 14), and the front table alone does not route within 40 minutes |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
 | weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
 | check | flash images of the card | the release run made no bitstream and no flash image, because the committed seed 1 did not route; `make images` with `IMAGE_CONFIG` set to seed 2's route (run by hand at commit 3fac66d on the route of fc2bd5f) packed the golden image with boot address 0x400000 and the field image, 2,375,099 bytes each, and its check passed (device ID 0x41113043, each image inside its 4 MB region); that route misses clk_core and clk_tx, so these images are no release |

@@ -2,7 +2,7 @@
 
 `make release` was run from a clean clone of commit fc2bd5f with an empty HOME, after every core unit had been registered at its ports (runs 08 to 12). Synthesis gave 40,667 LUT4, 40,448 flip-flops and 193 of 208 DP16KD, about 2,900 LUT4 and 7,800 flops more than at commit a412ad2, nearly all of them port registers and skid buffers. The four seeds were started right after synthesis, and the other steps ran beside them.
 
-Seed 2 routed in 3,217 s. Its clk_core reached 78.99 MHz against 90, the best figure of a release netlist so far (run 07: 77.39), and clk_tx fell to 104.22 MHz against 125. Every crossing is now within its bound, with clk_core to clk_ref at 1.15 ns and clk_tx to clk_tx90 at 0.71 ns against 8 and 5.5 ns, and no hold violation is reported. Seeds 1, 3 and 4 had not finished routing after 100 minutes, the limit that the specification sets for a seed, and were stopped there. Seed 1 is the committed seed, so the bitstream and the flash images of this run could not be made. The release rule is not met.
+Seed 2 routed in 3,217 s. Its clk_core reached 78.99 MHz against 90, the best figure of a release netlist so far (run 07: 77.39), and clk_tx fell to 104.22 MHz against 125. Every crossing is now within its bound, with clk_core to clk_ref at 1.15 ns and clk_tx to clk_tx90 at 0.71 ns against 8 and 5.5 ns, and no hold violation is reported. Seeds 1, 3 and 4 had not finished routing after 100 minutes, the limit that `scripts/check_timing.py` sets for a seed, and were stopped there by hand. Seed 1 is the committed seed, so the bitstream and the flash images of this run could not be made. The release rule is not met.
 
 | Clock | Target MHz | Seed 2 |
 |---|---|---|
@@ -15,10 +15,10 @@ Seed 2 routed in 3,217 s. Its clk_core reached 78.99 MHz against 90, the best fi
 
 | Seed | Router time | Arcs left | Result |
 |---|---|---|---|
-| 1 | SEED1_TIME | SEED1_LEFT | stopped at 100 minutes of routing |
+| 1 | 6,062 s | 54,881 | stopped at 100 minutes of routing |
 | 2 | 3,217 s | 0 | routed, clk_core and clk_tx missed |
-| 3 | SEED3_TIME | SEED3_LEFT | stopped at 100 minutes of routing |
-| 4 | SEED4_TIME | SEED4_LEFT | stopped at 100 minutes of routing |
+| 3 | 5,890 s | 35,076 | stopped at 100 minutes of routing |
+| 4 | 5,966 s | 30,930 | stopped at 100 minutes of routing |
 
 ```
 router1: 267126 arcs, finished after 3217 s, 160346 arcs routed with rip-up, 0 arcs left
@@ -67,7 +67,14 @@ The clk_tx path runs inside port 0's TX MAC, from its load logic near the pad at
 
 ## A second netlist on two seeds
 
-Before the release commit, the netlist of commit d3b018b was placed and routed on seeds 1 and 2 from a copy outside the repository. It differs from the release in the install manager's held read alone (commit f2b6576). Seeds 3 and 4 of that netlist were stopped during placement to free cores for the release run. Seed 1 routed in 4,625 s and reached clk_core 88.22 MHz and clk_tx 121.21 MHz, with every other clock and crossing met and no hold violation. Its clk_core path runs from a sink flop of egress 2 to the fill arithmetic of egress 3, 11.33 ns with 8.95 ns of routing, because Yosys merged the identical sink registers that each egress unit takes from the fabric into one flop that feeds all five units. Registered copies that the boundary rule puts in each unit must be kept apart in synthesis. SEED_X2
+Before the release commit, the netlist of commit d3b018b was placed and routed on seeds 1 and 2 from a copy outside the repository. It differs from the release in the install manager's held read alone (commit f2b6576). Seeds 3 and 4 of that netlist were stopped during placement to free cores for the release run. Seed 1 routed in 4,625 s and reached clk_core 88.22 MHz and clk_tx 121.21 MHz, with every other clock and crossing met and no hold violation. Its clk_core path runs from a sink flop of egress 2 to the fill arithmetic of egress 3, 11.33 ns with 8.95 ns of routing, and the flop named for egress 2's sink register drives egress 3's logic, so Yosys has merged the identical sink registers that each egress unit takes from the fabric into one flop that feeds them all. Registered copies that the boundary rule puts in each unit must be kept apart in synthesis.
+
+```
+seed 1 of d3b018b: router1: 267228 arcs, finished after 4625 s, 221333 arcs routed with rip-up, 0 arcs left
+seed 1 of d3b018b: clk_core 90.00 88.22 MISSED, clk_tx 125.00 121.21 MISSED
+```
+
+Seed 2 of that netlist finished routing after 6,361 s, over the 100-minute limit, at clk_core 79.08 MHz with clk_tx at 153.73 MHz, so the clk_tx miss of the release seed moves with placement.
 
 ## Not run or not checked
 
