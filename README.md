@@ -47,7 +47,7 @@ The release run (run 14) was made with `make release` from a clean clone of comm
 | Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 88 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 20, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, hit tuple positions 1:5 | `make release` at commit fc2bd5f, run 14 |
 | Flash images | fail, step FAIL (exit 2) | no images | `make release` at commit fc2bd5f, run 14 |
 | Four-state run | fail, step FAIL (exit 2) | missing: no figures in build/release/icarus.log | `make release` at commit fc2bd5f, run 14 |
-| Unit testbenches | pass | 15 of 15 entries, fault scripts included; the release run failed `install_manager.faults` on a planted-fault pattern that named a rewritten line, fixed here | `tests/run_unit.sh` at commit f247a74 (the entry) and in run 14 (the other 14) |
+| Unit testbenches | pass | 15 of 15 entries, fault scripts included; the release run failed `install_manager.faults` on a planted-fault pattern that named a rewritten line, fixed here | `tests/run_unit.sh` in CI at commit ba0a515, all 15 entries |
 | Four-state run | pass | no unknown control output after reset; the release run did not build it, because Icarus rejected one assignment pattern, rewritten here | `make icarus` at commit 3fac66d |
 | Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` at commit 3fac66d |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
