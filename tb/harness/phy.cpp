@@ -296,9 +296,9 @@ void Phy::tx_byte(uint8_t byte, bool enable, bool error, Fs now) {
   idle_bytes_ = 1;
   size_t sfd = 0;
   while (sfd < tx_bytes_.size() && tx_bytes_[sfd] == 0x55) sfd++;
-  // a transmitter reset can cut a frame inside its preamble; the partner discards
+  // a transmitter reset can cut a frame before its SFD; the partner discards
   // the fragment, and the checker accepts it only inside a reset or link change
-  if (sfd == tx_bytes_.size() && sfd < 7) {
+  if (sfd == tx_bytes_.size() && sfd <= 7) {
     if (on_transmitted) on_transmitted({}, tx_start_, false);
     return;
   }
