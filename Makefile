@@ -81,6 +81,7 @@ icarus:
 	$(MAKE) -C tb icarus
 
 synth: build/synth/flatey_top.json
+	python3 scripts/check_merged.py build/synth/flatey_top.json
 
 build/synth/flatey_top.json: $(RTL) flow/rtl.f flow/synth.tcl
 	@mkdir -p build/synth

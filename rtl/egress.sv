@@ -71,6 +71,8 @@ module egress
     else
       sink_valid <= snk_valid;
 
+  // kept apart from the other units' copies of the same bus
+  (* keep *)
   always_ff @(posedge clk) begin
     sink_data <= snk_data;
     sink_sof  <= snk_sof;
@@ -154,6 +156,8 @@ module egress
   // frame starts a cycle after its fill reaches the threshold. Before the
   // start only writes change the fill of the fetched queue, so the late flag
   // never starts a frame early.
+  // kept apart from the other units' copies of the same bus
+  (* keep *)
   always_ff @(posedge clk) begin
     start_words <= cfg_start_words;
     threshold   <= start_words == 8'd0 ? 8'd1 : start_words;

@@ -311,11 +311,15 @@ module fabric
     end
   end
 
+  // kept apart from the sources' registers of the same sink number
+  (* keep *)
+  always_ff @(posedge clk)
+    pipe_snk <= {pipe_snk[PIPE-2:0], cur_snk};
+
   always_ff @(posedge clk) begin
     data_in    <= src_data;
     nbytes_in  <= src_nbytes;
     pipe_src   <= {pipe_src[PIPE-2:0], cur_src};
-    pipe_snk   <= {pipe_snk[PIPE-2:0], cur_snk};
     pipe_sof   <= {pipe_sof[PIPE-2:0], cur_sof};
     pipe_last  <= {pipe_last[PIPE-2:0], cur_end && cur_left == 4'd1};
     snk_data   <= data_in[pipe_src[PIPE-1]];

@@ -213,8 +213,12 @@ module ingress
         inq_word[i] <= land_word;
     if (head_load)
       in_word <= inq_empty ? land_word : inq_word[inq_rd_index];
-    card_mac <= cfg_card_mac;
   end
+
+  // kept apart from the other units' copies of the same bus
+  (* keep *)
+  always_ff @(posedge clk)
+    card_mac <= cfg_card_mac;
 
   assign {in_last, in_nbytes, in_status, in_lost, in_data} = in_word;
 
@@ -385,6 +389,8 @@ module ingress
       mega_valid  <= mres_valid;
     end
 
+  // kept apart from the other units' copies of the same bus
+  (* keep *)
   always_ff @(posedge clk) begin
     front_tag  <= fres_tag[RING_W-1:0];
     front_word <= {fres_hash, fres_kind == RES_FORWARD,
@@ -804,6 +810,8 @@ module ingress
     else
       rd_valid <= fab_rd;
 
+  // kept apart from the other units' copies of the same bus
+  (* keep *)
   always_ff @(posedge clk)
     rd_sink <= fab_rd_sink;
 

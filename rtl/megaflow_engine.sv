@@ -811,13 +811,22 @@ module megaflow_engine
 
   always_ff @(posedge clk) begin
     r2_owner  <= MISSES'(1) << r1_miss;
-    r2_beat   <= r1_beat;
     r2_parity <= (^r1_data[35:0]) | (^r1_data[71:36]);
-    r2_handle <= r1_slice[E_HANDLE - 3*BEAT_W +: MF_W];
-    r2_action <= {9'd0, r1_slice[E_ACTION_HI - 3*BEAT_W +: 12], r1_slice[E_ACTION_LO - 3*BEAT_W +: 3]};
     for (int k = 0; k < 10; k++)
       r2_partial[k] <= |r1_diff[7*k +: 7];
   end
+
+  // kept apart from the install manager's register of the same response
+  logic [14:0] r2_action_bits;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    r2_beat        <= r1_beat;
+    r2_handle      <= r1_slice[E_HANDLE - 3*BEAT_W +: MF_W];
+    r2_action_bits <= {r1_slice[E_ACTION_HI - 3*BEAT_W +: 12], r1_slice[E_ACTION_LO - 3*BEAT_W +: 3]};
+  end
+
+  assign r2_action = {(ACTION_W - 15)'(0), r2_action_bits};
 
   // r3: accumulate over the four beats and decide, per miss
   logic              r2_bad;

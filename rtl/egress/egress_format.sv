@@ -85,6 +85,8 @@ module egress_format
   logic [47:0]  card_q;
   logic [47:0]  agent_q;
 
+  // kept apart from the other units' copies of the same bus
+  (* keep *)
   always_ff @(posedge clk) begin
     card_q  <= card_mac;
     agent_q <= agent_mac;

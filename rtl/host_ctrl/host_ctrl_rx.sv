@@ -30,6 +30,8 @@ module host_ctrl_rx (
     else
       sink_valid <= snk_valid;
 
+  // kept apart from the other units' copies of the same bus
+  (* keep *)
   always_ff @(posedge clk) begin
     sink_data <= snk_data;
     sink_sof  <= snk_sof;

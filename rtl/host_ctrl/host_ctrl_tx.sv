@@ -183,6 +183,8 @@ module host_ctrl_tx
     else
       rd_valid <= fab_rd;
 
+  // kept apart from the other units' copies of the same bus
+  (* keep *)
   always_ff @(posedge clk)
     rd_sink <= fab_rd_sink;
 

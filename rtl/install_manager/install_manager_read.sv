@@ -37,7 +37,9 @@ module install_manager_read
   logic [71:0] beat_data;
   logic        beat_ok;
 
-  // responses and sram_up are registered at the port
+  // responses and sram_up are registered at the port, apart from the
+  // engine's copy of the same response
+  (* keep *)
   always_ff @(posedge clk) begin
     beat      <= ip_beat;
     beat_data <= ip_data;
