@@ -325,6 +325,8 @@ Every unit in ``clk_core`` takes its inputs from the flops of another unit and d
 
 ``make ooc UNIT=<unit>`` places and routes a unit alone at 120 MHz and counts the levels of every port path in its netlist. A carry chain counts once, where the path enters it, and a distributed RAM read counts as one level from its address. A block RAM output counts as a flop, and the judge lists every output driven straight from one, because its clock-to-output delay is long. The unit fails when it misses its clock or when any port breaks the rule, and every such port is printed. The reset input counts like any other input, because it is the unit's own registered copy of ``rst_core`` (see *Clocks and resets*) and its route is as long as any other between units. The clock is not counted, since it reaches the flops on the global clock network, but a unit fails if its clock reaches any pin other than a clock pin.
 
+Yosys merges identical flops across the flattened design, so the registers that several units take of one shared bus (the fabric's sink words, the lookup results to the ingress units, a configuration field) would become one flop that drives all of them. Such registers carry the ``keep`` attribute. ``make synth`` runs ``scripts/check_merged.py``, which fails when a flop's output carries the register names of two units and no port name joins them. On the RTL of commit fc2bd5f it failed with 270 merged flops, and at commit 39b8c1e it passes with none.
+
 Floorplan
 ~~~~~~~~~
 
