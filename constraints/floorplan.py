@@ -54,8 +54,9 @@ for region, (x0, y0, x1, y1, _) in REGIONS.items():
             raise RuntimeError(f"floorplan region {region} needs {used} {kind} of its {room}")
 
 # The reset of each TXC generator crosses from clk_tx to the falling edge of
-# clk_tx90 within 5.5 ns. Both flops of that crossing are fixed in the logic
-# tile nearest the TXC pad, in two slices since their clocks differ.
+# clk_tx90 within 5.5 ns. Both flops of that crossing are fixed beside the
+# TXC pad, each in its own logic tile, because every flop of a tile shares
+# one clock and one set/reset signal.
 free_flops = collections.defaultdict(list)
 for x, y, z, name in bels["TRELLIS_FF"]:
     free_flops[(x, y)].append((z, name))
@@ -71,13 +72,13 @@ for port in range(PORTS):
     if pad_bel is None:
         raise RuntimeError(f"floorplan: TXC pad of port {port} is not placed")
     pad_x, pad_y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)/", pad_bel).groups())
-    tile = min(free_flops, key=lambda t: (abs(t[0] - pad_x) + abs(t[1] - pad_y), t))
-    slots = sorted(free_flops.pop(tile))
     prefix = f"u_core.g_port[{port}].u_rgmii_mac.u_txc."
-    for flop, slot in (("rst_near", 0), ("rst_fall", 2)):
+    for flop in ("rst_near", "rst_fall"):
+        tile = min(free_flops, key=lambda t: (abs(t[0] - pad_x) + abs(t[1] - pad_y), t))
+        slot = sorted(free_flops.pop(tile))[0][1]
         found = [name for name, cell in cells.items()
                  if cell.type == "TRELLIS_FF" and name.startswith(prefix + flop)]
         if len(found) != 1:
             raise RuntimeError(f"floorplan: expected one flop {prefix}{flop}, found {found}")
-        cells[found[0]].setAttr("BEL", slots[slot][1])
-        print(f"floorplan: {found[0]} at {slots[slot][1]}, pad at X{pad_x}/Y{pad_y}")
+        cells[found[0]].setAttr("BEL", slot)
+        print(f"floorplan: {found[0]} at {slot}, pad at X{pad_x}/Y{pad_y}")

@@ -336,9 +336,11 @@ The floorplan is ``constraints/floorplan.py``, which nextpnr runs before placeme
 Cells                            Place                            Reason
 ===============================  ===============================  ==============================================================
 SRAM controller                  x 106 to 125, y 12 to 86         beside banks 2 and 3, so the clk_sram paths to its pins stay short
-``rst_near`` and ``rst_fall``    logic tile nearest the TXC pad   the reset of each TXC generator crosses from ``clk_tx`` to the
-of each TXC generator            of the port, two slices          falling edge of ``clk_tx90`` within 5.5 ns (*Timing budget*)
+``rst_near`` and ``rst_fall``    the two logic tiles nearest      the reset of each TXC generator crosses from ``clk_tx`` to the
+of each TXC generator            the TXC pad, one flop in each    falling edge of ``clk_tx90`` within 5.5 ns (*Timing budget*)
 ===============================  ===============================  ==============================================================
+
+The two flops of a TXC reset crossing take separate tiles because every flop of an ECP5 logic tile shares one clock and one set/reset signal. Runs 12 to 14 placed them in two slices of one tile, which nextpnr reported as an illegal placement (``post-placement validity check failed``) and then went on, so their figure for that crossing does not describe a legal placement. ``scripts/check_timing.py`` now fails a run whose log has an ``ERROR`` line other than a missed clock.
 
 The script checks that a region holds at most 70 % of the cells of each kind that fit in it, and fails when a pad, a flop or a region's cells cannot be found.
 

@@ -151,6 +151,10 @@ def check_run(run_dir, out=None):
     with open(log_path) as f:
         log = f.read()
     problems, lines = router_progress(log)
+    # nextpnr goes on after some errors, such as an illegal placement
+    for line in log.splitlines():
+        if line.startswith("ERROR:") and "Max frequency for clock" not in line:
+            problems.append(f"nextpnr error: {line[len('ERROR:'):].strip()}")
     if not os.path.exists(report_path):
         # nextpnr stops before its report when a clock fails; the log still has the figures
         lines.append("no report.json; figures from the log")
