@@ -51,14 +51,19 @@ module cdc_fifo #(
   logic [ADDR_W:0] rd_gray_sync;
   logic [ADDR_W:0] rd_limit;
   logic [ADDR_W:0] wr_bin_next;
+  logic [ADDR_W:0] free_stay;
+  logic [ADDR_W:0] free_take;
   logic [ADDR_W:0] free_next;
   logic            wr_fire;
 
-  // rd_limit is the synchronized read pointer plus DEPTH, so the free count
-  // takes one adder with the write as its carry
+  // rd_limit is the synchronized read pointer plus DEPTH. The free count
+  // with and without a write is worked out from flops, and the write only
+  // picks one, so the writer's valid reaches no adder.
   assign wr_fire     = wr_valid && wr_ready;
-  assign wr_bin_next = wr_bin + (ADDR_W + 1)'(wr_fire);
-  assign free_next   = rd_limit + ~wr_bin + (ADDR_W + 1)'(!wr_fire);
+  assign wr_bin_next = wr_bin + 1'b1;
+  assign free_stay   = rd_limit - wr_bin;
+  assign free_take   = rd_limit + ~wr_bin;
+  assign free_next   = wr_fire ? free_take : free_stay;
 
   always_ff @(posedge wr_clk) begin
     if (wr_fire)
@@ -75,13 +80,15 @@ module cdc_fifo #(
       wr_free      <= '0;
       wr_ready     <= 1'b0;
     end else begin
-      wr_bin       <= wr_bin_next;
-      wr_gray      <= to_gray(wr_bin_next);
+      if (wr_fire) begin
+        wr_bin  <= wr_bin_next;
+        wr_gray <= to_gray(wr_bin_next);
+      end
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
       rd_limit     <= from_gray(rd_gray_sync) ^ (ADDR_W + 1)'(DEPTH);
       wr_free      <= free_next;
-      wr_ready     <= free_next != '0;
+      wr_ready     <= wr_fire ? free_take != '0 : free_stay != '0;
     end
   end
 
