@@ -114,8 +114,10 @@ pnr: synth
 # one unit alone, at the out-of-context clock of constraints/ooc_units.csv.
 # nextpnr is told to write its report even on a missed clock, and the judge gives the verdict.
 # A run stopped by the time limit leaves no report, which the judge fails.
+# OOC_PARAM sets one top parameter (PORT=4 for the ingress of the agent link).
 UNIT ?=
-OOC_DIR := build/ooc/$(UNIT)
+OOC_PARAM ?=
+OOC_DIR := build/ooc/$(if $(OOC_PARAM),$(subst =,,$(OOC_PARAM))/)$(UNIT)
 OOC_CLOCK = $(shell awk -F, '$$1 == "$(UNIT)" {print $$2}' constraints/ooc_units.csv)
 OOC_MHZ = $(shell awk -F, '$$1 == "$(UNIT)" {print $$3}' constraints/ooc_units.csv)
 OOC_TIMEOUT ?= 2400
@@ -123,7 +125,7 @@ OOC_TIMEOUT ?= 2400
 ooc:
 	@test -n "$(OOC_CLOCK)" || { echo "ooc: unit '$(UNIT)' is not in constraints/ooc_units.csv"; exit 1; }
 	@rm -rf $(OOC_DIR) && mkdir -p $(OOC_DIR)
-	UNIT=$(UNIT) yosys -l $(OOC_DIR)/yosys.log -q -c flow/ooc.tcl
+	UNIT=$(UNIT) OOC_DIR=$(OOC_DIR) OOC_PARAM=$(OOC_PARAM) yosys -l $(OOC_DIR)/yosys.log -q -c flow/ooc.tcl
 	OOC_CLOCK=$(OOC_CLOCK) OOC_MHZ=$(OOC_MHZ) timeout -k 20 $(OOC_TIMEOUT) nextpnr-ecp5 $(DEVICE) --out-of-context --json $(OOC_DIR)/$(UNIT).json \
 	  --placer static --seed $(SEED) --threads 1 --freq $(OOC_MHZ) --pre-pack flow/ooc_clock.py --timing-allow-fail \
 	  --report $(OOC_DIR)/report.json --detailed-timing-report --log $(OOC_DIR)/nextpnr.log --quiet || true

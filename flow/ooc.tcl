@@ -1,9 +1,13 @@
 yosys -import
 set unit $::env(UNIT)
-set out build/ooc/$unit
+set out $::env(OOC_DIR)
+set param {}
+if {$::env(OOC_PARAM) ne ""} {
+  set param [list -G $::env(OOC_PARAM)]
+}
 
 # fabric flops stand in for the I/O cells, since an out-of-context run has no pads
-read_slang -f flow/rtl.f scripts/ooc/io_cells_fabric.sv --top $unit
+read_slang -f flow/rtl.f scripts/ooc/io_cells_fabric.sv --top $unit {*}$param
 hierarchy -check -top $unit
 
 # each flop is named after its register before abc renames the wires, so the
