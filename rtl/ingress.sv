@@ -121,10 +121,10 @@ module ingress
   logic        drop_now;
   logic        ready_q;
   logic        just_ended;
+  logic        end_gap;
   logic        word_take;
   logic        write_en;
   logic [LEN_W-1:0] frame_len;
-  logic        frame_good;
   logic        frame_take;
   logic        oversize;
   logic        open_q;
@@ -135,13 +135,19 @@ module ingress
   logic        request;
   logic        late_drop;
 
-  logic        key_arm;
   logic        key_pend;
   tag_t        pend_tag;
   logic [LEN_W-1:0] pend_len;
   logic [KEY_W-1:0] parsed_key;
   logic        parsed_control;
-  logic        alloc;
+
+  // end of frame, decided with the last word and applied a cycle later
+  logic [7:0]       end_next;
+  logic [7:0]       end_stat;
+  logic [LEN_W-1:0] end_len;
+  logic             alloc;
+  logic             alloc_control;
+  logic [RING-1:0]  alloc_hot;
 
   // Words from the RX FIFO land in a register, wait in a queue of four and
   // are handled from a head register, so the handshake inputs meet one LUT
@@ -222,15 +228,16 @@ module ingress
 
   assign {in_last, in_nbytes, in_status, in_lost, in_data} = in_word;
 
-  // A word is taken no sooner than the second cycle after a last word, so
-  // the registered room check has seen the new frame base before the next
-  // frame starts. While a key waits and the next is pending, the port holds
-  // its queue, except during the clear passes, when the arbiter takes no
-  // key for 64K cycles. Frames are then taken and dropped as buffer full,
-  // because the RX FIFO would overflow behind a stalled port long before the
-  // passes end.
+  // A word is taken no sooner than the third cycle after a last word. The
+  // frame is allocated in the first of the two idle cycles and the room
+  // check is registered in the second, so the next frame starts on the new
+  // frame base and ring count. While a key waits and the next is pending,
+  // the port holds its queue, except during the clear passes, when the
+  // arbiter takes no key for 64K cycles. Frames are then taken and dropped
+  // as buffer full, because the RX FIFO would overflow behind a stalled port
+  // long before the passes end.
   assign keys_full  = key_pend && key_valid;
-  assign word_take  = in_valid && ready_q && !just_ended && !(keys_full && open_q);
+  assign word_take  = in_valid && ready_q && !just_ended && !end_gap && !(keys_full && open_q);
   assign frame_take = word_take && !in_lost;
   assign word_first = !in_frame;
   assign used       = frame_base - start_mem[head_tag];
@@ -240,7 +247,6 @@ module ingress
   assign word_addr  = word_first ? frame_base + 9'd1 : write_addr;
   assign write_en   = frame_take && !drop_now && !too_long;
   assign frame_len  = {frame_words, 3'b000} + LEN_W'(in_nbytes);
-  assign frame_good = in_status == 2'd0 && !too_long && !oversize;
   assign words_next = word_first ? 8'd1 : frame_words + 8'd1;
 
   // The parser flags a request from the third word on, from registered
@@ -281,7 +287,36 @@ module ingress
     read_word <= buffer[read_addr];
   end
 
-  assign alloc = frame_take && in_last && !drop_now && frame_good;
+  // The decision of the last word goes only to these flops, and the wide
+  // allocation below is enabled from them in the idle cycle that follows.
+  // Bit 0 marks a good frame, which is exactly a frame to allocate.
+  always_comb begin
+    end_next = '0;
+    if (word_take && in_last) begin
+      if (in_lost || drop_now)
+        end_next[4] = 1'b1;
+      else if (in_status != 2'd0)
+        end_next[{1'b0, in_status}] = 1'b1;
+      else if (too_long || oversize)
+        end_next[2] = 1'b1;
+      else begin
+        end_next[0] = 1'b1;
+        end_next[6] = parsed_control;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      end_stat <= '0;
+    else
+      end_stat <= end_next;
+
+  always_ff @(posedge clk)
+    end_len <= frame_len;
+
+  assign alloc         = end_stat[0];
+  assign alloc_control = end_stat[6];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -291,6 +326,7 @@ module ingress
       frame_room_agent <= 1'b0;
       ready_q     <= 1'b0;
       just_ended  <= 1'b0;
+      end_gap     <= 1'b0;
       in_frame    <= 1'b0;
       frame_drop  <= 1'b0;
       frame_skip  <= 1'b0;
@@ -303,7 +339,7 @@ module ingress
       words_agent <= 1'b0;
       words_last_short <= 1'b0;
       alloc_ptr   <= '0;
-      key_arm     <= 1'b0;
+      alloc_hot   <= RING'(1);
       key_pend    <= 1'b0;
       pend_tag    <= '0;
       pend_len    <= '0;
@@ -314,6 +350,7 @@ module ingress
       ready_q    <= 1'b1;
       open_q     <= lookup_open;
       just_ended <= frame_take && in_last;
+      end_gap    <= just_ended;
       room_q     <= room_ok;
       room_agent_q <= room_agent_ok;
 
@@ -333,21 +370,20 @@ module ingress
           frame_drop <= 1'b1;
         end
         frame_long <= too_long;
-        if (alloc) begin
-          frame_base <= word_addr + 9'd1;
-          alloc_ptr  <= alloc_ptr + 1'b1;
-          if (!parsed_control) begin
-            key_arm  <= 1'b1;
-            pend_tag <= alloc_ptr[RING_W-1:0];
-            pend_len <= frame_len;
-          end
+      end
+
+      // write_addr already points past the last word
+      if (alloc) begin
+        frame_base <= write_addr;
+        alloc_ptr  <= alloc_ptr + 1'b1;
+        alloc_hot  <= {alloc_hot[RING-2:0], alloc_hot[RING-1]};
+        if (!alloc_control) begin
+          key_pend <= 1'b1;
+          pend_tag <= alloc_ptr[RING_W-1:0];
+          pend_len <= end_len;
         end
       end
 
-      if (key_arm) begin
-        key_arm  <= 1'b0;
-        key_pend <= 1'b1;
-      end
       if (key_valid && key_ready)
         key_valid <= 1'b0;
       if (key_pend && !key_valid) begin
@@ -369,7 +405,7 @@ module ingress
   always_ff @(posedge clk)
     if (alloc) begin
       start_mem[alloc_ptr[RING_W-1:0]] <= frame_base;
-      info_mem[alloc_ptr[RING_W-1:0]]  <= {frame_base, frame_len};
+      info_mem[alloc_ptr[RING_W-1:0]]  <= {frame_base, end_len};
     end
 
   // results, registered on arrival
@@ -611,30 +647,9 @@ module ingress
     else if (copy_done)
       copies[copy_done_tag] <= copies_left;
 
-  logic [7:0] stat_next;
-  logic [LEN_W-1:0] stat_len_next;
-
-  always_comb begin
-    stat_next     = '0;
-    stat_len_next = '0;
-    if (word_take && in_last) begin
-      if (in_lost || drop_now)
-        stat_next[4] = 1'b1;
-      else if (in_status != 2'd0)
-        stat_next[{1'b0, in_status}] = 1'b1;
-      else if (too_long || oversize)
-        stat_next[2] = 1'b1;
-      else begin
-        stat_next[0]  = 1'b1;
-        stat_len_next = frame_len;
-        stat_next[6]  = parsed_control;
-      end
-    end
-    if (do_release) begin
-      stat_next[5] = copy_count == 3'd0;
-      stat_next[7] = punt;
-    end
-  end
+  // release pulses, registered like the end of frame
+  logic release_none;
+  logic release_punt;
 
   logic reclaim;
   assign reclaim = ring_count != '0 && released[head_tag] && copies[head_tag] == 3'd0 &&
@@ -661,18 +676,23 @@ module ingress
         side_older[i] <= '0;
       for (int q = 0; q < QUEUES; q++)
         queue_wr[q] <= '0;
+      release_none  <= 1'b0;
+      release_punt  <= 1'b0;
       stat          <= '0;
       stat_len      <= '0;
     end else begin
-      stat     <= stat_next;
-      stat_len <= stat_len_next;
+      release_none <= do_release && copy_count == 3'd0;
+      release_punt <= do_release && punt;
+      stat         <= end_stat | {release_punt, 1'b0, release_none, 5'd0};
+      stat_len     <= end_stat[0] ? end_len : '0;
 
-      if (alloc) begin
-        frame_control[alloc_ptr[RING_W-1:0]] <= parsed_control;
-        front_done[alloc_ptr[RING_W-1:0]]    <= 1'b0;
-        mega_done[alloc_ptr[RING_W-1:0]]     <= 1'b0;
-        released[alloc_ptr[RING_W-1:0]]      <= 1'b0;
-      end
+      for (int i = 0; i < RING; i++)
+        if (alloc && alloc_hot[i]) begin
+          frame_control[i] <= alloc_control;
+          front_done[i]    <= 1'b0;
+          mega_done[i]     <= 1'b0;
+          released[i]      <= 1'b0;
+        end
       if (front_valid)
         front_done[front_tag] <= 1'b1;
       if (mega_valid)

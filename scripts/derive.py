@@ -38,6 +38,7 @@ FABRIC_SINKS = 6
 INGRESS_WORDS = 512
 INGRESS_RING = 32
 START_ROOM = 191
+INGRESS_END_GAP = 2
 QUEUE_WORDS = 1536
 PORT4_MAIN_WORDS = 1024
 START_WORDS = 7
@@ -362,6 +363,12 @@ def queue_tables(worst_miss):
                            f"{allowed:.0f} ns allowed, {worst_miss:.0f} ns worst")
     min_frames = min(INGRESS_RING, start_limit // data_words(MIN_FRAME) + 1)
 
+    # the port takes a word a cycle and idles after each last word
+    ingress_cycles = data_words(MIN_FRAME) + INGRESS_END_GAP
+    wire_cycles = F_CORE / frame_rate(MIN_FRAME)
+    status_ingress_rate = check("ingress cycles per minimum frame", ingress_cycles <= wire_cycles,
+                                f"{ingress_cycles} cycles against {wire_cycles:.1f}")
+
     # clock tolerance: partner fast by 100 ppm, card transmitter slow by 100 ppm
     excess_bytes = LINE_BPS / 8 * 2 * PPM
     queue_free = QUEUE_WORDS - ROOM_WORDS
@@ -406,6 +413,8 @@ def queue_tables(worst_miss):
         ["Megaflow latency the ingress buffer covers", f"{allowed:.0f} ns",
          f"{worst_miss:.0f} ns", status_ingress],
         ["Minimum frames in the ingress buffer", f"{min_frames}", f"{INGRESS_RING} in the ring", "info"],
+        ["Ingress cycles per minimum frame", f"{ingress_cycles}", f"{wire_cycles:.1f} cycles",
+         status_ingress_rate],
         ["Excess of a fast partner", f"{excess_bytes / 1e3:.0f} KB/s", "", "info"],
     ]
     return ppm_table, port4_table, figures

@@ -27,6 +27,7 @@ Minimum frames to one sink, every other sink hungry                       600 ns
 Frame lengths that fall behind four hungry sinks                          69-85, 133-138 bytes         none            not met, open
 Megaflow latency the ingress buffer covers                                6709 ns                      6745 ns         not met      
 Minimum frames in the ingress buffer                                      32                           32 in the ring  info         
+Ingress cycles per minimum frame                                          10                           60.5 cycles     met          
 Excess of a fast partner                                                  25 KB/s                                      info         
 Megaflows held at the first refusal                                       65100                        65536           info         
 Megaflows held when 64K are offered                                       65384                        65536           not met, open

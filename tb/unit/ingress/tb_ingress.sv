@@ -449,6 +449,17 @@ module tb_ingress;
     end
   end
 
+  // A buffer write must miss every word of the frames in the ring, which lie
+  // from one past the oldest frame's base up to the newest frame's end.
+  logic [8:0] write_offset;
+  always @(negedge clk)
+    if (!rst) begin
+      if (dut.ring_count > 6'd32) fail("ring holds more than 32 frames");
+      write_offset = dut.word_addr - dut.start_mem[dut.head_tag];
+      if (dut.write_en && dut.ring_count != 0 && write_offset != 0 && write_offset < dut.used)
+        fail($sformatf("buffer write at %0d overruns the oldest frame, %0d words in use", dut.word_addr, dut.used));
+    end
+
   // A copy count decrement is held over a release cycle, so the next frame
   // must not end on the fabric while one is held.
   int ends_at_release = 0;
@@ -646,6 +657,21 @@ module tb_ingress;
     if (!(got_time[a][2] < got_time[c][2])) fail("hit of the same hash passed the pending miss");
     if (!(got_time[a][2] < got_time[d2][2])) fail("second miss of the same hash passed the first");
     $display("order at sink 2: a %0d b %0d c %0d d %0d", got_time[a][2], got_time[b][2], got_time[c][2], got_time[d2][2]);
+
+    // buffer limit: fabric stopped, two longest frames leave 382 words in use
+    // and the third is refused, so a limit set too high overruns the first
+    first = nframes;
+    fab_stop = 1;
+    for (int n = 0; n < 3; n++) begin
+      a = udp_frame(1518, 32'h0e000000 + n, 49);
+      send(a);
+      if (n == 2) begin e_sinks[a] = 0; e_key[a] = 0; end
+    end
+    repeat (6000) @(posedge clk);
+    if (!room_drop[a]) fail("buffer limit: third longest frame not dropped as buffer full");
+    fab_stop = 0;
+    wait_idle(20000);
+    check_all(first, nframes, "buffer limit");
 
     // buffer full: fabric stopped, 200-byte frames take 26 words, 13 fit below 321 used
     first = nframes;
