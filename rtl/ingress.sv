@@ -651,13 +651,19 @@ module ingress
   logic release_none;
   logic release_punt;
 
+  // The oldest frame is reclaimed in the cycle after it is found free, which
+  // keeps the reads of released and copies off the ring count. The check
+  // skips that cycle because the head has not moved yet, so frames are
+  // reclaimed at most every second cycle, as fast as copies can end.
+  logic reclaim_free;
   logic reclaim;
-  assign reclaim = ring_count != '0 && released[head_tag] && copies[head_tag] == 3'd0 &&
-                   !(copy_done && copy_done_tag == head_tag);
+  assign reclaim_free = ring_count != '0 && released[head_tag] && copies[head_tag] == 3'd0 &&
+                        !(copy_done && copy_done_tag == head_tag) && !reclaim;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       head_ptr      <= '0;
+      reclaim       <= 1'b0;
       ring_count    <= '0;
       release_ptr   <= '0;
       frame_control <= '0;
@@ -701,6 +707,7 @@ module ingress
         if (mega_valid && side_valid[i] && side_tag[i] == mega_tag)
           side_final[i] <= 1'b1;
 
+      reclaim <= reclaim_free;
       if (reclaim)
         head_ptr <= head_ptr + 1'b1;
       ring_count <= ring_count + (RING_W+1)'(alloc) - (RING_W+1)'(reclaim);
