@@ -119,9 +119,8 @@ module ingress
   logic        room_ok;
   logic        room_q;
   logic        drop_now;
-  logic        ready_q;
   logic        just_ended;
-  logic        end_gap;
+  logic        word_hold;
   logic        word_take;
   logic        write_en;
   logic [LEN_W-1:0] frame_len;
@@ -237,7 +236,7 @@ module ingress
   // as buffer full, because the RX FIFO would overflow behind a stalled port
   // long before the passes end.
   assign keys_full  = key_pend && key_valid;
-  assign word_take  = in_valid && ready_q && !just_ended && !end_gap && !(keys_full && open_q);
+  assign word_take  = in_valid && !word_hold && !(keys_full && open_q);
   assign frame_take = word_take && !in_lost;
   assign word_first = !in_frame;
   assign used       = frame_base - start_mem[head_tag];
@@ -324,9 +323,8 @@ module ingress
       room_q      <= 1'b0;
       room_agent_q     <= 1'b0;
       frame_room_agent <= 1'b0;
-      ready_q     <= 1'b0;
       just_ended  <= 1'b0;
-      end_gap     <= 1'b0;
+      word_hold   <= 1'b1;
       in_frame    <= 1'b0;
       frame_drop  <= 1'b0;
       frame_skip  <= 1'b0;
@@ -347,10 +345,9 @@ module ingress
       key_tag     <= '0;
       key_len     <= '0;
     end else begin
-      ready_q    <= 1'b1;
       open_q     <= lookup_open;
       just_ended <= frame_take && in_last;
-      end_gap    <= just_ended;
+      word_hold  <= (frame_take && in_last) || just_ended;
       room_q     <= room_ok;
       room_agent_q <= room_agent_ok;
 
