@@ -80,7 +80,7 @@ A forwarded frame is queued once for every port in its action's out_ports except
 
 Words from the RX FIFO are registered on arrival and pass an input queue of four words, and ``rx_ready`` asks for a word only while the queue keeps two entries free, so a word reaches the parser and the buffer two cycles after it leaves the RX FIFO. The ingress holds two keys, one offered to the lookup arbiter and one held by the parser until the first is taken. While both are taken it takes no word from its input queue, so a short stall of the lookup backs up into the RX FIFO. While the clear passes run after a core reset the lookup arbiter takes no key for 64K cycles (0.73 ms, the install manager's pass), far longer than the RX FIFO can absorb at line rate. During that time (``lookup_open`` low) the ingress keeps ``rx_ready`` high and drops every frame that starts while both keys are taken as buffer full, without passing it to the parser. The first two good frames of each port therefore wait for the passes to end, and every later one is counted in bit 4 of the ingress statistics pulses (see *Registers*).
 
-A frame is judged with its last word, and only the result is registered in that cycle. The next cycle writes the ring entry, the frame base and the pending key, and the one after registers the room check against them, so the next frame's first word is taken in the third cycle after a last word at the earliest. The key is offered in the third cycle after the last word, and the frame's pulse in ``stat`` comes in the second, as do the release pulses (bits 5 and 7) after their release. A 64-byte frame takes ten cycles of the port (see *Derivations*, ingress buffer). The oldest frame is found free from its copy count and reclaimed in the next cycle, at most every second cycle, which is as often as copies can end. Out of context, with the flow given for the fabric, the ingress at commit c705c66 routed at 148.65 MHz for port 0 and 147.08 MHz for port 4 (``make ooc UNIT=ingress OOC_PARAM=PORT=4``), with one LUT level from an input port to a flop and none toward an output port.
+A frame is judged with its last word, and only the result is registered in that cycle. The next cycle writes the ring entry, the frame base and the pending key, and the one after registers the room check against them, so the next frame's first word is taken in the third cycle after a last word at the earliest. The key is offered in the third cycle after the last word, and the frame's pulse in ``stat`` comes in the second, as do the release pulses (bits 5 and 7) after their release. A 64-byte frame takes ten cycles of the port (see *Derivations*, ingress buffer). The oldest frame is found free from its copy count and reclaimed in the next cycle, at most every second cycle, which is as often as copies can end. Out of context, with the flow given for the fabric, the ingress at commit 6a73b04 routed at 160.64 MHz for port 0 and 148.85 MHz for port 4 (``make ooc UNIT=ingress OOC_PARAM=PORT=4``), with one LUT level from an input port to a flop and none toward an output port.
 
 RX FIFO overflow
 ~~~~~~~~~~~~~~~~

@@ -75,7 +75,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | test (ci) | `reset_sram_held_read` | after an SRAM reset the install manager's held read is offered from the cycle after `sram_up` rises, so when no probe read waits the SRAM read port takes nothing in its first open cycle; the engine drops an install manager read that it takes while `sram_up` is low, and offering the read during the reset, which the case asks for, lost it at every SRAM reset of `mf_reset_sram`, because the install manager offers it again only on the fall; taking it then needs both units to agree on the cycle from which a read taken while the port is closed is kept |
 | weakness | move sets used at the top level | `mf_walk_after_move_paced` (release) keeps its removals within the rate the card answers, about four every 366 us at `sweep_interval` 8, and passes, but it also passed on a copy of the RTL in which a move does not set the used bit, and so did two probe cases, not kept, of 24 and 60 rounds of fresh megaflows relocated 100 to 250 us after they were installed; no top-level case is known to reach the rule, while the install manager testbench fails on that copy (handle 62514 aged at the first walk read since its install or its last move) |
 | target | ingress buffer cover | the ingress buffer of 512 words covers 6,709 ns of megaflow latency behind a 1518-byte miss at line rate, against a worst case of 6,745 ns at the miss bar (Derivations, ingress buffer); the registered ingress ports, the key and miss registers of the arbiter and the front table and the engine's input skid buffer added the cycles; in that worst case a frame would be refused as buffer full and counted; a deeper buffer costs ten block RAMs and seven misses in flight would take 0.5 us off the worst case |
-| weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) and the enables of the input queue still take 6 to 7 levels. Out of context every port routes near 147 MHz (commit c705c66), but the change has not been routed on the full device, where run 14 lost 11 ns to routing in this unit |
+| weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) still takes 7 levels. Out of context port 0 routes at 160.64 MHz and port 4 at 148.85 MHz (commit 6a73b04), but the change has not been routed on the full device, where run 14 lost 11 ns to routing in this unit |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
 | target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 10; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
