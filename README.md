@@ -10,7 +10,7 @@ The specification is in `doc/` (start at `doc/index.rst`). The RTL is SystemVeri
 |---|---|
 | `make ci` | the test command: lint, pin plan check, budget derivations, unit testbenches, self-tests of the reference model and the checks, short top-level testbench against the reference model, four-state reset check, synthesis of the whole design, packing for the device, planted-fault check |
 | `make pnr SEED=n` | place and route with nextpnr-ecp5 and judge every clock and crossing |
-| `make ooc UNIT=<unit>` | synthesize and place and route one clk_core unit alone at the clock of `constraints/ooc_units.csv` (120 MHz) and judge its report in `build/ooc/<unit>/` |
+| `make ooc UNIT=<unit>` | synthesize and place and route one clk_core unit alone at the clock of `constraints/ooc_units.csv` (120 MHz) and judge its report in `build/ooc/<unit>/`; `OOC_PARAM=PORT=4` sets a top parameter and moves the run to `build/ooc/PORT4/<unit>/` |
 | `make release` | the full-size runs from a clean checkout (`flow/release.sh`): lint, pin plan, derivations, unit testbenches, synthesis and packing, then four seeds in the background beside the release cases, line coverage, the netlist smoke test and the four-state run, then the bitstream and flash images of the committed seed (`RELEASE_SEED` in the Makefile); every figure goes to `build/release/summary.txt` |
 | `make images` | golden and field images of the committed seed's route, joined into one flash image and checked against the flash layout |
 | `make -C tb netlist` | the smoke test on the synthesized netlist (release only) |
