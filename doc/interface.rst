@@ -259,10 +259,10 @@ Front table
      - expiry record to host control, no ready (its credit is already held)
    * - ``rec_avail``
      - in
-     - at least two record credits are free in this cycle
+     - a credit may be taken in this cycle (see *Record credits*)
    * - ``rec_take``, ``rec_return``
      - out
-     - take one credit (only while ``rec_avail``) or give one back, at most one of each per cycle
+     - registered, take one credit decided on ``rec_avail`` of the cycle before, or give one back, at most one of each per cycle
    * - ``mfv_we``, ``mfv_index[15:0]``, ``mfv_value``
      - in
      - valid bitmap write, applied to the front table's own copy
@@ -321,7 +321,7 @@ Megaflow engine
      - a megaflow hit sets the used bit of the entry's handle
    * - ``rec_avail``, ``rec_take``
      - in, out
-     - a megaflow hit takes one credit before it is forwarded
+     - a megaflow hit takes one credit before it is forwarded, decided on ``rec_avail`` and registered like the front table's take
    * - ``fence_req``, ``fence_ack``
      - in, out
      - the acknowledgement pulses once every miss in flight at the request has finished and its install, if any, was accepted by the front table
@@ -446,10 +446,10 @@ Host control and supervisor
      - acknowledgement, ``br_rdata`` held while ``br_ack`` is high
    * - ``rec_avail``
      - out
-     - registered, at least two record credits free
+     - registered, at least six record credits free after the takes counted in the cycle before
    * - ``ft_rec_take``, ``ft_rec_return``, ``mf_rec_take``
      - in
-     - credit takes and returns
+     - credit takes and returns, registered on arrival and counted in the next cycle
    * - ``link_up[4:0]``
      - in
      - from the supervisor: receive clock stable, PHY link up, port powered
@@ -566,7 +566,9 @@ A miss that started before step 1 of the removal may still match the removed meg
 Record credits
 ~~~~~~~~~~~~~~
 
-Megaflow hits, sweeps and half-range exports may compete for the last credits in one cycle. ``rec_avail`` means two credits are free, and each table takes at most one per cycle, so both may take one. When no credit is free, a megaflow hit is dropped with reason no record, a sweep waits, and a half-range export waits for a later hit. A lookup never waits for a credit.
+Megaflow hits, sweeps and half-range exports may compete for the last credits in one cycle. The front table and the megaflow engine each take at most one credit per cycle, decided on ``rec_avail`` of that cycle, and drive the take from a flop in the next cycle. Host control registers the takes on arrival and counts them in the cycle after, so a take leaves the free count two cycles after the ``rec_avail`` it was decided on. While a take is on its way, two more cycles of takes can be decided. ``rec_avail`` is therefore high only while at least six credits are free after the takes counted in the cycle before, two for each of three cycles (the cycle of ``rec_avail`` and the two cycles of a take still on its way). A credit given back with ``rec_return`` is registered in the same way, which only delays it. When ``rec_avail`` is low, a megaflow hit is dropped with reason no record, a sweep waits, and a half-range export waits for a later hit. A lookup never waits for a credit.
+
+Up to five credits can stay free while ``rec_avail`` is low, against one when a take was counted in its own cycle. At least 251 of the 256 entries of the record buffer are therefore in use whenever a credit is refused, and all 256 can still be taken when both tables take in the last cycles.
 
 Agent requests
 ~~~~~~~~~~~~~~

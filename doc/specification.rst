@@ -126,7 +126,7 @@ F5     resolve hit, way and victim, add packet and byte counts
 F6     write counter word, key word or both, and emit the result
 =====  ==================================================================
 
-Each kind of request is first registered in an input slot of its own, whose ready is a flop. A slot takes one request and is ready again in the cycle after the request is admitted, so a request is admitted one cycle after its handshake at the earliest. The sweep slot raises its ready only in the cycle after a sweep is offered, as the table did before it had slots, so a paced ageing pass keeps its length. Admissions are at least four cycles apart. The operations are lookup, install, sweep and read. A waiting install is admitted first, then a waiting lookup, and sweeps and reads take the slots that neither wants, alternately when both wait. A sweep is accepted into its slot only while the table holds a free record credit, so a sweep handed over is never held back for a credit. While a sweep is offered or waits in its slot, the table takes one credit beside it for the next sweep, so sweeps can still be admitted every fourth cycle. That credit stays held after the last sweep of a pass, and the table never holds more than two. A credit is asked for at most every second cycle, and never in the cycle in which a lookup in F6 may take a credit for a half-range export, so that at most one credit is taken per cycle. ``rec_take`` is the one output that leaves through logic, the AND of ``rec_avail`` and a registered request, because host control counts a take in the cycle of the ``rec_avail`` it was decided on. A registered take would need host control to raise ``rec_avail`` only while three credits are free, one more than now, for a take still on its way.
+Each kind of request is first registered in an input slot of its own, whose ready is a flop. A slot takes one request and is ready again in the cycle after the request is admitted, so a request is admitted one cycle after its handshake at the earliest. The sweep slot raises its ready only in the cycle after a sweep is offered, as the table did before it had slots, so a paced ageing pass keeps its length. Admissions are at least four cycles apart. The operations are lookup, install, sweep and read. A waiting install is admitted first, then a waiting lookup, and sweeps and reads take the slots that neither wants, alternately when both wait. A sweep is accepted into its slot only while the table holds a free record credit, so a sweep handed over is never held back for a credit. While a sweep is offered or waits in its slot, the table takes one credit beside it for the next sweep, so sweeps can still be admitted every fourth cycle. That credit stays held after the last sweep of a pass, and the table never holds more than two. A credit is asked for at most every second cycle, and never in the cycle in which a lookup in F6 may take a credit for a half-range export, so that at most one credit is taken per cycle. A credit is taken in the cycle of the ``rec_avail`` it was decided on, and ``rec_take`` leaves from a flop in the next cycle, as the megaflow engine's take does. Host control allows for the takes still on their way (see *Interface*, record credits).
 
 A block RAM read in the cycle of a write to the same address returns undefined data. An operation admitted four cycles after another reads its slot in the cycle of the earlier F6 write, so the pipeline has one stall and one bypass.
 

@@ -718,14 +718,15 @@ module front_table
   assign rdres_packets     = f6_count[PKT_CNT_W-1:0];
   assign rdres_bytes       = f6_count[PKT_CNT_W +: BYTE_CNT_W];
 
-  assign rec_take = rec_avail & (credit_want | lookup_half6);
-
   // expiry records, one cycle after F6
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
       exp_valid <= 1'b0;
-    else
+      rec_take  <= 1'b0;
+    end else begin
       exp_valid <= ((install6 | sweep6) & f6_record) | take_half;
+      rec_take  <= rec_avail & (credit_want | lookup_half6);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -881,7 +881,6 @@ module megaflow_engine
 
   assign end_pick  = |is_end;
   assign end_grant = lowest(is_end);
-  assign rec_take  = fin_take && rec_avail;
 
   (* keep *) logic [2:0]          fin_port;
   (* keep *) logic [TAG_W-1:0]    fin_tag;
@@ -909,6 +908,7 @@ module megaflow_engine
       fin_valid   <= 1'b0;
       fin_take    <= 1'b0;
       fin_install <= 1'b0;
+      rec_take    <= 1'b0;
       mres_valid  <= 1'b0;
       used_valid  <= 1'b0;
       bump_valid  <= 1'b0;
@@ -916,6 +916,7 @@ module megaflow_engine
       fin_valid   <= end_pick;
       fin_take    <= |(end_grant & is_hit);
       fin_install <= fin_take && rec_avail;
+      rec_take    <= fin_take && rec_avail;
       mres_valid  <= fin_valid;
       used_valid  <= fin_take;
       bump_valid  <= fin_take;

@@ -157,6 +157,7 @@ module host_ctrl_records
   // acknowledgements show in rec_avail one cycle late, which only delays it.
   logic [9:0]  free;
   logic [1:0]  takes;
+  logic        ft_take_q, mf_take_q, ft_return_q;
   logic [6:0]  free_at_least;
   logic [15:0] ack_distance;
   logic [15:0] sent_distance;
@@ -187,15 +188,32 @@ module host_ctrl_records
     end
   end
 
+  // Takes and returns are registered on arrival, and each table registers its
+  // take, so a take is counted two cycles after the rec_avail it was decided on.
+  // rec_avail therefore asks for six free credits, two takes for its own cycle
+  // and two for each of the two cycles still on their way.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ft_take_q   <= 1'b0;
+      mf_take_q   <= 1'b0;
+      ft_return_q <= 1'b0;
+    end else begin
+      ft_take_q   <= ft_rec_take;
+      mf_take_q   <= mf_rec_take;
+      ft_return_q <= ft_rec_return;
+    end
+  end
+
   // A notice is counted a cycle after it is accepted, so rec_avail may not see
-  // it yet. age_ready therefore asks for eight free credits a cycle ahead, which
-  // leaves two after up to three takes, the notice and two more takes, and it
-  // is never high two cycles running.
-  assign takes = 2'(ft_rec_take) + 2'(mf_rec_take) + 2'(age_taken);
+  // it yet. age_ready therefore asks for twelve free credits a cycle ahead, the
+  // eight that covered the notice and the takes around it with takes counted
+  // at once, and four more for the two cycles that a take is now on its way.
+  // It is never high two cycles running.
+  assign takes = 2'(ft_take_q) + 2'(mf_take_q) + 2'(age_taken);
 
   always_comb begin
     for (int k = 0; k < 7; k++)
-      free_at_least[k] = free >= 10'(k + 2);
+      free_at_least[k] = free >= 10'(k + 6);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -205,7 +223,7 @@ module host_ctrl_records
       rec_avail <= 1'b0;
       age_ready <= 1'b0;
     end else begin
-      free      <= free - 10'(takes) + 10'(ft_rec_return) + (ack_accept ? 10'(ack_distance[8:0]) : 10'd0);
+      free      <= free - 10'(takes) + 10'(ft_return_q) + (ack_accept ? 10'(ack_distance[8:0]) : 10'd0);
       held      <= held + 9'(commit) - (ack_accept ? ack_distance[8:0] : 9'd0);
       rec_avail <= free_at_least[3'(takes)];
       age_ready <= free_at_least[6] && !age_pending && !age_taken && !age_ready;

@@ -178,6 +178,7 @@ module front_table_tb;
   bit fence_behind_slot = 0;
   int sweep_credits = 0;
   bit sweep_present = 0, sweep_seen = 0;
+  bit avail_last = 0, take_last = 0, present_last = 0;
   int last_install = -100;
   int tag_next = 0;
 
@@ -568,8 +569,10 @@ module front_table_tb;
         pending.push_back(op);
       end
 
-      if (rec_take && !rec_avail)
+      // a take leaves its flop a cycle after the rec_avail it was decided on
+      if (rec_take && !avail_last)
         fail("credit taken without rec_avail");
+      avail_last = rec_avail;
       if (sw_admit) begin
         if (sweep_credits == 0)
           fail("sweep admitted without a credit");
@@ -620,18 +623,20 @@ module front_table_tb;
       end
       if (rec_return != e_return)
         fail($sformatf("rec_return %0d expected %0d", rec_return, e_return));
-      if (e_take && !rec_take)
+      if (take_last && !rec_take)
         fail("half range credit take");
       if (sw_fired && sweep_credits <= slot_queue[OP_SWEEP].size() - 1)
         fail("sweep accepted without a free credit");
-      if (rec_take && !e_take) begin
+      if (rec_take && !take_last) begin
         sweep_credits++;
         if (sweep_credits > 2)
           fail("third sweep credit held");
-        if (!sweep_present)
+        if (!present_last)
           fail("sweep credit taken with no sweep offered or waiting");
       end
       takes += int'(rec_take);
+      take_last = e_take;
+      present_last = sweep_present;
       sweep_present = sweep_seen;
       if (stat != e_stat)
         fail($sformatf("stat %b expected %b", stat, e_stat));
@@ -807,6 +812,7 @@ module front_table_tb;
       slot_queue[k].delete();
     fence_behind_slot = 0;
     sweep_credits = 0;
+    take_last = 0;
     for (int w = 0; w < 2; w++)
       for (int i = 0; i < SLOTS; i++)
         m_valid[w][i] = 1'b0;

@@ -27,6 +27,11 @@ test: $(BUILD)
 	  > $(BUILD)/records.log
 	$(BUILD)/records/Vrecords_batch_tb | tee $(BUILD)/records_batch_tb.log
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/records_batch_tb.log
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module records_credit_tb \
+	  -Mdir $(BUILD)/credit $(RTL)/flatey_pkg.sv $(RTL)/host_ctrl/host_ctrl_records.sv records_credit_tb.sv \
+	  > $(BUILD)/credit.log
+	$(BUILD)/credit/Vrecords_credit_tb | tee $(BUILD)/records_credit_tb.log
+	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/records_credit_tb.log
 
 $(BUILD):
 	mkdir -p $(BUILD)

@@ -637,7 +637,7 @@ module host_ctrl_tb;
     check(value[24:16] == 9'd0, "all records freed");
     seq = seq + 1;
 
-    // record buffer full: credits run out with one left, an acknowledgement brings them back
+    // record buffer full: credits run out with five left, an acknowledgement brings them back
     reg_write(16'h1234, seq, 32'h0000_0030, 32'd60000, status);
     seq = seq + 1;
     taken = 0;
@@ -649,14 +649,14 @@ module host_ctrl_tb;
       @(posedge clk_core);
       taken = taken + 1;
     end
-    check(taken == 255, $sformatf("credits until rec_avail falls: %0d", taken));
+    check(taken == 251, $sformatf("credits until rec_avail falls: %0d", taken));
     @(posedge clk_core);
     age_valid <= 1'b1;
     age_mf    <= 16'h0042;
     repeat (20) @(posedge clk_core);
     check(!age_ready, "aged notice held back while the buffer is full");
     age_valid <= 1'b0;
-    for (i = 0; i < 255; i = i + 1) begin
+    for (i = 0; i < 251; i = i + 1) begin
       @(posedge clk_core);
       exp_valid   <= 1'b1;
       exp_mf      <= 16'h1000 + i;
@@ -668,22 +668,22 @@ module host_ctrl_tb;
       repeat (3) @(posedge clk_core);
     end
     n = 0;
-    while (n < 255) begin
+    while (n < 251) begin
       expect_frame(8'h41, 300_000, f);
       if (f < 0) break;
       if (field16(f, 26) == 16'd5 + 16'(n))
         n = n + frame_bytes[f % FRAMES][28];
     end
-    check(n == 255, $sformatf("255 records sent in order: %0d", n));
-    check(!rec_avail, "rec_avail low while 255 records are held");
+    check(n == 251, $sformatf("251 records sent in order: %0d", n));
+    check(!rec_avail, "rec_avail low while 251 records are held");
     reg_read(16'h1234, seq, 32'h0000_0040, value, status);
-    check(value[24:16] == 9'd255, $sformatf("255 records held: %0d", value[24:16]));
+    check(value[24:16] == 9'd251, $sformatf("251 records held: %0d", value[24:16]));
     seq = seq + 1;
     payload[0] = 8'd0; payload[1] = 8'd200;
     request(8'h0E, 16'h1234, 16'd0, 2);
     repeat (200) @(posedge clk_core);
     check(rec_avail, "rec_avail back after acknowledgement");
-    acknowledge_all(16'd259, "every record freed");
+    acknowledge_all(16'd255, "every record freed");
     check(dut.u_records.overrun == 1'b0, "no record overrun");
 
     // a record committed just before a batch is taken by the hold time goes
@@ -712,12 +712,12 @@ module host_ctrl_tb;
     while (n < 24) begin
       expect_frame(8'h41, 100_000, f);
       if (f < 0) break;
-      if (field16(f, 26) != 16'd260 + 16'(n))
+      if (field16(f, 26) != 16'd256 + 16'(n))
         seen = seen + 1;
-      n = field16(f, 26) - 16'd260 + frame_bytes[f % FRAMES][28];
+      n = field16(f, 26) - 16'd256 + frame_bytes[f % FRAMES][28];
     end
     check(n == 24 && seen == 0, $sformatf("24 records sent in order: %0d, %0d gaps", n, seen));
-    acknowledge_all(16'd283, "records near the tick freed");
+    acknowledge_all(16'd279, "records near the tick freed");
     reg_write(16'h1234, seq, 32'h0000_0034, 32'd50, status);
     seq = seq + 1;
 

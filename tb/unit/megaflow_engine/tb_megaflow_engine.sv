@@ -305,15 +305,20 @@ module tb_megaflow_engine;
   logic fence_done = 1'b0;
   logic random_inst = 1'b0;
   logic random_credit = 1'b0;
+  logic avail_last = 1'b0;
   int race_first = -10;
   int last_forward = -10;
   logic pair_consecutive = 1'b0;
   int good_offset = -1;
   logic race_seen = 1'b0;
 
+  always @(posedge clk)
+    avail_last <= rec_avail;
+
   always @(posedge clk) begin
     if (!rst) begin
-      if (rec_take && !rec_avail)
+      // the take leaves its flop a cycle after the rec_avail it was decided on
+      if (rec_take && !avail_last)
         fail("rec_take without rec_avail");
       if (rec_take)
         take_count <= take_count + 1;

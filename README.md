@@ -79,7 +79,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
 | target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 10; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
 | target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 10) |
-| target | engine record credit | `rec_take` of the megaflow engine is `rec_avail` and a flop through one LUT, an input to output path, because `rec_avail` is a level that host control sets for the cycle of the take and that the front table also uses; a registered take needs host control to raise `rec_avail` only while two more credits are free than now (run 10) |
 | target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 10) |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
@@ -89,8 +88,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | front table alone | with its input slots and boundary registers the front table does not finish routing out of context within the 40-minute limit: at commit f247a74 router1 had 300 arcs left after 2,056 s, with 115.38 MHz estimated after placement, and at commit 303774a about 4,600 overused arcs after 3,740 s (run 09); run 03 already needed 2,826 s of routing for the table before its boundary registers |
 | target | install manager port levels | `ir_ready` reaches a flop through 3 LUT levels and `wr_ready` through 2 (`make ooc` at commit f247a74); the held read is now offered only while `sram_up` is high, and its offer flop takes `ir_ready`, `sram_up` and the wanted state together; the install manager met the rule at commit f64ae7c (run 03), and the level counts move with how ABC maps the logic |
-| target | host control port levels | `ft_rec_take` and `mf_rec_take` reach the credit count and `rec_avail` through 3 LUT levels against the boundary rule's 1 (`make ooc` at commit f247a74: 127.03 MHz, two port paths over); registering them would make `rec_avail` hold back more credits or show a take a cycle late, which changes its contract with the front table and the megaflow engine (at least two credits free in the cycle) |
-| target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; in run 14 seed 2 routed in 3,217 s and seeds 1, 3 and 4 were stopped at 100 minutes with 54,881, 35,076 and 30,930 arcs left, and on the netlist of commit d3b018b seed 1 took 4,625 s and seed 2 6,361 s; the densest routing lies over the front table and host control and over the ingress units of ports 2 to 4, at 1.6 to 1.7 times the mean (run 14), and the front table alone does not route within 40 minutes |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
