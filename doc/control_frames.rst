@@ -274,7 +274,7 @@ Expiry records
 
 The front table sends an expiry record when an entry's counts leave it (idle expiry, eviction, stale purge, half-range export, a dropped or replacing install), and the install manager sends a notice when ageing removes a megaflow. Host control numbers each record with a 16-bit record sequence, starting from 0 at every core reset, and holds it in a buffer of 256 records in block RAM until the agent acknowledges it.
 
-Space in the buffer is reserved before it is needed. The front table and the megaflow engine take a record credit for each operation that may make a record, and give it back when none was made (see *Interface*). ``rec_avail`` is high when at least six credits are free, because both units may take one in each of three cycles before a take is counted (see *Interface*, record credits). A credit is free again once it is returned or its record has been acknowledged, and ``rec_avail`` shows it one cycle later, or two for a return. An aged megaflow notice takes its place directly. It is counted a cycle after it is accepted, so ``age_ready`` rises only while at least twelve credits are free a cycle ahead, and never in two cycles running. At least eleven are needed, because the count can lose two takes in each of the two cycles before the notice is counted, and the notice itself, while two cycles of takes are still on their way. Records never wait for space, so no count is lost while the agent is slow or the link is down.
+Space in the buffer is reserved before it is needed. The front table and the megaflow engine take a record credit for each operation that may make a record, and give it back when none was made (see *Interface*). ``rec_avail`` is high when at least six credits are free, because both units may take one in each of three cycles before a take is counted (see *Interface*, record credits). A credit is free again once it is returned or its record has been acknowledged, and ``rec_avail`` shows it one cycle later, or two for a return. An aged megaflow notice takes its place directly. It is counted a cycle after it is accepted, so ``age_ready`` rises only while at least twelve credits are free a cycle ahead, and never in two cycles running. Eleven would be enough. From the cycle in which ``age_ready`` is decided to the cycle in which the notice is counted, the count can lose two takes in each of three cycles and the notice itself, and two more cycles of takes are still on their way. The twelfth keeps the one credit to spare that the rule had when takes were counted in their own cycle. Records never wait for space, so no count is lost while the agent is slow or the link is down.
 
 Records are sent only while a session is open. A frame carries up to 30 records, and is sent when 30 are waiting or when the oldest waiting record has waited ``RECORD_HOLD`` microseconds (register 0034, 50 by default).
 

@@ -78,7 +78,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - If the agent's link is lost, the record buffer fills, installs that need a record wait, the miss path backs up into every port, and the acknowledgement that would free the buffer cannot get in.
      - high
      - A record credit is taken before a megaflow hit is forwarded, and without one the frame is dropped with reason no record. Sweeps and half-range exports also take a credit first, and lookups never wait.
-     - ``model/message.m``. ``tb/unit/front_table``: hits and sweeps with a credit shortage. Top level: ``agent_link_loss``.
+     - ``model/message.m``. ``tb/unit/front_table``: hits and sweeps with a credit shortage. ``tb/unit/host_ctrl``: two registered takers and the ageing notices near a full buffer, where a take with no free entry fails. Top level: ``agent_link_loss``.
    * - 14
      - A restarted agent does not know the expected sequence number, and every request it sends is refused.
      - high

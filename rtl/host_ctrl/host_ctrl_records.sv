@@ -153,8 +153,8 @@ module host_ctrl_records
 
   // credit accounting
   // A credit taken (or a notice accepted) leaves the free count until its
-  // credit is returned or its record is acknowledged. Returns and
-  // acknowledgements show in rec_avail one cycle late, which only delays it.
+  // credit is returned or its record is acknowledged. Acknowledgements show
+  // in rec_avail one cycle late and returns two, which only delays it.
   logic [9:0]  free;
   logic [1:0]  takes;
   logic        ft_take_q, mf_take_q, ft_return_q;
