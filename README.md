@@ -86,7 +86,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
-| target | front table alone | with its input slots and boundary registers the front table does not finish routing out of context within the 40-minute limit: at commit f247a74 router1 had 300 arcs left after 2,056 s, with 115.38 MHz estimated after placement, and at commit 303774a about 4,600 overused arcs after 3,740 s (run 09); run 03 already needed 2,826 s of routing for the table before its boundary registers |
 | target | install manager port levels | `ir_ready` reaches a flop through 3 LUT levels and `wr_ready` through 2 (`make ooc` at commit f247a74); the held read is now offered only while `sram_up` is high, and its offer flop takes `ir_ready`, `sram_up` and the wanted state together; the install manager met the rule at commit f64ae7c (run 03), and the level counts move with how ABC maps the logic |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; in run 14 seed 2 routed in 3,217 s and seeds 1, 3 and 4 were stopped at 100 minutes with 54,881, 35,076 and 30,930 arcs left, and on the netlist of commit d3b018b seed 1 took 4,625 s and seed 2 6,361 s; the densest routing lies over the front table and host control and over the ingress units of ports 2 to 4, at 1.6 to 1.7 times the mean (run 14), and the front table alone does not route within 40 minutes |
