@@ -187,8 +187,8 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
    * - 30
      - The install manager was changed to offer its held read while ``sram_up`` was low, so that the read port would take it in its first open cycle. The megaflow engine drops an install manager read that it takes while ``sram_up`` is low, and the install manager offers a read again only on the fall of ``sram_up``, so the read taken during the reset was lost and every install waiting on it went unanswered.
      - high
-     - The install manager offers the read only while ``sram_up`` is high, from the cycle after it rises, as before. Taking the read in the first open cycle needs the two units to agree on the cycle from which a read taken while the port is closed is kept, and is left open.
-     - Top level: ``mf_reset_sram``, which failed with installs unanswered after each SRAM reset and passes with the fix, and ``reset_sram_held_read``, listed as failing.
+     - The install manager offers the read whatever ``sram_up`` says. The engine keeps a read that it takes while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high, and a read taken before the cycle of a fall is lost at the fall and offered again by the install manager (*Specification*, SRAM reads and resets).
+     - Top level: ``mf_reset_sram``, which failed with installs unanswered after each SRAM reset and passes with the fix, and ``reset_sram_held_read``, which failed while the read was offered only with ``sram_up`` high and passes now. ``tb/unit/megaflow_engine`` checks that a read taken while ``sram_up`` is low waits at the port in the first open cycle and goes to the SRAM once, and ``tb/unit/install_manager`` takes reads during SRAM resets, also in the cycle of the fall, and fails a second read while one is kept.
    * - 31
      - The records unit read ``batch_seq`` one cycle before ``batch_taken``, so a time-out rewind or an acknowledgement in that cycle started the next batch at another sequence and cost one more time-out.
      - low

@@ -312,7 +312,7 @@ Megaflow engine
      - fingerprint field write of one slot; the install manager never reads and writes in one cycle
    * - ``ir_valid``, ``ir_ready``, ``ir_entry[15:0]``
      - in, out
-     - entry read for the install manager, below every probe in priority; ``ir_valid`` stays high while the read waits, also while ``sram_up`` is low
+     - entry read for the install manager, below every probe in priority. ``ir_valid`` stays high while the read waits, also while ``sram_up`` is low. A read taken while ``sram_up`` is low is kept, and one taken earlier is lost when ``sram_up`` falls before its last beat (see *Specification*, SRAM reads and resets)
    * - ``ip_valid``, ``ip_beat[1:0]``, ``ip_data[71:0]``
      - out
      - the four beats of the install manager's read, beat 0 first, no ready

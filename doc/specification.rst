@@ -263,7 +263,7 @@ At the end of every ``cfg_mf_age_passes`` sweep passes the install manager walks
 SRAM reads and resets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high. It does so from a flop, because the SRAM controller also gives it ``sram_up_next``, the value of ``sram_up`` a cycle ahead. ``sram_up`` falls two core cycles after the synchronizer sees the SRAM side in reset, when the request and write FIFOs are already in reset, and rises three cycles after the synchronizer sees it leave reset. The install manager keeps ``ir_valid`` high while its read waits, whatever ``sram_up`` says, so its read is also taken in the first cycle that the port is open.
+Every SRAM read, whether a probe, an install or removal look-up, a relocation read or a walk read, is held by its requester until its four beats have returned. When ``sram_up`` falls, reads without their last beat are issued again after it rises, and unacknowledged writes are written again. The megaflow engine keeps a waiting probe read in its request register while ``sram_up`` is low and offers it in the first cycle that ``sram_up`` is high. It does so from a flop, because the SRAM controller also gives it ``sram_up_next``, the value of ``sram_up`` a cycle ahead. ``sram_up`` falls two core cycles after the synchronizer sees the SRAM side in reset, when the request and write FIFOs are already in reset, and rises three cycles after the synchronizer sees it leave reset. The install manager keeps ``ir_valid`` high while its read waits, whatever ``sram_up`` says, and the engine takes it into a register of its own. A read taken in a cycle in which ``sram_up`` is low is kept. While ``sram_up`` stays low the engine copies it into an empty request register, behind any waiting probe read, so it is also offered in the first cycle that ``sram_up`` is high. A read taken before the cycle in which ``sram_up`` falls is lost at the fall, whether it waits in the engine or in the SRAM controller, unless its last beat has already come on ``ip_valid`` with ``sram_up`` high. The install manager then offers it again from the second cycle after the fall and ignores every beat that comes while ``sram_up`` is low, so every read is answered exactly once.
 
 After ``rst_core`` is released the megaflow engine writes every fingerprint word to zero, one word a cycle (8K cycles), and the install manager clears the valid, quarantine and used bitmaps. Both hold ``clear_busy`` high meanwhile, and no install from the agent or the front path is accepted until both have ended.
 

@@ -640,19 +640,31 @@ module megaflow_engine
   // sram read requests; up is sram_up, registered here from its value a
   // cycle ahead, and every read in flight is lost when it falls
   logic up;
+  logic up_last;
+  logic up_fall;
+  logic up_rise;
 
+  // up_last leaves reset high, so the core reset counts as a fall and frees
+  // the install manager's read register
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      up <= 1'b0;
-    else
-      up <= sram_up_next;
+    if (rst) begin
+      up      <= 1'b0;
+      up_last <= 1'b1;
+    end else begin
+      up      <= sram_up_next;
+      up_last <= up;
+    end
   end
+
+  assign up_fall = up_last && !up;
+  assign up_rise = up && !up_last;
 
   // install manager reads wait in a register of their own
   logic            ir_held;
   logic [MF_W-1:0] ir_slot;
   logic            ir_move;
-  logic            ir_free;
+  logic            ir_keep;
+  (* keep *) logic ir_free;
 
   logic              sr_fill;
   logic [MISSES-1:0] sr_mask;
@@ -665,15 +677,19 @@ module megaflow_engine
 
   // A probe read in the request register is kept while sram_up is low, and
   // an empty register is filled from the reads waiting, so the port takes a
-  // read in its first open cycle. A read of the install manager is dropped
-  // instead, because the install manager issues it again.
+  // read in its first open cycle. An install manager read held in the cycle
+  // in which sram_up falls is dropped, in the request register or in its own,
+  // because the install manager offers it again. One taken while sram_up is
+  // low is kept, and its own register stays held while the request register
+  // has a copy behind any probe read, until sram_up rises.
   assign any_read = |is_read;
   assign sr_held  = sr_owner & {MISSES{sr_pending}};
   assign sr_fill  = running && !up && (!sr_pending || sr_tag[3]);
   assign sr_pick  = (|(is_read & sr_mask)) ? lowest(is_read & sr_mask) : lowest(is_read);
   assign sr_index = encode(sr_pick);
   assign ir_move  = running && up && !sr_pending && ir_held && !any_read;
-  assign ir_free  = ir_move || !up;
+  assign ir_keep  = ir_held && !up_fall && !any_read;
+  assign ir_free  = ir_move || up_fall || (up_rise && sr_pending && sr_tag[3]);
 
   // Every flop that sr_ready reaches gets its next value for both values of
   // sr_ready, and sr_ready picks one, so it passes a single LUT.
@@ -692,7 +708,7 @@ module megaflow_engine
       if (sr_load[r])
         pending_next[r] = any_read || ir_move;
       else if (sr_fill)
-        pending_next[r] = any_read;
+        pending_next[r] = any_read || ir_keep;
       else
         pending_next[r] = sr_pending;
     end

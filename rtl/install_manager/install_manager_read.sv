@@ -20,15 +20,15 @@ module install_manager_read
   input  logic              sram_up
 );
 
-  // One read at a time. The engine drops an install manager read that it
-  // holds or takes while sram_up is low, so the read is offered only while
-  // sram_up is high, from the cycle after it rises. A read that has not seen
-  // its last beat when sram_up falls is offered again, and beats out of order
-  // are ignored. The words also take a new entry on load, so one buffer feeds
-  // the hash and the sram write.
+  // One read at a time, offered whether or not sram_up is high. The engine
+  // keeps a read that it takes while sram_up is low and loses one taken
+  // earlier when sram_up falls, so a read taken before the cycle of a fall
+  // whose last beat has not come with sram_up high is offered again. Beats
+  // out of order are ignored. The words also take a new entry on load, so one
+  // buffer feeds the hash and the sram write.
   logic        busy;
-  logic        want;
-  logic        want_next;
+  logic        offered;
+  logic        refetch;
   logic [1:0]  expect_beat;
   logic        up_q;
   logic        up_qq;
@@ -50,43 +50,33 @@ module install_manager_read
       beat_valid <= 1'b0;
       up_q       <= 1'b0;
       up_qq      <= 1'b0;
+      offered    <= 1'b0;
     end else begin
       beat_valid <= ip_valid;
       up_q       <= sram_up;
       up_qq      <= up_q;
+      offered    <= ir_valid;
     end
   end
 
-  assign beat_ok = busy && !want && up_q && beat_valid && beat == expect_beat;
+  assign beat_ok = busy && !ir_valid && up_q && beat_valid && beat == expect_beat;
 
-  // The read is wanted again on the fall of the registered sram_up, and a
-  // beat that came with sram_up low is ignored. The offer follows sram_up a
-  // cycle late, so a read taken in the cycle of the fall is wanted again too.
-  always_comb begin
-    if (start)
-      want_next = 1'b1;
-    else if (ir_valid && ir_ready)
-      want_next = 1'b0;
-    else if (busy && up_qq && !up_q)
-      want_next = 1'b1;
-    else
-      want_next = want;
-  end
+  // The fall is seen a cycle late on the registered sram_up, and offered
+  // tells whether the read was still on offer in the cycle of the fall.
+  assign refetch = busy && up_qq && !up_q && !offered;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy        <= 1'b0;
-      want        <= 1'b0;
       ir_valid    <= 1'b0;
       expect_beat <= '0;
       done        <= 1'b0;
     end else begin
       done     <= 1'b0;
-      want     <= want_next;
-      ir_valid <= want_next && sram_up;
+      ir_valid <= ir_valid ? !ir_ready : (start || refetch);
       if (start)
         busy <= 1'b1;
-      if (start || want)
+      if (start || ir_valid)
         expect_beat <= '0;
       else if (beat_ok)
         expect_beat <= expect_beat + 2'd1;

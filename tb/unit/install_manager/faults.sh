@@ -9,7 +9,8 @@ faults=(
   "moves without an engine fence|install_manager.sv|s/move_fence = state == S_MMARK;/move_fence = 1'b0;/"
   "removal pass started before the front fence ends|install_manager.sv|s/(B_FT_FENCE: begin\s+if \()ft_fence_ack\)/\${1}1'b1)/"
   "used bit not set by an install|install_manager.sv|s/assign bm_we_used  = clearing \|\| act_install \|\| act_keep;/assign bm_we_used  = clearing || act_keep;/"
-  "entry read not issued again after an SRAM reset|install_manager/install_manager_read.sv|s/else if \(busy && up_qq && !up_q\)/else if (1'b0)/"
+  "entry read not issued again after an SRAM reset|install_manager/install_manager_read.sv|s/assign refetch = busy && up_qq && !up_q && !offered;/assign refetch = 1'b0;/"
+  "entry read taken as sram_up falls offered again|install_manager/install_manager_read.sv|s/assign refetch = busy && up_qq && !up_q && !offered;/assign refetch = busy \&\& up_qq \&\& !up_q;/"
 )
 
 # every copy at once: a build takes most of the run, and two rounds came

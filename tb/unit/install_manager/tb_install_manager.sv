@@ -259,7 +259,8 @@ module tb_install_manager;
   end
 
   // sram model: entries by slot, write port with acknowledgements, reads for
-  // the install manager; a fall of sram_up loses every read and ack in flight
+  // the install manager; a fall of sram_up loses every read and ack in flight,
+  // and a read taken while sram_up is low is kept until it rises
   logic [ENTRY_BITS-1:0] sram [int];
   logic  sram_up_r = 1'b1;
   int    sram_down_until = -1;
@@ -273,13 +274,13 @@ module tb_install_manager;
 
   assign sram_up   = sram_up_r;
   assign wr_ready  = wr_ready_r && sram_up_r;
-  assign ir_ready  = ir_ready_r && sram_up_r;
+  assign ir_ready  = ir_ready_r;
   assign age_ready = age_ready_r;
   assign sw_ready  = sw_ready_r;
 
   always @(negedge clk) begin
     wr_ready_r  <= !rst && sram_up_r && (($urandom % 100) < ready_percent);
-    ir_ready_r  <= !rst && sram_up_r && (($urandom % 100) < ready_percent);
+    ir_ready_r  <= !rst && (($urandom % 100) < ready_percent);
     age_ready_r <= !rst && (($urandom % 100) < 80);
     sw_ready_r  <= !rst && (($urandom % 100) < sweep_ready_percent);
   end
@@ -376,6 +377,8 @@ module tb_install_manager;
 
   // reads for the install manager, one at a time
   int              read_due = -1;
+  logic            read_kept = 1'b0;
+  int              kept_reads = 0;
   int              read_beat = 0;
   logic [MF_W-1:0] read_slot;
   int              ir_reads [int];
@@ -391,9 +394,26 @@ module tb_install_manager;
   always @(posedge clk) begin
     ip_valid_r <= 1'b0;
     ip_data_r  <= random_word();
-    if (rst || !sram_up_r) begin
+    if (rst) begin
+      read_due  = -1;
+      read_kept = 1'b0;
+    end else if (!sram_up_r) begin
       read_due = -1;
+      if (ir_valid && ir_ready) begin
+        if (read_kept)
+          fail("second entry read while one is kept over an SRAM reset");
+        read_kept = 1'b1;
+        read_slot = ir_entry;
+        ir_reads[ir_entry] = ir_reads.exists(ir_entry) ? ir_reads[ir_entry] + 1 : 1;
+        ir_total++;
+        kept_reads++;
+      end
     end else begin
+      if (read_kept) begin
+        read_kept = 1'b0;
+        read_due  = cycle + 3 + int'($urandom % 10);
+        read_beat = 0;
+      end
       if (ir_valid && ir_ready) begin
         if (read_due >= 0)
           fail("second entry read while one is outstanding");
@@ -1207,6 +1227,8 @@ module tb_install_manager;
     int start;
     int sram_faults;
     int walk_reads;
+    int offer_faults;
+    int offer_fault_at;
     foreach (table_ref[h])
       if ($urandom % 3 == 0)
         keep_used[h] = 1'b1;
@@ -1218,6 +1240,8 @@ module tb_install_manager;
     start = cycle;
     sram_faults = 0;
     walk_reads = 0;
+    offer_faults = 0;
+    offer_fault_at = -1;
     while (aged.size() < idle_handles.size() && cycle - start < 8 * TIME_OUT) begin
       @(posedge clk);
       if (ir_valid && ir_ready) begin
@@ -1226,11 +1250,18 @@ module tb_install_manager;
           sram_reset(10 + int'($urandom % 30));
           sram_faults++;
         end
+      end else if (ir_valid && walk_reads % 8 == 5 && walk_reads != offer_fault_at && offer_faults < 3) begin
+        // sram_up falls while the read is still on offer, which may be taken
+        // in the cycle of the fall and must then be kept
+        sram_reset(10 + int'($urandom % 30));
+        offer_faults++;
+        offer_fault_at = walk_reads;
       end
     end
     if (aged.size() < idle_handles.size())
       fail($sformatf("only %0d of %0d idle megaflows aged", aged.size(), idle_handles.size()));
-    $display("walk aged %0d megaflows, %0d SRAM resets during walk reads", aged.size(), sram_faults);
+    $display("walk aged %0d megaflows, %0d SRAM resets during walk reads and %0d with a read on offer",
+             aged.size(), sram_faults, offer_faults);
     @(negedge clk);
 
     // a reused handle installed just ahead of the walk keeps one whole period
@@ -1484,8 +1515,10 @@ module tb_install_manager;
     $display("--- core reset");
     test_core_reset();
 
-    $display("%0d SRAM resets, %0d purge passes, %0d ageing passes, %0d fingerprint writes",
-             sram_resets, pass_end.size(), ageing_passes, fp_writes);
+    $display("%0d SRAM resets, %0d entry reads kept over one, %0d purge passes, %0d ageing passes, %0d fingerprint writes",
+             sram_resets, kept_reads, pass_end.size(), ageing_passes, fp_writes);
+    if (kept_reads == 0)
+      fail("no entry read was taken while sram_up was low");
     if (errors == 0)
       $display("PASS");
     else

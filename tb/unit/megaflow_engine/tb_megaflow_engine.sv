@@ -998,6 +998,30 @@ module tb_megaflow_engine;
           ir_valid = 1'b0;
         end
       join
+      // a read taken while sram_up is low is kept, waits at the port in the
+      // first open cycle and goes to the sram once
+      begin
+        int aux_before;
+        @(negedge clk) sram_up_next = 1'b0;
+        repeat (5) @(posedge clk);
+        aux_before = aux_reads;
+        fork
+          aux_read(MF_W'(aux_slot), 400, cycles);
+          begin
+            repeat (30) @(posedge clk);
+            @(negedge clk);
+            if (ir_ready) fail("aux read taken while sram_up was low is not held");
+            sram_up_next = 1'b1;
+            @(posedge clk);
+            @(negedge clk);
+            if (!(sr_valid && sr_tag[3]))
+              fail("aux read held over an sram reset is not offered in the first open cycle");
+          end
+        join
+        repeat (50) @(posedge clk);
+        if (aux_reads != aux_before + 1)
+          fail($sformatf("aux read held over an sram reset went to the sram %0d times", aux_reads - aux_before));
+      end
     end
 
     $display("phase: sram reset under traffic");
