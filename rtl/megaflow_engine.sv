@@ -664,6 +664,9 @@ module megaflow_engine
   logic [MF_W-1:0] ir_slot;
   logic            ir_move;
   logic            ir_keep;
+
+  // ir_free is kept as a net of its own, or ABC folds ir_valid into its cone
+  // and ir_valid reaches ir_ready through two levels
   (* keep *) logic ir_free;
 
   logic              sr_fill;
