@@ -58,6 +58,7 @@ The release run (run 14) was made with `make release` from a clean clone of comm
 | Budgets | met on paper except three listed figures | 1,926 ns latency sum against 2 us; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 14 |
 | Second netlist, seeds 1 and 2 | not met | netlist of commit d3b018b, whose RTL differs only in the install manager's held read: seed 1 routed in 4,625 s, clk_core 88.22 MHz and clk_tx 121.21 MHz, every other clock and crossing met, no hold violation; seed 2 routed in 6,361 s, over the 100-minute limit, at clk_core 79.08 MHz and clk_tx 153.73 MHz | run 14 |
 | Core units alone | 4 of 8 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 140.27, fabric 169.26, ingress (port 0) 139.16 and lookup arbiter 140.81 MHz; above 120 MHz but over the boundary rule: install manager 162.18, host control 127.03 and megaflow engine 125.31 MHz; the front table was stopped unrouted by the 40-minute limit | `make ooc` at commit f247a74, whose RTL is that of fc2bd5f |
+| Install manager and megaflow engine alone | install manager passes, engine over the boundary rule as listed | install manager 152.63 MHz with every port within the rule (`ir_ready` at one level, 3 before); megaflow engine 120.70 MHz with the fingerprint port at 6 levels and the record credit as before, the rest of its ports within the rule | `make ooc` at commit 9d6ed43 |
 | Flash images of seed 2 | pass, no release | golden image with boot address 0x400000 and field image, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; seed 2 misses clk_core and clk_tx | `make images` at commit 3fac66d on seed 2's route of run 14 |
 
 ## Known issues
@@ -87,7 +88,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | front table alone | with its input slots and boundary registers the front table does not finish routing out of context within the 40-minute limit: at commit f247a74 router1 had 300 arcs left after 2,056 s, with 115.38 MHz estimated after placement, and at commit 303774a about 4,600 overused arcs after 3,740 s (run 09); run 03 already needed 2,826 s of routing for the table before its boundary registers |
-| target | install manager port levels | `ir_ready` reaches a flop through 3 LUT levels and `wr_ready` through 2 (`make ooc` at commit f247a74); the held read is now offered only while `sram_up` is high, and its offer flop takes `ir_ready`, `sram_up` and the wanted state together; the install manager met the rule at commit f64ae7c (run 03), and the level counts move with how ABC maps the logic |
 | target | host control port levels | `ft_rec_take` and `mf_rec_take` reach the credit count and `rec_avail` through 3 LUT levels against the boundary rule's 1 (`make ooc` at commit f247a74: 127.03 MHz, two port paths over); registering them would make `rec_avail` hold back more credits or show a take a cycle late, which changes its contract with the front table and the megaflow engine (at least two credits free in the cycle) |
 | target | front table boundary | `rec_take` is `rec_avail` and a flop through one LUT, so the out-of-context judge counts one level from input to output and from flop to output; the credit contract with host control needs the take in the cycle of the `rec_avail` it was decided on, and a registered take needs host control to keep one more credit in hand (Specification, front table) |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
