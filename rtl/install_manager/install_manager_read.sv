@@ -22,10 +22,10 @@ module install_manager_read
 
   // One read at a time, offered whether or not sram_up is high. The engine
   // keeps a read that it takes while sram_up is low and loses one taken
-  // earlier when sram_up falls, so a read taken before the cycle of a fall
-  // whose last beat has not come with sram_up high is offered again. Beats
-  // out of order are ignored. The words also take a new entry on load, so one
-  // buffer feeds the hash and the sram write.
+  // before the cycle in which sram_up falls, so such a read is offered again
+  // unless its last beat came with sram_up high. Beats out of order are
+  // ignored. The words also take a new entry on load, so one buffer feeds the
+  // hash and the sram write.
   logic        busy;
   logic        offered;
   logic        refetch;
