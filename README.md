@@ -51,7 +51,7 @@ The release run (run 14) was made with `make release` from a clean clone of comm
 | Four-state run | pass | no unknown control output after reset; the release run did not build it, because Icarus rejected one assignment pattern, rewritten here | `make icarus` at commit 3fac66d |
 | Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` at commit 3fac66d |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
-| CI cases | 39 of 41 pass | `reset_rx_fifo_counts` and `reset_sram_held_read` fail as listed | `make sim` at commit fc2bd5f |
+| CI cases | 40 of 41 pass | `reset_rx_fifo_counts` fails as listed | `make sim` at commit 9d6ed43 |
 | Megaflow capacity | not met | move limit 1024, seeds 1 to 5: 64,971 to 65,239 placed at the first refusal and 65,366 to 65,433 at 1 % refusals, against 65,536 | `tb/unit/megaflow_table`, run 11 |
 | Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us | run 14 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 14 |
