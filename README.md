@@ -51,13 +51,14 @@ The release run (run 14) was made with `make release` from a clean clone of comm
 | Four-state run | pass | no unknown control output after reset; the release run did not build it, because Icarus rejected one assignment pattern, rewritten here | `make icarus` at commit 3fac66d |
 | Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` at commit 3fac66d |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
-| CI cases | 39 of 41 pass | `reset_rx_fifo_counts` and `reset_sram_held_read` fail as listed | `make sim` at commit fc2bd5f |
+| CI cases | 40 of 41 pass | `reset_rx_fifo_counts` fails as listed | `make sim` at commit 9d6ed43 |
 | Megaflow capacity | not met | move limit 1024, seeds 1 to 5: 64,971 to 65,239 placed at the first refusal and 65,366 to 65,433 at 1 % refusals, against 65,536 | `tb/unit/megaflow_table`, run 11 |
 | Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us | run 14 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 14 |
 | Budgets | met on paper except three listed figures | 1,926 ns latency sum against 2 us; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 14 |
 | Second netlist, seeds 1 and 2 | not met | netlist of commit d3b018b, whose RTL differs only in the install manager's held read: seed 1 routed in 4,625 s, clk_core 88.22 MHz and clk_tx 121.21 MHz, every other clock and crossing met, no hold violation; seed 2 routed in 6,361 s, over the 100-minute limit, at clk_core 79.08 MHz and clk_tx 153.73 MHz | run 14 |
 | Core units alone | 4 of 8 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 140.27, fabric 169.26, ingress (port 0) 139.16 and lookup arbiter 140.81 MHz; above 120 MHz but over the boundary rule: install manager 162.18, host control 127.03 and megaflow engine 125.31 MHz; the front table was stopped unrouted by the 40-minute limit | `make ooc` at commit f247a74, whose RTL is that of fc2bd5f |
+| Install manager and megaflow engine alone | install manager passes, engine over the boundary rule as listed | install manager 152.63 MHz with every port within the rule (`ir_ready` at one level, 3 before); megaflow engine 120.70 MHz with the fingerprint port at 6 levels and the record credit as before, the rest of its ports within the rule | `make ooc` at commit 9d6ed43 |
 | Flash images of seed 2 | pass, no release | golden image with boot address 0x400000 and field image, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; seed 2 misses clk_core and clk_tx | `make images` at commit 3fac66d on seed 2's route of run 14 |
 
 ## Known issues
@@ -72,7 +73,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
 | test (ci) | `reset_rx_fifo_counts` | port 0 counts 139 of the 140 frames offered after its receive clock stops with its RX FIFO backed up; the RX MAC now keeps the FIFO through a receive reset and hands whole frames on, which raised the count from 131, and the frame that goes uncounted has not been traced (the frame cut by the clock stop or the count of frames lost to a full FIFO are the candidates) |
-| test (ci) | `reset_sram_held_read` | after an SRAM reset the install manager's held read is offered from the cycle after `sram_up` rises, so when no probe read waits the SRAM read port takes nothing in its first open cycle; the engine drops an install manager read that it takes while `sram_up` is low, and offering the read during the reset, which the case asks for, lost it at every SRAM reset of `mf_reset_sram`, because the install manager offers it again only on the fall; taking it then needs both units to agree on the cycle from which a read taken while the port is closed is kept |
 | weakness | move sets used at the top level | `mf_walk_after_move_paced` (release) keeps its removals within the rate the card answers, about four every 366 us at `sweep_interval` 8, and passes, but it also passed on a copy of the RTL in which a move does not set the used bit, and so did two probe cases, not kept, of 24 and 60 rounds of fresh megaflows relocated 100 to 250 us after they were installed; no top-level case is known to reach the rule, while the install manager testbench fails on that copy (handle 62514 aged at the first walk read since its install or its last move) |
 | target | ingress buffer cover | the ingress buffer of 512 words covers 6,709 ns of megaflow latency behind a 1518-byte miss at line rate, against a worst case of 6,745 ns at the miss bar (Derivations, ingress buffer); the registered ingress ports, the key and miss registers of the arbiter and the front table and the engine's input skid buffer added the cycles; in that worst case a frame would be refused as buffer full and counted; a deeper buffer costs ten block RAMs and seven misses in flight would take 0.5 us off the worst case |
 | weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) still takes 7 levels. Out of context port 0 routes at 160.64 MHz and port 4 at 148.85 MHz (commit 6a73b04), but the change has not been routed on the full device, where run 14 lost 11 ns to routing in this unit |
@@ -87,7 +87,6 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
-| target | install manager port levels | `ir_ready` reaches a flop through 3 LUT levels and `wr_ready` through 2 (`make ooc` at commit f247a74); the held read is now offered only while `sram_up` is high, and its offer flop takes `ir_ready`, `sram_up` and the wanted state together; the install manager met the rule at commit f64ae7c (run 03), and the level counts move with how ABC maps the logic |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; in run 14 seed 2 routed in 3,217 s and seeds 1, 3 and 4 were stopped at 100 minutes with 54,881, 35,076 and 30,930 arcs left, and on the netlist of commit d3b018b seed 1 took 4,625 s and seed 2 6,361 s; the densest routing lies over the front table and host control and over the ingress units of ports 2 to 4, at 1.6 to 1.7 times the mean (run 14), and the front table alone does not route within 40 minutes |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
