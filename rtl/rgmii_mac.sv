@@ -214,6 +214,26 @@ module rgmii_mac #(
 
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // The fifo's read side sits by its block RAM, which the placer may put far
+  // from the pads, so a skid buffer beside the framer takes the framer's
+  // combinational ready and gives the fifo a ready from a flop.
+  logic        tx_word_valid;
+  logic        tx_word_ready;
+  logic [35:0] tx_word_data;
+
+  megaflow_skid #(.WIDTH(36)) u_tx_skid (
+    .clk       (clk_tx),
+    .rst       (tx_rst),
+    .open      (1'b1),
+    .flush     (1'b0),
+    .in_valid  (tx_rd_valid),
+    .in_ready  (tx_rd_ready),
+    .in_data   (tx_rd_data),
+    .out_valid (tx_word_valid),
+    .out_ready (tx_word_ready),
+    .out_data  (tx_word_data)
+  );
+
   // transmit framer
   logic [1:0] tx_speed;
   logic [3:0] txd_rise;
@@ -227,9 +247,9 @@ module rgmii_mac #(
     .clk        (clk_tx),
     .rst        (tx_rst),
     .speed      (tx_speed),
-    .fifo_valid (tx_rd_valid),
-    .fifo_ready (tx_rd_ready),
-    .fifo_data  (tx_rd_data),
+    .fifo_valid (tx_word_valid),
+    .fifo_ready (tx_word_ready),
+    .fifo_data  (tx_word_data),
     .txd_rise   (txd_rise),
     .txd_fall   (txd_fall),
     .ctl_rise   (tx_ctl_rise),

@@ -274,6 +274,7 @@ def latency_tables():
         ["First cell and read latency", "core", MAX_CELL_WORDS + FABRIC_RD_LATENCY],
         ["Egress start and TX FIFO write", "core", 7],
         ["TX FIFO crossing", "tx", 4],
+        ["TX skid buffer", "tx", 1],
         ["TX MAC to the first preamble nibble", "tx", 3],
     ]
     freq = {"rx": F_RX, "core": F_CORE, "tx": F_TX}

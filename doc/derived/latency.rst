@@ -14,6 +14,7 @@ Fabric wait for the first cell to an idle sink    clk_core  48      533
 First cell and read latency                       clk_core  13      144 
 Egress start and TX FIFO write                    clk_core  7       78  
 TX FIFO crossing                                  clk_tx    4       32  
+TX skid buffer                                    clk_tx    1       8   
 TX MAC to the first preamble nibble               clk_tx    3       24  
-Total                                                               1926
+Total                                                               1934
 ================================================  ========  ======  ====

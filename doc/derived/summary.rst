@@ -15,7 +15,7 @@ Probe round trip with one read, unloaded                                  298 ns
 Miss capacity with 8 misses in flight                                     9.02 M/s                     1.25 M/s        met          
 Misses in flight needed at the bar                                        1.0                          8               info         
 Worst miss latency at the bar                                             6.75 us                                      info         
-Latency, last byte in to first byte out                                   1926 ns                      2000 ns         met          
+Latency, last byte in to first byte out                                   1934 ns                      2000 ns         met          
 Wait behind one 1522-byte frame to a busy sink, without per-sink queues   12.2 us                                      info         
 Start cover of one cell                                                   512 ns                                       info         
 Hungry request at the grant stage, against a second turn of another sink  cycle 13                     cycle 13        met          

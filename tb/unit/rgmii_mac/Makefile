@@ -2,7 +2,7 @@ ROOT    := $(abspath ../../..)
 RTL     ?= $(ROOT)/rtl
 BUILD   ?= $(ROOT)/build/io/rgmii_mac
 SEED    ?= 1
-SOURCES  = $(RTL)/cdc/cdc_sync.sv $(RTL)/cdc/cdc_reset.sv $(RTL)/cdc/cdc_fifo.sv \
+SOURCES  = $(RTL)/cdc/cdc_sync.sv $(RTL)/cdc/cdc_reset.sv $(RTL)/cdc/cdc_fifo.sv $(RTL)/megaflow_engine/megaflow_skid.sv \
            $(RTL)/rgmii_mac/rgmii_mac_crc.sv $(RTL)/rgmii_mac/rgmii_mac_rx.sv \
            $(RTL)/rgmii_mac/rgmii_mac_rx_pack.sv $(RTL)/rgmii_mac/rgmii_mac_tx_split.sv \
            $(RTL)/rgmii_mac/rgmii_mac_tx.sv $(RTL)/rgmii_mac/rgmii_mac_txc.sv $(RTL)/rgmii_mac.sv

@@ -67,7 +67,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | Kind | Name | Reason |
 |---|---|---|
 | target | clk_core 90 MHz | not met after four attempts; the best release figure is 78.99 MHz (run 14, seed 2, commit fc2bd5f), and the netlist of commit d3b018b, which differs only in the install manager's held read, reached 88.22 MHz on seed 1 (run 14); the attempts were the floorplan and local resets (run 02), the registered arbiter results (run 04), the registered choice of port and the precomputed token counts (run 07) and the boundary rule in every core unit (runs 08 to 12); the limits are now the frame bookkeeping of port 4's ingress, one cycle from the word count through the length limit to a read of the copies RAM, which the placer put 60 rows away (12.66 ns, 11.00 of it routing), the sink registers of the five egress units, which Yosys merged into one flop that feeds all five (11.33 ns on d3b018b), and congestion that left three of four seeds unrouted after 100 minutes; keeping the per-unit copies apart in synthesis and splitting the ingress bookkeeping are the next steps |
-| target | clk_tx 125 MHz | 104.22 MHz on seed 2 of run 14 and 121.21 MHz on seed 1 of commit d3b018b, where every earlier run met it with 142 MHz or more; with the MACs placed freely, the TX FIFO's clk_tx read side follows its block RAM toward the core, and the path from the TX MAC's load logic near the pad to the FIFO and back is 9.60 ns with 7.10 ns of routing; the MACs need regions that the static placer can legalise (run 12) |
+| target | clk_tx 125 MHz | 104.22 MHz on seed 2 of run 14 and 121.21 MHz on seed 1 of commit d3b018b, where every earlier run met it with 142 MHz or more; with the MACs placed freely, the TX FIFO's clk_tx read side follows its block RAM toward the core, and the path from the TX MAC's load logic near the pad to the FIFO and back was 9.60 ns with 7.10 ns of routing; a skid buffer now lies between the FIFO's read port and the TX MAC, so the FIFO takes a ready from a flop and no path crosses that distance twice, but no full route has been made with it (the MAC alone, out of context on seed 1, gives clk_tx 186.60 MHz against 189.61 MHz before) |
 | target | crossing bounds | every crossing is within its bound on the two seeds that routed, seed 2 of the release netlist and seed 1 of commit d3b018b (run 14), with clk_core to clk_ref at 1.15 and 4.18 ns and clk_tx to clk_tx90 at 0.71 ns against 8 and 5.5 ns, since the bridge fields are sampled in flops and the TXC reset flop sits beside its pad (runs 12 and 14); the three seeds that did not route give no figure, so all four seeds are not shown |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
