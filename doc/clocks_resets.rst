@@ -243,7 +243,7 @@ What a reset of one domain alone does
      - as for ``rst_tx``, port p only
      - port p's TX side only
    * - ``rst_rx_port[p]``
-     - Frames already whole in the RX FIFO go on to the ingress. The partial frame on port p ends with status truncated and is dropped. The count of frames lost to a full FIFO is reported after the reset (see *Specification*, RX FIFO overflow).
+     - Frames already whole in the RX FIFO go on to the ingress. The partial frame on port p ends with status truncated and is dropped, also when it had stored nothing. The count of frames lost to a full FIFO is reported after the reset (see *Specification*, RX FIFO overflow).
      - unchanged
      - Every frame is counted as usual, and the partial frame as truncated.
      - Port p's RX side only. ``link_up[p]`` is low while the clock is missing.

@@ -89,6 +89,8 @@ The count has 16 bits and stops at 65,535. It grows only while the FIFO stays fu
 
 A reset of the port's receive side does not flush the RX FIFO. The core side sees the reset through two flops, holds the RX MAC in reset from then on, and goes on reading, so every frame already whole in the FIFO reaches the ingress with its own status. Once the FIFO has offered no word for 15 cycles it is empty, and a frame whose last word never came is closed with status truncated. Only then is the RX MAC released, at the earliest when ``rst_rx_port`` ends. The count of frames lost to a full FIFO is kept through the receive reset and reported when the RX MAC runs again, so a port whose receive clock never returns keeps that count pending.
 
+A frame cut by the receive reset before it stored a word, for example in its preamble, has nothing in the FIFO for the core side to close. The RX MAC marks a frame as open from the clock after its first byte leaves the input cells until its first word is written, and that mark is kept through the receive reset. When the RX MAC runs again, the FIFO has been drained, and the RX MAC writes an end word with status truncated and no bytes for the open frame, so the frame ends in exactly one ingress pulse. A frame whose first byte is still inside the input cells when the receive clock stops is never seen, and no counter holds it.
+
 Fabric
 ~~~~~~
 

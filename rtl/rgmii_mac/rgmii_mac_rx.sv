@@ -98,6 +98,7 @@ module rgmii_mac_rx #(
   logic [23:0] tail;
   logic [15:0] lost;
   logic        report;
+  logic        open_frame;
 
   rgmii_mac_crc u_crc (.crc(crc), .data(byte_data), .next(crc_next));
 
@@ -137,6 +138,27 @@ module rgmii_mac_rx #(
     end
   end
 
+  // A frame that has left the input cells and stored no word yet is open.
+  // A receive reset would leave no trace of it, so open_frame survives that
+  // reset and the frame is closed with status truncated once the reset ends.
+  always_ff @(posedge clk or posedge count_rst) begin
+    if (count_rst) begin
+      open_frame <= 1'b0;
+    end else if (!rst) begin
+      case (state)
+        RX_IDLE, RX_PREAMBLE:
+          if (byte_valid)
+            open_frame <= byte_data == 8'hd5 || byte_data == 8'h55;
+          else
+            open_frame <= ctl_rise || (line_dv && open_frame);
+        RX_DATA:
+          open_frame <= !wrote_data && !(data_write && fifo_ready);
+        default:
+          open_frame <= 1'b0;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state       <= RX_WAIT_IDLE;
@@ -161,8 +183,12 @@ module rgmii_mac_rx #(
 
       case (state)
         RX_WAIT_IDLE:
-          if (!line_dv)
+          if (open_frame) begin
+            truncated <= 1'b1;
+            state     <= RX_END;
+          end else if (!line_dv) begin
             state <= RX_IDLE;
+          end
 
         RX_IDLE, RX_PREAMBLE: begin
           crc         <= '1;

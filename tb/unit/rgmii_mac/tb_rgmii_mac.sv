@@ -249,6 +249,12 @@ module tb_rgmii_mac;
     end
   endtask
 
+  task automatic start_count();
+    count_only = 1;
+    kept       = 0;
+    lost       = 0;
+  endtask
+
   // every frame sent in an overflow comes back or is reported lost
   task automatic check_overflow(input string name, input int sent);
     if (kept + lost != sent || lost == 0) begin
@@ -260,13 +266,13 @@ module tb_rgmii_mac;
     exp_head   = exp_tail;
   endtask
 
-  // a receive port reset 6 us into a frame
-  task automatic cut_by_rx_reset(input int length);
+  // a receive port reset some time into a frame
+  task automatic cut_by_rx_reset(input int length, input realtime after);
     fork
       send_frame(length, 3);
       begin
         wait (rgmii_tx_ctl);
-        #6us;
+        #after;
         rst_rx_port <= 1'b1;
         #300ns;
         rst_rx_port <= 1'b0;
@@ -375,9 +381,7 @@ module tb_rgmii_mac;
 
     // Minimum frames while the ingress is stalled: the fifo takes about 30,
     // and every frame that stores no word must come back as a lost report.
-    count_only = 1;
-    kept       = 0;
-    lost       = 0;
+    start_count();
     rx_ready <= 1'b0;
     #1us;
     for (int n = 0; n < 80; n++)
@@ -388,9 +392,7 @@ module tb_rgmii_mac;
     check_overflow("overflow", 80);
 
     // the count survives a stalled reader for longer than one report
-    count_only = 1;
-    kept       = 0;
-    lost       = 0;
+    start_count();
     stall_percent = 96;
     for (int n = 0; n < 200; n++)
       send_frame(60 + n % 9, 0);
@@ -401,10 +403,34 @@ module tb_rgmii_mac;
     check_overflow("stalled overflow", 200);
 
     // receive port reset in the middle of a frame
-    cut_by_rx_reset(1500);
+    cut_by_rx_reset(1500, 6us);
     #20us;
     send_frame(80, 0);
     wait_drained(50);
+
+    // A frame cut in its preamble has stored nothing and must still come
+    // back truncated. The second cut comes while the first preamble byte is
+    // between the input cells and the frame state.
+    cut_by_rx_reset(200, 40ns);
+    #20us;
+    cut_by_rx_reset(200, 24ns);
+    #20us;
+    send_frame(80, 0);
+    wait_drained(50);
+
+    // the same cut behind a full fifo, which is drained before the RX MAC
+    // runs again, so the frame still comes back truncated
+    start_count();
+    rx_ready <= 1'b0;
+    #1us;
+    for (int n = 0; n < 40; n++)
+      send_frame(60, 0);
+    #30us;
+    cut_by_rx_reset(200, 40ns);
+    #20us;
+    rx_ready <= 1'b1;
+    #20us;
+    check_overflow("cut in an overflow", 41);
 
     // receive reset with two whole frames waiting behind a stalled reader:
     // they still arrive, and the cut frame ends truncated
@@ -413,7 +439,7 @@ module tb_rgmii_mac;
     send_frame(200, 0);
     send_frame(300, 0);
     #6us;
-    cut_by_rx_reset(1500);
+    cut_by_rx_reset(1500, 6us);
     #2us;
     rx_ready <= 1'b1;
     #20us;

@@ -71,10 +71,10 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | crossing bounds | every crossing is within its bound on the two seeds that routed, seed 2 of the release netlist and seed 1 of commit d3b018b (run 14), with clk_core to clk_ref at 1.15 and 4.18 ns and clk_tx to clk_tx90 at 0.71 ns against 8 and 5.5 ns, since the bridge fields are sampled in flops and the TXC reset flop sits beside its pad (runs 12 and 14); the three seeds that did not route give no figure, so all four seeds are not shown |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
-| test (ci) | `reset_rx_fifo_counts` | port 0 counts 139 of the 140 frames offered after its receive clock stops with its RX FIFO backed up; the RX MAC now keeps the FIFO through a receive reset and hands whole frames on, which raised the count from 131, and the frame that goes uncounted has not been traced (the frame cut by the clock stop or the count of frames lost to a full FIFO are the candidates) |
 | test (ci) | `reset_sram_held_read` | after an SRAM reset the install manager's held read is offered from the cycle after `sram_up` rises, so when no probe read waits the SRAM read port takes nothing in its first open cycle; the engine drops an install manager read that it takes while `sram_up` is low, and offering the read during the reset, which the case asks for, lost it at every SRAM reset of `mf_reset_sram`, because the install manager offers it again only on the fall; taking it then needs both units to agree on the cycle from which a read taken while the port is closed is kept |
 | weakness | move sets used at the top level | `mf_walk_after_move_paced` (release) keeps its removals within the rate the card answers, about four every 366 us at `sweep_interval` 8, and passes, but it also passed on a copy of the RTL in which a move does not set the used bit, and so did two probe cases, not kept, of 24 and 60 rounds of fresh megaflows relocated 100 to 250 us after they were installed; no top-level case is known to reach the rule, while the install manager testbench fails on that copy (handle 62514 aged at the first walk read since its install or its last move) |
 | target | ingress buffer cover | the ingress buffer of 512 words covers 6,709 ns of megaflow latency behind a 1518-byte miss at line rate, against a worst case of 6,745 ns at the miss bar (Derivations, ingress buffer); the registered ingress ports, the key and miss registers of the arbiter and the front table and the engine's input skid buffer added the cycles; in that worst case a frame would be refused as buffer full and counted; a deeper buffer costs ten block RAMs and seven misses in flight would take 0.5 us off the worst case |
+| weakness | frames during a receive reset | a frame whose carrier begins while the RX MAC is held in reset, that is until `rst_rx_port` ends and the RX FIFO has been drained, or in the two cycles after the release that close a frame cut by the reset, is skipped and counted nowhere; so is a frame whose first byte is still inside the input cells when the receive clock stops (Specification, RX FIFO overflow) |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
 | target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 10; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
