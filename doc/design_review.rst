@@ -197,5 +197,5 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
    * - 32
      - A reset of a port's receive side (clock lost, rate change, power-down) flushed its RX FIFO, so frames already whole in it, and its count of frames lost to a full FIFO, were dropped without being counted. With port 0's RX FIFO backed up behind misses, 131 of 140 frames offered were counted.
      - medium
-     - The FIFO is no longer flushed. The core side holds the RX MAC in reset and reads the FIFO until it has been empty for 15 cycles, so whole frames reach the ingress with their own status, and only then closes the cut frame as truncated. The count of frames lost to a full FIFO survives the reset and is reported after it.
-     - ``tb/unit/rgmii_mac``: a receive reset with the FIFO backed up, every frame received or counted, which failed on the previous RTL with three frames missing. Top level: ``reset_rx_fifo_counts``, which still counts 139 of 140 and is listed as failing.
+     - The FIFO is no longer flushed. The core side holds the RX MAC in reset and reads the FIFO until it has been empty for 15 cycles, so whole frames reach the ingress with their own status, and only then closes the cut frame as truncated. The count of frames lost to a full FIFO survives the reset and is reported after it. A frame that the reset cuts before it has stored a word, which left no trace before, is marked open in the RX MAC through the reset and closed with status truncated when the RX MAC runs again.
+     - ``tb/unit/rgmii_mac``: a receive reset with the FIFO backed up, every frame received or counted, which failed on the previous RTL with three frames missing, and receive resets 40 and 24 ns into a frame, both of which were lost before the open mark. Top level: ``reset_rx_fifo_counts``, whose last uncounted frame was cut in its preamble and which passes with the open mark.

@@ -51,11 +51,11 @@ The release run (run 14) was made with `make release` from a clean clone of comm
 | Four-state run | pass | no unknown control output after reset; the release run did not build it, because Icarus rejected one assignment pattern, rewritten here | `make icarus` at commit 3fac66d |
 | Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` at commit 3fac66d |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
-| CI cases | 39 of 41 pass | `reset_rx_fifo_counts` and `reset_sram_held_read` fail as listed | `make sim` at commit fc2bd5f |
+| CI cases | 40 of 41 pass | `reset_sram_held_read` fails as listed | `make sim` at commit 4cf119a |
 | Megaflow capacity | not met | move limit 1024, seeds 1 to 5: 64,971 to 65,239 placed at the first refusal and 65,366 to 65,433 at 1 % refusals, against 65,536 | `tb/unit/megaflow_table`, run 11 |
 | Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us | run 14 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 14 |
-| Budgets | met on paper except three listed figures | 1,926 ns latency sum against 2 us; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 14 |
+| Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` at commit 8f3bbe2 |
 | Second netlist, seeds 1 and 2 | not met | netlist of commit d3b018b, whose RTL differs only in the install manager's held read: seed 1 routed in 4,625 s, clk_core 88.22 MHz and clk_tx 121.21 MHz, every other clock and crossing met, no hold violation; seed 2 routed in 6,361 s, over the 100-minute limit, at clk_core 79.08 MHz and clk_tx 153.73 MHz | run 14 |
 | Core units alone | 4 of 8 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 140.27, fabric 169.26, ingress (port 0) 139.16 and lookup arbiter 140.81 MHz; above 120 MHz but over the boundary rule: install manager 162.18, host control 127.03 and megaflow engine 125.31 MHz; the front table was stopped unrouted by the 40-minute limit | `make ooc` at commit f247a74, whose RTL is that of fc2bd5f |
 | Flash images of seed 2 | pass, no release | golden image with boot address 0x400000 and field image, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; seed 2 misses clk_core and clk_tx | `make images` at commit 3fac66d on seed 2's route of run 14 |
