@@ -31,7 +31,7 @@ A frame is also dropped and counted when its ingress buffer or its port's RX FIF
 Transmit
 ~~~~~~~~
 
-Each frame leaves with preamble, SFD and a new FCS, and at least 12 bytes of idle after the previous frame. Frames shorter than 60 bytes are padded, which cannot happen for frames the card forwards unchanged. A frame starts once ``cfg_start_words`` of its data words (the header word not counted) or all of them are in its output queue, so a long frame leaves before its tail has crossed the fabric. A TX MAC whose FIFO is emptied by a reset in mid-frame ends the frame with an inverted FCS, so that the link partner discards it.
+Each frame leaves with preamble, SFD and a new FCS, and at least 12 bytes of idle after the previous frame. Frames shorter than 60 bytes are padded, which cannot happen for frames the card forwards unchanged. A frame starts once ``cfg_start_words`` of its data words (the header word not counted) or all of them are in its output queue, so a long frame leaves before its tail has crossed the fabric. A TX MAC whose FIFO runs dry in mid-frame, for example after a reset emptied it, sends one byte with ``TX_CTL`` marking a transmit error and ends the frame there, so that the link partner discards it. The rest of that frame is dropped as it reaches the FIFO.
 
 Agent link
 ~~~~~~~~~~

@@ -216,14 +216,18 @@ module rgmii_mac #(
 
   // The fifo's read side sits by its block RAM, which the placer may put far
   // from the pads, so a skid buffer beside the framer takes the framer's
-  // combinational ready and gives the fifo a ready from a flop.
+  // combinational ready and gives the fifo a ready from a flop. A core reset
+  // empties it with the fifo, so no word of a flushed frame is sent.
   logic        tx_word_valid;
   logic        tx_word_ready;
   logic [35:0] tx_word_data;
+  logic        tx_skid_rst;
+
+  cdc_reset u_tx_skid_reset (.clk(clk_tx), .rst_async(rst_core | tx_rst), .rst(tx_skid_rst));
 
   megaflow_skid #(.WIDTH(36)) u_tx_skid (
     .clk       (clk_tx),
-    .rst       (tx_rst),
+    .rst       (tx_skid_rst),
     .open      (1'b1),
     .flush     (1'b0),
     .in_valid  (tx_rd_valid),

@@ -28,7 +28,7 @@ ooc: | $(BUILD)
 	  -p "read_slang $(ROOT)/scripts/ooc/io_cells_fabric.sv $(SOURCES) --top rgmii_mac" \
 	  -p "synth_ecp5 -nowidelut -top rgmii_mac -json rgmii_mac.json" \
 	  -p "tee -o stat.txt stat"
-	cd $(BUILD) && nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 \
+	cd $(BUILD) && nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 8 --threads 1 \
 	  --placer static --seed $(SEED) --pre-pack $(CURDIR)/ooc_clocks.py --json rgmii_mac.json \
 	  --report report_seed$(SEED).json -l nextpnr_seed$(SEED).log
 
