@@ -8,7 +8,7 @@ SOURCES  = $(RTL)/cdc/cdc_sync.sv $(RTL)/cdc/cdc_reset.sv $(RTL)/cdc/cdc_fifo.sv
            $(RTL)/rgmii_mac/rgmii_mac_tx.sv $(RTL)/rgmii_mac/rgmii_mac_txc.sv $(RTL)/rgmii_mac.sv
 IVFLAGS  = -g2012 -Wno-sensitivity-entire-vector -Wno-sensitivity-entire-array
 
-.PHONY: test lint ooc
+.PHONY: test lint ooc core-reset-cut
 
 # the second run takes the longest frame of the agent link (port 4)
 test: lint | $(BUILD)
@@ -18,6 +18,12 @@ test: lint | $(BUILD)
 	iverilog $(IVFLAGS) -Ptb_rgmii_mac.MAX_LEN=1548 -o $(BUILD)/tb_agent.vvp -s tb_rgmii_mac ../io/io_prims.sv $(SOURCES) tb_rgmii_mac.sv
 	vvp -n $(BUILD)/tb_agent.vvp | tee $(BUILD)/tb_agent.log
 	grep -q '^PASS' $(BUILD)/tb_agent.log
+
+# a core reset during a transmission, a listed miss kept out of the test target
+core-reset-cut: lint | $(BUILD)
+	iverilog $(IVFLAGS) -o $(BUILD)/tb.vvp -s tb_rgmii_mac ../io/io_prims.sv $(SOURCES) tb_rgmii_mac.sv
+	vvp -n $(BUILD)/tb.vvp +core_reset_cut | tee $(BUILD)/tb_core_reset_cut.log
+	grep -q '^PASS' $(BUILD)/tb_core_reset_cut.log
 
 lint:
 	verilator --lint-only -Wall --top-module rgmii_mac $(SOURCES) ../io/io_prims_lint.sv

@@ -447,6 +447,29 @@ module tb_rgmii_mac;
     wait_drained(50);
     check_line("1000 Mb/s", 12, 8000, 4000, 2000);
 
+    // A core reset while a frame leaves empties the TX FIFO. The cut frame
+    // may leave with an error, and the next frame sent after the reset must
+    // leave whole, with nothing of the flushed frames in front of it. This
+    // check fails on the present RTL and runs only with +core_reset_cut.
+    if ($test$plusargs("core_reset_cut")) begin
+      fork
+        send_frame(1500, 1);
+        begin
+          wait (rgmii_tx_ctl);
+          #2us;
+          rst_core <= 1'b1;
+        end
+      join_any
+      disable fork;
+      tx_valid <= 1'b0;
+      #300ns;
+      rst_core <= 1'b0;
+      #20us;
+      exp_head = exp_tail;
+      send_frame(90, 0);
+      wait_drained(50);
+    end
+
     // 100 Mb/s
     restart_ports(2'd1);
     for (int length = 55; length <= 66; length++)
