@@ -199,3 +199,18 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - medium
      - The FIFO is no longer flushed. The core side holds the RX MAC in reset and reads the FIFO until it has been empty for 15 cycles, so whole frames reach the ingress with their own status, and only then closes the cut frame as truncated. The count of frames lost to a full FIFO survives the reset and is reported after it. A frame that the reset cuts before it has stored a word, which left no trace before, is marked open in the RX MAC through the reset and closed with status truncated when the RX MAC runs again.
      - ``tb/unit/rgmii_mac``: a receive reset with the FIFO backed up, every frame received or counted, which failed on the previous RTL with three frames missing, and receive resets 40 and 24 ns into a frame, both of which were lost before the open mark. Top level: ``reset_rx_fifo_counts``, whose last uncounted frame was cut in its preamble and which passes with the open mark.
+   * - 33
+     - Yosys merges identical flops across the flattened design, so the registers that each unit takes of one shared bus became one flop that drove every unit: the sink words of the five egress units and the control unit, the lookup results in the five ingress units, the start threshold, the MAC address copies, the fabric's sink number and the install manager's copy of the engine's response, 270 flops in all. Seed 1 of commit d3b018b lost 11.33 ns on such a flop, from egress 2's sink register into egress 3.
+     - high
+     - Those registers carry ``keep``, and ``make synth`` fails on any flop whose output carries register names of two units without a port name that joins them (*Specification*, unit boundaries).
+     - ``scripts/check_merged.py`` in ``make synth`` and in CI, which failed with 270 merged flops on the RTL of fc2bd5f and passes on the release RTL.
+   * - 34
+     - The two flops of each TXC reset crossing, clocked by ``clk_tx`` and by the inverted ``clk_tx90``, were fixed in two slices of one logic tile, but every flop of a tile shares one clock and one set/reset signal. nextpnr reported the placement as illegal on every run from run 12 on and went on, and the routed check did not read the error.
+     - high
+     - Each flop is fixed in its own tile beside the TXC pad, and ``scripts/check_timing.py`` fails a run whose log has an ``ERROR`` line other than a missed clock.
+     - The release seeds, whose logs have no placement error; ``scripts/check_timing.py`` fails on the logs of the d3b018b runs.
+   * - 35
+     - The skid buffer put between the TX FIFO and the framer for clk_tx timing was reset only with the transmit side. A core reset empties the TX FIFO, but the skid buffer could still hand the framer up to two words of a flushed frame.
+     - low
+     - The skid buffer leaves reset with the FIFO's read side, on ``rst_core`` or the transmit reset released in ``clk_tx``.
+     - No check isolates the two words. ``make -C tb/unit/rgmii_mac core-reset-cut``, which cuts a frame with a core reset, fails for a fault of the framer and the receive side that this fix does not reach (README known issues).
