@@ -3,7 +3,7 @@ Design review
 
 Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 14) was made at commit fc2bd5f, and every test named below was run on its RTL. The run passed every unit testbench entry but ``install_manager.faults``, whose planted fault named a line that the last change before the release had rewritten; with the pattern moved to the new line (commit f247a74, same RTL) the entry catches all five faults. It ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but the three listed in the README (``mf_model_walk_after_move``, ``reset_rx_fifo_counts`` and ``reset_sram_held_read``). ``make derive`` passed with three open figures (rows 15, 24 and 29). ``make model`` was run at commit 615fa27, whose models are those of fc2bd5f, and passed every model with a counterexample from each of the six variants that must fail. ``make mutants`` caught every active planted fault at commit 3fac66d, whose RTL differs from fc2bd5f in the form of one assignment.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 15) was made at commit 20f7437, and every test named below was run on its RTL. It passed every unit testbench entry, including the planted-fault scripts, ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases, ``reset_rx_fifo_counts`` and ``reset_sram_held_read`` among them, and ``make mutants``, which caught every active planted fault, were run by the fresh-clone CI at commit d5f8c25, whose RTL is that of 20f7437. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer.
 
 .. list-table::
    :header-rows: 1
