@@ -55,6 +55,7 @@ The release run (run 15) was made with `make release` from a clean clone of comm
 | Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes | run 15 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 15 |
 | Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 15 |
+| Seeds 5 to 7 of the release netlist | not met | seed 6 routed in 3,377 s and met every clock but clk_core, 89.79 MHz against 90 (lookup arbiter pick, 11.14 ns), with hold and every crossing met; seeds 5 and 7 had not finished routing at about 3,700 s and are not reported | run 15 record, outside the release run |
 | Netlist with kept port registers | not met | commit 39b8c1e, before the other changes of run 15 and with the TXC reset flops still in one tile: seed 1 routed in 2,333 s at clk_core 85.14 MHz and clk_tx 101.48 MHz (rx_clk3 123.58 MHz), seed 3 in 1,878 s at 87.48 and 111.58 MHz (rx_clk2 114.97 MHz), seed 2 stalled and seed 4 was stopped | run 15 record, outside the release |
 | Core units alone | 8 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, install manager 152.63 and lookup arbiter 140.81 MHz; the megaflow engine reaches 124.77 MHz but its fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) is over the rule at 6 levels | `make ooc` on the RTL of the release commit 20f7437 |
 
@@ -64,7 +65,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| target | clk_core 90 MHz | met on the committed seed only: 91.27 MHz on seed 1 of run 15 (commit 20f7437), whose router took 6,769 s against the 100-minute limit, while seeds 2, 3 and 4 did not finish routing, so no second seed shows it; the fifth attempt kept every unit's port registers apart in synthesis (270 flops had been merged across units), registered the ingress end-of-frame decision and the record credit takes, and fixed the TXC reset flops legally; seed 1's clk_core path is now inside the megaflow engine, from `pending_next` through `r2_live`, `r3_here` and `read_next` into `read_pick`, 10.96 ns with 9.12 ns of routing over rows 12 to 55; on the netlist of commit 39b8c1e the paths were port 0's ingress allocation (85.14 MHz) and egress 2's read scheduling (87.48 MHz) |
+| target | clk_core 90 MHz | met on the committed seed only: 91.27 MHz on seed 1 of run 15 (commit 20f7437), whose router took 6,769 s against the 100-minute limit, while seeds 2, 3 and 4 did not finish routing, so no second seed shows it; seed 6 of the same netlist, outside the release run, routed in 3,377 s at 89.79 MHz, its path inside the lookup arbiter's pick (11.14 ns, 3.56 ns of it logic); the fifth attempt kept every unit's port registers apart in synthesis (270 flops had been merged across units), registered the ingress end-of-frame decision and the record credit takes, and fixed the TXC reset flops legally; seed 1's clk_core path is now inside the megaflow engine, from `pending_next` through `r2_live`, `r3_here` and `read_next` into `read_pick`, 10.96 ns with 9.12 ns of routing over rows 12 to 55; on the netlist of commit 39b8c1e the paths were port 0's ingress allocation (85.14 MHz) and egress 2's read scheduling (87.48 MHz) |
 | target | clk_tx 125 MHz | met on seed 1 of run 15 at 145.48 MHz with the skid buffer between each TX FIFO and its framer; before it, 104.22 MHz (run 14, seed 2), 101.48 and 111.58 MHz (commit 39b8c1e), on a path from the TX MAC's load logic by the pad to the FIFO's read side and back; shown on one seed only, since the others did not route |
 | target | crossing bounds | every crossing is within its bound on seed 1 of run 15, the first legal placement of the TXC reset flops, with clk_tx to clk_tx90 at 0.94 ns against 5.5 and clk_core to clk_ref at 1.12 ns against 8; the 0.71 ns of runs 12 to 14 came from placements that put both flops in one tile, which nextpnr reported as illegal (Specification, floorplan); seeds 2, 3 and 4 of run 15 did not route, so all four seeds are not shown |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |

@@ -55,6 +55,15 @@ Routing time is now the limit. On seeds 2 to 4 router1 spent 50 to 380 s on a th
 
 The placement picture is seed 1's (`placement.png`): ingress green, megaflow engine orange, host control pink, front table red, MACs light blue, egress blue, install manager yellow, SRAM controller purple, lookup arbiter dark green, fabric cyan, supervisor and other logic grey.
 
+## Three more seeds of the release netlist
+
+Seeds 5, 6 and 7 of the release netlist were placed and routed outside the release run, with the same floorplan, once the run's other steps had ended. Seed 6 routed in 3,377 s and met every clock but clk_core, which reached 89.79 MHz against 90, with hold and every crossing met (clk_tx to clk_tx90 0.94 ns). Its clk_core path lies inside the lookup arbiter, from `pick_valid` through `turn_next` and the pick's carry chain into `sel`, 11.14 ns with 3.56 ns of logic in a few tiles, so it is logic depth rather than distance. Seeds 5 and 7 had 84,328 and 29,103 arcs left after about 3,700 s of routing when this record was written, and their runs are not reported.
+
+```
+seed 6: router1: 269115 arcs, finished after 3377 s, 177513 arcs routed with rip-up, 0 arcs left
+seed 6: clk_core 90.00 89.79 MISSED, clk_tx 125.00 139.68 met, hold violations reported: 0
+```
+
 ## Merged port registers
 
 Seed 1 of the netlist of commit d3b018b (run 14) lost 11.33 ns on a flop named for egress 2's sink register that drove egress 3's fill logic. Yosys merges identical flops of the flattened design, and every egress unit, the control unit's sink, the five ingress units' copies of the lookup results, the start threshold, the MAC address copies, the fabric's sink number and the install manager's copy of the engine's response had such copies. `scripts/check_merged.py` finds a flop whose output carries register names of two units without a port name joining them. It reported 270 flops at commit fc2bd5f and none at commit 39b8c1e, where those registers carry `keep` (1,356 more flops).
