@@ -110,13 +110,34 @@ module lookup_arbiter
   logic             take;
   logic [2:0]       sel;
   logic             sel_valid;
-  logic [PORTS-1:0] offered;
+  logic [2:0]       sel_step;
+  logic [PORTS-1:0] sel_hot;
+  logic [3:0]       pick_stay;
+  logic [3:0]       pick_move;
   logic [2:0]       pick;
   logic             pick_valid;
   logic [2:0]       turn_next;
 
+  // first requester at or after start, with the rotation unrolled so that no
+  // adder sits in the pick
+  function automatic logic [3:0] first_from(input logic [2:0] start, input logic [PORTS-1:0] req);
+    logic [3:0] found;
+    found = '0;
+    for (int s = 0; s < PORTS; s++)
+      if (start == 3'(s))
+        for (int i = PORTS - 1; i >= 0; i--)
+          if (req[(s + i) % PORTS])
+            found = {1'b1, 3'((s + i) % PORTS)};
+    return found;
+  endfunction
+
   assign take      = open && sel_valid && !lk_valid;
-  assign turn_next = !take ? turn : sel == 3'(PORTS - 1) ? 3'd0 : sel + 3'd1;
+  assign sel_step  = sel == 3'(PORTS - 1) ? 3'd0 : sel + 3'd1;
+  assign turn_next = take ? sel_step : turn;
+
+  always_comb
+    for (int p = 0; p < PORTS; p++)
+      sel_hot[p] = sel == 3'(p);
 
   always_comb begin
     leaving = '0;
@@ -124,24 +145,14 @@ module lookup_arbiter
       leaving[sel] = 1'b1;
   end
 
-  // the port taken now still shows its held bit for this cycle
-  assign offered = held & ~leaving;
-  assign room    = {PORTS{open}} & (~held | leaving);
+  assign room = {PORTS{open}} & (~held | leaving);
 
-  always_comb begin
-    pick_valid = 1'b0;
-    pick       = '0;
-    for (int i = PORTS - 1; i >= 0; i--) begin
-      int p;
-      p = int'(turn_next) + i;
-      if (p >= PORTS)
-        p = p - PORTS;
-      if (offered[p]) begin
-        pick_valid = 1'b1;
-        pick       = 3'(p);
-      end
-    end
-  end
+  // The next pick is worked out from flops for both outcomes of take, and
+  // take chooses in the last LUT. A taken port still shows its held bit for
+  // this cycle, so it is left out of the moved pick.
+  assign pick_stay = first_from(turn, held);
+  assign pick_move = first_from(sel_step, held & ~sel_hot);
+  assign {pick_valid, pick} = take ? pick_move : pick_stay;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
