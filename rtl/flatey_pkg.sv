@@ -29,6 +29,16 @@ package flatey_pkg;
   localparam int FABRIC_RD_LATENCY = 2;
   localparam int CELL_WORDS   = 8;
 
+  // eight-entry LUT memories
+  // A LUT RAM has four address pins, and an eight-entry memory would tie the
+  // fourth of each to the constant net, which then reaches every such RAM on
+  // the die. These memories take sixteen entries and repeat the top bit.
+  localparam int LUT_RAM_DEPTH = 16;
+
+  function automatic logic [3:0] lut_address(input logic [2:0] index);
+    return {index[2], index};
+  endfunction
+
   // flow key fields, lsb offsets
   localparam int K_IN_PORT  = 0;
   localparam int K_DL_SRC   = 4;

@@ -444,7 +444,7 @@ module host_ctrl
   assign cache_rdata = cache_mem[cache_raddr];
 
   // agent responses from the install manager
-  logic [35:0] agr_mem [8];
+  logic [35:0] agr_mem [LUT_RAM_DEPTH];
   logic [2:0]  agr_wptr;
   logic [2:0]  agr_rptr;
   logic [3:0]  agr_count;
@@ -456,10 +456,10 @@ module host_ctrl
   always_ff @(posedge clk_core) begin
     agr_in <= {agr_seq, agr_status, agr_mf};
     if (agr_in_valid)
-      agr_mem[agr_wptr] <= agr_in;
+      agr_mem[lut_address(agr_wptr)] <= agr_in;
   end
 
-  assign agr_head = agr_mem[agr_rptr];
+  assign agr_head = agr_mem[lut_address(agr_rptr)];
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin

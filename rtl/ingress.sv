@@ -608,13 +608,19 @@ module ingress
         queue_full[q] <= (queue_wr[q] - queue_rd[q]) == (QUEUE_W+1)'(QUEUE);
 
   for (genvar q = 0; q < QUEUES; q++) begin : sink_queue
-    tag_t entries [QUEUE];
+    if (PORT != HOST_PORT && (q == PORT || q == CTRL_NODE)) begin : unused
+      // a frame never leaves by the port it came in on, and only the agent's
+      // port carries control requests
+      assign queue_head[q] = '0;
+    end else begin : used
+      tag_t entries [QUEUE];
 
-    always_ff @(posedge clk)
-      if (do_release && targets[q])
-        entries[queue_wr[q][QUEUE_W-1:0]] <= cand_tag;
+      always_ff @(posedge clk)
+        if (do_release && targets[q])
+          entries[queue_wr[q][QUEUE_W-1:0]] <= cand_tag;
 
-    assign queue_head[q] = entries[queue_rd[q][QUEUE_W-1:0]];
+      assign queue_head[q] = entries[queue_rd[q][QUEUE_W-1:0]];
+    end
   end
 
   always_ff @(posedge clk)
@@ -763,9 +769,9 @@ module ingress
 
   // fields written once per head and read by sink number, in lut ram
   logic [2:0]       load_sink;
-  tag_t             head_frame [8];
-  logic [13:0]      head_word [8];
-  logic [LEN_W-1:0] head_len [8];
+  tag_t             head_frame [LUT_RAM_DEPTH];
+  logic [13:0]      head_word [LUT_RAM_DEPTH];
+  logic [LEN_W-1:0] head_len [LUT_RAM_DEPTH];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -887,7 +893,7 @@ module ingress
         if (rd_last) begin
           head_valid[rd_sink] <= 1'b0;
           copy_done           <= 1'b1;
-          copy_done_tag       <= head_frame[rd_sink];
+          copy_done_tag       <= head_frame[lut_address(rd_sink)];
         end
       end
     end
@@ -900,9 +906,9 @@ module ingress
         head_left[d]  <= load_words;
       end
     if (load_valid) begin
-      head_frame[load_sink] <= load_tag;
-      head_len[load_sink]   <= load_info[LEN_W-1:0];
-      head_word[load_sink]  <= {load_sink == 3'(CTRL_NODE), load_header[8:1], load_header[0],
+      head_frame[lut_address(load_sink)] <= load_tag;
+      head_len[lut_address(load_sink)]   <= load_info[LEN_W-1:0];
+      head_word[lut_address(load_sink)]  <= {load_sink == 3'(CTRL_NODE), load_header[8:1], load_header[0],
                                 load_punt ? load_header[11:9] : 3'd0, load_punt};
     end
     if (rd_valid) begin
@@ -919,9 +925,9 @@ module ingress
 
   always_ff @(posedge clk) begin
     rd_header  <= head_first[rd_sink];
-    header_q   <= {36'd0, head_word[rd_sink], 3'(PORT), head_len[rd_sink]};
+    header_q   <= {36'd0, head_word[lut_address(rd_sink)], 3'(PORT), head_len[lut_address(rd_sink)]};
     last_q     <= rd_last;
-    nbytes_q   <= {1'b0, head_len[rd_sink][2:0]} == 4'd0 ? 4'd8 : {1'b0, head_len[rd_sink][2:0]};
+    nbytes_q   <= {1'b0, head_len[lut_address(rd_sink)][2:0]} == 4'd0 ? 4'd8 : {1'b0, head_len[lut_address(rd_sink)][2:0]};
     src_data   <= rd_header ? header_q : read_word;
     src_last   <= last_q;
     src_nbytes <= last_q ? nbytes_q : 4'd8;

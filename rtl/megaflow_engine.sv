@@ -171,7 +171,7 @@ module megaflow_engine
   logic [5:0]           remaining    [MISSES];
   logic [2:0]           port_r       [MISSES];
   logic [TAG_W-1:0]     tag_r        [MISSES];
-  logic [LEN_W-1:0]     len_r        [MISSES];
+  logic [LEN_W-1:0]     len_r        [LUT_RAM_DEPTH];
   logic [TUPLE_W-1:0]   tuple_r      [MISSES];
   logic [MF_W-1:0]      handle_r     [MISSES];
   logic [ACTION_W-1:0]  action_r     [MISSES];
@@ -381,14 +381,14 @@ module megaflow_engine
   assign accept_grant = free_pick & {MISSES{accept}};
   assign accept_index = encode(free_pick);
 
-  logic [KEY_W-1:0] key_mem [MISSES];
+  logic [KEY_W-1:0] key_mem [LUT_RAM_DEPTH];
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      key_mem[accept_index] <= new_key;
+      key_mem[lut_address(accept_index)] <= new_key;
       port_r[accept_index]  <= new_port;
       tag_r[accept_index]   <= new_tag;
-      len_r[accept_index]   <= new_len;
+      len_r[lut_address(accept_index)]   <= new_len;
     end
   end
 
@@ -399,12 +399,12 @@ module megaflow_engine
   logic [4:0] p1_position;
 
   for (genvar p = 0; p < TUPLES; p++) begin : g_column
-    logic [5:0] column_mem [MISSES];
+    logic [5:0] column_mem [LUT_RAM_DEPTH];
     always_ff @(posedge clk) begin
       if (accept)
-        column_mem[accept_index] <= {order_act[p], order[p]};
+        column_mem[lut_address(accept_index)] <= {order_act[p], order[p]};
     end
-    assign snapshot[p] = column_mem[p1_miss];
+    assign snapshot[p] = column_mem[lut_address(p1_miss)];
   end
 
   // p0: pick a miss to probe
@@ -506,7 +506,7 @@ module megaflow_engine
 
   assign p2_mask = mask_mem[p2_tuple];
   assign p2_seed = seed_mem[p2_tuple];
-  assign p2_key  = key_mem[p2_miss];
+  assign p2_key  = key_mem[lut_address(p2_miss)];
 
   logic               p3_valid;
   miss_t              p3_miss;
@@ -529,11 +529,11 @@ module megaflow_engine
   end
 
   // p3: keep the masked key for the compare, hash
-  logic [KEY_W-1:0] masked_mem [MISSES];
+  logic [KEY_W-1:0] masked_mem [LUT_RAM_DEPTH];
 
   always_ff @(posedge clk) begin
     if (p3_valid) begin
-      masked_mem[p3_miss] <= p3_key;
+      masked_mem[lut_address(p3_miss)] <= p3_key;
       tuple_r[p3_miss]    <= p3_tuple;
     end
   end
@@ -817,7 +817,7 @@ module megaflow_engine
   logic [MF_W-1:0]     r2_handle;
   logic [ACTION_W-1:0] r2_action;
 
-  assign r1_expect = {30'd0, tuple_r[r1_miss], 3'd0, masked_mem[r1_miss]};
+  assign r1_expect = {30'd0, tuple_r[r1_miss], 3'd0, masked_mem[lut_address(r1_miss)]};
   assign r1_slice  = {r1_data[70:36], r1_data[34:0]};
   assign r1_diff   = (r1_slice ^ r1_expect[BEAT_W*r1_beat +: BEAT_W]) & CARE[BEAT_W*r1_beat +: BEAT_W];
 
@@ -989,10 +989,10 @@ module megaflow_engine
   always_ff @(posedge clk) begin
     if (!inst_valid) begin
       inst_owner  <= inst_pick;
-      inst_key    <= key_mem[inst_index];
+      inst_key    <= key_mem[lut_address(inst_index)];
       inst_action <= action_r[inst_index];
       inst_mf     <= handle_r[inst_index];
-      inst_len    <= len_r[inst_index];
+      inst_len    <= len_r[lut_address(inst_index)];
     end
   end
 
