@@ -83,12 +83,18 @@ icarus:
 synth: build/synth/flatey_top.json
 	python3 scripts/check_merged.py build/synth/flatey_top.json
 
-build/synth/flatey_top.json: $(RTL) flow/rtl.f flow/synth.tcl
+# The recipe always runs and the content stamp decides, since a source
+# edited while yosys runs is older than the netlist. The stamp is taken
+# before yosys reads the sources for the same reason.
+SYNTH_INPUTS := $(RTL) flow/rtl.f flow/synth.tcl
+
+build/synth/flatey_top.json: $(SYNTH_INPUTS) FORCE
 	@mkdir -p build/synth
-	@if python3 scripts/stamp.py check synth $^ && [ -f $@ ]; then \
+	@if python3 scripts/stamp.py check synth $(SYNTH_INPUTS) && [ -f $@ ]; then \
 	  echo "synth: inputs unchanged, kept $@"; else \
+	  python3 scripts/stamp.py write synth-next $(SYNTH_INPUTS) && \
 	  yosys -l build/synth/yosys.log -q -c flow/synth.tcl && \
-	  python3 scripts/stamp.py write synth $^; fi
+	  mv build/synth-next.stamp build/synth.stamp; fi
 	@grep -A60 "=== flatey_top ===" build/synth/stat.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18|EHXPLLL" || true
 
 pack: synth
@@ -170,3 +176,5 @@ mutants:
 
 clean:
 	rm -rf build/*
+
+FORCE:
