@@ -214,3 +214,13 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - low
      - The skid buffer leaves reset with the FIFO's read side, on ``rst_core`` or the transmit reset released in ``clk_tx``.
      - No check isolates the two words. ``make -C tb/unit/rgmii_mac core-reset-cut``, which cuts a frame with a core reset, fails for a fault of the framer and the receive side that this fix does not reach (README known issues).
+   * - 36
+     - Every eight-entry memory mapped to LUT RAM left the fourth address pin of each RAM tied to the packer's constant net. That net reached 2,461 pins in the megaflow engine, the five ingress units and host control, and router1 routed it as one tree of about 2,700 wires across the die. A rip-up of a wire near its root returns every arc routed through that wire to the queue, which is the likely reason for its weight in the routing time, though the router logs do not name the nets it ripped up.
+     - medium
+     - Those memories take sixteen entries and repeat the top address bit (``lut_address``), and the ingress sink queues that can never be written (a port's own queue, and the control queue outside the agent's port) are removed.
+     - Synthesis of the release commit has no LUT RAM with a constant address or write-enable pin (624 at commit 20f7437). Seeds 3 and 4 of the netlist of commit 7e9ab0c routed in 3,999 and 3,528 s, against an unfinished route after 6,000 s for seed 3 of the netlist of commit 20f7437 from one placement (run 16).
+   * - 37
+     - ``make synth`` decided by file dates before it read the content stamp, so a source edited while Yosys ran was older than the netlist that did not contain it, the netlist was kept, and the stamp written after the run matched the edited source.
+     - low
+     - The synthesis recipe always runs and the stamp decides. The stamp is taken before Yosys reads the sources and is kept only when Yosys succeeds.
+     - Seen on an ingress edit made during a synthesis run, whose netlist still held the removed queues. No automated check repeats the edit.
