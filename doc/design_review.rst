@@ -3,7 +3,7 @@ Design review
 
 Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 15) was made at commit 20f7437, and every test named below was run on its RTL. It passed every unit testbench entry, including the planted-fault scripts, ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases, ``reset_rx_fifo_counts`` and ``reset_sram_held_read`` among them, and ``make mutants``, which caught every active planted fault, were run by the fresh-clone CI at commit d5f8c25, whose RTL is that of 20f7437. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 16) was made at commit b1dd0d6, and every test named below was run on its RTL unless a row names another commit. It passed every unit testbench entry, including the planted-fault scripts, ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - Every eight-entry memory mapped to LUT RAM left the fourth address pin of each RAM tied to the packer's constant net. That net reached 2,461 pins in the megaflow engine, the five ingress units and host control, and router1 routed it as one tree of about 2,700 wires across the die. A rip-up of a wire near its root returns every arc routed through that wire to the queue, which is the likely reason for its weight in the routing time, though the router logs do not name the nets it ripped up.
      - medium
      - Those memories take sixteen entries and repeat the top address bit (``lut_address``), and the ingress sink queues that can never be written (a port's own queue, and the control queue outside the agent's port) are removed.
-     - Synthesis of the release commit has no LUT RAM with a constant address or write-enable pin (624 at commit 20f7437). Seeds 3 and 4 of the netlist of commit 7e9ab0c routed in 3,999 and 3,528 s, against an unfinished route after 6,000 s for seed 3 of the netlist of commit 20f7437 from one placement (run 16).
+     - Synthesis of the release commit has no LUT RAM with a constant address or write-enable pin (624 at commit 20f7437). All four seeds of run 16 (commit b1dd0d6) finished routing, in 1,286 to 5,583 s, where three of the four seeds of run 15 (commit 20f7437) had not finished after about 7,100 s; the two runs were made on different machines, and a trial of this netlist on a busier machine routed seeds 3 and 4 in 3,999 and 3,528 s, so the gain is not measured apart from the machine.
    * - 37
      - ``make synth`` decided by file dates before it read the content stamp, so a source edited while Yosys ran was older than the netlist that did not contain it, the netlist was kept, and the stamp written after the run matched the edited source.
      - low

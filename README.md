@@ -25,39 +25,38 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ## Status
 
-The release run (run 15) was made with `make release` from a clean clone of commit 20f7437. Its rows below are printed from its summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 1 (`RELEASE_SEED` in the Makefile). On it every clock, hold and every crossing is met: clk_core 91.27 MHz against 90, clk_tx 145.48 MHz against 125, the receive clocks 140.55 to 165.26 MHz and clk_tx90 to clk_tx at 0.94 ns against 5.5, and its bitstream and flash images were made. Its router took 6,769 s, over the 100 minutes that a seed is allowed, and seeds 2, 3 and 4 did not finish routing, so the release rule is not met (Known issues).
+The release run (run 16) was made with `make release` from a clean clone of commit b1dd0d6. Its rows below are printed from its summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 3 (`RELEASE_SEED` in the Makefile). All four seeds routed within the 100 minutes allowed a seed (1,286 to 5,583 s) and met every clock, hold and every crossing: clk_core 106.08 MHz on seed 3 and 104.09, 104.90 and 90.82 MHz on seeds 1, 2 and 4 against 90, clk_tx 138.29 to 160.62 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. The run counted one failure, in its summary and not in a step: the packing section's pattern did not match the table that `scripts/check_pack.py` prints, so the section was reported missing while the step `pack` passed. Commit bfef67e fixes the pattern and changes nothing else; the release has not been run again at that commit (Known issues).
 
 | Item | State | Figure | From |
 |---|---|---|---|
-| Synthesis and packing | fits | 40,646 LUT4, 42,274 flip-flops, 193 of 208 DP16KD | `make release` at commit 20f7437 |
-| Timing, seed 1 | not met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 269237 arcs, finished after 6769 s, 199275 arcs routed with rip-up, 0 arcs left | `make release` at commit 20f7437 |
-| Timing, seed 2 | not met | no clock figures; hold violations ?; crossings over their bounds: none; router1: 269256 arcs, NOT FINISHED after 7238 s, 125047 arcs routed with rip-up, 51966 arcs left | `make release` at commit 20f7437 |
-| Timing, seed 3 | not met | no clock figures; hold violations ?; crossings over their bounds: none; router1: 268891 arcs, NOT FINISHED after 7102 s, 58695 arcs routed with rip-up, 143359 arcs left | `make release` at commit 20f7437 |
-| Timing, seed 4 | not met | no clock figures; hold violations ?; crossings over their bounds: none; router1: 268905 arcs, NOT FINISHED after 7177 s, 173681 arcs routed with rip-up, 42252 arcs left | `make release` at commit 20f7437 |
-| Four seeds | not met, step FAIL (exit 1) | release rule not met | `make release` at commit 20f7437 |
-| Release cases | 14 of 15 pass | failed: `mf_model_walk_after_move` | `make release` at commit 20f7437 |
-| Bar `bar_front_hits_partner_slow` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit 20f7437 |
-| Bar `bar_front_hits` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit 20f7437 |
-| Bar `bar_latency` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit 20f7437 |
-| Bar `bar_latency_spaced` | met | 2181 frames offered, 2181 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit 20f7437 |
-| Bar `bar_misses` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit 20f7437 |
-| Bar `bar_misses_every_tuple` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit 20f7437 |
-| Bar `bar_front_hits_partner_fast` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit 20f7437 |
-| Line coverage | met | 96.6% of 5,324 RTL lines; lowest unit front_table at 94.6% | `make release` at commit 20f7437 |
-| Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 88 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 20, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, hit tuple positions 1:5 | `make release` at commit 20f7437 |
-| Flash images | pass | golden 2,375,099 bytes at 000000, boot 400000; field 2,375,099 bytes at 400000, boot none | `make release` at commit 20f7437 |
-| Four-state run | pass | four-state check from 100000 ns for 5000 ns: 6251 samples, 0 unknown outputs; PASS no unknown output after reset | `make release` at commit 20f7437 |
-| Unit testbenches | pass | 15 of 15 entries, fault scripts included, in 827 s | `make release` at commit 20f7437, run 15 |
-| Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` in fresh-clone CI at commit d5f8c25, whose RTL is that of 20f7437 |
+| Synthesis and packing | fits | 40,778 LUT4, 42,274 flip-flops, 193 of 208 DP16KD | `make release` at commit b1dd0d6 |
+| Timing, seed 1 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 268659 arcs, finished after 5583 s, 222700 arcs routed with rip-up, 0 arcs left | `make release` at commit b1dd0d6 |
+| Timing, seed 2 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 268799 arcs, finished after 2717 s, 219885 arcs routed with rip-up, 0 arcs left | `make release` at commit b1dd0d6 |
+| Timing, seed 3 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 268780 arcs, finished after 1531 s, 198293 arcs routed with rip-up, 0 arcs left | `make release` at commit b1dd0d6 |
+| Timing, seed 4 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 268807 arcs, finished after 1286 s, 146426 arcs routed with rip-up, 0 arcs left | `make release` at commit b1dd0d6 |
+| Four seeds | met | release rule: committed seed and at least one other meet every clock | `make release` at commit b1dd0d6 |
+| Release cases | 14 of 15 pass | failed: `mf_model_walk_after_move` | `make release` at commit b1dd0d6 |
+| Bar `bar_front_hits_partner_slow` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit b1dd0d6 |
+| Bar `bar_front_hits` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit b1dd0d6 |
+| Bar `bar_latency` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit b1dd0d6 |
+| Bar `bar_latency_spaced` | met | 2181 frames offered, 2181 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit b1dd0d6 |
+| Bar `bar_misses` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit b1dd0d6 |
+| Bar `bar_misses_every_tuple` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit b1dd0d6 |
+| Bar `bar_front_hits_partner_fast` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit b1dd0d6 |
+| Line coverage | met | 96.6% of 5,327 RTL lines; lowest unit front_table at 94.6% | `make release` at commit b1dd0d6 |
+| Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 88 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 20, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, hit tuple positions 1:5 | `make release` at commit b1dd0d6 |
+| Flash images | pass | golden 2,375,099 bytes at 000000, boot 400000; field 2,375,099 bytes at 400000, boot none | `make release` at commit b1dd0d6 |
+| Four-state run | pass | four-state check from 100000 ns for 5000 ns: 6251 samples, 0 unknown outputs; PASS no unknown output after reset | `make release` at commit b1dd0d6 |
+| Release summary | not met | 1 failure: `missing: no figures in build/release/pack.log`, a pattern that no longer matched the packing table; the `pack` step passed with 193 of 208 DP16KD, 42,274 of 83,640 flip-flops and 57,052 of 83,640 logic cells; the pattern is fixed in commit bfef67e, not yet rerun | `make release` at commit b1dd0d6, run 16 |
+| Unit testbenches | pass | 15 of 15 entries, fault scripts included, in 413 s | `make release` at commit b1dd0d6, run 16 |
+| Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` in fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6 |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
-| CI cases | 41 of 41 pass | `reset_rx_fifo_counts` and `reset_sram_held_read` pass since the fixes of their causes | `make sim` in fresh-clone CI at commit d5f8c25, whose RTL is that of 20f7437 |
+| CI cases | 41 of 41 pass | `reset_rx_fifo_counts` and `reset_sram_held_read` pass since the fixes of their causes | `make sim` in fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6 |
 | Megaflow capacity | not met | move limit 1024, seeds 1 to 5: 64,971 to 65,239 placed at the first refusal and 65,366 to 65,433 at 1 % refusals, against 65,536 | `tb/unit/megaflow_table`, run 11 |
-| Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes | run 15 |
-| Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 15 |
-| Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 15 |
-| Seeds 5 to 7 of the release netlist | not met | seed 6 routed in 3,377 s and met every clock but clk_core, 89.79 MHz against 90 (lookup arbiter pick, 11.14 ns), with hold and every crossing met; seeds 5 and 7 had not finished routing at about 3,700 s and are not reported | run 15 record, outside the release run |
-| Netlist with kept port registers | not met | commit 39b8c1e, before the other changes of run 15 and with the TXC reset flops still in one tile: seed 1 routed in 2,333 s at clk_core 85.14 MHz and clk_tx 101.48 MHz (rx_clk3 123.58 MHz), seed 3 in 1,878 s at 87.48 and 111.58 MHz (rx_clk2 114.97 MHz), seed 2 stalled and seed 4 was stopped | run 15 record, outside the release |
-| Core units alone | 8 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, install manager 152.63 and lookup arbiter 140.81 MHz; the megaflow engine reaches 124.77 MHz but its fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) is over the rule at 6 levels | `make ooc` on the RTL of the release commit 20f7437 |
+| Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes | run 15 (commit 20f7437); `mf_walk_after_move_paced` passed again in run 16 |
+| Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 16 |
+| Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 16 |
+| Core units alone | 8 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, install manager 152.63 MHz, and the lookup arbiter 139.57 MHz with its pick worked out from flops (commit c29f1cd); the megaflow engine reaches 124.77 MHz but its fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) is over the rule at 6 levels | `make ooc` on the RTL of commit 20f7437, the arbiter at c29f1cd; the megaflow engine, ingress and host control changed after (LUT RAM addresses, commit 658fc44) and were not run alone again |
 
 ## Known issues
 
@@ -65,19 +64,18 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| target | clk_core 90 MHz | met on the committed seed only: 91.27 MHz on seed 1 of run 15 (commit 20f7437), whose router took 6,769 s against the 100-minute limit, while seeds 2, 3 and 4 did not finish routing, so no second seed shows it; seed 6 of the same netlist, outside the release run, routed in 3,377 s at 89.79 MHz, its path inside the lookup arbiter's pick (11.14 ns, 3.56 ns of it logic); the fifth attempt kept every unit's port registers apart in synthesis (270 flops had been merged across units), registered the ingress end-of-frame decision and the record credit takes, and fixed the TXC reset flops legally; seed 1's clk_core path is now inside the megaflow engine, from `pending_next` through `r2_live`, `r3_here` and `read_next` into `read_pick`, 10.96 ns with 9.12 ns of routing over rows 12 to 55; on the netlist of commit 39b8c1e the paths were port 0's ingress allocation (85.14 MHz) and egress 2's read scheduling (87.48 MHz) |
-| target | clk_tx 125 MHz | met on seed 1 of run 15 at 145.48 MHz with the skid buffer between each TX FIFO and its framer; before it, 104.22 MHz (run 14, seed 2), 101.48 and 111.58 MHz (commit 39b8c1e), on a path from the TX MAC's load logic by the pad to the FIFO's read side and back; shown on one seed only, since the others did not route |
-| target | crossing bounds | every crossing is within its bound on seed 1 of run 15, the first legal placement of the TXC reset flops, with clk_tx to clk_tx90 at 0.94 ns against 5.5 and clk_core to clk_ref at 1.12 ns against 8; the 0.71 ns of runs 12 to 14 came from placements that put both flops in one tile, which nextpnr reported as illegal (Specification, floorplan); seeds 2, 3 and 4 of run 15 did not route, so all four seeds are not shown |
+| weakness | clk_core margin | clk_core is met on all four seeds of run 16 (commit b1dd0d6), at 106.08 MHz on the committed seed 3 but at 90.82 MHz on seed 4, 0.9 % above the target; seed 4's path runs from a fingerprint block RAM of the megaflow engine placed at (8, 46), whose output is used unregistered, to `probe_word2` at (101, 17), 11.01 ns with one 5.21 ns net (see engine fingerprint port); seeds 3 and 2 are limited inside the front table, from `grant_install` through the operation select into `op1` (9.43 and 9.53 ns, 8 LUT levels, the first net 2.3 to 2.7 ns), and seed 1 inside the megaflow engine from `r1_miss` through the masked memory into `r2_partial` (9.61 ns, 10 levels) |
+| weakness | crossing bounds | every crossing is within its bound on all four seeds of run 16; clk_tx to clk_tx90 is 0.94 ns on every seed because the floorplan fixes the TXC output flops, but the others are bounded by placement only: the largest is the reset level from clk_ref to clk_sram, 7.25 ns against 8 on seed 3, and the register bridge's clk_core to clk_ref path is 1.12 to 1.39 ns; no extra stage or region bounds them |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
 | weakness | move sets used at the top level | `mf_walk_after_move_paced` (release) keeps its removals within the rate the card answers, about four every 366 us at `sweep_interval` 8, and passes, but it also passed on a copy of the RTL in which a move does not set the used bit, and so did two probe cases, not kept, of 24 and 60 rounds of fresh megaflows relocated 100 to 250 us after they were installed; no top-level case is known to reach the rule, while the install manager testbench fails on that copy (handle 62514 aged at the first walk read since its install or its last move) |
 | target | ingress buffer cover | the ingress buffer of 512 words covers 6,709 ns of megaflow latency behind a 1518-byte miss at line rate, against a worst case of 6,745 ns at the miss bar (Derivations, ingress buffer); the registered ingress ports, the key and miss registers of the arbiter and the front table and the engine's input skid buffer added the cycles; in that worst case a frame would be refused as buffer full and counted; a deeper buffer costs ten block RAMs and seven misses in flight would take 0.5 us off the worst case |
-| weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) still takes 7 levels. Out of context port 0 routes at 160.64 MHz and port 4 at 148.85 MHz (commit 6a73b04), and on seed 1 of run 15 the unit is no longer on the clk_core critical path |
+| weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) still takes 7 levels. Out of context port 0 routes at 160.64 MHz and port 4 at 148.85 MHz (commit 6a73b04), and on none of the four seeds of run 16 is the unit on the clk_core critical path |
 | weakness | frames during a receive reset | a frame whose carrier begins while the RX MAC is held in reset, that is until `rst_rx_port` ends and the RX FIFO has been drained, or in the two cycles after the release that close a frame cut by the reset, is skipped and counted nowhere; so is a frame whose first byte is still inside the input cells when the receive clock stops (Specification, RX FIFO overflow) |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
 | target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 10; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
-| target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 10) |
+| target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 10); on seed 4 of run 16 this port's block RAM output, used unregistered after a 5.21 ns net across the die, is the clk_core critical path at 90.82 MHz |
 | target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 10) |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
@@ -88,8 +86,8 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| target | routing time | a seed must finish routing within 100 minutes, and `scripts/check_timing.py` fails a run that is unfinished or slower; in run 15 seed 1 routed in 6,769 s and seeds 2, 3 and 4 had 51,966, 143,359 and 42,252 arcs left when the run's 140-minute limit stopped them, with router1 spending 50 to 380 s on a thousand arcs for long stretches; the netlist of commit 39b8c1e routed in 1,878 and 2,333 s on seeds 3 and 1, while its seed 2 stalled the same way; the densest routing lies over host control, the front table and the megaflow engine, at 1.6 to 1.7 times the mean (run 15, seed 1); router2 on seeds 1 and 3 of commit d3b018b brought the overused wires down to about 13,400 and 14,700 by its tenth iteration and then up again, as in run 02; the register copies of the boundary rule and of this run added about 9,600 flops to the 32,650 of commit a412ad2, and reducing the wide buses between units (the 242-bit keys) is the next step |
+| weakness | routing time | every seed of run 16 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 3, 2 and 1 in 1,286, 1,531, 2,717 and 5,583 s, on a machine that ran only the release; seed 1 had 28,401 arcs left at 46 minutes and finished 7 minutes inside the limit, with its densest windows over host control and the front table at 1.75 to 1.81 times the mean wire count; a trial of the same netlist on a busier machine routed seeds 3 and 4 in 3,999 and 3,528 s, so the margin depends on the load; the constant net on LUT RAM address pins, one tree of about 2,700 wires, was removed for this run (design review row 36); router1 without timing-driven routing and router2 on two placements of commit 20f7437 did no better (run 16 record); the largest remaining control nets are host control's reset (3,631 sinks) and the other unit resets (600 to 900) |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
 | weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
-| check | flash images of the card | `make images` in run 15 packed the golden image with boot address 0x400000 and the field image of seed 1, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; that seed meets every clock but not the routing-time limit, and no image has been loaded into a card |
-| target | release rule and bitstream | run 15 (`make release` at commit 20f7437) meets every clock, hold and crossing on the committed seed 1 and made its bitstream and flash images, but that seed routed in 6,769 s against the 100-minute limit and seeds 2, 3 and 4 did not finish routing, so no second seed is met and the release rule is not met; the release cases, coverage, the netlist smoke test and the four-state run passed, with `mf_model_walk_after_move` failing as listed |
+| check | flash images of the card | `make images` in run 16 packed the golden image with boot address 0x400000 and the field image of seed 3, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; no image has been loaded into a card |
+| check | release summary | run 16 (`make release` at commit b1dd0d6) met the release rule on all four seeds and made the bitstream and flash images of seed 3, and its release cases, coverage, netlist smoke test and four-state run passed with `mf_model_walk_after_move` failing as listed; its summary counted one failure, because the pattern that gathers the packing figures did not match the table that `scripts/check_pack.py` prints; commit bfef67e fixes the pattern only, and `make release` has not been run again at that commit, so no release run with zero failures exists yet |
