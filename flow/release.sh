@@ -147,7 +147,7 @@ fi
 # figures; the netlist of the smoke test is the JSON that the seeds placed
 section synthesis build/synth/stat.txt "^\s+[0-9]+\s+(LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_DPR16X4|MULT18X18D|EHXPLLL)$"
 sha256sum build/synth/flatey_top.json >>"$summary" 2>/dev/null || missing "build/synth/flatey_top.json"
-section packing "$out/pack.log" "^[A-Z][A-Z0-9_]+ +[0-9]+ / +[0-9]+ +[0-9]+%$|^check_pack:"
+section packing "$out/pack.log" "^[A-Z][A-Z0-9_]+ +[0-9]+ / +[0-9]+ +[0-9]+%$"
 for seed in $seeds; do
   echo "== seed $seed" >>"$summary"
   cat "$pnr$seed/timing_summary.txt" >>"$summary" 2>/dev/null || missing "$pnr$seed/timing_summary.txt"

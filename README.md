@@ -25,7 +25,7 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ## Status
 
-The release run (run 16) was made with `make release` from a clean clone of commit b1dd0d6. Its rows below are printed from its summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 3 (`RELEASE_SEED` in the Makefile). All four seeds routed within the 100 minutes allowed a seed (1,286 to 5,583 s) and met every clock, hold and every crossing: clk_core 106.08 MHz on seed 3 and 104.09, 104.90 and 90.82 MHz on seeds 1, 2 and 4 against 90, clk_tx 138.29 to 160.62 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. The run counted one failure, in its summary and not in a step: the packing section's pattern did not match the table that `scripts/check_pack.py` prints, so the section was reported missing while the step `pack` passed. Commit bfef67e fixes the pattern and changes nothing else; the release has not been run again at that commit (Known issues).
+The release run (run 16) was made with `make release` from a clean clone of commit b1dd0d6. Its rows below are printed from its summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 3 (`RELEASE_SEED` in the Makefile). All four seeds routed within the 100 minutes allowed a seed (1,286 to 5,583 s) and met every clock, hold and every crossing: clk_core 106.08 MHz on seed 3 and 104.09, 104.90 and 90.82 MHz on seeds 1, 2 and 4 against 90, clk_tx 138.29 to 160.62 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. The run counted one failure, in its summary and not in a step: the packing section's pattern did not match the table that `scripts/check_pack.py` prints, so the section was reported missing while the step `pack` passed. The pattern is fixed in `flow/release.sh` after that commit, and nothing else changed; the release has not been run again (Known issues).
 
 | Item | State | Figure | From |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The release run (run 16) was made with `make release` from a clean clone of comm
 | Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 88 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 20, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, hit tuple positions 1:5 | `make release` at commit b1dd0d6 |
 | Flash images | pass | golden 2,375,099 bytes at 000000, boot 400000; field 2,375,099 bytes at 400000, boot none | `make release` at commit b1dd0d6 |
 | Four-state run | pass | four-state check from 100000 ns for 5000 ns: 6251 samples, 0 unknown outputs; PASS no unknown output after reset | `make release` at commit b1dd0d6 |
-| Release summary | not met | 1 failure: `missing: no figures in build/release/pack.log`, a pattern that no longer matched the packing table; the `pack` step passed with 193 of 208 DP16KD, 42,274 of 83,640 flip-flops and 57,052 of 83,640 logic cells; the pattern is fixed in commit bfef67e, not yet rerun | `make release` at commit b1dd0d6, run 16 |
+| Release summary | not met | 1 failure: `missing: no figures in build/release/pack.log`, a pattern that no longer matched the packing table; the `pack` step passed with 193 of 208 DP16KD, 42,274 of 83,640 flip-flops and 57,052 of 83,640 logic cells; the pattern is fixed in `flow/release.sh` since, not yet rerun | `make release` at commit b1dd0d6, run 16 |
 | Unit testbenches | pass | 15 of 15 entries, fault scripts included, in 413 s | `make release` at commit b1dd0d6, run 16 |
 | Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` in fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6 |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
@@ -90,4 +90,4 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
 | weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
 | check | flash images of the card | `make images` in run 16 packed the golden image with boot address 0x400000 and the field image of seed 3, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; no image has been loaded into a card |
-| check | release summary | run 16 (`make release` at commit b1dd0d6) met the release rule on all four seeds and made the bitstream and flash images of seed 3, and its release cases, coverage, netlist smoke test and four-state run passed with `mf_model_walk_after_move` failing as listed; its summary counted one failure, because the pattern that gathers the packing figures did not match the table that `scripts/check_pack.py` prints; commit bfef67e fixes the pattern only, and `make release` has not been run again at that commit, so no release run with zero failures exists yet |
+| check | release summary | run 16 (`make release` at commit b1dd0d6) met the release rule on all four seeds and made the bitstream and flash images of seed 3, and its release cases, coverage, netlist smoke test and four-state run passed with `mf_model_walk_after_move` failing as listed; its summary counted one failure, because the pattern that gathers the packing figures did not match the table that `scripts/check_pack.py` prints; the pattern is fixed in `flow/release.sh` since, with no other change, and `make release` has not been run again, so no release run with zero failures exists yet |

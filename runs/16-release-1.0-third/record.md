@@ -11,7 +11,7 @@
 
 ## Result
 
-Every seed routed within the 100 minutes that `scripts/check_timing.py` allows, and every seed met every clock, hold and every crossing. The step `seeds` passed with the release rule met. The release counted one failure: its summary's packing section read the packing log with a pattern that no longer matched the table that `scripts/check_pack.py` prints, so the section was reported missing although the step `pack` passed (the figures are below). The pattern is fixed in commit bfef67e, which changes nothing else; the release has not been run again at that commit.
+Every seed routed within the 100 minutes that `scripts/check_timing.py` allows, and every seed met every clock, hold and every crossing. The step `seeds` passed with the release rule met. The release counted one failure: its summary's packing section read the packing log with a pattern that no longer matched the table that `scripts/check_pack.py` prints, so the section was reported missing although the step `pack` passed (the figures are below). The pattern is fixed in `flow/release.sh` after that commit, with no other change; the release has not been run again.
 
 Synthesis gave 40,778 LUT4, 42,274 flip-flops, 1,089 TRELLIS_DPR16X4 and 193 of 208 DP16KD, with no flop merged across units.
 
