@@ -61,6 +61,11 @@ free_flops = collections.defaultdict(list)
 for x, y, z, name in bels["TRELLIS_FF"]:
     free_flops[(x, y)].append((z, name))
 
+
+def nearest_tile(x, y):
+    return min(free_flops, key=lambda t: (abs(t[0] - x) + abs(t[1] - y), t))
+
+
 for port in range(PORTS):
     # the packer keeps the LPF site of each pad as its BEL attribute
     pad_bel = None
@@ -74,7 +79,7 @@ for port in range(PORTS):
     pad_x, pad_y = (int(v) for v in re.match(r"X(\d+)/Y(\d+)/", pad_bel).groups())
     prefix = f"u_core.g_port[{port}].u_rgmii_mac.u_txc."
     for flop in ("rst_near", "rst_fall"):
-        tile = min(free_flops, key=lambda t: (abs(t[0] - pad_x) + abs(t[1] - pad_y), t))
+        tile = nearest_tile(pad_x, pad_y)
         slot = sorted(free_flops.pop(tile))[0][1]
         found = [name for name, cell in cells.items()
                  if cell.type == "TRELLIS_FF" and name.startswith(prefix + flop)]
@@ -82,3 +87,32 @@ for port in range(PORTS):
             raise RuntimeError(f"floorplan: expected one flop {prefix}{flop}, found {found}")
         cells[found[0]].setAttr("BEL", slot)
         print(f"floorplan: {found[0]} at {slot}, pad at X{pad_x}/Y{pad_y}")
+
+# The core and SRAM reset levels cross from clk_ref to their synchronizers
+# within 8 ns. Each level flop and the flops of its synchronizer are fixed in
+# two neighbouring tiles, the synchronizer in one tile because its flops share
+# their clock and set. The SRAM pair sits at the west edge of the SRAM
+# controller's region, which its reset feeds, and the core pair in the middle
+# of the device, among the twelve unit copies of rst_core.
+LEVEL_PAIRS = {
+    "sram": ("u_supervisor.sram_level", "u_supervisor.u_sram_reset.chain", (104, 48)),
+    "core": ("u_supervisor.core_level", "u_supervisor.u_core_reset.chain", (63, 47)),
+}
+
+for domain, (level, chain, (anchor_x, anchor_y)) in LEVEL_PAIRS.items():
+    level_cells = [name for name, cell in cells.items()
+                   if cell.type == "TRELLIS_FF" and name.startswith(level)]
+    chain_cells = sorted(name for name, cell in cells.items()
+                         if cell.type == "TRELLIS_FF" and name.startswith(chain))
+    if len(level_cells) != 1 or not 1 <= len(chain_cells) <= 3:
+        raise RuntimeError(f"floorplan: {domain} reset expects one flop {level} and up to three "
+                           f"{chain}, found {level_cells} and {chain_cells}")
+    chain_tile = nearest_tile(anchor_x, anchor_y)
+    slots = sorted(free_flops.pop(chain_tile))
+    for name, (_, slot) in zip(chain_cells, slots):
+        cells[name].setAttr("BEL", slot)
+        print(f"floorplan: {name} at {slot}")
+    level_tile = nearest_tile(*chain_tile)
+    slot = sorted(free_flops.pop(level_tile))[0][1]
+    cells[level_cells[0]].setAttr("BEL", slot)
+    print(f"floorplan: {level_cells[0]} at {slot}")

@@ -201,6 +201,8 @@ Resets
 
 A PLL A unlock asserts ``rst_tx`` and ``rst_sram`` and nothing else. The supervisor holds a reset asserted while the PLL that drives its domain is unlocked, and holds ``rst_rx_port[p]`` asserted until receive clock p has been stable at one of the three rates for 1 ms.
 
+The supervisor releases ``rst_core`` and ``rst_sram`` through a ``cdc_reset`` of its own in each domain. The source of each is one ``clk_ref`` flop, set asynchronously by the register domain's reset or by an unlock of the PLL that drives the domain, and high in every other cycle exactly while the domain's hold count is not zero or the lock has not yet passed its two-flop synchronizer. The lock is taken through the synchronizer, so the set is never released in a cycle in which the flop would fall. Each of these flops is fixed by the floorplan in the logic tile next to the flops of its synchronizer (*Specification*, Floorplan), so the crossing is one short route whatever the placer does.
+
 The supervisor sends ``rst_tx``, ``rst_tx_port[p]`` and ``rst_rx_port[p]`` as ``clk_ref`` levels, asserted asynchronously and registered in ``clk_ref``. Each MAC releases them through its own ``cdc_reset`` beside its pins, the transmit resets in ``clk_tx`` and the receive reset in its receive clock. A single ``clk_tx`` reset net from the supervisor to the five MACs, which sit at the corners of the device, cannot meet the 8 ns period.
 
 Inside ``flatey_core`` each unit takes its own registered copy of ``rst_core``: one each for the front table, megaflow engine, install manager, lookup arbiter, fabric, host control and SRAM controller, and one for the MAC, ingress and egress of each port, twelve in all. The copies are kept apart in synthesis. Every copy is asserted with ``rst_core`` and released one ``clk_core`` cycle after it, so every unit leaves reset in the same cycle.

@@ -334,7 +334,7 @@ Yosys merges identical flops across the flattened design, so the registers that 
 Floorplan
 ~~~~~~~~~
 
-The floorplan is ``constraints/floorplan.py``, which nextpnr runs before placement. It holds one region and ten fixed flops.
+The floorplan is ``constraints/floorplan.py``, which nextpnr runs before placement. It holds one region, the ten flops of the TXC reset crossings and the two reset levels of ``clk_core`` and ``clk_sram`` with their synchronizers.
 
 ===============================  ===============================  ==============================================================
 Cells                            Place                            Reason
@@ -342,6 +342,12 @@ Cells                            Place                            Reason
 SRAM controller                  x 106 to 125, y 12 to 86         beside banks 2 and 3, so the clk_sram paths to its pins stay short
 ``rst_near`` and ``rst_fall``    the two logic tiles nearest      the reset of each TXC generator crosses from ``clk_tx`` to the
 of each TXC generator            the TXC pad, one flop in each    falling edge of ``clk_tx90`` within 5.5 ns (*Timing budget*)
+``sram_level`` and the flops     the logic tile nearest (104,     the level crosses from ``clk_ref`` to ``clk_sram`` within 8 ns;
+of ``u_sram_reset``              48) for the synchronizer, the    the tile lies just west of the SRAM controller's region, whose
+                                 next nearest for the level       own reset synchronizer it drives
+``core_level`` and the flops     the logic tile nearest (63, 47)  the level crosses from ``clk_ref`` to ``clk_core`` within 8 ns;
+of ``u_core_reset``              for the synchronizer, the next   the middle of the device is closest to the twelve unit copies
+                                 nearest for the level            of ``rst_core``, which are placed with their units
 ===============================  ===============================  ==============================================================
 
 The two flops of a TXC reset crossing take separate tiles because every flop of an ECP5 logic tile shares one clock and one set/reset signal. Runs 12 to 14 placed them in two slices of one tile, which nextpnr reported as an illegal placement (``post-placement validity check failed``) and then went on, so their figure for that crossing does not describe a legal placement. ``scripts/check_timing.py`` now fails a run whose log has an ``ERROR`` line other than a missed clock.

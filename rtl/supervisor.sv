@@ -103,29 +103,65 @@ module supervisor #(
   logic       core_source;
   logic       sram_source;
   logic       tx_source;
+  logic       core_pending;
+  logic       sram_pending;
+  logic       core_level;
+  logic       sram_level;
+  logic       core_request;
+  logic       sram_request;
+
+  assign core_request = reg_write && reg_hit(bus_addr, 8'h04) && bus_wdata[0];
+  assign sram_request = reg_write && reg_hit(bus_addr, 8'h04) && bus_wdata[1];
 
   always_ff @(posedge clk_ref or posedge rst_ref) begin
     if (rst_ref) begin
       core_hold <= '0;
       sram_hold <= '0;
     end else begin
-      if (reg_write && reg_hit(bus_addr, 8'h04) && bus_wdata[0])
+      if (core_request)
         core_hold <= 5'(HOLD_CYCLES);
       else if (core_hold != 5'd0)
         core_hold <= core_hold - 1'b1;
-      if (reg_write && reg_hit(bus_addr, 8'h04) && bus_wdata[1])
+      if (sram_request)
         sram_hold <= 5'(HOLD_CYCLES);
       else if (sram_hold != 5'd0)
         sram_hold <= sram_hold - 1'b1;
     end
   end
 
-  assign core_source = rst_ref || core_hold != 5'd0 || !pll_b_lock;
-  assign sram_source = rst_ref || sram_hold != 5'd0 || !pll_a_lock;
+  // The core and SRAM reset levels leave flops, so that each crossing is one
+  // route from one flop, and the floorplan fixes each level flop beside the
+  // synchronizer that it resets. A level flop takes nothing but the flop
+  // before it, because nextpnr packs a flop fed by a LUT with that LUT and then
+  // cannot move the pair around a fixed flop. A PLL unlock sets both flops at
+  // once, and they fall only once the lock has passed its synchronizer, so
+  // the set is never released in a cycle in which a flop would fall.
+  assign core_source = rst_ref || !pll_b_lock;
+  assign sram_source = rst_ref || !pll_a_lock;
   assign tx_source   = rst_ref || !pll_a_lock;
 
-  cdc_reset u_core_reset (.clk(clk_core), .rst_async(core_source), .rst(rst_core));
-  cdc_reset u_sram_reset (.clk(clk_sram), .rst_async(sram_source), .rst(rst_sram));
+  always_ff @(posedge clk_ref or posedge core_source) begin
+    if (core_source) begin
+      core_pending <= 1'b1;
+      core_level   <= 1'b1;
+    end else begin
+      core_pending <= core_request || core_hold > 5'd1 || !lock_ref[1];
+      core_level   <= core_pending;
+    end
+  end
+
+  always_ff @(posedge clk_ref or posedge sram_source) begin
+    if (sram_source) begin
+      sram_pending <= 1'b1;
+      sram_level   <= 1'b1;
+    end else begin
+      sram_pending <= sram_request || sram_hold > 5'd1 || !lock_ref[0];
+      sram_level   <= sram_pending;
+    end
+  end
+
+  cdc_reset u_core_reset (.clk(clk_core), .rst_async(core_level), .rst(rst_core));
+  cdc_reset u_sram_reset (.clk(clk_sram), .rst_async(sram_level), .rst(rst_sram));
 
   // The transmit resets leave as clk_ref levels and each MAC releases them in
   // clk_tx beside its own pins, because one clk_tx net from here to all five
