@@ -201,7 +201,7 @@ Resets
 
 A PLL A unlock asserts ``rst_tx`` and ``rst_sram`` and nothing else. The supervisor holds a reset asserted while the PLL that drives its domain is unlocked, and holds ``rst_rx_port[p]`` asserted until receive clock p has been stable at one of the three rates for 1 ms.
 
-The supervisor releases ``rst_core`` and ``rst_sram`` through a ``cdc_reset`` of its own in each domain. The source of each is one ``clk_ref`` flop, set asynchronously by the register domain's reset or by an unlock of the PLL that drives the domain, and high in every other cycle exactly while the domain's hold count is not zero or the lock has not yet passed its two-flop synchronizer. The lock is taken through the synchronizer, so the set is never released in a cycle in which the flop would fall. Each of these flops is fixed by the floorplan in the logic tile next to the flops of its synchronizer (*Specification*, Floorplan), so the crossing is one short route whatever the placer does.
+The supervisor releases ``rst_core`` and ``rst_sram`` through a ``cdc_reset`` of its own in each domain. The source of each is a ``clk_ref`` flop (``core_level``, ``sram_level``) that copies the flop before it (``core_pending``, ``sram_pending``). Both are set asynchronously by the register domain's reset or by an unlock of the PLL that drives the domain. Otherwise the first is high while a reset request is written, while the domain's hold count is above one or while the lock has not yet passed its two-flop synchronizer, so the level follows the hold count one ``clk_ref`` cycle late. The lock is taken through the synchronizer, so the set is never released in a cycle in which a flop would fall. The level flop takes nothing but the flop before it, because nextpnr packs a flop fed by a LUT together with that LUT and then cannot place the pair around a fixed flop. Each of these flops is fixed by the floorplan in the logic tile next to the flops of its synchronizer (*Specification*, Floorplan), so the crossing is one short route whatever the placer does.
 
 The supervisor sends ``rst_tx``, ``rst_tx_port[p]`` and ``rst_rx_port[p]`` as ``clk_ref`` levels, asserted asynchronously and registered in ``clk_ref``. Each MAC releases them through its own ``cdc_reset`` beside its pins, the transmit resets in ``clk_tx`` and the receive reset in its receive clock. A single ``clk_tx`` reset net from the supervisor to the five MACs, which sit at the corners of the device, cannot meet the 8 ns period.
 
