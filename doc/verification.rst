@@ -249,8 +249,8 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - a frame template; ``collide=0:F``, ``1:F`` or ``both:F`` makes it share a front slot with flow F
    * - ``megaflow NAME tuple=T action=PORTS[,punt] from=FLOW [handle=H]``
      - a megaflow whose masked key comes from a flow, under a handle of the agent's choice or the one given
-   * - ``fill NAME count=N tuple=T action=PORTS from=FLOW near=MEGAFLOW [field=F]``
-     - flows and megaflows ``NAME0`` onward, made from FLOW by changing field F (by default the first of ``nw_dst``, ``nw_src``, ``tp_dst``, ``tp_src``, ``dl_dst``, ``dl_src`` in the tuple's mask) so that the first bucket of the first half is the first bucket of MEGAFLOW and that of the second half its second bucket. Installed in order, 16 of them fill both buckets, and later installs there relocate. A step naming NAME applies to every member
+   * - ``fill NAME count=N tuple=T action=PORTS from=FLOW near=MEGAFLOW [field=F] [other=LOW-HIGH]``
+     - flows and megaflows ``NAME0`` onward, made from FLOW by changing field F (by default the first of ``nw_dst``, ``nw_src``, ``tp_dst``, ``tp_src``, ``dl_dst``, ``dl_src`` in the tuple's mask) so that the first bucket of the first half is the first bucket of MEGAFLOW and that of the second half its second bucket. Installed in order, 16 of them fill both buckets, and later installs there relocate. With ``other`` the second bucket of every member, where a relocation moves it, lies between bucket LOW and bucket HIGH. A step naming NAME applies to every member
    * - ``latency FLOW TIME``
      - a latency bound on every copy of the flow
    * - ``aged MEGAFLOW yes|no``

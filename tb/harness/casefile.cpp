@@ -129,12 +129,13 @@ static void set_frame_field(FrameSpec& f, Field field, uint64_t v) {
   }
 }
 
-// fill NAME count= tuple= action= from=FLOW near=MEGAFLOW [field=F]: flows and
-// megaflows NAME0 onward, taken from FLOW by changing one field of the
-// tuple's mask, whose first bucket is the first (first half) or the second
-// (second half) bucket of MEGAFLOW, so that installs fill those buckets
+// fill NAME count= tuple= action= from=FLOW near=MEGAFLOW [field=F]
+// [other=LOW-HIGH]: flows and megaflows NAME0 onward, taken from FLOW by
+// changing one field of the tuple's mask, whose first bucket is the first
+// (first half) or the second (second half) bucket of MEGAFLOW, so that
+// installs fill those buckets, and whose second bucket is within LOW to HIGH
 static std::string parse_fill(CaseSpec& spec, const std::vector<std::string>& w) {
-  uint64_t count = 8, tuple = 32;
+  uint64_t count = 8, tuple = 32, other_low = 0, other_high = BUCKETS - 1;
   uint32_t action = 0;
   std::string from, near, field_name;
   for (size_t i = 2; i < w.size(); i++) {
@@ -142,6 +143,13 @@ static std::string parse_fill(CaseSpec& spec, const std::vector<std::string>& w)
     if (!key_value(w[i], k, v)) return "expected key=value: " + w[i];
     if (k == "count" && parse_number(v, count)) continue;
     if (k == "tuple" && parse_number(v, tuple)) continue;
+    if (k == "other") {
+      size_t dash = v.find('-');
+      if (dash == std::string::npos || !parse_number(v.substr(0, dash), other_low) ||
+          !parse_number(v.substr(dash + 1), other_high) || other_low > other_high || other_high >= BUCKETS)
+        return "bad bucket range " + v;
+      continue;
+    }
     if (k == "from") from = v;
     else if (k == "near") near = v;
     else if (k == "field") field_name = v;
@@ -187,7 +195,8 @@ static std::string parse_fill(CaseSpec& spec, const std::vector<std::string>& w)
   for (uint64_t i = 0; i < count; i++) {
     uint16_t bucket = i < (count + 1) / 2 ? target.bucket1 : target.bucket2;
     auto want = [&](uint32_t h, uint32_t g) {
-      return megaflow_hash_of(h, g, home->tuple, home->seed).bucket1 == bucket;
+      MegaflowHash m = megaflow_hash_of(h, g, home->tuple, home->seed);
+      return m.bucket1 == bucket && m.bucket2 >= other_low && m.bucket2 <= other_high;
     };
     auto keys = search_keys(base & home->mask, bits, want, taken.size() + 1);
     auto fresh = std::find_if(keys.begin(), keys.end(), [&](const FlowKey& k) { return !taken.count(k); });
