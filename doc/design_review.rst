@@ -173,7 +173,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - A megaflow installed in bucket 1 during a walk had its used bit cleared as the walk passed. The next install moved it to bucket 2, which the walk had not reached, and the walk found its used bit clear and removed it within one pass of its install.
      - medium
      - Every move sets the used bit of the megaflow it moves (*Specification*, ageing). The walk can still read a moved entry twice or not at all, which only lengthens that megaflow's ageing period by one walk.
-     - ``model/megaflow.m``, moves configuration, whose variant in which a move leaves the used bit as it is must fail (*Protocol models*, counterexample 1). Top level: ``mf_model_walk_after_move`` (release, run 14), which failed there on its own timing and on RTL that did not yet set the used bit on a move. No unit testbench moves an entry while a walk runs, and no run since the RTL fix (commit 43c7b66) is known to have reached this order.
+     - ``model/megaflow.m``, moves configuration, whose variant in which a move leaves the used bit as it is must fail (*Protocol models*, counterexample 1). Top level: ``mf_model_walk_after_move`` (release, run 14), which failed there on its own timing and on RTL that did not yet set the used bit on a move. No unit testbench moves an entry while a walk runs. ``mf_move_sets_used`` (CI) forces this order: the walk clears the used bit, a relocation moves the megaflow ahead of the walk, and the walk reads it again before any frame. It fails on a copy of the RTL in which a move leaves the used bit as it is and passes on the RTL (run 17).
    * - 28
      - The walk read bucket 0's fingerprint word, which showed the slot of H occupied. Before the walk read that entry, the agent removed H and installed H again for a key in a bucket the walk had not reached. The walk read the stale entry in the freed slot, which still named H, and cleared the used bit of H, so it removed the new megaflow at once when it reached it.
      - medium

@@ -398,7 +398,7 @@ model carries the fix of each behind a constant.
      - A move sets the used bit of the megaflow it moves. The walk can still
        read a moved entry twice or not at all, which only lengthens that
        megaflow's ageing period by one walk.
-     - ``mf_model_walk_after_move``
+     - ``mf_model_walk_after_move``, ``mf_move_sets_used``
    * - The walk reads bucket 0's word, which shows the slot of handle H
        occupied. Before the walk reads that entry, the agent removes H
        (through step 5) and installs H again for a key in bucket 1. The walk

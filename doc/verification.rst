@@ -422,6 +422,10 @@ The design review findings are numbered as in *Design review*, those of the revi
      - the rounds of ``mf_model_walk_after_move`` 3.3 ms apart, so that the removals of each round are answered before the next
      - none
      - release
+   * - ``mf_move_sets_used``
+     - sixteen megaflows fill both buckets of another just before a walk, which clears their used bits, and the other's install then moves one of them ahead of the walk, which reads it again before any frame; the frames of all sixteen within one ageing period of their installs must be megaflow hits
+     - 27
+     - ci
    * - ``mf_model_walk_stale_slot``
      - counterexample case: a stale walk read must not clear the used bit of a handle removed and installed again for a key the walk has yet to reach
      - 28
@@ -696,6 +700,7 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * ``link_loss_renegotiation`` keeps the other four ports at line rate only around the link loss, the renegotiation, the lock and the end of the settling time, and at a tenth of it in between, to stay short; ``link_loss_renegotiation_line`` (release) keeps line rate throughout.
 * Whether an SRAM reset really met a relocation, a look-up or a walk read is not observed at the pins. ``mf_reset_sram`` repeats the reset at several offsets after each request, and would fail by an unanswered request or a megaflow that never ages if a read were lost.
 * ``megaflow_age_min`` is set by hand from the sweep interval and the time a walk takes, and the checker does not derive it from the register writes.
+* Whether the walk passed the filled buckets before a relocation and read the moved entry again before its frames is not observed at the pins. ``mf_move_sets_used`` is timed to the walk that starts at the end of the first ageing pass, about 457 us into the case, and still reaches the rule with that walk starting 60 us earlier or 40 us later. A change that moves the walk further makes the case pass without reaching the rule.
 * The hit-count order of tuples is not compared, only its effect through the outcome of each frame. The eighth-tuple case relies on the card counting megaflow hits per tuple.
 * A flow counter reaching half its range is not reached in any case.
 * The transport ports are taken only when the whole TCP header (20 bytes), UDP header (8 bytes) or ICMP header (8 bytes) lies in the frame, which is one reading of *Specification*, flow key. No case sends a frame that the other reading would parse differently.
