@@ -51,9 +51,9 @@ The release run (run 16) was made with `make release` from a clean clone of comm
 | Unit testbenches | pass | 15 of 15 entries, fault scripts included, in 413 s | `make release` at commit b1dd0d6, run 16 |
 | Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` in fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6 |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
-| CI cases | 41 of 41 pass | `reset_rx_fifo_counts` and `reset_sram_held_read` pass since the fixes of their causes | `make sim` in fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6 |
+| CI cases | 42 of 42 pass | `mf_move_sets_used` added | `make sim` at commit da40a2d (run 17), in a worktree and not a fresh clone; RTL that of b1dd0d6 |
 | Megaflow capacity | not met | move limit 1024, seeds 1 to 5: 64,971 to 65,239 placed at the first refusal and 65,366 to 65,433 at 1 % refusals, against 65,536 | `tb/unit/megaflow_table`, run 11 |
-| Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes | run 15 (commit 20f7437); `mf_walk_after_move_paced` passed again in run 16 |
+| Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes, but reaches no move-sets-used order; while removals wait, purge passes take about 182 us each and the walk stops (Known issues) | run 15 (commit 20f7437); `mf_walk_after_move_paced` passed again in run 16 and at commit da40a2d (run 17) |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 16 |
 | Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 16 |
 | Core units alone | 8 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, install manager 152.63 MHz, and the lookup arbiter 139.57 MHz with its pick worked out from flops (commit c29f1cd); the megaflow engine reaches 124.77 MHz but its fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) is over the rule at 6 levels | `make ooc` on the RTL of commit 20f7437, the arbiter at c29f1cd; the megaflow engine, ingress and host control changed after (LUT RAM addresses, commit 658fc44) and were not run alone again |
@@ -68,7 +68,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | crossing bounds | every crossing is within its bound on all four seeds of run 16; clk_tx to clk_tx90 is 0.94 ns on every seed because the floorplan fixes the TXC output flops, but the others are bounded by placement only: the largest is the reset level from clk_ref to clk_sram, 7.25 ns against 8 on seed 3, and the register bridge's clk_core to clk_ref path is 1.12 to 1.39 ns; no extra stage or region bounds them |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
-| weakness | move sets used at the top level | `mf_walk_after_move_paced` (release) keeps its removals within the rate the card answers, about four every 366 us at `sweep_interval` 8, and passes, but it also passed on a copy of the RTL in which a move does not set the used bit, and so did two probe cases, not kept, of 24 and 60 rounds of fresh megaflows relocated 100 to 250 us after they were installed; no top-level case is known to reach the rule, while the install manager testbench fails on that copy (handle 62514 aged at the first walk read since its install or its last move) |
+| weakness | move sets used at the top level | `mf_move_sets_used` (ci) reaches the rule: the walk clears a megaflow's used bit, a relocation moves it ahead of the walk and the walk reads it again before any frame; it fails on a copy of the RTL in which a move does not set the used bit (the moved megaflow's frame is punted) and passes on the RTL, commit da40a2d (run 17); the case is timed to the walk that starts at the end of the first ageing pass, 457 us in, and reaches the rule with that walk from 60 us earlier to 40 us later, but no check fails if a change moves the walk further, and the faulty copy is not a planted fault, because the install manager's catcher runs only its unit testbench; `mf_walk_after_move_paced` still passes on that copy |
 | target | ingress buffer cover | the ingress buffer of 512 words covers 6,709 ns of megaflow latency behind a 1518-byte miss at line rate, against a worst case of 6,745 ns at the miss bar (Derivations, ingress buffer); the registered ingress ports, the key and miss registers of the arbiter and the front table and the engine's input skid buffer added the cycles; in that worst case a frame would be refused as buffer full and counted; a deeper buffer costs ten block RAMs and seven misses in flight would take 0.5 us off the worst case |
 | weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) still takes 7 levels. Out of context port 0 routes at 160.64 MHz and port 4 at 148.85 MHz (commit 6a73b04), and on none of the four seeds of run 16 is the unit on the clk_core critical path |
 | weakness | frames during a receive reset | a frame whose carrier begins while the RX MAC is held in reset, that is until `rst_rx_port` ends and the RX FIFO has been drained, or in the two cycles after the release that close a frame cut by the reset, is skipped and counted nowhere; so is a frame whose first byte is still inside the input cells when the receive clock stops (Specification, RX FIFO overflow) |
@@ -84,6 +84,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | merged logic across units | `scripts/check_merged.py` reads only flops, so logic that Yosys or ABC shares between two units fed by the same broadcast bus (a decode of the lookup results, say) is not reported; the release netlist has no flop merged across units, but shared LUTs were not searched |
 | weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
+| weakness | ageing during removals | while removals wait for a purge pass the install manager runs purge passes back to back, about 182 us each at the front table's rate of a sweep every four cycles, and issues no ageing sweep, so no ageing pass ends and no walk starts; in `mf_walk_after_move_paced` no walk ran from 925 us to 3,324 us while four removals were answered every 366 us (run 17); the specification has an ageing sweep issued every `cfg_sweep_interval` cycles and counts a purge pass as 4096 of them, 364.1 us (Specification, ageing and removal protocol) |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | weakness | routing time | every seed of run 16 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 3, 2 and 1 in 1,286, 1,531, 2,717 and 5,583 s, on a machine that ran only the release; seed 1 had 28,401 arcs left at 46 minutes and finished 7 minutes inside the limit, with its densest windows over host control and the front table at 1.75 to 1.81 times the mean wire count; a trial of the same netlist on a busier machine routed seeds 3 and 4 in 3,999 and 3,528 s, so the margin depends on the load; the constant net on LUT RAM address pins, one tree of about 2,700 wires, was removed for this run (design review row 36); router1 without timing-driven routing and router2 on two placements of commit 20f7437 did no better (run 16 record); the largest remaining control nets are host control's reset (3,631 sinks) and the other unit resets (600 to 900) |
