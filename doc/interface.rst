@@ -304,12 +304,15 @@ Megaflow engine
    * - ``tup_rd_valid``, ``tup_rd_tuple``
      - in
      - tuple read, answered by ``tup_rd_mask``, ``tup_rd_seed`` and ``tup_rd_active`` exactly two cycles later
-   * - ``fp_rd_valid``, ``fp_rd_bucket[12:0]``, ``fp_rd_word[71:0]``
-     - in, in, out
-     - fingerprint word read for the install manager, answered exactly two cycles later
-   * - ``fp_we``, ``fp_wr_slot[15:0]``, ``fp_wr_field[8:0]``
+   * - ``fp_row[10:0]``, ``fp_bank[1:0]``
      - in
-     - fingerprint field write of one slot; the install manager never reads and writes in one cycle
+     - bits 12:2 and 1:0 of the bucket that the install manager reads or writes
+   * - ``fp_rd_valid``, ``fp_rd_word[71:0]``
+     - in, out
+     - fingerprint word read of the bucket for the install manager, answered exactly two cycles later
+   * - ``fp_we``, ``fp_column_we[31:0]``, ``fp_wr_field[8:0]``
+     - in
+     - fingerprint field write of slot j of the bucket, which sets bit 8b + j of ``fp_column_we``, where b is ``fp_bank``. No bit of ``fp_column_we`` is set without ``fp_we``, and the install manager never reads and writes in one cycle
    * - ``ir_valid``, ``ir_ready``, ``ir_entry[15:0]``
      - in, out
      - entry read for the install manager, below every probe in priority. ``ir_valid`` stays high while the read waits, also while ``sram_up`` is low. A read taken while ``sram_up`` is low is kept, and one taken earlier is lost when ``sram_up`` falls before its last beat (see *Specification*, SRAM reads and resets)

@@ -180,6 +180,8 @@ A masked key K of tuple t has two candidate buckets and an 8-bit fingerprint, al
 
 The fingerprint table on chip holds a 9-bit field for every slot, eight to a 72-bit bucket word. It is authoritative for occupancy, so the SRAM content after power-up needs no clearing.
 
+The table is held in four banks, chosen by the low two bits of the bucket, with one block RAM for each bank and slot. The two buckets of a key differ in bit 0, so a probe reads both through the first ports in one cycle. The install manager reads and writes through the second ports. It sends the row and bank of the bucket and the write enable of every bank and slot from its own flops, so each of these inputs reaches the block RAMs through one LUT of the clear pass. A write in the cycle of a probe read of the same word is forwarded into the probe word, because the block RAM returns undefined data then. The engine registers both rows and the write enables in that cycle and compares them in the next, where the probe word is chosen.
+
 ======================  ===========================================================
 Field                   Meaning
 ======================  ===========================================================

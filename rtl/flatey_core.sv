@@ -140,9 +140,10 @@ module flatey_core
   logic                  ft_fence_req, ft_fence_ack, mf_fence_req, mf_fence_ack;
   logic                  ft_clear_busy, im_clear_busy, mf_clear_busy;
   logic                  fp_rd_valid, fp_we;
-  logic [BUCKET_W-1:0]   fp_rd_bucket;
+  logic [FP_ROW_W-1:0]   fp_row;
+  logic [FP_BANK_W-1:0]  fp_bank;
+  logic [FP_RAMS-1:0]    fp_column_we;
   logic [71:0]           fp_rd_word;
-  logic [MF_W-1:0]       fp_wr_slot;
   logic [FP_FIELD_W-1:0] fp_wr_field;
   logic                  ir_valid, ir_ready, ip_valid;
   logic [MF_W-1:0]       ir_entry;
@@ -389,7 +390,7 @@ module flatey_core
     .sp_valid, .sp_tag, .sp_beat, .sp_data, .sram_up_next,
     .tset_valid, .tset_tuple, .tset_active, .tset_seed, .tset_mask,
     .tup_rd_valid, .tup_rd_tuple, .tup_rd_mask, .tup_rd_seed, .tup_rd_active,
-    .fp_rd_valid, .fp_rd_bucket, .fp_rd_word, .fp_we, .fp_wr_slot, .fp_wr_field,
+    .fp_rd_valid, .fp_we, .fp_row, .fp_bank, .fp_column_we, .fp_wr_field, .fp_rd_word,
     .ir_valid, .ir_ready, .ir_entry, .ip_valid, .ip_beat, .ip_data,
     .used_valid       (mf_used_valid),
     .used_mf          (mf_used_mf),
@@ -408,7 +409,7 @@ module flatey_core
     .ag_action, .ag_mf,
     .agr_valid, .agr_seq, .agr_status, .agr_mf,
     .wr_valid, .wr_ready, .wr_entry, .wr_beat, .wr_data, .wack_valid, .wack_entry, .sram_up,
-    .fp_rd_valid, .fp_rd_bucket, .fp_rd_word, .fp_we, .fp_wr_slot, .fp_wr_field,
+    .fp_rd_valid, .fp_we, .fp_row, .fp_bank, .fp_column_we, .fp_wr_field, .fp_rd_word,
     .ir_valid, .ir_ready, .ir_entry, .ip_valid, .ip_beat, .ip_data, .mf_clear_busy,
     .tset_valid, .tset_tuple, .tset_active, .tset_seed, .tset_mask,
     .tup_rd_valid, .tup_rd_tuple, .tup_rd_mask, .tup_rd_seed, .tup_rd_active,

@@ -32,11 +32,12 @@ module install_manager
 
   // fingerprint table and entry reads through the engine
   output logic                   fp_rd_valid,
-  output logic [BUCKET_W-1:0]    fp_rd_bucket,
-  input  logic [71:0]            fp_rd_word,
   output logic                   fp_we,
-  output logic [MF_W-1:0]        fp_wr_slot,
+  output logic [FP_ROW_W-1:0]    fp_row,
+  output logic [FP_BANK_W-1:0]   fp_bank,
+  output logic [FP_RAMS-1:0]     fp_column_we,
   output logic [FP_FIELD_W-1:0]  fp_wr_field,
+  input  logic [71:0]            fp_rd_word,
   output logic                   ir_valid,
   input  logic                   ir_ready,
   output logic [MF_W-1:0]        ir_entry,
@@ -798,6 +799,23 @@ module install_manager
     end
   end
 
+  // Fingerprint port. The row and bank of the bucket and the write enable of
+  // every block RAM of the engine's table are decoded here, into flops, so
+  // they reach those block RAMs through one LUT.
+  task automatic fp_read(input logic [BUCKET_W-1:0] bucket);
+    fp_rd_valid <= 1'b1;
+    fp_row      <= bucket[BUCKET_W-1:FP_BANK_W];
+    fp_bank     <= bucket[FP_BANK_W-1:0];
+  endtask
+
+  task automatic fp_write(input logic [MF_W-1:0] slot, input logic [FP_FIELD_W-1:0] field);
+    fp_we        <= 1'b1;
+    fp_row       <= slot[MF_W-1:3+FP_BANK_W];
+    fp_bank      <= slot[3 +: FP_BANK_W];
+    fp_column_we <= FP_RAMS'(1) << slot[3+FP_BANK_W-1:0];
+    fp_wr_field  <= field;
+  endtask
+
   // sequencer: the one owner of the bitmaps' first ports, the fingerprint
   // port, the tuple read port and both sram ports. Bitmap, count and queue
   // writes are registered as act flags and land in the cycle after the
@@ -823,9 +841,10 @@ module install_manager
       tset_valid    <= 1'b0;
       tup_rd_valid  <= 1'b0;
       fp_rd_valid   <= 1'b0;
-      fp_rd_bucket  <= '0;
       fp_we         <= 1'b0;
-      fp_wr_slot    <= '0;
+      fp_row        <= '0;
+      fp_bank       <= '0;
+      fp_column_we  <= '0;
       fp_wr_field   <= '0;
       mfv_we        <= 1'b0;
       generation    <= '0;
@@ -859,6 +878,7 @@ module install_manager
       tup_rd_valid <= 1'b0;
       fp_rd_valid  <= 1'b0;
       fp_we        <= 1'b0;
+      fp_column_we <= '0;
       act_install  <= 1'b0;
       act_remove   <= 1'b0;
       act_keep     <= 1'b0;
@@ -899,9 +919,8 @@ module install_manager
               end
             endcase
           end else if (walk_start) begin
-            fp_rd_valid  <= 1'b1;
-            fp_rd_bucket <= walk_bucket;
-            state        <= S_WFP;
+            fp_read(walk_bucket);
+            state <= S_WFP;
           end
         end
 
@@ -914,9 +933,8 @@ module install_manager
               if (op_r == 2'd0) begin
                 state <= S_DECIDE;
               end else begin
-                fp_rd_valid  <= 1'b1;
-                fp_rd_bucket <= hash.bucket1;
-                state        <= S_LOOKUP;
+                fp_read(hash.bucket1);
+                state <= S_LOOKUP;
               end
             end
           end
@@ -932,9 +950,8 @@ module install_manager
           end else if (valid_qq) begin
             reply <= ST_IN_USE;
           end else begin
-            fp_rd_valid  <= 1'b1;
-            fp_rd_bucket <= hash.bucket1;
-            state        <= S_LOOKUP;
+            fp_read(hash.bucket1);
+            state <= S_LOOKUP;
           end
         end
 
@@ -956,8 +973,7 @@ module install_manager
         // both fingerprint words; B1 was asked for on entry
         S_LOOKUP: begin
           if (step == 4'd0) begin
-            fp_rd_valid  <= 1'b1;
-            fp_rd_bucket <= hash.bucket2;
+            fp_read(hash.bucket2);
           end
           if (step == 4'd2)
             word1 <= fp_rd_word;
@@ -1009,9 +1025,7 @@ module install_manager
               // removal steps 1 and 2; the response comes at step 5
               act_remove  <= 1'b1;
               fifo_wd     <= {1'b0, handle_r, found_slot};
-              fp_we       <= 1'b1;
-              fp_wr_slot  <= found_slot;
-              fp_wr_field <= FP_HELD;
+              fp_write(found_slot, FP_HELD);
               state       <= S_IDLE;
             end
           end
@@ -1073,8 +1087,7 @@ module install_manager
               state <= S_REPLY;
             end else begin
               other        <= hash.bucket1 == current ? hash.bucket2 : hash.bucket1;
-              fp_rd_valid  <= 1'b1;
-              fp_rd_bucket <= hash.bucket1 == current ? hash.bucket2 : hash.bucket1;
+              fp_read(hash.bucket1 == current ? hash.bucket2 : hash.bucket1);
               state        <= S_SOTHER;
             end
           end
@@ -1134,18 +1147,14 @@ module install_manager
           step <= '0;
           if (wr_done) begin
             act_touch   <= 1'b1;
-            fp_we       <= 1'b1;
-            fp_wr_slot  <= target;
-            fp_wr_field <= {1'b1, move_fp};
+            fp_write(target, {1'b1, move_fp});
             state       <= S_MMARK;
           end
         end
 
         S_MMARK: begin
           step        <= '0;
-          fp_we       <= 1'b1;
-          fp_wr_slot  <= move_slot;
-          fp_wr_field <= FP_HELD;
+          fp_write(move_slot, FP_HELD);
           target      <= move_slot;
           if (move_index == '0) begin
             state <= S_WNEW;
@@ -1168,9 +1177,7 @@ module install_manager
           step <= '0;
           if (wr_done) begin
             act_install <= 1'b1;
-            fp_we       <= 1'b1;
-            fp_wr_slot  <= target;
-            fp_wr_field <= {1'b1, hash_fingerprint_new};
+            fp_write(target, {1'b1, hash_fingerprint_new});
             reply       <= ST_OK;
             state       <= S_REPLY;
           end
@@ -1225,9 +1232,7 @@ module install_manager
               end else begin
                 act_remove  <= 1'b1;
                 fifo_wd     <= {1'b1, entry_handle, walk_bucket, walk_j};
-                fp_we       <= 1'b1;
-                fp_wr_slot  <= {walk_bucket, walk_j};
-                fp_wr_field <= FP_HELD;
+                fp_write({walk_bucket, walk_j}, FP_HELD);
               end
             end
             state <= S_IDLE;
@@ -1240,9 +1245,7 @@ module install_manager
             step <= 4'd3;
             if (!head_aged || !age_valid) begin
               act_drain   <= 1'b1;
-              fp_we       <= 1'b1;
-              fp_wr_slot  <= head_slot;
-              fp_wr_field <= FP_FREE;
+              fp_write(head_slot, FP_FREE);
               if (head_aged) begin
                 age_valid <= 1'b1;
                 age_mf    <= head_handle;

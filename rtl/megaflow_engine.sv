@@ -53,11 +53,12 @@ module megaflow_engine
 
   // fingerprint table, install manager port
   input  logic                  fp_rd_valid,
-  input  logic [BUCKET_W-1:0]   fp_rd_bucket,
-  output logic [71:0]           fp_rd_word,
   input  logic                  fp_we,
-  input  logic [MF_W-1:0]       fp_wr_slot,
+  input  logic [FP_ROW_W-1:0]   fp_row,
+  input  logic [FP_BANK_W-1:0]  fp_bank,
+  input  logic [FP_RAMS-1:0]    fp_column_we,
   input  logic [FP_FIELD_W-1:0] fp_wr_field,
+  output logic [71:0]           fp_rd_word,
 
   // entry reads for the install manager
   input  logic                  ir_valid,
@@ -158,11 +159,12 @@ module megaflow_engine
     .probe_word1   (p7_word1),
     .probe_word2   (p7_word2),
     .rd_valid      (fp_rd_valid),
-    .rd_bucket     (fp_rd_bucket),
-    .rd_word       (fp_rd_word),
     .we            (fp_we),
-    .wr_slot       (fp_wr_slot),
+    .access_row    (fp_row),
+    .access_bank   (fp_bank),
+    .column_we     (fp_column_we),
     .wr_field      (fp_wr_field),
+    .rd_word       (fp_rd_word),
     .clear_busy    (clear_busy)
   );
 

@@ -1,26 +1,27 @@
 module megaflow_fingerprint
   import flatey_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst,
+  input  logic                                  clk,
+  input  logic                                  rst,
 
   // probe reads of both candidate buckets, given a cycle ahead of the read,
   // one word each three cycles later; bit 0 of bucket 2 is always the
   // inverse of that of bucket 1
-  input  logic [BUCKET_W-1:0]   probe_bucket1,
-  input  logic [BUCKET_W-1:0]   probe_bucket2,
-  output logic [71:0]           probe_word1,
-  output logic [71:0]           probe_word2,
+  input  logic [BUCKET_W-1:0]                   probe_bucket1,
+  input  logic [BUCKET_W-1:0]                   probe_bucket2,
+  output logic [71:0]                           probe_word1,
+  output logic [71:0]                           probe_word2,
 
-  // install manager port
-  input  logic                  rd_valid,
-  input  logic [BUCKET_W-1:0]   rd_bucket,
-  output logic [71:0]           rd_word,
-  input  logic                  we,
-  input  logic [MF_W-1:0]       wr_slot,
-  input  logic [FP_FIELD_W-1:0] wr_field,
+  // install manager port, decoded by the install manager
+  input  logic                                  rd_valid,
+  input  logic                                  we,
+  input  logic [FP_ROW_W-1:0]                   access_row,
+  input  logic [FP_BANK_W-1:0]                  access_bank,
+  input  logic [FP_BANKS-1:0][BUCKET_SLOTS-1:0] column_we,
+  input  logic [FP_FIELD_W-1:0]                 wr_field,
+  output logic [71:0]                           rd_word,
 
-  output logic                  clear_busy
+  output logic                                  clear_busy
 );
 
   // The table is split into four banks by the low two bucket bits, and the
@@ -28,9 +29,9 @@ module megaflow_fingerprint
   // cycle. Each bank keeps one 2K x 9 memory, one DP16KD, per slot column.
   // Banks are not built from deeper memories, because two block RAMs that
   // share every net are left on top of each other by the static placer.
-  localparam int BANK_W  = 2;
-  localparam int BANKS   = 1 << BANK_W;
-  localparam int ROW_W   = BUCKET_W - BANK_W;
+  localparam int BANK_W  = FP_BANK_W;
+  localparam int BANKS   = FP_BANKS;
+  localparam int ROW_W   = FP_ROW_W;
   localparam int ROWS    = 1 << ROW_W;
 
   // clear pass, one bucket word a cycle
@@ -47,33 +48,18 @@ module megaflow_fingerprint
     end
   end
 
-  // port b: clear, field write or word read
-  logic [ROW_W-1:0]      b_row;
-  logic [BANK_W-1:0]     b_bank;
-  logic [7:0]            b_column;
-  logic                  b_write;
-  logic [FP_FIELD_W-1:0] b_data;
+  // port b: clear, field write or word read. The install manager sends the
+  // row and the enables already decoded, so each input passes one LUT here.
+  logic [ROW_W-1:0]                   b_row;
+  logic [BANKS-1:0][BUCKET_SLOTS-1:0] b_we;
+  logic [FP_FIELD_W-1:0]              b_data;
 
-  always_comb begin
-    if (clear_busy) begin
-      b_row    = clear_bucket[BUCKET_W-1:BANK_W];
-      b_bank   = clear_bucket[BANK_W-1:0];
-      b_column = '1;
-      b_write  = 1'b1;
-      b_data   = FP_FREE;
-    end else if (we) begin
-      b_row    = wr_slot[MF_W-1:3+BANK_W];
-      b_bank   = wr_slot[3 +: BANK_W];
-      b_column = 8'b1 << wr_slot[2:0];
-      b_write  = 1'b1;
-      b_data   = wr_field;
-    end else begin
-      b_row    = rd_bucket[BUCKET_W-1:BANK_W];
-      b_bank   = rd_bucket[BANK_W-1:0];
-      b_column = '0;
-      b_write  = 1'b0;
-      b_data   = wr_field;
-    end
+  assign b_row  = clear_busy ? clear_bucket[BUCKET_W-1:BANK_W] : access_row;
+  assign b_data = clear_busy ? FP_FREE : wr_field;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_we
+    assign b_we[bank] = clear_busy ? {BUCKET_SLOTS{clear_bucket[BANK_W-1:0] == BANK_W'(bank)}}
+                                   : column_we[bank];
   end
 
   // port a: each bank reads whichever probe bucket falls in it, from a row
@@ -104,21 +90,35 @@ module megaflow_fingerprint
 
   // A port b write and a port a read of one word in one cycle leave the read
   // data undefined in the block RAM, so the write is forwarded into the probe
-  // word instead.
-  logic [BANKS-1:0][7:0]  bypass_d;
-  logic [BANKS-1:0][7:0]  bypass_q;
-  logic [FP_FIELD_W-1:0] bypass_data_q;
+  // word instead. Both addresses and the enables are registered in that cycle
+  // and compared in the next, to keep the compare off the install manager's
+  // inputs.
+  logic [ROW_W-1:0]                   b_row_q;
+  logic [BANKS-1:0][BUCKET_SLOTS-1:0] b_we_q;
+  logic [ROW_W-1:0]                   a_row_q [BANKS];
+  logic [FP_FIELD_W-1:0]              bypass_data_q;
+
+  always_ff @(posedge clk) begin
+    b_row_q       <= b_row;
+    b_we_q        <= b_we;
+    bypass_data_q <= b_data;
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    assign bypass_d[bank] = (b_write && b_bank == BANK_W'(bank) && b_row == a_row[bank]) ? b_column : '0;
+    logic [BUCKET_SLOTS-1:0] bypass;
 
-    for (genvar column = 0; column < 8; column++) begin : g_column
+    always_ff @(posedge clk)
+      a_row_q[bank] <= a_row[bank];
+
+    assign bypass = b_row_q == a_row_q[bank] ? b_we_q[bank] : '0;
+
+    for (genvar column = 0; column < BUCKET_SLOTS; column++) begin : g_column
       (* no_rw_check *) logic [FP_FIELD_W-1:0] mem [ROWS];
       logic [FP_FIELD_W-1:0] a_q;
       logic [FP_FIELD_W-1:0] b_q;
 
       always_ff @(posedge clk) begin
-        if (b_write && b_bank == BANK_W'(bank) && b_column[column])
+        if (b_we[bank][column])
           mem[b_row] <= b_data;
         b_q <= mem[b_row];
       end
@@ -127,7 +127,7 @@ module megaflow_fingerprint
         a_q <= mem[a_row[bank]];
 
       assign a_data[bank][column*FP_FIELD_W +: FP_FIELD_W] =
-        bypass_q[bank][column] ? bypass_data_q : a_q;
+        bypass[column] ? bypass_data_q : a_q;
       assign b_out[bank][column*FP_FIELD_W +: FP_FIELD_W] = b_q;
     end
   end
@@ -140,9 +140,7 @@ module megaflow_fingerprint
   always_ff @(posedge clk) begin
     probe_bank1_q <= probe_bank1_early;
     probe_bank2_q <= probe_bank2_early;
-    bypass_q      <= bypass_d;
-    bypass_data_q <= b_data;
-    rd_bank_q     <= b_bank;
+    rd_bank_q     <= access_bank;
     rd_valid_q    <= rd_valid && !we && !clear_busy;
   end
 

@@ -71,11 +71,12 @@ module tb_install_manager;
   logic [15:0]            tup_rd_seed;
   logic                   tup_rd_active;
   logic                   fp_rd_valid;
-  logic [BUCKET_W-1:0]    fp_rd_bucket;
-  logic [71:0]            fp_rd_word;
   logic                   fp_we;
-  logic [MF_W-1:0]        fp_wr_slot;
+  logic [FP_ROW_W-1:0]    fp_row;
+  logic [FP_BANK_W-1:0]   fp_bank;
+  logic [FP_RAMS-1:0]     fp_column_we;
   logic [FP_FIELD_W-1:0]  fp_wr_field;
+  logic [71:0]            fp_rd_word;
   logic                   ir_valid;
   logic                   ir_ready;
   logic [MF_W-1:0]        ir_entry;
@@ -107,6 +108,23 @@ module tb_install_manager;
   logic                   clear_busy;
 
   install_manager dut (.*);
+
+  // bucket and slot of the decoded fingerprint port
+  logic [BUCKET_W-1:0] fp_rd_bucket;
+  logic [MF_W-1:0]     fp_wr_slot;
+  int                  fp_enables;
+
+  assign fp_rd_bucket = {fp_row, fp_bank};
+
+  always_comb begin
+    fp_wr_slot = {fp_row, fp_bank, 3'd0};
+    fp_enables = 0;
+    for (int c = 0; c < FP_RAMS; c++)
+      if (fp_column_we[c]) begin
+        fp_wr_slot[3+FP_BANK_W-1:0] = 5'(c);
+        fp_enables++;
+      end
+  end
 
   function automatic logic [KEY_W-1:0] random_key();
     logic [KEY_W-1:0] key;
@@ -200,6 +218,10 @@ module tb_install_manager;
     end
     if (!rst && fp_rd_valid && fp_we)
       fail("fingerprint read and write in one cycle");
+    if (!rst && fp_enables != (fp_we ? 1 : 0))
+      fail($sformatf("fingerprint write enables %h with fp_we %b", fp_column_we, fp_we));
+    if (!rst && fp_we && fp_wr_slot[3 +: FP_BANK_W] != fp_bank)
+      fail($sformatf("fingerprint write enables %h outside bank %0d", fp_column_we, fp_bank));
   end
 
   // engine side: fences, one ack covers every request made while one is open

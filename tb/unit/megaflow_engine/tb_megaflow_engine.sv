@@ -69,6 +69,9 @@ module tb_megaflow_engine;
   logic                  fp_we = 1'b0;
   logic [MF_W-1:0]       fp_wr_slot = '0;
   logic [FP_FIELD_W-1:0] fp_wr_field = '0;
+  logic [FP_ROW_W-1:0]   fp_row;
+  logic [FP_BANK_W-1:0]  fp_bank;
+  logic [FP_RAMS-1:0]    fp_column_we;
   logic                  ir_valid = 1'b0;
   logic                  ir_ready;
   logic [MF_W-1:0]       ir_entry = '0;
@@ -83,6 +86,11 @@ module tb_megaflow_engine;
   logic                  fence_ack;
   logic [3:0]            stat;
   logic                  clear_busy;
+
+  // port b row, bank and enables as the install manager decodes them
+  assign fp_row       = fp_we ? fp_wr_slot[MF_W-1:3+FP_BANK_W] : fp_rd_bucket[BUCKET_W-1:FP_BANK_W];
+  assign fp_bank      = fp_we ? fp_wr_slot[3 +: FP_BANK_W] : fp_rd_bucket[FP_BANK_W-1:0];
+  assign fp_column_we = fp_we ? FP_RAMS'(1) << fp_wr_slot[3+FP_BANK_W-1:0] : '0;
 
   megaflow_engine dut (.*);
 

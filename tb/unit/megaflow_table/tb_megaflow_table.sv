@@ -63,10 +63,11 @@ module tb_megaflow_table;
   logic [15:0]           tup_rd_seed;
   logic                  tup_rd_active;
   logic                  fp_rd_valid;
-  logic [BUCKET_W-1:0]   fp_rd_bucket;
   logic [71:0]           fp_rd_word;
   logic                  fp_we;
-  logic [MF_W-1:0]       fp_wr_slot;
+  logic [FP_ROW_W-1:0]   fp_row;
+  logic [FP_BANK_W-1:0]  fp_bank;
+  logic [FP_RAMS-1:0]    fp_column_we;
   logic [FP_FIELD_W-1:0] fp_wr_field;
   logic                  ir_valid;
   logic                  ir_ready;
@@ -120,7 +121,7 @@ module tb_megaflow_table;
     .sr_valid, .sr_ready, .sr_entry, .sr_tag, .sp_valid, .sp_tag, .sp_beat, .sp_data, .sram_up_next(1'b1),
     .tset_valid, .tset_tuple, .tset_active, .tset_seed, .tset_mask,
     .tup_rd_valid, .tup_rd_tuple, .tup_rd_mask, .tup_rd_seed, .tup_rd_active,
-    .fp_rd_valid, .fp_rd_bucket, .fp_rd_word, .fp_we, .fp_wr_slot, .fp_wr_field,
+    .fp_rd_valid, .fp_we, .fp_row, .fp_bank, .fp_column_we, .fp_wr_field, .fp_rd_word,
     .ir_valid, .ir_ready, .ir_entry, .ip_valid, .ip_beat, .ip_data,
     .used_valid, .used_mf, .rec_avail(1'b1), .rec_take,
     .fence_req(mf_fence_req), .fence_ack(mf_fence_ack),
@@ -132,7 +133,7 @@ module tb_megaflow_table;
     .ag_valid, .ag_ready, .ag_op, .ag_seq, .ag_tuple, .ag_active, .ag_seed, .ag_key, .ag_action, .ag_mf,
     .agr_valid, .agr_seq, .agr_status, .agr_mf,
     .wr_valid, .wr_ready, .wr_entry, .wr_beat, .wr_data, .wack_valid, .wack_entry, .sram_up(1'b1),
-    .fp_rd_valid, .fp_rd_bucket, .fp_rd_word, .fp_we, .fp_wr_slot, .fp_wr_field,
+    .fp_rd_valid, .fp_we, .fp_row, .fp_bank, .fp_column_we, .fp_wr_field, .fp_rd_word,
     .ir_valid, .ir_ready, .ir_entry, .ip_valid, .ip_beat, .ip_data, .mf_clear_busy,
     .tset_valid, .tset_tuple, .tset_active, .tset_seed, .tset_mask,
     .tup_rd_valid, .tup_rd_tuple, .tup_rd_mask, .tup_rd_seed, .tup_rd_active,
