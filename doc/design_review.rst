@@ -3,7 +3,7 @@ Design review
 
 Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 16) was made at commit b1dd0d6, and every test named below was run on its RTL unless a row names another commit. It passed every unit testbench entry, including the planted-fault scripts, ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 16) was made at commit b1dd0d6, and every test named below was run on its RTL unless a row names another commit. It passed every unit testbench entry, including the planted-fault scripts, ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run. Row 38 comes from the out-of-context run of the megaflow engine and was tested at commit 376a14d.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,8 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - low
      - The synthesis recipe always runs and the stamp decides. The stamp is taken before Yosys reads the sources and is kept only when Yosys succeeds.
      - Seen on an ingress edit made during a synthesis run, whose netlist still held the removed queues. No automated check repeats the edit.
+   * - 38
+     - The install manager's fingerprint port reached the fingerprint block RAMs of the megaflow engine through 6 LUT levels, against the one of the boundary rule. The engine chose the port B row among the clear pass, the write slot and the read bucket, decoded the write enable of every bank and slot from the slot, and compared the port B row with each bank's probe row in the same cycle to forward a write into a probe read of the same word. Registering the port in the engine would have delayed ``fp_rd_word`` and a write's effect on the next read by a cycle.
+     - medium
+     - The install manager sends the row and bank of the bucket and a write enable for each of the 32 block RAMs from its own flops, set with ``fp_rd_valid`` and ``fp_we``. The engine keeps only the clear pass multiplexer on the port, and compares registered copies of the rows and enables in the second cycle, where the probe word is chosen. No latency changes.
+     - ``make ooc UNIT=megaflow_engine``, which failed on the RTL of commit dab7696 with ``fp_rd_bucket``, ``fp_we`` and ``fp_wr_slot`` at 6 levels and passes at 128.80 MHz with every port at 1 level or less. ``tb/unit/megaflow_engine``, whose planted fault with the bypass tied off is caught. ``tb/unit/install_manager`` checks that each write sets exactly one enable, in the bank of ``fp_bank``, and that none is set without ``fp_we``, and it failed on a copy that left the enable set after a write and on one that ignored the bank. ``tb/unit/megaflow_table``.

@@ -12,5 +12,6 @@ faults=(
   "aux read taken while sram_up is low left out of the request register|megaflow_engine.sv|s/\Qassign ir_keep  = ir_held && !up_fall && !any_read;\E/assign ir_keep  = 1'b0;/"
   "aux read dropped while sram_up is low|megaflow_engine.sv|s/\Qir_free  = ir_move || up_fall ||\E/ir_free  = ir_move || !up ||/"
   "second hit of a consecutive pair misses the first's add at the wrap|megaflow_engine.sv|s/\Qhits[j] == (bump_match[j] ? {{(COUNT_W-1){1'b1}}, 1'b0} : {COUNT_W{1'b1}})\E/hits[j] == {COUNT_W{1'b1}}/"
+  "fingerprint write not forwarded into a probe read of the same word|megaflow_engine/megaflow_fingerprint.sv|s/\Qassign bypass = b_row_q == a_row_q[bank] ? b_we_q[bank] : '0;\E/assign bypass = '0;/"
 )
 source "$root/tests/unit_faults.sh"

@@ -56,7 +56,7 @@ The release run (run 16) was made with `make release` from a clean clone of comm
 | Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes | run 15 (commit 20f7437); `mf_walk_after_move_paced` passed again in run 16 |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 16 |
 | Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 16 |
-| Core units alone | 8 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, install manager 152.63 MHz, and the lookup arbiter 139.57 MHz with its pick worked out from flops (commit c29f1cd); the megaflow engine reaches 124.77 MHz but its fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) is over the rule at 6 levels | `make ooc` on the RTL of commit 20f7437, the arbiter at c29f1cd; the megaflow engine, ingress and host control changed after (LUT RAM addresses, commit 658fc44) and were not run alone again |
+| Core units alone | 9 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, the install manager 145.82 and the megaflow engine 128.80 MHz with the fingerprint port decoded in the install manager (commit 376a14d, run 17, every engine port at 1 level or less where it had 6), and the lookup arbiter 139.57 MHz with its pick worked out from flops (commit c29f1cd) | `make ooc` on the RTL of commit 20f7437, the arbiter at c29f1cd, the megaflow engine and the install manager at 376a14d; ingress and host control changed after (LUT RAM addresses, commit 658fc44) and were not run alone again |
 
 ## Known issues
 
@@ -64,7 +64,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| weakness | clk_core margin | clk_core is met on all four seeds of run 16 (commit b1dd0d6), at 106.08 MHz on the committed seed 3 but at 90.82 MHz on seed 4, 0.9 % above the target; seed 4's path runs from a fingerprint block RAM of the megaflow engine placed at (8, 46), whose output is used unregistered, to `probe_word2` at (101, 17), 11.01 ns with one 5.21 ns net (see engine fingerprint port); seeds 3 and 2 are limited inside the front table, from `grant_install` through the operation select into `op1` (9.43 and 9.53 ns, 8 LUT levels, the first net 2.3 to 2.7 ns), and seed 1 inside the megaflow engine from `r1_miss` through the masked memory into `r2_partial` (9.61 ns, 10 levels) |
+| weakness | clk_core margin | clk_core is met on all four seeds of run 16 (commit b1dd0d6), at 106.08 MHz on the committed seed 3 but at 90.82 MHz on seed 4, 0.9 % above the target; seed 4's path runs from a fingerprint block RAM of the megaflow engine placed at (8, 46), whose output is used unregistered, to `probe_word2` at (101, 17), 11.01 ns with one 5.21 ns net, a path inside the engine that the decoded fingerprint port of commit 376a14d does not change and that no full-device run has timed since; seeds 3 and 2 are limited inside the front table, from `grant_install` through the operation select into `op1` (9.43 and 9.53 ns, 8 LUT levels, the first net 2.3 to 2.7 ns), and seed 1 inside the megaflow engine from `r1_miss` through the masked memory into `r2_partial` (9.61 ns, 10 levels) |
 | weakness | crossing bounds | every crossing is within its bound on all four seeds of run 16; clk_tx to clk_tx90 is 0.94 ns on every seed because the floorplan fixes the TXC output flops, but the others are bounded by placement only: the largest is the reset level from clk_ref to clk_sram, 7.25 ns against 8 on seed 3, and the register bridge's clk_core to clk_ref path is 1.12 to 1.39 ns; no extra stage or region bounds them |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
@@ -74,8 +74,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | frames during a receive reset | a frame whose carrier begins while the RX MAC is held in reset, that is until `rst_rx_port` ends and the RX FIFO has been drained, or in the two cycles after the release that close a frame cut by the reset, is skipped and counted nowhere; so is a frame whose first byte is still inside the input cells when the receive clock stops (Specification, RX FIFO overflow) |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
-| target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 10; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
-| target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 10); on seed 4 of run 16 this port's block RAM output, used unregistered after a 5.21 ns net across the die, is the clk_core critical path at 90.82 MHz |
+| target | LUT estimate | the megaflow engine (11,876 logic cells alone against 6,500, run 17; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,893 against 3,000, run 17) are over the requirement's per-unit estimates (run 03) |
 | target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 10) |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
