@@ -11,9 +11,16 @@ module IDDRX1F (input logic D, input logic SCLK, input logic RST, output logic Q
   assign unused = RST;
 endmodule
 
+// The halves are joined by OR, because an XOR of equal halves (SRAM address,
+// control and write data) is constant and took the whole path away.
 module ODDRX1F (input logic SCLK, input logic RST, input logic D0, input logic D1, output logic Q);
-  always_ff @(posedge SCLK)
-    Q <= D0 ^ D1;
+  logic rise;
+  logic fall;
+  always_ff @(posedge SCLK) begin
+    rise <= D0;
+    fall <= D1;
+  end
+  assign Q = rise | fall;
   logic unused;
   assign unused = RST;
 endmodule
