@@ -11,11 +11,11 @@ ROUTER ?= router1
 DEVICE := --85k --package CABGA554 --speed 8
 PNR_DIR := build/pnr/$(ROUTER)-seed$(SEED)
 
-.PHONY: checks ci lint unit sim icarus synth pack pnr bit bitstream images release seeds model pins derive mutants ooc clean
+.PHONY: checks ci lint unit sim icarus synth pack pnr bit bitstream images release seeds model pins derive mutants ooc sram-ports clean
 
 # synthesis starts first, in the background, and the other stages run in turn beside it.
 # A failed stage does not stop the rest, and the last line counts the stages.
-CI_STAGES := lint pins derive unit checks mutants sim icarus
+CI_STAGES := lint sram-ports pins derive unit checks mutants sim icarus
 CI_LOG := build/ci
 CI_TIMEOUT ?= 1800
 SIM_JOBS ?= 4
@@ -136,6 +136,17 @@ ooc:
 	  --placer static --seed $(SEED) --threads 1 --freq $(OOC_MHZ) --pre-pack flow/ooc_clock.py --timing-allow-fail \
 	  --report $(OOC_DIR)/report.json --detailed-timing-report --log $(OOC_DIR)/nextpnr.log --quiet || true
 	python3 scripts/ooc_judge.py $(OOC_DIR) $(OOC_CLOCK) $(OOC_MHZ)
+
+# sram_ctrl has three clocks, so make ooc cannot place it alone. Its clk_core
+# ports are judged on its own synthesis, which takes seconds. clk_sram_rd
+# drives nothing there, because the stand-in of its SRAM clock cell has
+# constant halves.
+SRAM_PORTS_DIR := build/ooc/sram_ctrl
+
+sram-ports:
+	@rm -rf $(SRAM_PORTS_DIR) && mkdir -p $(SRAM_PORTS_DIR)
+	UNIT=sram_ctrl OOC_DIR=$(SRAM_PORTS_DIR) OOC_PARAM= yosys -l $(SRAM_PORTS_DIR)/yosys.log -q -c flow/ooc.tcl
+	python3 scripts/port_judge.py $(SRAM_PORTS_DIR) clk_core clk_sram_rd
 
 bit: pnr
 	$(MAKE) --no-print-directory bitstream SEED=$(SEED)

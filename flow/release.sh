@@ -107,6 +107,7 @@ if [ "$synth_ok" = 1 ]; then
 fi
 
 step lint make lint
+step sram_ports make sram-ports
 step pins make pins
 step derive make derive
 step unit make unit

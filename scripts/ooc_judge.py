@@ -72,9 +72,15 @@ INPUT_LEVELS = 1
 OUTPUT_LEVELS = 0
 
 
-def port_levels(module, clock):
+def clock_pin(port):
+    return port.startswith("CLK") or port == "WCK"
+
+
+def port_levels(module, clock, own_clock_only=False):
     """Logic between the unit's ports and its flops, for every port. The run
-    times neither side, so the full device must absorb these levels."""
+    times neither side, so the full device must absorb these levels. With
+    own_clock_only, flops and memories of other clocks count as neither end,
+    so a unit with several clocks is judged on the ports of one."""
     drivers = {}
     for name, cell in module["cells"].items():
         for port, direction in cell["port_directions"].items():
@@ -109,7 +115,7 @@ def port_levels(module, clock):
             name, out_port = drivers[bit]
             cell = module["cells"][name]
             if cell["type"] in SEQUENTIAL or (cell["type"] == "TRELLIS_DPR16X4" and out_port != "DO"):
-                result = (0, {})
+                result = (0, {}) if judged(cell, out_port) else (None, {})
             else:
                 from_flop, from_inputs = None, {}
                 for port, direction in cell["port_directions"].items():
@@ -134,19 +140,30 @@ def port_levels(module, clock):
     clock_bits = set(module["ports"][clock]["bits"]) if clock in module["ports"] else set()
     if not clock_bits:
         fail(f"netlist has no clock port '{clock}'")
+
+    def judged(cell, port):
+        if not own_clock_only:
+            return True
+        pins = [pin for pin in cell["connections"] if clock_pin(pin)]
+        # each side of a block RAM has its own clock (DOA3 and CSA0 are side A)
+        if cell["type"] == "DP16KD":
+            pins = ["CLK" + port.rstrip("0123456789")[-1]]
+        return any(bit in clock_bits for pin in pins for bit in cell["connections"].get(pin, []))
+
     clock_loads = []
     into_flops = {}
     for name, cell in module["cells"].items():
         for port, direction in cell["port_directions"].items():
             if direction != "input":
                 continue
-            clock_pin = port.startswith("CLK") or port == "WCK"
             for bit in cell["connections"][port]:
                 if not isinstance(bit, int):
                     continue
-                if bit in clock_bits and not clock_pin:
+                if bit in clock_bits and not clock_pin(port):
                     clock_loads.append(f"{name} port {port}")
-                if clock_pin or (cell["type"] not in SEQUENTIAL and cell["type"] != "TRELLIS_DPR16X4"):
+                if clock_pin(port) or (cell["type"] not in SEQUENTIAL and cell["type"] != "TRELLIS_DPR16X4"):
+                    continue
+                if not judged(cell, port):
                     continue
                 merge(into_flops, depth(bit)[1], 0)
     from_flops = {}
