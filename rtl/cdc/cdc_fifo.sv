@@ -53,17 +53,25 @@ module cdc_fifo #(
   logic [ADDR_W:0] wr_bin_next;
   logic [ADDR_W:0] free_stay;
   logic [ADDR_W:0] free_take;
-  logic [ADDR_W:0] free_next;
+  logic            wr_open;
   logic            wr_fire;
 
-  // rd_limit is the synchronized read pointer plus DEPTH. The free count
-  // with and without a write is worked out from flops, and the write only
-  // picks one, so the writer's valid reaches no adder.
-  assign wr_fire     = wr_valid && wr_ready;
+  // rd_limit is the synchronized read pointer plus DEPTH. The free count and
+  // ready for each value of wr_valid are worked out from flops, and wr_valid
+  // only picks one in the last LUT before the flop.
+  assign wr_fire     = wr_valid && wr_open;
   assign wr_bin_next = wr_bin + 1'b1;
   assign free_stay   = rd_limit - wr_bin;
   assign free_take   = rd_limit + ~wr_bin;
-  assign free_next   = wr_fire ? free_take : free_stay;
+
+  // kept, or ABC moves the pick ahead of the compare with zero
+  (* keep *) logic [ADDR_W:0] free_if_valid;
+  (* keep *) logic            ready_if_valid;
+  (* keep *) logic            ready_if_idle;
+
+  assign free_if_valid  = wr_ready ? free_take : free_stay;
+  assign ready_if_idle  = free_stay != '0;
+  assign ready_if_valid = wr_ready ? free_take != '0 : ready_if_idle;
 
   always_ff @(posedge wr_clk) begin
     if (wr_fire)
@@ -78,7 +86,6 @@ module cdc_fifo #(
       rd_gray_sync <= '0;
       rd_limit     <= (ADDR_W + 1)'(DEPTH);
       wr_free      <= '0;
-      wr_ready     <= 1'b0;
     end else begin
       if (wr_fire) begin
         wr_bin  <= wr_bin_next;
@@ -87,8 +94,19 @@ module cdc_fifo #(
       rd_gray_meta <= rd_gray;
       rd_gray_sync <= rd_gray_meta;
       rd_limit     <= from_gray(rd_gray_sync) ^ (ADDR_W + 1)'(DEPTH);
-      wr_free      <= free_next;
-      wr_ready     <= wr_fire ? free_take != '0 : free_stay != '0;
+      wr_free      <= wr_valid ? free_if_valid : free_stay;
+    end
+  end
+
+  // kept copy of wr_ready for the enables, which ABC would share with the next ready
+  (* keep *)
+  always_ff @(posedge wr_clk or posedge wr_side_rst) begin
+    if (wr_side_rst) begin
+      wr_ready <= 1'b0;
+      wr_open  <= 1'b0;
+    end else begin
+      wr_ready <= wr_valid ? ready_if_valid : ready_if_idle;
+      wr_open  <= wr_valid ? ready_if_valid : ready_if_idle;
     end
   end
 
