@@ -3,7 +3,7 @@ Design review
 
 Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 16) was made at commit b1dd0d6, and every test named below was run on its RTL unless a row names another commit. It passed every unit testbench entry, including the planted-fault scripts, ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 16) was made at commit b1dd0d6, and every test named below was run on its RTL unless a row names another commit. It passed every unit testbench entry, including the planted-fault scripts, ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, rows 36 and 37 from the routing logs of run 15 and a synthesis run, and row 38 from the SRAM controller's own synthesis (run 17).
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,8 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - low
      - The synthesis recipe always runs and the stamp decides. The stamp is taken before Yosys reads the sources and is kept only when Yosys succeeds.
      - Seen on an ingress edit made during a synthesis run, whose netlist still held the removed queues. No automated check repeats the edit.
+   * - 38
+     - Synthesized alone, the SRAM controller took ``sr_valid`` through 4 LUT levels into the request FIFO's ``wr_ready``, against the boundary rule's 1. ABC moved the FIFO's pick between the free count with and without a write ahead of the compare with zero and built it from the write enable. The same synthesis had removed the SRAM address and data paths, because the out-of-context stand-in of the output DDR cell registered the XOR of two equal halves, so ``sr_entry`` and ``wr_data`` reached no flop.
+     - medium
+     - The FIFO works out its next free count and ready for both values of ``wr_valid`` from its flops and keeps them, and its enables take a kept copy of ``wr_ready``, so ``wr_valid`` only picks in the last LUT. The stand-in registers each half and joins them by OR. A skid buffer was not used, because it costs a cycle on every probe read.
+     - ``make sram-ports`` in CI and the release, which failed on the RTL of commit dab7696 and passes at commit 5ebf5b8, and also fails on an input that drives nothing. Yosys equivalence of the old and new FIFO (run 17), the ``cdc_fifo``, ``sram_ctrl`` and ``rgmii_mac`` unit testbenches and the CI cases.

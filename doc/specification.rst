@@ -276,7 +276,7 @@ SRAM controller
 
 The SRAM is a pipelined synchronous part with common I/O and 1.8 V HSTL inputs and outputs. The controller runs on ``clk_sram``. Its pins use the SSTL18_I standard, because neither nextpnr nor the Trellis database has an HSTL18_I type, with the reference voltage on the VREF1 pin of each bank (the levels are compared in *Timing budget*). An ECP5 I/O logic block takes one clock, so the output and input registers of every data pin are both clocked by ``clk_sram``, and each data input passes a DELAYG set to SCLK_CENTERED. The SRAM clock is forwarded through an output DDR cell clocked by ``clk_sram_rd``, 5.25 ns after ``clk_sram``, which places its edge inside every address and write-data window and centres the read data on a ``clk_sram`` edge. Probes have priority over writes. Writes are gathered into batches, so the bus turnaround is paid once per batch, and the oldest waiting write bounds the batch. The assumed SRAM figures (read latency of two cycles, two idle cycles at a turnaround) are listed in *Timing budget*.
 
-Write beats pass a two-entry skid buffer in the core domain ahead of their FIFO, so that ``wr_ready`` leaves a flop and ``wr_valid`` reaches no FIFO pointer. The buffer is ready exactly while ``sram_up`` is high, and while ``sram_up`` is low it passes nothing to the FIFO and drops the beats it holds, which the install manager then writes again with every other unacknowledged write. Probe requests go to their FIFO directly, because a cycle more on each probe read would take the worst miss latency past what the ingress buffer covers (see *Derivations*).
+Write beats pass a two-entry skid buffer in the core domain ahead of their FIFO, so that ``wr_ready`` leaves a flop and ``wr_valid`` reaches no FIFO pointer. The buffer is ready exactly while ``sram_up`` is high, and while ``sram_up`` is low it passes nothing to the FIFO and drops the beats it holds, which the install manager then writes again with every other unacknowledged write. Probe requests go to their FIFO directly, because a cycle more on each probe read would take the worst miss latency past what the ingress buffer covers (see *Derivations*). The FIFO works out its next free count and ready for both values of ``sr_valid`` from its own flops, and ``sr_valid`` only picks one, so it still reaches every flop, pointer and write enable of the FIFO through one LUT level.
 
 Host control
 ------------
@@ -328,6 +328,8 @@ Unit boundaries
 Every unit in ``clk_core`` takes its inputs from the flops of another unit and drives its outputs from its own flops. At most one LUT level lies between an input port and the flop it reaches, no logic lies between a flop and an output port, and no path runs from an input port to an output port. A path between two units is then a single route, wherever the placer puts them. A ready that would have to answer in its own cycle is replaced by a skid buffer.
 
 ``make ooc UNIT=<unit>`` places and routes a unit alone at 120 MHz and counts the levels of every port path in its netlist. A carry chain counts once, where the path enters it, and a distributed RAM read counts as one level from its address. A block RAM output counts as a flop, and the judge lists every output driven straight from one, because its clock-to-output delay is long. The unit fails when it misses its clock or when any port breaks the rule, and every such port is printed. The reset input counts like any other input, because it is the unit's own registered copy of ``rst_core`` (see *Clocks and resets*) and its route is as long as any other between units. The clock is not counted, since it reaches the flops on the global clock network, but a unit fails if its clock reaches any pin other than a clock pin.
+
+The SRAM controller has three clocks and is not placed alone. ``make sram-ports`` synthesizes it with the same flow and counts its ports in the same way, with only the flops, distributed RAMs and block RAM ports clocked by ``clk_core`` as ends, so the ports of ``clk_sram`` are left out. It also fails when an input drives nothing, because the fabric stand-ins of the I/O cells could let synthesis remove the logic behind a port. ``make ci`` and the release run it.
 
 Yosys merges identical flops across the flattened design, so the registers that several units take of one shared bus (the fabric's sink words, the lookup results to the ingress units, a configuration field) would become one flop that drives all of them. Such registers carry the ``keep`` attribute. ``make synth`` runs ``scripts/check_merged.py``, which fails when a flop's output carries the register names of two units and no port name joins them. On the RTL of commit fc2bd5f it failed with 270 merged flops, and at commit 39b8c1e it passes with none.
 

@@ -8,10 +8,11 @@ The specification is in `doc/` (start at `doc/index.rst`). The RTL is SystemVeri
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, pin plan check, budget derivations, unit testbenches, self-tests of the reference model and the checks, short top-level testbench against the reference model, four-state reset check, synthesis of the whole design, packing for the device, planted-fault check |
+| `make ci` | the test command: lint, the SRAM controller's port check, pin plan check, budget derivations, unit testbenches, self-tests of the reference model and the checks, short top-level testbench against the reference model, four-state reset check, synthesis of the whole design, packing for the device, planted-fault check |
 | `make pnr SEED=n` | place and route with nextpnr-ecp5 and judge every clock and crossing |
 | `make ooc UNIT=<unit>` | synthesize and place and route one clk_core unit alone at the clock of `constraints/ooc_units.csv` (120 MHz) and judge its report in `build/ooc/<unit>/`; `OOC_PARAM=PORT=4` sets a top parameter and moves the run to `build/ooc/PORT4/<unit>/` |
-| `make release` | the full-size runs from a clean checkout (`flow/release.sh`): lint, pin plan, derivations, unit testbenches, synthesis and packing, then four seeds in the background beside the release cases, line coverage, the netlist smoke test and the four-state run, then the bitstream and flash images of the committed seed (`RELEASE_SEED` in the Makefile); every figure goes to `build/release/summary.txt` |
+| `make sram-ports` | synthesize `sram_ctrl` alone, which has three clocks and so is not placed by `make ooc`, and fail when one of its clk_core ports breaks the boundary rule or an input drives nothing (`build/ooc/sram_ctrl/`) |
+| `make release` | the full-size runs from a clean checkout (`flow/release.sh`): lint, the SRAM controller's port check, pin plan, derivations, unit testbenches, synthesis and packing, then four seeds in the background beside the release cases, line coverage, the netlist smoke test and the four-state run, then the bitstream and flash images of the committed seed (`RELEASE_SEED` in the Makefile); every figure goes to `build/release/summary.txt` |
 | `make images` | golden and field images of the committed seed's route, joined into one flash image and checked against the flash layout |
 | `make -C tb netlist` | the smoke test on the synthesized netlist (release only) |
 | `make -C tb coverage` | line coverage of the RTL over every top-level case, per unit, failing below 90 % |
@@ -21,7 +22,7 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 `flow/release.sh --dry-run --fail STEP` (with `RELEASE_SEED` set) walks the release without running anything and reports the named steps as failed. `python3 scripts/status_rows.py build/release/summary.txt` prints the rows of the status table below from a release summary.
 
-`make ci` starts synthesis in the background and runs the other stages in turn beside it, each logged in `build/ci/<stage>.log`. A failed stage does not stop the others, and the last line, `ci: N passed, N failed`, counts the ten stages. The unit runner and the planted-fault table are described in `tests/README.md`.
+`make ci` starts synthesis in the background and runs the other stages in turn beside it, each logged in `build/ci/<stage>.log`. A failed stage does not stop the others, and the last line, `ci: N passed, N failed`, counts the eleven stages. The unit runner and the planted-fault table are described in `tests/README.md`.
 
 ## Status
 
@@ -57,6 +58,7 @@ The release run (run 16) was made with `make release` from a clean clone of comm
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 16 |
 | Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 16 |
 | Core units alone | 8 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, install manager 152.63 MHz, and the lookup arbiter 139.57 MHz with its pick worked out from flops (commit c29f1cd); the megaflow engine reaches 124.77 MHz but its fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) is over the rule at 6 levels | `make ooc` on the RTL of commit 20f7437, the arbiter at c29f1cd; the megaflow engine, ingress and host control changed after (LUT RAM addresses, commit 658fc44) and were not run alone again |
+| SRAM controller ports | pass | every clk_core port within the boundary rule on `sram_ctrl`'s own synthesis, `sr_valid` at 1 LUT level into the request FIFO (4 at commit dab7696) and every output from a flop; placed alone with the clocks of `tb/unit/sram_ctrl` it reaches 209.03 MHz on clk_core and 201.82 MHz on clk_sram (seed 1) | `make sram-ports` at commit 5ebf5b8, run 17 |
 
 ## Known issues
 
@@ -76,13 +78,12 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
 | target | LUT estimate | the megaflow engine (11,765 logic cells alone against 6,500, run 10; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,553 against 3,000) are over the requirement's per-unit estimates (run 03) |
 | target | engine fingerprint port | the install manager's fingerprint port (`fp_rd_bucket`, `fp_we`, `fp_wr_slot`) reaches the fingerprint block RAMs of the megaflow engine through 6 LUT levels (write enable per bank and column, the port B address shared with the clear pass, and the compare that forwards a write into a probe word of the same cycle) against the boundary rule's 1; registering it would return `fp_rd_word` a cycle later and let a write reach the next cycle's read a cycle late, and both are the install manager's contracts (run 10); on seed 4 of run 16 this port's block RAM output, used unregistered after a 5.21 ns net across the die, is the clk_core critical path at 90.82 MHz |
-| target | SRAM request port | `sr_valid` reaches the write pointers of the request FIFO in `sram_ctrl` through 4 levels; a skid buffer there, as on the write port, costs a cycle on every probe read, which takes the worst miss latency to 6.83 us against the 6.78 us that the ingress buffer covers (run 10) |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
 | test (unit) | core reset during a transmission | `make -C tb/unit/rgmii_mac core-reset-cut` asserts a core reset 2 us into a 1500-byte frame on the MAC's loopback and then sends a 90-byte frame; it fails with the 90-byte frame not received, because the framer, which the core reset does not reach, is left discarding the rest of the cut frame until a last word that the emptied TX FIFO never delivers, and the next frame that the check receives is 276 bytes long against 60. A trial that cleared the discard on a core reset got the 90-byte frame through but received it 306 bytes long, so the receive side also joins part of the cut frame to the next one; neither is fixed, and the check is kept out of `make unit` so that CI runs the rest |
 | test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 10 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
 | weakness | merged logic across units | `scripts/check_merged.py` reads only flops, so logic that Yosys or ABC shares between two units fed by the same broadcast bus (a decode of the lookup results, say) is not reported; the release netlist has no flop merged across units, but shared LUTs were not searched |
-| weakness | kept cut points | the port levels of the megaflow engine rely on nets marked keep, which stop ABC from folding a late input into a deeper cone; a Yosys that merged through them would raise the counts, which the out-of-context judge would show |
+| weakness | kept cut points | the port levels of the megaflow engine and of the write side of every clock-crossing FIFO rely on nets and flops marked keep, which stop ABC from folding a late input into a deeper cone; a kept net stays an output of ABC's network but does not cut it, so a Yosys or ABC that maps around it would raise the counts, which the out-of-context judge and `make sram-ports` would show; the flattened full synthesis maps differently, and there the engine's `sr_ready` reaches one of its flops through 2 levels at commits dab7696 and 5ebf5b8 (run 17); a FIFO of more than 16 words in LUT RAM still takes its valid through the bank decode of the write enable (2 levels), which in `sram_ctrl` is the write FIFO behind its skid buffer and not a port |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
