@@ -173,7 +173,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - A megaflow installed in bucket 1 during a walk had its used bit cleared as the walk passed. The next install moved it to bucket 2, which the walk had not reached, and the walk found its used bit clear and removed it within one pass of its install.
      - medium
      - Every move sets the used bit of the megaflow it moves (*Specification*, ageing). The walk can still read a moved entry twice or not at all, which only lengthens that megaflow's ageing period by one walk.
-     - ``model/megaflow.m``, moves configuration, whose variant in which a move leaves the used bit as it is must fail (*Protocol models*, counterexample 1). Top level: ``mf_model_walk_after_move`` (release, run 14), which failed there on its own timing and on RTL that did not yet set the used bit on a move. No unit testbench moves an entry while a walk runs. ``mf_move_sets_used`` (CI) forces this order: the walk clears the used bit, a relocation moves the megaflow ahead of the walk, and the walk reads it again before any frame. It fails on a copy of the RTL in which a move leaves the used bit as it is and passes on the RTL (run 17).
+     - ``model/megaflow.m``, moves configuration, whose variant in which a move leaves the used bit as it is must fail (*Protocol models*, counterexample 1). Top level: ``mf_model_walk_after_move`` (release, run 14), which failed there on its own timing and on RTL that did not yet set the used bit on a move. No unit testbench moves an entry while a walk runs. ``mf_move_sets_used`` (CI) forces this order: the walk clears the used bit, a relocation moves the megaflow ahead of the walk, and the walk reads it again before any frame. It fails on a copy of the RTL in which a move leaves the used bit as it is and passes on the RTL (run 20).
    * - 28
      - The walk read bucket 0's fingerprint word, which showed the slot of H occupied. Before the walk read that entry, the agent removed H and installed H again for a key in a bucket the walk had not reached. The walk read the stale entry in the freed slot, which still named H, and cleared the used bit of H, so it removed the new megaflow at once when it reached it.
      - medium
@@ -233,4 +233,4 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - Synthesized alone, the SRAM controller took ``sr_valid`` through 4 LUT levels into the request FIFO's ``wr_ready``, against the boundary rule's 1. ABC moved the FIFO's pick between the free count with and without a write ahead of the compare with zero and built it from the write enable. The same synthesis had removed the SRAM address and data paths, because the out-of-context stand-in of the output DDR cell registered the XOR of two equal halves, so ``sr_entry`` and ``wr_data`` reached no flop.
      - medium
      - The FIFO works out its next free count and ready for both values of ``wr_valid`` from its flops and keeps them, and its enables take a kept copy of ``wr_ready``, so ``wr_valid`` only picks in the last LUT. The stand-in registers each half and joins them by OR. A skid buffer was not used, because it costs a cycle on every probe read.
-     - ``make sram-ports`` in CI and the release, which failed on the RTL of commit dab7696 and passes at commit 5ebf5b8, and also fails on an input that drives nothing. Yosys equivalence of the old and new FIFO (run 17), the ``cdc_fifo``, ``sram_ctrl`` and ``rgmii_mac`` unit testbenches and the CI cases.
+     - ``make sram-ports`` in CI and the release, which failed on the RTL of commit dab7696 and passes at commit 5ebf5b8, and also fails on an input that drives nothing. Yosys equivalence of the old and new FIFO (run 19), the ``cdc_fifo``, ``sram_ctrl`` and ``rgmii_mac`` unit testbenches and the CI cases.

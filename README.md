@@ -52,13 +52,13 @@ The release run (run 16) was made with `make release` from a clean clone of comm
 | Unit testbenches | pass | 15 of 15 entries, fault scripts included, in 413 s | `make release` at commit b1dd0d6, run 16 |
 | Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` in fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6 |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
-| CI cases | 42 of 42 pass | `mf_move_sets_used` added | `make sim` at commit da40a2d (run 17), in a worktree and not a fresh clone; RTL that of b1dd0d6 |
+| CI cases | 42 of 42 pass | `mf_move_sets_used` added | `make sim` at commit da40a2d (run 20), in a worktree and not a fresh clone; RTL that of b1dd0d6 |
 | Megaflow capacity | not met | move limit 1024, seeds 1 to 5: 64,971 to 65,239 placed at the first refusal and 65,366 to 65,433 at 1 % refusals, against 65,536 | `tb/unit/megaflow_table`, run 11 |
-| Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes, but reaches no move-sets-used order; while removals wait, purge passes take about 182 us each and the walk stops (Known issues) | run 15 (commit 20f7437); `mf_walk_after_move_paced` passed again in run 16 and at commit da40a2d (run 17) |
+| Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes, but reaches no move-sets-used order; while removals wait, purge passes take about 182 us each and the walk stops (Known issues) | run 15 (commit 20f7437); `mf_walk_after_move_paced` passed again in run 16 and at commit da40a2d (run 20) |
 | Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 16 |
 | Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 16 |
-| Core units alone | 9 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, the install manager 145.82 and the megaflow engine 128.80 MHz with the fingerprint port decoded in the install manager (commit 376a14d, run 17, every engine port at 1 level or less where it had 6), and the lookup arbiter 139.57 MHz with its pick worked out from flops (commit c29f1cd) | `make ooc` on the RTL of commit 20f7437, the arbiter at c29f1cd, the megaflow engine and the install manager at 376a14d; ingress and host control changed after (LUT RAM addresses, commit 658fc44) and were not run alone again |
-| SRAM controller ports | pass | every clk_core port within the boundary rule on `sram_ctrl`'s own synthesis, `sr_valid` at 1 LUT level into the request FIFO (4 at commit dab7696) and every output from a flop; placed alone with the clocks of `tb/unit/sram_ctrl` it reaches 209.03 MHz on clk_core and 201.82 MHz on clk_sram (seed 1) | `make sram-ports` at commit 5ebf5b8, run 17 |
+| Core units alone | 9 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, the install manager 145.82 and the megaflow engine 128.80 MHz with the fingerprint port decoded in the install manager (commit 376a14d, run 18, every engine port at 1 level or less where it had 6), and the lookup arbiter 139.57 MHz with its pick worked out from flops (commit c29f1cd) | `make ooc` on the RTL of commit 20f7437, the arbiter at c29f1cd, the megaflow engine and the install manager at 376a14d; ingress and host control changed after (LUT RAM addresses, commit 658fc44) and were not run alone again |
+| SRAM controller ports | pass | every clk_core port within the boundary rule on `sram_ctrl`'s own synthesis, `sr_valid` at 1 LUT level into the request FIFO (4 at commit dab7696) and every output from a flop; placed alone with the clocks of `tb/unit/sram_ctrl` it reaches 209.03 MHz on clk_core and 201.82 MHz on clk_sram (seed 1) | `make sram-ports` at commit 5ebf5b8, run 19 |
 
 ## Known issues
 
@@ -70,21 +70,21 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | crossing bounds | every crossing is within its bound on all four seeds of run 16; clk_tx to clk_tx90 is 0.94 ns on every seed because the floorplan fixes the TXC output flops, but the others are bounded by placement only: the largest is the reset level from clk_ref to clk_sram, 7.25 ns against 8 on seed 3, and the register bridge's clk_core to clk_ref path is 1.12 to 1.39 ns; no extra stage or region bounds them |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
-| weakness | move sets used at the top level | `mf_move_sets_used` (ci) reaches the rule: the walk clears a megaflow's used bit, a relocation moves it ahead of the walk and the walk reads it again before any frame; it fails on a copy of the RTL in which a move does not set the used bit (the moved megaflow's frame is punted) and passes on the RTL, commit da40a2d (run 17); the case is timed to the walk that starts at the end of the first ageing pass, 457 us in, and reaches the rule with that walk from 60 us earlier to 40 us later, but no check fails if a change moves the walk further, and the faulty copy is not a planted fault, because the install manager's catcher runs only its unit testbench; `mf_walk_after_move_paced` still passes on that copy |
+| weakness | move sets used at the top level | `mf_move_sets_used` (ci) reaches the rule: the walk clears a megaflow's used bit, a relocation moves it ahead of the walk and the walk reads it again before any frame; it fails on a copy of the RTL in which a move does not set the used bit (the moved megaflow's frame is punted) and passes on the RTL, commit da40a2d (run 20); the case is timed to the walk that starts at the end of the first ageing pass, 457 us in, and reaches the rule with that walk from 60 us earlier to 40 us later, but no check fails if a change moves the walk further, and the faulty copy is not a planted fault, because the install manager's catcher runs only its unit testbench; `mf_walk_after_move_paced` still passes on that copy |
 | target | ingress buffer cover | the ingress buffer of 512 words covers 6,709 ns of megaflow latency behind a 1518-byte miss at line rate, against a worst case of 6,745 ns at the miss bar (Derivations, ingress buffer); the registered ingress ports, the key and miss registers of the arbiter and the front table and the engine's input skid buffer added the cycles; in that worst case a frame would be refused as buffer full and counted; a deeper buffer costs ten block RAMs and seven misses in flight would take 0.5 us off the worst case |
 | weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) still takes 7 levels. Out of context port 0 routes at 160.64 MHz and port 4 at 148.85 MHz (commit 6a73b04), and on none of the four seeds of run 16 is the unit on the clk_core critical path |
 | weakness | frames during a receive reset | a frame whose carrier begins while the RX MAC is held in reset, that is until `rst_rx_port` ends and the RX FIFO has been drained, or in the two cycles after the release that close a frame cut by the reset, is skipped and counted nowhere; so is a frame whose first byte is still inside the input cells when the receive clock stops (Specification, RX FIFO overflow) |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
-| target | LUT estimate | the megaflow engine (11,876 logic cells alone against 6,500, run 17; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,893 against 3,000, run 17) are over the requirement's per-unit estimates (run 03) |
+| target | LUT estimate | the megaflow engine (11,876 logic cells alone against 6,500, run 18; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,893 against 3,000, run 18) are over the requirement's per-unit estimates (run 03) |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
 | test (unit) | core reset during a transmission | `make -C tb/unit/rgmii_mac core-reset-cut` asserts a core reset 2 us into a 1500-byte frame on the MAC's loopback and then sends a 90-byte frame; it fails with the 90-byte frame not received, because the framer, which the core reset does not reach, is left discarding the rest of the cut frame until a last word that the emptied TX FIFO never delivers, and the next frame that the check receives is 276 bytes long against 60. A trial that cleared the discard on a core reset got the 90-byte frame through but received it 306 bytes long, so the receive side also joins part of the cut frame to the next one; neither is fixed, and the check is kept out of `make unit` so that CI runs the rest |
 | test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 10 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
 | weakness | merged logic across units | `scripts/check_merged.py` reads only flops, so logic that Yosys or ABC shares between two units fed by the same broadcast bus (a decode of the lookup results, say) is not reported; the release netlist has no flop merged across units, but shared LUTs were not searched |
-| weakness | kept cut points | the port levels of the megaflow engine and of the write side of every clock-crossing FIFO rely on nets and flops marked keep, which stop ABC from folding a late input into a deeper cone; a kept net stays an output of ABC's network but does not cut it, so a Yosys or ABC that maps around it would raise the counts, which the out-of-context judge and `make sram-ports` would show; the flattened full synthesis maps differently, and there the engine's `sr_ready` reaches one of its flops through 2 levels at commits dab7696 and 5ebf5b8 (run 17); a FIFO of more than 16 words in LUT RAM still takes its valid through the bank decode of the write enable (2 levels), which in `sram_ctrl` is the write FIFO behind its skid buffer and not a port |
+| weakness | kept cut points | the port levels of the megaflow engine and of the write side of every clock-crossing FIFO rely on nets and flops marked keep, which stop ABC from folding a late input into a deeper cone; a kept net stays an output of ABC's network but does not cut it, so a Yosys or ABC that maps around it would raise the counts, which the out-of-context judge and `make sram-ports` would show; the flattened full synthesis maps differently, and there the engine's `sr_ready` reaches one of its flops through 2 levels at commits dab7696 and 5ebf5b8 (run 19); a FIFO of more than 16 words in LUT RAM still takes its valid through the bank decode of the write enable (2 levels), which in `sram_ctrl` is the write FIFO behind its skid buffer and not a port |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
-| weakness | ageing during removals | while removals wait for a purge pass the install manager runs purge passes back to back, about 182 us each at the front table's rate of a sweep every four cycles, and issues no ageing sweep, so no ageing pass ends and no walk starts; in `mf_walk_after_move_paced` no walk ran from 925 us to 3,324 us while four removals were answered every 366 us (run 17); the specification has an ageing sweep issued every `cfg_sweep_interval` cycles and counts a purge pass as 4096 of them, 364.1 us (Specification, ageing and removal protocol) |
+| weakness | ageing during removals | while removals wait for a purge pass the install manager runs purge passes back to back, about 182 us each at the front table's rate of a sweep every four cycles, and issues no ageing sweep, so no ageing pass ends and no walk starts; in `mf_walk_after_move_paced` no walk ran from 925 us to 3,324 us while four removals were answered every 366 us (run 20); the specification has an ageing sweep issued every `cfg_sweep_interval` cycles and counts a purge pass as 4096 of them, 364.1 us (Specification, ageing and removal protocol) |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | weakness | routing time | every seed of run 16 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 3, 2 and 1 in 1,286, 1,531, 2,717 and 5,583 s, on a machine that ran only the release; seed 1 had 28,401 arcs left at 46 minutes and finished 7 minutes inside the limit, with its densest windows over host control and the front table at 1.75 to 1.81 times the mean wire count; a trial of the same netlist on a busier machine routed seeds 3 and 4 in 3,999 and 3,528 s, so the margin depends on the load; the constant net on LUT RAM address pins, one tree of about 2,700 wires, was removed for this run (design review row 36); router1 without timing-driven routing and router2 on two placements of commit 20f7437 did no better (run 16 record); the largest remaining control nets are host control's reset (3,631 sinks) and the other unit resets (600 to 900) |
