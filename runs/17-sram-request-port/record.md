@@ -29,4 +29,4 @@ The columns for `sram_ctrl` alone both use the new stand-in. The placed runs use
 
 A FIFO of more than 16 words in LUT RAM still takes its valid through the bank decode of the write enable, 2 levels, because ABC again builds the enable of each bank from the AND. In `sram_ctrl` this is the write FIFO of 32 words, whose writer is the skid buffer, so no port is affected. `cdc_fifo` alone at ADDR_W 4 and 9 counts 1 level from `wr_valid`.
 
-Not run here: `make ci` as one command before the change, full-device place and route, and `make mutants`, which has no row in the changed files. The unit testbenches of `cdc_fifo`, `sram_ctrl` and `rgmii_mac`, the 41 CI cases (`make sim` at two jobs beside synthesis), `make lint` and `make synth` passed.
+`make ci` at commit 3bd4377 (unit testbenches one at a time, two jobs elsewhere) passed all eleven stages: 15 unit entries, 7 of 7 planted faults caught, 41 of 41 CI cases, and packing with the synthesis above, which CI kept by its content stamp. Not run here: full-device place and route, and the release.
