@@ -3,7 +3,7 @@ Design review
 
 Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. The release run (run 16) was made at commit b1dd0d6, and every test named below was run on its RTL unless a row names another commit. It passed every unit testbench entry, including the planted-fault scripts, ran 57 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run. Row 38 comes from the out-of-context run of the megaflow engine and was tested at commit 376a14d, and row 39 from the SRAM controller's own synthesis.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. Release 1.0 is commit 649688d, and its release run (run 21) was made there. Every test named below was run on its RTL unless a row names another commit. The run passed every unit testbench entry, including the planted-fault scripts, ran 58 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit 1d1f2ca, whose RTL is that of 649688d. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run. Row 38 comes from the out-of-context run of the megaflow engine, row 39 from the SRAM controller's own synthesis, and row 40 from the crossings of runs 16 and 17.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +234,8 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - medium
      - The FIFO works out its next free count and ready for both values of ``wr_valid`` from its flops and keeps them, and its enables take a kept copy of ``wr_ready``, so ``wr_valid`` only picks in the last LUT. The stand-in registers each half and joins them by OR. A skid buffer was not used, because it costs a cycle on every probe read.
      - ``make sram-ports`` in CI and the release, which failed on the RTL of commit dab7696 and passes at commit 5ebf5b8, and also fails on an input that drives nothing. Yosys equivalence of the old and new FIFO (run 19), the ``cdc_fifo``, ``sram_ctrl`` and ``rgmii_mac`` unit testbenches and the CI cases.
+   * - 40
+     - The supervisor drove the asynchronous set of the ``clk_sram`` and ``clk_core`` reset synchronizers from an OR of the register domain's reset, the hold count's compare with zero and the PLL lock, so each crossing was a path of LUTs whose length the placer chose. On seed 3 of runs 16 and 17 the ``clk_ref`` to ``clk_sram`` path was 7.25 ns against its bound of 8, and the OR of a counter's bits could pulse while the count changed.
+     - medium
+     - Each level leaves a ``clk_ref`` flop that copies a flop computing it, both set at once by the reset or an unlock, and the floorplan fixes the level flop in the tile next to its synchronizer. The level follows a reset request and the end of the hold one ``clk_ref`` cycle later than before.
+     - ``tb/unit/supervisor`` (power-on, PLL lock and unlock, the core reset request and its hold). ``constraints/floorplan.py`` fails when the level flop or the synchronizer flops are missing, as it did on the netlist of commit dab7696. Seeds 1, 2 and 4 of run 21 (commit 649688d) give 1.13 to 1.15 ns from ``clk_ref`` to ``clk_sram`` and 1.37 to 1.85 ns to ``clk_core``.

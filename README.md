@@ -26,39 +26,39 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ## Status
 
-The release run (run 16) was made with `make release` from a clean clone of commit b1dd0d6. Its rows below are printed from its summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 3 (`RELEASE_SEED` in the Makefile). All four seeds routed within the 100 minutes allowed a seed (1,286 to 5,583 s) and met every clock, hold and every crossing: clk_core 106.08 MHz on seed 3 and 104.09, 104.90 and 90.82 MHz on seeds 1, 2 and 4 against 90, clk_tx 138.29 to 160.62 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. The run counted one failure, in its summary and not in a step: the packing section's pattern did not match the table that `scripts/check_pack.py` prints, so the section was reported missing while the step `pack` passed. The pattern is fixed in `flow/release.sh` after that commit, and nothing else changed; the release has not been run again (Known issues).
+Release 1.0 is commit 649688d. Its release run (run 21) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 3 (`RELEASE_SEED` in the Makefile). All four seeds routed within the 100 minutes allowed a seed (1,281 to 4,525 s) and met every clock, hold and every crossing: clk_core 97.25 MHz on seed 3 and 98.57, 90.41 and 95.08 MHz on seeds 1, 2 and 4 against 90, clk_tx 126.69 to 152.46 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. Commits after 649688d change only documents, run records, `scripts/unit_usage.py` and, back and forth, the committed seed.
 
 | Item | State | Figure | From |
 |---|---|---|---|
-| Synthesis and packing | fits | 40,778 LUT4, 42,274 flip-flops, 193 of 208 DP16KD | `make release` at commit b1dd0d6 |
-| Timing, seed 1 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 268659 arcs, finished after 5583 s, 222700 arcs routed with rip-up, 0 arcs left | `make release` at commit b1dd0d6 |
-| Timing, seed 2 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 268799 arcs, finished after 2717 s, 219885 arcs routed with rip-up, 0 arcs left | `make release` at commit b1dd0d6 |
-| Timing, seed 3 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 268780 arcs, finished after 1531 s, 198293 arcs routed with rip-up, 0 arcs left | `make release` at commit b1dd0d6 |
-| Timing, seed 4 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 268807 arcs, finished after 1286 s, 146426 arcs routed with rip-up, 0 arcs left | `make release` at commit b1dd0d6 |
-| Four seeds | met | release rule: committed seed and at least one other meet every clock | `make release` at commit b1dd0d6 |
-| Release cases | 14 of 15 pass | failed: `mf_model_walk_after_move` | `make release` at commit b1dd0d6 |
-| Bar `bar_front_hits_partner_slow` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit b1dd0d6 |
-| Bar `bar_front_hits` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit b1dd0d6 |
-| Bar `bar_latency` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit b1dd0d6 |
-| Bar `bar_latency_spaced` | met | 2181 frames offered, 2181 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit b1dd0d6 |
-| Bar `bar_misses` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit b1dd0d6 |
-| Bar `bar_misses_every_tuple` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit b1dd0d6 |
-| Bar `bar_front_hits_partner_fast` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit b1dd0d6 |
-| Line coverage | met | 96.6% of 5,327 RTL lines; lowest unit front_table at 94.6% | `make release` at commit b1dd0d6 |
-| Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 88 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 20, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, hit tuple positions 1:5 | `make release` at commit b1dd0d6 |
-| Flash images | pass | golden 2,375,099 bytes at 000000, boot 400000; field 2,375,099 bytes at 400000, boot none | `make release` at commit b1dd0d6 |
-| Four-state run | pass | four-state check from 100000 ns for 5000 ns: 6251 samples, 0 unknown outputs; PASS no unknown output after reset | `make release` at commit b1dd0d6 |
-| Release summary | not met | 1 failure: `missing: no figures in build/release/pack.log`, a pattern that no longer matched the packing table; the `pack` step passed with 193 of 208 DP16KD, 42,274 of 83,640 flip-flops and 57,052 of 83,640 logic cells; the pattern is fixed in `flow/release.sh` since, not yet rerun | `make release` at commit b1dd0d6, run 16 |
-| Unit testbenches | pass | 15 of 15 entries, fault scripts included, in 413 s | `make release` at commit b1dd0d6, run 16 |
-| Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` in fresh-clone CI at commit bfef67e, whose RTL is that of b1dd0d6 |
+| Synthesis and packing | fits | 40,947 LUT4, 42,363 flip-flops, 193 of 208 DP16KD | `make release` at commit 649688d |
+| Timing, seed 1 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 269872 arcs, finished after 3063 s, 222932 arcs routed with rip-up, 0 arcs left | `make release` at commit 649688d |
+| Timing, seed 2 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 269609 arcs, finished after 2709 s, 211465 arcs routed with rip-up, 0 arcs left | `make release` at commit 649688d |
+| Timing, seed 3 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 269595 arcs, finished after 4525 s, 223369 arcs routed with rip-up, 0 arcs left | `make release` at commit 649688d |
+| Timing, seed 4 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 269539 arcs, finished after 1281 s, 153452 arcs routed with rip-up, 0 arcs left | `make release` at commit 649688d |
+| Four seeds | met | release rule: committed seed and at least one other meet every clock | `make release` at commit 649688d |
+| Release cases | 14 of 15 pass | failed: `mf_model_walk_after_move` | `make release` at commit 649688d |
+| Bar `bar_front_hits_partner_slow` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit 649688d |
+| Bar `bar_front_hits` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit 649688d |
+| Bar `bar_latency` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.182 us | `make release` at commit 649688d |
+| Bar `bar_latency_spaced` | met | 2181 frames offered, 2181 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.182 us | `make release` at commit 649688d |
+| Bar `bar_misses` | met | 9600 frames offered, 0 forwarded, 7742 punted, 1858 without copy, full misses 9600 | `make release` at commit 649688d |
+| Bar `bar_misses_every_tuple` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit 649688d |
+| Bar `bar_front_hits_partner_fast` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit 649688d |
+| Line coverage | met | 96.6% of 5,332 RTL lines; lowest unit front_table at 94.6% | `make release` at commit 649688d |
+| Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 88 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 20, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, hit tuple positions 1:5 | `make release` at commit 649688d |
+| Flash images | pass | golden 2,375,099 bytes at 000000, boot 400000; field 2,375,099 bytes at 400000, boot none | `make release` at commit 649688d |
+| Four-state run | pass | four-state check from 100000 ns for 5000 ns: 6251 samples, 0 unknown outputs; PASS no unknown output after reset | `make release` at commit 649688d |
+| Release summary | met | 0 failures, every step and every section of the summary | `make release` at commit 649688d, run 21 |
+| Unit testbenches | pass | 15 of 15 entries, fault scripts included, in 612 s | `make release` at commit 649688d, run 21 |
+| Planted faults | all caught | 7 of 7 active rows, 2 shown equivalent, 2 removed with their logic (row 6, equivalent before, lost its line when the beat multiplexer gave way to a registered beat word) | `make mutants` in fresh-clone CI at commit 1d1f2ca, whose RTL is that of 649688d; row 10 was moved to the fingerprint table's write enable, the line it was drawn on having gone |
 | Protocol models | pass | message model 8.5 M and 5.0 M states, pipeline model 3.5 M states, megaflow model 1.6 M and 3.3 M states; the bypass-off variant and five megaflow variants fail as required | `make model` at commit 615fa27, whose models are those of fc2bd5f |
-| CI cases | 42 of 42 pass | `mf_move_sets_used` added | `make sim` at commit da40a2d (run 20), in a worktree and not a fresh clone; RTL that of b1dd0d6 |
+| CI cases | 42 of 42 pass | `mf_move_sets_used` added; `reset_rx_fifo_counts` and `reset_sram_held_read` pass since the fixes of their causes | `make sim` in fresh-clone CI at commit 1d1f2ca, whose RTL is that of 649688d (11 of 11 stages) |
 | Megaflow capacity | not met | move limit 1024, seeds 1 to 5: 64,971 to 65,239 placed at the first refusal and 65,366 to 65,433 at 1 % refusals, against 65,536 | `tb/unit/megaflow_table`, run 11 |
-| Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes, but reaches no move-sets-used order; while removals wait, purge passes take about 182 us each and the walk stops (Known issues) | run 15 (commit 20f7437); `mf_walk_after_move_paced` passed again in run 16 and at commit da40a2d (run 20) |
-| Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 16 |
-| Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 16 |
-| Core units alone | 9 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 143.51, fabric 173.01, front table 120.96, host control 125.11, ingress port 0 160.64 and port 4 148.85, the install manager 145.82 and the megaflow engine 128.80 MHz with the fingerprint port decoded in the install manager (commit 376a14d, run 18, every engine port at 1 level or less where it had 6), and the lookup arbiter 139.57 MHz with its pick worked out from flops (commit c29f1cd) | `make ooc` on the RTL of commit 20f7437, the arbiter at c29f1cd, the megaflow engine and the install manager at 376a14d; ingress and host control changed after (LUT RAM addresses, commit 658fc44) and were not run alone again |
-| SRAM controller ports | pass | every clk_core port within the boundary rule on `sram_ctrl`'s own synthesis, `sr_valid` at 1 LUT level into the request FIFO (4 at commit dab7696) and every output from a flop; placed alone with the clocks of `tb/unit/sram_ctrl` it reaches 209.03 MHz on clk_core and 201.82 MHz on clk_sram (seed 1) | `make sram-ports` at commit 5ebf5b8, run 19 |
+| Megaflow removal rate | stated | a removal is answered at the end of the first purge pass that starts after its fence, 364.1 us a pass at `sweep_interval` 8, so an agent gets 5,500 to 11,000 removals a second with four requests in flight and 11,000 to 22,000 with the eight that the install manager keeps in progress (Specification, removal protocol); `mf_walk_after_move_paced` is answered at four every 366 us and passes, but reaches no move-sets-used order; while removals wait, purge passes take about 182 us each and the walk stops (Known issues) | run 15 (commit 20f7437); `mf_walk_after_move_paced` passed again in runs 16, 17 and 21 and at commit da40a2d (run 20) |
+| Pin plan | pass | 141 pins, every bank and PCLK rule | `make pins` in run 21 |
+| Budgets | met on paper except three listed figures | 1,934 ns latency sum against 2 us; 10 ingress cycles per minimum frame against 60.5; open: megaflow capacity, the supply of a sink of 69-to-85 and 133-to-138-byte frames behind four hungry sinks, and the ingress buffer cover (6,709 ns against 6,745 ns) | `make derive` in run 21 |
+| Core units alone | 9 of 9 pass the out-of-context check | within the boundary rule and above 120 MHz: egress 148.30, fabric 168.95, front table 129.38, host control 130.89, ingress port 0 152.81 and port 4 145.99, install manager 145.82, lookup arbiter 138.56 and megaflow engine 128.80 MHz, every port at 1 level in and 0 out | `make ooc` at commit 649688d (seed 3), run 22 |
+| SRAM controller ports | pass | every clk_core port within the boundary rule on `sram_ctrl`'s own synthesis, `sr_valid` at 1 LUT level into the request FIFO (4 at commit dab7696) and every output from a flop; placed alone with the clocks of `tb/unit/sram_ctrl` it reaches 209.03 MHz on clk_core and 201.82 MHz on clk_sram (seed 1) | `make sram-ports` at commit 5ebf5b8, run 19, and in run 21 |
 
 ## Known issues
 
@@ -66,29 +66,28 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| weakness | clk_core margin | clk_core is met on all four seeds of run 16 (commit b1dd0d6), at 106.08 MHz on the committed seed 3 but at 90.82 MHz on seed 4, 0.9 % above the target; seed 4's path runs from a fingerprint block RAM of the megaflow engine placed at (8, 46), whose output is used unregistered, to `probe_word2` at (101, 17), 11.01 ns with one 5.21 ns net, a path inside the engine that the decoded fingerprint port of commit 376a14d does not change and that no full-device run has timed since; seeds 3 and 2 are limited inside the front table, from `grant_install` through the operation select into `op1` (9.43 and 9.53 ns, 8 LUT levels, the first net 2.3 to 2.7 ns), and seed 1 inside the megaflow engine from `r1_miss` through the masked memory into `r2_partial` (9.61 ns, 10 levels) |
-| weakness | crossing bounds | every crossing is within its bound on all four seeds of run 16; clk_tx to clk_tx90 is 0.94 ns on every seed because the floorplan fixes the TXC output flops, but the others are bounded by placement only: the largest is the reset level from clk_ref to clk_sram, 7.25 ns against 8 on seed 3, and the register bridge's clk_core to clk_ref path is 1.12 to 1.39 ns; no extra stage or region bounds them |
+| weakness | clk_core margin | clk_core is met on all four seeds of run 21 (commit 649688d), at 97.25 MHz on the committed seed 3 but at 90.41 MHz on seed 2, 0.5 % above the target; on seeds 1, 2 and 4 the critical path lies inside the megaflow engine, whose logic the placer spreads along the east edge beside the SRAM controller's region from y 14 to y 93, from `r2_partial` to the flops after `is_end` (10.15 and 10.52 ns, 8 LUT levels) and from `inst_pick` to `inst_mf` (11.06 ns, 7 levels), each with one net of 2.9 to 4.2 ns along that column; seed 3's path runs from a flop of the install manager's write sequencer at (80, 91) through a LUT at (87, 28) that the front table's logic shares into `credit_may` at (81, 91), 10.28 ns (see merged logic across units); the engine has no region, and a region for it beside the SRAM controller's was not tried |
+| weakness | crossing bounds | every crossing is within its bound on all four seeds of run 21; clk_tx to clk_tx90 (0.94 ns) and the clk_ref reset levels of clk_core and clk_sram (1.13 to 2.28 ns, 7.25 ns on seed 3 of run 17) are bounded by flops that the floorplan fixes (design review row 40), but the others are bounded by placement only: the largest are the two reset levels of MAC 3 on seed 3, 7.53 ns against 8, from core reset copy 10 to the TX skid buffer's reset synchronizer and from the transmit reset to the TX FIFO's write-side reset, each an OR of two resets from two domains ahead of a `cdc_reset`; the TX and RX FIFO Gray pointers reach 4.8 to 6.6 ns and the register bridge's clk_core to clk_ref path 1.14 to 1.37 ns |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
 | test (release) | `mf_model_walk_after_move` | the case asks for 25 removals and 25 installs every 400 us, but the card answers a removal of a valid megaflow only after a purge pass, and the agent keeps four requests in flight, so about four removals are answered every 366 us at `sweep_interval` 8; removals of the third round are still unanswered when the case ends and the fourth round is never sent, so whether it reaches the move-sets-used rule is not known; the install manager testbench checks that rule directly |
 | weakness | move sets used at the top level | `mf_move_sets_used` (ci) reaches the rule: the walk clears a megaflow's used bit, a relocation moves it ahead of the walk and the walk reads it again before any frame; it fails on a copy of the RTL in which a move does not set the used bit (the moved megaflow's frame is punted) and passes on the RTL, commit da40a2d (run 20); the case is timed to the walk that starts at the end of the first ageing pass, 457 us in, and reaches the rule with that walk from 60 us earlier to 40 us later, but no check fails if a change moves the walk further, and the faulty copy is not a planted fault, because the install manager's catcher runs only its unit testbench; `mf_walk_after_move_paced` still passes on that copy |
 | target | ingress buffer cover | the ingress buffer of 512 words covers 6,709 ns of megaflow latency behind a 1518-byte miss at line rate, against a worst case of 6,745 ns at the miss bar (Derivations, ingress buffer); the registered ingress ports, the key and miss registers of the arbiter and the front table and the engine's input skid buffer added the cycles; in that worst case a frame would be refused as buffer full and counted; a deeper buffer costs ten block RAMs and seven misses in flight would take 0.5 us off the worst case |
-| weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) still takes 7 levels. Out of context port 0 routes at 160.64 MHz and port 4 at 148.85 MHz (commit 6a73b04), and on none of the four seeds of run 16 is the unit on the clk_core critical path |
+| weakness | ingress bookkeeping depth | the end-of-frame decision is registered, so the last word's flag reaches only the decision flops, through 3 LUT levels (6 to 7 on port 4, from the parser's registered compares through the request and length checks), and the registered decision reaches the per-tag ring state through 2; the fabric read path (`rd_sink` to the sink heads) still takes 7 levels. Out of context port 0 routes at 160.64 MHz and port 4 at 148.85 MHz (commit 6a73b04), and on none of the four seeds of runs 16 and 21 is the unit on the clk_core critical path |
 | weakness | frames during a receive reset | a frame whose carrier begins while the RX MAC is held in reset, that is until `rst_rx_port` ends and the RX FIFO has been drained, or in the two cycles after the release that close a frame cut by the reset, is skipped and counted nowhere; so is a frame whose first byte is still inside the input cells when the receive clock stops (Specification, RX FIFO overflow) |
 | weakness | refill margin | a frame started on one cell is refilled within 511 ns against 512 ns when the four other egress sinks and the control unit all take nine-word cells, and within 411 ns behind the egress sinks alone (Derivations) |
 | weakness | short last cells | a last cell of two to seven words takes a whole turn, so frames of 69 to 85 and 133 to 138 bytes sent back to back to one sink fall behind while four other sinks are hungry, 822 ns a 69-byte frame against 712 ns of wire time (Derivations) |
-| target | LUT estimate | the megaflow engine (11,876 logic cells alone against 6,500, run 18; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,893 against 3,000, run 18) are over the requirement's per-unit estimates (run 03) |
+| target | LUT estimate | the megaflow engine (11,876 logic cells alone against 6,500, run 18; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,893 against 3,000, run 18) are over the requirement's per-unit estimates (run 03); the size of every unit at release 1.0, in the whole design and alone, is in run 22 |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
 | test (unit) | core reset during a transmission | `make -C tb/unit/rgmii_mac core-reset-cut` asserts a core reset 2 us into a 1500-byte frame on the MAC's loopback and then sends a 90-byte frame; it fails with the 90-byte frame not received, because the framer, which the core reset does not reach, is left discarding the rest of the cut frame until a last word that the emptied TX FIFO never delivers, and the next frame that the check receives is 276 bytes long against 60. A trial that cleared the discard on a core reset got the 90-byte frame through but received it 306 bytes long, so the receive side also joins part of the cut frame to the next one; neither is fixed, and the check is kept out of `make unit` so that CI runs the rest |
 | test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 10 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
-| weakness | merged logic across units | `scripts/check_merged.py` reads only flops, so logic that Yosys or ABC shares between two units fed by the same broadcast bus (a decode of the lookup results, say) is not reported; the release netlist has no flop merged across units, but shared LUTs were not searched |
+| weakness | merged logic across units | `scripts/check_merged.py` reads only flops, so logic that Yosys or ABC shares between two units fed by the same broadcast bus (a decode of the lookup results, say) is not reported; the release netlist has no flop merged across units, but shared LUTs were not searched; on seed 3 of run 21 the clk_core critical path passes such a LUT, named in the front table and driven from the install manager's write sequencer, placed 63 tiles from both ends |
 | weakness | kept cut points | the port levels of the megaflow engine and of the write side of every clock-crossing FIFO rely on nets and flops marked keep, which stop ABC from folding a late input into a deeper cone; a kept net stays an output of ABC's network but does not cut it, so a Yosys or ABC that maps around it would raise the counts, which the out-of-context judge and `make sram-ports` would show; the flattened full synthesis maps differently, and there the engine's `sr_ready` reaches one of its flops through 2 levels at commits dab7696 and 5ebf5b8 (run 19); a FIFO of more than 16 words in LUT RAM still takes its valid through the bank decode of the write enable (2 levels), which in `sram_ctrl` is the write FIFO behind its skid buffer and not a port |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | weakness | ageing during removals | while removals wait for a purge pass the install manager runs purge passes back to back, about 182 us each at the front table's rate of a sweep every four cycles, and issues no ageing sweep, so no ageing pass ends and no walk starts; in `mf_walk_after_move_paced` no walk ran from 925 us to 3,324 us while four removals were answered every 366 us (run 20); the specification has an ageing sweep issued every `cfg_sweep_interval` cycles and counts a purge pass as 4096 of them, 364.1 us (Specification, ageing and removal protocol) |
 | target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| weakness | routing time | every seed of run 16 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 3, 2 and 1 in 1,286, 1,531, 2,717 and 5,583 s, on a machine that ran only the release; seed 1 had 28,401 arcs left at 46 minutes and finished 7 minutes inside the limit, with its densest windows over host control and the front table at 1.75 to 1.81 times the mean wire count; a trial of the same netlist on a busier machine routed seeds 3 and 4 in 3,999 and 3,528 s, so the margin depends on the load; the constant net on LUT RAM address pins, one tree of about 2,700 wires, was removed for this run (design review row 36); router1 without timing-driven routing and router2 on two placements of commit 20f7437 did no better (run 16 record); the largest remaining control nets are host control's reset (3,631 sinks) and the other unit resets (600 to 900) |
+| weakness | routing time | every seed of run 21 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 2, 1 and 3 in 1,281, 2,709, 3,063 and 4,525 s, on a machine that ran other work beside the release; in run 17 seed 1 of the netlist of run 16 had 13,035 arcs left when the 6,300 s limit stopped it on a loaded machine, after finishing in 5,583 s on an idle one in run 16, so the margin depends on the load; the densest windows lie over the front table and host control at 1.64 to 1.70 times the mean wire count; the largest remaining control nets are host control's reset (3,631 sinks at run 16) and the other unit resets (600 to 900) |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
 | weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
-| check | flash images of the card | `make images` in run 16 packed the golden image with boot address 0x400000 and the field image of seed 3, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; no image has been loaded into a card |
-| check | release summary | run 16 (`make release` at commit b1dd0d6) met the release rule on all four seeds and made the bitstream and flash images of seed 3, and its release cases, coverage, netlist smoke test and four-state run passed with `mf_model_walk_after_move` failing as listed; its summary counted one failure, because the pattern that gathers the packing figures did not match the table that `scripts/check_pack.py` prints; the pattern is fixed in `flow/release.sh` since, with no other change, and `make release` has not been run again, so no release run with zero failures exists yet |
+| check | flash images of the card | `make images` in run 21 packed the golden image with boot address 0x400000 and the field image of seed 3, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; no image has been loaded into a card |
