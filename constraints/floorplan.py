@@ -66,6 +66,11 @@ def nearest_tile(x, y):
     return min(free_flops, key=lambda t: (abs(t[0] - x) + abs(t[1] - y), t))
 
 
+def flops_named(prefix):
+    return sorted(name for name, cell in cells.items()
+                  if cell.type == "TRELLIS_FF" and name.startswith(prefix))
+
+
 for port in range(PORTS):
     # the packer keeps the LPF site of each pad as its BEL attribute
     pad_bel = None
@@ -81,8 +86,7 @@ for port in range(PORTS):
     for flop in ("rst_near", "rst_fall"):
         tile = nearest_tile(pad_x, pad_y)
         slot = sorted(free_flops.pop(tile))[0][1]
-        found = [name for name, cell in cells.items()
-                 if cell.type == "TRELLIS_FF" and name.startswith(prefix + flop)]
+        found = flops_named(prefix + flop)
         if len(found) != 1:
             raise RuntimeError(f"floorplan: expected one flop {prefix}{flop}, found {found}")
         cells[found[0]].setAttr("BEL", slot)
@@ -100,10 +104,8 @@ LEVEL_PAIRS = {
 }
 
 for domain, (level, chain, (anchor_x, anchor_y)) in LEVEL_PAIRS.items():
-    level_cells = [name for name, cell in cells.items()
-                   if cell.type == "TRELLIS_FF" and name.startswith(level)]
-    chain_cells = sorted(name for name, cell in cells.items()
-                         if cell.type == "TRELLIS_FF" and name.startswith(chain))
+    level_cells = flops_named(level)
+    chain_cells = flops_named(chain)
     if len(level_cells) != 1 or not 1 <= len(chain_cells) <= 3:
         raise RuntimeError(f"floorplan: {domain} reset expects one flop {level} and up to three "
                            f"{chain}, found {level_cells} and {chain_cells}")
