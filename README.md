@@ -26,7 +26,7 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ## Status
 
-Release 1.0 is commit 649688d. Its release run (run 21) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 3 (`RELEASE_SEED` in the Makefile). All four seeds routed within the 100 minutes allowed a seed (1,281 to 4,525 s) and met every clock, hold and every crossing: clk_core 97.25 MHz on seed 3 and 98.57, 90.41 and 95.08 MHz on seeds 1, 2 and 4 against 90, clk_tx 126.69 to 152.46 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. Commits after 649688d change only documents, run records, `scripts/unit_usage.py` and, back and forth, the committed seed.
+Release 1.0 is commit 649688d. Its release run (run 21) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 3 (`RELEASE_SEED` in the Makefile). All four seeds routed within the 100 minutes allowed a seed (1,281 to 4,525 s) and met every clock, hold and every crossing: clk_core 97.25 MHz on seed 3 and 98.57, 90.41 and 95.08 MHz on seeds 1, 2 and 4 against 90, clk_tx 126.69 to 152.46 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. Commits after 649688d change only documents, run records, `scripts/unit_usage.py`, the committed seed (back and forth) and the way `constraints/floorplan.py` finds its flops, which fixes the same flops at the same sites on the release netlist.
 
 | Item | State | Figure | From |
 |---|---|---|---|
