@@ -128,6 +128,18 @@ Requests
      - core reset
      - none
      - no response; the reset notice follows
+   * - 11
+     - profile write
+     - index (1), zero (1), profile (18)
+     - none
+   * - 12
+     - profile read
+     - index (1)
+     - profile (18)
+   * - 13
+     - profile fence
+     - none
+     - none, sent once every frame queued when the fence took effect has read its profile
 
 The argument rules below are checked before execution. A request that breaks one is answered with status 5 and changes nothing. Extra payload bytes beyond those listed are ignored.
 
@@ -155,6 +167,10 @@ The argument rules below are checked before execution. A request that breaks one
      - address below 2^24, 1 to 256 data bytes that stay within one 256-byte page
    * - 0C
      - address below 2^24, length 1 to 256, and the range ends at or below 2^24
+   * - 11
+     - payload of 20 bytes or more; bits 7:6 of profile byte 0 and profile byte 17 are stored as zero whatever they hold
+   * - 12
+     - payload of 1 byte or more
 
 Keys and masks travel as 31 bytes, the 242-bit value zero-extended to 248 bits, byte 0 first. Key bit 241 is bit 1 of byte 0, and key bit 0 is bit 0 of byte 30. The six bits above key bit 241 are ignored. The action is the 24-bit action word of *Specification*.
 
@@ -194,6 +210,8 @@ Port control writes the PHY's clause-22 registers over its MDIO bus and restarts
 An MDIO request is one clause-22 transaction on the named bus. Bus 0 serves PHYs 0 and 1, bus 1 serves PHYs 2, 3 and 4. A read answers with the value read. A write answers with the value as seen on the line, which is the value written.
 
 Flash erase removes the 64 KB block that holds the address. Erase and program return once the command has been accepted by the flash, and the flash then works for up to the part's erase or page program time. A flash request made while the previous erase or program is still in progress is answered with status 4, and the agent repeats it with a new sequence number. A flash read returns once its data has been read. Erase and program inside the golden image are refused with status 6 (see *Flash and field images*).
+
+A profile write loads one of the 256 profiles of *Specification*, header rewrite, and a profile read returns one as stored. A profile fence is answered only when every egress unit has read the profile of each frame that was in its output queue 2048 core cycles after the fence was executed, which can take up to 9.8 ms behind a full queue on a 10 Mb/s port. Until then host control executes no other request and sends no record or link event. An index is free for a new profile once the fence that follows the last change of the actions naming it has been answered.
 
 A reboot is answered first. About 400 us after the response has left host control, the supervisor drives ``reboot_n`` low, once every flash erase or program has finished.
 

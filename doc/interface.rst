@@ -132,11 +132,15 @@ MAC (``rgmii_mac``) toward ingress and egress
    * - ``tx_last``
      - 1
      - in
-     - last word of the frame
+     - last word of the frame, never set on an edit beat
    * - ``tx_nbytes``
      - 4
      - in
-     - valid bytes of the last word
+     - valid bytes of the last word; on an edit beat, the enable bits of its two edit words, bits 1:0 for the low word and 3:2 for the high word
+   * - ``tx_edit``
+     - 1
+     - in
+     - the word is an edit beat (see *Specification*, edit words); the first edit beat of a frame follows a last word or a reset
    * - ``tx_port_up``
      - 1
      - out
@@ -149,6 +153,8 @@ MAC (``rgmii_mac``) toward ingress and egress
      - 1
      - out
      - receive clock divided by 16, to the supervisor
+
+The two edit beats of a rewritten frame carry the profile bytes in the order of the four edit words: beat 0 holds edit words 0 and 1 (destination address, then source address bytes 0 and 1) and beat 1 holds edit words 2 and 3 (source address bytes 2 to 5, TPID and tag control), each with its byte 0 in bits 7:0. The MAC writes them as four FIFO words in four cycles, the first with bit 35 set, and it writes one FIFO word a cycle while egress keeps its beats coming.
 
 A length error is a frame of fewer than 60 or more than 1518 bytes without FCS, 1548 on port 4. A frame cut by an RX FIFO overflow or an RX port reset still ends with a last word of status 3, so the ingress never waits for a frame that will not end. A frame that stored nothing in a full RX FIFO comes as an ``rx_lost`` beat (see *Specification*, RX FIFO overflow).
 
@@ -429,7 +435,86 @@ A source registers ``fab_rd`` and ``fab_rd_sink`` on arrival and drives its head
 Egress
 ~~~~~~
 
-Each egress unit takes the sink side of the fabric, the MAC TX port and ``tx_port_up``, ``link_up`` from the supervisor, and ``cfg_start_words``. Egress 4 also takes ``cfg_card_mac``, ``cfg_agent_mac`` and ``cfg_ctrl_share``. Its ``stat[3:0]`` pulses are 0 frame sent, 1 drop for no link, 2 drop for TX port reset and 3 drop for queue overflow, with ``stat_len`` for bit 0.
+Each egress unit takes the sink side of the fabric, the MAC TX port and ``tx_port_up``, ``link_up`` from the supervisor, and ``cfg_start_words``. Egress 4 also takes ``cfg_card_mac``, ``cfg_agent_mac`` and ``cfg_ctrl_share``. Its ``stat[4:0]`` pulses are 0 frame sent, 1 drop for no link, 2 drop for TX port reset, 3 drop for queue overflow and 4 drop for length, with ``stat_len`` for bit 0, the length as sent without FCS and padding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 4 70
+
+   * - Signal
+     - Width
+     - Dir
+     - Meaning
+   * - ``pf_rq_valid``
+     - 1
+     - out
+     - profile read request, from a flop, held with its index until the first word of the answer arrives and low in the cycle after it
+   * - ``pf_rq_index``
+     - 8
+     - out
+     - profile index, the header's rewrite_profile
+   * - ``pf_rq_idle``
+     - 1
+     - out
+     - from a flop: no frame of this unit is between its start and its last word toward the MAC
+   * - ``pf_rd_valid``
+     - 1
+     - in
+     - one word of this unit's profile, two cycles running, word 0 first
+   * - ``pf_rd_word``, ``pf_rd_data[71:0]``
+     - 1, 72
+     - in
+     - shared by every requester: which word, and the word
+   * - ``fence``
+     - 1
+     - in
+     - one-cycle pulse: mark every frame whose header word is already written into the queue
+   * - ``fence_busy``
+     - 1
+     - out
+     - from a flop: a marked frame's header word is still to be read; high from the cycle after ``fence``
+
+Profile table
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 4 70
+
+   * - Signal
+     - Width
+     - Dir
+     - Meaning
+   * - ``wr_valid``, ``wr_ready``
+     - 1, 1
+     - in, out
+     - profile write from host control; ready from a flop, low during the clear pass and while a write is in progress
+   * - ``wr_index``, ``wr_data``
+     - 8, 144
+     - in
+     - profile index and the 18 profile bytes, byte 0 in bits 143:136
+   * - ``rq_valid[5:0]``, ``rq_index[5:0][7:0]``
+     - 6, 48
+     - in
+     - read requests, 0 to 4 from the egress units and 5 from host control, each held until its first word is answered
+   * - ``rq_idle[4:0]``
+     - 5
+     - in
+     - ``pf_rq_idle`` of the egress units
+   * - ``rd_valid[5:0]``
+     - 6
+     - out
+     - from flops: the word on ``rd_data`` answers this requester
+   * - ``rd_word``, ``rd_data[71:0]``
+     - 1, 72
+     - out
+     - from flops: 0 for bytes 0 to 8, 1 for bytes 9 to 17
+   * - ``clear_busy``
+     - 1
+     - out
+     - the clear pass after a reset is still running
+
+The table takes its request inputs into flops on arrival and, after answering a requester's first word, does not grant that requester again until it has seen the request low, so a request still held in the cycles after its answer is not read twice.
 
 Host control and supervisor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,6 +547,18 @@ Host control and supervisor
    * - ``cfg_*``
      - out
      - configuration registers (see *Registers*)
+   * - ``pw_*``, ``pr_*``
+     - out
+     - profile write and profile read toward the profile table (its ``wr_*`` and requester 5)
+   * - ``pf_clear_busy``
+     - in
+     - ``clear_busy`` of the profile table
+   * - ``pf_fence``
+     - out
+     - from a flop: ``fence`` to every egress unit
+   * - ``fence_busy[4:0]``
+     - in
+     - ``fence_busy`` of the egress units
 
 Host control counts the statistics from the pulse vectors of the units. The ingress unit's ``stat[7:0]`` bits are 0 good frame, 1 FCS error, 2 length error, 3 truncated, 4 drop for buffer full, 5 drop by result, 6 control frame and 7 punt copy, with ``stat_len`` for bit 0. The lookup arbiter's ``stat[1:0]`` bits are 0 punt granted and 1 punt dropped for rate.
 
@@ -614,6 +711,32 @@ Register write against a reset
      - the response is sent before the reset is asserted, except for the core reset, whose answer is the reset notice
    * - port speed or power register written while the port is in reset
      - the new setting takes effect, and the port's reset sequence restarts with it
+
+Profiles and frames
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 53 84
+
+   * - Case
+     - Outcome
+   * - profile write, then a frame's header read from its output queue
+     - the frame leaves with the new profile if the write's response was sent before the header was read; while the write is in progress the read waits, so the frame sees the old or the new profile whole
+   * - frame copies to several ports queued, then a profile write
+     - each copy reads the profile when its own header is read, so the copies may leave with different profiles
+   * - profile read request and profile write of one index
+     - executed in sequence order, so the read returns what the last write before it wrote
+   * - profile write while frames that name the index are queued
+     - the queued frames leave with the new profile; the agent avoids this with a profile fence (see *Specification*, profile changes and frames in flight)
+   * - profile fence, then a frame queued after the egress units marked their frames
+     - the fence does not wait for the frame
+   * - core reset with profiles loaded
+     - every profile is zero once the reset notice is sent, and frames that name a profile leave unchanged until the agent loads it again
+   * - action with punt and rewrite
+     - the punt copy reaches the agent as received, the forwarded copies are rewritten
+   * - push on a frame longer than 1514 bytes without FCS
+     - dropped at its egress port and counted there as a drop for length; copies to other ports are judged by their own profiles
 
 Fabric and output queues
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -104,7 +104,7 @@ Every core register returns to its reset value at a core reset. The ``cfg_*`` ou
      - RO
      - 0000_0000
      - bits 15:0 expected request sequence, bits 24:16 records held
-   * - 1000 to 12BC
+   * - 1000 to 12E4
      - STATISTICS
      - RO
      - 0
@@ -115,9 +115,9 @@ With the default ``START_WORDS`` of 7 a frame starts toward the MAC on its first
 Statistics counters
 -------------------
 
-Host control counts 88 statistics in block RAM: one counter for each bit of the units' pulse vectors, byte counters for frames received good and frames sent, and eight of its own. Every pulse is first counted in a small pre-accumulator of its own. One counter each cycle, in round robin, takes the difference between its pre-accumulator and the snapshot kept beside it in block RAM. Each counter is therefore visited every 88 cycles, and a pre-accumulator of 7 bits (18 bits for bytes) holds the largest count that can arrive in that time, so no pulse is lost even when every unit pulses in every cycle.
+Host control counts 93 statistics in block RAM: one counter for each bit of the units' pulse vectors, byte counters for frames received good and frames sent, and eight of its own. Every pulse is first counted in a small pre-accumulator of its own. One counter each cycle, in round robin, takes the difference between its pre-accumulator and the snapshot kept beside it in block RAM. Each counter is therefore visited every 93 cycles, and a pre-accumulator of 7 bits (18 bits for bytes) holds the largest count that can arrive in that time, so no pulse is lost even when every unit pulses in every cycle.
 
-A counter is read when the round robin next visits it, up to 88 cycles after the request. Reading the low word returns bits 31:0 and takes bits 63:32 into a holding register, which a read of the high word then returns, so the two halves always belong together. Event counters have 64 bits. Byte counters have 54 bits, and bits 63:54 read as zero. A core reset clears every counter, and every counter starts again from zero within 88 cycles.
+A counter is read when the round robin next visits it, up to 93 cycles after the request. Reading the low word returns bits 31:0 and takes bits 63:32 into a holding register, which a read of the high word then returns, so the two halves always belong together. Event counters have 64 bits. Byte counters have 54 bits, and bits 63:54 read as zero. A core reset clears every counter, and every counter starts again from zero within 93 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,9 @@ A counter is read when the round robin next visits it, up to 88 cycles after the
    * - 78 + p
      - bytes of good frames received on port p, the ``len`` of each frame
    * - 83 + p
-     - bytes of frames sent on port p
+     - bytes of frames sent on port p, each frame's length as sent without FCS and padding
+   * - 88 + p
+     - egress port p: drop for length, a frame that a push would make longer than 1522 bytes with FCS
 
 Supervisor registers
 --------------------

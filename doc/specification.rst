@@ -499,7 +499,102 @@ Bits   Field            Content
 63:28  zero
 =====  ===============  ==============================================================
 
-Header rewrite upgrade
-----------------------
+Header rewrite
+--------------
 
-Header rewrite will follow as a field upgrade. It replaces the source and destination MAC addresses and pushes, pops or modifies a VLAN tag, as given by one of 256 profiles that the agent loads into a table on the card. The action's rewrite_enable and rewrite_profile select the profile, and they already travel through both tables and the fabric header, so the upgrade changes only the egress units and host control. A frame keeps its received length in the counters. The upgrade must grow no unit by more than a tenth, keep the pins, clocks and floorplan, close timing again and meet all three bars. A pushed tag adds four bytes, which count against the egress port's line rate. A frame that a push would make longer than 1522 bytes with FCS is dropped and counted.
+A forwarded frame whose action has rewrite_enable set leaves every output port edited by the profile that rewrite_profile names. A profile can replace the destination address, the source address, or both, and can push a VLAN tag, pop the outer tag or modify the outer tag's priority and identifier. The agent loads the 256 profiles with control frames (see *Control frames*, profiles). The lookup path, both tables and the fabric carry the action's rewrite bits as before, and only the egress units, the TX MACs and host control take part in the rewrite.
+
+Each egress unit reads a frame's profile from the shared profile table when it reads the frame's header word from its output queue, ahead of the frame's start. When the frame starts, egress sends the profile to the MAC as two edit beats ahead of the frame's data, and the MAC applies it to the byte stream as it transmits. The frame in the output queue and the FCS check on receive are unchanged, and the MAC computes the FCS over the bytes as sent.
+
+Egress never rewrites a punt copy, an injected frame or a control frame, even when its fabric header carries rewrite_enable. A punt copy of a frame whose action has both punt and rewrite set reaches the agent as it was received, and the forwarded copies are rewritten.
+
+Profile
+~~~~~~~
+
+A profile is 18 bytes, the same on the agent link and in the table. Multi-byte fields are big-endian.
+
+======  =====  ==============================================================
+Byte    Bits   Field
+======  =====  ==============================================================
+0       0      destination enable
+0       1      source enable
+0       3:2    VLAN operation: 0 none, 1 push, 2 pop, 3 modify
+0       4      PCP enable, for modify
+0       5      VID enable, for modify
+0       7:6    zero
+1-6            new destination address
+7-12           new source address
+13-14          TPID of a pushed tag
+15-16          tag control: PCP in bits 15:13, DEI in bit 12, VID in bits 11:0
+17             zero
+======  =====  ==============================================================
+
+A profile of all zeros leaves the frame unchanged, and every profile is all zeros after a core reset.
+
+=========  ================================  ============================================================
+Operation  Tagged frame (type 8100 at 12)    Untagged frame
+=========  ================================  ============================================================
+none       unchanged                         unchanged
+push       new tag at byte 12, ahead of the  new tag at byte 12
+           old one
+pop        bytes 12 to 15 removed            unchanged
+modify     PCP and DEI replaced when PCP     unchanged
+           enable is set, VID when VID
+           enable is set
+=========  ================================  ============================================================
+
+A pushed tag is the profile's TPID followed by its tag control, whatever the enables say. A frame is tagged when bytes 12 and 13 are 81 00, as in the flow key, and pop and modify act only on such a tag. The address replacements apply whatever the VLAN operation. A frame shortened by a pop below 60 bytes is padded with zeros to 60 bytes ahead of its FCS.
+
+Profile table
+~~~~~~~~~~~~~
+
+The table holds the 256 profiles in two block RAMs, as two 72-bit words a profile: bytes 0 to 8 in word 0 and bytes 9 to 17 in word 1, byte 0 in the most significant bits. One port writes for host control. The other reads one word a cycle for six requesters, the five egress units and host control, so a profile is read in two cycles and the port gives 45 M profiles a second against the 7.44 M frames a second of five ports at line rate. Requests of egress units whose ports are idle are granted first, then the other egress units in round robin, and host control last.
+
+A profile write takes both words in consecutive cycles, and the read port takes no read while a write is in progress, so a frame always sees a whole profile, old or new. After a core reset the table writes zeros to every profile, 512 cycles, and reports ``clear_busy`` until it has finished. Host control sends the reset notice only once this clear pass has ended with the others.
+
+Edit words
+~~~~~~~~~~
+
+A rewritten frame is preceded toward the MAC by two edit beats, each carried in two words of the TX FIFO, so four edit words precede the frame's data. A TX FIFO word is 36 bits.
+
+==========  =====================  =====================================================
+Bits        Data word              Edit word
+==========  =====================  =====================================================
+31:0        four frame bytes,      four profile bytes, the first in bits 7:0
+            the first in bits 7:0
+33:32       valid bytes less one   two enable bits, see below
+34          0                      1
+35          last word of a frame   first edit word of a frame
+==========  =====================  =====================================================
+
+==========  ======================================  ======================================
+Edit word   Bytes in bits 31:0                      Bits 33:32
+==========  ======================================  ======================================
+0           destination address bytes 0 to 3        bit 32 destination enable, bit 33 source enable
+1           destination bytes 4, 5, source 0, 1     VLAN operation
+2           source address bytes 2 to 5             bit 32 PCP enable, bit 33 VID enable
+3           TPID, tag control (bytes 13 to 16)      zero
+==========  ======================================  ======================================
+
+Egress sends the edit beats only once the frame may start and its first data word is waiting behind them, and the beats and the data follow each other without a gap, so the four edit words cross the TX FIFO in four ``clk_core`` cycles. The TX MAC starts the preamble on the first edit word and takes the other three during the preamble, which at 1000 Mb/s lasts eight ``clk_tx`` cycles, while the first data word reaches it about 5.6 ``clk_tx`` cycles after the first edit word. The plan of five edit words would have left about one cycle of this margin, and the enable bits in the FIFO word's spare bits made the fifth word unnecessary.
+
+The TX MAC holds the edit words of one frame. A first edit word always starts a new set and drops any words held before it. A frame whose edit set is not complete when its first data word arrives is ended with a transmit error, as an underrun is, and its remaining words are dropped. A reset of the MAC's side of the TX FIFO, by a core reset or by a TX port reset, drops a partial set, and a first edit word also ends the dropping of a cut frame's remaining words, so a core reset in the middle of a frame's edit words leaves the next rewritten frame on that port whole. The MAC sends one byte a clock at 1000 Mb/s throughout a rewritten frame: a push holds its data for the four tag bytes, and a pop skips the four tag bytes without a gap on the line.
+
+Profile changes and frames in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame reads its profile when egress reads its header word from the output queue. A frame whose header is read after a profile write has been answered leaves with the new profile, and one read before the write leaves with the old one. Copies of one frame to several ports read the profile separately, once for each port, so a write while copies are queued can reach them differently. A frame waits at the head of its output queue, which at 10 Mb/s can be 9.8 ms after its lookup, so removing every action that names a profile index does not free the index.
+
+The agent changes a profile in use by loading an unused index, moving the actions from the old index to the new one, and then sending a profile fence. Host control waits 2048 cycles, 22.8 us, which is longer than a frame takes from its lookup result to its output queue, and then marks, in every egress unit, the frames whose header word has been written into the queue. It answers the fence once every egress unit has read the header word of each marked frame, which takes at most the time to drain the largest output queue at its port's speed. Only then is the old index free. Host control executes no other request, and sends no record or link event, while a fence waits.
+
+Lengths and counters
+~~~~~~~~~~~~~~~~~~~~
+
+A push makes a frame four bytes longer, so egress drops a frame that a push would make longer than 1522 bytes with FCS, that is a frame longer than 1514 bytes without FCS, and counts it as a drop for length at its egress port. The check counts the push whether or not the frame is tagged, and it is made only for frames that are rewritten. A pop of a tagged frame makes it four bytes shorter, and a frame of 64 bytes with FCS leaves padded to 64 bytes again.
+
+Flow counters, front entry counts, expiry records and the received byte counters count the length received. The sent byte counter of a port counts each frame as sent, without FCS and without padding: the received length, four more for a push, four fewer for a pop of a tagged frame, and 30 more for a punt.
+
+Rates
+~~~~~
+
+A pushed tag adds four bytes on the wire, so a 64-byte frame leaves as 68 bytes and the line rate of its port falls from 1.488 M to 1.420 M frames a second. The bars with pushes offer each egress port its line rate counting the tag. A pop shortens the first cell's cover of the refill, and the latency sum gains the profile read and the edit words (see *Derivations*).
