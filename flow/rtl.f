@@ -4,6 +4,7 @@ rtl/cdc/cdc_fifo.sv
 rtl/cdc/cdc_reset.sv
 rtl/cdc/cdc_sync.sv
 rtl/egress/egress_format.sv
+rtl/egress/profile_table.sv
 rtl/front_table/front_table_bitmap.sv
 rtl/front_table/front_table_ram.sv
 rtl/front_table/front_table_slot.sv

@@ -20,6 +20,7 @@ module egress
   output logic [63:0]      tx_data,
   output logic             tx_last,
   output logic [3:0]       tx_nbytes,
+  output logic             tx_edit,
   input  logic             tx_port_up,
   input  logic             link_up,
 
@@ -28,7 +29,17 @@ module egress
   input  logic [7:0]       cfg_ctrl_share,
   input  logic [7:0]       cfg_start_words,
 
-  output logic [3:0]       stat,
+  output logic             pf_rq_valid,
+  output logic [7:0]       pf_rq_index,
+  output logic             pf_rq_idle,
+  input  logic             pf_rd_valid,
+  input  logic             pf_rd_word,
+  input  logic [71:0]      pf_rd_data,
+
+  input  logic             fence,
+  output logic             fence_busy,
+
+  output logic [4:0]       stat,
   output logic [LEN_W-1:0] stat_len
 );
 
@@ -53,9 +64,11 @@ module egress
   endfunction
 
   // three banks of 512 words, one block RAM pair each
-  logic [63:0] bank0 [512];
-  logic [63:0] bank1 [512];
-  logic [63:0] bank2 [512];
+  // A valid read never meets a write of its own word, since the queue
+  // refuses writes while it is full, so no bypass is built for that case.
+  (* no_rw_check *) logic [63:0] bank0 [512];
+  (* no_rw_check *) logic [63:0] bank1 [512];
+  (* no_rw_check *) logic [63:0] bank2 [512];
   logic [10:0] wr_addr [2];
   logic [10:0] rd_addr [2];
   logic [10:0] fill [2];
@@ -118,9 +131,14 @@ module egress
   logic        issue_header;
   logic        issue_last;
   logic        issue_queue;
+  logic        issue_edit;
   logic        issue_q;
   logic        issue_header_q;
   logic        issue_last_q;
+  logic        out_valid_q;
+  logic        out_header_q;
+  logic        out_last_q;
+  logic        out_edit_q;
   logic [63:0] read_data;
   logic        read_valid;
   logic        read_header;
@@ -131,6 +149,7 @@ module egress
   logic [1:0]  fifo_wr;
   logic [1:0]  fifo_rd;
   logic        fifo_space;
+  logic        fifo_low;
   logic        fifo_pop;
 
   logic        has_main;
@@ -147,7 +166,8 @@ module egress
   assign has_main   = fill[0] != 11'd0;
   assign has_ctrl   = DUAL && fill[1] != 11'd0;
   assign pick_ctrl  = has_ctrl && (credit >= 0 || !has_main);
-  assign fifo_space = 4'(fifo_count) + 4'(issue_q) + 4'(read_valid) < 4'(FIFO);
+  assign fifo_space = 4'(fifo_count) + 4'(issue_q) + 4'(out_valid_q) + 4'(read_valid) < 4'(FIFO);
+  assign fifo_low   = fifo_count == 3'd0 && !issue_q && !out_valid_q && !read_valid;
   assign avail      = fill[fetch_queue];
   assign go         = started || reached[fetch_queue] || avail >= 11'(left);
 
@@ -163,8 +183,47 @@ module egress
     threshold   <= start_words == 8'd0 ? 8'd1 : start_words;
   end
 
+  // rewrite of the fetched frame
+  logic        rewrite;
+  logic        edit_due;
+  logic        edit_second;
+  logic        profile_ready;
+  logic        edit_read;
+  logic        edit_first_read;
+  logic [63:0] edit_beat0;
+  logic [63:0] edit_beat1;
+  logic [5:0]  edit_enables;
+  logic        long_frame;
+
+  logic        request_set;
+
+  // A pop takes four bytes off the first cell's cover of the refill, so a
+  // popped frame that is not yet whole starts three cycles after its
+  // threshold is reached.
+  logic [1:0]  go_age;
+  logic        pop_hold;
+
+  assign pop_hold = edit_enables[3:2] == 2'd2 && go_age != 2'd3 && avail < 11'(left);
+
+  assign request_set = fetch == F_HDR && read_valid && read_header && rewrite;
+
+  // The profile is asked for as soon as the header word is read. The answer
+  // reaches the request and ready flops through their enable and synchronous
+  // reset pins alone, one LUT deep.
+  always_ff @(posedge clk) begin
+    if (rst || pf_rd_valid)
+      pf_rq_valid <= 1'b0;
+    else if (request_set)
+      pf_rq_valid <= 1'b1;
+    if (rst || (issue_edit && !edit_second))
+      profile_ready <= 1'b0;
+    else if (pf_rd_valid && pf_rd_word)
+      profile_ready <= 1'b1;
+  end
+
   always_comb begin
     issue        = 1'b0;
+    issue_edit   = 1'b0;
     issue_header = 1'b0;
     issue_last   = 1'b0;
     issue_queue  = fetch_queue;
@@ -175,8 +234,16 @@ module egress
           issue_header = 1'b1;
           issue_queue  = pick_ctrl;
         end
+      // The two edit beats enter the empty pipeline in consecutive cycles
+      // right ahead of the first data word, so none of the three waits for
+      // room and the beats land in entries 0 and 1 of the head queue.
       F_BODY:
-        if (go && avail != 11'd0 && fifo_space) begin
+        if (edit_due) begin
+          if (edit_second || (go && avail != 11'd0 && profile_ready && fifo_low && !pop_hold)) begin
+            issue_edit   = 1'b1;
+            issue_header = 1'b1;
+          end
+        end else if (go && avail != 11'd0 && fifo_space) begin
           issue      = 1'b1;
           issue_last = left == 8'd1;
         end
@@ -189,6 +256,10 @@ module egress
   logic [63:0] read0;
   logic [63:0] read1;
   logic [63:0] read2;
+  logic [1:0]  out_bank;
+  logic [63:0] out0;
+  logic [63:0] out1;
+  logic [63:0] out2;
 
   assign read_at = rd_addr[issue_queue];
 
@@ -199,9 +270,22 @@ module egress
     read_bank <= read_at[10:9];
   end
 
-  // block RAM output is registered once more before any logic
+  // Every block RAM output is registered in the fabric before the bank
+  // multiplexer, and once more after it. The static placer fails to
+  // separate the block RAMs when their outputs meet in one multiplexer.
+  always_ff @(posedge clk) begin
+    out0     <= read0;
+    out1     <= read1;
+    out2     <= read2;
+    out_bank <= read_bank;
+  end
+
+  // an edit beat enters the head queue as zero data
   always_ff @(posedge clk)
-    read_data <= read_bank == 2'd0 ? read0 : read_bank == 2'd1 ? read1 : read2;
+    if (out_edit_q)
+      read_data <= '0;
+    else
+      read_data <= out_bank == 2'd0 ? out0 : out_bank == 2'd1 ? out1 : out2;
 
   always_comb
     for (int q = 0; q < 2; q++)
@@ -226,11 +310,20 @@ module egress
       left        <= '0;
       started     <= 1'b0;
       issue_q        <= 1'b0;
+      out_valid_q    <= 1'b0;
+      out_header_q   <= 1'b0;
+      out_last_q     <= 1'b0;
+      out_edit_q     <= 1'b0;
       issue_header_q <= 1'b0;
       issue_last_q   <= 1'b0;
       read_valid     <= 1'b0;
       read_header    <= 1'b0;
       read_last      <= 1'b0;
+      edit_due       <= 1'b0;
+      edit_second    <= 1'b0;
+      go_age         <= '0;
+      edit_read      <= 1'b0;
+      edit_first_read <= 1'b0;
       fifo_count  <= '0;
       fifo_wr     <= '0;
       fifo_rd     <= '0;
@@ -250,12 +343,28 @@ module egress
         reached[q] <= fill[q] >= 11'(threshold);
       end
 
-      issue_q        <= issue;
+      issue_q        <= issue || issue_edit;
       issue_header_q <= issue_header;
       issue_last_q   <= issue_last;
-      read_valid     <= issue_q;
-      read_header    <= issue_header_q;
-      read_last      <= issue_last_q;
+      out_valid_q    <= issue_q;
+      out_header_q   <= issue_header_q;
+      out_last_q     <= issue_last_q;
+      out_edit_q     <= edit_read;
+      read_valid     <= out_valid_q;
+      read_header    <= out_header_q;
+      read_last      <= out_last_q;
+
+      if (fetch != F_BODY)
+        go_age <= '0;
+      else if (go && go_age != 2'd3)
+        go_age <= go_age + 2'd1;
+
+      edit_read       <= issue_edit;
+      edit_first_read <= issue_edit && !edit_second;
+      if (issue_edit) begin
+        edit_second <= !edit_second;
+        edit_due    <= !edit_second;
+      end
 
       case (fetch)
         F_IDLE:
@@ -265,8 +374,10 @@ module egress
           end
         F_HDR:
           if (read_valid && read_header) begin
-            left    <= header_words;
-            started <= 1'b0;
+            left        <= header_words;
+            started     <= 1'b0;
+            edit_due    <= rewrite;
+            edit_second <= 1'b0;
             if (header_words == 8'd0)
               fetch <= F_IDLE;
             else
@@ -288,6 +399,10 @@ module egress
         fifo_wr <= fifo_wr + 2'd1;
       if (fifo_pop)
         fifo_rd <= fifo_rd + 2'd1;
+      if (edit_first_read) begin
+        fifo_wr <= '0;
+        fifo_rd <= '0;
+      end
 
       snk_room   <= (11'(MAIN_SIZE) - fill[0]) >= 11'(ROOM) &&
                     (!DUAL || (11'(CTRL_SIZE) - fill[1]) >= 11'(ROOM));
@@ -301,15 +416,73 @@ module egress
     if (read_valid)
       fifo[fifo_wr] <= {read_header, read_last, read_data};
 
+  // Punts, injected frames and control frames keep their headers.
+  assign rewrite = read_data[H_RW_EN] && !read_data[H_PUNT] && !read_data[H_CTRL] &&
+                   read_data[H_SRC +: 3] != 3'(CTRL_NODE) && header_words != 8'd0;
+
+  // a push must not take the frame past 1518 bytes without FCS; the
+  // comparison with 1514 is written out, since a comparator takes a carry chain
+  always_ff @(posedge clk)
+    if (fetch == F_HDR && read_valid && read_header) begin
+      pf_rq_index <= read_data[H_RW_PROF +: 8];
+      long_frame  <= read_data[10] && (read_data[9] || (read_data[8] && read_data[7:5] == 3'b111 &&
+                     (read_data[4] || (read_data[3] && (read_data[2] || (read_data[1] && read_data[0]))))));
+    end
+
+  // profile words, with profile byte 1 first in beat 0 and byte 9 first in
+  // beat 1; byte 0 holds the enables
+  function automatic logic [63:0] byte_swap(input logic [63:0] word);
+    for (int b = 0; b < 8; b++)
+      byte_swap[8*b +: 8] = word[56 - 8*b +: 8];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (pf_rd_valid && !pf_rd_word)
+      edit_beat0 <= byte_swap(pf_rd_data[63:0]);
+    if (pf_rd_valid && pf_rd_word)
+      edit_beat1 <= byte_swap(pf_rd_data[71:8]);
+    if (pf_rd_valid && !pf_rd_word)
+      edit_enables <= pf_rd_data[69:64];
+  end
+
   // framing toward the MAC
   logic [65:0] head_entry;
   logic        out_valid;
   logic        out_ready;
   logic        tx_control;
-  logic [2:0]  format_stat;
+  logic [3:0]  format_stat;
+  logic        format_busy;
+  logic        format_in_body;
   logic        lost_q;
 
-  assign head_entry = fifo[fifo_rd];
+  // The edit beats reach the head as zero entries 0 and 1, and their bytes
+  // are ORed in from registers that are zero at every other entry: beat 0
+  // inside the selection of entries 0 and 1, beat 1 after the last stage.
+  // Beat 0 is loaded while it is in the pipeline, with the queue empty, and
+  // beat 1 when beat 0 is taken, so no multiplexer is added.
+  logic [63:0] edit_head0;
+  logic [63:0] edit_head1;
+  logic        edit_taken;
+
+  assign edit_taken = fifo_pop && head_entry[65] && format_in_body;
+
+  always_ff @(posedge clk) begin
+    if (rst || (edit_taken && fifo_rd == 2'd0))
+      edit_head0 <= '0;
+    else if (edit_first_read)
+      edit_head0 <= edit_beat0;
+    if (rst || (edit_taken && fifo_rd == 2'd1))
+      edit_head1 <= '0;
+    else if (edit_taken && fifo_rd == 2'd0)
+      edit_head1 <= edit_beat1;
+  end
+
+  logic [1:0] head_flags;
+
+  assign head_flags = fifo[fifo_rd][65:64];
+  assign head_entry = {head_flags,
+                       (fifo_rd[1] ? (fifo_rd[0] ? fifo[3][63:0] : fifo[2][63:0])
+                                   : ((fifo_rd[0] ? fifo[1][63:0] : fifo[0][63:0]) | edit_head0)) | edit_head1};
   assign out_valid  = fifo_count != 3'd0;
   assign fifo_pop   = out_valid && out_ready;
 
@@ -330,7 +503,12 @@ module egress
     .tx_data    (tx_data),
     .tx_last    (tx_last),
     .tx_nbytes  (tx_nbytes),
+    .tx_edit    (tx_edit),
     .tx_control (tx_control),
+    .edit_enables (edit_enables),
+    .edit_too_long (long_frame && edit_enables[3:2] == 2'd1),
+    .busy       (format_busy),
+    .in_body    (format_in_body),
     .stat       (format_stat),
     .stat_len   (stat_len)
   );
@@ -376,7 +554,60 @@ module egress
     end
   end
 
-  assign stat = {lost_q, format_stat};
+  assign stat = {format_stat[3], lost_q, format_stat[2:0]};
+
+  // A port is idle for the profile read port while no started frame of it
+  // is on its way to the MAC.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pf_rq_idle <= 1'b1;
+    else
+      pf_rq_idle <= !(fetch == F_BODY && started) && !format_busy;
+
+  // profile fence
+  // Only the main queue is watched, because the control queue of port 4
+  // holds control frames alone, which are never rewritten. The fence takes
+  // the address of the last header written, if that header is still to be
+  // read, and stays busy until the fetch reads a header there.
+  logic [10:0] last_header;
+  logic [10:0] fence_header;
+  logic        header_written;
+  logic        header_unread;
+  logic        read_last_header;
+  logic        read_fence_header;
+  logic        header_read;
+  logic        fence_q;
+
+  // kept apart so that fence reaches fence_busy through one LUT
+  (* keep *) logic fence_hold;
+
+  assign header_read       = fetch == F_IDLE && issue && !issue_queue;
+  assign header_written    = in_write && sink_sof && !in_queue;
+  assign read_last_header  = header_read && rd_addr[0] == last_header;
+  assign read_fence_header = header_read && rd_addr[0] == fence_header;
+  assign fence_hold        = fence_q ? header_unread && !read_last_header : fence_busy && !read_fence_header;
+
+  always_ff @(posedge clk) begin
+    if (header_written)
+      last_header <= write_at;
+    if (fence_q)
+      fence_header <= last_header;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      header_unread <= 1'b0;
+      fence_q       <= 1'b0;
+      fence_busy    <= 1'b0;
+    end else begin
+      fence_q <= fence;
+      if (header_written)
+        header_unread <= 1'b1;
+      else if (read_last_header)
+        header_unread <= 1'b0;
+      fence_busy <= fence || fence_hold;
+    end
+  end
 
   // frame ends and byte counts come from the header length
   logic unused_ok;

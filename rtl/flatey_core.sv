@@ -58,7 +58,7 @@ module flatey_core
   logic [PORTS-1:0][3:0]   rx_nbytes;
   logic [PORTS-1:0][1:0]   rx_status;
   logic [PORTS-1:0]        rx_lost;
-  logic [PORTS-1:0]        tx_valid, tx_ready, tx_last, tx_port_up;
+  logic [PORTS-1:0]        tx_valid, tx_ready, tx_last, tx_edit, tx_port_up;
   logic [PORTS-1:0][63:0]  tx_data;
   logic [PORTS-1:0][3:0]   tx_nbytes;
 
@@ -206,8 +206,27 @@ module flatey_core
 
   logic [PORTS-1:0][7:0]       ing_stat;
   logic [PORTS-1:0][LEN_W-1:0] ing_stat_len;
-  logic [PORTS-1:0][3:0]       eg_stat;
+  logic [PORTS-1:0][4:0]       eg_stat;
   logic [PORTS-1:0][LEN_W-1:0] eg_stat_len;
+
+  // profile table: egress units are requesters 0 to 4, host control 5
+  logic                    pw_valid, pw_ready;
+  logic [7:0]              pw_index;
+  logic [143:0]            pw_data;
+  logic                    pr_valid;
+  logic [7:0]              pr_index;
+  logic [PORTS:0]          pf_rq_valid;
+  logic [PORTS:0][7:0]     pf_rq_index;
+  logic [PORTS-1:0]        pf_rq_idle;
+  logic [PORTS:0]          pf_rd_valid;
+  logic                    pf_rd_word;
+  logic [71:0]             pf_rd_data;
+  logic                    pf_clear_busy;
+  logic                    pf_fence;
+  logic [PORTS-1:0]        fence_busy;
+
+  assign pf_rq_valid[PORTS] = pr_valid;
+  assign pf_rq_index[PORTS] = pr_index;
 
   logic core_ready;
 
@@ -224,10 +243,11 @@ module flatey_core
   localparam int R_HOST    = 5;
   localparam int R_SRAM    = 6;
   localparam int R_PORT    = 7;
+  localparam int R_PROFILE = R_PORT + PORTS;
 
-  logic [R_PORT+PORTS-1:0] rst_unit;
+  logic [R_PROFILE:0] rst_unit;
 
-  for (genvar u = 0; u < R_PORT + PORTS; u++) begin : g_reset
+  for (genvar u = 0; u <= R_PROFILE; u++) begin : g_reset
     (* keep *) logic copy;
 
     (* keep *)
@@ -267,6 +287,7 @@ module flatey_core
       .tx_data      (tx_data[p]),
       .tx_last      (tx_last[p]),
       .tx_nbytes    (tx_nbytes[p]),
+      .tx_edit      (tx_edit[p]),
       .tx_port_up   (tx_port_up[p])
     );
 
@@ -325,16 +346,41 @@ module flatey_core
       .tx_data         (tx_data[p]),
       .tx_last         (tx_last[p]),
       .tx_nbytes       (tx_nbytes[p]),
+      .tx_edit         (tx_edit[p]),
       .tx_port_up      (tx_port_up[p]),
       .link_up         (link_up[p] && cfg_port_enable[p]),
       .cfg_card_mac,
       .cfg_agent_mac,
       .cfg_ctrl_share,
       .cfg_start_words,
+      .pf_rq_valid     (pf_rq_valid[p]),
+      .pf_rq_index     (pf_rq_index[p]),
+      .pf_rq_idle      (pf_rq_idle[p]),
+      .pf_rd_valid     (pf_rd_valid[p]),
+      .pf_rd_word,
+      .pf_rd_data,
+      .fence           (pf_fence),
+      .fence_busy      (fence_busy[p]),
       .stat            (eg_stat[p]),
       .stat_len        (eg_stat_len[p])
     );
   end
+
+  profile_table u_profile_table (
+    .clk        (clk_core),
+    .rst        (rst_unit[R_PROFILE]),
+    .wr_valid   (pw_valid),
+    .wr_ready   (pw_ready),
+    .wr_index   (pw_index),
+    .wr_data    (pw_data),
+    .rq_valid   (pf_rq_valid),
+    .rq_index   (pf_rq_index),
+    .rq_idle    (pf_rq_idle),
+    .rd_valid   (pf_rd_valid),
+    .rd_word    (pf_rd_word),
+    .rd_data    (pf_rd_data),
+    .clear_busy (pf_clear_busy)
+  );
 
   // lookup
   lookup_arbiter u_lookup_arbiter (
@@ -472,6 +518,10 @@ module flatey_core
     .rec_avail, .ft_rec_take, .ft_rec_return, .mf_rec_take,
     .ing_stat, .ing_stat_len,
     .eg_stat, .eg_stat_len,
+    .pw_valid, .pw_ready, .pw_index, .pw_data,
+    .pr_valid, .pr_index,
+    .pr_rd_valid      (pf_rd_valid[PORTS]),
+    .pf_rd_word, .pf_rd_data, .pf_clear_busy, .pf_fence, .fence_busy,
     .ft_stat, .mf_stat, .arb_stat,
     .link_up, .port_speed,
     .cfg_card_mac, .cfg_agent_mac, .cfg_punt_rate, .cfg_punt_burst, .cfg_sweep_interval,

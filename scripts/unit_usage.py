@@ -21,7 +21,7 @@ ROWS = [
     ("megaflow engine", r"u_core\.u_megaflow_engine\.", 1),
     ("install manager", r"u_core\.u_install_manager\.", 1),
     ("SRAM controller", r"u_core\.u_sram_ctrl\.", 1),
-    ("egress", r"u_core\.g_port\[\d\]\.u_egress\.", 5),
+    ("egress", r"u_core\.(g_port\[\d\]\.u_egress|u_profile_table)\.", 6),
     ("fabric", r"u_core\.u_fabric\.", 1),
     ("host control", r"u_core\.u_host_ctrl\.", 1),
     ("supervisor", r"u_supervisor\.", 1),

@@ -22,9 +22,15 @@ module egress_format
   output logic [63:0]      tx_data,
   output logic             tx_last,
   output logic [3:0]       tx_nbytes,
+  output logic             tx_edit,
   output logic             tx_control,
 
-  output logic [2:0]       stat,
+  input  logic [5:0]       edit_enables,
+  input  logic             edit_too_long,
+  output logic             busy,
+  output logic             in_body,
+
+  output logic [3:0]       stat,
   output logic [LEN_W-1:0] stat_len
 );
 
@@ -51,6 +57,23 @@ module egress_format
   logic             port_up;
   logic             link_ok;
 
+  // rewrite: edit beats arrive as header entries between a header and its
+  // first data word
+  logic             edit_second;
+  logic             data_taken;
+  logic             tag_checked;
+  logic             pop;
+  logic             length_drop;
+  logic             length_step;
+  logic [3:0]       edit_nbytes;
+
+  assign pop         = edit_enables[3:2] == 2'd2;
+  assign length_drop = in_header && !edit_second && edit_too_long;
+  assign length_step = state == S_BODY && out_free && in_valid &&
+                       (in_header ? !edit_second && edit_enables[3:2] == 2'd1
+                                  : data_taken && !tag_checked && edit_second && pop && in_data[47:32] == 16'h0081);
+  assign edit_nbytes = edit_second ? {2'b00, edit_enables[5:4]} : edit_enables[3:0];
+
   // words toward the MAC pass a skid register, so the framing sees a
   // registered ready
   logic             word_valid;
@@ -59,12 +82,14 @@ module egress_format
   logic [3:0]       word_nbytes;
   logic [LEN_W-1:0] word_len;
   logic             word_control;
+  logic             word_edit;
   logic             skid_valid;
   logic [63:0]      skid_data;
   logic             skid_last;
   logic [3:0]       skid_nbytes;
   logic [LEN_W-1:0] skid_len;
   logic             skid_control;
+  logic             skid_edit;
   logic [LEN_W-1:0] tx_len;
   logic             tx_free;
   logic             flush;
@@ -77,6 +102,9 @@ module egress_format
   assign active   = state == S_PREFIX || state == S_BODY || state == S_TAIL || word_valid || skid_valid || tx_valid;
   assign flush    = !port_up && active;
   assign tx_free  = tx_ready || !tx_valid;
+  assign in_body  = state == S_BODY || state == S_DROP;
+  assign busy     = word_valid || skid_valid || tx_valid || state == S_PREFIX || state == S_TAIL ||
+                    (state == S_BODY && data_taken);
 
   // punt encapsulation: ethernet header, control header, punt header
   // (byte 0 in the low bits)
@@ -164,7 +192,10 @@ module egress_format
           end
 
         S_BODY:
-          if (out_free && in_valid) begin
+          if (out_free && in_valid && length_drop) begin
+            stat[3] <= 1'b1;
+            state   <= S_DROP;
+          end else if (out_free && in_valid) begin
             word_valid <= 1'b1;
             if (in_last && punt && last_bytes > 4'd2)
               state <= S_TAIL;
@@ -210,7 +241,24 @@ module egress_format
       in_port    <= in_data[H_SRC +: 3];
       reason     <= in_data[H_REASON +: 3];
       carry      <= '0;
+      edit_second <= 1'b0;
+      data_taken  <= 1'b0;
+      tag_checked <= 1'b0;
     end
+
+    // A push adds four bytes, and a pop of a tagged frame removes four;
+    // the tag shows in bytes 12 and 13 of the second data word.
+    if (state == S_BODY && out_free && in_valid) begin
+      if (in_header)
+        edit_second <= 1'b1;
+      else begin
+        data_taken <= 1'b1;
+        if (data_taken)
+          tag_checked <= 1'b1;
+      end
+    end
+    if (length_step)
+      out_len[LEN_W-1:2] <= out_len[LEN_W-1:2] + (pop ? '1 : (LEN_W-2)'(1));
 
     case (state)
       S_PREFIX:
@@ -220,6 +268,7 @@ module egress_format
           word_nbytes  <= 4'd8;
           word_len     <= out_len;
           word_control <= control;
+          word_edit    <= 1'b0;
           carry        <= prefix[239:192];
         end
 
@@ -227,6 +276,7 @@ module egress_format
         if (out_free && in_valid) begin
           word_len     <= out_len;
           word_control <= control;
+          word_edit    <= in_header;
           if (punt) begin
             word_data   <= {in_data[15:0], carry};
             carry       <= in_data[63:16];
@@ -235,7 +285,7 @@ module egress_format
           end else begin
             word_data   <= in_data;
             word_last   <= in_last;
-            word_nbytes <= in_last ? last_bytes : 4'd8;
+            word_nbytes <= in_header ? edit_nbytes : in_last ? last_bytes : 4'd8;
           end
         end
 
@@ -244,6 +294,7 @@ module egress_format
           word_data   <= {16'd0, carry};
           word_last   <= 1'b1;
           word_nbytes <= last_bytes - 4'd2;
+          word_edit   <= 1'b0;
         end
 
       default: ;
@@ -276,6 +327,7 @@ module egress_format
       skid_nbytes  <= word_nbytes;
       skid_len     <= word_len;
       skid_control <= word_control;
+      skid_edit    <= word_edit;
     end
     if (tx_free) begin
       tx_data    <= skid_valid ? skid_data : word_data;
@@ -283,6 +335,7 @@ module egress_format
       tx_nbytes  <= skid_valid ? skid_nbytes : word_nbytes;
       tx_len     <= skid_valid ? skid_len : word_len;
       tx_control <= skid_valid ? skid_control : word_control;
+      tx_edit    <= skid_valid ? skid_edit : word_edit;
     end
   end
 
