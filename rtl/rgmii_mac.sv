@@ -36,6 +36,7 @@ module rgmii_mac #(
   input  logic [63:0] tx_data,
   input  logic        tx_last,
   input  logic [3:0]  tx_nbytes,
+  input  logic        tx_edit,
   output logic        tx_port_up
 );
 
@@ -187,6 +188,7 @@ module rgmii_mac #(
     .tx_data    (tx_data),
     .tx_last    (tx_last),
     .tx_nbytes  (tx_nbytes),
+    .tx_edit    (tx_edit),
     .fifo_valid (tx_wr_valid),
     .fifo_ready (tx_wr_ready),
     .fifo_data  (tx_wr_data)
@@ -217,7 +219,8 @@ module rgmii_mac #(
   // The fifo's read side sits by its block RAM, which the placer may put far
   // from the pads, so a skid buffer beside the framer takes the framer's
   // combinational ready and gives the fifo a ready from a flop. A core reset
-  // empties it with the fifo, so no word of a flushed frame is sent.
+  // empties it with the fifo, so no word of a flushed frame is sent, and the
+  // framer drops a partial set of edit words on the same reset.
   logic        tx_word_valid;
   logic        tx_word_ready;
   logic [35:0] tx_word_data;
@@ -250,6 +253,7 @@ module rgmii_mac #(
   rgmii_mac_tx u_tx (
     .clk        (clk_tx),
     .rst        (tx_rst),
+    .fifo_rst   (tx_skid_rst),
     .speed      (tx_speed),
     .fifo_valid (tx_word_valid),
     .fifo_ready (tx_word_ready),

@@ -1,13 +1,12 @@
 module rgmii_mac_tx (
   input  logic        clk,
   input  logic        rst,
+  input  logic        fifo_rst,
   input  logic [1:0]  speed,
 
   input  logic        fifo_valid,
   output logic        fifo_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0] fifo_data,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]  txd_rise,
   output logic [3:0]  txd_fall,
@@ -67,6 +66,10 @@ module rgmii_mac_tx (
     TX_GAP
   } tx_state_t;
 
+  localparam logic [1:0] OP_PUSH   = 2'd1;
+  localparam logic [1:0] OP_POP    = 2'd2;
+  localparam logic [1:0] OP_MODIFY = 2'd3;
+
   tx_state_t   state;
   logic [7:0]  line_byte;
   logic        line_en;
@@ -74,6 +77,10 @@ module rgmii_mac_tx (
   logic [3:0]  count;
   logic [10:0] data_bytes;
   logic        discard;
+  logic        cut;
+  logic        flushed;
+  logic        cut_next;
+  logic        underrun;
   logic [31:0] crc;
   logic [31:0] crc_next;
   logic [7:0]  crc_byte;
@@ -84,24 +91,183 @@ module rgmii_mac_tx (
   logic        word_last;
   logic        word_valid;
   logic        word_done;
+  logic        word_free;
   logic        load;
+  logic        load_open;
+  logic        load_word;
+  logic [31:0] merged;
+
+  // edit set: four profile words, shifted in as they arrive and shifted on
+  // after each data word load, so that profile[0] lines up with the next word
+  logic [31:0] profile [4];
+  logic        profile_shift;
+  logic [2:0]  edit_count;
+  logic        set_open;
+  logic        edit_open;
+  logic        edit_take;
+  logic        edit_fail;
+  logic        first_take;
+  logic        restart;
+  logic        set_drop;
+  logic        dst_enable;
+  logic        src_enable;
+  logic [1:0]  operation;
+  logic        pcp_enable;
+  logic        vid_enable;
+
+  // slot[k]: k data words of the frame loaded, slot[4] four or more
+  logic [4:0]  slot;
+  logic [4:0]  slot_next;
+  logic        head_data;
+  logic        head_edit;
+  logic        head_tagged;
+  logic        head_stable;
+  logic        word3_pop;
+  logic        tag_insert;
+  logic        tag_skip;
+  logic        tag_modify;
+  logic        select_low;
+  logic        select_pcp;
+  logic        select_vid;
 
   assign crc_byte = (state == TX_DATA) ? word[7:0] : 8'h00;
 
   rgmii_mac_crc u_crc (.crc(crc), .data(crc_byte), .next(crc_next));
 
+  assign head_data = fifo_valid && !fifo_data[34];
+  assign head_edit = fifo_valid && fifo_data[34];
+
+  assign tag_insert = slot[3] && operation == OP_PUSH;
+  assign tag_skip   = slot[3] && word3_pop;
+  assign tag_modify = slot[3] && operation == OP_MODIFY && head_tagged;
+
+  // The terms of the fifo handshake other than word_free come from flops
+  // and are kept apart, so that word_free meets them in the last LUT ahead
+  // of the skid buffer, as it does for a plain frame.
+  (* keep *) logic load_gate;
+  (* keep *) logic word_gate;
+  (* keep *) logic ready_other;
+
+  assign load_gate   = head_data && !discard && load_open;
+  assign word_gate   = load_gate || tag_insert;
+  assign ready_other = !fifo_valid || head_edit && !discard && edit_open || tag_skip
+                    || discard && !(fifo_data[35] && fifo_data[34]);
+
   assign word_done  = advance && state == TX_DATA && word_valid && word_left == 2'd0;
-  assign load       = !discard && fifo_valid && (!word_valid || word_done);
-  assign fifo_ready = load || discard;
+  assign word_free  = !word_valid || word_done;
+  assign edit_fail  = head_data && !discard && !cut && slot[0] && set_open;
+  assign edit_take  = head_edit && !discard && edit_open;
+  assign load       = word_free && load_gate;
+  assign load_word  = word_free && word_gate;
+  assign fifo_ready = load || ready_other;
+  assign underrun   = advance && state == TX_DATA && !word_valid;
+
+  // An underrun drops the set unless cut ended the frame, because edit_fail
+  // has dropped that set already and a restart keeps the new one. The set
+  // that a first edit word begins in the underrun's own cycle is kept too.
+  assign first_take = edit_take && fifo_data[35];
+  assign restart    = first_take && !word_valid && (state == TX_PREAMBLE || state == TX_DATA);
+  assign set_drop   = underrun && !cut && !first_take;
+  assign cut_next   = (cut || edit_fail) && !underrun;
+
+  always_comb begin
+    slot_next = slot;
+    if (underrun || load && fifo_data[35])
+      slot_next = 5'b00001;
+    else if (load_word || tag_skip)
+      slot_next = {slot[4] || slot[3], slot[2:0], 1'b0};
+  end
+
+  // replacement by nibble: addresses in words 0 to 2, the tag in word 3
+  assign select_low = (slot[0] || slot[1]) && dst_enable || slot[2] && src_enable || tag_insert;
+  assign select_pcp = slot[0] && dst_enable || (slot[1] || slot[2]) && src_enable || tag_insert || tag_modify && pcp_enable;
+  assign select_vid = slot[0] && dst_enable || (slot[1] || slot[2]) && src_enable || tag_insert || tag_modify && vid_enable;
+
+  assign merged[15:0]  = select_low ? profile[0][15:0] : fifo_data[15:0];
+  assign merged[19:16] = select_vid ? profile[0][19:16] : fifo_data[19:16];
+  assign merged[23:20] = select_pcp ? profile[0][23:20] : fifo_data[23:20];
+  assign merged[31:24] = select_vid ? profile[0][31:24] : fifo_data[31:24];
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      word      <= fifo_data[31:0];
-      word_left <= fifo_data[33:32];
-      word_last <= fifo_data[35];
+    if (load_word) begin
+      word      <= merged;
+      word_left <= tag_insert ? 2'd3 : fifo_data[33:32];
+      word_last <= !tag_insert && fifo_data[35];
     end else if (advance && state == TX_DATA && word_valid) begin
       word      <= {8'h00, word[31:8]};
       word_left <= word_left - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (edit_take || profile_shift) begin
+      profile[3] <= fifo_data[31:0];
+      profile[2] <= profile[3];
+      profile[1] <= profile[2];
+      profile[0] <= profile[1];
+    end
+    head_tagged <= fifo_data[15:0] == 16'h0081 && fifo_data[35:34] == 2'b00;
+    word3_pop   <= head_stable && head_tagged && operation == OP_POP;
+  end
+
+  // a flush of the fifo side drops a partial set
+  always_ff @(posedge clk or posedge fifo_rst) begin
+    if (fifo_rst) begin
+      edit_count <= '0;
+      set_open   <= 1'b0;
+      dst_enable <= 1'b0;
+      src_enable <= 1'b0;
+      operation  <= '0;
+      pcp_enable <= 1'b0;
+      vid_enable <= 1'b0;
+    end else begin
+      if (edit_take) begin
+        edit_count <= fifo_data[35] ? 3'd1 : edit_count + 1'b1;
+        set_open   <= fifo_data[35] || edit_count != 3'd3;
+        if (fifo_data[35])
+          {src_enable, dst_enable} <= fifo_data[33:32];
+        if (!fifo_data[35] && edit_count == 3'd1)
+          operation <= fifo_data[33:32];
+        if (!fifo_data[35] && edit_count == 3'd2)
+          {vid_enable, pcp_enable} <= fifo_data[33:32];
+      end
+
+      if (load || edit_fail || set_drop) begin
+        edit_count <= '0;
+        set_open   <= 1'b0;
+      end
+
+      if (load && fifo_data[35] || edit_fail || set_drop) begin
+        dst_enable <= 1'b0;
+        src_enable <= 1'b0;
+        operation  <= '0;
+        pcp_enable <= 1'b0;
+        vid_enable <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot          <= 5'b00001;
+      load_open     <= 1'b1;
+      edit_open     <= 1'b1;
+      head_stable   <= 1'b0;
+      profile_shift <= 1'b0;
+    end else begin
+      slot          <= slot_next;
+      edit_open     <= slot_next[0] && !cut_next;
+      head_stable   <= fifo_valid && !fifo_ready;
+      profile_shift <= load;
+
+      // Word 3 of a pop or modify frame is loaded only once it has stayed at
+      // the head for a cycle, so that its tag check comes from flops, and a
+      // pop drops it while word 2 is still on the line. The slot 3 term may
+      // lag a cycle, because no load follows a load within four cycles.
+      load_open <= !cut_next
+                && !(slot[0] && (edit_take ? fifo_data[35] || edit_count != 3'd3 : set_open && !set_drop))
+                && !(slot[3] && !tag_skip && (operation == OP_PUSH
+                     || operation[1] && !(head_stable && !(operation == OP_POP && head_tagged))));
     end
   end
 
@@ -114,16 +280,37 @@ module rgmii_mac_tx (
       count      <= '0;
       data_bytes <= '0;
       discard    <= 1'b0;
+      cut        <= 1'b0;
+      flushed    <= 1'b0;
       crc        <= '1;
       word_valid <= 1'b0;
     end else begin
-      if (load)
+      if (load_word)
         word_valid <= 1'b1;
       else if (word_done)
         word_valid <= 1'b0;
 
+      // a first edit word also ends the drop, and is taken in the next cycle
       if (discard && fifo_valid && fifo_data[35])
         discard <= 1'b0;
+
+      // A data word found behind a partial set ends its frame as an
+      // underrun. The frame still starts, and no word is loaded until then.
+      if (edit_fail) begin
+        discard <= 1'b1;
+        cut     <= 1'b1;
+      end
+
+      // A first edit word taken while a partial set's preamble waits for data
+      // ends that frame as an underrun too. Its own set is kept and starts the
+      // next frame after the gap.
+      if (restart)
+        cut <= 1'b1;
+
+      // A flush of the fifo side takes the rest of a cut frame with it, so
+      // nothing is left to drop, and an underrun that follows drops nothing.
+      if (fifo_rst)
+        flushed <= 1'b1;
 
       if (advance) begin
         case (state)
@@ -132,7 +319,8 @@ module rgmii_mac_tx (
             count      <= '0;
             data_bytes <= '0;
             crc        <= '1;
-            if (word_valid) begin
+            if (word_valid || edit_count != 3'd0 || cut) begin
+              flushed   <= 1'b0;
               state     <= TX_PREAMBLE;
               line_byte <= 8'h55;
               line_en   <= 1'b1;
@@ -157,7 +345,9 @@ module rgmii_mac_tx (
               // rest of it is dropped as it reaches the fifo.
               line_byte <= 8'h00;
               line_er   <= 1'b1;
-              discard   <= 1'b1;
+              if (!cut && !first_take && !flushed)
+                discard <= 1'b1;
+              cut       <= 1'b0;
               count     <= '0;
               state     <= TX_GAP;
             end else begin
@@ -203,6 +393,9 @@ module rgmii_mac_tx (
             state <= TX_IDLE;
         endcase
       end
+
+      if (fifo_rst)
+        discard <= 1'b0;
     end
   end
 
