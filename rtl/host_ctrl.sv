@@ -75,11 +75,25 @@ module host_ctrl
   // statistics pulses
   input  logic [39:0]           ing_stat,
   input  logic [54:0]           ing_stat_len,
-  input  logic [19:0]           eg_stat,
+  input  logic [24:0]           eg_stat,
   input  logic [54:0]           eg_stat_len,
   input  logic [3:0]            ft_stat,
   input  logic [3:0]            mf_stat,
   input  logic [1:0]            arb_stat,
+
+  // profile table and egress fence
+  output logic                  pw_valid,
+  input  logic                  pw_ready,
+  output logic [7:0]            pw_index,
+  output logic [143:0]          pw_data,
+  output logic                  pr_valid,
+  output logic [7:0]            pr_index,
+  input  logic                  pr_rd_valid,
+  input  logic                  pf_rd_word,
+  input  logic [71:0]           pf_rd_data,
+  input  logic                  pf_clear_busy,
+  output logic                  pf_fence,
+  input  logic [4:0]            fence_busy,
 
   // port state
   input  logic [4:0]            link_up,
@@ -122,6 +136,9 @@ module host_ctrl
   localparam logic [7:0] OP_ACK       = 8'h0E;
   localparam logic [7:0] OP_INJECT    = 8'h0F;
   localparam logic [7:0] OP_RESET     = 8'h10;
+  localparam logic [7:0] OP_PROF_WR   = 8'h11;
+  localparam logic [7:0] OP_PROF_RD   = 8'h12;
+  localparam logic [7:0] OP_FENCE     = 8'h13;
   localparam logic [7:0] OP_RECORDS   = 8'h41;
   localparam logic [7:0] OP_LINK      = 8'h42;
   localparam logic [7:0] OP_NOTICE    = 8'h43;
@@ -146,11 +163,12 @@ module host_ctrl
   localparam logic [15:0] SUP_FLASH_PTR  = 16'h8024;
   localparam logic [15:0] SUP_FLASH_DATA = 16'h8028;
 
-  localparam int STAT_EVENTS = 78;
-  localparam int STAT_BYTES  = 10;
-  localparam int STATS       = STAT_EVENTS + STAT_BYTES;
-  localparam int AG_LIMIT    = 8;
-  localparam int DUMP_MAX    = 30;
+  localparam int STAT_EVENTS     = 83;
+  localparam int STAT_BYTES      = 10;
+  localparam int STAT_BYTE_FIRST = 78;
+  localparam int STATS           = STAT_EVENTS + STAT_BYTES;
+  localparam int AG_LIMIT        = 8;
+  localparam int DUMP_MAX        = 30;
 
   // unused fabric sink fields
   logic unused_inputs;
@@ -327,20 +345,25 @@ module host_ctrl
   logic         stats_clearing;
   logic [9:0]   byte_pulse;
   logic [109:0] byte_len;
+  logic [19:0]  egress_events;
+  logic [4:0]   length_drops;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
+      egress_events[4*p +: 4] = eg_stat[5*p +: 4];
+      length_drops[p]         = eg_stat[5*p + 4];
       byte_pulse[p]             = ing_stat[8*p];
-      byte_pulse[PORTS + p]     = eg_stat[4*p];
+      byte_pulse[PORTS + p]     = eg_stat[5*p];
       byte_len[11*p +: 11]           = ing_stat_len[11*p +: 11];
       byte_len[11*(PORTS + p) +: 11] = eg_stat_len[11*p +: 11];
     end
   end
 
-  host_ctrl_stats #(.EVENTS(STAT_EVENTS), .BYTES(STAT_BYTES)) u_stats (
+  // drops for length come after the byte counters, at 88 + p
+  host_ctrl_stats #(.EVENTS(STAT_EVENTS), .BYTES(STAT_BYTES), .BYTE_FIRST(STAT_BYTE_FIRST)) u_stats (
     .clk         (clk_core),
     .rst         (rst_core),
-    .event_pulse ({host_events, arb_stat, mf_stat, ft_stat, eg_stat, ing_stat}),
+    .event_pulse ({length_drops, host_events, arb_stat, mf_stat, ft_stat, egress_events, ing_stat}),
     .byte_pulse  (byte_pulse),
     .byte_len    (byte_len),
     .read_valid  (stats_read),
@@ -392,7 +415,7 @@ module host_ctrl
       tables_clearing <= 1'b1;
     end else begin
       link_core       <= link_up;
-      tables_clearing <= ft_clear_busy || im_clear_busy;
+      tables_clearing <= ft_clear_busy || im_clear_busy || pf_clear_busy;
     end
   end
 
@@ -712,7 +735,11 @@ module host_ctrl
     S_AGENT_RESPONSE,
     S_START,
     S_RECORD_READ,
-    S_RECORD_NEXT
+    S_RECORD_NEXT,
+    S_PROFILE_WRITE,
+    S_PROFILE_READ,
+    S_PROFILE_DATA,
+    S_FENCE
   } state_t;
 
   state_t      state;
@@ -769,6 +796,7 @@ module host_ctrl
   logic [PKT_CNT_W-1:0]  dump_packets;
   logic [BYTE_CNT_W-1:0] dump_bytes;
   logic [31:0] stats_high;
+  logic [11:0] fence_timer;
 
   // link reporting
   logic [4:0]  reported_link;
@@ -830,6 +858,8 @@ module host_ctrl
       OP_ERASE:     need_plen = 16'd4;
       OP_PROGRAM:   need_plen = 16'd5;
       OP_FLASH_RD:  need_plen = 16'd6;
+      OP_PROF_WR:   need_plen = 16'd20;
+      OP_PROF_RD:   need_plen = 16'd1;
       default:      need_plen = 16'd0;
     endcase
     args_check = req_plen >= need_plen;
@@ -998,7 +1028,54 @@ module host_ctrl
     end
   end
 
+  // profile table requests, the same way
+  logic pw_arm;
+  logic pw_taken;
+  logic pr_arm;
+  logic profile_seen;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      pw_valid     <= 1'b0;
+      pw_taken     <= 1'b0;
+      pr_valid     <= 1'b0;
+      profile_seen <= 1'b0;
+    end else begin
+      pw_valid     <= pw_valid ? !pw_ready : pw_arm;
+      pw_taken     <= pw_valid && pw_ready;
+      pr_valid     <= pr_valid ? !pr_rd_valid : pr_arm;
+      profile_seen <= pr_rd_valid && pf_rd_word;
+    end
+  end
+
+  // Index and profile come straight from the loaded request bytes, which hold
+  // until the sequencer is idle again.
+  always_comb begin
+    pw_index = pb[0];
+    pr_index = pb[0];
+    for (int k = 0; k < 18; k++)
+      pw_data[143 - 8*k -: 8] = frame_byte(fb, 28 + k);
+    pw_data[143:142] = 2'd0;
+    pw_data[7:0]     = 8'd0;
+  end
+
+  // fence
+  logic [4:0] fence_busy_q;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      fence_busy_q <= '0;
+      pf_fence     <= 1'b0;
+    end else begin
+      fence_busy_q <= fence_busy;
+      pf_fence     <= state == S_FENCE && fence_timer == 12'd2047;
+    end
+  end
+
   // only the read in flight is answered
+  // A profile read answer is shifted into key bytes 8 to 25 of the dump image,
+  // so the dump emitter sends it without a multiplexer of its own. The shift
+  // keeps pf_rd_word off the enables, which would take a second LUT level.
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       dump_valid   <= 1'b0;
@@ -1014,6 +1091,8 @@ module host_ctrl
       dump_action  <= rdres_action;
       dump_packets <= rdres_packets;
       dump_bytes   <= rdres_bytes;
+    end else if (pr_rd_valid) begin
+      dump_key[183:40] <= {dump_key[111:40], pf_rd_data};
     end
   end
 
@@ -1065,6 +1144,9 @@ module host_ctrl
       record_row0    <= '0;
       record_row1    <= '0;
       stats_high     <= '0;
+      fence_timer    <= '0;
+      pw_arm         <= 1'b0;
+      pr_arm         <= 1'b0;
       reported_link  <= '0;
       reported_speed <= '0;
       report_force   <= '0;
@@ -1118,6 +1200,8 @@ module host_ctrl
       ack_valid     <= 1'b0;
       batch_taken   <= 1'b0;
       bridge_start  <= 1'b0;
+      pw_arm        <= 1'b0;
+      pr_arm        <= 1'b0;
       host_events   <= '0;
       host_events[0] <= rx_release;
       host_events[5] <= rec_rewound;
@@ -1314,7 +1398,7 @@ module host_ctrl
               rx_release       <= 1'b1;
               rx_release_words <= frame_words;
               state            <= S_IDLE;
-            end else if (opcode == OP_DUMP || opcode == OP_FLASH_RD) begin
+            end else if (opcode == OP_DUMP || opcode == OP_FLASH_RD || opcode == OP_PROF_RD) begin
               state <= S_EXEC;
             end else begin
               status_q      <= cache_rdata[38:35];
@@ -1404,6 +1488,18 @@ module host_ctrl
                 defer_expired <= 1'b0;
                 state       <= S_RESPOND;
               end
+              OP_PROF_WR: begin
+                pw_arm <= 1'b1;
+                state  <= S_PROFILE_WRITE;
+              end
+              OP_PROF_RD: begin
+                pr_arm <= 1'b1;
+                state  <= S_PROFILE_READ;
+              end
+              OP_FENCE: begin
+                fence_timer <= '0;
+                state       <= S_FENCE;
+              end
               OP_RESET: begin
                 // no response, the reset notice answers
                 bridge_write  <= 1'b1;
@@ -1423,7 +1519,7 @@ module host_ctrl
 
         // core register read, counters wait for their flush
         S_CORE_READ: begin
-          // counters at 1000 + 8k, k below 88
+          // counters at 1000 + 8k, k below 93
           if (core_addr[15:10] == 6'b000100 && core_addr[9:3] < 7'(STATS)) begin
             if (core_addr[2]) begin
               value_q       <= stats_high;
@@ -1674,7 +1770,7 @@ module host_ctrl
             emit_kind   <= EMIT_HEADER;
             emit_chunk  <= '0;
             emit_left   <= 6'd26 + 6'(value_bytes_q);
-            if (!(status_q == ST_OK && (op_q == OP_DUMP || op_q == OP_FLASH_RD)))
+            if (!(status_q == ST_OK && (op_q == OP_DUMP || op_q == OP_FLASH_RD || op_q == OP_PROF_RD)))
               emit_return <= S_COMMIT;
             state       <= S_START;
           end
@@ -1768,6 +1864,38 @@ module host_ctrl
             state <= S_COMMIT;
           else
             state <= S_RECORD_READ;
+        end
+
+        S_PROFILE_WRITE: begin
+          if (pw_taken)
+            state <= S_RESPOND;
+        end
+
+        S_PROFILE_READ: begin
+          if (profile_seen) begin
+            resp_plen_q <= 16'd18;
+            emit_return <= S_PROFILE_DATA;
+            state       <= S_RESPOND;
+          end
+        end
+
+        // profile payload from the dump image
+        S_PROFILE_DATA: begin
+          emit_kind   <= EMIT_DUMP;
+          emit_chunk  <= 3'd1;
+          emit_left   <= 6'd18;
+          emit_return <= S_COMMIT;
+          state       <= S_EMIT;
+        end
+
+        // Nothing else runs until the fence is answered. The egress units
+        // raise fence_busy a cycle after the pulse and it is registered here,
+        // so it is first looked at two cycles after the pulse.
+        S_FENCE: begin
+          if (fence_timer != 12'd2050)
+            fence_timer <= fence_timer + 1'b1;
+          else if (fence_busy_q == 5'd0)
+            state <= S_RESPOND;
         end
 
         default: state <= S_IDLE;

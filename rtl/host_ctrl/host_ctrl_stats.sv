@@ -1,6 +1,7 @@
 module host_ctrl_stats #(
-  parameter int EVENTS = 78,
-  parameter int BYTES  = 10
+  parameter int EVENTS     = 78,
+  parameter int BYTES      = 10,
+  parameter int BYTE_FIRST = EVENTS
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -17,6 +18,11 @@ module host_ctrl_stats #(
   localparam int COUNTERS = EVENTS + BYTES;
   localparam int EVENT_W  = 7;
   localparam int BYTE_W   = 18;
+
+  // counter number of an event, skipping the byte counters
+  function automatic int event_counter(input int index);
+    return index < BYTE_FIRST ? index : index + BYTES;
+  endfunction
 
   // free-running pre-accumulators
   // Each counter is flushed once every COUNTERS cycles, and the flush takes the
@@ -62,9 +68,9 @@ module host_ctrl_stats #(
     sample         = '0;
     sample_is_byte = 1'b0;
     for (int i = 0; i < EVENTS; i++)
-      if (flush_index == 7'(i)) sample = BYTE_W'(event_acc[i]);
+      if (flush_index == 7'(event_counter(i))) sample = BYTE_W'(event_acc[i]);
     for (int i = 0; i < BYTES; i++)
-      if (flush_index == 7'(EVENTS + i)) begin
+      if (flush_index == 7'(BYTE_FIRST + i)) begin
         sample         = byte_acc[i];
         sample_is_byte = 1'b1;
       end
