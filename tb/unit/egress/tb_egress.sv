@@ -2,7 +2,7 @@
 module tb_egress;
   import flatey_pkg::*;
   parameter int PORT = 4;
-  localparam int MAXF = 600;
+  localparam int MAXF = 1200;
   localparam logic [47:0] CARD  = 48'h02_46_4c_41_54_01;
   localparam logic [47:0] AGENT = 48'h02_00_00_00_00_aa;
 
@@ -14,22 +14,51 @@ module tb_egress;
   logic [3:0] snk_nbytes = 0;
   logic [2:0] snk_src = 0;
   logic snk_room, snk_hungry;
-  logic tx_valid, tx_ready = 0, tx_last;
+  logic tx_valid, tx_ready = 0, tx_last, tx_edit;
   logic [63:0] tx_data;
   logic [3:0] tx_nbytes;
   logic tx_port_up = 1, link_up = 1;
   logic [7:0] cfg_ctrl_share = 8'd64, cfg_start_words = 8'd4;
-  logic [3:0] stat;
+  logic [4:0] stat;
   logic [LEN_W-1:0] stat_len;
+  logic pf_rq_valid, pf_rq_idle;
+  logic [7:0] pf_rq_index;
+  logic pf_rd_valid = 0, pf_rd_word = 0;
+  logic [71:0] pf_rd_data = 0;
+  logic fence = 0, fence_busy;
 
   egress #(.PORT(PORT)) dut (.*, .cfg_card_mac(CARD), .cfg_agent_mac(AGENT));
 
   int errors = 0, cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
+  // every kind of failure is shown at least once
+  int shown [string];
   task automatic fail(input string msg);
+    string kind;
     errors++;
-    if (errors < 40) $display("FAIL %0d: %s", cycle, msg);
+    kind = "";
+    foreach (msg[i])
+      if (msg[i] < "0" || msg[i] > "9") kind = {kind, msg.substr(i, i)};
+    if (errors < 40 || (!shown.exists(kind) && shown.num() < 200)) $display("FAIL %0d: %s", cycle, msg);
+    shown[kind] = 1;
   endtask
+
+  // profiles: 0 to 15 stay fixed, 16 to 31 change while frames use them
+  logic [143:0] profile [256];
+  localparam int P_ZERO = 0, P_PUSH = 1, P_POP = 2, P_MODIFY = 3, P_NONE = 4;
+
+  function automatic logic [143:0] make_profile(input logic [1:0] op);
+    logic [143:0] data;
+    for (int i = 0; i < 18; i++) data[8*i +: 8] = 8'($urandom);
+    data[143:142] = 2'b00;
+    data[139:138] = op;
+    data[7:0] = 8'h00;
+    return data;
+  endfunction
+
+  function automatic logic [1:0] op_of(input logic [143:0] data);
+    return data[139:138];
+  endfunction
 
   // frames
   logic [7:0] fb [MAXF][1518];
@@ -38,25 +67,56 @@ module tb_egress;
   logic fpunt [MAXF];
   logic [2:0] freason [MAXF];
   logic fctrl [MAXF];
+  logic frw [MAXF];
+  logic [7:0] fprof [MAXF];
+  bit  ftag [MAXF];
   bit  fexpect [MAXF];      // expected on the wire
   bit  fseen [MAXF];
-  int  first_tx [MAXF], last_in [MAXF], first_in [MAXF];
-  int nframes = 0;
+  int  first_tx [MAXF], last_in [MAXF], first_in [MAXF], header_in [MAXF], threshold_in [MAXF];
+  int  first_offer [MAXF], words_sent [MAXF], fsent [MAXF];
+  int nframes = 0, length_drops = 0, rewritten_sent = 0;
+  int rewrite_share = 50;
 
-  function automatic int add(input int len, input logic punt, input logic ctrl);
+  function automatic bit rewritten(input int id);
+    return frw[id] && !fpunt[id] && fsrc[id] != 3'd5 && !fctrl[id];
+  endfunction
+
+  function automatic int add_frame(input int len, input logic punt, input logic ctrl, input int src,
+                                   input logic rw, input int prof, input bit tag);
     int id;
     id = nframes++;
     flen[id] = len;
-    fsrc[id] = 3'($urandom_range(0, 5));
+    fsrc[id] = 3'(src);
     fpunt[id] = punt;
     freason[id] = 3'($urandom_range(1, 5));
     fctrl[id] = ctrl;
+    frw[id] = rw;
+    fprof[id] = 8'(prof);
+    ftag[id] = tag;
     for (int i = 0; i < len; i++) fb[id][i] = 8'($urandom);
     fb[id][0] = 8'(id >> 8); fb[id][1] = 8'(id);
+    if (tag) begin
+      fb[id][12] = 8'h81;
+      fb[id][13] = 8'h00;
+    end else if (fb[id][12] == 8'h81)
+      fb[id][12] = 8'h08;
     fexpect[id] = 1;
     fseen[id] = 0;
     first_tx[id] = -1;
+    first_offer[id] = -1;
+    threshold_in[id] = -1;
+    words_sent[id] = 0;
+    if (rewritten(id) && len > 1514 && op_of(profile[prof]) == 2'd1) begin
+      fexpect[id] = 0;
+      length_drops++;
+    end
     return id;
+  endfunction
+
+  // random source, rewrite with a fixed profile about half the time
+  function automatic int add(input int len, input logic punt, input logic ctrl);
+    return add_frame(len, punt, ctrl, $urandom_range(0, 5), $urandom_range(1, 100) <= rewrite_share,
+                     $urandom_range(0, 15), $urandom_range(0, 9) < 4);
   endfunction
 
   // expected wire bytes
@@ -80,7 +140,7 @@ module tb_egress;
   // sink side: cells of up to eight words while room is up
   int in_queue [$];
   int in_id = -1, in_pos = 0, in_cell = 0;
-  int gap_max = 2, in_gap = 0;
+  int gap_min = 0, gap_max = 2, in_gap = 0;
   always @(posedge clk) begin
     #1;
     snk_valid = 0;
@@ -101,11 +161,13 @@ module tb_egress;
         snk_valid = 1;
         snk_src = fsrc[in_id];
         snk_sof = in_pos == 0;
-        if (in_pos == 0)
-          snk_data = {36'd0, fctrl[in_id], 8'd0, 1'b0, freason[in_id], fpunt[in_id], fsrc[in_id], 11'(flen[in_id])};
-        else
+        if (in_pos == 0) begin
+          snk_data = {36'd0, fctrl[in_id], fprof[in_id], frw[in_id], freason[in_id], fpunt[in_id], fsrc[in_id], 11'(flen[in_id])};
+          header_in[in_id] = cycle;
+        end else
           for (int i = 0; i < 8; i++)
             snk_data[8*i +: 8] = 8*(in_pos-1) + i < flen[in_id] ? fb[in_id][8*(in_pos-1) + i] : 8'h00;
+        if (in_pos == (cfg_start_words < words - 1 ? cfg_start_words : words - 1)) threshold_in[in_id] = cycle;
         snk_last = in_pos == words - 1;
         snk_nbytes = snk_last ? 4'(((flen[in_id] - 1) % 8) + 1) : 4'd8;
         in_pos++;
@@ -114,27 +176,126 @@ module tb_egress;
           last_in[in_id] = cycle;
           in_id = -1;
           in_cell = 0;
-          in_gap = $urandom_range(0, gap_max);
+          in_gap = $urandom_range(gap_min, gap_max);
         end else if (in_cell == 0)
-          in_gap = $urandom_range(0, gap_max);
+          in_gap = $urandom_range(gap_min, gap_max);
       end
     end
   end
+
+  // profile table stub: registers the request, answers after a random wait with two
+  // words of the profile as it stands then, and drives noise on the shared words
+  typedef struct {
+    logic [7:0]   index;
+    logic [143:0] data;
+  } answer_t;
+  answer_t answers [$];
+  int pf_state = 0, pf_wait = 0, pf_latency_min = 1, pf_latency_max = 6, pf_requests = 0;
+  logic [7:0] pf_index;
+  logic [143:0] pf_data;
+  bit mutate = 0;
+  always @(posedge clk) begin
+    case (pf_state)
+      1: begin
+        if (!pf_rq_valid || pf_rq_index !== pf_index) fail("profile request dropped or changed before its answer");
+      end
+      2: if (!pf_rq_valid || pf_rq_index !== pf_index) fail("profile request dropped or changed before its answer");
+      3: if (pf_rq_valid) fail("profile request still high in the cycle after its first word");
+      default: ;
+    endcase
+    if (rst) pf_state = 0;
+    #1;
+    pf_rd_valid = 0;
+    pf_rd_word = 1'($urandom);
+    pf_rd_data = {8'($urandom), 32'($urandom), 32'($urandom)};
+    case (pf_state)
+      0: if (pf_rq_valid && !rst) begin
+        pf_state = 1;
+        pf_index = pf_rq_index;
+        pf_wait = $urandom_range(pf_latency_min, pf_latency_max);
+        pf_requests++;
+      end
+      1: if (pf_wait > 0) pf_wait--;
+        else begin
+          pf_data = profile[pf_index];
+          answers.push_back('{index: pf_index, data: pf_data});
+          pf_rd_valid = 1;
+          pf_rd_word = 0;
+          pf_rd_data = pf_data[143:72];
+          pf_state = 2;
+        end
+      2: begin
+        pf_rd_valid = 1;
+        pf_rd_word = 1;
+        pf_rd_data = pf_data[71:0];
+        pf_state = 3;
+      end
+      3: pf_state = 0;
+      default: ;
+    endcase
+    if (mutate && $urandom_range(0, 3) == 0) profile[$urandom_range(16, 31)] = make_profile(2'($urandom));
+  end
+
+  // the answer that a rewritten frame's edit beats must carry; strict takes the oldest
+  bit strict = 0;
+  function automatic bit take_answer(input int id, output logic [143:0] data);
+    for (int k = 0; k < answers.size(); k++)
+      if (answers[k].index == fprof[id]) begin
+        if (strict && k != 0) return 0;
+        data = answers[k].data;
+        for (int j = 0; j <= k; j++) void'(answers.pop_front());
+        return 1;
+      end
+    return 0;
+  endfunction
 
   // mac model: random ready, holds frames, drops the partial one on a port reset
   int tx_id = -1, tx_pos = 0;
   int ready_pct = 70;
   int sent_order [$];
+  int stat_len_expected [$];
   bit fire;
   logic [63:0] held_data;
+  logic [3:0] held_nbytes;
+  logic held_last, held_edit;
   logic held_valid = 0;
+  logic [63:0] edit_data [2];
+  logic [3:0] edit_nbytes [2];
+  int edits = 0, offer = -1, after_edit = 0;
+  int lag_plain = 1 << 30, lag_rewritten = 1 << 30, worst_plain = 0, worst_rewritten = 0, busy_run = 0;
+  bit measure = 0;
   always @(posedge clk) begin
     fire = tx_valid && tx_ready;
     if (held_valid && !tx_valid && tx_port_up) fail("tx_valid dropped without a transfer");
-    if (held_valid && tx_valid && tx_data !== held_data && tx_port_up) fail("tx_data changed while waiting");
+    if (held_valid && tx_valid && tx_port_up &&
+        (tx_data !== held_data || tx_nbytes !== held_nbytes || tx_last !== held_last || tx_edit !== held_edit))
+      fail("tx word changed while waiting");
     held_valid = tx_valid && !tx_ready;
     held_data = tx_data;
-    if (fire) begin
+    held_nbytes = tx_nbytes;
+    held_last = tx_last;
+    held_edit = tx_edit;
+
+    // edit beats and the first data word follow each other without a gap
+    if (after_edit && !tx_valid && tx_port_up) fail("gap after an edit beat");
+    if (fire) after_edit = tx_edit;
+    if (tx_valid && tx_pos == 0 && offer < 0) offer = cycle;
+
+    // an idle unit says so, one inside a frame does not
+    if (tx_pos > 0 || edits > 0) busy_run++;
+    else busy_run = 0;
+    if (busy_run > 2 && pf_rq_idle) fail("pf_rq_idle high inside a frame");
+
+    if (fire && tx_edit) begin
+      if (tx_pos != 0) fail($sformatf("edit beat inside frame %0d at word %0d", tx_id, tx_pos));
+      else if (edits >= 2) fail("a third edit beat");
+      else begin
+        edit_data[edits] = tx_data;
+        edit_nbytes[edits] = tx_nbytes;
+      end
+      if (tx_last) fail("tx_last on an edit beat");
+      edits++;
+    end else if (fire) begin
       int id;
       if (tx_pos == 0) begin
         id = -1;
@@ -146,7 +307,55 @@ module tb_egress;
           end
         if (id < 0) fail($sformatf("unknown frame start %h", tx_data));
         tx_id = id;
-        if (id >= 0) first_tx[id] = cycle;
+        if (id >= 0) begin
+          int sent;
+          first_tx[id] = cycle;
+          first_offer[id] = offer;
+          sent = wire_len(id);
+
+          // edit beats of a rewritten frame, none for any other
+          if (rewritten(id)) begin
+            logic [143:0] data;
+            if (edits != 2)
+              fail($sformatf("frame %0d rewritten with profile %0d but %0d edit beats", id, fprof[id], edits));
+            else if (!take_answer(id, data))
+              fail($sformatf("frame %0d: edit beats with no answer of profile %0d", id, fprof[id]));
+            else begin
+              for (int i = 0; i < 8; i++) begin
+                if (edit_data[0][8*i +: 8] !== data[143 - 8*(1 + i) -: 8])
+                  fail($sformatf("frame %0d edit beat 0 byte %0d: %h, profile byte %0d %h", id, i,
+                                 edit_data[0][8*i +: 8], 1 + i, data[143 - 8*(1 + i) -: 8]));
+                if (edit_data[1][8*i +: 8] !== data[143 - 8*(9 + i) -: 8])
+                  fail($sformatf("frame %0d edit beat 1 byte %0d: %h, profile byte %0d %h", id, i,
+                                 edit_data[1][8*i +: 8], 9 + i, data[143 - 8*(9 + i) -: 8]));
+              end
+              if (edit_nbytes[0] !== data[139:136])
+                fail($sformatf("frame %0d edit beat 0 enables %b, expected %b", id, edit_nbytes[0], data[139:136]));
+              if (edit_nbytes[1] !== {2'b00, data[141:140]})
+                fail($sformatf("frame %0d edit beat 1 enables %b, expected %b", id, edit_nbytes[1], {2'b00, data[141:140]}));
+              if (op_of(data) == 2'd1) sent += 4;
+              if (op_of(data) == 2'd2 && ftag[id]) sent -= 4;
+              if (op_of(data) == 2'd1 && flen[id] > 1514)
+                fail($sformatf("frame %0d of %0d bytes sent with a push", id, flen[id]));
+            end
+            rewritten_sent++;
+          end else if (edits != 0)
+            fail($sformatf("frame %0d (punt %0d source %0d control %0d rewrite %0d) sent with %0d edit beats",
+                           id, fpunt[id], fsrc[id], fctrl[id], frw[id], edits));
+          fsent[id] = sent;
+
+          // the first beat waits for the start threshold like a plain first word
+          if (threshold_in[id] >= 0) begin
+            if (rewritten(id) && offer - threshold_in[id] < lag_rewritten) lag_rewritten = offer - threshold_in[id];
+            if (!rewritten(id) && offer - threshold_in[id] < lag_plain) lag_plain = offer - threshold_in[id];
+            if (measure && rewritten(id) && offer - threshold_in[id] > worst_rewritten) worst_rewritten = offer - threshold_in[id];
+            if (measure && !rewritten(id) && offer - threshold_in[id] > worst_plain) worst_plain = offer - threshold_in[id];
+            if (offer <= threshold_in[id])
+              fail($sformatf("frame %0d offered at %0d before its start word came at %0d", id, offer, threshold_in[id]));
+          end
+        end
+        edits = 0;
+        offer = -1;
       end
       if (tx_id >= 0) begin
         int wl;
@@ -159,10 +368,12 @@ module tb_egress;
         if (tx_last != (8*(tx_pos+1) >= wl)) fail($sformatf("frame %0d last flag at word %0d", tx_id, tx_pos));
         if (tx_last && tx_nbytes != 4'(((wl - 1) % 8) + 1)) fail($sformatf("frame %0d nbytes %0d", tx_id, tx_nbytes));
         tx_pos++;
+        words_sent[tx_id] = tx_pos;
         if (tx_last) begin
           if (!fexpect[tx_id]) fail($sformatf("frame %0d sent but expected dropped", tx_id));
           fseen[tx_id] = 1;
           sent_order.push_back(tx_id);
+          stat_len_expected.push_back(fsent[tx_id]);
           tx_id = -1;
           tx_pos = 0;
         end
@@ -173,16 +384,28 @@ module tb_egress;
       tx_id = -1;
       tx_pos = 0;
       held_valid = 0;
+      edits = 0;
+      offer = -1;
+      after_edit = 0;
     end
     tx_ready = tx_port_up && $urandom_range(1, 100) <= ready_pct;
   end
 
-  int st [4];
+  // counters, and the sent length of every frame sent in order
+  int st [5];
   int hungry_seen = 0;
   always @(posedge clk) begin
     #1;
-    for (int i = 0; i < 4; i++) if (stat[i]) st[i]++;
+    for (int i = 0; i < 5; i++) if (stat[i]) st[i]++;
     if (snk_hungry) hungry_seen++;
+    if (stat[0]) begin
+      if (stat_len_expected.size() == 0) fail("frame pulse with no frame sent");
+      else begin
+        int want;
+        want = stat_len_expected.pop_front();
+        if (stat_len !== LEN_W'(want)) fail($sformatf("stat_len %0d, expected %0d", stat_len, want));
+      end
+    end
   end
 
   task automatic idle_wait();
@@ -190,19 +413,101 @@ module tb_egress;
     quiet = 0;
     while (quiet < 100) begin
       @(posedge clk);
-      if (in_queue.size() == 0 && in_id < 0 && !tx_valid) quiet++;
+      if (in_queue.size() == 0 && in_id < 0 && !tx_valid && !pf_rq_valid && pf_state == 0) quiet++;
       else quiet = 0;
+    end
+    // with the link down the unit discards frames without a word toward the MAC, so a quiet
+    // MAC side does not mean an empty unit
+    if (link_up && !pf_rq_idle) fail("pf_rq_idle low with nothing to send");
+    if (link_up && fence_busy) fail("fence_busy high with nothing queued");
+  endtask
+
+  // fence: ready held low while frames queue, so every frame behind the head is
+  // unread when the fence comes
+  int marked [$];
+  int fence_fall = -1;
+  bit fence_watch = 0;
+  always @(posedge clk) begin
+    #1;
+    if (fence_watch && !fence_busy && fence_fall < 0) fence_fall = cycle;
+  end
+
+  task automatic fence_test();
+    int last, prev, words, fence_at, after [$];
+    idle_wait();
+    ready_pct = 0;
+    marked.delete();
+    for (int n = 0; n < 5; n++) marked.push_back(add_frame(800, 1'b0, 1'b0, n % 5, n % 2, $urandom_range(0, 15), 0));
+    foreach (marked[k]) in_queue.push_back(marked[k]);
+    wait (in_queue.size() == 0 && in_id < 0);
+    repeat (20) @(posedge clk);
+
+    #1;
+    fence = 1;
+    fence_at = cycle;
+    @(posedge clk);
+    #2;
+    fence = 0;
+    fence_watch = 1;
+    fence_fall = -1;
+    if (!fence_busy) fail("fence_busy low in the cycle after the fence");
+    repeat (300) @(posedge clk);
+    if (fence_fall >= 0) fail($sformatf("fence_busy fell at %0d with the marked frames stalled", fence_fall));
+
+    // frames queued after the fence are not waited for
+    for (int n = 0; n < 2; n++) begin
+      after.push_back(add_frame(300, 1'b0, 1'b0, n, 1'b0, 0, 0));
+      in_queue.push_back(after[n]);
+    end
+    wait (in_queue.size() == 0 && in_id < 0);
+    repeat (20) @(posedge clk);
+    ready_pct = 20;
+    last = marked[4];
+    prev = marked[3];
+    words = (flen[prev] + 7) / 8;
+    wait (words_sent[prev] >= words - 20);
+    #2;
+    if (fence_fall >= 0) fail($sformatf("fence_busy fell at %0d before frame %0d was read", fence_fall, last));
+    wait (first_tx[last] >= 0);
+    repeat (3) @(posedge clk);
+    #2;
+    if (fence_fall < 0 || fence_fall > first_offer[last] + 3)
+      fail($sformatf("fence_busy still high %0d after the last marked frame was offered at %0d", fence_fall, first_offer[last]));
+    else
+      $display("fence: busy from %0d to %0d, last marked frame offered at %0d", fence_at + 1, fence_fall, first_offer[last]);
+    fence_watch = 0;
+    ready_pct = 70;
+    idle_wait();
+
+    // a fence with nothing queued: high in the cycle after it, then low
+    #1;
+    fence = 1;
+    @(posedge clk);
+    #2;
+    fence = 0;
+    @(posedge clk);
+    #2;
+    repeat (5) begin
+      if (fence_busy) fail("fence_busy high after a fence with nothing queued");
+      @(posedge clk);
+      #2;
     end
   endtask
 
   int a, b, n0, c_main, c_ctrl;
   initial begin
-    for (int i = 0; i < 4; i++) st[i] = 0;
+    for (int i = 0; i < 5; i++) st[i] = 0;
+    for (int i = 0; i < 256; i++) profile[i] = make_profile(2'($urandom));
+    profile[P_ZERO] = '0;
+    profile[P_PUSH] = make_profile(2'd1);
+    profile[P_POP] = make_profile(2'd2);
+    profile[P_MODIFY] = make_profile(2'd3);
+    profile[P_NONE] = make_profile(2'd0);
     repeat (5) @(posedge clk);
     #1 rst = 0;
     repeat (5) @(posedge clk);
 
-    // plain frames of every tail length, and punts on port 4
+    // plain and rewritten frames of every tail length, and punts on port 4
     for (int n = 0; n < 120; n++) begin
       a = add($urandom_range(60, 300), PORT == 4 && (n % 3 == 1), 1'b0);
       in_queue.push_back(a);
@@ -259,6 +564,7 @@ module tb_egress;
       for (int n = 0; n < 8; n++) in_queue.push_back(add(1000, 1'b0, 1'b0));
       repeat (800) @(posedge clk);
       b = add(100, 1'b0, 1'b1);
+      frw[b] = 1;
       in_queue.push_back(b);
       idle_wait();
       c_main = 0;
@@ -271,6 +577,87 @@ module tb_egress;
       ready_pct = 70;
     end
 
+    // lengths: a push may not make a frame longer than 1514 bytes, the others pass
+    n0 = length_drops;
+    in_queue.push_back(add_frame(1514, 0, 0, 0, 1, P_PUSH, 0));
+    in_queue.push_back(add_frame(1514, 0, 0, 1, 1, P_PUSH, 1));
+    in_queue.push_back(add_frame(1515, 0, 0, 2, 1, P_PUSH, 0));
+    in_queue.push_back(add_frame(1518, 0, 0, 3, 1, P_PUSH, 1));
+    in_queue.push_back(add_frame(1516, 0, 0, 4, 1, P_PUSH, 0));
+    in_queue.push_back(add_frame(1518, 0, 0, 0, 1, P_POP, 1));
+    in_queue.push_back(add_frame(1518, 0, 0, 1, 1, P_POP, 0));
+    in_queue.push_back(add_frame(1518, 0, 0, 2, 1, P_MODIFY, 1));
+    in_queue.push_back(add_frame(1518, 0, 0, 3, 1, P_NONE, 0));
+    in_queue.push_back(add_frame(1518, 0, 0, 4, 1, P_ZERO, 0));
+    in_queue.push_back(add_frame(1518, 0, 0, 2, 0, P_PUSH, 0));
+    in_queue.push_back(add_frame(1518, 0, 0, 5, 1, P_PUSH, 0));
+    if (PORT == 4) begin
+      in_queue.push_back(add_frame(1518, 1, 0, 1, 1, P_PUSH, 0));
+      in_queue.push_back(add_frame(1518, 0, 1, 5, 1, P_PUSH, 0));
+
+      // the control bit alone keeps a frame whole, whatever its source field says
+      in_queue.push_back(add_frame(1518, 0, 1, 2, 1, P_PUSH, 0));
+      in_queue.push_back(add_frame(100, 0, 1, 3, 1, P_POP, 1));
+    end
+    for (int n = 0; n < 6; n++) begin
+      in_queue.push_back(add_frame(60, 0, 0, n % 5, 1, P_POP, 1));
+      in_queue.push_back(add_frame(60, 0, 0, n % 5, 1, P_PUSH, n % 2));
+      in_queue.push_back(add_frame(64, 0, 0, n % 5, 1, P_POP, 0));
+    end
+    idle_wait();
+    if (length_drops - n0 != 3) fail("length cases set up wrongly");
+
+    // profiles rewritten while frames use them: each frame carries the answer to its own request
+    strict = 1;
+    mutate = 1;
+    pf_latency_max = 30;
+    answers.delete();
+    for (int n = 0; n < 150; n++)
+      in_queue.push_back(add_frame($urandom_range(60, 600), 0, 0, $urandom_range(0, 4), 1,
+                                   $urandom_range(16, 31), $urandom_range(0, 1)));
+    idle_wait();
+    mutate = 0;
+    strict = 0;
+
+    // slow profile answers: nothing starts ahead of its profile
+    pf_latency_min = 100;
+    pf_latency_max = 400;
+    for (int n = 0; n < 30; n++) in_queue.push_back(add($urandom_range(60, 1514), 1'b0, 1'b0));
+    idle_wait();
+    pf_latency_min = 1;
+    pf_latency_max = 6;
+
+    // start threshold: rewritten frames wait for it like plain ones, arriving one at a time
+    cfg_start_words = 8'd12;
+    gap_min = 20;
+    gap_max = 20;
+    pf_latency_min = 10;
+    pf_latency_max = 10;
+    measure = 1;
+    repeat (10) @(posedge clk);
+    for (int n = 0; n < 24; n++) begin
+      in_queue.push_back(add_frame($urandom_range(200, 600), 0, 0, n % 5, n % 2, P_POP, 0));
+      idle_wait();
+    end
+    $display("start threshold: first beat %0d cycles after the start word for plain frames, %0d for rewritten ones",
+             lag_plain, lag_rewritten);
+    if (lag_rewritten < lag_plain) fail("a rewritten frame started ahead of its threshold");
+
+    // the profile is read with the header, so a frame that reaches its threshold long after
+    // its header starts about as soon as a plain one
+    $display("start threshold: at most %0d cycles for plain frames, %0d for rewritten ones", worst_plain, worst_rewritten);
+    if (worst_rewritten > worst_plain + 6) fail("profile read not issued ahead of the start");
+    measure = 0;
+    pf_latency_min = 1;
+    pf_latency_max = 6;
+    cfg_start_words = 8'd4;
+    gap_min = 0;
+    gap_max = 2;
+    repeat (10) @(posedge clk);
+
+    // fence
+    fence_test();
+
     // everything expected was sent, once
     for (int id = 0; id < nframes; id++)
       if (fexpect[id] && !fseen[id]) fail($sformatf("frame %0d never sent", id));
@@ -278,14 +665,18 @@ module tb_egress;
     for (int id = 0; id < nframes; id++) if (fexpect[id]) c_main++;
     if (st[0] != c_main) fail($sformatf("sent count %0d expected %0d", st[0], c_main));
     if (st[3] != 0) fail("queue overflow counted");
-    $display("stats: sent %0d no link %0d port reset %0d overflow %0d, hungry cycles %0d", st[0], st[1], st[2], st[3], hungry_seen);
+    if (st[4] != length_drops) fail($sformatf("length drops counted %0d, expected %0d", st[4], length_drops));
+    if (stat_len_expected.size() != 0) fail("frames sent without a frame pulse");
+    $display("stats: sent %0d no link %0d port reset %0d overflow %0d length %0d, hungry cycles %0d",
+             st[0], st[1], st[2], st[3], st[4], hungry_seen);
+    $display("rewrite: %0d frames rewritten, %0d profile requests", rewritten_sent, pf_requests);
     if (errors == 0) $display("TEST PASSED egress PORT=%0d frames=%0d", PORT, nframes);
     else $display("TEST FAILED egress PORT=%0d errors=%0d", PORT, errors);
     $finish;
   end
 
   initial begin
-    #20ms;
+    #40ms;
     $display("FAIL timeout");
     $display("TEST FAILED egress timeout");
     $finish;

@@ -10,10 +10,10 @@ SUPERVISOR = $(RTL)/supervisor/supervisor_clock_monitor.sv $(RTL)/supervisor/sup
 PRIMS   = $(ROOT)/tb/unit/supervisor/prims.sv
 MODELS  = $(ROOT)/tb/unit/supervisor/phy_model.sv $(ROOT)/tb/unit/supervisor/flash_model.sv
 
-.PHONY: test lint
+.PHONY: test profile lint
 
 # the statistics test runs in Icarus, the whole-unit test in Verilator for speed
-test: $(BUILD)
+test: $(BUILD) profile
 	iverilog -g2012 -Wno-sensitivity-entire-vector -Wno-sensitivity-entire-array -o $(BUILD)/stats_tb.vvp \
 	  $(RTL)/host_ctrl/host_ctrl_stats.sv stats_tb.sv
 	vvp -n $(BUILD)/stats_tb.vvp | tee $(BUILD)/stats_tb.log
@@ -32,6 +32,12 @@ test: $(BUILD)
 	  > $(BUILD)/credit.log
 	$(BUILD)/credit/Vrecords_credit_tb | tee $(BUILD)/records_credit_tb.log
 	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/records_credit_tb.log
+
+profile: $(BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module host_profile_tb \
+	  -Mdir $(BUILD)/profile $(SOURCES) host_profile_tb.sv > $(BUILD)/profile.log
+	$(BUILD)/profile/Vhost_profile_tb | tee $(BUILD)/host_profile_tb.log
+	grep -q "^[0-9]* passed, 0 failed" $(BUILD)/host_profile_tb.log
 
 $(BUILD):
 	mkdir -p $(BUILD)

@@ -99,7 +99,7 @@ module host_ctrl_tb;
   reg         mf_rec_take = 1'b0;
   reg  [39:0] ing_stat = '0;
   reg  [54:0] ing_stat_len = '0;
-  reg  [19:0] eg_stat = '0;
+  reg  [24:0] eg_stat = '0;
   reg  [54:0] eg_stat_len = '0;
   reg  [3:0]  ft_stat = '0;
   reg  [3:0]  mf_stat = '0;
@@ -125,7 +125,8 @@ module host_ctrl_tb;
     .link_up, .port_speed,
     .cfg_card_mac, .cfg_agent_mac, .cfg_punt_rate, .cfg_punt_burst, .cfg_sweep_interval,
     .cfg_mf_age_passes, .cfg_ctrl_share, .cfg_start_words, .cfg_port_enable,
-    .br_req, .br_we, .br_addr, .br_wdata, .br_ack, .br_rdata
+    .br_req, .br_we, .br_addr, .br_wdata, .br_ack, .br_rdata,
+    .pw_ready(1'b0), .pr_rd_valid(1'b0), .pf_clear_busy(1'b0), .fence_busy(5'd0)
   );
 
   integer failures = 0;
@@ -402,10 +403,10 @@ module host_ctrl_tb;
     if (stats_on) begin
       for (int p = 0; p < 5; p++) begin
         if (ing_stat[8*p]) stat_ref[78 + p] = stat_ref[78 + p] + ing_stat_len[11*p +: 11];
-        if (eg_stat[4*p])  stat_ref[83 + p] = stat_ref[83 + p] + eg_stat_len[11*p +: 11];
+        if (eg_stat[5*p])  stat_ref[83 + p] = stat_ref[83 + p] + eg_stat_len[11*p +: 11];
+        for (int j = 0; j < 4; j++) if (eg_stat[5*p + j]) stat_ref[40 + 4*p + j] = stat_ref[40 + 4*p + j] + 1;
       end
       for (int k = 0; k < 40; k++) if (ing_stat[k]) stat_ref[k] = stat_ref[k] + 1;
-      for (int k = 0; k < 20; k++) if (eg_stat[k]) stat_ref[40 + k] = stat_ref[40 + k] + 1;
       for (int k = 0; k < 4; k++) begin
         if (ft_stat[k]) stat_ref[60 + k] = stat_ref[60 + k] + 1;
         if (mf_stat[k]) stat_ref[64 + k] = stat_ref[64 + k] + 1;

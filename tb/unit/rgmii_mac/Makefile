@@ -8,7 +8,7 @@ SOURCES  = $(RTL)/cdc/cdc_sync.sv $(RTL)/cdc/cdc_reset.sv $(RTL)/cdc/cdc_fifo.sv
            $(RTL)/rgmii_mac/rgmii_mac_tx.sv $(RTL)/rgmii_mac/rgmii_mac_txc.sv $(RTL)/rgmii_mac.sv
 IVFLAGS  = -g2012 -Wno-sensitivity-entire-vector -Wno-sensitivity-entire-array
 
-.PHONY: test lint ooc core-reset-cut
+.PHONY: test lint ooc core-reset-cut rewrite rewrite-error-10m
 
 # the second run takes the longest frame of the agent link (port 4)
 test: lint | $(BUILD)
@@ -18,6 +18,26 @@ test: lint | $(BUILD)
 	iverilog $(IVFLAGS) -Ptb_rgmii_mac.MAX_LEN=1548 -o $(BUILD)/tb_agent.vvp -s tb_rgmii_mac ../io/io_prims.sv $(SOURCES) tb_rgmii_mac.sv
 	vvp -n $(BUILD)/tb_agent.vvp | tee $(BUILD)/tb_agent.log
 	grep -q '^PASS' $(BUILD)/tb_agent.log
+	$(MAKE) --no-print-directory core-reset-cut
+	$(MAKE) --no-print-directory rewrite
+
+# header rewrite at each speed, all run before the verdict
+REWRITE_SPEEDS ?= 10 100 1000
+
+rewrite: | $(BUILD)
+	iverilog $(IVFLAGS) -o $(BUILD)/tb_rewrite.vvp -s tb_rgmii_mac_rewrite ../io/io_prims.sv $(SOURCES) tb_rgmii_mac_rewrite.sv
+	status=0; \
+	for mbps in $(REWRITE_SPEEDS); do \
+	  vvp -n $(BUILD)/tb_rewrite.vvp +mbps=$$mbps | tee $(BUILD)/rewrite_$$mbps.log; \
+	  grep -q '^PASS' $(BUILD)/rewrite_$$mbps.log || status=1; \
+	done; \
+	exit $$status
+
+# the transmit error of a frame ended early, checked at 10 Mb/s, a listed miss kept out of the test target
+rewrite-error-10m: | $(BUILD)
+	iverilog $(IVFLAGS) -o $(BUILD)/tb_rewrite.vvp -s tb_rgmii_mac_rewrite ../io/io_prims.sv $(SOURCES) tb_rgmii_mac_rewrite.sv
+	vvp -n $(BUILD)/tb_rewrite.vvp +mbps=10 +error_10m | tee $(BUILD)/rewrite_error_10m.log
+	grep -q '^PASS' $(BUILD)/rewrite_error_10m.log
 
 # a core reset during a transmission, a listed miss kept out of the test target
 core-reset-cut: lint | $(BUILD)

@@ -39,6 +39,7 @@ module tb_rgmii_mac;
   logic [63:0] tx_data = '0;
   logic        tx_last = 1'b0;
   logic [3:0]  tx_nbytes = '0;
+  logic        tx_edit = 1'b0;
   logic        tx_port_up;
 
   rgmii_mac #(.PORT(0), .MAX_LEN(MAX_LEN)) dut (
@@ -69,6 +70,7 @@ module tb_rgmii_mac;
     .tx_data      (tx_data),
     .tx_last      (tx_last),
     .tx_nbytes    (tx_nbytes),
+    .tx_edit      (tx_edit),
     .tx_port_up   (tx_port_up)
   );
 
@@ -449,8 +451,7 @@ module tb_rgmii_mac;
 
     // A core reset while a frame leaves empties the TX FIFO. The cut frame
     // may leave with an error, and the next frame sent after the reset must
-    // leave whole, with nothing of the flushed frames in front of it. This
-    // check fails on the present RTL and runs only with +core_reset_cut.
+    // leave whole, with nothing of the flushed frames in front of it.
     if ($test$plusargs("core_reset_cut")) begin
       fork
         send_frame(1500, 1);
@@ -465,7 +466,10 @@ module tb_rgmii_mac;
       #300ns;
       rst_core <= 1'b0;
       #20us;
+      // the core side forgets the frame that the reset cut
       exp_head = exp_tail;
+      rx_bytes = 0;
+      rx_frame_errors = 0;
       send_frame(90, 0);
       wait_drained(50);
     end

@@ -1,0 +1,16 @@
+#!/bin/bash
+# plants each fault below in its own copy of rtl/ and requires the testbench to fail on it
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+# name|file under rtl/|perl substitution over the whole file
+faults=(
+  "punt copy rewritten|egress.sv|s/read_data\[H_RW_EN\] && !read_data\[H_PUNT\] && /read_data[H_RW_EN] && /"
+  "control frame rewritten|egress.sv|s/ && !read_data\[H_CTRL\] &&/ \&\&/"
+  "injected frame rewritten|egress.sv|s/ &&\s+read_data\[H_SRC \+: 3\] != 3'\(CTRL_NODE\)//"
+  "push drop from 1514 bytes|egress.sv|s/\(read_data\[1\] && read_data\[0\]\)/read_data[1]/"
+  "pop counted on an untagged frame|egress/egress_format.sv|s/ && in_data\[47:32\] == 16'h0081//"
+  "fence ends at the first header read|egress.sv|s/fence_busy && !read_fence_header;/fence_busy && !header_read;/"
+)
+
+source "$root/tests/unit_faults.sh"
