@@ -12,6 +12,18 @@ a verifier does not build, a run times out, a model reports an error, or a
 variant that must fail (the no-bypass pipeline and the five broken megaflow
 table variants) passes.
 
+The header rewrite adds no protocol model. Its ordering rules are few and
+local: a profile is written whole while the read port waits, each copy reads
+its profile once when egress reads its header word, and a fence is answered
+once every frame marked in the output queues has read its profile. They are
+checked at the top level instead, where the reference model keeps the
+history of every profile index and the checker accepts for each copy only
+the contents that its index can have held while the copy's profile was read
+(see *Verification*, order-free checks). The cases ``rw_fence_10m``,
+``rw_nofence_10m``, ``rw_profile_queued``, ``rw_reset_core`` and
+``rw_reset_core_edit`` cover the fence, a write while frames are queued and
+the core reset.
+
 Message model
 -------------
 

@@ -15,7 +15,7 @@ Testbench
    * - Part
      - Content
    * - ``refmodel/``
-     - reference model: flow key parser, hashes (with the megaflow hash and the SRAM entry layout), front table, megaflows by handle, tuples and their probe order, installs, sweeps, expiry records, sessions and the replay cache, control-frame format, and the checker that compares outcomes
+     - reference model: flow key parser, hashes (with the megaflow hash and the SRAM entry layout), front table, megaflows by handle, tuples and their probe order, installs, sweeps, expiry records, sessions and the replay cache, control-frame format, the 256 rewrite profiles and the edits they make (``rewrite.*``), and the checker that compares outcomes
    * - ``refmodel/test/``
      - unit tests of the reference model on hand-made cases, including logs with planted faults that the checker must reject
    * - ``tb/harness/sim.*``
@@ -31,7 +31,7 @@ Testbench
    * - ``tb/harness/flash.*``
      - 128-Mbit SPI NOR flash in mode 0 behind ``USRMCLK``
    * - ``tb/harness/agent.*``
-     - the switch agent: sessions, sequenced requests with retransmission, record acknowledgement (one of which it can lose), counter dump, and the pool of megaflow handles
+     - the switch agent: sessions, sequenced requests with retransmission, record acknowledgement (one of which it can lose), counter dump, profile write, read and fence, and the pool of megaflow handles
    * - ``tb/harness/casefile.*``, ``search.*``
      - case-file parser, and the search for flows that share a front slot and for megaflows that share a bucket or a fingerprint
    * - ``tb/harness/harness.*``, ``main.cpp``
@@ -108,12 +108,21 @@ Reference model
 
 For every good frame the model computes the flow key by the rules of *Specification*, flow key (OpenFlow Switch Specification 1.0.0, section 3.4), the front lookup in both ways, the megaflow lookup over the active tuples in descending order of their hit counts, and the result. The model keeps megaflows by handle and by (tuple, masked key), and does not place them in buckets, so it knows which handle a probe finds but not which slot holds it. A megaflow hit installs an exact entry by the four cases of *Specification*, install, and every eviction, stale purge, replacement, dropped install and half-range export makes an expiry record. The model also executes the agent's requests with the session, sequence and replay rules of *Control frames*, and encodes punts, responses, record frames and dump entries.
 
+The model keeps the 256 profiles of *Specification*, header rewrite, executes profile write, read and fence requests, and clears every profile on a core reset. A forwarded copy whose action has rewrite_enable set is edited by the profile that the action names: new addresses, a pushed tag ahead of any tag already there, a popped or modified tag of type 8100, and zero padding to 60 bytes after a pop. A push on a frame longer than 1514 bytes without FCS drops that copy for length. Punt copies, injected frames and control frames are never edited. The model also gives each copy's length as the sent byte counter counts it: without FCS and padding, four bytes more for a push and four fewer for a pop of a tagged frame.
+
 This nominal model processes events one at a time at the instant they happen, which is one possible timing of the card. The card's own timing decides which packet a race lands on (whether the second frame of a new flow meets the entry of the first, or whether a frame is looked up before or after a removal), and that is not predictable from the pins. The harness therefore compares only outcomes that every legal timing shares. The nominal figures (front hits, megaflow hits, the probe position of each hit) are printed with each case and are not compared.
 
 Order-free checks
 ~~~~~~~~~~~~~~~~~
 
-Every frame a case sends carries a unique tag in its last six bytes, so a frame seen at a port is identified by its bytes, and a punted frame by the bytes it encapsulates.
+Every frame a case sends carries a unique tag in its last six bytes, so a frame seen at a port is identified by its bytes, and a punted frame by the bytes it encapsulates. A forwarded copy whose bytes match no offered frame is identified by its tag, which a rewrite does not move from the end of the frame except for the zero padding after a pop, and its bytes are judged once the case has ended.
+
+A profile index has a history of contents. Each index holds zeros at the start. A profile write may be in force from its request and surely is from its response, a write that is refused never is, and a core reset zeroes every index somewhere between the reset and its notice. A copy reads its profile once, between its frame's last byte and the copy's first byte out, and the checker narrows that window in two ways:
+
+* Egress reads a frame's header word only after the words of every frame ahead of it in the output queue have left toward the TX FIFO, which holds 512 words. Once the copies seen on the port ahead of a copy hold 528 words or more, the first of them had started on the line before the copy's profile was read, so the read lies after that start.
+* A profile fence answered with status ok bounds the read of every frame whose last byte came 10 us or more before the fence was sent, so those frames read their profile before the answer. Host control runs no request behind a fence until the fence is done, so a profile write sent after a fence is in force at the earliest 20 us before the fence's answer reached the agent (``fence_transit``).
+
+A rewritten copy must then equal the frame edited by one of the contents that its index can have held within the window, under the action of a megaflow that can have decided the frame. Where the window covers two contents, either is accepted. A case that needs one outcome is built so that only one content lies in the window.
 
 A megaflow's validity is known to the checker only as a window: it may be valid from the moment its install request is sent and is surely valid from its response plus a settling time (5 us by default), and it may be gone from the moment its removal is sent and is surely gone from the removal's response or from the reset notice. A frame is decided between its last byte and the first copy of it that leaves the card, or a maximum latency (200 us by default) if no copy leaves. The allowed outcomes of the frame are then the action of every matching megaflow that may be valid in that interval, and a punt with reason no match unless a matching megaflow is surely valid throughout.
 
@@ -154,6 +163,12 @@ A megaflow's validity is known to the checker only as a window: it may be valid 
    * - records
      - a record sequence number names one record for good
      - a record is sent again with other contents, or names a flow never offered or a megaflow that never matched it
+   * - rewritten copies
+     - a profile is written whole and read once for each copy, and every content that a copy can have read is in its window
+     - a forwarded copy differs from its frame edited by every profile content that its action's index can have held while the copy's profile was read, a copy is edited that no rewrite action names, a punt copy or an injected frame is edited, or a copy leaves that a push had to drop for length
+   * - sent bytes and drops for length
+     - a copy is counted when egress passes its last word toward the MAC, after its frame's last byte in and before its own last byte out
+     - counter 83 + p or 88 + p (ports 0 to 3) read by a ``stats`` step lies outside the range of copies and length drops that must, and that may, have been counted before the read, since the last core reset
    * - latency
      - only where a case bounds it, from the last byte in to the first preamble byte out
      - a copy of a bounded flow leaves later than its bound
@@ -247,8 +262,10 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - a tuple set at the start, with whole fields or address prefixes in its mask
    * - ``flow NAME port=P field=value ...``
      - a frame template; ``collide=0:F``, ``1:F`` or ``both:F`` makes it share a front slot with flow F
-   * - ``megaflow NAME tuple=T action=PORTS[,punt] from=FLOW [handle=H]``
-     - a megaflow whose masked key comes from a flow, under a handle of the agent's choice or the one given
+   * - ``megaflow NAME tuple=T action=PORTS[,punt] [rewrite=N] [profile=N] from=FLOW [handle=H]``
+     - a megaflow whose masked key comes from a flow, under a handle of the agent's choice or the one given; ``rewrite=N`` sets rewrite_enable and profile index N in the action, ``profile=N`` sets the index alone
+   * - ``profile NAME [dst=MAC] [src=MAC] [push|pop|modify] [tpid=T] [pcp=P] [dei=D] [vid=V] [raw=HEX]``
+     - a profile; with ``modify``, ``pcp=`` sets the PCP enable and ``vid=`` the VID enable, and ``raw=`` gives all 18 bytes as 36 hex digits
    * - ``fill NAME count=N tuple=T action=PORTS from=FLOW near=MEGAFLOW [field=F] [other=LOW-HIGH]``
      - flows and megaflows ``NAME0`` onward, made from FLOW by changing field F (by default the first of ``nw_dst``, ``nw_src``, ``tp_dst``, ``tp_src``, ``dl_dst``, ``dl_src`` in the tuple's mask) so that the first bucket of the first half is the first bucket of MEGAFLOW and that of the second half its second bucket. Installed in order, 16 of them fill both buckets, and later installs there relocate. With ``other`` the second bucket of every member, where a relocation moves it, lies between bucket LOW and bucket HIGH. A step naming NAME applies to every member
    * - ``latency FLOW TIME``
@@ -264,10 +281,14 @@ A case file is a list of lines. Definitions come first and the timed steps after
 
    * - Step
      - Action
+   * - flow fields ``tci=``, ``tpid=``, ``pcp=``, ``dei=``, ``vlan=``
+     - a tagged frame: the whole tag control, or its parts, and a TPID other than 8100, with which the frame is untagged for the flow key and the rewrite
    * - ``send FLOW count= interval= gap= len= vary= step= repeat= cycle= family= fcs=bad cut=``
      - frames of a flow; ``vary`` makes new flows by counting a field, ``repeat`` sends each flow that many times back to back, ``family=N`` cycles through N flows that share both front slots, ``cut=N`` stops the receive clock after N bytes of the first frame
-   * - ``install``, ``remove``, ``reinstall NAME action=``
+   * - ``install``, ``remove``, ``reinstall NAME action= rewrite=N|off``
      - agent megaflow requests
+   * - ``load INDEX PROFILE``, ``profile_read INDEX [expect=PROFILE|zero]``, ``fence``
+     - profile write, profile read (whose answer must hold the profile as stored, or zeros) and profile fence. Requests sent behind a fence are not retransmitted until the fence is answered, and the fence itself after 12 ms
    * - ``decoy MEGAFLOW tuple=T [in=U]``
      - installs a megaflow of tuple U (by default the active tuple with the widest mask) whose first bucket and fingerprint are those of the megaflow's key in tuple T, so that a probe of tuple T reads its entry and does not match
    * - ``expect_aged MEGAFLOW``
@@ -284,8 +305,8 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - counter dumps in mid-traffic of both slots of the named flows, or of every flow sent so far, checked as described above
    * - ``dump_slots WAY FIRST COUNT``
      - one counter dump request as given
-   * - ``stats``
-     - reads statistics counters 68, 69, 71 and 76 for the comparison above
+   * - ``stats [COUNTER ...]``
+     - reads statistics counters 68, 69, 71 and 76, or the counters named, for the comparisons above
    * - ``agent restart|retry|remember|retry_remembered|skip_sequence|stale_session|bad_opcode|silent|resume|drop_ack``
      - agent behaviour: a new session, repeated requests, requests the card must refuse, acknowledgements withheld, the next acknowledgement lost on the link
    * - ``rxclk P stop|start|ppm=X``, ``link P down|up``, ``partner P speeds=``, ``unlock a|b TIME``
@@ -300,7 +321,7 @@ Cases whose partners, clock offsets, seed and settling time are the same share o
 Cases
 -----
 
-The design review findings are numbered as in *Design review*, those of the review of the megaflow placement change as M1 to M4.
+The design review findings are numbered as in *Design review*, those of the review of the megaflow placement change as M1 to M4, and those of the review of the header rewrite plan as R1 to R5.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +555,70 @@ The design review findings are numbered as in *Design review*, those of the revi
      - the acknowledgement of the last record frame of a burst is lost, and the held records come again after the record time-out
      - 8
      - ci
+   * - ``rw_operations``
+     - destination, source, both, push, pop, and modify of PCP and of VID, each on untagged and tagged frames of 64 and 104 bytes, every frame to ports at 10, 100 and 1000 Mb/s; profile reads; sent byte counters
+     - none
+     - ci
+   * - ``rw_pop_padded``
+     - tagged 64-byte frames popped leave padded to 64 bytes with FCS at all three speeds, a 66-byte one padded by two bytes; counted as sent without padding
+     - none
+     - ci
+   * - ``rw_length``
+     - a 1518-byte untagged frame pushed leaves as 1522 bytes, a 1522-byte tagged frame pushed is dropped at three ports and counted in counters 89 to 91, and popped leaves as 1518 bytes
+     - none
+     - ci
+   * - ``rw_multicast_speeds``
+     - frames to four ports at 10, 100, 1000 and 1000 Mb/s, pushed, popped and readdressed, from the agent's port and from port 3, beside unchanged ones
+     - none
+     - ci
+   * - ``rw_profile_queued``
+     - a profile rewritten while frames that use it are queued for a 10 Mb/s port and leave a gigabit port; the frames queued behind three others must take the new profile
+     - R3
+     - ci
+   * - ``rw_fence_10m``
+     - a profile in use on a 10 Mb/s port moved to another index, a fence, and the old index loaded again right behind the fence; the five 1514-byte frames queued before the fence leave with the old profile
+     - R3
+     - ci
+   * - ``rw_nofence_10m``
+     - the same without the fence; the queued frames behind the first two leave with the new profile
+     - R3
+     - ci
+   * - ``rw_tx_port_reset``
+     - a speed change of port 1 and a link loss of port 2 while pushed 1000-byte frames stream to both; frames after each restart leave rewritten and whole
+     - 9
+     - ci
+   * - ``rw_reset_core``
+     - a core reset with profiles loaded; profiles read zero after the notice, frames leave unchanged until the profiles are loaded again
+     - 7
+     - ci
+   * - ``rw_reset_core_edit``
+     - core resets at three offsets into a stream of rewritten minimum frames on a 10 Mb/s port; each next rewritten frame leaves whole
+     - R4
+     - ci
+   * - ``rw_reset_core_cut``
+     - a core reset cuts 1500-byte frames on a port forwarding as received and on a port rewriting; the first frames after the notice leave both ports whole
+     - R4
+     - ci
+   * - ``rw_unchanged``
+     - punt copies, an action that punts with rewrite set, injected frames, control frames and an action that names a loaded profile with rewrite_enable clear leave unchanged; a plain forward to port 4 is rewritten
+     - R1
+     - ci
+   * - ``rw_punt_rewrite``
+     - an action with punt and rewrite: the punt as received, the forwarded copy rewritten, and a 1518-byte tagged frame whose pushed copy is dropped for length while its punt leaves
+     - R1
+     - ci
+   * - ``bar_front_hits_push``
+     - first bar with a push on every flow, each port offered its line rate counting the tag (one 64-byte frame every 704 ns)
+     - 12, 19
+     - release
+   * - ``bar_misses_rewrite``
+     - second bar with rewrite actions on the megaflow hits in the eighth tuple
+     - none
+     - release
+   * - ``bar_latency_rewrite``
+     - third bar with a pushed and readdressed probe and readdressed 1518-byte streams on the other four ports
+     - R2, 23, 24
+     - release
 
 Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx`` and ``mf_reset_sram``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one. The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
 
@@ -662,6 +747,12 @@ Each check was seen to fail on a bad input.
      - Bad input that fails it
    * - reference model checker
      - logs with a copy at the wrong port, two frames of a flow reordered, a missing copy, a duplicate copy, a packet missing from the counters, a duplicate entry, a count made twice, a wrong handle in an install response and in a response with status exists, status full with only 15 megaflows sharing the install's buckets, an aged record after an agent removal answered ok, a removal answered not found with no aged record, a new megaflow aged and a frame punted within its first ageing period, and the counts of a reinstalled handle exported under the removed one (``refmodel-test``). ``checker_punt_rate`` rejects a missing punt copy with no rate limit, and with sparse punts before and after a core reset, and accepts one in a burst beyond the bucket and in the backlog after a core reset
+   * - rewrite checks of the checker
+     - ``refmodel-test``: a forwarded copy left unchanged, rewritten by another profile, or sent to the wrong port, a punt copy rewritten, a frame queued before a fence leaving with the profile written behind it (sent after the fence or pipelined behind it), a frame queued behind two long ones leaving with the profile replaced before it could be read, a pushed 1515-byte frame sent instead of dropped, counter 89 missing the drop, and counter 84 counting a pushed frame without its tag. The same tests accept either profile where the read window covers both
+   * - ``rw_operations``
+     - a copy of the first header rewrite RTL with the PCP and VID enables of a modify swapped where the TX MAC takes them from edit word 2 (not committed): every modified tagged copy at the three ports failed with its bytes, and the case passes on the unchanged RTL
+   * - profile read and write steps
+     - the ``rw_`` cases on the RTL before the header rewrite, which answers the profile requests with status 8 (bad opcode); every write and read step failed with that status and every profile read with its expected contents
    * - ``mf_reused_handle_ageing``
      - the install manager of commit 584eca6 with the used-bit write on install removed, built apart: four b frames punted within the first ageing period fail the case, which passes on the unchanged RTL
    * - checker against an emulated card
@@ -707,4 +798,10 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * The agent acknowledges records from the first sequence number it sees after each reset, so a lost first record frame after a reset would be acknowledged unseen. No case loses that frame.
 * Frames a partner faster than the card cannot deliver are not counted by the harness; the release runs do not yet report drops against the clock offsets (finding 11).
 * Placement capacity is measured by the unit testbench ``tb/unit/megaflow_table``, which fills the engine and the install manager from empty with random keys of eight tuples against a zero-latency SRAM model and prints how many megaflows were placed at the first refusal and when refusals reach 1% of installs. With the RTL of commit 584eca6 and seed 1 it placed 64,596 at the first refusal and 65,320 when refusals reached 1% (65,980 installs, 21.6 M cycles), against the requirement of 65,536. With the move limit of 1024 and seeds 1 to 5 it placed between 64,971 and 65,239 at the first refusal and between 65,366 and 65,433 when refusals reached 1% (run 11). The top level fills only a few buckets.
+* Whether a core reset in ``rw_reset_core_edit`` met a TX MAC that held part of a frame's edit words is not observed at the pins. The case resets at three offsets into a stream of rewritten frames on a 10 Mb/s port, where the MAC holds the words through a preamble of 6.4 us, and a misaligned next frame would fail its bytes or its FCS.
+* The lower bound on a copy's profile read assumes the TX FIFO of 512 words and at most 16 words in the registers around it. A deeper FIFO makes the bound unsound and needs ``build_read_bounds`` in ``refmodel/checker.cpp`` changed with it.
+* A profile write sent behind a fence is taken to be in force no earlier than 20 us before the fence's answer reached the agent. A case that loads port 4's output queue while a fence waits can delay the answer by more than that, so the cases that send a fence keep port 4 free of traffic.
+* The fence bound applies to frames whose last byte came 10 us before the fence was sent. A frame whose lookup takes longer, a miss behind eight loaded probes, may still be queued when the egress units mark their frames, and is judged only by its own window.
+* The sent byte counter of port 4 and its drops for length are not compared, because control frames and punts are counted there too.
+* A frame cut by a reset is judged from its first byte out to its last, so a frame on a slow port that a reset cuts late is allowed.
 * A frame lost uncounted during a core reset is allowed up to the reset notice. The statistics counters are compared only where a case reads them with ``counters``, for the frame-end counters of ports 0 to 3, and only ``reset_core_counts`` does.

@@ -198,9 +198,9 @@ FrameResult CardModel::receive(int port, const std::vector<uint8_t>& wire, bool 
         request.payload.size() <= 1520 && (request.payload[0] & 0x1f)) {
       std::vector<uint8_t> inner(request.payload.begin() + 2, request.payload.end());
       for (int p = 0; p < PORTS; p++)
-        if (request.payload[0] & (1u << p)) r.egress.push_back({p, false, 0, inner});
+        if (request.payload[0] & (1u << p)) r.egress.push_back({p, false, 0, inner, false, inner.size()});
     }
-    for (auto& out : execute(request)) r.egress.push_back({HOST_PORT, false, 0, out});
+    for (auto& out : execute(request)) r.egress.push_back({HOST_PORT, false, 0, out, false, out.size()});
     return r;
   }
 
@@ -253,10 +253,25 @@ FrameResult CardModel::receive(int port, const std::vector<uint8_t>& wire, bool 
     // OpenFlow 1.0 sends a frame back out of its ingress port only with IN_PORT,
     // which the action word cannot express
     unsigned ports = action_ports(r.action) & ~(1u << port);
-    for (int p = 0; p < PORTS; p++)
-      if (ports & (1u << p)) r.egress.push_back({p, false, 0, frame});
+    bool rewrite = action_rewrite(r.action);
+    for (int p = 0; p < PORTS; p++) {
+      if (!(ports & (1u << p))) continue;
+      Egress out{p, false, 0, frame, false, frame.size()};
+      if (rewrite) {
+        Rewritten w = rewrite_frame(frame, profiles_[action_profile(r.action)]);
+        if (w.dropped) {
+          r.length_drops.push_back(p);
+          continue;
+        }
+        out.frame = w.frame;
+        out.sent_length = w.sent_length;
+        out.rewritten = true;
+      }
+      r.egress.push_back(out);
+    }
     if (action_punt(r.action))
-      r.egress.push_back({HOST_PORT, true, REASON_ACTION, encapsulate_punt(port, REASON_ACTION, frame)});
+      r.egress.push_back({HOST_PORT, true, REASON_ACTION, encapsulate_punt(port, REASON_ACTION, frame), false,
+                          frame.size() + 30});
     if (ports)
       r.kind = RES_FORWARD;
     else if (action_punt(r.action))
@@ -267,7 +282,8 @@ FrameResult CardModel::receive(int port, const std::vector<uint8_t>& wire, bool 
   } else {
     r.kind = RES_PUNT;
     r.reason = REASON_NO_MATCH;
-    r.egress.push_back({HOST_PORT, true, REASON_NO_MATCH, encapsulate_punt(port, REASON_NO_MATCH, frame)});
+    r.egress.push_back({HOST_PORT, true, REASON_NO_MATCH, encapsulate_punt(port, REASON_NO_MATCH, frame), false,
+                        frame.size() + 30});
   }
   return r;
 }
@@ -495,6 +511,18 @@ std::vector<uint8_t> CardModel::run(const ControlFrame& q) {
       }
       return respond(q, ST_OK, payload);
     }
+    case OP_PROFILE_WRITE: {
+      if (p.size() < 2 + PROFILE_BYTES) return respond(q, ST_BAD_ARGUMENT, {});
+      profiles_[p[0]] = stored_profile(&p[2]);
+      return respond(q, ST_OK, {});
+    }
+    case OP_PROFILE_READ: {
+      if (p.empty()) return respond(q, ST_BAD_ARGUMENT, {});
+      const Profile& stored = profiles_[p[0]];
+      payload.assign(stored.begin(), stored.end());
+      return respond(q, ST_OK, payload);
+    }
+    case OP_PROFILE_FENCE:
     case OP_REBOOT:
     case OP_CORE_RESET:
       return respond(q, ST_OK, {});
@@ -560,6 +588,7 @@ void CardModel::core_reset() {
   replay_.clear();
   pending_.clear();
   next_record_ = 0;
+  for (auto& p : profiles_) p = Profile{};
 }
 
 std::vector<std::vector<uint8_t>> CardModel::record_frames() const {

@@ -9,6 +9,7 @@
 #include "control.h"
 #include "hash.h"
 #include "key.h"
+#include "rewrite.h"
 
 namespace flatey {
 
@@ -56,6 +57,8 @@ struct Egress {
   bool punt = false;
   uint8_t reason = 0;
   std::vector<uint8_t> frame;  // the frame as sent, without fcs
+  bool rewritten = false;
+  size_t sent_length = 0;  // without fcs and padding
 };
 
 struct FrameResult {
@@ -74,6 +77,7 @@ struct FrameResult {
   uint8_t reason = REASON_NONE;
   bool counted = false;
   std::vector<Egress> egress;
+  std::vector<int> length_drops;  // ports that dropped a pushed copy for its length
 };
 
 struct CardConfig {
@@ -117,6 +121,7 @@ class CardModel {
   uint16_t session() const { return session_; }
   uint16_t next_sequence() const { return next_sequence_; }
   const CardConfig& config() const { return config_; }
+  const Profile& profile(int index) const { return profiles_[static_cast<size_t>(index)]; }
 
   // the lookup alone, with no change of state
   int find_megaflow(const FlowKey& key, int* probes = nullptr, int* position = nullptr) const;
@@ -166,6 +171,7 @@ class CardModel {
   int tuple_megaflows_[TUPLES] = {};
   std::map<std::pair<int, FlowKey>, uint16_t> placed_;
   std::multimap<uint16_t, uint16_t> by_bucket_;
+  std::vector<Profile> profiles_ = std::vector<Profile>(PROFILES, Profile{});
 };
 
 }  // namespace flatey

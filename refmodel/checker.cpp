@@ -48,6 +48,7 @@ int Checker::offer(int port, const std::vector<uint8_t>& wire, Time start, Time 
   if (f.mac == MAC_GOOD) f.key = parse_key(f.frame, port);
   if (f.nominal.megaflow_hit) positions_[f.nominal.position]++;
   by_bytes_[f.frame].push_back(f.id);
+  if (f.frame.size() >= 6) by_tag_[std::vector<uint8_t>(f.frame.end() - 6, f.frame.end())].push_back(f.id);
   offered_.push_back(f);
   return f.id;
 }
@@ -158,6 +159,10 @@ int Checker::request(const ControlFrame& q, Time sent) {
       e.statuses.insert(ST_NOT_FOUND);
     }
   }
+  if (q.opcode == OP_PROFILE_WRITE && r.status == ST_OK)
+    profile_writes_.push_back({static_cast<int>(expectations_.size()), q.payload[0], stored_profile(&q.payload[2])});
+  if (q.opcode == OP_PROFILE_READ && r.status == ST_OK) e.payload_exact = !resetting;
+  if (q.opcode == OP_PROFILE_FENCE && r.status == ST_OK) fences_.push_back(static_cast<int>(expectations_.size()));
   if (q.opcode == OP_REG_WRITE && q.payload.size() >= 8) {
     uint32_t address = get_be(q.payload, 0, 4);
     if (address == check_.punt_rate_address || address == check_.punt_burst_address)
@@ -196,7 +201,9 @@ void Checker::core_reset(Time at) {
   nominal_.core_reset();
 }
 
-void Checker::statistic(int counter, uint64_t value, Time sent) { statistics_.push_back({counter, value, sent}); }
+void Checker::statistic(int counter, uint64_t value, Time sent, Time answered) {
+  statistics_.push_back({counter, value, sent, answered});
+}
 
 void Checker::dump_started(Time at) {
   if (dump_start_ == NEVER) dump_start_ = at;
@@ -204,13 +211,14 @@ void Checker::dump_started(Time at) {
 
 // judged at the end, since the window of a link change still in progress is
 // only known once it closes
-void Checker::truncated_egress(int port, Time at) { truncated_.push_back({port, at}); }
+// a frame on a slow port can be cut by a reset well after its first byte
+void Checker::truncated_egress(int port, Time at, Time end) { truncated_.push_back({port, at, std::max(at, end)}); }
 
 void Checker::check_truncated() {
   for (auto& t : truncated_) {
-    Time from = t.second > check_.max_latency ? t.second - check_.max_latency : 0;
-    if (!overlaps(tx_windows_[t.first], from, t.second) && !in_reset(from, t.second))
-      errors_.push_back("at " + fmt_time(t.second) + " port " + std::to_string(t.first) +
+    Time from = t.start > check_.max_latency ? t.start - check_.max_latency : 0;
+    if (!overlaps(tx_windows_[t.port], from, t.end) && !in_reset(from, t.end))
+      errors_.push_back("at " + fmt_time(t.start) + " port " + std::to_string(t.port) +
                         " sent a frame with a bad FCS outside any reset or link change");
   }
 }
@@ -219,11 +227,24 @@ void Checker::optional(int expectation) {
   if (expectation >= 0) expectations_[static_cast<size_t>(expectation)].may_go_unanswered = true;
 }
 
-void Checker::egress(int port, const std::vector<uint8_t>& frame, Time at) {
-  identify(frame, Copy{port, false, 0}, -1, at);
+void Checker::egress(int port, const std::vector<uint8_t>& frame, Time at, Time end) {
+  identify(frame, Copy{port, false, 0}, -1, at, std::max(at, end));
 }
 
-void Checker::identify(const std::vector<uint8_t>& frame, const Copy& copy, int punt_in_port, Time at) {
+// A rewritten copy is found by the tag in the last six bytes of its frame,
+// ahead of the padding that a pop can add, and its bytes are judged at the end.
+std::vector<int> Checker::by_tag(const std::vector<uint8_t>& frame) const {
+  for (size_t pad = 0; pad <= 4 && pad + 6 <= frame.size(); pad++) {
+    if (pad && (frame.size() != 60 || frame[frame.size() - pad] != 0)) break;
+    size_t end = frame.size() - pad;
+    if (frame[end - 6] != 0xf1 || frame[end - 5] != 0xa7) continue;
+    auto it = by_tag_.find(std::vector<uint8_t>(frame.begin() + static_cast<long>(end - 6), frame.begin() + static_cast<long>(end)));
+    if (it != by_tag_.end()) return it->second;
+  }
+  return {};
+}
+
+void Checker::identify(const std::vector<uint8_t>& frame, const Copy& copy, int punt_in_port, Time at, Time end) {
   auto it = by_bytes_.find(frame);
   // an injected frame shorter than 60 bytes leaves padded with zeros
   for (size_t length = frame.size(); it == by_bytes_.end() && frame.size() == 60 && length-- > 14;) {
@@ -231,7 +252,14 @@ void Checker::identify(const std::vector<uint8_t>& frame, const Copy& copy, int 
     it = by_bytes_.find(std::vector<uint8_t>(frame.begin(), frame.begin() + static_cast<long>(length)));
     if (it != by_bytes_.end() && !offered_[static_cast<size_t>(it->second.front())].injected) it = by_bytes_.end();
   }
-  if (it == by_bytes_.end()) {
+  std::vector<int> ids;
+  if (it != by_bytes_.end()) {
+    ids = it->second;
+  } else if (!copy.punt) {
+    for (int id : by_tag(frame))
+      if (!offered_[static_cast<size_t>(id)].injected) ids.push_back(id);
+  }
+  if (ids.empty()) {
     char head[64];
     snprintf(head, sizeof head, " (%zu bytes, starting %02x%02x%02x%02x%02x%02x)", frame.size(),
              frame.size() > 0 ? frame[0] : 0, frame.size() > 1 ? frame[1] : 0, frame.size() > 2 ? frame[2] : 0,
@@ -239,17 +267,24 @@ void Checker::identify(const std::vector<uint8_t>& frame, const Copy& copy, int 
     errors_.push_back("at " + fmt_time(at) + " " + copy_name(copy) + " sent a frame that was never offered" + head);
     return;
   }
-  for (int id : it->second) {
+  for (int id : ids) {
     Offered& f = offered_[static_cast<size_t>(id)];
     bool have = false;
     for (auto& s : f.seen)
       if (s.copy == copy || (copy.punt && s.copy.punt)) have = true;
     if (have) continue;
-    f.seen.push_back({copy, punt_in_port, at});
+    Seen s;
+    s.copy = copy;
+    s.punt_in_port = punt_in_port;
+    s.time = at;
+    s.end = std::max(at, end);
+    if (!copy.punt) s.bytes = frame;
+    s.sent_length = copy.punt ? frame.size() + 30 : frame.size();
+    f.seen.push_back(s);
     return;
   }
   errors_.push_back("at " + fmt_time(at) + " " + copy_name(copy) + " repeated frame " +
-                    std::to_string(it->second.front()) + " (duplicate copy)");
+                    std::to_string(ids.front()) + " (duplicate copy)");
 }
 
 void Checker::response(const ControlFrame& c, Time at) {
@@ -424,7 +459,7 @@ void Checker::card_frame(const ControlFrame& c, Time at) {
       if (length != inner.size())
         errors_.push_back("at " + fmt_time(at) + " punt length field " + std::to_string(length) + " but " +
                           std::to_string(inner.size()) + " bytes follow");
-      identify(inner, Copy{HOST_PORT, true, c.payload[1]}, c.payload[0], at);
+      identify(inner, Copy{HOST_PORT, true, c.payload[1]}, c.payload[0], at, at);
       return;
     }
     case OP_RECORDS: {
@@ -829,6 +864,10 @@ void Checker::check_statistics(const std::vector<int>& counted, const std::vecto
   Time first = NEVER;
   for (auto& f : offered_) first = std::min(first, f.end);
   for (auto& read : statistics_) {
+    if (sent_bytes_counter(read.counter) || length_drop_counter(read.counter)) {
+      check_port_statistic(read);
+      continue;
+    }
     uint64_t want = 0;
     bool known = read.counter == 68 || read.counter == 69 || read.counter == 71 || read.counter == 76;
     for (auto& f : offered_) {
@@ -858,6 +897,167 @@ void Checker::check_statistics(const std::vector<int>& counted, const std::vecto
   }
 }
 
+// Every index starts as zeros. A write may be in force from its request and
+// surely is from its response. A core reset zeroes every index somewhere
+// between the reset and its notice.
+void Checker::build_profile_history() {
+  struct Event {
+    Time maybe_from, sure_from;
+    int index;  // -1 for every index
+    Profile profile;
+  };
+  std::vector<Event> events;
+  for (auto& w : profile_writes_) {
+    const Expectation& e = expectations_[static_cast<size_t>(w.expectation)];
+    if (e.answered && e.answer.status != ST_OK) continue;
+    Time sure = e.answered ? e.answered_at : NEVER;
+    // host control runs no request behind a fence until the fence is done
+    Time from = e.sent;
+    for (int x : fences_) {
+      const Expectation& fence = expectations_[static_cast<size_t>(x)];
+      if (x < w.expectation && fence.answered && fence.answer.status == ST_OK && !in_reset(fence.sent, e.sent) &&
+          fence.answered_at > check_.fence_transit)
+        from = std::max(from, fence.answered_at - check_.fence_transit);
+    }
+    events.push_back({from, sure, w.index, w.profile});
+  }
+  for (auto& r : resets_) events.push_back({r.start, r.notice, -1, Profile{}});
+  std::stable_sort(events.begin(), events.end(),
+                   [](const Event& x, const Event& y) { return x.maybe_from < y.maybe_from; });
+  profile_history_.assign(PROFILES, std::vector<ProfileVersion>(1));
+  for (auto& ev : events)
+    for (int i = 0; i < PROFILES; i++)
+      if (ev.index < 0 || ev.index == i) profile_history_[static_cast<size_t>(i)].push_back({ev.profile, ev.maybe_from, ev.sure_from});
+}
+
+// versions of an index that may be in force at some instant of [a, b]; a
+// version is surely replaced once any later one is surely in force
+std::vector<const ProfileVersion*> Checker::profile_versions(int index, Time a, Time b) const {
+  std::vector<const ProfileVersion*> out;
+  const auto& history = profile_history_[static_cast<size_t>(index)];
+  for (size_t k = 0; k < history.size(); k++) {
+    Time gone = NEVER;
+    for (size_t j = k + 1; j < history.size(); j++) gone = std::min(gone, history[j].sure_from);
+    if (history[k].maybe_from <= b && a < gone) out.push_back(&history[k]);
+  }
+  return out;
+}
+
+// Egress reads a frame's header only after every word of the frames ahead of
+// it in the queue has left toward the TX FIFO of 512 words. Once the frames
+// seen on a port ahead of a copy hold more words than the FIFO and the
+// registers around it, the first of them had started on the line before the
+// copy's profile was read.
+void Checker::build_read_bounds() {
+  constexpr uint64_t HELD_WORDS = 512 + 16;
+  read_after_.clear();
+  for (int port = 0; port < PORTS; port++) {
+    std::vector<std::tuple<Time, int, uint64_t>> copies;
+    for (auto& f : offered_)
+      for (auto& s : f.seen)
+        if (s.copy.port == port) copies.push_back({s.time, f.id, (f.frame.size() + 3) / 4});
+    std::sort(copies.begin(), copies.end());
+    for (size_t k = 0; k < copies.size(); k++) {
+      uint64_t words = 0;
+      for (size_t m = k; m-- > 0;) {
+        words += std::get<2>(copies[m]);
+        if (words >= HELD_WORDS) {
+          read_after_[{std::get<1>(copies[k]), port}] = std::get<0>(copies[m]);
+          break;
+        }
+      }
+    }
+  }
+}
+
+// A fence answered after a frame's lookup had surely queued it bounds the
+// frame's read from above. The lookup of a frame ends within 10 us of its
+// last byte, and the fence waits the time from a result to the queue.
+void Checker::read_window(const Offered& f, const Seen* seen, Time& from, Time& to) const {
+  from = f.end;
+  to = seen ? seen->time : f.end + check_.max_latency;
+  int port = seen ? seen->copy.port : -1;
+  if (seen) {
+    auto it = read_after_.find({f.id, port});
+    if (it != read_after_.end()) from = std::max(from, it->second);
+  }
+  for (int x : fences_) {
+    const Expectation& e = expectations_[static_cast<size_t>(x)];
+    if (e.answered && e.answer.status == ST_OK && f.end + 10 * US < e.sent) to = std::min(to, e.answered_at);
+  }
+  if (to < from) to = from;
+}
+
+// a forwarded copy carries the frame as received, or rewritten by a version
+// of its profile that can have been read
+bool Checker::copy_allowed(const Offered& f, Seen& s, uint32_t action) const {
+  if (!action_rewrite(action)) {
+    if (s.bytes != f.frame) return false;
+    s.sent_length = f.frame.size();
+    return true;
+  }
+  Time from, to;
+  read_window(f, &s, from, to);
+  for (auto* v : profile_versions(static_cast<int>(action_profile(action)), from, to)) {
+    Rewritten w = rewrite_frame(f.frame, v->profile);
+    if (!w.dropped && w.frame == s.bytes) {
+      s.sent_length = w.sent_length;
+      return true;
+    }
+  }
+  return false;
+}
+
+// 0: the copy is not dropped for length, 1: it is, 2: either
+int Checker::length_drop(const Offered& f, int port, uint32_t action) const {
+  (void)port;
+  if (!action_rewrite(action) || f.frame.size() <= PUSH_MAX_LEN) return 0;
+  Time from, to;
+  read_window(f, nullptr, from, to);
+  bool push = false, other = false;
+  for (auto* v : profile_versions(static_cast<int>(action_profile(action)), from, to))
+    (profile_operation(v->profile) == VLAN_PUSH ? push : other) = true;
+  return push && other ? 2 : push ? 1 : 0;
+}
+
+// The sent byte and length drop counters of ports 0 to 3, as a range: a
+// copy whose last byte left before the read was sent is counted, and one
+// whose frame came in after the answer is not. A copy is counted when its
+// last word enters the TX FIFO, which at 10 Mb/s can be long before its
+// first byte leaves. Only what follows the last core reset before the read
+// counts, and frames in that reset may or may not.
+void Checker::check_port_statistic(const StatisticRead& read) {
+  bool bytes = sent_bytes_counter(read.counter);
+  int port = read.counter - (bytes ? 83 : 88);
+  Time since = 0, sure_since = 0;
+  for (auto& r : resets_)
+    if (r.start < read.sent) {
+      since = r.start;
+      sure_since = r.notice;
+    }
+  uint64_t least = 0, most = 0;
+  for (auto& f : offered_) {
+    if (f.injected || f.mac != MAC_GOOD) continue;
+    if (bytes) {
+      for (auto& s : f.seen) {
+        if (s.copy.port != port || s.copy.punt || s.time < since) continue;
+        if (s.end < read.sent && s.time > sure_since) least += s.sent_length;
+        if (f.end < read.answered) most += s.sent_length;
+      }
+    } else if (f.length_drop[port] && f.end >= since) {
+      if (f.length_drop[port] == 1 && f.end + check_.max_latency < read.sent && f.end > sure_since) least++;
+      if (f.end < read.answered) most++;
+    }
+  }
+  if (read.value < least || read.value > most)
+    errors_.push_back("statistics counter " + std::to_string(read.counter) + " read " + std::to_string(read.value) +
+                      " at " + fmt_time(read.sent) + ", expected " + std::to_string(least) +
+                      (most != least ? " to " + std::to_string(most) : ""));
+  else
+    notes_.push_back("statistics counter " + std::to_string(read.counter) + " read " + std::to_string(read.value) +
+                     (most != least ? ", within " + std::to_string(least) + " to " + std::to_string(most) : ""));
+}
+
 bool Checker::finish(std::vector<std::string>& errors) {
   std::map<int, std::map<FlowKey, FlowTotals>> totals;
   std::map<std::tuple<int, FlowKey, int>, FlowTotals> by_handle;
@@ -867,6 +1067,8 @@ bool Checker::finish(std::vector<std::string>& errors) {
   // per frame: 0 not counted, 1 counted, 2 either
   std::vector<int> counted_as(offered_.size(), 0);
   std::vector<bool> rate_dropped(offered_.size(), false);
+  build_profile_history();
+  build_read_bounds();
 
   for (auto& f : offered_) {
     std::set<Copy> seen;
@@ -919,37 +1121,51 @@ bool Checker::finish(std::vector<std::string>& errors) {
       bool counted;
       std::set<Copy> copies;
       int handle;
+      uint32_t action;
     };
     std::vector<Outcome> outcomes;
     bool certain = false;
     for (auto& l : lifetimes_) {
       if (!l.matches(f.key) || !l.possibly_valid(a, b)) continue;
       if (l.surely_valid(a, b)) certain = true;
-      Outcome o{true, {}, l.mf};
+      Outcome o{true, {}, l.mf, l.action};
       for (int p = 0; p < PORTS; p++)
         if (p != f.port && (action_ports(l.action) & (1u << p))) o.copies.insert(Copy{p, false, 0});
       if (action_punt(l.action)) o.copies.insert(Copy{HOST_PORT, true, REASON_ACTION});
       outcomes.push_back(o);
-      if (check_.no_record_may_drop || overlaps(pressure_windows_, a, b)) outcomes.push_back({false, {}, -1});
+      if (check_.no_record_may_drop || overlaps(pressure_windows_, a, b)) outcomes.push_back({false, {}, -1, 0});
     }
-    if (!certain) outcomes.push_back({false, {Copy{HOST_PORT, true, REASON_NO_MATCH}}, -1});
+    if (!certain) outcomes.push_back({false, {Copy{HOST_PORT, true, REASON_NO_MATCH}}, -1, 0});
     bool lossy = check_.ingress_may_drop || overlaps(rx_windows_[f.port], f.start, f.end) ||
                  in_reset(f.end, f.end + check_.max_latency);
     if (lossy) {
-      outcomes.push_back({false, {}, -1});
-      if (in_reset(f.end, f.end + check_.max_latency)) outcomes.push_back({true, {}, -2});
+      outcomes.push_back({false, {}, -1, 0});
+      if (in_reset(f.end, f.end + check_.max_latency)) outcomes.push_back({true, {}, -2, 0});
     }
 
     std::set<bool> counted;
     std::set<int> handles;
     bool rate_only = true;
+    std::set<int> drops[PORTS];
+    bool bytes_wrong = false;
     for (auto& o : outcomes) {
       bool ok = true;
       bool by_rate = false;
       for (auto& c : seen)
         if (!o.copies.count(c)) ok = false;
-      for (auto& c : o.copies)
-        if (ok && !seen.count(c) && !droppable(c, f, &by_rate)) ok = false;
+      for (auto& sn : f.seen)
+        if (ok && !sn.copy.punt && !copy_allowed(f, sn, o.action)) {
+          ok = false;
+          bytes_wrong = true;
+        }
+      int drop[PORTS] = {};
+      for (auto& c : o.copies) {
+        if (!c.punt) drop[c.port] = length_drop(f, c.port, o.action);
+        if (ok && seen.count(c) && drop[c.port] == 1) ok = false;
+        if (ok && !seen.count(c) && !drop[c.port] && !droppable(c, f, &by_rate)) ok = false;
+      }
+      if (ok)
+        for (int p = 0; p < PORTS; p++) drops[p].insert(seen.count(Copy{p, false, 0}) ? 0 : drop[p]);
       if (ok) counted.insert(o.counted);
       if (ok && o.counted) handles.insert(o.handle);
       if (ok && !by_rate) rate_only = false;
@@ -958,12 +1174,31 @@ bool Checker::finish(std::vector<std::string>& errors) {
       rate_drops_++;
       rate_dropped[static_cast<size_t>(f.id)] = true;
     }
+    for (int p = 0; p < PORTS; p++)
+      f.length_drop[p] = drops[p].count(2) || drops[p].size() > 1 ? 2 : drops[p].count(1) ? 1 : 0;
     if (counted.empty()) {
       std::string expected;
       for (auto& o : outcomes) expected += (expected.empty() ? "" : " or ") + copies_name(o.copies);
-      errors_.push_back("frame " + std::to_string(f.id) + " from port " + std::to_string(f.port) + " at " +
-                        fmt_time(f.end) + " went to " + copies_name(seen) + ", expected " + expected + "; flow " +
-                        f.key.str());
+      if (bytes_wrong) {
+        for (auto& sn : f.seen) {
+          bool allowed = false;
+          for (auto& o : outcomes) allowed = allowed || (o.copies.count(sn.copy) && copy_allowed(f, sn, o.action));
+          if (sn.copy.punt || allowed) continue;
+          std::string got;
+          char hex[4];
+          for (size_t i = 0; i < std::min<size_t>(sn.bytes.size(), 20); i++) {
+            snprintf(hex, sizeof hex, "%02x", sn.bytes[i]);
+            got += hex;
+          }
+          errors_.push_back("frame " + std::to_string(f.id) + " left port " + std::to_string(sn.copy.port) + " at " +
+                            fmt_time(sn.time) + " as " + std::to_string(sn.bytes.size()) + " bytes starting " + got +
+                            ", which no action and profile in force allow");
+        }
+      }
+      if (!bytes_wrong)
+        errors_.push_back("frame " + std::to_string(f.id) + " from port " + std::to_string(f.port) + " at " +
+                          fmt_time(f.end) + " went to " + copies_name(seen) + ", expected " + expected + "; flow " +
+                          f.key.str());
       continue;
     }
 
@@ -978,6 +1213,9 @@ bool Checker::finish(std::vector<std::string>& errors) {
     for (int h : handles)
       if (h >= 0) by_handle[{epoch, f.key, h}].add(f.frame.size(), exact && handles.size() == 1);
     if (handles.count(-2)) handle_unknown.insert(f.key);
+    for (auto& sn : f.seen)
+      if (!sn.copy.punt && sn.bytes != f.frame) rewritten_copies_++;
+    for (int p = 0; p < PORTS; p++) length_drops_ += f.length_drop[p] == 1;
   }
 
   check_flow_order();
@@ -1118,6 +1356,9 @@ std::string Checker::summary() const {
     << punted << " punted, " << lost << " without copy; requests " << expectations_.size() << ", records "
     << records_.size() << ", dump entries " << dump_.size() << "; model front hits " << nominal_.front_hits
     << ", megaflow hits " << nominal_.megaflow_hits << ", full misses " << nominal_.full_misses;
+  if (!profile_writes_.empty())
+    o << ", profile writes " << profile_writes_.size() << ", copies rewritten " << rewritten_copies_
+      << ", dropped for length " << length_drops_;
   if (!latency_.empty()) o << ", worst bounded latency " << fmt_time(worst_latency_);
   if (!positions_.empty()) {
     o << ", hit tuple positions";

@@ -11,6 +11,7 @@
 #include "control.h"
 #include "hash.h"
 #include "key.h"
+#include "rewrite.h"
 
 namespace flatey {
 
@@ -28,6 +29,8 @@ struct CheckConfig {
   // longest time from a removal by the walk to its aged record
   Time age_min = 0;
   Time age_report = 2000 * US;
+  // longest time from a fence's completion to its answer at the agent
+  Time fence_transit = 20 * US;
   bool punt_may_drop = false;
   bool no_record_may_drop = false;
   bool ingress_may_drop = false;
@@ -54,6 +57,9 @@ struct Seen {
   Copy copy;
   int punt_in_port = -1;
   Time time = 0;
+  Time end = 0;
+  std::vector<uint8_t> bytes;  // a forwarded copy as sent, without fcs
+  size_t sent_length = 0;      // as the sent byte counter counts it, once judged
 };
 
 struct Offered {
@@ -68,6 +74,15 @@ struct Offered {
   FlowKey key;
   FrameResult nominal;
   std::vector<Seen> seen;
+  // per port: 0 not dropped for length, 1 dropped, 2 either, once judged
+  int length_drop[PORTS] = {};
+};
+
+// one content of a profile index, from the request that wrote it
+struct ProfileVersion {
+  Profile profile{};
+  Time maybe_from = 0;
+  Time sure_from = 0;
 };
 
 // one megaflow under one handle, from its install to its removal
@@ -139,12 +154,12 @@ class Checker {
   void core_reset(Time at);
 
   // what the card sent
-  void egress(int port, const std::vector<uint8_t>& frame, Time at);
+  void egress(int port, const std::vector<uint8_t>& frame, Time at, Time end = 0);
   void card_frame(const ControlFrame& c, Time at);
   void dump_started(Time at);
   // a statistics counter as read by the agent, compared at the end where the checker knows its value
-  void statistic(int counter, uint64_t value, Time sent);
-  void truncated_egress(int port, Time at);
+  void statistic(int counter, uint64_t value, Time sent, Time answered = NEVER);
+  void truncated_egress(int port, Time at, Time end = 0);
   void latency_bound(const FlowKey& key, Time bound) { latency_[key] = bound; }
   void optional(int expectation);
   // reset notices before this are the card's own power-up notice
@@ -193,6 +208,12 @@ class Checker {
     int counter;
     uint64_t value;
     Time sent;
+    Time answered;
+  };
+  struct ProfileWrite {
+    int expectation;
+    int index;
+    Profile profile;
   };
   struct PuntWrite {
     int expectation;
@@ -207,7 +228,8 @@ class Checker {
   bool exclusive(const Lifetime& a, const Lifetime& b) const {
     return a.order_end <= b.maybe_from || b.order_end <= a.maybe_from;
   }
-  void identify(const std::vector<uint8_t>& frame, const Copy& copy, int punt_in_port, Time at);
+  std::vector<int> by_tag(const std::vector<uint8_t>& frame) const;
+  void identify(const std::vector<uint8_t>& frame, const Copy& copy, int punt_in_port, Time at, Time end);
   bool overlaps(const std::vector<Window>& windows, Time a, Time b) const;
   bool droppable(const Copy& c, const Offered& f, bool* by_rate = nullptr) const;
   bool in_reset(Time a, Time b) const;
@@ -223,11 +245,28 @@ class Checker {
   void check_punt_bucket();
   void check_truncated();
   void check_statistics(const std::vector<int>& counted, const std::vector<bool>& rate_only);
+  void build_profile_history();
+  void check_port_statistic(const StatisticRead& read);
+  std::vector<const ProfileVersion*> profile_versions(int index, Time a, Time b) const;
+  void build_read_bounds();
+  // the profile read of a forwarded copy lies in [from, to]
+  void read_window(const Offered& f, const Seen* seen, Time& from, Time& to) const;
+  bool copy_allowed(const Offered& f, Seen& s, uint32_t action) const;
+  int length_drop(const Offered& f, int port, uint32_t action) const;
+  bool sent_bytes_counter(int counter) const { return counter >= 83 && counter < 83 + HOST_PORT; }
+  bool length_drop_counter(int counter) const { return counter >= 88 && counter < 88 + HOST_PORT; }
 
   CheckConfig check_;
   CardModel nominal_;
   std::vector<Offered> offered_;
   std::map<std::vector<uint8_t>, std::vector<int>> by_bytes_;
+  std::map<std::vector<uint8_t>, std::vector<int>> by_tag_;
+  std::vector<ProfileWrite> profile_writes_;
+  std::vector<int> fences_;
+  std::vector<std::vector<ProfileVersion>> profile_history_;
+  // per frame and port: the earliest instant at which its profile can have been read
+  std::map<std::pair<int, int>, Time> read_after_;
+  uint64_t rewritten_copies_ = 0, length_drops_ = 0;
   std::vector<Lifetime> lifetimes_;
   std::map<uint16_t, int> live_;  // handle to its latest lifetime
   std::vector<Expectation> expectations_;
@@ -244,7 +283,11 @@ class Checker {
   std::map<std::pair<int, uint16_t>, RecordSeen> records_;
   std::vector<std::pair<DumpEntry, Time>> dump_;
   std::vector<Snapshot> snapshots_;
-  std::vector<std::pair<int, Time>> truncated_;
+  struct Truncated {
+    int port;
+    Time start, end;
+  };
+  std::vector<Truncated> truncated_;
   std::vector<StatisticRead> statistics_;
   Time dump_start_ = NEVER;
   std::vector<std::string> errors_;

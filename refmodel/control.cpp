@@ -24,6 +24,9 @@ const char* opcode_name(uint8_t opcode) {
     case OP_RECORD_ACK: return "record_ack";
     case OP_INJECT: return "inject";
     case OP_CORE_RESET: return "core_reset";
+    case OP_PROFILE_WRITE: return "profile_write";
+    case OP_PROFILE_READ: return "profile_read";
+    case OP_PROFILE_FENCE: return "profile_fence";
     case OP_PUNT: return "punt";
     case OP_RECORDS: return "records";
     case OP_LINK: return "link";
@@ -234,6 +237,12 @@ std::vector<uint8_t> payload_mdio(int bus, int phy, int reg, bool write, uint16_
 std::vector<uint8_t> payload_inject(unsigned ports, const std::vector<uint8_t>& frame) {
   std::vector<uint8_t> p = {static_cast<uint8_t>(ports & 0x1f), 0};
   p.insert(p.end(), frame.begin(), frame.end());
+  return p;
+}
+
+std::vector<uint8_t> payload_profile_write(int index, const uint8_t* profile) {
+  std::vector<uint8_t> p = {static_cast<uint8_t>(index), 0};
+  p.insert(p.end(), profile, profile + 18);
   return p;
 }
 

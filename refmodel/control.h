@@ -25,6 +25,9 @@ enum Opcode : uint8_t {
   OP_RECORD_ACK = 0x0e,
   OP_INJECT = 0x0f,
   OP_CORE_RESET = 0x10,
+  OP_PROFILE_WRITE = 0x11,
+  OP_PROFILE_READ = 0x12,
+  OP_PROFILE_FENCE = 0x13,
   OP_PUNT = 0x40,
   OP_RECORDS = 0x41,
   OP_LINK = 0x42,
@@ -133,6 +136,7 @@ std::vector<uint8_t> payload_port(int port, int operation, int speed);
 std::vector<uint8_t> payload_mdio(int bus, int phy, int reg, bool write, uint16_t value);
 std::vector<uint8_t> payload_inject(unsigned ports, const std::vector<uint8_t>& frame);
 std::vector<uint8_t> payload_ack(uint16_t record_sequence);
+std::vector<uint8_t> payload_profile_write(int index, const uint8_t* profile);
 
 // megaflow install and removal payloads read back; false when too short
 struct MegaflowRequest {

@@ -89,6 +89,11 @@ constexpr int A_RW_PROF = 7;
 
 inline unsigned action_ports(uint32_t a) { return a & 0x1f; }
 inline bool action_punt(uint32_t a) { return (a >> A_PUNT) & 1; }
+inline bool action_rewrite(uint32_t a) { return (a >> A_RW_EN) & 1; }
+inline unsigned action_profile(uint32_t a) { return (a >> A_RW_PROF) & 0xff; }
 inline uint32_t make_action(unsigned ports, bool punt) { return (ports & 0x1f) | (punt ? 1u << A_PUNT : 0u); }
+inline uint32_t make_action(unsigned ports, bool punt, bool rewrite, unsigned profile) {
+  return make_action(ports, punt) | (rewrite ? 1u << A_RW_EN : 0u) | ((profile & 0xff) << A_RW_PROF);
+}
 
 }  // namespace flatey

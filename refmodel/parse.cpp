@@ -88,8 +88,8 @@ std::vector<uint8_t> build_frame(const FrameSpec& s) {
   put_be(f, s.dl_dst, 6);
   put_be(f, s.dl_src, 6);
   if (s.vlan) {
-    put_be(f, ETH_VLAN, 2);
-    put_be(f, (static_cast<uint32_t>(s.vlan_pcp & 7) << 13) | (s.vlan_id & 0xfff), 2);
+    put_be(f, s.vlan_tpid, 2);
+    put_be(f, (static_cast<uint32_t>(s.vlan_pcp & 7) << 13) | (s.vlan_dei ? 0x1000u : 0u) | (s.vlan_id & 0xfff), 2);
   }
   size_t length_at = f.size();
   if (s.snap) {

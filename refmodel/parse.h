@@ -22,8 +22,10 @@ struct FrameSpec {
   uint64_t dl_dst = 0x020000000002ULL;
   uint64_t dl_src = 0x020000000001ULL;
   bool vlan = false;
+  uint16_t vlan_tpid = ETH_VLAN;
   uint16_t vlan_id = 0;
   uint8_t vlan_pcp = 0;
+  bool vlan_dei = false;
   uint16_t dl_type = ETH_IPV4;
   bool snap = false;  // 802.3 length field with llc/snap header carrying dl_type
   bool llc = false;   // 802.3 length field with a plain llc header

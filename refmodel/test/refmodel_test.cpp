@@ -51,6 +51,12 @@ std::vector<uint8_t> wire(FrameSpec spec) {
   return f;
 }
 
+std::vector<uint8_t> wire_of_control(const ControlFrame& c) {
+  auto f = encode_control(c);
+  append_fcs(f);
+  return f;
+}
+
 // a small agent speaking to the reference model directly
 struct Agent {
   CardModel& card;
@@ -639,6 +645,166 @@ TEST(dump_entries) {
           decode_dump_entry(last.payload, 7 * DUMP_ENTRY_BYTES).index == 2047);
 }
 
+
+Profile make_profile(int operation, uint64_t dst, uint64_t src, uint16_t tpid, uint16_t tci, bool pcp_enable = false,
+                     bool vid_enable = false) {
+  Profile p{};
+  p[0] = static_cast<uint8_t>((dst ? 1 : 0) | (src ? 2 : 0) | (operation << 2) | (pcp_enable ? 0x10 : 0) |
+                              (vid_enable ? 0x20 : 0));
+  for (int i = 0; i < 6; i++) {
+    p[static_cast<size_t>(1 + i)] = static_cast<uint8_t>(dst >> (40 - 8 * i));
+    p[static_cast<size_t>(7 + i)] = static_cast<uint8_t>(src >> (40 - 8 * i));
+  }
+  p[13] = static_cast<uint8_t>(tpid >> 8);
+  p[14] = static_cast<uint8_t>(tpid);
+  p[15] = static_cast<uint8_t>(tci >> 8);
+  p[16] = static_cast<uint8_t>(tci);
+  return p;
+}
+
+FrameSpec vlan_frame(int length, bool tagged, uint8_t pcp, uint16_t vid, uint32_t tag) {
+  FrameSpec s = udp(7, tag);
+  s.length = length;
+  s.vlan = tagged;
+  s.vlan_pcp = pcp;
+  s.vlan_id = vid;
+  return s;
+}
+
+// expected frames are built from specs, not by the function under test
+TEST(rewrite_operations) {
+  const uint64_t D = 0x0a0b0c0d0e0fULL, S = 0x021122334455ULL;
+  FrameSpec plain = vlan_frame(100, false, 0, 0, 9);
+  FrameSpec tagged = vlan_frame(104, true, 2, 300, 9);
+
+  // addresses alone, both kinds of frame
+  for (FrameSpec base : {plain, tagged}) {
+    FrameSpec want = base;
+    want.dl_dst = D;
+    CHECK(rewrite_frame(build_frame(base), make_profile(VLAN_NONE, D, 0, 0, 0)).frame == build_frame(want));
+    want = base;
+    want.dl_src = S;
+    CHECK(rewrite_frame(build_frame(base), make_profile(VLAN_NONE, 0, S, 0, 0)).frame == build_frame(want));
+    want.dl_dst = D;
+    CHECK(rewrite_frame(build_frame(base), make_profile(VLAN_NONE, D, S, 0, 0)).frame == build_frame(want));
+  }
+
+  // push on an untagged frame, and ahead of an existing tag
+  FrameSpec pushed = vlan_frame(104, true, 5, 0x123, 9);
+  Rewritten r = rewrite_frame(build_frame(plain), make_profile(VLAN_PUSH, 0, 0, 0x8100, 0xa123));
+  CHECK(r.frame == build_frame(pushed) && r.sent_length == 104);
+  r = rewrite_frame(build_frame(tagged), make_profile(VLAN_PUSH, 0, 0, 0x88a8, 0x0007, true, true));
+  std::vector<uint8_t> want = build_frame(tagged);
+  want.insert(want.begin() + 12, {0x88, 0xa8, 0x00, 0x07});
+  CHECK(r.frame == want && r.sent_length == 108);
+
+  // pop, and pop of an untagged frame
+  FrameSpec popped = vlan_frame(100, false, 0, 0, 9);
+  r = rewrite_frame(build_frame(tagged), make_profile(VLAN_POP, 0, 0, 0, 0));
+  CHECK(r.frame == build_frame(popped) && r.sent_length == 100);
+  CHECK(rewrite_frame(build_frame(plain), make_profile(VLAN_POP, 0, 0, 0, 0)).frame == build_frame(plain));
+
+  // modify PCP with DEI, VID, both; an untagged frame is left alone
+  r = rewrite_frame(build_frame(tagged), make_profile(VLAN_MODIFY, 0, 0, 0, 0xffff, true, false));
+  want = build_frame(tagged);
+  want[14] = static_cast<uint8_t>(0xf0 | (300 >> 8));
+  CHECK(r.frame == want);
+  r = rewrite_frame(build_frame(tagged), make_profile(VLAN_MODIFY, 0, 0, 0, 0xe07b, false, true));
+  CHECK(r.frame == build_frame(vlan_frame(104, true, 2, 0x07b, 9)));
+  r = rewrite_frame(build_frame(tagged), make_profile(VLAN_MODIFY, 0, 0, 0, 0xe07b, true, true));
+  CHECK(r.frame == build_frame(vlan_frame(104, true, 7, 0x07b, 9)));
+  CHECK(rewrite_frame(build_frame(plain), make_profile(VLAN_MODIFY, 0, 0, 0, 0xe07b, true, true)).frame ==
+        build_frame(plain));
+
+  // a tag of type 88a8 is not a tag for pop and modify
+  std::vector<uint8_t> other = build_frame(tagged);
+  other[12] = 0x88;
+  other[13] = 0xa8;
+  CHECK(rewrite_frame(other, make_profile(VLAN_POP, 0, 0, 0, 0)).frame == other);
+
+  // a 64-byte tagged frame popped is padded back to 60 bytes, counted as 56
+  std::vector<uint8_t> small = build_frame(vlan_frame(60, true, 1, 10, 9));
+  r = rewrite_frame(small, make_profile(VLAN_POP, 0, 0, 0, 0));
+  want = small;
+  want.erase(want.begin() + 12, want.begin() + 16);
+  want.resize(60, 0);
+  CHECK(r.frame == want && r.sent_length == 56);
+
+  // push length rule: 1514 bytes without fcs pass, 1515 are dropped
+  CHECK(!rewrite_frame(build_frame(vlan_frame(1514, false, 0, 0, 9)), make_profile(VLAN_PUSH, 0, 0, 0x8100, 1)).dropped);
+  CHECK(rewrite_frame(build_frame(vlan_frame(1515, true, 0, 0, 9)), make_profile(VLAN_PUSH, 0, 0, 0x8100, 1)).dropped);
+  CHECK(!rewrite_frame(build_frame(vlan_frame(1518, true, 0, 0, 9)), make_profile(VLAN_POP, 0, 0, 0, 0)).dropped);
+
+  // spare bits are stored as zero
+  Profile raw = make_profile(VLAN_MODIFY, D, S, 0x8100, 0x2001, true, true);
+  raw[0] |= 0xc0;
+  raw[17] = 0x5a;
+  Profile stored = stored_profile(raw.data());
+  CHECK(stored[0] == (raw[0] & 0x3f) && stored[17] == 0);
+}
+
+TEST(model_profiles) {
+  CardModel card;
+  Agent agent(card);
+  agent.open();
+  FlowKey mask = mask_of({F_IN_PORT, F_NW_DST});
+  CHECK(agent.call(OP_TUPLE_SET, payload_tuple_set(0, true, 0x77, mask)).status == ST_OK);
+  FrameSpec base = vlan_frame(100, true, 3, 40, 1);
+  FlowKey key = parse_key(build_frame(base), 0) & mask;
+  uint32_t action = make_action(0x6, true, true, 200);
+  CHECK(agent.install(0, action, key) >= 0);
+
+  // write, read back with spare bits cleared, short payloads refused
+  Profile pop = make_profile(VLAN_POP, 0x0200000000aaULL, 0, 0, 0);
+  Profile raw = pop;
+  raw[0] |= 0x80;
+  raw[17] = 1;
+  CHECK(agent.call(OP_PROFILE_WRITE, payload_profile_write(200, raw.data())).status == ST_OK);
+  ControlFrame r = agent.call(OP_PROFILE_READ, {200});
+  CHECK(r.status == ST_OK && r.payload == std::vector<uint8_t>(pop.begin(), pop.end()));
+  std::vector<uint8_t> shorter = payload_profile_write(1, raw.data());
+  shorter.pop_back();
+  CHECK(agent.call(OP_PROFILE_WRITE, shorter).status == ST_BAD_ARGUMENT);
+  CHECK(agent.call(OP_PROFILE_READ, {}).status == ST_BAD_ARGUMENT);
+  CHECK(agent.call(OP_PROFILE_FENCE, {}).status == ST_OK);
+
+  // forwarded copies rewritten, the punt copy as received
+  FrameResult f = card.receive(0, wire(base));
+  FrameSpec want = vlan_frame(96, false, 0, 0, 1);
+  want.dl_dst = 0x0200000000aaULL;
+  int forwarded = 0, punts = 0;
+  for (auto& e : f.egress) {
+    if (e.punt) {
+      punts++;
+      CHECK(e.frame == card.encapsulate_punt(0, REASON_ACTION, build_frame(base)) && e.sent_length == 130);
+    } else {
+      forwarded++;
+      CHECK(e.rewritten && e.frame == build_frame(want) && e.sent_length == 96);
+    }
+  }
+  CHECK(forwarded == 2 && punts == 1);
+
+  // a push on a long frame drops both copies for length
+  Profile push = make_profile(VLAN_PUSH, 0, 0, 0x8100, 5);
+  CHECK(agent.call(OP_PROFILE_WRITE, payload_profile_write(200, push.data())).status == ST_OK);
+  f = card.receive(0, wire(vlan_frame(1515, true, 3, 40, 2)));
+  CHECK(f.length_drops == std::vector<int>({1, 2}));
+  f = card.receive(0, wire(vlan_frame(1514, true, 3, 40, 3)));
+  CHECK(f.length_drops.empty() && f.egress.size() == 3);
+
+  // an injected frame is never rewritten
+  ControlFrame inject = agent.make(OP_INJECT, payload_inject(0x2, build_frame(base)));
+  FrameResult injected = card.receive(HOST_PORT, wire_of_control(inject));
+  CHECK(injected.egress.size() == 1 && injected.egress[0].frame == build_frame(base));
+
+  // a core reset zeroes every profile
+  card.core_reset();
+  agent.session = 0x6161;
+  agent.open();
+  r = agent.call(OP_PROFILE_READ, {200});
+  CHECK(r.status == ST_OK && r.payload == std::vector<uint8_t>(PROFILE_BYTES, 0));
+}
+
 // checker: a short log that passes, then the same log with one fault each
 struct Scenario {
   Checker checker{CheckConfig(), CardConfig()};
@@ -906,6 +1072,154 @@ bool run_removal_race(int variant, std::vector<std::string>& errors) {
   }
   s.now += 40 * US;
   return s.finish(errors);
+}
+
+
+// rewrite in the checker: action 0x2 with punt and profile 5
+std::vector<uint8_t> rewritten(const std::vector<uint8_t>& frame, const Profile& p) { return rewrite_frame(frame, p).frame; }
+
+void punt_action(Scenario& s, const std::vector<uint8_t>& inner, Time at) {
+  ControlFrame c;
+  c.opcode = OP_PUNT;
+  c.payload = {0, REASON_ACTION};
+  put16(c.payload, static_cast<uint32_t>(inner.size()));
+  c.payload.insert(c.payload.end(), inner.begin(), inner.end());
+  s.checker.card_frame(c, at);
+}
+
+bool run_rewrite(int variant, std::vector<std::string>& errors) {
+  Scenario s;
+  s.setup(make_action(0x2, true, true, 5));
+  Profile push = make_profile(VLAN_PUSH, 0x0a0000000001ULL, 0, 0x8100, 0x6064);
+  s.call(OP_PROFILE_WRITE, payload_profile_write(5, push.data()));
+  s.send(1);
+  Time t = s.now + 5 * US;
+  std::vector<uint8_t> frame = s.frame(1);
+  std::vector<uint8_t> good = rewritten(frame, push);
+  if (variant == 0) s.checker.egress(1, good, t);
+  if (variant == 1) s.checker.egress(1, frame, t);
+  if (variant == 2) s.checker.egress(1, rewritten(frame, make_profile(VLAN_PUSH, 0x0a0000000002ULL, 0, 0x8100, 0x6064)), t);
+  if (variant == 3) s.checker.egress(1, good, t);
+  if (variant == 4) s.checker.egress(3, good, t);
+  punt_action(s, variant == 3 ? good : frame, t + US);
+  s.now = t + 10 * US;
+  DumpEntry e = s.entry(1);
+  e.action = make_action(0x2, true, true, 5);
+  s.dump({e});
+  return s.finish(errors);
+}
+
+TEST(checker_rewrite) {
+  expect_only(0, {"rewritten", "unchanged", "other profile", "punt rewritten", "wrong port"}, run_rewrite);
+}
+
+// a profile written while a frame waits: old or new by timing, old after a
+// fence that covered the frame, new for a frame queued behind two long ones
+bool run_profile_timing(int variant, std::vector<std::string>& errors) {
+  Scenario s;
+  s.setup(make_action(0x2, false, true, 5));
+  Profile first = make_profile(VLAN_NONE, 0x0a0000000001ULL, 0, 0, 0);
+  Profile second = make_profile(VLAN_NONE, 0x0a0000000002ULL, 0, 0, 0);
+  s.call(OP_PROFILE_WRITE, payload_profile_write(5, first.data()));
+  bool fence = variant == 2 || variant == 3;
+  bool queued = variant >= 4;
+  FrameSpec long_frame = udp(1, 0);
+  long_frame.length = 1514;
+  std::vector<std::vector<uint8_t>> frames;
+  for (uint32_t tag = 1; tag <= (queued ? 3u : 1u); tag++) {
+    long_frame.tag = tag;
+    frames.push_back(build_frame(long_frame));
+    s.checker.offer(0, wire(long_frame), s.now, s.now + 12 * US, false);
+    s.now += 13 * US;
+  }
+  s.now += 20 * US;
+  if (fence) s.call(OP_PROFILE_FENCE, {});
+  s.call(OP_PROFILE_WRITE, payload_profile_write(5, second.data()));
+  Time t = s.now + 5 * US;
+  std::vector<uint8_t> last = frames.back();
+  for (size_t i = 0; i + 1 < frames.size(); i++) s.checker.egress(1, rewritten(frames[i], first), t + i * 1200 * US);
+  bool old = variant % 2 == 0;
+  s.checker.egress(1, rewritten(last, old ? first : second), t + (frames.size() - 1) * 1200 * US);
+  s.now = t + 4000 * US;
+  DumpEntry e = s.entry(static_cast<uint32_t>(frames.size()));
+  e.action = make_action(0x2, false, true, 5);
+  e.bytes = 1514ULL * frames.size();
+  s.dump({e});
+  return s.finish(errors);
+}
+
+// a write sent right behind a fence waits for it, so a frame queued before
+// the fence and sent while it waits leaves with the old profile
+bool run_fence_pipelined(int variant, std::vector<std::string>& errors) {
+  Scenario s;
+  s.setup(make_action(0x2, false, true, 5));
+  Profile first = make_profile(VLAN_NONE, 0x0a0000000001ULL, 0, 0, 0);
+  Profile second = make_profile(VLAN_POP, 0x0a0000000002ULL, 0, 0, 0);
+  s.call(OP_PROFILE_WRITE, payload_profile_write(5, first.data()));
+  s.send(1);
+  s.now += 20 * US;
+  ControlFrame fence = s.make(OP_PROFILE_FENCE, {});
+  ControlFrame write = s.make(OP_PROFILE_WRITE, payload_profile_write(5, second.data()));
+  s.checker.request(fence, s.now);
+  s.checker.request(write, s.now + US);
+  s.checker.egress(1, rewritten(s.frame(1), variant == 0 ? first : second), s.now + 2000 * US);
+  s.answer(fence, ST_OK, {}, s.now + 3000 * US);
+  s.answer(write, ST_OK, {}, s.now + 3001 * US);
+  s.now += 3100 * US;
+  DumpEntry e = s.entry(1);
+  e.action = make_action(0x2, false, true, 5);
+  s.dump({e});
+  return s.finish(errors);
+}
+
+TEST(checker_fence_holds_the_next_write) {
+  expect_only(0, {"old profile", "written behind the fence"}, run_fence_pipelined);
+}
+
+TEST(checker_profile_timing) {
+  std::vector<const char*> names = {"old, no fence", "new, no fence", "old after fence", "new after fence",
+                                    "queued, old", "queued, new"};
+  for (int variant = 0; variant < 6; variant++) {
+    std::vector<std::string> errors;
+    bool passed = run_profile_timing(variant, errors);
+    bool want = variant == 0 || variant == 1 || variant == 2 || variant == 5;
+    if (passed != want) {
+      printf("    %s: %s\n", names[variant], passed ? "accepted" : "rejected");
+      for (auto& x : errors) printf("      %s\n", x.c_str());
+    }
+    CHECK(passed == want);
+  }
+}
+
+// a push on a 1515-byte frame: no copy, counter 89 counts it, counter 84 the bytes sent
+bool run_length_drop(int variant, std::vector<std::string>& errors) {
+  Scenario s;
+  s.setup(make_action(0x2, false, true, 9));
+  Profile push = make_profile(VLAN_PUSH, 0, 0, 0x8100, 0x0010);
+  s.call(OP_PROFILE_WRITE, payload_profile_write(9, push.data()));
+  FrameSpec big = udp(1, 1);
+  big.length = 1515;
+  s.checker.offer(0, wire(big), s.now, s.now + 12 * US, false);
+  FrameSpec fits = udp(1, 2);
+  fits.length = 1514;
+  s.checker.offer(0, wire(fits), s.now + 13 * US, s.now + 25 * US, false);
+  s.now += 30 * US;
+  if (variant == 1) s.checker.egress(1, build_frame(big), s.now);
+  s.checker.egress(1, rewritten(build_frame(fits), push), s.now + 20 * US, s.now + 40 * US);
+  s.now += 400 * US;
+  s.checker.statistic(89, variant == 2 ? 0 : 1, s.now, s.now + 10 * US);
+  s.checker.statistic(84, variant == 3 ? 1514 : 1518, s.now, s.now + 10 * US);
+  s.now += 20 * US;
+  DumpEntry e = s.entry(2);
+  e.action = make_action(0x2, false, true, 9);
+  e.bytes = 1515 + 1514;
+  s.dump({e});
+  return s.finish(errors);
+}
+
+TEST(checker_length_drop) {
+  expect_only(0, {"dropped and counted", "long copy sent", "drop not counted", "bytes without the tag"},
+              run_length_drop);
 }
 
 TEST(checker_removal_and_ageing_of_one_megaflow) {

@@ -46,7 +46,20 @@ void Agent::poll(Fs now) {
       continue;
     }
     uint8_t op = it->second.request.opcode;
-    Fs timeout = op == OP_TUPLE_SET || op == OP_INSTALL || op == OP_REG_READ || op == OP_REG_WRITE ? 1 * MS : 3 * MS;
+    // host control holds every request behind a fence until the fence is
+    // answered, up to 9.8 ms, so those requests are not timed meanwhile
+    bool behind_fence = false;
+    for (auto& other : outstanding_)
+      if (other.first < it->first && other.second.request.opcode == OP_PROFILE_FENCE && !checker_.answered(other.first))
+        behind_fence = true;
+    if (behind_fence) {
+      it->second.sent = now;
+      ++it;
+      continue;
+    }
+    Fs timeout = op == OP_TUPLE_SET || op == OP_INSTALL || op == OP_REG_READ || op == OP_REG_WRITE ? 1 * MS
+                 : op == OP_PROFILE_FENCE                                                             ? 12 * MS
+                                                                                                      : 3 * MS;
     if (now - it->second.sent >= timeout) {
       // the repeat may be answered from the replay cache, or dropped while the original is in progress
       checker_.optional(checker_.request(it->second.request, to_ps(now)));

@@ -91,6 +91,14 @@ std::string set_flow_field(FrameSpec& f, const std::string& name, const std::str
   else if (name == "dl_dst") f.dl_dst = v;
   else if (name == "vlan") { f.vlan = true; f.vlan_id = static_cast<uint16_t>(v); }
   else if (name == "pcp") { f.vlan = true; f.vlan_pcp = static_cast<uint8_t>(v); }
+  else if (name == "dei") { f.vlan = true; f.vlan_dei = v != 0; }
+  else if (name == "tpid") { f.vlan = true; f.vlan_tpid = static_cast<uint16_t>(v); }
+  else if (name == "tci") {
+    f.vlan = true;
+    f.vlan_pcp = static_cast<uint8_t>((v >> 13) & 7);
+    f.vlan_dei = (v >> 12) & 1;
+    f.vlan_id = static_cast<uint16_t>(v & 0xfff);
+  }
   else if (name == "tos") f.nw_tos = static_cast<uint8_t>(v);
   else if (name == "nw_src") f.nw_src = static_cast<uint32_t>(v);
   else if (name == "nw_dst") f.nw_dst = static_cast<uint32_t>(v);
@@ -114,6 +122,59 @@ static std::string parse_ports(const std::string& text, unsigned& bitmap, bool& 
     else if (item.size() == 1 && item[0] >= '0' && item[0] <= '4') bitmap |= 1u << (item[0] - '0');
     else return "bad port list " + text;
   }
+  return "";
+}
+
+bool parse_rewrite(const std::string& text, uint32_t& action) {
+  uint64_t index;
+  if (!parse_number(text, index) || index > 255) return false;
+  action = (action & ~(0x1ffu << A_RW_EN)) | (1u << A_RW_EN) | (static_cast<uint32_t>(index) << A_RW_PROF);
+  return true;
+}
+
+// profile NAME [dst=MAC] [src=MAC] [push|pop|modify] [tpid=T] [pcp=P] [dei=D]
+// [vid=V] [raw=HEX]: pcp= and vid= of a modify also set its enables
+static std::string parse_profile(const std::vector<std::string>& w, Profile& p) {
+  p = Profile{};
+  bool pcp = false, vid = false;
+  uint16_t tci = 0;
+  for (size_t i = 2; i < w.size(); i++) {
+    std::string k, v;
+    uint64_t x = 0;
+    if (w[i] == "push" || w[i] == "pop" || w[i] == "modify") {
+      p[0] = static_cast<uint8_t>((p[0] & ~0x0c) | ((w[i] == "push" ? VLAN_PUSH : w[i] == "pop" ? VLAN_POP : VLAN_MODIFY) << 2));
+      continue;
+    }
+    if (!key_value(w[i], k, v)) return "expected key=value: " + w[i];
+    if (k == "raw") {
+      if (v.size() != 2 * PROFILE_BYTES) return "raw takes 36 hex digits";
+      for (int b = 0; b < PROFILE_BYTES; b++) p[static_cast<size_t>(b)] = static_cast<uint8_t>(strtoul(v.substr(2 * b, 2).c_str(), nullptr, 16));
+      return "";
+    }
+    if ((k == "dst" || k == "src") && parse_mac(v, x)) {
+      p[0] |= k == "dst" ? 1 : 2;
+      for (int b = 0; b < 6; b++) p[static_cast<size_t>((k == "dst" ? 1 : 7) + b)] = static_cast<uint8_t>(x >> (40 - 8 * b));
+      continue;
+    }
+    if (!parse_number(v, x)) return "bad profile value " + w[i];
+    if (k == "tpid") {
+      p[13] = static_cast<uint8_t>(x >> 8);
+      p[14] = static_cast<uint8_t>(x);
+    } else if (k == "pcp") {
+      tci = static_cast<uint16_t>((tci & 0x1fff) | ((x & 7) << 13));
+      pcp = true;
+    } else if (k == "dei") {
+      tci = static_cast<uint16_t>((tci & ~0x1000) | ((x & 1) << 12));
+    } else if (k == "vid") {
+      tci = static_cast<uint16_t>((tci & 0xf000) | (x & 0xfff));
+      vid = true;
+    } else {
+      return "unknown profile setting " + k;
+    }
+  }
+  if (profile_operation(p) == VLAN_MODIFY) p[0] |= (pcp ? 0x10 : 0) | (vid ? 0x20 : 0);
+  p[15] = static_cast<uint8_t>(tci >> 8);
+  p[16] = static_cast<uint8_t>(tci);
   return "";
 }
 
@@ -406,11 +467,17 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
           bool punt;
           std::string e = parse_ports(v, bitmap, punt);
           if (!e.empty()) return error(e);
-          m.action = make_action(bitmap, punt);
+          m.action = make_action(bitmap, punt) | (m.action & (0x1ffu << A_RW_EN));
         } else if (k == "from") {
           auto it = spec.flows.find(v);
           if (it == spec.flows.end()) return error("unknown flow " + v);
           m.key = parse_key(build_frame(it->second.frame), it->second.port);
+        } else if (k == "rewrite") {
+          if (!parse_rewrite(v, m.action)) return error("bad rewrite " + v);
+        } else if (k == "profile") {
+          uint64_t index;
+          if (!parse_number(v, index) || index > 255) return error("bad profile index " + v);
+          m.action = (m.action & ~(0xffu << A_RW_PROF)) | static_cast<uint32_t>(index << A_RW_PROF);
         } else if (k == "handle") {
           uint64_t n;
           if (!parse_number(v, n) || n > 0xffff) return error("bad handle");
@@ -424,6 +491,11 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
         }
       }
       spec.megaflows[w[1]] = m;
+    } else if (cmd == "profile" && w.size() >= 2) {
+      Profile p;
+      std::string e = parse_profile(w, p);
+      if (!e.empty()) return error(e);
+      spec.profiles[w[1]] = p;
     } else if (cmd == "aged" && w.size() == 3 && (w[2] == "yes" || w[2] == "no")) {
       if (!spec.megaflows.count(w[1])) return error("unknown megaflow " + w[1]);
       spec.aged[w[1]] = w[2] == "yes";
@@ -446,7 +518,8 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
       static const std::set<std::string> verbs = {
           "send", "rxclk", "link", "partner", "tuple", "install", "remove", "reinstall", "decoy", "port", "mdio",
           "core_reset", "unlock", "reg_write", "reg_read", "agent", "inject", "flash_erase", "flash_program",
-          "flash_read", "dump", "counters", "dump_slots", "stats", "reboot", "expect_aged"};
+          "flash_read", "dump", "counters", "dump_slots", "stats", "reboot", "expect_aged", "load", "profile_read",
+          "fence"};
       static const std::set<std::string> agent_verbs = {"restart", "silent", "resume", "retry", "remember",
                                                         "retry_remembered", "skip_sequence", "stale_session",
                                                         "bad_opcode", "drop_ack"};
@@ -460,6 +533,9 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
            s.words[0] == "decoy" || s.words[0] == "expect_aged") &&
           (s.words.size() < 2 || (!spec.megaflows.count(s.words[1]) && !spec.groups.count(s.words[1]))))
         return error("unknown megaflow in step");
+      if ((s.words[0] == "load" && (s.words.size() != 3 || !spec.profiles.count(s.words[2]))) ||
+          (s.words[0] == "profile_read" && s.words.size() < 2))
+        return error("a profile step takes an index and a profile defined before");
       s.line = number;
       spec.steps.push_back(s);
     } else {

@@ -64,6 +64,7 @@ struct CaseSpec {
   flatey::CheckConfig check;
   std::map<std::string, FlowSpec> flows;
   std::map<std::string, MegaflowSpec> megaflows;
+  std::map<std::string, flatey::Profile> profiles;
   std::map<std::string, std::vector<std::string>> groups;  // flows and megaflows made by fill
   std::vector<TupleSpec> tuples;
   std::vector<Step> steps;
@@ -93,6 +94,8 @@ bool parse_number(const std::string& text, uint64_t& value);
 bool parse_field_value(const std::string& field, const std::string& text, uint64_t& value);
 std::string set_flow_field(flatey::FrameSpec& frame, const std::string& name, const std::string& value);
 std::vector<std::string> split(const std::string& line);
+// rewrite=N in an action: enable and profile index
+bool parse_rewrite(const std::string& text, uint32_t& action);
 bool key_value(const std::string& word, std::string& key, std::string& value);
 
 }  // namespace tb

@@ -93,14 +93,14 @@ void Harness::on_offered(int port, const RxJob& job, Fs start, Fs end, bool trun
 void Harness::on_transmitted(int port, const std::vector<uint8_t>& frame, Fs start, bool good) {
   frames_received_++;
   if (!good) {
-    checker_.truncated_egress(port, to_ps(start));
+    checker_.truncated_egress(port, to_ps(start), to_ps(sim_.now()));
     return;
   }
   if (port == HOST_PORT && is_control(frame) && get_be64(frame, 6, 6) == options_.card_mac) {
     agent_->receive(frame, sim_.now());
     return;
   }
-  checker_.egress(port, frame, to_ps(start));
+  checker_.egress(port, frame, to_ps(start), to_ps(sim_.now()));
 }
 
 void Harness::on_link(int port, bool up, int speed, Fs now) {
@@ -756,14 +756,19 @@ std::string Harness::execute_words(const std::vector<std::string>& w) {
     MegaflowSpec& m = it->second;
     if (cmd == "reinstall")
       for (size_t i = 2; i < w.size(); i++) {
-        if (!key_value(w[i], k, v) || k != "action") return "reinstall takes action=";
+        if (key_value(w[i], k, v) && k == "rewrite") {
+          if (v == "off") m.action &= ~(0x1ffu << A_RW_EN);
+          else if (!parse_rewrite(v, m.action)) return "bad rewrite " + v;
+          continue;
+        }
+        if (!key_value(w[i], k, v) || k != "action") return "reinstall takes action= and rewrite=";
         unsigned bitmap = 0;
         bool punt = false;
         for (char c : v) {
           if (c >= '0' && c <= '4') bitmap |= 1u << (c - '0');
         }
         if (v.find("punt") != std::string::npos) punt = true;
-        m.action = make_action(bitmap, punt);
+        m.action = make_action(bitmap, punt) | (m.action & (0x1ffu << A_RW_EN));
       }
     if (cmd == "remove")
       remove_megaflow(w[1]);
@@ -936,19 +941,56 @@ std::string Harness::execute_words(const std::vector<std::string>& w) {
       });
     return "";
   }
-  if (cmd == "stats" && w.size() == 1) {
+  if (cmd == "stats") {
     Fs at = sim_.now();
-    for (int counter : {68, 69, 71, 76}) {
+    std::vector<int> counters = {68, 69, 71, 76};
+    if (w.size() > 1) counters.clear();
+    for (size_t i = 1; i < w.size(); i++) {
+      if (!parse_number(w[i], n) || n > 92) return "bad statistics counter " + w[i];
+      counters.push_back(static_cast<int>(n));
+    }
+    for (int counter : counters) {
       std::vector<uint8_t> p;
       put32(p, static_cast<uint32_t>(0x1000 + 8 * counter));
       agent_->request(OP_REG_READ, p);
-      when_answered([this, counter, at](const ControlFrame& c, Fs) {
+      when_answered([this, counter, at](const ControlFrame& c, Fs now) {
         if (c.status != ST_OK || c.payload.size() < 4)
           violation("statistics counter " + std::to_string(counter) + " read failed");
         else
-          checker_.statistic(counter, get_be(c.payload, 0, 4), to_ps(at));
+          checker_.statistic(counter, get_be(c.payload, 0, 4), to_ps(at), to_ps(now));
       });
     }
+    return "";
+  }
+  if (cmd == "load" && w.size() == 3 && parse_number(w[1], n) && n < PROFILES) {
+    auto it = spec_->profiles.find(w[2]);
+    if (it == spec_->profiles.end()) return "unknown profile " + w[2];
+    agent_->request(OP_PROFILE_WRITE, payload_profile_write(static_cast<int>(n), it->second.data()));
+    return "";
+  }
+  if (cmd == "profile_read" && w.size() >= 2 && parse_number(w[1], n) && n < PROFILES) {
+    agent_->request(OP_PROFILE_READ, {static_cast<uint8_t>(n)});
+    if (w.size() == 3 && key_value(w[2], k, v) && k == "expect") {
+      Profile want{};
+      if (v != "zero") {
+        auto it = spec_->profiles.find(v);
+        if (it == spec_->profiles.end()) return "unknown profile " + v;
+        want = stored_profile(it->second.data());
+      }
+      when_answered([this, n, want](const ControlFrame& c, Fs) {
+        if (c.status == ST_OK && c.payload == std::vector<uint8_t>(want.begin(), want.end())) return;
+        Profile got{};
+        std::copy_n(c.payload.begin(), std::min<size_t>(c.payload.size(), PROFILE_BYTES), got.begin());
+        violation("profile " + std::to_string(n) + " read with status " + std::to_string(c.status) + " as " +
+                  std::to_string(c.payload.size()) + " bytes " + profile_text(got) + ", expected " + profile_text(want));
+      });
+    } else if (w.size() != 2) {
+      return "profile_read takes an index and expect=PROFILE";
+    }
+    return "";
+  }
+  if (cmd == "fence" && w.size() == 1) {
+    agent_->request(OP_PROFILE_FENCE, {});
     return "";
   }
   if (cmd == "reboot" && w.size() == 1) {
