@@ -43,6 +43,29 @@ QUEUE_WORDS = 1536
 PORT4_MAIN_WORDS = 1024
 START_WORDS = 7
 
+# output queue to the MAC, clk_core cycles
+HEADER_READ_DELAY = 1
+QUEUE_READ_LATENCY = 2
+START_DELAY = 2
+
+# header rewrite, clk_core cycles unless named otherwise
+TAG_BYTES = 4
+PROFILE_WORDS = 2
+PROFILE_REQUEST_DELAY = 1
+PROFILE_INPUT_REGS = 1
+# An idle port's read goes first, so it waits for at most the second word of
+# the read in progress and a profile write, which takes the port for two cycles.
+PROFILE_PORT_WAIT = 3
+# decision, block RAM, output register
+PROFILE_READ_LATENCY = 3
+# the last word sets the ready flag
+PROFILE_READY_DELAY = 1
+EDIT_WORDS = 4
+# cycles the edit beats add ahead of the first word toward the MAC
+EDIT_LEAD = 0
+# clk_tx cycles by which a TX FIFO word can trail the one before it after the crossing
+TX_CROSSING_SLIP = 1
+
 # front table
 FRONT_SPACING = 4
 FRONT_STAGES = 7
@@ -258,6 +281,40 @@ def sram_tables():
     return reads_table, table, figures, worst_miss, agent_installs
 
 
+# profile read against the start, clk_core cycles from the header word's write into the queue
+def profile_path(port_wait):
+    header_read = HEADER_READ_DELAY
+    header_held = header_read + QUEUE_READ_LATENCY
+    request = header_held + PROFILE_REQUEST_DELAY
+    table_input = request + PROFILE_INPUT_REGS
+    granted = table_input + port_wait
+    first_answer = granted + PROFILE_READ_LATENCY
+    last_answer = first_answer + PROFILE_WORDS - 1
+    ready = last_answer + PROFILE_READY_DELAY
+
+    # The data words follow the header a word a cycle within the first cell.
+    # The first edit beat takes the first data word's read slot and needs the
+    # whole profile.
+    threshold_written = START_WORDS
+    may_start = threshold_written + START_DELAY
+    first_beat = max(may_start, ready)
+    return [header_read, header_held, request, table_input, granted, f"{first_answer}, {last_answer}", ready,
+            threshold_written, may_start, first_beat, first_beat - may_start]
+
+
+def profile_timeline():
+    free = profile_path(0)
+    worst = profile_path(PROFILE_PORT_WAIT)
+    events = ["Header word read", "Header word in egress", "Profile request", "Request in the table's input register",
+              "Read granted", "Profile words answered", "Whole profile in egress",
+              f"Data word {START_WORDS} written", "Threshold reached, frame may start", "First edit beat read",
+              "Cycles the profile read adds"]
+    rows = [["Header word written to the output queue", 0, 0]]
+    rows += [[event, a, b] for event, a, b in zip(events, free, worst)]
+    table = rst_table(["Event", "Port free", f"Port busy {PROFILE_PORT_WAIT} cycles"], rows)
+    return table, free[-1], worst[-1]
+
+
 # latency from last byte in to first byte out
 def latency_tables():
     admission = MISSES_IN_FLIGHT * INSTALL_HOLD + (PORTS - 1) * FRONT_SPACING
@@ -278,6 +335,11 @@ def latency_tables():
         ["TX skid buffer", "tx", 1],
         ["TX MAC to the first preamble nibble", "tx", 3],
     ]
+    timeline_table, _, profile_added = profile_timeline()
+    rewrite_terms = [
+        ["Profile read beyond the start threshold", "core", profile_added],
+        ["Edit beats ahead of the first word toward the MAC", "core", EDIT_LEAD],
+    ]
     freq = {"rx": F_RX, "core": F_CORE, "tx": F_TX}
     clock_name = {"rx": "RX clock", "core": "clk_core", "tx": "clk_tx"}
     rows = []
@@ -286,24 +348,55 @@ def latency_tables():
         t = ns(cycles, freq[clock])
         total += t
         rows.append([name, clock_name[clock], cycles, f"{t:.0f}"])
-    rows.append(["Total", "", "", f"{total:.0f}"])
+    rows.append(["Total without rewrite", "", "", f"{total:.0f}"])
+    rewrite_total = total
+    for name, clock, cycles in rewrite_terms:
+        t = ns(cycles, freq[clock])
+        rewrite_total += t
+        rows.append([name, clock_name[clock], cycles, f"{t:.0f}"])
+    rows.append(["Total with rewrite", "", "", f"{rewrite_total:.0f}"])
     table = rst_table(["Step", "Clock", "Cycles", "ns"], rows)
     status = check("latency bar", total <= BAR_LATENCY_NS, f"{total:.0f} ns")
+    status_rewrite = check("latency bar with rewrite", rewrite_total <= BAR_LATENCY_NS, f"{rewrite_total:.0f} ns")
 
     # without per-sink queues the hit can wait for a whole frame paced by a busy sink
     blocked = (fabric_words(MAX_FRAME) - 1) * ns(1, LINE_BPS / 64)
     figures = [
         ["Latency, last byte in to first byte out", f"{total:.0f} ns", f"{BAR_LATENCY_NS:.0f} ns", status],
+        ["Latency with header rewrite", f"{rewrite_total:.0f} ns", f"{BAR_LATENCY_NS:.0f} ns", status_rewrite],
         ["Wait behind one 1522-byte frame to a busy sink, without per-sink queues",
          f"{blocked / 1e3:.1f} us", "", "info"],
     ]
-    return table, figures, total
+    return table, timeline_table, figures, total, rewrite_total
 
 
 # egress start threshold and underrun
-def queue_tables(worst_miss):
-    # cover from the start: the header slot becomes the preamble
-    cover = (START_WORDS + 1) * ns(1, LINE_BPS / 64)
+def wire_ns(octets):
+    return octets * 8 / LINE_BPS * 1e9
+
+
+# Cover from the start: the preamble and the data words in hand. A pop
+# removes four of those bytes and a push adds four, while the edit words
+# pass during the preamble and add none.
+def start_cover(start_words, tag):
+    return wire_ns(PREAMBLE + 8 * start_words + tag)
+
+
+def behind_ranges(tag):
+    behind = []
+    for frame in range(MIN_FRAME, MAX_FRAME + 1):
+        words = fabric_words(frame)
+        supply = ns(words + cells(words) * (PORTS - 1) * CELL_WORDS, F_CORE)
+        if supply > wire_ns(max(MIN_FRAME, frame + tag) + PREAMBLE + GAP):
+            if behind and behind[-1][1] == frame - 1:
+                behind[-1][1] = frame
+            else:
+                behind.append([frame, frame])
+    return ", ".join(f"{a}-{b}" if a < b else f"{a}" for a, b in behind) or "none"
+
+
+def queue_tables(worst_miss, latency, rewrite_latency):
+    cover = start_cover(START_WORDS, 0)
 
     # The sink is hungry from its header fetch, so its request reaches the
     # grant stage before any other sink can take a second cell. Counted from
@@ -323,6 +416,36 @@ def queue_tables(worst_miss):
                         f"{refill_four:.0f} ns against {cover:.0f} ns")
     status_refill = check("refill of a frame started on one cell", refill <= cover,
                           f"{refill:.0f} ns against {cover:.0f} ns")
+
+    # A frame whose start waits for its profile has that much less to refill,
+    # and the read is fastest with the port free.
+    _, profile_shift, profile_added = profile_timeline()
+    shift = ns(profile_shift + EDIT_LEAD, F_CORE)
+    rewrite_delay = profile_added + EDIT_LEAD
+    pop_cover = start_cover(START_WORDS, -TAG_BYTES)
+    status_pop = check("refill of a popped frame", refill - shift <= pop_cover,
+                       f"{refill - shift:.0f} ns against {pop_cover:.0f} ns")
+
+    # fixes: hold a popped frame's first edit beat, or raise the threshold for every frame
+    hold = max(0, math.ceil((refill - pop_cover) * F_CORE / 1e9 - 1e-9))
+    hold_latency = latency + ns(max(rewrite_delay, hold), F_CORE)
+    # with the threshold raised the profile is in hand long before the start
+    raised_latency = latency + ns(others_turns(FABRIC_SINKS - 1) + 1 + START_DELAY, F_CORE)
+    raised_cover = start_cover(START_WORDS + 1, -TAG_BYTES)
+
+    cover_rows = []
+    for name, tag_cover, start_shift, lat in (
+            ["No rewrite", cover, 0.0, latency],
+            ["Addresses or modify", cover, shift, rewrite_latency],
+            ["Push", start_cover(START_WORDS, TAG_BYTES), shift, rewrite_latency],
+            ["Pop", pop_cover, shift, rewrite_latency],
+            [f"Pop, first edit beat held {hold} cycles", pop_cover, max(shift, ns(hold, F_CORE)), hold_latency],
+            [f"Pop, cfg_start_words {START_WORDS + 1}", raised_cover, 0.0, raised_latency]):
+        ok = refill - start_shift <= tag_cover and lat <= BAR_LATENCY_NS
+        cover_rows.append([name, f"{tag_cover:.0f}", f"{refill_four - start_shift:.0f}",
+                           f"{refill - start_shift:.0f}", f"{lat:.0f}", "met" if ok else "not met"])
+    cover_table = rst_table(["Frame", "Cover (ns)", "Refill, 4 sinks (ns)", "Refill, 5 sinks (ns)",
+                             "Latency (ns)", "Result"], cover_rows)
     hungry_supply = CELL_WORDS / ((CELL_WORDS + others_turns(PORTS - 1)) / F_CORE)
     drain = LINE_BPS / 64
     status_steady = check("five hungry sinks at once", hungry_supply >= drain,
@@ -339,17 +462,11 @@ def queue_tables(worst_miss):
                              f"{short_supply_all:.0f} ns a frame against {short_wire:.0f} ns")
 
     # a short last cell still takes a turn, behind four hungry sinks of long frames
-    behind = []
-    for frame in range(MIN_FRAME, MAX_FRAME + 1):
-        words = fabric_words(frame)
-        supply = ns(words + cells(words) * (PORTS - 1) * CELL_WORDS, F_CORE)
-        if supply > (frame + PREAMBLE + GAP) * 8 / LINE_BPS * 1e9:
-            if behind and behind[-1][1] == frame - 1:
-                behind[-1][1] = frame
-            else:
-                behind.append([frame, frame])
-    behind_text = ", ".join(f"{a}-{b}" for a, b in behind) or "none"
-    status_behind = check("frame lengths behind four hungry sinks", not behind, f"{behind_text} bytes")
+    behind_text = behind_ranges(0)
+    status_behind = check("frame lengths behind four hungry sinks", behind_text == "none", f"{behind_text} bytes")
+    behind_pop = behind_ranges(-TAG_BYTES)
+    status_behind_pop = check("frame lengths behind four hungry sinks, popped", behind_pop == "none",
+                              f"{behind_pop} bytes")
 
     # ingress buffer
     stored_max = data_words(MAX_FRAME)
@@ -409,8 +526,14 @@ def queue_tables(worst_miss):
          f"{short_wire:.0f} ns", status_short],
         ["Minimum frames to one sink, every other sink hungry", f"{short_supply_all:.0f} ns a frame",
          f"{short_wire:.0f} ns", status_short_all],
+        ["Refill of a popped frame behind every other sink", f"{refill - shift:.0f} ns", f"{pop_cover:.0f} ns",
+         status_pop + (", open" if refill - shift > pop_cover else "")],
+        ["Hold of a popped frame's first edit beat for the cover", f"{hold} cycles, {hold_latency:.0f} ns latency",
+         f"{BAR_LATENCY_NS:.0f} ns", "info"],
         ["Frame lengths that fall behind four hungry sinks", f"{behind_text} bytes", "none",
-         status_behind + (", open" if behind else "")],
+         status_behind + (", open" if behind_text != "none" else "")],
+        ["Frame lengths that fall behind four hungry sinks, popped", f"{behind_pop} bytes", "none",
+         status_behind_pop + (", open" if behind_pop != "none" else "")],
         ["Megaflow latency the ingress buffer covers", f"{allowed:.0f} ns",
          f"{worst_miss:.0f} ns", status_ingress],
         ["Minimum frames in the ingress buffer", f"{min_frames}", f"{INGRESS_RING} in the ring", "info"],
@@ -418,7 +541,40 @@ def queue_tables(worst_miss):
          status_ingress_rate],
         ["Excess of a fast partner", f"{excess_bytes / 1e3:.0f} KB/s", "", "info"],
     ]
-    return ppm_table, port4_table, figures
+    return ppm_table, port4_table, cover_table, figures
+
+
+# line rates as sent, and the rewrite's own budgets
+def rewrite_tables():
+    rows = []
+    for received, operation, sent in ((MIN_FRAME, "none", MIN_FRAME),
+                                      (MIN_FRAME, "push", MIN_FRAME + TAG_BYTES),
+                                      (MIN_FRAME, "pop, padded", MIN_FRAME),
+                                      (MIN_FRAME + TAG_BYTES, "pop", MIN_FRAME),
+                                      (MAX_FRAME - TAG_BYTES, "push", MAX_FRAME)):
+        rate = frame_rate(sent)
+        rows.append([received, operation, sent, f"{rate / 1e6:.3f}", mega(PORTS * rate * fabric_words(received))])
+    table = rst_table(["Received (bytes)", "Operation", "Sent (bytes)", "Mframe/s a port",
+                       "Fabric Mword/s (5 ports)"], rows)
+
+    pushed = frame_rate(MIN_FRAME + TAG_BYTES)
+    reads = PORTS * frame_rate(MIN_FRAME)
+    read_port = F_CORE / PROFILE_WORDS
+    status_reads = check("profile reads at line rate", reads <= read_port, f"{mega(reads)} M/s")
+
+    # the TX MAC starts the preamble on the first edit word and needs the first
+    # data word by the end of the SFD
+    data_after = EDIT_WORDS * F_TX / F_CORE + TX_CROSSING_SLIP
+    status_edit = check("edit words within the preamble", data_after <= PREAMBLE,
+                        f"{data_after:.1f} clk_tx cycles")
+    figures = [
+        ["Line rate of 64-byte frames with a pushed tag", f"{pushed / 1e6:.3f} Mframe/s",
+         f"{frame_rate(MIN_FRAME) / 1e6:.3f} Mframe/s untagged", "info"],
+        ["Profile reads at line rate", f"{mega(reads)} M/s", f"{mega(read_port)} M/s", status_reads],
+        ["First data word behind the first edit word at the TX MAC", f"{data_after:.1f} clk_tx cycles",
+         f"{PREAMBLE} clk_tx cycles", status_edit],
+    ]
+    return table, figures
 
 
 # load threshold of two-choice placement in buckets of k: the (k+1)-core of the random
@@ -553,11 +709,12 @@ def main():
     csv, fabric_table, fabric_fig = fabric_tables()
     front_table, front_fig = front_tables()
     reads_table, sram_table, sram_fig, worst_miss, _ = sram_tables()
-    latency_table, latency_fig, _ = latency_tables()
-    ppm_table, port4_table, queue_fig = queue_tables(worst_miss)
+    latency_table, timeline_table, latency_fig, latency, rewrite_latency = latency_tables()
+    ppm_table, port4_table, cover_table, queue_fig = queue_tables(worst_miss, latency, rewrite_latency)
+    rates_table, rewrite_fig = rewrite_tables()
     placement_table, threshold_table, placement_fig = placement_tables()
 
-    figures = fabric_fig + front_fig + sram_fig + latency_fig + queue_fig + placement_fig
+    figures = fabric_fig + front_fig + sram_fig + latency_fig + queue_fig + rewrite_fig + placement_fig
     summary = rst_table(["Figure", "Value", "Limit", "Result"], figures)
 
     outputs = {
@@ -567,6 +724,9 @@ def main():
         "sram.rst": sram_table,
         "sram_reads.rst": reads_table,
         "latency.rst": latency_table,
+        "profile_read.rst": timeline_table,
+        "cover.rst": cover_table,
+        "rates.rst": rates_table,
         "ppm.rst": ppm_table,
         "port4.rst": port4_table,
         "placement.rst": placement_table,
@@ -592,7 +752,8 @@ def main():
     sys.stdout.write(summary)
 
     # listed open issues are reported but not fatal
-    open_issues = ("64K megaflows", "frame lengths behind four hungry sinks", "ingress buffer against megaflow latency")
+    open_issues = ("64K megaflows", "frame lengths behind four hungry sinks", "ingress buffer against megaflow latency",
+                   "refill of a popped frame")
     fatal = [f for f in failures if not f.startswith(open_issues)]
     for f in failures:
         print(("FAIL " if f in fatal else "OPEN ") + f, file=sys.stderr)
