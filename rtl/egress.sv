@@ -209,7 +209,8 @@ module egress
 
   // The profile is asked for as soon as the header word is read. The answer
   // reaches the request and ready flops through their enable and synchronous
-  // reset pins alone, one LUT deep.
+  // reset pins alone, one LUT deep. Word 0 makes the profile ready, since
+  // word 1 follows in the next cycle, well ahead of the second edit beat.
   always_ff @(posedge clk) begin
     if (rst || pf_rd_valid)
       pf_rq_valid <= 1'b0;
@@ -217,7 +218,7 @@ module egress
       pf_rq_valid <= 1'b1;
     if (rst || (issue_edit && !edit_second))
       profile_ready <= 1'b0;
-    else if (pf_rd_valid && pf_rd_word)
+    else if (pf_rd_valid && !pf_rd_word)
       profile_ready <= 1'b1;
   end
 

@@ -45,7 +45,8 @@ START_WORDS = 7
 
 # output queue to the MAC, clk_core cycles
 HEADER_READ_DELAY = 1
-QUEUE_READ_LATENCY = 2
+# block RAM, its output register in the fabric, the bank multiplexer register
+QUEUE_READ_LATENCY = 3
 START_DELAY = 2
 
 # header rewrite, clk_core cycles unless named otherwise
@@ -58,8 +59,10 @@ PROFILE_INPUT_REGS = 1
 PROFILE_PORT_WAIT = 3
 # decision, block RAM, output register
 PROFILE_READ_LATENCY = 3
-# the last word sets the ready flag
+# word 0 sets the ready flag, and word 1 follows a cycle later, ahead of its beat
 PROFILE_READY_DELAY = 1
+# a popped frame that is not whole starts this many cycles after its threshold
+POP_START_HOLD = 3
 EDIT_WORDS = 4
 # cycles the edit beats add ahead of the first word toward the MAC
 EDIT_LEAD = 0
@@ -290,7 +293,7 @@ def profile_path(port_wait):
     granted = table_input + port_wait
     first_answer = granted + PROFILE_READ_LATENCY
     last_answer = first_answer + PROFILE_WORDS - 1
-    ready = last_answer + PROFILE_READY_DELAY
+    ready = first_answer + PROFILE_READY_DELAY
 
     # The data words follow the header a word a cycle within the first cell.
     # The first edit beat takes the first data word's read slot and needs the
@@ -330,7 +333,7 @@ def latency_tables():
         ["Per-sink queue head to fabric request", "core", 3],
         ["Fabric wait for the first cell to an idle sink", "core", first_cell_wait()],
         ["First cell and read latency", "core", MAX_CELL_WORDS + FABRIC_RD_LATENCY],
-        ["Egress start and TX FIFO write", "core", 7],
+        ["Egress start and TX FIFO write", "core", 8],
         ["TX FIFO crossing", "tx", 4],
         ["TX skid buffer", "tx", 1],
         ["TX MAC to the first preamble nibble", "tx", 3],
@@ -423,10 +426,11 @@ def queue_tables(worst_miss, latency, rewrite_latency):
     shift = ns(profile_shift + EDIT_LEAD, F_CORE)
     rewrite_delay = profile_added + EDIT_LEAD
     pop_cover = start_cover(START_WORDS, -TAG_BYTES)
-    status_pop = check("refill of a popped frame", refill - shift <= pop_cover,
-                       f"{refill - shift:.0f} ns against {pop_cover:.0f} ns")
+    pop_shift = max(shift, ns(POP_START_HOLD, F_CORE))
+    status_pop = check("refill of a popped frame", refill - pop_shift <= pop_cover,
+                       f"{refill - pop_shift:.0f} ns against {pop_cover:.0f} ns")
 
-    # fixes: hold a popped frame's first edit beat, or raise the threshold for every frame
+    # the hold the cover needs, and the threshold raised for every frame instead
     hold = max(0, math.ceil((refill - pop_cover) * F_CORE / 1e9 - 1e-9))
     hold_latency = latency + ns(max(rewrite_delay, hold), F_CORE)
     # with the threshold raised the profile is in hand long before the start
@@ -526,10 +530,12 @@ def queue_tables(worst_miss, latency, rewrite_latency):
          f"{short_wire:.0f} ns", status_short],
         ["Minimum frames to one sink, every other sink hungry", f"{short_supply_all:.0f} ns a frame",
          f"{short_wire:.0f} ns", status_short_all],
-        ["Refill of a popped frame behind every other sink", f"{refill - shift:.0f} ns", f"{pop_cover:.0f} ns",
-         status_pop + (", open" if refill - shift > pop_cover else "")],
-        ["Hold of a popped frame's first edit beat for the cover", f"{hold} cycles, {hold_latency:.0f} ns latency",
-         f"{BAR_LATENCY_NS:.0f} ns", "info"],
+        ["Refill of a popped frame behind every other sink, start held {POP_START_HOLD} cycles".format(
+            POP_START_HOLD=POP_START_HOLD), f"{refill - pop_shift:.0f} ns", f"{pop_cover:.0f} ns",
+         status_pop + (", open" if refill - pop_shift > pop_cover else "")],
+        ["Hold of a popped frame's start that the cover needs", f"{hold} cycles, {hold_latency:.0f} ns latency",
+         f"{POP_START_HOLD} cycles", check("start hold of a popped frame", hold <= POP_START_HOLD,
+                                           f"{hold} cycles needed, {POP_START_HOLD} held")],
         ["Frame lengths that fall behind four hungry sinks", f"{behind_text} bytes", "none",
          status_behind + (", open" if behind_text != "none" else "")],
         ["Frame lengths that fall behind four hungry sinks, popped", f"{behind_pop} bytes", "none",

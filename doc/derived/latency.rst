@@ -12,12 +12,12 @@ Arbiter result port register                       clk_core  1       11
 Per-sink queue head to fabric request              clk_core  3       33  
 Fabric wait for the first cell to an idle sink     clk_core  48      533 
 First cell and read latency                        clk_core  13      144 
-Egress start and TX FIFO write                     clk_core  7       78  
+Egress start and TX FIFO write                     clk_core  8       89  
 TX FIFO crossing                                   clk_tx    4       32  
 TX skid buffer                                     clk_tx    1       8   
 TX MAC to the first preamble nibble                clk_tx    3       24  
-Total without rewrite                                                1934
+Total without rewrite                                                1945
 Profile read beyond the start threshold            clk_core  4       44  
 Edit beats ahead of the first word toward the MAC  clk_core  0       0   
-Total with rewrite                                                   1979
+Total with rewrite                                                   1990
 =================================================  ========  ======  ====

@@ -3,11 +3,11 @@ Event                                    Port free  Port busy 3 cycles
 =======================================  =========  ==================
 Header word written to the output queue  0          0                 
 Header word read                         1          1                 
-Header word in egress                    3          3                 
-Profile request                          4          4                 
-Request in the table's input register    5          5                 
-Read granted                             5          8                 
-Profile words answered                   8, 9       11, 12            
+Header word in egress                    4          4                 
+Profile request                          5          5                 
+Request in the table's input register    6          6                 
+Read granted                             6          9                 
+Profile words answered                   9, 10      12, 13            
 Whole profile in egress                  10         13                
 Data word 7 written                      7          7                 
 Threshold reached, frame may start       9          9                 

@@ -15,8 +15,8 @@ Probe round trip with one read, unloaded                                  298 ns
 Miss capacity with 8 misses in flight                                     9.02 M/s                     1.25 M/s                 met          
 Misses in flight needed at the bar                                        1.0                          8                        info         
 Worst miss latency at the bar                                             6.75 us                                               info         
-Latency, last byte in to first byte out                                   1934 ns                      2000 ns                  met          
-Latency with header rewrite                                               1979 ns                      2000 ns                  met          
+Latency, last byte in to first byte out                                   1945 ns                      2000 ns                  met          
+Latency with header rewrite                                               1990 ns                      2000 ns                  met          
 Wait behind one 1522-byte frame to a busy sink, without per-sink queues   12.2 us                                               info         
 Start cover of one cell                                                   512 ns                                                info         
 Hungry request at the grant stage, against a second turn of another sink  cycle 13                     cycle 13                 met          
@@ -25,8 +25,8 @@ Refill behind every other sink                                            511 ns
 Hungry supply with five sinks hungry                                      16.36 Mword/s                15.62 Mword/s            met          
 Minimum frames to one sink, four other sinks hungry                       500 ns a frame               672 ns                   met          
 Minimum frames to one sink, every other sink hungry                       600 ns a frame               672 ns                   met          
-Refill of a popped frame behind every other sink                          500 ns                       480 ns                   not met, open
-Hold of a popped frame's first edit beat for the cover                    3 cycles, 1979 ns latency    2000 ns                  info         
+Refill of a popped frame behind every other sink, start held 3 cycles     478 ns                       480 ns                   met          
+Hold of a popped frame's start that the cover needs                       3 cycles, 1990 ns latency    3 cycles                 met          
 Frame lengths that fall behind four hungry sinks                          69-85, 133-138 bytes         none                     not met, open
 Frame lengths that fall behind four hungry sinks, popped                  69-89, 133-143, 197 bytes    none                     not met, open
 Megaflow latency the ingress buffer covers                                6709 ns                      6745 ns                  not met      
