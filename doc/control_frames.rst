@@ -211,7 +211,7 @@ An MDIO request is one clause-22 transaction on the named bus. Bus 0 serves PHYs
 
 Flash erase removes the 64 KB block that holds the address. Erase and program return once the command has been accepted by the flash, and the flash then works for up to the part's erase or page program time. A flash request made while the previous erase or program is still in progress is answered with status 4, and the agent repeats it with a new sequence number. A flash read returns once its data has been read. Erase and program inside the golden image are refused with status 6 (see *Flash and field images*).
 
-A profile write loads one of the 256 profiles of *Specification*, header rewrite, and a profile read returns one as stored. A profile fence is answered only when every egress unit has read the profile of each frame that was in its output queue 2048 core cycles after the fence was executed, which can take up to 9.8 ms behind a full queue on a 10 Mb/s port. Until then host control executes no other request and sends no record or link event. An index is free for a new profile once the fence that follows the last change of the actions naming it has been answered.
+A profile write loads one of the 256 profiles of *Specification*, header rewrite, and a profile read returns one as stored. A profile fence is answered only when every egress unit has read the profile of each frame that was in its output queue 2048 core cycles after the fence was executed, which can take up to 9.8 ms behind a full queue on a 10 Mb/s port. Until then host control executes no other request and sends no record or link event, so record acknowledgements, injected frames and install responses wait too, and the record time-out can expire and resend records once the fence is answered. The agent therefore sends nothing else while a fence is outstanding, because the receive ring of host control holds about 4 KB, and once it is full port 4's ingress drops its other traffic as buffer full. An index is free for a new profile once the fence that follows the last change of the actions naming it has been answered.
 
 A reboot is answered first. About 400 us after the response has left host control, the supervisor drives ``reboot_n`` low, once every flash erase or program has finished.
 
@@ -276,7 +276,7 @@ Every other request is checked in this order.
 1. With no session open it is refused with status 9.
 2. With a session other than the open one it is refused with status 2.
 3. With the expected sequence number it is executed, and the expected number advances.
-4. With one of the last executed numbers still counted in the window (at most 16 back), it is answered again from the replay cache and not executed. A megaflow install, removal or tuple set that is still in progress is not answered twice: the repeat is dropped, and the original response follows when the request completes. A counter dump or flash read is executed again, since it changes nothing and its response is too long to keep.
+4. With one of the last executed numbers still counted in the window (at most 16 back), it is answered again from the replay cache and not executed. A megaflow install, removal or tuple set that is still in progress is not answered twice: the repeat is dropped, and the original response follows when the request completes. A counter dump, flash read or profile read is executed again, since it changes nothing and its response is too long to keep.
 5. Any other number is refused with status 1, and the response carries the expected number.
 
 A refusal with status 1, 2 or 9, and a session open with session 0, do not advance the expected number and are not cached. Every executed request is cached, whatever its status.

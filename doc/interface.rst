@@ -472,7 +472,7 @@ Each egress unit takes the sink side of the fabric, the MAC TX port and ``tx_por
    * - ``fence_busy``
      - 1
      - out
-     - from a flop: a marked frame's header word is still to be read; high from the cycle after ``fence``
+     - from a flop: high in the cycle after ``fence``, and after it while a marked frame's header word is still to be read; on port 4 only the main queue is marked, because the control queue holds control frames alone
 
 Profile table
 ~~~~~~~~~~~~~
@@ -514,7 +514,7 @@ Profile table
      - out
      - the clear pass after a reset is still running
 
-The table takes its request inputs into flops on arrival and, after answering a requester's first word, does not grant that requester again until it has seen the request low, so a request still held in the cycles after its answer is not read twice.
+The table grants no read during its clear pass, and the requests wait. It takes its request inputs into flops on arrival and, after answering a requester's first word, does not grant that requester again until it has seen the request low, so a request still held in the cycles after its answer is not read twice.
 
 Host control and supervisor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,9 +547,12 @@ Host control and supervisor
    * - ``cfg_*``
      - out
      - configuration registers (see *Registers*)
-   * - ``pw_*``, ``pr_*``
+   * - ``pw_valid``, ``pw_index[7:0]``, ``pw_data[143:0]``, ``pr_valid``, ``pr_index[7:0]``
      - out
-     - profile write and profile read toward the profile table (its ``wr_*`` and requester 5)
+     - profile write and profile read toward the profile table (its ``wr_*`` and requester 5), taken from the buffered request bytes
+   * - ``pw_ready``, ``pr_rd_valid``, ``pf_rd_word``, ``pf_rd_data[71:0]``
+     - in
+     - the table's ``wr_ready``, its ``rd_valid[5]`` and the shared answer word
    * - ``pf_clear_busy``
      - in
      - ``clear_busy`` of the profile table
@@ -675,7 +678,7 @@ Agent requests
 
 Requests are executed in sequence order, under these rules (the frame formats are in *Control frames*).
 
-#. A request whose sequence number is the expected one is executed. A repeat of one of the last 16 executed numbers is answered from the replay cache without being executed again, except that a counter dump or flash read is read again, and a repeat whose original response is still to come is dropped. Any other number, including one ahead of the expected number, is refused with status bad sequence and the expected number, and is not executed.
+#. A request whose sequence number is the expected one is executed. A repeat of one of the last 16 executed numbers is answered from the replay cache without being executed again, except that a counter dump, flash read or profile read is read again, so a repeated profile read returns the profile as it is at the repeat, and a repeat whose original response is still to come is dropped. Any other number, including one ahead of the expected number, is refused with status bad sequence and the expected number, and is not executed.
 #. The agent sends sequence number n only when every request numbered n-16 or earlier has been answered. A request refused because it came ahead of a lost one stays outstanding and is sent again after it.
 #. A session open that carries the current session identifier is an ordinary sequenced request. One that carries another identifier opens a new session with any sequence number, empties the replay cache and sets the expected number to its own plus one. Responses still due to the old session are sent first. An open with identifier zero is refused with status bad argument.
 #. The session identifier and the identifier of the last closed session are kept outside the core reset. A core reset closes the session, and an open carrying the closed identifier is refused with status bad session, so a late copy of the agent's old open cannot reopen it. The agent answers that refusal with a new identifier.

@@ -578,7 +578,7 @@ Edit word   Bytes in bits 31:0                      Bits 33:32
 
 Egress sends the edit beats only once the frame may start and its first data word is waiting behind them, and the beats and the data follow each other without a gap, so the four edit words cross the TX FIFO in four ``clk_core`` cycles. The TX MAC starts the preamble on the first edit word and takes the other three during the preamble, which at 1000 Mb/s lasts eight ``clk_tx`` cycles, while the first data word reaches it about 5.6 ``clk_tx`` cycles after the first edit word. The plan of five edit words would have left about one cycle of this margin, and the enable bits in the FIFO word's spare bits made the fifth word unnecessary.
 
-The TX MAC holds the edit words of one frame. A first edit word always starts a new set and drops any words held before it. A frame whose edit set is not complete when its first data word arrives is ended with a transmit error, as an underrun is, and its remaining words are dropped. A reset of the MAC's side of the TX FIFO, by a core reset or by a TX port reset, drops a partial set, and a first edit word also ends the dropping of a cut frame's remaining words, so a core reset in the middle of a frame's edit words leaves the next rewritten frame on that port whole. The MAC sends one byte a clock at 1000 Mb/s throughout a rewritten frame: a push holds its data for the four tag bytes, and a pop skips the four tag bytes without a gap on the line.
+The TX MAC holds the edit words of one frame. A first edit word always starts a new set and drops any words held before it. When the held words have already started a preamble, the new first edit word ends that frame with a transmit error, as an underrun does, and the new set starts its own frame after the gap, whole and edited. A frame whose edit set is not complete when its first data word arrives is ended with a transmit error, as an underrun is, and its remaining words are dropped. A reset of the MAC's side of the TX FIFO, by a core reset or by a TX port reset, drops a partial set, and a first edit word also ends the dropping of a cut frame's remaining words, so a core reset in the middle of a frame's edit words leaves the next rewritten frame on that port whole. The MAC sends one byte a clock at 1000 Mb/s throughout a rewritten frame: a push holds its data for the four tag bytes, and a pop skips the four tag bytes without a gap on the line.
 
 Profile changes and frames in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,4 +597,4 @@ Flow counters, front entry counts, expiry records and the received byte counters
 Rates
 ~~~~~
 
-A pushed tag adds four bytes on the wire, so a 64-byte frame leaves as 68 bytes and the line rate of its port falls from 1.488 M to 1.420 M frames a second. The bars with pushes offer each egress port its line rate counting the tag. A pop shortens the first cell's cover of the refill, and the latency sum gains the profile read and the edit words (see *Derivations*).
+A pushed tag adds four bytes on the wire, so a 64-byte frame leaves as 68 bytes and the line rate of its port falls from 1.488 M to 1.420 M frames a second. The bars with pushes offer each egress port its line rate counting the tag. A pop takes four bytes off the first cell's cover of the refill, so a frame whose profile pops starts three cycles after its threshold is reached, unless the whole frame is already queued. The latency sum gains the profile read and the edit words (see *Derivations*).
