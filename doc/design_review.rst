@@ -239,3 +239,43 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - medium
      - Each level leaves a ``clk_ref`` flop that copies a flop computing it, both set at once by the reset or an unlock, and the floorplan fixes the level flop in the tile next to its synchronizer. The level follows a reset request and the end of the hold one ``clk_ref`` cycle later than before.
      - ``tb/unit/supervisor`` (power-on, PLL lock and unlock, the core reset request and its hold). ``constraints/floorplan.py`` fails when the level flop or the synchronizer flops are missing, as it did on the netlist of commit dab7696. Seeds 1, 2 and 4 of run 21 (commit 649688d) give 1.13 to 1.15 ns from ``clk_ref`` to ``clk_sram`` and 1.37 to 1.85 ns to ``clk_core``.
+   * - 41
+     - A core reset that cut a frame in transmission left the TX MAC dropping words until the cut frame's last word, which the flushed TX FIFO never delivers, so the first frame sent to that port after the reset was lost. ``rw_reset_core_cut`` lost it on the RTL of release 1.0, and ``make -C tb/unit/rgmii_mac core-reset-cut`` reported it as not received.
+     - medium
+     - A flush of the MAC's side of the TX FIFO ends the drop, and an underrun after the flush drops nothing. A first edit word also ends it. The MAC testbench's receive checker now forgets the cut frame at the core reset, as the ingress does, which removed the second error that check reported.
+     - ``make -C tb/unit/rgmii_mac core-reset-cut``, now part of ``make test``, which fails on the framer without the flush term. Top level: ``rw_reset_core_cut``.
+   * - 42
+     - A TX port reset during a frame left the MAC's input split waiting for the cut frame's last word, but egress drops the rest of a frame cut by a TX port reset itself, so the first frame after the reset was dropped whole. The rewrite testbench of the MAC showed it at every speed.
+     - medium
+     - The split only empties its hold when the port goes down, and egress, which keeps its transmit valid low until the split accepts again, drops the rest of the cut frame.
+     - ``tb/unit/rgmii_mac`` (rewrite target), TX port reset during a rewritten frame at 10, 100 and 1000 Mb/s. Top level: ``rw_tx_port_reset``, ``reset_tx_port``.
+   * - 43
+     - At 1000 Mb/s a partial set of edit words started a preamble that ran out before the data of the next set's frame arrived, and that frame left broken or unedited with a good FCS.
+     - medium
+     - A first edit word that arrives while a partial set's preamble waits for data ends that frame with a transmit error, and the new set starts its own frame after the gap.
+     - ``tb/unit/rgmii_mac`` (rewrite target), one to three held edit words followed by a whole rewritten frame, swept over ten delays at four clock phases.
+   * - R1
+     - An action with punt and rewrite set gave the punt copy to port 4 the same rewrite bits, so egress 4 would have overwritten the encapsulation's addresses and pushed a tag ahead of EtherType 88B5, and a punted 1518-byte frame would have grown past the agent link's 1548 bytes.
+     - high
+     - Egress never rewrites a punt, an injected frame or a control frame, and the length check for a push skips them.
+     - ``tb/unit/egress``: punts, injected frames and control frames with rewrite_enable set leave unchanged, and each planted fault that rewrites one of them is caught. Top level: ``rw_punt_rewrite``, ``rw_unchanged``.
+   * - R2
+     - A profile read issued only at the frame's start, and a MAC that waited for every edit word, would have taken the hit latency sum to about 2.02 us.
+     - high
+     - The profile is read when egress reads the frame's header word, an idle port's read goes first, and the TX MAC starts the preamble on the first edit word. The sum is 1,990 ns with rewrite and 1,945 ns without (*Derivations*). A pop shortens the first cell's cover of the refill, so a popped frame starts three cycles after its threshold.
+     - ``make derive`` (latency sum with the profile read and the edit words, refill of a popped frame), ``bar_latency_rewrite`` (release). ``tb/unit/egress``: a rewritten frame starts no earlier than its threshold and at most six cycles after an unedited one.
+   * - R3
+     - A profile index reused while frames that name it wait in a 10 Mb/s output queue would have sent those frames with the new addresses and tag.
+     - medium
+     - The profile fence request, answered once every egress unit has read the header word of each frame queued 2048 cycles after the request. The old index is free after the answer.
+     - ``rw_fence_10m`` and ``rw_nofence_10m``. ``tb/unit/egress`` (fence marking) and ``tb/unit/host_ctrl`` (fence timing and answer).
+   * - R4
+     - A core reset that flushed the TX FIFO while the MAC held part of a frame's edit words would have let the next frame's first edit words complete the old set and its data be taken as edits, leaving misaligned with a good FCS.
+     - medium
+     - The first edit word is flagged in its FIFO word and starts a new set, and a flush of the MAC's side of the FIFO drops a partial set.
+     - ``tb/unit/rgmii_mac`` (rewrite target), a core reset 0 to 12 cycles after the first edit beat at each speed, then a rewritten frame. Top level: ``rw_reset_core_edit``.
+   * - R5
+     - The plan counted the profile table's two block RAMs against the egress row's output queues and gave 198 from the wrong base.
+     - low
+     - The row grows from 30 to 32 block RAMs, and the device from 193 built to 195 of 208.
+     - The packing report of ``make synth`` and ``make pack`` with header rewrite.

@@ -478,9 +478,14 @@ module egress
       edit_head1 <= edit_beat1;
   end
 
-  logic [1:0] head_flags;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [65:0] head_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  head_flags;
 
-  assign head_flags = fifo[fifo_rd][65:64];
+  // whole entry first, since Icarus takes no part select of a variable entry
+  assign head_word  = fifo[fifo_rd];
+  assign head_flags = head_word[65:64];
   assign head_entry = {head_flags,
                        (fifo_rd[1] ? (fifo_rd[0] ? fifo[3][63:0] : fifo[2][63:0])
                                    : ((fifo_rd[0] ? fifo[1][63:0] : fifo[0][63:0]) | edit_head0)) | edit_head1};

@@ -80,6 +80,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
 | test (unit) | core reset during a transmission | `make -C tb/unit/rgmii_mac core-reset-cut` asserts a core reset 2 us into a 1500-byte frame on the MAC's loopback and then sends a 90-byte frame; it fails with the 90-byte frame not received, because the framer, which the core reset does not reach, is left discarding the rest of the cut frame until a last word that the emptied TX FIFO never delivers, and the next frame that the check receives is 276 bytes long against 60. A trial that cleared the discard on a core reset got the 90-byte frame through but received it 306 bytes long, so the receive side also joins part of the cut frame to the next one; neither is fixed, and the check is kept out of `make unit` so that CI runs the rest |
+| test (unit) | transmit error at 10 Mb/s | `make -C tb/unit/rgmii_mac rewrite-error-10m` runs the header rewrite testbench at 10 Mb/s with its check that a frame ended early carries a transmit error (data held back past the preamble, a single edit beat, a core reset in the edit words), and fails with 7 errors because no error reaches the line. At 10 Mb/s both edges of TXC fall on rising edges of `clk_tx90`, in the half of each `clk_tx` cycle in which the DDR cell drives TX_EN onto TX_CTL, so the TX_EN xor TX_ER half is never sampled. The fault is older than header rewrite and is not fixed, and `make test` runs the rest of the 10 Mb/s rewrite run without this check |
 | test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 10 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
 | weakness | merged logic across units | `scripts/check_merged.py` reads only flops, so logic that Yosys or ABC shares between two units fed by the same broadcast bus (a decode of the lookup results, say) is not reported; the release netlist has no flop merged across units, but shared LUTs were not searched; on seed 3 of run 21 the clk_core critical path passes such a LUT, named in the front table and driven from the install manager's write sequencer, placed 63 tiles from both ends |
 | weakness | kept cut points | the port levels of the megaflow engine and of the write side of every clock-crossing FIFO rely on nets and flops marked keep, which stop ABC from folding a late input into a deeper cone; a kept net stays an output of ABC's network but does not cut it, so a Yosys or ABC that maps around it would raise the counts, which the out-of-context judge and `make sram-ports` would show; the flattened full synthesis maps differently, and there the engine's `sr_ready` reaches one of its flops through 2 levels at commits dab7696 and 5ebf5b8 (run 19); a FIFO of more than 16 words in LUT RAM still takes its valid through the bank decode of the write enable (2 levels), which in `sram_ctrl` is the write FIFO behind its skid buffer and not a port |
