@@ -44,15 +44,13 @@ Front table                    1      5,500       80                84 (64 key, 
 Megaflow engine                1      6,500       8                 32 (fingerprint table)
 Install and ageing manager     1      3,000       4                 16 (bitmaps, removal queue, relocation path and marks)
 SRAM controller                1      1,500       2                 0 (FIFOs in distributed RAM)
-Egress                         5      9,000       30                30 (12 KB output queue per port)
+Egress                         5      9,000       30                32 (12 KB output queue per port, profile table)
 Host control and supervisor    1      4,000       10                11 (records, receive, transmit, statistics)
 
-The card uses 43 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps two copies of the megaflow valid bitmap, one to read the parent of each way's entry, and the first also reads an install's own parent. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2, with one more for the install manager's relocation path of 1024 victims (install manager alone, ``make ooc``). Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
-=======
-Total                                 46,500      154               193 of the device's 208
+Total                                 46,500      154               195 of the device's 208
 =============================  =====  ==========  ================  =====================================================
 
-The card uses 39 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps one copy of the megaflow valid bitmap and reads the parents of both ways through its two ports. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2, with the front table's own figure taken from its out-of-context synthesis after the bitmap copies were merged and one more for the install manager's relocation path of 1024 victims (install manager alone, ``make ooc``). Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
+The card uses 41 block RAMs more than the requirement's estimate of 154. A 64K-bit bitmap takes four block RAMs. The front table keeps one copy of the megaflow valid bitmap and reads the parents of both ways through its two ports. The install manager keeps the valid, quarantine and used bitmaps indexed by handle, the removal queue and the relocation path. The megaflow engine holds its tuple masks in distributed RAM and the fingerprint table in 32 block RAMs. The block RAM figures are those of ``make synth`` at commit a412ad2, with the front table's own figure taken from its out-of-context synthesis after the bitmap copies were merged and one more for the install manager's relocation path of 1024 victims (install manager alone, ``make ooc``), and the profile table's two are those of ``make synth`` with header rewrite (195 in all). Several units are over their LUT budget alone (see the unit timing run, run 03), and the budget stands as given.
 
 Clocks
 ------
@@ -237,7 +235,7 @@ Item                            Third candidate bucket                          
 Expected fill                   load threshold 99.9992 %, 65,535 of 65,536                   16 more held after the first refusal, far below 65,536
 Probe time                      a third fingerprint word per probed tuple, false SRAM        none, compared in the cycle of the fingerprint read
                                 reads about 24/256 instead of 16/256 per tuple
-LUTs (estimate)                 a few hundred, for a third bucket per miss in flight, its   about 2,600 for sixteen 242-bit compares, and 4,500 flops
+LUTs (estimate)                 a few hundred, for a third bucket per miss in flight, its    about 2,600 for sixteen 242-bit compares, and 4,500 flops
                                 fingerprint compare and the wider candidate pick
 Block RAMs                      none                                                         none
 ==============================  ===========================================================  ===========================================================
