@@ -1,6 +1,6 @@
 # flatey-mfc
 
-Production image of a five-port gigabit flow-offload card on a Lattice ECP5 LFE5U-85F-8 in CABGA554. Four RGMII ports face the network and a fifth links to the management processor that runs the switch agent. Every frame is parsed to the OpenFlow 1.0 match fields and looked up in a 4K-entry exact-match front table on chip, then on a miss in a tuple-space megaflow table of 64K entries held in an external 18-Mbit synchronous SRAM. The agent controls the card through control frames on port 4.
+Production image of a five-port gigabit flow-offload card on a Lattice ECP5 LFE5U-85F-8 in CABGA554. Four RGMII ports face the network and a fifth links to the management processor that runs the switch agent. Every frame is parsed to the OpenFlow 1.0 match fields and looked up in a 4K-entry exact-match front table on chip, then on a miss in a tuple-space megaflow table of 64K entries held in an external 18-Mbit synchronous SRAM. The agent controls the card through control frames on port 4. Forwarded frames can be rewritten on their way out: new destination and source addresses and a pushed, popped or modified VLAN tag, from one of 256 profiles that the agent loads and that a flow's action selects.
 
 The specification is in `doc/` (start at `doc/index.rst`). The RTL is SystemVerilog in `rtl/`, the protocol models are in `model/`, the C++ reference model in `refmodel/` and the testbenches in `tb/`.
 
@@ -79,8 +79,13 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | LUT estimate | the megaflow engine (11,876 logic cells alone against 6,500, run 18; 10,516 before its ports were registered), host control (8,104 against 4,000 with the supervisor), the five ingress units with the arbiter and fabric (about 14,800 against 7,000) and the install manager (3,893 against 3,000, run 18) are over the requirement's per-unit estimates (run 03); the size of every unit at release 1.0, in the whole design and alone, is in run 22 |
 | weakness | write skid drop | no test shows that the write skid buffer of `sram_ctrl` drops a beat that it holds when `sram_up` falls; an earlier form of the buffer with its drop tied off also passed the SRAM controller testbench |
 | weakness | engine read priority | probe reads keep the SRAM port ahead of a held install-manager read because that read only enters an empty request register; the term that also keeps it out in the one cycle in which the register is empty and a probe read becomes ready (`!any_read` in `ir_move`) is not covered, and the engine testbench passes with it removed, although the read is then lost |
-| test (unit) | core reset during a transmission | `make -C tb/unit/rgmii_mac core-reset-cut` asserts a core reset 2 us into a 1500-byte frame on the MAC's loopback and then sends a 90-byte frame; it fails with the 90-byte frame not received, because the framer, which the core reset does not reach, is left discarding the rest of the cut frame until a last word that the emptied TX FIFO never delivers, and the next frame that the check receives is 276 bytes long against 60. A trial that cleared the discard on a core reset got the 90-byte frame through but received it 306 bytes long, so the receive side also joins part of the cut frame to the next one; neither is fixed, and the check is kept out of `make unit` so that CI runs the rest |
 | test (unit) | transmit error at 10 Mb/s | `make -C tb/unit/rgmii_mac rewrite-error-10m` runs the header rewrite testbench at 10 Mb/s with its check that a frame ended early carries a transmit error (data held back past the preamble, a single edit beat, a core reset in the edit words), and fails with 7 errors because no error reaches the line. At 10 Mb/s both edges of TXC fall on rising edges of `clk_tx90`, in the half of each `clk_tx` cycle in which the DDR cell drives TX_EN onto TX_CTL, so the TX_EN xor TX_ER half is never sampled. The fault is older than header rewrite and is not fixed, and `make test` runs the rest of the 10 Mb/s rewrite run without this check |
+| weakness | profile fence holds host control | while a profile fence waits, host control executes no other request and sends no record or link event, for up to 9.8 ms behind a full queue on a 10 Mb/s port; record acknowledgements, injected frames and install responses wait, the record time-out can expire, and an agent that keeps sending fills the receive ring of about 4 KB, after which port 4's ingress drops its other traffic (Control frames, requests); the agent is told to send nothing else meanwhile |
+| weakness | fence guard | a profile fence marks the queued frames 2048 cycles (22.8 us) after it is executed, which assumes that a frame reaches its output queue within that time of its lookup result; the ingress buffer cover of 6.7 us bounds the wait behind a miss, but no derivation bounds the whole path from the last byte in to the queue, and the top-level checker assumes 10 us for it and 20 us for a fence answer to reach the agent |
+| weakness | MAC size | the RGMII MAC row grew 9.1 % in the whole design (5,972 to 6,514 LUTs, run 23), close to the tenth that the upgrade allows, and the MAC has no out-of-context figure; `rgmii_mac` synthesized alone grew from 891 to 983 LUT4 |
+| weakness | underrun corner | found by reading the TX MAC: a word loaded in the same cycle as an underrun survives it, so a second frame with a transmit error can follow; plain and rewritten frames alike, left as it was because clearing the word on an underrun changes the framer for every frame |
+| weakness | profile table checks | the profile table testbench's check that a read never returns a mix of old and new words was seen failing only on a behavioural model of the table, since removing the table's read hold-off changes nothing visible (reads trail the writes a word a cycle in the same order); host control's read request, served last, is not tested under saturated egress requests; egress holds `pf_rq_idle` low while it drops a queued frame for want of link |
+| weakness | core reset in the edit words at the top level | `rw_reset_core_edit` resets the core at three offsets into a stream of rewritten frames on a 10 Mb/s port and checks the next rewritten frame, but whether a reset met a MAC that held part of a set is not observed at the pins; the MAC unit testbench checks it directly at every offset from 0 to 12 cycles |
 | test (unit) | engine testbench on Icarus | `SIM=icarus tb/unit/megaflow_engine/run.sh` leaves misses unfinished from the eight-misses phase on (`not idle after 4000 cycles`), with the engine of commit 549e2c1 (3 misses) and with that of run 10 (1 miss), while the Verilator run passes; the cause is not known, and the Verilator run is the one `make unit` uses |
 | weakness | merged logic across units | `scripts/check_merged.py` reads only flops, so logic that Yosys or ABC shares between two units fed by the same broadcast bus (a decode of the lookup results, say) is not reported; the release netlist has no flop merged across units, but shared LUTs were not searched; on seed 3 of run 21 the clk_core critical path passes such a LUT, named in the front table and driven from the install manager's write sequencer, placed 63 tiles from both ends |
 | weakness | kept cut points | the port levels of the megaflow engine and of the write side of every clock-crossing FIFO rely on nets and flops marked keep, which stop ABC from folding a late input into a deeper cone; a kept net stays an output of ABC's network but does not cut it, so a Yosys or ABC that maps around it would raise the counts, which the out-of-context judge and `make sram-ports` would show; the flattened full synthesis maps differently, and there the engine's `sr_ready` reaches one of its flops through 2 levels at commits dab7696 and 5ebf5b8 (run 19); a FIFO of more than 16 words in LUT RAM still takes its valid through the bank decode of the write enable (2 levels), which in `sram_ctrl` is the write FIFO behind its skid buffer and not a port |
