@@ -93,7 +93,7 @@ Every core register returns to its reset value at a core reset. The ``cfg_*`` ou
      - SESSION
      - RO
      - 0000_0000
-     - bits 15:0 session value, bit 16 a session is open, bit 18 a clear pass is running
+     - bits 15:0 session value, bit 16 a session is open, bit 18 a clear pass is running (front table, install manager or profile table)
    * - 003C
      - RECORD_SEQUENCE
      - RO
