@@ -22,6 +22,7 @@ UNITS = [
     ("lookup_arbiter", (20, 110, 40)),
     ("fabric", (30, 200, 200)),
     ("egress", (40, 90, 220)),
+    ("profile_table", (20, 40, 140)),
     ("rgmii_mac", (120, 180, 255)),
     ("host_ctrl", (230, 90, 180)),
     ("supervisor", (150, 150, 150)),
