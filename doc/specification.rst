@@ -364,7 +364,7 @@ The two flops of a TXC reset crossing take separate tiles because every flop of 
 
 The script checks that a region holds at most 70 % of the cells of each kind that fit in it, and fails when a pad, a flop or a region's cells cannot be found.
 
-Block RAMs are fixed by name, not by region, so the legaliser never searches for them. With 195 of the 208 block RAMs in use, the placer otherwise spreads them along whole rows wherever a site is free. In the placement of seed 3 at commit 97276c9 the egress banks lay 24 to 43 tiles from their own logic against 7 to 22 at release 1.0, and the engine's 32 fingerprint banks spread along the whole top row, so that the engine was split in two. The front table, install manager, host control, ingress and profile table block RAMs are placed freely.
+Block RAMs are fixed by name, not by region, so the legaliser never searches for them. With 195 of the 208 block RAMs in use, the placer otherwise spreads them along whole rows wherever a site is free. Placed without this, seed 3 of commit 97276c9 put the egress banks 26 to 43 tiles from the median of their own logic, against 7 to 22 for release 1.0, and spread the engine's 32 fingerprint banks along the whole top row, so that the engine was split in two (run 25). The front table, install manager, host control, ingress and profile table block RAMs are placed freely.
 
 The MACs' logic and the front table are placed freely. The static placer solves the placement without regions and applies a region only when it legalises, by trying tiles at random around the cell's solved position and widening the search by one tile after every ten tries per tile of radius. A region is therefore reached only if its cells land near it anyway, as the SRAM controller's cells do beside their pins. The MAC regions of earlier runs held 3,864 to 4,864 logic cells and 8 to 16 block RAMs each, against about 920 logic cells, 830 flops and 2 block RAMs of one MAC, so their area was ample. Each MAC's FIFO side, however, is drawn toward the core units in the middle of the device, and legalising its cells into a region at the edge did not end within 40 minutes. Without those regions the receive clocks met 125 MHz by 5 % or more in run 07, and the one crossing that needs a MAC beside its pad is handled by the two fixed flops.
 
