@@ -57,11 +57,13 @@ for region, (x0, y0, x1, y1, _) in REGIONS.items():
 # placement. With 195 of the 208 block RAMs in use, the placer otherwise
 # scatters them along whole rows, away from the logic that reads them, and
 # the egress banks and the engine's fingerprint banks then cross the device.
-# Each port's egress banks and MAC FIFOs take the row nearest its pins, and
-# the engine takes the east of the middle row, beside the SRAM controller.
+# Each port's egress banks and MAC FIFOs take eight sites near its pins,
+# in the top row but for port 1, and the engine takes the east of the middle
+# row, beside the SRAM controller. Port 0's pins are nearer row 46, but
+# there its group sat among the ingress units in the densest window.
 # Each group lists its row segments (y, first x, last x) in the order filled.
 BLOCK_RAMS = [
-    (r"u_core\.g_port\[0\]\.u_(egress|rgmii_mac)\.", [(46, 0, 20)]),
+    (r"u_core\.g_port\[0\]\.u_(egress|rgmii_mac)\.", [(22, 0, 20)]),
     (r"u_core\.g_port\[1\]\.u_(egress|rgmii_mac)\.", [(70, 0, 20)]),
     (r"u_core\.g_port\[4\]\.u_(egress|rgmii_mac)\.", [(22, 44, 61)]),
     (r"u_core\.g_port\[2\]\.u_(egress|rgmii_mac)\.", [(22, 71, 88)]),

@@ -342,11 +342,10 @@ The floorplan is ``constraints/floorplan.py``, which nextpnr runs before placeme
 Cells                            Place                            Reason
 ===============================  ===============================  ==============================================================
 SRAM controller                  x 106 to 125, y 12 to 86         beside banks 2 and 3, so the clk_sram paths to its pins stay short
-block RAMs of each port's        the block RAM row nearest the    the 64-bit write and read buses of the egress banks stay beside
-egress banks and MAC FIFOs       port's pins, eight sites from    the egress logic, which sits by its MAC and pins
-                                 x 4 (y 46, port 0; y 70, port
-                                 1) or from x 44, 71 and 93 (y
-                                 22, ports 4, 2 and 3)
+block RAMs of each port's        eight sites of one row, in y 22  the 64-bit write and read buses of the egress banks stay beside
+egress banks and MAC FIFOs       from x 4, 44, 71 and 93 (ports   the egress logic, which sits by its MAC and pins; port 0's
+                                 0, 4, 2 and 3) and in y 70 from  group is in y 22, because y 46 beside its pins put it among the
+                                 x 4 (port 1)                     ingress units, the densest window of that placement (run 25)
 block RAMs of the megaflow       y 46 from x 69 eastward, then    the engine is drawn to one place beside the SRAM controller
 engine's fingerprint banks       y 22 and y 70 from x 111         and the install manager instead of following banks spread along
                                                                   the top row
