@@ -26,28 +26,42 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ## Status
 
-Header rewrite, the card's field upgrade, is built and tested but not released. Its first release run at commit 97276c9 (run 24) finished routing on no seed. The floorplan now fixes the block RAMs of the port units and of the megaflow engine, and the release run at commit 2b54deb (run 25, `make release` from a clean clone, the same netlist) routed seeds 4 and 1 in 2,655 and 3,805 s, but both miss clk_core by 0.5 % and 1.1 %, and seeds 2 and 3 did not finish within the limit (Known issues, closure with header rewrite). Release 1.0, below, stays the released image. The rows of this first table come from run 25 unless they name another source; the committed seed is now 4 (`RELEASE_SEED` in the Makefile).
+### Release 1.1
+
+Release 1.1, the header rewrite upgrade, is commit ece28a5. Its release run (run 26) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 4 (`RELEASE_SEED` in the Makefile). Seeds 4 and 2 routed within the 100 minutes allowed a seed (3,920 and 3,131 s) and met every clock, hold and every crossing: clk_core 101.12 and 92.22 MHz against 90, clk_tx 146.84 and 161.86 MHz against 125, largest crossing 7.35 ns against 8. Seeds 1 and 3 did not finish routing (Known issues, closure with header rewrite). Pins and clocks are those of release 1.0. The floorplan keeps every entry of release 1.0 and now also fixes the block RAMs of the port units and of the megaflow engine, without which no seed of the same netlist finished routing (run 24) and the routed seeds missed clk_core (run 25).
 
 | Item | State | Figure | From |
 |---|---|---|---|
-| Synthesis and packing | fits | 41,843 LUT4, 45,529 flip-flops, 195 of 208 DP16KD (193 at release 1.0), 58,205 logic cells, netlist sha256 e1378924... as in run 24 | `make release` at commit 2b54deb, run 25 |
-| Timing, all four seeds | not met | seed 4 (committed) routed in 2,655 s, clk_core 89.57 MHz against 90, clk_core to rx_clk0 8.04 ns against 8; seed 1 routed in 3,805 s, clk_core 88.97 MHz; every other clock met and no hold violation on both; seeds 2 and 3 stopped with 10,824 and 16,144 arcs left (run 24: no seed finished, 12,670 to 32,970 arcs left) | run 25 |
-| Routing demand | lower | tiles above 120 wires of estimated demand 45 on seed 4 against 288 in run 24 and 107 to 160 for release 1.0; densest routed windows 1.52 and 1.53 times the mean against 1.64 to 1.70 in run 21 | `scripts/placement_demand.py`, run 25 |
-| Bar `bar_front_hits_push` | met | 14500 frames offered, 14500 forwarded and rewritten with a pushed tag, 0 punted, 0 without copy | runs 24 and 25 |
-| Bar `bar_misses_rewrite` | met | 9600 frames offered, 9586 forwarded and rewritten as megaflow hits, 14 punted, 0 without copy | runs 24 and 25 |
-| Bar `bar_latency_rewrite` | met | 2981 frames offered, 2981 forwarded and rewritten, worst bounded latency 1.206 us (1.198 us for `bar_latency`) | runs 24 and 25 |
-| Release cases | 17 of 18 pass | failed: `mf_model_walk_after_move`, as listed | runs 24 and 25 |
-| Line coverage | met | 96.9 % of 5,685 RTL lines, egress 98.4 % | runs 24 and 25 |
-| Netlist smoke test | pass | the case now rewrites port 1's flow and reads its profile back | runs 24 and 25 |
-| Unit testbenches | pass | every entry, with the planted-fault scripts of the profile table, egress and MAC | runs 24 and 25 |
+| Synthesis and packing | fits | 41,843 LUT4, 45,529 flip-flops, 195 of 208 DP16KD | `make release` at commit ece28a5, run 26 |
+| Timing, seed 1 | not met | no clock figures; hold violations ?; crossings over their bounds: none; router1: 278035 arcs, NOT FINISHED after 5508 s, 250722 arcs routed with rip-up, 11229 arcs left | `make release` at commit ece28a5, run 26 |
+| Timing, seed 2 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 278143 arcs, finished after 3131 s, 186075 arcs routed with rip-up, 0 arcs left | `make release` at commit ece28a5, run 26 |
+| Timing, seed 3 | not met | no clock figures; hold violations ?; crossings over their bounds: none; router1: 278011 arcs, NOT FINISHED after 5574 s, 160201 arcs routed with rip-up, 37521 arcs left | `make release` at commit ece28a5, run 26 |
+| Timing, seed 4 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 278043 arcs, finished after 3920 s, 235722 arcs routed with rip-up, 0 arcs left | `make release` at commit ece28a5, run 26 |
+| Four seeds | met | release rule: committed seed and at least one other meet every clock | `make release` at commit ece28a5, run 26 |
+| Release cases | 17 of 18 pass | failed: `mf_model_walk_after_move` | `make release` at commit ece28a5, run 26 |
+| Bar `bar_front_hits_partner_slow` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit ece28a5, run 26 |
+| Bar `bar_front_hits` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit ece28a5, run 26 |
+| Bar `bar_front_hits_push` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit ece28a5, run 26 |
+| Bar `bar_latency` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit ece28a5, run 26 |
+| Bar `bar_latency_rewrite` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.206 us | `make release` at commit ece28a5, run 26 |
+| Bar `bar_latency_spaced` | met | 2181 frames offered, 2181 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit ece28a5, run 26 |
+| Bar `bar_misses` | met | 9600 frames offered, 0 forwarded, 7742 punted, 1858 without copy, full misses 9600 | `make release` at commit ece28a5, run 26 |
+| Bar `bar_misses_every_tuple` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit ece28a5, run 26 |
+| Bar `bar_misses_rewrite` | met | 9600 frames offered, 9586 forwarded, 14 punted, 0 without copy, full misses 13 | `make release` at commit ece28a5, run 26 |
+| Bar `bar_front_hits_partner_fast` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit ece28a5, run 26 |
+| Line coverage | met | 96.9% of 5,685 RTL lines; lowest unit front_table at 94.6% | `make release` at commit ece28a5, run 26 |
+| Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 90 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 22, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, profile writes 1, copies rewritten 12, dropped for length 0, hit tuple positions 1:5 | `make release` at commit ece28a5, run 26 |
+| Flash images | pass | golden 2,379,735 bytes at 000000, boot 400000; field 2,379,735 bytes at 400000, boot none | `make release` at commit ece28a5, run 26 |
+| Four-state run | pass | four-state check from 100000 ns for 5000 ns: 6251 samples, 0 unknown outputs; PASS no unknown output after reset | `make release` at commit ece28a5, run 26 |
 | CI | pass | 11 of 11 stages, 55 of 55 CI cases, 10 of 10 active planted faults caught (rows 12 to 14 drawn in the TX MAC, egress and profile table) | fresh-clone CI (`.ci/run`, empty HOME) at the commit that adds this row |
 | Growth per unit row | met | every row within a tenth of release 1.0: whole design RGMII MAC +9.1 %, egress with the profile table +4.6 % in LUTs and 30 to 32 block RAMs, host control -2.2 %, the front table +8.9 % with no change of RTL; alone egress 917 logic cells against 914, five egress units and the profile table +4.1 %, host control +4.0 % | `scripts/unit_growth.py` at commit 97276c9, run 23 |
-| Budgets | met on paper except four listed figures | latency sum 1,990 ns with rewrite and 1,945 ns without, against 2 us; refill of a popped frame 478 ns against 480 with its three-cycle start hold; profile reads 7.44 M/s against 45 M/s; open: megaflow capacity, the two ranges of frame lengths behind four hungry sinks (with and without pops) and the ingress buffer cover | `make derive` in runs 24 and 25 |
+| Budgets | met on paper except four listed figures | latency sum 1,990 ns with rewrite and 1,945 ns without, against 2 us; refill of a popped frame 478 ns against 480 with its three-cycle start hold; profile reads 7.44 M/s against 45 M/s; open: megaflow capacity, the two ranges of frame lengths behind four hungry sinks (with and without pops) and the ingress buffer cover | `make derive` in runs 24 to 26 |
 | Units alone with rewrite | pass the out-of-context check | egress 139.74 MHz, egress port 4 126.21, profile table 178.35, host control 123.05 MHz, every port at 1 level in and 0 out | `make ooc` at commit 97276c9 (seed 3), run 23 |
+| Routing demand | peaks lower, more wire | tiles above 120 wires of estimated demand 45 on seed 4 of run 25 against 288 in run 24 and 107 to 160 for release 1.0; placer wire 536,869 to 553,063 in run 26 against 571,932 to 575,222 in run 24 and 498,740 to 530,610 for release 1.0 (seeds 3 and 4) | `scripts/placement_demand.py` and the placer's figures, runs 24 to 26 |
 
 ### Release 1.0
 
-Release 1.0 is commit 649688d. Its release run (run 21) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. Its committed seed was 3. All four seeds routed within the 100 minutes allowed a seed (1,281 to 4,525 s) and met every clock, hold and every crossing: clk_core 97.25 MHz on seed 3 and 98.57, 90.41 and 95.08 MHz on seeds 1, 2 and 4 against 90, clk_tx 126.69 to 152.46 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. Commits after 649688d up to 60c4eb0 changed only documents, run records, `scripts/unit_usage.py`, the committed seed (back and forth) and the way `constraints/floorplan.py` finds its flops, which fixes the same flops at the same sites on the release netlist. The commits after 60c4eb0 add header rewrite, whose figures are in the table above.
+Release 1.0 is commit 649688d. Its release run (run 21) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. Its committed seed was 3. All four seeds routed within the 100 minutes allowed a seed (1,281 to 4,525 s) and met every clock, hold and every crossing: clk_core 97.25 MHz on seed 3 and 98.57, 90.41 and 95.08 MHz on seeds 1, 2 and 4 against 90, clk_tx 126.69 to 152.46 MHz against 125, and clk_tx90 to clk_tx at 0.94 ns against 5.5 on every seed. The bitstream and flash images of seed 3 were made. Commits after 649688d up to 60c4eb0 changed only documents, run records, `scripts/unit_usage.py`, the committed seed (back and forth) and the way `constraints/floorplan.py` finds its flops, which fixes the same flops at the same sites on the release netlist. The commits after 60c4eb0 add header rewrite, released as 1.1 above.
 
 | Item | State | Figure | From |
 |---|---|---|---|
@@ -87,7 +101,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| target | closure with header rewrite | the netlist of commit 97276c9 finished routing on no seed in run 24; its egress units carry about 40 % more wire than at release 1.0 (the profile answer bus, the edit registers and block RAMs placed two to three times further from their logic), and the engine's fingerprint banks were spread along the top row, splitting the engine; with those block RAMs fixed by the floorplan, run 25 routed seeds 4 and 1 in 44 and 63 minutes, but clk_core is 89.57 and 88.97 MHz against 90 and seeds 2 and 3 stop in router1's slow tail with 10,824 and 16,144 arcs left, so the upgrade is not released; both critical paths end or start at an egress control flop with a set/reset of its own, `skid_valid` of port 1 or `profile_ready` of port 0, placed 55 to 60 tiles from its unit near (60, 4), with nets of 3.5 to 4.8 ns; the next floorplan moves port 0's block RAMs from row 46 to row 22, for run 26 |
+| weakness | closure with header rewrite | release 1.1 (run 26) meets every clock on the committed seed 4 and on seed 2 only; seeds 1 and 3 stopped in router1's slow tail with 11,229 and 37,521 arcs left, and which seeds finish changed between runs 25 and 26 with the block RAM floorplan alone; without that floorplan no seed of the same netlist finished (run 24), because the egress units carry about 40 % more wire than at release 1.0 and their block RAMs and the engine's were placed far from their logic; in run 25 both routed seeds missed clk_core (89.57 and 88.97 MHz) on paths that end or start at an egress control flop with a set/reset of its own (`skid_valid`, `profile_ready`) placed 55 to 60 tiles from its unit, and seed 4 of run 26 still has `profile_ready` of port 2 at the end of its critical path (9.89 ns); the front table's block RAMs are still placed freely |
 | weakness | clk_core margin | clk_core is met on all four seeds of run 21 (commit 649688d), at 97.25 MHz on the committed seed 3 but at 90.41 MHz on seed 2, 0.5 % above the target; on seeds 1, 2 and 4 the critical path lies inside the megaflow engine, whose logic the placer spreads along the east edge beside the SRAM controller's region from y 14 to y 93, from `r2_partial` to the flops after `is_end` (10.15 and 10.52 ns, 8 LUT levels) and from `inst_pick` to `inst_mf` (11.06 ns, 7 levels), each with one net of 2.9 to 4.2 ns along that column; seed 3's path runs from a flop of the install manager's write sequencer at (80, 91) through a LUT at (87, 28) that the front table's logic shares into `credit_may` at (81, 91), 10.28 ns (see merged logic across units); the engine has no region, and a region for it beside the SRAM controller's was not tried |
 | weakness | crossing bounds | every crossing is within its bound on all four seeds of run 21; clk_tx to clk_tx90 (0.94 ns) and the clk_ref reset levels of clk_core and clk_sram (1.13 to 2.28 ns, 7.25 ns on seed 3 of run 17) are bounded by flops that the floorplan fixes (design review row 40), but the others are bounded by placement only: the largest are the two reset levels of MAC 3 on seed 3, 7.53 ns against 8, from core reset copy 10 to the TX skid buffer's reset synchronizer and from the transmit reset to the TX FIFO's write-side reset, each an OR of two resets from two domains ahead of a `cdc_reset`; the TX and RX FIFO Gray pointers reach 4.8 to 6.6 ns and the register bridge's clk_core to clk_ref path 1.14 to 1.37 ns |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
