@@ -101,7 +101,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| weakness | closure with header rewrite | release 1.1 (run 26) meets every clock on the committed seed 4 and on seed 2 only; seeds 1 and 3 stopped in router1's slow tail with 11,229 and 37,521 arcs left, and which seeds finish changed between runs 25 and 26 with the block RAM floorplan alone; without that floorplan no seed of the same netlist finished (run 24), because the egress units carry about 40 % more wire than at release 1.0 and their block RAMs and the engine's were placed far from their logic; in run 25 both routed seeds missed clk_core (89.57 and 88.97 MHz) on paths that end or start at an egress control flop with a set/reset of its own (`skid_valid`, `profile_ready`) placed 55 to 60 tiles from its unit, and seed 4 of run 26 still has `profile_ready` of port 2 at the end of its critical path (9.89 ns); the front table's block RAMs are still placed freely |
+| weakness | closure with header rewrite | release 1.1 (run 26) meets every clock on the committed seed 4 and on seed 2 only; seeds 1 and 3 stopped in router1's slow tail with 11,229 and 37,521 arcs left, and which seeds finish changed between runs 25 and 26 with the block RAM floorplan alone; without that floorplan no seed of the same netlist finished (run 24), because the egress units carry about 70 % more wire than at release 1.0 (`scripts/placement_demand.py --units`, run 25) and their block RAMs and the engine's were placed far from their logic; in run 25 both routed seeds missed clk_core (89.57 and 88.97 MHz) on paths that end or start at an egress control flop with a set/reset of its own (`skid_valid`, `profile_ready`) placed 55 to 60 tiles from its unit, and seed 4 of run 26 still has `profile_ready` of port 2 at the end of its critical path (9.89 ns); the front table's block RAMs are still placed freely |
 | weakness | clk_core margin | clk_core is met on all four seeds of run 21 (commit 649688d), at 97.25 MHz on the committed seed 3 but at 90.41 MHz on seed 2, 0.5 % above the target; on seeds 1, 2 and 4 the critical path lies inside the megaflow engine, whose logic the placer spreads along the east edge beside the SRAM controller's region from y 14 to y 93, from `r2_partial` to the flops after `is_end` (10.15 and 10.52 ns, 8 LUT levels) and from `inst_pick` to `inst_mf` (11.06 ns, 7 levels), each with one net of 2.9 to 4.2 ns along that column; seed 3's path runs from a flop of the install manager's write sequencer at (80, 91) through a LUT at (87, 28) that the front table's logic shares into `credit_may` at (81, 91), 10.28 ns (see merged logic across units); the engine has no region, and a region for it beside the SRAM controller's was not tried |
 | weakness | crossing bounds | every crossing is within its bound on all four seeds of run 21; clk_tx to clk_tx90 (0.94 ns) and the clk_ref reset levels of clk_core and clk_sram (1.13 to 2.28 ns, 7.25 ns on seed 3 of run 17) are bounded by flops that the floorplan fixes (design review row 40), but the others are bounded by placement only: the largest are the two reset levels of MAC 3 on seed 3, 7.53 ns against 8, from core reset copy 10 to the TX skid buffer's reset synchronizer and from the transmit reset to the TX FIFO's write-side reset, each an OR of two resets from two domains ahead of a `cdc_reset`; the TX and RX FIFO Gray pointers reach 4.8 to 6.6 ns and the register bridge's clk_core to clk_ref path 1.14 to 1.37 ns |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |

@@ -14,7 +14,7 @@ Seed 3 and seed 4 of the release 1.0 netlist (commit 649688d) and of the run 24 
 | run 24 netlist, seed 4 | 575,222 | 47.2 | 639 | 288 | 59 | 24.0 to 27.8 | 43.2 |
 | this floorplan, seed 4 | 578,720 | 47.5 | 236 | 45 | 8 | 11.0 to 19.3 | 36.8 |
 
-The distances are mean tiles from the median of the unit's logic. Most of the added wire is in the egress units: their nets grew from 53k and 80k to 111k and 119k (wire by driving unit), of which the profile answer bus to the five egress units is about 10k, the edit beat and edit head registers about 13k, and the rest the write and read buses of banks placed far from their logic. With 195 of 208 block RAMs in use, the placer puts each unit's block RAMs wherever a site is free. The egress banks lay two to three times further from their logic than at release 1.0, and the engine's fingerprint banks were spread along the whole top row (y 22), so that its logic followed them in two parts. A router2 run of seed 3 on the run 24 netlist (`--router2-heatmap`, stopped after four iterations) had its most overused 8 x 8 windows at its third iteration over the front table and along that top row.
+The distances are mean tiles from the median of the unit's logic. Most of the added wire is in the egress units: their nets grew from 49,733 and 76,651 on seeds 3 and 4 of release 1.0 to 110,904 and 102,296 (`--units`, which gives a net to the unit that most of its ends belong to). A one-off listing by bus, which is not in the repository, put the profile answer bus to the five egress units at about 10k of that, the edit beat and edit head registers at about 13k, and most of the rest on the write and read buses of banks placed far from their logic. With 195 of 208 block RAMs in use, the placer puts each unit's block RAMs wherever a site is free. The egress banks lay two to three times further from their logic than at release 1.0, and the engine's fingerprint banks were spread along the whole top row (y 22), so that its logic followed them in two parts. A router2 run of seed 3 on the run 24 netlist (`--router2-heatmap`, stopped after four iterations) had its most overused 8 x 8 windows at its third iteration over the front table and along that top row.
 
 ## Fix
 
