@@ -13,6 +13,7 @@ module egress
   input  logic [3:0]       snk_nbytes,
   input  logic [2:0]       snk_src,
   output logic             snk_room,
+  output logic             snk_room_new,
   output logic             snk_hungry,
 
   output logic             tx_valid,
@@ -77,6 +78,7 @@ module egress
   logic        sink_valid;
   logic [63:0] sink_data;
   logic        sink_sof;
+  logic        sink_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -89,6 +91,7 @@ module egress
   always_ff @(posedge clk) begin
     sink_data <= snk_data;
     sink_sof  <= snk_sof;
+    sink_last <= snk_last;
   end
 
   // write side
@@ -106,6 +109,26 @@ module egress
 
   logic [10:0] write_at;
   assign write_at = wr_addr[in_queue];
+
+  // room toward the fabric
+  // A cell that opens a frame needs room in both queues, because its queue
+  // is only known from its header. A cell that continues a frame needs room
+  // in that frame's queue alone, so a started frame never waits for the
+  // other queue, which drains only after it. The fabric holds a sink for
+  // four cycles after each cell, so the flag has caught up with the last
+  // word of a frame and with the header of the next before a continuing
+  // cell is granted on it.
+  logic [1:0] queue_room;
+  logic       all_room;
+  logic       frame_open;
+  logic       open_next;
+  logic       open_queue;
+
+  assign queue_room[0] = (11'(MAIN_SIZE) - fill[0]) >= 11'(ROOM);
+  assign queue_room[1] = !DUAL || (11'(CTRL_SIZE) - fill[1]) >= 11'(ROOM);
+  assign all_room      = queue_room[0] && queue_room[1];
+  assign open_next     = sink_valid ? !sink_last : frame_open;
+  assign open_queue    = sink_valid ? in_queue : wr_queue;
 
   always_ff @(posedge clk) begin
     if (in_write && write_at[10:9] == 2'd0)
@@ -328,7 +351,9 @@ module egress
       fifo_count  <= '0;
       fifo_wr     <= '0;
       fifo_rd     <= '0;
+      frame_open  <= 1'b0;
       snk_room    <= 1'b0;
+      snk_room_new <= 1'b0;
       snk_hungry  <= 1'b0;
     end else begin
       if (sink_valid) begin
@@ -405,8 +430,10 @@ module egress
         fifo_rd <= '0;
       end
 
-      snk_room   <= (11'(MAIN_SIZE) - fill[0]) >= 11'(ROOM) &&
-                    (!DUAL || (11'(CTRL_SIZE) - fill[1]) >= 11'(ROOM));
+      if (sink_valid)
+        frame_open <= !sink_last;
+      snk_room     <= open_next ? queue_room[open_queue] : all_room;
+      snk_room_new <= all_room;
       // hungry from the header fetch on, so the second cell is asked for
       // while the first one is still arriving
       snk_hungry <= fetch == F_BODY && avail < 11'd16 && avail < 11'(left);
@@ -617,6 +644,6 @@ module egress
 
   // frame ends and byte counts come from the header length
   logic unused_ok;
-  assign unused_ok = ^{snk_last, snk_nbytes, snk_src};
+  assign unused_ok = ^{snk_nbytes, snk_src};
 
 endmodule

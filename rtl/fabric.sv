@@ -20,6 +20,7 @@ module fabric
   output logic [3:0]                        snk_nbytes,
   output logic [2:0]                        snk_src,
   input  logic [FABRIC_NODES-1:0]           snk_room,
+  input  logic [FABRIC_NODES-1:0]           snk_room_new,
   input  logic [FABRIC_NODES-1:0]           snk_hungry
 );
 
@@ -55,6 +56,9 @@ module fabric
   // grants the sink served least recently in the highest class present. The
   // next grant is made in the last cycle of a cell, so cells follow each
   // other on the bus without an idle cycle.
+  //
+  // A sink gives two room flags, one for a cell that opens a frame and one
+  // for a cell that continues the frame it is locked to.
   //
   // The request of a sink describes the state of two cycles ago, and a
   // source registers the read and its fields, so a sink is held out of stage
@@ -101,7 +105,7 @@ module fabric
     end else begin
       for (int s = 0; s < N; s++)
         for (int k = 0; k < N; k++)
-          want[s][k] <= src_head[6*s + k] && snk_room[k] && (!lock_valid[k] || owned[s][k]);
+          want[s][k] <= src_head[6*s + k] && (lock_valid[k] ? owned[s][k] && snk_room[k] : snk_room_new[k]);
       want_urgent <= ~lock_valid | snk_hungry;
       want_first  <= ~lock_valid;
     end

@@ -198,7 +198,7 @@ module flatey_core
   logic [FABRIC_NODES-1:0][63:0] src_data;
   logic [FABRIC_NODES-1:0]       src_last;
   logic [FABRIC_NODES-1:0][3:0]  src_nbytes;
-  logic [FABRIC_NODES-1:0]       snk_valid, snk_room, snk_hungry;
+  logic [FABRIC_NODES-1:0]       snk_valid, snk_room, snk_room_new, snk_hungry;
   logic [63:0]                   snk_data;
   logic                          snk_sof, snk_last;
   logic [3:0]                    snk_nbytes;
@@ -340,6 +340,7 @@ module flatey_core
       .snk_nbytes,
       .snk_src,
       .snk_room        (snk_room[p]),
+      .snk_room_new    (snk_room_new[p]),
       .snk_hungry      (snk_hungry[p]),
       .tx_valid        (tx_valid[p]),
       .tx_ready        (tx_ready[p]),
@@ -478,6 +479,9 @@ module flatey_core
     .sram_adv_ld_n, .sram_cen_n
   );
 
+  // host control has a single ring, so one flag serves both kinds of cell
+  assign snk_room_new[CTRL_NODE] = snk_room[CTRL_NODE];
+
   // fabric
   fabric u_fabric (
     .clk              (clk_core),
@@ -486,7 +490,7 @@ module flatey_core
     .fab_rd, .fab_rd_sink,
     .src_data, .src_last, .src_nbytes,
     .snk_valid, .snk_data, .snk_sof, .snk_last, .snk_nbytes, .snk_src,
-    .snk_room, .snk_hungry
+    .snk_room, .snk_room_new, .snk_hungry
   );
 
   // host control

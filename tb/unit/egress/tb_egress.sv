@@ -13,7 +13,7 @@ module tb_egress;
   logic [63:0] snk_data = 0;
   logic [3:0] snk_nbytes = 0;
   logic [2:0] snk_src = 0;
-  logic snk_room, snk_hungry;
+  logic snk_room, snk_room_new, snk_hungry;
   logic tx_valid, tx_ready = 0, tx_last, tx_edit;
   logic [63:0] tx_data;
   logic [3:0] tx_nbytes;
@@ -148,13 +148,13 @@ module tb_egress;
     snk_last = 0;
     if (in_gap > 0) in_gap--;
     else begin
-      if (in_id < 0 && in_queue.size() > 0 && snk_room) begin
+      if (in_id < 0 && in_queue.size() > 0 && snk_room_new) begin
         in_id = in_queue.pop_front();
         in_pos = 0;
         in_cell = 0;
         first_in[in_id] = cycle;
       end
-      if (in_id >= 0 && (in_cell > 0 || snk_room)) begin
+      if (in_id >= 0 && (in_cell > 0 || (in_pos == 0 ? snk_room_new : snk_room))) begin
         int words;
         words = 1 + (flen[in_id] + 7) / 8;
         if (in_cell == 0) in_cell = 8;

@@ -21,6 +21,10 @@ module tb_fabric;
   logic [3:0]      snk_nbytes;
   logic [2:0]      snk_src;
   logic [N-1:0]    snk_room = 0, snk_hungry = 0;
+  logic [N-1:0]    snk_room_new;
+
+  // every sink of this bench has a single queue
+  assign snk_room_new = snk_room;
 
   fabric dut (.*);
 
