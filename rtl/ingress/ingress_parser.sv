@@ -79,6 +79,8 @@ module ingress_parser
   logic [5:0]  dscp;
   logic        fragment;
   logic [7:0]  arp_opcode;
+  logic        arp_types;
+  logic        arp_lengths;
   logic [7:0]  proto;
   logic [31:0] unit3;
   logic [31:0] unit4;
@@ -101,20 +103,26 @@ module ingress_parser
   assign l4_b = use_b && l4_ok && unit_b == l4_unit;
 
   always_ff @(posedge clk) begin
+    // ARP for IPv4 over ethernet: hardware type 1, protocol type 0800,
+    // address lengths 6 and 4
     if (use_a && rel_a == 5'd0) begin
-      ihl <= data_a[27:24];
-      dscp <= data_a[23:18];
+      ihl       <= data_a[27:24];
+      dscp      <= data_a[23:18];
+      arp_types <= data_a == 32'h0001_0800;
     end else if (use_b && rel_b == 5'd0) begin
-      ihl <= data_b[27:24];
-      dscp <= data_b[23:18];
+      ihl       <= data_b[27:24];
+      dscp      <= data_b[23:18];
+      arp_types <= data_b == 32'h0001_0800;
     end
 
     if (use_a && rel_a == 5'd1) begin
-      fragment   <= data_a[13] || data_a[12:0] != 13'd0;
-      arp_opcode <= data_a[7:0];
+      fragment    <= data_a[13] || data_a[12:0] != 13'd0;
+      arp_opcode  <= data_a[7:0];
+      arp_lengths <= data_a[31:16] == 16'h0604;
     end else if (use_b && rel_b == 5'd1) begin
-      fragment   <= data_b[13] || data_b[12:0] != 13'd0;
-      arp_opcode <= data_b[7:0];
+      fragment    <= data_b[13] || data_b[12:0] != 13'd0;
+      arp_opcode  <= data_b[7:0];
+      arp_lengths <= data_b[31:16] == 16'h0604;
     end
 
     if (use_a && rel_a == 5'd2)
@@ -169,14 +177,14 @@ module ingress_parser
 
   always_ff @(posedge clk) begin
     logic ip;
-    ip            = type_raw == 16'h0800;
+    ip            = type_raw == 16'h0800 && ihl >= 4'd5;
     vlan_q        <= vlan_tag;
     length_type_q <= type_raw < 16'h0600;
     type_q        <= type_raw;
     is_ip_q       <= ip;
-    is_arp_q      <= type_raw == 16'h0806;
-    ports_ok_q    <= ip && !fragment && ihl >= 4'd5 && (proto == 8'd6 || proto == 8'd17);
-    icmp_ok_q     <= ip && !fragment && ihl >= 4'd5 && proto == 8'd1;
+    is_arp_q      <= type_raw == 16'h0806 && arp_types && arp_lengths;
+    ports_ok_q    <= ip && !fragment && (proto == 8'd6 || proto == 8'd17);
+    icmp_ok_q     <= ip && !fragment && proto == 8'd1;
   end
 
   assign dl_type = length_type_q ? 16'h05ff : type_q;
