@@ -190,6 +190,8 @@ module rgmii_mac_rx #(
             state <= RX_IDLE;
           end
 
+        // RX_ER with RX_DV anywhere from the first preamble byte on marks
+        // the frame, while RX_ER alone between frames is false carrier
         RX_IDLE, RX_PREAMBLE: begin
           crc         <= '1;
           frame_bytes <= '0;
@@ -197,7 +199,7 @@ module rgmii_mac_rx #(
           fcs_fill    <= '0;
           too_long    <= 1'b0;
           truncated   <= 1'b0;
-          line_error  <= 1'b0;
+          line_error  <= (state == RX_PREAMBLE && line_error) || (line_dv && line_er);
           pack_count  <= '0;
           wrote_data  <= 1'b0;
           if (byte_valid) begin
