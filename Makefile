@@ -76,6 +76,7 @@ sim:
 checks:
 	$(MAKE) -C tb refmodel-test selftest
 	$(MAKE) -C tb/icarus selftest
+	bash tests/pll_config_test.sh
 
 icarus:
 	$(MAKE) -C tb icarus
@@ -116,6 +117,7 @@ pnr: synth
 	  --log $(PNR_DIR)/nextpnr.log || true
 	-python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 	python3 scripts/check_timing.py $(PNR_DIR)
+	python3 scripts/check_pll.py $(PNR_DIR)/flatey_top.config
 
 # one unit alone, at the out-of-context clock of constraints/ooc_units.csv.
 # nextpnr is told to write its report even on a missed clock, and the judge gives the verdict.

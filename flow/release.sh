@@ -135,6 +135,7 @@ done
 judge=()
 for seed in $seeds; do judge+=("$pnr$seed"); done
 step seeds python3 scripts/check_timing.py --seeds "${judge[@]}"
+step pll python3 scripts/check_pll.py "$pnr$RELEASE_SEED/flatey_top.config"
 step bitstream make bitstream SEED="$RELEASE_SEED"
 step images make images
 
@@ -157,6 +158,7 @@ section "four seeds" "$out/seeds.log" "met|failed|release rule"
 section "release cases" "$out/release_cases.log" "^(PASS|FAIL) |passed, .* failed|simulated |worst bounded latency"
 section coverage "$out/coverage.log" "^(unit|total|coverage:)|^[a-z_, ]+ +[0-9]+ +[0-9]+ +[0-9.]+%"
 section "netlist smoke test" "$out/netlist.log" "^(PASS|FAIL) |passed, .* failed|simulated |start-up shared|^real"
+section "pll loop settings" "$out/pll.log" "^(MIB_|FAIL|check_pll)"
 section images "$out/images.log" "^(region|golden|field|FAIL|images:)"
 section "four-state run" "$out/icarus.log" "unknown|PASS|FAIL|pass|fail"
 

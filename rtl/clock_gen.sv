@@ -12,11 +12,15 @@ module clock_gen (
   // status and spare outputs of the PLLs are left open
   /* verilator lint_off PINCONNECTEMPTY */
 
+  // nextpnr packs zero into the charge pump and loop filter fields unless
+  // they are given, so both PLLs carry the values that ecppll emits for them
+
   // PLL A: 25 MHz / 1 * 5 = 125 MHz at CLKOP, VCO 125 * 4 = 500 MHz.
   // CPHASE counts VCO cycles (2 ns) and FPHASE eighths of one (0.25 ns),
   // with CLKOP's own CPHASE of 2 as the zero. clk_tx90 is one VCO cycle
   // later (90 degrees). clk_sram_rd, which forwards the SRAM clock, is
   // 5.25 ns later, the phase derived in the SRAM timing budget.
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (5),
@@ -63,6 +67,7 @@ module clock_gen (
   );
 
   // PLL B: 25 MHz / 5 * 18 = 90 MHz at CLKOP, PFD 5 MHz, VCO 90 * 5 = 450 MHz
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .CLKI_DIV      (5),
     .CLKFB_DIV     (18),

@@ -133,6 +133,10 @@ def main():
     row("Netlist smoke test", "pass" if verdict and verdict.startswith("PASS") else "fail",
         next((line.strip() for line in netlist if line.strip().startswith("simulated")), "no result"), "netlist")
 
+    pll = parts.get("pll loop settings", [])
+    row("PLL loop settings", "met" if steps.get("pll") == "pass" and not missing(pll) else "not met",
+        next((line for line in pll if line.startswith("check_pll")), "no result"), "pll")
+
     images = parts.get("images", [])
     regions = [line.split() for line in images if line.startswith(("golden", "field"))]
     row("Flash images", "pass" if any(line == "images: pass" for line in images) else "fail",

@@ -66,3 +66,7 @@ python3 scripts/mutate.py draw --seed 4 --count 1 rtl/megaflow_engine/megaflow_f
 
 `tests/flash_image_test.sh` places and routes a small design for the card's device (`tests/cases/flash_image`) and runs `make images` on it, which must pass. It then checks a golden image padded past its 4 MB region and a golden image packed with boot address 800000, and each of these must fail. It takes about 20 s and is not part of CI.
 
+
+## PLL loop check
+
+`tests/pll_config_test.sh` synthesizes `rtl/clock_gen.sv` with a small wrapper (`tests/cases/pll_config`), places and routes it on the card's device and runs `scripts/check_pll.py` on its configuration, which must pass. A copy of `clock_gen.sv` without the loop settings must fail. The check reads ICP_CURRENT, LPF_RESISTOR, MFG_ENABLE_FILTEROPAMP and MFG_GMCREF_SEL from both PLL tiles and compares them with what `ecppll` emits for 25 to 125 MHz and 25 to 90 MHz. It takes a few seconds and runs in `make checks`. `make pnr` and the release run the same check on the routed design.
