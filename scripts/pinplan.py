@@ -51,7 +51,7 @@ SECTIONS = [
 ] + [
     ("phy management", "PHY resets and MDIO buses (clk_ref)"),
     ("sram command", "SRAM clock, address and control (clk_sram, PLL A, derived by nextpnr)"),
-    ("sram data", "SRAM data (written on clk_sram, read on clk_sram_rd, PLL A, derived by nextpnr)"),
+    ("sram data", "SRAM data, driven and captured on clk_sram (PLL A, derived by nextpnr)"),
     ("flash", "SPI flash on the configuration pins (clk_ref, SCK through USRMCLK)"),
     ("reboot", "reboot output to PROGRAMN (clk_ref)"),
 ]

@@ -127,7 +127,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | kept cut points | the port levels of the megaflow engine and of the write side of every clock-crossing FIFO rely on nets and flops marked keep, which stop ABC from folding a late input into a deeper cone; a kept net stays an output of ABC's network but does not cut it, so a Yosys or ABC that maps around it would raise the counts, which the out-of-context judge and `make sram-ports` would show; the flattened full synthesis maps differently, and there the engine's `sr_ready` reaches one of its flops through 2 levels at commits dab7696 and 5ebf5b8 (run 19); a FIFO of more than 16 words in LUT RAM still takes its valid through the bank decode of the write enable (2 levels), which in `sram_ctrl` is the write FIFO behind its skid buffer and not a port |
 | weakness | walk request during a walk | found by a probe of `mf_reused_handle_ageing`: the install manager sets `walk_run` on a walk request and clears it when the walk reaches its last bucket, so a request that arrives while a walk still runs is absorbed and the next walk comes a pass later; the walk of 8K buckets takes nearly as long as an ageing pass at `sweep_interval` 8, and with sweeps accepted one cycle sooner the case saw its megaflows aged one pass late |
 | weakness | ageing during removals | while removals wait for a purge pass the install manager runs purge passes back to back, about 182 us each at the front table's rate of a sweep every four cycles, and issues no ageing sweep, so no ageing pass ends and no walk starts; in `mf_walk_after_move_paced` no walk ran from 925 us to 3,324 us while four removals were answered every 366 us (run 20); the specification has an ageing sweep issued every `cfg_sweep_interval` cycles and counts a purge pass as 4096 of them, 364.1 us (Specification, ageing and removal protocol) |
-| target | block RAM estimate | 193 DP16KD against the estimate of 154: 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis); the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
+| target | block RAM estimate | 195 DP16KD against the estimate of 154 (release 1.1, run 26): 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis), 193 at release 1.0, and two more for the profile table of header rewrite; the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | weakness | routing time | with header rewrite see closure with header rewrite; every seed of run 21 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 2, 1 and 3 in 1,281, 2,709, 3,063 and 4,525 s, on a machine that ran other work beside the release; in run 17 seed 1 of the netlist of run 16 had 13,035 arcs left when the 6,300 s limit stopped it on a loaded machine, after finishing in 5,583 s on an idle one in run 16, so the margin depends on the load; the densest windows lie over the front table and host control at 1.64 to 1.70 times the mean wire count; the largest remaining control nets are host control's reset (3,631 sinks at run 16) and the other unit resets (600 to 900) |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
