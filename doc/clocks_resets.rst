@@ -228,7 +228,7 @@ What a reset of one domain alone does
      - Frames in the ingress buffers, the fabric and the output queues are lost uncounted, and frames on the wire are cut with a transmit error. Until the clear passes end the lookup arbiter takes no key, and frames that arrive meanwhile are held or dropped as given in *Specification*, ingress.
      - The front table is emptied by its clear pass. The valid, quarantine and used bitmaps are cleared, so every megaflow is gone, and every tuple is inactive. The SRAM keeps its content.
      - Statistics restart from zero. Unacknowledged records and the replay cache are lost, and no session is open. The closed session identifier is kept.
-     - Links stay up and the PHYs keep their settings. RX FIFOs refuse words. The reset notice goes to the agent after the clear passes and repeats until a session is open.
+     - Links stay up and the PHYs keep their settings. RX FIFOs refuse words. The reset notice goes to the agent after the clear passes, unless a session has been opened meanwhile, and repeats until a session is open.
    * - ``rst_sram``
      - Probes in flight are lost and issued again after release. Misses wait, and front hits go on until the miss queue is full.
      - The SRAM keeps its content and the valid bits are unchanged. Writes not yet acknowledged are issued again.

@@ -209,7 +209,7 @@ Port control writes the PHY's clause-22 registers over its MDIO bus and restarts
 
 An MDIO request is one clause-22 transaction on the named bus. Bus 0 serves PHYs 0 and 1, bus 1 serves PHYs 2, 3 and 4. A read answers with the value read. A write answers with the value as seen on the line, which is the value written.
 
-Flash erase removes the 64 KB block that holds the address. Erase and program return once the command has been accepted by the flash, and the flash then works for up to the part's erase or page program time. A flash request made while the previous erase or program is still in progress is answered with status 4, and the agent repeats it with a new sequence number. A flash read returns once its data has been read. Erase and program inside the golden image are refused with status 6 (see *Flash and field images*).
+Flash erase removes the 64 KB block that holds the address. Erase and program are answered once the flash controller has taken the command, before the flash receives it, and the flash then works for up to the part's erase or page program time. A flash request made while the previous erase or program is still in progress is answered with status 4, and the agent repeats it with a new sequence number. A flash read returns once its data has been read. Erase and program inside the golden image are refused with status 6 (see *Flash and field images*).
 
 A profile write loads one of the 256 profiles of *Specification*, header rewrite, and a profile read returns one as stored. A profile fence is answered only when every egress unit has read the profile of each frame that was in its output queue 2048 core cycles after the fence was executed, which can take up to 9.8 ms behind a full queue on a 10 Mb/s port. Until then host control executes no other request and sends no record or link event, so record acknowledgements, injected frames and install responses wait too, and the record time-out can expire and resend records once the fence is answered. The agent therefore sends nothing else while a fence is outstanding, because the receive ring of host control holds about 4 KB, and once it is full port 4's ingress drops its other traffic as buffer full. An index is free for a new profile once the fence that follows the last change of the actions naming it has been answered.
 
@@ -349,7 +349,7 @@ Each record is 48 bytes.
 
 The reasons 0 to 5 are those of *Specification* (idle, evict, stale, half range, dropped, replaced). Reason 6 (aged) reports a megaflow removed by ageing, with key, packets and bytes zero. The agent must account every record exactly once by its record sequence.
 
-The agent acknowledges with opcode 0E and a payload of one record sequence N, the last record it has taken with no gap before it. Every held record up to and including N is freed. An acknowledgement is ignored when N is before the oldest held record or beyond the last record sent, so one that repeats an earlier acknowledgement frees nothing.
+The agent acknowledges with opcode 0E and a payload of one record sequence N, the last record it has taken with no gap before it. Every held record up to and including N is freed. An acknowledgement is ignored when N is before the oldest held record or beyond the last record sent since the session was opened, so one that repeats an earlier acknowledgement frees nothing.
 
 When no acknowledgement frees a record for ``RECORD_TIMEOUT`` microseconds (register 0030, 2000 by default) while records are sent and unacknowledged, host control goes back to the oldest held record and sends every held record again in order. The agent drops records whose sequence is before the one it expects, acknowledges again, and waits at a gap for the retransmission. A session open also restarts transmission from the oldest held record. Otherwise each frame starts at the record after the last one of the frame before it, or at the oldest held record when an acknowledgement has passed that point. A time-out or session open that falls in the cycle in which a frame is taken wins over that frame, whose records are then sent again. A core reset loses every held record, and the agent learns of it from the reset notice.
 
@@ -381,7 +381,7 @@ Card to agent
    * - 43
      - reset notice
      - none, session 0
-     - once the clear passes after each core reset have ended, including power-up, and again every ``RECORD_TIMEOUT`` microseconds until a session is opened
+     - once the clear passes after each core reset have ended, including power-up, unless a session has been opened meanwhile, and again every ``RECORD_TIMEOUT`` microseconds until a session is opened
 
 A link event reports ``link_up`` of the port (1 when its receive clock is stable, the PHY reports link and the port is powered) and the speed measured from its receive clock (0 10 Mb/s, 1 100 Mb/s, 2 1000 Mb/s). The reason of a punt is the reason code of *Specification*.
 

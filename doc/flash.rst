@@ -60,7 +60,7 @@ The agent upgrades the field image in four steps, and a failure at any point lea
 3. Read the image back with flash read requests and compare it.
 4. Send a reboot request.
 
-Erase and program are answered as soon as the flash has accepted the command. A following flash request while the flash is still erasing or programming is answered with status busy, and the agent repeats it with a new sequence number. A 64 KB block erase takes up to the part's block erase time, typically a few hundred milliseconds, and a page program about a millisecond.
+Erase and program are answered once the flash controller has taken the command, before the flash receives it. A following flash request while the flash is still erasing or programming is answered with status busy, and the agent repeats it with a new sequence number. A 64 KB block erase takes up to the part's block erase time, typically a few hundred milliseconds, and a page program about a millisecond.
 
 Write protection
 ----------------

@@ -11,7 +11,7 @@ Ports 0 to 3 face the network and port 4 faces the management processor. Each po
 Receive
 ~~~~~~~
 
-A received frame is good when its FCS is correct and it is 64 to 1522 bytes long with FCS, or up to 1552 bytes for a control frame on port 4 (see `Agent link`_). Any other frame, and a frame cut by a reset of its port, is dropped and counted by its cause, and it changes no table and no flow counter. A good frame on port 4 with the destination ``cfg_card_mac`` and EtherType 88B5 directly after the source address is a control frame and goes to host control. A frame that carries a VLAN tag is never a control frame. On ports 0 to 3 such a frame is ordinary traffic. Every other good frame gets exactly one result.
+A received frame is good when its FCS is correct and it is 64 to 1522 bytes long with FCS, or up to 1552 bytes for a control frame on port 4 (see `Agent link`_). Any other frame, and a frame cut by a reset of its port, is dropped and counted by its cause, and it changes no table and no flow counter. A frame in which RX_ER is asserted with RX_DV, from the first preamble byte to the last, counts as an FCS error (IEEE 802.3 clause 35). A burst with no SFD and false carrier (RX_ER with RX_DV deasserted) are counted nowhere, and a frame that ends with an extra nibble is judged by its whole bytes, as in IEEE 802.3. A good frame on port 4 with the destination ``cfg_card_mac`` and EtherType 88B5 directly after the source address is a control frame and goes to host control. A frame that carries a VLAN tag is never a control frame. On ports 0 to 3 such a frame is ordinary traffic. Every other good frame gets exactly one result.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +425,10 @@ Fabric
      - last word, valid bytes, source node
    * - ``snk_room``
      - 1
-     - the sink can take 40 more words
+     - the sink can take 40 more words of the frame it receives
+   * - ``snk_room_new``
+     - 1
+     - the sink can take 40 more words of a new frame, whichever queue it goes to
    * - ``snk_hungry``
      - 1
      - the sink needs its next cell soon (see *Specification*, fabric)

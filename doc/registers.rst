@@ -78,7 +78,7 @@ Every core register returns to its reset value at a core reset. The ``cfg_*`` ou
      - PORT_ENABLE
      - RW
      - 0000_001F
-     - ``cfg_port_enable``: bit p enables port p
+     - ``cfg_port_enable``: bit p enables port p. With the bit cleared, egress p treats the port as without link, so its frames are dropped and counted as for no link, while reception, look-ups and link events go on.
    * - 0030
      - RECORD_TIMEOUT
      - RW
@@ -126,7 +126,7 @@ A counter is read when the round robin next visits it, up to 93 cycles after the
    * - Counter
      - Counts
    * - 8p + 0 .. 8p + 7
-     - ingress port p (0 to 4): 0 good frame, 1 FCS error, 2 length error, 3 truncated, 4 drop for buffer full, 5 drop by result, 6 control frame, 7 punt copy. Bits 0 to 4 count every frame that reaches the port once. Bit 4 counts frames refused by the ingress buffer, frames that start while both keys wait during the clear passes, and frames lost to a full RX FIFO. Bit 2 includes frames on port 4 longer than 1518 bytes that are not control frames.
+     - ingress port p (0 to 4): 0 good frame, 1 FCS error, 2 length error, 3 truncated, 4 drop for buffer full, 5 drop by result, 6 control frame, 7 punt copy. Bits 0 to 4 count every frame that reaches the port once. Bit 4 counts frames refused by the ingress buffer, frames that start while both keys wait during the clear passes, and frames lost to a full RX FIFO. Bit 2 includes frames on port 4 longer than 1518 bytes that are not control frames. Bit 5 counts every good frame other than a control frame whose result sends no copy: drops by action, for the punt rate and for want of a record credit, and a forward whose only port is its own ingress port.
    * - 40 + 4p .. 43 + 4p
      - egress port p: 0 frame sent, 1 drop for no link, 2 drop for TX port reset, 3 drop for queue overflow
    * - 60 .. 63

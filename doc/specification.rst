@@ -96,7 +96,7 @@ Fabric
 
 A frame crosses the fabric as one header word followed by ceil(len/8) data words. It is cut into cells of eight words, the first cell starting with the header word, and an ingress unit sends the last nine words of a frame as one cell, so a 64-byte frame is a single cell. The control unit sends its last cell in at most eight words. The words of one cell are read on consecutive cycles. A sink is locked to one source from the header word to the last word, so the frames in one output queue never interleave. A source may interleave cells of frames bound to different sinks.
 
-Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry from the fetch of a frame's header toward its MAC while it has fewer than 16 words of the frame in its queue and has not yet received the frame's last word, so a frame asks for its second cell while the first is still arriving. The fabric reads a cell for a sink only while the sink has room for 40 more words.
+Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry from the fetch of a frame's header toward its MAC while it has fewer than 16 words of the frame in its queue and has not yet received the frame's last word, so a frame asks for its second cell while the first is still arriving. The fabric reads a cell that opens a frame only while its sink has room for 40 more words of a new frame (``snk_room_new``), and a cell that continues a frame only while its sink has room for 40 more words of that frame (``snk_room``). Only egress 4, with two queues, gives the two flags different values.
 
 Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a frame whose last cell is short gets fewer words in that turn than a frame of long cells (see *Derivations*, output queue).
 
@@ -105,9 +105,9 @@ The choice is made in three registered stages: the pairs of every sink are regis
 Egress
 ~~~~~~
 
-Each egress unit holds an output queue of 1536 words in three banks. A frame is started toward the MAC once ``cfg_start_words`` of its data words, the header word not counted, or all of them are queued. The threshold is compared with the registered fill, so a frame started by it starts a cycle after the word that reaches it is written, and a new value of ``cfg_start_words`` applies three cycles after it is written. The unit asserts ``snk_room`` while its queue can take 40 more words, and ``snk_hungry`` as defined for the fabric. Between a room sample and the last write of the cell that it admits, at most two cells of one sink are in flight, 18 words. Words toward the MAC pass a skid register, so ``tx_ready`` reaches only the output register, and the frame pulse of ``stat`` follows a cycle after the last word is taken.
+Each egress unit holds an output queue of 1536 words in three banks. A frame is started toward the MAC once ``cfg_start_words`` of its data words, the header word not counted, or all of them are queued. The threshold is compared with the registered fill, so a frame started by it starts a cycle after the word that reaches it is written, and a new value of ``cfg_start_words`` applies three cycles after it is written. The unit asserts ``snk_room`` and ``snk_room_new`` while its queue can take 40 more words, and ``snk_hungry`` as defined for the fabric. Between a room sample and the last write of the cell that it admits, at most two cells of one sink are in flight, 18 words. Words toward the MAC pass a skid register, so ``tx_ready`` reaches only the output register, and the frame pulse of ``stat`` follows a cycle after the last word is taken.
 
-Egress 4 splits its queue into a main queue of 1024 words and a control queue of 512 words, so control frames from host control can pass queued traffic. Between frames it takes the control queue when the control credit is not negative, or when the main queue is empty. Every word sent adds ``cfg_ctrl_share``/256 of a word to the credit and every control word sent costs one word, counted a cycle after the word is taken, so control frames get at most that share of the port while ordinary traffic waits. A punted frame is sent with the Ethernet header from ``cfg_card_mac`` to ``cfg_agent_mac``, EtherType 88B5 and the punt header of *Control frames* with session and sequence zero, followed by the frame. A punted frame of the longest length, 1518 bytes, becomes 1548 bytes, which is the agent link's longest frame (see *Interface*, agent link).
+Egress 4 splits its queue into a main queue of 1024 words and a control queue of 512 words, so control frames from host control can pass queued traffic. It asserts ``snk_room_new`` while both queues can take 40 more words, because the queue of a new frame is known only from its header word. From the header word of a frame to its last word, ``snk_room`` follows the queue that the frame is written to, so a started frame never waits for room in the other queue, which drains only after that frame has been sent. While no frame is being written, ``snk_room`` equals ``snk_room_new``. The fabric holds a sink for four cycles after each cell, so a cell that continues a frame is never granted on a flag that still describes the frame before it. Between frames it takes the control queue when the control credit is not negative, or when the main queue is empty. Every word sent adds ``cfg_ctrl_share``/256 of a word to the credit and every control word sent costs one word, counted a cycle after the word is taken, so control frames get at most that share of the port while ordinary traffic waits. A punted frame is sent with the Ethernet header from ``cfg_card_mac`` to ``cfg_agent_mac``, EtherType 88B5 and the punt header of *Control frames* with session and sequence zero, followed by the frame. A punted frame of the longest length, 1518 bytes, becomes 1548 bytes, which is the agent link's longest frame (see *Interface*, agent link).
 
 Front table
 -----------
@@ -400,13 +400,13 @@ Every field that a rule below does not fill is zero.
 * A frame whose type field after the source address is 8100 carries a tag. Only the outer tag is parsed, and the type after it is used for everything that follows, even if it is 8100 again.
 * Without a tag, dl_vlan, dl_vlan_pcp and vlan_present are zero. OpenFlow 1.0 writes the untagged case as dl_vlan FFFF, and the agent translates.
 * A type field below 0600 is a length. LLC and SNAP headers are not decoded, so every such frame has dl_type 05FF and is treated as non-IP.
-* dl_type 0806 is ARP. When the hardware type is 1, the protocol type 0800 and the address lengths 6 and 4, nw_proto takes the opcode if it is at most 255, and nw_src and nw_dst take the sender and target protocol addresses.
+* dl_type 0806 is ARP. When the hardware type is 1, the protocol type 0800 and the address lengths 6 and 4, nw_proto takes the low byte of the opcode, and nw_src and nw_dst take the sender and target protocol addresses.
 * dl_type 0800 is IPv4. nw_tos, nw_proto, nw_src and nw_dst come from the IPv4 header. An IPv4 header with an IHL below 5 leaves all IP fields zero.
 * IP options are skipped, and the transport header is found 4 times IHL bytes after the start of the IPv4 header.
 * An IPv4 fragment (the MF flag set or a fragment offset other than zero, which includes the first fragment) leaves tp_src and tp_dst zero.
 * For protocol 6 (TCP) and 17 (UDP), tp_src and tp_dst take the two port numbers. For protocol 1 (ICMP) they take the type and the code in their low eight bits. Other protocols leave them zero.
 * Every other dl_type is non-IP, and leaves the nw and tp fields zero.
-* A header that does not lie entirely within the frame leaves its own fields and every later field zero.
+* A header that does not lie entirely within the frame leaves its own fields and every later field zero. The IPv4 header counts as its first 20 bytes, and a transport header as its first four.
 
 Masks for tuples use the same layout, and a megaflow's key is stored already masked. Keys and masks travel in control frames as 31 bytes (see *Control frames*).
 
@@ -417,7 +417,7 @@ Action word
 Bits   Field            Content
 =====  ===============  =============================================================
 4:0    out_ports        output port bitmap, bit p for port p, applied as given
-5      punt             also send a copy to the agent, with reason none
+5      punt             also send a copy to the agent, with reason action
 6      rewrite_enable   apply the rewrite profile (reserved for the rewrite upgrade)
 14:7   rewrite_profile  index into the rewrite profile table (reserved likewise)
 23:15  reserved         zero
@@ -447,7 +447,7 @@ Bits   Field    Content
 =====  =======  =============================================
 31:0   packets  packets since the entry was written or exported
 70:32  bytes    sum of ``len`` over the same packets
-71     used     set by a hit, cleared by an ageing sweep
+71     used     set by a hit or an install, cleared by an ageing sweep
 =====  =======  =============================================
 
 SRAM entry

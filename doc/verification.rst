@@ -794,7 +794,7 @@ The points below are known weaknesses of the testbench. Each holds until the doc
 * Whether the walk passed the filled buckets before a relocation and read the moved entry again before its frames is not observed at the pins. ``mf_move_sets_used`` is timed to the walk that starts at the end of the first ageing pass, about 457 us into the case, and still reaches the rule with that walk starting 60 us earlier or 40 us later. A change that moves the walk further makes the case pass without reaching the rule.
 * The hit-count order of tuples is not compared, only its effect through the outcome of each frame. The eighth-tuple case relies on the card counting megaflow hits per tuple.
 * A flow counter reaching half its range is not reached in any case.
-* The transport ports are taken only when the whole TCP header (20 bytes), UDP header (8 bytes) or ICMP header (8 bytes) lies in the frame, which is one reading of *Specification*, flow key. No case sends a frame that the other reading would parse differently.
+* The transport ports are taken when the first four bytes of the transport header lie in the frame (*Specification*, flow key). No case sends IP options, so in every case the transport header lies whole in its frame and a frame that ends inside it is not sent.
 * The agent acknowledges records from the first sequence number it sees after each reset, so a lost first record frame after a reset would be acknowledged unseen. No case loses that frame.
 * Frames a partner faster than the card cannot deliver are not counted by the harness; the release runs do not yet report drops against the clock offsets (finding 11).
 * Placement capacity is measured by the unit testbench ``tb/unit/megaflow_table``, which fills the engine and the install manager from empty with random keys of eight tuples against a zero-latency SRAM model and prints how many megaflows were placed at the first refusal and when refusals reach 1% of installs. With the RTL of commit 584eca6 and seed 1 it placed 64,596 at the first refusal and 65,320 when refusals reached 1% (65,980 installs, 21.6 M cycles), against the requirement of 65,536. With the move limit of 1024 and seeds 1 to 5 it placed between 64,971 and 65,239 at the first refusal and between 65,366 and 65,433 when refusals reached 1% (run 11). The top level fills only a few buckets.

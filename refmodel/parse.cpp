@@ -52,7 +52,7 @@ FlowKey parse_key(const std::vector<uint8_t>& f, int in_port) {
     if (!has(f, at, 20)) return k;
     int ihl = f[at] & 0x0f;
     size_t l4 = at + 4 * static_cast<size_t>(ihl);
-    if (ihl < 5 || l4 > f.size()) return k;
+    if (ihl < 5) return k;
     uint8_t proto = f[at + 9];
     k.put(F_NW_TOS, f[at + 1] >> 2);
     k.put(F_NW_PROTO, proto);
@@ -60,10 +60,11 @@ FlowKey parse_key(const std::vector<uint8_t>& f, int in_port) {
     k.put(F_NW_DST, be(f, at + 16, 4));
     uint16_t frag = static_cast<uint16_t>(be(f, at + 6, 2));
     if ((frag & 0x2000) || (frag & 0x1fff)) return k;
-    if ((proto == 6 && has(f, l4, 20)) || (proto == 17 && has(f, l4, 8))) {
+    // a transport header counts as its first four bytes
+    if ((proto == 6 || proto == 17) && has(f, l4, 4)) {
       k.put(F_TP_SRC, be(f, l4, 2));
       k.put(F_TP_DST, be(f, l4 + 2, 2));
-    } else if (proto == 1 && has(f, l4, 8)) {
+    } else if (proto == 1 && has(f, l4, 4)) {
       k.put(F_TP_SRC, f[l4]);
       k.put(F_TP_DST, f[l4 + 1]);
     }
@@ -72,7 +73,7 @@ FlowKey parse_key(const std::vector<uint8_t>& f, int in_port) {
     bool ipv4_over_ethernet = be(f, at, 2) == 1 && be(f, at + 2, 2) == ETH_IPV4 && f[at + 4] == 6 && f[at + 5] == 4;
     if (!ipv4_over_ethernet) return k;
     uint64_t opcode = be(f, at + 6, 2);
-    if (opcode <= 255) k.put(F_NW_PROTO, opcode);
+    k.put(F_NW_PROTO, opcode & 0xff);
     k.put(F_NW_SRC, be(f, at + 14, 4));
     k.put(F_NW_DST, be(f, at + 24, 4));
   }

@@ -268,7 +268,7 @@ TEST(parse_arp_snap_llc) {
 
   s.arp_op = 0x0102;
   k = parse_key(build_frame(s), 0);
-  CHECK(k.get(F_NW_PROTO) == 0 && k.get(F_NW_SRC) == s.nw_src);
+  CHECK(k.get(F_NW_PROTO) == 0x02 && k.get(F_NW_SRC) == s.nw_src);
   s.arp_op = 1;
   auto bad_hw = build_frame(s);
   bad_hw[15] = 6;
@@ -284,8 +284,18 @@ TEST(parse_arp_snap_llc) {
   FrameSpec long_options;
   long_options.ip_options = 10;
   long_options.nw_proto = 6;
-  k = parse_key(build_frame(long_options), 0);
+  auto options = build_frame(long_options);
+  k = parse_key(options, 0);
+  CHECK(k.get(F_NW_SRC) == long_options.nw_src && k.get(F_TP_SRC) == long_options.tp_src);
+
+  // the IP fields need only the first 20 bytes, the ports the first four of their header
+  size_t transport = 14 + 4 * (5 + static_cast<size_t>(long_options.ip_options));
+  options.resize(transport + 3);
+  k = parse_key(options, 0);
   CHECK(k.get(F_NW_SRC) == long_options.nw_src && k.get(F_TP_SRC) == 0);
+  options.resize(transport - 1);
+  k = parse_key(options, 0);
+  CHECK(k.get(F_NW_DST) == long_options.nw_dst && k.get(F_TP_DST) == 0);
 
   FrameSpec llc;
   llc.llc = true;
