@@ -96,7 +96,7 @@ Fabric
 
 A frame crosses the fabric as one header word followed by ceil(len/8) data words. It is cut into cells of eight words, the first cell starting with the header word, and an ingress unit sends the last nine words of a frame as one cell, so a 64-byte frame is a single cell. The control unit sends its last cell in at most eight words. The words of one cell are read on consecutive cycles. A sink is locked to one source from the header word to the last word, so the frames in one output queue never interleave. A source may interleave cells of frames bound to different sinks.
 
-Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry from the fetch of a frame's header toward its MAC while it has fewer than 16 words of the frame in its queue and has not yet received the frame's last word, so a frame asks for its second cell while the first is still arriving. The fabric reads a cell that opens a frame only while its sink has room for 40 more words of a new frame (``snk_room_new``), and a cell that continues a frame only while its sink has room for 40 more words of that frame (``snk_room``). Only egress 4, with two queues, gives the two flags different values.
+Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry from the fetch of a frame's header toward its MAC while it has fewer than 16 words of the frame in its queue and has not yet received the frame's last word, so a frame asks for its second cell while the first is still arriving. The fabric reads a cell that opens a frame only while its sink has room for 40 more words of a new frame (``snk_room_new``), and a cell that continues a frame only while its sink has room for 40 more words of that frame (``snk_room``). Only egress 4, with two queues, gives the two flags different values. The fabric registers both flags on arrival.
 
 Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a frame whose last cell is short gets fewer words in that turn than a frame of long cells (see *Derivations*, output queue).
 

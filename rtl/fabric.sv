@@ -60,11 +60,12 @@ module fabric
   // A sink gives two room flags, one for a cell that opens a frame and one
   // for a cell that continues the frame it is locked to.
   //
-  // The request of a sink describes the state of two cycles ago, and a
-  // source registers the read and its fields, so a sink is held out of stage
-  // three while its cell is read and for four cycles after the last word,
-  // until stage two has seen its source's fields valid again. Other sinks,
-  // on the same source or not, are not held.
+  // The request of a sink describes its lock of two cycles ago and its room
+  // flags of three cycles ago, and a source registers the read and its
+  // fields, so a sink is held out of stage three while its cell is read and
+  // for four cycles after the last word, until stage two has seen its
+  // source's fields valid again. Other sinks, on the same source or not, are
+  // not held.
   //
   // Sinks rather than sources take turns. With turns over sources a sink that
   // shares its source with another urgent sink gets only half a share, and a
@@ -89,6 +90,19 @@ module fabric
     return upper != '0 ? first_upper : first_any;
   endfunction
 
+  // room flags, registered on arrival
+  logic [N-1:0] room;
+  logic [N-1:0] room_new;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      room     <= '0;
+      room_new <= '0;
+    end else begin
+      room     <= snk_room;
+      room_new <= snk_room_new;
+    end
+
   // stage one
   logic [N-1:0] want [N];
   logic [3:0]   want_words [N][N];
@@ -105,7 +119,7 @@ module fabric
     end else begin
       for (int s = 0; s < N; s++)
         for (int k = 0; k < N; k++)
-          want[s][k] <= src_head[6*s + k] && (lock_valid[k] ? owned[s][k] && snk_room[k] : snk_room_new[k]);
+          want[s][k] <= src_head[6*s + k] && (lock_valid[k] ? owned[s][k] && room[k] : room_new[k]);
       want_urgent <= ~lock_valid | snk_hungry;
       want_first  <= ~lock_valid;
     end
