@@ -59,7 +59,7 @@ Under Icarus the same file measures ``CLKI`` and makes the outputs itself with t
 Pin models
 ~~~~~~~~~~
 
-The RGMII receive data is centre-aligned, as from a PHY that delays its receive clock, and changes a quarter period before each edge. At 1000 Mb/s the rising edge carries the low nibble and the falling edge the high nibble. At 10 and 100 Mb/s each cycle carries one nibble, low nibble first, repeated on both edges. ``RX_CTL`` carries RX_DV on the rising edge and RX_DV XOR RX_ER on the falling edge. A PHY's receive clock stops while its link is down, and runs at the negotiated rate otherwise. A partner sends its queued frames in order of their earliest send time, and frames with equal times in the order the case gave them. It drops the frames that fell due while the link was down, except the agent's, which wait for the link.
+The RGMII receive data is centre-aligned, as from a PHY that delays its receive clock, and changes a quarter period before each edge. At 1000 Mb/s the rising edge carries the low nibble and the falling edge the high nibble. At 10 and 100 Mb/s each cycle carries one nibble, low nibble first, repeated on both edges. ``RX_CTL`` carries RX_DV on the rising edge and RX_DV XOR RX_ER on the falling edge. A case can set RX_ER beside RX_DV on one byte of a frame, counted from the first preamble byte, and the reference model then takes the frame as an FCS error. It can also send false carrier (RX_ER with RX_DV low and ``RXD`` 0E) ahead of a frame, with two idle bytes between it and the preamble. A PHY's receive clock stops while its link is down, and runs at the negotiated rate otherwise. A partner sends its queued frames in order of their earliest send time, and frames with equal times in the order the case gave them. It drops the frames that fell due while the link was down, except the agent's, which wait for the link.
 
 The transmit monitor samples ``TXD`` and ``TX_CTL`` just before each ``TXC`` edge (both edges at 1000 Mb/s, the rising edge at 10 and 100 Mb/s) and decodes frames at the PHY's own link speed. A frame without seven preamble bytes and SFD, a gap of fewer than 12 bytes, a data change within the setup or hold time of a sampling edge, or data that changes together with it, is a violation. A frame with a bad FCS is allowed only where a reset or link change may have cut it.
 
@@ -283,8 +283,10 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - Action
    * - flow fields ``tci=``, ``tpid=``, ``pcp=``, ``dei=``, ``vlan=``
      - a tagged frame: the whole tag control, or its parts, and a TPID other than 8100, with which the frame is untagged for the flow key and the rewrite
-   * - ``send FLOW count= interval= gap= len= vary= step= repeat= cycle= family= fcs=bad cut=``
-     - frames of a flow; ``vary`` makes new flows by counting a field, ``repeat`` sends each flow that many times back to back, ``family=N`` cycles through N flows that share both front slots, ``cut=N`` stops the receive clock after N bytes of the first frame
+   * - flow fields ``ihl=``, ``arp_htype=``, ``arp_ptype=``, ``arp_hlen=``, ``arp_plen=``
+     - an IPv4 header length field other than 5 plus the options, and the ARP hardware and protocol types and address lengths; the ARP addresses stay at their Ethernet/IPv4 offsets
+   * - ``send FLOW count= interval= gap= len= vary= step= repeat= cycle= family= fcs=bad cut= rx_er= false_carrier=``
+     - frames of a flow; ``vary`` makes new flows by counting a field, ``repeat`` sends each flow that many times back to back, ``family=N`` cycles through N flows that share both front slots, ``cut=N`` stops the receive clock after N bytes of the first frame, ``rx_er=N`` sets RX_ER on byte N of every frame counted from the first preamble byte, and ``false_carrier=N`` sends N bytes of false carrier ahead of every frame
    * - ``install``, ``remove``, ``reinstall NAME action= rewrite=N|off``
      - agent megaflow requests
    * - ``load INDEX PROFILE``, ``profile_read INDEX [expect=PROFILE|zero]``, ``fence``
@@ -338,6 +340,14 @@ The design review findings are numbered as in *Design review*, those of the revi
    * - ``fcs_errors``
      - bad FCS, runts and giants on installed and new flows are neither forwarded nor counted and leave no entry; 1518-byte frames pass
      - 2
+     - ci
+   * - ``rx_er_preamble``
+     - RX_ER on the fourth preamble byte at 1000 Mb/s and at 100 Mb/s, and on a data byte, makes an FCS error, dropped with no lookup; a good frame after false carrier stays good
+     - none
+     - ci
+   * - ``key_ihl_arp``
+     - IPv4 headers with an IHL of 0 to 4, and ARP headers with a hardware type, protocol type or address length other than Ethernet/IPv4, install keys with every IP field zero; the good IPv4 and ARP frames keep theirs (full dump)
+     - none
      - ci
    * - ``front_hits``
      - every port at line rate around a one-to-one mapping, all five sinks busy, front hits after each flow's first frame, counters exact

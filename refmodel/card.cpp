@@ -18,9 +18,9 @@ const char* mac_verdict_name(MacVerdict v) {
   return "?";
 }
 
-MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated, size_t max_len) {
+MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated, size_t max_len, bool line_error) {
   if (truncated) return MAC_TRUNCATED;
-  if (!fcs_ok(wire)) return MAC_FCS;
+  if (line_error || !fcs_ok(wire)) return MAC_FCS;
   if (wire.size() < 64 || wire.size() > max_len + 4) return MAC_LENGTH;
   return MAC_GOOD;
 }
@@ -176,9 +176,9 @@ void CardModel::install(const FlowKey& key, uint16_t mf, uint32_t action, uint32
   victim->bytes = length;
 }
 
-FrameResult CardModel::receive(int port, const std::vector<uint8_t>& wire, bool truncated) {
+FrameResult CardModel::receive(int port, const std::vector<uint8_t>& wire, bool truncated, bool line_error) {
   FrameResult r;
-  r.mac = mac_verdict(wire, truncated, port == HOST_PORT ? AGENT_MAX_LEN : FRAME_MAX_LEN);
+  r.mac = mac_verdict(wire, truncated, port == HOST_PORT ? AGENT_MAX_LEN : FRAME_MAX_LEN, line_error);
   if (r.mac != MAC_GOOD) return r;
   std::vector<uint8_t> frame(wire.begin(), wire.end() - 4);
   uint32_t length = static_cast<uint32_t>(frame.size());

@@ -20,7 +20,9 @@ constexpr size_t AGENT_MAX_LEN = 1548;
 enum MacVerdict { MAC_GOOD, MAC_FCS, MAC_LENGTH, MAC_TRUNCATED };
 const char* mac_verdict_name(MacVerdict v);
 // frame as on the wire after the sfd, fcs included
-MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated, size_t max_len = FRAME_MAX_LEN);
+// a line error is RX_ER with RX_DV on any byte from the preamble on
+MacVerdict mac_verdict(const std::vector<uint8_t>& wire, bool truncated, size_t max_len = FRAME_MAX_LEN,
+                       bool line_error = false);
 
 enum ResultKind { RES_FORWARD = 0, RES_PUNT = 1, RES_DROP = 2, RES_PENDING = 3 };
 
@@ -97,7 +99,7 @@ class CardModel {
  public:
   explicit CardModel(const CardConfig& config = CardConfig());
 
-  FrameResult receive(int port, const std::vector<uint8_t>& wire, bool truncated = false);
+  FrameResult receive(int port, const std::vector<uint8_t>& wire, bool truncated = false, bool line_error = false);
   // a decoded control frame from the agent; returns the response frames
   std::vector<std::vector<uint8_t>> execute(const ControlFrame& request);
   void sweep(bool age);

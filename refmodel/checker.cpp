@@ -36,14 +36,14 @@ static std::string copies_name(const std::set<Copy>& s) {
 
 Checker::Checker(const CheckConfig& check, const CardConfig& card) : check_(check), nominal_(card) {}
 
-int Checker::offer(int port, const std::vector<uint8_t>& wire, Time start, Time end, bool truncated) {
+int Checker::offer(int port, const std::vector<uint8_t>& wire, Time start, Time end, bool truncated, bool line_error) {
   Offered f;
   f.id = static_cast<int>(offered_.size());
   f.port = port;
   f.frame.assign(wire.begin(), wire.size() >= 4 ? wire.end() - 4 : wire.end());
   f.start = start;
   f.end = end;
-  f.nominal = nominal_.receive(port, wire, truncated);
+  f.nominal = nominal_.receive(port, wire, truncated, line_error);
   f.mac = f.nominal.mac;
   if (f.mac == MAC_GOOD) f.key = parse_key(f.frame, port);
   if (f.nominal.megaflow_hit) positions_[f.nominal.position]++;

@@ -145,7 +145,7 @@ class Checker {
   void configure(const CheckConfig& check) { check_ = check; }
 
   // stimulus, in time order
-  int offer(int port, const std::vector<uint8_t>& wire, Time start, Time end, bool truncated);
+  int offer(int port, const std::vector<uint8_t>& wire, Time start, Time end, bool truncated, bool line_error = false);
   int request(const ControlFrame& q, Time sent);
   void rx_unstable(int port, Time from, Time to);
   void tx_unstable(int port, Time from, Time to);

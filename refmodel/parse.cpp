@@ -106,9 +106,9 @@ std::vector<uint8_t> build_frame(const FrameSpec& s) {
   }
 
   if (!s.llc && s.dl_type == ETH_IPV4) {
-    int ihl = 5 + s.ip_options;
+    int ihl = s.ihl >= 0 ? s.ihl : 5 + s.ip_options;
     size_t ip = f.size();
-    f.push_back(static_cast<uint8_t>(0x40 | ihl));
+    f.push_back(static_cast<uint8_t>(0x40 | (ihl & 0x0f)));
     f.push_back(static_cast<uint8_t>(s.nw_tos << 2));
     put_be(f, 0, 2);
     put_be(f, 0x1234, 2);
@@ -131,10 +131,10 @@ std::vector<uint8_t> build_frame(const FrameSpec& s) {
     f[ip + 2] = static_cast<uint8_t>(total >> 8);
     f[ip + 3] = static_cast<uint8_t>(total);
   } else if (!s.llc && s.dl_type == ETH_ARP) {
-    put_be(f, 1, 2);
-    put_be(f, ETH_IPV4, 2);
-    f.push_back(6);
-    f.push_back(4);
+    put_be(f, s.arp_htype, 2);
+    put_be(f, s.arp_ptype, 2);
+    f.push_back(s.arp_hlen);
+    f.push_back(s.arp_plen);
     put_be(f, s.arp_op, 2);
     put_be(f, s.dl_src, 6);
     put_be(f, s.nw_src, 4);

@@ -36,8 +36,14 @@ struct FrameSpec {
   uint16_t tp_src = 1024;
   uint16_t tp_dst = 80;
   uint16_t arp_op = 1;
+  // the address fields keep their Ethernet/IPv4 offsets whatever these say
+  uint16_t arp_htype = 1;
+  uint16_t arp_ptype = ETH_IPV4;
+  uint8_t arp_hlen = 6;
+  uint8_t arp_plen = 4;
   bool fragment = false;
   int ip_options = 0;  // words of ip options
+  int ihl = -1;        // header length field, 5 plus the options unless set
   int length = 60;     // without fcs
   uint32_t tag = 0;    // unique identifier placed in the last bytes
 };

@@ -304,6 +304,45 @@ TEST(parse_arp_snap_llc) {
   CHECK(k.get(F_NW_SRC) == 0);
 }
 
+TEST(parse_ihl_and_arp_header_fields) {
+  FrameSpec ip;
+  ip.nw_tos = 0x2e;
+  ip.nw_proto = 6;
+  ip.nw_src = 0x0a0b0c0d;
+  ip.nw_dst = 0x01020304;
+  ip.tp_src = 1000;
+  ip.tp_dst = 2000;
+  FlowKey good = parse_key(build_frame(ip), 1);
+  CHECK(good.get(F_NW_TOS) == 0x2e && good.get(F_NW_PROTO) == 6 && good.get(F_TP_DST) == 2000);
+  for (int ihl = 0; ihl < 5; ihl++) {
+    ip.ihl = ihl;
+    auto f = build_frame(ip);
+    CHECK(f[14] == 0x40 + ihl && f[15] == 0xb8);
+    FlowKey k = parse_key(f, 1);
+    CHECK(k.get(F_DL_TYPE) == ETH_IPV4 && k.get(F_DL_SRC) == good.get(F_DL_SRC));
+    CHECK(k.get(F_NW_TOS) == 0 && k.get(F_NW_PROTO) == 0 && k.get(F_NW_SRC) == 0 && k.get(F_NW_DST) == 0);
+    CHECK(k.get(F_TP_SRC) == 0 && k.get(F_TP_DST) == 0);
+  }
+
+  FrameSpec arp;
+  arp.dl_type = ETH_ARP;
+  arp.nw_src = 0xc0a80001;
+  arp.nw_dst = 0xc0a80002;
+  FlowKey k = parse_key(build_frame(arp), 2);
+  CHECK(k.get(F_NW_PROTO) == 1 && k.get(F_NW_SRC) == 0xc0a80001 && k.get(F_NW_DST) == 0xc0a80002);
+  for (int field = 0; field < 4; field++) {
+    FrameSpec bad = arp;
+    if (field == 0) bad.arp_htype = 6;
+    if (field == 1) bad.arp_ptype = 0x86dd;
+    if (field == 2) bad.arp_hlen = 8;
+    if (field == 3) bad.arp_plen = 16;
+    auto f = build_frame(bad);
+    CHECK(f.size() == 60 && f[28] == 0xc0 && f[31] == 0x01 && f[38] == 0xc0 && f[41] == 0x02);
+    k = parse_key(f, 2);
+    CHECK(k.get(F_DL_TYPE) == ETH_ARP && k.get(F_NW_PROTO) == 0 && k.get(F_NW_SRC) == 0 && k.get(F_NW_DST) == 0);
+  }
+}
+
 TEST(session_and_sequence_rules) {
   CardModel card;
   Agent agent(card);
@@ -583,6 +622,9 @@ TEST(bad_frames_change_nothing) {
   CHECK(r.mac == MAC_FCS && r.egress.empty() && !r.counted);
   FrameResult t = card.receive(0, wire(udp(1, 2)), true);
   CHECK(t.mac == MAC_TRUNCATED && t.egress.empty());
+  FrameResult e = card.receive(0, wire(udp(1, 4)), false, true);
+  CHECK(e.mac == MAC_FCS && e.egress.empty() && !e.counted);
+  CHECK(card.receive(0, wire(udp(1, 4)), true, true).mac == MAC_TRUNCATED);
   std::vector<uint8_t> runt = build_frame(udp(1, 3));
   runt.resize(50);
   append_fcs(runt);

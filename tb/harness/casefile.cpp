@@ -105,6 +105,11 @@ std::string set_flow_field(FrameSpec& f, const std::string& name, const std::str
   else if (name == "tp_src") f.tp_src = static_cast<uint16_t>(v);
   else if (name == "tp_dst") f.tp_dst = static_cast<uint16_t>(v);
   else if (name == "arp_op") f.arp_op = static_cast<uint16_t>(v);
+  else if (name == "arp_htype") f.arp_htype = static_cast<uint16_t>(v);
+  else if (name == "arp_ptype") f.arp_ptype = static_cast<uint16_t>(v);
+  else if (name == "arp_hlen") f.arp_hlen = static_cast<uint8_t>(v);
+  else if (name == "arp_plen") f.arp_plen = static_cast<uint8_t>(v);
+  else if (name == "ihl") f.ihl = static_cast<int>(v & 0x0f);
   else if (name == "options") f.ip_options = static_cast<int>(v);
   else if (name == "len") f.length = static_cast<int>(v);
   else return "unknown flow field " + name;

@@ -87,7 +87,7 @@ void Harness::on_offered(int port, const RxJob& job, Fs start, Fs end, bool trun
   frames_offered_++;
   delivered_[port]++;
   offered_since_reset_[port]++;
-  checker_.offer(port, job.wire, to_ps(start), to_ps(end), truncated);
+  checker_.offer(port, job.wire, to_ps(start), to_ps(end), truncated, job.line_error());
 }
 
 void Harness::on_transmitted(int port, const std::vector<uint8_t>& frame, Fs start, bool good) {
@@ -563,6 +563,8 @@ std::string Harness::send(const std::vector<std::string>& w) {
   uint64_t count = 1, gap = 12, step = 1, repeat = 1, family = 0, cycle = 0;
   Fs interval = 0;
   int cut = -1;
+  int rx_error = -1;
+  uint64_t false_carrier = 0;
   bool bad_fcs = false;
   std::string vary;
   FrameSpec base = flow.frame;
@@ -590,6 +592,14 @@ std::string Harness::send(const std::vector<std::string>& w) {
       cut = static_cast<int>(n);
       continue;
     }
+    // rx_er=N puts RX_ER on byte N counted from the first preamble byte
+    if (k == "rx_er") {
+      uint64_t n;
+      if (!parse_number(v, n)) return "bad rx_er";
+      rx_error = static_cast<int>(n);
+      continue;
+    }
+    if (k == "false_carrier" && parse_number(v, false_carrier)) continue;
     std::string e = set_flow_field(base, k, v);
     if (!e.empty()) return e;
   }
@@ -628,6 +638,8 @@ std::string Harness::send(const std::vector<std::string>& w) {
     job.not_before = sim_.now() + (i / repeat) * interval;
     job.gap = static_cast<int>(gap);
     job.cut_after = i == 0 ? cut : -1;
+    job.error_at = rx_error;
+    job.false_carrier = static_cast<int>(false_carrier);
     job.tag = static_cast<int>(f.tag);
     phy_[flow.port]->send(job);
     given_[flow.port]++;

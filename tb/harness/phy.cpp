@@ -1,5 +1,6 @@
 #include "phy.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 
@@ -164,7 +165,8 @@ void Phy::drop_stale(Fs now) {
 }
 
 void Phy::cut_frame(Fs now) {
-  if (on_offered) on_offered(job_, frame_start_, now, true);
+  // a cut within the false carrier ahead of a frame leaves nothing for the card to count
+  if (on_offered && position_ > lead_) on_offered(job_, frame_start_, now, true);
   active_ = false;
   stream_.clear();
 }
@@ -175,38 +177,42 @@ void Phy::next_symbol(Fs now) {
   if (speed_ != SPEED_1000) nibble_ ^= 1;
   if (!new_byte) return;
 
-  if (active_) {
-    if (position_ < stream_.size()) {
-      current_byte_ = stream_[position_++];
-      current_dv_ = true;
-      if (job_.cut_after >= 0 && position_ > 8 + static_cast<size_t>(job_.cut_after)) {
-        stop_clock(now);
-        return;
-      }
-      return;
-    }
+  if (active_ && position_ == stream_.size()) {
     active_ = false;
     if (on_offered) on_offered(job_, frame_start_, now, false);
     gap_left_ = job_.gap;
   }
-  current_dv_ = false;
-  current_byte_ = 0;
-  if (gap_left_ > 0) {
-    gap_left_--;
-    return;
-  }
-  if (!queue_.empty() && queue_.front().not_before <= now) {
+  if (!active_) {
+    current_dv_ = false;
+    current_er_ = false;
+    current_byte_ = 0;
+    if (gap_left_ > 0) {
+      gap_left_--;
+      return;
+    }
+    if (queue_.empty() || queue_.front().not_before > now) return;
     job_ = queue_.front();
     queue_.pop_front();
-    stream_.assign(7, 0x55);
+    // False carrier is RX_ER with RX_DV low and RXD 0E. Two idle bytes, one idle
+    // ordered set of 1000BASE-X, separate it from the preamble.
+    carrier_ = static_cast<size_t>(std::max(job_.false_carrier, 0));
+    lead_ = carrier_ ? carrier_ + 2 : 0;
+    stream_.assign(lead_, 0);
+    std::fill(stream_.begin(), stream_.begin() + static_cast<long>(carrier_), speed_ == SPEED_1000 ? 0x0e : 0xee);
+    stream_.insert(stream_.end(), 7, 0x55);
     stream_.push_back(0xd5);
     stream_.insert(stream_.end(), job_.wire.begin(), job_.wire.end());
     position_ = 0;
     active_ = true;
     frame_start_ = now;
-    current_byte_ = stream_[position_++];
-    current_dv_ = true;
   }
+
+  size_t at = position_++;
+  current_byte_ = stream_[at];
+  current_dv_ = at >= lead_;
+  current_er_ = at < lead_ ? at < carrier_ : static_cast<long>(at - lead_) == job_.error_at;
+  if (at == lead_) frame_start_ = now;
+  if (job_.cut_after >= 0 && position_ > lead_ + 8 + static_cast<size_t>(job_.cut_after)) stop_clock(now);
 }
 
 void Phy::fire(Fs now) {
@@ -219,8 +225,8 @@ void Phy::fire(Fs now) {
 
   drive(!rxc_, ctl_, rxd_);
   if (rxc_) {
-    // the high half carries the high nibble at 1000 Mb/s and repeats the nibble below
-    pending_ctl_ = current_dv_;
+    // the high half carries the high nibble at 1000 Mb/s and repeats the nibble below, with RX_DV xor RX_ER
+    pending_ctl_ = current_dv_ != current_er_;
     pending_rxd_ = speed_ == SPEED_1000 ? (current_byte_ >> 4) : rxd_;
   } else {
     next_symbol(now);

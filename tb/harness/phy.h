@@ -31,6 +31,9 @@ struct RxJob {
   int gap = 12;               // idle bytes after the frame
   int cut_after = -1;         // stop the receive clock after this many bytes of the frame
   int tag = -1;
+  int error_at = -1;          // byte of preamble, SFD and frame sent with RX_ER beside RX_DV
+  int false_carrier = 0;      // bytes of false carrier ahead of the preamble
+  bool line_error() const { return error_at >= 0 && static_cast<size_t>(error_at) < 8 + wire.size(); }
 };
 
 // one PHY: its link to the partner, the receive side toward the card, the
@@ -132,6 +135,9 @@ class Phy : public Timed, public Monitor {
   int gap_left_ = 0;
   uint8_t current_byte_ = 0;
   bool current_dv_ = false;
+  bool current_er_ = false;
+  size_t carrier_ = 0;  // false carrier bytes ahead of the preamble
+  size_t lead_ = 0;     // those and the gap behind them
   Fs frame_start_ = 0;
   size_t frame_bytes_ = 0;
 

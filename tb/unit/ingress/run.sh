@@ -13,7 +13,7 @@ for port in 4 1; do
     "$rtl/flatey_pkg.sv" "$rtl/ingress/ingress_parser.sv" "$rtl/ingress.sv" "$here/tb_ingress.sv" \
     > "$out/ingress_$port.build" 2>&1 || { tail -30 "$out/ingress_$port.build"; exit 1; }
   "$out/ingress_$port/sim" > "$out/ingress_$port.log" 2>&1
-  grep -E "^(FAIL|TEST|parser|order|stats|random|clear pass)" "$out/ingress_$port.log" | head -40
+  grep -E "^(FAIL|TEST|parser|ihl and arp|order|stats|random|clear pass)" "$out/ingress_$port.log" | head -40
   grep -q "^TEST PASSED" "$out/ingress_$port.log" || status=1
   grep -q "^FAIL" "$out/ingress_$port.log" && status=1
 done

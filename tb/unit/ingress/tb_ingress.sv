@@ -176,8 +176,8 @@ module tb_ingress;
     end
     if (t < 16'h0600) t = 16'h05ff;
     k[K_DL_TYPE +: 16] = t;
-    if (t == 16'h0800) begin
-      ihl = fb[id][off] & 15;
+    ihl = fb[id][off] & 15;
+    if (t == 16'h0800 && ihl >= 5) begin
       proto = fb[id][off+9];
       k[K_NW_TOS +: 6] = fb[id][off+1][7:2];
       k[K_NW_PROTO +: 8] = proto;
@@ -185,7 +185,7 @@ module tb_ingress;
       k[K_NW_DST +: 32] = {fb[id][off+16], fb[id][off+17], fb[id][off+18], fb[id][off+19]};
       frag = fb[id][off+6][5] || {fb[id][off+6][4:0], fb[id][off+7]} != 0;
       l4 = off + 4*ihl;
-      if (!frag && ihl >= 5 && l4 + 4 <= len) begin
+      if (!frag && l4 + 4 <= len) begin
         if (proto == 6 || proto == 17) begin
           k[K_TP_SRC +: 16] = {fb[id][l4], fb[id][l4+1]};
           k[K_TP_DST +: 16] = {fb[id][l4+2], fb[id][l4+3]};
@@ -194,7 +194,8 @@ module tb_ingress;
           k[K_TP_DST +: 16] = {8'd0, fb[id][l4+1]};
         end
       end
-    end else if (t == 16'h0806) begin
+    end else if (t == 16'h0806 && {fb[id][off], fb[id][off+1], fb[id][off+2], fb[id][off+3]} == 32'h0001_0800 &&
+                 fb[id][off+4] == 8'd6 && fb[id][off+5] == 8'd4) begin
       k[K_NW_PROTO +: 8] = fb[id][off+7];
       k[K_NW_SRC +: 32] = {fb[id][off+14], fb[id][off+15], fb[id][off+16], fb[id][off+17]};
       k[K_NW_DST +: 32] = {fb[id][off+24], fb[id][off+25], fb[id][off+26], fb[id][off+27]};
@@ -597,6 +598,33 @@ module tb_ingress;
     wait_idle(20000);
     check_all(first, nframes, "parser");
     $display("parser frames: %0d sent", nframes - first);
+
+    // an ihl below 5 leaves every ip field zero, with the ports where ihl 5 puts them
+    first = nframes;
+    for (int ihl = 0; ihl < 6; ihl++) begin
+      off = eth(48'h0a0b0c0d0e0f, 48'h112233445500 + 48'(ihl), -1, 0, 16'h0800);
+      void'(ipv4(off, 5, 8'hb8, 6, 32'h0a0b0c0d, 32'h01020304, 0, 0));
+      build[off] = {4'h4, 4'(ihl)};
+      put16(off+20, 16'd1000); put16(off+22, 16'd2000);
+      send(add_frame(60, 0, 14));
+    end
+
+    // arp other than ethernet and ipv4 keeps only dl_type, the addresses at their ipv4 offsets;
+    // the last one is tagged
+    for (int variant = 0; variant < 5; variant++) begin
+      off = eth(48'hffffffffffff, 48'h020000000046, variant == 4 ? 3 : -1, 0, 16'h0806);
+      put16(off, variant == 0 || variant == 4 ? 16'd6 : 16'd1);
+      put16(off+2, variant == 1 ? 16'h86dd : 16'h0800);
+      build[off+4] = variant == 2 ? 8'd8 : 8'd6;
+      build[off+5] = variant == 3 ? 8'd16 : 8'd4;
+      put16(off+6, 16'h0001);
+      put48(off+8, 48'h020000000046); put32(off+14, 32'hc0a80001);
+      put48(off+18, 48'h0); put32(off+24, 32'hc0a80002);
+      send(add_frame(60, 0, 15));
+    end
+    wait_idle(20000);
+    check_all(first, nframes, "ihl and arp");
+    $display("ihl and arp frames: %0d sent", nframes - first);
 
     // bad status frames between good ones, and control frames
     first = nframes;

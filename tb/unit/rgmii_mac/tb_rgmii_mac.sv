@@ -20,11 +20,14 @@ module tb_rgmii_mac;
   logic       rst_rx_port = 1'b1;
   logic [1:0] speed       = 2'd2;
 
-  // loopback with a fault injector on rxd[0]
+  // loopback with a fault injector on rxd[0], and RX_ER or false carrier on rx_ctl and rxd
   logic       rgmii_txc;
   logic       rgmii_tx_ctl;
   logic [3:0] rgmii_txd;
   logic       corrupt = 1'b0;
+  logic       ctl_flip = 1'b0;
+  logic       carrier_data = 1'b0;
+  logic [3:0] carrier_rxd = 4'he;
   logic       rx_clk_div16;
 
   logic        rx_valid;
@@ -44,8 +47,8 @@ module tb_rgmii_mac;
 
   rgmii_mac #(.PORT(0), .MAX_LEN(MAX_LEN)) dut (
     .rgmii_rxc    (rgmii_txc),
-    .rgmii_rx_ctl (rgmii_tx_ctl),
-    .rgmii_rxd    (rgmii_txd ^ {3'b000, corrupt}),
+    .rgmii_rx_ctl (rgmii_tx_ctl ^ ctl_flip),
+    .rgmii_rxd    (carrier_data ? carrier_rxd : rgmii_txd ^ {3'b000, corrupt}),
     .rgmii_txc    (rgmii_txc),
     .rgmii_tx_ctl (rgmii_tx_ctl),
     .rgmii_txd    (rgmii_txd),
@@ -305,6 +308,78 @@ module tb_rgmii_mac;
     hold_min    = 1e12;
   endtask
 
+  int rx_error_bytes [4] = '{0, 3, 7, 48};
+
+  // From a rising edge of the receive clock, RX_CTL is inverted for the falling-edge sample
+  // of each clock. In a frame that keeps RX_DV and sets RX_ER, and between frames it makes
+  // false carrier, for which rxd carries E on the rising edge and 0 on the falling edge at
+  // 1000 Mb/s, and E at 10 and 100 Mb/s.
+  task automatic flip_falling_samples(input int clocks, input bit carrier);
+    realtime quarter;
+    quarter = speed == 2'd2 ? 2ns : speed == 2'd1 ? 10ns : 100ns;
+    repeat (clocks) begin
+      #quarter;
+      ctl_flip = 1'b1;
+      carrier_rxd = speed == 2'd2 ? 4'h0 : 4'he;
+      carrier_data = carrier;
+      @(negedge rgmii_txc);
+      #quarter;
+      ctl_flip = 1'b0;
+      carrier_rxd = 4'he;
+      @(posedge rgmii_txc);
+    end
+    #quarter carrier_data = 1'b0;
+  endtask
+
+  // byte 0 is the first preamble byte and byte 7 the SFD; a byte takes two clocks at 10 and 100 Mb/s
+  task automatic rx_error_at(input int index);
+    int per_byte;
+    int clocks;
+    per_byte = speed == 2'd2 ? 1 : 2;
+    clocks = 0;
+    while (clocks <= per_byte * index) begin
+      @(posedge rgmii_txc);
+      if (rgmii_tx_ctl)
+        clocks++;
+    end
+    flip_falling_samples(per_byte, 1'b0);
+  endtask
+
+  // false carrier starting two bytes into the gap after a frame
+  task automatic false_carrier_after_frame(input int bytes);
+    int per_byte;
+    per_byte = speed == 2'd2 ? 1 : 2;
+    wait (rgmii_tx_ctl);
+    @(negedge rgmii_tx_ctl);
+    repeat (2 * per_byte) @(posedge rgmii_txc);
+    flip_falling_samples(bytes * per_byte, 1'b1);
+  endtask
+
+  // RX_ER beside RX_DV on any byte from the first preamble byte on is an fcs error
+  task automatic rx_error_checks(input string name);
+    int errors_before;
+    errors_before = errors;
+    foreach (rx_error_bytes[i]) begin
+      fork
+        send_frame(80, 1);
+        rx_error_at(rx_error_bytes[i]);
+      join
+      wait_drained(100);
+    end
+    send_frame(80, 0);
+    wait_drained(100);
+    fork
+      begin
+        send_frame(80, 0);
+        send_frame(80, 0);
+      end
+      false_carrier_after_frame(4);
+    join
+    wait_drained(100);
+    $display("%s: RX_ER on bytes 0, 3, 7 (SFD) and 48, false carrier between frames, %0d errors", name,
+             errors - errors_before);
+  endtask
+
   task automatic check_line(input string name, input int gap_slots, input realtime period, input realtime high,
                             input realtime margin);
     if (min_gap < gap_slots) begin
@@ -369,6 +444,8 @@ module tb_rgmii_mac;
     send_frame(MAX_LEN + 1, 2);
     send_frame(64, 0);
     wait_drained(50);
+
+    rx_error_checks("1000 Mb/s");
 
     // fifo overflow while the ingress is stalled
     rx_ready <= 1'b0;
@@ -480,6 +557,7 @@ module tb_rgmii_mac;
       send_frame(length, 0);
     send_frame(MAX_LEN, 0);
     wait_drained(400);
+    rx_error_checks("100 Mb/s");
     check_line("100 Mb/s", 24, 40000, 20000, 10000);
 
     // 10 Mb/s
