@@ -150,7 +150,7 @@ A megaflow's validity is known to the checker only as a window: it may be valid 
      - two entries hold one key, an entry is not at its hash index, its parent is not installed, or its key or action differs from its parent
    * - responses
      - requests execute in sequence order, so every status is fixed by the requests before it, except the few of `Megaflow statuses`_
-     - a status outside the allowed set, a wrong handle, a wrong expected sequence, or a replayed response that differs from the first
+     - a status outside the allowed set, a wrong handle, a wrong expected sequence, a replayed response that differs from the first, a request never answered, or a request that the agent never sent because its window stayed full of unanswered ones
    * - counts per handle
      - a front entry counts only frames decided by its parent, unless two megaflows that match the flow are valid at once (*Specification*, install, case 2)
      - for a flow whose megaflows never overlap in request order, the packets or bytes under one handle fall outside the range allowed by the frames that only that handle can have forwarded
@@ -255,7 +255,7 @@ A case file is a list of lines. Definitions come first and the timed steps after
    * - ``reference_ppm``
      - offset of the card's oscillator
    * - ``option ...``
-     - ``punt_may_drop``, ``ingress_may_drop``, ``no_record_may_drop``, ``egress_may_drop=PORTS``, ``full_dump``, ``no_dump``, and ``lose_record=N``, which makes the agent lose the Nth record to arrive every time it comes (a planted gap for the record gap check)
+     - ``punt_may_drop``, ``ingress_may_drop``, ``no_record_may_drop``, ``egress_may_drop=PORTS``, ``full_dump``, ``no_dump``, ``lose_record=N``, which makes the agent lose the Nth record to arrive every time it comes (a planted gap for the record gap check), and ``agent_window=N``, the number of requests that the agent keeps in flight (4 unless set, at most the card's 16)
    * - ``max_latency``, ``install_settle``, ``record_quiet``, ``megaflow_age_min``
      - checker windows; ``megaflow_age_min`` is the shortest megaflow ageing period that the case's register settings allow
    * - ``tuple T seed=S fields=F,F/n,...``
@@ -305,8 +305,8 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - the answer must carry that status
    * - ``dump [FLOW ...] [count=N interval=T]``
      - counter dumps in mid-traffic of both slots of the named flows, or of every flow sent so far, checked as described above
-   * - ``dump_slots WAY FIRST COUNT``
-     - one counter dump request as given
+   * - ``dump_slots WAY FIRST COUNT [repeat=N interval=T]``
+     - one counter dump request as given, or N of them T apart
    * - ``stats [COUNTER ...]``
      - reads statistics counters 68, 69, 71 and 76, or the counters named, for the comparisons above
    * - ``agent restart|retry|remember|retry_remembered|skip_sequence|stale_session|bad_opcode|silent|resume|drop_ack``
@@ -513,6 +513,18 @@ The design review findings are numbered as in *Design review*, those of the revi
      - a dump of one slot pair every microsecond while a family of twelve flows churns through it and ageing sweeps run back to back
      - 1
      - ci
+   * - ``port4_queue_room``
+     - ports 0 to 3 offer port 4 four times its rate while a dump of three slots is asked for every 5 us, so control frames of three cells start beside a full main queue; every request is answered
+     - none
+     - ci
+   * - ``port4_queue_room_control``
+     - ports 0 to 3 offer port 4 four times its rate with 60- to 200-byte frames while 16 dumps of eight slots are in flight, so the control queue fills to its room limit and frames of the main queue start beside it; every request is answered
+     - none
+     - ci
+   * - ``port4_queue_room_records``
+     - port 4 offered four times its rate with ageing sweeps every four cycles, so expiry records of hundreds of front entries and counter dumps of 30 slots start beside a full main queue, and frames of the main queue start beside a full control queue; every request is answered
+     - none
+     - release
    * - ``inject``
      - injects to one port, to several and to all five, a padded 20-byte frame, the longest frame that fits a control frame, and one with an empty bitmap; counters 71 and 76
      - none

@@ -115,7 +115,7 @@ size_t Agent::in_flight() const {
 }
 
 void Agent::send_queued() {
-  while (!queue_.empty() && in_flight() < WINDOW) {
+  while (!queue_.empty() && in_flight() < window_) {
     ControlFrame q = queue_.front();
     queue_.pop_front();
     if (q.session != session_) continue;

@@ -61,6 +61,8 @@ class Agent {
   void set_ack_inclusive(bool inclusive) { ack_inclusive_ = inclusive; }
   // the nth record to arrive (from 1) is lost on the link every time it is sent
   void lose_record(unsigned nth) { lose_nth_ = nth; }
+  // requests in flight at most, up to the 16 that the card allows
+  void set_window(size_t window) { window_ = window; }
   // records held beyond one that never came, as the first missing sequence;
   // repeats of records already taken stay in the set and do not count
   bool gap_open(uint16_t& missing) const {
@@ -124,7 +126,7 @@ class Agent {
   Fs last_record_frame_ = 0;
   std::map<int, Outstanding> outstanding_;
   std::deque<flatey::ControlFrame> queue_;
-  static constexpr size_t WINDOW = 4;
+  size_t window_ = 4;
   std::set<uint16_t> records_;
   bool have_base_ = false;
   uint16_t contiguous_ = 0;

@@ -365,6 +365,11 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
         else if (w[i] == "no_record_may_drop") spec.check.no_record_may_drop = true;
         else if (w[i] == "full_dump") spec.full_dump = true;
         else if (w[i] == "no_dump") spec.final_dump = false;
+        else if (key_value(w[i], k, v) && k == "agent_window") {
+          uint64_t window;
+          if (!parse_number(v, window) || window == 0 || window > 16) return error("bad agent_window " + v);
+          spec.agent_window = static_cast<unsigned>(window);
+        }
         else if (key_value(w[i], k, v) && k == "lose_record") {
           uint64_t nth;
           if (!parse_number(v, nth) || nth == 0) return error("bad lose_record " + v);

@@ -60,6 +60,7 @@ struct CaseSpec {
   bool full_dump = false;
   bool final_dump = true;
   unsigned lose_record = 0;
+  unsigned agent_window = 4;
   uint64_t seed = 1;
   flatey::CheckConfig check;
   std::map<std::string, FlowSpec> flows;

@@ -449,6 +449,9 @@ void Harness::check_port(const ControlFrame& c, Fs now) {
 // checks that need the whole run
 void Harness::check_end() {
   if (reboot_answered_ != FOREVER && !reboot_seen_) violation("a reboot was answered, but reboot_n never fell");
+  if (agent_->queued() > 0)
+    violation(std::to_string(agent_->queued()) +
+              " requests were never sent, because the agent's window stayed full of unanswered requests");
   // the last link event of every port reports the link as it stands
   for (int p = 0; p < 5; p++) {
     auto it = last_link_event_.find(p);
@@ -1067,12 +1070,18 @@ std::string Harness::execute_words(const std::vector<std::string>& w) {
     agent_->request(OP_FLASH_READ, p);
     return "";
   }
-  if (cmd == "dump_slots" && w.size() == 4) {
-    uint64_t way, first, count;
+  if (cmd == "dump_slots" && (w.size() == 4 || w.size() == 6)) {
+    uint64_t way, first, count, repeat = 1;
+    Fs interval = 0;
     if (!parse_number(w[1], way) || !parse_number(w[2], first) || !parse_number(w[3], count) || way > 1 ||
         count > 255)
       return "bad dump_slots step";
-    agent_->request(OP_DUMP, payload_dump(static_cast<int>(way), static_cast<int>(first), static_cast<int>(count)));
+    if (w.size() == 6 && !(key_value(w[4], k, v) && k == "repeat" && parse_number(v, repeat) && repeat > 0 &&
+                           key_value(w[5], k, v) && k == "interval" && parse_time(v, interval)))
+      return "dump_slots takes repeat=N interval=T after its count";
+    std::vector<uint8_t> payload = payload_dump(static_cast<int>(way), static_cast<int>(first), static_cast<int>(count));
+    agent_->request(OP_DUMP, payload);
+    for (uint64_t i = 1; i < repeat; i++) sim_.after(i * interval, [this, payload] { agent_->request(OP_DUMP, payload); });
     return "";
   }
   if (cmd == "dump") {
@@ -1179,6 +1188,7 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
     violation("tracing asked for, but the model was built without it (make tb TRACE=1)");
   checker_.configure(spec.check);
   agent_->lose_record(spec.lose_record);
+  agent_->set_window(spec.agent_window);
   sram_reads_at_start_ = sram_->reads();
   sram_writes_at_start_ = sram_->writes();
   first_cycle_reset();

@@ -15,7 +15,7 @@ for port in 4 1; do
     > "$out/egress_$port.build" 2>&1 || { tail -30 "$out/egress_$port.build"; exit 1; }
   "$out/egress_$port/sim" > "$out/egress_$port.log" 2>&1
   cat "$out/egress_$port.log" >> "$out/sim.log"
-  grep -E "^(FAIL|TEST|cut|control|stats|rewrite|fence|start|length)" "$out/egress_$port.log" | head -40
+  grep -E "^(FAIL|TEST|cut|control|stats|rewrite|fence|start|length|room)" "$out/egress_$port.log" | head -40
   grep -q "^TEST PASSED" "$out/egress_$port.log" || status=1
   grep -q "^FAIL" "$out/egress_$port.log" && status=1
 done

@@ -137,10 +137,19 @@ module tb_egress;
     return fb[id][i - 30];
   endfunction
 
-  // sink side: cells of up to eight words while room is up
+  // room for a cell that opens a frame and for one that continues it
+  logic room_open, room_continue;
+  assign room_open     = snk_room_new;
+  assign room_continue = snk_room;
+
+  // sink side: cells of up to eight words while room is up. The frame after
+  // pair_lead takes its first cell on the lead's room sample, as the fabric
+  // may with two cells in flight.
   int in_queue [$];
   int in_id = -1, in_pos = 0, in_cell = 0;
   int gap_min = 0, gap_max = 2, in_gap = 0;
+  int pair_lead = -1;
+  bit paired = 0;
   always @(posedge clk) begin
     #1;
     snk_valid = 0;
@@ -148,16 +157,17 @@ module tb_egress;
     snk_last = 0;
     if (in_gap > 0) in_gap--;
     else begin
-      if (in_id < 0 && in_queue.size() > 0 && snk_room_new) begin
+      if (in_id < 0 && in_queue.size() > 0 && (room_open || paired)) begin
         in_id = in_queue.pop_front();
         in_pos = 0;
         in_cell = 0;
         first_in[in_id] = cycle;
       end
-      if (in_id >= 0 && (in_cell > 0 || (in_pos == 0 ? snk_room_new : snk_room))) begin
+      if (in_id >= 0 && (in_cell > 0 || (in_pos == 0 ? room_open || paired : room_continue))) begin
         int words;
         words = 1 + (flen[in_id] + 7) / 8;
         if (in_cell == 0) in_cell = 8;
+        paired = 0;
         snk_valid = 1;
         snk_src = fsrc[in_id];
         snk_sof = in_pos == 0;
@@ -174,9 +184,11 @@ module tb_egress;
         in_cell--;
         if (snk_last) begin
           last_in[in_id] = cycle;
+          paired = in_id == pair_lead;
+          if (paired) pair_lead = -1;
           in_id = -1;
           in_cell = 0;
-          in_gap = $urandom_range(gap_min, gap_max);
+          in_gap = paired ? 0 : $urandom_range(gap_min, gap_max);
         end else if (in_cell == 0)
           in_gap = $urandom_range(gap_min, gap_max);
       end
@@ -494,6 +506,84 @@ module tb_egress;
     end
   endtask
 
+  // a unit stuck on a frame is reset, and what it held is no longer expected
+  task automatic recover();
+    #1 rst = 1;
+    in_queue.delete();
+    in_id = -1;
+    in_cell = 0;
+    paired = 0;
+    pair_lead = -1;
+    tx_id = -1;
+    tx_pos = 0;
+    edits = 0;
+    offer = -1;
+    held_valid = 0;
+    after_edit = 0;
+    repeat (5) @(posedge clk);
+    answers.delete();
+    stat_len_expected.delete();
+    for (int id = 0; id < nframes; id++)
+      if (!fseen[id]) fexpect[id] = 0;
+    #1 rst = 0;
+    repeat (5) @(posedge clk);
+  endtask
+
+  task automatic wait_sent(input int id, input int limit);
+    for (int k = 0; k < limit && !fseen[id]; k++) @(posedge clk);
+  endtask
+
+  // Port 4 frame started on its first cell while the other queue is short of
+  // room. Each queue is filled to its room limit with the MAC stalled, and
+  // the frame that crosses it is paired with the first cell of the frame
+  // under test. The queue sizes (1024 and 512), the room of 40 words and the
+  // control credit come from the specification.
+  task automatic room_test(input bit control);
+    int x, lead, frame, limit_frames;
+    string own, other;
+    own = control ? "control" : "main";
+    other = control ? "main" : "control";
+    idle_wait();
+    cfg_start_words = 8'd7;
+    ready_pct = 100;
+    for (int n = 0; n < 12; n++) in_queue.push_back(add_frame(1000, 1'b0, !control, control ? n % 5 : 5, 1'b0, 0, 0));
+    idle_wait();
+
+    ready_pct = 0;
+    x = add_frame(56, 1'b0, control, 5, 1'b0, 0, 0);
+    in_queue.push_back(x);
+    repeat (50) @(posedge clk);
+    limit_frames = control ? 123 : 59;
+    for (int n = 0; n < limit_frames; n++) in_queue.push_back(add_frame(56, 1'b0, !control, control ? n % 5 : 5, 1'b0, 0, 0));
+    wait (in_queue.size() == 0 && in_id < 0);
+    repeat (20) @(posedge clk);
+    #1;
+    if (!room_open) fail($sformatf("room low with 40 words free in the %s queue", other));
+
+    lead = add_frame(56, 1'b0, !control, control ? 1 : 5, 1'b0, 0, 0);
+    frame = add_frame(control ? 400 : 200, 1'b0, control, control ? 5 : 2, 1'b0, 0, 0);
+    pair_lead = lead;
+    in_queue.push_back(lead);
+    in_queue.push_back(frame);
+    wait (in_id == frame && in_cell == 0 || fseen[frame]);
+    repeat (20) @(posedge clk);
+    #1;
+    if (room_open) fail($sformatf("room high with the %s queue past its room limit", other));
+
+    ready_pct = 100;
+    wait_sent(frame, 4000);
+    if (!fseen[frame]) begin
+      fail($sformatf("%s frame %0d started with its first cell and never ended: %0d of its %0d words sent, its next cell waits for room that only the %s queue lacks",
+                     own, frame, words_sent[frame], (flen[frame] + 7) / 8, other));
+      recover();
+    end else begin
+      idle_wait();
+      $display("room: %s frame started beside a full %s queue sent whole", own, other);
+    end
+    ready_pct = 70;
+    cfg_start_words = 8'd4;
+  endtask
+
   int a, b, n0, c_main, c_ctrl;
   initial begin
     for (int i = 0; i < 5; i++) st[i] = 0;
@@ -670,6 +760,17 @@ module tb_egress;
     $display("stats: sent %0d no link %0d port reset %0d overflow %0d length %0d, hungry cycles %0d",
              st[0], st[1], st[2], st[3], st[4], hungry_seen);
     $display("rewrite: %0d frames rewritten, %0d profile requests", rewritten_sent, pf_requests);
+
+    // room of the other queue on port 4
+    if (PORT == 4) begin
+      n0 = nframes;
+      room_test(1'b1);
+      room_test(1'b0);
+      for (int id = n0; id < nframes; id++)
+        if (fexpect[id] && !fseen[id]) fail($sformatf("frame %0d never sent", id));
+      if (st[3] != 0) fail("queue overflow counted");
+    end
+
     if (errors == 0) $display("TEST PASSED egress PORT=%0d frames=%0d", PORT, nframes);
     else $display("TEST FAILED egress PORT=%0d errors=%0d", PORT, errors);
     $finish;
