@@ -53,38 +53,6 @@ for region, (x0, y0, x1, y1, _) in REGIONS.items():
         if used > 0.7 * room:
             raise RuntimeError(f"floorplan region {region} needs {used} {kind} of its {room}")
 
-# Block RAMs of the port units and the megaflow engine are fixed before
-# placement. With 195 of the 208 block RAMs in use, the placer otherwise
-# scatters them along whole rows, away from the logic that reads them, and
-# the egress banks and the engine's fingerprint banks then cross the device.
-# Each port's egress banks and MAC FIFOs take eight sites near its pins,
-# in the top row but for port 1, and the engine takes the east of the middle
-# row, beside the SRAM controller. Port 0's pins are nearer row 46, but
-# there its group sat among the ingress units in the densest window.
-# Each group lists its row segments (y, first x, last x) in the order filled.
-BLOCK_RAMS = [
-    (r"u_core\.g_port\[0\]\.u_(egress|rgmii_mac)\.", [(22, 0, 20)]),
-    (r"u_core\.g_port\[1\]\.u_(egress|rgmii_mac)\.", [(70, 0, 20)]),
-    (r"u_core\.g_port\[4\]\.u_(egress|rgmii_mac)\.", [(22, 44, 61)]),
-    (r"u_core\.g_port\[2\]\.u_(egress|rgmii_mac)\.", [(22, 71, 88)]),
-    (r"u_core\.g_port\[3\]\.u_(egress|rgmii_mac)\.", [(22, 93, 110)]),
-    (r"u_core\.u_megaflow_engine\.", [(46, 69, 126), (22, 111, 126), (70, 111, 126)]),
-]
-
-free_rams = {(x, y, z): name for x, y, z, name in bels["DP16KD"]}
-for pattern, segments in BLOCK_RAMS:
-    found = sorted(name for name, cell in cells.items()
-                   if cell.type == "DP16KD" and re.match(pattern, name))
-    sites = [(x, y, z) for y, x0, x1 in segments
-             for x, row, z in sorted(free_rams) if row == y and x0 <= x <= x1]
-    if not found or len(sites) < len(found):
-        raise RuntimeError(f"floorplan: {len(found)} block RAMs match {pattern}, "
-                           f"with {len(sites)} sites for them")
-    for name, site in zip(found, sites):
-        cells[name].setAttr("BEL", free_rams.pop(site))
-    print(f"floorplan: {len(found)} block RAMs of {pattern} from X{sites[0][0]}/Y{sites[0][1]} "
-          f"to X{sites[len(found) - 1][0]}/Y{sites[len(found) - 1][1]}")
-
 # The reset of each TXC generator crosses from clk_tx to the falling edge of
 # clk_tx90 within 5.5 ns. Both flops of that crossing are fixed beside the
 # TXC pad, each in its own logic tile, because every flop of a tile shares

@@ -336,19 +336,12 @@ Yosys merges identical flops across the flattened design, so the registers that 
 Floorplan
 ~~~~~~~~~
 
-The floorplan is ``constraints/floorplan.py``, which nextpnr runs before placement. It holds one region, the block RAMs of the port units and the megaflow engine, the ten flops of the TXC reset crossings and the two reset levels of ``clk_core`` and ``clk_sram`` with their synchronizers.
+The floorplan is ``constraints/floorplan.py``, which nextpnr runs before placement. It holds one region, the ten flops of the TXC reset crossings and the two reset levels of ``clk_core`` and ``clk_sram`` with their synchronizers.
 
 ===============================  ===============================  ==============================================================
 Cells                            Place                            Reason
 ===============================  ===============================  ==============================================================
 SRAM controller                  x 106 to 125, y 12 to 86         beside banks 2 and 3, so the clk_sram paths to its pins stay short
-block RAMs of each port's        eight sites of one row, in y 22  the 64-bit write and read buses of the egress banks stay beside
-egress banks and MAC FIFOs       from x 4, 44, 71 and 93 (ports   the egress logic, which sits by its MAC and pins; port 0's
-                                 0, 4, 2 and 3) and in y 70 from  group is in y 22, because y 46 beside its pins put it among the
-                                 x 4 (port 1)                     ingress units, the densest window of that placement (run 25)
-block RAMs of the megaflow       y 46 from x 69 eastward, then    the engine is drawn to one place beside the SRAM controller
-engine's fingerprint banks       y 22 and y 70 from x 111         and the install manager instead of following banks spread along
-                                                                  the top row
 ``rst_near`` and ``rst_fall``    the two logic tiles nearest      the reset of each TXC generator crosses from ``clk_tx`` to the
 of each TXC generator            the TXC pad, one flop in each    falling edge of ``clk_tx90`` within 5.5 ns (*Timing budget*)
 ``sram_level`` and the flops     the logic tile nearest (104,     the level crosses from ``clk_ref`` to ``clk_sram`` within 8 ns;
@@ -363,9 +356,7 @@ The two flops of a TXC reset crossing take separate tiles because every flop of 
 
 The script checks that a region holds at most 70 % of the cells of each kind that fit in it, and fails when a pad, a flop or a region's cells cannot be found.
 
-Block RAMs are fixed by name, not by region, so the legaliser never searches for them. With 195 of the 208 block RAMs in use, the placer otherwise spreads them along whole rows wherever a site is free. Placed without this, seed 3 of commit 97276c9 put the egress banks 26 to 43 tiles from the median of their own logic, against 7 to 22 for release 1.0, and spread the engine's 32 fingerprint banks along the whole top row, so that the engine was split in two (run 25). The front table, install manager, host control, ingress and profile table block RAMs are placed freely.
-
-The MACs' logic and the front table are placed freely. The static placer solves the placement without regions and applies a region only when it legalises, by trying tiles at random around the cell's solved position and widening the search by one tile after every ten tries per tile of radius. A region is therefore reached only if its cells land near it anyway, as the SRAM controller's cells do beside their pins. The MAC regions of earlier runs held 3,864 to 4,864 logic cells and 8 to 16 block RAMs each, against about 920 logic cells, 830 flops and 2 block RAMs of one MAC, so their area was ample. Each MAC's FIFO side, however, is drawn toward the core units in the middle of the device, and legalising its cells into a region at the edge did not end within 40 minutes. Without those regions the receive clocks met 125 MHz by 5 % or more in run 07, and the one crossing that needs a MAC beside its pad is handled by the two fixed flops.
+The MACs and the units with most block RAMs are placed freely. The static placer solves the placement without regions and applies a region only when it legalises, by trying tiles at random around the cell's solved position and widening the search by one tile after every ten tries per tile of radius. A region is therefore reached only if its cells land near it anyway, as the SRAM controller's cells do beside their pins. The MAC regions of earlier runs held 3,864 to 4,864 logic cells and 8 to 16 block RAMs each, against about 920 logic cells, 830 flops and 2 block RAMs of one MAC, so their area was ample. Each MAC's FIFO side, however, is drawn toward the core units in the middle of the device, and legalising its cells into a region at the edge did not end within 40 minutes. Without those regions the receive clocks met 125 MHz by 5 % or more in run 07, and the one crossing that needs a MAC beside its pad is handled by the two fixed flops.
 
 Data formats
 ------------
