@@ -254,6 +254,26 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - medium
      - A first edit word that arrives while a partial set's preamble waits for data ends that frame with a transmit error, and the new set starts its own frame after the gap.
      - ``tb/unit/rgmii_mac`` (rewrite target), one to three held edit words followed by a whole rewritten frame, swept over ten delays at four clock phases.
+   * - 44
+     - Egress 4 raised its room flag only while both its main and its control queue could take 40 more words. A frame started toward the MAC from one queue then waited for room in the other, which drains only after that frame. Under overload of port 4 with counter dumps or expiry records a frame was cut after its first cell, and port 4 sent nothing more.
+     - high
+     - Each sink gives a room flag for a cell that opens a frame (every queue) and one for a cell that continues it (the queue being written), and the fabric picks by its own lock state. Egress 0 to 3 and host control have one queue and give the same value on both.
+     - Top level: ``port4_queue_room``, ``port4_queue_room_control``, ``port4_queue_room_records`` (release). ``tb/unit/egress``: each queue of port 4 filled to its room limit while a frame of the other starts. A testbench probe fails any continuing word that finds its queue full.
+   * - 45
+     - The parser filled the IP fields of every frame of type 0800, also with an IHL below 5, and the ARP fields of every frame of type 0806, whatever its hardware type, protocol type and address lengths.
+     - medium
+     - The IP fields need an IHL of 5 or more, and the ARP fields need hardware type 1, protocol type 0800 and lengths 6 and 4, compared in registers as the header passes.
+     - Top level: ``key_ihl_arp``. ``tb/unit/ingress``: IHL 0 to 5 and five ARP variants, one of them tagged.
+   * - 46
+     - RX_ER with RX_DV in the preamble or on the SFD left a frame good, so it was looked up and punted.
+     - medium
+     - The RX MAC's line error flag records RX_ER with RX_DV from the first preamble byte on. False carrier is still ignored.
+     - Top level: ``rx_er_preamble``. ``tb/unit/rgmii_mac``: RX_ER on bytes 0, 3, 7 and 48 and false carrier between two good frames, at 1000 and 100 Mb/s.
+   * - 47
+     - Both PLLs were packed with zero charge pump current, no loop filter resistor and the filter amplifier off, because ``clock_gen`` gave dividers and phases only.
+     - medium
+     - Both instances carry the ICP_CURRENT, LPF_RESISTOR, MFG_ENABLE_FILTEROPAMP and MFG_GMCREF_SEL values that ``ecppll`` emits.
+     - ``scripts/check_pll.py`` on the routed configuration in ``make pnr`` and the release, and ``tests/pll_config_test.sh`` in ``make checks``.
    * - R1
      - An action with punt and rewrite set gave the punt copy to port 4 the same rewrite bits, so egress 4 would have overwritten the encapsulation's addresses and pushed a tag ahead of EtherType 88B5, and a punted 1518-byte frame would have grown past the agent link's 1548 bytes.
      - high

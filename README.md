@@ -130,6 +130,10 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | target | block RAM estimate | 195 DP16KD against the estimate of 154 (release 1.1, run 26): 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis), 193 at release 1.0, and two more for the profile table of header rewrite; the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
 | weakness | routing time | with header rewrite see closure with header rewrite; every seed of run 21 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 2, 1 and 3 in 1,281, 2,709, 3,063 and 4,525 s, on a machine that ran other work beside the release; in run 17 seed 1 of the netlist of run 16 had 13,035 arcs left when the 6,300 s limit stopped it on a loaded machine, after finishing in 5,583 s on an idle one in run 16, so the margin depends on the load; the densest windows lie over the front table and host control at 1.64 to 1.70 times the mean wire count; the largest remaining control nets are host control's reset (3,631 sinks at run 16) and the other unit resets (600 to 900) |
+| weakness | port 4 room cases depend on timing | `port4_queue_room`, `port4_queue_room_control` and `port4_queue_room_records` failed on the RTL before the room flags were split and pass on it now, but the harness is deterministic, so their reach was probed only by small changes of the cases: 8 of 9 pacing variants of the first and 4 of 4 of the second stalled port 4 on the old RTL, the second only with dumps of eight slots (seven and nine passed); a change elsewhere can move the timing so that a case no longer reaches the rule; in `port4_queue_room` the stall shows as unanswered requests and missing counts, not as a cut frame |
+| weakness | room flag timing | a continuing cell of a new frame is judged on `snk_room` only after that flag has left the previous frame, which rests on the fabric holding a sink four cycles after each cell and on the room latency (one cycle of margin); the testbench probe `tb/probes/sink_room_probe.sv` fails a continuing word that finds its queue full, and was seen to fire with the room flags of egress forced high, but no assertion checks the flag's frame directly |
+| weakness | false carrier in the PHY model | the PHY model always sends two idle bytes between false carrier and the next preamble, so an RX MAC that clears its error flag on every idle cycle but ignores RX_DV is not told apart, and a frame cut during its false carrier is not reported as offered |
+| weakness | SNAP headers in the reference model | the reference model takes the type of a SNAP header with a zero OUI, while *Specification*, flow key, says LLC and SNAP headers are not decoded (dl_type 05FF, as the card does); no case sends such a frame |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
 | weakness | netlist smoke test reach | one short case of 63 frames; the first-cycle probes are not bound into the netlist, and a synthesis fault in logic that the case does not reach (resets, speed changes, ageing) passes unseen |
 | check | flash images of the card | `make images` in run 21 packed the golden image with boot address 0x400000 and the field image of seed 3, 2,375,099 bytes each, device ID 0x41113043, each inside its 4 MB region; no image has been loaded into a card |
