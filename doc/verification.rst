@@ -659,6 +659,8 @@ reset_rx_port         none                                  the RX MAC writes no
 
 The write sides of the ``cdc_fifo`` cells keep their ready low for the first cycles after a release, because the free count is registered, which *Clocks and resets* allows.
 
+``tb/probes/sink_room_probe.sv`` is bound into every egress unit and into host control's receive ring. It fails the case when a word that continues a frame finds its queue full, which the room flags of the fabric must rule out (*Specification*, fabric and egress). With the room flags of egress forced high it fired on a case written for that check, two ports at line rate into one, which is not kept in ``tests/cases`` because the reference model does not predict which frames an overloaded queue drops.
+
 Running
 -------
 
