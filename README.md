@@ -60,7 +60,7 @@ Release 1.2 is commit c9951f7. It mends a stall of port 4 under overload, the fl
 
 ### Release 1.1
 
-Release 1.1, the header rewrite upgrade, is commit ece28a5. Its release run (run 26) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 4 (`RELEASE_SEED` in the Makefile). Seeds 4 and 2 routed within the 100 minutes allowed a seed (3,920 and 3,131 s) and met every clock, hold and every crossing: clk_core 101.12 and 92.22 MHz against 90, clk_tx 146.84 and 161.86 MHz against 125, largest crossing 7.35 ns against 8. Seeds 1 and 3 did not finish routing (Known issues, closure with header rewrite). Pins and clocks are those of release 1.0, but release 1.1 does not keep its floorplan: it adds fixed sites for 72 block RAMs of the port units and of the megaflow engine, without which no seed of the same netlist finished routing (run 24) and the routed seeds missed clk_core (run 25).
+Release 1.1, the header rewrite upgrade, is commit ece28a5. Its release run (run 26) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. Its committed seed was 4. Seeds 4 and 2 routed within the 100 minutes allowed a seed (3,920 and 3,131 s) and met every clock, hold and every crossing: clk_core 101.12 and 92.22 MHz against 90, clk_tx 146.84 and 161.86 MHz against 125, largest crossing 7.35 ns against 8. Seeds 1 and 3 did not finish routing (Known issues, closure with header rewrite). Pins and clocks are those of release 1.0, but release 1.1 does not keep its floorplan: it adds fixed sites for 72 block RAMs of the port units and of the megaflow engine, without which no seed of the same netlist finished routing (run 24) and the routed seeds missed clk_core (run 25).
 
 | Item | State | Figure | From |
 |---|---|---|---|
