@@ -405,6 +405,9 @@ Fabric
    * - ``src_head``
      - 6
      - source s: bit d set when a frame for sink d is at the head of its queue for d
+   * - ``src_ctrl``
+     - 1
+     - source s: the frames it offers with ``src_head`` are control frames; set by host control alone, and steady while a head is offered
    * - ``src_cell_words``
      - 24
      - four bits for each sink: words in the next cell, 1 to 9, and 9 only for a cell that ends the frame
@@ -428,7 +431,10 @@ Fabric
      - the sink can take 40 more words of the frame it receives
    * - ``snk_room_new``
      - 1
-     - the sink can take 40 more words of a new frame, whichever queue it goes to
+     - the sink can take 40 more words of a new ordinary frame
+   * - ``snk_room_new_ctrl``
+     - 1
+     - the sink can take 40 more words of a new control frame
    * - ``snk_hungry``
      - 1
      - the sink needs its next cell soon (see *Specification*, fabric)

@@ -96,7 +96,7 @@ Fabric
 
 A frame crosses the fabric as one header word followed by ceil(len/8) data words. It is cut into cells of eight words, the first cell starting with the header word, and an ingress unit sends the last nine words of a frame as one cell, so a 64-byte frame is a single cell. The control unit sends its last cell in at most eight words. The words of one cell are read on consecutive cycles. A sink is locked to one source from the header word to the last word, so the frames in one output queue never interleave. A source may interleave cells of frames bound to different sinks.
 
-Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry from the fetch of a frame's header toward its MAC while it has fewer than 16 words of the frame in its queue and has not yet received the frame's last word, so a frame asks for its second cell while the first is still arriving. The fabric reads a cell that opens a frame only while its sink has room for 40 more words of a new frame (``snk_room_new``), and a cell that continues a frame only while its sink has room for 40 more words of that frame (``snk_room``). Only egress 4, with two queues, gives the two flags different values. The fabric registers both flags on arrival.
+Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry from the fetch of a frame's header toward its MAC while it has fewer than 16 words of the frame in its queue and has not yet received the frame's last word, so a frame asks for its second cell while the first is still arriving. A source marks the frames it offers as ordinary or as control frames (``src_ctrl``). Only host control offers control frames, and the port ingress units offer ordinary frames alone. The fabric reads a cell that opens an ordinary frame only while its sink has room for a new ordinary frame (``snk_room_new``), a cell that opens a control frame only while its sink has room for a new control frame (``snk_room_new_ctrl``), and a cell that continues a frame only while its sink has room for 40 more words of that frame (``snk_room``). Only egress 4, with a queue for each kind, gives the flags for new frames different values, so a full queue of one kind keeps no new frame of the other kind out of its own queue. The fabric registers the three flags on arrival.
 
 Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a frame whose last cell is short gets fewer words in that turn than a frame of long cells (see *Derivations*, output queue).
 
@@ -105,9 +105,9 @@ The choice is made in three registered stages: the pairs of every sink are regis
 Egress
 ~~~~~~
 
-Each egress unit holds an output queue of 1536 words in three banks. A frame is started toward the MAC once ``cfg_start_words`` of its data words, the header word not counted, or all of them are queued. The threshold is compared with the registered fill, so a frame started by it starts a cycle after the word that reaches it is written, and a new value of ``cfg_start_words`` applies three cycles after it is written. The unit asserts ``snk_room`` and ``snk_room_new`` while its queue can take 40 more words, and ``snk_hungry`` as defined for the fabric. Between a room sample and the last write of the cell that it admits, at most two cells of one sink are in flight, 18 words. Words toward the MAC pass a skid register, so ``tx_ready`` reaches only the output register, and the frame pulse of ``stat`` follows a cycle after the last word is taken.
+Each egress unit holds an output queue of 1536 words in three banks. A frame is started toward the MAC once ``cfg_start_words`` of its data words, the header word not counted, or all of them are queued. The threshold is compared with the registered fill, so a frame started by it starts a cycle after the word that reaches it is written, and a new value of ``cfg_start_words`` applies three cycles after it is written. Egress 0 to 3 and host control assert ``snk_room``, ``snk_room_new`` and ``snk_room_new_ctrl`` while their queue can take 40 more words, and every egress asserts ``snk_hungry`` as defined for the fabric. Between a room sample and the last write of the cell that it admits, at most two cells of one sink are in flight, 18 words. Words toward the MAC pass a skid register, so ``tx_ready`` reaches only the output register, and the frame pulse of ``stat`` follows a cycle after the last word is taken.
 
-Egress 4 splits its queue into a main queue of 1024 words and a control queue of 512 words, so control frames from host control can pass queued traffic. It asserts ``snk_room_new`` while both queues can take 40 more words, because the queue of a new frame is known only from its header word. From the header word of a frame to its last word, ``snk_room`` follows the queue that the frame is written to, so a started frame never waits for room in the other queue, which drains only after that frame has been sent. While no frame is being written, ``snk_room`` equals ``snk_room_new``. The fabric holds a sink for four cycles after each cell, so a cell that continues a frame is never granted on a flag that still describes the frame before it. Between frames it takes the control queue when the control credit is not negative, or when the main queue is empty. Every word sent adds ``cfg_ctrl_share``/256 of a word to the credit and every control word sent costs one word, counted a cycle after the word is taken, so control frames get at most that share of the port while ordinary traffic waits. A punted frame is sent with the Ethernet header from ``cfg_card_mac`` to ``cfg_agent_mac``, EtherType 88B5 and the punt header of *Control frames* with session and sequence zero, followed by the frame. A punted frame of the longest length, 1518 bytes, becomes 1548 bytes, which is the agent link's longest frame (see *Interface*, agent link).
+Egress 4 splits its queue into a main queue of 1024 words and a control queue of 512 words, so control frames from host control can pass queued traffic. A frame goes to the control queue when its header word has the control bit set, which host control sets on the frames that it offers with ``src_ctrl``. The unit asserts ``snk_room_new`` while the main queue can take 256 more words and ``snk_room_new_ctrl`` while the control queue can, so a new frame waits only for room in its own queue. A frame of up to 195 words, which covers the longest forwarded, punted, injected and control frames, then never waits for room once started. This matters because a frame that waits holds the sink, which would keep the frames of the other queue out. A full control queue therefore keeps no ordinary frame out of the main queue, and a full main queue keeps no control frame out of the control queue. From the header word of a frame to its last word, ``snk_room`` follows the queue that the frame is written to, with the 40 words of the other units, so a started frame never waits for room in the other queue, which drains only after that frame has been sent. While no frame is being written, ``snk_room`` is set while both queues can take 40 more words. The fabric holds a sink for four cycles after each cell, so a cell that continues a frame is never granted on a flag that still describes the frame before it. Between frames it takes the control queue when the control credit is not negative, or when the main queue is empty. Every word sent adds ``cfg_ctrl_share``/256 of a word to the credit and every control word sent costs one word, counted a cycle after the word is taken, so control frames get at most that share of the port while ordinary traffic waits. Since ordinary frames keep reaching the main queue while the credit holds control frames back, the share holds while the control queue is full, and a control frame that waits for the credit holds back only the frames that host control built after it, which leave host control in the order they were built. A punted frame is sent with the Ethernet header from ``cfg_card_mac`` to ``cfg_agent_mac``, EtherType 88B5 and the punt header of *Control frames* with session and sequence zero, followed by the frame. A punted frame of the longest length, 1518 bytes, becomes 1548 bytes, which is the agent link's longest frame (see *Interface*, agent link).
 
 Front table
 -----------

@@ -14,6 +14,7 @@ module egress
   input  logic [2:0]       snk_src,
   output logic             snk_room,
   output logic             snk_room_new,
+  output logic             snk_room_new_ctrl,
   output logic             snk_hungry,
 
   output logic             tx_valid,
@@ -111,14 +112,19 @@ module egress
   assign write_at = wr_addr[in_queue];
 
   // room toward the fabric
-  // A cell that opens a frame needs room in both queues, because its queue
-  // is only known from its header. A cell that continues a frame needs room
-  // in that frame's queue alone, so a started frame never waits for the
-  // other queue, which drains only after it. The fabric holds a sink for
-  // four cycles after each cell, so the flag has caught up with the last
-  // word of a frame and with the header of the next before a continuing
-  // cell is granted on it.
+  // The fabric knows the kind of a new frame from its source, so it gets a
+  // flag for a new ordinary frame and one for a new control frame. On port
+  // 4 each flag needs room for a whole frame in its own queue. A frame that
+  // waits for room holds the sink, so a frame started with less room would
+  // keep the other queue's frames out. A cell that continues a frame needs
+  // room in that frame's queue alone. The fabric holds a sink for four
+  // cycles after each cell, so the flag has caught up with the last word of
+  // a frame and with the header of the next before a continuing cell is
+  // granted on it.
+  localparam int ROOM_NEW = DUAL ? 256 : ROOM;
+
   logic [1:0] queue_room;
+  logic [1:0] queue_open;
   logic       all_room;
   logic       frame_open;
   logic       open_next;
@@ -126,6 +132,8 @@ module egress
 
   assign queue_room[0] = (11'(MAIN_SIZE) - fill[0]) >= 11'(ROOM);
   assign queue_room[1] = !DUAL || (11'(CTRL_SIZE) - fill[1]) >= 11'(ROOM);
+  assign queue_open[0] = (11'(MAIN_SIZE) - fill[0]) >= 11'(ROOM_NEW);
+  assign queue_open[1] = !DUAL || (11'(CTRL_SIZE) - fill[1]) >= 11'(ROOM_NEW);
   assign all_room      = queue_room[0] && queue_room[1];
   assign open_next     = sink_valid ? !sink_last : frame_open;
   assign open_queue    = sink_valid ? in_queue : wr_queue;
@@ -354,6 +362,7 @@ module egress
       frame_open  <= 1'b0;
       snk_room    <= 1'b0;
       snk_room_new <= 1'b0;
+      snk_room_new_ctrl <= 1'b0;
       snk_hungry  <= 1'b0;
     end else begin
       if (sink_valid) begin
@@ -433,7 +442,8 @@ module egress
       if (sink_valid)
         frame_open <= !sink_last;
       snk_room     <= open_next ? queue_room[open_queue] : all_room;
-      snk_room_new <= all_room;
+      snk_room_new <= queue_open[0];
+      snk_room_new_ctrl <= queue_open[DUAL];
       // hungry from the header fetch on, so the second cell is asked for
       // while the first one is still arriving
       snk_hungry <= fetch == F_BODY && avail < 11'd16 && avail < 11'(left);

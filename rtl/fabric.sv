@@ -5,6 +5,7 @@ module fabric
   input  logic                              rst,
 
   input  logic [6*FABRIC_NODES-1:0]        src_head,
+  input  logic [FABRIC_NODES-1:0]           src_ctrl,
   input  logic [24*FABRIC_NODES-1:0]       src_cell_words,
   input  logic [6*FABRIC_NODES-1:0]        src_cell_last,
   output logic [FABRIC_NODES-1:0]           fab_rd,
@@ -21,6 +22,7 @@ module fabric
   output logic [2:0]                        snk_src,
   input  logic [FABRIC_NODES-1:0]           snk_room,
   input  logic [FABRIC_NODES-1:0]           snk_room_new,
+  input  logic [FABRIC_NODES-1:0]           snk_room_new_ctrl,
   input  logic [FABRIC_NODES-1:0]           snk_hungry
 );
 
@@ -57,8 +59,12 @@ module fabric
   // next grant is made in the last cycle of a cell, so cells follow each
   // other on the bus without an idle cycle.
   //
-  // A sink gives two room flags, one for a cell that opens a frame and one
-  // for a cell that continues the frame it is locked to.
+  // A sink gives three room flags: one for a cell that continues the frame
+  // it is locked to, one for a cell that opens an ordinary frame and one for
+  // a cell that opens a control frame. A source marks the frames it offers
+  // as control frames with src_ctrl, which changes only while the source
+  // offers no head, so a sink with a queue for each kind takes a new frame
+  // of one kind while the queue of the other is full.
   //
   // The request of a sink describes its lock of two cycles ago and its room
   // flags of three cycles ago, and a source registers the read and its
@@ -93,14 +99,17 @@ module fabric
   // room flags, registered on arrival
   logic [N-1:0] room;
   logic [N-1:0] room_new;
+  logic [N-1:0] room_new_ctrl;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      room     <= '0;
-      room_new <= '0;
+      room          <= '0;
+      room_new      <= '0;
+      room_new_ctrl <= '0;
     end else begin
-      room     <= snk_room;
-      room_new <= snk_room_new;
+      room          <= snk_room;
+      room_new      <= snk_room_new;
+      room_new_ctrl <= snk_room_new_ctrl;
     end
 
   // stage one
@@ -119,7 +128,8 @@ module fabric
     end else begin
       for (int s = 0; s < N; s++)
         for (int k = 0; k < N; k++)
-          want[s][k] <= src_head[6*s + k] && (lock_valid[k] ? owned[s][k] && room[k] : room_new[k]);
+          want[s][k] <= src_head[6*s + k] &&
+                        (lock_valid[k] ? owned[s][k] && room[k] : src_ctrl[s] ? room_new_ctrl[k] : room_new[k]);
       want_urgent <= ~lock_valid | snk_hungry;
       want_first  <= ~lock_valid;
     end

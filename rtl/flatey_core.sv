@@ -191,6 +191,7 @@ module flatey_core
 
   // fabric nodes
   logic [FABRIC_NODES-1:0][5:0]  src_head;
+  logic [FABRIC_NODES-1:0]       src_ctrl;
   logic [FABRIC_NODES-1:0][23:0] src_cell_words;
   logic [FABRIC_NODES-1:0][5:0]  src_cell_last;
   logic [FABRIC_NODES-1:0]       fab_rd;
@@ -198,7 +199,7 @@ module flatey_core
   logic [FABRIC_NODES-1:0][63:0] src_data;
   logic [FABRIC_NODES-1:0]       src_last;
   logic [FABRIC_NODES-1:0][3:0]  src_nbytes;
-  logic [FABRIC_NODES-1:0]       snk_valid, snk_room, snk_room_new, snk_hungry;
+  logic [FABRIC_NODES-1:0]       snk_valid, snk_room, snk_room_new, snk_room_new_ctrl, snk_hungry;
   logic [63:0]                   snk_data;
   logic                          snk_sof, snk_last;
   logic [3:0]                    snk_nbytes;
@@ -291,6 +292,9 @@ module flatey_core
       .tx_port_up   (tx_port_up[p])
     );
 
+    // every frame from a port ingress is ordinary at its sink
+    assign src_ctrl[p] = 1'b0;
+
     ingress #(.PORT(p)) u_ingress (
       .clk            (clk_core),
       .rst            (rst_unit[R_PORT+p]),
@@ -341,6 +345,7 @@ module flatey_core
       .snk_src,
       .snk_room        (snk_room[p]),
       .snk_room_new    (snk_room_new[p]),
+      .snk_room_new_ctrl (snk_room_new_ctrl[p]),
       .snk_hungry      (snk_hungry[p]),
       .tx_valid        (tx_valid[p]),
       .tx_ready        (tx_ready[p]),
@@ -479,18 +484,19 @@ module flatey_core
     .sram_adv_ld_n, .sram_cen_n
   );
 
-  // host control has a single ring, so one flag serves both kinds of cell
-  assign snk_room_new[CTRL_NODE] = snk_room[CTRL_NODE];
+  // host control has a single ring, so one flag serves every kind of cell
+  assign snk_room_new[CTRL_NODE]      = snk_room[CTRL_NODE];
+  assign snk_room_new_ctrl[CTRL_NODE] = snk_room[CTRL_NODE];
 
   // fabric
   fabric u_fabric (
     .clk              (clk_core),
     .rst              (rst_unit[R_FABRIC]),
-    .src_head, .src_cell_words, .src_cell_last,
+    .src_head, .src_ctrl, .src_cell_words, .src_cell_last,
     .fab_rd, .fab_rd_sink,
     .src_data, .src_last, .src_nbytes,
     .snk_valid, .snk_data, .snk_sof, .snk_last, .snk_nbytes, .snk_src,
-    .snk_room, .snk_room_new, .snk_hungry
+    .snk_room, .snk_room_new, .snk_room_new_ctrl, .snk_hungry
   );
 
   // host control
@@ -502,6 +508,7 @@ module flatey_core
     .snk_room         (snk_room[CTRL_NODE]),
     .snk_hungry       (snk_hungry[CTRL_NODE]),
     .src_head         (src_head[CTRL_NODE]),
+    .src_ctrl         (src_ctrl[CTRL_NODE]),
     .src_cell_words   (src_cell_words[CTRL_NODE]),
     .src_cell_last    (src_cell_last[CTRL_NODE]),
     .fab_rd           (fab_rd[CTRL_NODE]),

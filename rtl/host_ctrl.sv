@@ -16,6 +16,7 @@ module host_ctrl
 
   // fabric source 5
   output logic [5:0]            src_head,
+  output logic                  src_ctrl,
   output logic [23:0]           src_cell_words,
   output logic [5:0]            src_cell_last,
   input  logic                  fab_rd,
@@ -253,6 +254,7 @@ module host_ctrl
     .commit_ctrl    (tx_ctrl),
     .idle           (tx_idle),
     .src_head       (src_head),
+    .src_ctrl       (src_ctrl),
     .src_cell_words (src_cell_words),
     .src_cell_last  (src_cell_last),
     .fab_rd         (fab_rd),

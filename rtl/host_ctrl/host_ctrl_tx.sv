@@ -17,6 +17,7 @@ module host_ctrl_tx
 
   // fabric source
   output logic [5:0]  src_head,
+  output logic        src_ctrl,
   output logic [23:0] src_cell_words,
   output logic [5:0]  src_cell_last,
   input  logic        fab_rd,
@@ -32,6 +33,7 @@ module host_ctrl_tx
 
   logic [1:0]  slot_full;
   logic [5:0]  slot_sinks [2];
+  logic        slot_ctrl  [2];
   logic [10:0] slot_len   [2];
   logic [7:0]  slot_words [2];
   logic        build_slot;
@@ -113,6 +115,7 @@ module host_ctrl_tx
       slot_full   <= '0;
       for (int s = 0; s < 2; s++) begin
         slot_sinks[s] <= '0;
+        slot_ctrl[s]  <= 1'b0;
         slot_len[s]   <= '0;
         slot_words[s] <= '0;
       end
@@ -151,6 +154,7 @@ module host_ctrl_tx
         default: begin
           slot_full[build_slot]  <= 1'b1;
           slot_sinks[build_slot] <= sinks_hold;
+          slot_ctrl[build_slot]  <= ctrl_hold;
           slot_len[build_slot]   <= byte_count;
           slot_words[build_slot] <= write_index;
           build_slot             <= !build_slot;
@@ -164,6 +168,9 @@ module host_ctrl_tx
   end
 
   // fabric side, one sink at a time in ascending order
+  // src_ctrl tells the fabric the kind of the offered frame with src_head. A
+  // slot is loaded only after it is full, so its kind is steady before its
+  // first head is offered.
   logic       loaded;
   logic [5:0] sinks_left;
   logic [7:0] remaining;
@@ -201,14 +208,17 @@ module host_ctrl_tx
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       src_head       <= '0;
+      src_ctrl       <= 1'b0;
       src_cell_words <= '0;
       src_cell_last  <= '0;
     end else begin
       src_head       <= '0;
+      src_ctrl       <= 1'b0;
       src_cell_words <= '0;
       src_cell_last  <= '0;
       if (loaded) begin
         src_head                    <= sink_bit;
+        src_ctrl                    <= slot_ctrl[send_slot];
         src_cell_words[4*sink +: 4] <= remaining > 8'd8 ? 4'd8 : remaining[3:0];
         src_cell_last[sink]         <= remaining <= 8'd8;
       end

@@ -13,7 +13,7 @@ module tb_egress;
   logic [63:0] snk_data = 0;
   logic [3:0] snk_nbytes = 0;
   logic [2:0] snk_src = 0;
-  logic snk_room, snk_room_new, snk_hungry;
+  logic snk_room, snk_room_new, snk_room_new_ctrl, snk_hungry;
   logic tx_valid, tx_ready = 0, tx_last, tx_edit;
   logic [63:0] tx_data;
   logic [3:0] tx_nbytes;

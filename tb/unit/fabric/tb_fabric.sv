@@ -8,6 +8,7 @@ module tb_fabric;
   always #5 clk = ~clk;
 
   logic [6*N-1:0]  src_head = 0;
+  logic [N-1:0]    src_ctrl = 0;
   logic [24*N-1:0] src_cell_words = 0;
   logic [6*N-1:0]  src_cell_last = 0;
   logic [N-1:0]    fab_rd;
@@ -21,10 +22,11 @@ module tb_fabric;
   logic [3:0]      snk_nbytes;
   logic [2:0]      snk_src;
   logic [N-1:0]    snk_room = 0, snk_hungry = 0;
-  logic [N-1:0]    snk_room_new;
+  logic [N-1:0]    snk_room_new, snk_room_new_ctrl;
 
   // every sink of this bench has a single queue
-  assign snk_room_new = snk_room;
+  assign snk_room_new      = snk_room;
+  assign snk_room_new_ctrl = snk_room;
 
   fabric dut (.*);
 
