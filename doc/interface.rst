@@ -407,7 +407,7 @@ Fabric
      - source s: bit d set when a frame for sink d is at the head of its queue for d
    * - ``src_ctrl``
      - 1
-     - source s: the frames it offers with ``src_head`` are control frames; set by host control alone, and steady while a head is offered
+     - source s: the frames it offers with ``src_head`` are control frames; set by host control alone, from at least a cycle before the head it describes until that head is taken
    * - ``src_cell_words``
      - 24
      - four bits for each sink: words in the next cell, 1 to 9, and 9 only for a cell that ends the frame

@@ -62,9 +62,11 @@ module fabric
   // A sink gives three room flags: one for a cell that continues the frame
   // it is locked to, one for a cell that opens an ordinary frame and one for
   // a cell that opens a control frame. A source marks the frames it offers
-  // as control frames with src_ctrl, which changes only while the source
-  // offers no head, so a sink with a queue for each kind takes a new frame
-  // of one kind while the queue of the other is full.
+  // as control frames with src_ctrl, so a sink with a queue for each kind
+  // takes a new frame of one kind while the queue of the other is full.
+  // src_ctrl is registered on arrival, which is safe because a source sets
+  // it a cycle before the head it describes and holds it while that head is
+  // offered.
   //
   // The request of a sink describes its lock of two cycles ago and its room
   // flags of three cycles ago, and a source registers the read and its
@@ -100,16 +102,19 @@ module fabric
   logic [N-1:0] room;
   logic [N-1:0] room_new;
   logic [N-1:0] room_new_ctrl;
+  logic [N-1:0] head_ctrl;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       room          <= '0;
       room_new      <= '0;
       room_new_ctrl <= '0;
+      head_ctrl     <= '0;
     end else begin
       room          <= snk_room;
       room_new      <= snk_room_new;
       room_new_ctrl <= snk_room_new_ctrl;
+      head_ctrl     <= src_ctrl;
     end
 
   // stage one
@@ -129,7 +134,7 @@ module fabric
       for (int s = 0; s < N; s++)
         for (int k = 0; k < N; k++)
           want[s][k] <= src_head[6*s + k] &&
-                        (lock_valid[k] ? owned[s][k] && room[k] : src_ctrl[s] ? room_new_ctrl[k] : room_new[k]);
+                        (lock_valid[k] ? owned[s][k] && room[k] : head_ctrl[s] ? room_new_ctrl[k] : room_new[k]);
       want_urgent <= ~lock_valid | snk_hungry;
       want_first  <= ~lock_valid;
     end

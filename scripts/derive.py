@@ -41,6 +41,8 @@ START_ROOM = 191
 INGRESS_END_GAP = 2
 QUEUE_WORDS = 1536
 PORT4_MAIN_WORDS = 1024
+# free words of port 4's main queue that a new frame needs
+PORT4_ROOM_NEW_WORDS = 256
 START_WORDS = 7
 
 # output queue to the MAC, clk_core cycles
@@ -503,7 +505,7 @@ def queue_tables(worst_miss, latency, rewrite_latency):
     ppm_table = rst_table(["Frame (bytes)", "Excess words/s", "Queue full (s)", "First drop (s)"], rows)
 
     # port 4 control traffic absorbed by the output queue in a line-rate run
-    absorb = PORT4_MAIN_WORDS - ROOM_WORDS - fabric_words(MAX_FRAME)
+    absorb = PORT4_MAIN_WORDS - PORT4_ROOM_NEW_WORDS
     response = fabric_words(MIN_FRAME)
     records_per_frame = (MAX_LEN - ETH_HEADER - CTRL_HEADER - RECORD_PREFIX) // RECORD_BYTES
     record_frame_len = ETH_HEADER + CTRL_HEADER + RECORD_PREFIX + records_per_frame * RECORD_BYTES

@@ -168,9 +168,10 @@ module host_ctrl_tx
   end
 
   // fabric side, one sink at a time in ascending order
-  // src_ctrl tells the fabric the kind of the offered frame with src_head. A
-  // slot is loaded only after it is full, so its kind is steady before its
-  // first head is offered.
+  // src_ctrl follows the slot to be sent whether or not it is loaded. A slot
+  // is loaded only after it is full, so the flag is steady from at least a
+  // cycle before the first head of the slot, which lets the fabric register
+  // it on arrival.
   logic       loaded;
   logic [5:0] sinks_left;
   logic [7:0] remaining;
@@ -213,12 +214,11 @@ module host_ctrl_tx
       src_cell_last  <= '0;
     end else begin
       src_head       <= '0;
-      src_ctrl       <= 1'b0;
+      src_ctrl       <= slot_ctrl[send_slot];
       src_cell_words <= '0;
       src_cell_last  <= '0;
       if (loaded) begin
         src_head                    <= sink_bit;
-        src_ctrl                    <= slot_ctrl[send_slot];
         src_cell_words[4*sink +: 4] <= remaining > 8'd8 ? 4'd8 : remaining[3:0];
         src_cell_last[sink]         <= remaining <= 8'd8;
       end
