@@ -431,10 +431,10 @@ Fabric
      - the sink can take 40 more words of the frame it receives
    * - ``snk_room_new``
      - 1
-     - the sink can take 40 more words of a new ordinary frame
+     - the sink has room for a new ordinary frame (see *Specification*, egress)
    * - ``snk_room_new_ctrl``
      - 1
-     - the sink can take 40 more words of a new control frame
+     - the sink has room for a new control frame (see *Specification*, egress)
    * - ``snk_hungry``
      - 1
      - the sink needs its next cell soon (see *Specification*, fabric)

@@ -98,7 +98,7 @@ A frame crosses the fabric as one header word followed by ceil(len/8) data words
 
 Two kinds of (source, sink) pair are urgent: a pair whose sink is locked to that source and hungry, and a pair whose next cell is the first cell of a frame to an idle sink. Urgent pairs are served ahead of all others. A sink is hungry from the fetch of a frame's header toward its MAC while it has fewer than 16 words of the frame in its queue and has not yet received the frame's last word, so a frame asks for its second cell while the first is still arriving. A source marks the frames it offers as ordinary or as control frames (``src_ctrl``). Only host control offers control frames, and the port ingress units offer ordinary frames alone. The fabric reads a cell that opens an ordinary frame only while its sink has room for a new ordinary frame (``snk_room_new``), a cell that opens a control frame only while its sink has room for a new control frame (``snk_room_new_ctrl``), and a cell that continues a frame only while its sink has room for 40 more words of that frame (``snk_room``). Only egress 4, with a queue for each kind, gives the flags for new frames different values, so a full queue of one kind keeps no new frame of the other kind out of its own queue. The fabric registers the three flags on arrival.
 
-Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a frame whose last cell is short gets fewer words in that turn than a frame of long cells (see *Derivations*, output queue).
+Cells are granted one at a time and per sink. Among the sinks with a cell requested in the highest class present, the sink served least recently is granted, and sources that want the same idle sink take turns. Every sink keeps its own turn, which moves only when that sink is granted, so the grants of other sinks never decide which source a sink takes next. A sink that keeps an urgent request is therefore passed at most once by each other urgent sink, however the sinks share their sources. The turns count cells, not words, so a frame whose last cell is short gets fewer words in that turn than a frame of long cells (see *Derivations*, output queue).
 
 The choice is made in three registered stages: the pairs of every sink are registered, one source is picked for every sink, and one sink is granted. The next grant is made in the last cycle of a cell, so cells follow each other on the bus without an idle cycle, whether they come from one source or from several. A source registers each read and its own fields, and its word returns three cycles after the read, where the fabric registers it again before the sink, and every sink registers it once more on arrival. A sink is therefore held out of the grant while its cell is read and for four cycles after its last word, until the fields of its source have been seen valid again, so a sink alone waits five cycles between its cells. The fabric unit testbench (commit 2e0f3cd) measured 90.0 M words a second with 1518-byte and 64-byte frames from six sources, and with cells of one to eight words. A first cell to an idle sink waited at most 1 cell, both with four other sinks draining long frames at gigabit rate and with five. The budget for that wait is one nine-word cell for each other sink (see *Derivations*, latency). The order of the sinks and their class are kept in a registered matrix, so neither is worked out in the grant cycle. Out of context, with ``synth_ecp5 -nowidelut`` and ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`` at commit 2e0f3cd, the fabric routed at 170.6 MHz in 835 LUTs and 596 flip-flops. The fabric before that commit routed at 151.4 MHz in the same run.
 

@@ -48,7 +48,7 @@ module fabric
   logic [N-1:0] older [N];
   logic [N-1:0] older_next [N];
   logic [N-1:0] beats [N];
-  logic [N-1:0] turn_mask;
+  logic [N-1:0] turn_mask [N];
   logic [N-1:0] settle [3];
   logic [N-1:0] held;
 
@@ -74,6 +74,11 @@ module fabric
   // for four cycles after the last word, until stage two has seen its
   // source's fields valid again. Other sinks, on the same source or not, are
   // not held.
+  //
+  // Every sink keeps its own turn among sources, moved only by its own
+  // grants. With one turn for the whole fabric, the grants of busy sinks
+  // left the turn in the same place whenever a slow sink had room again, and
+  // that sink always went to the same source.
   //
   // Sinks rather than sources take turns. With turns over sources a sink that
   // shares its source with another urgent sink gets only half a share, and a
@@ -176,7 +181,7 @@ module fabric
         logic         last;
         for (int s = 0; s < N; s++)
           candidate[s] = want[s][k];
-        pick   = rotate_pick(candidate, turn_mask);
+        pick   = rotate_pick(candidate, turn_mask[k]);
         source = '0;
         words  = '0;
         last   = 1'b0;
@@ -231,7 +236,6 @@ module fabric
 
   // selected fields, and-or over the one-hot grant
   logic [N-1:0] g_hot;
-  logic [N-1:0] g_turn;
   logic [2:0]   g_src;
   logic [2:0]   g_snk;
   logic [3:0]   g_words;
@@ -240,7 +244,6 @@ module fabric
 
   always_comb begin
     g_hot   = '0;
-    g_turn  = '0;
     g_src   = '0;
     g_snk   = '0;
     g_words = '0;
@@ -248,7 +251,6 @@ module fabric
     g_end   = 1'b0;
     for (int k = 0; k < N; k++)
       if (g_snk_hot[k]) begin
-        g_turn  = g_turn | sink_turn[k];
         g_hot   = g_hot | sink_src_hot[k];
         g_src   = g_src | sink_src[k];
         g_snk   = g_snk | 3'(k);
@@ -269,7 +271,6 @@ module fabric
       cur_end     <= 1'b0;
       cur_src     <= '0;
       lock_valid  <= '0;
-      turn_mask   <= '1;
       settle[0]   <= '0;
       settle[1]   <= '0;
       settle[2]   <= '0;
@@ -280,6 +281,8 @@ module fabric
       end
       for (int s = 0; s < N; s++)
         owned[s] <= '0;
+      for (int k = 0; k < N; k++)
+        turn_mask[k] <= '1;
     end else begin
       // held while read and for four cycles after the last read
       settle[0] <= last_read ? cur_snk_hot : '0;
@@ -302,8 +305,9 @@ module fabric
         cur_sof  <= 1'b0;
       end
 
-      if (grant)
-        turn_mask <= g_turn;
+      for (int k = 0; k < N; k++)
+        if (g_snk_taken[k])
+          turn_mask[k] <= sink_turn[k];
 
       for (int d = 0; d < N; d++)
         if (g_snk_taken[d]) begin
