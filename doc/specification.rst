@@ -287,6 +287,7 @@ Host control terminates the control-frame protocol on port 4 (see *Control frame
 * Expiry records are numbered and kept until the agent acknowledges them, and are sent again after a time-out (see *Interface*, agent requests). Record space is reserved before it can be needed, because a megaflow hit, a sweep and a half-range export each take a record credit first. Installs therefore never wait on the record buffer, and lookups never wait at all.
 * Every result that would send a copy to the agent passes a token bucket. One token is added every ``cfg_punt_rate`` cycles (zero means no limit) up to ``cfg_punt_burst`` tokens. A punt that finds no token is dropped with reason punt rate, and a forward with the punt flag loses only its copy. A core reset empties the bucket and returns both registers to their reset values (90 and 64), so the full misses that waited through the clear passes can use every token, and the punts after them are dropped with reason punt rate.
 * Injected frames enter the fabric from node 5 with the output port bitmap given by the agent and leave unchanged.
+* Host control sends its frames in the order it builds them, through two transmit slots. A frame keeps its slot until every sink it names has taken it, and a control frame also waits for the control credit of egress 4. While both slots wait, host control executes no request and sends no record or link event, and its receive ring fills as during a profile fence (see *Control frames*). While ordinary traffic keeps the main queue of port 4 busy, a control frame of W words at a share s waits while at most W(256 − s)/s words of ordinary frames are sent, and never more than 49,152/s. At the reset share of 64 a dump response of 185 words waits for 555 words, about 36 us at 1000 Mb/s. At share 0 it waits until the main queue is empty.
 * Port speed, power-down and raw register access to the PHYs use their IEEE 802.3 clause-22 registers over two MDIO buses (bus 0 for PHYs 0 and 1, bus 1 for PHYs 2, 3 and 4) at 1.5625 MHz.
 * Field images boot from SPI flash with a golden image behind them (see *Flash and field images*).
 

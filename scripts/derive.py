@@ -495,14 +495,14 @@ def queue_tables(worst_miss, latency, rewrite_latency):
 
     # clock tolerance: partner fast by 100 ppm, card transmitter slow by 100 ppm
     excess_bytes = LINE_BPS / 8 * 2 * PPM
-    queue_free = QUEUE_WORDS - ROOM_WORDS
     rows = []
-    for frame in (64, 512, 1518):
-        excess_words = 2 * PPM * frame_rate(frame) * fabric_words(frame)
-        to_queue = queue_free / excess_words
-        to_drop = (queue_free + INGRESS_WORDS - data_words(frame)) / excess_words
-        rows.append([frame, f"{excess_words:.0f}", f"{to_queue:.2f}", f"{to_drop:.2f}"])
-    ppm_table = rst_table(["Frame (bytes)", "Excess words/s", "Queue full (s)", "First drop (s)"], rows)
+    for ports, queue_free in (("0 to 3", QUEUE_WORDS - ROOM_WORDS), ("4", PORT4_MAIN_WORDS - PORT4_ROOM_NEW_WORDS)):
+        for frame in (64, 512, 1518):
+            excess_words = 2 * PPM * frame_rate(frame) * fabric_words(frame)
+            to_queue = queue_free / excess_words
+            to_drop = (queue_free + INGRESS_WORDS - data_words(frame)) / excess_words
+            rows.append([ports, frame, f"{excess_words:.0f}", f"{to_queue:.2f}", f"{to_drop:.2f}"])
+    ppm_table = rst_table(["Port", "Frame (bytes)", "Excess words/s", "Queue full (s)", "First drop (s)"], rows)
 
     # port 4 control traffic absorbed by the output queue in a line-rate run
     absorb = PORT4_MAIN_WORDS - PORT4_ROOM_NEW_WORDS
