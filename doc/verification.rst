@@ -301,6 +301,8 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - reads counters 0 to 4 of ingress ports 0 to 3 and, at the end of the case, requires their sum on each port to equal the frames offered on it since the last core reset (port 4 is left out, because the agent's own requests are counted there too)
    * - ``reg_read NAME expect=V mask=M``, ``mdio BUS PHY REG [value=V] expect=V``
      - the answer must carry that value (under the mask)
+   * - ``reg_read NAME within=T``
+     - the answer must arrive within T of the step, a wait in the agent's window included, and the case fails at that time if it has not
    * - ``flash_erase``, ``flash_program``, ``flash_read``, ``dump_slots`` with a last word ``status=N``
      - the answer must carry that status
    * - ``dump [FLOW ...] [count=N interval=T]``
@@ -641,6 +643,10 @@ The design review findings are numbered as in *Design review*, those of the revi
      - third bar with a pushed and readdressed probe and readdressed 1518-byte streams on the other four ports
      - R2, 23, 24
      - release
+   * - ``port4_inject_overload``
+     - ports 2 and 3 offer port 4 twice its rate with 1518-byte frames while ports 0 and 1 forward to each other at line rate, and the agent injects a frame to port 4; every register read, before and after the inject, is answered within 100 us
+     - 49
+     - ci
 
 Every reset of a single domain is exercised in mid-traffic: ``rst_core`` in ``reset_core`` and ``reset_core_pll``, ``rst_sram`` with ``rst_tx`` in ``reset_sram_tx`` and ``mf_reset_sram``, ``rst_tx_port`` in ``reset_tx_port`` and ``rst_rx_port`` in ``reset_rx_port`` and ``fcs_clock_stop``. Traffic is kept waiting at each port across every release, so that a transfer is offered in the first cycle after it whenever the unit can take one. The power-on reset starts every case; the pins give no other way to assert it in mid-traffic, and the reboot output hands the device to its configuration logic.
 
@@ -797,6 +803,8 @@ Each check was seen to fail on a bad input.
      - a copy of the block RAM model with its two byte enables swapped fails four checks (not committed)
    * - netlist smoke test
      - ``make netlist-fault``: ``tb/netlist/plant_fault.py`` inverts, in a copy of the netlist, the LUT that drives the data input of the flip-flop for bit 2 of port 3's rising-edge transmit data, and the target fails unless ``netlist_smoke`` fails on the copy with an error from its checks. On the netlist of commit 549e2c1 the case failed with the 12 frames for port 3 reported as lost (48 forwarded instead of 60). Only two of the four compile units were built again, and the target took 63 min with one compiler job. ``--stuck NET`` holds the data input of the flip-flop that drives a net at 0 instead
+   * - ``reg_read`` answer bound, fabric turns
+     - the fabric of commit 52f5236, with one turn for all sinks, built apart. In ``port4_inject_overload`` the four reads behind the inject were answered 229 to 527 us after their steps and each failed its 100 us bound, against 20 to 25 us on the unchanged RTL. In the fabric unit testbench the first 24 frames to the slow sink came 12, 9 and 3 from sources 2, 3 and 5, and source 5 was passed nine times against a bound of two
 
 Limits
 ------

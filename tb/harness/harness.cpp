@@ -650,6 +650,12 @@ std::string Harness::send(const std::vector<std::string>& w) {
   return "";
 }
 
+static std::string hex_address(uint64_t address) {
+  char text[12];
+  snprintf(text, sizeof text, "%04x", static_cast<unsigned>(address));
+  return text;
+}
+
 // low word of ingress counter 8p + bit in the statistics block
 static uint32_t ingress_counter(int port, int bit) { return static_cast<uint32_t>(0x1000 + 8 * (8 * port + bit)); }
 
@@ -933,21 +939,37 @@ std::string Harness::execute_words(const std::vector<std::string>& w) {
   if ((cmd == "reg_write" && w.size() == 3) || (cmd == "reg_read" && w.size() >= 2)) {
     uint64_t address, value = 0, expect = 0, mask = 0xffffffff;
     bool check = false;
+    Fs within = 0;
     if (!register_address(w[1], address) || (cmd == "reg_write" && !parse_number(w[2], value)))
       return "bad register step";
     for (size_t i = 2; cmd == "reg_read" && i < w.size(); i++) {
       if (key_value(w[i], k, v) && k == "expect" && parse_number(v, expect)) check = true;
       else if (key_value(w[i], k, v) && k == "mask" && parse_number(v, mask)) continue;
+      else if (key_value(w[i], k, v) && k == "within" && parse_time(v, within) && within > 0) continue;
       else return "bad register setting " + w[i];
     }
     std::vector<uint8_t> p;
     put32(p, static_cast<uint32_t>(address));
     if (cmd == "reg_write") put32(p, static_cast<uint32_t>(value));
     agent_->request(cmd == "reg_write" ? OP_REG_WRITE : OP_REG_READ, p);
-    if (check)
-      when_answered([this, address, expect, mask](const ControlFrame& c, Fs) {
+
+    // answer time, counted from the step, so a wait in the agent's window counts too
+    Fs asked = sim_.now();
+    auto answered = std::make_shared<bool>(false);
+    if (within > 0)
+      sim_.after(within, [this, address, asked, within, answered] {
+        if (*answered) return;
+        violation("register " + hex_address(address) + " read asked at " + fmt(asked - ready_) +
+                  " after ready was not answered within " + fmt(within));
+      });
+    if (check || within > 0)
+      when_answered([this, address, expect, mask, check, asked, within, answered](const ControlFrame& c, Fs now) {
+        if (within > 0 && !*answered)
+          sim_.note("register " + hex_address(address) + " read answered " + fmt(now - asked) +
+                    " after its step, bound " + fmt(within));
+        *answered = true;
         uint32_t got = c.payload.size() >= 4 ? get_be(c.payload, 0, 4) : 0;
-        if (c.status != ST_OK || (got & mask) != expect) {
+        if (check && (c.status != ST_OK || (got & mask) != expect)) {
           char text[160];
           snprintf(text, sizeof text, "register %04x read %08x with status %u, expected %08x under mask %08x",
                    (unsigned)address, got, c.status, (unsigned)expect, (unsigned)mask);

@@ -500,6 +500,101 @@ module tb_fabric;
     egress_delay = 0;
   endtask
 
+  // A sink that regains room only long after each frame, as egress 4 does
+  // when it waits for 256 free words, while other sinks keep the bus busy.
+  // The sink's room is held low for slow_gap cycles after the last word of
+  // each of its frames, on top of the room that drain_sinks gives.
+  int slow_sink = -1;
+  int slow_gap = 0;
+  int slow_until = 0;
+  int slow_seen = 0;
+  int slow_starts = 0;
+  int slow_count [N];
+  int slow_passed [N];
+  int slow_most_passed = 0;
+  bit slow_waiter [N];
+
+  always @(posedge clk) begin
+    #2;
+    if (!rst && slow_sink >= 0) begin
+      // frame starts, with the sources that waited beside each
+      if (frame_starts[slow_sink] != slow_starts) begin
+        int s, waiting;
+        slow_starts = frame_starts[slow_sink];
+        s = rx_lock[slow_sink];
+        slow_count[s]++;
+        waiting = 0;
+        for (int w = 0; w < N; w++) waiting += slow_waiter[w];
+        for (int w = 0; w < N; w++)
+          if (w == s || !slow_waiter[w] || q_size(w, slow_sink) == 0)
+            slow_passed[w] = 0;
+          else begin
+            slow_passed[w]++;
+            if (slow_passed[w] > slow_most_passed) slow_most_passed = slow_passed[w];
+            if (slow_passed[w] > waiting - 1)
+              fail($sformatf("source %0d passed %0d times at slow sink %0d, bound %0d", w, slow_passed[w],
+                             slow_sink, waiting - 1));
+          end
+      end
+      if (sink_frames[slow_sink] != slow_seen) begin
+        slow_seen = sink_frames[slow_sink];
+        slow_until = cycle + slow_gap;
+      end
+      if (cycle < slow_until) snk_room[slow_sink] = 0;
+    end
+  end
+
+  // Sources 2, 3 and 5 keep a frame waiting for sink 4, which has room again
+  // only gap cycles after each frame, while sources 0 and 1 keep sinks 1 and
+  // 0 busy with long frames. Sink 4 keeps its own turn, so among three
+  // waiting sources each is passed at most twice, and no source gets more
+  // than one frame ahead of another.
+  task automatic slow_sink_turns(input int gap, input string name);
+    int waiters [3];
+    int window, low, high;
+    int window_count [N];
+    waiters = '{2, 3, 5};
+    window = 24;
+    reset_state();
+    for (int d = 0; d < N; d++) drain_rate[d] = 1.0 / 5.76;
+    for (int s = 0; s < N; s++) begin
+      slow_count[s] = 0;
+      slow_passed[s] = 0;
+      slow_waiter[s] = 0;
+    end
+    slow_most_passed = 0;
+    slow_starts = 0;
+    slow_seen = 0;
+    slow_until = 0;
+    slow_gap = gap;
+    for (int k = 0; k < 60; k++) begin
+      q_push(0, 1, 1514);
+      q_push(1, 0, 1514);
+    end
+    repeat (600) @(posedge clk);
+    slow_sink = 4;
+    for (int i = 0; i < 3; i++) begin
+      slow_waiter[waiters[i]] = 1;
+      for (int k = 0; k < 12; k++) q_push(waiters[i], 4, waiters[i] == 5 ? $urandom_range(60, 1514) : 1514);
+    end
+
+    wait (slow_starts >= window);
+    for (int s = 0; s < N; s++) window_count[s] = slow_count[s];
+    low = window;
+    high = 0;
+    for (int i = 0; i < 3; i++) begin
+      if (window_count[waiters[i]] < low) low = window_count[waiters[i]];
+      if (window_count[waiters[i]] > high) high = window_count[waiters[i]];
+    end
+    idle_wait();
+    slow_sink = -1;
+    $display("turns, %s: first %0d frames to sink 4 from sources 2, 3, 5: %0d %0d %0d, all %0d: %0d %0d %0d, most frames of others ahead of a waiting source %0d, bound 2, frames to sinks 0 and 1 %0d %0d",
+             name, window, window_count[2], window_count[3], window_count[5], slow_starts, slow_count[2],
+             slow_count[3], slow_count[5], slow_most_passed, sink_frames[0], sink_frames[1]);
+    if (high - low > 1) fail($sformatf("turns %s: %0d to %0d frames a source among the first %0d", name, low, high, window));
+    if (slow_starts != 36) fail($sformatf("turns %s: %0d frames to sink 4, 36 offered", name, slow_starts));
+  endtask
+
   initial begin
     // plusargs for runs that must fail: sources that never merge a tail, a
     // sink that raises hungry late
@@ -583,6 +678,9 @@ module tb_fabric;
     idle_bound(4, 6, "four busy ports");
     // overload beyond the card: five wire-rate sinks busy plus the idle one
     idle_bound(5, 12, "five busy sinks");
+
+    // a slow sink with room again only long after each frame
+    slow_sink_turns(1000, "room after 1000 cycles");
 
     if (errors == 0) $display("TEST PASSED fabric");
     else $display("TEST FAILED fabric errors=%0d", errors);
