@@ -3,7 +3,7 @@ Design review
 
 Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. Release 1.0 is commit 649688d, and its release run (run 21) was made there. Every test named below was run on its RTL unless a row names another commit. The run passed every unit testbench entry, including the planted-fault scripts, ran 58 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit 1d1f2ca, whose RTL is that of 649688d. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run. Row 38 comes from the out-of-context run of the megaflow engine, row 39 from the SRAM controller's own synthesis, and row 40 from the crossings of runs 16 and 17. The header rewrite plan was reviewed in the same way before its RTL was written, which gave rows R1 to R5. Row 41 comes from the top-level case ``rw_reset_core_cut``, and rows 42 and 43 from the MAC's rewrite testbench, which was written from the specification apart from the RTL. The header rewrite tests named below were run at commit 97276c9 (run 24) and in CI. Rows 44 to 47 come from faults found after release 1.1. Their tests were run by the fresh-clone CI at commit 02b1063 and in the release run of commit c9951f7 (run 28), whose RTL and tests are those of 02b1063.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. Release 1.0 is commit 649688d, and its release run (run 21) was made there. Every test named below was run on its RTL unless a row names another commit. The run passed every unit testbench entry, including the planted-fault scripts, ran 58 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit 1d1f2ca, whose RTL is that of 649688d. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run. Row 38 comes from the out-of-context run of the megaflow engine, row 39 from the SRAM controller's own synthesis, and row 40 from the crossings of runs 16 and 17. The header rewrite plan was reviewed in the same way before its RTL was written, which gave rows R1 to R5. Row 41 comes from the top-level case ``rw_reset_core_cut``, and rows 42 and 43 from the MAC's rewrite testbench, which was written from the specification apart from the RTL. The header rewrite tests named below were run at commit 97276c9 (run 24) and in CI. Rows 44 to 47 come from faults found after release 1.1. Their tests were run by the fresh-clone CI at commit 02b1063 and in the release run of commit c9951f7 (run 28), whose RTL and tests are those of 02b1063. Row 48 comes from a measurement of port 4's control share under overload after release 1.2, and row 49 from the review of its fix.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
    * - 44
      - Egress 4 raised its room flag only while both its main and its control queue could take 40 more words. A frame started toward the MAC from one queue then waited for room in the other, which drains only after that frame. Under overload of port 4 with counter dumps or expiry records a frame was cut after its first cell, and port 4 sent nothing more.
      - high
-     - Each sink gives a room flag for a cell that opens a frame (every queue) and one for a cell that continues it (the queue being written), and the fabric picks by its own lock state. Egress 0 to 3 and host control have one queue and give the same value on both.
+     - Each sink gives a room flag for a cell that opens a frame and one for a cell that continues it (the queue being written), and the fabric picks by its own lock state. Egress 0 to 3 and host control have one queue and give the same value on both. Row 48 splits the flag for opening by the kind of frame.
      - Top level: ``port4_queue_room``, ``port4_queue_room_control``, ``port4_queue_room_records`` (release). ``tb/unit/egress``: each queue of port 4 filled to its room limit while a frame of the other starts. A testbench probe fails any continuing word that finds its queue full.
    * - 45
      - The parser filled the IP fields of every frame of type 0800, also with an IHL below 5, and the ARP fields of every frame of type 0806, whatever its hardware type, protocol type and address lengths.
@@ -274,6 +274,16 @@ Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. 
      - medium
      - Both instances carry the ICP_CURRENT, LPF_RESISTOR, MFG_ENABLE_FILTEROPAMP and MFG_GMCREF_SEL values that ``ecppll`` emits.
      - ``scripts/check_pll.py`` on the routed configuration in ``make pnr`` and the release, and ``tests/pll_config_test.sh`` in ``make checks``.
+   * - 48
+     - Egress 4 gave room for a new frame only while both of its queues could take 40 more words. While the control credit held control frames back, host control kept the control queue at that limit, so no new frame of either kind reached port 4, the main queue ran empty, and control frames were taken because they were the only ones left. With ports 0 to 3 overloading port 4 and 16 counter dumps in flight, control frames took 74 % of port 4 at a share of 17 % and again at 24 %.
+     - high
+     - Every source marks its frames as control frames or not (``src_ctrl``), and every sink gives a flag for a new frame of each kind. Egress 4 raises each only while its own queue has 256 free words, room for the longest frame, so a started frame never waits and never holds the sink against the other queue.
+     - Top level: ``port4_ctrl_share`` (share 44/256, ci), ``port4_ctrl_share_full`` and ``port4_ctrl_share_full_62`` (the full case at 44 and 62, release), which measure the control share of port 4's words with ``expect_share``; on the old RTL they gave 72.7 %, 73.4 % and 73.3 %. ``tb/unit/egress``: each new-frame flag follows its own queue alone, frames of one kind enter and leave beside a full queue of the other, a 195-word frame opened on its flag is written whole, and two planted faults with the old flags are caught. ``tb/unit/fabric``: a new frame of each kind is granted only on its own flag. ``tb/unit/host_ctrl``: ``src_ctrl`` matches the control bit of every header offered.
+   * - 49
+     - The fabric kept one turn among sources for all sinks, moved by every grant. Once egress 4 waited for 256 free words, sink 4 had room again only about 1,100 cycles after each frame, and the grants of the busy sinks left the turn where sink 4 always went to the same port. An injected frame to an overloaded port 4 waited as long as the overload, and every control frame behind it in host control as well, so register reads were answered 229 to 527 us late.
+     - high
+     - Every sink keeps its own turn, moved only by its own grants.
+     - Top level: ``port4_inject_overload`` (every read answered within 100 us). ``tb/unit/fabric``: a sink with room only 1,000 cycles after each frame, with three sources waiting, passes no source more than twice.
    * - R1
      - An action with punt and rewrite set gave the punt copy to port 4 the same rewrite bits, so egress 4 would have overwritten the encapsulation's addresses and pushed a tag ahead of EtherType 88B5, and a punted 1518-byte frame would have grown past the agent link's 1548 bytes.
      - high

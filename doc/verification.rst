@@ -270,6 +270,8 @@ A case file is a list of lines. Definitions come first and the timed steps after
      - flows and megaflows ``NAME0`` onward, made from FLOW by changing field F (by default the first of ``nw_dst``, ``nw_src``, ``tp_dst``, ``tp_src``, ``dl_dst``, ``dl_src`` in the tuple's mask) so that the first bucket of the first half is the first bucket of MEGAFLOW and that of the second half its second bucket. Installed in order, 16 of them fill both buckets, and later installs there relocate. With ``other`` the second bucket of every member, where a relocation moves it, lies between bucket LOW and bucket HIGH. A step naming NAME applies to every member
    * - ``latency FLOW TIME``
      - a latency bound on every copy of the flow
+   * - ``expect_share port=4 from=T to=T min=P% max=P% words=N``
+     - bounds on the part of port 4's words that control frames to the agent take, in the frames that start between the two times. Control frames are the card's responses, records, link events and reset notices, and punts are not among them. A word is eight bytes of a frame as egress 4 counts it for the control credit, without FCS and padding, so a frame of the card counts the length that its control header gives. A window of fewer than N words fails, and the case summary gives the words counted
    * - ``aged MEGAFLOW yes|no``
      - megaflow ageing must report the megaflow exactly once, or never
    * - ``idle FLOW yes|no``
@@ -523,6 +525,14 @@ The design review findings are numbered as in *Design review*, those of the revi
      - ports 0 to 3 offer port 4 four times its rate with 60- to 200-byte frames while 16 dumps of eight slots are in flight, so the control queue fills to its room limit and frames of the main queue start beside it; every request is answered
      - none
      - ci
+   * - ``port4_ctrl_share``
+     - ports 0 to 3 offer port 4 four times its rate with 60- to 200-byte frames while 16 dumps of 30 slots are in flight; control frames to the agent take 44/256 of port 4's words within 387 words, while the control queue is full and forwarded frames wait
+     - 12, 48
+     - ci
+   * - ``port4_ctrl_share_full``, ``port4_ctrl_share_full_62``
+     - ``port4_ctrl_share`` with 1,500 frames a port and a window of 1.75 ms, with ``cfg_ctrl_share`` at 44 and at 62
+     - 12, 48
+     - release
    * - ``port4_queue_room_records``
      - port 4 offered four times its rate with ageing sweeps every four cycles, so expiry records of hundreds of front entries and counter dumps of 30 slots start beside a full main queue, and frames of the main queue start beside a full control queue; every request is answered
      - none
@@ -803,6 +813,8 @@ Each check was seen to fail on a bad input.
      - a copy of the block RAM model with its two byte enables swapped fails four checks (not committed)
    * - netlist smoke test
      - ``make netlist-fault``: ``tb/netlist/plant_fault.py`` inverts, in a copy of the netlist, the LUT that drives the data input of the flip-flop for bit 2 of port 3's rising-edge transmit data, and the target fails unless ``netlist_smoke`` fails on the copy with an error from its checks. On the netlist of commit 549e2c1 the case failed with the 12 frames for port 3 reported as lost (48 forwarded instead of 60). Only two of the four compile units were built again, and the target took 63 min with one compiler job. ``--stuck NET`` holds the data input of the flip-flop that drives a net at 0 instead
+   * - ``expect_share``, room flags by kind
+     - the RTL of commit ce29d48, built apart. ``port4_ctrl_share`` measured 72.69 % against its bounds of 9.1 to 25.3 %, and the two release cases 73.38 % and 73.31 %. The egress unit testbench failed its flag monitor and each of its new room tests on both ports. The fabric testbench failed with new frames granted on ``snk_room_new`` alone, and the host control testbench with ``src_ctrl`` tied low and tied high in copies of the RTL. Five malformed ``expect_share`` lines were each reported as case-file errors, and a window that needed 6,000 words failed on the 5,354 it held
    * - ``reg_read`` answer bound, fabric turns
      - the fabric of commit 52f5236, with one turn for all sinks, built apart. In ``port4_inject_overload`` the four reads behind the inject were answered 229 to 527 us after their steps and each failed its 100 us bound, against 20 to 25 us on the unchanged RTL. In the fabric unit testbench the first 24 frames to the slow sink came 12, 9 and 3 from sources 2, 3 and 5, and source 5 was passed nine times against a bound of two
 

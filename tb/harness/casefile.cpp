@@ -46,6 +46,15 @@ bool parse_time(const std::string& text, Fs& value) {
   return true;
 }
 
+// a percentage written with its sign, 0% to 100%
+bool parse_percent(const std::string& text, double& value) {
+  if (text.size() < 2 || text.back() != '%') return false;
+  std::string number = text.substr(0, text.size() - 1);
+  char* end = nullptr;
+  value = strtod(number.c_str(), &end);
+  return end != number.c_str() && *end == 0 && value >= 0 && value <= 100;
+}
+
 bool parse_time_settle(const std::string& text, Fs& value, bool& plus_settle) {
   const std::string suffix = "+settle";
   plus_settle = text.size() > suffix.size() && text.compare(text.size() - suffix.size(), suffix.size(), suffix) == 0;
@@ -515,6 +524,29 @@ std::string parse_case(const std::string& path, CaseSpec& spec) {
     } else if (cmd == "fill" && w.size() >= 3) {
       std::string e = parse_fill(spec, w);
       if (!e.empty()) return error(e);
+    } else if (cmd == "expect_share") {
+      ShareBound b;
+      b.line = number;
+      std::set<std::string> given;
+      for (size_t i = 1; i < w.size(); i++) {
+        if (!key_value(w[i], k, v) || !given.insert(k).second) return error("expected each key=value once: " + w[i]);
+        uint64_t n;
+        if (k == "port") {
+          if (v != "4") return error("expect_share measures port 4 alone");
+        } else if (k == "from" || k == "to") {
+          if (!parse_time(v, k == "from" ? b.from : b.to)) return error("bad time " + v);
+        } else if (k == "min" || k == "max") {
+          if (!parse_percent(v, k == "min" ? b.min : b.max)) return error("bad percentage " + v + ", e.g. 6.5%");
+        } else if (k == "words") {
+          if (!parse_number(v, n) || n == 0) return error("bad word count " + v);
+          b.words = n;
+        } else {
+          return error("unknown expect_share setting " + k);
+        }
+      }
+      if (given.size() != 6) return error("expect_share takes port=4 from= to= min= max= words=");
+      if (b.from >= b.to || b.min > b.max) return error("expect_share needs from before to and min not above max");
+      spec.shares.push_back(b);
     } else if (cmd == "latency" && w.size() == 3) {
       Latency l;
       l.flow = w[1];

@@ -42,6 +42,17 @@ struct Latency {
   Fs bound = 0;
 };
 
+// bounds on the words of control frames to the agent among all words that
+// port 4 sends in a window, in percent
+struct ShareBound {
+  Fs from = 0;
+  Fs to = 0;
+  double min = 0;
+  double max = 0;
+  uint64_t words = 0;
+  int line = 0;
+};
+
 struct CaseSpec {
   std::string name;
   std::string file;
@@ -70,6 +81,7 @@ struct CaseSpec {
   std::vector<TupleSpec> tuples;
   std::vector<Step> steps;
   std::vector<Latency> latencies;
+  std::vector<ShareBound> shares;
   std::vector<std::string> first_cycle;
   // probes that must take a transfer after every release at which they are
   // ready in the first cycle
@@ -89,6 +101,7 @@ bool register_address(const std::string& name, uint64_t& address);
 // returns an empty string, or the first error with its line
 std::string parse_case(const std::string& path, CaseSpec& spec);
 bool parse_time(const std::string& text, Fs& value);
+bool parse_percent(const std::string& text, double& value);
 // a time, or a time followed by "+settle"
 bool parse_time_settle(const std::string& text, Fs& value, bool& plus_settle);
 bool parse_number(const std::string& text, uint64_t& value);

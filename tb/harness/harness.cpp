@@ -96,7 +96,15 @@ void Harness::on_transmitted(int port, const std::vector<uint8_t>& frame, Fs sta
     checker_.truncated_egress(port, to_ps(start), to_ps(sim_.now()));
     return;
   }
-  if (port == HOST_PORT && is_control(frame) && get_be64(frame, 6, 6) == options_.card_mac) {
+  bool from_card = is_control(frame) && get_be64(frame, 6, 6) == options_.card_mac;
+  if (port == HOST_PORT) {
+    // Egress counts a frame before the MAC pads it, and a frame of the card
+    // gives its own length in its control header.
+    size_t length = frame.size();
+    if (from_card) length = std::min(length, static_cast<size_t>(14 + CONTROL_HEADER_BYTES + get_be(frame, 22, 2)));
+    host_frames_.push_back({start, (length + 7) / 8, from_card && frame[15] != OP_PUNT});
+  }
+  if (port == HOST_PORT && from_card) {
     agent_->receive(frame, sim_.now());
     return;
   }
@@ -1188,6 +1196,36 @@ void Harness::check_port_counts() {
     }
 }
 
+// words of control frames to the agent among the words that port 4 sent in
+// each window of the case, counting the frames that start in the window
+std::string Harness::check_shares() {
+  std::string lines;
+  for (auto& b : spec_->shares) {
+    uint64_t words = 0, control = 0, frames = 0;
+    for (auto& f : host_frames_)
+      if (f.start >= ready_ + b.from && f.start < ready_ + b.to) {
+        words += f.words;
+        control += f.control ? f.words : 0;
+        frames++;
+      }
+    double percent = words ? 100.0 * static_cast<double>(control) / static_cast<double>(words) : 0;
+    char text[300];
+    snprintf(text, sizeof text, "port 4 from %s to %s: %llu of %llu words (%.2f %%) in control frames to the agent, %llu frames",
+             fmt(b.from).c_str(), fmt(b.to).c_str(), (unsigned long long)control, (unsigned long long)words, percent,
+             (unsigned long long)frames);
+    lines += std::string("\n  share: ") + text;
+    std::string where = spec_->file + ":" + std::to_string(b.line) + ": ";
+    if (words < b.words)
+      violation(where + text + ", fewer than the " + std::to_string(b.words) + " words the window needs");
+    else if (percent < b.min || percent > b.max) {
+      char bounds[80];
+      snprintf(bounds, sizeof bounds, ", outside %.2f %% to %.2f %%", b.min, b.max);
+      violation(where + text + bounds);
+    }
+  }
+  return lines;
+}
+
 bool Harness::run(std::vector<std::string>& errors, std::string& summary) {
   if (!start(errors)) {
     summary = "start-up failed after " + fmt(sim_.now());
@@ -1282,6 +1320,7 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
     }
 
   check_port_counts();
+  std::string shares = check_shares();
   check_end();
   sim_.close_trace();
   check_first_cycle(errors);
@@ -1311,7 +1350,7 @@ bool Harness::play(const CaseSpec& spec, std::vector<std::string>& errors, std::
   snprintf(buf, sizeof buf, "\n  sram: %llu read commands, %llu write commands",
            (unsigned long long)(sram_->reads() - sram_reads_at_start_),
            (unsigned long long)(sram_->writes() - sram_writes_at_start_));
-  summary += buf;
+  summary += buf + shares;
   for (auto& n : checker_.notes()) summary += "\n  note: " + n;
   return errors.empty();
 }

@@ -79,6 +79,7 @@ class Harness {
   void check_first_cycle(std::vector<std::string>& errors);
   flatey::FlowKey masked(const MegaflowSpec& m) const;
   void check_port_counts();
+  std::string check_shares();
 
   const CaseSpec* spec_;
   bool started_ = false;
@@ -128,6 +129,13 @@ class Harness {
     uint64_t offered[5];
   };
   std::vector<CountCheck> count_checks_;
+  // frames that port 4 sent, in words of eight bytes as egress counts them
+  struct HostFrame {
+    Fs start;
+    uint64_t words;
+    bool control;
+  };
+  std::vector<HostFrame> host_frames_;
   bool reboot_seen_ = false;
   Fs reboot_answered_ = FOREVER;
   std::map<int, std::pair<bool, int>> last_link_event_;

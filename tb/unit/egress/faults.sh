@@ -11,6 +11,8 @@ faults=(
   "push drop from 1514 bytes|egress.sv|s/\(read_data\[1\] && read_data\[0\]\)/read_data[1]/"
   "pop counted on an untagged frame|egress/egress_format.sv|s/ && in_data\[47:32\] == 16'h0081//"
   "fence ends at the first header read|egress.sv|s/fence_busy && !read_fence_header;/fence_busy && !header_read;/"
+  "new frame of either kind on room in both queues|egress.sv|s/snk_room_new <= queue_open\[0\];\n(\s*)snk_room_new_ctrl <= queue_open\[DUAL\];/snk_room_new <= all_room;\n\$1snk_room_new_ctrl <= all_room;/"
+  "new frame on port 4 with 40 words of room|egress.sv|s/ROOM_NEW = DUAL \? 256 : ROOM;/ROOM_NEW = ROOM;/"
 )
 
 source "$root/tests/unit_faults.sh"

@@ -61,7 +61,7 @@ module tb_egress;
   endfunction
 
   // frames
-  logic [7:0] fb [MAXF][1518];
+  logic [7:0] fb [MAXF][1552];
   int  flen [MAXF];
   logic [2:0] fsrc [MAXF];
   logic fpunt [MAXF];
@@ -137,10 +137,18 @@ module tb_egress;
     return fb[id][i - 30];
   endfunction
 
-  // room for a cell that opens a frame and for one that continues it
-  logic room_open, room_continue;
-  assign room_open     = snk_room_new;
-  assign room_continue = snk_room;
+  // room for a cell that opens an ordinary frame, one that opens a control
+  // frame and one that continues a frame. A forced sink ignores all three, to
+  // fill a queue past its room limit.
+  logic room_open, room_open_ctrl, room_continue;
+  assign room_open      = snk_room_new;
+  assign room_open_ctrl = snk_room_new_ctrl;
+  assign room_continue  = snk_room;
+  bit force_open = 0;
+
+  function automatic bit may_open(input int id);
+    return force_open || (fctrl[id] ? room_open_ctrl : room_open);
+  endfunction
 
   // sink side: cells of up to eight words while room is up. The frame after
   // pair_lead takes its first cell on the lead's room sample, as the fabric
@@ -157,13 +165,13 @@ module tb_egress;
     snk_last = 0;
     if (in_gap > 0) in_gap--;
     else begin
-      if (in_id < 0 && in_queue.size() > 0 && (room_open || paired)) begin
+      if (in_id < 0 && in_queue.size() > 0 && (may_open(in_queue[0]) || paired)) begin
         in_id = in_queue.pop_front();
         in_pos = 0;
         in_cell = 0;
         first_in[in_id] = cycle;
       end
-      if (in_id >= 0 && (in_cell > 0 || (in_pos == 0 ? room_open || paired : room_continue))) begin
+      if (in_id >= 0 && (in_cell > 0 || (in_pos == 0 ? may_open(in_id) || paired : room_continue || force_open))) begin
         int words;
         words = 1 + (flen[in_id] + 7) / 8;
         if (in_cell == 0) in_cell = 8;
@@ -193,6 +201,28 @@ module tb_egress;
           in_gap = $urandom_range(gap_min, gap_max);
       end
     end
+  end
+
+  // room flags against the rule, from the fill of the cycle before: egress 4
+  // opens a frame of either kind on 256 free words in that kind's queue, and
+  // the other units give all three flags on 40 free words of their queue
+  localparam int MAIN_WORDS = PORT == 4 ? 1024 : 1536;
+  localparam int CTRL_WORDS = 512;
+  localparam int OPEN_WORDS = PORT == 4 ? 256 : 40;
+  int main_free = MAIN_WORDS, ctrl_free = CTRL_WORDS, since_reset = 0;
+  always @(posedge clk) begin
+    if (since_reset > 2) begin
+      if (snk_room_new !== (main_free >= OPEN_WORDS))
+        fail($sformatf("snk_room_new %b with %0d words free in the main queue", snk_room_new, main_free));
+      if (PORT == 4 && snk_room_new_ctrl !== (ctrl_free >= OPEN_WORDS))
+        fail($sformatf("snk_room_new_ctrl %b with %0d words free in the control queue", snk_room_new_ctrl, ctrl_free));
+      if (PORT != 4 && (snk_room !== snk_room_new || snk_room_new_ctrl !== snk_room_new))
+        fail($sformatf("room flags differ: snk_room %b, snk_room_new %b, snk_room_new_ctrl %b",
+                       snk_room, snk_room_new, snk_room_new_ctrl));
+    end
+    since_reset = rst ? 0 : since_reset + 1;
+    main_free = MAIN_WORDS - int'(dut.fill[0]);
+    ctrl_free = CTRL_WORDS - int'(dut.fill[1]);
   end
 
   // profile table stub: registers the request, answers after a random wait with two
@@ -534,10 +564,12 @@ module tb_egress;
   endtask
 
   // Port 4 frame started on its first cell while the other queue is short of
-  // room. Each queue is filled to its room limit with the MAC stalled, and
-  // the frame that crosses it is paired with the first cell of the frame
-  // under test. The queue sizes (1024 and 512), the room of 40 words and the
-  // control credit come from the specification.
+  // room. The other queue is filled to its room limit with the MAC stalled,
+  // and the frame that crosses it is paired with the first cell of the frame
+  // under test. Room for a new frame of the kind under test stays up
+  // throughout, since it follows that kind's queue alone. The queue sizes
+  // (1024 and 512), the room of 40 words and the control credit come from the
+  // specification.
   task automatic room_test(input bit control);
     int x, lead, frame, limit_frames;
     string own, other;
@@ -546,29 +578,39 @@ module tb_egress;
     idle_wait();
     cfg_start_words = 8'd7;
     ready_pct = 100;
+    force_open = 1;
     for (int n = 0; n < 12; n++) in_queue.push_back(add_frame(1000, 1'b0, !control, control ? n % 5 : 5, 1'b0, 0, 0));
+    wait (in_queue.size() == 0 && in_id < 0);
+    force_open = 0;
     idle_wait();
 
     ready_pct = 0;
+    force_open = 1;
     x = add_frame(56, 1'b0, control, 5, 1'b0, 0, 0);
     in_queue.push_back(x);
     repeat (50) @(posedge clk);
     limit_frames = control ? 123 : 59;
     for (int n = 0; n < limit_frames; n++) in_queue.push_back(add_frame(56, 1'b0, !control, control ? n % 5 : 5, 1'b0, 0, 0));
     wait (in_queue.size() == 0 && in_id < 0);
+    force_open = 0;
     repeat (20) @(posedge clk);
     #1;
-    if (!room_open) fail($sformatf("room low with 40 words free in the %s queue", other));
+    if (!(control ? room_open_ctrl : room_open))
+      fail($sformatf("room for a new %s frame low with 40 words free in the %s queue", own, other));
 
     lead = add_frame(56, 1'b0, !control, control ? 1 : 5, 1'b0, 0, 0);
     frame = add_frame(control ? 400 : 200, 1'b0, control, control ? 5 : 2, 1'b0, 0, 0);
     pair_lead = lead;
+    force_open = 1;
     in_queue.push_back(lead);
+    wait (in_id == lead);
+    force_open = 0;
     in_queue.push_back(frame);
     wait (in_id == frame && in_cell == 0 || fseen[frame]);
     repeat (20) @(posedge clk);
     #1;
-    if (room_open) fail($sformatf("room high with the %s queue past its room limit", other));
+    if (!(control ? room_open_ctrl : room_open))
+      fail($sformatf("room for a new %s frame low with the %s queue past its room limit", own, other));
 
     ready_pct = 100;
     wait_sent(frame, 4000);
@@ -582,6 +624,129 @@ module tb_egress;
     end
     ready_pct = 70;
     cfg_start_words = 8'd4;
+  endtask
+
+  // Frames of one kind keep entering their queue and leaving while the other
+  // queue stays past its room limit. The credit makes the full queue wait:
+  // with a share of 0 after three long control frames it stays negative, and
+  // with a share of 255 after three long main frames it stays positive.
+  task automatic open_test(input bit control);
+    int head, first, last, free_words, early, sent, errors0;
+    string own, other;
+    errors0 = errors;
+    own = control ? "control" : "main";
+    other = control ? "main" : "control";
+    idle_wait();
+    cfg_ctrl_share = control ? 8'd255 : 8'd0;
+    ready_pct = 100;
+    force_open = 1;
+    for (int n = 0; n < 3; n++) in_queue.push_back(add_frame(1000, 1'b0, !control, control ? n : 5, 1'b0, 0, 0));
+    wait (in_queue.size() == 0 && in_id < 0);
+    force_open = 0;
+    idle_wait();
+
+    // other queue past its room limit behind a frame of this kind at the head
+    ready_pct = 0;
+    force_open = 1;
+    head = add_frame(400, 1'b0, control, control ? 5 : 1, 1'b0, 0, 0);
+    in_queue.push_back(head);
+    for (int n = 0; n < (control ? 125 : 61); n++)
+      in_queue.push_back(add_frame(56, 1'b0, !control, control ? n % 5 : 5, 1'b0, 0, 0));
+    wait (in_queue.size() == 0 && in_id < 0);
+    force_open = 0;
+    repeat (20) @(posedge clk);
+    #1;
+    free_words = control ? main_free : ctrl_free;
+    if (free_words >= 40) fail($sformatf("open test set up wrongly: %0d words free in the %s queue", free_words, other));
+    if (!(control ? room_open_ctrl : room_open))
+      fail($sformatf("room for a new %s frame low with %0d words free in the %s queue", own, free_words, other));
+
+    first = nframes;
+    for (int n = 0; n < 40; n++)
+      in_queue.push_back(add_frame($urandom_range(60, 600), 1'b0, control, control ? 5 : n % 5, 1'b0, 0, 0));
+    last = nframes - 1;
+    repeat (300) @(posedge clk);
+    ready_pct = 50;
+    wait_sent(last, 40000);
+    sent = 0;
+    for (int id = first; id <= last; id++) sent += fseen[id];
+    if (!fseen[last]) begin
+      fail($sformatf("%s frames kept out of their queue by the full %s queue: %0d of 40 sent", own, other, sent));
+      recover();
+    end else begin
+      early = 0;
+      foreach (sent_order[k]) begin
+        if (sent_order[k] == last) break;
+        if (sent_order[k] > head && sent_order[k] < first) early++;
+      end
+      if (early != 0) fail($sformatf("%0d frames of the full %s queue sent ahead of %s frames", early, other, own));
+      ready_pct = 100;
+      idle_wait();
+      if (errors == errors0)
+        $display("room: 40 %s frames entered and left beside a %s queue with %0d words free", own, other, free_words);
+    end
+    ready_pct = 70;
+    cfg_ctrl_share = 8'd64;
+  endtask
+
+  // A frame of 195 words, the longest of the specification, opened on the
+  // room flag of its queue in the first cycle of the flag, is written whole
+  // with the MAC stalled, so none of its cells finds snk_room low.
+  task automatic long_frame_test(input bit control);
+    int lead, frame, size, rose, errors0;
+    string own;
+    errors0 = errors;
+    own = control ? "control" : "main";
+    size = control ? CTRL_WORDS : MAIN_WORDS;
+    idle_wait();
+    ready_pct = 0;
+    force_open = 1;
+    for (int n = 0; n < (size - 32) / 8; n++)
+      in_queue.push_back(add_frame(56, 1'b0, control, control ? 5 : n % 5, 1'b0, 0, 0));
+    wait (in_queue.size() == 0 && in_id < 0);
+    force_open = 0;
+    repeat (20) @(posedge clk);
+
+    // drain slowly until the flag rises, then stall again
+    ready_pct = 10;
+    rose = 0;
+    for (int k = 0; k < 20000 && !rose; k++) begin
+      @(posedge clk);
+      #2;
+      if (control ? room_open_ctrl : room_open) begin
+        rose = 1;
+        ready_pct = 0;
+      end
+    end
+    if (!rose) begin
+      fail($sformatf("room for a new %s frame never rose while its queue drained", own));
+      ready_pct = 100;
+      idle_wait();
+      ready_pct = 70;
+      return;
+    end
+
+    lead = add_frame(56, 1'b0, control, control ? 5 : 3, 1'b0, 0, 0);
+    frame = add_frame(1552, 1'b0, control, control ? 5 : 4, 1'b0, 0, 0);
+    last_in[frame] = -1;
+    pair_lead = lead;
+    in_queue.push_back(lead);
+    in_queue.push_back(frame);
+    for (int k = 0; k < 3000 && last_in[frame] < 0; k++) @(posedge clk);
+    if (last_in[frame] < 0)
+      fail($sformatf("%s frame of 195 words opened on its room flag waits for room after %0d words", own,
+                     in_id == frame ? in_pos : 0));
+    ready_pct = 100;
+    wait_sent(frame, 20000);
+    if (!fseen[frame]) begin
+      fail($sformatf("%s frame of 195 words never sent", own));
+      recover();
+    end else begin
+      idle_wait();
+      if (errors == errors0)
+        $display("room: %s frame of 195 words opened on its room flag written whole with the MAC stalled", own);
+    end
+    ready_pct = 70;
   endtask
 
   int a, b, n0, c_main, c_ctrl;
@@ -604,6 +769,27 @@ module tb_egress;
     end
     for (int n = 0; n < 4; n++) in_queue.push_back(add(1514, PORT == 4 && n == 1, 1'b0));
     idle_wait();
+
+    // room for new frames of each kind on port 4
+    if (PORT == 4) begin
+      n0 = nframes;
+      room_test(1'b1);
+      room_test(1'b0);
+      open_test(1'b0);
+      open_test(1'b1);
+      long_frame_test(1'b0);
+      long_frame_test(1'b1);
+
+      // the control frames above leave the credit negative, and the later
+      // tests expect it at its cap, as after ordinary traffic
+      cfg_ctrl_share = 8'd255;
+      for (int n = 0; n < 3; n++) in_queue.push_back(add_frame(1000, 1'b0, 1'b0, n, 1'b0, 0, 0));
+      idle_wait();
+      cfg_ctrl_share = 8'd64;
+      for (int id = n0; id < nframes; id++)
+        if (fexpect[id] && !fseen[id]) fail($sformatf("frame %0d never sent", id));
+      if (st[3] != 0) fail("queue overflow counted");
+    end
 
     // cut-through: a long frame arriving slowly starts on the wire early
     gap_max = 20;
@@ -760,16 +946,6 @@ module tb_egress;
     $display("stats: sent %0d no link %0d port reset %0d overflow %0d length %0d, hungry cycles %0d",
              st[0], st[1], st[2], st[3], st[4], hungry_seen);
     $display("rewrite: %0d frames rewritten, %0d profile requests", rewritten_sent, pf_requests);
-
-    // room of the other queue on port 4
-    if (PORT == 4) begin
-      n0 = nframes;
-      room_test(1'b1);
-      room_test(1'b0);
-      for (int id = n0; id < nframes; id++)
-        if (fexpect[id] && !fseen[id]) fail($sformatf("frame %0d never sent", id));
-      if (st[3] != 0) fail("queue overflow counted");
-    end
 
     if (errors == 0) $display("TEST PASSED egress PORT=%0d frames=%0d", PORT, nframes);
     else $display("TEST FAILED egress PORT=%0d errors=%0d", PORT, errors);

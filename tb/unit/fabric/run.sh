@@ -10,7 +10,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -O2 --top-modul
   --Mdir "$out/fabric" -o sim "$rtl/flatey_pkg.sv" "$rtl/fabric.sv" "$here/tb_fabric.sv" \
   > "$out/fabric.build" 2>&1 || { tail -30 "$out/fabric.build"; exit 1; }
 "$out/fabric/sim" ${SIM_ARGS:-} > "$out/fabric.log" 2>&1
-grep -E "^(FAIL|TEST|throughput|single|mixed|idle|contention|refill|supply|turns)" "$out/fabric.log" | head -40
+grep -E "^(FAIL|TEST|room|throughput|single|mixed|idle|contention|refill|supply|turns)" "$out/fabric.log" | head -40
 grep -q "^TEST PASSED" "$out/fabric.log" || exit 1
 grep -q "^FAIL" "$out/fabric.log" && exit 1
 exit 0

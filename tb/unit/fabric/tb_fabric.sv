@@ -24,9 +24,12 @@ module tb_fabric;
   logic [N-1:0]    snk_room = 0, snk_hungry = 0;
   logic [N-1:0]    snk_room_new, snk_room_new_ctrl;
 
-  // every sink of this bench has a single queue
-  assign snk_room_new      = snk_room;
-  assign snk_room_new_ctrl = snk_room;
+  // every sink of this bench has a single queue, except in the directed test
+  // of the room flags, which drives all three flags of sink 4 itself
+  bit directed = 0;
+  logic room_drive = 1, room_new_drive = 1, room_new_ctrl_drive = 1;
+  assign snk_room_new      = directed ? {1'b1, room_new_drive, 4'hf} : snk_room;
+  assign snk_room_new_ctrl = directed ? {1'b1, room_new_ctrl_drive, 4'hf} : snk_room;
 
   fabric dut (.*);
 
@@ -143,6 +146,7 @@ module tb_fabric;
         len = q_front(s, d);
         w = frame_words(len);
         if (cell_left[s] == 0) begin
+          if (directed && d == 4) check_grant(s, q_pos[s][d] == 0);
           cell_left[s] = next_cell(s, d, w - q_pos[s][d]);
           cell_snk[s] = d;
           cells++;
@@ -293,6 +297,7 @@ module tb_fabric;
                       held_buf[d][fq_rd[d] % 64] < total_buf[d][fq_rd[d] % 64];
       snk_room[d] = QCAP - fill[d] >= 40;
     end
+    if (directed) snk_room[4] = room_drive;
   endtask
 
   logic [N-1:0] rd_sample;
@@ -348,6 +353,95 @@ module tb_fabric;
       underrun_seen[d] = 0; head_age[d] = 0; max_gap[d] = 0; frame_starts[d] = 0; max_start_gap[d] = 0;
       for (int i = 0; i < 16; i++) arrive_frame[d][i] = -1;
     end
+  endtask
+
+  // Directed test of the room flags on sink 4. A flag counts as low for a
+  // grant when it has been low for the last eight cycles, which covers the
+  // fabric's registers between a flag and the read that it admits; grants
+  // within eight cycles of a change are not judged.
+  localparam int SETTLE = 8;
+  int low_for [3];
+  int judged [3];
+  int opened [N];
+  always @(posedge clk) begin
+    low_for[0] = room_drive ? 0 : low_for[0] + 1;
+    low_for[1] = room_new_drive ? 0 : low_for[1] + 1;
+    low_for[2] = room_new_ctrl_drive ? 0 : low_for[2] + 1;
+  end
+
+  task automatic check_grant(input int s, input bit first);
+    int flag;
+    string name, kind;
+    flag = !first ? 0 : src_ctrl[s] ? 2 : 1;
+    if (flag == 0) name = "snk_room";
+    else if (flag == 1) name = "snk_room_new";
+    else name = "snk_room_new_ctrl";
+    if (first) kind = "first";
+    else kind = "continuing";
+    if (first) opened[s]++;
+    if (low_for[flag] >= SETTLE)
+      fail($sformatf("source %0d (src_ctrl %b) granted a %s cell on sink 4 with %s low for %0d cycles",
+                     s, src_ctrl[s], kind, name, low_for[flag]));
+    else if (low_for[flag] == 0)
+      judged[flag]++;
+  endtask
+
+  // sink 4 takes control frames from source 5 and ordinary frames from
+  // source 1, each kind only on its own flag, and continuing cells on
+  // snk_room alone
+  task automatic set_flags(input bit room, input bit room_new, input bit room_new_ctrl);
+    #1;
+    room_drive = room;
+    room_new_drive = room_new;
+    room_new_ctrl_drive = room_new_ctrl;
+  endtask
+
+  task automatic room_flags();
+    int ctrl0, plain0, frames0;
+    reset_state();
+    for (int i = 0; i < 3; i++) judged[i] = 0;
+    directed = 1;
+    src_ctrl = 6'b100000;
+    set_flags(1, 0, 1);
+    repeat (20) @(posedge clk);
+    for (int k = 0; k < 3; k++) begin
+      q_push(5, 4, 200);
+      q_push(1, 4, 200);
+    end
+    repeat (1500) @(posedge clk);
+    if (opened[5] != 3 || opened[1] != 0)
+      fail($sformatf("new frame flag of the control kind alone: %0d of 3 control frames and %0d ordinary frames opened",
+                     opened[5], opened[1]));
+
+    ctrl0 = opened[5];
+    set_flags(1, 1, 0);
+    repeat (20) @(posedge clk);
+    for (int k = 0; k < 3; k++) q_push(5, 4, 200);
+    repeat (1500) @(posedge clk);
+    if (opened[1] != 3 || opened[5] != ctrl0)
+      fail($sformatf("new frame flag of the ordinary kind alone: %0d of 3 ordinary frames and %0d control frames opened",
+                     opened[1], opened[5] - ctrl0));
+
+    // a control frame opens, then waits for snk_room for its second cell
+    set_flags(0, 1, 0);
+    repeat (20) @(posedge clk);
+    frames0 = sink_frames[4];
+    set_flags(0, 1, 1);
+    repeat (1000) @(posedge clk);
+    if (opened[5] != ctrl0 + 1 || rx_lock[4] != 5 || rx_pos[4] != 8)
+      fail($sformatf("continuing cells with snk_room low: %0d control frames opened, sink 4 holds word %0d of a frame from %0d",
+                     opened[5] - ctrl0, rx_pos[4], rx_lock[4]));
+    set_flags(1, 1, 1);
+    plain0 = opened[1];
+    for (int k = 0; k < 3; k++) q_push(1, 4, 1514);
+    idle_wait();
+    if (sink_frames[4] - frames0 != 6 || opened[1] - plain0 != 3)
+      fail($sformatf("room flags up again: %0d frames to sink 4, expected 6", sink_frames[4] - frames0));
+    $display("room flags: sink 4 took %0d control and %0d ordinary frames, %0d first and %0d continuing cells judged with their flag high",
+             opened[5], opened[1], judged[1] + judged[2], judged[0]);
+    if (judged[0] == 0 || judged[1] == 0 || judged[2] == 0) fail("room flags: a flag was never judged while high");
+    directed = 0;
+    src_ctrl = '0;
   endtask
 
   task automatic idle_wait();
@@ -604,6 +698,8 @@ module tb_fabric;
     repeat (5) @(posedge clk);
     #1 rst = 0;
     repeat (5) @(posedge clk);
+
+    room_flags();
 
     throughput(1514, 6, 78.0, "1518-byte frames, six sinks");
     throughput(60, 6, 67.0, "64-byte frames, six sinks");

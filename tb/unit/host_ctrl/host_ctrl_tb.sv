@@ -48,6 +48,7 @@ module host_ctrl_tb;
   reg         snk_last = 1'b0;
   wire        snk_room, snk_hungry;
   wire [5:0]  src_head;
+  wire        src_ctrl;
   wire [23:0] src_cell_words;
   wire [5:0]  src_cell_last;
   reg         fab_rd = 1'b0;
@@ -114,7 +115,7 @@ module host_ctrl_tb;
   host_ctrl dut (
     .clk_core, .rst_core,
     .snk_valid, .snk_data, .snk_sof, .snk_last, .snk_nbytes(4'd8), .snk_src(3'd4), .snk_room, .snk_hungry,
-    .src_head, .src_cell_words, .src_cell_last, .fab_rd, .fab_rd_sink, .src_data, .src_last, .src_nbytes,
+    .src_head, .src_ctrl, .src_cell_words, .src_cell_last, .fab_rd, .fab_rd_sink, .src_data, .src_last, .src_nbytes,
     .ag_valid, .ag_ready, .ag_op, .ag_seq, .ag_tuple, .ag_active, .ag_seed, .ag_key, .ag_action, .ag_mf,
     .agr_valid, .agr_seq, .agr_status, .agr_mf, .age_valid, .age_ready, .age_mf, .im_clear_busy,
     .rd_valid, .rd_ready, .rd_way, .rd_index, .rdres_valid, .rdres_way(1'b0), .rdres_index(11'd0),
@@ -170,6 +171,14 @@ module host_ctrl_tb;
   initial trace = $test$plusargs("trace");
   initial for (d = 0; d < 6; d = d + 1) collect_pos[d] = -1;
 
+  // src_ctrl as it stood when each cell was taken, beside the cell's words
+  reg        cell_ctrl = 1'b0;
+  reg        rd_ctrl = 1'b0;
+  reg [2:0]  pipe_ctrl = 3'b000;
+  integer    ctrl_frames = 0;
+  integer    plain_frames = 0;
+  integer    ctrl_mismatches = 0;
+
   // the source's fields are valid again from the third cycle after a cell
   always @(posedge clk_core) begin
     fab_rd <= 1'b0;
@@ -178,11 +187,13 @@ module host_ctrl_tb;
         if (src_head[k]) begin
           cell_sink = k;
           cell_left = src_cell_words[4*k +: 4];
+          cell_ctrl = src_ctrl;
         end
     end
     if (cell_left != 0) begin
       fab_rd      <= 1'b1;
       fab_rd_sink <= cell_sink;
+      rd_ctrl     <= cell_ctrl;
       cell_left    = cell_left - 1;
       cell_gap    <= cell_left == 0 ? 2'd3 : 2'd0;
     end else if (cell_gap != 0) begin
@@ -193,6 +204,7 @@ module host_ctrl_tb;
   // read data three cycles after fab_rd
   always @(posedge clk_core) begin
     pipe_valid   <= {pipe_valid[1:0], fab_rd};
+    pipe_ctrl    <= {pipe_ctrl[1:0], rd_ctrl};
     pipe_sink[2] <= pipe_sink[1];
     pipe_sink[1] <= pipe_sink[0];
     pipe_sink[0] <= fab_rd_sink;
@@ -201,10 +213,18 @@ module host_ctrl_tb;
       if (collect_pos[rx_d] < 0) begin
         header_word[rx_d] = src_data;
         collect_pos[rx_d] = 0;
+        if (src_data[H_CTRL]) ctrl_frames = ctrl_frames + 1;
+        else plain_frames = plain_frames + 1;
       end else begin
         for (int b = 0; b < 8; b++)
           build[rx_d][collect_pos[rx_d] + b] = src_data[8*b +: 8];
         collect_pos[rx_d] = collect_pos[rx_d] + 8;
+      end
+      if (pipe_ctrl[2] !== header_word[rx_d][H_CTRL]) begin
+        ctrl_mismatches = ctrl_mismatches + 1;
+        if (ctrl_mismatches <= 5)
+          $display("FAIL %0t: src_ctrl %b offered with a frame to sink %0d whose header has control bit %b", $time,
+                   pipe_ctrl[2], rx_d, header_word[rx_d][H_CTRL]);
       end
       if (src_last) begin
         frame_len[frames_in]  = header_word[rx_d][10:0];
@@ -871,6 +891,12 @@ module host_ctrl_tb;
     expect_response(8'h01, 16'h9ABC, 16'd300, 4'd0, "open after the core reset", f);
     reg_read(16'h9ABC, 16'd301, 32'h0000_0000, value, status);
     check(status == 0 && value == 32'h0001_0000, "identification register");
+
+    $display("src_ctrl: %0d control and %0d injected frames, %0d words read with another control bit", ctrl_frames,
+             plain_frames, ctrl_mismatches);
+    check(ctrl_mismatches == 0 && ctrl_frames > 0 && plain_frames > 0,
+          $sformatf("src_ctrl equals the control bit of the header for %0d control and %0d injected frames, %0d words differ",
+                    ctrl_frames, plain_frames, ctrl_mismatches));
 
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0)
