@@ -15,4 +15,7 @@ faults=(
   "new frame on port 4 with 40 words of room|egress.sv|s/ROOM_NEW = DUAL \? 256 : ROOM;/ROOM_NEW = ROOM;/"
 )
 
+# every copy at once: three rounds of three took over the unit limit of
+# 480 s on a loaded machine
+FAULT_JOBS=${FAULT_JOBS:-9}
 source "$root/tests/unit_faults.sh"

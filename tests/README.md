@@ -6,7 +6,7 @@
 
 Names given on the command line (`tests/run_unit.sh front_table megaflow_engine.faults`) run only those entries.
 
-A `faults.sh` lists faults as a name, a file under `rtl/` and a Perl substitution, and runs them with `tests/unit_faults.sh`. Each fault is planted in its own copy of `rtl/` under `build/unit/<name>_faults`, and `FAULT_JOBS` copies run at a time (3, or 6 for the install manager, whose six copies then take one round), the first being a clean copy. The script fails when the clean copy does not pass, when a substitution changes nothing in the current RTL, when a copy does not build (its run stops before the simulation log exists) and when a planted fault passes. `RTL_SRC` names another tree to copy.
+A `faults.sh` lists faults as a name, a file under `rtl/` and a Perl substitution, and runs them with `tests/unit_faults.sh`. Each fault is planted in its own copy of `rtl/` under `build/unit/<name>_faults`, and `FAULT_JOBS` copies run at a time (3, or 6 for the install manager and 9 for egress, whose copies then take one round), the first being a clean copy. The script fails when the clean copy does not pass, when a substitution changes nothing in the current RTL, when a copy does not build (its run stops before the simulation log exists) and when a planted fault passes. `RTL_SRC` names another tree to copy.
 
 ## Planted faults
 
