@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 RTL := $(shell sed -e 's/\#.*//' flow/rtl.f)
 LPF := constraints/flatey.lpf
 # the committed seed: the bitstream and the flash images are made from its route
-RELEASE_SEED := 1
+RELEASE_SEED := 2
 SEED ?= $(RELEASE_SEED)
 ROUTER ?= router1
 DEVICE := --85k --package CABGA554 --speed 8

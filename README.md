@@ -164,6 +164,9 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | routing time | for release 1.2 see closure with header rewrite; at release 1.0 every seed of run 21 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 2, 1 and 3 in 1,281, 2,709, 3,063 and 4,525 s, on a machine that ran other work beside the release; in run 17 seed 1 of the netlist of run 16 had 13,035 arcs left when the 6,300 s limit stopped it on a loaded machine, after finishing in 5,583 s on an idle one in run 16, so the margin depends on the load; the densest windows lie over the front table and host control at 1.64 to 1.70 times the mean wire count; the largest remaining control nets are host control's reset (3,631 sinks at run 16) and the other unit resets (600 to 900) |
 | weakness | port 4 room cases depend on timing | `port4_queue_room`, `port4_queue_room_control` and `port4_queue_room_records` failed on the RTL before the room flags were split and pass on it now, but the harness is deterministic, so their reach was probed only by small changes of the cases: 8 of 9 pacing variants of the first and 4 of 4 of the second stalled port 4 on the old RTL, the second only with dumps of eight slots (seven and nine passed); a change elsewhere can move the timing so that a case no longer reaches the rule; in `port4_queue_room` the stall shows as unanswered requests and missing counts, not as a cut frame |
 | weakness | room flag timing | a continuing cell of a new frame is judged on `snk_room` only after that flag has left the previous frame, which rests on the fabric holding a sink four cycles after each cell and on the room latency (one cycle of margin); the testbench probe `tb/probes/sink_room_probe.sv` fails a continuing word that finds its queue full, and was seen to fire with the room flags of egress forced high, but no assertion checks the flag's frame directly |
+| weakness | host control behind a waiting control frame | host control sends its frames in the order it builds them through two slots, so a control frame held back by egress 4's credit, or an injected frame waiting for a sink, holds back every frame built after it; while both slots wait no request is executed and no record or link event is sent, and the receive ring of about 4 KB fills as during a profile fence; with port 4's main queue kept busy a control frame waits for at most W(256 - s)/s words of ordinary frames, at most 49,152/s, and at share 0 until the main queue empties (Specification, host control); `port4_inject_overload` bounds register reads at 100 us under one such load only |
+| weakness | control share check | `expect_share` counts whole frames by the time they start and checks the share only while ordinary frames wait at port 4, which the share cases arrange by overload; it does not count the edit words of rewritten frames, and an injected frame shorter than 60 bytes would count its padding |
+| weakness | record frames in the port 4 derivation | the port 4 table of *Derivations* counts 31 records, 191 words, to a full record frame, but host control sends at most 30 records in a frame (185 words), so the frames hold 120 records, not 124; the figure is older than release 1.3 |
 | weakness | false carrier in the PHY model | the PHY model always sends two idle bytes between false carrier and the next preamble, so an RX MAC that clears its error flag on every idle cycle but ignores RX_DV is not told apart, and a frame cut during its false carrier is not reported as offered |
 | weakness | SNAP headers in the reference model | the reference model takes the type of a SNAP header with a zero OUI, while *Specification*, flow key, says LLC and SNAP headers are not decoded (dl_type 05FF, as the card does); no case sends such a frame |
 | weakness | netlist block RAM model | the netlist smoke test simulates `DP16KD` with the project's own model (`tb/netlist/DP16KD.v`), because Yosys has none; it covers only the modes that Yosys maps memories to, and `tb/unit/netlist_bram` checks it against the project's reading of those modes, not against the device |
