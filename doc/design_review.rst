@@ -3,7 +3,7 @@ Design review
 
 Before design work began, the architecture was reviewed against the requirements alone by working concrete cases through it and recomputing its budgets. Each row below is a fault, shown by a failing case where one exists, with its fix and the tests that cover it. Rows 1 to 12 come from the first review and rows 13 to 18 from the second. Row 19 was found while the start threshold was derived, row 20 by the fabric unit testbench, rows 21 and 22 while this specification was compared with the RTL, rows 23 and 24 by the release case ``bar_latency``, and rows 25 and 26 by reading the ingress and MAC RTL. The change to bucketed megaflow placement that answers row 15 was reviewed in the same way after the first build, which gave rows M1 to M5. Rows 27 and 28 are faults of the specification that the megaflow table model found (*Protocol models*, counterexamples).
 
-Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. Release 1.0 is commit 649688d, and its release run (run 21) was made there. Every test named below was run on its RTL unless a row names another commit. The run passed every unit testbench entry, including the planted-fault scripts, ran 58 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit 1d1f2ca, whose RTL is that of 649688d. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run. Row 38 comes from the out-of-context run of the megaflow engine, row 39 from the SRAM controller's own synthesis, and row 40 from the crossings of runs 16 and 17. The header rewrite plan was reviewed in the same way before its RTL was written, which gave rows R1 to R5. Row 41 comes from the top-level case ``rw_reset_core_cut``, and rows 42 and 43 from the MAC's rewrite testbench, which was written from the specification apart from the RTL. The header rewrite tests named below were run at commit 97276c9 (run 24) and in CI. Rows 44 to 47 come from faults found after release 1.1. Their tests were run by the fresh-clone CI at commit 02b1063 and in the release run of commit c9951f7 (run 28), whose RTL and tests are those of 02b1063. Row 48 comes from a measurement of port 4's control share under overload after release 1.2, and row 49 from the review of its fix.
+Unit testbenches are in ``tb/unit/<unit>/`` and run with ``tests/run_unit.sh``. The models are described in *Protocol models*. Top-level cases are files in ``tests/cases/`` and run in the harness of *Verification*, which records their results. Rows 29 to 32 come from the work that registered every core unit at its ports, row 30 from the integration of the install manager and the megaflow engine and the others from the derivation, the records unit and the MAC. Release 1.0 is commit 649688d, and its release run (run 21) was made there. Every test named below was run on its RTL unless a row names another commit. The run passed every unit testbench entry, including the planted-fault scripts, ran 58 top-level cases for line coverage and the release suite on its own, and every case passed but ``mf_model_walk_after_move``, which is listed in the README. ``make derive`` passed with three open figures (rows 15, 24 and 29). The CI cases and ``make mutants`` were run by the fresh-clone CI at commit 1d1f2ca, whose RTL is that of 649688d. ``make model`` was run at commit 615fa27 and no model has changed since, and it passed every model with a counterexample from each of the six variants that must fail. Rows 33 to 35 come from the reading of the routed reports and logs of run 14 and from the integration of the TX skid buffer, and rows 36 and 37 from the routing logs of run 15 and a synthesis run. Row 38 comes from the out-of-context run of the megaflow engine, row 39 from the SRAM controller's own synthesis, and row 40 from the crossings of runs 16 and 17. The header rewrite plan was reviewed in the same way before its RTL was written, which gave rows R1 to R5. Row 41 comes from the top-level case ``rw_reset_core_cut``, and rows 42 and 43 from the MAC's rewrite testbench, which was written from the specification apart from the RTL. The header rewrite tests named below were run at commit 97276c9 (run 24) and in CI. Rows 44 to 47 come from faults found after release 1.1. Their tests were run by the fresh-clone CI at commit 02b1063 and in the release run of commit c9951f7 (run 28), whose RTL and tests are those of 02b1063. Row 48 comes from a measurement of port 4's control share under overload after release 1.2, and row 49 from the review of its fix. Their unit and top-level tests were run at commit 400a761, the release cases in run 29.
 
 .. list-table::
    :header-rows: 1

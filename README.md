@@ -26,9 +26,27 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ## Status
 
+### Port 4 control share, not yet released
+
+Commit 4559e38 mends egress 4's control share. A full control queue of port 4 kept ordinary frames out of its main queue, so control frames took about three quarters of port 4 whatever `cfg_ctrl_share` was. Every source now marks its control frames, every sink gives a room flag for a new frame of each kind, and egress 4 raises each only while its own queue has 256 free words. The fabric also keeps a turn among sources for every sink. Without it, an injected frame to an overloaded port 4 could wait as long as the overload (design review rows 48 and 49). The tests are at commit 400a761. This RTL has not been signed off: no release run of it has met the seed rule (run 29), and release 1.2 stays the latest release.
+
+| Item | State | Figure | From |
+|---|---|---|---|
+| Control share of port 4 under overload | met | 17.18 % of 5,354 words at a share of 44/256 (`port4_ctrl_share`), 16.95 % of 23,886 and 24.30 % of 24,229 words at 44 and 62 (release cases), against 72.7 to 73.4 % on release 1.2's RTL | top-level cases at commit 400a761, release cases in run 29 |
+| Release cases | 20 of 21 pass | failed: `mf_model_walk_after_move` (listed) | `make release` at commit 400a761, run 29 |
+| Line coverage | met | 96.9 % of 5,714 RTL lines | `make release` at commit 400a761, run 29 |
+| Unit testbenches | pass | 19 of 19 | `make release` at commit 400a761, run 29 |
+| Timing, seed 2 (committed) | met, over the routing limit | every clock met, clk_core 96.19 MHz, hold violations 0; routing took 6,092 s against 6,000 on a machine running eight nextpnr processes | `make pnr` command on the netlist of commit 4559e38, run 29 |
+| Timing, seed 1 | not met | clk_core 85.16 MHz against 90, routed in 5,705 s | as above, run 29 |
+| Timing, seeds 3 and 4 | not finished | 10,545 and 13,318 arcs left when stopped at 5,457 and 6,048 s of routing | as above, run 29 |
+| Release seed rule | not met | all four seeds of the release run were stopped by its 7,000 s limit | `make release` at commit 400a761, run 29 |
+| Synthesis | fits | 41,992 LUT4, 45,601 flip-flops, 195 of 208 DP16KD | `make synth` at commit 4559e38 |
+| Units alone | pass the out-of-context check | fabric 163.37 MHz, egress 140.11, egress port 4 136.93, host control 126.74, profile table 178.35 MHz, each within the boundary rule | `make ooc` (seed 3) at commit 4559e38 |
+| Growth per unit row | not met in the whole design | whole design: RGMII MAC +17.3 % and egress +16.3 % in LUTs over release 1.0, fabric -16.7 %, host control -8.7 %, front table -4.1 %, the others within 3.2 %; alone: egress 934 logic cells against 914 (+2.2 %), fabric +4.2 %, host control +4.4 % (Known issues, unit growth in the whole design) | `scripts/unit_growth.py` on the netlist of commit 4559e38 and `make ooc` (seed 3) |
+
 ### Release 1.2
 
-Release 1.2 is commit c9951f7. It mends a stall of port 4 under overload, the flow key of IPv4 headers with an IHL below 5 and of ARP headers other than Ethernet/IPv4, and RX_ER with RX_DV in a preamble, and gives both PLLs their charge pump and loop filter settings. It keeps the pins, the clocks and the floorplan of release 1.0 (`constraints/floorplan.py` is that of release 1.0 again). Its release run (run 28) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. The committed seed is 1 (`RELEASE_SEED` in the Makefile). Seeds 1, 2 and 4 routed within the 100 minutes allowed a seed (2,948, 5,127 and 4,576 s) and met every clock, hold and every crossing: clk_core 99.83, 91.27 and 94.45 MHz against 90. Seed 3 routed in 4,015 s but missed clk_core at 65.29 MHz (Known issues, closure with header rewrite). The trials that chose the floorplan are run 27.
+Release 1.2 is commit c9951f7. It mends a stall of port 4 under overload, the flow key of IPv4 headers with an IHL below 5 and of ARP headers other than Ethernet/IPv4, and RX_ER with RX_DV in a preamble, and gives both PLLs their charge pump and loop filter settings. It keeps the pins, the clocks and the floorplan of release 1.0 (`constraints/floorplan.py` is that of release 1.0 again). Its release run (run 28) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. Its committed seed was 1. Seeds 1, 2 and 4 routed within the 100 minutes allowed a seed (2,948, 5,127 and 4,576 s) and met every clock, hold and every crossing: clk_core 99.83, 91.27 and 94.45 MHz against 90. Seed 3 routed in 4,015 s but missed clk_core at 65.29 MHz (Known issues, closure with header rewrite). The trials that chose the floorplan are run 27.
 
 | Item | State | Figure | From |
 |---|---|---|---|
@@ -133,6 +151,8 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
+| target | release of the port 4 share mends | the RTL of commit 4559e38 has not met the release seed rule: in run 29 seed 2 met every clock but routed in 6,092 s against the 6,000 allowed, seed 1 missed clk_core at 85.16 MHz on the `profile_ready` path below, and seeds 3 and 4 did not finish, on a machine that ran eight nextpnr processes; the release run beside them stopped all four seeds at its 7,000 s limit; release 1.2 stays the latest release |
+| target | unit growth in the whole design | on the netlist of commit 4559e38 the whole-design rows of the RGMII MAC (+17.3 %, 7,007 LUTs) and egress (+16.3 %, 5,903) are more than a tenth above release 1.0; the MAC's RTL has not changed since release 1.2, whose netlist gives 6,542, and within the MAC 895 more LUTs carry the names of the receive packer and 737 fewer those of the RX FIFO, while the front table (-526), the parser rows (-520) and host control (-353) fell; the rows count cells by their names in the flattened netlist, which follow the nets that Yosys names them after, so they move by several hundred LUTs between units without a change of RTL; every unit with an out-of-context figure is within a tenth alone, and the MAC, which has none, grew from 891 to 983 LUT4 synthesized alone with header rewrite (+10.3 %, unit rows near the growth limit) |
 | weakness | closure with header rewrite | release 1.2 (run 28) meets every clock on seeds 1, 2 and 4 with the release 1.0 floorplan, but seed 2 took 5,127 s of the 6,000 allowed, and seed 3 missed clk_core at 65.29 MHz on the path that runs 25 and 26 showed: `skid_valid` of port 0's egress format drives the synchronous clear of `edit_head0`, whose set/reset net crosses the device (15.32 ns); the egress control flops with a set/reset of their own (`skid_valid`, `profile_ready`, `pf_rq_valid`, `edit_head0` and `edit_head1`) are unchanged, and the clk_core critical paths of seeds 1 and 3 start or end at them (seed 2's starts at the megaflow engine's `r2_partial`, as in run 21); folding their clears into the data logic is untried; with the block RAM floorplan of release 1.1 the same netlist routed more slowly (run 27), so which seeds finish still changes with small changes of the floorplan or the netlist; the front table's block RAMs are placed freely |
 | weakness | clk_core margin | clk_core is met on all four seeds of run 21 (commit 649688d), at 97.25 MHz on the committed seed 3 but at 90.41 MHz on seed 2, 0.5 % above the target; on seeds 1, 2 and 4 the critical path lies inside the megaflow engine, whose logic the placer spreads along the east edge beside the SRAM controller's region from y 14 to y 93, from `r2_partial` to the flops after `is_end` (10.15 and 10.52 ns, 8 LUT levels) and from `inst_pick` to `inst_mf` (11.06 ns, 7 levels), each with one net of 2.9 to 4.2 ns along that column; seed 3's path runs from a flop of the install manager's write sequencer at (80, 91) through a LUT at (87, 28) that the front table's logic shares into `credit_may` at (81, 91), 10.28 ns (see merged logic across units); the engine has no region, and a region for it beside the SRAM controller's was not tried |
 | weakness | crossing bounds | every crossing is within its bound on all four seeds of run 21; clk_tx to clk_tx90 (0.94 ns) and the clk_ref reset levels of clk_core and clk_sram (1.13 to 2.28 ns, 7.25 ns on seed 3 of run 17) are bounded by flops that the floorplan fixes (design review row 40), but the others are bounded by placement only: the largest are the two reset levels of MAC 3 on seed 3, 7.53 ns against 8, from core reset copy 10 to the TX skid buffer's reset synchronizer and from the transmit reset to the TX FIFO's write-side reset, each an OR of two resets from two domains ahead of a `cdc_reset`; the TX and RX FIFO Gray pointers reach 4.8 to 6.6 ns and the register bridge's clk_core to clk_ref path 1.14 to 1.37 ns |
