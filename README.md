@@ -36,6 +36,7 @@ Commit 4559e38 mends egress 4's control share. A full control queue of port 4 ke
 | Release cases | 20 of 21 pass | failed: `mf_model_walk_after_move` (listed) | `make release` at commit 400a761, run 29 |
 | Line coverage | met | 96.9 % of 5,714 RTL lines | `make release` at commit 400a761, run 29 |
 | Unit testbenches | pass | 19 of 19 | `make release` at commit 400a761, run 29 |
+| CI | pass | 11 of 11 stages, 61 of 61 CI cases, 10 of 10 active planted faults caught | fresh-clone CI (`.ci/run`, empty HOME) at commit 7a9217c |
 | Timing, seed 2 (committed) | met, over the routing limit | every clock met, clk_core 96.19 MHz, hold violations 0; routing took 6,092 s against 6,000 on a machine running eight nextpnr processes | `make pnr` command on the netlist of commit 4559e38, run 29 |
 | Timing, seed 1 | not met | clk_core 85.16 MHz against 90, routed in 5,705 s | as above, run 29 |
 | Timing, seeds 3 and 4 | not finished | 10,545 and 13,318 arcs left when stopped at 5,457 and 6,048 s of routing | as above, run 29 |

@@ -37,14 +37,23 @@ The densest 8x8 windows lie over the front table and host control, 1.58 times th
 
 ## Other steps of the release run
 
-Every step before the seeds passed:
+Every step beside the seeds passed:
 
 - unit testbenches, 19 of 19 in 1,834 s;
 - release cases, 20 of 21, with `mf_model_walk_after_move` failing as listed;
 - `port4_ctrl_share_full` at 16.95 % of 23,886 words and `port4_ctrl_share_full_62` at 24.30 % of 24,229 words;
-- line coverage, 96.9 % of 5,714 lines.
+- line coverage, 96.9 % of 5,714 lines;
+- the netlist smoke test (4,925 s with its build) and the four-state run.
 
-The seed rule failed because no seed finished, so the run gave no bitstream.
+The seed rule failed because no seed finished, and the PLL check, bitstream and images failed with it for want of a routed seed. The summary ends with `release: 5 failures`.
+
+```
+build/pnr/router1-seed1: failed: routing did not finish: 11033 arcs left after 5183 s; missing build/pnr/router1-seed1/report.json
+build/pnr/router1-seed2: failed: routing did not finish: 16581 arcs left after 5165 s; missing build/pnr/router1-seed2/report.json
+build/pnr/router1-seed3: failed: routing did not finish: 13016 arcs left after 4683 s; missing build/pnr/router1-seed3/report.json
+build/pnr/router1-seed4: failed: routing did not finish: 22770 arcs left after 5039 s; missing build/pnr/router1-seed4/report.json
+release rule not met
+```
 
 ## Not done
 
