@@ -28,7 +28,7 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ### Port 4 control share, not yet released
 
-Commit 4559e38 mends egress 4's control share. A full control queue of port 4 kept ordinary frames out of its main queue, so control frames took about three quarters of port 4 whatever `cfg_ctrl_share` was. Every source now marks its control frames, every sink gives a room flag for a new frame of each kind, and egress 4 raises each only while its own queue has 256 free words. The fabric also keeps a turn among sources for every sink. Without it, an injected frame to an overloaded port 4 could wait as long as the overload (design review rows 48 and 49). The tests are at commit 400a761. This RTL has not been signed off: no release run of it has met the seed rule (run 29), and release 1.2 stays the latest release.
+Commit 4559e38 mends egress 4's control share. A full control queue of port 4 kept ordinary frames out of its main queue, so control frames took about three quarters of port 4 whatever `cfg_ctrl_share` was. Every source now marks its control frames, every sink gives a room flag for a new frame of each kind, and egress 4 raises each only while its own queue has 256 free words. The fabric also keeps a turn among sources for every sink. Without it, an injected frame to an overloaded port 4 could wait as long as the overload (design review rows 48 and 49). The tests are at commit 400a761. This RTL has not been signed off: no release run of it has met the seed rule (runs 29 and 30), and release 1.2 stays the latest release.
 
 | Item | State | Figure | From |
 |---|---|---|---|
@@ -152,7 +152,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| target | release of the port 4 share mends | the RTL of commit 4559e38 has not met the release seed rule: in run 29 seed 2 met every clock but routed in 6,092 s against the 6,000 allowed, seed 1 missed clk_core at 85.16 MHz on the `profile_ready` path below, and seeds 3 and 4 did not finish, on a machine that ran eight nextpnr processes; the release run beside them stopped all four seeds at its 7,000 s limit; release 1.2 stays the latest release |
+| target | release of the port 4 share mends | the RTL of commit 4559e38 has not met the release seed rule: in run 29 seed 2 met every clock but routed in 6,092 s against the 6,000 allowed, seed 1 missed clk_core at 85.16 MHz on the `profile_ready` path below, and seeds 3 and 4 did not finish, on a machine that ran eight nextpnr processes; the release run beside them stopped all four seeds at its 7,000 s limit; a release run of commit 7a9217c with seed 2 committed and no other place and route beside it (run 30) routed seed 2 only about 4 % faster, with 17,170 arcs left after 4,830 s, so about 5,900 s of routing is expected, and it was stopped before any seed finished; the netlist routes much more slowly than release 1.2's on the same floorplan (2,948 to 5,127 s), and release 1.2 stays the latest release |
 | target | unit growth in the whole design | on the netlist of commit 4559e38 the whole-design rows of the RGMII MAC (+17.3 %, 7,007 LUTs) and egress (+16.3 %, 5,903) are more than a tenth above release 1.0; the MAC's RTL has not changed since release 1.2, whose netlist gives 6,542, and within the MAC 895 more LUTs carry the names of the receive packer and 737 fewer those of the RX FIFO, while the front table (-526), the parser rows (-520) and host control (-353) fell; the rows count cells by their names in the flattened netlist, which follow the nets that Yosys names them after, so they move by several hundred LUTs between units without a change of RTL; every unit with an out-of-context figure is within a tenth alone, and the MAC, which has none, grew from 891 to 983 LUT4 synthesized alone with header rewrite (+10.3 %, unit rows near the growth limit) |
 | weakness | closure with header rewrite | release 1.2 (run 28) meets every clock on seeds 1, 2 and 4 with the release 1.0 floorplan, but seed 2 took 5,127 s of the 6,000 allowed, and seed 3 missed clk_core at 65.29 MHz on the path that runs 25 and 26 showed: `skid_valid` of port 0's egress format drives the synchronous clear of `edit_head0`, whose set/reset net crosses the device (15.32 ns); the egress control flops with a set/reset of their own (`skid_valid`, `profile_ready`, `pf_rq_valid`, `edit_head0` and `edit_head1`) are unchanged, and the clk_core critical paths of seeds 1 and 3 start or end at them (seed 2's starts at the megaflow engine's `r2_partial`, as in run 21); folding their clears into the data logic is untried; with the block RAM floorplan of release 1.1 the same netlist routed more slowly (run 27), so which seeds finish still changes with small changes of the floorplan or the netlist; the front table's block RAMs are placed freely |
 | weakness | clk_core margin | clk_core is met on all four seeds of run 21 (commit 649688d), at 97.25 MHz on the committed seed 3 but at 90.41 MHz on seed 2, 0.5 % above the target; on seeds 1, 2 and 4 the critical path lies inside the megaflow engine, whose logic the placer spreads along the east edge beside the SRAM controller's region from y 14 to y 93, from `r2_partial` to the flops after `is_end` (10.15 and 10.52 ns, 8 LUT levels) and from `inst_pick` to `inst_mf` (11.06 ns, 7 levels), each with one net of 2.9 to 4.2 ns along that column; seed 3's path runs from a flop of the install manager's write sequencer at (80, 91) through a LUT at (87, 28) that the front table's logic shares into `credit_may` at (81, 91), 10.28 ns (see merged logic across units); the engine has no region, and a region for it beside the SRAM controller's was not tried |

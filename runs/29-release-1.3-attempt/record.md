@@ -55,6 +55,8 @@ build/pnr/router1-seed4: failed: routing did not finish: 22770 arcs left after 5
 release rule not met
 ```
 
+`placement.png` is seed 2's placement.
+
 ## Not done
 
 - No seed met the release rule within its limits, so the RTL of commit 4559e38 has not been signed off.
