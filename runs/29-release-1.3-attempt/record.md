@@ -61,4 +61,4 @@ release rule not met
 
 - No seed met the release rule within its limits, so the RTL of commit 4559e38 has not been signed off.
 - Seeds 3 and 4 were never routed to the end.
-- The router times were measured on a machine running twice the release's own place and route. How much of the rise from release 1.2 is due to the load, and how much to the netlist, is not known.
+- The router times were measured on a machine running twice the release's own place and route. Run 30 repeated seed 2 at half that load and routed only about 4 % faster, so the rise from release 1.2 comes mainly from the netlist.

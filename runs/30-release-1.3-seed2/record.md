@@ -24,4 +24,4 @@ Every step that finished passed: synthesis, lint, the SRAM controller's ports, p
 
 - No seed finished, and the netlist smoke test, the four-state run, the seed rule, the PLL check, the bitstream and the images were never reached.
 - `placement.png` is seed 2's placement drawn from the routed design of run 29, since this run placed it identically and wrote no routed design.
-- The routing time of this netlist is the open problem. Each seed now needs 5,700 s or more, against 2,948 to 5,127 s for release 1.2's netlist, with the same floorplan. The densest windows lie over the front table and host control.
+- The routing time of this netlist is the open problem. At the pace of this run seeds 1 and 2 would need about 5,500 and 5,900 s, and seeds 3 and 4 more, against 2,948 to 5,127 s for release 1.2's netlist on the same floorplan. The densest windows lie over the front table and host control.
