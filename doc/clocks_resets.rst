@@ -205,7 +205,7 @@ The supervisor releases ``rst_core`` and ``rst_sram`` through a ``cdc_reset`` of
 
 The supervisor sends ``rst_tx``, ``rst_tx_port[p]`` and ``rst_rx_port[p]`` as ``clk_ref`` levels, asserted asynchronously and registered in ``clk_ref``. Each MAC releases them through its own ``cdc_reset`` beside its pins, the transmit resets in ``clk_tx`` and the receive reset in its receive clock. A single ``clk_tx`` reset net from the supervisor to the five MACs, which sit at the corners of the device, cannot meet the 8 ns period.
 
-Inside ``flatey_core`` each unit takes its own registered copy of ``rst_core``: one each for the front table, megaflow engine, install manager, lookup arbiter, fabric, host control and SRAM controller, and one for the MAC, ingress and egress of each port, twelve in all. The copies are kept apart in synthesis. Every copy is asserted with ``rst_core`` and released one ``clk_core`` cycle after it, so every unit leaves reset in the same cycle.
+Inside ``flatey_core`` each unit takes its own registered copy of ``rst_core``: one each for the front table, megaflow engine, install manager, lookup arbiter, fabric, SRAM controller and profile table, one for the MAC, ingress and egress of each port, and four for host control, sixteen in all. Host control's copies go to its main sequencer, its smaller blocks, its frame and record paths and its statistics, because a single copy reached about 3,700 flops as one net. The copies are kept apart in synthesis. Every copy is asserted with ``rst_core`` and released one ``clk_core`` cycle after it, so every unit leaves reset in the same cycle.
 
 What a reset of one domain alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -242,12 +242,15 @@ module egress
   // reaches the request and ready flops through their enable and synchronous
   // reset pins alone, one LUT deep. Word 0 makes the profile ready, since
   // word 1 follows in the next cycle, well ahead of the second edit beat.
+  // The ready flop lies toward the profile table, so it is cleared from the
+  // flop of the first edit read rather than from the issue logic. It is then
+  // high a cycle longer, while the second beat is issued without it.
   always_ff @(posedge clk) begin
     if (rst || pf_rd_valid)
       pf_rq_valid <= 1'b0;
     else if (request_set)
       pf_rq_valid <= 1'b1;
-    if (rst || (issue_edit && !edit_second))
+    if (rst || edit_first_read)
       profile_ready <= 1'b0;
     else if (pf_rd_valid && !pf_rd_word)
       profile_ready <= 1'b1;

@@ -246,9 +246,15 @@ module flatey_core
   localparam int R_PORT    = 7;
   localparam int R_PROFILE = R_PORT + PORTS;
 
-  logic [R_PROFILE:0] rst_unit;
+  // Host control's reset reached about 3,700 flops as one net, so it takes
+  // further copies for its groups of logic, after the unit copies.
+  localparam int R_HOST_MORE = R_PROFILE + 1;
+  localparam int R_COPIES    = R_HOST_MORE + HOST_RESETS - 1;
 
-  for (genvar u = 0; u <= R_PROFILE; u++) begin : g_reset
+  logic [R_COPIES-1:0]    rst_unit;
+  logic [HOST_RESETS-1:0] rst_host;
+
+  for (genvar u = 0; u < R_COPIES; u++) begin : g_reset
     (* keep *) logic copy;
 
     (* keep *)
@@ -261,6 +267,8 @@ module flatey_core
 
     assign rst_unit[u] = copy;
   end
+
+  assign rst_host = {rst_unit[R_HOST_MORE +: HOST_RESETS - 1], rst_unit[R_HOST]};
 
   // ports
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -502,7 +510,7 @@ module flatey_core
   // host control
   host_ctrl u_host_ctrl (
     .clk_core,
-    .rst_core         (rst_unit[R_HOST]),
+    .rst_core         (rst_host),
     .snk_valid        (snk_valid[CTRL_NODE]),
     .snk_data, .snk_sof, .snk_last, .snk_nbytes, .snk_src,
     .snk_room         (snk_room[CTRL_NODE]),

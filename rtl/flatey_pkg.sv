@@ -29,6 +29,9 @@ package flatey_pkg;
   localparam int FABRIC_RD_LATENCY = 2;
   localparam int CELL_WORDS   = 8;
 
+  // copies of host control's reset: main sequencer, small blocks, frame paths, statistics
+  localparam int HOST_RESETS  = 4;
+
   // eight-entry LUT memories
   // A LUT RAM has four address pins, and an eight-entry memory would tie the
   // fourth of each to the constant net, which then reaches every such RAM on

@@ -2,7 +2,7 @@ module host_ctrl
   import flatey_pkg::*;
 (
   input  logic                  clk_core,
-  input  logic                  rst_core,
+  input  logic [HOST_RESETS-1:0] rst_core,
 
   // fabric sink 5
   input  logic                  snk_valid,
@@ -171,6 +171,11 @@ module host_ctrl
   localparam int AG_LIMIT        = 8;
   localparam int DUMP_MAX        = 30;
 
+  // reset copies, all released in the same cycle
+  logic rst_main, rst_blocks, rst_paths, rst_stats;
+
+  assign {rst_stats, rst_paths, rst_blocks, rst_main} = rst_core;
+
   // unused fabric sink fields
   logic unused_inputs;
   assign unused_inputs = ^{snk_nbytes, snk_src, rdres_way, rdres_index};
@@ -180,8 +185,8 @@ module host_ctrl
   logic [6:0] tick_count;
   logic       tick_us;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       tick_count <= '0;
       tick_us    <= 1'b0;
     end else begin
@@ -201,7 +206,7 @@ module host_ctrl
 
   host_ctrl_rx u_rx (
     .clk           (clk_core),
-    .rst           (rst_core),
+    .rst           (rst_paths),
     .snk_valid     (snk_valid),
     .snk_data      (snk_data),
     .snk_sof       (snk_sof),
@@ -220,8 +225,8 @@ module host_ctrl
   // release shows in it two cycles late, and rx_release masks both cycles.
   logic rx_waiting;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core)
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks)
       rx_waiting <= 1'b0;
     else
       rx_waiting <= rx_ready && !rx_release;
@@ -243,7 +248,7 @@ module host_ctrl
 
   host_ctrl_tx u_tx (
     .clk            (clk_core),
-    .rst            (rst_core),
+    .rst            (rst_paths),
     .build_free     (tx_free),
     .build_start    (tx_start),
     .append_valid   (append_valid_q),
@@ -269,8 +274,8 @@ module host_ctrl
   logic build_open;
   logic tx_drained;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       build_open <= 1'b0;
       tx_drained <= 1'b0;
     end else begin
@@ -302,7 +307,7 @@ module host_ctrl
 
   host_ctrl_records u_records (
     .clk           (clk_core),
-    .rst           (rst_core),
+    .rst           (rst_paths),
     .exp_valid     (exp_valid),
     .exp_key       (exp_key),
     .exp_mf        (exp_mf),
@@ -364,7 +369,7 @@ module host_ctrl
   // drops for length come after the byte counters, at 88 + p
   host_ctrl_stats #(.EVENTS(STAT_EVENTS), .BYTES(STAT_BYTES), .BYTE_FIRST(STAT_BYTE_FIRST)) u_stats (
     .clk         (clk_core),
-    .rst         (rst_core),
+    .rst         (rst_stats),
     .event_pulse ({length_drops, host_events, arb_stat, mf_stat, ft_stat, egress_events, ing_stat}),
     .byte_pulse  (byte_pulse),
     .byte_len    (byte_len),
@@ -386,7 +391,7 @@ module host_ctrl
 
   host_ctrl_bridge u_bridge (
     .clk      (clk_core),
-    .rst      (rst_core),
+    .rst      (rst_paths),
     .start    (bridge_start),
     .write    (bridge_write),
     .addr     (bridge_addr),
@@ -405,14 +410,14 @@ module host_ctrl
   // port speed, quasi-static from clk_ref
   logic [9:0] speed_core;
 
-  cdc_sync #(.WIDTH(10)) u_speed_sync (.clk(clk_core), .rst(rst_core), .d(port_speed), .q(speed_core));
+  cdc_sync #(.WIDTH(10)) u_speed_sync (.clk(clk_core), .rst(rst_paths), .d(port_speed), .q(speed_core));
 
   // link levels and clear passes, taken into flops before any logic
   logic [4:0] link_core;
   logic       tables_clearing;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       link_core       <= '0;
       tables_clearing <= 1'b1;
     end else begin
@@ -433,8 +438,8 @@ module host_ctrl
   logic        session_set;
   logic [15:0] session_new;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core)
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks)
       fresh <= 1'b1;
     else
       fresh <= 1'b0;
@@ -486,8 +491,8 @@ module host_ctrl
 
   assign agr_head = agr_mem[lut_address(agr_rptr)];
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       agr_in_valid <= 1'b0;
       agr_wptr     <= '0;
       agr_rptr     <= '0;
@@ -512,8 +517,8 @@ module host_ctrl
 
   assign cfg_record_timeout = cfg_record_timeout_q;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       cfg_card_mac         <= 48'h0200_0000_0001;
       cfg_agent_mac        <= 48'hFFFF_FFFF_FFFF;
       cfg_punt_rate        <= 16'd90;
@@ -808,8 +813,8 @@ module host_ctrl
   logic [2:0]  link_port;
 
   // registered, since a report leaves the sequencer for many cycles
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       link_pending <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++)
@@ -970,8 +975,8 @@ module host_ctrl
   end
 
   // the appender takes its input one cycle later, ahead of any commit
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core)
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks)
       append_valid_q <= 1'b0;
     else
       append_valid_q <= tx_append;
@@ -1010,8 +1015,8 @@ module host_ctrl
   logic rd_taken;
   logic rdres_seen;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       ag_arm     <= 1'b0;
       ag_valid   <= 1'b0;
       ag_taken   <= 1'b0;
@@ -1036,8 +1041,8 @@ module host_ctrl
   logic pr_arm;
   logic profile_seen;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       pw_valid     <= 1'b0;
       pw_taken     <= 1'b0;
       pr_valid     <= 1'b0;
@@ -1064,8 +1069,8 @@ module host_ctrl
   // fence
   logic [4:0] fence_busy_q;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       fence_busy_q <= '0;
       pf_fence     <= 1'b0;
     end else begin
@@ -1078,8 +1083,8 @@ module host_ctrl
   // A profile read answer is shifted into key bytes 8 to 25 of the dump image,
   // so the dump emitter sends it without a multiplexer of its own. The shift
   // keeps pf_rd_word off the enables, which would take a second LUT level.
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_blocks) begin
+    if (rst_blocks) begin
       dump_valid   <= 1'b0;
       dump_key     <= '0;
       dump_mf      <= '0;
@@ -1098,8 +1103,8 @@ module host_ctrl
     end
   end
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge clk_core or posedge rst_main) begin
+    if (rst_main) begin
       state          <= S_IDLE;
       emit_return    <= S_IDLE;
       bridge_return  <= S_IDLE;

@@ -113,7 +113,7 @@ module host_ctrl_tb;
   wire [4:0]  cfg_port_enable;
 
   host_ctrl dut (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core({HOST_RESETS{rst_core}}),
     .snk_valid, .snk_data, .snk_sof, .snk_last, .snk_nbytes(4'd8), .snk_src(3'd4), .snk_room, .snk_hungry,
     .src_head, .src_ctrl, .src_cell_words, .src_cell_last, .fab_rd, .fab_rd_sink, .src_data, .src_last, .src_nbytes,
     .ag_valid, .ag_ready, .ag_op, .ag_seq, .ag_tuple, .ag_active, .ag_seed, .ag_key, .ag_action, .ag_mf,

@@ -84,7 +84,7 @@ module host_profile_tb;
   reg  [4:0]   fence_busy = '0;
 
   host_ctrl dut (
-    .clk_core, .rst_core,
+    .clk_core, .rst_core({HOST_RESETS{rst_core}}),
     .snk_valid, .snk_data, .snk_sof, .snk_last, .snk_nbytes(4'd8), .snk_src(3'd4), .snk_room, .snk_hungry,
     .src_head, .src_cell_words, .src_cell_last, .fab_rd, .fab_rd_sink, .src_data, .src_last, .src_nbytes,
     .ag_valid, .ag_ready(1'b0), .ag_op, .ag_seq, .ag_tuple, .ag_active, .ag_seed, .ag_key, .ag_action, .ag_mf,
