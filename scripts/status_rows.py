@@ -79,11 +79,11 @@ def main():
         result = next((line for line in lines if line.startswith("result:")), "result: none")
         # a run that did not route has no clock table, which is no figure at all
         if not clocks:
-            figure = "no clock figures"
+            figure = "no clock, hold or crossing figures"
         else:
             figure = "; ".join(missed) if missed else f"every clock met ({len(clocks)} timed)"
-        figure += f"; hold violations {hold}"
-        figure += "; crossings over their bounds: " + (", ".join(over) if over else "none")
+            figure += f"; hold violations {hold}"
+            figure += "; crossings over their bounds: " + (", ".join(over) if over else "none")
         if router:
             figure += f"; {router}"
         row(f"Timing, {name}", "met" if result.endswith("PASS") else "not met", figure)

@@ -26,24 +26,41 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
 ## Status
 
-### Port 4 control share, not yet released
+### Release 1.3
 
-Commit 4559e38 mends egress 4's control share. A full control queue of port 4 kept ordinary frames out of its main queue, so control frames took about three quarters of port 4 whatever `cfg_ctrl_share` was. Every source now marks its control frames, every sink gives a room flag for a new frame of each kind, and egress 4 raises each only while its own queue has 256 free words. The fabric also keeps a turn among sources for every sink. Without it, an injected frame to an overloaded port 4 could wait as long as the overload (design review rows 48 and 49). The tests are at commit 400a761. This RTL has not been signed off: no release run of it has met the seed rule (runs 29 and 30), and release 1.2 stays the latest release.
+Release 1.3 is commit fcc0d37. It mends egress 4's control share. A full control queue of port 4 kept ordinary frames out of its main queue, so control frames took about three quarters of port 4 whatever `cfg_ctrl_share` was. Every source now marks its control frames, every sink gives a room flag for a new frame of each kind, and egress 4 raises each only while its own queue has 256 free words. The fabric also keeps a turn among sources for every sink. Without it, an injected frame to an overloaded port 4 could wait as long as the overload (design review rows 48 and 49). For closure, host control takes four copies of the core reset instead of one, and egress clears `profile_ready` from a flop. Pins, clocks and the floorplan are those of release 1.0.
+
+Its release run (run 31) was made with `make release` from a clean clone of that commit, and its summary counts no failure. The rows below down to the four-state run are printed from that summary by `scripts/status_rows.py`, and the rows after them give the figures made outside that run, each with its commit. Its committed seed was 2. Seeds 2, 3 and 1 routed within the 100 minutes allowed a seed (3,981, 4,790 and 4,997 s) and met every clock, hold and every crossing: clk_core 102.15, 99.39 and 91.87 MHz against 90. Seed 4 did not finish routing (Known issues, routing time).
 
 | Item | State | Figure | From |
 |---|---|---|---|
-| Control share of port 4 under overload | met | 17.18 % of 5,354 words at a share of 44/256 (`port4_ctrl_share`), 16.95 % of 23,886 and 24.30 % of 24,229 words at 44 and 62 (release cases), against 72.7 to 73.4 % on release 1.2's RTL | top-level cases at commit 400a761, release cases in run 29 |
-| Release cases | 20 of 21 pass | failed: `mf_model_walk_after_move` (listed) | `make release` at commit 400a761, run 29 |
-| Line coverage | met | 96.9 % of 5,714 RTL lines | `make release` at commit 400a761, run 29 |
-| Unit testbenches | pass | 19 of 19 | `make release` at commit 400a761, run 29 |
-| CI | pass | 11 of 11 stages, 61 of 61 CI cases, 10 of 10 active planted faults caught | fresh-clone CI (`.ci/run`, empty HOME) at commit 7a9217c |
-| Timing, seed 2 (committed) | met, over the routing limit | every clock met, clk_core 96.19 MHz, hold violations 0; routing took 6,092 s against 6,000 on a machine running eight nextpnr processes | `make pnr` command on the netlist of commit 4559e38, run 29 |
-| Timing, seed 1 | not met | clk_core 85.16 MHz against 90, routed in 5,705 s | as above, run 29 |
-| Timing, seeds 3 and 4 | not finished | 10,545 and 13,318 arcs left when stopped at 5,457 and 6,048 s of routing | as above, run 29 |
-| Release seed rule | not met | all four seeds of the release run were stopped by its 7,000 s limit | `make release` at commit 400a761, run 29 |
-| Synthesis | fits | 41,992 LUT4, 45,601 flip-flops, 195 of 208 DP16KD | `make synth` at commit 4559e38 |
-| Units alone | pass the out-of-context check | fabric 163.37 MHz, egress 140.11, egress port 4 136.93, host control 126.74, profile table 178.35 MHz, each within the boundary rule | `make ooc` (seed 3) at commit 4559e38 |
-| Growth per unit row | not met in the whole design | whole design: RGMII MAC +17.3 % and egress +16.3 % in LUTs over release 1.0, fabric -16.7 %, host control -8.7 %, front table -4.1 %, the others within 3.2 %; alone: egress 934 logic cells against 914 (+2.2 %), fabric +4.2 %, host control +4.4 % (Known issues, unit growth in the whole design) | `scripts/unit_growth.py` on the netlist of commit 4559e38 and `make ooc` (seed 3) |
+| Synthesis and packing | fits | 42,015 LUT4, 45,605 flip-flops, 195 of 208 DP16KD | `make release` at commit fcc0d37, run 31 |
+| Timing, seed 1 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 278713 arcs, finished after 4997 s, 264683 arcs routed with rip-up, 0 arcs left | `make release` at commit fcc0d37, run 31 |
+| Timing, seed 2 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 278600 arcs, finished after 3981 s, 211806 arcs routed with rip-up, 0 arcs left | `make release` at commit fcc0d37, run 31 |
+| Timing, seed 3 | met | every clock met (10 timed); hold violations 0; crossings over their bounds: none; router1: 278630 arcs, finished after 4790 s, 253782 arcs routed with rip-up, 0 arcs left | `make release` at commit fcc0d37, run 31 |
+| Timing, seed 4 | not met | no clock, hold or crossing figures; router1: 278593 arcs, NOT FINISHED after 7239 s, 300080 arcs routed with rip-up, 11531 arcs left | `make release` at commit fcc0d37, run 31 |
+| Four seeds | met | release rule: committed seed and at least one other meet every clock | `make release` at commit fcc0d37, run 31 |
+| Release cases | 20 of 21 pass | failed: `mf_model_walk_after_move` | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_front_hits_partner_slow` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_front_hits` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_front_hits_push` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_latency` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_latency_rewrite` | met | 2981 frames offered, 2981 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.206 us | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_latency_spaced` | met | 2181 frames offered, 2181 forwarded, 0 punted, 0 without copy, full misses 0, worst bounded latency 1.198 us | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_misses` | met | 9600 frames offered, 0 forwarded, 7742 punted, 1858 without copy, full misses 9600 | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_misses_every_tuple` | met | 9600 frames offered, 0 forwarded, 7743 punted, 1857 without copy, full misses 9600 | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_misses_rewrite` | met | 9600 frames offered, 9586 forwarded, 14 punted, 0 without copy, full misses 13 | `make release` at commit fcc0d37, run 31 |
+| Bar `bar_front_hits_partner_fast` | met | 14500 frames offered, 14500 forwarded, 0 punted, 0 without copy, full misses 0 | `make release` at commit fcc0d37, run 31 |
+| Line coverage | met | 97.0% of 5,714 RTL lines; lowest unit front_table at 94.6% | `make release` at commit fcc0d37, run 31 |
+| Netlist smoke test | pass | simulated 14737.000 us in 13410637 evaluations, 63 frames offered, 90 received, frames 63 good, 0 bad, 0 injected; 60 forwarded, 3 punted, 0 without copy; requests 22, records 0, dump entries 12; model front hits 55, megaflow hits 5, full misses 3, profile writes 1, copies rewritten 12, dropped for length 0, hit tuple positions 1:5 | `make release` at commit fcc0d37, run 31 |
+| PLL loop settings | met | check_pll: 2 PLL tiles carry the loop settings of ecppll | `make release` at commit fcc0d37, run 31 |
+| Flash images | pass | golden 2,379,735 bytes at 000000, boot 400000; field 2,379,735 bytes at 400000, boot none | `make release` at commit fcc0d37, run 31 |
+| Four-state run | pass | four-state check from 100000 ns for 5000 ns: 6251 samples, 0 unknown outputs; PASS no unknown output after reset | `make release` at commit fcc0d37, run 31 |
+| Control share of port 4 under overload | met | 16.95 % of 23,886 words and 24.30 % of 24,229 words at shares of 44 and 62 out of 256 (release cases), 17.18 % of 5,354 words at 44 (`port4_ctrl_share`, CI), against 72.7 to 73.4 % on release 1.2's RTL | release cases in run 31, CI case at commit 400a761 |
+| Unit testbenches | pass | 19 of 19 | `make release` at commit fcc0d37, run 31 |
+| CI | pass | 11 of 11 stages, 61 of 61 CI cases, 10 of 10 active planted faults caught | fresh-clone CI (`.ci/run`, empty HOME) at commit fcc0d37 |
+| Units alone | pass the out-of-context check | host control 124.89, egress 139.74 and egress port 4 134.28 MHz at commit fcc0d37; fabric 163.37 and profile table 178.35 MHz at commit 4559e38, whose RTL of those two units is unchanged; each within the boundary rule | `make ooc` (seed 3) |
+| Growth per unit row | not met in the whole design | whole design: RGMII MAC +14.3 % in LUTs over release 1.0, host control +8.6 %, front table +3.9 %, egress +1.2 % and 32 block RAMs against 30 (+6.7 %), fabric -9.8 %, supervisor -18.4 %, the others within 3.9 %; alone: five egress units and the profile table +2.9 %, fabric +4.2 %, host control +4.5 % (Known issues, unit growth in the whole design) | `scripts/unit_growth.py` on the netlist of commit fcc0d37 and `make ooc` (seed 3) |
 
 ### Release 1.2
 
@@ -152,9 +169,8 @@ Every missed target, failing test and part not yet built, with its reason. The C
 
 | Kind | Name | Reason |
 |---|---|---|
-| target | release of the port 4 share mends | the RTL of commit 4559e38 has not met the release seed rule: in run 29 seed 2 met every clock but routed in 6,092 s against the 6,000 allowed, seed 1 missed clk_core at 85.16 MHz on the `profile_ready` path below, and seeds 3 and 4 did not finish, on a machine that ran eight nextpnr processes; the release run beside them stopped all four seeds at its 7,000 s limit; a release run of commit 7a9217c with seed 2 committed and no other place and route beside it (run 30) routed seed 2 only about 4 % faster, with 17,170 arcs left after 4,830 s, so about 5,900 s of routing is expected, and it was stopped before any seed finished; the netlist routes much more slowly than release 1.2's on the same floorplan (2,948 to 5,127 s), and release 1.2 stays the latest release |
-| target | unit growth in the whole design | on the netlist of commit 4559e38 the whole-design rows of the RGMII MAC (+17.3 %, 7,007 LUTs) and egress (+16.3 %, 5,903) are more than a tenth above release 1.0; the MAC's RTL has not changed since release 1.2, whose netlist gives 6,542, and within the MAC 895 more LUTs carry the names of the receive packer and 737 fewer those of the RX FIFO, while the front table (-526), the parser rows (-520) and host control (-353) fell; the rows count cells by their names in the flattened netlist, which follow the nets that Yosys names them after, so they move by several hundred LUTs between units without a change of RTL; every unit with an out-of-context figure is within a tenth alone, and the MAC, which has none, grew from 891 to 983 LUT4 synthesized alone with header rewrite (+10.3 %, unit rows near the growth limit) |
-| weakness | closure with header rewrite | release 1.2 (run 28) meets every clock on seeds 1, 2 and 4 with the release 1.0 floorplan, but seed 2 took 5,127 s of the 6,000 allowed, and seed 3 missed clk_core at 65.29 MHz on the path that runs 25 and 26 showed: `skid_valid` of port 0's egress format drives the synchronous clear of `edit_head0`, whose set/reset net crosses the device (15.32 ns); the egress control flops with a set/reset of their own (`skid_valid`, `profile_ready`, `pf_rq_valid`, `edit_head0` and `edit_head1`) are unchanged, and the clk_core critical paths of seeds 1 and 3 start or end at them (seed 2's starts at the megaflow engine's `r2_partial`, as in run 21); folding their clears into the data logic is untried; with the block RAM floorplan of release 1.1 the same netlist routed more slowly (run 27), so which seeds finish still changes with small changes of the floorplan or the netlist; the front table's block RAMs are placed freely |
+| target | unit growth in the whole design | on the netlist of release 1.3 (commit fcc0d37) the whole-design row of the RGMII MAC is 14.3 % above release 1.0 (5,972 to 6,825 LUTs), more than the tenth that the upgrade allows, and egress is 1.2 % above it; on the netlist of commit 4559e38 the same rows were +17.3 % and +16.3 %, and the MAC's RTL has not changed since release 1.2, whose netlist gives 6,542; within the MAC the receive packer and the RX FIFO trade several hundred LUTs between netlists; the rows count cells by their names in the flattened netlist, which follow the nets that Yosys names them after, so they move by several hundred LUTs between units without a change of RTL; every unit with an out-of-context figure is within a tenth alone, and the MAC, which has none, grew from 891 to 983 LUT4 synthesized alone with header rewrite (+10.3 %, unit rows near the growth limit) |
+| weakness | closure with header rewrite | release 1.3 (run 31) meets every clock on seeds 2, 3 and 1 with the release 1.0 floorplan, at 91.87 MHz on seed 1, whose clk_core path runs from port 0's egress `read_data` through the rewrite decision into the enable of `pf_rq_valid` (10.89 ns, 8.58 ns of it routing, two nets of about 2.3 ns between the egress logic and the flop); `profile_ready` is now cleared from a flop, but `pf_rq_valid`, `skid_valid`, `edit_head0` and `edit_head1` keep their logic-built set/reset nets, and the placer puts the request and ready flops toward the profile table; in release 1.2 (run 28) seed 3 missed clk_core at 65.29 MHz on `skid_valid` into the clear of `edit_head0` (15.32 ns); with the block RAM floorplan of release 1.1 the same netlist routed more slowly (run 27), so which seeds finish still changes with small changes of the floorplan or the netlist; the front table's block RAMs are placed freely |
 | weakness | clk_core margin | clk_core is met on all four seeds of run 21 (commit 649688d), at 97.25 MHz on the committed seed 3 but at 90.41 MHz on seed 2, 0.5 % above the target; on seeds 1, 2 and 4 the critical path lies inside the megaflow engine, whose logic the placer spreads along the east edge beside the SRAM controller's region from y 14 to y 93, from `r2_partial` to the flops after `is_end` (10.15 and 10.52 ns, 8 LUT levels) and from `inst_pick` to `inst_mf` (11.06 ns, 7 levels), each with one net of 2.9 to 4.2 ns along that column; seed 3's path runs from a flop of the install manager's write sequencer at (80, 91) through a LUT at (87, 28) that the front table's logic shares into `credit_may` at (81, 91), 10.28 ns (see merged logic across units); the engine has no region, and a region for it beside the SRAM controller's was not tried |
 | weakness | crossing bounds | every crossing is within its bound on all four seeds of run 21; clk_tx to clk_tx90 (0.94 ns) and the clk_ref reset levels of clk_core and clk_sram (1.13 to 2.28 ns, 7.25 ns on seed 3 of run 17) are bounded by flops that the floorplan fixes (design review row 40), but the others are bounded by placement only: the largest are the two reset levels of MAC 3 on seed 3, 7.53 ns against 8, from core reset copy 10 to the TX skid buffer's reset synchronizer and from the transmit reset to the TX FIFO's write-side reset, each an OR of two resets from two domains ahead of a `cdc_reset`; the TX and RX FIFO Gray pointers reach 4.8 to 6.6 ns and the register bridge's clk_core to clk_ref path 1.14 to 1.37 ns |
 | target | 64K megaflows | two-choice bucketed placement with relocation falls just short of 65,536 after three attempts (one candidate slot, two buckets with a move limit of 256, the limit raised to 1024): the fill testbench `tb/unit/megaflow_table` on seeds 1 to 5 placed 64,971 to 65,239 at the first refusal and 65,366 to 65,433 when refusals reached 1 % of installs (run 11); two choices of buckets of eight hold at most 99.785 % of the slots (65,395) with random hashing, and a third candidate bucket, which would reach 65,535, changes the probe path (Specification, capacity) |
@@ -182,7 +198,7 @@ Every missed target, failing test and part not yet built, with its reason. The C
 | weakness | ageing during removals | while removals wait for a purge pass the install manager runs purge passes back to back, about 182 us each at the front table's rate of a sweep every four cycles, and issues no ageing sweep, so no ageing pass ends and no walk starts; in `mf_walk_after_move_paced` no walk ran from 925 us to 3,324 us while four removals were answered every 366 us (run 20); the specification has an ageing sweep issued every `cfg_sweep_interval` cycles and counts a purge pass as 4096 of them, 364.1 us (Specification, ageing and removal protocol) |
 | target | block RAM estimate | 195 DP16KD against the estimate of 154 (release 1.1, run 26): 196 at commit a412ad2, one more for the relocation path of 1024 victims, less the four of the front table's second copy of the handle valid bitmap, which the table no longer keeps (84 in its out-of-context synthesis), 193 at release 1.0, and two more for the profile table of header rewrite; the rest of the overrun is the fingerprint table (32), the handle bitmaps, the relocation path and the record buffer; the device has 208 |
 | target | HSTL18 I/O standard | nextpnr and Trellis have no HSTL18_I, so the SRAM pins use SSTL18_I at the same 1.8 V with VREF (Timing budget) |
-| weakness | routing time | for release 1.2 see closure with header rewrite; at release 1.0 every seed of run 21 routed within the 100 minutes that `scripts/check_timing.py` allows: seeds 4, 2, 1 and 3 in 1,281, 2,709, 3,063 and 4,525 s, on a machine that ran other work beside the release; in run 17 seed 1 of the netlist of run 16 had 13,035 arcs left when the 6,300 s limit stopped it on a loaded machine, after finishing in 5,583 s on an idle one in run 16, so the margin depends on the load; the densest windows lie over the front table and host control at 1.64 to 1.70 times the mean wire count; the largest remaining control nets are host control's reset (3,631 sinks at run 16) and the other unit resets (600 to 900) |
+| weakness | routing time | the committed seed of release 1.3 routed in 3,981 s and seeds 3 and 1 in 4,790 and 4,997 s, but seed 4 had 11,531 arcs left after 7,239 s, and seeds 5 and 6 of the same netlist had 12,142 and 12,974 left when they were stopped after 6,390 and 6,484 s (run 31); the netlist of commit 4559e38 finished only two seeds, in 5,705 and 6,092 s (runs 29 and 30), and release 1.2's routed in 2,948 to 5,127 s, so about half the seeds of a netlist now route within the 100 minutes that `scripts/check_timing.py` allows; host control's reset, 3,693 flops as one net in run 29, is split into four copies of 480 to 1,785 flops at release 1.3, but no run compared the two on one placement, so its share in the shorter times is not known; the densest windows lie over the front table and host control at 1.5 to 1.7 times the mean wire count; the other unit resets reach 600 to 900 flops; in run 17 a seed that routed in 5,583 s on an idle machine did not finish within 6,300 s on a loaded one, so the margin depends on the load |
 | weakness | port 4 room cases depend on timing | `port4_queue_room`, `port4_queue_room_control` and `port4_queue_room_records` failed on the RTL before the room flags were split and pass on it now, but the harness is deterministic, so their reach was probed only by small changes of the cases: 8 of 9 pacing variants of the first and 4 of 4 of the second stalled port 4 on the old RTL, the second only with dumps of eight slots (seven and nine passed); a change elsewhere can move the timing so that a case no longer reaches the rule; in `port4_queue_room` the stall shows as unanswered requests and missing counts, not as a cut frame |
 | weakness | room flag timing | a continuing cell of a new frame is judged on `snk_room` only after that flag has left the previous frame, which rests on the fabric holding a sink four cycles after each cell and on the room latency (one cycle of margin); the testbench probe `tb/probes/sink_room_probe.sv` fails a continuing word that finds its queue full, and was seen to fire with the room flags of egress forced high, but no assertion checks the flag's frame directly |
 | weakness | host control behind a waiting control frame | host control sends its frames in the order it builds them through two slots, so a control frame held back by egress 4's credit, or an injected frame waiting for a sink, holds back every frame built after it; while both slots wait no request is executed and no record or link event is sent, and the receive ring of about 4 KB fills as during a profile fence; with port 4's main queue kept busy a control frame waits for at most W(256 - s)/s words of ordinary frames, at most 49,152/s, and at share 0 until the main queue empties (Specification, host control); `port4_inject_overload` bounds register reads at 100 us under one such load only |
